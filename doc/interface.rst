@@ -1,0 +1,503 @@
+Interface specification
+=======================
+
+Muskie-OTE is the ownership-transfer cache engine of one controller in a
+dual-controller storage array. This document gives what is seen at its ports
+and registers. Every cycle count is in core_clk cycles unless a register says
+otherwise. A beat is 256 bits (32 bytes), a line is 16 beats (512 bytes) and an
+extent is 1 MiB (32,768 beats). A beat address has 28 bits, so the engine
+covers 8,192 extents (8 GiB). Bits [27:15] of a beat address are the extent
+number and bits [14:0] the beat offset within the extent.
+
+Ports
+-----
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  =====  ============================================
+Port               Dir    Width  Function
+=================  =====  =====  ============================================
+core_clk           in     1      Core clock, 900 MHz (1.111 ns)
+rst_n              in     1      Block reset, active low, asynchronous
+csr_aresetn        in     1      AXI4-Lite interface reset, active low,
+                                 asynchronous
+scan_en            in     1      Scan shift enable, 0 in functional mode
+scan_in            in     16     Scan chain inputs
+scan_out           out    16     Scan chain outputs (0 in the RTL, driven by
+                                 the chains after scan insertion)
+=================  =====  =====  ============================================
+
+Host port
+~~~~~~~~~
+
+Every channel is valid/ready. A transfer takes place in a cycle in which both
+valid and ready are high. Once valid is high, the payload must be held until
+the transfer.
+
+=================  =====  =====  ============================================
+Port               Dir    Width  Function
+=================  =====  =====  ============================================
+host_cmd_valid     in     1      Command valid
+host_cmd_ready     out    1      Command ready
+host_cmd_op        in     2      0 read, 1 write, 2 and 3 reserved
+host_cmd_addr      in     28     Beat address of the first beat
+host_cmd_beats     in     4      Number of beats minus one (1 to 16 beats)
+host_cmd_tag       in     8      Host tag, returned with the response
+host_wdata_valid   in     1      Write data valid
+host_wdata_ready   out    1      Write data ready
+host_wdata_data    in     256    Write data beat
+host_wdata_last    in     1      Last beat of a write
+host_rdata_valid   out    1      Read data valid
+host_rdata_ready   in     1      Read data ready
+host_rdata_data    out    256    Read data beat
+host_rdata_tag     out    8      Tag of the read command
+host_rdata_last    out    1      Last beat of a read
+host_rdata_err     out    1      The read failed (see Errors)
+host_wresp_valid   out    1      Write response valid
+host_wresp_ready   in     1      Write response ready
+host_wresp_tag     out    8      Tag of the write command
+host_wresp_err     out    1      The write failed (see Errors)
+=================  =====  =====  ============================================
+
+DRAM cache port
+~~~~~~~~~~~~~~~
+
+The DRAM cache port is an AXI4 master with 6-bit IDs, 34-bit byte addresses
+and 256-bit data. It has the signals dram_awvalid, dram_awready, dram_awid,
+dram_awaddr, dram_awlen, dram_awsize, dram_awburst, dram_awlock,
+dram_awcache, dram_awprot and dram_awqos; dram_wvalid, dram_wready,
+dram_wdata, dram_wstrb and dram_wlast; dram_bvalid, dram_bready, dram_bid and
+dram_bresp; the read address channel with the same fields as the write
+address channel (dram_ar...); and dram_rvalid, dram_rready, dram_rid,
+dram_rdata, dram_rresp and dram_rlast. Widths are those of AXI4 with these
+parameters (awlen 8, awsize 3, awburst 2, awcache 4, awprot 3, awqos 4).
+
+================  ===========================================================
+Field             Value driven by the engine
+================  ===========================================================
+awaddr, araddr    Data: {1'b0, beat address, 5'b0}. Command window: bit 33 set
+awlen, arlen      Number of beats minus one (0 to 15)
+awsize, arsize    5 (32 bytes)
+awburst, arburst  1 (INCR)
+awlock, arlock    0
+awcache, arcache  4'b0011
+awprot, arprot    3'b000
+awqos, arqos      0
+wstrb             All ones
+awid              Extent bits [5:0] of the write's extent
+arid              Index of the read in the engine's read table (0 to 63);
+                  no two outstanding reads share an ID
+================  ===========================================================
+
+Write data is sent in the order of the write addresses. The engine does not
+send write data ahead of its address. Writes of one extent use one ID, so
+they reach the cache memory controller and complete in issue order. The
+engine places no order between reads and writes, nor between writes of
+different IDs.
+
+The cache memory controller must return the beats of each read burst
+contiguously (read data interleaving depth of one). A response other than
+OKAY on B or R is taken as an error (see Errors).
+
+**Command window.** A single-beat write with awaddr bit 33 set is a command to
+the cache memory controller. The engine writes exactly one command, the
+invalidate:
+
+===========  =================================================================
+Field        Value
+===========  =================================================================
+awaddr       {1'b1, 15'b0, extent[12:0], 5'b0}
+awlen        0
+awid         extent[5:0]
+wdata[31:0]  {8'h01, 11'b0, extent[12:0]}; wdata[255:32] is zero
+===========  =================================================================
+
+The cache memory controller writes back every dirty line of the extent to the
+array's backing store, drops every line of the extent from its cache, and
+then returns the write response. A later read of the extent at either
+controller then reads the backing store.
+
+Link port
+~~~~~~~~~
+
+=================  =====  =====  ============================================
+Port               Dir    Width  Function
+=================  =====  =====  ============================================
+link_tx_valid      out    1      A flit is sent in this cycle
+link_tx_flit       out    256    Flit
+link_tx_vc         out    1      Virtual channel: 0 request, 1 response
+link_tx_credit     in     2      Credit return for the transmit direction,
+                                 one pulse a credit, bit v for channel v
+link_rx_valid      in     1      A flit is received in this cycle
+link_rx_flit       in     256    Flit
+link_rx_vc         in     1      Virtual channel of the received flit
+link_rx_credit     out    2      Credit return for the receive direction
+=================  =====  =====  ============================================
+
+Each virtual channel has 32 credits (LINK_CREDITS). A credit is one flit of
+the receiver's buffer for that channel. The sender spends one credit for each
+flit and never sends a flit without a credit. The receiver returns a credit
+with a pulse on bit v of its credit output once the flit has left its buffer.
+The engine's transmit credit counters are zero after rst_n. The engine
+returns its 32 receive credits of each channel after the enable bit
+(CTRL.ENABLE) is set, one pulse a cycle on each channel. The link layer
+between the two controllers delivers each channel in order and exactly once.
+It does not order the two channels against each other. When one controller is
+reset, the link layer discards the flits in flight towards it and resets the
+partner's transmit credit counter for that direction to zero, so that the
+credits returned after the enable are the only ones.
+
+A message is one header flit, followed on the same channel by its data flits
+where the message carries data. The engine sends the flits of one message in
+consecutive cycles. The header flit holds these fields, and bits [255:61] are
+zero:
+
+========  ======  ============================================================
+Bits      Field   Meaning
+========  ======  ============================================================
+[3:0]     kind    Message type (table below)
+[16:4]    extent  Extent number
+[24:17]   epoch   Epoch of the transfer (REQ, GNT, INV, ACK)
+[32:25]   tag     Sender's handle, echoed by the response (WR_FWD, RD_REQ)
+[47:33]   offset  Beat offset of the first beat within the extent
+[51:48]   beats   Number of beats minus one
+[52]      err     The request failed (WR_ACK, RD_DATA)
+[60:53]   credits Number of grant contexts freed (CTX_CREDIT)
+========  ======  ============================================================
+
+==========  ====  =======  ==================================================
+Message     kind  Channel  Function
+==========  ====  =======  ==================================================
+REQ         1     request  Ask the owner for ownership of an extent at epoch
+GNT         2     response Grant, echoing the REQ's epoch
+INV         3     request  New owner has committed at epoch + 1
+ACK         4     response Old owner has invalidated its cache
+WR_FWD      5     request  Write forwarded to the owner; beats + 1 data flits
+WR_ACK      6     response Forwarded write done at the owner
+RD_REQ      7     request  Read of the owner's data
+RD_DATA     8     response Read data; beats + 1 data flits, none if err
+CTX_CREDIT  9     response Grant contexts freed at the sender
+==========  ====  =======  ==================================================
+
+A controller keeps at most FWD_LIMIT (8) WR_FWD messages without their
+WR_ACK, and at most 24 RD_REQ messages without their RD_DATA. WR_FWD and
+RD_REQ lie within one line, as host commands do.
+
+AXI4-Lite registers
+~~~~~~~~~~~~~~~~~~~
+
+The AXI4-Lite slave is clocked by cfg_clk, which the engine divides by two
+from core_clk. Its ports are csr_awvalid, csr_awready, csr_awaddr (12 bits),
+csr_awprot, csr_wvalid, csr_wready, csr_wdata (32 bits), csr_wstrb,
+csr_bvalid, csr_bready, csr_bresp, csr_arvalid, csr_arready, csr_araddr,
+csr_arprot, csr_rvalid, csr_rready, csr_rdata and csr_rresp. The AXI4-Lite
+master must sample and drive these ports on the rising edges of cfg_clk.
+
+=============  =====  =====  ==============================================
+Port           Dir    Width  Function
+=============  =====  =====  ==============================================
+csr_phase      out    1      High in the core_clk cycle that ends with a
+                             rising edge of cfg_clk
+csr_irq        out    1      Interrupt: IRQ_STATUS and IRQ_ENABLE have a
+                             common bit set
+=============  =====  =====  ==============================================
+
+Registers are 32 bits wide and word aligned. A read of an undefined address
+returns zero with OKAY. A write to an undefined or read-only address is
+ignored with OKAY. Write strobes are ignored, and every write writes the
+whole register. csr_awprot and csr_arprot are not used.
+
+===========  =======================  ====  ====================================
+Address      Register                 Type  Fields
+===========  =======================  ====  ====================================
+0x000        ID                       RO    32'h4D4F5445
+0x004        CTRL                     RW    [0] ENABLE, [1] CONTROLLER_ID,
+                                            [2] MIGRATE_ENABLE
+0x008        STATUS                   RO    [0] enabled, [1] init busy,
+                                            [2] directory access busy
+0x00C        MIGRATE_THRESHOLD        RW    [5:0] forwarded writes that start a
+                                            pull; 0 never starts one
+0x010        PULL_TIMEOUT             RW    [15:0] in units of 64 cycles;
+                                            0 disables
+0x014        GRANT_TIMEOUT            RW    [15:0] as PULL_TIMEOUT
+0x018        REQUEST_TIMEOUT          RW    [15:0] as PULL_TIMEOUT, for WR_FWD
+                                            and RD_REQ
+0x020        INIT_PATTERN             RW    [1:0] owner of extent x after the
+                                            sweep: 0 controller 0,
+                                            1 controller 1, 2 x[0],
+                                            3 not x[0]
+0x024        INIT_START               WO    Write 1 to start the sweep
+0x030        DIR_ADDR                 RW    [12:0] extent
+0x034        DIR_DATA                 RW    [25:0] entry data
+0x038        DIR_CMD                  WO    1 read entry, 2 write DIR_DATA
+                                            encoded, 3 write DIR_RAW raw
+0x03C        DIR_RAW                  RW    [31:0] codeword read by the last
+                                            read, or to write by command 3
+0x040        ERR_INJECT               WO    [31:0] mask XORed into the stored
+                                            codeword of extent DIR_ADDR
+0x044        ECC_STATUS               W1C   [0] corrected, [1] uncorrectable
+0x048        ECC_EXTENT               RO    [12:0] extent of the last
+                                            uncorrectable entry
+0x04C        ECC_CORRECTED            RO    Corrected entries, wrapping count
+0x050        IRQ_STATUS               W1C   [0] uncorrectable entry,
+                                            [1] pull timeout, [2] grant
+                                            timeout, [3] request timeout,
+                                            [4] protocol error
+0x054        IRQ_ENABLE               RW    [4:0] as IRQ_STATUS
+0x060        CNT_HOST_CMDS            RO    Host commands accepted
+0x064        CNT_WRITES_LOCAL         RO    Host writes sent to DRAM
+0x068        CNT_WRITES_FORWARDED     RO    Host writes sent as WR_FWD
+0x06C        CNT_READS_LOCAL          RO    Host reads sent to DRAM
+0x070        CNT_READS_REMOTE         RO    Host reads sent as RD_REQ
+0x074        CNT_PULLS                RO    Pulls completed (entry freed)
+0x078        CNT_GRANTS               RO    Grants completed (context freed)
+0x07C        CNT_TIMEOUTS             RO    Timeouts of every kind
+0x080        CNT_PROTOCOL_ERRORS      RO    Unexpected messages dropped
+0x084        CNT_ERROR_RESPONSES      RO    Host responses with err set
+0x090        XFER_FAILED              RO    [12:0] extent of the last failed
+                                            transfer, [31] valid
+0x094        XFER_RESOLVE             WO    [12:0] extent: release the fenced
+                                            operations of its failed entry or
+                                            context and free it
+===========  =======================  ====  ====================================
+
+Counters are 32 bits and wrap. They are cleared by rst_n only.
+
+Directory
+---------
+
+The directory holds one 32-bit entry for each extent. Extent bits [2:0]
+select the bank, bits [4:3] the entry within a 128-bit word and bits [12:5]
+the word. Entry k of a word occupies word bits [32k+31:32k].
+
+An entry is a (32,26) SEC-DED codeword. Codeword bit i is Hamming position i
+for i from 1 to 31. Positions 1, 2, 4, 8 and 16 are check bits, each the
+even parity of the positions whose index has that bit set. The other 26
+positions, in ascending order, hold data bits 0 to 25. Bit 0 is the even
+parity of bits 1 to 31. An entry whose syndrome is zero and whose overall
+parity holds is clean. A non-zero syndrome with failed overall parity is a
+single-bit error at the syndrome's position (bit 0 when the syndrome is zero)
+and is corrected. A non-zero syndrome with holding overall parity, or a
+syndrome above 31, is uncorrectable.
+
+========  ==========  ========================================================
+Data      Field       Meaning
+========  ==========  ========================================================
+[0]       owner       Controller identity of the owner
+[3:1]     state       0 INVALID, 1 STABLE, 2 PULLING, 3 GRANTING,
+                      4 INVALIDATING, 5 RELEASING, 6 FAILED
+[11:4]    epoch       Completed transfers of the extent, modulo 256
+[19:12]   inflight    At the owner: DRAM writes issued and not yet answered
+[25:20]   fwd_count   At a non-owner: writes forwarded since the last
+                      transfer, saturating at 63
+========  ==========  ========================================================
+
+An extent is OWNED here when its state is STABLE and its owner equals
+CTRL.CONTROLLER_ID, and REMOTE when its state is STABLE and the owner is the
+partner. The other states are transfer states. Every access to an entry is a
+read-modify-write that decodes all four entries of the word. A corrected
+entry is written back corrected and counted in ECC_CORRECTED. An
+uncorrectable entry is written back as its raw 32 bits, its extent is written
+to ECC_EXTENT and IRQ_STATUS bit 0 is set. An operation whose own entry is
+uncorrectable changes nothing and completes with an error, so the entry
+stays failed until firmware rewrites it by DIR_CMD 2 or 3.
+
+Reset and initialization
+------------------------
+
+rst_n resets the whole block, the registers included. csr_aresetn resets
+only the AXI4-Lite interface: it drops a transfer in progress and keeps every
+register's value. Both are asynchronous at the pins and are synchronized by
+two-stage synchronizers, so each takes effect inside the block two clock
+edges after it is asserted and ends two edges after it is released.
+
+==========  ==================  =========================================
+Reset       Minimum low time    Clock that must run during it
+==========  ==================  =========================================
+rst_n       16 core_clk cycles  core_clk
+csr_aresetn 8 core_clk cycles   core_clk (cfg_clk is derived from it)
+==========  ==================  =========================================
+
+No port accepts a transfer while the logic behind it is in reset. During
+rst_n and until CTRL.ENABLE is set, host_cmd_ready and host_wdata_ready are
+low, link_rx_credit is zero, link_tx_valid is low and every DRAM valid is
+low. During rst_n or csr_aresetn, csr_awready, csr_wready and csr_arready are
+low, and csr_bvalid and csr_rvalid are low. A CSR write whose address and
+data have both been accepted before csr_aresetn is asserted takes effect; its
+response is dropped. A CSR write with only one of the two accepted is
+dropped.
+
+After rst_n every directory entry is INVALID and CTRL is zero. Firmware then:
+
+1. writes CTRL.CONTROLLER_ID (0 on one controller and 1 on the other);
+2. writes INIT_PATTERN and INIT_START, and waits until STATUS bit 1 is low.
+   The sweep writes every entry STABLE, epoch 0, counts 0, with the pattern's
+   owner. It takes 256 operations in each bank (about 520 cycles);
+3. or, instead of the sweep, copies the partner's entries through DIR_ADDR,
+   DIR_DATA and DIR_CMD 2;
+4. writes the thresholds and timeouts, and sets CTRL.ENABLE.
+
+An operation on an INVALID entry completes with an error. A controller that is
+reset alone loses its directory, its fences and its outstanding operations.
+Its partner's WR_FWD and RD_REQ messages towards it then complete at the
+partner by their timeouts, with errors, and firmware copies the partner's
+entries back before setting the enable.
+
+Operation
+---------
+
+Host commands
+~~~~~~~~~~~~~
+
+A host command must lie within one line: addr[3:0] plus beats must not
+pass 16. A command that does, or has a reserved op, is not acted on and
+completes with an error (a write still takes its data beats). A write's data
+beats are sent on the write data channel in the order of the write commands,
+and host_wdata_last must be high on the last beat of each write. Beats may
+arrive with the command or later.
+
+=============  =============  ===============================================
+Command        Extent state   Action
+=============  =============  ===============================================
+write          OWNED          inflight + 1; DRAM write with awid = extent[5:0];
+                              write response after B
+write          REMOTE         fwd_count + 1; WR_FWD to the partner; write
+                              response after WR_ACK. When the count reaches
+                              MIGRATE_THRESHOLD and MIGRATE_ENABLE is set, a
+                              pull of the extent starts
+read           OWNED          DRAM read; read data from R
+read           REMOTE         transfer-buffer slot reserved; RD_REQ; read data
+                              from RD_DATA
+read, write    transfer state fenced: appended to the extent's fence list and
+                              released in order (see Transfers)
+read, write    INVALID, or    error response, nothing changes
+               uncorrectable
+=============  =============  ===============================================
+
+The engine accepts a new host command every cycle when the commands go to
+different banks. One bank accepts one operation every two cycles. The engine
+holds at most HOST_WRITE_LIMIT (192) host writes without their response, and
+lowers host_cmd_ready when a write would pass it. This keeps every inflight
+count at 192 plus 8 forwarded writes or less, below its maximum of 255.
+
+Every command gets exactly one response: a write one beat on host_wresp, a
+read its beats on host_rdata with host_rdata_last on the last one. The beats
+of one read are consecutive on host_rdata. Responses of different commands
+may come in any order. A read that fails returns one beat with
+host_rdata_err and host_rdata_last high and zero data.
+
+From the cycle in which host_cmd_valid and host_cmd_ready are both high
+(cycle 0), the first beat of the resulting DRAM write (dram_wvalid), or the
+header flit of the resulting WR_FWD (link_tx_valid), or the resulting DRAM
+read address or RD_REQ, is at the pins by cycle 10 at the latest, when the
+command meets no bank conflict, fence or back-pressure.
+
+Ordering of requests that meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ======================================
+Case                                   Outcome
+=====================================  ======================================
+Two host writes to one line, one host  Reach DRAM in command order (one AXI
+                                       ID); the later value stays
+Host read and host write to one line   Free: a read accepted before the
+                                       write's response returns the old or
+                                       the new data, beat by beat. A read
+                                       accepted after the write's response
+                                       returns the new data or a later one
+Host writes to one line at both        Free between the two controllers; the
+controllers                            final value is one of them
+Write or read at the non-owner         Forwarded; ordered behind every write
+                                       of that controller to the extent
+                                       issued before it
+Any operation during a transfer of     Fenced at whichever side has an open
+its extent                             entry or context, released in order
+Both controllers start transfers       Each controller pulls only extents that
+                                       it does not own, so both pull different
+                                       extents and neither waits for the other
+Partner request (REQ, WR_FWD, RD_REQ)  Parked in the open entry or context's
+on an extent with an open entry or     fence list and served when released
+context here
+=====================================  ======================================
+
+Transfers
+~~~~~~~~~
+
+Each controller has TRACKER_ENTRIES pull entries and TRACKER_ENTRIES grant
+contexts. Both controllers must be built with the same TRACKER_ENTRIES. A
+pull entry or grant context is open from its allocation until it is freed. A
+controller starts with TRACKER_ENTRIES context credits, spends one on each
+REQ and gets them back by CTX_CREDIT, so a REQ always finds a free grant
+context at the owner.
+
+======  =========================================================  ===========
+Step    Action                                                     State
+======  =========================================================  ===========
+A1      Requester A: pull entry and context credit taken; REQ(e)   PULLING
+B1      Owner B: grant context taken; waits for inflight = 0;      GRANTING
+        GNT(e)
+A2      A: owner A at epoch e + 1; INV(e + 1)                      INVALIDATING
+B2      B: owner A at epoch e + 1; waits until every DRAM read of  RELEASING
+        the extent issued before has returned its last beat;
+        writes the invalidate command; ACK(e + 1) on its B
+B3      B: releases its fenced operations in order (WR_FWD,        STABLE
+        RD_REQ to A); when the list is empty, frees the context
+        and sends CTX_CREDIT
+A3      A on ACK: releases its fenced operations in order to       RELEASING
+        DRAM
+A4      A: when the list is empty, frees the pull entry            STABLE
+======  =========================================================  ===========
+
+While an entry or context is RELEASING, new operations on its extent join
+the tail of its fence list. GNT echoes the REQ's epoch, and A writes e + 1
+itself.
+
+A pull entry that waits longer than PULL_TIMEOUT for GNT or ACK, or a grant
+context that waits longer than GRANT_TIMEOUT for INV, goes FAILED: the entry
+state is FAILED, IRQ_STATUS bit 1 or 2 is set and XFER_FAILED holds the
+extent. Its fenced operations stay fenced until firmware has rewritten the
+entry and written the extent to XFER_RESOLVE; they are then released against
+the rewritten entry. A WR_FWD without WR_ACK, or an RD_REQ without RD_DATA,
+for longer than REQUEST_TIMEOUT completes to the host with an error and sets
+IRQ_STATUS bit 3. The transfer-buffer slot of a timed-out RD_REQ stays
+reserved until its RD_DATA arrives, which is then discarded. Timers count in
+units of 64 cycles, so a timeout of T is reached after between 64T and
+64(T + 1) cycles.
+
+A partner message that the state does not expect (GNT or ACK with no pull
+entry for the extent, INV with no grant context, WR_ACK or RD_DATA with an
+unknown tag, WR_FWD or RD_REQ for an extent that is not OWNED here and has no
+open entry or context, REQ for an extent that is not OWNED here) is dropped,
+counted in CNT_PROTOCOL_ERRORS and sets IRQ_STATUS bit 4. A dropped WR_FWD or
+RD_REQ is answered by WR_ACK or RD_DATA with err set.
+
+Partner requests
+~~~~~~~~~~~~~~~~
+
+========  =============  ====================================================
+Request   Extent state   Action
+========  =============  ====================================================
+WR_FWD    OWNED          Data into a transfer-buffer slot kept for WR_FWD;
+                         inflight + 1; DRAM write; WR_ACK after B
+RD_REQ    OWNED          Response credits for the whole RD_DATA reserved;
+                         DRAM read; RD_DATA straight from R
+REQ       OWNED          Grant (step B1)
+any       open entry or  Parked (fenced) and served when released
+          context
+========  =============  ====================================================
+
+Errors
+------
+
+============================================  ===============================
+Cause                                         Response
+============================================  ===============================
+Reserved op, or a command that crosses a      err on the response, nothing
+line                                          changes
+INVALID or uncorrectable entry                err on the response, nothing
+                                              changes
+DRAM response other than OKAY                 err on the response
+WR_ACK or RD_DATA with err                    err on the host response
+REQUEST_TIMEOUT reached                       err on the host response
+============================================  ===============================
