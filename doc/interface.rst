@@ -64,14 +64,15 @@ DRAM cache port
 ~~~~~~~~~~~~~~~
 
 The DRAM cache port is an AXI4 master with 6-bit IDs, 34-bit byte addresses
-and 256-bit data. It has the signals dram_awvalid, dram_awready, dram_awid,
-dram_awaddr, dram_awlen, dram_awsize, dram_awburst, dram_awlock,
-dram_awcache, dram_awprot and dram_awqos; dram_wvalid, dram_wready,
-dram_wdata, dram_wstrb and dram_wlast; dram_bvalid, dram_bready, dram_bid and
-dram_bresp; the read address channel with the same fields as the write
-address channel (dram_ar...); and dram_rvalid, dram_rready, dram_rid,
-dram_rdata, dram_rresp and dram_rlast. Widths are those of AXI4 with these
-parameters (awlen 8, awsize 3, awburst 2, awcache 4, awprot 3, awqos 4).
+and 256-bit data. The write address channel has the signals dram_awvalid,
+dram_awready, dram_awid, dram_awaddr, dram_awlen, dram_awsize, dram_awburst,
+dram_awlock, dram_awcache, dram_awprot and dram_awqos, and the read address
+channel has the same fields (dram_ar...). The write data channel has
+dram_wvalid, dram_wready, dram_wdata, dram_wstrb and dram_wlast, the write
+response channel dram_bvalid, dram_bready, dram_bid and dram_bresp, and the
+read data channel dram_rvalid, dram_rready, dram_rid, dram_rdata, dram_rresp
+and dram_rlast. Widths are those of AXI4 with these parameters (awlen 8,
+awsize 3, awburst 2, awcache 4, awprot 3, awqos 4).
 
 ================  ===========================================================
 Field             Value driven by the engine
@@ -86,8 +87,8 @@ awprot, arprot    3'b000
 awqos, arqos      0
 wstrb             All ones
 awid              Extent bits [5:0] of the write's extent
-arid              Index of the read in the engine's read table (0 to 63);
-                  no two outstanding reads share an ID
+arid              Index of the read in the engine's read table (0 to 63).
+                  No two outstanding reads share an ID.
 ================  ===========================================================
 
 Write data is sent in the order of the write addresses. The engine does not
@@ -110,7 +111,7 @@ Field        Value
 awaddr       {1'b1, 15'b0, extent[12:0], 5'b0}
 awlen        0
 awid         extent[5:0]
-wdata[31:0]  {8'h01, 11'b0, extent[12:0]}; wdata[255:32] is zero
+wdata[31:0]  {8'h01, 11'b0, extent[12:0]}, with wdata[255:32] zero
 ===========  =================================================================
 
 The cache memory controller writes back every dirty line of the extent to the
@@ -144,41 +145,45 @@ returns its 32 receive credits of each channel after the enable bit
 (CTRL.ENABLE) is set, one pulse a cycle on each channel. The link layer
 between the two controllers delivers each channel in order and exactly once.
 It does not order the two channels against each other. When one controller is
-reset, the link layer discards the flits in flight towards it and resets the
-partner's transmit credit counter for that direction to zero, so that the
-credits returned after the enable are the only ones.
+reset, the link layer discards the flits in flight towards it. The link
+layer counts the flits and credits of each direction, so it knows how many
+credits the partner is owed. After the reset it forwards the credits that the
+reset controller returns only up to that number, so that the partner's
+transmit credit counter never exceeds 32.
 
 A message is one header flit, followed on the same channel by its data flits
 where the message carries data. The engine sends the flits of one message in
 consecutive cycles. The header flit holds these fields, and bits [255:61] are
 zero:
 
-========  ======  ============================================================
-Bits      Field   Meaning
-========  ======  ============================================================
-[3:0]     kind    Message type (table below)
-[16:4]    extent  Extent number
-[24:17]   epoch   Epoch of the transfer (REQ, GNT, INV, ACK)
-[32:25]   tag     Sender's handle, echoed by the response (WR_FWD, RD_REQ)
-[47:33]   offset  Beat offset of the first beat within the extent
-[51:48]   beats   Number of beats minus one
-[52]      err     The request failed (WR_ACK, RD_DATA)
-[60:53]   credits Number of grant contexts freed (CTX_CREDIT)
-========  ======  ============================================================
+========  =======  ===========================================================
+Bits      Field    Meaning
+========  =======  ===========================================================
+[3:0]     kind     Message type (table below)
+[16:4]    extent   Extent number
+[24:17]   epoch    Epoch of the transfer (REQ, GNT, INV, ACK)
+[32:25]   tag      Sender's handle, echoed by the response (WR_FWD, RD_REQ)
+[47:33]   offset   Beat offset of the first beat within the extent
+[51:48]   beats    Number of beats minus one
+[52]      err      The request failed (WR_ACK, RD_DATA)
+[60:53]   credits  Number of grant contexts freed (CTX_CREDIT)
+========  =======  ===========================================================
 
-==========  ====  =======  ==================================================
-Message     kind  Channel  Function
-==========  ====  =======  ==================================================
-REQ         1     request  Ask the owner for ownership of an extent at epoch
-GNT         2     response Grant, echoing the REQ's epoch
-INV         3     request  New owner has committed at epoch + 1
-ACK         4     response Old owner has invalidated its cache
-WR_FWD      5     request  Write forwarded to the owner; beats + 1 data flits
-WR_ACK      6     response Forwarded write done at the owner
-RD_REQ      7     request  Read of the owner's data
-RD_DATA     8     response Read data; beats + 1 data flits, none if err
-CTX_CREDIT  9     response Grant contexts freed at the sender
-==========  ====  =======  ==================================================
+==========  ====  ========  =================================================
+Message     kind  Channel   Function
+==========  ====  ========  =================================================
+REQ         1     request   Ask the owner for ownership of an extent at epoch
+GNT         2     response  Grant, echoing the REQ's epoch
+INV         3     request   New owner has committed at epoch + 1
+ACK         4     response  Old owner has invalidated its cache
+WR_FWD      5     request   Write forwarded to the owner, with beats + 1 data
+                            flits
+WR_ACK      6     response  Forwarded write done at the owner
+RD_REQ      7     request   Read of the owner's data
+RD_DATA     8     response  Read data, with beats + 1 data flits, or none if
+                            err is set
+CTX_CREDIT  9     response  Grant contexts freed at the sender
+==========  ====  ========  =================================================
 
 A controller keeps at most FWD_LIMIT (8) WR_FWD messages without their
 WR_ACK, and at most 24 RD_REQ messages without their RD_DATA. WR_FWD and
@@ -260,6 +265,9 @@ Address      Register                 Type  Fields
 0x094        XFER_RESOLVE             WO    [12:0] extent: release the fenced
                                             operations of its failed entry or
                                             context and free it
+0x098        PARTNER_RESET            WO    Write 1 after the partner
+                                            controller was reset alone (see
+                                            Reset and initialization)
 ===========  =======================  ====  ====================================
 
 Counters are 32 bits and wrap. They are cleared by rst_n only.
@@ -276,10 +284,9 @@ for i from 1 to 31. Positions 1, 2, 4, 8 and 16 are check bits, each the
 even parity of the positions whose index has that bit set. The other 26
 positions, in ascending order, hold data bits 0 to 25. Bit 0 is the even
 parity of bits 1 to 31. An entry whose syndrome is zero and whose overall
-parity holds is clean. A non-zero syndrome with failed overall parity is a
-single-bit error at the syndrome's position (bit 0 when the syndrome is zero)
-and is corrected. A non-zero syndrome with holding overall parity, or a
-syndrome above 31, is uncorrectable.
+parity holds is clean. A failed overall parity is a single-bit error at the
+syndrome's position, or at bit 0 when the syndrome is zero, and is corrected.
+A non-zero syndrome with holding overall parity is uncorrectable.
 
 ========  ==========  ========================================================
 Data      Field       Meaning
@@ -307,42 +314,53 @@ Reset and initialization
 ------------------------
 
 rst_n resets the whole block, the registers included. csr_aresetn resets
-only the AXI4-Lite interface: it drops a transfer in progress and keeps every
+only the AXI4-Lite interface. It drops a transfer in progress and keeps every
 register's value. Both are asynchronous at the pins and are synchronized by
 two-stage synchronizers, so each takes effect inside the block two clock
 edges after it is asserted and ends two edges after it is released.
 
-==========  ==================  =========================================
-Reset       Minimum low time    Clock that must run during it
-==========  ==================  =========================================
-rst_n       16 core_clk cycles  core_clk
-csr_aresetn 8 core_clk cycles   core_clk (cfg_clk is derived from it)
-==========  ==================  =========================================
+===========  ==================  ========================================
+Reset        Minimum low time    Clock that must run during it
+===========  ==================  ========================================
+rst_n        16 core_clk cycles  core_clk
+csr_aresetn  8 core_clk cycles   core_clk (cfg_clk is derived from it)
+===========  ==================  ========================================
 
 No port accepts a transfer while the logic behind it is in reset. During
 rst_n and until CTRL.ENABLE is set, host_cmd_ready and host_wdata_ready are
 low, link_rx_credit is zero, link_tx_valid is low and every DRAM valid is
 low. During rst_n or csr_aresetn, csr_awready, csr_wready and csr_arready are
 low, and csr_bvalid and csr_rvalid are low. A CSR write whose address and
-data have both been accepted before csr_aresetn is asserted takes effect; its
-response is dropped. A CSR write with only one of the two accepted is
+data have both been accepted before csr_aresetn is asserted takes effect, but
+its response is dropped. A CSR write with only one of the two accepted is
 dropped.
 
-After rst_n every directory entry is INVALID and CTRL is zero. Firmware then:
+After rst_n CTRL is zero and the directory content is undefined, because the
+macros are not reset. The engine accepts no host command and no partner
+request until CTRL.ENABLE is set, so firmware must write every entry first.
+An uncorrectable entry met while the directory is filled sets ECC_STATUS and
+IRQ_STATUS, which firmware clears before it sets the enable. Firmware
+takes these steps:
 
-1. writes CTRL.CONTROLLER_ID (0 on one controller and 1 on the other);
-2. writes INIT_PATTERN and INIT_START, and waits until STATUS bit 1 is low.
-   The sweep writes every entry STABLE, epoch 0, counts 0, with the pattern's
-   owner. It takes 256 operations in each bank (about 520 cycles);
-3. or, instead of the sweep, copies the partner's entries through DIR_ADDR,
-   DIR_DATA and DIR_CMD 2;
-4. writes the thresholds and timeouts, and sets CTRL.ENABLE.
+1. It writes CTRL.CONTROLLER_ID, 0 on one controller and 1 on the other.
+2. It fills the directory, either by the sweep or by a copy of the partner's
+   entries. For the sweep it writes INIT_PATTERN and INIT_START and waits
+   until STATUS bit 1 is low. The sweep writes every entry STABLE, with
+   epoch 0, counts 0 and the pattern's owner, and takes 256 operations in each
+   bank (about 520 cycles). For the copy it writes each of the partner's
+   entries through DIR_ADDR, DIR_DATA and DIR_CMD 2.
+3. It writes the thresholds and timeouts, and sets CTRL.ENABLE.
 
 An operation on an INVALID entry completes with an error. A controller that is
 reset alone loses its directory, its fences and its outstanding operations.
 Its partner's WR_FWD and RD_REQ messages towards it then complete at the
 partner by their timeouts, with errors, and firmware copies the partner's
-entries back before setting the enable.
+entries back before setting the enable. Firmware then writes PARTNER_RESET at
+the partner that was not reset. It frees the transfer-buffer slots and
+WR_FWD table entries held for timed-out requests whose responses can no
+longer come, sets the context credits back to TRACKER_ENTRIES, and marks
+every open pull entry and grant context FAILED, to be resolved through
+XFER_RESOLVE.
 
 Operation
 ---------
@@ -350,36 +368,38 @@ Operation
 Host commands
 ~~~~~~~~~~~~~
 
-A host command must lie within one line: addr[3:0] plus beats must not
-pass 16. A command that does, or has a reserved op, is not acted on and
-completes with an error (a write still takes its data beats). A write's data
-beats are sent on the write data channel in the order of the write commands,
-and host_wdata_last must be high on the last beat of each write. Beats may
-arrive with the command or later.
+A host command must lie within one line, so addr[3:0] plus the number of
+beats (host_cmd_beats + 1) must not pass 16. A command that does, or has a
+reserved op, is not acted on and completes with an error (a write still takes
+its data beats). A write's data beats are sent on the write data channel in
+the order of the write commands, and host_wdata_last must be high on the last
+beat of each write. Beats may arrive with the command or later.
 
-=============  =============  ===============================================
-Command        Extent state   Action
-=============  =============  ===============================================
-write          OWNED          inflight + 1; DRAM write with awid = extent[5:0];
-                              write response after B
-write          REMOTE         fwd_count + 1; WR_FWD to the partner; write
-                              response after WR_ACK. When the count reaches
-                              MIGRATE_THRESHOLD and MIGRATE_ENABLE is set, a
-                              pull of the extent starts
-read           OWNED          DRAM read; read data from R
-read           REMOTE         transfer-buffer slot reserved; RD_REQ; read data
-                              from RD_DATA
-read, write    transfer state fenced: appended to the extent's fence list and
-                              released in order (see Transfers)
-read, write    INVALID, or    error response, nothing changes
+=============  ==============  ==============================================
+Command        Extent state    Action
+=============  ==============  ==============================================
+write          OWNED           inflight + 1, DRAM write with
+                               awid = extent[5:0], write response after B
+write          REMOTE          fwd_count + 1, WR_FWD to the partner, write
+                               response after WR_ACK. When the count reaches
+                               MIGRATE_THRESHOLD and MIGRATE_ENABLE is set, a
+                               pull of the extent starts
+read           OWNED           DRAM read, read data from R
+read           REMOTE          Transfer-buffer slot reserved, RD_REQ, read
+                               data from RD_DATA
+read, write    transfer state  Fenced, which appends it to the extent's fence
+                               list, and released in order (see Transfers)
+read, write    INVALID, or     Error response, nothing changes
                uncorrectable
-=============  =============  ===============================================
+=============  ==============  ==============================================
 
 The engine accepts a new host command every cycle when the commands go to
 different banks. One bank accepts one operation every two cycles. The engine
-holds at most HOST_WRITE_LIMIT (192) host writes without their response, and
-lowers host_cmd_ready when a write would pass it. This keeps every inflight
-count at 192 plus 8 forwarded writes or less, below its maximum of 255.
+holds at most HOST_WRITE_LIMIT (240) host writes without their response. It
+lowers host_cmd_ready once that many are outstanding, for reads too, because
+host_cmd_ready is a register and cannot depend on the waiting command's op.
+This keeps every inflight count at 240 plus 8 forwarded writes or less,
+below its maximum of 255.
 
 Every command gets exactly one response: a write one beat on host_wresp, a
 read its beats on host_rdata with host_rdata_last on the last one. The beats
@@ -391,7 +411,8 @@ From the cycle in which host_cmd_valid and host_cmd_ready are both high
 (cycle 0), the first beat of the resulting DRAM write (dram_wvalid), or the
 header flit of the resulting WR_FWD (link_tx_valid), or the resulting DRAM
 read address or RD_REQ, is at the pins by cycle 10 at the latest, when the
-command meets no bank conflict, fence or back-pressure.
+command meets no bank conflict, fence or back-pressure, and a write's first
+data beat arrives with its command.
 
 Ordering of requests that meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -408,9 +429,12 @@ Host read and host write to one line   Free: a read accepted before the
                                        returns the new data or a later one
 Host writes to one line at both        Free between the two controllers; the
 controllers                            final value is one of them
-Write or read at the non-owner         Forwarded; ordered behind every write
+Write at the non-owner                 Forwarded; ordered behind every write
                                        of that controller to the extent
                                        issued before it
+Read at the non-owner                  Forwarded; the same rule as a read and
+                                       a write at the owner (free until the
+                                       write's response)
 Any operation during a transfer of     Fenced at whichever side has an open
 its extent                             entry or context, released in order
 Both controllers start transfers       Each controller pulls only extents that
@@ -454,22 +478,23 @@ the tail of its fence list. GNT echoes the REQ's epoch, and A writes e + 1
 itself.
 
 A pull entry that waits longer than PULL_TIMEOUT for GNT or ACK, or a grant
-context that waits longer than GRANT_TIMEOUT for INV, goes FAILED: the entry
+context that waits longer than GRANT_TIMEOUT for INV, goes FAILED. The entry
 state is FAILED, IRQ_STATUS bit 1 or 2 is set and XFER_FAILED holds the
 extent. Its fenced operations stay fenced until firmware has rewritten the
-entry and written the extent to XFER_RESOLVE; they are then released against
+entry and written the extent to XFER_RESOLVE. They are then released against
 the rewritten entry. A WR_FWD without WR_ACK, or an RD_REQ without RD_DATA,
 for longer than REQUEST_TIMEOUT completes to the host with an error and sets
 IRQ_STATUS bit 3. The transfer-buffer slot of a timed-out RD_REQ stays
-reserved until its RD_DATA arrives, which is then discarded. Timers count in
+reserved until its RD_DATA arrives, which is then discarded. A timed-out
+WR_FWD likewise counts against FWD_LIMIT until its WR_ACK arrives. Timers count in
 units of 64 cycles, so a timeout of T is reached after between 64T and
 64(T + 1) cycles.
 
 A partner message that the state does not expect (GNT or ACK with no pull
 entry for the extent, INV with no grant context, WR_ACK or RD_DATA with an
-unknown tag, WR_FWD or RD_REQ for an extent that is not OWNED here and has no
-open entry or context, REQ for an extent that is not OWNED here) is dropped,
-counted in CNT_PROTOCOL_ERRORS and sets IRQ_STATUS bit 4. A dropped WR_FWD or
+unknown tag, WR_FWD, RD_REQ or REQ for an extent that is not OWNED here and
+has no open entry or context) is dropped, counted in CNT_PROTOCOL_ERRORS and
+sets IRQ_STATUS bit 4. A dropped WR_FWD or
 RD_REQ is answered by WR_ACK or RD_DATA with err set.
 
 Partner requests

@@ -1,0 +1,857 @@
+Specification
+=============
+
+Muskie-OTE is the ownership-transfer cache engine of one controller in a
+dual-controller storage array. The two controllers are joined by a dedicated
+link, and either of them accepts host writes to any volume. The engine keeps a
+directory of 8,192 extents of 1 MiB that records which controller owns each
+extent. A write to an extent owned here goes to the local DRAM cache, and a
+write to a remote extent is forwarded to its owner. When one controller has
+forwarded enough writes to an extent, it pulls the ownership across with a
+request, grant, invalidate and acknowledge exchange, so the rate of transfers
+is bounded by that round trip.
+
+The block is implemented flat in ASAP7 at 900 MHz, with 20 fakeram_256x128
+macros and about 50,000 standard cells. What is seen at the ports and
+registers is given in the Interface specification. The Muskie-OTE
+requirements take precedence over this document wherever the two differ.
+
+Units
+-----
+
+Each unit is one module in its own file. Macros, clock gates and synchronizers
+are instantiated only through the wrappers ote_sram_256x128, ote_clock_gate
+and ote_sync. The flow finds the macros by the instance paths below, so the
+instance names must be kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 42 8 10
+
+   * - Module
+     - Instance
+     - Function
+     - Macros
+     - Cells (estimate)
+   * - ote_host_port
+     - u_host_port
+     - Command, write data, read data and write response channels, registered
+       at the pins with skid buffers
+     - 0
+     - 3,500
+   * - ote_cmd_router
+     - u_router
+     - Command decode, bank select, staging allocation, HOST_WRITE_LIMIT
+       count, arbitration of host, engine and completion operations into the
+       bank queues
+     - 0
+     - 2,500
+   * - ote_dir_bank
+     - g_dir_bank[0..7].u_bank
+     - Read-modify-write pipeline of one directory bank, SEC-DED decode and
+       encode (ote_secded), update bypass
+     - 1 each
+     - 1,800 each
+   * - ote_dispatcher
+     - u_dispatcher
+     - Routes bank decisions to the DRAM master and the transfer engine, merges
+       host read data and write responses
+     - 0
+     - counted with ote_cmd_router
+   * - ote_xfer_engine
+     - u_xfer
+     - REQ, GNT, INV and ACK handling, TRACKER_ENTRIES pull entries and grant
+       contexts, fence lists, parked partner requests, WR_FWD and RD_REQ
+       tables, in-order release, timeouts
+     - 0
+     - 10,000
+   * - ote_staging_buffer
+     - u_staging
+     - 1,024 beats in 4 banks of two macros, 4-beat granules, crossbar to the
+       host, DRAM and link ports
+     - 8
+     - 7,000
+   * - ote_transfer_buffer
+     - u_transfer
+     - 512 beats in 2 banks of two macros for lines received from the partner
+     - 4
+     - 3,000
+   * - ote_dram_master
+     - u_dram
+     - AXI4 master with a 64-entry write table and a 64-entry read table
+     - 0
+     - 4,000
+   * - ote_link_port
+     - u_link
+     - Flit framing, two virtual channels with their own credits
+     - 0
+     - 3,500
+   * - ote_csr
+     - u_csr
+     - AXI4-Lite slave on cfg_clk, registers, counters, directory access for
+       firmware
+     - 0
+     - 3,000
+   * - ote_clock_reset
+     - u_clock_reset
+     - cfg_clk gate (u_cfg_clock_gate), csr_phase, reset synchronizers
+     - 0
+     - 100
+
+The estimates add up to 51,000 cells. The size parameter TRACKER_ENTRIES sets
+the number of pull entries and of grant contexts, and therefore the number of
+concurrent transfers. It is planned at 32 and accepted from 24 to 48. Both
+controllers of an array must be built with the same value. Synthesis counts
+the real cell figure, and TRACKER_ENTRIES is then set within that range to
+come nearest to 50,000 cells. The synthesized cell count and the final choice
+of TRACKER_ENTRIES will be entered here when synthesis has run.
+
+Throughput
+----------
+
+The Muskie-OTE requirements (Function) ask for a new host command every cycle
+across banks, one read-modify-write per bank every two cycles, and one 256-bit
+beat per cycle on each wide port. One beat per cycle is
+256 bits × 900 MHz = 230.4 Gbit/s, or 28.8 GB/s, in each direction of the
+host, DRAM and link ports.
+
+A bank accepts one operation every two cycles, so the eight banks together
+accept four operations per cycle. A host command costs one bank operation, and
+every DRAM write response costs one more (OP_WRITE_DONE, which decrements the
+in-flight count). A stream of writes at one command per cycle therefore needs
+two operations per cycle, half of the capacity of the banks when its extents
+spread over all of them. The other half is left for engine operations, partner
+requests and their completions. Commands that follow each other into one bank
+proceed at that bank's rate of one per two cycles, which is a bank conflict in
+the sense of the latency limit.
+
+Directory
+---------
+
+Mapping and entries
+~~~~~~~~~~~~~~~~~~~
+
+Extent bits [2:0] select the bank, bits [4:3] the entry within the 128-bit
+word and bits [12:5] the word, so consecutive extents fall in consecutive
+banks. Each entry is a (32,26) SEC-DED codeword whose 26 data bits hold the
+owner (1 bit), the state (3), the epoch (8), the in-flight write count (8) and
+the forwarded-write count (6). The bit positions and the code are given in the
+Interface specification (Directory). At the owner the in-flight count holds
+the DRAM writes issued and not yet answered, and a grant waits for it to reach
+zero. At the non-owner the forwarded-write count is compared against
+MIGRATE_THRESHOLD. The epoch counts the completed transfers of the extent
+modulo 256.
+
+Read-modify-write pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every access is a read-modify-write of one 128-bit word. A bank accepts one
+operation every two cycles, reads its macro in even cycles and writes it in
+odd cycles, so the single-port macro performs exactly one read and one write
+for each operation. The table follows two operations A and B, issued two
+cycles apart, and the first access of a third operation C. Cycle t is cycle 2
+of the latency table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 39 39
+
+   * - Cycle
+     - Macro
+     - Operation A
+     - Operation B
+   * - t
+     - read A
+     - Word address at the macro
+     -
+   * - t + 1
+     -
+     - Read data registered beside the macro
+     -
+   * - t + 2
+     - read B
+     - Four entries decoded, decision taken, word modified and encoded into
+       the write register
+     - Word address at the macro
+   * - t + 3
+     - write A
+     - Write register written to the macro, decision registered at the
+       dispatcher
+     - Read data registered beside the macro
+   * - t + 4
+     - read C
+     -
+     - Decoded through the update bypass, modified and encoded into the write
+       register
+   * - t + 5
+     - write B
+     -
+     - Write register written to the macro
+
+B is read in cycle t + 2, before A's write lands in cycle t + 3. When A and B
+address the same word, the update bypass therefore replaces the macro's read
+data with A's write register in cycle t + 4, while that register still holds
+A's result. C is read after A's write has landed, so the bypass needs to look
+back exactly one operation. The bypass compares words, not entries, because
+every write rewrites all four entries of the word.
+
+The loop from the write register through the bypass multiplexer, the decode
+of four entries, the modify logic and the encode back into the write register
+is the tightest path of the design. It is placed within one bank's logic,
+directly above the bank's macro, and is built in LVT because in RVT it misses
+the 1,111 ps period at the slow corner. It must keep about 100 ps of slack for
+the ECO, which adds an 8-bit epoch compare to this update path (a grant
+commits only when its epoch equals the entry's).
+
+Errors and initialization
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All four entries of a word are decoded on every access. A correctable entry is
+written back corrected. An uncorrectable entry is written back as its raw
+32 bits and never re-encoded, because fresh check bits would turn a corrupted
+owner into a valid one. Its extent is recorded in ECC_EXTENT and csr_irq is
+raised. A command whose own entry is uncorrectable changes nothing and
+completes with an error, so the entry stays failed until firmware rewrites it.
+
+After rst_n every entry reads INVALID, and the host port and the link stay
+closed until firmware has set the controller identity, filled the directory
+and set CTRL.ENABLE. The initialization sweep issues 256 operations to each
+bank, one per two cycles, which takes 512 cycles plus the pipeline, or about
+520 cycles.
+
+Transfer protocol
+-----------------
+
+States
+~~~~~~
+
+A controller's DRAM cache holds lines only of the extents that it owns, and
+the cache memory controller fills its misses from the array's shared backing
+store. Ownership therefore moves with an invalidate of the old owner's cache
+and no copy of data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - State
+     - Meaning
+   * - INVALID
+     - Not initialized since rst_n. Every operation completes with an error.
+   * - STABLE
+     - OWNED when the owner field equals CTRL.CONTROLLER_ID, otherwise REMOTE.
+   * - PULLING
+     - Requester. REQ sent, waiting for GNT.
+   * - GRANTING
+     - Owner. Grant context open, waiting for the in-flight count to reach
+       zero and then for INV.
+   * - INVALIDATING
+     - Requester. Ownership committed here, waiting for ACK.
+   * - RELEASING
+     - Either side. The fenced operations are being released in order.
+   * - FAILED
+     - A pull entry or grant context timed out and waits for firmware.
+
+Steps
+~~~~~
+
+Controller A pulls extent x, owned by controller B at epoch e. The bank
+operation column names the directory operation that makes the step's change in
+the requester's or owner's bank pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 54 20
+
+   * - Step
+     - Bank operation
+     - Action
+     - State after
+   * - A1
+     - OP_PULL_BEGIN
+     - A write at A raises fwd_count to MIGRATE_THRESHOLD with
+       MIGRATE_ENABLE set, and the bank flags the extent (pull_candidate).
+       When a pull entry and a context credit are free, A fences x and sends
+       REQ(x, e).
+     - PULLING
+   * - B1
+     - OP_PART_REQ
+     - B takes a grant context and fences x. When the in-flight count of x is
+       zero, B sends GNT(x, e).
+     - GRANTING
+   * - A2
+     - OP_GRANT_COMMIT
+     - A sets owner A and epoch e + 1 and sends INV(x, e + 1).
+     - INVALIDATING
+   * - B2
+     - OP_INV_APPLY
+     - B sets owner A and epoch e + 1. It waits until every earlier DRAM read
+       of x has returned its last beat, writes the invalidate command, and on
+       that command's write response sends ACK(x, e + 1).
+     - RELEASING
+   * - B3
+     - OP_CLOSE
+     - B forwards its fenced operations to A in order (WR_FWD, RD_REQ). When
+       the list is empty it frees the context and returns a credit by
+       CTX_CREDIT.
+     - STABLE (REMOTE)
+   * - A3
+     - OP_ACK_APPLY
+     - On ACK, A releases its fenced operations to DRAM in order.
+     - RELEASING
+   * - A4
+     - OP_CLOSE
+     - When the list is empty, A frees the pull entry.
+     - STABLE (OWNED)
+
+GNT echoes the epoch of the REQ and the requester writes e + 1 itself, so the
+ECO's check is a plain equality between the GNT's epoch and the entry. The
+invalidate command makes B's cache write back and drop every line of x, so a
+miss at A after the ACK reads current data from the backing store. B waits
+for its earlier reads of x because AXI4 places no order between reads and
+writes, and a read accepted before the invalidate could otherwise refill a
+line of x into B's cache after it. The DRAM master's read-busy query
+(read_busy_extent, read_busy) gives the transfer engine that condition, and
+it counts every read of the extent that is queued or outstanding in or in
+front of the DRAM master.
+
+Fences and release order
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every operation on an extent in a transfer state is appended to that extent's
+fence list. This holds for host reads and writes at either side and for
+parked partner requests. While an entry or context is RELEASING, new
+operations on its extent join the tail of its list, and the entry returns to
+STABLE only when the list is empty. Released writes to DRAM keep their order
+because every write of one extent carries AXI ID extent[5:0].
+
+The lists are built from one pool of 256 pointers (FENCE_ENTRIES), shared by
+the pull entries and the grant contexts. At most 240 host writes
+(HOST_WRITE_LIMIT) and 8 forwarded partner writes (FWD_LIMIT) can wait at one
+controller, 248 writes in all, and every one of them must be fenced without a
+stall. The pool holds them with 8 pointers to spare, and 256 is what an 8-bit
+pointer addresses. Note that a parked partner request must never wait for a
+free pointer, because the request channel would stop behind it.
+
+Virtual channels and parking
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Requests (REQ, INV, WR_FWD, RD_REQ) travel on virtual channel 0 and responses
+(GNT, ACK, WR_ACK, RD_DATA, CTX_CREDIT) on channel 1, with 32 credits each.
+The link delivers each channel in order and exactly once, but it does not
+order the two channels against each other. A REQ or WR_FWD from B can
+therefore overtake B's own ACK. A partner request that names an extent with an
+open entry or context here is parked in that entry's fence list and served
+when it is released, so the request channel keeps moving.
+
+No message on either channel may wait for a resource that only a later
+message frees. The engine keeps this rule with three reservations:
+
+- A REQ is sent only with a context credit, so it always finds a free grant
+  context at the owner.
+- A WR_FWD always finds a transfer-buffer slot at the owner (see Buffers).
+- A requester reserves a read slot before it sends RD_REQ, and an owner
+  issues the DRAM read for a partner's RD_REQ only after reserving the
+  response credits for all n + 1 flits of the n-beat RD_DATA. Every response
+  is therefore taken at once when it arrives.
+
+Context credits
+~~~~~~~~~~~~~~~
+
+Pull entries alone do not bound the grant contexts in use at the partner. A
+frees its pull entry at step A4, while B frees the context of the same
+transfer only at step B3, after forwarding its own fenced operations, which
+can take longer. A could then start a new pull and send a REQ that finds no
+free context at B, and that REQ would hold the head of B's request queue,
+with INV and WR_FWD behind it. Each controller therefore starts with
+TRACKER_ENTRIES context credits, spends one on each REQ and receives it back
+by CTX_CREDIT when the partner frees the context. The REQs in flight plus the
+open contexts at the partner never exceed TRACKER_ENTRIES, which is the
+partner's number of grant contexts. The credits field of CTX_CREDIT has
+8 bits, so several freed contexts can be returned in one message.
+
+In-flight count
+~~~~~~~~~~~~~~~
+
+The in-flight count has 8 bits and cannot pass 255. At the owner it counts the
+owner's own host writes issued to DRAM and the partner's forwarded writes. The
+router holds at most HOST_WRITE_LIMIT (240) host writes without their response
+and lowers host_cmd_ready before a further write could pass that figure. The
+partner keeps at most FWD_LIMIT (8) WR_FWD messages without WR_ACK, and the
+owner sends WR_ACK only after the DRAM write response. A count therefore stays
+at 240 + 8 = 248 or less, 7 below its maximum.
+
+Timeouts and failures
+~~~~~~~~~~~~~~~~~~~~~
+
+PULL_TIMEOUT, GRANT_TIMEOUT and REQUEST_TIMEOUT count in units of 64 cycles.
+The largest setting of 65,535 is reached after about 4.19 million cycles
+(4.66 ms at 900 MHz).
+
+A pull entry that waits too long for GNT or ACK, or a grant context that waits
+too long for INV, goes FAILED, sets its IRQ_STATUS bit and is counted. Its fenced
+operations stay fenced until firmware has rewritten the entry and written the
+extent to XFER_RESOLVE, because neither side alone can know whether the other
+has committed.
+
+A WR_FWD or RD_REQ that reaches REQUEST_TIMEOUT completes to the host with an
+error. The read slot of a timed-out RD_REQ stays reserved until the late
+RD_DATA arrives and is discarded, because the slot number is the RD_DATA's tag
+and a reused slot would take another read's data. A timed-out WR_FWD keeps its
+place in the FWD_LIMIT count until its WR_ACK arrives, for the same reason, as
+the owner still holds a WR_FWD slot for it.
+
+Buffers
+-------
+
+Staging buffer
+~~~~~~~~~~~~~~
+
+The staging buffer holds host write data until it leaves for DRAM or for the
+link, and so holds fenced and forwarded writes as well. It has 1,024 beats
+(32 KiB) in 4 banks, each bank two macros side by side for 256 bits. The beats
+are allocated in 256 granules of 4 beats, tracked by a free map. Granule g is
+word g in all four banks, and the granules of one write are chained by a
+next-granule pointer in write-command order. A valid bit for each stored beat
+lets write data arrive after its command.
+
+The start bank of each write follows the host write stream's running beat
+count modulo 4, and beat b of a write is stored in bank (start + b) mod 4,
+granule b / 4 of its chain. Single-beat writes at one per cycle therefore
+rotate over the four banks. The DRAM read of a beat is issued about six
+cycles after the beat arrives (cycles 0 and 6 of the latency table). A stream
+at full rate is then writing bank (start + 6) mod 4, two banks away, so the
+two never meet. The
+three streams (host write data in, DRAM write data out and link data out) need
+three of the four bank accesses per cycle. A read that meets a write in the
+same bank waits one cycle, and the latency table allows for that slip.
+
+A 16-beat write takes 4 granules, and the router allocates a write only while
+at least 4 granules are free. The 240 single-beat writes that HOST_WRITE_LIMIT
+admits take 240 of the 256 granules.
+
+Transfer buffer
+~~~~~~~~~~~~~~~
+
+The transfer buffer holds 32 slots of 16 beats, 512 beats (16 KiB) in all, in
+two banks of two macros. Beat b of a slot is stored in bank b mod 2. The buffer
+takes only lines received from the link, which are RD_DATA for host reads and
+WR_FWD data for DRAM writes. One link write and one read-out per cycle use
+exactly its two bank accesses. The link write never waits, and a read-out that
+meets it in one bank slips a cycle. Lines read from DRAM for the partner go
+straight to the link, because their response credits are reserved before the
+DRAM read is issued.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Slots
+     - Allocated by
+     - Use
+   * - 0 to 23
+     - transfer engine
+     - RD_DATA of this controller's RD_REQ. A slot is reserved before the
+       RD_REQ is sent, and its number is the RD_REQ's tag.
+   * - 24 to 31
+     - link receiver
+     - WR_FWD data from the partner, freed on the DRAM write response
+
+The 24 read slots equal the limit of 24 RD_REQ messages without RD_DATA. The
+8 WR_FWD slots equal FWD_LIMIT. The owner frees a WR_FWD slot before it sends
+the WR_ACK, and the partner sends a new WR_FWD only when it holds fewer than 8
+without WR_ACK, so the link receiver always finds a free slot and a WR_FWD
+never holds up the request channel. Without the split, outstanding reads could
+take every slot while the host stalls read data, and both request channels
+would stop behind the next WR_FWD.
+
+Latency
+-------
+
+Cycle 0 is the cycle in which host_cmd_valid and host_cmd_ready are both high
+at the pins. The command crosses the block twice, from the north pins to its
+directory bank at the south edge and back to the dispatcher.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Operation
+   * - 0
+     - Command and write beat 0 captured at the host pins (north-west)
+   * - 1
+     - Decode and bank select, repeater register on the way south
+   * - 2
+     - Bank queue at the bank, macro read issued
+   * - 3
+     - Read data registered beside the macro
+   * - 4
+     - Decode, decision, modify and encode registered
+   * - 5
+     - Decision registered at the dispatcher (north centre)
+   * - 6
+     - AW and link header flit registered, staging read of beat 0 issued
+   * - 7
+     - Link header flit at the pins, beat 0 registered
+   * - 8
+     - First DRAM write beat at the pins
+
+The limit of the Muskie-OTE requirements (Fixed latency) is 10 cycles from the
+command at the pins to the first beat of the resulting DRAM write or link
+message, with no bank conflict. The pipeline reaches the pins in 8 cycles,
+which leaves 2 cycles for a staging bank slip and for one more register where
+a crossing proves too long.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 42
+
+   * - Clock
+     - Source
+     - Period
+     - Definition
+   * - core_clk
+     - Port core_clk, west edge
+     - 1.111 ns
+     - Primary clock. Uncertainty 30 ps for setup and 8 ps for hold.
+   * - cfg_clk
+     - ICGx1 in u_clock_reset/u_cfg_clock_gate
+     - 2.222 ns
+     - Generated clock on the gate's output, edges 1, 2 and 5 of core_clk
+
+cfg_clk is produced by an integrated clock gate on core_clk whose enable
+register toggles every cycle. Its rising edges coincide with every other
+rising edge of core_clk, and its high phase lasts half a core_clk period, as
+the edges 1, 2 and 5 state. The divider keeps running through both resets,
+because the AXI4-Lite front is reset at cfg_clk edges. When rst_n ends, the
+divider restarts from a fixed phase, so that the phase is known in four-state
+simulation. The restart can lengthen one cfg_clk period to three core_clk
+cycles but never shortens one.
+
+The output csr_phase is a core_clk register that is high in the core_clk
+cycle that ends with a rising edge of cfg_clk. An AXI4-Lite master on core_clk
+uses it to find the edges at which it may sample and drive the csr ports.
+
+Paths between core_clk and cfg_clk are synchronous and are timed without
+exceptions. In either direction the worst case is one core_clk period. A
+one-cycle core_clk pulse into the cfg_clk logic must be held until a cfg_clk
+edge has taken it.
+
+Port budgets
+~~~~~~~~~~~~
+
+The input and output delays outside the block are shares of the delay's own
+clock period, as the Muskie-OTE requirements (I/O budgets) state. Every input
+and output is registered at the pins, so the share left inside is one
+pin-to-register path of wire and buffers, less the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 12 24 30
+
+   * - Ports
+     - Clock
+     - Share
+     - Outside the block
+     - Left inside (less 30 ps)
+   * - ``host_*``
+     - core_clk
+     - 40%
+     - 444 ps
+     - 637 ps
+   * - ``link_*``
+     - core_clk
+     - 45%
+     - 500 ps
+     - 581 ps
+   * - ``dram_*``
+     - core_clk
+     - 50%
+     - 556 ps
+     - 525 ps
+   * - ``csr_*``
+     - cfg_clk
+     - 55%
+     - 1,222 ps
+     - 970 ps
+   * - csr_phase
+     - core_clk
+     - 55%
+     - 611 ps
+     - 470 ps
+
+csr_phase is launched by core_clk and is sampled by the master at every
+core_clk edge, so its budget is taken from the core_clk period.
+
+Resets
+------
+
+rst_n resets the whole block, the registers and counters included. After it
+every directory entry is INVALID and CTRL is zero, and the host port, the link
+receiver and the DRAM port stay closed until CTRL.ENABLE is set. csr_aresetn
+resets only the AXI4-Lite interface. It drops a transfer in progress and keeps
+every register's value, while host traffic, transfers, counters and csr_irq
+carry on. Both resets are asynchronous at the pins and are synchronized by
+two-stage synchronizers (ote_sync) into synchronous resets, because no ASAP7
+scan flop has an asynchronous reset. rst_n is synchronized on core_clk and
+csr_aresetn on cfg_clk, the clock of the AXI4-Lite front.
+
+No port accepts a transfer while the logic behind it is in reset. The ready
+and valid outputs of each port are registers that the port's own synchronized
+reset clears, so a port closes at the same edge at which its logic enters
+reset. The Interface specification (Reset and initialization) lists the port
+states.
+
+The minimum low times are 16 core_clk cycles for rst_n and 8 core_clk cycles
+for csr_aresetn, with core_clk running. A reset must hold its synchronizer's
+output asserted for at least one edge at every register that it clears.
+Eight core_clk cycles are four cfg_clk periods, so the synchronized csr_aresetn
+is sampled asserted at three cfg_clk edges at least. Sixteen core_clk cycles of
+rst_n hold the core logic in reset for at least 15 core_clk edges and the
+AXI4-Lite front for at least 7 cfg_clk edges. Both lengths carry a margin over
+the single edge that a register needs, for the registered fan-out of the reset
+across the block. The testbench must apply each reset at exactly its
+minimum length, alone and together.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 18 58
+
+   * - Mode
+     - scan_en
+     - core_clk
+     - Notes
+   * - func
+     - 0
+     - 1.111 ns
+     - Main mode. cfg_clk is the generated clock above.
+   * - shift
+     - 1
+     - 10 ns
+     - Every clock gate is held open, so every register shifts on core_clk.
+       cfg_clk carries every core_clk pulse and is defined as core_clk
+       divided by one.
+
+Every clock gate, the cfg_clk gate included, has its test enable tied to
+scan_en. Scan inserts 16 chains (scan_in[15:0] to scan_out[15:0], west edge),
+stitched by location. SDFHx1 flops are swapped in by the project's own odb
+script, because scan_replace fails on ASAP7. The synchronous resets need no
+control in shift, since the scan multiplexer selects the scan input ahead of
+the reset logic.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is the area of standard cells and macros over the core area, and
+the Muskie-OTE requirements (Floorplan) fix the outline at RTL freeze from a
+starting utilization of 54%. The plan's estimate is about 9,000 µm² of
+standard cells. The 20 macros of 16.72 µm by 84 µm cover 28,090 µm².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Core area at 54%
+     - (9,000 + 28,090) / 0.54 = 68,700 µm²
+   * - At 2:1
+     - 370.6 µm by 185.3 µm
+   * - Core, rounded up
+     - 372 µm by 186 µm (69,190 µm², 53.6% with the estimate)
+   * - Logic band above the macro row
+     - 186 − 84 = 102 µm
+
+The core is rounded up so that the macro row fits its width. The row width of
+371.4 µm is also the least core width, whatever the cell area. The
+synthesized cell area replaces the estimate at RTL freeze, and the outline is
+then set again from it at 54%. If the macro channels prove too narrow at
+global route, the outline moves toward 2.2:1 at the same area.
+
+Macro row
+~~~~~~~~~
+
+All 20 macros stand upright in one row flush with the south core edge. They
+form ten pairs whose pin edges face each other across a pin channel of
+3.7 µm, so the row is 20 × 16.72 µm + 10 × 3.7 µm = 371.4 µm wide and leaves
+0.3 µm at each end of the core. Each buffer lies below the ports that it
+serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 25 30
+
+   * - Macros
+     - Pairs
+     - x range (µm)
+     - Ports above
+   * - Directory banks 0 to 7
+     - 4
+     - 0.3 to 148.9
+     - host
+   * - Staging buffer
+     - 4
+     - 148.9 to 297.4
+     - DRAM
+   * - Transfer buffer
+     - 2
+     - 297.4 to 371.7
+     - link
+
+The channels carry no cells. Macro pins escape on M4 into the channel and
+route north on M5 to M7 over the macros, which obstruct only M1 to M4.
+
+Pins
+~~~~
+
+The north edge carries the host, DRAM and link ports, which are 1,804 pins in
+the port list of muskie_ote (host 582, DRAM 702, link 520). They run west to
+east in the order host, DRAM, link, in the order of the port list within each
+group and with bits ascending, and alternate between M5 and M7. Each layer
+then carries 902 pins at a pitch of 372 µm / 902 = 0.41 µm, which is 8.6 M5
+tracks (0.048 µm) or 6.4 M7 tracks (0.064 µm). The Muskie-OTE requirements'
+figure of about 1,900 pins would give 0.39 µm. The west edge carries the
+AXI4-Lite ports (114 pins), core_clk, rst_n, csr_aresetn, scan_en and the
+scan chains (36 pins). The Interface specification fixes the ports, and the
+integration notes give the pin order as handed off.
+
+Logic
+~~~~~
+
+All logic lies in the 102 µm band above the macro row. The north third of the
+core, about 62 µm, holds the port registers and the staging crossbar under the
+pins that they serve. The 40 µm between it and the macro row holds the bank
+pipelines directly above their macro pairs, the command router and dispatcher
+at the centre, the transfer engine east of centre, and the CSR block and the
+clock and reset logic at the west edge. SLVT cells may make up at most 28% of
+the cells.
+
+Spare cells are placed after global placement beside every directory bank's
+update logic and beside the CSR block, where the ECO adds logic.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layers
+     - Use
+   * - M1, M2
+     - Standard-cell rails
+   * - M5, M6
+     - Straps over the logic band
+   * - M7
+     - Straps at 16 µm or less per rail over the macro row, sparser over the
+       logic band
+   * - M8, M9
+     - Straps that stand for the chip grid, M8 at 25 µm or less over the
+       macro row. The supply sources lie on M9.
+
+Signals use M1 to M7. The macros draw 20 × 3 mW = 60 mW at full access rate
+(the Muskie-OTE requirements' estimate). Over the row's area of
+371.4 µm × 84 µm = 0.0312 mm² that is 1.92 W/mm², or 86 mA at 0.70 V. The
+macros block M1 to M4, so this current reaches them through M7 alone.
+
+Static IR drop must stay within 3% of the supply on each rail. The sign-off
+command judges it at the typical corner unless configured otherwise, where the
+PDK's supply is 0.70 V, so the judged budget is 21.0 mV. At the slow corner
+the supply is 0.63 V and the same 3% is 18.9 mV. The grid is sized for 18.9
+mV, so that the limit holds at either corner. Finding R9 of the Design review
+gives about 25 mV at one 0.544 µm M7 strap every 40 µm. The drop along a strap
+grows with the current that it collects, which is proportional to the strap
+pitch, so the pitch of 16 µm gives about 25 mV × 16 / 40 = 10 mV from M7 at
+the same M8 spacing. This is an estimate from that case, not a run. The early
+grid analysis at floorplan and the ir check of the first full run replace it.
+The drop is judged with sources on M9 at the bump pattern of the grid script,
+with pad-sized source areas, never with a source on every strap.
+
+Macro clock
+~~~~~~~~~~~
+
+The macros need 50 ps of hold at their inputs, or 58 ps with the hold
+uncertainty, while their read and write paths have several hundred
+picoseconds of setup slack. Their clock pins are therefore taken from an early
+branch of the clock tree. The offset is sized at the fast corner, at least
+50 ps there, which is about 90 ps at the slow corner. The rows above the macro
+row leave room for one hold buffer on each macro input, which is
+20 × 138 = 2,760 buffers (8 address, 128 write data, write enable and chip
+enable on each macro).
+
+Sign-off targets
+----------------
+
+The locked targets are the specification's limits, held in
+signoff/muskie_ote.limits.toml. The command's own bars (coverage, mutants,
+derates, clock slew) apply as shipped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Limit
+   * - core_clk, func
+     - 1.111 ns, at the SS (0.63 V), TT (0.70 V) and FF (0.77 V) corners
+       with 5% OCV
+   * - cfg_clk, func
+     - 2.222 ns
+   * - Every clock, shift
+     - 10 ns
+   * - Clock uncertainty
+     - 8 ps hold, 30 ps setup
+   * - Port budgets
+     - host 40%, link 45%, DRAM 50%, csr 55% of the delay's clock
+   * - Port drive and load
+     - BUFx4_ASAP7_75t_R, 5 fF
+   * - Cells
+     - 100,000 at most (twice the planned 50,000)
+   * - Static IR drop
+     - 3% per rail
+   * - Routing
+     - Signals up to M7, supplies up to M9
+   * - Macro power
+     - 3 mW per fakeram_256x128
+   * - bench_host_cmd_rate_pct
+     - 100 at least
+   * - bench_bank_rmw_rate_pct
+     - 100 at least
+   * - bench_port_beat_rate_pct
+     - 100 at least
+   * - bench_max_cmd_latency_cycles
+     - 10 at most
+   * - SLVT share (own script)
+     - 28% of cells at most
+   * - Utilization (own script)
+     - 54% at RTL freeze
+
+The testbench prints the figures host_cmd_rate_pct, bank_rmw_rate_pct,
+port_beat_rate_pct and cmd_latency_cycles, which the command reports with the
+prefix ``bench_``. Its workload run streams commands and data at the stated
+rates and gives the activity for power.
+
+Protocol models
+---------------
+
+The ownership protocol and the bank pipeline are model-checked in Murphi
+(rumur) before their RTL is written, and ``make model`` runs the models outside
+CI. The models, their sizes, what they leave out and what they found are
+described in Protocol models.
+
+RTL freeze
+----------
+
+RTL freeze has not been declared. At freeze the synthesized cell area
+replaces the estimate in the outline, the outline is fixed and joins the
+sign-off limits, TRACKER_ENTRIES is chosen, and coverage joins CI.
