@@ -98,8 +98,10 @@ engine places no order between reads and writes, nor between writes of
 different IDs.
 
 The cache memory controller must return the beats of each read burst
-contiguously (read data interleaving depth of one). A response other than
-OKAY on B or R is taken as an error (see Errors).
+contiguously (read data interleaving depth of one), and must give every beat
+of a burst the same rresp. A response other than OKAY on B or R is taken as
+an error (see Errors). The engine takes the error of a partner's read from
+its first beat, because the RD_DATA header leaves before the later beats.
 
 **Command window.** A single-beat write with awaddr bit 33 set is a command to
 the cache memory controller. The engine writes exactly one command, the
@@ -152,8 +154,11 @@ reset controller returns only up to that number, so that the partner's
 transmit credit counter never exceeds 32.
 
 A message is one header flit, followed on the same channel by its data flits
-where the message carries data. The engine sends the flits of one message in
-consecutive cycles. The header flit holds these fields, and bits [255:61] are
+where the message carries data. No flit of another message of the same
+channel comes between the flits of one message. Idle cycles and flits of the
+other channel may come between them, for example while an RD_DATA waits for
+its next beat from DRAM. The engine sends a message only when it holds the
+credits for all of its flits. The header flit holds these fields, and bits [255:61] are
 zero:
 
 ========  =======  ===========================================================
@@ -372,8 +377,10 @@ A host command must lie within one line, so addr[3:0] plus the number of
 beats (host_cmd_beats + 1) must not pass 16. A command that does, or has a
 reserved op, is not acted on and completes with an error (a write still takes
 its data beats). A write's data beats are sent on the write data channel in
-the order of the write commands, and host_wdata_last must be high on the last
-beat of each write. Beats may arrive with the command or later.
+the order of the write commands. The engine counts each write's beats from its
+command. host_wdata_last marks the last beat for the fabric's own framing and
+is not read by the engine. Beats may arrive with the command or later. A
+WR_FWD leaves only once all of its data beats have arrived.
 
 =============  ==============  ==============================================
 Command        Extent state    Action

@@ -1,0 +1,56 @@
+module ote_clock_reset (
+  input  logic core_clk,
+  input  logic rst_n,
+  input  logic csr_aresetn,
+  input  logic scan_en,
+  output logic cfg_clk,
+  output logic csr_phase,
+  output logic reset,
+  output logic csr_reset
+);
+
+  logic core_reset_n_synced;
+  logic reset_delayed;
+  logic reset_release;
+  logic csr_aresetn_synced;
+
+  // core reset
+  ote_sync u_core_reset_sync (
+    .clock    (core_clk),
+    .async_in (rst_n),
+    .sync_out (core_reset_n_synced)
+  );
+
+  assign reset = ~core_reset_n_synced;
+
+  always_ff @(posedge core_clk) begin
+    reset_delayed <= reset;
+  end
+
+  assign reset_release = reset_delayed & ~reset;
+
+  // cfg_clk enable
+  // the phase runs free through reset, so cfg_clk clears its own domain at half rate. it restarts low
+  // when reset ends, which makes it known in four-state simulation and fixes cfg_clk against the
+  // reset. the restart can lengthen one cfg_clk period to three core_clk cycles, never shorten one.
+  always_ff @(posedge core_clk) begin
+    csr_phase <= ~csr_phase & ~reset_release;
+  end
+
+  ote_clock_gate u_cfg_clock_gate (
+    .clock       (core_clk),
+    .enable      (csr_phase),
+    .scan_en     (scan_en),
+    .gated_clock (cfg_clk)
+  );
+
+  // interface reset
+  ote_sync u_csr_reset_sync (
+    .clock    (cfg_clk),
+    .async_in (csr_aresetn),
+    .sync_out (csr_aresetn_synced)
+  );
+
+  assign csr_reset = reset | ~csr_aresetn_synced;
+
+endmodule

@@ -1,0 +1,616 @@
+module ote_dram_master
+  import ote_pkg::*;
+(
+  input  logic         clock,
+  input  logic         reset,
+  input  logic         enable,
+
+  // write requests
+  input  logic         write_request_valid,
+  output logic         write_request_ready,
+  input  write_kind_t  write_request_kind,
+  input  logic [27:0]  write_request_addr,
+  input  logic [3:0]   write_request_beats,
+  input  logic [7:0]   write_request_granule,
+  input  logic [1:0]   write_request_bank,
+  input  logic [4:0]   write_request_slot,
+  input  logic [7:0]   write_request_tag,
+
+  // read requests
+  input  logic         read_request_valid,
+  output logic         read_request_ready,
+  input  logic         read_request_kind,
+  input  logic [27:0]  read_request_addr,
+  input  logic [3:0]   read_request_beats,
+  input  logic [7:0]   read_request_tag,
+
+  // write completions
+  output logic         completion_valid,
+  input  logic         completion_ready,
+  output write_kind_t  completion_kind,
+  output logic [12:0]  completion_extent,
+  output logic [7:0]   completion_tag,
+  output logic         completion_err,
+
+  // host read data
+  output logic         host_read_valid,
+  input  logic         host_read_ready,
+  output logic [255:0] host_read_data,
+  output logic [7:0]   host_read_tag,
+  output logic         host_read_last,
+  output logic         host_read_err,
+
+  // partner read data
+  output logic         partner_read_valid,
+  input  logic         partner_read_ready,
+  output logic [255:0] partner_read_data,
+  output logic         partner_read_last,
+  output logic         partner_read_err,
+  output logic [7:0]   partner_read_tag,
+  output logic [3:0]   partner_read_beats,
+  output logic [12:0]  partner_read_extent,
+
+  // response credit reservation
+  output logic         reserve_valid,
+  input  logic         reserve_ready,
+  output logic [4:0]   reserve_flits,
+
+  // read-busy query
+  input  logic [12:0]  read_busy_extent,
+  output logic         read_busy,
+
+  // staging buffer
+  output logic         staging_request_valid,
+  input  logic         staging_request_ready,
+  output logic [7:0]   staging_request_granule,
+  output logic [1:0]   staging_request_bank,
+  output logic [3:0]   staging_request_beats,
+  output logic         staging_request_discard,
+  input  logic         staging_data_valid,
+  output logic         staging_data_ready,
+  input  logic [255:0] staging_data_data,
+  input  logic         staging_data_last,
+
+  // transfer buffer
+  output logic         transfer_request_valid,
+  input  logic         transfer_request_ready,
+  output logic [4:0]   transfer_request_slot,
+  output logic [3:0]   transfer_request_beats,
+  output logic         transfer_request_release,
+  input  logic         transfer_data_valid,
+  output logic         transfer_data_ready,
+  input  logic [255:0] transfer_data_data,
+  input  logic         transfer_data_last,
+
+  // dram pins
+  output logic         dram_awvalid,
+  input  logic         dram_awready,
+  output logic [5:0]   dram_awid,
+  output logic [33:0]  dram_awaddr,
+  output logic [7:0]   dram_awlen,
+  output logic [2:0]   dram_awsize,
+  output logic [1:0]   dram_awburst,
+  output logic         dram_awlock,
+  output logic [3:0]   dram_awcache,
+  output logic [2:0]   dram_awprot,
+  output logic [3:0]   dram_awqos,
+  output logic         dram_wvalid,
+  input  logic         dram_wready,
+  output logic [255:0] dram_wdata,
+  output logic [31:0]  dram_wstrb,
+  output logic         dram_wlast,
+  input  logic         dram_bvalid,
+  output logic         dram_bready,
+  input  logic [5:0]   dram_bid,
+  input  logic [1:0]   dram_bresp,
+  output logic         dram_arvalid,
+  input  logic         dram_arready,
+  output logic [5:0]   dram_arid,
+  output logic [33:0]  dram_araddr,
+  output logic [7:0]   dram_arlen,
+  output logic [2:0]   dram_arsize,
+  output logic [1:0]   dram_arburst,
+  output logic         dram_arlock,
+  output logic [3:0]   dram_arcache,
+  output logic [2:0]   dram_arprot,
+  output logic [3:0]   dram_arqos,
+  input  logic         dram_rvalid,
+  output logic         dram_rready,
+  input  logic [5:0]   dram_rid,
+  input  logic [255:0] dram_rdata,
+  input  logic [1:0]   dram_rresp,
+  input  logic         dram_rlast
+);
+
+  // write intake
+  logic         write_fire;
+  logic         write_table_fire;
+  logic [12:0]  write_extent;
+  logic         aw_in_ready;
+  logic [43:0]  aw_in_word;
+  logic [43:0]  aw_out_word;
+  logic         job_in_ready;
+  logic         job_valid;
+  logic         job_pop;
+  logic [14:0]  job_word;
+
+  // write table
+  logic [63:0]  write_free;
+  logic         write_offer_valid;
+  logic [5:0]   write_offer;
+  logic [63:0]  write_offer_mask;
+  logic         write_found;
+  logic [5:0]   write_found_index;
+  write_kind_t  write_kind [64];
+  logic [6:0]   write_extent_high [64];
+  logic [7:0]   write_tag [64];
+  logic [5:0]   write_next [64];
+  logic [5:0]   list_head [64];
+  logic [5:0]   list_tail [64];
+  logic [63:0]  list_valid;
+  logic         append_valid;
+  logic [5:0]   append_id;
+  logic [5:0]   append_index;
+
+  // write data
+  logic [3:0]   aw_ahead;
+  logic         aw_sent;
+  logic         job_open;
+  write_kind_t  job_source;
+  logic [12:0]  job_extent;
+  logic         w_in_valid;
+  logic         w_in_ready;
+  logic [255:0] w_in_data;
+  logic         w_in_last;
+  logic         w_push;
+
+  // write responses
+  logic         b_valid;
+  logic         b_pop;
+  logic [7:0]   b_word;
+  logic [5:0]   b_id;
+  logic         b_same;
+  logic [5:0]   b_index;
+  logic         retire_valid;
+  logic [5:0]   retire_id;
+  logic [5:0]   retire_index;
+  logic         retire_err;
+  logic         retire_fire;
+  logic         retire_last;
+  logic         completion_in_ready;
+  logic [1:0]   completion_kind_bits;
+
+  // read intake
+  logic [1:0]   read_count;
+  logic         read_head_valid;
+  logic [40:0]  read_entry [2];
+  logic         read_entry_valid [2];
+  logic         read_in_slot;
+  logic         read_out_slot;
+  logic [40:0]  read_head;
+  logic         read_head_partner;
+  logic         read_issue;
+  logic         read_push;
+  logic         ar_in_ready;
+  logic [43:0]  ar_in_word;
+  logic [43:0]  ar_out_word;
+
+  // read table
+  logic [63:0]  read_free;
+  logic         read_offer_valid;
+  logic [5:0]   read_offer;
+  logic [63:0]  read_offer_mask;
+  logic         read_found;
+  logic [5:0]   read_found_index;
+  logic [63:0]  read_partner;
+  logic [7:0]   read_tag [64];
+  logic [3:0]   read_beats [64];
+  logic [12:0]  read_extent [64];
+  logic [63:0]  read_match;
+
+  // read data
+  logic         r_valid;
+  logic         r_ready;
+  logic [264:0] r_word;
+  logic [5:0]   r_id;
+  logic         r_partner;
+  logic         r_err;
+  logic         r_done;
+
+  // lowest set bit, as two levels of eight so that the search stays shallow
+  function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);
+    casez (bits)
+      8'b???????1: return 3'd0;
+      8'b??????10: return 3'd1;
+      8'b?????100: return 3'd2;
+      8'b????1000: return 3'd3;
+      8'b???10000: return 3'd4;
+      8'b??100000: return 3'd5;
+      8'b?1000000: return 3'd6;
+      default:     return 3'd7;
+    endcase
+  endfunction
+
+  function automatic logic [6:0] lowest_of_64(input logic [63:0] bits);
+    logic [7:0] group_any;
+    logic [2:0] group;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = bits[g*8 +: 8] != 8'd0;
+    end
+    group = lowest_of_eight(group_any);
+    return {group_any != 8'd0, group, lowest_of_eight(bits[group*8 +: 8])};
+  endfunction
+
+  // write intake: every resource must be free so that ready never depends on the request itself
+  assign write_request_ready = enable && write_offer_valid && aw_in_ready && job_in_ready
+                               && staging_request_ready && transfer_request_ready;
+  assign write_fire          = write_request_valid && write_request_ready;
+  assign write_table_fire    = write_fire && write_request_kind != WRITE_DISCARD;
+  assign write_extent        = write_request_addr[27:15];
+
+  assign staging_request_valid    = write_request_valid && write_request_ready
+                                    && (write_request_kind == WRITE_HOST || write_request_kind == WRITE_DISCARD);
+  assign staging_request_granule  = write_request_granule;
+  assign staging_request_bank     = write_request_bank;
+  assign staging_request_beats    = write_request_beats;
+  assign staging_request_discard  = write_request_kind == WRITE_DISCARD;
+  assign transfer_request_valid   = write_request_valid && write_request_ready && write_request_kind == WRITE_PARTNER;
+  assign transfer_request_slot    = write_request_slot;
+  assign transfer_request_beats   = write_request_beats;
+  assign transfer_request_release = 1'b1;
+
+  always_comb begin
+    if (write_request_kind == WRITE_INVALIDATE) begin
+      aw_in_word = {write_extent[5:0], 1'b1, 15'd0, write_extent, 5'd0, 4'd0};
+    end else begin
+      aw_in_word = {write_extent[5:0], 1'b0, write_request_addr, 5'd0, write_request_beats};
+    end
+  end
+
+  ote_skid_buffer #(.WIDTH(44)) u_aw (
+    .clock     (clock),
+    .reset     (reset),
+    .enable    (1'b1),
+    .in_valid  (write_table_fire),
+    .in_ready  (aw_in_ready),
+    .in_data   (aw_in_word),
+    .out_valid (dram_awvalid),
+    .out_ready (dram_awready),
+    .out_data  (aw_out_word)
+  );
+
+  assign dram_awid    = aw_out_word[43:38];
+  assign dram_awaddr  = aw_out_word[37:4];
+  assign dram_awlen   = {4'd0, aw_out_word[3:0]};
+  assign dram_awsize  = 3'd5;
+  assign dram_awburst = 2'd1;
+  assign dram_awlock  = 1'b0;
+  assign dram_awcache = 4'b0011;
+  assign dram_awprot  = 3'b000;
+  assign dram_awqos   = 4'd0;
+
+  // w jobs in address order
+  ote_fifo #(.WIDTH(15), .DEPTH(4)) u_jobs (
+    .clock     (clock),
+    .reset     (reset),
+    .in_valid  (write_table_fire),
+    .in_ready  (job_in_ready),
+    .in_data   ({write_request_kind, write_extent}),
+    .out_valid (job_valid),
+    .out_ready (job_pop),
+    .out_data  (job_word)
+  );
+
+  // write table allocation: the next offer is found apart from the current one
+  assign {write_found, write_found_index} = lowest_of_64(write_free & ~write_offer_mask);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      write_free        <= '1;
+      write_offer_valid <= 1'b0;
+      write_offer       <= 6'd0;
+      write_offer_mask  <= '0;
+    end else begin
+      if (!write_offer_valid || write_table_fire) begin
+        write_offer_valid <= write_found;
+        write_offer       <= write_found_index;
+        write_offer_mask  <= write_found ? 64'd1 << write_found_index : 64'd0;
+      end
+      if (write_table_fire) begin
+        write_free[write_offer] <= 1'b0;
+      end
+      if (retire_fire) begin
+        write_free[retire_index] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (write_table_fire) begin
+      write_kind[write_offer]        <= write_request_kind;
+      write_extent_high[write_offer] <= write_extent[12:6];
+      write_tag[write_offer]         <= write_request_tag;
+    end
+  end
+
+  // per-id lists in issue order, appended one cycle after the address is queued
+  assign retire_last = retire_index == list_tail[retire_id];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      append_valid <= 1'b0;
+      list_valid   <= '0;
+    end else begin
+      append_valid <= write_table_fire;
+      if (retire_fire && retire_last) begin
+        list_valid[retire_id] <= 1'b0;
+      end
+      if (append_valid) begin
+        list_valid[append_id] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    append_id    <= write_extent[5:0];
+    append_index <= write_offer;
+    if (retire_fire) begin
+      list_head[retire_id] <= write_next[retire_index];
+    end
+    if (append_valid) begin
+      list_tail[append_id] <= append_index;
+      if (list_valid[append_id] && !(retire_fire && retire_last && retire_id == append_id)) begin
+        write_next[list_tail[append_id]] <= append_index;
+      end else begin
+        list_head[append_id] <= append_index;
+      end
+    end
+  end
+
+  // write data: a job sends only after its address has left the pins
+  assign aw_sent    = dram_awvalid && dram_awready;
+  assign job_open   = job_valid && aw_ahead != 4'd0;
+  assign job_source = write_kind_t'(job_word[14:13]);
+  assign job_extent = job_word[12:0];
+
+  always_comb begin
+    case (job_source)
+      WRITE_HOST: begin
+        w_in_valid = job_open && staging_data_valid;
+        w_in_data  = staging_data_data;
+        w_in_last  = staging_data_last;
+      end
+      WRITE_PARTNER: begin
+        w_in_valid = job_open && transfer_data_valid;
+        w_in_data  = transfer_data_data;
+        w_in_last  = transfer_data_last;
+      end
+      default: begin
+        w_in_valid = job_open;
+        w_in_data  = {224'd0, 8'h01, 11'd0, job_extent};
+        w_in_last  = 1'b1;
+      end
+    endcase
+  end
+
+  assign w_push              = w_in_valid && w_in_ready;
+  assign job_pop             = w_push && w_in_last;
+  assign staging_data_ready  = job_open && job_source == WRITE_HOST && w_in_ready;
+  assign transfer_data_ready = job_open && job_source == WRITE_PARTNER && w_in_ready;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      aw_ahead <= 4'd0;
+    end else begin
+      aw_ahead <= aw_ahead + {3'd0, aw_sent} - {3'd0, job_pop};
+    end
+  end
+
+  ote_skid_buffer #(.WIDTH(257)) u_w (
+    .clock     (clock),
+    .reset     (reset),
+    .enable    (1'b1),
+    .in_valid  (w_in_valid),
+    .in_ready  (w_in_ready),
+    .in_data   ({w_in_last, w_in_data}),
+    .out_valid (dram_wvalid),
+    .out_ready (dram_wready),
+    .out_data  ({dram_wlast, dram_wdata})
+  );
+
+  assign dram_wstrb = '1;
+
+  // write responses: the oldest write of the id retires, and a second response of the same id
+  // takes the successor of the one retiring ahead of it
+  ote_skid_buffer #(.WIDTH(8)) u_b (
+    .clock     (clock),
+    .reset     (reset),
+    .enable    (1'b1),
+    .in_valid  (dram_bvalid),
+    .in_ready  (dram_bready),
+    .in_data   ({dram_bid, dram_bresp}),
+    .out_valid (b_valid),
+    .out_ready (b_pop),
+    .out_data  (b_word)
+  );
+
+  assign b_id        = b_word[7:2];
+  assign b_same      = retire_valid && retire_id == b_id;
+  assign b_index     = b_same ? write_next[retire_index] : list_head[b_id];
+  assign retire_fire = retire_valid && completion_in_ready;
+  assign b_pop       = !retire_valid || retire_fire;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      retire_valid <= 1'b0;
+    end else if (b_pop) begin
+      retire_valid <= b_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (b_pop) begin
+      retire_id    <= b_id;
+      retire_index <= b_index;
+      retire_err   <= b_word[1:0] != 2'd0;
+    end
+  end
+
+  ote_fifo #(.WIDTH(24), .DEPTH(4)) u_completions (
+    .clock     (clock),
+    .reset     (reset),
+    .in_valid  (retire_valid),
+    .in_ready  (completion_in_ready),
+    .in_data   ({write_kind[retire_index], write_extent_high[retire_index], retire_id,
+                 write_tag[retire_index], retire_err}),
+    .out_valid (completion_valid),
+    .out_ready (completion_ready),
+    .out_data  ({completion_kind_bits, completion_extent, completion_tag, completion_err})
+  );
+
+  assign completion_kind = write_kind_t'(completion_kind_bits);
+
+  // read intake: two entries, visible to the read-busy query
+  assign read_request_ready = enable && read_count != 2'd2;
+  assign read_push          = read_request_valid && read_request_ready;
+  assign read_head_valid    = read_count != 2'd0;
+  assign read_head          = read_entry[read_out_slot];
+  assign read_head_partner  = read_head[40];
+  assign reserve_valid      = read_head_valid && read_head_partner && read_offer_valid && ar_in_ready;
+  assign reserve_flits      = {1'b0, read_head[11:8]} + 5'd2;
+  assign read_issue         = read_head_valid && read_offer_valid && ar_in_ready && (!read_head_partner || reserve_ready);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      read_count          <= 2'd0;
+      read_in_slot        <= 1'b0;
+      read_out_slot       <= 1'b0;
+      read_entry_valid[0] <= 1'b0;
+      read_entry_valid[1] <= 1'b0;
+    end else begin
+      read_count <= read_count + {1'b0, read_push} - {1'b0, read_issue};
+      if (read_push) begin
+        read_in_slot                   <= !read_in_slot;
+        read_entry_valid[read_in_slot] <= 1'b1;
+      end
+      if (read_issue) begin
+        read_out_slot                   <= !read_out_slot;
+        read_entry_valid[read_out_slot] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (read_push) begin
+      read_entry[read_in_slot] <= {read_request_kind, read_request_addr, read_request_beats, read_request_tag};
+    end
+  end
+
+  assign ar_in_word = {read_offer, 1'b0, read_head[39:12], 5'd0, read_head[11:8]};
+
+  ote_skid_buffer #(.WIDTH(44)) u_ar (
+    .clock     (clock),
+    .reset     (reset),
+    .enable    (1'b1),
+    .in_valid  (read_issue),
+    .in_ready  (ar_in_ready),
+    .in_data   (ar_in_word),
+    .out_valid (dram_arvalid),
+    .out_ready (dram_arready),
+    .out_data  (ar_out_word)
+  );
+
+  assign dram_arid    = ar_out_word[43:38];
+  assign dram_araddr  = ar_out_word[37:4];
+  assign dram_arlen   = {4'd0, ar_out_word[3:0]};
+  assign dram_arsize  = 3'd5;
+  assign dram_arburst = 2'd1;
+  assign dram_arlock  = 1'b0;
+  assign dram_arcache = 4'b0011;
+  assign dram_arprot  = 3'b000;
+  assign dram_arqos   = 4'd0;
+
+  // read table allocation
+  assign {read_found, read_found_index} = lowest_of_64(read_free & ~read_offer_mask);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      read_free        <= '1;
+      read_offer_valid <= 1'b0;
+      read_offer       <= 6'd0;
+      read_offer_mask  <= '0;
+    end else begin
+      if (!read_offer_valid || read_issue) begin
+        read_offer_valid <= read_found;
+        read_offer       <= read_found_index;
+        read_offer_mask  <= read_found ? 64'd1 << read_found_index : 64'd0;
+      end
+      if (read_issue) begin
+        read_free[read_offer] <= 1'b0;
+      end
+      if (r_done) begin
+        read_free[r_id] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (read_issue) begin
+      read_partner[read_offer] <= read_head_partner;
+      read_tag[read_offer]     <= read_head[7:0];
+      read_beats[read_offer]   <= read_head[11:8];
+      read_extent[read_offer]  <= read_head[39:27];
+    end
+  end
+
+  // read-busy query
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      read_match[i] = !read_free[i] && read_extent[i] == read_busy_extent;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      read_busy <= 1'b0;
+    end else begin
+      read_busy <= read_match != 64'd0
+                   || (read_entry_valid[0] && read_entry[0][39:27] == read_busy_extent)
+                   || (read_entry_valid[1] && read_entry[1][39:27] == read_busy_extent)
+                   || (read_request_valid && read_request_addr[27:15] == read_busy_extent);
+    end
+  end
+
+  // read data, routed by the kind of its table entry
+  ote_skid_buffer #(.WIDTH(265)) u_r (
+    .clock     (clock),
+    .reset     (reset),
+    .enable    (1'b1),
+    .in_valid  (dram_rvalid),
+    .in_ready  (dram_rready),
+    .in_data   ({dram_rid, dram_rresp, dram_rlast, dram_rdata}),
+    .out_valid (r_valid),
+    .out_ready (r_ready),
+    .out_data  (r_word)
+  );
+
+  assign r_id      = r_word[264:259];
+  assign r_err     = r_word[258:257] != 2'd0;
+  assign r_partner = read_partner[r_id];
+  assign r_ready   = r_partner ? partner_read_ready : host_read_ready;
+  assign r_done    = r_valid && r_ready && r_word[256];
+
+  assign host_read_valid     = r_valid && !r_partner;
+  assign host_read_data      = r_word[255:0];
+  assign host_read_tag       = read_tag[r_id];
+  assign host_read_last      = r_word[256];
+  assign host_read_err       = r_err;
+  assign partner_read_valid  = r_valid && r_partner;
+  assign partner_read_data   = r_word[255:0];
+  assign partner_read_last   = r_word[256];
+  assign partner_read_err    = r_err;
+  assign partner_read_tag    = read_tag[r_id];
+  assign partner_read_beats  = read_beats[r_id];
+  assign partner_read_extent = read_extent[r_id];
+
+endmodule

@@ -1,0 +1,472 @@
+module ote_link_port
+  import ote_pkg::*;
+(
+  input  logic         clock,
+  input  logic         reset,
+  input  logic         enable,
+
+  // link pins
+  output logic         link_tx_valid,
+  output logic [255:0] link_tx_flit,
+  output logic         link_tx_vc,
+  input  logic [1:0]   link_tx_credit,
+  input  logic         link_rx_valid,
+  input  logic [255:0] link_rx_flit,
+  input  logic         link_rx_vc,
+  output logic [1:0]   link_rx_credit,
+
+  // request channel messages
+  input  logic         tx_request_valid,
+  output logic         tx_request_ready,
+  input  link_header_t tx_request_header,
+  input  logic         tx_request_from_staging,
+  input  logic [7:0]   tx_request_granule,
+  input  logic [1:0]   tx_request_bank,
+
+  // response channel messages without data
+  input  logic         tx_response_valid,
+  output logic         tx_response_ready,
+  input  link_header_t tx_response_header,
+
+  // partner read data
+  input  logic         partner_read_valid,
+  output logic         partner_read_ready,
+  input  logic [255:0] partner_read_data,
+  input  logic         partner_read_last,
+  input  logic         partner_read_err,
+  input  logic [7:0]   partner_read_tag,
+  input  logic [3:0]   partner_read_beats,
+  input  logic [12:0]  partner_read_extent,
+  input  logic         reserve_valid,
+  output logic         reserve_ready,
+  input  logic [4:0]   reserve_flits,
+
+  // staging buffer
+  output logic         staging_request_valid,
+  input  logic         staging_request_ready,
+  output logic [7:0]   staging_request_granule,
+  output logic [1:0]   staging_request_bank,
+  output logic [3:0]   staging_request_beats,
+  output logic         staging_request_discard,
+  input  logic         staging_data_valid,
+  output logic         staging_data_ready,
+  input  logic [255:0] staging_data_data,
+  input  logic         staging_data_last,
+
+  // transfer buffer
+  output logic         transfer_write_valid,
+  output logic [4:0]   transfer_write_slot,
+  output logic [3:0]   transfer_write_beat,
+  output logic [255:0] transfer_write_data,
+  input  logic         forward_alloc_valid,
+  input  logic [4:0]   forward_alloc_slot,
+  output logic         forward_alloc_take,
+
+  // received headers
+  output logic         rx_request_valid,
+  input  logic         rx_request_ready,
+  output link_header_t rx_request_header,
+  output logic [4:0]   rx_request_slot,
+  output logic         rx_request_slot_valid,
+  output logic         rx_response_valid,
+  input  logic         rx_response_ready,
+  output link_header_t rx_response_header,
+  output logic [4:0]   rx_response_slot,
+  output logic         rx_response_slot_valid
+);
+
+  localparam int REQUEST_WIDTH  = 51;
+  localparam int RESPONSE_WIDTH = 36;
+
+  // receive pins
+  logic         rx_valid;
+  logic [255:0] rx_flit;
+  logic         rx_vc;
+  link_header_t rx_header;
+  logic         rx_carries_data;
+  logic         rx_header_flit;
+  logic         rx_data_flit;
+
+  // message assembly, one per channel
+  logic [1:0]   collecting;
+  logic [3:0]   collect_beat [2];
+  logic [3:0]   collect_beats [2];
+  logic [4:0]   collect_slot [2];
+  logic         collect_slot_valid [2];
+  link_header_t collect_header [2];
+  logic [4:0]   arrival_slot;
+  logic         arrival_slot_valid;
+  logic         complete;
+  link_header_t complete_header;
+  logic [4:0]   complete_slot;
+  logic         complete_slot_valid;
+  logic [1:0]   queue_push;
+  logic [1:0]   queue_open;
+  logic [1:0]   queue_pop;
+  logic         request_queue_valid;
+  logic         response_queue_valid;
+  logic [REQUEST_WIDTH-1:0]  request_queue_word;
+  logic [RESPONSE_WIDTH-1:0] response_queue_word;
+  logic [7:0]   complete_field;
+
+  // receive credits
+  logic         credits_given;
+  logic [5:0]   owed [2];
+  logic [1:0]   returned;
+
+  // transmit credits and reservation
+  logic [1:0]   tx_credit;
+  logic [5:0]   credit [2];
+  logic [5:0]   reserved;
+  logic [5:0]   spend [2];
+  logic [5:0]   reserve_add;
+  logic [5:0]   reserve_drop;
+  logic [5:0]   response_next;
+  logic [5:0]   reserved_next;
+
+  // transmit queues
+  logic         request_in_ready;
+  logic         request_valid;
+  logic         request_pop;
+  link_header_t request_header;
+  logic         request_staged;
+  logic         response_valid;
+  logic         response_pop;
+  link_header_t response_header;
+
+  // transmit scheduler
+  logic         sending;
+  logic [1:0]   source;
+  logic         start_partner;
+  logic         start_response;
+  logic         start_request;
+  logic [5:0]   partner_flits;
+  logic [5:0]   request_flits;
+  link_header_t partner_header;
+  logic         data_flit;
+  logic         data_last;
+  logic         flit_valid;
+  logic [255:0] flit_word;
+  logic         flit_vc;
+
+  localparam logic [1:0] SOURCE_STAGING = 2'd0;
+  localparam logic [1:0] SOURCE_PARTNER = 2'd1;
+  localparam logic [1:0] SOURCE_DROP    = 2'd2;
+
+  // receive pin registers
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      rx_valid <= 1'b0;
+    end else begin
+      rx_valid <= link_rx_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    rx_flit <= link_rx_flit;
+    rx_vc   <= link_rx_vc;
+  end
+
+  // a flit is data while its channel collects a message, else a header
+  assign rx_header       = link_header_t'(rx_flit[60:0]);
+  assign rx_carries_data = rx_header.kind == MSG_WR_FWD || (rx_header.kind == MSG_RD_DATA && !rx_header.err);
+  assign rx_data_flit    = rx_valid && collecting[rx_vc];
+  assign rx_header_flit  = rx_valid && !collecting[rx_vc];
+
+  // WR_FWD data goes to a slot of the pool, RD_DATA to the slot its tag names
+  always_comb begin
+    if (rx_header.kind == MSG_WR_FWD) begin
+      arrival_slot       = forward_alloc_slot;
+      arrival_slot_valid = forward_alloc_valid;
+    end else begin
+      arrival_slot       = rx_header.tag[4:0];
+      arrival_slot_valid = rx_header.tag < 8'(XFER_READ_SLOTS);
+    end
+  end
+
+  assign forward_alloc_take = rx_header_flit && rx_carries_data && rx_header.kind == MSG_WR_FWD && forward_alloc_valid;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      collecting <= 2'b00;
+    end else begin
+      if (rx_header_flit && rx_carries_data) begin
+        collecting[rx_vc] <= 1'b1;
+      end
+      if (rx_data_flit && collect_beat[rx_vc] == collect_beats[rx_vc]) begin
+        collecting[rx_vc] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (rx_header_flit) begin
+      collect_header[rx_vc]     <= rx_header;
+      collect_beat[rx_vc]       <= 4'd0;
+      collect_beats[rx_vc]      <= rx_header.beats;
+      collect_slot[rx_vc]       <= arrival_slot;
+      collect_slot_valid[rx_vc] <= arrival_slot_valid;
+    end else if (rx_data_flit) begin
+      collect_beat[rx_vc] <= collect_beat[rx_vc] + 4'd1;
+    end
+  end
+
+  assign transfer_write_valid = rx_data_flit && collect_slot_valid[rx_vc];
+  assign transfer_write_slot  = collect_slot[rx_vc];
+  assign transfer_write_beat  = collect_beat[rx_vc];
+  assign transfer_write_data  = rx_flit;
+
+  // a header joins its queue once the message is complete
+  assign complete = (rx_header_flit && !rx_carries_data)
+                    || (rx_data_flit && collect_beat[rx_vc] == collect_beats[rx_vc]);
+
+  always_comb begin
+    if (rx_header_flit) begin
+      complete_header     = rx_header;
+      complete_slot       = 5'd0;
+      complete_slot_valid = 1'b0;
+    end else begin
+      complete_header     = collect_header[rx_vc];
+      complete_slot       = collect_slot[rx_vc];
+      complete_slot_valid = collect_slot_valid[rx_vc];
+    end
+  end
+
+  // only the fields a kind uses are kept: epoch, tag or credits share one byte
+  always_comb begin
+    case (complete_header.kind)
+      MSG_REQ, MSG_GNT, MSG_INV, MSG_ACK: complete_field = complete_header.epoch;
+      MSG_CTX_CREDIT:                     complete_field = complete_header.credits;
+      default:                            complete_field = complete_header.tag;
+    endcase
+  end
+
+  // the queues hold as many headers as the channel has credits, so a full queue means a partner
+  // that sent without a credit, and its header is dropped
+  assign queue_push[0] = complete && rx_vc == VC_REQUEST && queue_open[0];
+  assign queue_push[1] = complete && rx_vc == VC_RESPONSE && queue_open[1];
+
+  ote_fifo #(.WIDTH(REQUEST_WIDTH), .DEPTH(LINK_CREDITS)) u_rx_requests (
+    .clock     (clock),
+    .reset     (reset),
+    .in_valid  (queue_push[0]),
+    .in_ready  (queue_open[0]),
+    .in_data   ({complete_slot_valid, complete_slot, complete_header.err, complete_header.beats,
+                 complete_header.offset, complete_field, complete_header.extent, complete_header.kind}),
+    .out_valid (request_queue_valid),
+    .out_ready (rx_request_ready),
+    .out_data  (request_queue_word)
+  );
+
+  ote_fifo #(.WIDTH(RESPONSE_WIDTH), .DEPTH(LINK_CREDITS)) u_rx_responses (
+    .clock     (clock),
+    .reset     (reset),
+    .in_valid  (queue_push[1]),
+    .in_ready  (queue_open[1]),
+    .in_data   ({complete_slot_valid, complete_slot, complete_header.err, complete_header.beats,
+                 complete_field, complete_header.extent, complete_header.kind}),
+    .out_valid (response_queue_valid),
+    .out_ready (rx_response_ready),
+    .out_data  (response_queue_word)
+  );
+
+  assign queue_pop[0] = request_queue_valid && rx_request_ready;
+  assign queue_pop[1] = response_queue_valid && rx_response_ready;
+
+  assign rx_request_valid      = request_queue_valid;
+  assign rx_request_slot_valid = request_queue_word[50];
+  assign rx_request_slot       = request_queue_word[49:45];
+  assign rx_response_valid      = response_queue_valid;
+  assign rx_response_slot_valid = response_queue_word[35];
+  assign rx_response_slot       = response_queue_word[34:30];
+
+  always_comb begin
+    rx_request_header        = '0;
+    rx_request_header.kind   = msg_type_t'(request_queue_word[3:0]);
+    rx_request_header.extent = request_queue_word[16:4];
+    rx_request_header.offset = request_queue_word[39:25];
+    rx_request_header.beats  = request_queue_word[43:40];
+    rx_request_header.err    = request_queue_word[44];
+    case (rx_request_header.kind)
+      MSG_REQ, MSG_GNT, MSG_INV, MSG_ACK: rx_request_header.epoch   = request_queue_word[24:17];
+      MSG_CTX_CREDIT:                     rx_request_header.credits = request_queue_word[24:17];
+      default:                            rx_request_header.tag     = request_queue_word[24:17];
+    endcase
+  end
+
+  always_comb begin
+    rx_response_header        = '0;
+    rx_response_header.kind   = msg_type_t'(response_queue_word[3:0]);
+    rx_response_header.extent = response_queue_word[16:4];
+    rx_response_header.beats  = response_queue_word[28:25];
+    rx_response_header.err    = response_queue_word[29];
+    case (rx_response_header.kind)
+      MSG_REQ, MSG_GNT, MSG_INV, MSG_ACK: rx_response_header.epoch   = response_queue_word[24:17];
+      MSG_CTX_CREDIT:                     rx_response_header.credits = response_queue_word[24:17];
+      default:                            rx_response_header.tag     = response_queue_word[24:17];
+    endcase
+  end
+
+  // receive credits: data flits return theirs at once, headers when they leave the queue,
+  // and the 32 of each channel are returned once, after the first enable
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      credits_given  <= 1'b0;
+      owed[0]        <= 6'd0;
+      owed[1]        <= 6'd0;
+      link_rx_credit <= 2'b00;
+    end else begin
+      if (enable) begin
+        credits_given <= 1'b1;
+      end
+      for (int v = 0; v < 2; v++) begin
+        owed[v] <= owed[v] - {5'd0, returned[v]}
+                   + {5'd0, rx_data_flit && rx_vc == 1'(v)} + {5'd0, queue_pop[v]}
+                   + ((enable && !credits_given) ? 6'(LINK_CREDITS) : 6'd0);
+      end
+      link_rx_credit <= returned;
+    end
+  end
+
+  assign returned[0] = owed[0] != 6'd0;
+  assign returned[1] = owed[1] != 6'd0;
+
+  // transmit credits
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      tx_credit <= 2'b00;
+    end else begin
+      tx_credit <= link_tx_credit;
+    end
+  end
+
+  // transmit queues; a WR_FWD asks the staging buffer for its data as it is queued
+  assign tx_request_ready        = request_in_ready && staging_request_ready;
+  assign staging_request_valid   = tx_request_valid && tx_request_ready && tx_request_from_staging;
+  assign staging_request_granule = tx_request_granule;
+  assign staging_request_bank    = tx_request_bank;
+  assign staging_request_beats   = tx_request_header.beats;
+  assign staging_request_discard = 1'b0;
+
+  ote_fifo #(.WIDTH(62), .DEPTH(2)) u_tx_requests (
+    .clock     (clock),
+    .reset     (reset),
+    .in_valid  (tx_request_valid && staging_request_ready),
+    .in_ready  (request_in_ready),
+    .in_data   ({tx_request_from_staging, tx_request_header}),
+    .out_valid (request_valid),
+    .out_ready (request_pop),
+    .out_data  ({request_staged, request_header})
+  );
+
+  ote_fifo #(.WIDTH(61), .DEPTH(2)) u_tx_responses (
+    .clock     (clock),
+    .reset     (reset),
+    .in_valid  (tx_response_valid),
+    .in_ready  (tx_response_ready),
+    .in_data   (tx_response_header),
+    .out_valid (response_valid),
+    .out_ready (response_pop),
+    .out_data  (response_header)
+  );
+
+  // scheduler: the response channel goes first, and a message starts only with credits for all of its flits
+  always_comb begin
+    partner_header        = '0;
+    partner_header.kind   = MSG_RD_DATA;
+    partner_header.extent = partner_read_extent;
+    partner_header.tag    = partner_read_tag;
+    partner_header.beats  = partner_read_beats;
+    partner_header.err    = partner_read_err;
+  end
+
+  assign partner_flits  = partner_read_err ? 6'd1 : {2'd0, partner_read_beats} + 6'd2;
+  assign request_flits  = request_staged ? {2'd0, request_header.beats} + 6'd2 : 6'd1;
+  assign start_partner  = enable && !sending && partner_read_valid;
+  assign start_response = enable && !sending && !partner_read_valid && response_valid && credit[1] > reserved;
+  assign start_request  = enable && !sending && !partner_read_valid && !(response_valid && credit[1] > reserved)
+                          && request_valid && credit[0] >= request_flits && (!request_staged || staging_data_valid);
+  assign response_pop   = start_response;
+  assign request_pop    = start_request;
+
+  assign data_flit           = sending && (source == SOURCE_STAGING ? staging_data_valid : partner_read_valid);
+  assign data_last           = source == SOURCE_STAGING ? staging_data_last : partner_read_last;
+  assign staging_data_ready  = sending && source == SOURCE_STAGING;
+  assign partner_read_ready  = sending && source != SOURCE_STAGING;
+
+  always_comb begin
+    flit_valid = 1'b0;
+    flit_vc    = VC_RESPONSE;
+    flit_word  = {195'd0, partner_header};
+    if (start_partner) begin
+      flit_valid = 1'b1;
+    end else if (start_response) begin
+      flit_valid = 1'b1;
+      flit_word  = {195'd0, response_header};
+    end else if (start_request) begin
+      flit_valid = 1'b1;
+      flit_vc    = VC_REQUEST;
+      flit_word  = {195'd0, request_header};
+    end else if (data_flit) begin
+      flit_valid = source != SOURCE_DROP;
+      flit_vc    = source == SOURCE_STAGING ? VC_REQUEST : VC_RESPONSE;
+      flit_word  = source == SOURCE_STAGING ? staging_data_data : partner_read_data;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      sending <= 1'b0;
+      source  <= SOURCE_STAGING;
+    end else begin
+      if (start_partner) begin
+        sending <= 1'b1;
+        source  <= partner_read_err ? SOURCE_DROP : SOURCE_PARTNER;
+      end else if (start_request && request_staged) begin
+        sending <= 1'b1;
+        source  <= SOURCE_STAGING;
+      end else if (data_flit && data_last) begin
+        sending <= 1'b0;
+      end
+    end
+  end
+
+  // credit accounting: a partner read spends the credits it reserved and returns the ones an error leaves unused
+  assign spend[0]      = start_request ? request_flits : 6'd0;
+  assign spend[1]      = start_partner ? partner_flits : (start_response ? 6'd1 : 6'd0);
+  assign reserve_add   = (reserve_valid && reserve_ready) ? {1'b0, reserve_flits} : 6'd0;
+  assign reserve_drop  = start_partner ? {2'd0, partner_read_beats} + 6'd2 : 6'd0;
+  assign response_next = credit[1] + {5'd0, tx_credit[1]} - spend[1];
+  assign reserved_next = reserved + reserve_add - reserve_drop;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      credit[0]     <= 6'd0;
+      credit[1]     <= 6'd0;
+      reserved      <= 6'd0;
+      reserve_ready <= 1'b0;
+    end else begin
+      credit[0]     <= credit[0] + {5'd0, tx_credit[0]} - spend[0];
+      credit[1]     <= response_next;
+      reserved      <= reserved_next;
+      reserve_ready <= response_next >= reserved_next + 6'd17;
+    end
+  end
+
+  // transmit pin registers
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      link_tx_valid <= 1'b0;
+    end else begin
+      link_tx_valid <= flit_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (flit_valid) begin
+      link_tx_flit <= flit_word;
+      link_tx_vc   <= flit_vc;
+    end
+  end
+
+endmodule
