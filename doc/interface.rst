@@ -12,6 +12,11 @@ number and bits [14:0] the beat offset within the extent.
 Ports
 -----
 
+Every output is driven by a register or is constant. The ready inputs
+host_rdata_ready, host_wresp_ready, dram_awready, dram_wready and
+dram_arready drive only the load enables of the output registers of their
+channels, so no output depends combinationally on an input.
+
 Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -97,6 +102,12 @@ they reach the cache memory controller and complete in issue order. The
 engine places no order between reads and writes, nor between writes of
 different IDs.
 
+The first W beat of a write is driven no earlier than two cycles after its
+AW handshake (cycle t + 2 for a handshake in cycle t). The cache memory
+controller must therefore accept a write address without waiting for the
+write's data. It must return a write response only for an ID that has a
+write outstanding, because the engine does not check this.
+
 The cache memory controller must return the beats of each read burst
 contiguously (read data interleaving depth of one), and must give every beat
 of a burst the same rresp. A response other than OKAY on B or R is taken as
@@ -144,10 +155,12 @@ flit and never sends a flit without a credit. The receiver returns a credit
 with a pulse on bit v of its credit output once the flit has left its buffer.
 The engine's transmit credit counters are zero after rst_n. The engine
 returns its 32 receive credits of each channel after the enable bit
-(CTRL.ENABLE) is set, one pulse a cycle on each channel. The link layer
-between the two controllers delivers each channel in order and exactly once.
-It does not order the two channels against each other. When one controller is
-reset, the link layer discards the flits in flight towards it. The link
+(CTRL.ENABLE) is set, one pulse a cycle on each channel. It does this only
+at the first setting after rst_n, so clearing and setting CTRL.ENABLE again
+returns no further credits. The link layer between the two controllers
+delivers each channel in order and exactly once. It does not order the two
+channels against each other. When one controller is reset, the link layer
+discards the flits in flight towards it. The link
 layer counts the flits and credits of each direction, so it knows how many
 credits the partner is owed. After the reset it forwards the credits that the
 reset controller returns only up to that number, so that the partner's
@@ -158,8 +171,13 @@ where the message carries data. No flit of another message of the same
 channel comes between the flits of one message. Idle cycles and flits of the
 other channel may come between them, for example while an RD_DATA waits for
 its next beat from DRAM. The engine sends a message only when it holds the
-credits for all of its flits. The header flit holds these fields, and bits [255:61] are
-zero:
+credits for all of its flits. When several messages are ready to start, the
+engine sends first the RD_DATA of a partner's read, whose credits it reserved
+before the DRAM read, then any other response message, then a request
+message. A message with data starts once its first data beat is available.
+When a later beat is not yet available, the engine leaves an idle cycle on
+the link rather than send a wrong flit. The header flit holds these fields,
+and bits [255:61] are zero:
 
 ========  =======  ===========================================================
 Bits      Field    Meaning
@@ -213,10 +231,38 @@ csr_irq        out    1      Interrupt: IRQ_STATUS and IRQ_ENABLE have a
                              common bit set
 =============  =====  =====  ==============================================
 
+The cfg_clk divider is not reset, and csr_phase keeps toggling through both
+resets. When rst_n ends, the divider restarts. Counting the core_clk cycle
+that begins at the second core_clk edge after rst_n rises as cycle 0,
+csr_phase is low in cycle 1 and high in cycles 2, 4, 6 and so on. The
+cfg_clk period that spans the restart can therefore last three core_clk
+cycles, and no period is shorter than two. In a four-state simulation from
+power-up, csr_phase is unknown until rst_n ends.
+
 Registers are 32 bits wide and word aligned. A read of an undefined address
 returns zero with OKAY. A write to an undefined or read-only address is
 ignored with OKAY. Write strobes are ignored, and every write writes the
-whole register. csr_awprot and csr_arprot are not used.
+whole register. csr_awprot and csr_arprot are not used. Address bits [1:0]
+are ignored, and a read of a write-only register returns zero.
+
+The slave handles one write and one read at a time, and the two channels
+proceed independently. It raises csr_wready only after it has accepted the
+write address. With csr_wvalid and csr_bready held high, the B handshake of
+a write comes four cfg_clk edges after its AW handshake, and the next write
+address is accepted at that edge. The read data is valid one cfg_clk edge
+after the AR handshake at the earliest, and the next read address is
+accepted one edge after the R handshake.
+
+A write takes effect at the cfg_clk edge after csr_bvalid rises, which is
+the earliest edge at which its B handshake can complete. A read whose AR
+handshake comes before the B handshake of a write to the same register
+returns the old or the new value. A read accepted at or after that B
+handshake returns the new value.
+
+While STATUS bit 2 is set, a write to the directory registers (0x030 to
+0x040) waits with csr_wready low, and a read of them waits with csr_rvalid
+low, until the bit clears. Neither is refused, so firmware need not poll
+STATUS before it accesses them.
 
 ===========  =======================  ====  ====================================
 Address      Register                 Type  Fields
@@ -224,8 +270,9 @@ Address      Register                 Type  Fields
 0x000        ID                       RO    32'h4D4F5445
 0x004        CTRL                     RW    [0] ENABLE, [1] CONTROLLER_ID,
                                             [2] MIGRATE_ENABLE
-0x008        STATUS                   RO    [0] enabled, [1] init busy,
-                                            [2] directory access busy
+0x008        STATUS                   RO    [0] enabled (CTRL.ENABLE),
+                                            [1] init busy, [2] directory
+                                            access busy
 0x00C        MIGRATE_THRESHOLD        RW    [5:0] forwarded writes that start a
                                             pull; 0 never starts one
 0x010        PULL_TIMEOUT             RW    [15:0] in units of 64 cycles;
@@ -237,11 +284,13 @@ Address      Register                 Type  Fields
                                             sweep: 0 controller 0,
                                             1 controller 1, 2 x[0],
                                             3 not x[0]
-0x024        INIT_START               WO    Write 1 to start the sweep
+0x024        INIT_START               WO    [0] write 1 to start the sweep,
+                                            0 does nothing
 0x030        DIR_ADDR                 RW    [12:0] extent
 0x034        DIR_DATA                 RW    [25:0] entry data
-0x038        DIR_CMD                  WO    1 read entry, 2 write DIR_DATA
-                                            encoded, 3 write DIR_RAW raw
+0x038        DIR_CMD                  WO    [1:0] 0 nothing, 1 read entry,
+                                            2 write DIR_DATA encoded,
+                                            3 write DIR_RAW raw
 0x03C        DIR_RAW                  RW    [31:0] codeword read by the last
                                             read, or to write by command 3
 0x040        ERR_INJECT               WO    [31:0] mask XORed into the stored
@@ -276,6 +325,20 @@ Address      Register                 Type  Fields
 ===========  =======================  ====  ====================================
 
 Counters are 32 bits and wrap. They are cleared by rst_n only.
+
+A write of 1, 2 or 3 to DIR_CMD, and every write to ERR_INJECT (a zero mask
+included), starts one access to the entry of DIR_ADDR. STATUS bit 2 is set
+from the edge at which that write takes effect until the access has
+finished. The access of DIR_CMD 1 writes the decoded entry data to DIR_DATA
+and the stored codeword to DIR_RAW. The other accesses change neither
+register.
+
+ECC_STATUS bit 0 is set whenever ECC_CORRECTED counts a corrected entry, and
+IRQ_STATUS bit 4 whenever CNT_PROTOCOL_ERRORS counts a dropped message. An
+event that coincides with a write clearing its W1C bit leaves the bit set.
+XFER_FAILED bit 31 is cleared by a write to XFER_RESOLVE that names the
+extent held in XFER_FAILED. A failure in the same cycle wins, and XFER_FAILED
+then holds the new extent with bit 31 set.
 
 Directory
 ---------
@@ -338,7 +401,16 @@ low. During rst_n or csr_aresetn, csr_awready, csr_wready and csr_arready are
 low, and csr_bvalid and csr_rvalid are low. A CSR write whose address and
 data have both been accepted before csr_aresetn is asserted takes effect, but
 its response is dropped. A CSR write with only one of the two accepted is
-dropped.
+dropped. The same holds for a write whose address and data are both held
+when the reset takes effect inside the block. A handshake on a csr channel at
+the first cfg_clk edge of the internal reset is dropped, although the master
+has seen ready high at that edge.
+
+host_cmd_ready and host_wdata_ready rise at the earliest one core_clk cycle
+after CTRL.ENABLE is set, that is one cycle after the cfg_clk edge at which
+the CTRL write takes effect, and fall one cycle after it is cleared. While
+CTRL.ENABLE is clear no link message starts, but the flits of a message
+already started are still sent.
 
 After rst_n CTRL is zero and the directory content is undefined, because the
 macros are not reset. The engine accepts no host command and no partner
@@ -380,7 +452,10 @@ its data beats). A write's data beats are sent on the write data channel in
 the order of the write commands. The engine counts each write's beats from its
 command. host_wdata_last marks the last beat for the fabric's own framing and
 is not read by the engine. Beats may arrive with the command or later. A
-WR_FWD leaves only once all of its data beats have arrived.
+WR_FWD leaves only once all of its data beats have arrived. The engine takes
+at most 8 writes ahead of their first data beat, and further commands then
+wait at host_cmd_ready. The fabric must therefore send a write's data
+without waiting for a later command to be accepted.
 
 =============  ==============  ==============================================
 Command        Extent state    Action
@@ -411,8 +486,11 @@ below its maximum of 255.
 Every command gets exactly one response: a write one beat on host_wresp, a
 read its beats on host_rdata with host_rdata_last on the last one. The beats
 of one read are consecutive on host_rdata. Responses of different commands
-may come in any order. A read that fails returns one beat with
-host_rdata_err and host_rdata_last high and zero data.
+may come in any order. A read that fails before it reaches DRAM or the partner
+(see Errors), or whose RD_DATA carries err, returns one beat with
+host_rdata_err and host_rdata_last high and zero data. A read whose DRAM
+burst returns an error returns all of its beats, each with host_rdata_err
+high.
 
 From the cycle in which host_cmd_valid and host_cmd_ready are both high
 (cycle 0), the first beat of the resulting DRAM write (dram_wvalid), or the
@@ -533,3 +611,7 @@ DRAM response other than OKAY                 err on the response
 WR_ACK or RD_DATA with err                    err on the host response
 REQUEST_TIMEOUT reached                       err on the host response
 ============================================  ===============================
+
+A partner's read whose first R beat has an error is answered by an RD_DATA
+with err set and no data flits. The later beats of its burst are taken from
+R and dropped, and their rresp is not checked.

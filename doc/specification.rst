@@ -401,6 +401,17 @@ and a reused slot would take another read's data. A timed-out WR_FWD keeps its
 place in the FWD_LIMIT count until its WR_ACK arrives, for the same reason, as
 the owner still holds a WR_FWD slot for it.
 
+These late responses never come when the partner has been reset alone,
+because the link layer discards the flits in flight towards it. Firmware
+then writes PARTNER_RESET (0x098) at the controller that was not reset, at
+the point that the Interface specification (Reset and initialization)
+gives. ote_csr turns the write into a one-cycle core_clk pulse
+(partner_reset) to the transfer engine. The engine then frees the read slots
+and WR_FWD table entries held for timed-out requests, sets its context
+credits back to TRACKER_ENTRIES, since every grant context of the reset
+partner is free again, and marks every open pull entry and grant context
+FAILED, to be resolved through XFER_RESOLVE.
+
 Buffers
 -------
 
@@ -427,8 +438,28 @@ three of the four bank accesses per cycle. A read that meets a write in the
 same bank waits one cycle, and the latency table allows for that slip.
 
 A 16-beat write takes 4 granules, and the router allocates a write only while
-at least 4 granules are free. The 240 single-beat writes that HOST_WRITE_LIMIT
+at least 7 granules are free and unreserved. The margin of 3 over the 4 that a
+write can need keeps the take path one register deep. The 240 single-beat writes that HOST_WRITE_LIMIT
 admits take 240 of the 256 granules.
+
+The router takes an allocation only while alloc_valid is high, at most one
+a cycle and in write-command order. A take reserves every granule of its
+write, so the write's beats never wait for a granule. At most 8 taken writes
+may wait for their first data beat, and alloc_valid stays low while 8 wait.
+Every taken write must later be requested exactly once, by the DRAM master
+as a write or a discard or by the link port as a WR_FWD, or its granules are
+never freed. A granule returns to the free map one cycle after its last beat
+has been read, which keeps the free path short. The buffer counts the beats
+of each write from its command and does not read host_wdata_last.
+
+Each bank makes one access a cycle. When several streams want one bank, the
+access goes first to a host beat held over from the previous cycle, then to
+the link read, then to a new host beat and last to the DRAM read. A new host
+beat that meets the link read in its bank is written one cycle later from a
+one-beat holding register, so the host write stream never waits. The link
+port starts a request only when the whole write is in the buffer, and then
+reads a beat every cycle, so that a WR_FWD goes out without idle cycles. The
+DRAM port streams the beats of a write as they are written.
 
 Transfer buffer
 ~~~~~~~~~~~~~~~
@@ -438,7 +469,9 @@ two banks of two macros. Beat b of a slot is stored in bank b mod 2. The buffer
 takes only lines received from the link, which are RD_DATA for host reads and
 WR_FWD data for DRAM writes. One link write and one read-out per cycle use
 exactly its two bank accesses. The link write never waits, and a read-out that
-meets it in one bank slips a cycle. Lines read from DRAM for the partner go
+meets it in one bank slips a cycle. The two read-outs, to the host and to
+DRAM, take turns when both want the same bank in one cycle. Lines read from
+DRAM for the partner go
 straight to the link, because their response credits are reserved before the
 DRAM read is issued.
 
@@ -455,7 +488,7 @@ DRAM read is issued.
        RD_REQ is sent, and its number is the RD_REQ's tag.
    * - 24 to 31
      - link receiver
-     - WR_FWD data from the partner, freed on the DRAM write response
+     - WR_FWD data from the partner, freed once its beats have gone to DRAM
 
 The 24 read slots equal the limit of 24 RD_REQ messages without RD_DATA. The
 8 WR_FWD slots equal FWD_LIMIT. The owner frees a WR_FWD slot before it sends
@@ -464,6 +497,50 @@ without WR_ACK, so the link receiver always finds a free slot and a WR_FWD
 never holds up the request channel. Without the split, outstanding reads could
 take every slot while the host stalls read data, and both request channels
 would stop behind the next WR_FWD.
+
+DRAM master and link port
+-------------------------
+
+DRAM master
+~~~~~~~~~~~
+
+write_request_ready and read_request_ready depend only on registers, never
+on the request. A write request is therefore accepted only while every
+resource that any kind of write needs is free: a write table entry, room in
+the AW and W queues, and the staging and transfer buffer read ports. A
+discard (kind 3) is used for a host write that completes with an error. It
+sends the write's granules to the staging buffer to be freed, with no AW and
+no completion.
+
+Before the AR of a partner's read, the DRAM master reserves response credits
+at the link port for the n + 1 flits of its n-beat RD_DATA. reserve_ready is
+a register, high while at least 17 response credits are unreserved, which is
+the size of the largest RD_DATA. The err of the RD_DATA is taken from the
+first R beat. An RD_DATA with err is sent as its header alone, so it spends
+one of its reserved credits and returns the others to the unreserved count,
+and the rest of its burst is taken from R and dropped.
+
+The read-busy query answers one cycle later. read_busy in cycle t + 1 covers
+every read of read_busy_extent that in cycle t is presented to the DRAM
+master, queued in it (a partner's read that waits for response credits
+included) or outstanding on the port.
+
+Link port
+~~~~~~~~~
+
+A received flit is a data flit while its channel is collecting a message,
+and otherwise a header. Whether data flits follow a header is decided from
+its kind alone (WR_FWD, and RD_DATA with err clear), on either channel. The
+data flits are written to the transfer buffer as they arrive, those of an
+RD_DATA to the slot named by tag[4:0] and those of a WR_FWD to a slot taken
+from the WR_FWD pool. An RD_DATA whose tag is 24 or more, or a WR_FWD that
+finds no free slot in the pool, has its data dropped and is delivered with
+slot_valid low. A header is delivered to the transfer engine only after the
+last data flit of its message has been written, so a read-out of its slot
+can be requested at once.
+
+The transmit order, the start of a message and the return of the receive
+credits are given in the Interface specification (Link port).
 
 Latency
 -------
@@ -616,6 +693,25 @@ AXI4-Lite front for at least 7 cfg_clk edges. Both lengths carry a margin over
 the single edge that a register needs, for the registered fan-out of the reset
 across the block. The testbench must apply each reset at exactly its
 minimum length, alone and together.
+
+The synchronizers fix how soon each reset acts. From the assertion at the
+pin, the count allows one cycle to the first sampling edge, one edge lost to
+a first stage that resolves late, one edge through the second stage and the
+clearing edge. rst_n therefore clears the core_clk registers within
+4 core_clk cycles. The reset of the AXI4-Lite front is the OR of the
+synchronized rst_n and the synchronized csr_aresetn, so rst_n clears that
+front at the next cfg_clk edge, within 5 core_clk cycles. csr_aresetn is
+synchronized on cfg_clk, so each of the same four steps takes a cfg_clk
+period of two core_clk cycles, and it clears the AXI4-Lite handshake within
+8 core_clk cycles. The handshake is cleared at the first cfg_clk edge at which
+the synchronized reset is high, so a low time of exactly 8 core_clk cycles
+still clears it.
+
+A reset of one controller alone leaves its partner running. The partner's
+WR_FWD and RD_REQ messages towards the reset controller complete by
+REQUEST_TIMEOUT, and its open pull entries and grant contexts wait for
+messages that were discarded. The partner's firmware releases what they hold
+by a write to PARTNER_RESET (see Timeouts and failures).
 
 Modes
 -----
