@@ -1,0 +1,306 @@
+Protocol models
+===============
+
+The ownership-transfer protocol and the read-modify-write pipeline of a directory bank are model-checked in Murphi before their RTL is written. The message model is ``model/ote_protocol.m`` and the pipeline model is ``model/ote_bank_pipeline.m``. Both run under rumur (Debian package ``rumur``), whose C output is compiled with ``cc -O2 -mcx16 -pthread`` and run on 4 threads. ``make model`` runs every configuration and fails if a check fails or a run does not finish within 300 s. ``make model-bad`` plants one fault at a time and passes only if rumur reports the error that the fault must cause. ``make -C model deps`` installs rumur.
+
+Both models are built at the smallest size at which requests collide. Fields that carry no information in a state (a free entry, an empty queue slot, a message field that its kind does not use, an uncorrectable entry's data) are undefined, so that equal states compare equal.
+
+Transfer protocol model
+-----------------------
+
+The model contains two controllers and two extents. Controller 0 owns extent 0 and controller 1 owns extent 1 at the start, and every directory entry is STABLE at epoch 0. Each controller has one pull entry, one grant context, a DRAM cache and a host that issues two operations in order. An operation is a write or a read of either extent. Write data is a value unique to the operation (1 + 2 × controller + operation index), and 0 is the initial content of the shared backing store.
+
+Each direction of the link has a request channel (REQ, INV, WR_FWD, RD_REQ) and a response channel (GNT, ACK, WR_ACK, RD_DATA, CTX_CREDIT). Each channel is a FIFO with its own credits, and the model may deliver from either channel first, so a message on one channel can pass an earlier message on the other.
+
+The DRAM cache of a controller applies the writes of one extent in order (one AXI ID per extent). Reads are served in any order against writes and against each other. A read miss fills the line from the backing store. The invalidate command writes the extent's line back and drops it, and it is served in any order against the extent's data writes because it is a write to a command window. In the configuration without timeouts the cache may also evict a line at any time.
+
+Message handling follows steps 1 to 6 of the transfer protocol table. The owner's invalidate step is split into three phases of the grant context: DRAIN (waiting for earlier DRAM reads of the extent), INVALIDATE (command written, waiting for its write response) and FORWARD (ACK sent, forwarding fenced operations). A message that the receiving state does not expect fails an assertion.
+
+.. list-table:: Transfer model sizes
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - Controllers
+     - 2
+     - 2
+   * - Extents
+     - 2
+     - 8,192
+   * - Pull entries and grant contexts per controller
+     - 1 and 1
+     - TRACKER_ENTRIES each
+   * - Context credits per controller
+     - 1
+     - TRACKER_ENTRIES
+   * - Host operations per controller
+     - 2
+     - unbounded
+   * - Epoch
+     - modulo 4
+     - modulo 256
+   * - In-flight write count
+     - 0 to 4
+     - 0 to 255
+   * - Forwarded-write count
+     - not stored
+     - 6 bits
+   * - Fence list per entry or context
+     - 4 items
+     - shared pool
+   * - Request channel credits per direction
+     - 2
+     - link layer
+   * - Response channel credits per direction
+     - 2
+     - link layer
+   * - Transfer-buffer slots per controller
+     - 2, one kept for WR_FWD data
+     - 32
+   * - Cache data per extent
+     - one line holding one value
+     - 1 MiB
+
+Every transfer needs a host write, so the four writes can move one extent four times, and the epoch then wraps from 3 to 0. The migration threshold is a register, so the model lets any remote write either be forwarded or start a pull, which covers every threshold setting. The forwarded-write count only steers that choice and is not stored.
+
+Two configurations are run. With timeouts, a pull entry in PULLING or INVALIDATING and a grant context in GRANTING can time out to FAILED, and a forwarded WR_FWD or RD_REQ can complete to its host with an error. Without timeouts, none of these can happen, so every operation must complete by the normal protocol alone.
+
+Transfer model checks
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Property
+   * - Ownership
+     - At most one owner of each extent, and exactly one unless an entry has FAILED. A controller counts as owner while its directory names it and its entry is not FAILED, except a grant context that has sent GNT. Every GNT in flight counts as an owner.
+   * - Agreement
+     - When both entries of an extent are STABLE, the two directories hold the same owner and epoch.
+   * - Cache
+     - A cache holds a line of an extent only while its directory names it owner, or between INV and the invalidate's write response.
+   * - Data
+     - Every read returns data that is not older than the latest write ordered before it (defined below).
+   * - Final store
+     - With everything complete, the owner's line or else the backing store holds the last write of each extent's store order.
+   * - Order
+     - The writes of one host to one extent are applied to the DRAM cache in issue order.
+   * - In-flight count
+     - The count in the owner's entry equals the DRAM writes of the extent not yet answered.
+   * - Messages
+     - Every REQ, GNT, INV and ACK finds the state and epoch it expects, a REQ always finds a free grant context, and no partner request names an extent with an open grant context.
+   * - Deadlock
+     - No state is stuck unless every operation has completed or an entry has FAILED. Without timeouts, every operation can still complete from every reachable state (a rumur liveness property).
+
+The store order of an extent is the order in which its writes are applied to the owner's DRAM cache. A write is ordered before a read when the write's response reached its host before the read command was accepted, at either controller. A read must return the initial data or a write at or after the latest such write in store order. A write whose response is still outstanding, or that completed with an error, is concurrent with the read, so the read may return data from before or after it. This holds for a host's own write too, so a host must wait for a write response before a read that has to see the write.
+
+Bank pipeline model
+-------------------
+
+The pipeline model contains one bank with a macro of two words of two entries, a bank queue of two operations and the pipeline registers of the Directory section. Operations are read on even cycles and written on odd cycles, and the next operation is read before the previous write lands. The update bypass takes the previous operation's write register in place of the registered macro data when both address the same word.
+
+.. list-table:: Bank pipeline timing, operation k read in cycle t
+   :header-rows: 1
+
+   * - Cycle
+     - Operation k
+     - Operation k + 1
+   * - t (even)
+     - Macro read
+     -
+   * - t + 1
+     - Read data registered beside the macro
+     -
+   * - t + 2
+     - Decode, modify, encode into the write register
+     - Macro read, which misses the write of k
+   * - t + 3
+     - Macro write
+     - Read data registered
+   * - t + 4
+     -
+     - Decode from the write register of k when the word is the same, modify, encode
+   * - t + 5
+     -
+     - Macro write
+
+Each entry holds an owner bit, a state (STABLE, INVALIDATING, RELEASING), a one-bit epoch, an in-flight count of 0 to 3 and an error flag that stands for SEC-DED (clean, correctable or uncorrectable). The operations are those of the transfer model as they act on one entry: a host write increments the count, a DRAM write response decrements it, a grant commit sets the owner, the next epoch and INVALIDATING, an invalidate sets the partner as owner, the next epoch and RELEASING, a release sets RELEASING and a close sets STABLE. The environment adds at most one operation per cycle to the bank queue, four in a run, of any kind and on any entry. Outstanding host writes are limited to 3, the count's maximum, and a write response is only generated for a host write that has passed the pipeline.
+
+One error per run can appear in a macro entry, correctable or uncorrectable, in a word with no operation between its read and its write. Every entry of the word is decoded at the modify stage. A correctable entry is written back corrected. An uncorrectable entry is written back as its raw bits and, when it is the addressed entry, is not acted on (the command completes with an error).
+
+A reference copy of the directory applies each operation to its one entry at the modify stage, in operation order. It shares the operations' definitions with the pipeline but not the word decode and encode.
+
+.. list-table:: Pipeline model checks
+   :header-rows: 1
+
+   * - Check
+     - Property
+   * - Bypass
+     - At the modify stage, every entry of the word after the bypass multiplexer equals the reference, so each operation sees every earlier operation on its word.
+   * - Lost update
+     - When the pipeline and queue are empty, the macro equals the reference, error flags included.
+   * - Uncorrectable neighbour
+     - An entry that is uncorrectable in the reference is uncorrectable in the macro and in the write register.
+   * - Count
+     - The in-flight count never passes its maximum and never goes below zero.
+   * - Issue rate
+     - An operation is read in an even cycle and modified two cycles later, so the bank takes one operation every two cycles.
+   * - Deadlock
+     - No state is stuck before all four operations have been written back.
+
+Cover points confirm that runs include two consecutive operations to one entry, to the two entries of one word and to different words, an uncorrectable neighbour, a command on an uncorrectable entry, a corrected entry, the write limit and the count at its maximum.
+
+Rules for the RTL
+-----------------
+
+The following rules were fixed while the models were written. The RTL must follow each of them, and the counterexample named with a rule shows what happens without it.
+
+#. The owner sends GNT only when the extent's in-flight count is zero, because the invalidate command is not ordered with the extent's data writes (C5).
+#. The owner writes the invalidate command only after every DRAM read of the extent accepted before the INV, for its host or for a partner RD_REQ, has returned its last beat. A read served after the invalidate fills the line back into a cache that no longer owns the extent (C1).
+#. The owner sends ACK only on the invalidate command's write response (C3).
+#. A REQ that names an extent with an open pull entry is parked in that entry's fence list (C2).
+#. While an extent is RELEASING, new operations on it join the tail of the fence list, and the entry stays open until the list is empty (C4).
+#. When the release of a pull entry reaches a parked REQ, the grant context is opened at once and takes over the rest of the fence list, and the pull entry is freed. A grant context is always free at that point, because the partner spent its context credit on that REQ.
+#. No partner request names an extent with an open grant context, in either configuration. The engine parks such a request as the Transfer protocol section states, and also counts it as a protocol error with csr_irq, because the testbench cannot reach that path.
+#. The owner takes a response credit before it issues the DRAM read for a partner RD_REQ, the DRAM write for a WR_FWD (for its WR_ACK) and the invalidate command (for its ACK), so a DRAM response never waits for the link. GNT and CTX_CREDIT wait for a free credit.
+#. Every response is consumed when it arrives. GNT is taken into the pull entry and INV is queued from there on its own, so the response channel never waits for the request channel.
+#. A requester takes a transfer-buffer slot, from the slots not kept for WR_FWD data, before it sends RD_REQ. This includes a fenced read that a grant context forwards, whose forwarding waits for a slot. An incoming WR_FWD that finds no free slot waits at the head of the request channel.
+#. A GNT, INV or ACK that reaches a FAILED entry or context is dropped and counted, and the entry stays FAILED. A late WR_ACK is dropped. A late RD_DATA frees its slot and is dropped.
+#. GNT echoes the epoch of its REQ. In every reachable state REQ, GNT, INV and ACK carry exactly the epoch that their receiver holds, across a wrap of the epoch, so the ECO's equality check drops no valid grant.
+#. The bank bypass compares word addresses only and takes the whole write register, raw uncorrectable entries included, which are decoded again like macro data. It applies only when the previous operation was in the modify stage one slot (two cycles) earlier. In a slot without an operation the write register is marked invalid (C6).
+#. The block limits outstanding DRAM writes to 255, the in-flight count's maximum, counting host writes to owned extents and served WR_FWDs, since both increment a count. A write's limit slot is freed when its decrement enters the bank queue, which is one FIFO for host and engine operations, so the decrement reaches the pipeline before any later increment of the same entry. A host write whose entry is uncorrectable frees its slot at the modify stage (C8).
+#. A correctable entry is written back corrected and an uncorrectable entry is written back raw, whether it is the addressed entry or a neighbour (C7).
+
+What the models leave out
+-------------------------
+
+Firmware resolution of a FAILED extent is not modelled. Its fenced operations, and partner requests parked with them, stay where they are, so a state with a FAILED entry is accepted as an end state. In the configuration with timeouts, completion is checked only by the stuck-state check and not by the liveness property.
+
+Lines are single values rather than bursts of beats, so a DRAM read is treated as returned when it samples the cache. The host accepts read data at once. Because of that, a run with no transfer-buffer slot kept for WR_FWD data also passed (WRITE_SLOTS set to 0 in the configuration without timeouts, run on 2026-12-24, 1,218,449 states in 90 s). The model therefore does not show the need for the kept slot, which rests on the host read stall of design review finding R6.
+
+Link messages are delivered exactly once, so link retry, duplicated grants and the ECO's epoch check are not exercised. Resets, directory initialization, TRACKER_ENTRIES above one and exhaustion of the fence pointer pool are not modelled. The directory bank pipeline is taken as atomic in the transfer model and is checked on its own in the pipeline model.
+
+The pipeline model uses an abstract error flag in place of the (32,26) code, 2 words of 2 entries in place of 256 words of 4, and no forwarded-write count. Its operations are not restricted to the legal protocol order, which covers more input words than the protocol can produce. Errors appear only in a word with no operation in flight, because a write in flight would repair the error and the reference could not follow it. The CSR record of an uncorrectable extent and csr_irq are not modelled.
+
+A full configuration of the transfer model, with timeouts, eviction and the liveness property, was run once on 2026-12-24 (6,891,649 states, 289 s, no error found). It was within 11 s of the five-minute limit, so the standing configuration with timeouts leaves out eviction and the liveness property, and the configuration without timeouts keeps both. Eviction matters for the invalidate and for the reads that it waits for, which do not depend on timeouts.
+
+Results
+-------
+
+The figures below come from ``make model`` and ``make model-bad``, run one after the other on 2026-12-24 from 06:09 UTC on a 15-core machine, each check on 4 threads except the planted faults, which run on one thread so that the first error found is the same in every run. Times are rumur's own and leave out the C compile, which takes about 45 s for each transfer model binary. ``make model`` took 281 s in all and ``make model-bad`` 288 s.
+
+.. list-table:: Model runs
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time
+     - Verdict
+   * - Transfer model with timeouts
+     - 2,918,414
+     - 13,245,862
+     - 73 s
+     - No error found
+   * - Transfer model without timeouts
+     - 1,127,460
+     - 4,085,115
+     - 90 s
+     - No error found
+   * - Bank pipeline model
+     - 8,946,514
+     - 24,501,134
+     - 58 s
+     - No error found
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - Fault
+     - Model
+     - States
+     - Time
+     - Error reported
+   * - C1 drain
+     - Transfer without timeouts
+     - 91,417
+     - 7 s
+     - Cache lines only at the owner
+   * - C2 parking
+     - Transfer without timeouts
+     - 149,415
+     - 10 s
+     - REQ at a non-owner
+   * - C3 early_ack
+     - Transfer without timeouts
+     - 189,723
+     - 13 s
+     - Read returned data older than a completed write
+   * - C4 release_order
+     - Transfer without timeouts
+     - 213,703
+     - 16 s
+     - Host writes reached the store out of order
+   * - C5 early_grant
+     - Transfer without timeouts
+     - 91,604
+     - 5 s
+     - Cache lines only at the owner
+   * - C6 bypass
+     - Bank pipeline
+     - 326,336
+     - 2 s
+     - Operation missed an earlier update
+   * - C7 raw_writeback
+     - Bank pipeline
+     - 232,316
+     - 2 s
+     - Uncorrectable entry never re-encoded as valid
+   * - C8 write_limit
+     - Bank pipeline
+     - 6,363,938
+     - 147 s
+     - In-flight count wrapped
+
+The models found no fault in the protocol or the pipeline as decided. Each planted fault below removes one of the rules above and was found by the check named. The traces come from single-thread runs, so they are the shortest ones. Each becomes a directed testbench run.
+
+.. list-table:: Counterexamples
+   :header-rows: 1
+
+   * - Id
+     - Planted fault and trace
+     - Error reported
+     - Testbench run
+   * - C1
+     - Owner does not wait for earlier reads. B's host reads extent X, A pulls X, B writes the invalidate, and B's read is served after it and refills the line.
+     - Cache lines only at the owner
+     - B reads X with the DRAM model holding the read data for 200 cycles while A pulls X. After the ACK, B's cache holds no line of X and A reads B's last data.
+   * - C2
+     - REQ not parked. A pulls X, B closes its context and pulls X back, and B's REQ reaches A before B's ACK.
+     - REQ at a non-owner
+     - The bench link withholds response credits after B's ACK of X while B's host writes X again. A parks the REQ, and X ends owned by B.
+   * - C3
+     - ACK sent with the invalidate command. B writes X, A pulls X, and A's read after the ACK misses and reads the backing store before B's line is written back.
+     - Read returned data older than a completed write
+     - B writes X, A pulls X and reads X, with the invalidate's write response delayed by 100 cycles. A reads B's data.
+   * - C4
+     - New operations bypass a RELEASING fence list. A pulls X with a fenced write, the host writes X again during the release, and the newer write reaches DRAM first.
+     - Host writes reached the store out of order
+     - A pulls X with eight fenced writes and the host writes the same line during the release. The final DRAM content is the newest write.
+   * - C5
+     - GNT before the in-flight count is zero. B's host write of X is in DRAM when B grants X, and it lands after the invalidate.
+     - Cache lines only at the owner
+     - B writes X with the DRAM write response delayed by 200 cycles while A pulls X. GNT waits for the response, and B's cache holds no line of X after the ACK.
+   * - C6
+     - Bypass removed. Two host writes to one entry, back to back, and the second reads the count before the first write lands.
+     - Operation missed an earlier update
+     - Back-to-back operations at one per two cycles to one entry, then to two entries of one word. The in-flight counts read back through the directory access registers are exact.
+   * - C7
+     - Uncorrectable entry re-encoded. A double-bit error in an entry, and a command on that word writes the entry back as valid.
+     - Uncorrectable entry never re-encoded as valid
+     - A double-bit error injected into entry 0, then commands on entries 0 and 1 of the same word. Entry 0 stays uncorrectable and its command completes with an error.
+   * - C8
+     - Write limit one above the count's maximum. Four host writes to one entry wrap its 2-bit count.
+     - In-flight count wrapped
+     - 256 host writes to one extent with every DRAM write response withheld. The 256th is held at the host port, and no count wraps.
