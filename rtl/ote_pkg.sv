@@ -2,22 +2,17 @@ package ote_pkg;
 
   // sizes
   localparam int EXTENT_BITS      = 13;
-  localparam int BEAT_ADDR_BITS   = 28;
   localparam int OFFSET_BITS      = 15;
   localparam int BANKS            = 8;
-  localparam int GRANULES         = 256;
   localparam int XFER_SLOTS       = 32;
   localparam int XFER_READ_SLOTS  = 24;
   localparam int XFER_FWD_SLOTS   = 8;
   localparam int FWD_LIMIT        = 8;
   localparam int LINK_CREDITS     = 32;
   localparam int FENCE_ENTRIES    = 256;
-  localparam int READ_TABLE       = 64;
-  localparam int WRITE_TABLE      = 64;
-  localparam int HOST_WRITE_LIMIT = 192;
+  localparam int HOST_WRITE_LIMIT = 240;
 
   // host operations
-  localparam logic [1:0] HOST_READ  = 2'd0;
   localparam logic [1:0] HOST_WRITE = 2'd1;
 
   // directory entry states
@@ -87,14 +82,14 @@ package ote_pkg;
     OP_DIR_WRITE    = 5'd13,
     OP_DIR_RAW      = 5'd14,
     OP_DIR_INJECT   = 5'd15,
-    OP_INIT         = 5'd16,
-    OP_HOST_ERROR   = 5'd17
+    OP_INIT         = 5'd16
   } op_kind_t;
 
   // one operation as it travels through a bank queue and pipeline
   typedef struct packed {
     op_kind_t               kind;
     logic                   released;
+    logic                   error;
     logic [EXTENT_BITS-1:0] extent;
     logic [OFFSET_BITS-1:0] offset;
     logic [3:0]             beats;
@@ -104,7 +99,6 @@ package ote_pkg;
     logic [4:0]             slot;
     logic [7:0]             epoch;
     logic [6:0]             entry;
-    logic [31:0]            data;
   } bank_op_t;
 
   // outcome of an operation, decided at the bank
@@ -124,13 +118,20 @@ package ote_pkg;
   } outcome_t;
 
   typedef struct packed {
-    bank_op_t   op;
-    outcome_t   outcome;
-    dir_entry_t entry;
-    logic       pull_candidate;
-    logic       uncorrectable;
-    logic       corrected;
+    bank_op_t    op;
+    outcome_t    outcome;
+    dir_entry_t  entry;
+    logic        pull_candidate;
+    logic        uncorrectable;
     logic [31:0] raw;
   } bank_decision_t;
+
+  // dram write request kinds, also reported with their completions
+  typedef enum logic [1:0] {
+    WRITE_HOST       = 2'd0,
+    WRITE_PARTNER    = 2'd1,
+    WRITE_INVALIDATE = 2'd2,
+    WRITE_DISCARD    = 2'd3
+  } write_kind_t;
 
 endpackage

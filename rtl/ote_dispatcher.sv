@@ -1,0 +1,593 @@
+module ote_dispatcher
+  import ote_pkg::*;
+(
+  input  logic                        clock,
+  input  logic                        reset,
+
+  // bank decisions
+  input  logic [BANKS-1:0]            decision_valid,
+  output logic [BANKS-1:0]            decision_ready,
+  input  bank_decision_t [BANKS-1:0]  decision,
+  input  logic [BANKS-1:0]            ecc_valid,
+  input  logic [BANKS-1:0][3:0]       ecc_corrected,
+  input  logic [BANKS-1:0][3:0]       ecc_uncorrectable,
+  input  logic [BANKS-1:0][7:0]       ecc_word,
+
+  // dram requests
+  output logic                        dram_write_valid,
+  input  logic                        dram_write_ready,
+  output write_kind_t                 dram_write_kind,
+  output logic [27:0]                 dram_write_addr,
+  output logic [3:0]                  dram_write_beats,
+  output logic [7:0]                  dram_write_granule,
+  output logic [1:0]                  dram_write_bank,
+  output logic [4:0]                  dram_write_slot,
+  output logic [7:0]                  dram_write_tag,
+  output logic                        dram_read_valid,
+  input  logic                        dram_read_ready,
+  output logic                        dram_read_kind,
+  output logic [27:0]                 dram_read_addr,
+  output logic [3:0]                  dram_read_beats,
+  output logic [7:0]                  dram_read_tag,
+
+  // dram write completions
+  input  logic                        completion_valid,
+  output logic                        completion_ready,
+  input  write_kind_t                 completion_kind,
+  input  logic [12:0]                 completion_extent,
+  input  logic [7:0]                  completion_tag,
+  input  logic                        completion_err,
+
+  // transfer engine
+  output logic                        engine_decision_valid,
+  input  logic                        engine_decision_ready,
+  output bank_decision_t              engine_decision,
+  input  logic                        engine_invalidate_valid,
+  output logic                        engine_invalidate_ready,
+  input  logic [12:0]                 engine_invalidate_extent,
+  input  logic [7:0]                  engine_invalidate_tag,
+  output logic                        engine_completion_valid,
+  input  logic                        engine_completion_ready,
+  output write_kind_t                 engine_completion_kind,
+  output logic [7:0]                  engine_completion_tag,
+  output logic                        engine_completion_err,
+  input  logic                        engine_wresp_valid,
+  output logic                        engine_wresp_ready,
+  input  logic [7:0]                  engine_wresp_tag,
+  input  logic                        engine_wresp_err,
+  input  logic                        engine_rerror_valid,
+  output logic                        engine_rerror_ready,
+  input  logic [7:0]                  engine_rerror_tag,
+
+  // host read data from dram and from the transfer buffer
+  input  logic                        dram_rdata_valid,
+  output logic                        dram_rdata_ready,
+  input  logic [255:0]                dram_rdata_data,
+  input  logic [7:0]                  dram_rdata_tag,
+  input  logic                        dram_rdata_last,
+  input  logic                        dram_rdata_err,
+  input  logic                        xfer_rdata_valid,
+  output logic                        xfer_rdata_ready,
+  input  logic [255:0]                xfer_rdata_data,
+  input  logic [7:0]                  xfer_rdata_tag,
+  input  logic                        xfer_rdata_last,
+
+  // host port
+  output logic                        host_rdata_valid,
+  input  logic                        host_rdata_ready,
+  output logic [255:0]                host_rdata_data,
+  output logic [7:0]                  host_rdata_tag,
+  output logic                        host_rdata_last,
+  output logic                        host_rdata_err,
+  output logic                        host_wresp_valid,
+  input  logic                        host_wresp_ready,
+  output logic [7:0]                  host_wresp_tag,
+  output logic                        host_wresp_err,
+
+  // command router
+  output logic                        done_valid,
+  input  logic                        done_ready,
+  output logic [12:0]                 done_extent,
+  output logic                        write_response_sent,
+
+  // registers
+  output logic                        dir_reply_valid,
+  output dir_entry_t                  dir_reply_data,
+  output logic [31:0]                 dir_reply_raw,
+  output logic                        count_writes_local,
+  output logic                        count_writes_forwarded,
+  output logic                        count_reads_local,
+  output logic                        count_reads_remote,
+  output logic [1:0]                  count_error_responses,
+  output logic [3:0]                  count_ecc_corrected,
+  output logic                        ecc_uncorrectable_valid,
+  output logic [12:0]                 ecc_uncorrectable_extent
+);
+
+  localparam int ROUTES = 4;
+  localparam int ROUTE_DRAM_WRITE = 0;
+  localparam int ROUTE_DRAM_READ  = 1;
+  localparam int ROUTE_ENGINE     = 2;
+  localparam int ROUTE_ERROR      = 3;
+
+  typedef struct packed {
+    logic                   partner;
+    logic                   discard;
+    logic [EXTENT_BITS-1:0] extent;
+    logic [OFFSET_BITS-1:0] offset;
+    logic [3:0]             beats;
+    logic [7:0]             tag;
+    logic [7:0]             granule;
+    logic [1:0]             start_bank;
+    logic [4:0]             slot;
+  } write_entry_t;
+
+  typedef struct packed {
+    logic                   partner;
+    logic [EXTENT_BITS-1:0] extent;
+    logic [OFFSET_BITS-1:0] offset;
+    logic [3:0]             beats;
+    logic [7:0]             tag;
+  } read_entry_t;
+
+  // lowest request above the last grant, else the lowest request
+  function automatic logic [BANKS-1:0] round_robin(input logic [BANKS-1:0] request,
+                                                   input logic [BANKS-1:0] last);
+    logic [BANKS-1:0] above;
+    logic [BANKS-1:0] upper;
+    above = ~((last << 1) - 1'b1);
+    upper = request & above;
+    if (upper != '0) begin
+      return upper & (~upper + 1'b1);
+    end
+    return request & (~request + 1'b1);
+  endfunction
+
+  logic [BANKS-1:0]             want_csr;
+  logic [BANKS-1:0]             want_drop;
+  logic [BANKS-1:0]             want [ROUTES];
+  logic [BANKS-1:0]             grant [ROUTES];
+  logic [BANKS-1:0]             last_grant [ROUTES];
+  logic [ROUTES-1:0]            route_ready;
+  logic [ROUTES-1:0]            route_push;
+  write_entry_t                 write_entry [BANKS];
+  read_entry_t                  read_entry [BANKS];
+
+  write_entry_t                 dram_write_in;
+  read_entry_t                  dram_read_in;
+  bank_decision_t               engine_in;
+  logic [7:0]                   error_in;
+  logic                         error_valid;
+  logic                         error_ready;
+  logic [7:0]                   error_tag;
+
+  write_entry_t                 write_head;
+  logic                         write_head_valid;
+  logic                         write_head_ready;
+  logic                         write_head_go;
+  logic                         invalidate_go;
+  logic                         write_last_head;
+  logic                         write_error_push;
+  logic                         write_error_room;
+  logic                         write_error_valid;
+  logic                         write_error_ready;
+  logic [7:0]                   write_error_tag;
+  read_entry_t                  read_head;
+
+  logic                         done_push;
+  logic                         done_room;
+  logic                         completion_wresp;
+  logic                         completion_write_done;
+  logic                         completion_clear;
+  logic [2:0]                   wresp_request;
+  logic [2:0]                   wresp_pick;
+  logic [1:0]                   wresp_last;
+  logic [1:0]                   wresp_first;
+  logic [1:0]                   wresp_second;
+
+  logic [1:0]                   read_source;
+  logic [1:0]                   read_pick;
+  logic [1:0]                   read_owner;
+  logic                         read_locked;
+  logic [3:0]                   read_request;
+  logic [1:0]                   read_last;
+
+  logic                         read_error_sent;
+  logic                         write_error_sent;
+  logic [2:0]                   ecc_bank_count [BANKS];
+  logic [4:0]                   ecc_half_next [2];
+  logic [4:0]                   ecc_half [2];
+  logic [5:0]                   ecc_total;
+  logic [5:0]                   ecc_backlog;
+  logic [3:0]                   ecc_out;
+  logic                         ecc_found;
+  logic [12:0]                  ecc_extent;
+
+  // routes by outcome
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      want_csr[b]  = decision_valid[b] & (decision[b].outcome == DO_DIR_REPLY);
+      want_drop[b] = decision_valid[b]
+                   & ((decision[b].op.kind == OP_INIT)
+                   | ((decision[b].op.kind == OP_WRITE_DONE) & (decision[b].outcome != DO_DRAINED)));
+      want[ROUTE_DRAM_WRITE][b] = decision_valid[b]
+                                & ((decision[b].outcome == DO_DRAM_WRITE)
+                                | ((decision[b].op.kind == OP_HOST_WRITE) & (decision[b].outcome == DO_ERROR)));
+      want[ROUTE_DRAM_READ][b]  = decision_valid[b] & (decision[b].outcome == DO_DRAM_READ);
+      want[ROUTE_ERROR][b]      = decision_valid[b]
+                                & (decision[b].op.kind == OP_HOST_READ) & (decision[b].outcome == DO_ERROR);
+      want[ROUTE_ENGINE][b]     = decision_valid[b] & ~want_csr[b] & ~want_drop[b]
+                                & ~want[ROUTE_DRAM_WRITE][b] & ~want[ROUTE_DRAM_READ][b] & ~want[ROUTE_ERROR][b];
+      write_entry[b].partner    = decision[b].op.kind == OP_PART_WRITE;
+      write_entry[b].discard    = decision[b].outcome == DO_ERROR;
+      write_entry[b].extent     = decision[b].op.extent;
+      write_entry[b].offset     = decision[b].op.offset;
+      write_entry[b].beats      = decision[b].op.beats;
+      write_entry[b].tag        = decision[b].op.tag;
+      write_entry[b].granule    = decision[b].op.granule;
+      write_entry[b].start_bank = decision[b].op.start_bank;
+      write_entry[b].slot       = decision[b].op.slot;
+      read_entry[b].partner     = decision[b].op.kind == OP_PART_READ;
+      read_entry[b].extent      = decision[b].op.extent;
+      read_entry[b].offset      = decision[b].op.offset;
+      read_entry[b].beats       = decision[b].op.beats;
+      read_entry[b].tag         = decision[b].op.tag;
+    end
+  end
+
+  // one bank a cycle for each route
+  for (genvar r = 0; r < ROUTES; r++) begin : g_route
+    assign grant[r]      = route_ready[r] ? round_robin(want[r], last_grant[r]) : '0;
+    assign route_push[r] = |grant[r];
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        last_grant[r] <= {1'b1, {(BANKS-1){1'b0}}};
+      end else if (route_push[r]) begin
+        last_grant[r] <= grant[r];
+      end
+    end
+  end
+
+  assign decision_ready = want_csr | want_drop | grant[ROUTE_DRAM_WRITE] | grant[ROUTE_DRAM_READ]
+                        | grant[ROUTE_ENGINE] | grant[ROUTE_ERROR];
+
+  always_comb begin
+    dram_write_in = '0;
+    dram_read_in  = '0;
+    engine_in     = '0;
+    error_in      = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      dram_write_in = dram_write_in | ({$bits(write_entry_t){grant[ROUTE_DRAM_WRITE][b]}} & write_entry[b]);
+      dram_read_in  = dram_read_in | ({$bits(read_entry_t){grant[ROUTE_DRAM_READ][b]}} & read_entry[b]);
+      engine_in     = engine_in | ({$bits(bank_decision_t){grant[ROUTE_ENGINE][b]}} & decision[b]);
+      error_in      = error_in | ({8{grant[ROUTE_ERROR][b]}} & decision[b].op.tag);
+    end
+    engine_in.raw = '0;
+  end
+
+  // route queues
+  ote_fifo #(
+    .WIDTH ($bits(write_entry_t)),
+    .DEPTH (2)
+  ) u_dram_write_queue (
+    .clock     (clock),
+    .reset     (reset),
+    .in_valid  (route_push[ROUTE_DRAM_WRITE]),
+    .in_ready  (route_ready[ROUTE_DRAM_WRITE]),
+    .in_data   (dram_write_in),
+    .out_valid (write_head_valid),
+    .out_ready (write_head_ready),
+    .out_data  (write_head)
+  );
+
+  ote_fifo #(
+    .WIDTH ($bits(read_entry_t)),
+    .DEPTH (2)
+  ) u_dram_read_queue (
+    .clock     (clock),
+    .reset     (reset),
+    .in_valid  (route_push[ROUTE_DRAM_READ]),
+    .in_ready  (route_ready[ROUTE_DRAM_READ]),
+    .in_data   (dram_read_in),
+    .out_valid (dram_read_valid),
+    .out_ready (dram_read_ready),
+    .out_data  (read_head)
+  );
+
+  assign dram_read_kind  = read_head.partner;
+  assign dram_read_addr  = {read_head.extent, read_head.offset};
+  assign dram_read_beats = read_head.beats;
+  assign dram_read_tag   = read_head.tag;
+
+  // dram writes, with the engine's invalidate commands taking turns; a discarded write answers the
+  // host as soon as its beats are handed to the dram master
+  assign write_head_go      = write_head_valid & (~write_head.discard | write_error_room);
+  assign invalidate_go      = engine_invalidate_valid & (~write_head_go | write_last_head);
+  assign dram_write_valid   = write_head_go | engine_invalidate_valid;
+  assign write_head_ready   = dram_write_ready & write_head_go & ~invalidate_go;
+  assign engine_invalidate_ready = dram_write_ready & invalidate_go;
+  assign write_error_push   = write_head_ready & write_head.discard;
+
+  always_comb begin
+    dram_write_kind    = WRITE_HOST;
+    dram_write_addr    = {write_head.extent, write_head.offset};
+    dram_write_beats   = write_head.beats;
+    dram_write_granule = write_head.granule;
+    dram_write_bank    = write_head.start_bank;
+    dram_write_slot    = write_head.slot;
+    dram_write_tag     = write_head.tag;
+    if (invalidate_go) begin
+      dram_write_kind  = WRITE_INVALIDATE;
+      dram_write_addr  = {engine_invalidate_extent, 15'd0};
+      dram_write_beats = '0;
+      dram_write_tag   = engine_invalidate_tag;
+    end else if (write_head.discard) begin
+      dram_write_kind = WRITE_DISCARD;
+    end else if (write_head.partner) begin
+      dram_write_kind = WRITE_PARTNER;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      write_last_head <= 1'b0;
+    end else if (dram_write_valid & dram_write_ready) begin
+      write_last_head <= ~invalidate_go;
+    end
+  end
+
+  ote_fifo #(
+    .WIDTH (8),
+    .DEPTH (2)
+  ) u_write_error_queue (
+    .clock     (clock),
+    .reset     (reset),
+    .in_valid  (write_error_push),
+    .in_ready  (write_error_room),
+    .in_data   (write_head.tag),
+    .out_valid (write_error_valid),
+    .out_ready (write_error_ready),
+    .out_data  (write_error_tag)
+  );
+
+  ote_fifo #(
+    .WIDTH ($bits(bank_decision_t)),
+    .DEPTH (2)
+  ) u_engine_queue (
+    .clock     (clock),
+    .reset     (reset),
+    .in_valid  (route_push[ROUTE_ENGINE]),
+    .in_ready  (route_ready[ROUTE_ENGINE]),
+    .in_data   (engine_in),
+    .out_valid (engine_decision_valid),
+    .out_ready (engine_decision_ready),
+    .out_data  (engine_decision)
+  );
+
+  ote_fifo #(
+    .WIDTH (8),
+    .DEPTH (2)
+  ) u_error_queue (
+    .clock     (clock),
+    .reset     (reset),
+    .in_valid  (route_push[ROUTE_ERROR]),
+    .in_ready  (route_ready[ROUTE_ERROR]),
+    .in_data   (error_in),
+    .out_valid (error_valid),
+    .out_ready (error_ready),
+    .out_data  (error_tag)
+  );
+
+  // directory replies, one outstanding at a time
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      dir_reply_valid <= 1'b0;
+    end else begin
+      dir_reply_valid <= |want_csr;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (want_csr[b]) begin
+        dir_reply_data <= decision[b].entry;
+        dir_reply_raw  <= decision[b].raw;
+      end
+    end
+  end
+
+  // dram write completions
+  assign completion_wresp      = completion_kind == WRITE_HOST;
+  assign completion_write_done = (completion_kind == WRITE_HOST) | (completion_kind == WRITE_PARTNER);
+  assign completion_clear      = ~completion_write_done | done_room;
+
+  assign engine_completion_valid  = completion_valid & ~completion_wresp & completion_clear;
+  assign engine_completion_kind   = completion_kind;
+  assign engine_completion_tag    = completion_tag;
+  assign engine_completion_err    = completion_err;
+
+  assign completion_ready = completion_clear
+                          & (completion_wresp ? wresp_pick[0] & host_wresp_ready : engine_completion_ready);
+  assign done_push        = completion_valid & completion_ready & completion_write_done;
+
+  ote_fifo #(
+    .WIDTH (13),
+    .DEPTH (2)
+  ) u_done_queue (
+    .clock     (clock),
+    .reset     (reset),
+    .in_valid  (done_push),
+    .in_ready  (done_room),
+    .in_data   (completion_extent),
+    .out_valid (done_valid),
+    .out_ready (done_ready),
+    .out_data  (done_extent)
+  );
+
+  // host write responses: dram completions, the engine's and discarded writes, in turn
+  assign wresp_request = {write_error_valid, engine_wresp_valid,
+                          completion_valid & completion_wresp & completion_clear};
+
+  assign wresp_first  = (wresp_last == 2'd2) ? 2'd0 : wresp_last + 2'd1;
+  assign wresp_second = (wresp_first == 2'd2) ? 2'd0 : wresp_first + 2'd1;
+
+  always_comb begin
+    wresp_pick = '0;
+    if (wresp_request[wresp_first]) begin
+      wresp_pick[wresp_first] = 1'b1;
+    end else if (wresp_request[wresp_second]) begin
+      wresp_pick[wresp_second] = 1'b1;
+    end else if (wresp_request[wresp_last]) begin
+      wresp_pick[wresp_last] = 1'b1;
+    end
+  end
+
+  assign host_wresp_valid   = |wresp_request;
+  assign host_wresp_tag     = wresp_pick[0] ? completion_tag : wresp_pick[1] ? engine_wresp_tag : write_error_tag;
+  assign host_wresp_err     = wresp_pick[0] ? completion_err : wresp_pick[1] ? engine_wresp_err : 1'b1;
+  assign engine_wresp_ready = wresp_pick[1] & host_wresp_ready;
+  assign write_error_ready  = wresp_pick[2] & host_wresp_ready;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      wresp_last          <= 2'd2;
+      write_response_sent <= 1'b0;
+    end else begin
+      if (host_wresp_valid & host_wresp_ready) begin
+        wresp_last <= wresp_pick[2] ? 2'd2 : {1'b0, wresp_pick[1]};
+      end
+      write_response_sent <= host_wresp_valid & host_wresp_ready;
+    end
+  end
+
+  // host read data; the beats of one read stay together
+  assign read_request = {engine_rerror_valid, error_valid, xfer_rdata_valid, dram_rdata_valid};
+
+  always_comb begin
+    read_pick = read_last;
+    for (int step = 4; step >= 1; step--) begin
+      if (read_request[2'(read_last + 2'(step))]) begin
+        read_pick = 2'(read_last + 2'(step));
+      end
+    end
+  end
+
+  assign read_source = read_locked ? read_owner : read_pick;
+
+  always_comb begin
+    host_rdata_valid = read_request[read_source];
+    host_rdata_data  = '0;
+    host_rdata_tag   = engine_rerror_tag;
+    host_rdata_last  = 1'b1;
+    host_rdata_err   = 1'b1;
+    case (read_source)
+      2'd0: begin
+        host_rdata_data = dram_rdata_data;
+        host_rdata_tag  = dram_rdata_tag;
+        host_rdata_last = dram_rdata_last;
+        host_rdata_err  = dram_rdata_err;
+      end
+      2'd1: begin
+        host_rdata_data = xfer_rdata_data;
+        host_rdata_tag  = xfer_rdata_tag;
+        host_rdata_last = xfer_rdata_last;
+        host_rdata_err  = 1'b0;
+      end
+      2'd2: begin
+        host_rdata_tag = error_tag;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign dram_rdata_ready    = host_rdata_ready & (read_source == 2'd0);
+  assign xfer_rdata_ready    = host_rdata_ready & (read_source == 2'd1);
+  assign error_ready         = host_rdata_ready & (read_source == 2'd2);
+  assign engine_rerror_ready = host_rdata_ready & (read_source == 2'd3);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      read_locked <= 1'b0;
+      read_owner  <= 2'd0;
+      read_last   <= 2'd3;
+    end else if (host_rdata_valid & host_rdata_ready) begin
+      read_locked <= ~host_rdata_last;
+      read_owner  <= read_source;
+      read_last   <= read_source;
+    end
+  end
+
+  // event counts
+  assign read_error_sent  = host_rdata_valid & host_rdata_ready & host_rdata_last & host_rdata_err;
+  assign write_error_sent = host_wresp_valid & host_wresp_ready & host_wresp_err;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      count_writes_local     <= 1'b0;
+      count_writes_forwarded <= 1'b0;
+      count_reads_local      <= 1'b0;
+      count_reads_remote     <= 1'b0;
+      count_error_responses  <= '0;
+    end else begin
+      count_writes_local     <= route_push[ROUTE_DRAM_WRITE] & ~dram_write_in.partner & ~dram_write_in.discard;
+      count_writes_forwarded <= route_push[ROUTE_ENGINE] & (engine_in.outcome == DO_WR_FWD);
+      count_reads_local      <= route_push[ROUTE_DRAM_READ] & ~dram_read_in.partner;
+      count_reads_remote     <= route_push[ROUTE_ENGINE] & (engine_in.outcome == DO_RD_REQ);
+      count_error_responses  <= {1'b0, read_error_sent} + {1'b0, write_error_sent};
+    end
+  end
+
+  // ecc events; eight banks can correct up to 32 entries at once, against 15 a cycle at the
+  // registers, so the excess waits in a backlog
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      ecc_bank_count[b] = 3'(ecc_corrected[b][0]) + 3'(ecc_corrected[b][1])
+                        + 3'(ecc_corrected[b][2]) + 3'(ecc_corrected[b][3]);
+      if (!ecc_valid[b]) begin
+        ecc_bank_count[b] = '0;
+      end
+    end
+    for (int h = 0; h < 2; h++) begin
+      ecc_half_next[h] = (5'(ecc_bank_count[4*h]) + 5'(ecc_bank_count[4*h+1]))
+                       + (5'(ecc_bank_count[4*h+2]) + 5'(ecc_bank_count[4*h+3]));
+    end
+    ecc_total = ecc_backlog + 6'(ecc_half[0]) + 6'(ecc_half[1]);
+    ecc_out   = (ecc_total > 6'd15) ? 4'd15 : ecc_total[3:0];
+  end
+
+  always_comb begin
+    ecc_found  = 1'b0;
+    ecc_extent = '0;
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      for (int j = 3; j >= 0; j--) begin
+        if (ecc_valid[b] && ecc_uncorrectable[b][j]) begin
+          ecc_found  = 1'b1;
+          ecc_extent = {ecc_word[b], 2'(j), 3'(b)};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      ecc_half                <= '{default: '0};
+      ecc_backlog             <= '0;
+      count_ecc_corrected     <= '0;
+      ecc_uncorrectable_valid <= 1'b0;
+    end else begin
+      ecc_half                <= ecc_half_next;
+      ecc_backlog             <= ecc_total - 6'(ecc_out);
+      count_ecc_corrected     <= ecc_out;
+      ecc_uncorrectable_valid <= ecc_found;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (ecc_found) begin
+      ecc_uncorrectable_extent <= ecc_extent;
+    end
+  end
+
+endmodule

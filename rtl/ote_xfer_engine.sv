@@ -1,0 +1,1971 @@
+module ote_xfer_engine
+  import ote_pkg::*;
+  import ote_xfer_pkg::*;
+#(
+  parameter int TRACKER_ENTRIES = 32
+) (
+  input  logic                           clock,
+  input  logic                           reset,
+  input  logic                           scan_en,
+
+  // registers
+  input  logic [15:0]                    pull_timeout,
+  input  logic [15:0]                    grant_timeout,
+  input  logic [15:0]                    request_timeout,
+  input  logic                           xfer_resolve_valid,
+  input  logic [EXTENT_BITS-1:0]         xfer_resolve_extent,
+  input  logic                           partner_reset,
+
+  // bank decisions from the dispatcher
+  input  logic                           decision_valid,
+  output logic                           decision_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  bank_decision_t                 decision,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // dram write completions of partner writes and invalidate commands
+  input  logic                           completion_valid,
+  output logic                           completion_ready,
+  input  write_kind_t                    completion_kind,
+  input  logic [7:0]                     completion_tag,
+  input  logic                           completion_err,
+
+  // invalidate commands
+  output logic                           invalidate_valid,
+  input  logic                           invalidate_ready,
+  output logic [EXTENT_BITS-1:0]         invalidate_extent,
+  output logic [7:0]                     invalidate_tag,
+
+  // host responses
+  output logic                           wresp_valid,
+  input  logic                           wresp_ready,
+  output logic [7:0]                     wresp_tag,
+  output logic                           wresp_err,
+  output logic                           rerror_valid,
+  input  logic                           rerror_ready,
+  output logic [7:0]                     rerror_tag,
+
+  // bank operations to the router
+  output logic                           op_valid,
+  input  logic                           op_ready,
+  output bank_op_t                       op,
+
+  // fence status to the banks
+  output logic [2*TRACKER_ENTRIES-1:0]   fence_nonempty,
+  output logic [BANKS-1:0]               fence_taken,
+
+  // dram master read-busy query
+  output logic [EXTENT_BITS-1:0]         read_busy_extent,
+  input  logic                           read_busy,
+
+  // transfer buffer
+  input  logic                           read_alloc_valid,
+  input  logic [4:0]                     read_alloc_slot,
+  output logic                           read_alloc_take,
+  output logic                           slot_free_valid,
+  output logic [4:0]                     slot_free_slot,
+  output logic                           readout_valid,
+  input  logic                           readout_ready,
+  output logic [4:0]                     readout_slot,
+  output logic [3:0]                     readout_beats,
+  output logic [7:0]                     readout_tag,
+
+  // link receive headers
+  input  logic                           rx_request_valid,
+  output logic                           rx_request_ready,
+  input  link_header_t                   rx_request_header,
+  input  logic [4:0]                     rx_request_slot,
+  input  logic                           rx_request_slot_valid,
+  input  logic                           rx_response_valid,
+  output logic                           rx_response_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  link_header_t                   rx_response_header,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // link transmit messages
+  output logic                           tx_request_valid,
+  input  logic                           tx_request_ready,
+  output link_header_t                   tx_request_header,
+  output logic                           tx_request_from_staging,
+  output logic [7:0]                     tx_request_granule,
+  output logic [1:0]                     tx_request_bank,
+  output logic                           tx_response_valid,
+  input  logic                           tx_response_ready,
+  output link_header_t                   tx_response_header,
+
+  // events
+  output logic [1:0]                     count_pulls,
+  output logic [1:0]                     count_grants,
+  output logic [1:0]                     count_timeouts,
+  output logic [1:0]                     count_protocol_errors,
+  output logic                           pull_failed,
+  output logic                           grant_failed,
+  output logic [EXTENT_BITS-1:0]         failed_extent,
+  output logic                           request_timed_out
+);
+
+  // queues filled under credits leave their ready unconnected, and so do table outputs that only reads use
+  /* verilator lint_off PINCONNECTEMPTY */
+
+  localparam int ENTRIES         = 2 * TRACKER_ENTRIES;
+  localparam int FENCED_BITS     = $bits(fenced_op_t);
+  localparam int PARTNER_RESERVE = FENCE_ENTRIES - HOST_WRITE_LIMIT;
+  localparam int REQUEST_DEPTH   = 4;
+  localparam int PASS_DEPTH      = 2;
+  localparam int ACTION_OP_DEPTH = 4;
+  localparam int RESPONSE_DEPTH  = 2;
+  localparam int ANSWER_DEPTH    = 2;
+  localparam int WR_ACK_DEPTH    = FWD_LIMIT;
+
+  typedef struct packed {
+    op_kind_t               kind;
+    logic [EXTENT_BITS-1:0] extent;
+    logic [OFFSET_BITS-1:0] offset;
+    logic [3:0]             beats;
+    logic [7:0]             tag;
+    logic [7:0]             granule;
+    logic [1:0]             start_bank;
+    logic [4:0]             slot;
+    logic [6:0]             entry;
+    outcome_t               outcome;
+    logic [7:0]             epoch;
+    logic                   pull_candidate;
+  } lane_decision_t;
+
+  typedef struct packed {
+    link_header_t header;
+    logic [4:0]   slot;
+    logic         slot_valid;
+  } lane_request_t;
+
+  // the fields of a response that the engine reads
+  typedef struct packed {
+    logic [7:0]             credits;
+    logic                   err;
+    logic [7:0]             tag;
+    logic [7:0]             epoch;
+    logic [EXTENT_BITS-1:0] extent;
+    msg_type_t              kind;
+  } lane_response_t;
+
+  // messages carry the entry whose timer starts when they leave
+  typedef struct packed {
+    link_header_t header;
+    logic         from_staging;
+    logic [7:0]   granule;
+    logic [1:0]   bank;
+    logic         arm;
+    logic [6:0]   arm_entry;
+  } tx_request_t;
+
+  typedef struct packed {
+    link_header_t header;
+    logic         arm;
+    logic [6:0]   arm_entry;
+  } tx_response_t;
+
+  // answers to partner requests that were dropped or failed
+  typedef struct packed {
+    logic       read;
+    logic [7:0] tag;
+  } answer_t;
+
+  typedef struct packed {
+    logic [7:0] tag;
+    logic       err;
+  } wr_ack_t;
+
+  // timer
+  logic [5:0]                   prescale;
+  logic                         tick;
+  logic [15:0]                  now;
+  logic [15:0]                  tick_next;
+  logic [15:0]                  now_following;
+  logic [15:0]                  pull_deadline;
+  logic [15:0]                  grant_deadline;
+  logic [15:0]                  request_deadline;
+  logic                         pull_timer_on;
+  logic                         grant_timer_on;
+  logic                         request_timer_on;
+
+  // entries
+  track_state_t                 entry_state [ENTRIES];
+  logic [ENTRIES-1:0]           entry_grant_side;
+  logic [ENTRIES-1:0]           entry_live;
+  logic [EXTENT_BITS-1:0]       entry_extent [ENTRIES];
+  logic [7:0]                   entry_epoch [ENTRIES];
+  logic [7:0]                   entry_head [ENTRIES];
+  logic [7:0]                   entry_tail [ENTRIES];
+  logic [ENTRIES-1:0]           entry_listed;
+  logic [ENTRIES-1:0]           entry_parked_front;
+  logic [7:0]                   entry_parked_epoch [ENTRIES];
+  logic [ENTRIES-1:0]           entry_free;
+  logic [ENTRIES-1:0]           entry_request;
+  logic [DESTS-1:0]             entry_dest [ENTRIES];
+  logic [ENTRIES-1:0]           entry_closing;
+  logic [ENTRIES-1:0]           entry_park_taken;
+  logic [ENTRIES-1:0]           entry_inv_taken;
+  logic [ENTRIES-1:0]           entry_response_taken;
+  logic [ENTRIES-1:0]           decision_hit;
+  logic [ENTRIES-1:0]           request_hit;
+  logic [ENTRIES-1:0]           response_hit;
+
+  // free entries for the two allocating lanes
+  logic [ENTRIES-1:0]           free_low;
+  logic [ENTRIES-1:0]           free_high;
+  logic                         free_any;
+  logic                         free_low_valid;
+  logic                         free_high_valid;
+  logic                         free_single;
+  logic                         free_block;
+
+  // entries opened or allocated last cycle, which the registered lookups missed
+  logic [ENTRIES-1:0]           opened_last;
+  logic [ENTRIES-1:0]           granted_last;
+  logic                         d2_same_opened;
+  logic                         d2_same_granted;
+  logic                         q2_same_opened;
+  logic                         q2_same_granted;
+
+  // decision lane
+  lane_decision_t               decision_in;
+  lane_decision_t               d1;
+  lane_decision_t               d2;
+  logic                         d1_valid;
+  logic                         d1_ready;
+  logic                         d2_valid;
+  logic                         d2_stall;
+  logic                         d2_fire;
+  logic [ENTRIES-1:0]           d2_match;
+  logic [ENTRIES-1:0]           d2_hit;
+  logic                         d2_any;
+  logic [ENTRIES-1:0]           d2_target;
+  logic                         d2_transfer;
+  logic                         d2_host;
+  logic                         d2_partner;
+  logic                         d2_fence;
+  logic                         d2_forward;
+  logic                         d2_remote_read;
+  logic                         d2_drained;
+  logic                         d2_partner_error;
+  logic                         d2_success;
+  logic                         d2_duplicate;
+  logic                         d2_begin;
+  logic                         d2_fence_stall;
+  logic                         d2_fence_go;
+  logic                         d2_transfer_go;
+  logic                         d2_pull_taken;
+  logic [7:0]                   pulls_base;
+  logic                         d2_begin_checked;
+  logic                         d2_begin_duplicate;
+  logic                         d2_begin_refused;
+  logic                         d2_pull_ok;
+  logic                         d2_pull;
+  logic                         d2_append;
+  logic                         d2_append_go;
+  logic                         d2_reissue;
+  logic                         d2_fence_error;
+  logic                         d2_host_room;
+  logic                         d2_request_room;
+  logic                         d2_answer;
+  answer_t                      d2_answer_data;
+  logic                         d2_answer_room;
+  logic [2:0]                   forward_index;
+  logic                         forward_free;
+  logic                         d2_closing;
+  logic                         d2_closing_grant;
+  logic                         d2_fail;
+  track_state_t                 d2_outcome_state;
+  logic                         d2_open;
+  logic                         d2_close;
+
+  // request lane
+  lane_request_t                q1;
+  lane_request_t                q2;
+  logic                         q1_valid;
+  logic                         q1_ready;
+  logic                         q1_pass;
+  logic                         q2_valid;
+  logic                         q2_stall;
+  logic                         q2_fire;
+  logic [ENTRIES-1:0]           q2_match;
+  logic [ENTRIES-1:0]           q2_hit;
+  logic                         q2_any;
+  logic                         q2_req;
+  logic                         q2_inv;
+  logic                         q2_write;
+  logic                         q2_read;
+  logic                         q2_pool_want;
+  logic                         q2_req_stall;
+  logic                         q2_pool_stall;
+  logic                         q2_req_go;
+  logic                         q2_inv_go;
+  logic                         q2_pool_go;
+  logic                         q2_allocate;
+  logic                         q2_append;
+  logic                         q2_append_go;
+  logic                         q2_error_answer;
+  logic                         q2_pass;
+  logic                         q2_dropped_req;
+  logic                         q2_error;
+  logic                         q2_slot_drop;
+  logic                         q2_answer_room;
+  answer_t                      q2_answer_data;
+  logic [2:0]                   pass_credit;
+  logic                         pass_take;
+  logic                         pass_sent;
+  logic                         pass_unused;
+
+  // response lane
+  lane_response_t               s1;
+  logic                         s1_valid;
+  logic                         s1_resolve;
+  logic                         s2_valid;
+  logic                         s2_resolve;
+  msg_type_t                    s2_message;
+  logic [7:0]                   s2_epoch;
+  logic [7:0]                   s2_tag;
+  logic                         s2_err;
+  logic [7:0]                   s2_credits;
+  logic [ENTRIES-1:0]           s2_match;
+  logic                         s2_event;
+  event_t                       s2_kind;
+  logic                         s2_error;
+  logic                         resolve_pending;
+  logic [EXTENT_BITS-1:0]       resolve_extent;
+  logic [EXTENT_BITS-1:0]       response_key;
+
+  // fence pool
+  logic                         pool_alloc_valid;
+  logic [7:0]                   pool_alloc_node;
+  logic [8:0]                   pool_free_count;
+  logic                         pool_turn_request;
+  logic                         d2_pool_turn;
+  logic                         q2_pool_turn;
+  logic                         pool_write;
+  logic                         pool_link;
+  logic [7:0]                   pool_link_node;
+  fenced_op_t                   pool_payload;
+  fenced_op_t                   d2_payload;
+  fenced_op_t                   q2_payload;
+  logic [7:0]                   d2_tail;
+  logic                         d2_listed;
+  logic [7:0]                   q2_tail;
+  logic                         q2_listed;
+  logic                         pending_link_valid;
+  logic [7:0]                   pending_link_node;
+  logic [7:0]                   pending_link_next;
+  fenced_op_t                   read_payload;
+  logic [7:0]                   read_next;
+
+  // action pipeline
+  logic [DESTS-1:0]             dest_room;
+  logic [ENTRIES-1:0]           a0_request;
+  logic [ENTRIES-1:0]           a1_request;
+  logic [ENTRIES-1:0]           a1_grant;
+  logic                         a1_take;
+  logic                         a2_valid;
+  logic [ENTRIES-1:0]           a2_select;
+  logic [DESTS-1:0]             a2_dest;
+  logic [4:0]                   a2_state_bits;
+  track_state_t                 a2_state;
+  logic                         a2_grant_side;
+  logic [EXTENT_BITS-1:0]       a2_extent;
+  logic [7:0]                   a2_epoch;
+  logic [7:0]                   a2_head;
+  logic                         a2_listed;
+  logic                         a2_parked_front;
+  logic [7:0]                   a2_parked_epoch;
+  logic [6:0]                   a2_index;
+  logic                         a2_go;
+  action_t                      a2_action;
+  track_state_t                 a2_state_next;
+  logic                         a2_arm;
+  track_state_t                 a3_state_next;
+  logic                         a3_arm;
+  logic [ENTRIES-1:0]           request_arm;
+  logic [ENTRIES-1:0]           response_arm;
+  logic                         request_sent;
+  logic                         response_sent;
+  tx_response_t                 action_response_in;
+  tx_response_t                 action_response_out;
+  tx_response_t                 response_out;
+  bank_op_t                     a2_op;
+  link_header_t                 a2_header;
+  logic                         a3_valid;
+  logic [ENTRIES-1:0]           a3_select;
+  logic [DESTS-1:0]             a3_dest;
+  action_t                      a3_action;
+  logic                         a3_grant_side;
+  bank_op_t                     a3_op;
+  link_header_t                 a3_header;
+  logic [7:0]                   a3_head;
+  logic [15:0]                  a3_head_high;
+  logic [15:0]                  a3_head_low;
+  logic [ENTRIES-1:0]           a4_select;
+  logic [DESTS-1:0]             a3_take;
+  logic                         a3_pop;
+  logic                         a3_handoff;
+  logic [7:0]                   a3_next;
+  bank_op_t                     a3_released_op;
+  bank_op_t                     action_op;
+  logic [ENTRIES-1:0]           entry_busy;
+  logic [2:0]                   action_op_credit;
+  logic [2:0]                   request_used;
+  logic [1:0]                   response_credit;
+  logic [1:0]                   invalidate_credit;
+  logic                         poll_credit;
+  logic                         a3_request_push;
+
+  // poll of the dram master
+  logic                         poll_issue;
+  logic                         poll_sent;
+  logic                         poll_check;
+  logic [6:0]                   poll_index;
+  logic [6:0]                   poll_sent_index;
+  logic [ENTRIES-1:0]           poll_clear;
+
+  // dram completions
+  logic                         completion_partner;
+  logic                         completion_invalidate;
+  logic [ENTRIES-1:0]           invalidated;
+  logic                         wr_ack_push_ready;
+
+  // request tables
+  logic [FWD_LIMIT-1:0]         forward_free_entries;
+  logic                         forward_unexpected;
+  logic                         read_unexpected;
+  logic                         forward_done_valid;
+  logic                         forward_done_ready;
+  logic [7:0]                   forward_done_tag;
+  logic                         forward_done_err;
+  logic                         forward_done_timed;
+  logic                         read_done_valid;
+  logic                         read_done_ready;
+  logic                         read_done_read_out;
+  logic [7:0]                   read_done_tag;
+  logic [4:0]                   read_done_index;
+  logic [3:0]                   read_done_beats;
+  logic                         read_done_timed;
+  logic [XFER_READ_SLOTS-1:0]   read_release;
+  logic [XFER_READ_SLOTS-1:0]   read_released;
+  logic                         wresp_in_ready;
+  logic                         rerror_in_ready;
+  logic                         readout_in_ready;
+
+  // transfer buffer frees
+  logic [XFER_FWD_SLOTS-1:0]    forward_slot_free;
+  logic [XFER_SLOTS-1:0]        free_request;
+  logic [XFER_SLOTS-1:0]        free_pick;
+  logic                         d2_slot_free;
+  logic [2:0]                   d2_slot_index;
+
+  // output queues
+  logic                         request_push;
+  logic                         d2_request_push;
+  tx_request_t                  request_in;
+  logic                         request_fifo_valid;
+  logic                         request_fifo_ready;
+  tx_request_t                  request_fifo_data;
+  logic                         request_skid_ready;
+  tx_request_t                  request_out;
+  logic                         action_op_valid;
+  logic                         action_op_ready;
+  bank_op_t                     action_op_out;
+  logic                         action_op_push;
+  bank_op_t                     pass_op;
+  logic                         pass_valid;
+  logic                         pass_ready;
+  bank_op_t                     pass_out;
+  logic                         reissue_valid;
+  bank_op_t                     reissue_op;
+  logic [2:0]                   op_request;
+  logic [2:0]                   op_grant;
+  logic                         op_in_valid;
+  logic                         op_in_ready;
+  bank_op_t                     op_in;
+  logic                         action_response_push;
+  logic                         action_response_valid;
+  logic                         action_response_ready;
+  logic                         d2_answer_valid;
+  logic                         d2_answer_ready;
+  answer_t                      d2_answer_out;
+  logic                         q2_answer_valid;
+  logic                         q2_answer_ready;
+  answer_t                      q2_answer_out;
+  logic                         wr_ack_valid;
+  logic                         wr_ack_ready;
+  wr_ack_t                      wr_ack_out;
+  logic [4:0]                   response_request;
+  logic [4:0]                   response_grant;
+  logic                         response_in_valid;
+  logic                         response_in_ready;
+  tx_response_t                 response_in;
+  logic                         invalidate_push;
+
+  // credits and counts
+  logic [8:0]                   credit_sum;
+  logic [8:0]                   credit_spent_sum;
+  logic [7:0]                   credit_returned;
+  logic                         credit_message_in;
+  logic [7:0]                   context_credits;
+  logic [7:0]                   credits_owed;
+  logic [7:0]                   pulls_open;
+  logic                         credit_message;
+  logic [1:0]                   owed_add;
+  logic                         pull_closed;
+  logic                         pull_closed_late;
+  logic                         pull_handed_late;
+  logic                         grant_closed_late;
+  logic                         grant_handed_late;
+  logic                         dropped_req_late;
+  logic                         begin_refused_late;
+  logic                         d2_error_late;
+  logic                         q2_error_late;
+  logic                         s2_error_late;
+  logic                         pull_handed;
+  logic                         grant_handed;
+  logic                         d2_error;
+  logic                         forward_timed_out;
+  logic                         read_timed_out;
+  logic [1:0]                   pulls_add;
+  logic [1:0]                   grants_add;
+  logic [1:0]                   errors_add;
+
+  // fenced kind of a bank operation and back
+  function automatic fenced_kind_t fenced_kind(input op_kind_t kind);
+    case (kind)
+      OP_HOST_WRITE: return FENCED_HOST_WRITE;
+      OP_PART_WRITE: return FENCED_PART_WRITE;
+      OP_PART_READ:  return FENCED_PART_READ;
+      default:       return FENCED_HOST_READ;
+    endcase
+  endfunction
+
+  function automatic op_kind_t released_kind(input fenced_kind_t kind);
+    case (kind)
+      FENCED_HOST_WRITE: return OP_HOST_WRITE;
+      FENCED_PART_WRITE: return OP_PART_WRITE;
+      FENCED_PART_READ:  return OP_PART_READ;
+      default:           return OP_HOST_READ;
+    endcase
+  endfunction
+
+  // bit i is set when any bit below i is set, or above i, searched in groups of 8 and then across them
+  function automatic logic [ENTRIES-1:0] below(input logic [ENTRIES-1:0] value);
+    logic [ENTRIES/8-1:0] group_below;
+    logic [ENTRIES-1:0]   result;
+    group_below[0] = 1'b0;
+    for (int g = 1; g < ENTRIES / 8; g++) begin
+      group_below[g] = group_below[g-1] | (|value[8*(g-1) +: 8]);
+    end
+    for (int g = 0; g < ENTRIES / 8; g++) begin
+      result[8*g] = group_below[g];
+      for (int i = 1; i < 8; i++) begin
+        result[8*g + i] = result[8*g + i - 1] | value[8*g + i - 1];
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] above(input logic [ENTRIES-1:0] value);
+    logic [ENTRIES-1:0] reversed;
+    logic [ENTRIES-1:0] result;
+    for (int i = 0; i < ENTRIES; i++) begin
+      reversed[i] = value[ENTRIES - 1 - i];
+    end
+    reversed = below(reversed);
+    for (int i = 0; i < ENTRIES; i++) begin
+      result[i] = reversed[ENTRIES - 1 - i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [6:0] index_of(input logic [ENTRIES-1:0] onehot);
+    logic [6:0] index;
+    index = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (onehot[i]) begin
+        index = index | 7'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // timer: a deadline set in cycle t holds now(t) + T + 1, so it is reached between 64T and 64(T + 1) cycles later
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      prescale  <= '0;
+      tick      <= 1'b0;
+      now       <= '0;
+      tick_next <= 16'd1;
+    end else begin
+      prescale <= prescale + 6'd1;
+      tick     <= prescale == 6'd62;
+      if (tick) begin
+        now       <= tick_next;
+        tick_next <= tick_next + 16'd1;
+      end
+    end
+  end
+
+  assign now_following = tick ? tick_next : now;
+
+  always_ff @(posedge clock) begin
+    pull_deadline    <= now_following + pull_timeout + 16'd1;
+    grant_deadline   <= now_following + grant_timeout + 16'd1;
+    request_deadline <= now_following + request_timeout + 16'd1;
+    pull_timer_on    <= pull_timeout != 16'd0;
+    grant_timer_on   <= grant_timeout != 16'd0;
+    request_timer_on <= request_timeout != 16'd0;
+  end
+
+  // decision lane input
+  always_comb begin
+    decision_in.kind           = decision.op.kind;
+    decision_in.extent         = decision.op.extent;
+    decision_in.offset         = decision.op.offset;
+    decision_in.beats          = decision.op.beats;
+    decision_in.tag            = decision.op.tag;
+    decision_in.granule        = decision.op.granule;
+    decision_in.start_bank     = decision.op.start_bank;
+    decision_in.slot           = decision.op.slot;
+    decision_in.entry          = decision.op.entry;
+    decision_in.outcome        = decision.outcome;
+    decision_in.epoch          = decision.entry.epoch;
+    decision_in.pull_candidate = decision.pull_candidate;
+  end
+
+  ote_skid_buffer #(
+    .WIDTH ($bits(lane_decision_t))
+  ) u_decision_skid (
+    .clock     (clock),
+    .reset     (reset),
+    .enable    (1'b1),
+    .in_valid  (decision_valid),
+    .in_ready  (decision_ready),
+    .in_data   (decision_in),
+    .out_valid (d1_valid),
+    .out_ready (d1_ready),
+    .out_data  (d1)
+  );
+
+  // request and response lane inputs
+  ote_skid_buffer #(
+    .WIDTH ($bits(lane_request_t))
+  ) u_rx_request_skid (
+    .clock     (clock),
+    .reset     (reset),
+    .enable    (1'b1),
+    .in_valid  (rx_request_valid),
+    .in_ready  (rx_request_ready),
+    .in_data   ({rx_request_header, rx_request_slot, rx_request_slot_valid}),
+    .out_valid (q1_valid),
+    .out_ready (q1_ready),
+    .out_data  (q1)
+  );
+
+  ote_skid_buffer #(
+    .WIDTH ($bits(lane_response_t))
+  ) u_rx_response_skid (
+    .clock     (clock),
+    .reset     (reset),
+    .enable    (1'b1),
+    .in_valid  (rx_response_valid),
+    .in_ready  (rx_response_ready),
+    .in_data   ({rx_response_header.credits, rx_response_header.err, rx_response_header.tag,
+                 rx_response_header.epoch, rx_response_header.extent, rx_response_header.kind}),
+    .out_valid (s1_valid),
+    .out_ready (1'b1),
+    .out_data  (s1)
+  );
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      resolve_pending <= 1'b0;
+    end else if (xfer_resolve_valid) begin
+      resolve_pending <= 1'b1;
+    end else if (!s1_valid) begin
+      resolve_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (xfer_resolve_valid) begin
+      resolve_extent <= xfer_resolve_extent;
+    end
+  end
+
+  assign s1_resolve   = ~s1_valid & resolve_pending;
+  assign response_key = s1_valid ? s1.extent : resolve_extent;
+
+  // entries
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    ote_xfer_entry u_entry (
+      .clock             (clock),
+      .reset             (reset),
+      .scan_en           (scan_en),
+      .decision_key      (d1.extent),
+      .request_key       (q1.header.extent),
+      .response_key      (response_key),
+      .decision_hit      (decision_hit[i]),
+      .request_hit       (request_hit[i]),
+      .response_hit      (response_hit[i]),
+      .pull_allocate     (d2_pull & free_low[i]),
+      .pull_extent       (d2.extent),
+      .grant_allocate    (q2_allocate & free_high[i]),
+      .grant_extent      (q2.header.extent),
+      .outcome           (d2_target[i]),
+      .outcome_state     (d2_outcome_state),
+      .outcome_open      (d2_open),
+      .outcome_close     (d2_close),
+      .outcome_free      ((d2.kind == OP_PULL_BEGIN) & ~d2_open),
+      .outcome_fail      (d2.kind == OP_FAIL),
+      .outcome_epoch     (d2.epoch),
+      .drained           (d2_drained & d2_hit[i]),
+      .closing           (entry_closing[i]),
+      .park              (q2_req_go & q2_hit[i]),
+      .inv               (q2_inv_go & q2_hit[i]),
+      .request_epoch     (q2.header.epoch),
+      .park_taken        (entry_park_taken[i]),
+      .inv_taken         (entry_inv_taken[i]),
+      .response_event    (s2_event & s2_match[i]),
+      .response_kind     (s2_kind),
+      .response_epoch    (s2_epoch),
+      .response_taken    (entry_response_taken[i]),
+      .append            ((d2_append_go & d2_hit[i]) | (q2_append_go & q2_hit[i])),
+      .append_node       (pool_alloc_node),
+      .busy              (entry_busy[i]),
+      .action_done       (a3_valid & a3_select[i]),
+      .action_state      (a3_state_next),
+      .action            (a3_action),
+      .action_next       (a3_next),
+      .poll_clear        (poll_clear[i]),
+      .invalidated       (invalidated[i]),
+      .partner_reset     (partner_reset),
+      .timer_arm         (request_arm[i] | response_arm[i]),
+      .pull_deadline     (pull_deadline),
+      .grant_deadline    (grant_deadline),
+      .pull_timer_on     (pull_timer_on),
+      .grant_timer_on    (grant_timer_on),
+      .tick              (tick),
+      .tick_next         (tick_next),
+      .state             (entry_state[i]),
+      .grant_side        (entry_grant_side[i]),
+      .live              (entry_live[i]),
+      .extent            (entry_extent[i]),
+      .epoch             (entry_epoch[i]),
+      .head              (entry_head[i]),
+      .tail              (entry_tail[i]),
+      .listed            (entry_listed[i]),
+      .parked_front      (entry_parked_front[i]),
+      .parked_epoch      (entry_parked_epoch[i]),
+      .fence_nonempty    (fence_nonempty[i]),
+      .free              (entry_free[i]),
+      .request           (entry_request[i]),
+      .request_dest      (entry_dest[i])
+    );
+  end
+
+  // free entries: the decision lane allocates from the bottom, the request lane from the top. The
+  // candidates are a cycle old, so no lane allocates in the cycle after an allocation
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      free_low    <= '0;
+      free_high   <= '0;
+      free_any    <= 1'b0;
+      free_single <= 1'b0;
+      free_block  <= 1'b0;
+    end else begin
+      free_low    <= entry_free & ~below(entry_free);
+      free_high   <= entry_free & ~above(entry_free);
+      free_any    <= |entry_free;
+      free_single <= (entry_free & ~below(entry_free)) == (entry_free & ~above(entry_free));
+      free_block  <= d2_pull | q2_allocate;
+    end
+  end
+
+  assign free_low_valid  = free_any & ~free_block;
+  assign free_high_valid = free_any & ~free_block;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      opened_last  <= '0;
+      granted_last <= '0;
+    end else begin
+      opened_last  <= d2_target & {ENTRIES{d2_open}};
+      granted_last <= {ENTRIES{q2_allocate}} & free_high;
+    end
+  end
+
+  // entries opened or allocated in this cycle are compared with the extents the lanes will hold next cycle,
+  // a cycle early, to keep the compare off the lanes' decision paths
+  always_ff @(posedge clock) begin
+    d2_same_opened  <= d1_ready ? d1.extent == d2.extent : 1'b1;
+    d2_same_granted <= d1_ready ? d1.extent == q2.header.extent : d2.extent == q2.header.extent;
+    q2_same_opened  <= q1_ready ? q1.header.extent == d2.extent : q2.header.extent == d2.extent;
+    q2_same_granted <= q1_ready ? q1.header.extent == q2.header.extent : 1'b1;
+  end
+
+  // decision lane; a stalled decision keeps its lookup up to date
+  assign d1_ready = ~d2_valid | ~d2_stall;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      d2_valid <= 1'b0;
+    end else if (d1_ready) begin
+      d2_valid <= d1_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (d1_ready) begin
+      d2       <= d1;
+      d2_match <= decision_hit;
+    end else begin
+      d2_match <= d2_hit;
+    end
+  end
+
+  assign d2_hit = (d2_match & entry_live)
+                | (opened_last & {ENTRIES{d2_same_opened}})
+                | (granted_last & {ENTRIES{d2_same_granted}});
+  assign d2_any = |d2_hit;
+
+  assign d2_transfer = (d2.kind == OP_PULL_BEGIN) | (d2.kind == OP_PART_REQ) | (d2.kind == OP_GRANT_COMMIT)
+                     | (d2.kind == OP_INV_APPLY) | (d2.kind == OP_ACK_APPLY) | (d2.kind == OP_CLOSE)
+                     | (d2.kind == OP_FAIL);
+  assign d2_host     = (d2.kind == OP_HOST_READ) | (d2.kind == OP_HOST_WRITE);
+  assign d2_partner  = (d2.kind == OP_PART_WRITE) | (d2.kind == OP_PART_READ);
+
+  assign d2_fence         = d2_valid & ~d2_transfer & (d2_host | d2_partner) & (d2.outcome == DO_FENCE);
+  assign d2_forward       = d2_valid & ~d2_transfer & (d2.outcome == DO_WR_FWD);
+  assign d2_remote_read   = d2_valid & ~d2_transfer & (d2.outcome == DO_RD_REQ);
+  assign d2_drained       = d2_valid & (d2.outcome == DO_DRAINED);
+  assign d2_partner_error = d2_valid & d2_partner & ((d2.outcome == DO_ERROR) | (d2.outcome == DO_REFUSED));
+
+  assign d2_success = (d2.kind == OP_PART_REQ) ? (d2.outcome == DO_GRANT) | (d2.outcome == DO_GRANT_WAIT)
+                                               : d2.outcome == DO_NOTHING;
+
+  // a pull may not open beside another open entry of its extent. A PULL_BEGIN decision stays a second
+  // cycle to take that check from a register, and the request lane allocates no context meanwhile
+  assign d2_begin     = d2_valid & (d2.kind == OP_PULL_BEGIN);
+  assign d2_duplicate = d2_begin_duplicate;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      d2_begin_checked <= 1'b0;
+    end else begin
+      d2_begin_checked <= d2_begin & ~d2_begin_checked;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (d2_begin && !d2_begin_checked) begin
+      d2_begin_duplicate <= d2_any;
+    end
+  end
+
+  // resources of the decision lane
+  assign d2_host_room    = pool_alloc_valid & (pool_free_count > 9'(PARTNER_RESERVE + 1));
+  assign d2_request_room = (32'(request_used) + 32'(a3_take[DEST_REQUEST]) < REQUEST_DEPTH) & ~a3_request_push;
+  assign forward_free    = |forward_free_entries;
+
+  always_comb begin
+    forward_index = '0;
+    for (int i = FWD_LIMIT - 1; i >= 0; i--) begin
+      if (forward_free_entries[i]) begin
+        forward_index = 3'(i);
+      end
+    end
+  end
+
+  // entries see lane-specific go signals, each free of the other stall causes, to keep the wide fanout
+  // of the general fire off their paths
+  assign d2_fence_stall = ~d2_pool_turn | reissue_valid | ~d2_answer_room | (d2_host & ~d2_host_room);
+  assign d2_fence_go    = d2_fence & ~d2_fence_stall;
+  assign d2_transfer_go = d2_valid & d2_transfer & (~d2_begin | d2_begin_checked);
+
+  assign d2_stall = (d2_begin & ~d2_begin_checked)
+                  | (d2_fence & d2_fence_stall)
+                  | (d2_forward & (~forward_free | ~d2_request_room))
+                  | (d2_remote_read & (~read_alloc_valid | ~d2_request_room))
+                  | (d2_partner_error & ~d2_answer_room);
+  assign d2_fire  = d2_valid & ~d2_stall;
+
+  assign d2_append_go   = d2_fence_go & (d2_host | pool_alloc_valid);
+  assign d2_append      = d2_append_go & d2_any;
+  assign d2_reissue     = d2_fire & d2_fence & ~d2_any;
+  assign d2_fence_error = d2_fire & d2_fence & d2_any & d2_partner & ~pool_alloc_valid;
+  assign d2_target      = {ENTRIES{d2_transfer_go}} & (ENTRIES'(1) << d2.entry);
+
+  // state that a decision leads its entry to; a close frees the entry only when nothing is left
+  assign d2_open  = (d2.kind == OP_PULL_BEGIN) & d2_success & ~d2_duplicate;
+  assign d2_close = (d2.kind == OP_CLOSE) & d2_success;
+
+  always_comb begin
+    case (d2.kind)
+      OP_PULL_BEGIN:   d2_outcome_state = d2_open ? TRACK_REQ_SEND : TRACK_FREE;
+      OP_GRANT_COMMIT: d2_outcome_state = d2_success ? TRACK_INV_SEND : TRACK_GNT_WAIT;
+      OP_ACK_APPLY:    d2_outcome_state = d2_success ? TRACK_RELEASING : TRACK_ACK_WAIT;
+      OP_INV_APPLY:    d2_outcome_state = d2_success ? TRACK_READ_DRAIN : TRACK_INV_WAIT;
+      OP_FAIL:         d2_outcome_state = TRACK_FAILED;
+      OP_PART_REQ: begin
+        if (d2.outcome == DO_GRANT) begin
+          d2_outcome_state = TRACK_GNT_SEND;
+        end else if (d2.outcome == DO_GRANT_WAIT) begin
+          d2_outcome_state = TRACK_DRAIN_WAIT;
+        end else begin
+          d2_outcome_state = TRACK_RELEASING;
+        end
+      end
+      default:         d2_outcome_state = TRACK_RELEASING;
+    endcase
+  end
+
+  assign d2_begin_refused = d2_transfer_go & (d2.kind == OP_PULL_BEGIN) & ~(d2_success & ~d2_duplicate);
+  assign d2_closing       = |(entry_closing & d2_target);
+  assign d2_closing_grant = |(entry_closing & d2_target & entry_grant_side);
+  assign d2_fail          = d2_transfer_go & (d2.kind == OP_FAIL);
+
+  // a pull starts only with a free entry, a context credit and room under TRACKER_ENTRIES pulls, in the
+  // first cycle its decision is here even when a full WR_FWD table holds the decision back
+  assign d2_pull_ok = d2.pull_candidate & (pulls_open < 8'(TRACKER_ENTRIES)) & (context_credits != 8'd0)
+                    & free_low_valid & ~(q2_valid & q2_req & free_single);
+  assign d2_pull    = d2_valid & ~d2_pull_taken & d2_pull_ok;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      d2_pull_taken <= 1'b0;
+    end else begin
+      d2_pull_taken <= d2_stall & (d2_pull_taken | d2_pull);
+    end
+  end
+
+  // partner requests that failed at the bank are answered with err
+  assign d2_answer           = (d2_fire & d2_partner_error) | d2_fence_error;
+  assign d2_answer_data.read = d2.kind == OP_PART_READ;
+  assign d2_answer_data.tag  = d2.tag;
+  assign d2_slot_free        = d2_answer & (d2.kind == OP_PART_WRITE);
+  assign d2_slot_index       = d2.slot[2:0];
+
+  always_comb begin
+    d2_payload            = '0;
+    d2_payload.kind       = fenced_kind(d2.kind);
+    d2_payload.offset     = d2.offset;
+    d2_payload.beats      = d2.beats;
+    d2_payload.tag        = d2.tag;
+    d2_payload.granule    = (d2.kind == OP_PART_WRITE) ? 8'(d2.slot) : d2.granule;
+    d2_payload.start_bank = d2.start_bank;
+  end
+
+  always_comb begin
+    d2_tail   = '0;
+    d2_listed = 1'b0;
+    q2_tail   = '0;
+    q2_listed = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (d2_hit[i]) begin
+        d2_tail   = d2_tail | entry_tail[i];
+        d2_listed = d2_listed | entry_listed[i];
+      end
+      if (q2_hit[i]) begin
+        q2_tail   = q2_tail | entry_tail[i];
+        q2_listed = q2_listed | entry_listed[i];
+      end
+    end
+  end
+
+  // a fence that finds no open entry goes back to the bank as released
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reissue_valid <= 1'b0;
+    end else if (d2_reissue) begin
+      reissue_valid <= 1'b1;
+    end else if (op_grant[2] & op_in_ready) begin
+      reissue_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (d2_reissue) begin
+      reissue_op            <= '0;
+      reissue_op.kind       <= d2.kind;
+      reissue_op.released   <= 1'b1;
+      reissue_op.extent     <= d2.extent;
+      reissue_op.offset     <= d2.offset;
+      reissue_op.beats      <= d2.beats;
+      reissue_op.tag        <= d2.tag;
+      reissue_op.granule    <= d2.granule;
+      reissue_op.start_bank <= d2.start_bank;
+      reissue_op.slot       <= d2.slot;
+    end
+  end
+
+  // the bank counts a fence as pending until its list shows it
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      fence_taken <= '0;
+    end else begin
+      fence_taken <= (BANKS'(d2_fire & (d2.outcome == DO_FENCE))) << d2.extent[2:0];
+    end
+  end
+
+  // request lane; a WR_FWD or RD_REQ enters only with room for its bank operation
+  assign q1_pass  = (q1.header.kind == MSG_WR_FWD) | (q1.header.kind == MSG_RD_REQ);
+  assign q1_ready = (~q2_valid | ~q2_stall) & (~q1_pass | (pass_credit != 3'd0));
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      q2_valid <= 1'b0;
+    end else if (~q2_valid | ~q2_stall) begin
+      q2_valid <= q1_valid & q1_ready;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (q1_ready) begin
+      q2       <= q1;
+      q2_match <= request_hit;
+    end else begin
+      q2_match <= q2_hit;
+    end
+  end
+
+  assign q2_hit = (q2_match & entry_live)
+                | (opened_last & {ENTRIES{q2_same_opened}})
+                | (granted_last & {ENTRIES{q2_same_granted}});
+  assign q2_any = |q2_hit;
+
+  assign q2_req       = q2.header.kind == MSG_REQ;
+  assign q2_inv       = q2.header.kind == MSG_INV;
+  assign q2_write     = q2.header.kind == MSG_WR_FWD;
+  assign q2_read      = q2.header.kind == MSG_RD_REQ;
+  assign q2_pool_want = q2_valid & (q2_write | q2_read);
+
+  // a REQ that finds the free entry of last cycle taken waits a cycle
+  // it also waits while the decision lane holds a PULL_BEGIN or an OP_CLOSE, so that neither meets an
+  // allocation, append or park of the same entry in one cycle
+  assign q2_req_stall  = (free_any & ~free_high_valid) | (d2_valid & (d2.kind == OP_PULL_BEGIN))
+                       | (d2_valid & (d2.kind == OP_CLOSE));
+  assign q2_pool_stall = ~q2_pool_turn | ~q2_answer_room | (d2_valid & (d2.kind == OP_CLOSE));
+  assign q2_stall      = (q2_valid & q2_req & q2_req_stall) | (q2_pool_want & q2_pool_stall);
+  assign q2_fire       = q2_valid & ~q2_stall;
+
+  // entries see go signals of their own message kind, free of the other kinds' stall causes
+  assign q2_req_go  = q2_valid & q2_req & ~q2_req_stall;
+  assign q2_inv_go  = q2_valid & q2_inv;
+  assign q2_pool_go = q2_pool_want & ~q2_pool_stall;
+
+  assign q2_allocate     = q2_req_go & ~q2_any & free_high_valid;
+  assign q2_slot_drop    = q2_fire & q2_write & ~q2.slot_valid;
+  assign q2_append_go    = q2_pool_go & ~q2_slot_drop & pool_alloc_valid;
+  assign q2_append       = q2_append_go & q2_any;
+  assign q2_error_answer = q2_fire & (q2_write | q2_read) & (q2_slot_drop | (q2_any & ~pool_alloc_valid));
+  assign q2_pass         = q2_fire & (q2_write | q2_read) & ~q2_slot_drop & ~q2_any;
+  assign q2_dropped_req  = q2_fire & q2_req & ((q2_any & ~|(entry_park_taken & q2_hit)) | (~q2_any & ~free_high_valid));
+  // a partner request that finds an open grant context is parked there too, and counted because the
+  // protocol never sends one
+  assign q2_error        = q2_dropped_req | q2_slot_drop
+                         | (q2_fire & (q2_req | q2_write | q2_read) & |(q2_hit & entry_grant_side))
+                         | (q2_fire & q2_inv & ~|(entry_inv_taken & q2_hit))
+                         | (q2_fire & ~q2_req & ~q2_inv & ~q2_write & ~q2_read);
+
+  assign q2_answer_data.read = q2_read;
+  assign q2_answer_data.tag  = q2.header.tag;
+
+  always_comb begin
+    q2_payload            = '0;
+    q2_payload.kind       = q2_write ? FENCED_PART_WRITE : FENCED_PART_READ;
+    q2_payload.offset     = q2.header.offset;
+    q2_payload.beats      = q2.header.beats;
+    q2_payload.tag        = q2.header.tag;
+    q2_payload.granule    = 8'(q2.slot);
+  end
+
+  always_comb begin
+    pass_op        = '0;
+    pass_op.kind   = q2_write ? OP_PART_WRITE : OP_PART_READ;
+    pass_op.extent = q2.header.extent;
+    pass_op.offset = q2.header.offset;
+    pass_op.beats  = q2.header.beats;
+    pass_op.tag    = q2.header.tag;
+    pass_op.slot   = q2.slot;
+  end
+
+  assign pass_take   = q1_valid & q1_ready & q1_pass;
+  assign pass_sent   = pass_valid & pass_ready;
+  assign pass_unused = q2_fire & (q2_write | q2_read) & ~q2_pass;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      pass_credit <= 3'(PASS_DEPTH);
+    end else begin
+      pass_credit <= pass_credit - 3'(pass_take) + 3'(pass_sent) + 3'(pass_unused);
+    end
+  end
+
+  ote_fifo #(
+    .WIDTH ($bits(bank_op_t)),
+    .DEPTH (PASS_DEPTH)
+  ) u_pass_queue (
+    .clock     (clock),
+    .reset     (reset),
+    .in_valid  (q2_pass),
+    .in_ready  (),
+    .in_data   (pass_op),
+    .out_valid (pass_valid),
+    .out_ready (pass_ready),
+    .out_data  (pass_out)
+  );
+
+  // the two appending lanes share the pool's write port and take turns when both want it
+  assign d2_pool_turn = ~(d2_fence & q2_pool_want) | ~pool_turn_request;
+  assign q2_pool_turn = ~(d2_fence & q2_pool_want) | pool_turn_request;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      pool_turn_request <= 1'b0;
+    end else if (d2_fence & q2_pool_want) begin
+      pool_turn_request <= ~pool_turn_request;
+    end
+  end
+
+  assign pool_write     = d2_append | q2_append;
+  assign pool_payload   = d2_append ? d2_payload : q2_payload;
+  assign pool_link      = d2_append ? d2_listed : q2_listed;
+  assign pool_link_node = d2_append ? d2_tail : q2_tail;
+
+  ote_xfer_fence_pool #(
+    .WIDTH (FENCED_BITS)
+  ) u_pool (
+    .clock              (clock),
+    .reset              (reset),
+    .scan_en            (scan_en),
+    .alloc_valid        (pool_alloc_valid),
+    .alloc_node         (pool_alloc_node),
+    .alloc_take         (pool_write),
+    .free_count         (pool_free_count),
+    .write_valid        (pool_write),
+    .write_node         (pool_alloc_node),
+    .write_payload      (pool_payload),
+    .link_valid         (pool_link),
+    .link_node          (pool_link_node),
+    .pending_link_valid (pending_link_valid),
+    .pending_link_node  (pending_link_node),
+    .pending_link_next  (pending_link_next),
+    .read_high          (a3_head_high),
+    .read_low           (a3_head_low),
+    .read_payload       (read_payload),
+    .read_next          (read_next),
+    .release_valid      (a3_pop),
+    .release_node       (a3_head)
+  );
+
+  // response lane, which never waits
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid | s1_resolve;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    s2_resolve <= s1_resolve;
+    s2_message <= s1_resolve ? MSG_NONE : s1.kind;
+    s2_epoch   <= s1_resolve ? 8'd0 : s1.epoch;
+    s2_tag     <= s1.tag;
+    s2_err     <= s1.err;
+    s2_credits <= s1.credits;
+    s2_match   <= response_hit;
+  end
+
+  always_comb begin
+    s2_event = 1'b0;
+    s2_kind  = EVENT_GNT;
+    if (s2_valid) begin
+      if (s2_resolve) begin
+        s2_event = 1'b1;
+        s2_kind  = EVENT_RESOLVE;
+      end else if (s2_message == MSG_GNT) begin
+        s2_event = 1'b1;
+      end else if (s2_message == MSG_ACK) begin
+        s2_event = 1'b1;
+        s2_kind  = EVENT_ACK;
+      end
+    end
+  end
+
+  assign s2_error = s2_valid & ~s2_resolve
+                  & (((s2_message == MSG_GNT) | (s2_message == MSG_ACK)) ? ~|(entry_response_taken & s2_match)
+                   : (s2_message == MSG_WR_ACK) ? forward_unexpected
+                   : (s2_message == MSG_RD_DATA) ? read_unexpected
+                   : (s2_message != MSG_CTX_CREDIT));
+
+  // action pipeline: pick an entry with room at its destination
+  // room is exact in A2, where one action at a time is checked against the credits and the action in A3;
+  // the pick uses the same test and can pick an entry whose action then waits. The last request queue
+  // place is kept for the decision lane, which pushes without a pick
+  assign a3_take = {DESTS{a3_valid}} & a3_dest;
+
+  assign dest_room[DEST_OP]         = action_op_credit > 3'(a3_take[DEST_OP]);
+  assign dest_room[DEST_REQUEST]    = 32'(request_used) + 32'(a3_take[DEST_REQUEST]) < REQUEST_DEPTH - 1;
+  assign dest_room[DEST_RESPONSE]   = response_credit > 2'(a3_take[DEST_RESPONSE]);
+  assign dest_room[DEST_INVALIDATE] = invalidate_credit > 2'(a3_take[DEST_INVALIDATE]);
+  assign dest_room[DEST_POLL]       = poll_credit & ~a3_take[DEST_POLL];
+
+  // an entry's request register trails its state by a cycle and the pick uses a registered copy of the
+  // requests, so an entry stays out of the pick until its action has been seen there; pops of one list
+  // may follow each other every other cycle
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      a0_request <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        a0_request[i] <= entry_request[i] & |(entry_dest[i] & dest_room);
+      end
+    end
+  end
+
+  assign a1_request = a0_request & ~a2_select & ~(a3_select & {ENTRIES{a3_action != ACTION_POP}}) & ~a4_select;
+
+  ote_xfer_arbiter #(
+    .WIDTH (ENTRIES)
+  ) u_action_pick (
+    .clock   (clock),
+    .reset   (reset),
+    .request (a1_request),
+    .advance (1'b1),
+    .grant   (a1_grant)
+  );
+
+  assign a1_take = |a1_request;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      a2_valid  <= 1'b0;
+      a2_select <= '0;
+    end else begin
+      a2_valid  <= a1_take;
+      a2_select <= a1_grant;
+    end
+  end
+
+  assign entry_busy = a2_select | a3_select;
+
+  // read the chosen entry and decide its action
+  always_comb begin
+    a2_state_bits   = '0;
+    a2_grant_side   = 1'b0;
+    a2_extent       = '0;
+    a2_epoch        = '0;
+    a2_head         = '0;
+    a2_listed       = 1'b0;
+    a2_parked_front = 1'b0;
+    a2_parked_epoch = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (a2_select[i]) begin
+        a2_state_bits   = a2_state_bits | entry_state[i];
+        a2_grant_side   = a2_grant_side | entry_grant_side[i];
+        a2_extent       = a2_extent | entry_extent[i];
+        a2_epoch        = a2_epoch | entry_epoch[i];
+        a2_head         = a2_head | entry_head[i];
+        a2_listed       = a2_listed | entry_listed[i];
+        a2_parked_front = a2_parked_front | entry_parked_front[i];
+        a2_parked_epoch = a2_parked_epoch | entry_parked_epoch[i];
+      end
+    end
+  end
+
+  assign a2_state  = track_state_t'(a2_state_bits);
+  assign a2_index  = index_of(a2_select);
+  assign a2_dest   = action_dest(a2_state);
+  assign a2_go     = a2_valid & |(a2_dest & dest_room);
+
+  always_comb begin
+    a2_action = ACTION_STEP;
+    if (a2_state == TRACK_RELEASING) begin
+      if (a2_parked_front) begin
+        a2_action = ACTION_HANDOFF;
+      end else if (a2_listed) begin
+        a2_action = ACTION_POP;
+      end else begin
+        a2_action = ACTION_CLOSE;
+      end
+    end
+  end
+
+  always_comb begin
+    a2_arm = 1'b0;
+    case (a2_state)
+      TRACK_BEGIN_SEND:      a2_state_next = TRACK_BEGIN_WAIT;
+      TRACK_REQ_SEND: begin
+        a2_state_next = TRACK_GNT_WAIT;
+        a2_arm        = 1'b1;
+      end
+      TRACK_COMMIT_SEND:     a2_state_next = TRACK_COMMIT_WAIT;
+      TRACK_INV_SEND: begin
+        a2_state_next = TRACK_ACK_WAIT;
+        a2_arm        = 1'b1;
+      end
+      TRACK_ACK_APPLY_SEND:  a2_state_next = TRACK_ACK_APPLY_WAIT;
+      TRACK_GRANT_SEND:      a2_state_next = TRACK_GRANT_WAIT;
+      TRACK_GNT_SEND: begin
+        a2_state_next = TRACK_INV_WAIT;
+        a2_arm        = 1'b1;
+      end
+      TRACK_INV_APPLY_SEND:  a2_state_next = TRACK_INV_APPLY_WAIT;
+      TRACK_INVALIDATE_SEND: a2_state_next = TRACK_INVALIDATE_WAIT;
+      TRACK_ACK_SEND:        a2_state_next = TRACK_RELEASING;
+      TRACK_FAIL_SEND:       a2_state_next = TRACK_FAIL_WAIT;
+      default:               a2_state_next = a2_state;
+    endcase
+    if (a2_action == ACTION_HANDOFF) begin
+      a2_state_next = TRACK_GRANT_WAIT;
+    end
+    if (a2_action == ACTION_CLOSE) begin
+      a2_state_next = TRACK_CLOSE_WAIT;
+    end
+  end
+
+  always_comb begin
+    a2_op        = '0;
+    a2_op.extent = a2_extent;
+    a2_op.epoch  = a2_epoch;
+    a2_op.entry  = a2_index;
+    case (a2_state)
+      TRACK_BEGIN_SEND:     a2_op.kind = OP_PULL_BEGIN;
+      TRACK_COMMIT_SEND:    a2_op.kind = OP_GRANT_COMMIT;
+      TRACK_ACK_APPLY_SEND: a2_op.kind = OP_ACK_APPLY;
+      TRACK_GRANT_SEND:     a2_op.kind = OP_PART_REQ;
+      TRACK_INV_APPLY_SEND: a2_op.kind = OP_INV_APPLY;
+      TRACK_FAIL_SEND:      a2_op.kind = OP_FAIL;
+      default:              a2_op.kind = OP_CLOSE;
+    endcase
+    if (a2_action == ACTION_HANDOFF) begin
+      a2_op.kind     = OP_PART_REQ;
+      a2_op.released = 1'b1;
+      a2_op.epoch    = a2_parked_epoch;
+    end
+  end
+
+  always_comb begin
+    a2_header        = '0;
+    a2_header.extent = a2_extent;
+    a2_header.epoch  = a2_epoch;
+    case (a2_state)
+      TRACK_REQ_SEND: a2_header.kind = MSG_REQ;
+      TRACK_INV_SEND: begin
+        a2_header.kind  = MSG_INV;
+        a2_header.epoch = a2_epoch + 8'd1;
+      end
+      TRACK_GNT_SEND: a2_header.kind = MSG_GNT;
+      default:        a2_header.kind = MSG_ACK;
+    endcase
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      a3_valid  <= 1'b0;
+      a3_select <= '0;
+      a4_select <= '0;
+    end else begin
+      a3_valid  <= a2_go;
+      a3_select <= a2_go ? a2_select : '0;
+      a4_select <= (a3_action != ACTION_POP) ? a3_select : '0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    a3_dest       <= a2_dest;
+    a3_action     <= a2_action;
+    a3_state_next <= a2_state_next;
+    a3_arm        <= a2_arm;
+    a3_grant_side <= a2_grant_side;
+    a3_op         <= a2_op;
+    a3_header     <= a2_header;
+    a3_head       <= a2_head;
+    a3_head_high  <= 16'(1) << a2_head[7:4];
+    a3_head_low   <= 16'(1) << a2_head[3:0];
+  end
+
+  // perform: a pop reads the head node, taking a link still on its way into the pool
+  assign a3_pop      = a3_valid & (a3_action == ACTION_POP);
+  assign a3_handoff = a3_valid & (a3_action == ACTION_HANDOFF);
+  assign a3_next    = (pending_link_valid & (pending_link_node == a3_head)) ? pending_link_next : read_next;
+
+  always_comb begin
+    a3_released_op            = '0;
+    a3_released_op.kind       = released_kind(read_payload.kind);
+    a3_released_op.released   = 1'b1;
+    a3_released_op.extent     = a3_op.extent;
+    a3_released_op.offset     = read_payload.offset;
+    a3_released_op.beats      = read_payload.beats;
+    a3_released_op.tag        = read_payload.tag;
+    a3_released_op.granule    = read_payload.granule;
+    a3_released_op.start_bank = read_payload.start_bank;
+    a3_released_op.slot       = read_payload.granule[4:0];
+    a3_released_op.entry      = a3_op.entry;
+  end
+
+  assign action_op            = a3_pop ? a3_released_op : a3_op;
+  assign action_op_push       = a3_valid & a3_dest[DEST_OP];
+  assign a3_request_push      = a3_valid & a3_dest[DEST_REQUEST];
+  assign action_response_push = a3_valid & a3_dest[DEST_RESPONSE];
+  assign invalidate_push      = a3_valid & a3_dest[DEST_INVALIDATE];
+  assign poll_issue           = a3_valid & a3_dest[DEST_POLL];
+
+  ote_fifo #(
+    .WIDTH ($bits(bank_op_t)),
+    .DEPTH (ACTION_OP_DEPTH)
+  ) u_action_op_queue (
+    .clock     (clock),
+    .reset     (reset),
+    .in_valid  (action_op_push),
+    .in_ready  (),
+    .in_data   (action_op),
+    .out_valid (action_op_valid),
+    .out_ready (action_op_ready),
+    .out_data  (action_op_out)
+  );
+
+  assign action_response_in.header    = a3_header;
+  assign action_response_in.arm       = a3_arm;
+  assign action_response_in.arm_entry = a3_op.entry;
+
+  ote_fifo #(
+    .WIDTH ($bits(tx_response_t)),
+    .DEPTH (RESPONSE_DEPTH)
+  ) u_action_response_queue (
+    .clock     (clock),
+    .reset     (reset),
+    .in_valid  (action_response_push),
+    .in_ready  (),
+    .in_data   (action_response_in),
+    .out_valid (action_response_valid),
+    .out_ready (action_response_ready),
+    .out_data  (action_response_out)
+  );
+
+  ote_skid_buffer #(
+    .WIDTH (EXTENT_BITS + 8)
+  ) u_invalidate_skid (
+    .clock     (clock),
+    .reset     (reset),
+    .enable    (1'b1),
+    .in_valid  (invalidate_push),
+    .in_ready  (),
+    .in_data   ({a3_op.extent, 1'b0, a3_op.entry}),
+    .out_valid (invalidate_valid),
+    .out_ready (invalidate_ready),
+    .out_data  ({invalidate_extent, invalidate_tag})
+  );
+
+  // credits of the action destinations, taken when the action is performed and returned when the queue drains;
+  // the pick allows for the actions still in the pipeline
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      action_op_credit  <= 3'(ACTION_OP_DEPTH);
+      response_credit   <= 2'(RESPONSE_DEPTH);
+      invalidate_credit <= 2'd2;
+      poll_credit       <= 1'b1;
+    end else begin
+      action_op_credit  <= action_op_credit - 3'(a3_take[DEST_OP]) + 3'(action_op_valid & action_op_ready);
+      response_credit   <= response_credit - 2'(a3_take[DEST_RESPONSE])
+                         + 2'(action_response_valid & action_response_ready);
+      invalidate_credit <= invalidate_credit - 2'(a3_take[DEST_INVALIDATE]) + 2'(invalidate_valid & invalidate_ready);
+      poll_credit       <= (poll_credit & ~a3_take[DEST_POLL]) | poll_check;
+    end
+  end
+
+  // read-busy poll: read_busy answers for the extent presented a cycle before
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      poll_sent  <= 1'b0;
+      poll_check <= 1'b0;
+    end else begin
+      poll_sent  <= poll_issue;
+      poll_check <= poll_sent;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (poll_issue) begin
+      read_busy_extent <= a3_op.extent;
+      poll_sent_index  <= a3_op.entry;
+    end
+    poll_index <= poll_sent_index;
+  end
+
+  assign poll_clear = {ENTRIES{poll_check & ~read_busy}} & (ENTRIES'(1) << poll_index);
+
+  // dram completions; an invalidate is taken at once, a partner write waits for room for its WR_ACK
+  assign completion_partner    = completion_kind == WRITE_PARTNER;
+  assign completion_invalidate = completion_kind == WRITE_INVALIDATE;
+  assign completion_ready      = ~completion_partner | wr_ack_push_ready;
+  assign invalidated           = {ENTRIES{completion_valid & completion_invalidate}}
+                               & (ENTRIES'(1) << completion_tag[6:0]);
+
+  ote_fifo #(
+    .WIDTH ($bits(wr_ack_t)),
+    .DEPTH (WR_ACK_DEPTH)
+  ) u_wr_ack_queue (
+    .clock     (clock),
+    .reset     (reset),
+    .in_valid  (completion_valid & completion_partner),
+    .in_ready  (wr_ack_push_ready),
+    .in_data   ({completion_tag, completion_err}),
+    .out_valid (wr_ack_valid),
+    .out_ready (wr_ack_ready),
+    .out_data  (wr_ack_out)
+  );
+
+  // answers with err
+  ote_fifo #(
+    .WIDTH ($bits(answer_t)),
+    .DEPTH (ANSWER_DEPTH)
+  ) u_decision_answer_queue (
+    .clock     (clock),
+    .reset     (reset),
+    .in_valid  (d2_answer),
+    .in_ready  (d2_answer_room),
+    .in_data   (d2_answer_data),
+    .out_valid (d2_answer_valid),
+    .out_ready (d2_answer_ready),
+    .out_data  (d2_answer_out)
+  );
+
+  ote_fifo #(
+    .WIDTH ($bits(answer_t)),
+    .DEPTH (ANSWER_DEPTH)
+  ) u_request_answer_queue (
+    .clock     (clock),
+    .reset     (reset),
+    .in_valid  (q2_error_answer),
+    .in_ready  (q2_answer_room),
+    .in_data   (q2_answer_data),
+    .out_valid (q2_answer_valid),
+    .out_ready (q2_answer_ready),
+    .out_data  (q2_answer_out)
+  );
+
+  // WR_FWD and RD_REQ tables
+  ote_xfer_request_table #(
+    .ENTRIES (FWD_LIMIT),
+    .READS   (1'b0)
+  ) u_forward_table (
+    .clock               (clock),
+    .reset               (reset),
+    .scan_en             (scan_en),
+    .tick                (tick),
+    .tick_next           (tick_next),
+    .deadline            (request_deadline),
+    .timer_on            (request_timer_on),
+    .arm                 (request_sent & (request_out.header.kind == MSG_WR_FWD)),
+    .arm_index           (request_out.header.tag[4:0]),
+    .allocate            (d2_fire & d2_forward),
+    .allocate_index      (5'(forward_index)),
+    .allocate_tag        (d2.tag),
+    .allocate_beats      (d2.beats),
+    .free_entries        (forward_free_entries),
+    .response_valid      (s2_valid & ~s2_resolve & (s2_message == MSG_WR_ACK)),
+    .response_tag        (s2_tag),
+    .response_err        (s2_err),
+    .response_unexpected (forward_unexpected),
+    .partner_reset       (partner_reset),
+    .done_valid          (forward_done_valid),
+    .done_ready          (forward_done_ready),
+    .done_read_out       (),
+    .done_tag            (forward_done_tag),
+    .done_err            (forward_done_err),
+    .done_index          (),
+    .done_beats          (),
+    .done_timed_out      (forward_done_timed),
+    .release_pending     (),
+    .released            ('0)
+  );
+
+  assign read_alloc_take = d2_fire & d2_remote_read;
+
+  ote_xfer_request_table #(
+    .ENTRIES (XFER_READ_SLOTS),
+    .READS   (1'b1)
+  ) u_read_table (
+    .clock               (clock),
+    .reset               (reset),
+    .scan_en             (scan_en),
+    .tick                (tick),
+    .tick_next           (tick_next),
+    .deadline            (request_deadline),
+    .timer_on            (request_timer_on),
+    .arm                 (request_sent & (request_out.header.kind == MSG_RD_REQ)),
+    .arm_index           (request_out.header.tag[4:0]),
+    .allocate            (read_alloc_take),
+    .allocate_index      (read_alloc_slot),
+    .allocate_tag        (d2.tag),
+    .allocate_beats      (d2.beats),
+    .free_entries        (),
+    .response_valid      (s2_valid & ~s2_resolve & (s2_message == MSG_RD_DATA)),
+    .response_tag        (s2_tag),
+    .response_err        (s2_err),
+    .response_unexpected (read_unexpected),
+    .partner_reset       (partner_reset),
+    .done_valid          (read_done_valid),
+    .done_ready          (read_done_ready),
+    .done_read_out       (read_done_read_out),
+    .done_tag            (read_done_tag),
+    .done_err            (),
+    .done_index          (read_done_index),
+    .done_beats          (read_done_beats),
+    .done_timed_out      (read_done_timed),
+    .release_pending     (read_release),
+    .released            (read_released)
+  );
+
+  // host responses
+  assign forward_done_ready = wresp_in_ready;
+  assign read_done_ready    = read_done_read_out ? readout_in_ready : rerror_in_ready;
+
+  ote_skid_buffer #(
+    .WIDTH (9)
+  ) u_wresp_skid (
+    .clock     (clock),
+    .reset     (reset),
+    .enable    (1'b1),
+    .in_valid  (forward_done_valid),
+    .in_ready  (wresp_in_ready),
+    .in_data   ({forward_done_tag, forward_done_err}),
+    .out_valid (wresp_valid),
+    .out_ready (wresp_ready),
+    .out_data  ({wresp_tag, wresp_err})
+  );
+
+  ote_skid_buffer #(
+    .WIDTH (8)
+  ) u_rerror_skid (
+    .clock     (clock),
+    .reset     (reset),
+    .enable    (1'b1),
+    .in_valid  (read_done_valid & ~read_done_read_out),
+    .in_ready  (rerror_in_ready),
+    .in_data   (read_done_tag),
+    .out_valid (rerror_valid),
+    .out_ready (rerror_ready),
+    .out_data  (rerror_tag)
+  );
+
+  ote_skid_buffer #(
+    .WIDTH (17)
+  ) u_readout_skid (
+    .clock     (clock),
+    .reset     (reset),
+    .enable    (1'b1),
+    .in_valid  (read_done_valid & read_done_read_out),
+    .in_ready  (readout_in_ready),
+    .in_data   ({read_done_index, read_done_beats, read_done_tag}),
+    .out_valid (readout_valid),
+    .out_ready (readout_ready),
+    .out_data  ({readout_slot, readout_beats, readout_tag})
+  );
+
+  // transfer-buffer slots given back: read slots of the table and WR_FWD slots of dropped writes
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      forward_slot_free <= '0;
+    end else begin
+      for (int k = 0; k < XFER_FWD_SLOTS; k++) begin
+        if ((d2_slot_free && d2_slot_index == 3'(k)) || (q2_fire && q2_write && q2.slot_valid
+            && q2_error_answer && q2.slot[2:0] == 3'(k))) begin
+          forward_slot_free[k] <= 1'b1;
+        end else if (free_pick[XFER_READ_SLOTS + k]) begin
+          forward_slot_free[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign free_request  = {forward_slot_free, read_release};
+  assign free_pick     = free_request & ~(free_request - 1'b1);
+  assign read_released = free_pick[XFER_READ_SLOTS-1:0];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      slot_free_valid <= 1'b0;
+    end else begin
+      slot_free_valid <= |free_request;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int k = 0; k < XFER_SLOTS; k++) begin
+      if (free_pick[k]) begin
+        slot_free_slot <= 5'(k);
+      end
+    end
+  end
+
+  // request channel messages keep their order
+  always_comb begin
+    request_in = '0;
+    if (a3_request_push) begin
+      request_in.header    = a3_header;
+      request_in.arm       = a3_arm;
+      request_in.arm_entry = a3_op.entry;
+    end else begin
+      request_in.header.extent = d2.extent;
+      request_in.header.offset = d2.offset;
+      request_in.header.beats  = d2.beats;
+      if (d2_forward) begin
+        request_in.header.kind  = MSG_WR_FWD;
+        request_in.header.tag   = 8'(forward_index);
+        request_in.from_staging = 1'b1;
+        request_in.granule      = d2.granule;
+        request_in.bank         = d2.start_bank;
+      end else begin
+        request_in.header.kind = MSG_RD_REQ;
+        request_in.header.tag  = 8'(read_alloc_slot);
+      end
+    end
+  end
+
+  assign d2_request_push = d2_fire & (d2_forward | d2_remote_read);
+  assign request_push    = a3_request_push | d2_request_push;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      request_used <= '0;
+    end else begin
+      request_used <= request_used + 3'(a3_take[DEST_REQUEST]) + 3'(d2_request_push)
+                    - 3'(tx_request_valid & tx_request_ready);
+    end
+  end
+
+  ote_fifo #(
+    .WIDTH ($bits(tx_request_t)),
+    .DEPTH (REQUEST_DEPTH)
+  ) u_request_queue (
+    .clock     (clock),
+    .reset     (reset),
+    .in_valid  (request_push),
+    .in_ready  (),
+    .in_data   (request_in),
+    .out_valid (request_fifo_valid),
+    .out_ready (request_fifo_ready),
+    .out_data  (request_fifo_data)
+  );
+
+  assign request_fifo_ready = request_skid_ready;
+
+  ote_skid_buffer #(
+    .WIDTH ($bits(tx_request_t))
+  ) u_tx_request_skid (
+    .clock     (clock),
+    .reset     (reset),
+    .enable    (1'b1),
+    .in_valid  (request_fifo_valid),
+    .in_ready  (request_skid_ready),
+    .in_data   (request_fifo_data),
+    .out_valid (tx_request_valid),
+    .out_ready (tx_request_ready),
+    .out_data  (request_out)
+  );
+
+  assign tx_request_header       = request_out.header;
+  assign tx_request_from_staging = request_out.from_staging;
+  assign tx_request_granule      = request_out.granule;
+  assign tx_request_bank         = request_out.bank;
+
+  // response channel messages in turn
+  assign response_request = {credits_owed != 8'd0, wr_ack_valid, q2_answer_valid, d2_answer_valid,
+                             action_response_valid};
+
+  ote_xfer_arbiter #(
+    .WIDTH (5)
+  ) u_response_pick (
+    .clock   (clock),
+    .reset   (reset),
+    .request (response_request),
+    .advance (response_in_ready),
+    .grant   (response_grant)
+  );
+
+  assign response_in_valid     = |response_request;
+  assign action_response_ready = response_grant[0] & response_in_ready;
+  assign d2_answer_ready       = response_grant[1] & response_in_ready;
+  assign q2_answer_ready       = response_grant[2] & response_in_ready;
+  assign wr_ack_ready          = response_grant[3] & response_in_ready;
+  assign credit_message        = response_grant[4] & response_in_ready;
+
+  always_comb begin
+    response_in = action_response_out;
+    if (response_grant[1] || response_grant[2]) begin
+      response_in             = '0;
+      response_in.header.kind = (response_grant[1] ? d2_answer_out.read : q2_answer_out.read) ? MSG_RD_DATA
+                                                                                              : MSG_WR_ACK;
+      response_in.header.tag  = response_grant[1] ? d2_answer_out.tag : q2_answer_out.tag;
+      response_in.header.err  = 1'b1;
+    end else if (response_grant[3]) begin
+      response_in             = '0;
+      response_in.header.kind = MSG_WR_ACK;
+      response_in.header.tag  = wr_ack_out.tag;
+      response_in.header.err  = wr_ack_out.err;
+    end else if (response_grant[4]) begin
+      response_in                = '0;
+      response_in.header.kind    = MSG_CTX_CREDIT;
+      response_in.header.credits = credits_owed;
+    end
+  end
+
+  ote_skid_buffer #(
+    .WIDTH ($bits(tx_response_t))
+  ) u_tx_response_skid (
+    .clock     (clock),
+    .reset     (reset),
+    .enable    (1'b1),
+    .in_valid  (response_in_valid),
+    .in_ready  (response_in_ready),
+    .in_data   (response_in),
+    .out_valid (tx_response_valid),
+    .out_ready (tx_response_ready),
+    .out_data  (response_out)
+  );
+
+  assign tx_response_header = response_out.header;
+
+  // timers start as their message leaves
+  assign request_sent  = tx_request_valid & tx_request_ready;
+  assign response_sent = tx_response_valid & tx_response_ready;
+  assign request_arm   = {ENTRIES{request_sent & request_out.arm}} & (ENTRIES'(1) << request_out.arm_entry);
+  assign response_arm  = {ENTRIES{response_sent & response_out.arm}} & (ENTRIES'(1) << response_out.arm_entry);
+
+  // bank operations in turn: actions, passed partner requests, reissued fences
+  assign op_request = {reissue_valid, pass_valid, action_op_valid};
+
+  ote_xfer_arbiter #(
+    .WIDTH (3)
+  ) u_op_pick (
+    .clock   (clock),
+    .reset   (reset),
+    .request (op_request),
+    .advance (op_in_ready),
+    .grant   (op_grant)
+  );
+
+  assign op_in_valid     = |op_request;
+  assign op_in           = op_grant[0] ? action_op_out : op_grant[1] ? pass_out : reissue_op;
+  assign action_op_ready = op_grant[0] & op_in_ready;
+  assign pass_ready      = op_grant[1] & op_in_ready;
+
+  ote_skid_buffer #(
+    .WIDTH ($bits(bank_op_t))
+  ) u_op_skid (
+    .clock     (clock),
+    .reset     (reset),
+    .enable    (1'b1),
+    .in_valid  (op_in_valid),
+    .in_ready  (op_in_ready),
+    .in_data   (op_in),
+    .out_valid (op_valid),
+    .out_ready (op_ready),
+    .out_data  (op)
+  );
+
+  // context credits for our REQs, and the partner's credits owed back by CTX_CREDIT
+  assign pulls_base = pulls_open - 8'(begin_refused_late) - 8'(pull_closed_late) - 8'(pull_handed_late);
+
+  assign credit_message_in = s2_valid & ~s2_resolve & (s2_message == MSG_CTX_CREDIT);
+  assign credit_sum        = 9'(context_credits) + 9'(credit_returned);
+  assign credit_spent_sum  = credit_sum - 9'd1;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      credit_returned <= '0;
+    end else begin
+      credit_returned <= (credit_message_in ? s2_credits : 8'd0) + 8'(d2_begin_refused);
+    end
+  end
+  assign pull_closed  = d2_closing & ~d2_closing_grant;
+  assign pull_handed  = a3_handoff & ~a3_grant_side;
+  assign grant_handed = a3_handoff & a3_grant_side;
+  assign d2_error     = d2_fire & (d2_partner_error | ((d2.kind == OP_PART_REQ) & ~d2_success)
+                                 | (d2_fence & d2_partner & |(d2_hit & entry_grant_side)));
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      pull_closed_late  <= 1'b0;
+      pull_handed_late  <= 1'b0;
+      grant_closed_late <= 1'b0;
+      grant_handed_late <= 1'b0;
+      dropped_req_late  <= 1'b0;
+      begin_refused_late <= 1'b0;
+      d2_error_late     <= 1'b0;
+      q2_error_late     <= 1'b0;
+      s2_error_late     <= 1'b0;
+    end else begin
+      begin_refused_late <= d2_begin_refused;
+      d2_error_late     <= d2_error;
+      q2_error_late     <= q2_error;
+      s2_error_late     <= s2_error;
+      pull_closed_late  <= pull_closed;
+      pull_handed_late  <= pull_handed;
+      grant_closed_late <= d2_closing_grant;
+      grant_handed_late <= grant_handed;
+      dropped_req_late  <= q2_dropped_req;
+    end
+  end
+
+  assign owed_add = 2'(grant_closed_late) + 2'(grant_handed_late) + 2'(dropped_req_late);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      context_credits <= 8'(TRACKER_ENTRIES);
+      credits_owed    <= '0;
+      pulls_open      <= '0;
+    end else begin
+      if (partner_reset) begin
+        context_credits <= 8'(TRACKER_ENTRIES);
+      end else if (d2_pull) begin
+        context_credits <= (credit_spent_sum > 9'(TRACKER_ENTRIES)) ? 8'(TRACKER_ENTRIES) : credit_spent_sum[7:0];
+      end else begin
+        context_credits <= (credit_sum > 9'(TRACKER_ENTRIES)) ? 8'(TRACKER_ENTRIES) : credit_sum[7:0];
+      end
+      credits_owed <= (credit_message ? 8'd0 : credits_owed) + 8'(owed_add);
+      pulls_open   <= d2_pull ? pulls_base + 8'd1 : pulls_base;
+    end
+  end
+
+  // events
+  assign pulls_add  = 2'(pull_closed_late) + 2'(pull_handed_late);
+  assign grants_add = 2'(grant_closed_late) + 2'(grant_handed_late);
+  assign errors_add = 2'(d2_error_late) + 2'(q2_error_late) + 2'(s2_error_late);
+
+  assign forward_timed_out = forward_done_valid & forward_done_ready & forward_done_timed;
+  assign read_timed_out    = read_done_valid & read_done_ready & read_done_timed;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      count_pulls           <= '0;
+      count_grants          <= '0;
+      count_timeouts        <= '0;
+      count_protocol_errors <= '0;
+      pull_failed           <= 1'b0;
+      grant_failed          <= 1'b0;
+      request_timed_out     <= 1'b0;
+    end else begin
+      count_pulls           <= pulls_add;
+      count_grants          <= grants_add;
+      count_protocol_errors <= errors_add;
+      pull_failed           <= d2_fail & ~|(d2_target & entry_grant_side);
+      grant_failed          <= d2_fail & |(d2_target & entry_grant_side);
+      request_timed_out     <= forward_timed_out | read_timed_out;
+      count_timeouts        <= 2'(d2_fail) + 2'(forward_timed_out) + 2'(read_timed_out);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (d2_fail) begin
+      failed_extent <= d2.extent;
+    end
+  end
+
+endmodule

@@ -1,0 +1,217 @@
+module ote_xfer_fence_pool
+  import ote_pkg::*;
+#(
+  parameter int WIDTH = 39
+) (
+  input  logic             clock,
+  input  logic             reset,
+  input  logic             scan_en,
+
+  // allocation
+  output logic             alloc_valid,
+  output logic [7:0]       alloc_node,
+  input  logic             alloc_take,
+  output logic [8:0]       free_count,
+
+  // append: payload of the new node and the link from the old tail, written a cycle later
+  input  logic             write_valid,
+  input  logic [7:0]       write_node,
+  input  logic [WIDTH-1:0] write_payload,
+  input  logic             link_valid,
+  input  logic [7:0]       link_node,
+  output logic             pending_link_valid,
+  output logic [7:0]       pending_link_node,
+  output logic [7:0]       pending_link_next,
+
+  // head read and release
+  input  logic [15:0]      read_high,
+  input  logic [15:0]      read_low,
+  output logic [WIDTH-1:0] read_payload,
+  output logic [7:0]       read_next,
+  input  logic             release_valid,
+  input  logic [7:0]       release_node
+);
+
+  localparam int GROUPS = FENCE_ENTRIES / 16;
+
+  logic [WIDTH-1:0]         payload [FENCE_ENTRIES];
+  logic [7:0]               next [FENCE_ENTRIES];
+  logic [FENCE_ENTRIES-1:0] read_select;
+  logic                     write_pending;
+  logic [7:0]               write_pending_node;
+  logic [WIDTH-1:0]         write_pending_payload;
+  logic [FENCE_ENTRIES-1:0] payload_enable;
+  logic [FENCE_ENTRIES-1:0] next_enable;
+
+  logic [FENCE_ENTRIES-1:0] free_map;
+  logic [GROUPS-1:0]        group_any;
+  logic [3:0]               group_first [GROUPS];
+  logic [GROUPS-1:0]        group_mask;
+  logic [GROUPS-1:0]        group_open;
+  logic [3:0]               pick_group;
+  logic                     pick;
+  logic [7:0]               pick_node;
+  logic [1:0]               queue_count;
+  logic                     release_pending;
+  logic [7:0]               queue_node [2];
+
+  // write stage
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      write_pending      <= 1'b0;
+      pending_link_valid <= 1'b0;
+    end else begin
+      write_pending      <= write_valid;
+      pending_link_valid <= write_valid & link_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (write_valid) begin
+      write_pending_node    <= write_node;
+      write_pending_payload <= write_payload;
+      pending_link_node     <= link_node;
+    end
+  end
+
+  assign pending_link_next = write_pending_node;
+
+  // rows, each behind its own clock gates
+  for (genvar r = 0; r < FENCE_ENTRIES; r++) begin : g_row
+    logic             payload_clock;
+    logic             next_clock;
+    logic [WIDTH-1:0] payload_row;
+    logic [7:0]       next_row;
+
+    assign payload_enable[r] = write_pending & (write_pending_node == 8'(r));
+    assign next_enable[r]    = pending_link_valid & (pending_link_node == 8'(r));
+
+    ote_clock_gate u_payload_gate (
+      .clock       (clock),
+      .enable      (payload_enable[r]),
+      .scan_en     (scan_en),
+      .gated_clock (payload_clock)
+    );
+
+    ote_clock_gate u_next_gate (
+      .clock       (clock),
+      .enable      (next_enable[r]),
+      .scan_en     (scan_en),
+      .gated_clock (next_clock)
+    );
+
+    always_ff @(posedge payload_clock) begin
+      payload_row <= write_pending_payload;
+    end
+
+    always_ff @(posedge next_clock) begin
+      next_row <= write_pending_node;
+    end
+
+    assign payload[r] = payload_row;
+    assign next[r]    = next_row;
+  end
+
+  // read port as an and-or of a row address predecoded a cycle earlier, which maps smaller and
+  // shallower than a mux tree
+  always_comb begin
+    for (int n = 0; n < FENCE_ENTRIES; n++) begin
+      read_select[n] = read_high[n / 16] & read_low[n % 16];
+    end
+  end
+
+  always_comb begin
+    read_payload = '0;
+    read_next    = '0;
+    for (int n = 0; n < FENCE_ENTRIES; n++) begin
+      read_payload = read_payload | ({WIDTH{read_select[n]}} & payload[n]);
+      read_next    = read_next | ({8{read_select[n]}} & next[n]);
+    end
+  end
+
+  // free nodes, searched in groups of 16 a cycle ahead of the pick
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      group_any <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_any[g] <= |free_map[16*g +: 16];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_first[g] <= '0;
+      for (int b = 15; b >= 0; b--) begin
+        if (free_map[16*g + b]) begin
+          group_first[g] <= 4'(b);
+        end
+      end
+    end
+  end
+
+  // the group picked last cycle still shows its old first node, so it sits out one cycle
+  assign group_open = group_any & ~group_mask;
+  assign pick       = (queue_count != 2'd2) & (group_open != '0);
+
+  always_comb begin
+    pick_group = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_open[g]) begin
+        pick_group = 4'(g);
+      end
+    end
+  end
+
+  assign pick_node = {pick_group, group_first[pick_group]};
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      free_map   <= '1;
+      group_mask <= '0;
+    end else begin
+      group_mask <= pick ? GROUPS'(1) << pick_group : '0;
+      for (int n = 0; n < FENCE_ENTRIES; n++) begin
+        if ((pick && pick_node == 8'(n)) || (release_valid && release_node == 8'(n))) begin
+          free_map[n] <= release_valid && release_node == 8'(n);
+        end
+      end
+    end
+  end
+
+  // two picked nodes wait for appends
+  assign alloc_valid = queue_count != 2'd0;
+  assign alloc_node  = queue_node[0];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + 2'(pick) - 2'(alloc_take);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (alloc_take) begin
+      queue_node[0] <= (queue_count == 2'd2) ? queue_node[1] : pick_node;
+    end else if (queue_count == 2'd0) begin
+      queue_node[0] <= pick_node;
+    end
+    if (alloc_take ? queue_count == 2'd2 : queue_count == 2'd1) begin
+      queue_node[1] <= pick_node;
+    end
+  end
+
+  // the count follows the registered write and release a cycle late, which errs by one node at most
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      free_count      <= 9'(FENCE_ENTRIES);
+      release_pending <= 1'b0;
+    end else begin
+      free_count      <= free_count + 9'(release_pending) - 9'(write_pending);
+      release_pending <= release_valid;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1224 @@
+// runs of the testbench, one task each; included in muskie_ote_tb
+
+  task automatic wait_accepted(input int count, input int limit);
+    int start;
+    start = u_host.accepted;
+    for (int i = 0; i < limit && u_host.accepted < start + count; i++) @(posedge core_clk);
+    if (u_host.accepted < start + count) fail($sformatf("only %0d of %0d commands accepted", u_host.accepted - start, count));
+  endtask
+
+  task automatic wait_host_done(input int limit, input string what);
+    for (int i = 0; i < limit; i++) begin
+      @(posedge core_clk);
+      if (u_host.idle() && u_scoreboard.by_tag.size() == 0) return;
+    end
+    fail($sformatf("%s: host commands still outstanding", what));
+  endtask
+
+  // polls IRQ_STATUS, so the time seen is late by up to one register read
+  task automatic wait_irq(input int bit_index, input longint since, input longint low, input longint high,
+                          input string name);
+    logic [31:0] status;
+    longint seen;
+    seen = -1;
+    for (int i = 0; i < 100 && seen < 0; i++) begin
+      csr_read(REG_IRQ_STATUS, status);
+      if (status[bit_index]) seen = cycle;
+    end
+    expect_true(seen >= 0, name, $sformatf("IRQ_STATUS bit %0d did not rise", bit_index));
+    if (seen >= 0)
+      expect_true(seen - since >= low && seen - since <= high + 16, {name, "_window"},
+                  $sformatf("timeout seen after %0d cycles, expected %0d to %0d", seen - since, low, high));
+    expect_true(csr_irq, {name, "_irq_pin"}, "csr_irq low with an enabled IRQ_STATUS bit set");
+  endtask
+
+  task automatic reset_core(input int cycles);
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge core_clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reset_interface(input int cycles);
+    @(negedge core_clk);
+    csr_aresetn = 1'b0;
+    repeat (cycles) @(negedge core_clk);
+    csr_aresetn = 1'b1;
+  endtask
+
+  // a percentage over a window, floored
+  function automatic int rate(longint count, longint cycles, int scale);
+    return int'((count * 100 * scale) / cycles);
+  endfunction
+
+  task automatic run_workload(output int touched[$]);
+    int remote[$];
+    int cmd_rate;
+    int bank_rate;
+    int port_rate;
+    int rates[string];
+    longint a0;
+    longint a1;
+    max_cycles = 30000;
+    bring_up(0, 0);
+    for (int i = 0; i < 16; i++) begin
+      remote.push_back(4096 + i);
+      set_owner(4096 + i, 1, 0);
+    end
+    u_dram.read_latency = 4;
+    u_dram.write_latency = 4;
+    u_link.latency = 2;
+    u_partner.dram_latency = 3;
+    enable();
+
+    // latency of lone commands, four kinds in every bank
+    for (int i = 0; i < 64; i++) begin
+      host_command c;
+      int kind;
+      int bank;
+      int x;
+      kind = i % 4;
+      bank = (i / 4) % 8;
+      x = kind < 2 ? 64 + bank + 8 * (i / 32) : remote[bank + 8 * (i / 32)];
+      c = command(kind % 2 == 0 ? 1 : 0, at(x, 16 * (i % 8)), (i / 32) == 1 ? 16 : 1, 40);
+      c.measure = 1'b1;
+      u_host.push(c);
+    end
+    wait_quiet(8000, "latency phase");
+
+    // single-beat commands rotating over the banks
+    for (int i = 0; i < 1400; i++)
+      issue((i / 8) % 2, at(i % 8 + 8 * (16 + (i / 8) % 32), 16 * ((i / 256) % 8) + (i / 8) % 16), 1);
+    wait_accepted(100, 1000);
+    a0 = u_host.accepted;
+    wait_cycles(1000);
+    a1 = u_host.accepted;
+    expect_true(u_host.queue.size() > 0, "command_window_saturated", "the command queue ran dry in the window");
+    cmd_rate = rate(a1 - a0, 1000, 1);
+    wait_quiet(8000, "command rate phase");
+
+    // one bank, half of the operations on the previous word
+    u_dram.address_log.delete();
+    u_dram.log_reads = 1'b1;
+    begin
+      int x;
+      int word;
+      x = 0;
+      word = 20;
+      for (int i = 0; i < 620; i++) begin
+        if (i % 2 == 1) x = word_neighbour(x, $urandom_range(0, 3));
+        else begin
+          word = word == 119 ? 20 : word + 1;
+          x = (word << 5) | ($urandom_range(0, 3) << 3);
+        end
+        issue(0, at(x, 16 * (i % 8) + (i / 8) % 16), 1);
+      end
+    end
+    wait_quiet(8000, "bank phase");
+    u_dram.log_reads = 1'b0;
+    if (u_dram.address_log.size() >= 571)
+      bank_rate = rate(2 * 550, u_dram.address_log[570] - u_dram.address_log[20], 1);
+    else begin
+      fail($sformatf("bank phase saw %0d DRAM reads", u_dram.address_log.size()));
+      bank_rate = 0;
+    end
+
+    // 16-beat writes: host write data and DRAM W
+    begin
+      longint h0;
+      longint d0;
+      int base;
+      base = u_host.wdata_beats;
+      for (int i = 0; i < 48; i++) issue(1, at(i % 8 + 8 * (48 + i / 8), 16 * ((i / 8) % 8)), 16);
+      for (int i = 0; i < 1000 && u_host.wdata_beats == base; i++) @(posedge core_clk);
+      wait_cycles(50);
+      h0 = u_host.wdata_beats;
+      d0 = u_dram.w_beats;
+      wait_cycles(600);
+      rates["host_wdata"] = rate(u_host.wdata_beats - h0, 600, 1);
+      rates["dram_w"] = rate(u_dram.w_beats - d0, 600, 1);
+      wait_quiet(8000, "write data phase");
+    end
+
+    // 16-beat reads: DRAM R and host read data
+    begin
+      longint h0;
+      longint d0;
+      int base;
+      base = u_dram.r_beats;
+      for (int i = 0; i < 48; i++) issue(0, at(i % 8 + 8 * (48 + i / 8), 16 * ((i / 8) % 8)), 16);
+      for (int i = 0; i < 1000 && u_dram.r_beats == base; i++) @(posedge core_clk);
+      wait_cycles(40);
+      h0 = u_host.rdata_beats;
+      d0 = u_dram.r_beats;
+      wait_cycles(600);
+      rates["host_rdata"] = rate(u_host.rdata_beats - h0, 600, 1);
+      rates["dram_r"] = rate(u_dram.r_beats - d0, 600, 1);
+      wait_quiet(8000, "read data phase");
+    end
+
+    // remote reads both ways: link transmit and receive together
+    begin
+      longint t0;
+      longint r0;
+      longint base;
+      base = u_link.tx_flits;
+      for (int i = 0; i < 48; i++) begin
+        issue(0, at(remote[i % 16], 16 * ((i / 16) % 8)), 16);
+        u_partner.host_read(at(i % 8 + 8 * (56 + i / 8), 16 * ((i / 8) % 8)), 16);
+      end
+      for (int i = 0; i < 1000 && u_link.tx_flits == base; i++) @(posedge core_clk);
+      wait_cycles(80);
+      t0 = u_link.tx_flits;
+      r0 = u_link.rx_flits;
+      wait_cycles(600);
+      rates["link_tx"] = rate(u_link.tx_flits - t0, 600, 1);
+      rates["link_rx"] = rate(u_link.rx_flits - r0, 600, 1);
+      wait_quiet(8000, "link phase");
+    end
+
+    port_rate = 1000;
+    foreach (rates[name]) begin
+      $display("port %s %0d beats per 100 cycles", name, rates[name]);
+      if (rates[name] < port_rate) port_rate = rates[name];
+    end
+    $display("commands measured for latency: %0d", u_scoreboard.latency_count);
+    foreach (u_scoreboard.latency_by_kind[kind])
+      $display("latency %s: %0d cycles at most", kind, u_scoreboard.latency_by_kind[kind]);
+    expect_true(u_scoreboard.latency_count == 64, "latency_commands", "not every lone command was seen at a port");
+    $display("FIGURE host_cmd_rate_pct %0d", cmd_rate);
+    $display("FIGURE bank_rmw_rate_pct %0d", bank_rate);
+    $display("FIGURE port_beat_rate_pct %0d", port_rate);
+    $display("FIGURE cmd_latency_cycles %0d", u_scoreboard.latency_max);
+    touched = remote;
+    extents_of(touched, 64, 16, 1);
+  endtask
+
+  // R1 fenced short writes, R4 a write during a release, the write limit with DRAM B held, a full fence pool
+  task automatic run_fence(output int touched[$]);
+    int r1[$];
+    int fill[$];
+    int stalls;
+    int y;
+    int x4;
+    entry_t e;
+    logic [31:0] raw;
+    max_cycles = 40000;
+    bring_up(0, 0);
+    extents_of(r1, 800, 8, 1);
+    extents_of(fill, 1600, 8, 1);
+    x4 = 901;
+    y = 1000;
+    foreach (r1[i]) set_owner(r1[i], 1, 0);
+    foreach (fill[i]) set_owner(fill[i], 1, 0);
+    set_owner(x4, 1, 0);
+    configure(1, 1'b1, 0, 0, 0);
+    enable();
+
+    // R1: a pull on each bank, the host keeps writing at one per cycle
+    foreach (r1[i]) u_partner.brain.hold_grant[r1[i]] = 1'b1;
+    stalls = 0;
+    for (int i = 0; i < 208; i++) issue(1, at(r1[i % 8], 16 * ((i / 8) % 8) + i / 64), 1);
+    for (int i = 0; i < 3000 && !u_host.idle(); i++) begin
+      @(posedge core_clk);
+      if (host_cmd_valid && !host_cmd_ready && u_scoreboard.writes_outstanding < HOST_WRITE_LIMIT - 2) stalls++;
+    end
+    wait_cycles(20);
+    expect_true(u_scoreboard.writes_outstanding >= 200, "fence_all_held",
+                $sformatf("only %0d writes outstanding while every GNT is held", u_scoreboard.writes_outstanding));
+    dir_read(r1[0], e, raw);
+    expect_true(e.state == STATE_PULLING, "fence_entry_pulling",
+                $sformatf("extent %0d in state %0d while its pull waits for GNT", r1[0], e.state));
+    u_partner.brain.hold_grant.delete();
+    expect_true(stalls == 0, "fence_no_host_stall", $sformatf("host_cmd_ready low for %0d cycles below the write limit", stalls));
+    wait_quiet(6000, "R1");
+
+    // R4: writes fenced during the pull, more writes while the fence list is released
+    u_partner.hold_ack[x4] = 1'b1;
+    issue(1, at(x4, 0), 1);
+    for (int i = 0; i < 500 && !(u_scoreboard.pull_phase.exists(x4) && u_scoreboard.pull_phase[x4] == 3); i++)
+      @(posedge core_clk);
+    expect_true(u_scoreboard.pull_phase.exists(x4), "release_pull_started", "the pull of the R4 extent did not reach INV");
+    for (int i = 0; i < 40; i++) begin
+      if (i % 6 == 0) issue(1, at(x4, 16 * 5 + 3), 1);
+      else issue(1, at(x4, 16 * (1 + i % 7) + i % 16), 1 + i % 3);
+    end
+    wait_cycles(120);
+    u_dram.aw_block_until = cycle + 80;
+    u_partner.release_acks();
+    for (int i = 0; i < 500 && u_scoreboard.pull_phase.exists(x4); i++) @(posedge core_clk);
+    for (int i = 0; i < 4; i++) begin
+      issue(1, at(x4, 16 * 5 + 3), 1);
+      issue(1, at(x4, 16 * 5), 16);
+    end
+    wait_quiet(4000, "R4");
+    issue(0, at(x4, 16 * 5), 16);
+    wait_quiet(1000, "R4 read back");
+
+    // the inflight count of a few writes whose B is held
+    u_dram.hold_b_extent[y + 8] = 1'b1;
+    for (int i = 0; i < 10; i++) issue(1, at(y + 8, 16 * i % 128), 1);
+    wait_cycles(100);
+    dir_read(y + 8, e, raw);
+    expect_true(e.inflight == 8'd10 && e.state == STATE_STABLE, "inflight_count",
+                $sformatf("entry of extent %0d: inflight %0d state %0d with 10 writes unanswered", y + 8, e.inflight, e.state));
+    u_dram.hold_b_extent.delete();
+    wait_quiet(2000, "inflight count");
+
+    // the write limit: B held, then a REQ for the extent
+    u_dram.hold_b_extent[y] = 1'b1;
+    for (int i = 0; i < 256; i++) issue(1, at(y, i % 128), 1);
+    issue(0, at(y, 0), 1);
+    begin
+      int last;
+      last = -1;
+      for (int i = 0; i < 3000 && last != u_host.accepted; i++) begin
+        last = u_host.accepted;
+        wait_cycles(100);
+      end
+    end
+    expect_true(u_scoreboard.writes_outstanding == HOST_WRITE_LIMIT && host_cmd_valid && !host_cmd_ready,
+                "write_limit_ready_low", $sformatf("host_cmd_ready low with %0d writes outstanding",
+                                                   u_scoreboard.writes_outstanding));
+    void'(u_partner.pull(y));
+    wait_cycles(300);
+    expect_true(u_partner.brain.pulls.exists(y) && u_partner.brain.pulls[y].phase == PULL_REQ_SENT, "no_grant_with_writes",
+                "a GNT went out while DRAM writes of the extent were outstanding");
+    u_dram.hold_b_extent.delete();
+    wait_quiet(8000, "write limit");
+
+    // many fenced operations at once
+    foreach (fill[i]) u_partner.brain.hold_grant[fill[i]] = 1'b1;
+    foreach (fill[i]) issue(1, at(fill[i], 0), 1);
+    for (int i = 0; i < 246; i++) issue(i % 8 < 6 ? 1 : 0, at(fill[i % 8], 16 * ((i / 8) % 8) + i % 4), 1 + i % 4);
+    wait_cycles(500);
+    u_partner.brain.hold_grant.delete();
+    wait_quiet(8000, "fence pool");
+    touched = r1;
+    touched.push_back(x4);
+    touched.push_back(y);
+    touched.push_back(y + 8);
+    foreach (fill[i]) touched.push_back(fill[i]);
+  endtask
+
+  // R2 a pull moves the data, R5 both sides pull TRACKER_ENTRIES at once, case 4 credits of releasing contexts
+  task automatic run_pull(output int touched[$]);
+    int r2[$];
+    int mine[$];
+    int theirs[$];
+    int slow[$];
+    int start;
+    max_cycles = 40000;
+    bring_up(0, 2);
+    configure(2, 1'b1, 0, 0, 0);
+    enable();
+
+    // R2: lines written at the partner, then the engine pulls and reads them
+    extents_of(r2, 2001, 4, 2);
+    foreach (r2[i]) for (int l = 0; l < 4; l++) u_partner.host_write(at(r2[i], 16 * l), 16);
+    wait_quiet(2000, "R2 partner writes");
+    foreach (r2[i]) begin
+      issue(1, at(r2[i], 16 * 4), 16);
+      issue(1, at(r2[i], 16 * 5 + 2), 3);
+    end
+    wait_quiet(3000, "R2 pulls");
+    foreach (r2[i])
+      expect_true(u_scoreboard.engine_owns(r2[i]), "r2_pulled", $sformatf("extent %0d was not pulled (REQ %s)", r2[i],
+                                                                          u_scoreboard.pull_cycle.exists(r2[i]) ? "sent" : "never sent"));
+    foreach (r2[i]) for (int l = 0; l < 6; l++) begin
+      issue(0, at(r2[i], 16 * l), 16);
+      u_partner.host_read(at(r2[i], 16 * l + 8), 8);
+    end
+    wait_quiet(3000, "R2 reads");
+
+    // R5: TRACKER_ENTRIES pulls from each side in the same cycle, and 8 more from the engine
+    csr_write(REG_MIGRATE_THRESHOLD, 32'd1);
+    u_scoreboard.migrate_threshold = 1;
+    extents_of(mine, 3001, TRACKER_ENTRIES + 8, 2);
+    extents_of(theirs, 3000, TRACKER_ENTRIES, 2);
+    foreach (mine[i]) issue(1, at(mine[i], 0), 1);
+    start = u_host.accepted;
+    for (int i = 0; i < 1000 && u_host.accepted == start; i++) @(posedge core_clk);
+    foreach (theirs[i]) expect_true(u_partner.pull(theirs[i]), "r5_partner_pull", "the partner could not start its pull");
+    wait_quiet(10000, "R5");
+    foreach (theirs[i]) expect_true(!u_scoreboard.engine_owns(theirs[i]), "r5_granted", "a partner pull did not complete");
+    for (int i = 0; i < TRACKER_ENTRIES; i++)
+      expect_true(u_scoreboard.engine_owns(mine[i]), "r5_pulled",
+                  $sformatf("engine pull of %0d did not complete (REQ %s)", mine[i],
+                            u_scoreboard.pull_cycle.exists(mine[i]) ? "sent" : "never sent"));
+
+    // case 4: the partner's entries free while the engine's contexts still release slowly
+    u_partner.dram_latency = 60;
+    extents_of(slow, 3400, TRACKER_ENTRIES + 1, 2);
+    for (int i = 0; i < TRACKER_ENTRIES; i++) void'(u_partner.pull(slow[i]));
+    wait_cycles(10);
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      issue(1, at(slow[i], 16), 1);
+      issue(1, at(slow[i], 32), 2);
+    end
+    begin
+      bit started;
+      started = 1'b0;
+      for (int i = 0; i < 8000 && !started; i++) begin
+        @(posedge core_clk);
+        started = u_partner.pull(slow[TRACKER_ENTRIES]);
+      end
+      expect_true(started, "case4_next_req", "the partner never got a context credit back");
+    end
+    wait_quiet(10000, "case 4");
+    u_partner.dram_latency = 5;
+    touched = r2;
+    for (int i = 0; i < 8; i++) begin
+      touched.push_back(mine[i]);
+      touched.push_back(theirs[i]);
+      touched.push_back(slow[i]);
+    end
+  endtask
+
+  // R3 a REQ overtakes the ACK, credits withheld on each channel, case 3 WR_FWD then many RD_REQs both ways
+  task automatic run_credits(output int touched[$]);
+    int x;
+    int y;
+    int done;
+    max_cycles = 40000;
+    bring_up(1, 3);
+    configure(1, 1'b1, 0, 0, 0);
+    enable();
+    x = 4001;
+    y = 4100;
+
+    // R3: the ACK waits on the response channel while WR_FWD and REQ overtake it
+    issue(1, at(x, 0), 1);
+    for (int i = 0; i < 500 && !u_partner.brain.contexts.exists(x); i++) @(posedge core_clk);
+    for (int i = 0; i < 4; i++) u_partner.host_write(at(x, 16 * (i + 1)), 4);
+    for (int i = 0; i < 500 && !(u_scoreboard.pull_phase.exists(x) && u_scoreboard.pull_phase[x] == 3); i++)
+      @(posedge core_clk);
+    u_link.hold_vc[VC_RESPONSE] = 1'b1;
+    for (int i = 0; i < 500 && u_partner.brain.contexts.exists(x); i++) @(posedge core_clk);
+    expect_true(!u_partner.brain.contexts.exists(x), "r3_partner_released", "the partner did not release its context");
+    expect_true(u_partner.pull(x), "r3_req", "the partner could not pull the extent back");
+    done = u_partner.reads_done;
+    for (int i = 0; i < 6; i++) u_partner.host_read(at(4100 + 2 * i, 16 * i), 4);
+    wait_cycles(300);
+    expect_true(u_partner.reads_done == done + 6, "r3_requests_move",
+                "partner requests stopped while the response channel was held");
+    expect_true(u_scoreboard.pull_phase.exists(x), "r3_ack_held", "the ACK was not held");
+    u_link.hold_vc[VC_RESPONSE] = 1'b0;
+    wait_quiet(4000, "R3");
+    expect_true(!u_scoreboard.engine_owns(x), "r3_granted_back", "the parked REQ was not served");
+
+    // the engine's response credits exhausted while it owes a GNT
+    u_link.withhold_credit[VC_RESPONSE] = 1'b1;
+    for (int i = 0; i < 20; i++) u_partner.host_read(at(4200 + 2 * (i % 8), 16 * (i / 8) + i % 16), 1);
+    void'(u_partner.pull(y));
+    for (int i = 0; i < 6; i++) u_partner.host_write(at(4202, 16 * i), 1);
+    for (int i = 0; i < 8; i++) issue(i % 2, at(4210 + 2 * (i % 4), 16 * i), 4);
+    wait_cycles(300);
+    expect_true(u_link.engine_credits[VC_RESPONSE] < 2, "response_credits_exhausted",
+                $sformatf("the engine still holds %0d response credits", u_link.engine_credits[VC_RESPONSE]));
+    expect_true(u_scoreboard.by_tag.size() == 0 && u_host.idle(), "local_traffic_moves",
+                "local host traffic stopped while the response channel had no credit");
+    u_link.withhold_credit[VC_RESPONSE] = 1'b0;
+    wait_quiet(4000, "response credits");
+
+    // the engine's request credits exhausted while the partner's requests go on
+    u_link.withhold_credit[VC_REQUEST] = 1'b1;
+    done = u_partner.reads_done;
+    for (int i = 0; i < 30; i++) issue(i % 3 == 0 ? 1 : 0, at(4301 + 2 * (i % 8), 16 * (i / 8) + i % 8), 1);
+    for (int i = 0; i < 10; i++) u_partner.host_read(at(4400 + 2 * (i % 4), 16 * i % 128), 2);
+    wait_cycles(300);
+    expect_true(u_link.engine_credits[VC_REQUEST] < 2, "request_credits_exhausted",
+                $sformatf("the engine still holds %0d request credits", u_link.engine_credits[VC_REQUEST]));
+    expect_true(u_partner.reads_done == done + 10, "responses_move", "partner reads stopped while requests had no credit");
+    u_link.withhold_credit[VC_REQUEST] = 1'b0;
+    wait_quiet(4000, "request credits");
+
+    // the partner's requests pile up while the engine cannot answer
+    u_link.withhold_credit[VC_RESPONSE] = 1'b1;
+    for (int i = 0; i < 8; i++) u_partner.host_write(at(4500 + 2 * i, 0), 16);
+    for (int i = 0; i < 30; i++) u_partner.host_read(at(4500 + 2 * (i % 8), 16 + 16 * (i / 8)), 16);
+    wait_cycles(400);
+    $display("partner credits with the engine blocked: request %0d response %0d", u_link.partner_credits[0],
+             u_link.partner_credits[1]);
+    u_link.withhold_credit[VC_RESPONSE] = 1'b0;
+    wait_quiet(6000, "partner credits");
+
+    // case 3
+    issue(1, at(4601, 0), 16);
+    u_partner.host_write(at(4600, 0), 16);
+    for (int i = 0; i < 40; i++) begin
+      issue(0, at(4601 + 2 * (i % 8), 16 * (i / 8)), 16);
+      u_partner.host_read(at(4600 + 2 * (i % 8), 16 * (i / 8)), 16);
+    end
+    wait_quiet(8000, "case 3");
+    touched.push_back(x);
+    touched.push_back(y);
+    touched.push_back(4601);
+    touched.push_back(4600);
+  endtask
+
+  // R6 remote reads both ways with the host read data stalled for 2,000 cycles
+  task automatic run_remote(output int touched[$]);
+    int mine[$];
+    int theirs[$];
+    int reads_before;
+    int pulls_before;
+    longint stall_end;
+    max_cycles = 30000;
+    bring_up(0, 2);
+    configure(0, 1'b0, 0, 0, 0);
+    enable();
+    extents_of(mine, 5200, 16, 2);
+    extents_of(theirs, 5201, 16, 2);
+    for (int i = 0; i < 60; i++) issue(0, at(theirs[i % 16], 16 * ((i / 16) % 8)), 16);
+    wait_accepted(1, 1000);
+    u_host.rdata_stall = 1'b1;
+    stall_end = cycle + 2000;
+    reads_before = u_partner.reads_done;
+    pulls_before = u_partner.brain.pulls_done;
+    for (int i = 0; i < 20; i++) issue(1, at(mine[i % 16], 16 * ((i / 16) % 8) + 4), 4);
+    void'(u_partner.pull(mine[15]));
+    while (cycle < stall_end) begin
+      @(posedge core_clk);
+      if (u_partner.outstanding < 16) u_partner.host_read(at(mine[$urandom_range(0, 14)], 16 * $urandom_range(0, 7)), 16);
+    end
+    expect_true(u_partner.reads_done - reads_before >= 10, "r6_partner_reads_move",
+                $sformatf("%0d partner reads completed during the stall", u_partner.reads_done - reads_before));
+    expect_true(u_partner.brain.pulls_done == pulls_before + 1, "r6_pull_moves",
+                $sformatf("the pull did not complete during the stall (partner phase %0d)",
+                          u_partner.brain.pulls.exists(mine[15]) ? u_partner.brain.pulls[mine[15]].phase : -1));
+    u_host.rdata_stall = 1'b0;
+    wait_quiet(10000, "R6");
+
+    // write responses stalled
+    u_host.wresp_stall = 1'b1;
+    for (int i = 0; i < 60; i++) issue(1, at(i % 2 == 0 ? mine[i % 16] : theirs[i % 16], 16 * (i % 8)), 1 + i % 4);
+    wait_cycles(600);
+    u_host.wresp_stall = 1'b0;
+    wait_quiet(6000, "write response stall");
+    touched = mine;
+    foreach (theirs[i]) touched.push_back(theirs[i]);
+  endtask
+
+  // case 1 the invalidate waits for reads, DRAM back-pressure on every channel, DRAM errors
+  task automatic run_dram(output int touched[$]);
+    int z;
+    int z2;
+    int e1;
+    int mixed[$];
+    max_cycles = 40000;
+    bring_up(0, 2);
+    configure(0, 1'b0, 0, 0, 0);
+    enable();
+    z = 5000;
+    z2 = 5008;
+    e1 = 5016;
+
+    // a long DRAM read of the extent when its invalidate is due
+    u_dram.extra_read_latency[z] = 400;
+    issue(0, at(z, 0), 16);
+    u_partner.host_read(at(z, 32), 16);
+    for (int i = 0; i < 300 && u_dram.reads_outstanding(z) < 2; i++) @(posedge core_clk);
+    expect_true(u_dram.reads_outstanding(z) == 2, "case1_reads_held", "the two reads of the extent are not outstanding");
+    void'(u_partner.pull(z));
+    for (int i = 0; i < 300 && !(u_partner.brain.pulls.exists(z) && u_partner.brain.pulls[z].phase == PULL_INV_SENT); i++)
+      @(posedge core_clk);
+    wait_cycles(100);
+    expect_true(u_scoreboard.grant_phase.exists(z) && u_scoreboard.grant_phase[z] == 3, "case1_invalidate_waits",
+                "the invalidate was written while reads of the extent were outstanding");
+    wait_quiet(3000, "case 1");
+    u_dram.extra_read_latency.delete();
+
+    // the read still in front of AR when INV arrives
+    u_dram.ar_block_until = cycle + 300;
+    issue(0, at(z2, 16), 16);
+    wait_cycles(20);
+    void'(u_partner.pull(z2));
+    wait_quiet(3000, "case 1 with AR held");
+
+    // DRAM error responses
+    for (int b = 0; b < 4; b++) u_scoreboard.dram_error[at(e1, b)] = 1'b1;
+    u_scoreboard.dram_error[at(e1, 16 * 3 + 5)] = 1'b1;
+    issue(1, at(e1, 0), 4);
+    issue(0, at(e1, 0), 16);
+    issue(1, at(e1, 16 * 3), 16);
+    issue(0, at(e1, 16 * 3 + 5), 1);
+    issue(1, at(e1, 16), 4);
+    issue(0, at(e1, 16), 4);
+    u_partner.host_write(at(e1, 2), 2);
+    u_partner.host_read(at(e1, 0), 1);
+    u_partner.host_read(at(e1, 32), 2);
+    wait_quiet(3000, "DRAM errors");
+    u_scoreboard.dram_error.delete();
+
+    // back-pressure on every channel, with long stops of each in turn
+    extents_of(mixed, 5100, 32, 1);
+    u_dram.aw_ready_pct = 60;
+    u_dram.w_ready_pct = 60;
+    u_dram.ar_ready_pct = 60;
+    u_dram.b_valid_pct = 60;
+    u_dram.r_valid_pct = 70;
+    u_dram.latency_jitter = 20;
+    u_dram.respond_oldest = 1'b0;
+    u_host.rdata_ready_pct = 70;
+    u_host.wresp_ready_pct = 70;
+    u_host.wdata_valid_pct = 70;
+    fork
+      traffic(3000, mixed, 60, 25, 0, 50);
+      begin
+        wait_cycles(400);
+        u_dram.aw_block_until = cycle + 300;
+        wait_cycles(500);
+        u_dram.w_block_until = cycle + 300;
+        wait_cycles(500);
+        u_dram.ar_block_until = cycle + 300;
+        wait_cycles(500);
+        u_dram.b_block_until = cycle + 300;
+        wait_cycles(500);
+        u_dram.r_block_until = cycle + 300;
+      end
+    join
+    u_dram.aw_ready_pct = 100;
+    u_dram.w_ready_pct = 100;
+    u_dram.ar_ready_pct = 100;
+    u_dram.b_valid_pct = 100;
+    u_dram.r_valid_pct = 100;
+    u_dram.latency_jitter = 0;
+    u_host.rdata_ready_pct = 100;
+    u_host.wresp_ready_pct = 100;
+    u_host.wdata_valid_pct = 100;
+    wait_quiet(6000, "back-pressure");
+    touched.push_back(z);
+    touched.push_back(z2);
+    touched.push_back(e1);
+    for (int i = 0; i < 8; i++) touched.push_back(mixed[i]);
+  endtask
+
+  // every timeout: request (case 2 late RD_DATA), pull waiting GNT, pull waiting ACK, grant waiting INV
+  task automatic run_timeouts(output int touched[$]);
+    int r;
+    int p1;
+    int p2;
+    int g;
+    logic [31:0] value;
+    entry_t e;
+    logic [31:0] raw;
+    max_cycles = 40000;
+    bring_up(0, 2);
+    configure(1, 1'b0, 2, 2, 2);
+    enable();
+    r = 6001;
+    p1 = 6101;
+    p2 = 6103;
+    g = 6200;
+
+    // WR_FWD and RD_REQ without answers
+    for (int b = 0; b < 16; b++) u_scoreboard.blackhole[at(r, b)] = 1'b1;
+    issue(1, at(r, 0), 4);
+    issue(0, at(r, 8), 2);
+    wait_host_done(1000, "request timeouts");
+    check_irq(5'b01000);
+    u_scoreboard.blackhole.delete();
+
+    // case 2: the slot of the timed-out read stays reserved until its late RD_DATA
+    for (int i = 0; i < 40; i++) issue(i % 5 == 0 ? 1 : 0, at(6003 + 2 * (i % 8), 16 + 16 * (i / 8) + i % 16), 1);
+    wait_host_done(3000, "reads beside the reserved slot");
+    u_partner.answer_held();
+    wait_cycles(100);
+    for (int i = 0; i < 40; i++) issue(0, at(6003 + 2 * (i % 8), 16 * (i / 8) + i % 16), 1 + i % 3);
+    wait_quiet(3000, "case 2");
+    clear_irq();
+
+    // pull waiting for GNT
+    set_migrate(1'b1);
+    u_partner.swallow_req[p1] = 1'b1;
+    issue(1, at(p1, 0), 1);
+    for (int i = 0; i < 400 && !u_scoreboard.pull_phase.exists(p1); i++) @(posedge core_clk);
+    issue(1, at(p1, 16), 2);
+    issue(0, at(p1, 32), 1);
+    wait_irq(1, u_scoreboard.pull_cycle[p1], 64 * 2 - 4, 64 * 3 + 40, "pull_timeout");
+    check_irq(5'b00010);
+    csr_expect(REG_XFER_FAILED, 32'h8000_0000 | 32'(p1), "xfer_failed_pull");
+    dir_read(p1, e, raw);
+    expect_true(e.state == STATE_FAILED, "pull_entry_failed", $sformatf("entry state %0d after the pull timeout", e.state));
+    extra_timeouts++;
+    expect_true(u_scoreboard.by_tag.size() == 2, "pull_fence_holds", "fenced operations left a failed pull");
+    u_partner.swallow_req.delete();
+    dir_write(p1, stable(1, 0));
+    csr_write(REG_XFER_RESOLVE, 32'(p1));
+    csr_read(REG_XFER_FAILED, value);
+    expect_true(!value[31], "xfer_failed_cleared", "XFER_FAILED stays valid after XFER_RESOLVE");
+    u_scoreboard.pull_resolved(p1);
+    extra_pulls++;
+    begin
+      message m;
+      m = new(MSG_CTX_CREDIT, p1);
+      m.credits = 8'd1;
+      u_partner.inject(m);
+    end
+    wait_quiet(3000, "pull timeout");
+    clear_irq();
+
+    // pull waiting for ACK
+    u_partner.brain.drop_ack[p2] = 1'b1;
+    issue(1, at(p2, 0), 1);
+    for (int i = 0; i < 400 && !(u_scoreboard.pull_phase.exists(p2) && u_scoreboard.pull_phase[p2] == 3); i++)
+      @(posedge core_clk);
+    issue(1, at(p2, 16), 3);
+    wait_irq(1, u_scoreboard.inv_cycle[p2], 64 * 2 - 4, 64 * 3 + 40, "ack_timeout");
+    check_irq(5'b00010);
+    csr_expect(REG_XFER_FAILED, 32'h8000_0000 | 32'(p2), "xfer_failed_ack");
+    extra_timeouts++;
+    dir_write(p2, stable(0, 1));
+    csr_write(REG_XFER_RESOLVE, 32'(p2));
+    csr_read(REG_XFER_FAILED, value);
+    expect_true(!value[31], "xfer_failed_cleared", "XFER_FAILED stays valid after XFER_RESOLVE");
+    u_scoreboard.pull_resolved(p2);
+    extra_pulls++;
+    u_partner.brain.drop_ack.delete();
+    wait_quiet(3000, "ACK timeout");
+    clear_irq();
+
+    // grant context waiting for INV
+    set_migrate(1'b0);
+    u_partner.brain.hold_inv[g] = 1'b1;
+    void'(u_partner.pull(g));
+    for (int i = 0; i < 400 && !(u_scoreboard.grant_phase.exists(g) && u_scoreboard.grant_phase[g] == 2); i++)
+      @(posedge core_clk);
+    issue(1, at(g, 0), 2);
+    issue(0, at(g, 16), 1);
+    wait_irq(2, u_scoreboard.grant_cycle[g], 64 * 2 - 4, 64 * 3 + 40, "grant_timeout");
+    check_irq(5'b00100);
+    csr_expect(REG_XFER_FAILED, 32'h8000_0000 | 32'(g), "xfer_failed_grant");
+    extra_timeouts++;
+    csr_write(REG_IRQ_ENABLE, 32'h1B);
+    wait_cycles(4);
+    expect_true(!csr_irq, "irq_masked", "csr_irq high with its IRQ_ENABLE bit clear");
+    csr_write(REG_IRQ_ENABLE, 32'h1F);
+    dir_write(g, stable(0, 0));
+    csr_write(REG_XFER_RESOLVE, 32'(g));
+    csr_read(REG_XFER_FAILED, value);
+    expect_true(!value[31], "xfer_failed_cleared", "XFER_FAILED stays valid after XFER_RESOLVE");
+    u_scoreboard.grant_resolved(g, cycle);
+    extra_grants++;
+    u_partner.brain.dir.set(g, stable(0, 0));
+    u_partner.brain.hold_inv.delete();
+    u_partner.brain.resolve(g);
+    wait_quiet(3000, "grant timeout");
+    clear_irq();
+    touched.push_back(r);
+    touched.push_back(p1);
+    touched.push_back(p2);
+    touched.push_back(g);
+  endtask
+
+  // R8 single and double errors in a target entry and its neighbours, directory commands, registers
+  task automatic run_ecc(output int touched[$]);
+    int x0;
+    int x1;
+    int x2;
+    int v;
+    logic [31:0] value;
+    max_cycles = 40000;
+    bring_up(0, 2);
+    configure(0, 1'b0, 0, 0, 0);
+    enable();
+
+    // single error in the target entry
+    x0 = (10 << 5) | 2;
+    inject(x0, 32'h1 << 9);
+    issue(1, at(x0, 0), 1);
+    wait_quiet(500, "single in target");
+    csr_expect(REG_ECC_CORRECTED, u_scoreboard.mirror.corrected_count, "ecc_corrected_count");
+    csr_expect(REG_ECC_STATUS, 32'd1, "ecc_status_corrected");
+    dir_check(x0, "ecc_target_rewritten");
+
+    // single error in a neighbour, on the overall parity bit
+    x0 = (11 << 5) | 4;
+    x1 = word_neighbour(x0, 1);
+    inject(x1, 32'h1);
+    issue(0, at(x0, 0), 1);
+    wait_quiet(500, "single in neighbour");
+    csr_expect(REG_ECC_CORRECTED, u_scoreboard.mirror.corrected_count, "ecc_corrected_count");
+    dir_check(x1, "ecc_neighbour_rewritten");
+
+    // single error on a check bit, read by firmware first
+    x0 = (12 << 5) | 6;
+    inject(x0, 32'h1 << 16);
+    dir_check(x0, "ecc_raw_before_correction");
+    dir_check(x0, "ecc_raw_after_correction");
+    csr_expect(REG_ECC_CORRECTED, u_scoreboard.mirror.corrected_count, "ecc_corrected_count");
+    csr_write(REG_ECC_STATUS, 32'h3);
+    csr_expect(REG_ECC_STATUS, 32'd0, "ecc_status_cleared");
+
+    // double error in a neighbour: the target works, the neighbour stays raw and fails
+    x0 = (13 << 5) | 0;
+    x1 = word_neighbour(x0, 2);
+    inject(x1, 32'h3 << 5);
+    issue(1, at(x0, 0), 2);
+    wait_quiet(500, "double in neighbour");
+    csr_expect(REG_ECC_STATUS, 32'd2, "ecc_status_uncorrectable");
+    csr_expect(REG_ECC_EXTENT, 32'(x1), "ecc_extent_neighbour");
+    check_irq(5'b00001);
+    dir_check(x1, "ecc_neighbour_raw_kept");
+    issue(1, at(x1, 0), 1);
+    issue(0, at(x1, 0), 1);
+    wait_quiet(500, "commands on the failed neighbour");
+    dir_check(x1, "ecc_failed_entry_unchanged");
+    dir_write(x1, stable(0, 0));
+    issue(0, at(x1, 0), 1);
+    wait_quiet(500, "rewritten neighbour");
+    csr_write(REG_ECC_STATUS, 32'h3);
+    clear_irq();
+
+    // double error in the target, neighbours untouched
+    x0 = (14 << 5) | 2;
+    x2 = word_neighbour(x0, 3);
+    inject(x0, 32'h3 << 8);
+    issue(1, at(x0, 0), 4);
+    issue(0, at(x0, 0), 1);
+    issue(1, at(x2, 0), 1);
+    wait_quiet(500, "double in target");
+    csr_expect(REG_ECC_EXTENT, 32'(x0), "ecc_extent_target");
+    dir_check(x0, "ecc_target_raw_kept");
+    dir_write_raw(x0, secded_encode(26'(stable(0, 0))));
+    issue(1, at(x0, 0), 4);
+    wait_quiet(500, "target rewritten raw");
+    csr_write(REG_ECC_STATUS, 32'h3);
+    clear_irq();
+
+    // single and double errors in one word
+    x0 = (15 << 5) | 4;
+    x1 = word_neighbour(x0, 1);
+    x2 = word_neighbour(x0, 2);
+    inject(x0, 32'h1 << 3);
+    inject(x2, 32'h5 << 20);
+    issue(1, at(x1, 0), 1);
+    wait_quiet(500, "mixed errors");
+    csr_expect(REG_ECC_CORRECTED, u_scoreboard.mirror.corrected_count, "ecc_corrected_count");
+    csr_expect(REG_ECC_EXTENT, 32'(x2), "ecc_extent_mixed");
+    dir_check(x0, "ecc_mixed_single");
+    dir_check(x2, "ecc_mixed_double");
+    dir_write(x2, stable(0, 0));
+    csr_write(REG_ECC_STATUS, 32'h3);
+    clear_irq();
+
+    // INVALID entries refuse host commands and partner requests
+    v = (16 << 5) | 2;
+    dir_write(v, '0);
+    issue(1, at(v, 0), 1);
+    issue(0, at(v, 16), 2);
+    u_partner.host_read(at(v, 0), 1);
+    u_partner.host_write(at(v, 32), 1);
+    u_scoreboard.count_protocol_errors += 2;
+    wait_quiet(800, "INVALID entry");
+    dir_check(v, "invalid_entry_unchanged");
+    dir_write(v, stable(0, 0));
+    check_irq(5'b10000);
+    clear_irq();
+
+    // forwarded-write count, saturating
+    for (int i = 0; i < 5; i++) issue(1, at((20 << 5) | 1, 16 * i), 1);
+    for (int i = 0; i < 70; i++) issue(1, at((21 << 5) | 3, i % 128), 1);
+    wait_quiet(4000, "forwarded writes");
+    dir_check((20 << 5) | 1, "fwd_count");
+    dir_check((21 << 5) | 3, "fwd_count_saturates");
+
+    // register map
+    csr_expect(REG_ID, ID_VALUE, "id_register");
+    csr_write(REG_ID, 32'h0);
+    csr_expect(REG_ID, ID_VALUE, "id_read_only");
+    begin
+      logic [11:0] undefined[7];
+      undefined = '{12'h01C, 12'h028, 12'h05C, 12'h088, 12'h0FC, 12'h800, 12'hFFC};
+      foreach (undefined[i]) begin
+        csr_write(undefined[i], 32'hFFFF_FFFF);
+        csr_expect(undefined[i], 32'd0, "undefined_reads_zero");
+      end
+    end
+    begin
+      logic [11:0] write_only[5];
+      write_only = '{REG_INIT_START, REG_DIR_CMD, REG_ERR_INJECT, REG_XFER_RESOLVE, REG_PARTNER_RESET};
+      foreach (write_only[i]) csr_expect(write_only[i], 32'd0, "write_only_reads_zero");
+    end
+    csr_expect(REG_ID | 12'h3, ID_VALUE, "address_low_bits_ignored");
+    csr_write(REG_CNT_HOST_CMDS, 32'h1234);
+    csr_expect(REG_CNT_HOST_CMDS, u_scoreboard.count_host_cmds, "counter_read_only");
+    csr_write(REG_STATUS, 32'h0);
+    csr_expect(REG_STATUS, 32'd1, "status_read_only");
+    csr_write(REG_MIGRATE_THRESHOLD, 32'hFFFF_FFFF);
+    csr_expect(REG_MIGRATE_THRESHOLD, 32'h3F, "threshold_width");
+    csr_write(REG_PULL_TIMEOUT, 32'hFFFF_FFFF);
+    csr_expect(REG_PULL_TIMEOUT, 32'hFFFF, "pull_timeout_width");
+    csr_write(REG_GRANT_TIMEOUT, 32'hFFFF_FFFF);
+    csr_expect(REG_GRANT_TIMEOUT, 32'hFFFF, "grant_timeout_width");
+    csr_write(REG_REQUEST_TIMEOUT, 32'hFFFF_FFFF);
+    csr_expect(REG_REQUEST_TIMEOUT, 32'hFFFF, "request_timeout_width");
+    csr_write(REG_INIT_PATTERN, 32'hFFFF_FFFF);
+    csr_expect(REG_INIT_PATTERN, 32'h3, "init_pattern_width");
+    csr_write(REG_DIR_ADDR, 32'hFFFF_FFFF);
+    csr_expect(REG_DIR_ADDR, 32'h1FFF, "dir_addr_width");
+    csr_write(REG_DIR_DATA, 32'hFFFF_FFFF);
+    csr_expect(REG_DIR_DATA, 32'h3FF_FFFF, "dir_data_width");
+    csr_write(REG_DIR_RAW, 32'hA5A5_5A5A);
+    csr_expect(REG_DIR_RAW, 32'hA5A5_5A5A, "dir_raw_width");
+    csr_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    csr_expect(REG_IRQ_ENABLE, 32'h1F, "irq_enable_width");
+    csr_write(REG_CTRL, 32'hFFFF_FFFD);
+    csr_expect(REG_CTRL, 32'h5, "ctrl_width");
+    csr_write(REG_CTRL, 32'h1);
+    csr_write(REG_MIGRATE_THRESHOLD, 32'd0);
+    csr_write(REG_PULL_TIMEOUT, 32'd0);
+    csr_write(REG_GRANT_TIMEOUT, 32'd0);
+    csr_write(REG_REQUEST_TIMEOUT, 32'd0);
+    csr_write(REG_INIT_PATTERN, 32'd2);
+    touched.push_back((10 << 5) | 2);
+    touched.push_back((13 << 5) | 0);
+    touched.push_back(word_neighbour((13 << 5) | 0, 2));
+    touched.push_back((14 << 5) | 2);
+    touched.push_back(word_neighbour((15 << 5) | 4, 2));
+    touched.push_back(v);
+  endtask
+
+  // reserved ops, commands across a line, unexpected messages, error answers from the partner
+  task automatic run_errors(output int touched[$]);
+    int mixed[$];
+    max_cycles = 30000;
+    bring_up(0, 2);
+    configure(0, 1'b0, 0, 0, 0);
+    enable();
+    u_host.rdata_ready_pct = 50;
+    u_host.wresp_ready_pct = 50;
+    u_host.wdata_valid_pct = 60;
+
+    issue(2, at(7000, 0), 1);
+    issue(3, at(7000, 3), 4);
+    issue(0, at(7000, 10), 8);
+    issue(1, at(7000, 12), 5);
+    issue(1, at(7001, 15), 2);
+    issue(0, at(7003, 1), 16);
+    issue(1, at(7000, 0), 16);
+    issue(0, at(7000, 15), 1);
+    issue(1, at(7001, 15), 1);
+    issue(0, at(7001, 0), 16);
+    wait_quiet(2000, "command errors");
+
+    // messages that the engine must drop and count
+    begin
+      message m;
+      m = new(MSG_GNT, 7010);
+      u_partner.inject(m);
+      m = new(MSG_ACK, 7012);
+      m.epoch = 8'd1;
+      u_partner.inject(m);
+      m = new(MSG_INV, 7014);
+      m.epoch = 8'd1;
+      u_partner.inject(m);
+      m = new(MSG_WR_ACK, 7016);
+      m.tag = 8'd200;
+      u_partner.inject(m);
+      m = new(MSG_RD_DATA, 7018);
+      m.tag = 8'd201;
+      m.beats = 4'd3;
+      for (int b = 0; b < 4; b++) m.data.push_back(initial_beat(at(7018, b)));
+      u_partner.inject(m);
+      m = new(MSG_RD_DATA, 7020);
+      m.tag = 8'd202;
+      m.err = 1'b1;
+      u_partner.inject(m);
+      m = new(MSG_REQ, 7001);
+      u_partner.inject(m);
+      u_scoreboard.count_protocol_errors += 7;
+    end
+    u_partner.host_forced(1'b1, at(7003, 0), 2);
+    u_partner.host_forced(1'b0, at(7005, 16), 4);
+    u_scoreboard.count_protocol_errors += 2;
+    wait_quiet(2000, "protocol errors");
+    check_irq(5'b10000);
+    clear_irq();
+
+    // error answers from the partner
+    for (int b = 0; b < 4; b++) u_scoreboard.partner_error[at(7007, b)] = 1'b1;
+    issue(1, at(7007, 0), 4);
+    issue(0, at(7007, 2), 1);
+    issue(1, at(7007, 16), 2);
+    issue(0, at(7007, 0), 16);
+    wait_quiet(2000, "partner errors");
+    u_scoreboard.partner_error.delete();
+
+    extents_of(mixed, 7100, 16, 1);
+    traffic(1500, mixed, 50, 30, 0, 50);
+    u_host.rdata_ready_pct = 100;
+    u_host.wresp_ready_pct = 100;
+    u_host.wdata_valid_pct = 100;
+    wait_quiet(4000, "mixed traffic");
+    touched.push_back(7000);
+    touched.push_back(7001);
+    touched.push_back(7007);
+    for (int i = 0; i < 4; i++) touched.push_back(mixed[i]);
+  endtask
+
+  // firmware after rst_n: the sweep, then the entries that differ copied from the partner
+  task automatic reinitialize(input int threshold, input bit migrate);
+    extra_pulls = 0;
+    extra_grants = 0;
+    extra_timeouts = 0;
+    sweep(engine_id, init_pattern);
+    for (int x = 0; x < EXTENTS; x++) begin
+      entry_t p;
+      p = u_partner.brain.dir.get(x);
+      if (p.owner != directory::pattern_owner(init_pattern, x) || p.epoch != 8'd0) dir_write(x, stable(p.owner, p.epoch));
+    end
+    configure(threshold, migrate, 0, 0, 0);
+    enable();
+  endtask
+
+  task automatic check_after_core_reset();
+    logic [31:0] value;
+    bit ok;
+    u_csr.read_at_release(REG_ID, value, ok);
+    expect_true(ok && value == ID_VALUE, "first_access_after_rst_n", $sformatf("ID reads %h after rst_n", value));
+    csr_expect(REG_CTRL, 32'd0, "ctrl_after_rst_n");
+    csr_expect(REG_CNT_HOST_CMDS, 32'd0, "counters_after_rst_n");
+    csr_expect(REG_MIGRATE_THRESHOLD, 32'd0, "threshold_after_rst_n");
+  endtask
+
+  // R7 rst_n alone in mid-traffic, minimum lengths, together with csr_aresetn, in each cycle of a transfer
+  task automatic run_core_reset(output int touched[$]);
+    int mixed[$];
+    max_cycles = 60000;
+    bring_up(0, 2);
+    configure(3, 1'b1, 0, 0, 0);
+    enable();
+    extents_of(mixed, 8000, 24, 1);
+
+    // migrated entries, so that re-initialization has to copy them
+    for (int i = 0; i < 4; i++) begin
+      for (int w = 0; w < 3; w++) issue(1, at(8001 + 2 * i, 16 * w), 1);
+      void'(u_partner.pull(8000 + 2 * i));
+    end
+    wait_quiet(3000, "migrations");
+    set_migrate(1'b0);
+    u_partner.brain.request_timeout = 8;
+
+    // R7: the engine reset alone in mid-traffic, the partner's requests time out
+    fork
+      traffic(500, mixed, 70, 70, 0, 50);
+      begin
+        wait_cycles($urandom_range(250, 350));
+        reset_core(16);
+      end
+    join
+    check_after_core_reset();
+    issue(1, at(8000, 0), 1);
+    wait_cycles(200);
+    reinitialize(0, 1'b0);
+    for (int i = 0; i < 400 && u_partner.lost_by_reset.size() > 0; i++) @(posedge core_clk);
+    expect_true(u_partner.lost_requests > 0, "r7_requests_in_flight", "no partner request was in flight at the reset");
+    expect_true(u_partner.lost_by_reset.size() == 0, "r7_requests_completed", "a lost partner request never completed");
+    $display("R7: %0d partner requests lost by the reset, %0d completed with err by timeout", u_partner.lost_requests,
+             u_partner.lost_timeouts);
+    traffic(400, mixed, 60, 40, 0, 50);
+    wait_quiet(4000, "after R7");
+
+    // the partner reset alone: the engine's requests time out, PARTNER_RESET frees what they held
+    csr_write(REG_REQUEST_TIMEOUT, 32'd2);
+    u_scoreboard.request_timeout = 2;
+    fork
+      traffic(300, mixed, 70, 30, 0, 50);
+      begin
+        wait_cycles($urandom_range(100, 200));
+        while (u_link.sending[0] != null || u_link.sending[1] != null) @(posedge core_clk);
+        u_link.reset_partner();
+        u_partner.reset_controller(u_scoreboard.mirror);
+        u_scoreboard.remote_requests_either();
+      end
+    join
+    wait_cycles(64 * 3 + 40);
+    u_scoreboard.remote_requests_either();
+    u_link.enable_partner();
+    wait_cycles(64 * 3 + 40);
+    csr_write(REG_PARTNER_RESET, 32'd1);
+    u_scoreboard.partner_was_reset();
+    wait_host_done(2000, "partner reset");
+    csr_write(REG_REQUEST_TIMEOUT, 32'd0);
+    u_scoreboard.request_timeout = 0;
+    u_link.hold_vc[VC_RESPONSE] = 1'b1;
+    for (int i = 0; i < 30; i++) issue(0, at(8009 + 2 * (i % 4), 16 * (i / 4) + i % 16), 1);
+    wait_cycles(200);
+    expect_true(u_scoreboard.read_tag_used.size() == READ_REQUEST_LIMIT, "partner_reset_frees_slots",
+                $sformatf("%0d RD_REQ outstanding after PARTNER_RESET", u_scoreboard.read_tag_used.size()));
+    u_link.hold_vc[VC_RESPONSE] = 1'b0;
+    wait_quiet(3000, "slots after the partner reset");
+    u_link.hold_vc[VC_RESPONSE] = 1'b1;
+    for (int i = 0; i < 10; i++) issue(1, at(8009 + 2 * (i % 4), 16 * (i % 8)), 1);
+    wait_cycles(200);
+    expect_true(u_scoreboard.forward_tags.size() == FWD_LIMIT, "partner_reset_frees_forwards",
+                $sformatf("%0d WR_FWD outstanding after PARTNER_RESET", u_scoreboard.forward_tags.size()));
+    u_link.hold_vc[VC_RESPONSE] = 1'b0;
+    wait_quiet(3000, "forwards after the partner reset");
+
+    // minimum length from random states, alone and together
+    for (int r = 0; r < 3; r++) begin
+      fork
+        traffic(300, mixed, 70, 50, 0, 50);
+        begin
+          wait_cycles($urandom_range(50, 250));
+          if (r == 2) begin
+            fork
+              reset_core(16);
+              reset_interface(8);
+            join
+          end else reset_core(16);
+        end
+      join
+      check_after_core_reset();
+      reinitialize(0, 1'b0);
+      traffic(200, mixed, 60, 40, 0, 50);
+      wait_quiet(4000, "after a minimum reset");
+    end
+
+    // rst_n in each cycle of a register write
+    for (int k = 0; k < 8; k++) begin
+      bit ok;
+      fork
+        u_csr.write(REG_MIGRATE_THRESHOLD, 32'h2A, ok);
+        begin
+          while (!csr_awvalid) @(posedge core_clk);
+          repeat (k) @(posedge core_clk);
+          reset_core(16);
+        end
+      join
+      check_after_core_reset();
+    end
+    reinitialize(0, 1'b0);
+    traffic(300, mixed, 60, 40, 0, 50);
+    touched = mixed;
+  endtask
+
+  task automatic check_registers_kept(input logic [31:0] dir_addr);
+    csr_expect(REG_CTRL, 32'd1, "ctrl_kept");
+    csr_expect(REG_MIGRATE_THRESHOLD, 32'd2, "threshold_kept");
+    csr_expect(REG_PULL_TIMEOUT, 32'd7, "pull_timeout_kept");
+    csr_expect(REG_GRANT_TIMEOUT, 32'd9, "grant_timeout_kept");
+    csr_expect(REG_REQUEST_TIMEOUT, 32'd0, "request_timeout_kept");
+    csr_expect(REG_INIT_PATTERN, 32'd2, "init_pattern_kept");
+    csr_expect(REG_IRQ_ENABLE, 32'h1F, "irq_enable_kept");
+    csr_expect(REG_DIR_ADDR, dir_addr, "dir_addr_kept");
+  endtask
+
+  // csr_aresetn alone in mid-traffic, in each cycle of a register transfer, the first access after it
+  task automatic run_csr_reset(output int touched[$]);
+    int mixed[$];
+    logic [31:0] dir_addr;
+    logic [31:0] value;
+    logic [31:0] commands;
+    max_cycles = 40000;
+    bring_up(0, 2);
+    configure(2, 1'b0, 7, 9, 0);
+    enable();
+    dir_addr = 32'h123;
+    csr_write(REG_DIR_ADDR, dir_addr);
+    extents_of(mixed, 7800, 24, 1);
+    stop_traffic = 1'b0;
+    fork
+      traffic(100000, mixed, 60, 40, 3, 50);
+      begin
+        for (int r = 0; r < 3; r++) begin
+          bit ok;
+          csr_read(REG_CNT_HOST_CMDS, commands);
+          wait_cycles($urandom_range(100, 300));
+          reset_interface(8);
+          u_csr.read_at_release(REG_ID, value, ok);
+          expect_true(ok && value == ID_VALUE, "first_access_after_csr_aresetn", $sformatf("ID reads %h", value));
+          check_registers_kept(dir_addr);
+          csr_read(REG_CNT_HOST_CMDS, value);
+          expect_true(value > commands, "counters_kept", "CNT_HOST_CMDS lost its count at csr_aresetn");
+        end
+
+        // each cycle of a write
+        for (int k = 0; k < 12; k++) begin
+          bit ok;
+          logic [31:0] next;
+          next = 32'h100 + 32'(k);
+          fork
+            u_csr.write(REG_DIR_ADDR, next, ok);
+            begin
+              while (!csr_awvalid) @(posedge core_clk);
+              repeat (k) @(posedge core_clk);
+              reset_interface(8);
+            end
+          join
+          u_csr.read_at_release(REG_DIR_ADDR, value, ok);
+          // both handshakes before the reset acts inside: it takes effect; on the edges where it starts acting, either
+          begin
+            longint last;
+            last = u_csr.aw_cycle > u_csr.w_cycle ? u_csr.aw_cycle : u_csr.w_cycle;
+            if (u_csr.aw_accepted && u_csr.w_accepted && last > u_csr.reset_edge)
+              expect_true(ok && (value == dir_addr || value == next), "write_across_csr_aresetn",
+                          $sformatf("DIR_ADDR %h after a reset at the handshake of its write", value));
+            else begin
+              if (u_csr.aw_accepted && u_csr.w_accepted) dir_addr = next;
+              expect_true(ok && value == dir_addr, "write_across_csr_aresetn",
+                          $sformatf("DIR_ADDR %h after a reset in cycle %0d of its write, expected %h", value, k, dir_addr));
+            end
+          end
+          dir_addr = value;
+        end
+
+        // each cycle of a read
+        for (int k = 0; k < 8; k++) begin
+          bit ok;
+          fork
+            u_csr.read(REG_ID, value, ok);
+            begin
+              while (!csr_arvalid) @(posedge core_clk);
+              repeat (k) @(posedge core_clk);
+              reset_interface(8);
+            end
+          join
+          if (ok) expect_true(value == ID_VALUE, "read_across_csr_aresetn", $sformatf("ID reads %h", value));
+          u_csr.read_at_release(REG_ID, value, ok);
+          expect_true(ok && value == ID_VALUE, "read_after_csr_aresetn", $sformatf("ID reads %h", value));
+        end
+
+        // slow response handshakes
+        u_csr.slow_ready = 1'b1;
+        for (int i = 0; i < 10; i++) begin
+          csr_write(REG_DIR_ADDR, 32'(i));
+          csr_expect(REG_DIR_ADDR, 32'(i), "slow_ready_readback");
+        end
+        u_csr.slow_ready = 1'b0;
+        check_registers_kept(32'd9);
+        stop_traffic = 1'b1;
+      end
+    join
+    stop_traffic = 1'b0;
+    touched = mixed;
+  endtask
+
+  // mixed traffic from both sides with migrations, the engine as controller 1
+  task automatic run_random(output int touched[$]);
+    int mixed[$];
+    max_cycles = 40000;
+    bring_up(1, 3);
+    configure($urandom_range(2, 4), 1'b1, 0, 0, 0);
+    u_dram.read_latency = $urandom_range(4, 12);
+    u_dram.write_latency = $urandom_range(4, 12);
+    u_dram.latency_jitter = 8;
+    u_dram.respond_oldest = 1'b0;
+    u_link.latency = $urandom_range(2, 5);
+    u_link.random_order = 1'b1;
+    u_partner.dram_jitter = 6;
+    u_host.rdata_ready_pct = 85;
+    u_host.wresp_ready_pct = 85;
+    u_host.wdata_valid_pct = 80;
+    enable();
+    extents_of(mixed, 6600, 48, 1);
+    traffic(5000, mixed, 60, 40, 8, 55);
+    u_host.rdata_ready_pct = 100;
+    u_host.wresp_ready_pct = 100;
+    u_host.wdata_valid_pct = 100;
+    wait_quiet(8000, "random traffic");
+    for (int i = 0; i < 12; i++) touched.push_back(mixed[i]);
+  endtask
