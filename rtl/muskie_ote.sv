@@ -426,6 +426,7 @@ module muskie_ote #(
     .init_busy                (init_busy),
     .xfer_resolve_valid       (xfer_resolve_valid),
     .xfer_resolve_extent      (xfer_resolve_extent),
+    .partner_reset            (partner_reset),
     .dir_request_valid        (dir_request_valid),
     .dir_request_ready        (dir_request_ready),
     .dir_request_kind         (dir_request_kind),

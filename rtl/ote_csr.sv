@@ -43,6 +43,7 @@ module ote_csr
   input  logic                   init_busy,
   output logic                   xfer_resolve_valid,
   output logic [EXTENT_BITS-1:0] xfer_resolve_extent,
+  output logic                   partner_reset,
 
   // directory access
   output logic                   dir_request_valid,
@@ -101,6 +102,7 @@ module ote_csr
   localparam logic [9:0] ADDR_COUNTERS        = 10'h018;
   localparam logic [9:0] ADDR_XFER_FAILED     = 10'h024;
   localparam logic [9:0] ADDR_XFER_RESOLVE    = 10'h025;
+  localparam logic [9:0] ADDR_PARTNER_RESET   = 10'h026;
 
   // counters from CNT_HOST_CMDS to CNT_ERROR_RESPONSES, then ECC_CORRECTED
   localparam int COUNTERS    = 11;
@@ -272,9 +274,11 @@ module ote_csr
     if (reset) begin
       init_start         <= 1'b0;
       xfer_resolve_valid <= 1'b0;
+      partner_reset      <= 1'b0;
     end else begin
       init_start         <= write_strobe && write_word == ADDR_INIT_START && write_data[0];
       xfer_resolve_valid <= write_strobe && write_word == ADDR_XFER_RESOLVE;
+      partner_reset      <= write_strobe && write_word == ADDR_PARTNER_RESET && write_data[0];
     end
   end
 
