@@ -46,7 +46,40 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "muskie_ote_tb",
+    "files": [
+      "tb/ote_reference_model.sv",
+      "tb/ote_tb_pkg.sv",
+      "tb/ote_tb_csr_master.sv",
+      "tb/ote_tb_host_driver.sv",
+      "tb/ote_tb_dram_model.sv",
+      "tb/ote_tb_link_model.sv",
+      "tb/ote_tb_partner.sv",
+      "tb/ote_tb_scoreboard.sv",
+      "tb/muskie_ote_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=fence",
+      "+test=pull",
+      "+test=credits",
+      "+test=remote",
+      "+test=dram",
+      "+test=timeouts",
+      "+test=ecc",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=csr_reset",
+      "+test=random +seed=7"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "tb/ote_reference_model.sv",
   "macros": [

@@ -2,7 +2,7 @@ module ote_xfer_engine
   import ote_pkg::*;
   import ote_xfer_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 32
+  parameter int TRACKER_ENTRIES = 24
 ) (
   input  logic                           clock,
   input  logic                           reset,

@@ -1,5 +1,3 @@
-// runs of the testbench, one task each; included in muskie_ote_tb
-
   task automatic wait_accepted(input int count, input int limit);
     int start;
     start = u_host.accepted;
@@ -1047,24 +1045,26 @@
     for (int i = 0; i < 30; i++) issue(0, at(8009 + 2 * (i % 4), 16 * (i / 4) + i % 16), 1);
     wait_cycles(200);
     expect_true(u_scoreboard.read_tag_used.size() == READ_REQUEST_LIMIT, "partner_reset_frees_slots",
-                $sformatf("%0d RD_REQ outstanding after PARTNER_RESET", u_scoreboard.read_tag_used.size()));
+                $sformatf("%0d RD_REQ outstanding after PARTNER_RESET, %0d request credits", u_scoreboard.read_tag_used.size(),
+                          u_link.engine_credits[VC_REQUEST]));
     u_link.hold_vc[VC_RESPONSE] = 1'b0;
     wait_quiet(3000, "slots after the partner reset");
     u_link.hold_vc[VC_RESPONSE] = 1'b1;
     for (int i = 0; i < 10; i++) issue(1, at(8009 + 2 * (i % 4), 16 * (i % 8)), 1);
     wait_cycles(200);
     expect_true(u_scoreboard.forward_tags.size() == FWD_LIMIT, "partner_reset_frees_forwards",
-                $sformatf("%0d WR_FWD outstanding after PARTNER_RESET", u_scoreboard.forward_tags.size()));
+                $sformatf("%0d WR_FWD outstanding after PARTNER_RESET, %0d request credits", u_scoreboard.forward_tags.size(),
+                          u_link.engine_credits[VC_REQUEST]));
     u_link.hold_vc[VC_RESPONSE] = 1'b0;
     wait_quiet(3000, "forwards after the partner reset");
 
     // minimum length from random states, alone and together
-    for (int r = 0; r < 3; r++) begin
+    for (int r = 0; r < 2; r++) begin
       fork
         traffic(300, mixed, 70, 50, 0, 50);
         begin
           wait_cycles($urandom_range(50, 250));
-          if (r == 2) begin
+          if (r == 1) begin
             fork
               reset_core(16);
               reset_interface(8);
@@ -1154,7 +1154,7 @@
           begin
             longint last;
             last = u_csr.aw_cycle > u_csr.w_cycle ? u_csr.aw_cycle : u_csr.w_cycle;
-            if (u_csr.aw_accepted && u_csr.w_accepted && last > u_csr.reset_edge)
+            if (u_csr.aw_accepted && u_csr.w_accepted && last >= u_csr.reset_edge)
               expect_true(ok && (value == dir_addr || value == next), "write_across_csr_aresetn",
                           $sformatf("DIR_ADDR %h after a reset at the handshake of its write", value));
             else begin

@@ -2,7 +2,7 @@
 package ote_reference_model;
 
   localparam int EXTENTS = 8192;
-  localparam int TRACKER_ENTRIES = 32;
+  localparam int TRACKER_ENTRIES = 24;
   localparam int LINK_CREDITS = 32;
   localparam int FWD_LIMIT = 8;
   localparam int READ_REQUEST_LIMIT = 24;
@@ -556,19 +556,22 @@ package ote_reference_model;
       execute(op, 1'b0);
     endfunction
 
-    // the action for a stable entry; released ops of a closing transfer come here too
+    // the action for a stable entry; released ops of a closing transfer come here too, so the owner
+    // field decides and not the state
     function void execute(operation op, bit released);
       int x;
       entry_t e;
+      bit mine;
       x = op.extent();
       e = dir.get(x);
+      mine = e.owner == 1'(identity) && e.state != STATE_FAILED;
       if (dir.status(x) == ECC_UNCORRECTABLE || e.state == STATE_INVALID) begin
         reject(op);
         return;
       end
       case (op.kind)
         OP_HOST_WRITE: begin
-          if (owned(x) && !op.forced) local_access(op);
+          if (mine && !op.forced) local_access(op);
           else begin
             if (e.fwd_count != 6'd63) e.fwd_count++;
             dir.set(x, e);
@@ -578,16 +581,16 @@ package ote_reference_model;
           end
         end
         OP_HOST_READ: begin
-          if (owned(x) && !op.forced) local_access(op);
+          if (mine && !op.forced) local_access(op);
           else forward(op);
         end
         OP_PARTNER_WR_FWD, OP_PARTNER_RD_REQ: begin
-          if (owned(x)) local_access(op);
+          if (mine) local_access(op);
           else if (released) forward(op);
           else reject(op);
         end
         OP_PARTNER_REQ: begin
-          if (owned(x)) open_context(op);
+          if (mine) open_context(op);
           else reject(op);
         end
         default: reject(op);
@@ -679,6 +682,12 @@ package ote_reference_model;
         int tag;
         bit write;
         op = waiting[0];
+        // a forward that waited while this side took the extent is decided again
+        if (!op.forced && (dir.get(op.extent()).owner == 1'(identity) || pulls.exists(op.extent()))) begin
+          void'(waiting.pop_front());
+          dispatch(op);
+          continue;
+        end
         write = op.is_write();
         tag = free_tag(write);
         if (tag < 0) break;

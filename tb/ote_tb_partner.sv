@@ -27,6 +27,8 @@ module ote_tb_partner (
   int lost_requests = 0;
   int lost_timeouts = 0;
   bit lost_by_reset[int];
+  bit lost_write_tags[int];
+  bit lost_read_tags[int];
 
   function automatic void configure(int identity, int pattern);
     brain = new(identity);
@@ -146,6 +148,7 @@ module ote_tb_partner (
       muskie_ote_tb.u_scoreboard.partner_op_either(brain.writes_out[tag]);
       if (!queued(MSG_WR_FWD, tag)) begin
         lost_by_reset[brain.writes_out[tag].serial] = 1'b1;
+        lost_write_tags[tag] = 1'b1;
         lost_requests++;
       end
     end
@@ -153,6 +156,7 @@ module ote_tb_partner (
       muskie_ote_tb.u_scoreboard.partner_op_either(brain.reads_out[tag]);
       if (!queued(MSG_RD_REQ, tag)) begin
         lost_by_reset[brain.reads_out[tag].serial] = 1'b1;
+        lost_read_tags[tag] = 1'b1;
         lost_requests++;
       end
     end
@@ -188,6 +192,8 @@ module ote_tb_partner (
     swallowed.delete();
     acks_held.delete();
     lost_by_reset.delete();
+    lost_write_tags.delete();
+    lost_read_tags.delete();
     outstanding = 0;
     muskie_ote_tb.u_scoreboard.partner_ops_lost();
   endfunction
@@ -236,6 +242,16 @@ module ote_tb_partner (
                          "a request lost by the engine's reset was answered");
       end
       muskie_ote_tb.u_scoreboard.partner_op_done(c.op, c.err, c.data, cycle);
+    end
+
+    // the answers of requests lost by the engine's reset never come, so their tags are freed at the timeout
+    foreach (lost_write_tags[tag]) if (brain.write_late.exists(tag)) begin
+      brain.write_late.delete(tag);
+      lost_write_tags.delete(tag);
+    end
+    foreach (lost_read_tags[tag]) if (brain.read_late.exists(tag)) begin
+      brain.read_late.delete(tag);
+      lost_read_tags.delete(tag);
     end
 
     while (brain.faults.size() > 0) begin

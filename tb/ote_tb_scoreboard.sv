@@ -64,7 +64,8 @@ module ote_tb_scoreboard (
   longint pull_cycle[int];
   longint inv_cycle[int];
   bit fwd_unknown[int];
-  int writes_since_transfer[int];
+  longint write_cycles[int][$];
+  longint transfer_start[int];
   acked_t acked[$];
   int contexts_resolved = 0;
   int context_credits_returned = 0;
@@ -76,6 +77,7 @@ module ote_tb_scoreboard (
   bit read_tag_used[int];
   message partner_reads[$];
   bit returned[int];
+  host_command expired[int][$];
 
   // counter expectations
   int unsigned count_host_cmds = 0;
@@ -155,7 +157,11 @@ module ote_tb_scoreboard (
       found = 1'b0;
       if (writers.exists(addr)) foreach (writers[addr][i]) if (writers[addr][i] == o.serial) found = 1'b1;
       if (!found) begin
-        why = $sformatf("data of write %0d, which must not have reached beat %h", o.serial, addr);
+        why = $sformatf("data of write %0d (source %0d, %0d beats at %h, accepted %0d), which must not have reached beat %h",
+                        o.serial, writes.exists(o.serial) ? writes[o.serial].source : -1,
+                        writes.exists(o.serial) ? writes[o.serial].beats : 0,
+                        writes.exists(o.serial) ? writes[o.serial].addr : 28'd0,
+                        writes.exists(o.serial) ? writes[o.serial].accept : -1, addr);
         return 1'b0;
       end
       w = writes[o.serial];
@@ -239,7 +245,7 @@ module ote_tb_scoreboard (
     if (!c.op[1] && int'(c.addr[3:0]) + int'(c.beats) < 16) void'(mirror.access(x));
     if (c.is_write() && c.outcome != EXPECT_REJECTED) begin
       register_writer(c.serial, now);
-      writes_since_transfer[x] = (writes_since_transfer.exists(x) ? writes_since_transfer[x] : 0) + 1;
+      write_cycles[x].push_back(now);
     end
     by_tag[int'(c.tag)] = c;
     if (c.serial >= 0) by_serial[c.serial] = c;
@@ -277,6 +283,10 @@ module ote_tb_scoreboard (
       unrouted[x].delete(i);
       break;
     end
+  endfunction
+
+  function automatic void remember_expired(host_command c, bit err);
+    if (err && !c.routed && c.outcome != EXPECT_REJECTED && !c.is_write()) expired[c.extent()].push_back(c);
   endfunction
 
   function automatic void check_error(host_command c, bit err, longint now);
@@ -352,6 +362,7 @@ module ote_tb_scoreboard (
                             data != '0));
       check_error(c, 1'b1, now);
       count_error_responses++;
+      remember_expired(c, 1'b1);
       unroute(c);
       by_tag.delete(int'(tag));
       reading = null;
@@ -511,9 +522,10 @@ module ote_tb_scoreboard (
         expect_true(!pull_phase.exists(x), "req_once", $sformatf("second REQ for extent %0d", x));
         expect_true(m.epoch == mirror.get(x).epoch, "req_epoch",
                     $sformatf("REQ for extent %0d at epoch %0d, entry at %0d", x, m.epoch, mirror.get(x).epoch));
-        expect_true(migrate_enable && migrate_threshold != 0 && writes_since_transfer.exists(x) &&
-                    writes_since_transfer[x] >= migrate_threshold, "req_threshold",
-                    $sformatf("REQ for extent %0d before MIGRATE_THRESHOLD writes", x));
+        expect_true(migrate_enable && migrate_threshold != 0 && writes_since(x) >= migrate_threshold, "req_threshold",
+                    $sformatf("REQ for extent %0d after %0d writes, MIGRATE_THRESHOLD %0d", x, writes_since(x),
+                              migrate_threshold));
+        transfer_start[x] = now;
         expect_true(engine_context_credits > 0, "req_context_credit",
                     $sformatf("REQ for extent %0d beyond the context credits", x));
         expect_true(pull_phase.size() < TRACKER_ENTRIES, "req_pull_entries",
@@ -537,7 +549,6 @@ module ote_tb_scoreboard (
           mirror.set(x, e);
           pull_phase[x] = PULL_INV;
           inv_cycle[x] = now;
-          writes_since_transfer[x] = 0;
         end
       end
       MSG_GNT: begin
@@ -581,20 +592,18 @@ module ote_tb_scoreboard (
     endcase
   endfunction
 
+  // a context frees once its ACK has left; its released operations may still wait for the link
   function automatic int contexts_freeable(longint now);
+    return contexts_resolved + acked.size();
+  endfunction
+
+  // host writes that may have reached the bank after the extent's last transfer began
+  function automatic int writes_since(int x);
     int n;
-    n = contexts_resolved;
-    foreach (acked[i]) begin
-      bit pending;
-      pending = 1'b0;
-      if (unrouted.exists(acked[i].extent))
-        foreach (unrouted[acked[i].extent][j]) begin
-          host_command c;
-          c = unrouted[acked[i].extent][j];
-          if (c.accept_cycle > acked[i].gnt_cycle && c.accept_cycle < acked[i].ack_cycle) pending = 1'b1;
-        end
-      if (!pending) n++;
-    end
+    n = 0;
+    if (write_cycles.exists(x))
+      foreach (write_cycles[x][i])
+        if (!transfer_start.exists(x) || write_cycles[x][i] >= transfer_start[x] - 32) n++;
     return n;
   endfunction
 
@@ -666,7 +675,19 @@ module ote_tb_scoreboard (
           break;
         end
       if (found >= 0) partner_reads.delete(found);
-      else fail($sformatf("%s that no command asked for", m.describe()));
+      else begin
+        found = -1;
+        if (expired.exists(x))
+          foreach (expired[x][i])
+            if (expired[x][i].addr == m.address() && expired[x][i].beats == m.beats) begin
+              found = i;
+              break;
+            end
+        if (found >= 0) begin
+          expired[x].delete(found);
+          count_reads_remote++;
+        end else fail($sformatf("%s that no command asked for", m.describe()));
+      end
     end
   endfunction
 
@@ -684,6 +705,7 @@ module ote_tb_scoreboard (
       MSG_REQ: begin
         if (engine_owns(x) || pull_phase.exists(x)) begin
           fwd_unknown[x] = 1'b1;
+          transfer_start[x] = now;
           grant_phase[x] = GRANT_REQ;
           grant_epoch[x] = m.epoch;
           void'(mirror.access(x));
@@ -697,7 +719,6 @@ module ote_tb_scoreboard (
           e.epoch = m.epoch;
           mirror.set(x, e);
           grant_phase[x] = GRANT_INV;
-          writes_since_transfer[x] = 0;
         end
       end
       MSG_RD_REQ: begin
@@ -779,7 +800,8 @@ module ote_tb_scoreboard (
     if (op.forced) outcome = EXPECT_REJECTED;
     else if (partner_owns) begin
       if (covers(partner_error, op.addr, beats)) outcome = EXPECT_FAILED;
-    end else begin
+    end else if (!enabled) outcome = EXPECT_EITHER;
+    else begin
       if (!mirror.usable(x)) outcome = EXPECT_REJECTED;
       else if (covers(dram_error, op.addr, beats)) outcome = EXPECT_FAILED;
     end

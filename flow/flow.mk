@@ -1,0 +1,126 @@
+FLOW_BUILD := build/flow
+FLOW_THREADS := 8
+DESIGN_JSON ?= design.json
+FLOW_SIGNOFF_CONFIG ?= signoff/muskie_ote.toml
+export FLOW_HOME ?= /opt/orfs/flow
+
+FLOW_TIME := /usr/bin/time -f '%e s, %M kB'
+FLOW_OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
+
+# A stage runs again when the content of its inputs changes, not their dates: each stage
+# depends on a list of input hashes that is rewritten only when a hash differs.
+$(FLOW_BUILD)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+# DONT_USE_CELLS goes on the command line, because the platform overwrites it. DFFHQx4 has no
+# scan twin, so the flops map to DFFHQN and the scan stage swaps them for SDFH.
+FLOW_RTL = $(if $(wildcard $(DESIGN_JSON)),$(shell jq -r '.files[]' $(DESIGN_JSON)))
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(FLOW_BUILD)/orfs NUM_CORES=$(FLOW_THREADS) DESIGN_JSON=$(DESIGN_JSON) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+FLOW_ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/muskie_ote/base
+
+$(FLOW_BUILD)/synth.hash: $(FLOW_RTL) $(DESIGN_JSON) flow/config.mk flow/synth.tcl
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.hash
+	rm -rf $(FLOW_ORFS_RESULTS)
+	$(FLOW_TIME) $(FLOW_ORFS) do-yosys-canonicalize do-yosys >$(FLOW_BUILD)/synth.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/synth.log; exit 1)
+	@tail -1 $(FLOW_BUILD)/synth.log
+	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $@
+
+# physical stages
+# Each stage reads the database of the one before and writes its own.
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl
+FLOW_SDC := constraints/muskie_ote.func.sdc
+
+define flow_stage
+$(FLOW_BUILD)/$(1).hash: flow/$(2).tcl $(3) $(FLOW_COMMON) $(4)
+
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).hash
+	STAGE_INPUT=$(3) STAGE_OUTPUT=$$@ STAGE_SDC=$(FLOW_SDC) STAGE_NETLIST=$(FLOW_BUILD)/synth.v \
+	  $(FLOW_TIME) $(FLOW_OPENROAD) flow/$(2).tcl >$(FLOW_BUILD)/$(1).log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/$(1).log; exit 1)
+	@tail -1 $(FLOW_BUILD)/$(1).log
+endef
+
+$(eval $(call flow_stage,2_1_floorplan,floorplan,$(FLOW_BUILD)/synth.v))
+$(eval $(call flow_stage,2_2_pins,pins,$(FLOW_BUILD)/2_1_floorplan.odb,$(FLOW_BUILD)/synth.v))
+$(eval $(call flow_stage,2_3_macros,macros,$(FLOW_BUILD)/2_2_pins.odb))
+$(eval $(call flow_stage,2_4_pdn,pdn,$(FLOW_BUILD)/2_3_macros.odb))
+$(eval $(call flow_stage,2_5_scan,scan_swap,$(FLOW_BUILD)/2_4_pdn.odb))
+$(eval $(call flow_stage,3_1_global_place,global_place,$(FLOW_BUILD)/2_5_scan.odb,$(FLOW_SDC)))
+$(eval $(call flow_stage,3_2_repair,repair,$(FLOW_BUILD)/3_1_global_place.odb,$(FLOW_SDC)))
+$(eval $(call flow_stage,3_3_detail_place,detail_place,$(FLOW_BUILD)/3_2_repair.odb))
+
+FLOW_PLACED := $(FLOW_BUILD)/3_3_detail_place.odb
+
+# The clock tree stage follows detailed placement. It takes the macros' clock pins from an early
+# branch, ahead of the registers by at least 50 ps at the fast corner, and sources the SDC again
+# with ::clock_tree_built set before its timing repair.
+
+$(FLOW_BUILD)/placed_timing.hash: flow/report_timing.tcl $(FLOW_PLACED) $(FLOW_COMMON) $(FLOW_SDC)
+
+$(FLOW_BUILD)/placed_timing.txt: $(FLOW_BUILD)/placed_timing.hash
+	STAGE_INPUT=$(FLOW_PLACED) STAGE_SDC=$(FLOW_SDC) $(FLOW_OPENROAD) flow/report_timing.tcl >$@ 2>&1 \
+	  || (tail -20 $@; exit 1)
+
+# power sources for sign-off, at the bump pattern, from the grid as built
+.PHONY: bumps
+bumps: $(FLOW_BUILD)/2_4_pdn.odb
+	STAGE_INPUT=$< STAGE_OUTPUT=$(FLOW_BUILD)/bumps.toml $(FLOW_OPENROAD) flow/bumps.tcl >/dev/null
+	@cat $(FLOW_BUILD)/bumps.toml
+
+.PHONY: synth floorplan place placed-timing
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/2_4_pdn.odb
+place: $(FLOW_PLACED)
+placed-timing: $(FLOW_BUILD)/placed_timing.txt
+
+# floorplan and scan targets
+FLOW_CHECK := $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-test
+check-floorplan: $(FLOW_PLACED) $(FLOW_BUILD)/2_1_floorplan.odb
+	CHECK_FLOORPLAN=$(FLOW_BUILD)/2_1_floorplan.odb CHECK_PLACED=$(FLOW_PLACED) \
+	  CHECK_NETLIST=$(FLOW_BUILD)/synth.v $(FLOW_CHECK)
+
+# The check must fail on a placed database with one macro turned and two north pins swapped.
+check-floorplan-test: $(FLOW_PLACED) $(FLOW_BUILD)/2_1_floorplan.odb
+	mkdir -p $(FLOW_BUILD)/tests
+	STAGE_INPUT=$(FLOW_PLACED) STAGE_OUTPUT=$(FLOW_BUILD)/tests/bad_floorplan.odb \
+	  $(FLOW_OPENROAD) tests/cases/bad_floorplan.tcl >$(FLOW_BUILD)/tests/bad_floorplan.log 2>&1
+	if CHECK_FLOORPLAN=$(FLOW_BUILD)/2_1_floorplan.odb CHECK_PLACED=$(FLOW_BUILD)/tests/bad_floorplan.odb \
+	  CHECK_NETLIST=$(FLOW_BUILD)/synth.v $(FLOW_CHECK) >$(FLOW_BUILD)/tests/check.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	grep "^FAIL macro_row" $(FLOW_BUILD)/tests/check.log
+	grep "^FAIL north_order" $(FLOW_BUILD)/tests/check.log
+
+# continuous integration: synthesis through global placement, legalized without timing repair,
+# then early sign-off and the floorplan check on that database
+FLOW_CI_PLACED := $(FLOW_BUILD)/ci_placed.odb
+
+$(FLOW_BUILD)/ci_placed.hash: flow/detail_place.tcl $(FLOW_BUILD)/3_1_global_place.odb $(FLOW_COMMON)
+
+$(FLOW_CI_PLACED): $(FLOW_BUILD)/ci_placed.hash
+	STAGE_INPUT=$(FLOW_BUILD)/3_1_global_place.odb STAGE_OUTPUT=$@ \
+	  $(FLOW_TIME) $(FLOW_OPENROAD) flow/detail_place.tcl >$(FLOW_BUILD)/ci_placed.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/ci_placed.log; exit 1)
+	@tail -1 $(FLOW_BUILD)/ci_placed.log
+
+.PHONY: early-signoff ci-flow
+early-signoff: $(FLOW_PLACED)
+	signoff run $(FLOW_SIGNOFF_CONFIG) --early $(FLOW_PLACED)
+
+ci-flow: $(FLOW_CI_PLACED) $(FLOW_BUILD)/2_1_floorplan.odb
+	signoff run $(FLOW_SIGNOFF_CONFIG) --early $(FLOW_CI_PLACED) --out build/signoff/early
+	CHECK_FLOORPLAN=$(FLOW_BUILD)/2_1_floorplan.odb CHECK_PLACED=$(FLOW_CI_PLACED) \
+	  CHECK_NETLIST=$(FLOW_BUILD)/synth.v $(FLOW_CHECK)
+	$(MAKE) --no-print-directory check-floorplan-test FLOW_PLACED=$(FLOW_CI_PLACED)

@@ -1,0 +1,99 @@
+set design muskie_ote
+set flow_threads 8
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set vt_flavors {L R SL}
+set cell_libraries {
+  asap7sc7p5t_AO_%s_%s_nldm_211120.lib.gz
+  asap7sc7p5t_INVBUF_%s_%s_nldm_220122.lib.gz
+  asap7sc7p5t_OA_%s_%s_nldm_211120.lib.gz
+  asap7sc7p5t_SIMPLE_%s_%s_nldm_211120.lib.gz
+  asap7sc7p5t_SEQ_%s_%s_nldm_220123.lib
+}
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set tap_master TAPCELL_ASAP7_75t_L
+set tie_low_master TIELOx1_ASAP7_75t_L
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# floorplan
+set core_utilization 0.54
+set core_aspect 2.0
+set core_margin 2.16
+
+# macro row, west to east
+set macro_master fakeram_256x128
+set macro_groups {*dir_bank* *staging* *transfer*}
+set macro_channel 3.7
+set macro_row_halo 0.54
+
+# pins
+set north_groups {host_ dram_ link_}
+set north_layers {M5 M7}
+set west_groups {csr_ core_clk rst_n csr_aresetn scan_en}
+set west_layers {M4}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set pin_depth 0.4
+
+# taps
+set tap_distance 25
+set row_min_width 14.0
+
+# power grid
+# Each strap pair repeats at the pitch, so the pitch is that of one rail. Over the macro row the
+# macros' own grid replaces M5 and M7, with straps placed on each macro body, four M7 straps to
+# a macro.
+set rail_width 0.018
+set m5_straps {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m5_macro_straps {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0}
+set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set m7_logic_straps {-width 0.544 -spacing 7.456 -pitch 32.0 -offset 4.0}
+set m7_macro_straps {-width 0.544 -spacing 3.636 -pitch 8.36 -offset 1.818}
+set m8_straps {-width 1.6 -spacing 10.4 -pitch 24.0 -offset 4.0}
+set m9_straps {-width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# bumps, for the sign-off drop
+# Each rail has a bump every 51.2 um in both directions, the VSS bumps midway between the VDD
+# bumps, and each 16 um pad covers two M9 straps of its own net.
+set bump_pitch 51.2
+set bump_pad 16.0
+set first_bump 12.8
+set points_per_strap 3
+
+# scan
+set scan_chains 16
+set scan_master SDFHx1_ASAP7_75t_L
+set scan_flops SDFH*
+set scan_swap_masters DFFHQNx*_ASAP7*
+set clock_gate_masters ICG*
+set buffer_masters {BUF* INV* HB*}
+set scan_enable_port scan_en
+set async_inputs {rst_n csr_aresetn}
+
+# placement and repair
+set place_density 0.55
+set port_buffer BUFx4_ASAP7_75t_L
+set setup_margin 20
+
+# spare cells, after global placement
+# Each site is one match of a pattern among the register names, and its spares sit at the
+# centre of those registers: the update logic of every directory bank and the CSR block.
+set spare_sites {{g_dir_bank\[\d+\]} {u_csr\.}}
+set spare_cells {
+  XNOR2x1_ASAP7_75t_L 8
+  NAND2x1_ASAP7_75t_L 4
+  NOR2x1_ASAP7_75t_L 4
+  AOI22x1_ASAP7_75t_L 2
+  OAI21x1_ASAP7_75t_L 2
+  INVx1_ASAP7_75t_L 2
+  BUFx2_ASAP7_75t_L 2
+}
+
+# routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}

@@ -1,0 +1,64 @@
+source flow/settings.tcl
+set_thread_count $flow_threads
+
+# libraries
+source $platform_dir/liberty_suppressions.tcl
+# the fast corner's views of a few weak cells have arcs that the slow ones lack
+suppress_message STA 1111
+define_corners slow fast
+foreach {corner kit_corner} {slow SS fast FF} {
+  foreach vt $vt_flavors {
+    foreach library $cell_libraries {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/[format $library ${vt}VT $kit_corner]
+    }
+  }
+  # the macro has a typical view only
+  read_liberty -corner $corner $platform_dir/lib/NLDM/$macro_master.lib
+}
+
+proc read_stage_input {} {
+  global platform_dir vt_flavors macro_master design
+  set input $::env(STAGE_INPUT)
+  if {[file extension $input] eq ".odb"} {
+    read_db $input
+    return
+  }
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_flavors {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform_dir/lef/$macro_master.lef
+  read_verilog $input
+  link_design $design
+}
+
+# parasitics estimates
+proc set_flow_rc {} {
+  global platform_dir signal_layers clock_layers
+  source $platform_dir/setRC.tcl
+  # the platform leaves the chip grid's layers without resistance
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+proc matches_any {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc um {value} {
+  return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+proc to_um {value} {
+  return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
+}
