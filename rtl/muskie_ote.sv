@@ -233,6 +233,8 @@ module muskie_ote #(
   write_kind_t                  dram_write_kind;
   logic [27:0]                  dram_write_addr;
   logic [3:0]                   dram_write_beats;
+  logic [7:0]                   dram_write_granule;
+  logic [1:0]                   dram_write_bank;
   logic [4:0]                   dram_write_slot;
   logic [7:0]                   dram_write_tag;
   logic                         dram_read_valid;
@@ -279,8 +281,6 @@ module muskie_ote #(
   logic [7:0]                   engine_rerror_tag;
   logic [12:0]                  read_busy_extent;
   logic                         read_busy;
-  logic                         dram_read_busy;
-  logic                         dispatch_read_busy;
 
   // transfer buffer
   logic                         read_alloc_valid;
@@ -331,6 +331,7 @@ module muskie_ote #(
   logic [7:0]                   staging_link_request_granule;
   logic [1:0]                   staging_link_request_bank;
   logic [3:0]                   staging_link_request_beats;
+  logic                         staging_link_request_discard;
   logic                         staging_link_data_valid;
   logic                         staging_link_data_ready;
   logic [255:0]                 staging_link_data_data;
@@ -352,6 +353,8 @@ module muskie_ote #(
   logic                         tx_request_ready;
   link_header_t                 tx_request_header;
   logic                         tx_request_from_staging;
+  logic [7:0]                   tx_request_granule;
+  logic [1:0]                   tx_request_bank;
   logic                         tx_response_valid;
   logic                         tx_response_ready;
   link_header_t                 tx_response_header;
@@ -367,19 +370,13 @@ module muskie_ote #(
   // scan is stitched by the flow, and no unit reads the last flag of a write beat because the
   // staging buffer counts the beats of each write from its command
   logic                         unused_write_last;
-  logic [7:0]                   unused_tx_request_granule;
-  logic [1:0]                   unused_tx_request_bank;
   logic [4:0]                   unused_rx_response_slot;
   logic                         unused_rx_response_slot_valid;
   logic                         unused_pins;
 
   assign unused_pins = ^{scan_in, csr_awaddr[1:0], csr_araddr[1:0], csr_awprot, csr_arprot, csr_wstrb,
-                         unused_write_last, unused_rx_response_slot, unused_rx_response_slot_valid,
-                         unused_tx_request_granule, unused_tx_request_bank};
+                         unused_write_last, unused_rx_response_slot, unused_rx_response_slot_valid};
   assign scan_out    = '0;
-
-  // a read is busy while it waits in the dispatcher or in the dram master
-  assign read_busy = dram_read_busy | dispatch_read_busy;
 
   // clocks and resets
   ote_clock_reset u_clock_reset (
@@ -598,6 +595,8 @@ module muskie_ote #(
     .dram_write_kind          (dram_write_kind),
     .dram_write_addr          (dram_write_addr),
     .dram_write_beats         (dram_write_beats),
+    .dram_write_granule       (dram_write_granule),
+    .dram_write_bank          (dram_write_bank),
     .dram_write_slot          (dram_write_slot),
     .dram_write_tag           (dram_write_tag),
     .dram_read_valid          (dram_read_valid),
@@ -615,19 +614,6 @@ module muskie_ote #(
     .engine_decision_valid    (engine_decision_valid),
     .engine_decision_ready    (engine_decision_ready),
     .engine_decision          (engine_decision),
-    .read_busy_extent         (read_busy_extent),
-    .read_busy                (dispatch_read_busy),
-    .staging_request_valid    (staging_dram_request_valid),
-    .staging_request_ready    (staging_dram_request_ready),
-    .staging_request_granule  (staging_dram_request_granule),
-    .staging_request_bank     (staging_dram_request_bank),
-    .staging_request_beats    (staging_dram_request_beats),
-    .staging_request_discard  (staging_dram_request_discard),
-    .forward_request_valid    (staging_link_request_valid),
-    .forward_request_ready    (staging_link_request_ready),
-    .forward_request_granule  (staging_link_request_granule),
-    .forward_request_bank     (staging_link_request_bank),
-    .forward_request_beats    (staging_link_request_beats),
     .engine_invalidate_valid  (engine_invalidate_valid),
     .engine_invalidate_ready  (engine_invalidate_ready),
     .engine_invalidate_extent (engine_invalidate_extent),
@@ -743,8 +729,8 @@ module muskie_ote #(
     .tx_request_ready        (tx_request_ready),
     .tx_request_header       (tx_request_header),
     .tx_request_from_staging (tx_request_from_staging),
-    .tx_request_granule      (unused_tx_request_granule),
-    .tx_request_bank         (unused_tx_request_bank),
+    .tx_request_granule      (tx_request_granule),
+    .tx_request_bank         (tx_request_bank),
     .tx_response_valid       (tx_response_valid),
     .tx_response_ready       (tx_response_ready),
     .tx_response_header      (tx_response_header),
@@ -785,7 +771,7 @@ module muskie_ote #(
     .link_request_granule (staging_link_request_granule),
     .link_request_bank    (staging_link_request_bank),
     .link_request_beats   (staging_link_request_beats),
-    .link_request_discard (1'b0),
+    .link_request_discard (staging_link_request_discard),
     .link_data_valid      (staging_link_data_valid),
     .link_data_ready      (staging_link_data_ready),
     .link_data_data       (staging_link_data_data),
@@ -840,6 +826,8 @@ module muskie_ote #(
     .write_request_kind       (dram_write_kind),
     .write_request_addr       (dram_write_addr),
     .write_request_beats      (dram_write_beats),
+    .write_request_granule    (dram_write_granule),
+    .write_request_bank       (dram_write_bank),
     .write_request_slot       (dram_write_slot),
     .write_request_tag        (dram_write_tag),
     .read_request_valid       (dram_read_valid),
@@ -872,7 +860,13 @@ module muskie_ote #(
     .reserve_ready            (reserve_ready),
     .reserve_flits            (reserve_flits),
     .read_busy_extent         (read_busy_extent),
-    .read_busy                (dram_read_busy),
+    .read_busy                (read_busy),
+    .staging_request_valid    (staging_dram_request_valid),
+    .staging_request_ready    (staging_dram_request_ready),
+    .staging_request_granule  (staging_dram_request_granule),
+    .staging_request_bank     (staging_dram_request_bank),
+    .staging_request_beats    (staging_dram_request_beats),
+    .staging_request_discard  (staging_dram_request_discard),
     .staging_data_valid       (staging_dram_data_valid),
     .staging_data_ready       (staging_dram_data_ready),
     .staging_data_data        (staging_dram_data_data),
@@ -942,6 +936,8 @@ module muskie_ote #(
     .tx_request_ready        (tx_request_ready),
     .tx_request_header       (tx_request_header),
     .tx_request_from_staging (tx_request_from_staging),
+    .tx_request_granule      (tx_request_granule),
+    .tx_request_bank         (tx_request_bank),
     .tx_response_valid       (tx_response_valid),
     .tx_response_ready       (tx_response_ready),
     .tx_response_header      (tx_response_header),
@@ -956,6 +952,12 @@ module muskie_ote #(
     .reserve_valid           (reserve_valid),
     .reserve_ready           (reserve_ready),
     .reserve_flits           (reserve_flits),
+    .staging_request_valid   (staging_link_request_valid),
+    .staging_request_ready   (staging_link_request_ready),
+    .staging_request_granule (staging_link_request_granule),
+    .staging_request_bank    (staging_link_request_bank),
+    .staging_request_beats   (staging_link_request_beats),
+    .staging_request_discard (staging_link_request_discard),
     .staging_data_valid      (staging_link_data_valid),
     .staging_data_ready      (staging_link_data_ready),
     .staging_data_data       (staging_link_data_data),

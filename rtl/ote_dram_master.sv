@@ -11,6 +11,8 @@ module ote_dram_master
   input  write_kind_t  write_request_kind,
   input  logic [27:0]  write_request_addr,
   input  logic [3:0]   write_request_beats,
+  input  logic [7:0]   write_request_granule,
+  input  logic [1:0]   write_request_bank,
   input  logic [4:0]   write_request_slot,
   input  logic [7:0]   write_request_tag,
 
@@ -57,7 +59,13 @@ module ote_dram_master
   input  logic [12:0]  read_busy_extent,
   output logic         read_busy,
 
-  // staging buffer data of host writes, requested by the dispatcher as it hands the write over
+  // staging buffer
+  output logic         staging_request_valid,
+  input  logic         staging_request_ready,
+  output logic [7:0]   staging_request_granule,
+  output logic [1:0]   staging_request_bank,
+  output logic [3:0]   staging_request_beats,
+  output logic         staging_request_discard,
   input  logic         staging_data_valid,
   output logic         staging_data_ready,
   input  logic [255:0] staging_data_data,
@@ -137,9 +145,6 @@ module ote_dram_master
   logic [6:0]   write_extent_high [64];
   logic [7:0]   write_tag [64];
   logic [5:0]   write_next [64];
-  write_kind_t  table_kind;
-  logic [6:0]   table_extent;
-  logic [7:0]   table_tag;
   logic [5:0]   list_head [64];
   logic [5:0]   list_tail [64];
   logic [63:0]  list_valid;
@@ -237,11 +242,18 @@ module ote_dram_master
   endfunction
 
   // write intake: every resource must be free so that ready never depends on the request itself
-  assign write_request_ready = enable && write_offer_valid && aw_in_ready && job_in_ready && transfer_request_ready;
+  assign write_request_ready = enable && write_offer_valid && aw_in_ready && job_in_ready
+                               && staging_request_ready && transfer_request_ready;
   assign write_fire          = write_request_valid && write_request_ready;
   assign write_table_fire    = write_fire && write_request_kind != WRITE_DISCARD;
   assign write_extent        = write_request_addr[27:15];
 
+  assign staging_request_valid    = write_request_valid && write_request_ready
+                                    && (write_request_kind == WRITE_HOST || write_request_kind == WRITE_DISCARD);
+  assign staging_request_granule  = write_request_granule;
+  assign staging_request_bank     = write_request_bank;
+  assign staging_request_beats    = write_request_beats;
+  assign staging_request_discard  = write_request_kind == WRITE_DISCARD;
   assign transfer_request_valid   = write_request_valid && write_request_ready && write_request_kind == WRITE_PARTNER;
   assign transfer_request_slot    = write_request_slot;
   assign transfer_request_beats   = write_request_beats;
@@ -313,19 +325,11 @@ module ote_dram_master
     end
   end
 
-  // the table entry is written with the list append, a cycle after the request, which keeps the
-  // request off the table's write enables; its B response comes three cycles after the request at the earliest
   always_ff @(posedge clock) begin
-    table_kind   <= write_request_kind;
-    table_extent <= write_extent[12:6];
-    table_tag    <= write_request_tag;
-  end
-
-  always_ff @(posedge clock) begin
-    if (append_valid) begin
-      write_kind[append_index]        <= table_kind;
-      write_extent_high[append_index] <= table_extent;
-      write_tag[append_index]         <= table_tag;
+    if (write_table_fire) begin
+      write_kind[write_offer]        <= write_request_kind;
+      write_extent_high[write_offer] <= write_extent[12:6];
+      write_tag[write_offer]         <= write_request_tag;
     end
   end
 
