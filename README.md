@@ -28,10 +28,11 @@ tree, routing and the sign-off run do not yet.
 | SLVT share | 28% or less | 11.1% | placement_trial |
 | Scan | 16 chains | 16 chains, 46,021 flops | placement_trial |
 | Static IR drop | 3% | not run | |
-| host_cmd_rate_pct | 100 | see Status | bench workload |
-| bank_rmw_rate_pct | 100 | see Status | bench workload |
-| port_beat_rate_pct | 100 | see Status | bench workload |
-| cmd_latency_cycles | 10 or less | see Status | bench workload |
+| host_cmd_rate_pct | 100 | 100 | bench workload |
+| bank_rmw_rate_pct | 100 | 100 | bench workload |
+| port_beat_rate_pct | 100 | 71 (link RX 71, TX 87); not met | bench workload |
+| cmd_latency_cycles | 10 or less | 21 (local commands 9 to 10, remote 13, 16-beat WR_FWD 21); not met | bench workload |
+| Bench runs passing | 12 of 12 | 4 of 12 (workload, dram, timeouts, ecc) | `make function` |
 
 ## Using it
 
@@ -76,5 +77,46 @@ its inputs changes.
 
 ## Status
 
-See the closing section at the end of this file for what is closed, what is
-open and which commit the figures come from.
+The figures above come from commit d79809c: the bench figures from
+`make function` on that commit, and the layout figures from the run
+recorded in runs/placement_trial.rst, made on the RTL of the same day at
+TRACKER_ENTRIES 32 before that commit. Every open item is listed in
+signoff/pending, with its figure and cause.
+
+Done:
+- the interface specification, the specification with its derived sizes,
+  the integration notes and the review table (R1 to R11 and five later cases);
+- both Murphi models, which find no error with the specified rules, and eight
+  planted faults that they catch (`make model-bad`);
+- the whole RTL at full size, and the testbench with its reference model;
+- the SDC for func and shift, the flow through detailed placement, and the
+  landing check through global placement, legalization, early sign-off and
+  the floorplan and scan check (which fails on its bad input as it should).
+
+Open:
+- eight bench runs fail (fence, pull, credits, remote, errors, core_reset,
+  csr_reset, random). A pull at the threshold never sends its REQ, and the
+  engine returns context credits that no freed context owes;
+- latency (21 cycles against 10) and the link port rate (71% against 100%).
+  Unfinished changes to the dispatcher, DRAM master, link port and staging
+  buffer that cut latency were taken back out, because with them the
+  workload run failed on DRAM write data;
+- size: 206,380 synthesized cells against about 50,000. The transfer engine
+  is about half of it (the fence pool of 256 operations and the tracker
+  entries). TRACKER_ENTRIES is 24 from commit b58dcbd, which has not been
+  synthesized;
+- placed timing after repair is not known; before repair the worst setup
+  slack is -2,018 ps on unbuffered reset and CSR fanout;
+- mutants and coverage are not run, since the bench does not pass and RTL
+  freeze has not been declared. The outline, the clock tree, routing, GDS,
+  the full sign-off run, the own sign-off scripts (scan shift, four-state
+  simulation, latency) and the ECO are not started.
+
+Cases of the second plan review, by number: 1 fixed (the invalidate waits
+for earlier reads of the extent; checked in the bench's dram run, which
+passes); 2 fixed (a timed-out RD_REQ keeps its slot until its RD_DATA;
+checked in the timeouts run, which passes); 3 fixed (8 transfer-buffer slots
+kept for WR_FWD and at most 8 WR_FWDs outstanding), its check in the credits
+run still failing; 4 fixed (context credits), its check in the pull run
+still failing; 5 fixed (at most 240 host writes outstanding), its check in
+the fence run still failing.
