@@ -20,13 +20,13 @@ tree, routing and the sign-off run do not yet.
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
 | Clock, slow corner | 1.111 ns | placed without repair: WNS -2,018 ps (unbuffered reset and CSR fanout) | placement_trial |
-| Cells | about 50,000 | 206,380 (46,021 flops) at TRACKER_ENTRIES 32; not met | placement_trial |
+| Cells | about 50,000 | 187,083 (44,405 flops) at TRACKER_ENTRIES 24; not met | landing check of commit 4c22969 |
 | Macros | 20 fakeram_256x128 | 20, one row on the south edge | placement_trial |
-| Starting utilization | 54% | 53.97%, core 455.54 x 227.88 um | placement_trial |
+| Starting utilization | 54% | 53.97%, core 450.74 x 225.45 um | landing check of commit 4c22969 |
 | Aspect, long edge north | about 2:1 | 2.00:1 | placement_trial |
 | North pins in fabric order | host, DRAM, link | 1,804 pins in order, M5 and M7 | placement_trial |
-| SLVT share | 28% or less | 11.1% | placement_trial |
-| Scan | 16 chains | 16 chains, 46,021 flops | placement_trial |
+| SLVT share | 28% or less | 10.6% (unrepaired) | landing check of commit 4c22969 |
+| Scan | 16 chains | 16 chains, 44,405 flops | landing check of commit 4c22969 |
 | Static IR drop | 3% | not run | |
 | host_cmd_rate_pct | 100 | 100 | bench workload |
 | bank_rmw_rate_pct | 100 | 100 | bench workload |
@@ -44,7 +44,7 @@ It runs `signoff run signoff/muskie_ote.toml --only lock,design,bench`,
 synthesis, floorplan, pin and macro placement, the power grid, the scan swap,
 global placement with the scan chains, legalization, `signoff run --early`
 on that database, and `scripts/check_floorplan.tcl` with its failing case.
-It takes about an hour on 8 threads.
+On a clean clone of commit 4c22969 it passed in 43 minutes on 8 threads.
 
 | Target | What it does |
 |---|---|
@@ -103,8 +103,8 @@ Open:
   workload run failed on DRAM write data;
 - size: 206,380 synthesized cells against about 50,000. The transfer engine
   is about half of it (the fence pool of 256 operations and the tracker
-  entries). TRACKER_ENTRIES is 24 from commit b58dcbd, which has not been
-  synthesized;
+  entries). At TRACKER_ENTRIES 24 (from commit b58dcbd) synthesis gives
+  187,083 cells, still above the sign-off cap of 150,000 logic cells;
 - placed timing after repair is not known; before repair the worst setup
   slack is -2,018 ps on unbuffered reset and CSR fanout;
 - mutants and coverage are not run, since the bench does not pass and RTL
