@@ -231,11 +231,9 @@ module muskie_ote #(
   logic                         dram_write_valid;
   logic                         dram_write_ready;
   write_kind_t                  dram_write_kind;
+  logic                         dram_write_invalidate;
   logic [27:0]                  dram_write_addr;
   logic [3:0]                   dram_write_beats;
-  logic [7:0]                   dram_write_granule;
-  logic [1:0]                   dram_write_bank;
-  logic [4:0]                   dram_write_slot;
   logic [7:0]                   dram_write_tag;
   logic                         dram_read_valid;
   logic                         dram_read_ready;
@@ -281,6 +279,8 @@ module muskie_ote #(
   logic [7:0]                   engine_rerror_tag;
   logic [12:0]                  read_busy_extent;
   logic                         read_busy;
+  logic                         dram_read_busy;
+  logic                         dispatch_read_busy;
 
   // transfer buffer
   logic                         read_alloc_valid;
@@ -309,7 +309,6 @@ module muskie_ote #(
   logic                         transfer_request_ready;
   logic [4:0]                   transfer_request_slot;
   logic [3:0]                   transfer_request_beats;
-  logic                         transfer_request_release;
   logic                         transfer_data_valid;
   logic                         transfer_data_ready;
   logic [255:0]                 transfer_data_data;
@@ -331,7 +330,6 @@ module muskie_ote #(
   logic [7:0]                   staging_link_request_granule;
   logic [1:0]                   staging_link_request_bank;
   logic [3:0]                   staging_link_request_beats;
-  logic                         staging_link_request_discard;
   logic                         staging_link_data_valid;
   logic                         staging_link_data_ready;
   logic [255:0]                 staging_link_data_data;
@@ -353,8 +351,6 @@ module muskie_ote #(
   logic                         tx_request_ready;
   link_header_t                 tx_request_header;
   logic                         tx_request_from_staging;
-  logic [7:0]                   tx_request_granule;
-  logic [1:0]                   tx_request_bank;
   logic                         tx_response_valid;
   logic                         tx_response_ready;
   link_header_t                 tx_response_header;
@@ -370,13 +366,19 @@ module muskie_ote #(
   // scan is stitched by the flow, and no unit reads the last flag of a write beat because the
   // staging buffer counts the beats of each write from its command
   logic                         unused_write_last;
+  logic [7:0]                   unused_tx_request_granule;
+  logic [1:0]                   unused_tx_request_bank;
   logic [4:0]                   unused_rx_response_slot;
   logic                         unused_rx_response_slot_valid;
   logic                         unused_pins;
 
   assign unused_pins = ^{scan_in, csr_awaddr[1:0], csr_araddr[1:0], csr_awprot, csr_arprot, csr_wstrb,
-                         unused_write_last, unused_rx_response_slot, unused_rx_response_slot_valid};
+                         unused_write_last, unused_rx_response_slot, unused_rx_response_slot_valid,
+                         unused_tx_request_granule, unused_tx_request_bank};
   assign scan_out    = '0;
+
+  // a read is busy while it waits in the dispatcher or in the dram master
+  assign read_busy = dram_read_busy | dispatch_read_busy;
 
   // clocks and resets
   ote_clock_reset u_clock_reset (
@@ -593,11 +595,9 @@ module muskie_ote #(
     .dram_write_valid         (dram_write_valid),
     .dram_write_ready         (dram_write_ready),
     .dram_write_kind          (dram_write_kind),
+    .dram_write_invalidate    (dram_write_invalidate),
     .dram_write_addr          (dram_write_addr),
     .dram_write_beats         (dram_write_beats),
-    .dram_write_granule       (dram_write_granule),
-    .dram_write_bank          (dram_write_bank),
-    .dram_write_slot          (dram_write_slot),
     .dram_write_tag           (dram_write_tag),
     .dram_read_valid          (dram_read_valid),
     .dram_read_ready          (dram_read_ready),
@@ -614,6 +614,23 @@ module muskie_ote #(
     .engine_decision_valid    (engine_decision_valid),
     .engine_decision_ready    (engine_decision_ready),
     .engine_decision          (engine_decision),
+    .read_busy_extent         (read_busy_extent),
+    .read_busy                (dispatch_read_busy),
+    .staging_request_valid    (staging_dram_request_valid),
+    .staging_request_ready    (staging_dram_request_ready),
+    .staging_request_granule  (staging_dram_request_granule),
+    .staging_request_bank     (staging_dram_request_bank),
+    .staging_request_beats    (staging_dram_request_beats),
+    .staging_request_discard  (staging_dram_request_discard),
+    .transfer_request_valid   (transfer_request_valid),
+    .transfer_request_ready   (transfer_request_ready),
+    .transfer_request_slot    (transfer_request_slot),
+    .transfer_request_beats   (transfer_request_beats),
+    .forward_request_valid    (staging_link_request_valid),
+    .forward_request_ready    (staging_link_request_ready),
+    .forward_request_granule  (staging_link_request_granule),
+    .forward_request_bank     (staging_link_request_bank),
+    .forward_request_beats    (staging_link_request_beats),
     .engine_invalidate_valid  (engine_invalidate_valid),
     .engine_invalidate_ready  (engine_invalidate_ready),
     .engine_invalidate_extent (engine_invalidate_extent),
@@ -729,8 +746,8 @@ module muskie_ote #(
     .tx_request_ready        (tx_request_ready),
     .tx_request_header       (tx_request_header),
     .tx_request_from_staging (tx_request_from_staging),
-    .tx_request_granule      (tx_request_granule),
-    .tx_request_bank         (tx_request_bank),
+    .tx_request_granule      (unused_tx_request_granule),
+    .tx_request_bank         (unused_tx_request_bank),
     .tx_response_valid       (tx_response_valid),
     .tx_response_ready       (tx_response_ready),
     .tx_response_header      (tx_response_header),
@@ -771,14 +788,14 @@ module muskie_ote #(
     .link_request_granule (staging_link_request_granule),
     .link_request_bank    (staging_link_request_bank),
     .link_request_beats   (staging_link_request_beats),
-    .link_request_discard (staging_link_request_discard),
+    .link_request_discard (1'b0),
     .link_data_valid      (staging_link_data_valid),
     .link_data_ready      (staging_link_data_ready),
     .link_data_data       (staging_link_data_data),
     .link_data_last       (staging_link_data_last)
   );
 
-  // transfer buffer; a slot read out to the host is freed after its last beat
+  // transfer buffer; a slot read out to the host or to DRAM is freed after its last beat
   ote_transfer_buffer u_transfer (
     .clock                (core_clk),
     .reset                (reset),
@@ -809,7 +826,7 @@ module muskie_ote #(
     .dram_request_ready   (transfer_request_ready),
     .dram_request_slot    (transfer_request_slot),
     .dram_request_beats   (transfer_request_beats),
-    .dram_request_release (transfer_request_release),
+    .dram_request_release (1'b1),
     .dram_data_valid      (transfer_data_valid),
     .dram_data_ready      (transfer_data_ready),
     .dram_data_data       (transfer_data_data),
@@ -824,11 +841,9 @@ module muskie_ote #(
     .write_request_valid      (dram_write_valid),
     .write_request_ready      (dram_write_ready),
     .write_request_kind       (dram_write_kind),
+    .write_request_invalidate (dram_write_invalidate),
     .write_request_addr       (dram_write_addr),
     .write_request_beats      (dram_write_beats),
-    .write_request_granule    (dram_write_granule),
-    .write_request_bank       (dram_write_bank),
-    .write_request_slot       (dram_write_slot),
     .write_request_tag        (dram_write_tag),
     .read_request_valid       (dram_read_valid),
     .read_request_ready       (dram_read_ready),
@@ -860,22 +875,11 @@ module muskie_ote #(
     .reserve_ready            (reserve_ready),
     .reserve_flits            (reserve_flits),
     .read_busy_extent         (read_busy_extent),
-    .read_busy                (read_busy),
-    .staging_request_valid    (staging_dram_request_valid),
-    .staging_request_ready    (staging_dram_request_ready),
-    .staging_request_granule  (staging_dram_request_granule),
-    .staging_request_bank     (staging_dram_request_bank),
-    .staging_request_beats    (staging_dram_request_beats),
-    .staging_request_discard  (staging_dram_request_discard),
+    .read_busy                (dram_read_busy),
     .staging_data_valid       (staging_dram_data_valid),
     .staging_data_ready       (staging_dram_data_ready),
     .staging_data_data        (staging_dram_data_data),
     .staging_data_last        (staging_dram_data_last),
-    .transfer_request_valid   (transfer_request_valid),
-    .transfer_request_ready   (transfer_request_ready),
-    .transfer_request_slot    (transfer_request_slot),
-    .transfer_request_beats   (transfer_request_beats),
-    .transfer_request_release (transfer_request_release),
     .transfer_data_valid      (transfer_data_valid),
     .transfer_data_ready      (transfer_data_ready),
     .transfer_data_data       (transfer_data_data),
@@ -936,8 +940,6 @@ module muskie_ote #(
     .tx_request_ready        (tx_request_ready),
     .tx_request_header       (tx_request_header),
     .tx_request_from_staging (tx_request_from_staging),
-    .tx_request_granule      (tx_request_granule),
-    .tx_request_bank         (tx_request_bank),
     .tx_response_valid       (tx_response_valid),
     .tx_response_ready       (tx_response_ready),
     .tx_response_header      (tx_response_header),
@@ -952,12 +954,6 @@ module muskie_ote #(
     .reserve_valid           (reserve_valid),
     .reserve_ready           (reserve_ready),
     .reserve_flits           (reserve_flits),
-    .staging_request_valid   (staging_link_request_valid),
-    .staging_request_ready   (staging_link_request_ready),
-    .staging_request_granule (staging_link_request_granule),
-    .staging_request_bank    (staging_link_request_bank),
-    .staging_request_beats   (staging_link_request_beats),
-    .staging_request_discard (staging_link_request_discard),
     .staging_data_valid      (staging_link_data_valid),
     .staging_data_ready      (staging_link_data_ready),
     .staging_data_data       (staging_link_data_data),

@@ -17,11 +17,9 @@ module ote_dispatcher
   output logic                        dram_write_valid,
   input  logic                        dram_write_ready,
   output write_kind_t                 dram_write_kind,
+  output logic                        dram_write_invalidate,
   output logic [27:0]                 dram_write_addr,
   output logic [3:0]                  dram_write_beats,
-  output logic [7:0]                  dram_write_granule,
-  output logic [1:0]                  dram_write_bank,
-  output logic [4:0]                  dram_write_slot,
   output logic [7:0]                  dram_write_tag,
   output logic                        dram_read_valid,
   input  logic                        dram_read_ready,
@@ -42,6 +40,8 @@ module ote_dispatcher
   output logic                        engine_decision_valid,
   input  logic                        engine_decision_ready,
   output bank_decision_t              engine_decision,
+  input  logic [12:0]                 read_busy_extent,
+  output logic                        read_busy,
   input  logic                        engine_invalidate_valid,
   output logic                        engine_invalidate_ready,
   input  logic [12:0]                 engine_invalidate_extent,
@@ -58,6 +58,27 @@ module ote_dispatcher
   input  logic                        engine_rerror_valid,
   output logic                        engine_rerror_ready,
   input  logic [7:0]                  engine_rerror_tag,
+
+  // staging reads of host writes, issued as the write is handed to the dram master
+  output logic                        staging_request_valid,
+  input  logic                        staging_request_ready,
+  output logic [7:0]                  staging_request_granule,
+  output logic [1:0]                  staging_request_bank,
+  output logic [3:0]                  staging_request_beats,
+  output logic                        staging_request_discard,
+
+  // transfer buffer reads of partner writes, issued likewise
+  output logic                        transfer_request_valid,
+  input  logic                        transfer_request_ready,
+  output logic [4:0]                  transfer_request_slot,
+  output logic [3:0]                  transfer_request_beats,
+
+  // staging link reads of forwarded writes, in the order the engine sends them
+  output logic                        forward_request_valid,
+  input  logic                        forward_request_ready,
+  output logic [7:0]                  forward_request_granule,
+  output logic [1:0]                  forward_request_bank,
+  output logic [3:0]                  forward_request_beats,
 
   // host read data from dram and from the transfer buffer
   input  logic                        dram_rdata_valid,
@@ -144,8 +165,11 @@ module ote_dispatcher
   endfunction
 
   logic [BANKS-1:0]             want_csr;
+  logic [BANKS-1:0]             forward_bank;
+  logic [BANKS-1:0]             staged_bank;
   logic [BANKS-1:0]             want_drop;
   logic [BANKS-1:0]             want [ROUTES];
+  logic [BANKS-1:0]             pick [ROUTES];
   logic [BANKS-1:0]             grant [ROUTES];
   logic [BANKS-1:0]             last_grant [ROUTES];
   logic [ROUTES-1:0]            route_ready;
@@ -162,10 +186,11 @@ module ote_dispatcher
   logic [7:0]                   error_tag;
 
   write_entry_t                 write_head;
-  logic                         write_head_valid;
-  logic                         write_head_ready;
-  logic                         write_head_go;
+  logic                         write_room;
+  logic                         write_go;
   logic                         invalidate_go;
+  logic                         forward_room;
+  logic                         forward_push;
   logic                         write_last_head;
   logic                         write_error_push;
   logic                         write_error_room;
@@ -173,6 +198,11 @@ module ote_dispatcher
   logic                         write_error_ready;
   logic [7:0]                   write_error_tag;
   read_entry_t                  read_head;
+  read_entry_t                  read_queue [2];
+  logic [1:0]                   read_queue_valid;
+  logic                         read_in_slot;
+  logic                         read_out_slot;
+  logic                         read_pop;
 
   logic                         done_push;
   logic                         done_room;
@@ -232,12 +262,15 @@ module ote_dispatcher
       read_entry[b].offset      = decision[b].op.offset;
       read_entry[b].beats       = decision[b].op.beats;
       read_entry[b].tag         = decision[b].op.tag;
+      forward_bank[b]           = decision[b].outcome == DO_WR_FWD;
+      staged_bank[b]            = decision[b].op.kind == OP_HOST_WRITE;
     end
   end
 
-  // one bank a cycle for each route
+  // one bank a cycle for each route; the pick is offered before the route is ready
   for (genvar r = 0; r < ROUTES; r++) begin : g_route
-    assign grant[r]      = route_ready[r] ? round_robin(want[r], last_grant[r]) : '0;
+    assign pick[r]       = round_robin(want[r], last_grant[r]);
+    assign grant[r]      = route_ready[r] ? pick[r] : '0;
     assign route_push[r] = |grant[r];
 
     always_ff @(posedge clock) begin
@@ -258,64 +291,43 @@ module ote_dispatcher
     engine_in     = '0;
     error_in      = '0;
     for (int b = 0; b < BANKS; b++) begin
-      dram_write_in = dram_write_in | ({$bits(write_entry_t){grant[ROUTE_DRAM_WRITE][b]}} & write_entry[b]);
-      dram_read_in  = dram_read_in | ({$bits(read_entry_t){grant[ROUTE_DRAM_READ][b]}} & read_entry[b]);
-      engine_in     = engine_in | ({$bits(bank_decision_t){grant[ROUTE_ENGINE][b]}} & decision[b]);
-      error_in      = error_in | ({8{grant[ROUTE_ERROR][b]}} & decision[b].op.tag);
+      dram_write_in = dram_write_in | ({$bits(write_entry_t){pick[ROUTE_DRAM_WRITE][b]}} & write_entry[b]);
+      dram_read_in  = dram_read_in | ({$bits(read_entry_t){pick[ROUTE_DRAM_READ][b]}} & read_entry[b]);
+      engine_in     = engine_in | ({$bits(bank_decision_t){pick[ROUTE_ENGINE][b]}} & decision[b]);
+      error_in      = error_in | ({8{pick[ROUTE_ERROR][b]}} & decision[b].op.tag);
     end
     engine_in.raw = '0;
   end
 
-  // route queues
-  ote_fifo #(
-    .WIDTH ($bits(write_entry_t)),
-    .DEPTH (2)
-  ) u_dram_write_queue (
-    .clock     (clock),
-    .reset     (reset),
-    .in_valid  (route_push[ROUTE_DRAM_WRITE]),
-    .in_ready  (route_ready[ROUTE_DRAM_WRITE]),
-    .in_data   (dram_write_in),
-    .out_valid (write_head_valid),
-    .out_ready (write_head_ready),
-    .out_data  (write_head)
-  );
+  // dram writes go from the bank to the dram master in the cycle of the decision, and the write asks
+  // the staging or transfer buffer for its beats in the same cycle, so that AW and the read of beat 0
+  // start a cycle earlier. The engine's invalidate commands take turns with them, and a discarded
+  // write answers the host as soon as its beats are handed over
+  assign write_head    = dram_write_in;
+  assign write_room    = write_error_room & staging_request_ready & transfer_request_ready;
+  assign write_go      = (|want[ROUTE_DRAM_WRITE]) & write_room;
+  assign invalidate_go = engine_invalidate_valid & (~write_go | write_last_head);
 
-  ote_fifo #(
-    .WIDTH ($bits(read_entry_t)),
-    .DEPTH (2)
-  ) u_dram_read_queue (
-    .clock     (clock),
-    .reset     (reset),
-    .in_valid  (route_push[ROUTE_DRAM_READ]),
-    .in_ready  (route_ready[ROUTE_DRAM_READ]),
-    .in_data   (dram_read_in),
-    .out_valid (dram_read_valid),
-    .out_ready (dram_read_ready),
-    .out_data  (read_head)
-  );
+  assign route_ready[ROUTE_DRAM_WRITE] = dram_write_ready & write_room & ~invalidate_go;
 
-  assign dram_read_kind  = read_head.partner;
-  assign dram_read_addr  = {read_head.extent, read_head.offset};
-  assign dram_read_beats = read_head.beats;
-  assign dram_read_tag   = read_head.tag;
+  assign staging_request_valid   = |(grant[ROUTE_DRAM_WRITE] & staged_bank);
+  assign staging_request_granule = write_head.granule;
+  assign staging_request_bank    = write_head.start_bank;
+  assign staging_request_beats   = write_head.beats;
+  assign staging_request_discard = write_head.discard;
+  assign transfer_request_valid  = route_push[ROUTE_DRAM_WRITE] & ~staging_request_valid;
+  assign transfer_request_slot   = write_head.slot;
+  assign transfer_request_beats  = write_head.beats;
 
-  // dram writes, with the engine's invalidate commands taking turns; a discarded write answers the
-  // host as soon as its beats are handed to the dram master
-  assign write_head_go      = write_head_valid & (~write_head.discard | write_error_room);
-  assign invalidate_go      = engine_invalidate_valid & (~write_head_go | write_last_head);
-  assign dram_write_valid   = write_head_go | engine_invalidate_valid;
-  assign write_head_ready   = dram_write_ready & write_head_go & ~invalidate_go;
+  assign dram_write_valid        = write_go | engine_invalidate_valid;
+  assign dram_write_invalidate   = invalidate_go;
   assign engine_invalidate_ready = dram_write_ready & invalidate_go;
-  assign write_error_push   = write_head_ready & write_head.discard;
+  assign write_error_push        = route_push[ROUTE_DRAM_WRITE] & write_head.discard;
 
   always_comb begin
     dram_write_kind    = WRITE_HOST;
     dram_write_addr    = {write_head.extent, write_head.offset};
     dram_write_beats   = write_head.beats;
-    dram_write_granule = write_head.granule;
-    dram_write_bank    = write_head.start_bank;
-    dram_write_slot    = write_head.slot;
     dram_write_tag     = write_head.tag;
     if (invalidate_go) begin
       dram_write_kind  = WRITE_INVALIDATE;
@@ -337,6 +349,50 @@ module ote_dispatcher
     end
   end
 
+  // dram reads; the queue's extents answer the read-busy query, because a read still here was decided
+  // before an invalidate of its bank and must hold the invalidate command back like a read in u_dram
+  assign route_ready[ROUTE_DRAM_READ] = ~read_queue_valid[read_in_slot];
+  assign dram_read_valid              = read_queue_valid[read_out_slot];
+  assign read_head                    = read_queue[read_out_slot];
+  assign read_pop                     = dram_read_valid & dram_read_ready;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      read_queue_valid <= '0;
+      read_in_slot     <= 1'b0;
+      read_out_slot    <= 1'b0;
+    end else begin
+      if (route_push[ROUTE_DRAM_READ]) begin
+        read_queue_valid[read_in_slot] <= 1'b1;
+        read_in_slot                   <= ~read_in_slot;
+      end
+      if (read_pop) begin
+        read_queue_valid[read_out_slot] <= 1'b0;
+        read_out_slot                   <= ~read_out_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (route_push[ROUTE_DRAM_READ]) begin
+      read_queue[read_in_slot] <= dram_read_in;
+    end
+  end
+
+  assign dram_read_kind  = read_head.partner;
+  assign dram_read_addr  = {read_head.extent, read_head.offset};
+  assign dram_read_beats = read_head.beats;
+  assign dram_read_tag   = read_head.tag;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      read_busy <= 1'b0;
+    end else begin
+      read_busy <= (read_queue_valid[0] & (read_queue[0].extent == read_busy_extent))
+                 | (read_queue_valid[1] & (read_queue[1].extent == read_busy_extent));
+    end
+  end
+
   ote_fifo #(
     .WIDTH (8),
     .DEPTH (2)
@@ -351,18 +407,26 @@ module ote_dispatcher
     .out_data  (write_error_tag)
   );
 
+  // engine decisions go straight into the engine's input register. A forwarded write also asks the
+  // staging buffer for its data here, so the beats wait at the link port before the WR_FWD header; the
+  // engine sends one WR_FWD for every DO_WR_FWD decision, in decision order
+  assign route_ready[ROUTE_ENGINE] = engine_decision_ready & forward_room;
+  assign engine_decision_valid     = (|want[ROUTE_ENGINE]) & forward_room;
+  assign engine_decision           = engine_in;
+  assign forward_push              = |(grant[ROUTE_ENGINE] & forward_bank);
+
   ote_fifo #(
-    .WIDTH ($bits(bank_decision_t)),
+    .WIDTH (14),
     .DEPTH (2)
-  ) u_engine_queue (
+  ) u_forward_queue (
     .clock     (clock),
     .reset     (reset),
-    .in_valid  (route_push[ROUTE_ENGINE]),
-    .in_ready  (route_ready[ROUTE_ENGINE]),
-    .in_data   (engine_in),
-    .out_valid (engine_decision_valid),
-    .out_ready (engine_decision_ready),
-    .out_data  (engine_decision)
+    .in_valid  (forward_push),
+    .in_ready  (forward_room),
+    .in_data   ({engine_in.op.granule, engine_in.op.start_bank, engine_in.op.beats}),
+    .out_valid (forward_request_valid),
+    .out_ready (forward_request_ready),
+    .out_data  ({forward_request_granule, forward_request_bank, forward_request_beats})
   );
 
   ote_fifo #(
@@ -532,7 +596,7 @@ module ote_dispatcher
       count_error_responses  <= '0;
     end else begin
       count_writes_local     <= route_push[ROUTE_DRAM_WRITE] & ~dram_write_in.partner & ~dram_write_in.discard;
-      count_writes_forwarded <= route_push[ROUTE_ENGINE] & (engine_in.outcome == DO_WR_FWD);
+      count_writes_forwarded <= forward_push;
       count_reads_local      <= route_push[ROUTE_DRAM_READ] & ~dram_read_in.partner;
       count_reads_remote     <= route_push[ROUTE_ENGINE] & (engine_in.outcome == DO_RD_REQ);
       count_error_responses  <= {1'b0, read_error_sent} + {1'b0, write_error_sent};

@@ -9,11 +9,9 @@ module ote_dram_master
   input  logic         write_request_valid,
   output logic         write_request_ready,
   input  write_kind_t  write_request_kind,
+  input  logic         write_request_invalidate,      // kind 2, decoded early for the AW address
   input  logic [27:0]  write_request_addr,
   input  logic [3:0]   write_request_beats,
-  input  logic [7:0]   write_request_granule,
-  input  logic [1:0]   write_request_bank,
-  input  logic [4:0]   write_request_slot,
   input  logic [7:0]   write_request_tag,
 
   // read requests
@@ -59,24 +57,13 @@ module ote_dram_master
   input  logic [12:0]  read_busy_extent,
   output logic         read_busy,
 
-  // staging buffer
-  output logic         staging_request_valid,
-  input  logic         staging_request_ready,
-  output logic [7:0]   staging_request_granule,
-  output logic [1:0]   staging_request_bank,
-  output logic [3:0]   staging_request_beats,
-  output logic         staging_request_discard,
+  // staging buffer data of host writes, requested by the dispatcher as it hands the write over
   input  logic         staging_data_valid,
   output logic         staging_data_ready,
   input  logic [255:0] staging_data_data,
   input  logic         staging_data_last,
 
-  // transfer buffer
-  output logic         transfer_request_valid,
-  input  logic         transfer_request_ready,
-  output logic [4:0]   transfer_request_slot,
-  output logic [3:0]   transfer_request_beats,
-  output logic         transfer_request_release,
+  // transfer buffer data of partner writes, requested by the dispatcher as it hands the write over
   input  logic         transfer_data_valid,
   output logic         transfer_data_ready,
   input  logic [255:0] transfer_data_data,
@@ -145,10 +132,14 @@ module ote_dram_master
   logic [6:0]   write_extent_high [64];
   logic [7:0]   write_tag [64];
   logic [5:0]   write_next [64];
+  write_kind_t  table_kind;
+  logic [6:0]   table_extent;
+  logic [7:0]   table_tag;
   logic [5:0]   list_head [64];
   logic [5:0]   list_tail [64];
   logic [63:0]  list_valid;
   logic         append_valid;
+  logic         discard_release;
   logic [5:0]   append_id;
   logic [5:0]   append_index;
 
@@ -163,6 +154,7 @@ module ote_dram_master
   logic [255:0] w_in_data;
   logic         w_in_last;
   logic         w_push;
+  logic         w_done;
 
   // write responses
   logic         b_valid;
@@ -242,25 +234,13 @@ module ote_dram_master
   endfunction
 
   // write intake: every resource must be free so that ready never depends on the request itself
-  assign write_request_ready = enable && write_offer_valid && aw_in_ready && job_in_ready
-                               && staging_request_ready && transfer_request_ready;
+  assign write_request_ready = enable && write_offer_valid && aw_in_ready && job_in_ready;
   assign write_fire          = write_request_valid && write_request_ready;
   assign write_table_fire    = write_fire && write_request_kind != WRITE_DISCARD;
   assign write_extent        = write_request_addr[27:15];
 
-  assign staging_request_valid    = write_request_valid && write_request_ready
-                                    && (write_request_kind == WRITE_HOST || write_request_kind == WRITE_DISCARD);
-  assign staging_request_granule  = write_request_granule;
-  assign staging_request_bank     = write_request_bank;
-  assign staging_request_beats    = write_request_beats;
-  assign staging_request_discard  = write_request_kind == WRITE_DISCARD;
-  assign transfer_request_valid   = write_request_valid && write_request_ready && write_request_kind == WRITE_PARTNER;
-  assign transfer_request_slot    = write_request_slot;
-  assign transfer_request_beats   = write_request_beats;
-  assign transfer_request_release = 1'b1;
-
   always_comb begin
-    if (write_request_kind == WRITE_INVALIDATE) begin
+    if (write_request_invalidate) begin
       aw_in_word = {write_extent[5:0], 1'b1, 15'd0, write_extent, 5'd0, 4'd0};
     end else begin
       aw_in_word = {write_extent[5:0], 1'b0, write_request_addr, 5'd0, write_request_beats};
@@ -289,11 +269,11 @@ module ote_dram_master
   assign dram_awprot  = 3'b000;
   assign dram_awqos   = 4'd0;
 
-  // w jobs in address order
+  // w jobs in address order; a discard is queued too and leaves at the head without data
   ote_fifo #(.WIDTH(15), .DEPTH(4)) u_jobs (
     .clock     (clock),
     .reset     (reset),
-    .in_valid  (write_table_fire),
+    .in_valid  (write_fire),
     .in_ready  (job_in_ready),
     .in_data   ({write_request_kind, write_extent}),
     .out_valid (job_valid),
@@ -301,7 +281,8 @@ module ote_dram_master
     .out_data  (job_word)
   );
 
-  // write table allocation: the next offer is found apart from the current one
+  // write table allocation: the next offer is found apart from the current one. A discard takes the
+  // offered entry too and gives it back a cycle later, so that the offer never waits for the kind
   assign {write_found, write_found_index} = lowest_of_64(write_free & ~write_offer_mask);
 
   always_ff @(posedge clock) begin
@@ -311,13 +292,16 @@ module ote_dram_master
       write_offer       <= 6'd0;
       write_offer_mask  <= '0;
     end else begin
-      if (!write_offer_valid || write_table_fire) begin
+      if (!write_offer_valid || write_fire) begin
         write_offer_valid <= write_found;
         write_offer       <= write_found_index;
         write_offer_mask  <= write_found ? 64'd1 << write_found_index : 64'd0;
       end
-      if (write_table_fire) begin
+      if (write_fire) begin
         write_free[write_offer] <= 1'b0;
+      end
+      if (discard_release) begin
+        write_free[append_index] <= 1'b1;
       end
       if (retire_fire) begin
         write_free[retire_index] <= 1'b1;
@@ -325,11 +309,19 @@ module ote_dram_master
     end
   end
 
+  // the table entry is written with the list append, a cycle after the request, which keeps the
+  // request off the table's write enables; its B response comes three cycles later at the earliest
   always_ff @(posedge clock) begin
-    if (write_table_fire) begin
-      write_kind[write_offer]        <= write_request_kind;
-      write_extent_high[write_offer] <= write_extent[12:6];
-      write_tag[write_offer]         <= write_request_tag;
+    table_kind   <= write_request_kind;
+    table_extent <= write_extent[12:6];
+    table_tag    <= write_request_tag;
+  end
+
+  always_ff @(posedge clock) begin
+    if (append_valid) begin
+      write_kind[append_index]        <= table_kind;
+      write_extent_high[append_index] <= table_extent;
+      write_tag[append_index]         <= table_tag;
     end
   end
 
@@ -338,10 +330,12 @@ module ote_dram_master
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      append_valid <= 1'b0;
-      list_valid   <= '0;
+      append_valid    <= 1'b0;
+      discard_release <= 1'b0;
+      list_valid      <= '0;
     end else begin
-      append_valid <= write_table_fire;
+      append_valid    <= write_table_fire;
+      discard_release <= write_fire && write_request_kind == WRITE_DISCARD;
       if (retire_fire && retire_last) begin
         list_valid[retire_id] <= 1'b0;
       end
@@ -385,6 +379,11 @@ module ote_dram_master
         w_in_data  = transfer_data_data;
         w_in_last  = transfer_data_last;
       end
+      WRITE_DISCARD: begin
+        w_in_valid = 1'b0;
+        w_in_data  = transfer_data_data;
+        w_in_last  = 1'b1;
+      end
       default: begin
         w_in_valid = job_open;
         w_in_data  = {224'd0, 8'h01, 11'd0, job_extent};
@@ -394,7 +393,8 @@ module ote_dram_master
   end
 
   assign w_push              = w_in_valid && w_in_ready;
-  assign job_pop             = w_push && w_in_last;
+  assign w_done              = w_push && w_in_last;
+  assign job_pop             = w_done || (job_valid && job_source == WRITE_DISCARD);
   assign staging_data_ready  = job_open && job_source == WRITE_HOST && w_in_ready;
   assign transfer_data_ready = job_open && job_source == WRITE_PARTNER && w_in_ready;
 
@@ -402,7 +402,7 @@ module ote_dram_master
     if (reset) begin
       aw_ahead <= 4'd0;
     end else begin
-      aw_ahead <= aw_ahead + {3'd0, aw_sent} - {3'd0, job_pop};
+      aw_ahead <= aw_ahead + {3'd0, aw_sent} - {3'd0, w_done};
     end
   end
 

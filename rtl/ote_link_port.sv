@@ -20,8 +20,6 @@ module ote_link_port
   output logic         tx_request_ready,
   input  link_header_t tx_request_header,
   input  logic         tx_request_from_staging,
-  input  logic [7:0]   tx_request_granule,
-  input  logic [1:0]   tx_request_bank,
 
   // response channel messages without data
   input  logic         tx_response_valid,
@@ -41,13 +39,7 @@ module ote_link_port
   output logic         reserve_ready,
   input  logic [4:0]   reserve_flits,
 
-  // staging buffer
-  output logic         staging_request_valid,
-  input  logic         staging_request_ready,
-  output logic [7:0]   staging_request_granule,
-  output logic [1:0]   staging_request_bank,
-  output logic [3:0]   staging_request_beats,
-  output logic         staging_request_discard,
+  // staging buffer beats of forwarded writes, requested in WR_FWD order by the dispatcher
   input  logic         staging_data_valid,
   output logic         staging_data_ready,
   input  logic [255:0] staging_data_data,
@@ -123,11 +115,16 @@ module ote_link_port
   logic [5:0]   reserve_drop;
   logic [5:0]   response_next;
   logic [5:0]   reserved_next;
+  logic [6:0]   response_free;
 
   // transmit queues
   logic         request_in_ready;
   logic         request_valid;
+  logic         request_push;
   logic         request_pop;
+  link_header_t request_queue_header;
+  logic         request_queue_staged;
+  logic         head_valid;
   link_header_t request_header;
   logic         request_staged;
   logic         response_valid;
@@ -135,23 +132,27 @@ module ote_link_port
   link_header_t response_header;
 
   // transmit scheduler
-  logic         sending;
-  logic [1:0]   source;
+  logic         response_active;
+  logic         response_drop;
+  logic         request_active;
+  logic         request_turn;
+  logic         request_taken;
+  logic         partner_data;
   logic         start_partner;
   logic         start_response;
+  logic         response_flit;
+  logic         request_ready_to_start;
   logic         start_request;
+  logic         request_flit;
+  logic         send_response;
+  logic         send_request;
+  logic         partner_started;
   logic [5:0]   partner_flits;
   logic [5:0]   request_flits;
   link_header_t partner_header;
-  logic         data_flit;
-  logic         data_last;
   logic         flit_valid;
   logic [255:0] flit_word;
   logic         flit_vc;
-
-  localparam logic [1:0] SOURCE_STAGING = 2'd0;
-  localparam logic [1:0] SOURCE_PARTNER = 2'd1;
-  localparam logic [1:0] SOURCE_DROP    = 2'd2;
 
   // receive pin registers
   always_ff @(posedge clock) begin
@@ -340,23 +341,23 @@ module ote_link_port
     end
   end
 
-  // transmit queues; a WR_FWD asks the staging buffer for its data as it is queued
-  assign tx_request_ready        = request_in_ready && staging_request_ready;
-  assign staging_request_valid   = tx_request_valid && tx_request_ready && tx_request_from_staging;
-  assign staging_request_granule = tx_request_granule;
-  assign staging_request_bank    = tx_request_bank;
-  assign staging_request_beats   = tx_request_header.beats;
-  assign staging_request_discard = 1'b0;
+  // transmit queues; the request queue is passed by while it is empty
+  assign tx_request_ready = request_in_ready;
+  assign head_valid       = request_valid | (tx_request_valid & request_in_ready);
+  assign request_header   = request_valid ? request_queue_header : tx_request_header;
+  assign request_staged   = request_valid ? request_queue_staged : tx_request_from_staging;
+  assign request_push     = tx_request_valid & (request_valid | ~start_request);
+  assign request_pop      = request_valid & start_request;
 
   ote_fifo #(.WIDTH(62), .DEPTH(2)) u_tx_requests (
     .clock     (clock),
     .reset     (reset),
-    .in_valid  (tx_request_valid && staging_request_ready),
+    .in_valid  (request_push),
     .in_ready  (request_in_ready),
     .in_data   ({tx_request_from_staging, tx_request_header}),
     .out_valid (request_valid),
     .out_ready (request_pop),
-    .out_data  ({request_staged, request_header})
+    .out_data  ({request_queue_staged, request_queue_header})
   );
 
   ote_fifo #(.WIDTH(61), .DEPTH(2)) u_tx_responses (
@@ -370,7 +371,11 @@ module ote_link_port
     .out_data  (response_header)
   );
 
-  // scheduler: the response channel goes first, and a message starts only with credits for all of its flits
+  // scheduler: each channel sends one message at a time, and a message starts only with credits for
+  // all of its flits. Of messages ready to start together, the response channel's goes first and a
+  // partner's RD_DATA ahead of the other responses. One request message may start during each RD_DATA,
+  // so that a run of RD_DATA cannot hold back the requests, and the channels take turns flit by flit
+  // while a WR_FWD is under way
   always_comb begin
     partner_header        = '0;
     partner_header.kind   = MSG_RD_DATA;
@@ -380,64 +385,98 @@ module ote_link_port
     partner_header.err    = partner_read_err;
   end
 
-  assign partner_flits  = partner_read_err ? 6'd1 : {2'd0, partner_read_beats} + 6'd2;
-  assign request_flits  = request_staged ? {2'd0, request_header.beats} + 6'd2 : 6'd1;
-  assign start_partner  = enable && !sending && partner_read_valid;
-  assign start_response = enable && !sending && !partner_read_valid && response_valid && credit[1] > reserved;
-  assign start_request  = enable && !sending && !partner_read_valid && !(response_valid && credit[1] > reserved)
-                          && request_valid && credit[0] >= request_flits && (!request_staged || staging_data_valid);
-  assign response_pop   = start_response;
-  assign request_pop    = start_request;
+  assign partner_flits = partner_read_err ? 6'd1 : {2'd0, partner_read_beats} + 6'd2;
+  assign request_flits = request_staged ? {2'd0, request_header.beats} + 6'd2 : 6'd1;
 
-  assign data_flit           = sending && (source == SOURCE_STAGING ? staging_data_valid : partner_read_valid);
-  assign data_last           = source == SOURCE_STAGING ? staging_data_last : partner_read_last;
-  assign staging_data_ready  = sending && source == SOURCE_STAGING;
-  assign partner_read_ready  = sending && source != SOURCE_STAGING;
+  assign partner_data   = response_active & ~response_drop & partner_read_valid;
+  assign start_partner  = enable & ~response_active & partner_read_valid;
+  assign start_response = enable & ~response_active & ~partner_read_valid & response_valid
+                          & (credit[1] > reserved);
+  assign response_flit  = partner_data | start_partner | start_response;
+
+  assign request_ready_to_start = enable & ~request_active & head_valid & (credit[0] >= request_flits)
+                                  & (~request_staged | staging_data_valid);
+  assign request_flit           = (request_active & staging_data_valid) | request_ready_to_start;
 
   always_comb begin
-    flit_valid = 1'b0;
-    flit_vc    = VC_RESPONSE;
-    flit_word  = {195'd0, partner_header};
-    if (start_partner) begin
-      flit_valid = 1'b1;
-    end else if (start_response) begin
-      flit_valid = 1'b1;
-      flit_word  = {195'd0, response_header};
-    end else if (start_request) begin
-      flit_valid = 1'b1;
-      flit_vc    = VC_REQUEST;
-      flit_word  = {195'd0, request_header};
-    end else if (data_flit) begin
-      flit_valid = source != SOURCE_DROP;
-      flit_vc    = source == SOURCE_STAGING ? VC_REQUEST : VC_RESPONSE;
-      flit_word  = source == SOURCE_STAGING ? staging_data_data : partner_read_data;
+    send_response = response_flit;
+    if (response_flit && request_flit) begin
+      if (request_active) begin
+        send_response = ~request_turn;
+      end else if (response_active) begin
+        send_response = request_taken;
+      end
+    end
+  end
+
+  assign send_request    = request_flit & ~send_response;
+  assign start_request   = request_ready_to_start & ~send_response;
+  assign partner_started = start_partner & send_response;
+  assign response_pop    = start_response & send_response;
+
+  assign staging_data_ready = request_active & send_request;
+  assign partner_read_ready = response_active & (response_drop | send_response);
+
+  always_comb begin
+    flit_valid = send_request | send_response;
+    flit_vc    = send_response ? VC_RESPONSE : VC_REQUEST;
+    flit_word  = {195'd0, request_header};
+    if (send_response) begin
+      if (partner_data) begin
+        flit_word = partner_read_data;
+      end else if (start_partner) begin
+        flit_word = {195'd0, partner_header};
+      end else begin
+        flit_word = {195'd0, response_header};
+      end
+    end else if (request_active) begin
+      flit_word = staging_data_data;
     end
   end
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      sending <= 1'b0;
-      source  <= SOURCE_STAGING;
+      response_active <= 1'b0;
+      response_drop   <= 1'b0;
+      request_active  <= 1'b0;
+      request_turn    <= 1'b0;
+      request_taken   <= 1'b0;
     end else begin
-      if (start_partner) begin
-        sending <= 1'b1;
-        source  <= partner_read_err ? SOURCE_DROP : SOURCE_PARTNER;
-      end else if (start_request && request_staged) begin
-        sending <= 1'b1;
-        source  <= SOURCE_STAGING;
-      end else if (data_flit && data_last) begin
-        sending <= 1'b0;
+      if (partner_started) begin
+        response_active <= 1'b1;
+        response_drop   <= partner_read_err;
+      end else if (partner_read_valid && partner_read_ready && partner_read_last) begin
+        response_active <= 1'b0;
+      end
+      if (start_request && request_staged) begin
+        request_active <= 1'b1;
+      end else if (staging_data_valid && staging_data_ready && staging_data_last) begin
+        request_active <= 1'b0;
+      end
+      if (send_response || send_request) begin
+        request_turn <= send_response;
+      end
+      if (partner_started) begin
+        request_taken <= 1'b0;
+      end else if (start_request && response_active) begin
+        request_taken <= 1'b1;
       end
     end
   end
 
   // credit accounting: a partner read spends the credits it reserved and returns the ones an error leaves unused
   assign spend[0]      = start_request ? request_flits : 6'd0;
-  assign spend[1]      = start_partner ? partner_flits : (start_response ? 6'd1 : 6'd0);
+  assign spend[1]      = partner_started ? partner_flits : (response_pop ? 6'd1 : 6'd0);
   assign reserve_add   = (reserve_valid && reserve_ready) ? {1'b0, reserve_flits} : 6'd0;
-  assign reserve_drop  = start_partner ? {2'd0, partner_read_beats} + 6'd2 : 6'd0;
+  assign reserve_drop  = partner_started ? {2'd0, partner_read_beats} + 6'd2 : 6'd0;
   assign response_next = credit[1] + {5'd0, tx_credit[1]} - spend[1];
   assign reserved_next = reserved + reserve_add - reserve_drop;
+
+  // a reservation must leave room for a response that starts in the same cycle, so it takes 18 free
+  // credits. The free count ignores whether a partner read starts, since that spends only reserved
+  // credits, and counts a waiting response as sent, which keeps the arbitration off this path
+  assign response_free = {1'b0, credit[1]} + {6'd0, tx_credit[1]} - {1'b0, reserved} - {1'b0, reserve_add}
+                         - {6'd0, start_response};
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -449,7 +488,7 @@ module ote_link_port
       credit[0]     <= credit[0] + {5'd0, tx_credit[0]} - spend[0];
       credit[1]     <= response_next;
       reserved      <= reserved_next;
-      reserve_ready <= response_next >= reserved_next + 6'd17;
+      reserve_ready <= response_free >= 7'd18;
     end
   end
 

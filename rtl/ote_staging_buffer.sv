@@ -127,9 +127,6 @@ module ote_staging_buffer (
   logic         progress_active;
   logic [7:0]   progress_first;
   logic [4:0]   progress_count;
-  logic         progress_active_next;
-  logic [7:0]   progress_first_next;
-  logic [4:0]   progress_count_next;
   logic         commit_start;
 
   // macros
@@ -151,10 +148,9 @@ module ote_staging_buffer (
   logic         bypass [PORTS];
   logic         load_open [PORTS];
   logic         load [PORTS];
-  logic         source_started [PORTS];
-  logic [7:0]   track [PORTS];
-  logic         track_started [PORTS];
-  logic         track_current [PORTS];
+  logic         first_started [PORTS];
+  logic         first_current [PORTS];
+  logic         write_done [PORTS];
 
   logic         active [PORTS];
   logic         discard [PORTS];
@@ -163,9 +159,7 @@ module ote_staging_buffer (
   logic [1:0]   bank [PORTS];
   logic [3:0]   beat [PORTS];
   logic [3:0]   beats [PORTS];
-  logic         started_known [PORTS];
   logic         finished [PORTS];
-  logic [4:0]   written [PORTS];
   logic         follow_known [PORTS];
   logic [7:0]   follow [PORTS];
   logic         at_boundary [PORTS];
@@ -403,20 +397,17 @@ module ote_staging_buffer (
   end
 
   // write progress: only the write that holds the progress registers can be partly written
-  assign commit_start         = commit_valid && commit_beat == 4'd0;
-  assign progress_active_next = commit_valid ? !commit_last : progress_active;
-  assign progress_first_next  = commit_valid ? commit_first : progress_first;
-  assign progress_count_next  = commit_valid ? {1'b0, commit_beat} + 5'd1 : progress_count;
+  assign commit_start = commit_valid && commit_beat == 4'd0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       progress_active <= 1'b0;
       progress_first  <= 8'd0;
       progress_count  <= 5'd0;
-    end else begin
-      progress_active <= progress_active_next;
-      progress_first  <= progress_first_next;
-      progress_count  <= progress_count_next;
+    end else if (commit_valid) begin
+      progress_active <= !commit_last;
+      progress_first  <= commit_first;
+      progress_count  <= {1'b0, commit_beat} + 5'd1;
     end
   end
 
@@ -500,17 +491,27 @@ module ote_staging_buffer (
       .out_data  (queue_word[p])
     );
 
-    // a write that has started and no longer holds the progress registers is complete
-    assign track[p]          = load[p] ? source_word[p][7:0] : first[p];
-    assign source_started[p] = write_started[source_word[p][7:0]];
-    assign track_started[p]  = (load[p] ? source_started[p] : started_known[p])
-                               || (commit_start && commit_first == track[p]);
-    assign track_current[p]  = progress_active_next && progress_first_next == track[p];
+    // a write that has started and no longer holds the progress registers is complete; the state is
+    // read from registers in the cycle of the read, so a request can read in the cycle after it loads.
+    // Completion is latched, because the first granule is freed after its fourth beat is read and may
+    // then start another write
+    assign first_started[p] = write_started[first[p]];
+    assign first_current[p] = progress_active && progress_first == first[p];
+    assign finished[p]      = write_done[p] || (first_started[p] && !first_current[p]);
+
+    always_ff @(posedge clock) begin
+      if (reset || load[p]) begin
+        write_done[p] <= 1'b0;
+      end else if (finished[p] || (commit_valid && commit_last && commit_first == first[p])) begin
+        write_done[p] <= 1'b1;
+      end
+    end
 
     // issue
     assign at_boundary[p]     = beat[p][1:0] == 2'd3 && beat[p] != beats[p];
     assign at_last[p]         = beat[p] == beats[p];
-    assign available[p]       = (p == LINK) ? finished[p] : (finished[p] || {1'b0, beat[p]} < written[p]);
+    assign available[p]       = (p == LINK) ? finished[p]
+                                : (finished[p] || (first_current[p] && {1'b0, beat[p]} < progress_count));
     assign credit[p]          = discard[p] || ({1'b0, held_count[p]} + {3'd0, flight_valid[p]}) < ((p == LINK) ? 4'd4 : 4'd2);
     assign want[p]            = active[p] && available[p] && credit[p] && (!at_boundary[p] || follow_known[p]);
     assign reading[p]         = go[p] && !discard[p];
@@ -520,17 +521,11 @@ module ote_staging_buffer (
     always_ff @(posedge clock) begin
       if (reset) begin
         active[p]       <= 1'b0;
-        started_known[p] <= 1'b0;
-        finished[p]      <= 1'b0;
-        written[p]       <= 5'd0;
         follow_known[p] <= 1'b0;
         beat[p]         <= 4'd0;
         flight_valid[p] <= 1'b0;
       end else begin
-        flight_valid[p]  <= reading[p];
-        started_known[p] <= track_started[p];
-        finished[p]      <= track_started[p] && !track_current[p];
-        written[p]       <= track_current[p] ? progress_count_next : 5'd0;
+        flight_valid[p] <= reading[p];
         if (load[p]) begin
           active[p]       <= 1'b1;
           beat[p]         <= 4'd0;

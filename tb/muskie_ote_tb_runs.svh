@@ -378,7 +378,7 @@
     int x;
     int y;
     int done;
-    max_cycles = 40000;
+    max_cycles = 25000;
     bring_up(1, 3);
     configure(1, 1'b1, 0, 0, 0);
     enable();
@@ -984,7 +984,7 @@
   // R7 rst_n alone in mid-traffic, minimum lengths, together with csr_aresetn, in each cycle of a transfer
   task automatic run_core_reset(output int touched[$]);
     int mixed[$];
-    max_cycles = 60000;
+    max_cycles = 45000;
     bring_up(0, 2);
     configure(3, 1'b1, 0, 0, 0);
     enable();
@@ -1200,7 +1200,7 @@
   // mixed traffic from both sides with migrations, the engine as controller 1
   task automatic run_random(output int touched[$]);
     int mixed[$];
-    max_cycles = 40000;
+    max_cycles = 20000;
     bring_up(1, 3);
     configure($urandom_range(2, 4), 1'b1, 0, 0, 0);
     u_dram.read_latency = $urandom_range(4, 12);
