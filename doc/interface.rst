@@ -171,13 +171,17 @@ where the message carries data. No flit of another message of the same
 channel comes between the flits of one message. Idle cycles and flits of the
 other channel may come between them, for example while an RD_DATA waits for
 its next beat from DRAM. The engine sends a message only when it holds the
-credits for all of its flits. When several messages are ready to start, the
-engine sends first the RD_DATA of a partner's read, whose credits it reserved
-before the DRAM read, then any other response message, then a request
-message. A message with data starts once its first data beat is available.
-When a later beat is not yet available, the engine leaves an idle cycle on
-the link rather than send a wrong flit. The header flit holds these fields,
-and bits [255:61] are zero:
+credits for all of its flits. When messages of both channels are ready to
+start, the response message goes first, except that one request message
+may start during each RD_DATA. On the response channel the RD_DATA of a partner's
+read, whose credits were reserved before the DRAM read, and the other
+response messages take turns, one message each, so that a stream of partner
+reads never holds back a GNT or an ACK. A message with data starts once its first data beat is available,
+which for a WR_FWD is the first beat of the host write in the staging buffer
+and for an RD_DATA the first R beat. When a later beat is not yet available,
+the engine leaves an idle cycle on the link rather than send a wrong flit, so
+a host that sends a write's beats with gaps leaves gaps in its WR_FWD. The
+header flit holds these fields, and bits [255:61] are zero:
 
 ========  =======  ===========================================================
 Bits      Field    Meaning
@@ -383,9 +387,9 @@ Reset and initialization
 
 rst_n resets the whole block, the registers included. csr_aresetn resets
 only the AXI4-Lite interface. It drops a transfer in progress and keeps every
-register's value. Both are asynchronous at the pins and are synchronized by
-two-stage synchronizers, so each takes effect inside the block two clock
-edges after it is asserted and ends two edges after it is released.
+register's value. Both are asynchronous at the pins and are synchronized on
+core_clk by two-stage synchronizers, so each takes effect inside the block two
+core_clk edges after it is asserted and ends two edges after it is released.
 
 ===========  ==================  ========================================
 Reset        Minimum low time    Clock that must run during it
@@ -397,8 +401,11 @@ csr_aresetn  8 core_clk cycles   core_clk (cfg_clk is derived from it)
 No port accepts a transfer while the logic behind it is in reset. During
 rst_n and until CTRL.ENABLE is set, host_cmd_ready and host_wdata_ready are
 low, link_rx_credit is zero, link_tx_valid is low and every DRAM valid is
-low. During rst_n or csr_aresetn, csr_awready, csr_wready and csr_arready are
-low, and csr_bvalid and csr_rvalid are low. A CSR write whose address and
+low. Counting the first core_clk edge at which rst_n or csr_aresetn is low as
+edge 1, csr_awready, csr_wready, csr_arready, csr_bvalid and csr_rvalid are
+low at every edge from edge 5 until the reset ends, and at the first two
+edges after it ends. When the synchronizer's first stage resolves late at
+the assertion, edge 5 becomes edge 6. A CSR write whose address and
 data have both been accepted before csr_aresetn is asserted takes effect, but
 its response is dropped. A CSR write with only one of the two accepted is
 dropped. The same holds for a write whose address and data are both held
@@ -451,8 +458,9 @@ reserved op, is not acted on and completes with an error (a write still takes
 its data beats). A write's data beats are sent on the write data channel in
 the order of the write commands. The engine counts each write's beats from its
 command. host_wdata_last marks the last beat for the fabric's own framing and
-is not read by the engine. Beats may arrive with the command or later. A
-WR_FWD leaves only once all of its data beats have arrived. The engine takes
+is not read by the engine. Beats may arrive with the command or later. The
+header of a WR_FWD can leave once the write's first data beat has arrived,
+and its data flits follow as the later beats arrive. The engine takes
 at most 8 writes ahead of their first data beat, and further commands then
 wait at host_cmd_ready. The fabric must therefore send a write's data
 without waiting for a later command to be accepted.

@@ -456,10 +456,20 @@ Each bank makes one access a cycle. When several streams want one bank, the
 access goes first to a host beat held over from the previous cycle, then to
 the link read, then to a new host beat and last to the DRAM read. A new host
 beat that meets the link read in its bank is written one cycle later from a
-one-beat holding register, so the host write stream never waits. The link
-port starts a request only when the whole write is in the buffer, and then
-reads a beat every cycle, so that a WR_FWD goes out without idle cycles. The
-DRAM port streams the beats of a write as they are written.
+one-beat holding register, so the host write stream never waits.
+
+Both read ports stream the beats of a write as they are written. A port reads
+beat b once the write's progress registers show it committed, or once the
+whole write is in the buffer, and it reads in the cycle after it loads a
+request. A WR_FWD can therefore start on the write's first beat, and the link
+port sends the later flits as the reads deliver them.
+
+A port issues a read only while fewer than two of its beats are read and not
+yet taken, counting the one in flight. The macro returns a beat one cycle
+after its read and the consumer's ready is known only in that cycle, so two
+output registers for each port keep one beat per cycle. Each port also queues
+two requests, so that the next write loads in the cycle after the last beat
+of the current one is read.
 
 Transfer buffer
 ~~~~~~~~~~~~~~~
@@ -533,14 +543,52 @@ and otherwise a header. Whether data flits follow a header is decided from
 its kind alone (WR_FWD, and RD_DATA with err clear), on either channel. The
 data flits are written to the transfer buffer as they arrive, those of an
 RD_DATA to the slot named by tag[4:0] and those of a WR_FWD to a slot taken
-from the WR_FWD pool. An RD_DATA whose tag is 24 or more, or a WR_FWD that
-finds no free slot in the pool, has its data dropped and is delivered with
-slot_valid low. A header is delivered to the transfer engine only after the
+from the WR_FWD pool. The data of an RD_DATA whose tag is 24 or more is
+dropped. A WR_FWD that finds no free slot in the pool has its data dropped
+and is delivered with slot_valid low. A header is delivered to the transfer engine only after the
 last data flit of its message has been written, so a read-out of its slot
 can be requested at once.
 
 The transmit order, the start of a message and the return of the receive
-credits are given in the Interface specification (Link port).
+credits are given in the Interface specification (Link port). A WR_FWD's
+beats are requested from the staging buffer when the transfer engine takes
+its decision, so they wait at the link port's staging input before the
+header arrives. The header then starts as soon as the first beat is there
+and the request channel holds credits for every flit of the message.
+
+A data flit returns its credit when it is written to the transfer buffer,
+and a header returns its credit when it leaves its receive queue. The
+queues are sized from that rule and from the rate at which the transfer
+engine takes headers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Queue
+     - Entries
+     - Reason
+   * - Request headers (u_rx_requests)
+     - 32
+     - Every flit of the request channel's 32 credits can be a header (REQ,
+       INV, RD_REQ), and the engine can hold the request lane back while a
+       fence or a park is decided.
+   * - Response headers (u_rx_responses)
+     - 2
+     - The engine takes a response header in every cycle, and at most one
+       arrives in a cycle. Two entries keep the queue's ready a register at
+       full rate.
+   * - Transmit requests and responses (u_tx_requests, u_tx_responses)
+     - 2 each
+     - tx_request_ready and tx_response_ready are registers, so one entry
+       takes the message that arrives while the queue reports full. Each
+       queue is passed by while it is empty.
+
+A request header keeps the fields that the request kinds carry: kind,
+extent, epoch or tag, offset, beats and the WR_FWD slot. The slot is one of
+24 to 31 and is stored as its low three bits. A response header keeps kind,
+extent, epoch, tag or credits, beats and err. The slot of an RD_DATA is its
+tag, so the response queue does not store it.
 
 Latency
 -------
@@ -674,8 +722,10 @@ resets only the AXI4-Lite interface. It drops a transfer in progress and keeps
 every register's value, while host traffic, transfers, counters and csr_irq
 carry on. Both resets are asynchronous at the pins and are synchronized by
 two-stage synchronizers (ote_sync) into synchronous resets, because no ASAP7
-scan flop has an asynchronous reset. rst_n is synchronized on core_clk and
-csr_aresetn on cfg_clk, the clock of the AXI4-Lite front.
+scan flop has an asynchronous reset. Both synchronizers run on core_clk. The
+reset of the AXI4-Lite front is the OR of the two synchronized resets, and the
+cfg_clk registers of the front take it as a synchronous input, because
+cfg_clk is core_clk gated.
 
 No port accepts a transfer while the logic behind it is in reset. The ready
 and valid outputs of each port are registers that the port's own synchronized
@@ -683,29 +733,44 @@ reset clears, so a port closes at the same edge at which its logic enters
 reset. The Interface specification (Reset and initialization) lists the port
 states.
 
+The edges below are core_clk rising edges, and edge 1 is the first edge at
+which the reset pin is low. The synchronizer output is asserted after edge 2,
+or after edge 3 when the first stage resolves late at edge 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Registers
+     - Cleared at edge
+     - With a late first stage
+   * - core_clk logic (rst_n)
+     - 3
+     - 4
+   * - AXI4-Lite front (rst_n or csr_aresetn)
+     - 3 or 4, the first cfg_clk edge after edge 2
+     - 4 or 5
+
+csr_awready, csr_wready, csr_arready, csr_bvalid and csr_rvalid are therefore
+low after edge 4 at the latest, and a master sees them low at every edge from
+edge 5 (edge 6 with a late first stage) for as long as the reset lasts. A
+handshake that the master sees at edge 3 or 4 may be dropped. The release takes the same steps.
+Edge 1 is then the first edge at which the pin is high, and the front leaves
+reset at the first cfg_clk edge after edge 2, so the ready outputs are still
+low at edges 1 and 2 of the release.
+
 The minimum low times are 16 core_clk cycles for rst_n and 8 core_clk cycles
 for csr_aresetn, with core_clk running. A reset must hold its synchronizer's
-output asserted for at least one edge at every register that it clears.
-Eight core_clk cycles are four cfg_clk periods, so the synchronized csr_aresetn
-is sampled asserted at three cfg_clk edges at least. Sixteen core_clk cycles of
-rst_n hold the core logic in reset for at least 15 core_clk edges and the
-AXI4-Lite front for at least 7 cfg_clk edges. Both lengths carry a margin over
-the single edge that a register needs, for the registered fan-out of the reset
-across the block. The testbench must apply each reset at exactly its
-minimum length, alone and together.
-
-The synchronizers fix how soon each reset acts. From the assertion at the
-pin, the count allows one cycle to the first sampling edge, one edge lost to
-a first stage that resolves late, one edge through the second stage and the
-clearing edge. rst_n therefore clears the core_clk registers within
-4 core_clk cycles. The reset of the AXI4-Lite front is the OR of the
-synchronized rst_n and the synchronized csr_aresetn, so rst_n clears that
-front at the next cfg_clk edge, within 5 core_clk cycles. csr_aresetn is
-synchronized on cfg_clk, so each of the same four steps takes a cfg_clk
-period of two core_clk cycles, and it clears the AXI4-Lite handshake within
-8 core_clk cycles. The handshake is cleared at the first cfg_clk edge at which
-the synchronized reset is high, so a low time of exactly 8 core_clk cycles
-still clears it.
+output asserted for at least one edge at every register that it clears. The
+synchronizer output is asserted for the pin's low time, less one cycle when
+the first stage resolves late at the assertion and on time at the release.
+Eight core_clk cycles of csr_aresetn therefore assert the front's reset for at
+least 7 consecutive core_clk edges, of which at least 3 are cfg_clk edges.
+Sixteen core_clk cycles of rst_n hold the core logic in reset for at least 15
+core_clk edges and the AXI4-Lite front for at least 7 cfg_clk edges. Both
+lengths carry a margin over the single edge that a register needs, for the
+registered fan-out of the reset across the block. The testbench must apply
+each reset at exactly its minimum length, alone and together.
 
 A reset of one controller alone leaves its partner running. The partner's
 WR_FWD and RD_REQ messages towards the reset controller complete by

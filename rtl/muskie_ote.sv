@@ -368,13 +368,10 @@ module muskie_ote #(
   logic                         unused_write_last;
   logic [7:0]                   unused_tx_request_granule;
   logic [1:0]                   unused_tx_request_bank;
-  logic [4:0]                   unused_rx_response_slot;
-  logic                         unused_rx_response_slot_valid;
   logic                         unused_pins;
 
   assign unused_pins = ^{scan_in, csr_awaddr[1:0], csr_araddr[1:0], csr_awprot, csr_arprot, csr_wstrb,
-                         unused_write_last, unused_rx_response_slot, unused_rx_response_slot_valid,
-                         unused_tx_request_granule, unused_tx_request_bank};
+                         unused_write_last, unused_tx_request_granule, unused_tx_request_bank};
   assign scan_out    = '0;
 
   // a read is busy while it waits in the dispatcher or in the dram master
@@ -972,9 +969,7 @@ module muskie_ote #(
     .rx_request_slot_valid   (rx_request_slot_valid),
     .rx_response_valid       (rx_response_valid),
     .rx_response_ready       (rx_response_ready),
-    .rx_response_header      (rx_response_header),
-    .rx_response_slot        (unused_rx_response_slot),
-    .rx_response_slot_valid  (unused_rx_response_slot_valid)
+    .rx_response_header      (rx_response_header)
   );
 
 endmodule

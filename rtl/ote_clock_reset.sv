@@ -45,8 +45,10 @@ module ote_clock_reset (
   );
 
   // interface reset
+  // csr_aresetn is synchronized on core_clk, not cfg_clk, so that the interface closes within four
+  // core_clk edges whatever the cfg_clk phase. cfg_clk is core_clk gated, so the path is synchronous.
   ote_sync u_csr_reset_sync (
-    .clock    (cfg_clk),
+    .clock    (core_clk),
     .async_in (csr_aresetn),
     .sync_out (csr_aresetn_synced)
   );

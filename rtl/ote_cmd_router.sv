@@ -69,6 +69,7 @@ module ote_cmd_router
   logic [BANKS-1:0]     queue_ready;
   logic [BANKS-1:0]     queue_push;
   bank_op_t             queue_data [BANKS];
+  bank_op_t             queue_out [BANKS];
 
   logic                 sweep_active;
   logic                 sweep_pending;
@@ -109,8 +110,16 @@ module ote_cmd_router
       .in_data   (queue_data[b]),
       .out_valid (bank_op_valid[b]),
       .out_ready (bank_op_ready[b]),
-      .out_data  (bank_op[b])
+      .out_data  (queue_out[b])
     );
+  end
+
+  // extent bits [2:0] of every operation in queue b equal b, so they are not stored
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_op[b]             = queue_out[b];
+      bank_op[b].extent[2:0] = 3'(b);
+    end
   end
 
   // settings, registered on their way to the banks

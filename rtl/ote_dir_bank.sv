@@ -89,6 +89,12 @@ module ote_dir_bank
   logic [127:0]   next_word;
   logic [3:0]     next_uncorrectable;
 
+  bank_op_t       decision_op;
+  outcome_t       decision_outcome;
+  logic           decision_pull_candidate;
+  logic           decision_uncorrectable;
+  logic [31:0]    decision_raw;
+
   // read and decide on even cycles, write on odd cycles
   assign decide    = held_valid & ~phase & ~decision_valid;
   assign raw_write = (held.kind == OP_DIR_RAW) | (held.kind == OP_DIR_INJECT);
@@ -405,16 +411,26 @@ module ote_dir_bank
 
   always_ff @(posedge clock) begin
     if (decide) begin
-      decision.op             <= held;
-      decision.outcome        <= outcome;
-      decision.entry          <= keep_raw ? current : next_entry;
-      decision.pull_candidate <= pull_candidate;
-      decision.uncorrectable  <= own_uncorrectable;
-      decision.raw            <= own_raw;
+      decision_op             <= held;
+      decision_outcome        <= outcome;
+      decision_pull_candidate <= pull_candidate;
+      decision_uncorrectable  <= own_uncorrectable;
+      decision_raw            <= own_raw;
       ecc_corrected           <= report & entry_corrected;
       ecc_uncorrectable       <= report & entry_uncorrectable;
-      ecc_word                <= held.extent[12:5];
     end
   end
+
+  // the decided entry is taken from the write register, because an operation that keeps the raw
+  // word leaves next_entry at the entry as it was read
+  assign ecc_word = write_address;
+  assign decision = '{
+    op:             decision_op,
+    outcome:        decision_outcome,
+    entry:          write_own_data,
+    pull_candidate: decision_pull_candidate,
+    uncorrectable:  decision_uncorrectable,
+    raw:            decision_raw
+  };
 
 endmodule

@@ -109,6 +109,11 @@ module ote_dram_master
   input  logic         dram_rlast
 );
 
+  localparam int WRITE_ENTRIES = 32;
+  localparam int WRITE_INDEX   = 5;
+  localparam int READ_ENTRIES  = 32;
+  localparam int READ_INDEX    = 5;
+
   // write intake
   logic         write_fire;
   logic         write_table_fire;
@@ -122,26 +127,32 @@ module ote_dram_master
   logic [14:0]  job_word;
 
   // write table
-  logic [63:0]  write_free;
-  logic         write_offer_valid;
-  logic [5:0]   write_offer;
-  logic [63:0]  write_offer_mask;
-  logic         write_found;
-  logic [5:0]   write_found_index;
-  write_kind_t  write_kind [64];
-  logic [6:0]   write_extent_high [64];
-  logic [7:0]   write_tag [64];
-  logic [5:0]   write_next [64];
-  write_kind_t  table_kind;
-  logic [6:0]   table_extent;
-  logic [7:0]   table_tag;
-  logic [5:0]   list_head [64];
-  logic [5:0]   list_tail [64];
-  logic [63:0]  list_valid;
-  logic         append_valid;
-  logic         discard_release;
-  logic [5:0]   append_id;
-  logic [5:0]   append_index;
+  logic [WRITE_ENTRIES-1:0] write_free;
+  logic                     write_offer_valid;
+  logic [WRITE_INDEX-1:0]   write_offer;
+  logic [WRITE_ENTRIES-1:0] write_offer_mask;
+  logic                     write_found;
+  logic [WRITE_INDEX-1:0]   write_found_index;
+  write_kind_t              write_kind [WRITE_ENTRIES];
+  logic [5:0]               write_id [WRITE_ENTRIES];
+  logic [6:0]               write_extent_high [WRITE_ENTRIES];
+  logic [7:0]               write_tag [WRITE_ENTRIES];
+  logic [WRITE_INDEX-1:0]   write_next [WRITE_ENTRIES];
+  logic [WRITE_ENTRIES-1:0] write_head;
+  logic [WRITE_ENTRIES-1:0] write_tail;
+  logic [WRITE_ENTRIES-1:0] head_next;
+  logic [WRITE_ENTRIES-1:0] tail_next;
+  logic [WRITE_ENTRIES-1:0] link_match;
+  logic [WRITE_ENTRIES-1:0] head_match;
+  logic [WRITE_INDEX-1:0]   head_index;
+  logic                     linked;
+  write_kind_t              table_kind;
+  logic [6:0]               table_extent;
+  logic [7:0]               table_tag;
+  logic                     append_valid;
+  logic                     discard_release;
+  logic [5:0]               append_id;
+  logic [WRITE_INDEX-1:0]   append_index;
 
   // write data
   logic [3:0]   aw_ahead;
@@ -162,10 +173,10 @@ module ote_dram_master
   logic [7:0]   b_word;
   logic [5:0]   b_id;
   logic         b_same;
-  logic [5:0]   b_index;
+  logic [WRITE_INDEX-1:0] b_index;
   logic         retire_valid;
   logic [5:0]   retire_id;
-  logic [5:0]   retire_index;
+  logic [WRITE_INDEX-1:0] retire_index;
   logic         retire_err;
   logic         retire_fire;
   logic         retire_last;
@@ -188,28 +199,28 @@ module ote_dram_master
   logic [43:0]  ar_out_word;
 
   // read table
-  logic [63:0]  read_free;
-  logic         read_offer_valid;
-  logic [5:0]   read_offer;
-  logic [63:0]  read_offer_mask;
-  logic         read_found;
-  logic [5:0]   read_found_index;
-  logic [63:0]  read_partner;
-  logic [7:0]   read_tag [64];
-  logic [3:0]   read_beats [64];
-  logic [12:0]  read_extent [64];
-  logic [63:0]  read_match;
+  logic [READ_ENTRIES-1:0]  read_free;
+  logic                     read_offer_valid;
+  logic [READ_INDEX-1:0]    read_offer;
+  logic [READ_ENTRIES-1:0]  read_offer_mask;
+  logic                     read_found;
+  logic [READ_INDEX-1:0]    read_found_index;
+  logic [READ_ENTRIES-1:0]  read_partner;
+  logic [7:0]               read_tag [READ_ENTRIES];
+  logic [3:0]               read_beats [READ_ENTRIES];
+  logic [12:0]              read_extent [READ_ENTRIES];
+  logic [READ_ENTRIES-1:0]  read_match;
 
   // read data
   logic         r_valid;
   logic         r_ready;
   logic [264:0] r_word;
-  logic [5:0]   r_id;
+  logic [READ_INDEX-1:0] r_id;
   logic         r_partner;
   logic         r_err;
   logic         r_done;
 
-  // lowest set bit, as two levels of eight so that the search stays shallow
+  // lowest set bit, as two levels so that the search stays shallow
   function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);
     casez (bits)
       8'b???????1: return 3'd0;
@@ -223,14 +234,15 @@ module ote_dram_master
     endcase
   endfunction
 
-  function automatic logic [6:0] lowest_of_64(input logic [63:0] bits);
+  function automatic logic [5:0] lowest_of_32(input logic [31:0] bits);
     logic [7:0] group_any;
     logic [2:0] group;
-    for (int g = 0; g < 8; g++) begin
+    group_any = '0;
+    for (int g = 0; g < 4; g++) begin
       group_any[g] = bits[g*8 +: 8] != 8'd0;
     end
     group = lowest_of_eight(group_any);
-    return {group_any != 8'd0, group, lowest_of_eight(bits[group*8 +: 8])};
+    return {group_any != 8'd0, group[1:0], lowest_of_eight(bits[group[1:0]*8 +: 8])};
   endfunction
 
   // write intake: every resource must be free so that ready never depends on the request itself
@@ -283,19 +295,19 @@ module ote_dram_master
 
   // write table allocation: the next offer is found apart from the current one. A discard takes the
   // offered entry too and gives it back a cycle later, so that the offer never waits for the kind
-  assign {write_found, write_found_index} = lowest_of_64(write_free & ~write_offer_mask);
+  assign {write_found, write_found_index} = lowest_of_32(write_free & ~write_offer_mask);
 
   always_ff @(posedge clock) begin
     if (reset) begin
       write_free        <= '1;
       write_offer_valid <= 1'b0;
-      write_offer       <= 6'd0;
+      write_offer       <= '0;
       write_offer_mask  <= '0;
     end else begin
       if (!write_offer_valid || write_fire) begin
         write_offer_valid <= write_found;
         write_offer       <= write_found_index;
-        write_offer_mask  <= write_found ? 64'd1 << write_found_index : 64'd0;
+        write_offer_mask  <= write_found ? WRITE_ENTRIES'(1) << write_found_index : '0;
       end
       if (write_fire) begin
         write_free[write_offer] <= 1'b0;
@@ -317,46 +329,63 @@ module ote_dram_master
     table_tag    <= write_request_tag;
   end
 
-  always_ff @(posedge clock) begin
-    if (append_valid) begin
-      write_kind[append_index]        <= table_kind;
-      write_extent_high[append_index] <= table_extent;
-      write_tag[append_index]         <= table_tag;
+  // per-id order: every entry holds its id and the index of the next write of that id, and flags
+  // the oldest and youngest writes of each id. A tail that retires in the cycle of an append is
+  // not linked to, and the new write becomes the oldest of its id instead
+  assign retire_last = write_tail[retire_index];
+
+  always_comb begin
+    for (int j = 0; j < WRITE_ENTRIES; j++) begin
+      link_match[j] = write_tail[j] && write_id[j] == append_id
+                    && !(retire_fire && retire_index == WRITE_INDEX'(j));
     end
   end
 
-  // per-id lists in issue order, appended one cycle after the address is queued
-  assign retire_last = retire_index == list_tail[retire_id];
+  assign linked = link_match != '0;
+
+  always_comb begin
+    head_next = write_head;
+    tail_next = write_tail;
+    if (retire_fire) begin
+      head_next[retire_index] = 1'b0;
+      tail_next[retire_index] = 1'b0;
+      if (!retire_last) begin
+        head_next[write_next[retire_index]] = 1'b1;
+      end
+    end
+    if (append_valid) begin
+      tail_next               = tail_next & ~link_match;
+      tail_next[append_index] = 1'b1;
+      head_next[append_index] = !linked;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
       append_valid    <= 1'b0;
       discard_release <= 1'b0;
-      list_valid      <= '0;
+      write_head      <= '0;
+      write_tail      <= '0;
     end else begin
       append_valid    <= write_table_fire;
       discard_release <= write_fire && write_request_kind == WRITE_DISCARD;
-      if (retire_fire && retire_last) begin
-        list_valid[retire_id] <= 1'b0;
-      end
-      if (append_valid) begin
-        list_valid[append_id] <= 1'b1;
-      end
+      write_head      <= head_next;
+      write_tail      <= tail_next;
     end
   end
 
   always_ff @(posedge clock) begin
     append_id    <= write_extent[5:0];
     append_index <= write_offer;
-    if (retire_fire) begin
-      list_head[retire_id] <= write_next[retire_index];
-    end
     if (append_valid) begin
-      list_tail[append_id] <= append_index;
-      if (list_valid[append_id] && !(retire_fire && retire_last && retire_id == append_id)) begin
-        write_next[list_tail[append_id]] <= append_index;
-      end else begin
-        list_head[append_id] <= append_index;
+      write_kind[append_index]        <= table_kind;
+      write_id[append_index]          <= append_id;
+      write_extent_high[append_index] <= table_extent;
+      write_tag[append_index]         <= table_tag;
+      for (int j = 0; j < WRITE_ENTRIES; j++) begin
+        if (link_match[j]) begin
+          write_next[j] <= append_index;
+        end
       end
     end
   end
@@ -436,7 +465,16 @@ module ote_dram_master
 
   assign b_id        = b_word[7:2];
   assign b_same      = retire_valid && retire_id == b_id;
-  assign b_index     = b_same ? write_next[retire_index] : list_head[b_id];
+
+  always_comb begin
+    head_index = '0;
+    for (int j = 0; j < WRITE_ENTRIES; j++) begin
+      head_match[j] = write_head[j] && write_id[j] == b_id;
+      head_index    = head_index | (head_match[j] ? WRITE_INDEX'(j) : '0);
+    end
+  end
+
+  assign b_index     = b_same ? write_next[retire_index] : head_index;
   assign retire_fire = retire_valid && completion_in_ready;
   assign b_pop       = !retire_valid || retire_fire;
 
@@ -456,7 +494,7 @@ module ote_dram_master
     end
   end
 
-  ote_fifo #(.WIDTH(24), .DEPTH(4)) u_completions (
+  ote_fifo #(.WIDTH(24), .DEPTH(2)) u_completions (
     .clock     (clock),
     .reset     (reset),
     .in_valid  (retire_valid),
@@ -506,7 +544,7 @@ module ote_dram_master
     end
   end
 
-  assign ar_in_word = {read_offer, 1'b0, read_head[39:12], 5'd0, read_head[11:8]};
+  assign ar_in_word = {6'(read_offer), 1'b0, read_head[39:12], 5'd0, read_head[11:8]};
 
   ote_skid_buffer #(.WIDTH(44)) u_ar (
     .clock     (clock),
@@ -531,19 +569,19 @@ module ote_dram_master
   assign dram_arqos   = 4'd0;
 
   // read table allocation
-  assign {read_found, read_found_index} = lowest_of_64(read_free & ~read_offer_mask);
+  assign {read_found, read_found_index} = lowest_of_32(read_free & ~read_offer_mask);
 
   always_ff @(posedge clock) begin
     if (reset) begin
       read_free        <= '1;
       read_offer_valid <= 1'b0;
-      read_offer       <= 6'd0;
+      read_offer       <= '0;
       read_offer_mask  <= '0;
     end else begin
       if (!read_offer_valid || read_issue) begin
         read_offer_valid <= read_found;
         read_offer       <= read_found_index;
-        read_offer_mask  <= read_found ? 64'd1 << read_found_index : 64'd0;
+        read_offer_mask  <= read_found ? READ_ENTRIES'(1) << read_found_index : '0;
       end
       if (read_issue) begin
         read_free[read_offer] <= 1'b0;
@@ -565,7 +603,7 @@ module ote_dram_master
 
   // read-busy query
   always_comb begin
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < READ_ENTRIES; i++) begin
       read_match[i] = !read_free[i] && read_extent[i] == read_busy_extent;
     end
   end
@@ -574,7 +612,7 @@ module ote_dram_master
     if (reset) begin
       read_busy <= 1'b0;
     end else begin
-      read_busy <= read_match != 64'd0
+      read_busy <= read_match != '0
                    || (read_entry_valid[0] && read_entry[0][39:27] == read_busy_extent)
                    || (read_entry_valid[1] && read_entry[1][39:27] == read_busy_extent)
                    || (read_request_valid && read_request_addr[27:15] == read_busy_extent);
@@ -594,7 +632,7 @@ module ote_dram_master
     .out_data  (r_word)
   );
 
-  assign r_id      = r_word[264:259];
+  assign r_id      = r_word[259 +: READ_INDEX];
   assign r_err     = r_word[258:257] != 2'd0;
   assign r_partner = read_partner[r_id];
   assign r_ready   = r_partner ? partner_read_ready : host_read_ready;

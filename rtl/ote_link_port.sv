@@ -62,13 +62,12 @@ module ote_link_port
   output logic         rx_request_slot_valid,
   output logic         rx_response_valid,
   input  logic         rx_response_ready,
-  output link_header_t rx_response_header,
-  output logic [4:0]   rx_response_slot,
-  output logic         rx_response_slot_valid
+  output link_header_t rx_response_header
 );
 
-  localparam int REQUEST_WIDTH  = 51;
-  localparam int RESPONSE_WIDTH = 36;
+  localparam int REQUEST_WIDTH  = 48;
+  localparam int RESPONSE_WIDTH = 30;
+  localparam int RESPONSE_DEPTH = 2;
 
   // receive pins
   logic         rx_valid;
@@ -137,6 +136,8 @@ module ote_link_port
   logic         request_active;
   logic         request_turn;
   logic         request_taken;
+  logic         response_turn;
+  logic         response_ready_to_start;
   logic         partner_data;
   logic         start_partner;
   logic         start_response;
@@ -242,8 +243,10 @@ module ote_link_port
     endcase
   end
 
-  // the queues hold as many headers as the channel has credits, so a full queue means a partner
-  // that sent without a credit, and its header is dropped
+  // the request queue holds as many headers as the channel has credits, so a full queue means a
+  // partner that sent without a credit, and its header is dropped. The transfer engine takes a
+  // response header every cycle, so two entries cover the response channel. A WR_FWD slot is one of
+  // 24 to 31 and is kept as its low three bits
   assign queue_push[0] = complete && rx_vc == VC_REQUEST && queue_open[0];
   assign queue_push[1] = complete && rx_vc == VC_RESPONSE && queue_open[1];
 
@@ -252,20 +255,20 @@ module ote_link_port
     .reset     (reset),
     .in_valid  (queue_push[0]),
     .in_ready  (queue_open[0]),
-    .in_data   ({complete_slot_valid, complete_slot, complete_header.err, complete_header.beats,
-                 complete_header.offset, complete_field, complete_header.extent, complete_header.kind}),
+    .in_data   ({complete_slot_valid, complete_slot[2:0], complete_header.beats, complete_header.offset,
+                 complete_field, complete_header.extent, complete_header.kind}),
     .out_valid (request_queue_valid),
     .out_ready (rx_request_ready),
     .out_data  (request_queue_word)
   );
 
-  ote_fifo #(.WIDTH(RESPONSE_WIDTH), .DEPTH(LINK_CREDITS)) u_rx_responses (
+  ote_fifo #(.WIDTH(RESPONSE_WIDTH), .DEPTH(RESPONSE_DEPTH)) u_rx_responses (
     .clock     (clock),
     .reset     (reset),
     .in_valid  (queue_push[1]),
     .in_ready  (queue_open[1]),
-    .in_data   ({complete_slot_valid, complete_slot, complete_header.err, complete_header.beats,
-                 complete_field, complete_header.extent, complete_header.kind}),
+    .in_data   ({complete_header.err, complete_header.beats, complete_field, complete_header.extent,
+                 complete_header.kind}),
     .out_valid (response_queue_valid),
     .out_ready (rx_response_ready),
     .out_data  (response_queue_word)
@@ -275,11 +278,9 @@ module ote_link_port
   assign queue_pop[1] = response_queue_valid && rx_response_ready;
 
   assign rx_request_valid      = request_queue_valid;
-  assign rx_request_slot_valid = request_queue_word[50];
-  assign rx_request_slot       = request_queue_word[49:45];
-  assign rx_response_valid      = response_queue_valid;
-  assign rx_response_slot_valid = response_queue_word[35];
-  assign rx_response_slot       = response_queue_word[34:30];
+  assign rx_request_slot_valid = request_queue_word[47];
+  assign rx_request_slot       = {2'b11, request_queue_word[46:44]};
+  assign rx_response_valid     = response_queue_valid;
 
   always_comb begin
     rx_request_header        = '0;
@@ -287,7 +288,6 @@ module ote_link_port
     rx_request_header.extent = request_queue_word[16:4];
     rx_request_header.offset = request_queue_word[39:25];
     rx_request_header.beats  = request_queue_word[43:40];
-    rx_request_header.err    = request_queue_word[44];
     case (rx_request_header.kind)
       MSG_REQ, MSG_GNT, MSG_INV, MSG_ACK: rx_request_header.epoch   = request_queue_word[24:17];
       MSG_CTX_CREDIT:                     rx_request_header.credits = request_queue_word[24:17];
@@ -372,10 +372,10 @@ module ote_link_port
   );
 
   // scheduler: each channel sends one message at a time, and a message starts only with credits for
-  // all of its flits. Of messages ready to start together, the response channel's goes first and a
-  // partner's RD_DATA ahead of the other responses. One request message may start during each RD_DATA,
-  // so that a run of RD_DATA cannot hold back the requests, and the channels take turns flit by flit
-  // while a WR_FWD is under way
+  // all of its flits. Of messages ready to start together, the response channel's goes first. On it a
+  // partner's RD_DATA and the other responses take turns, so that a run of partner reads cannot hold
+  // back a GNT or ACK. One request message may start during each RD_DATA, so that a run of RD_DATA
+  // cannot hold back the requests, and the channels take turns flit by flit while a WR_FWD is under way
   always_comb begin
     partner_header        = '0;
     partner_header.kind   = MSG_RD_DATA;
@@ -389,9 +389,10 @@ module ote_link_port
   assign request_flits = request_staged ? {2'd0, request_header.beats} + 6'd2 : 6'd1;
 
   assign partner_data   = response_active & ~response_drop & partner_read_valid;
-  assign start_partner  = enable & ~response_active & partner_read_valid;
-  assign start_response = enable & ~response_active & ~partner_read_valid & response_valid
-                          & (credit[1] > reserved);
+  assign response_ready_to_start = enable & ~response_active & response_valid & (credit[1] > reserved);
+  assign start_partner           = enable & ~response_active & partner_read_valid
+                                   & ~(response_turn & response_ready_to_start);
+  assign start_response          = response_ready_to_start & (~partner_read_valid | response_turn);
   assign response_flit  = partner_data | start_partner | start_response;
 
   assign request_ready_to_start = enable & ~request_active & head_valid & (credit[0] >= request_flits)
@@ -441,6 +442,7 @@ module ote_link_port
       request_active  <= 1'b0;
       request_turn    <= 1'b0;
       request_taken   <= 1'b0;
+      response_turn   <= 1'b0;
     end else begin
       if (partner_started) begin
         response_active <= 1'b1;
@@ -460,6 +462,11 @@ module ote_link_port
         request_taken <= 1'b0;
       end else if (start_request && response_active) begin
         request_taken <= 1'b1;
+      end
+      if (partner_started) begin
+        response_turn <= 1'b1;
+      end else if (response_pop) begin
+        response_turn <= 1'b0;
       end
     end
   end

@@ -178,10 +178,10 @@ module ote_staging_buffer (
   logic [1:0]   flight_bank [PORTS];
   logic         flight_last [PORTS];
   logic [256:0] flight_word [PORTS];
-  logic [2:0]   held_count [PORTS];
-  logic [1:0]   held_write [PORTS];
-  logic [1:0]   held_read [PORTS];
-  logic [256:0] held [PORTS][4];
+  logic [1:0]   held_count [PORTS];
+  logic         held_write [PORTS];
+  logic         held_read [PORTS];
+  logic [256:0] held [PORTS][2];
   logic         out_valid [PORTS];
   logic         out_ready [PORTS];
   logic [256:0] out_word [PORTS];
@@ -510,9 +510,8 @@ module ote_staging_buffer (
     // issue
     assign at_boundary[p]     = beat[p][1:0] == 2'd3 && beat[p] != beats[p];
     assign at_last[p]         = beat[p] == beats[p];
-    assign available[p]       = (p == LINK) ? finished[p]
-                                : (finished[p] || (first_current[p] && {1'b0, beat[p]} < progress_count));
-    assign credit[p]          = discard[p] || ({1'b0, held_count[p]} + {3'd0, flight_valid[p]}) < ((p == LINK) ? 4'd4 : 4'd2);
+    assign available[p]       = finished[p] || (first_current[p] && {1'b0, beat[p]} < progress_count);
+    assign credit[p]          = discard[p] || ({1'b0, held_count[p]} + {2'd0, flight_valid[p]}) < 3'd2;
     assign want[p]            = active[p] && available[p] && credit[p] && (!at_boundary[p] || follow_known[p]);
     assign reading[p]         = go[p] && !discard[p];
     assign finishing[p]       = go[p] && at_last[p];
@@ -572,23 +571,23 @@ module ote_staging_buffer (
 
     // output: the macro word goes straight out when nothing is held, else it queues behind the held words
     assign flight_word[p] = {flight_last[p], bank_data[flight_bank[p]]};
-    assign out_valid[p]   = held_count[p] != 3'd0 || flight_valid[p];
-    assign out_word[p]    = held_count[p] != 3'd0 ? held[p][held_read[p]] : flight_word[p];
-    assign held_pop[p]    = held_count[p] != 3'd0 && out_ready[p];
-    assign held_push[p]   = flight_valid[p] && (held_count[p] != 3'd0 || !out_ready[p]);
+    assign out_valid[p]   = held_count[p] != 2'd0 || flight_valid[p];
+    assign out_word[p]    = held_count[p] != 2'd0 ? held[p][held_read[p]] : flight_word[p];
+    assign held_pop[p]    = held_count[p] != 2'd0 && out_ready[p];
+    assign held_push[p]   = flight_valid[p] && (held_count[p] != 2'd0 || !out_ready[p]);
 
     always_ff @(posedge clock) begin
       if (reset) begin
-        held_count[p] <= 3'd0;
-        held_write[p] <= 2'd0;
-        held_read[p]  <= 2'd0;
+        held_count[p] <= 2'd0;
+        held_write[p] <= 1'b0;
+        held_read[p]  <= 1'b0;
       end else begin
-        held_count[p] <= held_count[p] + {2'd0, held_push[p]} - {2'd0, held_pop[p]};
+        held_count[p] <= held_count[p] + {1'b0, held_push[p]} - {1'b0, held_pop[p]};
         if (held_push[p]) begin
-          held_write[p] <= (p == LINK) ? held_write[p] + 2'd1 : {1'b0, ~held_write[p][0]};
+          held_write[p] <= ~held_write[p];
         end
         if (held_pop[p]) begin
-          held_read[p] <= (p == LINK) ? held_read[p] + 2'd1 : {1'b0, ~held_read[p][0]};
+          held_read[p] <= ~held_read[p];
         end
       end
     end

@@ -191,6 +191,7 @@ module ote_xfer_engine
   // entries
   track_state_t                 entry_state [ENTRIES];
   logic [ENTRIES-1:0]           entry_grant_side;
+  logic [ENTRIES-1:0]           entry_refused;
   logic [ENTRIES-1:0]           entry_live;
   logic [EXTENT_BITS-1:0]       entry_extent [ENTRIES];
   logic [7:0]                   entry_epoch [ENTRIES];
@@ -260,6 +261,7 @@ module ote_xfer_engine
   logic                         d2_begin_duplicate;
   logic                         d2_begin_refused;
   logic                         d2_pull_ok;
+  logic                         d2_pull_wait;
   logic                         d2_pull;
   logic                         d2_append;
   logic                         d2_append_go;
@@ -272,8 +274,8 @@ module ote_xfer_engine
   logic                         d2_answer_room;
   logic [2:0]                   forward_index;
   logic                         forward_free;
-  logic                         d2_closing;
   logic                         d2_closing_grant;
+  logic                         d2_closing_pull;
   logic                         d2_fail;
   track_state_t                 d2_outcome_state;
   logic                         d2_open;
@@ -370,6 +372,7 @@ module ote_xfer_engine
   logic [4:0]                   a2_state_bits;
   track_state_t                 a2_state;
   logic                         a2_grant_side;
+  logic                         a2_refused;
   logic [EXTENT_BITS-1:0]       a2_extent;
   logic [7:0]                   a2_epoch;
   logic [7:0]                   a2_head;
@@ -397,6 +400,7 @@ module ote_xfer_engine
   logic [DESTS-1:0]             a3_dest;
   action_t                      a3_action;
   logic                         a3_grant_side;
+  logic                         a3_refused;
   bank_op_t                     a3_op;
   link_header_t                 a3_header;
   logic [7:0]                   a3_head;
@@ -518,7 +522,6 @@ module ote_xfer_engine
   logic                         pull_handed_late;
   logic                         grant_closed_late;
   logic                         grant_handed_late;
-  logic                         dropped_req_late;
   logic                         begin_refused_late;
   logic                         d2_error_late;
   logic                         q2_error_late;
@@ -721,6 +724,7 @@ module ote_xfer_engine
       .outcome_close     (d2_close),
       .outcome_free      ((d2.kind == OP_PULL_BEGIN) & ~d2_open),
       .outcome_fail      (d2.kind == OP_FAIL),
+      .outcome_refused   ((d2.kind == OP_PART_REQ) & ~d2_success),
       .outcome_epoch     (d2.epoch),
       .drained           (d2_drained & d2_hit[i]),
       .closing           (entry_closing[i]),
@@ -752,6 +756,7 @@ module ote_xfer_engine
       .tick_next         (tick_next),
       .state             (entry_state[i]),
       .grant_side        (entry_grant_side[i]),
+      .refused           (entry_refused[i]),
       .live              (entry_live[i]),
       .extent            (entry_extent[i]),
       .epoch             (entry_epoch[i]),
@@ -890,6 +895,7 @@ module ote_xfer_engine
                   | (d2_fence & d2_fence_stall)
                   | (d2_forward & (~forward_free | ~d2_request_room))
                   | (d2_remote_read & (~read_alloc_valid | ~d2_request_room))
+                  | d2_pull_wait
                   | (d2_partner_error & ~d2_answer_room);
   assign d2_fire  = d2_valid & ~d2_stall;
 
@@ -924,8 +930,8 @@ module ote_xfer_engine
   end
 
   assign d2_begin_refused = d2_transfer_go & (d2.kind == OP_PULL_BEGIN) & ~(d2_success & ~d2_duplicate);
-  assign d2_closing       = |(entry_closing & d2_target);
-  assign d2_closing_grant = |(entry_closing & d2_target & entry_grant_side);
+  assign d2_closing_pull  = |(entry_closing & d2_target & ~entry_grant_side);
+  assign d2_closing_grant = |(entry_closing & d2_target & entry_grant_side & ~entry_refused);
   assign d2_fail          = d2_transfer_go & (d2.kind == OP_FAIL);
 
   // a pull starts only with a free entry, a context credit and room under TRACKER_ENTRIES pulls, in the
@@ -933,6 +939,11 @@ module ote_xfer_engine
   assign d2_pull_ok = d2.pull_candidate & (pulls_open < 8'(TRACKER_ENTRIES)) & (context_credits != 8'd0)
                     & free_low_valid & ~(q2_valid & q2_req & free_single);
   assign d2_pull    = d2_valid & ~d2_pull_taken & d2_pull_ok;
+
+  // a candidate that finds the free entry just taken, or held for a REQ, waits for it rather than
+  // going out as a plain WR_FWD, because a later write past the threshold may never come
+  assign d2_pull_wait = d2_valid & d2.pull_candidate & ~d2_pull_taken & (pulls_open < 8'(TRACKER_ENTRIES))
+                      & (context_credits != 8'd0) & free_any & ~d2_pull_ok;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -1258,6 +1269,7 @@ module ote_xfer_engine
   always_comb begin
     a2_state_bits   = '0;
     a2_grant_side   = 1'b0;
+    a2_refused      = 1'b0;
     a2_extent       = '0;
     a2_epoch        = '0;
     a2_head         = '0;
@@ -1268,6 +1280,7 @@ module ote_xfer_engine
       if (a2_select[i]) begin
         a2_state_bits   = a2_state_bits | entry_state[i];
         a2_grant_side   = a2_grant_side | entry_grant_side[i];
+        a2_refused      = a2_refused | entry_refused[i];
         a2_extent       = a2_extent | entry_extent[i];
         a2_epoch        = a2_epoch | entry_epoch[i];
         a2_head         = a2_head | entry_head[i];
@@ -1383,6 +1396,7 @@ module ote_xfer_engine
     a3_state_next <= a2_state_next;
     a3_arm        <= a2_arm;
     a3_grant_side <= a2_grant_side;
+    a3_refused    <= a2_refused;
     a3_op         <= a2_op;
     a3_header     <= a2_header;
     a3_head       <= a2_head;
@@ -1885,9 +1899,9 @@ module ote_xfer_engine
       credit_returned <= (credit_message_in ? s2_credits : 8'd0) + 8'(d2_begin_refused);
     end
   end
-  assign pull_closed  = d2_closing & ~d2_closing_grant;
+  assign pull_closed  = d2_closing_pull;
   assign pull_handed  = a3_handoff & ~a3_grant_side;
-  assign grant_handed = a3_handoff & a3_grant_side;
+  assign grant_handed = a3_handoff & a3_grant_side & ~a3_refused;
   assign d2_error     = d2_fire & (d2_partner_error | ((d2.kind == OP_PART_REQ) & ~d2_success)
                                  | (d2_fence & d2_partner & |(d2_hit & entry_grant_side)));
   always_ff @(posedge clock) begin
@@ -1896,7 +1910,6 @@ module ote_xfer_engine
       pull_handed_late  <= 1'b0;
       grant_closed_late <= 1'b0;
       grant_handed_late <= 1'b0;
-      dropped_req_late  <= 1'b0;
       begin_refused_late <= 1'b0;
       d2_error_late     <= 1'b0;
       q2_error_late     <= 1'b0;
@@ -1910,11 +1923,10 @@ module ote_xfer_engine
       pull_handed_late  <= pull_handed;
       grant_closed_late <= d2_closing_grant;
       grant_handed_late <= grant_handed;
-      dropped_req_late  <= q2_dropped_req;
     end
   end
 
-  assign owed_add = 2'(grant_closed_late) + 2'(grant_handed_late) + 2'(dropped_req_late);
+  assign owed_add = 2'(grant_closed_late) + 2'(grant_handed_late);
 
   always_ff @(posedge clock) begin
     if (reset) begin

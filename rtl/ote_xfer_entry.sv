@@ -27,6 +27,7 @@ module ote_xfer_entry
   input  logic                   outcome_close,
   input  logic                   outcome_free,
   input  logic                   outcome_fail,
+  input  logic                   outcome_refused,
   input  logic [7:0]             outcome_epoch,
   input  logic                   drained,
   output logic                   closing,
@@ -72,6 +73,7 @@ module ote_xfer_entry
   // entry
   output track_state_t           state,
   output logic                   grant_side,
+  output logic                   refused,
   output logic                   live,
   output logic [EXTENT_BITS-1:0] extent,
   output logic [7:0]             epoch,
@@ -295,6 +297,15 @@ module ote_xfer_entry
     end
   end
 
+  // a REQ that the bank refuses took no context, so its close returns no credit
+  always_ff @(posedge clock) begin
+    if (identity_write | handoff) begin
+      refused <= 1'b0;
+    end else if (outcome & outcome_refused) begin
+      refused <= 1'b1;
+    end
+  end
+
   always_ff @(posedge deadline_clock) begin
     deadline <= grant_side ? grant_deadline : pull_deadline;
   end
@@ -327,8 +338,12 @@ module ote_xfer_entry
   end
 
   always_ff @(posedge clock) begin
-    if (park_taken) begin
+    if (reset) begin
+      parked_front <= 1'b0;
+    end else if (park_taken) begin
       parked_front <= ~listed | (pop & last);
+    end else if (handoff) begin
+      parked_front <= 1'b0;
     end else if (pop && parked && head == parked_after) begin
       parked_front <= 1'b1;
     end
