@@ -166,6 +166,71 @@ the testbench lands.
      - At most HOST_WRITE_LIMIT (240) host writes without a response. With
        FWD_LIMIT (8) forwarded writes, a count stays at 248 or less.
      - planned: run review2
+   * - T1
+     - Two extents reach MIGRATE_THRESHOLD in consecutive cycles. The second
+       flagged write finds the free entry of the first still shown as free,
+       is forwarded without a pull, and its extent is never pulled.
+     - high
+     - A flagged write that meets a free entry taken the cycle before, or the
+       last free entry while a REQ waits for it, waits for the entry. Without
+       an entry or a credit the write is forwarded and the next one retries.
+     - run pull (R2 and R5 parts)
+   * - T2
+     - A pull entry hands its parked REQ over and becomes a grant context. On
+       its next release the entry still marks the REQ as first in line,
+       hands it over again and returns CTX_CREDIT each time, so the
+       partner's credits climb past TRACKER_ENTRIES.
+     - high
+     - The mark is cleared at the handover and by rst_n. Exactly one credit
+       is returned for each freed context.
+     - run credits, run random
+   * - T3
+     - The bank refuses a REQ for an extent that is not owned here. Its entry
+       was closed like a grant context and returned CTX_CREDIT for a credit
+       that the partner never spent, and CNT_GRANTS counted it.
+     - medium
+     - A refused or dropped REQ takes no context. Its entry closes without a
+       credit and without a count.
+     - run errors
+   * - T4
+     - R6 with the host read data stalled. Remote reads that find every read
+       slot in use wait in the engine's decision lane, the partner's pull
+       waits for its OP_INV_APPLY decision behind them, and no transfer
+       completes until the host drains.
+     - high
+     - Remote reads without a slot join a wait list in the fence pool and
+       leave in order. A REQ of this controller waits while the list holds a
+       read.
+     - run remote
+   * - T5
+     - B forwards a write of x and then sends REQ(x). The OP_PART_REQ reaches
+       A's bank before the write's OP_PART_WRITE, A grants with an in-flight
+       count of zero, fences the write, and the write is refused after the
+       transfer.
+     - high
+     - A REQ waits until the partner operations received before it have left
+       for the bank.
+     - run random (seed 2)
+   * - T6
+     - More than 240 host operations are fenced at once, which HOST_WRITE_LIMIT
+       allows when reads are among them. The next host fence waits in the
+       decision lane for a pointer, and the transfer decisions that would
+       release pointers wait behind it.
+     - high
+     - None yet. Either HOST_WRITE_LIMIT counts reads too and the pool grows
+       to 240 host operations plus 32 partner requests, or transfer decisions
+       pass a host decision that waits.
+     - not covered
+   * - T7
+     - The host writes one extent every 8 cycles. The write after the flagged
+       one is decided before OP_PULL_BEGIN reaches the bank and is forwarded,
+       so 8 pulls send 16 WR_FWDs. The ninth waits for a WR_ACK under
+       FWD_LIMIT and holds the decision lane, and host_cmd_ready falls for
+       about 28 cycles below the write limit.
+     - medium
+     - None yet. A bank that sets PULLING on the flagged write itself, with a
+       pull entry reserved by the engine beforehand, closes the window.
+     - not covered
 
 The limit of S5 was set at 240 rather than lower, so that the 200 fenced
 short writes of R1 still fit under it without a stall.

@@ -92,7 +92,7 @@ awprot, arprot    3'b000
 awqos, arqos      0
 wstrb             All ones
 awid              Extent bits [5:0] of the write's extent
-arid              Index of the read in the engine's read table (0 to 63).
+arid              Index of the read in the engine's read table (0 to 31).
                   No two outstanding reads share an ID.
 ================  ===========================================================
 

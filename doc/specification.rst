@@ -142,6 +142,20 @@ zero. At the non-owner the forwarded-write count is compared against
 MIGRATE_THRESHOLD. The epoch counts the completed transfers of the extent
 modulo 256.
 
+Bank queues
+~~~~~~~~~~~
+
+The router keeps a queue of two operations in front of each bank, and the
+bank holds the operation that it is executing. In one cycle the router can
+push a host command into one bank and an engine, completion or directory
+operation into another. A bank takes an operation every two cycles, so a
+queue of one would stay closed for at least a cycle after every push. A host
+command that follows another source's operation into the same bank one cycle
+later would then wait, and the whole host stream with it. The second place
+takes that command. A third place would only hold commands that wait for the
+bank in any case, because operations on one bank proceed at one per two
+cycles.
+
 Read-modify-write pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -272,7 +286,8 @@ the requester's or owner's bank pipeline.
      - A write at A raises fwd_count to MIGRATE_THRESHOLD with
        MIGRATE_ENABLE set, and the bank flags the extent (pull_candidate).
        When a pull entry and a context credit are free, A fences x and sends
-       REQ(x, e).
+       REQ(x, e). The REQ waits while remote reads of A wait for a read
+       slot.
      - PULLING
    * - B1
      - OP_PART_REQ
@@ -304,6 +319,16 @@ the requester's or owner's bank pipeline.
      - When the list is empty, A frees the pull entry.
      - STABLE (OWNED)
 
+A pull starts only from a flagged write. When no pull entry, no context credit
+or no room under TRACKER_ENTRIES open pulls is left, the write is forwarded
+alone and the next write past the threshold flags the extent again. A flagged
+write that meets a free entry taken in the cycle before, or the last free entry
+while a REQ from the partner waits for it, waits for that entry instead. Writes
+and reads that the bank decides between the flagged write and OP_PULL_BEGIN
+are still forwarded, because x is STABLE until then. At one host write per
+cycle spread over 8 banks this window holds about one more write of each
+extent.
+
 GNT echoes the epoch of the REQ and the requester writes e + 1 itself, so the
 ECO's check is a plain equality between the GNT's epoch and the entry. The
 invalidate command makes B's cache write back and drop every line of x, so a
@@ -326,12 +351,28 @@ STABLE only when the list is empty. Released writes to DRAM keep their order
 because every write of one extent carries AXI ID extent[5:0].
 
 The lists are built from one pool of 256 pointers (FENCE_ENTRIES), shared by
-the pull entries and the grant contexts. At most 240 host writes
-(HOST_WRITE_LIMIT) and 8 forwarded partner writes (FWD_LIMIT) can wait at one
-controller, 248 writes in all, and every one of them must be fenced without a
-stall. The pool holds them with 8 pointers to spare, and 256 is what an 8-bit
-pointer addresses. Note that a parked partner request must never wait for a
-free pointer, because the request channel would stop behind it.
+the pull entries, the grant contexts and the wait list of remote reads (see
+Virtual channels and parking). Each node holds only what the release needs
+(kind, offset within the extent, beats, tag, staging granule and start bank, or
+the transfer-buffer slot of a partner write), because the extent is that of
+the entry that owns the list. A waiting read keeps its extent in the granule,
+start bank and 3 more bits, 42 bits in all.
+
+A parked partner request must never wait for a pointer, because the request
+channel would stop behind it. A host operation therefore takes a pointer only
+while the free count shows more than 17, and a remote read that joins the wait
+list counts as a host operation. The free count trails the pool by one cycle,
+so host operations can hold up to 240 pointers, as many as HOST_WRITE_LIMIT
+admits writes, and 16 always stay for partner requests. The 200 fenced
+single-beat writes of finding R1 of the Design review therefore fit, and so do
+240 fenced writes at the write limit. A partner WR_FWD or RD_REQ that finds no
+pointer (more than 16 parked while host operations hold 240) is answered with
+err.
+
+A host operation that finds no pointer waits in the decision lane. More than
+240 host operations can be fenced at once only with reads among them, because
+HOST_WRITE_LIMIT counts writes alone, and then the decisions that would release
+pointers wait behind it. The Design review lists this case (T6).
 
 Virtual channels and parking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -355,6 +396,20 @@ message frees. The engine keeps this rule with three reservations:
   response credits for all n + 1 flits of the n-beat RD_DATA. Every response
   is therefore taken at once when it arrives.
 
+Read slots free as the host takes read data, so a host read stall holds them.
+A remote read that finds no free slot, and every remote read decided while one
+waits, joins a wait list in the fence pool and leaves as an RD_REQ in decision
+order once a slot is free. The engine's decisions therefore keep moving through
+a host read stall, and a transfer never waits for the host. A REQ of this
+controller waits until the list is empty, so that an RD_REQ decided before the
+pull began never reaches the owner after the REQ and meets its grant context
+there.
+
+The engine passes a partner's WR_FWD and RD_REQ to the bank on a path of their
+own, and the OP_PART_REQ of a REQ on the action path. A REQ waits until the
+partner operations received before it have left for the bank, so that the
+owner counts them in the in-flight count or serves them before it grants.
+
 Context credits
 ~~~~~~~~~~~~~~~
 
@@ -369,6 +424,14 @@ by CTX_CREDIT when the partner frees the context. The REQs in flight plus the
 open contexts at the partner never exceed TRACKER_ENTRIES, which is the
 partner's number of grant contexts. The credits field of CTX_CREDIT has
 8 bits, so several freed contexts can be returned in one message.
+
+Exactly one credit is returned for each grant context that is freed, whether
+its OP_CLOSE is accepted (XFER_RESOLVE included) or it is handed to a parked
+REQ, and CNT_GRANTS counts the same events. A REQ that the bank refuses, or
+that the request lane drops because its extent already holds a parked REQ or no
+entry is free, is a protocol error. It takes no grant context, so it returns no
+credit and is not counted in CNT_GRANTS. The entry that such a REQ occupies
+until its bank decision is closed without either.
 
 In-flight count
 ~~~~~~~~~~~~~~~
@@ -389,10 +452,10 @@ The largest setting of 65,535 is reached after about 4.19 million cycles
 (4.66 ms at 900 MHz).
 
 A pull entry that waits too long for GNT or ACK, or a grant context that waits
-too long for INV, goes FAILED, sets its IRQ_STATUS bit and is counted. Its fenced
-operations stay fenced until firmware has rewritten the entry and written the
-extent to XFER_RESOLVE, because neither side alone can know whether the other
-has committed.
+too long for INV, goes FAILED, sets its IRQ_STATUS bit and is counted. Its
+fenced operations stay fenced until firmware has rewritten the entry and
+written the extent to XFER_RESOLVE, because neither side alone can know whether
+the other has committed.
 
 A WR_FWD or RD_REQ that reaches REQUEST_TIMEOUT completes to the host with an
 error. The read slot of a timed-out RD_REQ stays reserved until the late
@@ -469,7 +532,11 @@ yet taken, counting the one in flight. The macro returns a beat one cycle
 after its read and the consumer's ready is known only in that cycle, so two
 output registers for each port keep one beat per cycle. Each port also queues
 two requests, so that the next write loads in the cycle after the last beat
-of the current one is read.
+of the current one is read. The two ports look up the next granule of their
+chains through one shared multiplexer in alternate cycles. A port needs the
+next granule only when it reads the fourth beat of a granule, at least three
+cycles after it moved to that granule, so the shared lookup never delays a
+read.
 
 Transfer buffer
 ~~~~~~~~~~~~~~~
@@ -521,6 +588,22 @@ the AW and W queues, and the staging and transfer buffer read ports. A
 discard (kind 3) is used for a host write that completes with an error. It
 sends the write's granules to the staging buffer to be freed, with no AW and
 no completion.
+
+The write table and the read table hold 32 entries each. A write holds its
+entry from the cycle in which it is accepted until 5 cycles after its AW
+handshake plus the cache memory controller's latency to B. A read holds its
+entry until 4 cycles after its AR handshake plus the latency to its first R
+beat and one cycle for each further beat. Single-beat commands at one per
+cycle therefore keep the port at full rate while the cache memory controller
+answers a write within 27 cycles and a read within 28 cycles, and 16-beat
+bursts while it answers within about 500 cycles. When a table is full,
+write_request_ready or read_request_ready stays low and the bank decisions
+behind it wait. A write's AXI ID is extent[5:0] whatever the table size, and
+the writes of one ID complete in issue order. Each write entry holds its ID,
+the index of the next write of that ID and flags for the oldest and the
+youngest outstanding write of its ID, so a B response retires the oldest
+write of its ID and no state is kept for an ID with nothing outstanding. A
+read's ID is its table index.
 
 Before the AR of a partner's read, the DRAM master reserves response credits
 at the link port for the n + 1 flits of its n-beat RD_DATA. reserve_ready is
@@ -595,7 +678,10 @@ Latency
 
 Cycle 0 is the cycle in which host_cmd_valid and host_cmd_ready are both high
 at the pins. The command crosses the block twice, from the north pins to its
-directory bank at the south edge and back to the dispatcher.
+directory bank at the south edge and back to the dispatcher. A bank issues
+macro reads in even cycles only, so a command that reaches its bank in an odd
+cycle waits one cycle there and every later step moves by one. The table
+follows a local write on the early phase.
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +692,8 @@ directory bank at the south edge and back to the dispatcher.
    * - 0
      - Command and write beat 0 captured at the host pins (north-west)
    * - 1
-     - Decode and bank select, repeater register on the way south
+     - Decode and bank select, repeater register on the way south. Beat 0
+       is written to the staging buffer.
    * - 2
      - Bank queue at the bank, macro read issued
    * - 3
@@ -614,19 +701,57 @@ directory bank at the south edge and back to the dispatcher.
    * - 4
      - Decode, decision, modify and encode registered
    * - 5
-     - Decision registered at the dispatcher (north centre)
+     - Decision at the dispatcher (north centre). The DRAM master takes the
+       write and the staging buffer's DRAM port takes its read request in
+       the same cycle.
    * - 6
-     - AW and link header flit registered, staging read of beat 0 issued
+     - AW at the pins, staging read of beat 0
    * - 7
-     - Link header flit at the pins, beat 0 registered
+     - Beat 0 from the macro into the DRAM master's W queue
    * - 8
      - First DRAM write beat at the pins
 
+A local read leaves the dispatcher through its read queue, one cycle later
+than a write, and the DRAM master puts AR on the pins two cycles after it
+takes the request. A remote command goes from the dispatcher to the transfer
+engine, which builds the WR_FWD or RD_REQ header and hands it to the link
+port, and the link port puts the header on the pins in the cycle after it
+takes it. A WR_FWD's beats are read from the staging buffer while the engine
+builds the header, so its header leaves without waiting for them, and a
+16-beat remote write reaches the pins as early as a single-beat one.
+
 The limit of the Muskie-OTE requirements (Fixed latency) is 10 cycles from the
 command at the pins to the first beat of the resulting DRAM write or link
-message, with no bank conflict. The pipeline reaches the pins in 8 cycles,
-which leaves 2 cycles for a staging bank slip and for one more register where
-a crossing proves too long.
+message, with no bank conflict. The testbench's workload run (seed 1)
+measures every lone command, and gave the figures below, each the largest
+over both bank phases. The slowest path, a remote read, meets the limit
+with no cycle to spare, so a register added on any remote path must be
+paid for by a cycle taken out elsewhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Command
+     - Event at the pins
+     - 1 beat
+     - 16 beats
+   * - Local write
+     - First W beat
+     - 8
+     - 8
+   * - Local read
+     - AR
+     - 9
+     - 9
+   * - Remote write
+     - WR_FWD header
+     - 9
+     - 9
+   * - Remote read
+     - RD_REQ header
+     - 10
+     - 10
 
 Clocks
 ------

@@ -1,4 +1,6 @@
-module ote_host_port (
+module ote_host_port
+  import ote_pkg::*;
+(
   input  logic         clock,
   input  logic         reset,
   input  logic         enable,
@@ -48,11 +50,33 @@ module ote_host_port (
   input  logic         response_err
 );
 
+  logic       command_write;
+  logic       response_sent;
+  logic [7:0] writes_outstanding;
+  logic [7:0] writes_next;
+  logic       command_open;
+
+  // host writes without their response, counted at the pins. The command port closes while
+  // HOST_WRITE_LIMIT are outstanding, for reads too, because its ready is a register that cannot
+  // depend on the op of the waiting command
+  assign command_write = host_cmd_valid & host_cmd_ready & (host_cmd_op == HOST_WRITE);
+  assign response_sent = host_wresp_valid & host_wresp_ready;
+  assign writes_next   = writes_outstanding + 8'(command_write) - 8'(response_sent);
+  assign command_open  = enable & (writes_next < 8'(HOST_WRITE_LIMIT));
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      writes_outstanding <= '0;
+    end else begin
+      writes_outstanding <= writes_next;
+    end
+  end
+
   // command
   ote_skid_buffer #(.WIDTH(42)) u_cmd (
     .clock     (clock),
     .reset     (reset),
-    .enable    (enable),
+    .enable    (command_open),
     .in_valid  (host_cmd_valid),
     .in_ready  (host_cmd_ready),
     .in_data   ({host_cmd_op, host_cmd_addr, host_cmd_beats, host_cmd_tag}),

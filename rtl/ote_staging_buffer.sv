@@ -162,6 +162,11 @@ module ote_staging_buffer (
   logic         finished [PORTS];
   logic         follow_known [PORTS];
   logic [7:0]   follow [PORTS];
+  logic         lookup_port;
+  logic [7:0]   lookup_granule;
+  logic [7:0]   lookup_next;
+  logic         lookup_valid;
+  logic         lookup_turn [PORTS];
   logic         at_boundary [PORTS];
   logic         at_last [PORTS];
   logic         available [PORTS];
@@ -461,6 +466,20 @@ module ote_staging_buffer (
     end
   end
 
+  // chain lookup, shared by the read ports in alternate cycles to halve the 256-way multiplexers. A port
+  // needs the next granule only at the fourth beat of a granule, so the wait of one cycle never slips it
+  assign lookup_granule = granule[lookup_port];
+  assign lookup_next    = next_granule[lookup_granule];
+  assign lookup_valid   = next_valid[lookup_granule];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      lookup_port <= 1'b0;
+    end else begin
+      lookup_port <= ~lookup_port;
+    end
+  end
+
   // read ports
   assign request_valid[DRAM] = dram_request_valid;
   assign request_word[DRAM]  = {dram_request_discard, dram_request_beats, dram_request_bank, dram_request_granule};
@@ -508,6 +527,7 @@ module ote_staging_buffer (
     end
 
     // issue
+    assign lookup_turn[p]     = lookup_port == 1'(p);
     assign at_boundary[p]     = beat[p][1:0] == 2'd3 && beat[p] != beats[p];
     assign at_last[p]         = beat[p] == beats[p];
     assign available[p]       = finished[p] || (first_current[p] && {1'b0, beat[p]} < progress_count);
@@ -540,8 +560,8 @@ module ote_staging_buffer (
             follow_known[p] <= 1'b0;
           end else if (!follow_known[p] && accept && writer_boundary && writer_granule == granule[p]) begin
             follow_known[p] <= 1'b1;
-          end else if (!follow_known[p] && beat[p][3:2] != beats[p][3:2]) begin
-            follow_known[p] <= next_valid[granule[p]];
+          end else if (!follow_known[p] && lookup_turn[p] && beat[p][3:2] != beats[p][3:2]) begin
+            follow_known[p] <= lookup_valid;
           end
         end
       end
@@ -562,8 +582,8 @@ module ote_staging_buffer (
       end
       if (!follow_known[p] && accept && writer_boundary && writer_granule == granule[p]) begin
         follow[p] <= writer_link;
-      end else if (!follow_known[p]) begin
-        follow[p] <= next_granule[granule[p]];
+      end else if (!follow_known[p] && lookup_turn[p]) begin
+        follow[p] <= lookup_next;
       end
       flight_bank[p] <= bank[p];
       flight_last[p] <= at_last[p];

@@ -247,6 +247,28 @@ module ote_xfer_engine
   logic                         d2_fence;
   logic                         d2_forward;
   logic                         d2_remote_read;
+  logic                         d2_read_wait;
+  logic                         d2_read_direct;
+  logic                         d2_pool_want;
+
+  // host reads that wait for a read slot, a list in the fence pool
+  logic                         wait_listed;
+  logic [7:0]                   wait_head;
+  logic [7:0]                   wait_tail;
+  logic [15:0]                  wait_head_high;
+  logic [15:0]                  wait_head_low;
+  logic                         wait_append;
+  logic                         wait_pop;
+  logic                         wait_last;
+  logic                         wait_fresh;
+  logic [7:0]                   wait_next;
+  logic [7:0]                   wait_head_next;
+  fenced_op_t                   wait_payload;
+  logic [EXTENT_BITS-1:0]       wait_extent;
+  logic [15:0]                  pool_read_high;
+  logic [15:0]                  pool_read_low;
+  logic                         pool_release;
+  logic [7:0]                   pool_release_node;
   logic                         d2_drained;
   logic                         d2_partner_error;
   logic                         d2_success;
@@ -466,6 +488,9 @@ module ote_xfer_engine
 
   // output queues
   logic                         request_push;
+  logic                         request_queue_push;
+  logic                         request_skid_valid;
+  tx_request_t                  request_skid_data;
   logic                         d2_request_push;
   tx_request_t                  request_in;
   logic                         request_fifo_valid;
@@ -846,6 +871,11 @@ module ote_xfer_engine
   assign d2_fence         = d2_valid & ~d2_transfer & (d2_host | d2_partner) & (d2.outcome == DO_FENCE);
   assign d2_forward       = d2_valid & ~d2_transfer & (d2.outcome == DO_WR_FWD);
   assign d2_remote_read   = d2_valid & ~d2_transfer & (d2.outcome == DO_RD_REQ);
+
+  // a remote read without a read slot joins the wait list, and so does every later one while the list
+  // holds any, because slots free only as the host drains read data and the lane must keep moving
+  assign d2_read_wait     = d2_remote_read & (~read_alloc_valid | wait_listed);
+  assign d2_read_direct   = d2_remote_read & ~d2_read_wait;
   assign d2_drained       = d2_valid & (d2.outcome == DO_DRAINED);
   assign d2_partner_error = d2_valid & d2_partner & ((d2.outcome == DO_ERROR) | (d2.outcome == DO_REFUSED));
 
@@ -894,7 +924,8 @@ module ote_xfer_engine
   assign d2_stall = (d2_begin & ~d2_begin_checked)
                   | (d2_fence & d2_fence_stall)
                   | (d2_forward & (~forward_free | ~d2_request_room))
-                  | (d2_remote_read & (~read_alloc_valid | ~d2_request_room))
+                  | (d2_read_direct & ~d2_request_room)
+                  | (d2_read_wait & (~d2_pool_turn | ~d2_host_room))
                   | d2_pull_wait
                   | (d2_partner_error & ~d2_answer_room);
   assign d2_fire  = d2_valid & ~d2_stall;
@@ -968,6 +999,50 @@ module ote_xfer_engine
     d2_payload.tag        = d2.tag;
     d2_payload.granule    = (d2.kind == OP_PART_WRITE) ? 8'(d2.slot) : d2.granule;
     d2_payload.start_bank = d2.start_bank;
+  end
+
+  // wait list of remote reads; a read leaves it as an RD_REQ once a slot is offered, in a cycle that
+  // leaves the pool's read port and the request queue free
+  always_comb begin
+    wait_payload            = '0;
+    wait_payload.kind       = FENCED_HOST_READ;
+    wait_payload.offset     = d2.offset;
+    wait_payload.beats      = d2.beats;
+    wait_payload.tag        = d2.tag;
+    wait_payload.extent_top = d2.extent[12:10];
+    wait_payload.granule    = d2.extent[9:2];
+    wait_payload.start_bank = d2.extent[1:0];
+  end
+
+  assign wait_extent = {read_payload.extent_top, read_payload.granule, read_payload.start_bank};
+  assign wait_append = d2_fire & d2_read_wait;
+  assign wait_pop    = wait_listed & ~wait_fresh & read_alloc_valid & ~a3_pop & d2_request_room
+                     & ~(d2_fire & (d2_forward | d2_read_direct));
+  assign wait_last   = wait_head == wait_tail;
+  assign wait_next   = (pending_link_valid & (pending_link_node == wait_head)) ? pending_link_next : read_next;
+
+  assign wait_head_next = (wait_pop & ~(wait_append & wait_last)) ? wait_next : pool_alloc_node;
+
+  // a node's payload lands in the pool a cycle after its append, so a new head waits a cycle
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      wait_listed <= 1'b0;
+      wait_fresh  <= 1'b0;
+    end else begin
+      wait_listed <= wait_append | (wait_listed & ~(wait_pop & wait_last));
+      wait_fresh  <= wait_append & (~wait_listed | (wait_pop & wait_last));
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (wait_pop | (wait_append & ~wait_listed)) begin
+      wait_head      <= wait_head_next;
+      wait_head_high <= 16'(1) << wait_head_next[7:4];
+      wait_head_low  <= 16'(1) << wait_head_next[3:0];
+    end
+    if (wait_append) begin
+      wait_tail <= pool_alloc_node;
+    end
   end
 
   always_comb begin
@@ -1056,9 +1131,11 @@ module ote_xfer_engine
 
   // a REQ that finds the free entry of last cycle taken waits a cycle
   // it also waits while the decision lane holds a PULL_BEGIN or an OP_CLOSE, so that neither meets an
-  // allocation, append or park of the same entry in one cycle
+  // allocation, append or park of the same entry in one cycle, and until the WR_FWD and RD_REQ ahead of
+  // it have left the pass queue, because its OP_PART_REQ takes the other path to the router and could
+  // reach the bank first, grant at once and then fence them
   assign q2_req_stall  = (free_any & ~free_high_valid) | (d2_valid & (d2.kind == OP_PULL_BEGIN))
-                       | (d2_valid & (d2.kind == OP_CLOSE));
+                       | (d2_valid & (d2.kind == OP_CLOSE)) | pass_valid;
   assign q2_pool_stall = ~q2_pool_turn | ~q2_answer_room | (d2_valid & (d2.kind == OP_CLOSE));
   assign q2_stall      = (q2_valid & q2_req & q2_req_stall) | (q2_pool_want & q2_pool_stall);
   assign q2_fire       = q2_valid & ~q2_stall;
@@ -1131,21 +1208,28 @@ module ote_xfer_engine
   );
 
   // the two appending lanes share the pool's write port and take turns when both want it
-  assign d2_pool_turn = ~(d2_fence & q2_pool_want) | ~pool_turn_request;
-  assign q2_pool_turn = ~(d2_fence & q2_pool_want) | pool_turn_request;
+  assign d2_pool_want = d2_fence | d2_read_wait;
+  assign d2_pool_turn = ~(d2_pool_want & q2_pool_want) | ~pool_turn_request;
+  assign q2_pool_turn = ~(d2_pool_want & q2_pool_want) | pool_turn_request;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       pool_turn_request <= 1'b0;
-    end else if (d2_fence & q2_pool_want) begin
+    end else if (d2_pool_want & q2_pool_want) begin
       pool_turn_request <= ~pool_turn_request;
     end
   end
 
-  assign pool_write     = d2_append | q2_append;
-  assign pool_payload   = d2_append ? d2_payload : q2_payload;
-  assign pool_link      = d2_append ? d2_listed : q2_listed;
-  assign pool_link_node = d2_append ? d2_tail : q2_tail;
+  assign pool_write     = d2_append | q2_append | wait_append;
+  assign pool_payload   = wait_append ? wait_payload : d2_append ? d2_payload : q2_payload;
+  assign pool_link      = wait_append ? wait_listed : d2_append ? d2_listed : q2_listed;
+  assign pool_link_node = wait_append ? wait_tail : d2_append ? d2_tail : q2_tail;
+
+  // the wait list takes the read port in cycles without an action pop
+  assign pool_read_high    = a3_pop ? a3_head_high : wait_head_high;
+  assign pool_read_low     = a3_pop ? a3_head_low : wait_head_low;
+  assign pool_release      = a3_pop | wait_pop;
+  assign pool_release_node = a3_pop ? a3_head : wait_head;
 
   ote_xfer_fence_pool #(
     .WIDTH (FENCED_BITS)
@@ -1165,12 +1249,12 @@ module ote_xfer_engine
     .pending_link_valid (pending_link_valid),
     .pending_link_node  (pending_link_node),
     .pending_link_next  (pending_link_next),
-    .read_high          (a3_head_high),
-    .read_low           (a3_head_low),
+    .read_high          (pool_read_high),
+    .read_low           (pool_read_low),
     .read_payload       (read_payload),
     .read_next          (read_next),
-    .release_valid      (a3_pop),
-    .release_node       (a3_head)
+    .release_valid      (pool_release),
+    .release_node       (pool_release_node)
   );
 
   // response lane, which never waits
@@ -1228,13 +1312,15 @@ module ote_xfer_engine
 
   // an entry's request register trails its state by a cycle and the pick uses a registered copy of the
   // requests, so an entry stays out of the pick until its action has been seen there; pops of one list
-  // may follow each other every other cycle
+  // may follow each other every other cycle. A REQ waits while remote reads wait for slots, so that
+  // none of them reaches the owner behind it
   always_ff @(posedge clock) begin
     if (reset) begin
       a0_request <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        a0_request[i] <= entry_request[i] & |(entry_dest[i] & dest_room);
+        a0_request[i] <= entry_request[i] & |(entry_dest[i] & dest_room)
+                       & ~(wait_listed & (entry_state[i] == TRACK_REQ_SEND));
       end
     end
   end
@@ -1600,7 +1686,7 @@ module ote_xfer_engine
     .released            ('0)
   );
 
-  assign read_alloc_take = d2_fire & d2_remote_read;
+  assign read_alloc_take = (d2_fire & d2_read_direct) | wait_pop;
 
   ote_xfer_request_table #(
     .ENTRIES (XFER_READ_SLOTS),
@@ -1617,8 +1703,8 @@ module ote_xfer_engine
     .arm_index           (request_out.header.tag[4:0]),
     .allocate            (read_alloc_take),
     .allocate_index      (read_alloc_slot),
-    .allocate_tag        (d2.tag),
-    .allocate_beats      (d2.beats),
+    .allocate_tag        (wait_pop ? read_payload.tag : d2.tag),
+    .allocate_beats      (wait_pop ? read_payload.beats : d2.beats),
     .free_entries        (),
     .response_valid      (s2_valid & ~s2_resolve & (s2_message == MSG_RD_DATA)),
     .response_tag        (s2_tag),
@@ -1727,10 +1813,10 @@ module ote_xfer_engine
       request_in.arm       = a3_arm;
       request_in.arm_entry = a3_op.entry;
     end else begin
-      request_in.header.extent = d2.extent;
-      request_in.header.offset = d2.offset;
-      request_in.header.beats  = d2.beats;
-      if (d2_forward) begin
+      request_in.header.extent = wait_pop ? wait_extent : d2.extent;
+      request_in.header.offset = wait_pop ? read_payload.offset : d2.offset;
+      request_in.header.beats  = wait_pop ? read_payload.beats : d2.beats;
+      if (d2_forward & ~wait_pop) begin
         request_in.header.kind  = MSG_WR_FWD;
         request_in.header.tag   = 8'(forward_index);
         request_in.from_staging = 1'b1;
@@ -1743,7 +1829,7 @@ module ote_xfer_engine
     end
   end
 
-  assign d2_request_push = d2_fire & (d2_forward | d2_remote_read);
+  assign d2_request_push = (d2_fire & (d2_forward | d2_read_direct)) | wait_pop;
   assign request_push    = a3_request_push | d2_request_push;
 
   always_ff @(posedge clock) begin
@@ -1755,13 +1841,18 @@ module ote_xfer_engine
     end
   end
 
+  // a message goes straight to the skid while the queue is empty, which saves a cycle of latency
+  assign request_queue_push = request_push & (request_fifo_valid | ~request_skid_ready);
+  assign request_skid_valid = request_fifo_valid | request_push;
+  assign request_skid_data  = request_fifo_valid ? request_fifo_data : request_in;
+
   ote_fifo #(
     .WIDTH ($bits(tx_request_t)),
     .DEPTH (REQUEST_DEPTH)
   ) u_request_queue (
     .clock     (clock),
     .reset     (reset),
-    .in_valid  (request_push),
+    .in_valid  (request_queue_push),
     .in_ready  (),
     .in_data   (request_in),
     .out_valid (request_fifo_valid),
@@ -1777,9 +1868,9 @@ module ote_xfer_engine
     .clock     (clock),
     .reset     (reset),
     .enable    (1'b1),
-    .in_valid  (request_fifo_valid),
+    .in_valid  (request_skid_valid),
     .in_ready  (request_skid_ready),
-    .in_data   (request_fifo_data),
+    .in_data   (request_skid_data),
     .out_valid (tx_request_valid),
     .out_ready (tx_request_ready),
     .out_data  (request_out)

@@ -63,7 +63,9 @@ package ote_xfer_pkg;
     FENCED_PART_READ  = 2'd3
   } fenced_kind_t;
 
+  // a host read that waits for a read slot keeps its extent in granule, start_bank and extent_top
   typedef struct packed {
+    logic [2:0]   extent_top;
     fenced_kind_t kind;
     logic [14:0]  offset;
     logic [3:0]   beats;

@@ -165,6 +165,7 @@ module muskie_ote_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    trace_on = $test$plusargs("trace");
     void'($urandom(seed));
   end
 
@@ -430,6 +431,7 @@ module muskie_ote_tb;
 
   // random traffic from both hosts over a set of extents
   bit stop_traffic = 1'b0;
+  bit partner_paused = 1'b0;
 
   task automatic traffic(input int cycles, input int extents[$], input int host_pct, input int partner_pct,
                          input int pull_pct, input int write_pct);
@@ -442,7 +444,7 @@ module muskie_ote_tb;
         a = random_address(extents[$urandom_range(0, extents.size() - 1)], beats);
         issue($urandom_range(0, 99) < write_pct ? 1 : 0, a, beats);
       end
-      if (u_partner.outstanding < 20 && $urandom_range(0, 99) < partner_pct) begin
+      if (!partner_paused && u_partner.outstanding < 20 && $urandom_range(0, 99) < partner_pct) begin
         int beats;
         logic [27:0] a;
         a = random_address(extents[$urandom_range(0, extents.size() - 1)], beats);

@@ -192,7 +192,7 @@
     extents_of(touched, 64, 16, 1);
   endtask
 
-  // R1 fenced short writes, R4 a write during a release, the write limit with DRAM B held, a full fence pool
+  // R1 fenced short writes up to the write limit, R4 a write during a release, DRAM B held, a full fence pool
   task automatic run_fence(output int touched[$]);
     int r1[$];
     int fill[$];
@@ -213,17 +213,29 @@
     configure(1, 1'b1, 0, 0, 0);
     enable();
 
-    // R1: a pull on each bank, the host keeps writing at one per cycle
+    // R1: a pull on each bank, then the host writes at one per cycle into the fences
     foreach (r1[i]) u_partner.brain.hold_grant[r1[i]] = 1'b1;
+    foreach (r1[i]) issue(1, at(r1[i], 16 * 7 + 15), 1);
+    begin
+      int open;
+      open = 0;
+      for (int i = 0; i < 2000 && (open < 8 || u_scoreboard.writes_outstanding > 0); i++) begin
+        @(posedge core_clk);
+        open = 0;
+        foreach (r1[j]) if (u_scoreboard.pull_phase.exists(r1[j])) open++;
+      end
+      expect_true(open == 8, "fence_pulls_open", $sformatf("%0d of 8 pulls sent REQ", open));
+    end
     stalls = 0;
-    for (int i = 0; i < 208; i++) issue(1, at(r1[i % 8], 16 * ((i / 8) % 8) + i / 64), 1);
-    for (int i = 0; i < 3000 && !u_host.idle(); i++) begin
+    for (int i = 0; i < HOST_WRITE_LIMIT + 8; i++) issue(1, at(r1[i % 8], 16 * ((i / 8) % 8) + i / 64), 1);
+    for (int i = 0; i < 3000 && u_scoreboard.writes_outstanding < HOST_WRITE_LIMIT; i++) begin
       @(posedge core_clk);
       if (host_cmd_valid && !host_cmd_ready && u_scoreboard.writes_outstanding < HOST_WRITE_LIMIT - 2) stalls++;
     end
     wait_cycles(20);
-    expect_true(u_scoreboard.writes_outstanding >= 200, "fence_all_held",
-                $sformatf("only %0d writes outstanding while every GNT is held", u_scoreboard.writes_outstanding));
+    expect_true(u_scoreboard.writes_outstanding == HOST_WRITE_LIMIT && host_cmd_valid && !host_cmd_ready,
+                "fence_all_held", $sformatf("%0d writes outstanding while every GNT is held, host_cmd_ready %0d",
+                                            u_scoreboard.writes_outstanding, host_cmd_ready));
     dir_read(r1[0], e, raw);
     expect_true(e.state == STATE_PULLING, "fence_entry_pulling",
                 $sformatf("extent %0d in state %0d while its pull waits for GNT", r1[0], e.state));
@@ -263,7 +275,7 @@
     u_dram.hold_b_extent.delete();
     wait_quiet(2000, "inflight count");
 
-    // the write limit: B held, then a REQ for the extent
+    // B held, then a REQ for the extent
     u_dram.hold_b_extent[y] = 1'b1;
     for (int i = 0; i < 256; i++) issue(1, at(y, i % 128), 1);
     issue(0, at(y, 0), 1);
@@ -275,9 +287,10 @@
         wait_cycles(100);
       end
     end
-    expect_true(u_scoreboard.writes_outstanding == HOST_WRITE_LIMIT && host_cmd_valid && !host_cmd_ready,
-                "write_limit_ready_low", $sformatf("host_cmd_ready low with %0d writes outstanding",
-                                                   u_scoreboard.writes_outstanding));
+    // the DRAM master's write table can fill before the write limit, so only the stop is checked
+    expect_true(u_scoreboard.writes_outstanding > 0 && host_cmd_valid && !host_cmd_ready, "b_held_ready_low",
+                $sformatf("host_cmd_ready %0d with %0d writes outstanding and B held", host_cmd_ready,
+                          u_scoreboard.writes_outstanding));
     void'(u_partner.pull(y));
     wait_cycles(300);
     expect_true(u_partner.brain.pulls.exists(y) && u_partner.brain.pulls[y].phase == PULL_REQ_SENT, "no_grant_with_writes",
@@ -373,7 +386,8 @@
     end
   endtask
 
-  // R3 a REQ overtakes the ACK, credits withheld on each channel, case 3 WR_FWD then many RD_REQs both ways
+  // R3 a REQ overtakes the ACK, credits withheld on each channel, reads just ahead of a REQ, case 3 WR_FWD then
+  // many RD_REQs both ways
   task automatic run_credits(output int touched[$]);
     int x;
     int y;
@@ -412,7 +426,8 @@
     for (int i = 0; i < 6; i++) u_partner.host_write(at(4202, 16 * i), 1);
     for (int i = 0; i < 8; i++) issue(i % 2, at(4210 + 2 * (i % 4), 16 * i), 4);
     wait_cycles(300);
-    expect_true(u_link.engine_credits[VC_RESPONSE] < 2, "response_credits_exhausted",
+    // partner reads stop once fewer than 17 response credits are unreserved, and single-flit responses spend the rest
+    expect_true(u_link.engine_credits[VC_RESPONSE] < 17, "response_credits_exhausted",
                 $sformatf("the engine still holds %0d response credits", u_link.engine_credits[VC_RESPONSE]));
     expect_true(u_scoreboard.by_tag.size() == 0 && u_host.idle(), "local_traffic_moves",
                 "local host traffic stopped while the response channel had no credit");
@@ -441,6 +456,20 @@
     u_link.withhold_credit[VC_RESPONSE] = 1'b0;
     wait_quiet(6000, "partner credits");
 
+    // partner reads on the request channel just ahead of the partner's REQ are served by the owner
+    u_dram.hold_b_extent[4700] = 1'b1;
+    for (int i = 0; i < 4; i++) issue(1, at(4700, 16 * i), 4);
+    wait_cycles(40);
+    done = u_partner.reads_done;
+    for (int i = 0; i < 3; i++) u_partner.host_read(at(4700, 64 + 16 * i), 4);
+    wait_cycles(2);
+    expect_true(u_partner.pull(4700), "read_ahead_req", "the partner could not pull the extent");
+    wait_cycles(100);
+    u_dram.hold_b_extent.delete();
+    wait_quiet(3000, "reads ahead of a REQ");
+    expect_true(u_partner.reads_done == done + 3 && !u_scoreboard.engine_owns(4700), "read_ahead_served",
+                "the reads ahead of the REQ or the grant did not complete");
+
     // case 3
     issue(1, at(4601, 0), 16);
     u_partner.host_write(at(4600, 0), 16);
@@ -453,6 +482,7 @@
     touched.push_back(y);
     touched.push_back(4601);
     touched.push_back(4600);
+    touched.push_back(4700);
   endtask
 
   // R6 remote reads both ways with the host read data stalled for 2,000 cycles
@@ -460,6 +490,7 @@
     int mine[$];
     int theirs[$];
     int reads_before;
+    int reads_late;
     int pulls_before;
     longint stall_end;
     max_cycles = 30000;
@@ -473,15 +504,18 @@
     u_host.rdata_stall = 1'b1;
     stall_end = cycle + 2000;
     reads_before = u_partner.reads_done;
+    reads_late = reads_before;
     pulls_before = u_partner.brain.pulls_done;
     for (int i = 0; i < 20; i++) issue(1, at(mine[i % 16], 16 * ((i / 16) % 8) + 4), 4);
     void'(u_partner.pull(mine[15]));
     while (cycle < stall_end) begin
       @(posedge core_clk);
+      if (cycle == stall_end - 1000) reads_late = u_partner.reads_done;
       if (u_partner.outstanding < 16) u_partner.host_read(at(mine[$urandom_range(0, 14)], 16 * $urandom_range(0, 7)), 16);
     end
-    expect_true(u_partner.reads_done - reads_before >= 10, "r6_partner_reads_move",
-                $sformatf("%0d partner reads completed during the stall", u_partner.reads_done - reads_before));
+    expect_true(u_partner.reads_done - reads_late >= 10, "r6_partner_reads_move",
+                $sformatf("%0d partner reads completed in the last 1,000 cycles of the stall, %0d in all",
+                          u_partner.reads_done - reads_late, u_partner.reads_done - reads_before));
     expect_true(u_partner.brain.pulls_done == pulls_before + 1, "r6_pull_moves",
                 $sformatf("the pull did not complete during the stall (partner phase %0d)",
                           u_partner.brain.pulls.exists(mine[15]) ? u_partner.brain.pulls[mine[15]].phase : -1));
@@ -1024,18 +1058,26 @@
     u_scoreboard.request_timeout = 2;
     fork
       traffic(300, mixed, 70, 30, 0, 50);
+      // the partner is reset with none of its requests open, since answers to them are not specified
       begin
         wait_cycles($urandom_range(100, 200));
-        while (u_link.sending[0] != null || u_link.sending[1] != null) @(posedge core_clk);
+        partner_paused = 1'b1;
+        while (!u_partner.brain.idle() || u_partner.outbox[VC_REQUEST].size() > 0 ||
+               u_link.sending[0] != null || u_link.sending[1] != null) @(posedge core_clk);
+        trace("partner reset alone");
         u_link.reset_partner();
         u_partner.reset_controller(u_scoreboard.mirror);
+        u_scoreboard.partner_down = 1'b1;
         u_scoreboard.remote_requests_either();
       end
     join
     wait_cycles(64 * 3 + 40);
-    u_scoreboard.remote_requests_either();
+    trace("partner enabled again");
     u_link.enable_partner();
+    u_scoreboard.partner_down = 1'b0;
+    partner_paused = 1'b0;
     wait_cycles(64 * 3 + 40);
+    trace("PARTNER_RESET written");
     csr_write(REG_PARTNER_RESET, 32'd1);
     u_scoreboard.partner_was_reset();
     wait_host_done(2000, "partner reset");
@@ -1209,6 +1251,7 @@
     u_dram.respond_oldest = 1'b0;
     u_link.latency = $urandom_range(2, 5);
     u_link.random_order = 1'b1;
+    u_link.gap_pct = 10;
     u_partner.dram_jitter = 6;
     u_host.rdata_ready_pct = 85;
     u_host.wresp_ready_pct = 85;

@@ -708,6 +708,14 @@ package ote_reference_model;
       end
     endfunction
 
+    // a request's timeout runs from its header on the link
+    function void request_sent(message m);
+      int tag;
+      tag = int'(m.tag);
+      if (m.kind == MSG_WR_FWD && write_deadline.exists(tag)) write_deadline[tag] = deadline_of(request_timeout);
+      if (m.kind == MSG_RD_REQ && read_deadline.exists(tag)) read_deadline[tag] = deadline_of(request_timeout);
+    endfunction
+
     // link side
     function void receive(message m);
       int x;

@@ -231,6 +231,7 @@ module ote_tb_dram_model (
         w.address_cycle = aw_seen;
         w.accept_cycle = cycle;
         address_queue.push_back(w);
+        trace($sformatf("dram aw id %0d beat %h x%0d%s", w.id, w.beat_address(), w.len + 1, w.command ? " command" : ""));
         bump(writes_open, w.extent(), 1);
         muskie_ote_tb.u_scoreboard.dram_write_address(w, cycle);
         aw_seen = -1;
@@ -275,6 +276,7 @@ module ote_tb_dram_model (
 
       // write response, in order within an ID
       if (dram_bvalid && dram_bready && response != null) begin
+        trace($sformatf("dram b id %0d beat %h", response.id, response.beat_address()));
         void'(responses[response.id].pop_front());
         bump(writes_open, response.extent(), -1);
         writes_done++;
@@ -313,6 +315,7 @@ module ote_tb_dram_model (
         r.resp = error_response(r.beat_address(), r.len + 1);
         read_id_busy[r.id] = 1'b1;
         reads.push_back(r);
+        trace($sformatf("dram ar id %0d beat %h x%0d", r.id, r.beat_address(), r.len + 1));
         bump(reads_open, r.extent(), 1);
         muskie_ote_tb.u_scoreboard.dram_read_address(r, cycle);
         if (log_reads) address_log.push_back(cycle);

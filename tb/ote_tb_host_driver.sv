@@ -117,21 +117,25 @@ module ote_tb_host_driver (
     end else begin
       // transfers of the ending cycle
       if (host_cmd_valid && host_cmd_ready && current != null) begin
+        trace($sformatf("host command %s", current.describe()));
         muskie_ote_tb.u_scoreboard.command_accepted(current, cycle);
         accepted++;
         last_accept = cycle;
         current = null;
       end
       if (host_wdata_valid && host_wdata_ready && beats.size() > 0) begin
-        void'(beats.pop_front());
+        muskie_ote_tb.u_scoreboard.write_beat_taken(beats.pop_front().data);
         wdata_beats++;
       end
       if (host_rdata_valid && host_rdata_ready) begin
         rdata_beats++;
+        if (host_rdata_last || host_rdata_err)
+          trace($sformatf("host read data tag %0d last %0d err %0d", host_rdata_tag, host_rdata_last, host_rdata_err));
         if (muskie_ote_tb.u_scoreboard.read_beat(host_rdata_tag, host_rdata_data, host_rdata_last, host_rdata_err, cycle))
           tag_busy[host_rdata_tag] = 1'b0;
       end
       if (host_wresp_valid && host_wresp_ready) begin
+        trace($sformatf("host write response tag %0d err %0d", host_wresp_tag, host_wresp_err));
         muskie_ote_tb.u_scoreboard.write_response(host_wresp_tag, host_wresp_err, cycle);
         tag_busy[host_wresp_tag] = 1'b0;
       end

@@ -19,6 +19,7 @@ module ote_tb_link_model (
     int vc;
     longint due;
     message m;
+    bit stale;
   } flit_t;
 
   typedef struct {
@@ -53,9 +54,7 @@ module ote_tb_link_model (
   int last_vc = 0;
   flit_t to_engine[$];
   bit hold_vc[2];
-  bit request_first = 1'b0;
   bit random_order = 1'b0;
-  bit interleave = 1'b0;
   int gap_pct = 0;
   message on_pins = null;
 
@@ -148,6 +147,10 @@ module ote_tb_link_model (
     reset_edges = rst_n ? 0 : reset_edges + 1;
     if (reset_edges >= 4) begin
       if (!in_reset) begin
+        // the partner ignores what the engine sent before its reset, since any answer would reach the
+        // new engine under a tag that it may have given to another request
+        foreach (to_partner[i]) to_partner[i].stale = 1'b1;
+        for (int v = 0; v < 2; v++) foreach (buffer[v][i]) buffer[v][i].stale = 1'b1;
         muskie_ote_tb.u_partner.engine_reset();
         for (int v = 0; v < 2; v++) begin
           if (sending[v] != null) begin
@@ -182,7 +185,10 @@ module ote_tb_link_model (
         rx_flits++;
         engine_received[int'(link_rx_vc)]++;
       end
-      if (on_pins != null) muskie_ote_tb.u_scoreboard.partner_message(on_pins, cycle);
+      if (on_pins != null) begin
+        trace($sformatf("link rx %s", on_pins.describe()));
+        muskie_ote_tb.u_scoreboard.partner_message(on_pins, cycle);
+      end
 
       // engine transmit, assembled per channel
       if (link_tx_valid) begin
@@ -196,6 +202,8 @@ module ote_tb_link_model (
           tx_outstanding[vc]++;
         end
         if (arriving[vc] != null) begin
+          if (arriving[vc].kind == MSG_WR_FWD)
+            muskie_ote_tb.u_scoreboard.forward_flit(arriving[vc], arriving[vc].data.size(), link_tx_flit);
           arriving[vc].data.push_back(link_tx_flit);
         end else begin
           message m;
@@ -215,10 +223,12 @@ module ote_tb_link_model (
           f.vc = vc;
           f.due = cycle + latency;
           f.m = arriving[vc].data.size() == arriving[vc].data_flits() ? arriving[vc] : null;
+          f.stale = 1'b0;
           to_partner.push_back(f);
         end
         if (arriving[vc].data.size() == arriving[vc].data_flits()) begin
           tx_messages++;
+          trace($sformatf("link tx %s, header in cycle %0d", arriving[vc].describe(), arriving[vc].first_cycle));
           muskie_ote_tb.u_scoreboard.engine_message(arriving[vc], cycle);
           arriving[vc] = null;
         end
@@ -236,7 +246,7 @@ module ote_tb_link_model (
           f = buffer[v].pop_front();
           tx_outstanding[v]--;
           if (engine_enabled) owed[v]++;
-          if (f.m != null) muskie_ote_tb.u_partner.deliver(f.m);
+          if (f.m != null && !f.stale) muskie_ote_tb.u_partner.deliver(f.m);
         end
       end
       credit_next = '0;
@@ -275,25 +285,24 @@ module ote_tb_link_model (
         else rx_outstanding[c.vc]++;
       end
 
-      // partner transmit: a message starts with credit for every flit
-      for (int i = 0; i < 2; i++) begin
-        int v;
-        bit swap;
-        swap = random_order ? $urandom_range(0, 1) == 1 : request_first;
-        v = (i == 0) == swap ? VC_REQUEST : VC_RESPONSE;
-        if (sending[v] == null && (interleave || (sending[0] == null && sending[1] == null)) && !hold_vc[v] &&
-            engine_enabled && partner_enabled && muskie_ote_tb.u_partner.outbox[v].size() > 0 &&
+      // partner transmit: each channel starts a message once it holds credit for every flit
+      for (int v = 0; v < 2; v++) begin
+        if (sending[v] == null && !hold_vc[v] && engine_enabled && partner_enabled &&
+            muskie_ote_tb.u_partner.outbox[v].size() > 0 &&
             partner_credits[v] >= muskie_ote_tb.u_partner.outbox[v][0].flits()) begin
           sending[v] = muskie_ote_tb.u_partner.outbox[v].pop_front();
           sending_index[v] = 0;
+          muskie_ote_tb.u_partner.brain.request_sent(sending[v]);
           partner_credits[v] -= sending[v].flits();
           rx_outstanding[v] += sending[v].flits();
         end
       end
+
+      // the channels take turns flit by flit while both have a message under way
       begin
         int v;
         v = -1;
-        if (sending[0] != null && sending[1] != null) v = $urandom_range(0, 1);
+        if (sending[0] != null && sending[1] != null) v = random_order ? $urandom_range(0, 1) : 1 - last_vc;
         else if (sending[0] != null) v = 0;
         else if (sending[1] != null) v = 1;
         if (v >= 0 && sending_index[v] > 0 && gap_pct > 0 && $urandom_range(0, 99) < gap_pct) v = -1;
@@ -303,7 +312,9 @@ module ote_tb_link_model (
           f.flit = sending_index[v] == 0 ? sending[v].header() : sending[v].data[sending_index[v] - 1];
           f.due = cycle + latency;
           f.m = sending_index[v] == 0 ? sending[v] : null;
+          f.stale = 1'b0;
           to_engine.push_back(f);
+          last_vc = v;
           sending_index[v]++;
           if (sending_index[v] == sending[v].flits()) begin
             rx_messages++;

@@ -106,6 +106,9 @@ module ote_tb_partner (
       held.push_back(m);
       return;
     end
+    // an answer that arrives was not lost by the engine's reset
+    if (m.kind == MSG_WR_ACK) lost_write_tags.delete(int'(m.tag));
+    if (m.kind == MSG_RD_DATA) lost_read_tags.delete(int'(m.tag));
     if (m.kind == MSG_REQ && swallow_req.exists(int'(m.extent))) begin
       swallowed.push_back(m);
       return;
@@ -174,9 +177,14 @@ module ote_tb_partner (
 
   // the partner controller is reset alone and its firmware copies the engine's entries back
   function automatic void reset_controller(directory entries);
-    int identity;
-    identity = brain.identity;
-    brain = new(identity);
+    controller old;
+    old = brain;
+    brain = new(old.identity);
+    brain.migrate_enable = old.migrate_enable;
+    brain.migrate_threshold = old.migrate_threshold;
+    brain.pull_timeout = old.pull_timeout;
+    brain.grant_timeout = old.grant_timeout;
+    brain.request_timeout = old.request_timeout;
     for (int x = 0; x < EXTENTS; x++) begin
       entry_t e;
       e = entries.get(x);

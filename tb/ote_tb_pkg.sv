@@ -20,6 +20,13 @@ package ote_tb_pkg;
     fail_check("bench", text);
   endfunction
 
+  // events at the pins, printed with +trace
+  bit trace_on = 1'b0;
+
+  function automatic void trace(string text);
+    if (trace_on) $display("%0d: %s", cycle, text);
+  endfunction
+
   function automatic void note(string name);
     if (checks.exists(name)) checks[name]++;
     else checks[name] = 1;

@@ -27,6 +27,7 @@ module ote_tb_scoreboard (
   // configuration, as firmware wrote it
   int engine_id = 0;
   bit enabled = 1'b0;
+  bit partner_down = 1'b0;
   bit migrate_enable = 1'b0;
   int migrate_threshold = 0;
   int request_timeout = 0;
@@ -101,6 +102,25 @@ module ote_tb_scoreboard (
   int host_writes_checked = 0;
   int beats_checked = 0;
   int partner_reads_checked = 0;
+
+  // host write beats taken at the pins, by write
+  int beats_taken[int];
+
+  function automatic void write_beat_taken(logic [255:0] value);
+    origin_t o;
+    o = decode_beat(value);
+    if (beats_taken.exists(o.serial)) beats_taken[o.serial]++;
+    else beats_taken[o.serial] = 1;
+  endfunction
+
+  // a WR_FWD may start on its first beat, and each data flit must follow its own beat
+  function automatic void forward_flit(message m, int index, logic [255:0] value);
+    origin_t o;
+    o = decode_beat(value);
+    if (!o.valid || o.initial_value || !writes.exists(o.serial) || writes[o.serial].source != 1'b0) return;
+    expect_true(beats_taken.exists(o.serial) && beats_taken[o.serial] > index, "wr_fwd_beat_arrived",
+                $sformatf("%s sends data flit %0d before its beat reached host_wdata", m.describe(), index));
+  endfunction
 
   function automatic int new_id();
     return next_serial++;
@@ -224,6 +244,8 @@ module ote_tb_scoreboard (
     if (!mirror.usable(x)) return EXPECT_REJECTED;
     if (engine_owns(x)) begin
       if (covers(dram_error, c.addr, beats)) return c.is_write() ? EXPECT_FAILED : EXPECT_DRAM_FAILED;
+    end else if (partner_down) begin
+      return EXPECT_EITHER;
     end else begin
       if (covers(blackhole, c.addr, beats)) return EXPECT_TIMEOUT;
       if (covers(partner_error, c.addr, beats)) return EXPECT_FAILED;
@@ -766,12 +788,26 @@ module ote_tb_scoreboard (
     last_transfer[x] = now;
   endfunction
 
-  // the partner was reset alone and PARTNER_RESET written: requests it lost are forgotten
+  function automatic bit command_open(host_command c);
+    return c != null && by_tag.exists(int'(c.tag)) && by_tag[int'(c.tag)] == c;
+  endfunction
+
+  // the partner was reset alone and PARTNER_RESET written: the tags of requests that timed out are free
   function automatic void partner_was_reset();
-    forward_tags.delete();
-    read_tag_used.delete();
-    read_tags.delete();
-    partner_reads.delete();
+    int keys[$];
+    foreach (forward_tags[t]) keys.push_back(t);
+    foreach (keys[i]) begin
+      int s;
+      s = forward_tags[keys[i]];
+      if (s < 0 || !by_serial.exists(s) || !command_open(by_serial[s])) forward_tags.delete(keys[i]);
+    end
+    keys.delete();
+    foreach (read_tag_used[t]) keys.push_back(t);
+    foreach (keys[i])
+      if (!read_tags.exists(keys[i]) || !command_open(read_tags[keys[i]])) begin
+        read_tag_used.delete(keys[i]);
+        read_tags.delete(keys[i]);
+      end
     engine_context_credits = TRACKER_ENTRIES;
   endfunction
 
