@@ -62,9 +62,29 @@ $(eval $(call flow_stage,3_3_detail_place,detail_place,$(FLOW_BUILD)/3_2_repair.
 
 FLOW_PLACED := $(FLOW_BUILD)/3_3_detail_place.odb
 
-# The clock tree stage follows detailed placement. It takes the macros' clock pins from an early
-# branch, ahead of the registers by at least 50 ps at the fast corner, and sources the SDC again
-# with ::clock_tree_built set before its timing repair.
+# clock tree, routing and the final database
+# Their own settings are kept apart, so that a change to them leaves placement alone.
+FLOW_ROUTE := flow/settings_route.tcl
+$(eval $(call flow_stage,4_1_cts,cts,$(FLOW_PLACED),$(FLOW_SDC) $(FLOW_ROUTE)))
+$(eval $(call flow_stage,4_2_cts_repair,cts_repair,$(FLOW_BUILD)/4_1_cts.odb,$(FLOW_SDC) $(FLOW_ROUTE)))
+$(eval $(call flow_stage,4_3_cts_hold,cts_hold,$(FLOW_BUILD)/4_2_cts_repair.odb,$(FLOW_SDC) $(FLOW_ROUTE)))
+$(eval $(call flow_stage,5_1_global_route,global_route,$(FLOW_BUILD)/4_3_cts_hold.odb,$(FLOW_SDC) $(FLOW_ROUTE)))
+$(eval $(call flow_stage,5_2_detail_route,detail_route,$(FLOW_BUILD)/5_1_global_route.odb,$(FLOW_ROUTE)))
+$(eval $(call flow_stage,final,final,$(FLOW_BUILD)/5_2_detail_route.odb,$(FLOW_SDC) $(FLOW_ROUTE)))
+
+# The GDS is streamed by the kit flow's merge step from the final DEF, placed in its results
+# folder, because the layer file's LEF paths count from the DEF's folder.
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+	mkdir -p $(FLOW_ORFS_RESULTS)
+	cp $(FLOW_BUILD)/final.def $(FLOW_ORFS_RESULTS)/6_final.def
+	$(FLOW_TIME) $(FLOW_ORFS) do-gds >$(FLOW_BUILD)/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/gds.log; exit 1)
+	cp $(FLOW_ORFS_RESULTS)/6_final.gds $@
+
+.PHONY: cts route final gds
+cts: $(FLOW_BUILD)/4_3_cts_hold.odb
+route: $(FLOW_BUILD)/5_2_detail_route.odb
+final: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
 
 $(FLOW_BUILD)/placed_timing.hash: flow/report_timing.tcl $(FLOW_PLACED) $(FLOW_COMMON) $(FLOW_SDC)
 

@@ -5,8 +5,14 @@ set_thread_count $flow_threads
 source $platform_dir/liberty_suppressions.tcl
 # the fast corner's views of a few weak cells have arcs that the slow ones lack
 suppress_message STA 1111
-define_corners slow fast
-foreach {corner kit_corner} {slow SS fast FF} {
+# A stage may load one corner alone, because with both loaded a divided clock takes the slow
+# corner's latency up to its gate at the fast corner too, which hides or invents hold misses.
+if {![info exists stage_corners]} {
+  set stage_corners {slow fast}
+}
+define_corners {*}$stage_corners
+foreach corner $stage_corners {
+  set kit_corner [dict get {slow SS fast FF} $corner]
   foreach vt $vt_flavors {
     foreach library $cell_libraries {
       read_liberty -corner $corner $platform_dir/lib/NLDM/[format $library ${vt}VT $kit_corner]

@@ -27,7 +27,10 @@ dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 
 # logic
+# The mapping script leaves out the kit flow's buffering passes, because placement repair buffers
+# every long or high-fanout net again with the real wire loads.
 setundef -zero
+set abc_args [lreplace $abc_args 1 1 [file normalize flow/abc.script]]
 abc {*}$abc_args
 splitnets
 opt_clean -purge

@@ -1,0 +1,34 @@
+# clock tree
+# Buffers are LVT, and the wires are estimated on M5, where the router puts the trunks.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set cts_args {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60
+  -distance_between_buffers 100}
+set clock_wire_limit 80
+
+# early macro branch
+# The offset is taken at the slow corner against the registers of the units beside the row. It
+# scales to about 55% at the fast corner, where at least 50 ps are needed.
+set macro_clock_pin clk
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_half_buffer BUFx12_ASAP7_75t_L
+set macro_pair_buffer BUFx8_ASAP7_75t_L
+set macro_units {*dir_bank* *u_staging* *u_transfer*}
+set macro_offset 110
+set macro_offset_tolerance 25
+set macro_tap_distance 150
+set macro_tap_rounds 6
+
+# repair after the tree
+set hold_margin 15
+
+# global route
+# M2 carries the cells' pin access and is kept lightest. The placement density leaves the upper
+# layers free enough for the stock adjustment.
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# detailed route
+set route_end_iteration 30
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
