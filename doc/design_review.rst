@@ -3,9 +3,8 @@ Design review
 
 The plan was reviewed against the Muskie-OTE requirements before design work.
 Findings R1 to R11 come from the first review and S1 to S5 from a second
-review of the plan. Each fix is part of the Specification. The covering runs
-are the ones planned for the testbench, and their names are confirmed when
-the testbench lands.
+review of the plan, and T1 to T7 from work on the transfer engine. Each fix is
+part of the Specification. Every run named below passes from commit 3cfc45a on.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +24,8 @@ the testbench lands.
      - 256 granules of 4 beats with a free map. The start bank follows the
        host stream's beat count, beat b goes to bank (start + b) mod 4, and a
        read that meets a write slips one cycle.
-     - planned: run workload (single-beat write phase at 100% command and
-       beat rate), run r1_fence
+     - runs workload (single-beat write phase at 100% command and beat
+       rate) and fence
    * - R2
      - B writes line L, A pulls the extent and then reads L from its own DRAM
        cache, which returns stale data. The pull moved ownership but no data.
@@ -35,8 +34,8 @@ the testbench lands.
        old owner writes an invalidate command to its cache memory controller
        and sends ACK on that command's write response. Reads are fenced with
        writes during a transfer.
-     - planned: run r2_pull_read, with a DRAM model that has the command
-       window and a backing store
+     - run pull, with a DRAM model that has the command window and a
+       backing store
    * - R3
      - B sends ACK on the response channel, which has no credit, then
        forwards writes and sends REQ on the request channel. A grants while
@@ -45,7 +44,7 @@ the testbench lands.
      - A partner request on an extent with an open entry or context is
        parked there and served when it closes. The protocol model gives each
        channel its own queue.
-     - Protocol models, planned: run r3_credits
+     - protocol models, run credits
    * - R4
      - The entry went OWNED at ACK while eight fenced writes were still being
        released. A newer write to the same line reached DRAM first on another
@@ -54,7 +53,7 @@ the testbench lands.
      - RELEASING state, in which new operations join the tail of the fence
        list. OWNED or REMOTE only when the list is empty. AXI ID equal to
        extent bits [5:0].
-     - planned: run r4_release
+     - run fence
    * - R5
      - Pulls and grants shared the tracker entries. With both controllers
        pulling at once (size one, A pulls X while B pulls Y), no entry is
@@ -62,7 +61,7 @@ the testbench lands.
      - high
      - TRACKER_ENTRIES grant contexts apart from the pull entries, with fence
        pointers from a shared pool
-     - Protocol models at size one, planned: run r5_pulls
+     - protocol models at size one, run pull
    * - R6
      - Both hosts read remote extents through one shared transfer buffer. A
        host stall fills it with incoming lines, outgoing lines fill the
@@ -73,8 +72,8 @@ the testbench lands.
      - The requester reserves a slot before RD_REQ. The owner issues the DRAM
        read for a partner only with the line's response credits reserved, and
        such lines bypass the buffer.
-     - planned: run r6_remote_reads (2,000-cycle host read stall), run
-       workload (link RX and TX at one beat per cycle)
+     - runs remote (2,000-cycle host read stall) and workload (link RX and
+       TX at one beat per cycle)
    * - R7
      - Both chips swept the same reset pattern with no controller identity,
        and a controller reset alone rewrote extents that had migrated. The
@@ -84,7 +83,7 @@ the testbench lands.
        firmware writes the identity and the pattern or copied entries, runs
        the sweep and sets CTRL.ENABLE. Every WR_FWD and RD_REQ has a timeout
        that completes it with an error.
-     - planned: run r7_reset, run resets
+     - runs core_reset and csr_reset
    * - R8
      - A double-bit error flips the owner of entry 1. An access to entry 0 of
        the same word re-encodes entry 1 with fresh check bits, and both
@@ -93,8 +92,8 @@ the testbench lands.
      - Uncorrectable entries are written back raw, the extent is recorded in
        ECC_EXTENT with csr_irq, and a command on an uncorrectable entry
        completes with an error and changes nothing.
-     - planned: run r8_ecc (single and double errors injected into a target
-       entry and its neighbours)
+     - run ecc (single and double errors injected into a target entry and
+       its neighbours)
    * - R9
      - 20 macros at 3 mW give 1.9 W/mm² through M7 alone. One 0.544 µm M7
        strap every 40 µm drops about 25 mV against 21 mV allowed.
@@ -102,8 +101,7 @@ the testbench lands.
      - M7 at 16 µm or less per rail over the macros, M8 at 25 µm or less,
        pad-sized sources at a stated bump pattern, the expected drop derived
        in the Specification
-     - planned: early grid analysis at floorplan, ir check of the first full
-       sign-off run
+     - the ir check of the first full sign-off run, not run yet
    * - R10
      - A 60 ps early macro clock shrank to about 33 ps at the fast corner.
        Hold at the directory macro inputs read +1 ps (RVT) to −7 ps (LVT)
@@ -112,8 +110,8 @@ the testbench lands.
      - Offset sized at the fast corner, at least 50 ps there and about 90 ps
        at the slow corner, with room for one hold buffer per macro input above
        the row
-     - planned: fast-corner hold on macro inputs in the first routed sign-off
-       run
+     - fast-corner hold on macro inputs in the first routed sign-off run,
+       not run yet
    * - R11
      - GNT carried epoch e + 1, which inverts the ECO's check. Against an
        entry holding e every valid grant mismatches, and a duplicate grant
@@ -122,8 +120,8 @@ the testbench lands.
      - GNT echoes the REQ's epoch and the requester writes e + 1. The bank
        loop keeps about 100 ps for the 8-bit compare and is built in LVT,
        because it misses 1,111 ps in RVT.
-     - planned: the ECO's duplicated-grant run, placed timing of the bank
-       loop
+     - the ECO's duplicated-grant run (not written yet), placed timing of
+       the bank loop
    * - S1
      - The old owner has a DRAM read of the extent outstanding when INV
        arrives. AXI4 does not order it against the invalidate command, so its
@@ -132,7 +130,7 @@ the testbench lands.
      - high
      - The old owner writes the invalidate command only when every earlier
        accepted DRAM read of the extent has returned its last beat.
-     - planned: run review2
+     - run dram
    * - S2
      - An RD_REQ times out and its slot is given to a new RD_REQ. The late
        RD_DATA of the first one then arrives with the same tag and writes
@@ -140,7 +138,7 @@ the testbench lands.
      - high
      - The slot of a timed-out RD_REQ stays reserved until the late RD_DATA
        arrives, and that RD_DATA is discarded.
-     - planned: run timeouts, run review2
+     - run timeouts
    * - S3
      - While the host stalls read data, outstanding reads hold all 32
        transfer-buffer slots. The next WR_FWD finds no slot for its data, and
@@ -149,7 +147,7 @@ the testbench lands.
      - 8 of the 32 slots are kept for WR_FWD data, and each controller keeps
        at most 8 WR_FWD messages without WR_ACK, so a WR_FWD never waits for a
        slot.
-     - planned: run r6_remote_reads, run review2
+     - run credits
    * - S4
      - A frees its pull entry before B frees the grant context of the same
        transfer. A new REQ can then find every context at B in use, and it
@@ -157,7 +155,7 @@ the testbench lands.
      - high
      - Context credits. A controller sends a REQ only with a credit, and the
        partner returns credits by CTX_CREDIT when it frees contexts.
-     - planned: run r5_pulls, run review2
+     - run pull
    * - S5
      - More than 255 writes to one owned extent are outstanding at DRAM, and
        the 8-bit in-flight count wraps to zero. A grant is then sent while
@@ -165,7 +163,7 @@ the testbench lands.
      - high
      - At most HOST_WRITE_LIMIT (240) host writes without a response. With
        FWD_LIMIT (8) forwarded writes, a count stays at 248 or less.
-     - planned: run review2
+     - run fence
    * - T1
      - Two extents reach MIGRATE_THRESHOLD in consecutive cycles. The second
        flagged write finds the free entry of the first still shown as free,
@@ -217,16 +215,18 @@ the testbench lands.
        decision lane for a pointer, and the transfer decisions that would
        release pointers wait behind it.
      - high
-     - None yet. Either HOST_WRITE_LIMIT counts reads too and the pool grows
-       to 240 host operations plus 32 partner requests, or transfer decisions
-       pass a host decision that waits.
+     - None yet. The router must count host reads against HOST_WRITE_LIMIT
+       too, so that host operations never need more than their 240 pointers.
+       Letting transfer decisions pass in the engine is not enough, because
+       they share the bank queues with host operations.
      - not covered
    * - T7
      - The host writes one extent every 8 cycles. The write after the flagged
        one is decided before OP_PULL_BEGIN reaches the bank and is forwarded,
        so 8 pulls send 16 WR_FWDs. The ninth waits for a WR_ACK under
        FWD_LIMIT and holds the decision lane, and host_cmd_ready falls for
-       about 28 cycles below the write limit.
+       28 cycles below the write limit (run fence, R1 step as at commit
+       8fc192e).
      - medium
      - None yet. A bank that sets PULLING on the flagged write itself, with a
        pull entry reserved by the engine beforehand, closes the window.

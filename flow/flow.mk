@@ -59,8 +59,9 @@ $(eval $(call flow_stage,2_5_scan,scan_swap,$(FLOW_BUILD)/2_4_pdn.odb))
 $(eval $(call flow_stage,3_1_global_place,global_place,$(FLOW_BUILD)/2_5_scan.odb,$(FLOW_SDC)))
 $(eval $(call flow_stage,3_2_repair,repair,$(FLOW_BUILD)/3_1_global_place.odb,$(FLOW_SDC)))
 $(eval $(call flow_stage,3_3_detail_place,detail_place,$(FLOW_BUILD)/3_2_repair.odb))
+$(eval $(call flow_stage,3_4_placed_repair,placed_repair,$(FLOW_BUILD)/3_3_detail_place.odb,$(FLOW_SDC)))
 
-FLOW_PLACED := $(FLOW_BUILD)/3_3_detail_place.odb
+FLOW_PLACED := $(FLOW_BUILD)/3_4_placed_repair.odb
 
 # clock tree, routing and the final database
 # Their own settings are kept apart, so that a change to them leaves placement alone.
@@ -79,6 +80,22 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 	cp $(FLOW_BUILD)/final.def $(FLOW_ORFS_RESULTS)/6_final.def
 	$(FLOW_TIME) $(FLOW_ORFS) do-gds >$(FLOW_BUILD)/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/gds.log; exit 1)
 	cp $(FLOW_ORFS_RESULTS)/6_final.gds $@
+
+# hand-off views: netlist, DEF, SPEF and SDC come from the final stage, LEF, Liberty and the pin
+# order from one session a corner
+FLOW_VIEWS := $(FLOW_BUILD)/views
+$(FLOW_VIEWS)/muskie_ote_slow.lib $(FLOW_VIEWS)/muskie_ote_fast.lib: $(FLOW_VIEWS)/muskie_ote_%.lib: \
+  $(FLOW_BUILD)/final.odb flow/views.tcl
+	mkdir -p $(FLOW_VIEWS)
+	STAGE_INPUT=$< STAGE_SDC=$(FLOW_SDC) VIEW_CORNER=$* VIEW_SPEF=$(FLOW_BUILD)/final.spef \
+	  VIEW_STEM=$(FLOW_VIEWS)/muskie_ote $(FLOW_OPENROAD) flow/views.tcl >$(FLOW_VIEWS)/$*.log 2>&1 \
+	  || (tail -20 $(FLOW_VIEWS)/$*.log; exit 1)
+
+.PHONY: views
+views: $(FLOW_BUILD)/final.gds $(FLOW_VIEWS)/muskie_ote_slow.lib $(FLOW_VIEWS)/muskie_ote_fast.lib
+	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final.sdc $(FLOW_VIEWS)/
+	cp constraints/muskie_ote.func.sdc constraints/muskie_ote.shift.sdc $(FLOW_VIEWS)/
+	ls -l $(FLOW_VIEWS)
 
 .PHONY: cts route final gds
 cts: $(FLOW_BUILD)/4_3_cts_hold.odb
