@@ -7,6 +7,7 @@ SIGNOFF_THREADS := 8
 all: ci
 
 include flow/flow.mk
+include scripts/signoff.mk
 
 # landing checks
 ci: function ci-flow
@@ -20,6 +21,12 @@ mutants:
 
 coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage -j $(SIGNOFF_THREADS)
+
+# every stage from a clean checkout to the hand-off views, the whole sign-off run and the
+# project's own checks, outside ci
+signoff: views
+	rc=0; signoff run $(CONFIG) --out build/signoff/muskie_ote -j $(SIGNOFF_THREADS) || rc=1; \
+	  $(MAKE) -k own-checks own-checks-test || rc=1; exit $$rc
 
 # protocol models, outside ci
 model:

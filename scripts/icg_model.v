@@ -1,0 +1,12 @@
+// Liberty describes the clock gate as a state table that read_liberty cannot convert
+module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+  reg enable_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+endmodule

@@ -1,0 +1,137 @@
+FINAL_ODB ?= build/flow/final.odb
+FINAL_NETLIST ?= build/flow/final.v
+CHECKS_BUILD ?= build/checks
+CHECKS_FLOORPLAN ?= build/flow/2_1_floorplan.odb
+CHECKS_PORT_ORDER ?= build/flow/synth.v
+export FLOW_HOME ?= /opt/orfs/flow
+
+CHECKS_OPENROAD := openroad -exit -no_init -no_splash -threads 2
+CHECKS_TIME := /usr/bin/time -f '%e s, %M kB'
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# A missing input fails its check with the check's own name.
+define checks_require
+@test -f $(1) || (echo "FAIL $(2): $(1) is missing"; exit 1)
+endef
+
+.PHONY: own-checks own-checks-test
+own-checks: scan-shift reset-x vt-mix final-floorplan
+own-checks-test: scan-shift-test reset-x-test vt-mix-test final-floorplan-test
+
+# cell models
+# read_liberty models every kit cell but the clock gates, whose state tables it skips, so
+# scripts/icg_model.v stands in for ICGx1. opt_clean drops the second state bit of each flop,
+# which no pin reads, and so halves the registers that every clock edge wakes.
+CHECKS_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib))
+
+$(CHECKS_BUILD)/cells.v:
+	mkdir -p $(@D)
+	yosys -q -p '$(foreach lib,$(CHECKS_LIBERTY),read_liberty -ignore_miss_func $(lib);) opt_clean; write_verilog -noattr $@' \
+	  >$(@D)/cells.log 2>&1 || (tail -5 $(@D)/cells.log; echo "FAIL cell models: read_liberty failed"; exit 1)
+
+# scan shift through every chain of the final netlist
+SCAN_SHIFT_NETLIST ?= $(FINAL_NETLIST)
+SCAN_SHIFT_BUILD ?= $(CHECKS_BUILD)/scan_shift
+
+.PHONY: scan-shift scan-shift-test
+scan-shift: $(CHECKS_BUILD)/cells.v
+	$(call checks_require,$(SCAN_SHIFT_NETLIST),scan_shift)
+	mkdir -p $(SCAN_SHIFT_BUILD)
+	tclsh scripts/scan_chains.tcl $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_BUILD)/chains.args
+# taps, fill and decaps have no logic
+	grep -o -E '^\s*(TAPCELL|FILLER|DECAP)\w*' $(SCAN_SHIFT_NETLIST) | sort -u \
+	  | sed 's/^ *\(.*\)/module \1 (); endmodule/' >$(SCAN_SHIFT_BUILD)/physical_cells.v
+	$(CHECKS_TIME) iverilog -g2012 -s scan_shift_tb -o $(SCAN_SHIFT_BUILD)/scan_shift.vvp scripts/scan_shift_tb.sv \
+	  $(SCAN_SHIFT_NETLIST) $(CHECKS_BUILD)/cells.v $(SCAN_SHIFT_BUILD)/physical_cells.v scripts/icg_model.v \
+	  rtl/ote_sram_256x128_model.sv >$(SCAN_SHIFT_BUILD)/compile.log 2>&1 \
+	  || (tail -5 $(SCAN_SHIFT_BUILD)/compile.log; echo "FAIL scan_shift: the netlist does not compile"; exit 1)
+	$(CHECKS_TIME) vvp -n $(SCAN_SHIFT_BUILD)/scan_shift.vvp $$(cat $(SCAN_SHIFT_BUILD)/chains.args) \
+	  >$(SCAN_SHIFT_BUILD)/run.log 2>&1; grep -E '^(PASS|FAIL)' $(SCAN_SHIFT_BUILD)/run.log; \
+	  tail -1 $(SCAN_SHIFT_BUILD)/run.log
+	@grep -q '^PASS scan_shift' $(SCAN_SHIFT_BUILD)/run.log || (grep -q '^FAIL' $(SCAN_SHIFT_BUILD)/run.log \
+	  || echo "FAIL scan_shift: the simulation ended without a verdict"; exit 1)
+
+# one scan flop with its scan enable tied low
+scan-shift-test: $(CHECKS_BUILD)/cells.v
+	$(call checks_require,$(FINAL_NETLIST),scan-shift-test)
+	mkdir -p $(CHECKS_BUILD)/scan_shift_test
+	tclsh tests/cases/scan_enable_low.tcl $(FINAL_NETLIST) $(CHECKS_BUILD)/scan_shift_test/broken.v
+	if $(CHECKS_MAKE) scan-shift SCAN_SHIFT_NETLIST=$(CHECKS_BUILD)/scan_shift_test/broken.v \
+	  SCAN_SHIFT_BUILD=$(CHECKS_BUILD)/scan_shift_test >$(CHECKS_BUILD)/scan_shift_test/check.log 2>&1; then \
+	  echo "FAIL scan-shift-test: the scan shift passed a flop off its chain"; exit 1; fi
+	grep '^FAIL scan_shift: chain' $(CHECKS_BUILD)/scan_shift_test/check.log
+
+# control outputs after reset, four-state
+# Icarus cannot read parts of the rtl (assignment patterns of unpacked arrays, variable indices
+# in package functions), so read_slang elaborates it first and writes it back as Verilog with its
+# processes kept, to leave the four-state meaning of if and case as written.
+RESET_X_RTL ?= $(shell jq -r '.files[]' design.json)
+RESET_X_BUILD ?= $(CHECKS_BUILD)/reset_x
+RESET_X_ELABORATE = read_slang --no-proc --keep-hierarchy --top muskie_ote $(RESET_X_RTL) scripts/icg_model.v \
+  rtl/ote_sram_256x128_model.sv; bwmuxmap; write_verilog -noattr $(RESET_X_BUILD)/rtl.v
+
+.PHONY: reset-x reset-x-test
+reset-x:
+	mkdir -p $(RESET_X_BUILD)
+	yosys -q -l $(RESET_X_BUILD)/elaborate.log -p '$(RESET_X_ELABORATE)' >/dev/null \
+	  || (tail -5 $(RESET_X_BUILD)/elaborate.log; echo "FAIL reset_x: the rtl does not elaborate"; exit 1)
+	iverilog -g2012 -s reset_x_tb -o $(RESET_X_BUILD)/reset_x.vvp scripts/reset_x_tb.sv $(RESET_X_BUILD)/rtl.v \
+	  >$(RESET_X_BUILD)/compile.log 2>&1 \
+	  || (tail -5 $(RESET_X_BUILD)/compile.log; echo "FAIL reset_x: the rtl does not compile"; exit 1)
+	$(CHECKS_TIME) vvp -n $(RESET_X_BUILD)/reset_x.vvp >$(RESET_X_BUILD)/run.log 2>&1; \
+	  grep -E '^(PASS|FAIL)' $(RESET_X_BUILD)/run.log; tail -1 $(RESET_X_BUILD)/run.log
+	@grep -q '^PASS reset_x' $(RESET_X_BUILD)/run.log || (grep -q '^FAIL' $(RESET_X_BUILD)/run.log \
+	  || echo "FAIL reset_x: the simulation ended without a verdict"; exit 1)
+
+# the cfg_clk phase register without its restart at the end of reset
+reset-x-test:
+	rm -rf $(CHECKS_BUILD)/reset_x_test
+	mkdir -p $(CHECKS_BUILD)/reset_x_test/rtl
+	cp rtl/ote_clock_reset.sv $(CHECKS_BUILD)/reset_x_test/rtl/
+	patch -s -d $(CHECKS_BUILD)/reset_x_test -p1 <tests/cases/free_running_phase.patch
+	if $(CHECKS_MAKE) reset-x RESET_X_BUILD=$(CHECKS_BUILD)/reset_x_test \
+	  RESET_X_RTL="$(subst rtl/ote_clock_reset.sv,$(CHECKS_BUILD)/reset_x_test/rtl/ote_clock_reset.sv,$(RESET_X_RTL))" \
+	  >$(CHECKS_BUILD)/reset_x_test/check.log 2>&1; then \
+	  echo "FAIL reset-x-test: the four-state run passed an unknown csr_phase"; exit 1; fi
+	grep '^FAIL reset_x: csr_phase unknown in 200 of 200' $(CHECKS_BUILD)/reset_x_test/check.log
+
+# share of SLVT cells
+VT_MIX_INPUT ?= $(FINAL_ODB)
+
+.PHONY: vt-mix vt-mix-test
+vt-mix:
+	$(call checks_require,$(VT_MIX_INPUT),vt_mix)
+	VT_MIX_INPUT=$(VT_MIX_INPUT) $(CHECKS_OPENROAD) scripts/check_vt_mix.tcl
+
+# two SLVT cells of seven, just over the limit
+vt-mix-test:
+	mkdir -p $(CHECKS_BUILD)/vt_mix_test
+	if $(CHECKS_MAKE) vt-mix VT_MIX_INPUT=tests/cases/slvt_heavy.v >$(CHECKS_BUILD)/vt_mix_test/check.log 2>&1; then \
+	  echo "FAIL vt-mix-test: 2 SLVT cells of 7 passed"; exit 1; fi
+	grep '^FAIL vt_mix: 2 of 7 cells' $(CHECKS_BUILD)/vt_mix_test/check.log
+
+# floorplan targets on the final layout
+# Utilization is measured on the floorplan database, where it fixes the outline, and the rest on
+# the final database. The north order is read from the synthesized netlist, whose port list keeps
+# the rtl order, because write_verilog sorts the ports of the final netlist.
+.PHONY: final-floorplan final-floorplan-test
+final-floorplan:
+	$(call checks_require,$(CHECKS_FLOORPLAN),final_floorplan)
+	$(call checks_require,$(FINAL_ODB),final_floorplan)
+	$(call checks_require,$(CHECKS_PORT_ORDER),final_floorplan)
+	CHECK_FLOORPLAN=$(CHECKS_FLOORPLAN) CHECK_PLACED=$(FINAL_ODB) CHECK_NETLIST=$(CHECKS_PORT_ORDER) \
+	  $(CHECKS_OPENROAD) scripts/check_floorplan.tcl
+
+# the westmost macro turned and two north pins swapped
+final-floorplan-test:
+	$(call checks_require,$(FINAL_ODB),final-floorplan-test)
+	mkdir -p $(CHECKS_BUILD)/final_floorplan_test
+	STAGE_INPUT=$(FINAL_ODB) STAGE_OUTPUT=$(CHECKS_BUILD)/final_floorplan_test/bad_floorplan.odb \
+	  $(CHECKS_OPENROAD) tests/cases/bad_floorplan.tcl >$(CHECKS_BUILD)/final_floorplan_test/bad_floorplan.log 2>&1
+	if $(CHECKS_MAKE) final-floorplan FINAL_ODB=$(CHECKS_BUILD)/final_floorplan_test/bad_floorplan.odb \
+	  >$(CHECKS_BUILD)/final_floorplan_test/check.log 2>&1; then \
+	  echo "FAIL final-floorplan-test: check_floorplan passed a bad final layout"; exit 1; fi
+	grep '^FAIL macro_row' $(CHECKS_BUILD)/final_floorplan_test/check.log
+	grep '^FAIL north_order' $(CHECKS_BUILD)/final_floorplan_test/check.log
