@@ -161,7 +161,7 @@ part of the Specification. Every run named below passes from commit 3cfc45a on.
        the 8-bit in-flight count wraps to zero. A grant is then sent while
        writes are still unanswered.
      - high
-     - At most HOST_WRITE_LIMIT (240) host writes without a response. With
+     - At most HOST_COMMAND_LIMIT (240) host commands without a response. With
        FWD_LIMIT (8) forwarded writes, a count stays at 248 or less.
      - run fence
    * - T1
@@ -210,16 +210,16 @@ part of the Specification. Every run named below passes from commit 3cfc45a on.
        for the bank.
      - run random (seed 2)
    * - T6
-     - More than 240 host operations are fenced at once, which HOST_WRITE_LIMIT
+     - More than 240 host operations are fenced at once, which HOST_COMMAND_LIMIT
        allows when reads are among them. The next host fence waits in the
        decision lane for a pointer, and the transfer decisions that would
        release pointers wait behind it.
      - high
-     - None yet. The router must count host reads against HOST_WRITE_LIMIT
-       too, so that host operations never need more than their 240 pointers.
-       Letting transfer decisions pass in the engine is not enough, because
-       they share the bank queues with host operations.
-     - not covered
+     - HOST_COMMAND_LIMIT counts host reads as well as writes, at the pins, so
+       host operations never need more than their 240 pointers. Letting
+       transfer decisions pass in the engine is not enough, because they share
+       the bank queues with host operations.
+     - not covered by a run yet (run fence fences writes alone)
    * - T7
      - The host writes one extent every 8 cycles. The write after the flagged
        one is decided before OP_PULL_BEGIN reaches the bank and is forwarded,

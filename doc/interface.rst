@@ -12,10 +12,12 @@ number and bits [14:0] the beat offset within the extent.
 Ports
 -----
 
-Every output is driven by a register or is constant. The ready inputs
+Every output is driven by a register, by a 2:1 multiplexer of two queue
+registers whose select is itself a register, or is constant. The ready inputs
 host_rdata_ready, host_wresp_ready, dram_awready, dram_wready and
-dram_arready drive only the load enables of the output registers of their
-channels, so no output depends combinationally on an input.
+dram_arready drive only the load enables, pointers and flags of their
+channels' output registers, so no output depends combinationally on an
+input.
 
 Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -235,13 +237,15 @@ csr_irq        out    1      Interrupt: IRQ_STATUS and IRQ_ENABLE have a
                              common bit set
 =============  =====  =====  ==============================================
 
-The cfg_clk divider is not reset, and csr_phase keeps toggling through both
-resets. When rst_n ends, the divider restarts. Counting the core_clk cycle
-that begins at the second core_clk edge after rst_n rises as cycle 0,
+During rst_n, csr_phase is held low and cfg_clk rises at every core_clk
+edge, so that the AXI4-Lite front is cleared. csr_aresetn alone leaves the
+divider running. When rst_n ends, the divider restarts. Counting the core_clk
+cycle that begins at the second core_clk edge after rst_n rises as cycle 0,
 csr_phase is low in cycle 1 and high in cycles 2, 4, 6 and so on. The
 cfg_clk period that spans the restart can therefore last three core_clk
-cycles, and no period is shorter than two. In a four-state simulation from
-power-up, csr_phase is unknown until rst_n ends.
+cycles, and no later period is shorter than two. In a four-state simulation
+from power-up, csr_phase is known from the third core_clk edge at which rst_n
+is low.
 
 Registers are 32 bits wide and word aligned. A read of an undefined address
 returns zero with OKAY. A write to an undefined or read-only address is
@@ -485,11 +489,13 @@ read, write    INVALID, or     Error response, nothing changes
 
 The engine accepts a new host command every cycle when the commands go to
 different banks. One bank accepts one operation every two cycles. The engine
-holds at most HOST_WRITE_LIMIT (240) host writes without their response. It
-lowers host_cmd_ready once that many are outstanding, for reads too, because
-host_cmd_ready is a register and cannot depend on the waiting command's op.
-This keeps every inflight count at 240 plus 8 forwarded writes or less,
-below its maximum of 255.
+holds at most 240 host commands (HOST_COMMAND_LIMIT), reads and writes
+together, without their response. A command counts from its host_cmd
+handshake to its host_wresp handshake, or for a read to the handshake of its
+last host_rdata beat, both at the pins, and host_cmd_ready is low while 240
+are outstanding. This keeps every inflight count at 240 plus 8 forwarded
+writes or less, below its maximum of 255, and lets every fenced host command
+take a fence pointer.
 
 Every command gets exactly one response: a write one beat on host_wresp, a
 read its beats on host_rdata with host_rdata_last on the last one. The beats

@@ -41,7 +41,7 @@ instance names must be kept.
      - 3,500
    * - ote_cmd_router
      - u_router
-     - Command decode, bank select, staging allocation, HOST_WRITE_LIMIT
+     - Command decode, bank select, staging allocation, HOST_COMMAND_LIMIT
        count, arbitration of host, engine and completion operations into the
        bank queues
      - 0
@@ -362,17 +362,18 @@ A parked partner request must never wait for a pointer, because the request
 channel would stop behind it. A host operation therefore takes a pointer only
 while the free count shows more than 17, and a remote read that joins the wait
 list counts as a host operation. The free count trails the pool by one cycle,
-so host operations can hold up to 240 pointers, as many as HOST_WRITE_LIMIT
-admits writes, and 16 always stay for partner requests. The 200 fenced
+so host operations can hold up to 240 pointers, as many host commands as
+HOST_COMMAND_LIMIT admits, and 16 always stay for partner requests. The 200 fenced
 single-beat writes of finding R1 of the Design review therefore fit, and so do
 240 fenced writes at the write limit. A partner WR_FWD or RD_REQ that finds no
 pointer (more than 16 parked while host operations hold 240) is answered with
 err.
 
-A host operation that finds no pointer waits in the decision lane. More than
-240 host operations can be fenced at once only with reads among them, because
-HOST_WRITE_LIMIT counts writes alone, and then the decisions that would release
-pointers wait behind it. The Design review lists this case (T6).
+HOST_COMMAND_LIMIT counts reads as well as writes, from the command handshake
+to the last response handshake at the pins, so no more than 240 host
+operations can ever be fenced. A host operation therefore never waits for a
+pointer while the decisions that would release pointers wait behind it
+(finding T6 of the Design review).
 
 Virtual channels and parking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -438,8 +439,9 @@ In-flight count
 
 The in-flight count has 8 bits and cannot pass 255. At the owner it counts the
 owner's own host writes issued to DRAM and the partner's forwarded writes. The
-router holds at most HOST_WRITE_LIMIT (240) host writes without their response
-and lowers host_cmd_ready before a further write could pass that figure. The
+host port holds at most HOST_COMMAND_LIMIT (240) host commands without their
+last response and lowers host_cmd_ready before a further command could pass
+that figure. The
 partner keeps at most FWD_LIMIT (8) WR_FWD messages without WR_ACK, and the
 owner sends WR_ACK only after the DRAM write response. A count therefore stays
 at 240 + 8 = 248 or less, 7 below its maximum.
@@ -502,8 +504,9 @@ same bank waits one cycle, and the latency table allows for that slip.
 
 A 16-beat write takes 4 granules, and the router allocates a write only while
 at least 7 granules are free and unreserved. The margin of 3 over the 4 that a
-write can need keeps the take path one register deep. The 240 single-beat writes that HOST_WRITE_LIMIT
-admits take 240 of the 256 granules.
+write can need keeps the take path one register deep. HOST_COMMAND_LIMIT
+admits at most 240 host commands, so single-beat writes take at most 240 of
+the 256 granules.
 
 The router takes an allocation only while alloc_valid is high, at most one
 a cycle and in write-command order. A take reserves every granule of its

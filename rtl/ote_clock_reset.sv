@@ -12,6 +12,7 @@ module ote_clock_reset (
   logic core_reset_n_synced;
   logic reset_delayed;
   logic reset_release;
+  logic gate_enable;
   logic csr_aresetn_synced;
 
   // core reset
@@ -27,19 +28,23 @@ module ote_clock_reset (
     reset_delayed <= reset;
   end
 
-  assign reset_release = reset_delayed & ~reset;
+  // held through reset and the cycle after it
+  assign reset_release = reset | reset_delayed;
 
   // cfg_clk enable
-  // the phase runs free through reset, so cfg_clk clears its own domain at half rate. it restarts low
+  // the phase register is held low through reset while the gate stays open, so cfg_clk clears its own
+  // domain at the core_clk rate and csr_phase is known during reset. it restarts low
   // when reset ends, which makes it known in four-state simulation and fixes cfg_clk against the
   // reset. the restart can lengthen one cfg_clk period to three core_clk cycles, never shorten one.
   always_ff @(posedge core_clk) begin
     csr_phase <= ~csr_phase & ~reset_release;
   end
 
+  assign gate_enable = csr_phase | reset;
+
   ote_clock_gate u_cfg_clock_gate (
     .clock       (core_clk),
-    .enable      (csr_phase),
+    .enable      (gate_enable),
     .scan_en     (scan_en),
     .gated_clock (cfg_clk)
   );

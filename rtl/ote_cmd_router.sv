@@ -200,7 +200,7 @@ module ote_cmd_router
 
   // host writes without their response; the limit stops reads too, so that the host port's
   // registered ready never depends on the op of the waiting command
-  assign write_limit = write_count >= 8'(HOST_WRITE_LIMIT);
+  assign write_limit = write_count >= 8'(HOST_COMMAND_LIMIT);
 
   always_ff @(posedge clock) begin
     if (reset) begin

@@ -58,6 +58,7 @@ module ote_dir_bank
   logic [1:0]     write_own_entry;
   logic [31:0]    write_own_codeword;
   logic [127:0]   written_word;
+  logic [31:0]    written_entry [4];
   logic           own_from_data;
 
   logic [127:0]   entry_word;
@@ -87,6 +88,7 @@ module ote_dir_bank
   logic [3:0]     take_new;
   logic [3:0]     report;
   logic [127:0]   next_word;
+  logic [31:0]    next_entry_word [4];
   logic [3:0]     next_uncorrectable;
 
   bank_op_t       decision_op;
@@ -94,6 +96,17 @@ module ote_dir_bank
   logic           decision_pull_candidate;
   logic           decision_uncorrectable;
   logic [31:0]    decision_raw;
+
+  // Entries are picked by case and words assembled by concatenation, because Yosys built the
+  // variable part-selects of this file wrongly and an access damaged the other entries of its word.
+  function automatic logic [31:0] word_entry(input logic [127:0] word, input logic [1:0] index);
+    case (index)
+      2'd0:    return word[31:0];
+      2'd1:    return word[63:32];
+      2'd2:    return word[95:64];
+      default: return word[127:96];
+    endcase
+  endfunction
 
   // read and decide on even cycles, write on odd cycles
   assign decide    = held_valid & ~phase & ~decision_valid;
@@ -143,12 +156,11 @@ module ote_dir_bank
 
   always_ff @(posedge clock) begin
     if (reading) begin
-      for (int j = 0; j < 4; j++) begin
-        read_word[32*j +: 32] <= decoded[j].codeword;
-        read_corrected[j]     <= decoded[j].corrected;
-        read_uncorrectable[j] <= decoded[j].uncorrectable;
-      end
-      read_raw      <= macro_read_data[32*held_entry +: 32];
+      read_word          <= {decoded[3].codeword, decoded[2].codeword, decoded[1].codeword, decoded[0].codeword};
+      read_corrected     <= {decoded[3].corrected, decoded[2].corrected, decoded[1].corrected, decoded[0].corrected};
+      read_uncorrectable <= {decoded[3].uncorrectable, decoded[2].uncorrectable, decoded[1].uncorrectable,
+                             decoded[0].uncorrectable};
+      read_raw      <= word_entry(macro_read_data, held_entry);
       bypass        <= write_pending & (write_address == held.extent[12:5]);
       own_from_data <= write_pending & (write_address == held.extent[12:5])
                      & write_own_encode & (write_own_entry == held_entry);
@@ -175,19 +187,21 @@ module ote_dir_bank
   assign write_own_codeword = secded_encode(write_own_data);
 
   always_comb begin
-    written_word = write_word;
-    if (write_own_encode) begin
-      written_word[32*write_own_entry +: 32] = write_own_codeword;
+    for (int j = 0; j < 4; j++) begin
+      written_entry[j] = (write_own_encode && write_own_entry == 2'(j)) ? write_own_codeword
+                                                                        : write_word[32*j +: 32];
     end
   end
+
+  assign written_word = {written_entry[3], written_entry[2], written_entry[1], written_entry[0]};
 
   // update bypass
   assign entry_word          = bypass ? written_word : read_word;
   assign entry_uncorrectable = bypass ? write_uncorrectable : read_uncorrectable;
   assign entry_corrected     = bypass ? 4'b0000 : read_corrected;
 
-  assign own_codeword      = entry_word[32*held_entry +: 32];
-  assign own_stored        = bypass ? write_word[32*held_entry +: 32] : read_word[32*held_entry +: 32];
+  assign own_codeword      = word_entry(entry_word, held_entry);
+  assign own_stored        = bypass ? word_entry(write_word, held_entry) : word_entry(read_word, held_entry);
   assign own_uncorrectable = entry_uncorrectable[held_entry];
   assign own_raw           = bypass ? own_codeword : read_raw;
   assign current           = own_from_data ? write_own_data : dir_entry_t'(secded_data(own_stored));
@@ -378,14 +392,16 @@ module ote_dir_bank
       report[j]   = (held.kind != OP_INIT) & ~(take_new[j] & overwrite);
       next_uncorrectable[j] = take_new[j] ? own_uncorrectable & ~overwrite : entry_uncorrectable[j];
       if (held.kind == OP_INIT) begin
-        next_word[32*j +: 32] = init_codeword;
+        next_entry_word[j] = init_codeword;
       end else if (take_new[j]) begin
-        next_word[32*j +: 32] = raw_value;
+        next_entry_word[j] = raw_value;
       end else begin
-        next_word[32*j +: 32] = entry_word[32*j +: 32];
+        next_entry_word[j] = entry_word[32*j +: 32];
       end
     end
   end
+
+  assign next_word = {next_entry_word[3], next_entry_word[2], next_entry_word[1], next_entry_word[0]};
 
   always_ff @(posedge clock) begin
     if (decide) begin

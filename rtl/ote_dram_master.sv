@@ -114,6 +114,8 @@ module ote_dram_master
   localparam int READ_ENTRIES  = 32;
   localparam int READ_INDEX    = 5;
 
+  logic         enabled;
+
   // write intake
   logic         write_fire;
   logic         write_table_fire;
@@ -245,8 +247,17 @@ module ote_dram_master
     return {group_any != 8'd0, group[1:0], lowest_of_eight(bits[group[1:0]*8 +: 8])};
   endfunction
 
+  // CTRL.ENABLE is registered here, because it comes from the register block at the west edge
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      enabled <= 1'b0;
+    end else begin
+      enabled <= enable;
+    end
+  end
+
   // write intake: every resource must be free so that ready never depends on the request itself
-  assign write_request_ready = enable && write_offer_valid && aw_in_ready && job_in_ready;
+  assign write_request_ready = enabled && write_offer_valid && aw_in_ready && job_in_ready;
   assign write_fire          = write_request_valid && write_request_ready;
   assign write_table_fire    = write_fire && write_request_kind != WRITE_DISCARD;
   assign write_extent        = write_request_addr[27:15];
@@ -271,9 +282,11 @@ module ote_dram_master
     .out_data  (aw_out_word)
   );
 
-  assign dram_awid    = aw_out_word[43:38];
+  // The queues' registers have no reset, so ids and lengths are held low while nothing is
+  // offered, to keep them known from reset on.
+  assign dram_awid    = dram_awvalid ? aw_out_word[43:38] : '0;
   assign dram_awaddr  = aw_out_word[37:4];
-  assign dram_awlen   = {4'd0, aw_out_word[3:0]};
+  assign dram_awlen   = dram_awvalid ? {4'd0, aw_out_word[3:0]} : '0;
   assign dram_awsize  = 3'd5;
   assign dram_awburst = 2'd1;
   assign dram_awlock  = 1'b0;
@@ -435,17 +448,22 @@ module ote_dram_master
     end
   end
 
-  ote_skid_buffer #(.WIDTH(257)) u_w (
+  // dram_wready drives only the queue's read pointer and flags, as host_rdata_ready does at the
+  // host port
+  logic w_out_last;
+
+  ote_fifo #(.WIDTH(257), .DEPTH(2)) u_w (
     .clock     (clock),
     .reset     (reset),
-    .enable    (1'b1),
     .in_valid  (w_in_valid),
     .in_ready  (w_in_ready),
     .in_data   ({w_in_last, w_in_data}),
     .out_valid (dram_wvalid),
     .out_ready (dram_wready),
-    .out_data  ({dram_wlast, dram_wdata})
+    .out_data  ({w_out_last, dram_wdata})
   );
+
+  assign dram_wlast = dram_wvalid & w_out_last;
 
   assign dram_wstrb = '1;
 
@@ -509,7 +527,7 @@ module ote_dram_master
   assign completion_kind = write_kind_t'(completion_kind_bits);
 
   // read intake: two entries, visible to the read-busy query
-  assign read_request_ready = enable && read_count != 2'd2;
+  assign read_request_ready = enabled && read_count != 2'd2;
   assign read_push          = read_request_valid && read_request_ready;
   assign read_head_valid    = read_count != 2'd0;
   assign read_head          = read_entry[read_out_slot];
@@ -558,9 +576,9 @@ module ote_dram_master
     .out_data  (ar_out_word)
   );
 
-  assign dram_arid    = ar_out_word[43:38];
+  assign dram_arid    = dram_arvalid ? ar_out_word[43:38] : '0;
   assign dram_araddr  = ar_out_word[37:4];
-  assign dram_arlen   = {4'd0, ar_out_word[3:0]};
+  assign dram_arlen   = dram_arvalid ? {4'd0, ar_out_word[3:0]} : '0;
   assign dram_arsize  = 3'd5;
   assign dram_arburst = 2'd1;
   assign dram_arlock  = 1'b0;
@@ -619,11 +637,11 @@ module ote_dram_master
     end
   end
 
-  // read data, routed by the kind of its table entry
-  ote_skid_buffer #(.WIDTH(265)) u_r (
+  // read data, routed by the kind of its table entry. The route decides r_ready late in the cycle,
+  // so it drives only the queue's read pointer and flags
+  ote_fifo #(.WIDTH(265), .DEPTH(2)) u_r (
     .clock     (clock),
     .reset     (reset),
-    .enable    (1'b1),
     .in_valid  (dram_rvalid),
     .in_ready  (dram_rready),
     .in_data   ({dram_rid, dram_rresp, dram_rlast, dram_rdata}),

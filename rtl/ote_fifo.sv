@@ -69,8 +69,10 @@ module ote_fifo #(
   end
 
   // storage
+  // The free place at the write pointer takes the input in every cycle that the queue is not full,
+  // pushed or not, so that its load enables come from registers and never wait for in_valid.
   always_ff @(posedge clock) begin
-    if (push) begin
+    if (in_ready) begin
       storage[write_pointer] <= in_data;
     end
   end

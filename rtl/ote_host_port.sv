@@ -50,35 +50,40 @@ module ote_host_port
   input  logic         response_err
 );
 
-  logic       command_write;
-  logic       response_sent;
-  logic [7:0] writes_outstanding;
-  logic [7:0] writes_next;
+  logic       command_taken;
+  logic       write_answered;
+  logic       read_answered;
+  logic [7:0] commands_outstanding;
+  logic [7:0] commands_next;
   logic       command_open;
+  logic       command_room;
 
-  // host writes without their response, counted at the pins. The command port closes while
-  // HOST_WRITE_LIMIT are outstanding, for reads too, because its ready is a register that cannot
-  // depend on the op of the waiting command
-  assign command_write = host_cmd_valid & host_cmd_ready & (host_cmd_op == HOST_WRITE);
-  assign response_sent = host_wresp_valid & host_wresp_ready;
-  assign writes_next   = writes_outstanding + 8'(command_write) - 8'(response_sent);
-  assign command_open  = enable & (writes_next < 8'(HOST_WRITE_LIMIT));
+  // host commands without their response, reads included, counted at the pins. The command port
+  // closes while HOST_COMMAND_LIMIT are outstanding, so that no more host operations than that can
+  // wait in the fence pool at once
+  assign command_taken  = host_cmd_valid & host_cmd_ready;
+  assign write_answered = host_wresp_valid & host_wresp_ready;
+  assign read_answered  = host_rdata_valid & host_rdata_ready & host_rdata_last;
+  assign commands_next  = commands_outstanding + 8'(command_taken) - 8'(write_answered) - 8'(read_answered);
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      writes_outstanding <= '0;
+      commands_outstanding <= '0;
+      command_open         <= 1'b0;
     end else begin
-      writes_outstanding <= writes_next;
+      commands_outstanding <= commands_next;
+      command_open         <= enable & (commands_next < 8'(HOST_COMMAND_LIMIT));
     end
   end
 
   // command
-  ote_skid_buffer #(.WIDTH(42)) u_cmd (
+  assign host_cmd_ready = command_room & command_open;
+
+  ote_fifo #(.WIDTH(42), .DEPTH(2)) u_cmd (
     .clock     (clock),
     .reset     (reset),
-    .enable    (command_open),
-    .in_valid  (host_cmd_valid),
-    .in_ready  (host_cmd_ready),
+    .in_valid  (host_cmd_valid & command_open),
+    .in_ready  (command_room),
     .in_data   ({host_cmd_op, host_cmd_addr, host_cmd_beats, host_cmd_tag}),
     .out_valid (cmd_valid),
     .out_ready (cmd_ready),
@@ -99,17 +104,30 @@ module ote_host_port
   );
 
   // read data
-  ote_skid_buffer #(.WIDTH(266)) u_rdata (
+  logic       rdata_err;
+  logic       rdata_last;
+  logic [7:0] rdata_tag;
+  logic       wresp_err;
+  logic [7:0] wresp_tag;
+
+  // host_rdata_ready drives only the queue's read pointer and flags, not the load enables of
+  // 266 registers, so the data pins are taken from a two-entry queue through its output multiplexer
+  ote_fifo #(.WIDTH(266), .DEPTH(2)) u_rdata (
     .clock     (clock),
     .reset     (reset),
-    .enable    (1'b1),
     .in_valid  (read_valid),
     .in_ready  (read_ready),
     .in_data   ({read_err, read_last, read_tag, read_data}),
     .out_valid (host_rdata_valid),
     .out_ready (host_rdata_ready),
-    .out_data  ({host_rdata_err, host_rdata_last, host_rdata_tag, host_rdata_data})
+    .out_data  ({rdata_err, rdata_last, rdata_tag, host_rdata_data})
   );
+
+  // The queue's registers have no reset, so the control fields are held low while nothing is
+  // offered, to keep them known from reset on.
+  assign host_rdata_err  = host_rdata_valid & rdata_err;
+  assign host_rdata_last = host_rdata_valid & rdata_last;
+  assign host_rdata_tag  = host_rdata_valid ? rdata_tag : '0;
 
   // write response
   ote_skid_buffer #(.WIDTH(9)) u_wresp (
@@ -121,7 +139,10 @@ module ote_host_port
     .in_data   ({response_err, response_tag}),
     .out_valid (host_wresp_valid),
     .out_ready (host_wresp_ready),
-    .out_data  ({host_wresp_err, host_wresp_tag})
+    .out_data  ({wresp_err, wresp_tag})
   );
+
+  assign host_wresp_err = host_wresp_valid & wresp_err;
+  assign host_wresp_tag = host_wresp_valid ? wresp_tag : '0;
 
 endmodule

@@ -503,15 +503,18 @@ module ote_link_port
   always_ff @(posedge clock) begin
     if (reset) begin
       link_tx_valid <= 1'b0;
+      link_tx_vc    <= VC_REQUEST;
     end else begin
       link_tx_valid <= flit_valid;
+      if (flit_valid) begin
+        link_tx_vc <= flit_vc;
+      end
     end
   end
 
   always_ff @(posedge clock) begin
     if (flit_valid) begin
       link_tx_flit <= flit_word;
-      link_tx_vc   <= flit_vc;
     end
   end
 

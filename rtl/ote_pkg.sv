@@ -10,7 +10,7 @@ package ote_pkg;
   localparam int FWD_LIMIT        = 8;
   localparam int LINK_CREDITS     = 32;
   localparam int FENCE_ENTRIES    = 256;
-  localparam int HOST_WRITE_LIMIT = 240;
+  localparam int HOST_COMMAND_LIMIT = 240;
 
   // host operations
   localparam logic [1:0] HOST_WRITE = 2'd1;

@@ -39,9 +39,11 @@ module ote_staging_buffer (
   output logic         link_data_last
 );
 
-  localparam int PORTS = 2;
-  localparam int DRAM  = 0;
-  localparam int LINK  = 1;
+  localparam int PORTS      = 2;
+  localparam int DRAM       = 0;
+  localparam int LINK       = 1;
+  localparam int SLICES     = 8;
+  localparam int SLICE_BITS = 32;
 
   // granule state
   logic [255:0] free_map;
@@ -180,7 +182,6 @@ module ote_staging_buffer (
   logic         credit [PORTS];
 
   logic         flight_valid [PORTS];
-  logic [1:0]   flight_bank [PORTS];
   logic         flight_last [PORTS];
   logic [256:0] flight_word [PORTS];
   logic [1:0]   held_count [PORTS];
@@ -192,6 +193,8 @@ module ote_staging_buffer (
   logic [256:0] out_word [PORTS];
   logic         held_push [PORTS];
   logic         held_pop [PORTS];
+  logic [1:0]   held_count_next [PORTS];
+  logic         held_read_next [PORTS];
 
   // group allocator: the current group hands out one granule per cycle while the next group is loaded behind it
   always_comb begin
@@ -585,16 +588,40 @@ module ote_staging_buffer (
       end else if (!follow_known[p] && lookup_turn[p]) begin
         follow[p] <= lookup_next;
       end
-      flight_bank[p] <= bank[p];
       flight_last[p] <= at_last[p];
     end
 
     // output: the macro word goes straight out when nothing is held, else it queues behind the held words
-    assign flight_word[p] = {flight_last[p], bank_data[flight_bank[p]]};
-    assign out_valid[p]   = held_count[p] != 2'd0 || flight_valid[p];
-    assign out_word[p]    = held_count[p] != 2'd0 ? held[p][held_read[p]] : flight_word[p];
-    assign held_pop[p]    = held_count[p] != 2'd0 && out_ready[p];
-    assign held_push[p]   = flight_valid[p] && (held_count[p] != 2'd0 || !out_ready[p]);
+    assign out_valid[p]         = held_count[p] != 2'd0 || flight_valid[p];
+    assign held_pop[p]          = held_count[p] != 2'd0 && out_ready[p];
+    assign held_push[p]         = flight_valid[p] && (held_count[p] != 2'd0 || !out_ready[p]);
+    assign held_count_next[p]   = held_count[p] + {1'b0, held_push[p]} - {1'b0, held_pop[p]};
+    assign held_read_next[p]    = held_pop[p] ? ~held_read[p] : held_read[p];
+    assign flight_word[p][256]  = flight_last[p];
+    assign out_word[p][256]     = held_count[p] != 2'd0 ? held[p][held_read[p]][256] : flight_last[p];
+
+    // the selects of the 256-bit output multiplexers are copied for each slice of 32 bits, so that no
+    // single register fans out to the whole word; the copies must not be merged by synthesis
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      logic [1:0] slice_bank;
+      logic       slice_held;
+      logic       slice_read;
+
+      (* keep *) always_ff @(posedge clock) begin
+        if (reset) begin
+          slice_held <= 1'b0;
+          slice_read <= 1'b0;
+        end else begin
+          slice_held <= held_count_next[p] != 2'd0;
+          slice_read <= held_read_next[p];
+        end
+        slice_bank <= bank[p];
+      end
+
+      assign flight_word[p][s*SLICE_BITS +: SLICE_BITS] = bank_data[slice_bank][s*SLICE_BITS +: SLICE_BITS];
+      assign out_word[p][s*SLICE_BITS +: SLICE_BITS]    = slice_held ? held[p][slice_read][s*SLICE_BITS +: SLICE_BITS]
+                                                                     : flight_word[p][s*SLICE_BITS +: SLICE_BITS];
+    end
 
     always_ff @(posedge clock) begin
       if (reset) begin
@@ -602,12 +629,10 @@ module ote_staging_buffer (
         held_write[p] <= 1'b0;
         held_read[p]  <= 1'b0;
       end else begin
-        held_count[p] <= held_count[p] + {1'b0, held_push[p]} - {1'b0, held_pop[p]};
+        held_count[p] <= held_count_next[p];
+        held_read[p]  <= held_read_next[p];
         if (held_push[p]) begin
           held_write[p] <= ~held_write[p];
-        end
-        if (held_pop[p]) begin
-          held_read[p] <= ~held_read[p];
         end
       end
     end

@@ -109,7 +109,7 @@ module ote_xfer_engine
 
   localparam int ENTRIES         = 2 * TRACKER_ENTRIES;
   localparam int FENCED_BITS     = $bits(fenced_op_t);
-  localparam int PARTNER_RESERVE = FENCE_ENTRIES - HOST_WRITE_LIMIT;
+  localparam int PARTNER_RESERVE = FENCE_ENTRIES - HOST_COMMAND_LIMIT;
   localparam int REQUEST_DEPTH   = 4;
   localparam int PASS_DEPTH      = 2;
   localparam int ACTION_OP_DEPTH = 4;

@@ -203,6 +203,8 @@ module ote_xfer_entry
   assign listed_next = append | (listed & ~(pop & last));
   assign parked_next = park_taken | (parked & ~handoff);
 
+  assign fence_nonempty = listed | parked;
+
   // control
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -213,7 +215,6 @@ module ote_xfer_entry
       doomed         <= 1'b0;
       listed         <= 1'b0;
       parked         <= 1'b0;
-      fence_nonempty <= 1'b0;
       request        <= 1'b0;
       request_dest   <= '0;
     end else begin
@@ -224,7 +225,6 @@ module ote_xfer_entry
       doomed         <= (doomed | (partner_reset & ~free)) & ~going_free & ~(outcome & outcome_fail);
       listed         <= listed_next;
       parked         <= parked_next;
-      fence_nonempty <= listed_next | parked_next;
       if (timer_arm) begin
         armed   <= grant_side ? grant_timer_on : pull_timer_on;
         expired <= 1'b0;
