@@ -10,8 +10,8 @@ include flow/flow.mk
 include scripts/signoff.mk
 
 # landing checks
-ci: function ci-flow
-	@echo "ci: 2 passed, 0 failed"
+ci: function mutants coverage ci-flow
+	@echo "ci: 4 passed, 0 failed"
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/function -j $(SIGNOFF_THREADS)

@@ -392,8 +392,11 @@ Reset and initialization
 rst_n resets the whole block, the registers included. csr_aresetn resets
 only the AXI4-Lite interface. It drops a transfer in progress and keeps every
 register's value. Both are asynchronous at the pins and are synchronized on
-core_clk by two-stage synchronizers, so each takes effect inside the block two
-core_clk edges after it is asserted and ends two edges after it is released.
+core_clk by two-stage synchronizers. csr_aresetn and the AXI4-Lite part of
+rst_n take effect two core_clk edges after the assertion and end two edges
+after the release. The rest of rst_n takes effect, and ends, one edge later,
+so the core registers are cleared at edge 4 of rst_n, or edge 5 when the first
+stage resolves late.
 
 ===========  ==================  ========================================
 Reset        Minimum low time    Clock that must run during it
@@ -402,10 +405,12 @@ rst_n        16 core_clk cycles  core_clk
 csr_aresetn  8 core_clk cycles   core_clk (cfg_clk is derived from it)
 ===========  ==================  ========================================
 
-No port accepts a transfer while the logic behind it is in reset. During
-rst_n and until CTRL.ENABLE is set, host_cmd_ready and host_wdata_ready are
-low, link_rx_credit is zero, link_tx_valid is low and every DRAM valid is
-low. Counting the first core_clk edge at which rst_n or csr_aresetn is low as
+No port accepts a transfer while the logic behind it is in reset. Counting
+the first core_clk edge at which rst_n is low as edge 1, host_cmd_ready and
+host_wdata_ready are low, link_rx_credit is zero, link_tx_valid is low and
+every DRAM valid is low at every edge from edge 5 (edge 6 when the
+synchronizer's first stage resolves late) until CTRL.ENABLE is set after the
+reset. Counting the first core_clk edge at which rst_n or csr_aresetn is low as
 edge 1, csr_awready, csr_wready, csr_arready, csr_bvalid and csr_rvalid are
 low at every edge from edge 5 until the reset ends, and at the first two
 edges after it ends. When the synchronizer's first stage resolves late at

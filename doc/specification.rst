@@ -78,7 +78,7 @@ instance names must be kept.
      - 3,000
    * - ote_dram_master
      - u_dram
-     - AXI4 master with a 64-entry write table and a 64-entry read table
+     - AXI4 master with a 32-entry write table and a 32-entry read table
      - 0
      - 4,000
    * - ote_link_port
@@ -779,8 +779,11 @@ Clocks
 cfg_clk is produced by an integrated clock gate on core_clk whose enable
 register toggles every cycle. Its rising edges coincide with every other
 rising edge of core_clk, and its high phase lasts half a core_clk period, as
-the edges 1, 2 and 5 state. The divider keeps running through both resets,
-because the AXI4-Lite front is reset at cfg_clk edges. When rst_n ends, the
+the edges 1, 2 and 5 state. During rst_n the phase register is held low and
+the gate is held open, so cfg_clk rises at every core_clk edge and clears the
+AXI4-Lite front. Only the reset values matter during that time, so the
+generated clock's definition, which describes normal operation, is not
+affected. csr_aresetn alone leaves the divider running. When rst_n ends, the
 divider restarts from a fixed phase, so that the phase is known in four-state
 simulation. The restart can lengthen one cfg_clk period to three core_clk
 cycles but never shortens one.
@@ -853,7 +856,10 @@ two-stage synchronizers (ote_sync) into synchronous resets, because no ASAP7
 scan flop has an asynchronous reset. Both synchronizers run on core_clk. The
 reset of the AXI4-Lite front is the OR of the two synchronized resets, and the
 cfg_clk registers of the front take it as a synchronous input, because
-cfg_clk is core_clk gated.
+cfg_clk is core_clk gated. The synchronized rst_n is registered once more for
+each unit (ote_clock_reset, unit_reset), and every unit reads only its own
+copy, so that no single register drives the reset of the whole die. The copies
+cost the core logic one cycle of reset latency.
 
 No port accepts a transfer while the logic behind it is in reset. The ready
 and valid outputs of each port are registers that the port's own synchronized
@@ -873,8 +879,8 @@ or after edge 3 when the first stage resolves late at edge 1.
      - Cleared at edge
      - With a late first stage
    * - core_clk logic (rst_n)
-     - 3
      - 4
+     - 5
    * - AXI4-Lite front (rst_n or csr_aresetn)
      - 3 or 4, the first cfg_clk edge after edge 2
      - 4 or 5
@@ -895,7 +901,11 @@ the first stage resolves late at the assertion and on time at the release.
 Eight core_clk cycles of csr_aresetn therefore assert the front's reset for at
 least 7 consecutive core_clk edges, of which at least 3 are cfg_clk edges.
 Sixteen core_clk cycles of rst_n hold the core logic in reset for at least 15
-core_clk edges and the AXI4-Lite front for at least 7 cfg_clk edges. Both
+core_clk edges and the AXI4-Lite front for at least 7 cfg_clk edges. The
+core logic leaves reset one edge after the AXI4-Lite front, so a CSR write
+that the front accepts at its first edge after the release still finds the
+core registers out of reset, because its write strobe comes at least three
+edges later. Both
 lengths carry a margin over the single edge that a register needs, for the
 registered fan-out of the reset across the block. The testbench must apply
 each reset at exactly its minimum length, alone and together.
@@ -1013,6 +1023,12 @@ figure of about 1,900 pins would give 0.39 µm. The west edge carries the
 AXI4-Lite ports (114 pins), core_clk, rst_n, csr_aresetn, scan_en and the
 scan chains (36 pins). The Interface specification fixes the ports, and the
 integration notes give the pin order as handed off.
+
+Every input is taken into a register, and every output leaves a register
+directly or through a 2:1 multiplexer of two queue registers whose select is
+itself a register. A ready input drives only the pointers and flags of its
+queue, never the load enables of a wide register, so that the port budget is
+spent on the wire to the pin and not on fanout.
 
 Logic
 ~~~~~

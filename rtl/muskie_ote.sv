@@ -126,7 +126,7 @@ module muskie_ote #(
 
   // clocks and resets
   logic                         cfg_clk;
-  logic                         reset;
+  logic [RESET_COPIES-1:0]      unit_reset;
   logic                         csr_reset;
 
   // registers
@@ -385,14 +385,14 @@ module muskie_ote #(
     .scan_en     (scan_en),
     .cfg_clk     (cfg_clk),
     .csr_phase   (csr_phase),
-    .reset       (reset),
+    .unit_reset  (unit_reset),
     .csr_reset   (csr_reset)
   );
 
   // registers
   ote_csr u_csr (
     .clock                    (core_clk),
-    .reset                    (reset),
+    .reset                    (unit_reset[RESET_CSR]),
     .cfg_clk                  (cfg_clk),
     .csr_reset                (csr_reset),
     .phase                    (csr_phase),
@@ -458,7 +458,7 @@ module muskie_ote #(
   // host port
   ote_host_port u_host_port (
     .clock            (core_clk),
-    .reset            (reset),
+    .reset            (unit_reset[RESET_HOST]),
     .enable           (ctrl_enable),
     .host_cmd_valid   (host_cmd_valid),
     .host_cmd_ready   (host_cmd_ready),
@@ -505,7 +505,7 @@ module muskie_ote #(
   // command router and bank queues
   ote_cmd_router u_router (
     .clock               (core_clk),
-    .reset               (reset),
+    .reset               (unit_reset[RESET_ROUTER]),
     .enable              (ctrl_enable),
     .controller_id       (ctrl_controller_id),
     .migrate_enable      (ctrl_migrate_enable),
@@ -556,7 +556,7 @@ module muskie_ote #(
       .FENCE_LISTS (FENCE_LISTS)
     ) u_bank (
       .clock             (core_clk),
-      .reset             (reset),
+      .reset             (unit_reset[RESET_BANK + b]),
       .phase             (bank_phase),
       .controller_id     (bank_controller_id),
       .pull_enable       (bank_pull_enable),
@@ -581,7 +581,7 @@ module muskie_ote #(
   // decision dispatch and host response merge
   ote_dispatcher u_dispatcher (
     .clock                    (core_clk),
-    .reset                    (reset),
+    .reset                    (unit_reset[RESET_DISPATCHER]),
     .decision_valid           (decision_valid),
     .decision_ready           (decision_ready),
     .decision                 (decision),
@@ -687,7 +687,7 @@ module muskie_ote #(
     .TRACKER_ENTRIES (TRACKER_ENTRIES)
   ) u_xfer (
     .clock                   (core_clk),
-    .reset                   (reset),
+    .reset                   (unit_reset[RESET_XFER]),
     .scan_en                 (scan_en),
     .pull_timeout            (pull_timeout),
     .grant_timeout           (grant_timeout),
@@ -761,7 +761,7 @@ module muskie_ote #(
   // staging buffer
   ote_staging_buffer u_staging (
     .clock                (core_clk),
-    .reset                (reset),
+    .reset                (unit_reset[RESET_STAGING]),
     .alloc_valid          (alloc_valid),
     .alloc_granule        (alloc_granule),
     .alloc_bank           (alloc_bank),
@@ -795,7 +795,7 @@ module muskie_ote #(
   // transfer buffer; a slot read out to the host or to DRAM is freed after its last beat
   ote_transfer_buffer u_transfer (
     .clock                (core_clk),
-    .reset                (reset),
+    .reset                (unit_reset[RESET_TRANSFER]),
     .write_valid          (transfer_write_valid),
     .write_slot           (transfer_write_slot),
     .write_beat           (transfer_write_beat),
@@ -833,7 +833,7 @@ module muskie_ote #(
   // dram cache port
   ote_dram_master u_dram (
     .clock                    (core_clk),
-    .reset                    (reset),
+    .reset                    (unit_reset[RESET_DRAM]),
     .enable                   (ctrl_enable),
     .write_request_valid      (dram_write_valid),
     .write_request_ready      (dram_write_ready),
@@ -923,7 +923,7 @@ module muskie_ote #(
   // link port
   ote_link_port u_link (
     .clock                   (core_clk),
-    .reset                   (reset),
+    .reset                   (unit_reset[RESET_LINK]),
     .enable                  (ctrl_enable),
     .link_tx_valid           (link_tx_valid),
     .link_tx_flit            (link_tx_flit),

@@ -1,15 +1,18 @@
-module ote_clock_reset (
-  input  logic core_clk,
-  input  logic rst_n,
-  input  logic csr_aresetn,
-  input  logic scan_en,
-  output logic cfg_clk,
-  output logic csr_phase,
-  output logic reset,
-  output logic csr_reset
+module ote_clock_reset
+  import ote_pkg::*;
+(
+  input  logic                    core_clk,
+  input  logic                    rst_n,
+  input  logic                    csr_aresetn,
+  input  logic                    scan_en,
+  output logic                    cfg_clk,
+  output logic                    csr_phase,
+  output logic [RESET_COPIES-1:0] unit_reset,
+  output logic                    csr_reset
 );
 
   logic core_reset_n_synced;
+  logic reset;
   logic reset_delayed;
   logic reset_release;
   logic gate_enable;
@@ -30,6 +33,19 @@ module ote_clock_reset (
 
   // held through reset and the cycle after it
   assign reset_release = reset | reset_delayed;
+
+  // unit resets
+  // each unit takes its own registered copy, so that no single flop drives the reset of the whole die. The
+  // copies must not be merged by synthesis, and they cost the core logic one cycle of reset latency.
+  for (genvar k = 0; k < RESET_COPIES; k++) begin : g_copy
+    logic copy;
+
+    (* keep *) always_ff @(posedge core_clk) begin
+      copy <= reset;
+    end
+
+    assign unit_reset[k] = copy;
+  end
 
   // cfg_clk enable
   // the phase register is held low through reset while the gate stays open, so cfg_clk clears its own

@@ -12,6 +12,19 @@ package ote_pkg;
   localparam int FENCE_ENTRIES    = 256;
   localparam int HOST_COMMAND_LIMIT = 240;
 
+  // core reset copies, one for each unit; the directory banks take RESET_BANK to RESET_BANK + 7
+  localparam int RESET_CSR        = 0;
+  localparam int RESET_HOST       = 1;
+  localparam int RESET_ROUTER     = 2;
+  localparam int RESET_DISPATCHER = 3;
+  localparam int RESET_XFER       = 4;
+  localparam int RESET_STAGING    = 5;
+  localparam int RESET_TRANSFER   = 6;
+  localparam int RESET_DRAM       = 7;
+  localparam int RESET_LINK       = 8;
+  localparam int RESET_BANK       = 9;
+  localparam int RESET_COPIES     = RESET_BANK + BANKS;
+
   // host operations
   localparam logic [1:0] HOST_WRITE = 2'd1;
 

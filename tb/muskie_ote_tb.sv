@@ -204,7 +204,7 @@ module muskie_ote_tb;
   always @(posedge core_clk) begin
     if (!rst_n) reset_edges++;
     else reset_edges = 0;
-    if ((rst_n || reset_edges >= 4) && cycle > 4 && !u_scoreboard.enabled) begin
+    if ((rst_n || reset_edges >= 5) && cycle > 4 && !u_scoreboard.enabled) begin
       expect_true(!host_cmd_ready && !host_wdata_ready, "host_ready_before_enable",
                   "host_cmd_ready or host_wdata_ready high before CTRL.ENABLE");
       expect_true(!dram_awvalid && !dram_wvalid && !dram_arvalid, "dram_quiet_before_enable",

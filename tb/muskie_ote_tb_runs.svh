@@ -568,6 +568,16 @@
     void'(u_partner.pull(z2));
     wait_quiet(3000, "case 1 with AR held");
 
+    // reads of other extents held at AR, so that the read of the extent is still queued in front of the
+    // DRAM master when its INV arrives
+    u_dram.ar_block_until = cycle + 400;
+    for (int i = 0; i < 4; i++) issue(0, at(5026 + 2 * (i % 3), 16 * i), 1);
+    wait_cycles(30);
+    issue(0, at(5024, 16), 1);
+    wait_cycles(20);
+    void'(u_partner.pull(5024));
+    wait_quiet(3000, "case 1 with the read in the dispatcher");
+
     // DRAM error responses
     for (int b = 0; b < 4; b++) u_scoreboard.dram_error[at(e1, b)] = 1'b1;
     u_scoreboard.dram_error[at(e1, 16 * 3 + 5)] = 1'b1;
@@ -622,6 +632,7 @@
     wait_quiet(6000, "back-pressure");
     touched.push_back(z);
     touched.push_back(z2);
+    touched.push_back(5024);
     touched.push_back(e1);
     for (int i = 0; i < 8; i++) touched.push_back(mixed[i]);
   endtask
@@ -855,6 +866,15 @@
     wait_quiet(4000, "forwarded writes");
     dir_check((20 << 5) | 1, "fwd_count");
     dir_check((21 << 5) | 3, "fwd_count_saturates");
+
+    // a write to a directory register waits while the access started by DIR_CMD is busy
+    csr_write(REG_DIR_ADDR, 32'(x0));
+    csr_write(REG_DIR_CMD, 32'd1);
+    csr_write(REG_DIR_ADDR, 32'(x1));
+    expect_true(u_csr.b_cycle - u_csr.aw_cycle > 8, "dir_write_waits_for_access",
+                $sformatf("DIR_ADDR written %0d cycles after its AW while STATUS bit 2 was set",
+                          u_csr.b_cycle - u_csr.aw_cycle));
+    csr_expect(REG_DIR_ADDR, 32'(x1), "dir_addr_after_wait");
 
     // register map
     csr_expect(REG_ID, ID_VALUE, "id_register");

@@ -168,7 +168,7 @@ module ote_tb_dram_model (
 
   always @(posedge core_clk) begin
     reset_edges = rst_n ? 0 : reset_edges + 1;
-    if (reset_edges >= 4) begin
+    if (reset_edges >= 5) begin
       address_queue.delete();
       responses.delete();
       response = null;

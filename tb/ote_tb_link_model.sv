@@ -145,7 +145,7 @@ module ote_tb_link_model (
 
   always @(posedge core_clk) begin
     reset_edges = rst_n ? 0 : reset_edges + 1;
-    if (reset_edges >= 4) begin
+    if (reset_edges >= 5) begin
       if (!in_reset) begin
         // the partner ignores what the engine sent before its reset, since any answer would reach the
         // new engine under a tag that it may have given to another request

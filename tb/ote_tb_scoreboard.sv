@@ -904,6 +904,6 @@ module ote_tb_scoreboard (
 
   always @(posedge core_clk) begin
     reset_edges = rst_n ? 0 : reset_edges + 1;
-    if (reset_edges == 4) engine_reset();
+    if (reset_edges == 5) engine_reset();
   end
 endmodule
