@@ -10,7 +10,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 detailed_placement
 check_placement
 

@@ -21,7 +21,10 @@ set macro_tap_distance 150
 set macro_tap_rounds 6
 
 # repair after the tree
+# At this size a repair of every failing endpoint after the tree ran past 50 minutes without
+# finishing a pass, so it works on the worst fifth of them.
 set hold_margin 15
+set repair_tns_percent 20
 
 # global route
 # M2 carries the cells' pin access and is kept lightest. The placement density leaves the upper
