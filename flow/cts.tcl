@@ -19,6 +19,13 @@ foreach inst [[block] getInsts] {
 }
 puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
 
+# cfg_clk off the tree builder
+# With cfg_clk defined on the divider gate's output, the tree builder takes the gate for a sink of
+# core_clk and balanced it with 31 delay buffers in series (cfg_clk registers 700 ps after the
+# core_clk ones). Without the definition it treats the gate like any other clock gate and
+# balances the registers behind it with the rest. The repair stages read the constraints again.
+delete_generated_clock [get_clocks cfg_clk]
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$cts_args
 repair_clock_nets -max_wire_length $clock_wire_limit
 

@@ -9,6 +9,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
 estimate_parasitics -placement
 
+# shift paths are repaired for hold as well, so the scan enable is left free
+unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

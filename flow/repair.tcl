@@ -12,7 +12,11 @@ set scan_enable [[[block] findBTerm $scan_enable_port] getNet]
 insert_buffer -buffer_cell $port_buffer -net [get_nets [$scan_enable getName]] \
   -buffer_name ${scan_enable_port}_port_buffer -net_name ${scan_enable_port}_buffered
 
+# The scan enable is held by case analysis in the constraints, which repair_design then passes
+# over, and global routing met it as one net of 42,385 pins. It is left free for the repair.
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin
 
 # supplies of the new buffers

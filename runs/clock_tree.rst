@@ -54,6 +54,29 @@ offset, which must be at least 50 ps (finding R10 of the Design review), was
 not measured by the stage and is judged by sign-off's hold check on the macro
 inputs.
 
+cfg_clk gate
+------------
+
+In the full flow the cfg_clk gate sat behind 31 delay buffers in series, so
+the CSR registers were clocked at 1,466 ps against about 750 ps for core_clk
+registers, and 150 CSR paths and the scan outputs failed by up to 476 ps. ::
+
+   23.9 1283.4 ^ delaybuf_154_core_clk/Y (BUFx12_ASAP7_75t_L)
+   35.1 1318.5 ^ u_clock_reset.u_cfg_clock_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+
+With cfg_clk defined on the gate's output, the tree builder took the gate for
+a sink of core_clk. The stage now deletes the generated clock before the tree
+is built, so the gate is balanced like any other clock gate, and the repair
+stages read the constraints again. On the placed database of commit 8fc192e
+(4 threads, 1,097 s) the CSR registers then sit at 716 ps against 827 ps for
+the core_clk registers beside the macros, the cfg_clk paths pass with 348 ps,
+and the worst setup slack after the tree and before any repair is -398 ps,
+against -266 ps on the same placement with ideal clocks. ::
+
+   cfg register 715.958252 core register 827.176819
+   worst slack max -398.48
+   cts: branch hung from clknet_5_3__leaf_core_clk, 6.1 ps from the offset
+
 Open
 ----
 

@@ -11,28 +11,33 @@ ASAP7 at 900 MHz with 20 fakeram_256x128 macros.
 
 ![Legalized placement of the first full synthesis](runs/placed_trial.png)
 
-The design is **not signed off**. The RTL, the testbench, the protocol models
-and the flow through placement exist at full size; timing repair, the clock
-tree, routing and the sign-off run do not yet.
+The design is **not signed off**. The RTL and testbench pass every bench run
+with the throughput and latency targets met, and the flow runs through
+placement, the clock tree and global routing. Placed timing, the cell count
+and the mutant score still miss their targets, and no routed database, GDS or
+full sign-off run exists yet.
 
 ## Targets and results
 
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
-| Clock, slow corner | 1.111 ns | placed without repair: WNS -2,018 ps (unbuffered reset and CSR fanout) | placement_trial |
-| Cells | about 50,000 | 187,083 (44,405 flops) at TRACKER_ENTRIES 24; not met | landing check of commit 4c22969 |
-| Macros | 20 fakeram_256x128 | 20, one row on the south edge | placement_trial |
-| Starting utilization | 54% | 53.97%, core 450.74 x 225.45 um | landing check of commit 4c22969 |
-| Aspect, long edge north | about 2:1 | 2.00:1 | placement_trial |
-| North pins in fabric order | host, DRAM, link | 1,804 pins in order, M5 and M7 | placement_trial |
-| SLVT share | 28% or less | 10.6% (unrepaired) | landing check of commit 4c22969 |
-| Scan | 16 chains | 16 chains, 44,405 flops | landing check of commit 4c22969 |
+| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | PLACED_WNS | landing check of commit 210fa34 |
+| Clock, slow corner, after the tree | 1.111 ns | WNS -398 ps before repair (netlist of commit 8fc192e) | clock_tree |
+| Cells | about 50,000 (sign-off cap 150,000) | 154,972 (40,964 flops); not met | landing check of commit 210fa34 |
+| Macros | 20 fakeram_256x128 | 20, one row on the south edge | landing check of commit 210fa34 |
+| Starting utilization | 54% | 53.97%, core 437.18 x 218.70 um | landing check of commit 210fa34 |
+| Aspect, long edge north | about 2:1 | 2.00:1 | landing check of commit 210fa34 |
+| North pins in fabric order | host, DRAM, link | 1,804 pins in order, M5 and M7 | landing check of commit 210fa34 |
+| SLVT share | 28% or less | 0.5% of cells, legalized before repair | landing check of commit 210fa34 |
+| Scan | 16 chains | 16 chains, 40,964 flops | landing check of commit 210fa34 |
 | Static IR drop | 3% | not run | |
-| host_cmd_rate_pct | 100 | 100 | bench workload |
-| bank_rmw_rate_pct | 100 | 100 | bench workload |
-| port_beat_rate_pct | 100 | 71 (link RX 71, TX 87); not met | bench workload |
-| cmd_latency_cycles | 10 or less | 21 (local commands 9 to 10, remote 13, 16-beat WR_FWD 21); not met | bench workload |
-| Bench runs passing | 12 of 12 | 4 of 12 (workload, dram, timeouts, ecc) | `make function` |
+| host_cmd_rate_pct | 100 | 100 | bench workload, commit 210fa34 |
+| bank_rmw_rate_pct | 100 | 100 | bench workload, commit 210fa34 |
+| port_beat_rate_pct | 100 | 100 | bench workload, commit 210fa34 |
+| cmd_latency_cycles | 10 or less | 10 (local 8 to 9, remote 9 to 10) | every bench run, commit 210fa34 |
+| Bench runs | 12 of 12 | 12 of 12 | `make function`, commit 210fa34 |
+| Coverage | 90% of lines and branches | 99.0% lines, 98.4% branches | `make coverage`, commit 210fa34 |
+| Mutants | 85% of all, 14 of 20 control | 19 of 30 (63%); control 17 of 20 | `make mutants`, commit 210fa34 |
 
 ## Using it
 
@@ -40,26 +45,31 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs `signoff run signoff/muskie_ote.toml --only lock,design,bench`,
+It runs `signoff run signoff/muskie_ote.toml --only lock,design,bench`, the
+mutant draw and coverage (`--only mutants`, `--only coverage`), then
 synthesis, floorplan, pin and macro placement, the power grid, the scan swap,
 global placement with the scan chains, legalization, `signoff run --early`
 on that database, and `scripts/check_floorplan.tcl` with its failing case.
-On a clean clone of commit 4c22969 it passed in 43 minutes on 8 threads.
+The mutant draw is open (listed in signoff/pending), so `make ci` passes with
+it. On a clean checkout of commit 210fa34, `make -j4 ci` passed in about
+60 minutes on 8 threads.
 
 | Target | What it does |
 |---|---|
 | `make ci` | The landing checks above |
-| `make function` | Lock, design and bench checks of `signoff` |
-| `make mutants`, `make coverage` | Those `signoff` checks alone |
+| `make function`, `make mutants`, `make coverage` | Those `signoff` checks alone |
 | `make synth`, `make floorplan`, `make place` | Flow stages, each saving a database under build/flow |
 | `make placed-timing` | Slow-corner paths of the placed database |
+| `make cts`, `make route`, `make final`, `make gds`, `make views` | Clock tree, routing, the final database and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) |
+| `make signoff` | Everything from a clean checkout, the whole `signoff` run and the own checks |
+| `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, and each on its bad input |
 | `make model` | Both Murphi models (needs rumur, `make -C model deps`) |
 
 Tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts, Yosys with
-read_slang, Verilator, KLayout, jq and rumur. Build results go to build/,
-which may be a link to a cache folder. A stage runs again when the content of
-its inputs changes.
+read_slang, Verilator, Icarus Verilog, KLayout, jq and rumur. Build results
+go to build/, which may be a link to a cache folder. A stage runs again when
+the content of its inputs changes.
 
 ## Layout of the repository
 
@@ -70,53 +80,57 @@ its inputs changes.
 | model/ | Murphi models of the protocol and the bank pipeline |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | Synthesis settings and the Tcl stages |
-| scripts/ | Floorplan and scan check, layout picture |
+| scripts/ | Floorplan, scan shift, four-state and SLVT checks, layout picture |
 | signoff/ | Sign-off configuration, locked limits and open items |
 | doc/ | Specification, interface, protocol models, review table, integration notes |
 | runs/ | Run table, run records and pictures |
 
 ## Status
 
-The figures above come from commit d79809c: the bench figures from
-`make function` on that commit, and the layout figures from the run
-recorded in runs/placement_trial.rst, made on the RTL of the same day at
-TRACKER_ENTRIES 32 before that commit. Every open item is listed in
+Bench, coverage and mutant figures come from commit 210fa34, on which
+`make ci` passed on a clean checkout. Placed timing comes from the same
+checkout (`make placed-timing`). The clock tree and global routing figures
+come from the runs recorded in runs/clock_tree.rst and runs/routing_trial.rst,
+on older netlists as named there. Every open item is listed in
 signoff/pending, with its figure and cause.
 
 Done:
-- the interface specification, the specification with its derived sizes,
-  the integration notes and the review table (R1 to R11 and five later cases);
-- both Murphi models, which find no error with the specified rules, and eight
-  planted faults that they catch (`make model-bad`);
-- the whole RTL at full size, and the testbench with its reference model;
-- the SDC for func and shift, the flow through detailed placement, and the
-  landing check through global placement, legalization, early sign-off and
-  the floorplan and scan check (which fails on its bad input as it should).
+- the specification, interface specification, integration notes and review
+  table (R1 to R11, the five cases S1 to S5 of the second review, and T1 to T7
+  found while building the transfer engine);
+- both Murphi models, which find no error with the specified rules and catch
+  eight planted faults (`make model-bad`);
+- the whole RTL at full size (TRACKER_ENTRIES 24), and the testbench, which
+  passes all 12 runs with every throughput and latency figure at its target;
+- coverage above 90% in CI, and the mutant draw in CI;
+- the flow through placement, the clock tree with its early macro branch,
+  post-tree repair, global and detailed routing, fill and the hand-off views
+  as Tcl stages; the own sign-off checks with their failing cases.
 
 Open:
-- eight bench runs fail (fence, pull, credits, remote, errors, core_reset,
-  csr_reset, random). A pull at the threshold never sends its REQ, and the
-  engine returns context credits that no freed context owes;
-- latency (21 cycles against 10) and the link port rate (71% against 100%).
-  Unfinished changes to the dispatcher, DRAM master, link port and staging
-  buffer that cut latency were taken back out, because with them the
-  workload run failed on DRAM write data;
-- size: 206,380 synthesized cells against about 50,000. The transfer engine
-  is about half of it (the fence pool of 256 operations and the tracker
-  entries). At TRACKER_ENTRIES 24 (from commit b58dcbd) synthesis gives
-  187,083 cells, still above the sign-off cap of 150,000 logic cells;
-- placed timing after repair is not known; before repair the worst setup
-  slack is -2,018 ps on unbuffered reset and CSR fanout;
-- mutants and coverage are not run, since the bench does not pass and RTL
-  freeze has not been declared. The outline, the clock tree, routing, GDS,
-  the full sign-off run, the own sign-off scripts (scan shift, four-state
-  simulation, latency) and the ECO are not started.
+- placed timing: PLACED_OPEN;
+- size: 154,972 synthesized cells against about 50,000 and a sign-off cap of
+  150,000. The transfer engine holds 21,212 of the 40,964 flops, 13,240 of them
+  in the fence pool of 256 operations that R1 and HOST_COMMAND_LIMIT size.
+  Three attempts (TRACKER_ENTRIES 24, synthesis without the mapper's
+  buffering, cuts in every unit) took it from 206,380 to 154,972;
+- mutants: 19 of 30 caught over all modules (26 needed); the survivors sit in
+  the engine's rarely reached paths, the fence pool free map, the arbiter and
+  the SEC-DED decode;
+- the clock tree: about 750 ps of insertion at the slow corner, 200 ps of
+  spread between gated and free branches; the cfg_clk gate is now kept out of
+  the tree builder's balancing (it was clocked 700 ps late);
+- routing: global routing of an older netlist overflowed, with the scan
+  enable left unbuffered as one net of 42,385 pins; the repair stage now
+  buffers it, which no run has checked yet. Detailed routing, the GDS, the
+  whole sign-off run in func and shift, IR drop and the ECO are not done;
+- RTL freeze is not declared, because size and placed timing still call for
+  RTL changes.
 
 Cases of the second plan review, by number: 1 fixed (the invalidate waits
-for earlier reads of the extent; checked in the bench's dram run, which
-passes); 2 fixed (a timed-out RD_REQ keeps its slot until its RD_DATA;
-checked in the timeouts run, which passes); 3 fixed (8 transfer-buffer slots
-kept for WR_FWD and at most 8 WR_FWDs outstanding), its check in the credits
-run still failing; 4 fixed (context credits), its check in the pull run
-still failing; 5 fixed (at most 240 host writes outstanding), its check in
-the fence run still failing.
+for earlier reads of the extent; run dram passes); 2 fixed (a timed-out
+RD_REQ keeps its slot until its RD_DATA; run timeouts passes); 3 fixed (8
+transfer-buffer slots kept for WR_FWD data, at most 8 WR_FWDs outstanding;
+run credits passes); 4 fixed (context credits; run pull passes); 5 fixed (at
+most HOST_COMMAND_LIMIT, 240, host commands outstanding, counted at the pins;
+run fence passes).
