@@ -53,9 +53,21 @@ about 1,000 multiplexer gates across the 256-bit buses before the long run
 north. The synchronous core reset is one register for about 15,000 flops.
 The fence pool's read select decodes 256 rows. The ready inputs drove the load
 enables of 266-bit registers. The ready inputs were moved onto two-entry pin
-queues in commit f1b4134. The other three groups need RTL changes that are
-not in yet, so placed timing is still about 210 ps short of the -56 ps that
-the trial netlist needs.
+queues in commit f1b4134. Each unit has had its own registered reset copy
+since commit 210fa34, and the staging output selects are copied for each
+32-bit slice.
+
+On commit 210fa34 (landing check, 8 threads) the same stages gave: ::
+
+   3_2_repair          worst slack max -314.65   tns max -670214.75
+   3_3_detail_place    WNS -321.385 at the start of the second repair
+   3_4_placed_repair   worst slack max -314.38   tns max -545365.75   61% utilization
+
+The reset group is gone. The worst paths now start at u_xfer.a3_valid and end
+in u_xfer.u_tx_request_skid and u_request_queue, the path that lets a request
+pass the empty request queue (added to reach the 10-cycle latency), and in
+u_dram.u_w.storage, behind the staging read crossbar. Placed timing is
+therefore still 258 ps short of the -56 ps that the trial netlist needs.
 
 Not checked
 -----------

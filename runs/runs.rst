@@ -1,18 +1,27 @@
 Runs
 ====
 
-==========================  ===============  ==========  =========  =====  ========  =====  ===============
-Run                         Stage reached    WNS (ps)    TNS (ns)   Hold   Overflow  DRC    Area (um2)
-==========================  ===============  ==========  =========  =====  ========  =====  ===============
-placement_trial             legalized,       -2,018      -21,730    -5     not run   not    27,938 cells,
-                            no repair        (unrepaired)                             run    28,090 macros
-landing check, 4c22969      legalized,       not timed   not timed  not    not run   not    26,755 cells,
-                            no repair                                  timed            run    28,090 macros
-==========================  ===============  ==========  =========  =====  ========  =====  ===============
+================================  ================  ==========  =========  ======  ==========  =====  ===============
+Run                               Stage reached     WNS (ps)    TNS (ns)   Hold    Overflow    DRC    Area (um2)
+================================  ================  ==========  =========  ======  ==========  =====  ===============
+placement_trial                   legalized,        -2,018      -21,730    -5      not run     not    27,938 cells,
+(RTL before 4c22969)              no repair         (unrepaired)                               run    28,090 macros
+landing check, 4c22969            legalized,        not timed   not timed  not     not run     not    26,755 cells,
+                                  no repair                                timed               run    28,090 macros
+placement_repair (8fc192e)        placed,           -266        -687       not     not run     not    60,088 placed
+                                  repaired twice                           timed               run    (61%)
+routing_trial (ba4c609)           clock tree,       -1,147      not read   not     not known   not    57,898 placed
+                                  global route                             read    (stopped)   run    (61%) at 3_2
+clock_tree, cfg_clk fix           clock tree        -398        -1,223     not     not run     not    as above
+(8fc192e placement)                                                        read                run
+landing check, 210fa34            placed,           -314        -545       not     not run     not    23,515 cells,
+                                  repaired twice                           timed               run    28,090 macros
+================================  ================  ==========  =========  ======  ==========  =====  ===============
 
-The landing check of commit 4c22969 ran .ci/run on a clean clone (43 min,
-8 threads): 187,083 cells and 44,405 flops at TRACKER_ENTRIES 24, core
-450.74 um by 225.45 um, early sign-off with lock, placement, exceptions,
-constrained and sdc passing, and every floorplan check passing. Each decisive run has a record beside this table: placement_trial.rst. The
-picture placed_trial.png shows that run's legalized database, drawn by
-scripts/layout_picture.py.
+Each decisive run has a record beside this table: placement_trial.rst,
+placement_repair.rst, clock_tree.rst and routing_trial.rst. The landing
+check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
+(8 threads per stage): the bench, coverage and the mutant draw, synthesis
+(154,972 cells), early sign-off and every floorplan check passed, and the
+mutant draw stayed open at 19 of 30. The picture placed_trial.png shows the
+first run's legalized database, drawn by scripts/layout_picture.py.

@@ -12,8 +12,8 @@ ASAP7 at 900 MHz with 20 fakeram_256x128 macros.
 ![Legalized placement of the first full synthesis](runs/placed_trial.png)
 
 The design is **not signed off**. The RTL and testbench pass every bench run
-with the throughput and latency targets met, and the flow runs through
-placement, the clock tree and global routing. Placed timing, the cell count
+with the throughput and latency targets met, and the flow has run through
+placement and the clock tree; global routing was started and not finished. Placed timing, the cell count
 and the mutant score still miss their targets, and no routed database, GDS or
 full sign-off run exists yet.
 
@@ -21,7 +21,7 @@ full sign-off run exists yet.
 
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
-| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | PLACED_WNS | landing check of commit 210fa34 |
+| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | WNS -314 ps, TNS -545 ns; not met | landing check of commit 210fa34 |
 | Clock, slow corner, after the tree | 1.111 ns | WNS -398 ps before repair (netlist of commit 8fc192e) | clock_tree |
 | Cells | about 50,000 (sign-off cap 150,000) | 154,972 (40,964 flops); not met | landing check of commit 210fa34 |
 | Macros | 20 fakeram_256x128 | 20, one row on the south edge | landing check of commit 210fa34 |
@@ -52,7 +52,7 @@ global placement with the scan chains, legalization, `signoff run --early`
 on that database, and `scripts/check_floorplan.tcl` with its failing case.
 The mutant draw is open (listed in signoff/pending), so `make ci` passes with
 it. On a clean checkout of commit 210fa34, `make -j4 ci` passed in about
-60 minutes on 8 threads.
+50 minutes on 8 threads.
 
 | Target | What it does |
 |---|---|
@@ -103,12 +103,19 @@ Done:
 - the whole RTL at full size (TRACKER_ENTRIES 24), and the testbench, which
   passes all 12 runs with every throughput and latency figure at its target;
 - coverage above 90% in CI, and the mutant draw in CI;
-- the flow through placement, the clock tree with its early macro branch,
-  post-tree repair, global and detailed routing, fill and the hand-off views
-  as Tcl stages; the own sign-off checks with their failing cases.
+- the flow through placement and the clock tree with its early macro branch,
+  run at full size; the stages for post-tree repair, global and detailed
+  routing, fill and the hand-off views are written, and of these only the
+  post-tree repair (stopped) and global routing (unfinished) have run;
+- the own sign-off checks with their failing cases, run on the legalized
+  database of commit 4c22969 and on the RTL, not yet on a final layout.
 
 Open:
-- placed timing: PLACED_OPEN;
+- placed timing: WNS -314 ps against -56 ps after two setup repairs. The
+  reset copies removed the reset fanout group. The worst paths now run from
+  the engine's action stage (u_xfer.a3_valid) through the path that lets a
+  request pass the empty request queue, added to meet the 10-cycle latency,
+  and from the staging read crossbar into the DRAM write queue;
 - size: 154,972 synthesized cells against about 50,000 and a sign-off cap of
   150,000. The transfer engine holds 21,212 of the 40,964 flops, 13,240 of them
   in the fence pool of 256 operations that R1 and HOST_COMMAND_LIMIT size.
