@@ -846,6 +846,22 @@
     csr_write(REG_ECC_STATUS, 32'h3);
     clear_irq();
 
+    // a single error in each bit position of bank 1
+    for (int p = 0; p < 32; p++) begin
+      entry_t e;
+      x0 = ((40 + p / 4) << 5) | ((p % 4) << 3) | 1;
+      e = stable(1, 8'hA5 ^ 8'(p));
+      e.fwd_count = 6'(p + 21);
+      e.inflight = 8'h5A ^ 8'(3 * p);
+      dir_write(x0, e);
+      inject(x0, 32'h1 << p);
+      dir_check(x0, "ecc_bank_single");
+      dir_check(x0, "ecc_bank_corrected");
+    end
+    csr_expect(REG_ECC_CORRECTED, u_scoreboard.mirror.corrected_count, "ecc_corrected_count");
+    csr_write(REG_ECC_STATUS, 32'h3);
+    clear_irq();
+
     // INVALID entries refuse host commands and partner requests
     v = (16 << 5) | 2;
     dir_write(v, '0);
@@ -1031,7 +1047,7 @@
     u_csr.read_at_release(REG_ID, value, ok);
     expect_true(ok && value == ID_VALUE, "first_access_after_rst_n", $sformatf("ID reads %h after rst_n", value));
     csr_expect(REG_CTRL, 32'd0, "ctrl_after_rst_n");
-    csr_expect(REG_CNT_HOST_CMDS, 32'd0, "counters_after_rst_n");
+    for (int i = 0; i < 10; i++) csr_expect(REG_CNT_HOST_CMDS + 12'(4 * i), 32'd0, "counters_after_rst_n");
     csr_expect(REG_MIGRATE_THRESHOLD, 32'd0, "threshold_after_rst_n");
   endtask
 
@@ -1051,6 +1067,16 @@
     end
     wait_quiet(3000, "migrations");
     set_migrate(1'b0);
+
+    // a dropped message, so that rst_n has a protocol error count to clear
+    begin
+      message m;
+      m = new(MSG_GNT, 8100);
+      u_partner.inject(m);
+      u_scoreboard.count_protocol_errors += 1;
+      wait_quiet(500, "dropped message");
+      csr_expect(REG_CNT_PROTOCOL_ERRORS, u_scoreboard.count_protocol_errors, "cnt_protocol_errors");
+    end
     u_partner.brain.request_timeout = 8;
 
     // R7: the engine reset alone in mid-traffic, the partner's requests time out

@@ -37,7 +37,7 @@ full sign-off run exists yet.
 | cmd_latency_cycles | 10 or less | 10 (local 8 to 9, remote 9 to 10) | every bench run, commit 210fa34 |
 | Bench runs | 12 of 12 | 12 of 12 | `make function`, commit 210fa34 |
 | Coverage | 90% of lines and branches | 99.0% lines, 98.4% branches | `make coverage`, commit 210fa34 |
-| Mutants | 85% of all, 14 of 20 control | 19 of 30 (63%); control 17 of 20 | `make mutants`, commit 210fa34 |
+| Mutants | 85% of all, 14 of 20 control | 21 of 30 (70%); control 16 of 20 | `make mutants` on the RTL of commit 210fa34 with the bench of this commit |
 
 ## Using it
 
@@ -121,9 +121,10 @@ Open:
   in the fence pool of 256 operations that R1 and HOST_COMMAND_LIMIT size.
   Three attempts (TRACKER_ENTRIES 24, synthesis without the mapper's
   buffering, cuts in every unit) took it from 206,380 to 154,972;
-- mutants: 19 of 30 caught over all modules (26 needed); the survivors sit in
-  the engine's rarely reached paths, the fence pool free map, the arbiter and
-  the SEC-DED decode;
+- mutants: 21 of 30 caught over all modules (26 needed); the survivors sit in
+  the engine's rarely reached paths (high-index tracker timeouts, firmware
+  resolution during a transfer), the fence pool free map after reuse, the read
+  table and the arbiter;
 - the clock tree: about 750 ps of insertion at the slow corner, 200 ps of
   spread between gated and free branches; the cfg_clk gate is now kept out of
   the tree builder's balancing (it was clocked 700 ps late);
