@@ -11,7 +11,7 @@ Stages reached ::
    3_2_repair          worst slack max -103.38   tns max -207169.12   61% utilization
    4_1_cts             worst slack max -1147.16  (cfg_clk gate behind 31 delay buffers)
    4_2_cts_repair      stopped after 50 minutes without finishing its first pass
-   5_1_global_route    still removing overflow after 13 extra iterations (35 minutes)
+   5_1_global_route    stopped while still removing overflow, after 24 extra iterations (60 minutes)
 
 Findings
 --------
