@@ -10,7 +10,8 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set report_stem [file rootname $::env(STAGE_OUTPUT)]
-global_route -congestion_report_file $report_stem.congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $report_stem.congestion.rpt -congestion_iterations $congestion_iterations \
+  -allow_congestion -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max

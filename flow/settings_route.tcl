@@ -30,6 +30,9 @@ set repair_tns_percent 20
 # M2 carries the cells' pin access and is kept lightest. The placement density leaves the upper
 # layers free enough for the stock adjustment.
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# The overflow removal is bounded, so that a congested run ends with its congestion report and
+# database to read, in place of running on for an hour (see the global routing trial).
+set congestion_iterations 15
 
 # detailed route
 set route_end_iteration 30
