@@ -419,7 +419,6 @@ module ote_xfer_engine
   link_header_t                 a2_header;
   logic                         a3_valid;
   logic [ENTRIES-1:0]           a3_select;
-  logic [DESTS-1:0]             a3_dest;
   action_t                      a3_action;
   logic                         a3_grant_side;
   logic                         a3_refused;
@@ -431,6 +430,8 @@ module ote_xfer_engine
   logic [ENTRIES-1:0]           a4_select;
   logic [DESTS-1:0]             a3_take;
   logic                         a3_pop;
+  logic                         a2_pop;
+  logic                         wait_head_load;
   logic                         a3_handoff;
   logic [7:0]                   a3_next;
   bank_op_t                     a3_released_op;
@@ -1022,6 +1023,7 @@ module ote_xfer_engine
   assign wait_next   = (pending_link_valid & (pending_link_node == wait_head)) ? pending_link_next : read_next;
 
   assign wait_head_next = (wait_pop & ~(wait_append & wait_last)) ? wait_next : pool_alloc_node;
+  assign wait_head_load = wait_pop | (wait_append & ~wait_listed);
 
   // a node's payload lands in the pool a cycle after its append, so a new head waits a cycle
   always_ff @(posedge clock) begin
@@ -1035,7 +1037,7 @@ module ote_xfer_engine
   end
 
   always_ff @(posedge clock) begin
-    if (wait_pop | (wait_append & ~wait_listed)) begin
+    if (wait_head_load) begin
       wait_head      <= wait_head_next;
       wait_head_high <= 16'(1) << wait_head_next[7:4];
       wait_head_low  <= 16'(1) << wait_head_next[3:0];
@@ -1226,8 +1228,6 @@ module ote_xfer_engine
   assign pool_link_node = wait_append ? wait_tail : d2_append ? d2_tail : q2_tail;
 
   // the wait list takes the read port in cycles without an action pop
-  assign pool_read_high    = a3_pop ? a3_head_high : wait_head_high;
-  assign pool_read_low     = a3_pop ? a3_head_low : wait_head_low;
   assign pool_release      = a3_pop | wait_pop;
   assign pool_release_node = a3_pop ? a3_head : wait_head;
 
@@ -1302,7 +1302,6 @@ module ote_xfer_engine
   // room is exact in A2, where one action at a time is checked against the credits and the action in A3;
   // the pick uses the same test and can pick an entry whose action then waits. The last request queue
   // place is kept for the decision lane, which pushes without a pick
-  assign a3_take = {DESTS{a3_valid}} & a3_dest;
 
   assign dest_room[DEST_OP]         = action_op_credit > 3'(a3_take[DEST_OP]);
   assign dest_room[DEST_REQUEST]    = 32'(request_used) + 32'(a3_take[DEST_REQUEST]) < REQUEST_DEPTH - 1;
@@ -1464,20 +1463,40 @@ module ote_xfer_engine
     endcase
   end
 
+  // a3_take and a3_pop are registered apart from a3_valid, and the pool's read address a cycle
+  // ahead, because a3_valid reaches every entry and the pool read then missed the request queue
   always_ff @(posedge clock) begin
     if (reset) begin
       a3_valid  <= 1'b0;
+      a3_take   <= '0;
+      a3_pop    <= 1'b0;
       a3_select <= '0;
       a4_select <= '0;
     end else begin
       a3_valid  <= a2_go;
+      a3_take   <= a2_go ? a2_dest : '0;
+      a3_pop    <= a2_pop;
       a3_select <= a2_go ? a2_select : '0;
       a4_select <= (a3_action != ACTION_POP) ? a3_select : '0;
     end
   end
 
+  assign a2_pop = ~reset & a2_go & (a2_action == ACTION_POP);
+
   always_ff @(posedge clock) begin
-    a3_dest       <= a2_dest;
+    if (a2_pop) begin
+      pool_read_high <= 16'(1) << a2_head[7:4];
+      pool_read_low  <= 16'(1) << a2_head[3:0];
+    end else if (wait_head_load) begin
+      pool_read_high <= 16'(1) << wait_head_next[7:4];
+      pool_read_low  <= 16'(1) << wait_head_next[3:0];
+    end else begin
+      pool_read_high <= wait_head_high;
+      pool_read_low  <= wait_head_low;
+    end
+  end
+
+  always_ff @(posedge clock) begin
     a3_action     <= a2_action;
     a3_state_next <= a2_state_next;
     a3_arm        <= a2_arm;
@@ -1491,7 +1510,6 @@ module ote_xfer_engine
   end
 
   // perform: a pop reads the head node, taking a link still on its way into the pool
-  assign a3_pop      = a3_valid & (a3_action == ACTION_POP);
   assign a3_handoff = a3_valid & (a3_action == ACTION_HANDOFF);
   assign a3_next    = (pending_link_valid & (pending_link_node == a3_head)) ? pending_link_next : read_next;
 
@@ -1510,11 +1528,11 @@ module ote_xfer_engine
   end
 
   assign action_op            = a3_pop ? a3_released_op : a3_op;
-  assign action_op_push       = a3_valid & a3_dest[DEST_OP];
-  assign a3_request_push      = a3_valid & a3_dest[DEST_REQUEST];
-  assign action_response_push = a3_valid & a3_dest[DEST_RESPONSE];
-  assign invalidate_push      = a3_valid & a3_dest[DEST_INVALIDATE];
-  assign poll_issue           = a3_valid & a3_dest[DEST_POLL];
+  assign action_op_push       = a3_take[DEST_OP];
+  assign a3_request_push      = a3_take[DEST_REQUEST];
+  assign action_response_push = a3_take[DEST_RESPONSE];
+  assign invalidate_push      = a3_take[DEST_INVALIDATE];
+  assign poll_issue           = a3_take[DEST_POLL];
 
   ote_fifo #(
     .WIDTH ($bits(bank_op_t)),
