@@ -189,7 +189,27 @@ sources.VDD = [
   ["M9", 376.160, 173.893],
   ["M9", 368.160, 163.227],
   ["M9", 368.160, 168.560],
-  ["M9", 368.160, 173.893]
+  ["M9", 368.160, 173.893],
+  ["M9", 432.160, 20.293],
+  ["M9", 424.160, 20.293],
+  ["M9", 432.160, 60.827],
+  ["M9", 432.160, 66.160],
+  ["M9", 432.160, 71.493],
+  ["M9", 424.160, 60.827],
+  ["M9", 424.160, 66.160],
+  ["M9", 424.160, 71.493],
+  ["M9", 432.160, 112.027],
+  ["M9", 432.160, 117.360],
+  ["M9", 432.160, 122.693],
+  ["M9", 424.160, 112.027],
+  ["M9", 424.160, 117.360],
+  ["M9", 424.160, 122.693],
+  ["M9", 432.160, 163.227],
+  ["M9", 432.160, 168.560],
+  ["M9", 432.160, 173.893],
+  ["M9", 424.160, 163.227],
+  ["M9", 424.160, 168.560],
+  ["M9", 424.160, 173.893]
 ]
 sources.VSS = [
   ["M9", 44.160, 35.227],
@@ -210,6 +230,10 @@ sources.VSS = [
   ["M9", 36.160, 137.627],
   ["M9", 36.160, 142.960],
   ["M9", 36.160, 148.293],
+  ["M9", 44.160, 188.827],
+  ["M9", 44.160, 194.160],
+  ["M9", 36.160, 188.827],
+  ["M9", 36.160, 194.160],
   ["M9", 92.160, 35.227],
   ["M9", 92.160, 40.560],
   ["M9", 92.160, 45.893],
@@ -228,6 +252,10 @@ sources.VSS = [
   ["M9", 84.160, 137.627],
   ["M9", 84.160, 142.960],
   ["M9", 84.160, 148.293],
+  ["M9", 92.160, 188.827],
+  ["M9", 92.160, 194.160],
+  ["M9", 84.160, 188.827],
+  ["M9", 84.160, 194.160],
   ["M9", 148.160, 35.227],
   ["M9", 148.160, 40.560],
   ["M9", 148.160, 45.893],
@@ -246,6 +274,10 @@ sources.VSS = [
   ["M9", 140.160, 137.627],
   ["M9", 140.160, 142.960],
   ["M9", 140.160, 148.293],
+  ["M9", 148.160, 188.827],
+  ["M9", 148.160, 194.160],
+  ["M9", 140.160, 188.827],
+  ["M9", 140.160, 194.160],
   ["M9", 196.160, 35.227],
   ["M9", 196.160, 40.560],
   ["M9", 196.160, 45.893],
@@ -264,6 +296,10 @@ sources.VSS = [
   ["M9", 188.160, 137.627],
   ["M9", 188.160, 142.960],
   ["M9", 188.160, 148.293],
+  ["M9", 196.160, 188.827],
+  ["M9", 196.160, 194.160],
+  ["M9", 188.160, 188.827],
+  ["M9", 188.160, 194.160],
   ["M9", 252.160, 35.227],
   ["M9", 252.160, 40.560],
   ["M9", 252.160, 45.893],
@@ -282,6 +318,10 @@ sources.VSS = [
   ["M9", 244.160, 137.627],
   ["M9", 244.160, 142.960],
   ["M9", 244.160, 148.293],
+  ["M9", 252.160, 188.827],
+  ["M9", 252.160, 194.160],
+  ["M9", 244.160, 188.827],
+  ["M9", 244.160, 194.160],
   ["M9", 300.160, 35.227],
   ["M9", 300.160, 40.560],
   ["M9", 300.160, 45.893],
@@ -300,6 +340,10 @@ sources.VSS = [
   ["M9", 292.160, 137.627],
   ["M9", 292.160, 142.960],
   ["M9", 292.160, 148.293],
+  ["M9", 300.160, 188.827],
+  ["M9", 300.160, 194.160],
+  ["M9", 292.160, 188.827],
+  ["M9", 292.160, 194.160],
   ["M9", 348.160, 35.227],
   ["M9", 348.160, 40.560],
   ["M9", 348.160, 45.893],
@@ -317,7 +361,33 @@ sources.VSS = [
   ["M9", 348.160, 148.293],
   ["M9", 340.160, 137.627],
   ["M9", 340.160, 142.960],
-  ["M9", 340.160, 148.293]
+  ["M9", 340.160, 148.293],
+  ["M9", 348.160, 188.827],
+  ["M9", 348.160, 194.160],
+  ["M9", 340.160, 188.827],
+  ["M9", 340.160, 194.160],
+  ["M9", 404.160, 35.227],
+  ["M9", 404.160, 40.560],
+  ["M9", 404.160, 45.893],
+  ["M9", 396.160, 35.227],
+  ["M9", 396.160, 40.560],
+  ["M9", 396.160, 45.893],
+  ["M9", 404.160, 86.427],
+  ["M9", 404.160, 91.760],
+  ["M9", 404.160, 97.093],
+  ["M9", 396.160, 86.427],
+  ["M9", 396.160, 91.760],
+  ["M9", 396.160, 97.093],
+  ["M9", 404.160, 137.627],
+  ["M9", 404.160, 142.960],
+  ["M9", 404.160, 148.293],
+  ["M9", 396.160, 137.627],
+  ["M9", 396.160, 142.960],
+  ["M9", 396.160, 148.293],
+  ["M9", 404.160, 188.827],
+  ["M9", 404.160, 194.160],
+  ["M9", 396.160, 188.827],
+  ["M9", 396.160, 194.160]
 ]
 
 # port budgets that the limits leave open
