@@ -101,10 +101,12 @@ instance names must be kept.
 The estimates add up to 51,000 cells. The size parameter TRACKER_ENTRIES sets
 the number of pull entries and of grant contexts, and therefore the number of
 concurrent transfers. It is planned at 32 and accepted from 24 to 48. Both
-controllers of an array must be built with the same value. Synthesis counts
-the real cell figure, and TRACKER_ENTRIES is then set within that range to
-come nearest to 50,000 cells. The synthesized cell count and the final choice
-of TRACKER_ENTRIES will be entered here when synthesis has run.
+controllers of an array must be built with the same value. The first full
+synthesis counted 206,380 cells at 32, four times the estimate, because the
+fence pool, the tracker entries and the request tables are held in flip-flops.
+TRACKER_ENTRIES is therefore set to 24, the value in the accepted range that
+comes nearest to 50,000 cells. At RTL freeze the netlist has 154,972 cells,
+40,964 of them flip-flops (see RTL freeze).
 
 Throughput
 ----------
@@ -953,8 +955,9 @@ Outline
 
 Utilization is the area of standard cells and macros over the core area, and
 the Muskie-OTE requirements (Floorplan) fix the outline at RTL freeze from a
-starting utilization of 54%. The plan's estimate is about 9,000 µm² of
-standard cells. The 20 macros of 16.72 µm by 84 µm cover 28,090 µm².
+starting utilization of 54%. The plan estimated about 9,000 µm² of standard
+cells. Synthesis of the frozen RTL gave 23,511 µm², and the 20 macros of
+16.72 µm by 84 µm cover 28,090 µm².
 
 .. list-table::
    :header-rows: 1
@@ -963,19 +966,20 @@ standard cells. The 20 macros of 16.72 µm by 84 µm cover 28,090 µm².
    * - Quantity
      - Value
    * - Core area at 54%
-     - (9,000 + 28,090) / 0.54 = 68,700 µm²
+     - (23,511 + 28,090) / 0.54 = 95,557 µm²
    * - At 2:1
-     - 370.6 µm by 185.3 µm
-   * - Core, rounded up
-     - 372 µm by 186 µm (69,190 µm², 53.6% with the estimate)
+     - 437.2 µm by 218.6 µm
+   * - Core, on the site and row grid
+     - 437.184 µm by 218.70 µm (95,612 µm², 53.97%)
+   * - Die, with a 2.16 µm margin
+     - 441.504 µm by 223.02 µm (98,464 µm²)
    * - Logic band above the macro row
-     - 186 − 84 = 102 µm
+     - 218.70 − 84 = 134.7 µm
 
-The core is rounded up so that the macro row fits its width. The row width of
-371.4 µm is also the least core width, whatever the cell area. The
-synthesized cell area replaces the estimate at RTL freeze, and the outline is
-then set again from it at 54%. If the macro channels prove too narrow at
-global route, the outline moves toward 2.2:1 at the same area.
+The width is rounded up to whole sites and the height to whole rows. The
+macro row needs 371.4 µm, so it fits the width with room at its east end.
+The outline stays fixed after freeze, and a later netlist is placed in it at
+whatever utilization its area gives.
 
 Macro row
 ~~~~~~~~~
@@ -1157,6 +1161,27 @@ described in Protocol models.
 RTL freeze
 ----------
 
-RTL freeze has not been declared. At freeze the synthesized cell area
-replaces the estimate in the outline, the outline is fixed and joins the
-sign-off limits, TRACKER_ENTRIES is chosen, and coverage joins CI.
+RTL freeze was declared at commit 210fa34, with TRACKER_ENTRIES at 24. Its
+synthesis gave 154,972 standard cells (40,964 flip-flops) of 23,511 µm² and
+20 macros of 28,090 µm², areas taken from the cells' layout views. The
+outline that follows at 54% and 2:1 is given in Floorplan, with a core of
+437.184 µm by 218.70 µm and a die of 441.504 µm by 223.02 µm, the long edge
+north. Coverage runs in CI from freeze on.
+
+Every later change of the RTL gives its reason from a report, a review
+finding or a failing test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - 8a22a65
+     - The action stage's destination pushes (a3_take), its pool pop (a3_pop)
+       and the fence pool's read address are registers of their own, loaded
+       a cycle ahead with the same cycle behaviour
+     - Placed timing of 210fa34: the worst path (-314 ps) ran from
+       u_xfer.a3_valid through the pool's read address select and 256-way
+       read into the request skid

@@ -4,32 +4,24 @@ read_stage_input
 # areas from synthesis
 set cell_area 0.0
 set macro_area 0.0
-set macro_width 0.0
-set macro_count 0
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
   set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-    set macro_width [expr {$macro_width + [to_um [$master getWidth]]}]
-    incr macro_count
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
 
 # outline
-# The core holds the cells and macros at the planned utilization, at the planned aspect ratio
-# unless the macro row needs a wider core, in which case the area stays and the height shrinks.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set row_width [expr {$macro_width + $macro_count / 2 * $macro_channel}]
-set core_width [expr {max(sqrt($core_area * $core_aspect), $row_width)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+# The core was sized at RTL freeze to hold the cells and macros at the planned utilization and
+# aspect ratio, and is kept since. The figures printed compare the current netlist with it.
+lassign $core_outline core_width core_height
+set core_area [expr {$core_width * $core_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, aspect %.2f, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-
+  [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \

@@ -20,7 +20,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 # floorplan
 set core_utilization 0.54
-set core_aspect 2.0
+# frozen outline, from the synthesized areas of the frozen RTL (23,511 and 28,090 um2) at 54%
+set core_outline {437.184 218.70}
 set core_margin 2.16
 
 # macro row, west to east
