@@ -4,9 +4,10 @@ read_sdc $::env(STAGE_SDC)
 set_flow_rc
 set_dont_use $dont_use
 
-# Timing-driven mode was left out: at 206,000 cells its first virtual repair had covered a tenth
-# of the design after 40 minutes. Timing is repaired in its own stage after placement.
-global_placement -density $place_density -routability_driven
+# Timing-driven mode reweights the critical nets at two overflows only, because each reweight runs
+# a virtual repair of the whole design.
+global_placement -density $place_density -routability_driven -timing_driven \
+  -timing_driven_net_reweight_overflow {50 30} -keep_resize_below_overflow 0
 
 # loads of a net, through buffers and inverters
 proc loads_through_buffers {net} {

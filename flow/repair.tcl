@@ -12,6 +12,51 @@ set scan_enable [[[block] findBTerm $scan_enable_port] getNet]
 insert_buffer -buffer_cell $port_buffer -net [get_nets [$scan_enable getName]] \
   -buffer_name ${scan_enable_port}_port_buffer -net_name ${scan_enable_port}_buffered
 
+# high-fanout nets
+# repair_design buffers a net of thousands of loads along its Steiner tree, which strung up to 35
+# buffers in series on the unit reset copies (1 ns). Such a net first gets a buffer for each
+# square of its loads, at their centre, so that repair_design sees short nets.
+set fanout_side [um $fanout_square]
+set fanout_trees 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [matches_any $fanout_skip_nets [$net getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $fanout_limit} continue
+  if {[lsearch -exact [lmap iterm $loads {[$iterm getMTerm] getName}] CLK] >= 0} continue
+
+  set squares [dict create]
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend squares "[expr {$x / $fanout_side}] [expr {$y / $fanout_side}]" $iterm
+  }
+  set name [$net getName]
+  set index 0
+  dict for {square members} $squares {
+    if {[llength $members] < 2} continue
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set count [llength $members]
+    set location [list [to_um [expr {$sum_x / $count}]] [to_um [expr {$sum_y / $count}]]]
+    insert_buffer -buffer_cell $fanout_buffer -net [get_nets $name] -load_pins $pins \
+      -location $location -buffer_name fanout_${fanout_trees}_$index -net_name fanout_${fanout_trees}_$index
+    incr index
+  }
+  incr fanout_trees
+}
+puts "fanout trees: $fanout_trees nets above $fanout_limit loads"
+
 # The scan enable is held by case analysis in the constraints, which repair_design then passes
 # over, and global routing met it as one net of 42,385 pins. It is left free for the repair.
 unset_case_analysis [get_ports $scan_enable_port]

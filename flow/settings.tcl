@@ -77,9 +77,15 @@ set scan_enable_port scan_en
 set async_inputs {rst_n csr_aresetn}
 
 # placement and repair
-set place_density 0.55
+# The cells take 45% of the room beside the macros. At a target density of 0.55 each unit was
+# spread over most of the core, and its control nets were strung with repeaters.
+set place_density 0.65
 set port_buffer BUFx4_ASAP7_75t_L
 set setup_margin 20
+set fanout_limit 200
+set fanout_square 20
+set fanout_buffer BUFx8_ASAP7_75t_L
+set fanout_skip_nets {core_clk* scan_en* *cfg_clk*}
 
 # spare cells, after global placement
 # Each site is one match of a pattern among the register names, and its spares sit at the
