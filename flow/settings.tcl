@@ -82,7 +82,7 @@ set async_inputs {rst_n csr_aresetn}
 set place_density 0.65
 set port_buffer BUFx4_ASAP7_75t_L
 set setup_margin 20
-set fanout_limit 200
+set fanout_limit 64
 set fanout_square 20
 set fanout_buffer BUFx8_ASAP7_75t_L
 set fanout_skip_nets {core_clk* scan_en* *cfg_clk*}

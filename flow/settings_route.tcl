@@ -1,3 +1,9 @@
+# threads
+# The stages from the clock tree on run alone on the machine, so they take more threads than
+# placement does.
+set route_threads 12
+set_thread_count $route_threads
+
 # clock tree
 # Buffers are LVT, and the wires are estimated on M5, where the router puts the trunks.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
