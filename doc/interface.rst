@@ -440,8 +440,10 @@ takes these steps:
    entries. For the sweep it writes INIT_PATTERN and INIT_START and waits
    until STATUS bit 1 is low. The sweep writes every entry STABLE, with
    epoch 0, counts 0 and the pattern's owner, and takes 256 operations in each
-   bank (about 520 cycles). For the copy it writes each of the partner's
-   entries through DIR_ADDR, DIR_DATA and DIR_CMD 2.
+   bank (about 520 cycles). The sweep uses the pattern that INIT_PATTERN
+   holds when the sweep starts, and a write during a sweep applies to the next
+   one. For the copy it writes each of the partner's entries through
+   DIR_ADDR, DIR_DATA and DIR_CMD 2.
 3. It writes the thresholds and timeouts, and sets CTRL.ENABLE.
 
 An operation on an INVALID entry completes with an error. A controller that is
@@ -593,6 +595,13 @@ reserved until its RD_DATA arrives, which is then discarded. A timed-out
 WR_FWD likewise counts against FWD_LIMIT until its WR_ACK arrives. Timers count in
 units of 64 cycles, so a timeout of T is reached after between 64T and
 64(T + 1) cycles.
+
+A timer starts when the link port takes the message from the engine: the REQ
+for PULL_TIMEOUT, the GNT for GRANT_TIMEOUT and the WR_FWD or RD_REQ for
+REQUEST_TIMEOUT. While the partner holds back credits, the message can wait in
+the link port after its timer has started, so a request can time out before
+its header leaves on link_tx. The deadline is fixed when the timer starts, and
+a later write to a timeout register applies only to timers started after it.
 
 A partner message that the state does not expect (GNT or ACK with no pull
 entry for the extent, INV with no grant context, WR_ACK or RD_DATA with an
