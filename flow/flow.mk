@@ -161,3 +161,10 @@ ci-flow: $(FLOW_CI_PLACED) $(FLOW_BUILD)/2_1_floorplan.odb
 	CHECK_FLOORPLAN=$(FLOW_BUILD)/2_1_floorplan.odb CHECK_PLACED=$(FLOW_CI_PLACED) \
 	  CHECK_NETLIST=$(FLOW_BUILD)/synth.v $(FLOW_CHECK)
 	$(MAKE) --no-print-directory check-floorplan-test FLOW_PLACED=$(FLOW_CI_PLACED)
+
+# placed database drawn with its registers coloured by unit
+UNIT_MAP_INPUT ?= $(FLOW_PLACED)
+.PHONY: unit-map
+unit-map: $(UNIT_MAP_INPUT)
+	UNIT_MAP_INPUT=$< UNIT_MAP_OUTPUT=$(FLOW_BUILD)/unit_map.txt $(FLOW_OPENROAD) scripts/unit_map.tcl >/dev/null
+	python3 scripts/unit_map.py $(FLOW_BUILD)/unit_map.txt $(FLOW_BUILD)/unit_map.png
