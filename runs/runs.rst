@@ -16,10 +16,15 @@ clock_tree, cfg_clk fix           clock tree        -398        -1,223     not  
 (8fc192e placement)                                                        read                run
 landing check, 210fa34            placed,           -314        -545       not     not run     not    23,515 cells,
                                   repaired twice                           timed               run    28,090 macros
+placement_closure, 210fa34        placed,           -212        -162       not     not run     not    58,058 placed
+(timing-driven, fanout 200)       repaired once                            timed               run    (61%)
+placement_closure, 8a22a65        placed,           +12.7       0          +0.47   not run     not    57,585 placed
+(flow of 2e16d41, 4 threads)      repaired twice                           (fast)              run    (60%)
 ================================  ================  ==========  =========  ======  ==========  =====  ===============
 
 Each decisive run has a record beside this table: placement_trial.rst,
-placement_repair.rst, clock_tree.rst and routing_trial.rst. The landing
+placement_repair.rst, clock_tree.rst, routing_trial.rst and
+placement_closure.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
 (154,972 cells), early sign-off and every floorplan check passed, and the
