@@ -588,7 +588,10 @@ context that waits longer than GRANT_TIMEOUT for INV, goes FAILED. The entry
 state is FAILED, IRQ_STATUS bit 1 or 2 is set and XFER_FAILED holds the
 extent. Its fenced operations stay fenced until firmware has rewritten the
 entry and written the extent to XFER_RESOLVE. They are then released against
-the rewritten entry. A WR_FWD without WR_ACK, or an RD_REQ without RD_DATA,
+the rewritten entry. A host operation on an entry that firmware has written in a
+transfer state, while no pull entry or grant context is open for its extent,
+is fenced by the bank and handed straight back to it as released, so it is
+carried out against the entry as written. A WR_FWD without WR_ACK, or an RD_REQ without RD_DATA,
 for longer than REQUEST_TIMEOUT completes to the host with an error and sets
 IRQ_STATUS bit 3. The transfer-buffer slot of a timed-out RD_REQ stays
 reserved until its RD_DATA arrives, which is then discarded. A timed-out

@@ -44,10 +44,9 @@ module ote_xfer_fence_pool
   logic [FENCE_ENTRIES-1:0] next_enable;
 
   logic [FENCE_ENTRIES-1:0] free_map;
+  logic [FENCE_ENTRIES-1:0] free_map_next;
   logic [GROUPS-1:0]        group_any;
   logic [3:0]               group_first [GROUPS];
-  logic [GROUPS-1:0]        group_mask;
-  logic [GROUPS-1:0]        group_open;
   logic [3:0]               pick_group;
   logic                     pick;
   logic [7:0]               pick_node;
@@ -130,12 +129,25 @@ module ote_xfer_fence_pool
   end
 
   // free nodes, searched in groups of 16 a cycle ahead of the pick
+  // The search reads the map as it will be after this cycle's pick and release, so the node
+  // picked now is never offered again and a group can give a node every cycle.
+  always_comb begin
+    free_map_next = free_map;
+    for (int n = 0; n < FENCE_ENTRIES; n++) begin
+      if ((pick && pick_node == 8'(n)) || (release_valid && release_node == 8'(n))) begin
+        free_map_next[n] = release_valid && release_node == 8'(n);
+      end
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
+      free_map  <= '1;
       group_any <= '0;
     end else begin
+      free_map <= free_map_next;
       for (int g = 0; g < GROUPS; g++) begin
-        group_any[g] <= |free_map[16*g +: 16];
+        group_any[g] <= |free_map_next[16*g +: 16];
       end
     end
   end
@@ -144,41 +156,25 @@ module ote_xfer_fence_pool
     for (int g = 0; g < GROUPS; g++) begin
       group_first[g] <= '0;
       for (int b = 15; b >= 0; b--) begin
-        if (free_map[16*g + b]) begin
+        if (free_map_next[16*g + b]) begin
           group_first[g] <= 4'(b);
         end
       end
     end
   end
 
-  // the group picked last cycle still shows its old first node, so it sits out one cycle
-  assign group_open = group_any & ~group_mask;
-  assign pick       = (queue_count != 2'd2) & (group_open != '0);
+  assign pick = (queue_count != 2'd2) & (group_any != '0);
 
   always_comb begin
     pick_group = '0;
     for (int g = GROUPS - 1; g >= 0; g--) begin
-      if (group_open[g]) begin
+      if (group_any[g]) begin
         pick_group = 4'(g);
       end
     end
   end
 
   assign pick_node = {pick_group, group_first[pick_group]};
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      free_map   <= '1;
-      group_mask <= '0;
-    end else begin
-      group_mask <= pick ? GROUPS'(1) << pick_group : '0;
-      for (int n = 0; n < FENCE_ENTRIES; n++) begin
-        if ((pick && pick_node == 8'(n)) || (release_valid && release_node == 8'(n))) begin
-          free_map[n] <= release_valid && release_node == 8'(n);
-        end
-      end
-    end
-  end
 
   // two picked nodes wait for appends
   assign alloc_valid = queue_count != 2'd0;

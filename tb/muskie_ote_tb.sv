@@ -337,7 +337,7 @@ module muskie_ote_tb;
   int engine_id = 0;
   int init_pattern = 0;
 
-  task automatic sweep(input int id, input int pattern);
+  task automatic sweep(input int id, input int pattern, input int pattern_during = -1);
     logic [31:0] status;
     engine_id = id;
     init_pattern = pattern;
@@ -345,6 +345,7 @@ module muskie_ote_tb;
     csr_write(REG_CTRL, 32'(id) << 1);
     csr_write(REG_INIT_PATTERN, 32'(pattern));
     csr_write(REG_INIT_START, 32'd1);
+    if (pattern_during >= 0) csr_write(REG_INIT_PATTERN, 32'(pattern_during));
     for (int i = 0; i < 400; i++) begin
       csr_read(REG_STATUS, status);
       if (!status[1]) break;

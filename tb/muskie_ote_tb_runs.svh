@@ -30,6 +30,17 @@
     expect_true(csr_irq, {name, "_irq_pin"}, "csr_irq low with an enabled IRQ_STATUS bit set");
   endtask
 
+  // responses with unknown tags, which the engine drops and counts, one header a cycle
+  function automatic void stray_responses(input int count);
+    for (int i = 0; i < count; i++) begin
+      message m;
+      m = new(MSG_WR_ACK, 0);
+      m.tag = 8'(200 + i % 50);
+      u_partner.inject(m);
+    end
+    u_scoreboard.count_protocol_errors += count;
+  endfunction
+
   task automatic reset_core(input int cycles);
     @(negedge core_clk);
     rst_n = 1'b0;
@@ -192,13 +203,15 @@
     extents_of(touched, 64, 16, 1);
   endtask
 
-  // R1 fenced short writes up to the write limit, R4 a write during a release, DRAM B held, a full fence pool
+  // R1 fenced short writes up to the write limit, R4 a write during a release, DRAM B held, a full fence pool,
+  // the pool's last pointers taken by parked partner requests
   task automatic run_fence(output int touched[$]);
     int r1[$];
     int fill[$];
     int stalls;
     int y;
     int x4;
+    int x5;
     entry_t e;
     logic [31:0] raw;
     max_cycles = 40000;
@@ -207,9 +220,11 @@
     extents_of(fill, 1600, 8, 1);
     x4 = 901;
     y = 1000;
+    x5 = 1703;
     foreach (r1[i]) set_owner(r1[i], 1, 0);
     foreach (fill[i]) set_owner(fill[i], 1, 0);
     set_owner(x4, 1, 0);
+    set_owner(x5, 1, 0);
     configure(1, 1'b1, 0, 0, 0);
     enable();
 
@@ -305,15 +320,62 @@
     wait_cycles(500);
     u_partner.brain.hold_grant.delete();
     wait_quiet(8000, "fence pool");
+
+    // host operations and then parked partner requests take every pointer of the pool, and the one
+    // partner request beyond them is answered with err
+    u_partner.hold_ack[x5] = 1'b1;
+    issue(1, at(x5, 0), 1);
+    for (int i = 0; i < 500 && !(u_scoreboard.pull_phase.exists(x5) && u_scoreboard.pull_phase[x5] == 3); i++)
+      @(posedge core_clk);
+    expect_true(u_scoreboard.pull_phase.exists(x5), "full_pool_pull_started", "the pull did not reach INV");
+    begin
+      int start;
+      int parked;
+      int host_nodes;
+      start = u_host.accepted;
+      parked = FWD_LIMIT + 18;
+      host_nodes = FENCE_ENTRIES - parked;
+      for (int i = 0; i < host_nodes; i++) issue(i % 3 == 2 ? 0 : 1, at(x5, 16 * (i % 8) + (i / 8) % 16), 1);
+      for (int i = 0; i < 3000 && u_host.accepted < start + host_nodes; i++) @(posedge core_clk);
+      expect_true(u_host.accepted == start + host_nodes, "full_pool_host_fenced",
+                  "host commands stalled below the pool size");
+      wait_cycles(100);
+      for (int i = 0; i < FWD_LIMIT; i++) u_partner.host_write(at(x5, 16 * i + 8), 1);
+      for (int i = FWD_LIMIT; i <= parked; i++)
+        u_partner.host_read(at(x5, 16 * (i % 8) + 9 + (i - FWD_LIMIT) / 8), 1);
+      u_scoreboard.partner_expect[u_scoreboard.next_serial - 1] = EXPECT_FAILED;
+    end
+    wait_cycles(300);
+    u_partner.release_acks();
+    wait_quiet(8000, "full fence pool");
     touched = r1;
     touched.push_back(x4);
+    touched.push_back(x5);
     touched.push_back(y);
     touched.push_back(y + 8);
     foreach (fill[i]) touched.push_back(fill[i]);
   endtask
 
-  // R2 a pull moves the data, R5 both sides pull TRACKER_ENTRIES at once, case 4 credits of releasing contexts
+  // waits until the engine has sent INV for every extent of the list
+  task automatic wait_invalidating(input int extents[$], input string what);
+    int sent;
+    sent = 0;
+    for (int i = 0; i < 2000 && sent < extents.size(); i++) begin
+      @(posedge core_clk);
+      sent = 0;
+      foreach (extents[j])
+        if (u_scoreboard.pull_phase.exists(extents[j]) && u_scoreboard.pull_phase[extents[j]] == 3) sent++;
+    end
+    expect_true(sent == extents.size(), "pulls_reach_inv",
+                $sformatf("%s: %0d of %0d reached INV", what, sent, extents.size()));
+  endtask
+
+  // R2 a pull moves the data, R5 both sides pull TRACKER_ENTRIES at once, case 4 credits of releasing contexts,
+  // every pull entry and grant context open at once
   task automatic run_pull(output int touched[$]);
+    int first[$];
+    int held[$];
+    int second[$];
     int r2[$];
     int mine[$];
     int theirs[$];
@@ -378,11 +440,76 @@
     end
     wait_quiet(10000, "case 4");
     u_partner.dram_latency = 5;
+
+    // every entry open at once: pull entries that park partner reads, grant contexts that fence host
+    // writes, and then pull entries again beside the contexts
+    extents_of(first, 3601, TRACKER_ENTRIES, 2);
+    extents_of(held, 3700, TRACKER_ENTRIES, 2);
+    extents_of(second, 3801, TRACKER_ENTRIES, 2);
+    foreach (first[i]) u_partner.hold_ack[first[i]] = 1'b1;
+    foreach (first[i]) issue(1, at(first[i], 0), 1);
+    wait_invalidating(first, "first pulls");
+    foreach (first[i]) u_partner.host_read(at(first[i], 32), 1);
+    wait_cycles(150);
+    u_partner.release_acks();
+    wait_quiet(4000, "reads parked in every pull entry");
+
+    foreach (held[i]) u_dram.hold_b_extent[held[i]] = 1'b1;
+    foreach (held[i]) issue(1, at(held[i], 0), 1);
+    begin
+      int waiting;
+      waiting = 0;
+      for (int i = 0; i < 1000 && waiting < held.size(); i++) begin
+        @(posedge core_clk);
+        waiting = 0;
+        foreach (held[j]) if (u_dram.writes_outstanding(held[j]) > 0) waiting++;
+      end
+      foreach (held[i]) expect_true(u_partner.pull(held[i]), "every_entry_partner_pull", "the partner could not pull");
+      waiting = 0;
+      for (int i = 0; i < 1000 && waiting < held.size(); i++) begin
+        @(posedge core_clk);
+        waiting = 0;
+        foreach (held[j]) if (u_scoreboard.grant_phase.exists(held[j])) waiting++;
+      end
+      expect_true(waiting == held.size(), "every_entry_req",
+                  $sformatf("%0d of %0d REQs arrived", waiting, held.size()));
+    end
+    wait_cycles(150);
+    for (int r = 0; r < 4; r++) foreach (held[i]) issue(1, at(held[i], 16 * (r + 1)), 1);
+    wait_accepted(4 * TRACKER_ENTRIES, 2000);
+    wait_cycles(100);
+
+    foreach (second[i]) u_partner.hold_ack[second[i]] = 1'b1;
+    foreach (second[i]) issue(1, at(second[i], 0), 1);
+    wait_invalidating(second, "second pulls");
+
+    // a REQ that finds no free entry is dropped and counted
+    begin
+      message m;
+      m = new(MSG_REQ, 3900);
+      u_partner.inject(m);
+      u_scoreboard.count_protocol_errors += 1;
+      wait_cycles(60);
+      csr_expect(REG_CNT_PROTOCOL_ERRORS, u_scoreboard.count_protocol_errors, "req_without_free_entry");
+      u_scoreboard.grant_phase.delete(3900);
+    end
+
+    foreach (second[i]) u_partner.host_read(at(second[i], 32), 1);
+    wait_cycles(150);
+    u_dram.hold_b_extent.delete();
+    u_partner.release_acks();
+    wait_quiet(10000, "every entry open");
+    clear_irq();
     touched = r2;
     for (int i = 0; i < 8; i++) begin
       touched.push_back(mine[i]);
       touched.push_back(theirs[i]);
       touched.push_back(slow[i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      touched.push_back(first[i]);
+      touched.push_back(held[i]);
+      touched.push_back(second[i]);
     end
   endtask
 
@@ -532,7 +659,8 @@
     foreach (theirs[i]) touched.push_back(theirs[i]);
   endtask
 
-  // case 1 the invalidate waits for reads, DRAM back-pressure on every channel, DRAM errors
+  // case 1 the invalidate waits for reads, DRAM back-pressure on every channel, DRAM errors, a write table full
+  // of one ID
   task automatic run_dram(output int touched[$]);
     int z;
     int z2;
@@ -569,14 +697,18 @@
     wait_quiet(3000, "case 1 with AR held");
 
     // reads of other extents held at AR, so that the read of the extent is still queued in front of the
-    // DRAM master when its INV arrives
-    u_dram.ar_block_until = cycle + 400;
-    for (int i = 0; i < 4; i++) issue(0, at(5026 + 2 * (i % 3), 16 * i), 1);
-    wait_cycles(30);
-    issue(0, at(5024, 16), 1);
-    wait_cycles(20);
-    void'(u_partner.pull(5024));
-    wait_quiet(3000, "case 1 with the read in the dispatcher");
+    // DRAM master when its INV arrives, at a different depth each time
+    for (int depth = 4; depth < 7; depth++) begin
+      int x;
+      x = 5024 + 8 * (depth - 4);
+      u_dram.ar_block_until = cycle + 300;
+      for (int i = 0; i < depth; i++) issue(0, at(5026 + 2 * (i % 3), 16 * i), 1);
+      wait_cycles(30);
+      issue(0, at(x, 16), 1);
+      wait_cycles(20);
+      void'(u_partner.pull(x));
+      wait_quiet(3000, "case 1 with the read in front of the DRAM master");
+    end
 
     // DRAM error responses
     for (int b = 0; b < 4; b++) u_scoreboard.dram_error[at(e1, b)] = 1'b1;
@@ -592,6 +724,23 @@
     u_partner.host_read(at(e1, 32), 2);
     wait_quiet(3000, "DRAM errors");
     u_scoreboard.dram_error.delete();
+
+    // writes of one ID wait for their responses while writes of other IDs come and go beside them,
+    // until the write table is full. Then the responses come at random times while more writes of the
+    // ID arrive
+    u_dram.hold_b_extent[5200] = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      issue(1, at(5200, 16 * (i % 8) + i / 8), 1);
+      issue(1, at(5202 + 2 * (i % 3), 16 * (i % 8) + i / 8), 1);
+    end
+    wait_cycles(300);
+    u_dram.b_valid_pct = 50;
+    u_dram.latency_jitter = 6;
+    u_dram.hold_b_extent.delete();
+    for (int i = 0; i < 80; i++) issue(1, at(5200, 16 * (i % 8) + 5 + i / 16), 1 + i % 2);
+    wait_quiet(4000, "writes of one ID");
+    u_dram.b_valid_pct = 100;
+    u_dram.latency_jitter = 0;
 
     // back-pressure on every channel, with long stops of each in turn
     extents_of(mixed, 5100, 32, 1);
@@ -633,12 +782,32 @@
     touched.push_back(z);
     touched.push_back(z2);
     touched.push_back(5024);
+    touched.push_back(5032);
+    touched.push_back(5040);
+    touched.push_back(5200);
+    touched.push_back(5202);
     touched.push_back(e1);
     for (int i = 0; i < 8; i++) touched.push_back(mixed[i]);
   endtask
 
-  // every timeout: request (case 2 late RD_DATA), pull waiting GNT, pull waiting ACK, grant waiting INV
+  // firmware gives a failed pull back to the partner; the partner never saw its REQ
+  task automatic resolve_pull(input int x);
+    message m;
+    extra_timeouts++;
+    dir_write(x, stable(1, 0));
+    csr_write(REG_XFER_RESOLVE, 32'(x));
+    u_scoreboard.pull_resolved(x);
+    extra_pulls++;
+    m = new(MSG_CTX_CREDIT, x);
+    m.credits = 8'd1;
+    u_partner.inject(m);
+  endtask
+
+  // every timeout: request (case 2 late RD_DATA, every read slot, REQUEST_TIMEOUT written while reads start),
+  // pull waiting GNT, pull waiting ACK, grant waiting INV, pulls beside failed ones
   task automatic run_timeouts(output int touched[$]);
+    int failed[$];
+    int late[$];
     int r;
     int p1;
     int p2;
@@ -672,6 +841,28 @@
     wait_quiet(3000, "case 2");
     clear_irq();
 
+    // every read slot waits for an RD_DATA that comes only after the timeout
+    for (int b = 0; b < 128; b++) u_scoreboard.blackhole[at(6051, b)] = 1'b1;
+    for (int i = 0; i < READ_REQUEST_LIMIT; i++) issue(0, at(6051, 16 * (i % 8) + i / 8), 1);
+    wait_host_done(2000, "every read slot timed out");
+    expect_true(u_scoreboard.read_tag_used.size() == READ_REQUEST_LIMIT, "timed_out_slots_held",
+                $sformatf("%0d read slots held after the timeouts", u_scoreboard.read_tag_used.size()));
+    check_irq(5'b01000);
+    u_scoreboard.blackhole.delete();
+    u_partner.answer_held();
+    wait_quiet(3000, "late answers to every read slot");
+    clear_irq();
+
+    // remote reads while REQUEST_TIMEOUT changes between 0 and 8 every few cycles. Each read keeps the
+    // timeout held when its timer started, and the partner answers well within 8 units, so none times out
+    u_partner.dram_latency = 80;
+    for (int i = 0; i < 120; i++) issue(0, at(6057 + 2 * (i % 4), 16 * (i % 8) + (i / 8) % 16), 1);
+    for (int k = 0; k < 400 && !(u_host.idle() && u_scoreboard.by_tag.size() == 0); k++)
+      csr_write(REG_REQUEST_TIMEOUT, k % 2 == 0 ? 32'd0 : 32'd8);
+    csr_write(REG_REQUEST_TIMEOUT, 32'd2);
+    u_partner.dram_latency = 5;
+    wait_quiet(3000, "timeouts written while reads start");
+
     // pull waiting for GNT
     set_migrate(1'b1);
     u_partner.swallow_req[p1] = 1'b1;
@@ -688,6 +879,8 @@
     expect_true(u_scoreboard.by_tag.size() == 2, "pull_fence_holds", "fenced operations left a failed pull");
     u_partner.swallow_req.delete();
     dir_write(p1, stable(1, 0));
+    // the resolve meets a response header in every cycle
+    stray_responses(48);
     csr_write(REG_XFER_RESOLVE, 32'(p1));
     csr_read(REG_XFER_FAILED, value);
     expect_true(!value[31], "xfer_failed_cleared", "XFER_FAILED stays valid after XFER_RESOLVE");
@@ -739,6 +932,7 @@
     expect_true(!csr_irq, "irq_masked", "csr_irq high with its IRQ_ENABLE bit clear");
     csr_write(REG_IRQ_ENABLE, 32'h1F);
     dir_write(g, stable(0, 0));
+    stray_responses(48);
     csr_write(REG_XFER_RESOLVE, 32'(g));
     csr_read(REG_XFER_FAILED, value);
     expect_true(!value[31], "xfer_failed_cleared", "XFER_FAILED stays valid after XFER_RESOLVE");
@@ -749,13 +943,38 @@
     u_partner.brain.resolve(g);
     wait_quiet(3000, "grant timeout");
     clear_irq();
+
+    // pulls that time out one after another while 22 failed pulls stay open, spread over more than
+    // eight timer units
+    set_migrate(1'b1);
+    extents_of(failed, 6301, 22, 2);
+    extents_of(late, 6351, 4, 2);
+    foreach (failed[i]) u_partner.swallow_req[failed[i]] = 1'b1;
+    foreach (late[i]) u_partner.swallow_req[late[i]] = 1'b1;
+    foreach (failed[i]) issue(1, at(failed[i], 0), 1);
+    for (int i = 0; i < 600 && u_scoreboard.pull_phase.size() < failed.size(); i++) @(posedge core_clk);
+    wait_cycles(64 * 3 + 40);
+    check_irq(5'b00010);
+    clear_irq();
+    foreach (late[k]) begin
+      issue(1, at(late[k], 0), 1);
+      for (int i = 0; i < 400 && !u_scoreboard.pull_phase.exists(late[k]); i++) @(posedge core_clk);
+      wait_irq(1, u_scoreboard.pull_cycle[late[k]], 64 * 2 - 4, 64 * 3 + 40, "pull_timeout_beside_failed");
+      csr_expect(REG_XFER_FAILED, 32'h8000_0000 | 32'(late[k]), "xfer_failed_beside_failed");
+      resolve_pull(late[k]);
+      clear_irq();
+    end
+    foreach (failed[i]) resolve_pull(failed[i]);
+    u_partner.swallow_req.delete();
+    wait_quiet(3000, "failed pulls resolved");
     touched.push_back(r);
     touched.push_back(p1);
     touched.push_back(p2);
     touched.push_back(g);
   endtask
 
-  // R8 single and double errors in a target entry and its neighbours, directory commands, registers
+  // R8 single and double errors in a target entry and its neighbours, directory commands, transfer states
+  // written by firmware, registers
   task automatic run_ecc(output int touched[$]);
     int x0;
     int x1;
@@ -875,6 +1094,31 @@
     dir_write(v, stable(0, 0));
     check_irq(5'b10000);
     clear_irq();
+
+    // host commands on entries that firmware wrote in a transfer state, while no transfer is open, are
+    // carried out against the entries as written
+    begin
+      entry_t t;
+      int here;
+      int there;
+      here = (17 << 5) | 2;
+      there = (17 << 5) | 3;
+      t = stable(0, 0);
+      t.state = STATE_RELEASING;
+      dir_write(here, t);
+      t = stable(1, 0);
+      t.state = STATE_PULLING;
+      dir_write(there, t);
+      issue(1, at(here, 0), 2);
+      issue(0, at(here, 0), 2);
+      issue(1, at(there, 16), 1);
+      issue(0, at(there, 16), 3);
+      wait_quiet(800, "transfer states without a transfer");
+      dir_check(here, "transfer_state_kept");
+      dir_check(there, "transfer_state_kept");
+      dir_write(here, stable(0, 0));
+      dir_write(there, stable(1, 0));
+    end
 
     // forwarded-write count, saturating
     for (int i = 0; i < 5; i++) issue(1, at((20 << 5) | 1, 16 * i), 1);
@@ -1027,11 +1271,27 @@
   endtask
 
   // firmware after rst_n: the sweep, then the entries that differ copied from the partner
-  task automatic reinitialize(input int threshold, input bit migrate);
+  task automatic reinitialize(input int threshold, input bit migrate, input bit pattern_written = 1'b0);
     extra_pulls = 0;
     extra_grants = 0;
     extra_timeouts = 0;
-    sweep(engine_id, init_pattern);
+    if (pattern_written) begin
+      int kept;
+      logic [31:0] status;
+      kept = init_pattern;
+
+      // a sweep keeps the pattern that it started with, and a write during it applies to the next one
+      sweep(engine_id, kept ^ 1, kept);
+      for (int b = 0; b < 8; b += 3) dir_check((255 << 5) | (3 << 3) | b, "sweep_keeps_its_pattern");
+      init_pattern = kept;
+      csr_write(REG_INIT_START, 32'd1);
+      for (int i = 0; i < 400; i++) begin
+        csr_read(REG_STATUS, status);
+        if (!status[1]) break;
+      end
+      expect_true(!status[1], "init_sweep_done", "STATUS init busy does not clear");
+      u_scoreboard.firmware_sweep(kept);
+    end else sweep(engine_id, init_pattern);
     for (int x = 0; x < EXTENTS; x++) begin
       entry_t p;
       p = u_partner.brain.dir.get(x);
@@ -1090,7 +1350,7 @@
     check_after_core_reset();
     issue(1, at(8000, 0), 1);
     wait_cycles(200);
-    reinitialize(0, 1'b0);
+    reinitialize(0, 1'b0, 1'b1);
     for (int i = 0; i < 400 && u_partner.lost_by_reset.size() > 0; i++) @(posedge core_clk);
     expect_true(u_partner.lost_requests > 0, "r7_requests_in_flight", "no partner request was in flight at the reset");
     expect_true(u_partner.lost_by_reset.size() == 0, "r7_requests_completed", "a lost partner request never completed");

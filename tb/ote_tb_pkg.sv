@@ -187,6 +187,7 @@ package ote_tb_pkg;
     int beats_seen;
     bit routed;
     bit evidence;
+    bit remote;
 
     function new(logic [1:0] op = 2'd0, logic [27:0] addr = '0, int beats = 1);
       this.op = op;
@@ -202,6 +203,7 @@ package ote_tb_pkg;
       beats_seen = 0;
       routed = 1'b0;
       evidence = 1'b0;
+      remote = 1'b0;
     endfunction
 
     function bit is_write();

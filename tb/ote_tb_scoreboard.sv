@@ -282,6 +282,7 @@ module ote_tb_scoreboard (
     expect_true(!c.routed, "host_command_sent_once", $sformatf("%s sent twice (%s)", c.describe(), where));
     c.routed = 1'b1;
     c.routed_cycle = event_cycle;
+    c.remote = where == "WR_FWD" || where == "RD_REQ";
     if (unrouted.exists(x)) foreach (unrouted[x][i]) if (unrouted[x][i] == c) begin
       unrouted[x].delete(i);
       break;
@@ -314,6 +315,15 @@ module ote_tb_scoreboard (
   function automatic void check_error(host_command c, bit err, longint now);
     if (c.outcome == EXPECT_EITHER) begin
       if (err) count_timeouts++;
+      return;
+    end
+
+    // A WR_FWD or RD_REQ can wait in the link port after its timer has started, so an answer that
+    // comes later than REQUEST_TIMEOUT after the command may have been too late.
+    if (c.outcome == EXPECT_OKAY && err && c.remote && request_timeout != 0 &&
+        now - c.accept_cycle >= 64 * request_timeout - 4) begin
+      count_timeouts++;
+      note("request_timeout_late_answer");
       return;
     end
     expect_true(err == (c.outcome != EXPECT_OKAY), "host_response_err",
