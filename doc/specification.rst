@@ -1185,7 +1185,7 @@ finding or a failing test.
      - Placed timing of 210fa34: the worst path (-314 ps) ran from
        u_xfer.a3_valid through the pool's read address select and 256-way
        read into the request skid
-   * - next commit
+   * - a66e2cc
      - The fence pool searches its free map as it will be after the
        cycle's pick and release, so a group of 16 gives a node every cycle
      - Failing test: with 230 host operations fenced, partner requests

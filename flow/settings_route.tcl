@@ -30,6 +30,9 @@ set macro_tap_rounds 6
 # At this size a repair of every failing endpoint after the tree ran past 50 minutes without
 # finishing a pass, so it works on the worst fifth of them.
 set hold_margin 15
+# a hold buffer, about 35 ps at the fast corner; the plain buffers gave 13
+set scan_hold_buffer HB4xp67_ASAP7_75t_R
+set scan_hold_rounds 3
 set repair_tns_percent 20
 
 # global route
