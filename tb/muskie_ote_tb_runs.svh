@@ -204,7 +204,7 @@
   endtask
 
   // R1 fenced short writes up to the write limit, R4 a write during a release, DRAM B held, a full fence pool,
-  // the pool's last pointers taken by parked partner requests
+  // the pool's last pointers taken by parked partner requests, single free pointers inside a full pool
   task automatic run_fence(output int touched[$]);
     int r1[$];
     int fill[$];
@@ -212,6 +212,7 @@
     int y;
     int x4;
     int x5;
+    int inner[$];
     entry_t e;
     logic [31:0] raw;
     max_cycles = 40000;
@@ -221,10 +222,12 @@
     x4 = 901;
     y = 1000;
     x5 = 1703;
+    extents_of(inner, 1705, 7, 2);
     foreach (r1[i]) set_owner(r1[i], 1, 0);
     foreach (fill[i]) set_owner(fill[i], 1, 0);
     set_owner(x4, 1, 0);
     set_owner(x5, 1, 0);
+    foreach (inner[i]) set_owner(inner[i], 1, 0);
     configure(1, 1'b1, 0, 0, 0);
     enable();
 
@@ -348,6 +351,34 @@
     wait_cycles(300);
     u_partner.release_acks();
     wait_quiet(8000, "full fence pool");
+
+    // The pool fills again around five transfers of one operation each. They complete one at a time
+    // while the others stay open, so that each time the one free pointer lies inside the pool, and a
+    // partner request parks on it.
+    foreach (inner[i]) u_partner.hold_ack[inner[i]] = 1'b1;
+    foreach (inner[i]) issue(1, at(inner[i], 0), 1);
+    wait_invalidating(inner, "pulls around the inner pointers");
+    begin
+      int counts[7];
+      counts = '{85, 1, 1, 1, 1, 1, FENCE_ENTRIES - FWD_LIMIT - 9 - 90};
+      foreach (inner[k]) begin
+        for (int i = 0; i < counts[k]; i++) issue(i % 3 == 2 ? 0 : 1, at(inner[k], 16 * (i % 8) + (i / 8) % 16), 1);
+        wait_accepted(counts[k], 2000);
+        wait_cycles(80);
+      end
+    end
+    for (int i = 0; i < FWD_LIMIT; i++) u_partner.host_write(at(inner[6], 16 * i + 8), 1);
+    for (int i = 0; i < 9; i++) u_partner.host_read(at(inner[6], 16 * i + 9), 1);
+    wait_cycles(200);
+    for (int k = 1; k < 6; k++) begin
+      u_partner.release_ack(inner[k]);
+      for (int i = 0; i < 500 && u_scoreboard.pull_phase.exists(inner[k]); i++) @(posedge core_clk);
+      wait_cycles(60);
+      u_partner.host_read(at(inner[0], 16 * k + 9), 1);
+      wait_cycles(60);
+    end
+    u_partner.release_acks();
+    wait_quiet(8000, "one free pointer inside the pool");
     touched = r1;
     touched.push_back(x4);
     touched.push_back(x5);

@@ -137,6 +137,16 @@ module ote_tb_partner (
     while (acks_held.size() > 0) outbox[VC_RESPONSE].push_back(acks_held.pop_front());
   endfunction
 
+  function automatic void release_ack(int extent);
+    message kept[$];
+    hold_ack.delete(extent);
+    foreach (acks_held[i]) begin
+      if (int'(acks_held[i].extent) == extent) outbox[VC_RESPONSE].push_back(acks_held[i]);
+      else kept.push_back(acks_held[i]);
+    end
+    acks_held = kept;
+  endfunction
+
   function automatic bit queued(logic [3:0] kind, int tag);
     foreach (outbox[VC_REQUEST][i])
       if (outbox[VC_REQUEST][i].kind == kind && int'(outbox[VC_REQUEST][i].tag) == tag) return 1'b1;
