@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the Muskie-OTE requirements before design work.
 Findings R1 to R11 come from the first review and S1 to S5 from a second
-review of the plan, and T1 to T7 from work on the transfer engine. Each fix is
-part of the Specification. Every run named below passes from commit 3cfc45a on.
+review of the plan, T1 to T7 from work on the transfer engine, and T8 from
+the testbench. Each fix is part of the Specification. Every run named below
+passes from commit 3cfc45a on, and the run for T8 from commit a66e2cc on.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +232,16 @@ part of the Specification. Every run named below passes from commit 3cfc45a on.
      - None yet. A bank that sets PULLING on the flagged write itself, with a
        pull entry reserved by the engine beforehand, closes the window.
      - not covered
+   * - T8
+     - With 230 host operations fenced, the pool's free nodes lie in one
+       group of 16, which the pool searched only every other cycle. Partner
+       requests arriving every other cycle found no node ready, and 9 of 26
+       were answered with err while pointers were free.
+     - high
+     - The pool searches its free map as it will be after the cycle's pick
+       and release, so a group gives a node every cycle (commit a66e2cc).
+     - run fence (27 partner requests back to back against a nearly full
+       pool)
 
 The limit of S5 was set at 240 rather than lower, so that the 200 fenced
 short writes of R1 still fit under it without a stall.

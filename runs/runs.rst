@@ -20,11 +20,13 @@ placement_closure, 210fa34        placed,           -212        -162       not  
 (timing-driven, fanout 200)       repaired once                            timed               run    (61%)
 placement_closure, 8a22a65        placed,           +12.7       0          +0.47   not run     not    57,585 placed
 (flow of 2e16d41, 4 threads)      repaired twice                           (fast)              run    (60%)
+route_pass, 8a22a65               clock tree,       -22.5       -0.02      -100    not known,  not    62,786 placed
+(flow of 5128b34, 12 threads)     global route                             (fast)  not ended   run    (66%)
 ================================  ================  ==========  =========  ======  ==========  =====  ===============
 
 Each decisive run has a record beside this table: placement_trial.rst,
-placement_repair.rst, clock_tree.rst, routing_trial.rst and
-placement_closure.rst. The landing
+placement_repair.rst, clock_tree.rst, routing_trial.rst,
+placement_closure.rst and route_pass.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
 (154,972 cells), early sign-off and every floorplan check passed, and the

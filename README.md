@@ -9,35 +9,38 @@ a request, grant, invalidate and acknowledge exchange that fences the
 extent's operations and releases them in order. It is implemented flat in
 ASAP7 at 900 MHz with 20 fakeram_256x128 macros.
 
-![Legalized placement of the first full synthesis](runs/placed_trial.png)
+![Placed design, registers coloured by unit](runs/placed_units.png)
 
 The design is **not signed off**. The RTL and testbench pass every bench run
-with the throughput and latency targets met, and the flow has run through
-placement and the clock tree; global routing was started and not finished. Placed timing, the cell count
-and the mutant score still miss their targets, and no routed database, GDS or
-full sign-off run exists yet.
+with the throughput and latency targets met, the mutant and coverage bars are
+met, RTL freeze is declared, and placed timing meets the slow corner. The
+flow has run through the clock tree and its repairs; global routing was
+started and has not removed its overflow. No detailed routing, GDS or whole
+sign-off run exists yet, hold after the tree is not met, and the cell count
+remains above its cap.
 
 ## Targets and results
 
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
-| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | WNS -314 ps, TNS -545 ns; not met | landing check of commit 210fa34 |
-| Clock, slow corner, after the tree | 1.111 ns | WNS -398 ps before repair (netlist of commit 8fc192e) | clock_tree |
-| Cells | about 50,000 (sign-off cap 150,000) | 154,972 (40,964 flops); not met | landing check of commit 210fa34 |
-| Macros | 20 fakeram_256x128 | 20, one row on the south edge | landing check of commit 210fa34 |
-| Starting utilization | 54% | 53.97%, core 437.18 x 218.70 um | landing check of commit 210fa34 |
-| Aspect, long edge north | about 2:1 | 2.00:1 | landing check of commit 210fa34 |
-| North pins in fabric order | host, DRAM, link | 1,804 pins in order, M5 and M7 | landing check of commit 210fa34 |
-| SLVT share | 28% or less | 0.5% of cells, legalized before repair | landing check of commit 210fa34 |
-| Scan | 16 chains | 16 chains, 40,964 flops | landing check of commit 210fa34 |
+| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | WNS +12.7 ps, TNS 0 (hold at the fast corner +0.47 ps) | placement_closure, netlist of 8a22a65, flow of 2e16d41 |
+| Clock, slow corner, after the tree | 1.111 ns | WNS -22.5 ps after repair (one endpoint, a clock gate enable) | route_pass, 4_2_cts_repair |
+| Hold, fast corner, after the tree | 0 | -100 ps, 14,055 endpoints below the 15 ps margin after 33,585 scan hold buffers; not met | route_pass, 4_3_cts_hold |
+| Cells | about 50,000 (sign-off cap 150,000) | 154,774 (40,949 flops); not met | synthesis of a66e2cc |
+| Macros | 20 fakeram_256x128 | 20, one row on the south edge | placement_closure |
+| Starting utilization | 54% at freeze | 54.0% at freeze (210fa34); 53.9% for 8a22a65 in the frozen outline | placement_closure |
+| Outline, long edge north | about 2:1 | core 437.184 x 218.70 um, die 441.504 x 223.02 um, 2.00:1 | RTL freeze |
+| North pins in fabric order | host, DRAM, link | 1,804 pins in order, M5 and M7 | placement_closure (check_floorplan) |
+| SLVT share | 28% or less | 2.3% of cells after repair | placement_closure |
+| Scan | 16 chains | 16 chains, 40,965 flops, none ending on a synchronizer | placement_closure |
 | Static IR drop | 3% | not run | |
-| host_cmd_rate_pct | 100 | 100 | bench workload, commit 210fa34 |
-| bank_rmw_rate_pct | 100 | 100 | bench workload, commit 210fa34 |
-| port_beat_rate_pct | 100 | 100 | bench workload, commit 210fa34 |
-| cmd_latency_cycles | 10 or less | 10 (local 8 to 9, remote 9 to 10) | every bench run, commit 210fa34 |
-| Bench runs | 12 of 12 | 12 of 12 | `make function`, commit 210fa34 |
-| Coverage | 90% of lines and branches | 99.0% lines, 98.4% branches | `make coverage`, commit 210fa34 |
-| Mutants | 85% of all, 14 of 20 control | 21 of 30 (70%); control 16 of 20 | `make mutants` on the RTL of commit 210fa34 with the bench of this commit |
+| host_cmd_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
+| bank_rmw_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
+| port_beat_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
+| cmd_latency_cycles | 10 or less | 10 (local 8 to 9, remote 9 to 10) | every bench run, commit a66e2cc |
+| Bench runs | 12 of 12 | 12 of 12 | `signoff run --only design,bench`, commit a66e2cc |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | `make coverage` in the CI check of commit 5128b34 |
+| Mutants | 85% of all, 14 of 20 control | 29 of 30 (96.7%); control 20 of 20 | `signoff run --only mutants` on the RTL of a66e2cc with the bench of this commit |
 
 ## Using it
 
@@ -48,11 +51,11 @@ The test command, which `.ci/run` calls, is
 It runs `signoff run signoff/muskie_ote.toml --only lock,design,bench`, the
 mutant draw and coverage (`--only mutants`, `--only coverage`), then
 synthesis, floorplan, pin and macro placement, the power grid, the scan swap,
-global placement with the scan chains, legalization, `signoff run --early`
-on that database, and `scripts/check_floorplan.tcl` with its failing case.
-The mutant draw is open (listed in signoff/pending), so `make ci` passes with
-it. On a clean checkout of commit 210fa34, `make -j4 ci` passed in about
-50 minutes on 8 threads.
+timing-driven global placement with the scan chains, legalization,
+`signoff run --early` on that database, and `scripts/check_floorplan.tcl`
+with its failing case. On a clean checkout of commit 5128b34, `make -j4 ci`
+passed in 3,479 s (58 minutes) on 8 threads, most of it in timing-driven
+global placement (1,462 s) and the mutant draw.
 
 | Target | What it does |
 |---|---|
@@ -60,6 +63,7 @@ it. On a clean checkout of commit 210fa34, `make -j4 ci` passed in about
 | `make function`, `make mutants`, `make coverage` | Those `signoff` checks alone |
 | `make synth`, `make floorplan`, `make place` | Flow stages, each saving a database under build/flow |
 | `make placed-timing` | Slow-corner paths of the placed database |
+| `make unit-map` | Picture of the placed database with its registers coloured by unit |
 | `make cts`, `make route`, `make final`, `make gds`, `make views` | Clock tree, routing, the final database and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) |
 | `make signoff` | Everything from a clean checkout, the whole `signoff` run and the own checks |
 | `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, and each on its bad input |
@@ -87,53 +91,83 @@ the content of its inputs changes.
 
 ## Status
 
-Bench, coverage and mutant figures come from commit 210fa34, on which
-`make ci` passed on a clean checkout. Placed timing comes from the same
-checkout (`make placed-timing`). The clock tree and global routing figures
-come from the runs recorded in runs/clock_tree.rst and runs/routing_trial.rst,
-on older netlists as named there. Every open item is listed in
-signoff/pending, with its figure and cause.
+RTL freeze was declared at commit 210fa34 with its outline (core 437.184 x
+218.70 um, die 441.504 x 223.02 um); the specification (RTL freeze) lists the
+two RTL changes since, each with its reason. Bench and mutant figures come
+from the RTL of commit a66e2cc with the bench of 81947b2, coverage from the
+clean-checkout CI check of 5128b34. Placed timing
+comes from the placement closure run (netlist of 8a22a65, flow of 2e16d41, 4
+threads), and the clock tree and global routing figures from the pass of
+runs/route_pass.rst on the same placed database. The layout runs predate the
+fence pool fix of a66e2cc. Every open item is listed in signoff/pending, with
+its figure and cause.
 
 Done:
 - the specification, interface specification, integration notes and review
-  table (R1 to R11, the five cases S1 to S5 of the second review, and T1 to T7
-  found while building the transfer engine);
+  table (R1 to R11, S1 to S5 of the second review, T1 to T7);
 - both Murphi models, which find no error with the specified rules and catch
   eight planted faults (`make model-bad`);
-- the whole RTL at full size (TRACKER_ENTRIES 24), and the testbench, which
+- the whole RTL at full size (TRACKER_ENTRIES 24) and the testbench, which
   passes all 12 runs with every throughput and latency figure at its target;
-- coverage above 90% in CI, and the mutant draw in CI;
-- the flow through placement and the clock tree with its early macro branch,
-  run at full size; the stages for post-tree repair, global and detailed
-  routing, fill and the hand-off views are written, and of these only the
-  post-tree repair (stopped) and global routing (unfinished) have run;
-- the own sign-off checks with their failing cases, run on the legalized
-  database of commit 4c22969 and on the RTL, not yet on a final layout.
+- RTL freeze with its outline, coverage and the mutant draw in CI, both
+  above their bars;
+- placed timing at the slow corner: +12.7 ps, TNS 0, after timing-driven
+  placement, a buffer per square of loads on every net above 64 loads, and
+  the engine's action stage registered ahead (runs/placement_closure.rst);
+- the clock tree with its early macro branch (96.5 ps ahead at the slow
+  corner), setup repair after the tree to -22.5 ps and 33,585 scan hold
+  buffers (runs/route_pass.rst);
+- the own sign-off checks with their failing cases; the floorplan and SLVT
+  checks pass on the placed database of the closure run.
 
 Open:
-- placed timing: WNS -314 ps against -56 ps after two setup repairs. The
-  reset copies removed the reset fanout group. The worst paths now run from
-  the engine's action stage (u_xfer.a3_valid) through the path that lets a
-  request pass the empty request queue, added to meet the 10-cycle latency,
-  and from the staging read crossbar into the DRAM write queue;
-- size: 154,972 synthesized cells against about 50,000 and a sign-off cap of
-  150,000. The transfer engine holds 21,212 of the 40,964 flops, 13,240 of them
-  in the fence pool of 256 operations that R1 and HOST_COMMAND_LIMIT size.
-  Three attempts (TRACKER_ENTRIES 24, synthesis without the mapper's
-  buffering, cuts in every unit) took it from 206,380 to 154,972;
-- mutants: 21 of 30 caught over all modules (26 needed); the survivors sit in
-  the engine's rarely reached paths (high-index tracker timeouts, firmware
-  resolution during a transfer), the fence pool free map after reuse, the read
-  table and the arbiter;
-- the clock tree: about 750 ps of insertion at the slow corner, 200 ps of
-  spread between gated and free branches; the cfg_clk gate is now kept out of
-  the tree builder's balancing (it was clocked 700 ps late);
-- routing: global routing of an older netlist overflowed, with the scan
-  enable left unbuffered as one net of 42,385 pins; the repair stage now
-  buffers it, which no run has checked yet. Detailed routing, the GDS, the
-  whole sign-off run in func and shift, IR drop and the ECO are not done;
-- RTL freeze is not declared, because size and placed timing still call for
-  RTL changes.
+- hold after the tree: 14,055 endpoints below the 15 ps margin, worst
+  -100 ps, from the spread between gated and free clock branches; left to an
+  ECO stage that is not yet written;
+- routing: global routing of the route pass had not removed its overflow
+  after more than 30 extra iterations and 90 minutes, in which the router
+  took the non-default rule off 210 clock nets, all of them fence pool rows;
+  the congestion sits in the fence pool (256 rows of 50 bits, each row behind
+  its own clock gates, read through one 256-way multiplexer) at a placement
+  density of 0.65, with the scan hold buffers added on top. Detailed routing
+  was not started, because its rule (no overflow, timing nearly met) is not
+  met. So no GDS, final
+  netlist, SPEF or hand-off views exist, the whole `signoff run` in func and
+  shift has not run (IR drop, DRC and LVS included), and the ECO has not been
+  made;
+- size: 154,774 synthesized cells at a66e2cc against about 50,000 and a
+  sign-off cap of 150,000, after three attempts (TRACKER_ENTRIES 24,
+  synthesis without the mapper's buffering, cuts in every unit). The fence
+  pool of 256 operations (13,240 flops) limits it;
+- the own script for the latency and throughput figures was not written,
+  because the `signoff` goals item reads the same figures against the locked
+  goals and the project writes no check that the command makes;
+- the last mutant survivor (the action pick's round-robin order among
+  entries) changes nothing that the interface fixes.
+
+Weaknesses found and not fixed:
+- with one controller reset alone, answers to its earlier requests can reach
+  it under reused tags, and the specification does not say who drops them;
+- the 2-entry response header queue relies on the engine taking a header
+  every cycle;
+- a WR_FWD starting on its first beat lets a slow host hold the request
+  channel;
+- the DRAM master's 32-entry tables keep full rate only while the memory
+  controller answers within about 27 cycles;
+- outputs leave through a 2:1 queue multiplexer rather than straight from a
+  register (accepted in the specification); during rst_n cfg_clk runs at the
+  core_clk rate;
+- global placement ends by reverting to its snapshot at an overflow of about
+  0.25 after diverging near 0.2, in every run of this design;
+- the bench: a remote command answered with an error after REQUEST_TIMEOUT
+  has passed since its acceptance counts as a timeout, so an early timeout at
+  least 64 T cycles after acceptance would go unflagged; the lower edge of a
+  timeout window is checked only where no credits are held back; a few runs
+  rely on today's allocation order (pull entries from the bottom, grant
+  contexts from the top, pool nodes lowest first) to reach their mutants; and
+  the full-pool runs type FENCE_ENTRIES (256) into the reference model;
+- duplicates reports repeated shapes across units (port lists, the staging
+  and transfer buffer read ports) that were left as they are.
 
 Cases of the second plan review, by number: 1 fixed (the invalidate waits
 for earlier reads of the extent; run dram passes); 2 fixed (a timed-out
