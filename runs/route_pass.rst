@@ -73,9 +73,10 @@ every one of them the clock of a fence pool row: ::
 
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_xfer.u_pool.g_row\[167\].payload_clock
 
-The router prints the overflow figure and writes the congestion report only
-when it ends, so neither exists for this run, and no congestion picture was
-drawn. The congestion lies in the fence pool: 256 rows of 50 bits, two clock
+The run was stopped at 02:31, after 99 minutes, to free the machine for a
+placement of the landed RTL. The router prints the overflow figure and writes
+the congestion report only when it ends, so neither exists for this run, and
+no congestion picture was drawn. The congestion lies in the fence pool: 256 rows of 50 bits, two clock
 gates to a row, read through one 256-way multiplexer, placed at a density of
 0.65 (placed_units.png, red), with the scan hold buffers of the pool's gated
 rows added on top. Detailed routing was not started.

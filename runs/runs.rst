@@ -21,7 +21,7 @@ placement_closure, 210fa34        placed,           -212        -162       not  
 placement_closure, 8a22a65        placed,           +12.7       0          +0.47   not run     not    57,585 placed
 (flow of 2e16d41, 4 threads)      repaired twice                           (fast)              run    (60%)
 route_pass, 8a22a65               clock tree,       -22.5       -0.02      -100    not known,  not    62,786 placed
-(flow of 5128b34, 12 threads)     global route                             (fast)  not ended   run    (66%)
+(flow of 5128b34, 12 threads)     global route                             (fast)  stopped     run    (66%)
 ================================  ================  ==========  =========  ======  ==========  =====  ===============
 
 Each decisive run has a record beside this table: placement_trial.rst,

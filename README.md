@@ -125,7 +125,7 @@ Open:
   -100 ps, from the spread between gated and free clock branches; left to an
   ECO stage that is not yet written;
 - routing: global routing of the route pass had not removed its overflow
-  after more than 30 extra iterations and 90 minutes, in which the router
+  in 99 minutes, when it was stopped, and in that time the router
   took the non-default rule off 210 clock nets, all of them fence pool rows;
   the congestion sits in the fence pool (256 rows of 50 bits, each row behind
   its own clock gates, read through one 256-way multiplexer) at a placement
