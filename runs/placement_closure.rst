@@ -47,6 +47,7 @@ Run                                    Repair 1   TNS (ns)    Repair 2   TNS (ns
 210fa34, density 0.55 (landing check)  -315 ps    -670        -314 ps    -545
 210fa34, timing-driven, 0.65, 200      -212 ps    -162        not run
 8a22a65, timing-driven, 0.65, 64       +0.6 ps    0           +12.7 ps   0
+a66e2cc, same flow, 8 threads          +6.9 ps    0           not read
 =====================================  =========  ==========  =========  ==========
 
 The repair stage of the last run started from -567 ps with 3,271 failing
@@ -73,6 +74,11 @@ The picture placed_units.png shows the placed database of the last run with
 its registers coloured by unit (make unit-map): engine orange, fence pool red,
 directory banks blue, staging buffer green, transfer buffer purple, DRAM
 master cyan, link port magenta, CSR block black.
+
+The last row places the landed RTL (the fence pool fix of a66e2cc, 154,774
+cells) with the flow of commit 428b110 on its default 8 threads. Its repair
+started from -455 ps with 3,578 failing endpoints and ended at +6.9 ps. Its
+legalization and second repair had not ended when this record was written.
 
 Not checked
 -----------

@@ -23,7 +23,7 @@ remains above its cap.
 
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
-| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | WNS +12.7 ps, TNS 0 (hold at the fast corner +0.47 ps) | placement_closure, netlist of 8a22a65, flow of 2e16d41 |
+| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | WNS +12.7 ps, TNS 0 (hold at the fast corner +0.47 ps); on the landed RTL +6.9 ps, TNS 0 after the first repair | placement_closure: netlist of 8a22a65, flow of 2e16d41; landed check: a66e2cc with the flow of 428b110, 8 threads |
 | Clock, slow corner, after the tree | 1.111 ns | WNS -22.5 ps after repair (one endpoint, a clock gate enable) | route_pass, 4_2_cts_repair |
 | Hold, fast corner, after the tree | 0 | -100 ps, 14,055 endpoints below the 15 ps margin after 33,585 scan hold buffers; not met | route_pass, 4_3_cts_hold |
 | Cells | about 50,000 (sign-off cap 150,000) | 154,774 (40,949 flops); not met | synthesis of a66e2cc |
