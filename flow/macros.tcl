@@ -52,6 +52,18 @@ foreach channel_x $channels {
     [um [expr {$channel_x + $macro_channel}]] [um [expr {$y + $macro_height + $macro_row_halo}]]
 }
 
+# corner keep-out
+# The corner east of the row drew the staging read registers in the route pass, and their 1,024
+# bank read nets then ran east over the macros, where M6 is the only free horizontal layer; 15,000
+# of the 20,000 units of global routing overflow lay there. Cells are kept out of the corner, so that
+# those nets leave the row to the north.
+set row_east $x
+set row_top [expr {$y + $macro_height + $macro_row_halo}]
+if {[to_um [$core xMax]] - $row_east > $macro_channel} {
+  odb::dbBlockage_create [block] [um $row_east] [um $y] [$core xMax] [um $row_top]
+  puts [format "corner keep-out from x %.3f to the east edge, up to y %.3f" $row_east $row_top]
+}
+
 # taps
 # The horizontal halo covers a whole channel, and shorter rows beside a macro, which would get
 # no taps, are removed.

@@ -81,6 +81,33 @@ gates to a row, read through one 256-way multiplexer, placed at a density of
 0.65 (placed_units.png, red), with the scan hold buffers of the pool's gated
 rows added on top. Detailed routing was not started.
 
+Global routing of the repaired tree, bounded
+--------------------------------------------
+
+To find where the overflow lies, the database after setup repair (before the
+scan hold buffers) was routed again with every non-default rule removed and
+the overflow removal bounded at five extra iterations, on 3 threads. It ended
+after 17 minutes: ::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1129053        547526           48.49%             4 /  0 / 1717
+   M4             1867536       1051498           56.30%             6 /  1 / 9082
+   M6             1603354        812987           50.71%             6 /  1 / 8583
+   M7             1696119        331519           19.55%             1 /  3 / 201
+   Total         10627905       4739094           44.59%            20 / 13 / 20157
+
+Of the 20,157 units, 15,154 are horizontal and lie over the four transfer
+buffer macros at the east end of the row and above them
+(route_pass_congestion.png). The staging buffer's read nets
+(u_staging.bank_data, 1,024 nets) have their loads at the centre x 410 um,
+y 27 um, which is the corner east of the row, so they run east over the
+macros, where M6 is the only free horizontal layer. The vertical layers above
+the macros are nearly idle (M7 at 20%). The fix, a keep-out over that corner,
+is recorded in route_pass_2.rst.
+
+The same database with CUGR (global_route -use_cugr) took 4 minutes and
+left 118,924 nets with overflow, so FastRoute stays.
+
 Not done
 --------
 
