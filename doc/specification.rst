@@ -942,7 +942,10 @@ Modes
 
 Every clock gate, the cfg_clk gate included, has its test enable tied to
 scan_en. Scan inserts 16 chains (scan_in[15:0] to scan_out[15:0], west edge),
-stitched by location. SDFHx1 flops are swapped in by the project's own odb
+stitched by location after global placement. Once the clock tree is built the
+chains are stitched again from whole groups of flops that share a leaf clock
+net, each chain keeping its band of the core, so that a link passes from one
+branch of the tree to another only where a group ends. SDFHx1 flops are swapped in by the project's own odb
 script, because scan_replace fails on ASAP7. The synchronous resets need no
 control in shift, since the scan multiplexer selects the scan input ahead of
 the reset logic.
@@ -1011,7 +1014,9 @@ serves.
      - 297.4 to 371.7
      - link
 
-The channels carry no cells. Macro pins escape on M4 into the channel and
+The channels carry no cells, and neither does the corner east of the row.
+Cells placed there draw the staging buffer's read nets east over the macros,
+where M6 is the only horizontal layer. Macro pins escape on M4 into the channel and
 route north on M5 to M7 over the macros, which obstruct only M1 to M4.
 
 Pins

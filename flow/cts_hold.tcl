@@ -1,4 +1,3 @@
-set stage_corners fast
 source flow/setup.tcl
 source flow/settings_route.tcl
 read_stage_input
@@ -9,38 +8,113 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
 estimate_parasitics -placement
 
+source flow/scan_restitch.tcl
+
+# tie cells
+# Synthesis leaves one tie cell of each kind, and their nets reached across the core with 1.5 ns of
+# slew. Each load gets a tie cell of its own beside it.
+foreach port $tie_ports {
+  repair_tie_fanout -separation $tie_separation [lindex [get_lib_pins */$port] 0]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # shift paths are repaired for hold as well, so the scan enable is left free
 unset_case_analysis [get_ports $scan_enable_port]
 
-# scan hold buffers
-# Chain links run straight from one scan flop's output into the next one's scan input, and after
-# the tree 40,741 of them were below the hold margin at the fast corner (23,689 below zero, the
-# worst -137 ps). repair_timing had not finished its first pass over them after 20 minutes, so each
-# such link first gets a delay buffer at its scan input, in rounds, and repair_timing mends the rest.
-for {set round 0} {$round < $scan_hold_rounds} {incr round} {
-  set links 0
+# slew and capacitance of the new scan links, and of the scan enable's net, which had 520 ps at the
+# pool's clock gates
+repair_design
+estimate_parasitics -placement
+
+# hold buffers
+# Scan links run straight from one flop's output into the next one's scan input, and where a link
+# passes from one leaf clock net to another it can fall below the hold margin at the fast corner
+# (2,564 links on the route pass's tree, worst -129 ps). Register inputs fall below it where the
+# launching branch is early (13,454 on that tree, from the spread between gated and free
+# branches). repair_timing over them did not finish a pass in 20 minutes, so each failing input
+# gets a delay buffer in its own net, in rounds, where its setup slack at the slow corner covers the
+# buffer. Inputs without that room are reported and left to the ECO stage.
+# With both corners loaded, cfg_clk takes the slow corner's latency up to its divider at the fast
+# corner as well, which overstates hold misses at its registers. Their buffers are still checked
+# against setup, so the excess costs area only.
+proc hold_buffer_for {pin} {
+  global hold_buffers setup_margin
+  set setup [get_property $pin slack_max]
+  foreach {master cost} [concat {*}$hold_buffers] {
+    if {$setup > $cost + $setup_margin} {
+      return $master
+    }
+  }
+  return ""
+}
+
+for {set round 0} {$round < $hold_rounds} {incr round} {
+  set pins {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max $hold_margin] {
     set pin [get_property $path endpoint]
-    if {![string match */SI [get_full_name $pin]]} continue
-    insert_buffer -buffer_cell $scan_hold_buffer -load_pins $pin \
-      -buffer_name scan_hold_${round}_$links -net_name scan_hold_${round}_$links
-    incr links
+    if {[get_property $pin is_port]} continue
+    lappend pins $pin
   }
-  puts "cts_hold: round $round, $links scan inputs buffered"
+  set masters [lmap pin $pins {hold_buffer_for $pin}]
+  set buffered 0
+  set short 0
+  foreach pin $pins master $masters {
+    if {$master eq ""} {
+      incr short
+      continue
+    }
+    insert_buffer -buffer_cell $master -load_pins $pin -buffer_name hold_${round}_$buffered \
+      -net_name hold_${round}_$buffered
+    incr buffered
+  }
+  puts "cts_hold: round $round, [llength $pins] inputs below the margin, $buffered buffered, $short without setup room"
   detailed_placement
   estimate_parasitics -placement
 }
-
-# functional hold
-# After the scan rounds 14,055 endpoints were still below the margin, most of them register inputs
-# clocked late by the spread between gated and free branches (worst -100 ps). repair_timing over
-# them ran past the time that a first pass to the GDS allows, so they are left to the ECO stage
-# and reported here.
 report_worst_slack -min
 report_tns -min
+
+# setup in the functional mode
+# The new scan links load the flops' outputs, and with the hold buffers 236 endpoints of the route
+# pass's tree fell below zero (worst -35 ps). They are repaired without removing buffers, so that
+# the hold buffers stay.
+set_case_analysis 0 [get_ports $scan_enable_port]
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns $repair_tns_percent
+report_worst_slack -max
+report_tns -max
 detailed_placement
 check_placement
+
+# early macro branch at the fast corner
+# The offset is sized at the slow corner. Early arrivals, which the fast corner sets, give it here.
+set unit_clock_pins {}
+set macro_clock_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set name [get_full_name $pin]
+  if {[matches_any $macro_units $name] && ![string match *macro* $name] &&
+      ![matches_any $clock_gate_masters [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend unit_clock_pins $pin
+  }
+}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    lappend macro_clock_pins [get_pins [$inst getName]/$macro_clock_pin]
+  }
+}
+foreach kind {max min} {
+  set sums {}
+  foreach pins [list $unit_clock_pins $macro_clock_pins] {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property $pin arrival_${kind}_rise]}]
+    }
+    lappend sums [expr {$sum / [llength $pins]}]
+  }
+  puts [format "cts_hold: %s arrivals, registers %.1f ps, macros %.1f ps, offset %.1f ps" $kind {*}$sums \
+    [expr {[lindex $sums 0] - [lindex $sums 1]}]]
+}
 
 suppress_message ODB 383
 global_connect

@@ -68,7 +68,8 @@ FLOW_PLACED := $(FLOW_BUILD)/3_4_placed_repair.odb
 FLOW_ROUTE := flow/settings_route.tcl
 $(eval $(call flow_stage,4_1_cts,cts,$(FLOW_PLACED),$(FLOW_SDC) $(FLOW_ROUTE)))
 $(eval $(call flow_stage,4_2_cts_repair,cts_repair,$(FLOW_BUILD)/4_1_cts.odb,$(FLOW_SDC) $(FLOW_ROUTE)))
-$(eval $(call flow_stage,4_3_cts_hold,cts_hold,$(FLOW_BUILD)/4_2_cts_repair.odb,$(FLOW_SDC) $(FLOW_ROUTE)))
+$(eval $(call flow_stage,4_3_cts_hold,cts_hold,$(FLOW_BUILD)/4_2_cts_repair.odb,$(FLOW_SDC) $(FLOW_ROUTE) \
+  flow/scan_restitch.tcl))
 $(eval $(call flow_stage,5_1_global_route,global_route,$(FLOW_BUILD)/4_3_cts_hold.odb,$(FLOW_SDC) $(FLOW_ROUTE)))
 $(eval $(call flow_stage,5_2_detail_route,detail_route,$(FLOW_BUILD)/5_1_global_route.odb,$(FLOW_ROUTE)))
 $(eval $(call flow_stage,final,final,$(FLOW_BUILD)/5_2_detail_route.odb,$(FLOW_SDC) $(FLOW_ROUTE)))
@@ -76,7 +77,7 @@ $(eval $(call flow_stage,final,final,$(FLOW_BUILD)/5_2_detail_route.odb,$(FLOW_S
 # The GDS is streamed by the kit flow's merge step from the final DEF, placed in its results
 # folder, because the layer file's LEF paths count from the DEF's folder.
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
-	mkdir -p $(FLOW_ORFS_RESULTS)
+	mkdir -p $(FLOW_ORFS_RESULTS) $(FLOW_BUILD)/orfs/logs/asap7/muskie_ote/base
 	cp $(FLOW_BUILD)/final.def $(FLOW_ORFS_RESULTS)/6_final.def
 	$(FLOW_TIME) $(FLOW_ORFS) do-gds >$(FLOW_BUILD)/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/gds.log; exit 1)
 	cp $(FLOW_ORFS_RESULTS)/6_final.gds $@
@@ -168,3 +169,11 @@ UNIT_MAP_INPUT ?= $(FLOW_PLACED)
 unit-map: $(UNIT_MAP_INPUT)
 	UNIT_MAP_INPUT=$< UNIT_MAP_OUTPUT=$(FLOW_BUILD)/unit_map.txt $(FLOW_OPENROAD) scripts/unit_map.tcl >/dev/null
 	python3 scripts/unit_map.py $(FLOW_BUILD)/unit_map.txt $(FLOW_BUILD)/unit_map.png
+
+# global routing's congestion report drawn over its placement
+CONGESTION_INPUT ?= $(FLOW_BUILD)/5_1_global_route.odb
+.PHONY: congestion-map
+congestion-map: $(CONGESTION_INPUT)
+	UNIT_MAP_INPUT=$< UNIT_MAP_OUTPUT=$(FLOW_BUILD)/congestion_cells.txt $(FLOW_OPENROAD) scripts/unit_map.tcl >/dev/null
+	python3 scripts/congestion_map.py $(FLOW_BUILD)/congestion_cells.txt $(basename $<).congestion.rpt \
+	  $(FLOW_BUILD)/congestion_map.png

@@ -9,8 +9,10 @@ set_thread_count $route_threads
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
+# The tree's nets take no non-default rule. Global routing dropped the rule from the fence pool's
+# row clocks one net at a time to relieve the pool, and spent 99 minutes doing so.
 set cts_args {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60
-  -distance_between_buffers 100}
+  -distance_between_buffers 100 -apply_ndr none}
 set clock_wire_limit 80
 
 # early macro branch
@@ -29,10 +31,13 @@ set macro_tap_rounds 6
 # repair after the tree
 # At this size a repair of every failing endpoint after the tree ran past 50 minutes without
 # finishing a pass, so it works on the worst fifth of them.
+set tie_ports {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
+set tie_separation 0.5
 set hold_margin 15
-# a hold buffer, about 35 ps at the fast corner; the plain buffers gave 13
-set scan_hold_buffer HB4xp67_ASAP7_75t_R
-set scan_hold_rounds 3
+set hold_rounds 4
+# hold buffers, each with its delay at the slow corner as timed after the tree (35 and 13 ps at
+# the fast corner)
+set hold_buffers {{HB4xp67_ASAP7_75t_R 120} {BUFx2_ASAP7_75t_R 35}}
 set repair_tns_percent 20
 
 # global route
