@@ -1103,6 +1103,26 @@ row leave room for one hold buffer on each macro input, which is
 20 × 138 = 2,760 buffers (8 address, 128 write data, write enable and chip
 enable on each macro).
 
+Clock tree
+~~~~~~~~~~
+
+core_clk enters on the west edge and drives one tree of LVT buffers (BUFx4,
+BUFx8 and BUFx12, a BUFx12 at the root) for the registers and clock gates.
+Sinks are clustered by 20 within 60 µm, the wires are estimated on M5 and
+take no non-default rule, and cfg_clk is balanced with the rest behind its
+divider gate. The macros hang on their own early branch (Macro clock above).
+Registers sit about 660 ps from the clock pin at the slow corner and 350 ps
+at the fast corner (second route pass, first tree).
+
+The tree builder balances gated branches against free ones coarsely, so the
+clock gates sit some 350 ps earlier than the registers that drive their
+enables, and launching registers can be early against capturing ones by tens
+of picoseconds. Setup is repaired after the tree. Hold is mended by a delay
+buffer in each failing input's own net wherever its setup slack covers the
+buffer, and inputs without that room go to the ECO. The scan chains are
+stitched again after the tree (Modes above) so that few links pass
+between branches.
+
 Sign-off targets
 ----------------
 

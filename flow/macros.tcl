@@ -56,12 +56,19 @@ foreach channel_x $channels {
 # The corner east of the row drew the staging read registers in the route pass, and their 1,024
 # bank read nets then ran east over the macros, where M6 is the only free horizontal layer; 15,000
 # of the 20,000 units of global routing overflow lay there. Cells are kept out of the corner, so that
-# those nets leave the row to the north.
+# those nets leave the row to the north. Its rows go as well, so that it gets no taps.
 set row_east $x
 set row_top [expr {$y + $macro_height + $macro_row_halo}]
 if {[to_um [$core xMax]] - $row_east > $macro_channel} {
   odb::dbBlockage_create [block] [um $row_east] [um $y] [$core xMax] [um $row_top]
-  puts [format "corner keep-out from x %.3f to the east edge, up to y %.3f" $row_east $row_top]
+  set rows 0
+  foreach row [[block] getRows] {
+    if {[[$row getBBox] yMin] < [um $row_top]} {
+      odb::dbRow_destroy $row
+      incr rows
+    }
+  }
+  puts [format "corner keep-out from x %.3f to the east edge, up to y %.3f, %d rows removed" $row_east $row_top $rows]
 }
 
 # taps

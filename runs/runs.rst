@@ -1,32 +1,45 @@
 Runs
 ====
 
-================================  ================  ==========  =========  ======  ==========  =====  ===============
-Run                               Stage reached     WNS (ps)    TNS (ns)   Hold    Overflow    DRC    Area (um2)
-================================  ================  ==========  =========  ======  ==========  =====  ===============
-placement_trial                   legalized,        -2,018      -21,730    -5      not run     not    27,938 cells,
-(RTL before 4c22969)              no repair         (unrepaired)                               run    28,090 macros
-landing check, 4c22969            legalized,        not timed   not timed  not     not run     not    26,755 cells,
-                                  no repair                                timed               run    28,090 macros
-placement_repair (8fc192e)        placed,           -266        -687       not     not run     not    60,088 placed
-                                  repaired twice                           timed               run    (61%)
-routing_trial (ba4c609)           clock tree,       -1,147      not read   not     not known   not    57,898 placed
-                                  global route                             read    (stopped)   run    (61%) at 3_2
-clock_tree, cfg_clk fix           clock tree        -398        -1,223     not     not run     not    as above
-(8fc192e placement)                                                        read                run
-landing check, 210fa34            placed,           -314        -545       not     not run     not    23,515 cells,
-                                  repaired twice                           timed               run    28,090 macros
-placement_closure, 210fa34        placed,           -212        -162       not     not run     not    58,058 placed
-(timing-driven, fanout 200)       repaired once                            timed               run    (61%)
-placement_closure, 8a22a65        placed,           +12.7       0          +0.47   not run     not    57,585 placed
-(flow of 2e16d41, 4 threads)      repaired twice                           (fast)              run    (60%)
-route_pass, 8a22a65               clock tree,       -22.5       -0.02      -100    not known,  not    62,786 placed
-(flow of 5128b34, 12 threads)     global route                             (fast)  stopped     run    (66%)
-================================  ================  ==========  =========  ======  ==========  =====  ===============
+================================  ================  ==========  =========  ========  ==========  =====  ===============
+Run                               Stage reached     WNS (ps)    TNS (ns)   Hold      Overflow    DRC    Area (um2)
+================================  ================  ==========  =========  ========  ==========  =====  ===============
+placement_trial                   legalized,        -2,018      -21,730    -5        not run     not    27,938 cells,
+(RTL before 4c22969)              no repair         unrepaired                                   run    28,090 macros
+landing check, 4c22969            legalized,        not timed   not timed  not       not run     not    26,755 cells,
+                                  no repair                                timed                 run    28,090 macros
+placement_repair (8fc192e)        placed,           -266        -687       not       not run     not    60,088 placed
+                                  repaired twice                           timed                 run    (61%)
+routing_trial (ba4c609)           clock tree,       -1,147      not read   not       not known   not    57,898 placed
+                                  global route                             read      (stopped)   run    (61%) at 3_2
+clock_tree, cfg_clk fix           clock tree        -398        -1,223     not       not run     not    as above
+(8fc192e placement)                                                        read                  run
+landing check, 210fa34            placed,           -314        -545       not       not run     not    23,515 cells,
+                                  repaired twice                           timed                 run    28,090 macros
+placement_closure, 210fa34        placed,           -212        -162       not       not run     not    58,058 placed
+(timing-driven, fanout 200)       repaired once                            timed                 run    (61%)
+placement_closure, 8a22a65        placed,           +12.7       0          +0.47     not run     not    57,585 placed
+(flow of 2e16d41, 4 threads)      repaired twice                           (fast)                run    (60%)
+route_pass, 8a22a65               clock tree,       -22.5       -0.02      -100      not known,  not    62,786 placed
+(flow of 5128b34, 12 threads)     global route                             (fast)    stopped     run    (66%)
+route_pass, bounded global        global route,     not read    not read   not       20,157      not    59,358 placed
+route of its repaired tree        5 extra                                  read                  run    (62%)
+(3 threads)                       iterations
+route_pass_2, first tree          hold stage        +3.3        0          -147.9    not run     not    60,969 placed
+(a66e2cc, placement of 428b110)                                            (fast,                run    (64%)
+                                                                           two
+                                                                           corners)
+route_pass_2 (a66e2cc, flow of    global route      -1,194      -409       -21.9     27,525      not    60,516 placed
+this record, 8 and 12 threads)    (15 extra                                (fast,                run    (63%) at the
+                                  iterations)                              hold                         hold stage
+                                                                           stage)
+route_pass_2, stock adjustment    global route      not read    not read   not       8,406       not    as above
+(3 threads)                                                                read                  run
+================================  ================  ==========  =========  ========  ==========  =====  ===============
 
 Each decisive run has a record beside this table: placement_trial.rst,
 placement_repair.rst, clock_tree.rst, routing_trial.rst,
-placement_closure.rst and route_pass.rst. The landing
+placement_closure.rst, route_pass.rst and route_pass_2.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
 (154,972 cells), early sign-off and every floorplan check passed, and the

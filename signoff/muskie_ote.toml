@@ -1,5 +1,7 @@
 include = "signoff/muskie_ote.limits.toml"
 design = "design.json"
+# 190,000 instances flat, so every tool gets four times its stock time-out
+patience = 4
 
 [files]
 synth = "build/flow/synth.v"

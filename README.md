@@ -14,25 +14,28 @@ ASAP7 at 900 MHz with 20 fakeram_256x128 macros.
 The design is **not signed off**. The RTL and testbench pass every bench run
 with the throughput and latency targets met, the mutant and coverage bars are
 met, RTL freeze is declared, and placed timing meets the slow corner. The
-flow has run through the clock tree and its repairs; global routing was
-started and has not removed its overflow. No detailed routing, GDS or whole
-sign-off run exists yet, hold after the tree is not met, and the cell count
-remains above its cap.
+flow of this commit runs through the clock tree, its setup and hold repairs
+and global routing, which ends with 27,525 units of overflow in the region
+north of the staging buffer's macros. No detailed routing, GDS or whole
+sign-off run exists yet, hold after the tree is 21.9 ps short at 31 inputs,
+and the cell count remains above its cap.
 
 ## Targets and results
 
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
-| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | WNS +12.7 ps, TNS 0 (hold at the fast corner +0.47 ps); on the landed RTL +6.9 ps, TNS 0 after the first repair | placement_closure: netlist of 8a22a65, flow of 2e16d41; landed check: a66e2cc with the flow of 428b110, 8 threads |
-| Clock, slow corner, after the tree | 1.111 ns | WNS -22.5 ps after repair (one endpoint, a clock gate enable) | route_pass, 4_2_cts_repair |
-| Hold, fast corner, after the tree | 0 | -100 ps, 14,055 endpoints below the 15 ps margin after 33,585 scan hold buffers; not met | route_pass, 4_3_cts_hold |
+| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | WNS +20.0 ps, TNS 0 | route_pass_2: RTL of a66e2cc, flow of this commit, 8 threads |
+| Clock, slow corner, after the tree | 1.111 ns | WNS +17.8 ps, TNS 0 after repair; +20.0 ps after the hold stage | route_pass_2, 4_2_cts_repair and 4_3_cts_hold |
+| Hold, fast corner, after the tree | 0 | -21.9 ps, 31 register and macro inputs below zero, after 12,495 hold buffers; not met | route_pass_2, 4_3_cts_hold, read at the fast corner alone |
+| Global routing overflow | 0 | 27,525 (8,406 with the stock layer adjustment); not met | route_pass_2, 5_1_global_route |
+| Macro branch ahead of the registers, fast corner | 50 ps or more (R10) | 2.8 ps (18.7 ps at the slow corner); not met | route_pass_2, 4_3_cts_hold |
 | Cells | about 50,000 (sign-off cap 150,000) | 154,774 (40,949 flops); not met | synthesis of a66e2cc |
-| Macros | 20 fakeram_256x128 | 20, one row on the south edge | placement_closure |
-| Starting utilization | 54% at freeze | 54.0% at freeze (210fa34); 53.9% for 8a22a65 in the frozen outline | placement_closure |
+| Macros | 20 fakeram_256x128 | 20, one row on the south edge, the corner east of it kept free | route_pass_2 (check_floorplan) |
+| Starting utilization | 54% at freeze | 54.0% at freeze (210fa34); 53.96% for a66e2cc in the frozen outline | route_pass_2 (check_floorplan) |
 | Outline, long edge north | about 2:1 | core 437.184 x 218.70 um, die 441.504 x 223.02 um, 2.00:1 | RTL freeze |
-| North pins in fabric order | host, DRAM, link | 1,804 pins in order, M5 and M7 | placement_closure (check_floorplan) |
-| SLVT share | 28% or less | 2.3% of cells after repair | placement_closure |
-| Scan | 16 chains | 16 chains, 40,965 flops, none ending on a synchronizer | placement_closure |
+| North pins in fabric order | host, DRAM, link | 1,804 pins in order, M5 and M7 | route_pass_2 (check_floorplan) |
+| SLVT share | 28% or less | 0.9% of cells after the placed repairs | route_pass_2 (check_floorplan) |
+| Scan | 16 chains | 16 chains, 40,949 flops, none ending on a synchronizer; stitched again by leaf clock net after the tree | route_pass_2 (check_floorplan at placement) |
 | Static IR drop | 3% | not run | |
 | host_cmd_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | bank_rmw_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
@@ -64,6 +67,7 @@ global placement (1,462 s) and the mutant draw.
 | `make synth`, `make floorplan`, `make place` | Flow stages, each saving a database under build/flow |
 | `make placed-timing` | Slow-corner paths of the placed database |
 | `make unit-map` | Picture of the placed database with its registers coloured by unit |
+| `make congestion-map` | Picture of global routing's congestion report over its placement |
 | `make cts`, `make route`, `make final`, `make gds`, `make views` | Clock tree, routing, the final database and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) |
 | `make signoff` | Everything from a clean checkout, the whole `signoff` run and the own checks |
 | `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, and each on its bad input |
@@ -95,46 +99,45 @@ RTL freeze was declared at commit 210fa34 with its outline (core 437.184 x
 218.70 um, die 441.504 x 223.02 um); the specification (RTL freeze) lists the
 two RTL changes since, each with its reason. Bench and mutant figures come
 from the RTL of commit a66e2cc with the bench of 81947b2, coverage from the
-clean-checkout CI check of 5128b34. Placed timing
-comes from the placement closure run (netlist of 8a22a65, flow of 2e16d41, 4
-threads), and the clock tree and global routing figures from the pass of
-runs/route_pass.rst on the same placed database. The layout runs predate the
-fence pool fix of a66e2cc. Every open item is listed in signoff/pending, with
-its figure and cause.
+clean-checkout CI check of 5128b34. Layout figures come from the second route
+pass (runs/route_pass_2.rst): the RTL of a66e2cc with the flow of this
+commit, 8 threads to placement and 12 from the clock tree on. Every open item
+of the sign-off command is listed in signoff/pending, with its figure and
+cause.
 
 Done:
 - the specification, interface specification, integration notes and review
-  table (R1 to R11, S1 to S5 of the second review, T1 to T7);
+  table (R1 to R11, S1 to S5 of the second review, T1 to T8);
 - both Murphi models, which find no error with the specified rules and catch
   eight planted faults (`make model-bad`);
 - the whole RTL at full size (TRACKER_ENTRIES 24) and the testbench, which
   passes all 12 runs with every throughput and latency figure at its target;
 - RTL freeze with its outline, coverage and the mutant draw in CI, both
   above their bars;
-- placed timing at the slow corner: +12.7 ps, TNS 0, after timing-driven
-  placement, a buffer per square of loads on every net above 64 loads, and
-  the engine's action stage registered ahead (runs/placement_closure.rst);
-- the clock tree with its early macro branch (96.5 ps ahead at the slow
-  corner), setup repair after the tree to -22.5 ps and 33,585 scan hold
-  buffers (runs/route_pass.rst);
-- the own sign-off checks with their failing cases; the floorplan and SLVT
-  checks pass on the placed database of the closure run.
+- placed timing at the slow corner: +20.0 ps, TNS 0, with every floorplan
+  check passing, the corner east of the macro row kept free;
+- the clock tree, setup repair after it (+17.8 ps), and a hold stage that
+  stitches the scan chains again by leaf clock net and buffers each failing
+  input where its setup slack allows (12,495 buffers, hold -21.9 ps at 31
+  inputs, setup +20.0 ps);
+- the own sign-off checks with their failing cases, and pictures of the
+  placement by unit and of global routing's congestion.
 
 Open:
-- hold after the tree: 14,055 endpoints below the 15 ps margin, worst
-  -100 ps, from the spread between gated and free clock branches; left to an
-  ECO stage that is not yet written;
-- routing: global routing of the route pass had not removed its overflow
-  in 99 minutes, when it was stopped, and in that time the router
-  took the non-default rule off 210 clock nets, all of them fence pool rows;
-  the congestion sits in the fence pool (256 rows of 50 bits, each row behind
-  its own clock gates, read through one 256-way multiplexer) at a placement
-  density of 0.65, with the scan hold buffers added on top. Detailed routing
-  was not started, because its rule (no overflow, timing nearly met) is not
-  met. So no GDS, final
-  netlist, SPEF or hand-off views exist, the whole `signoff run` in func and
-  shift has not run (IR drop, DRC and LVS included), and the ECO has not been
-  made;
+- routing: global routing ends with 27,525 units of overflow (8,406 with the
+  platform's stock layer adjustment), between x 180 and 320 um from the top
+  of the staging macros to y 150 um, where the staging read registers, the
+  west half of the fence pool and the staging crossbar's north buses meet.
+  Detailed routing was not started, because its rule (no overflow, timing
+  nearly met) is not met. So no GDS, final netlist, SPEF or hand-off views
+  exist, the whole `signoff run` in func and shift has not run (IR drop, DRC
+  and LVS included), and the ECO has not been made;
+- hold after the tree: 31 inputs below zero at the fast corner (worst
+  -21.9 ps), 86 inputs without setup room for a buffer; left to the ECO stage,
+  which is not written;
+- the macro branch is 2.8 ps ahead of the registers at the fast corner
+  against the 50 ps of R10 (18.7 ps at the slow corner), although the tree
+  stage measured 110.8 ps; the cause of that reading was not found;
 - size: 154,774 synthesized cells at a66e2cc against about 50,000 and a
   sign-off cap of 150,000, after three attempts (TRACKER_ENTRIES 24,
   synthesis without the mapper's buffering, cuts in every unit). The fence
@@ -158,7 +161,14 @@ Weaknesses found and not fixed:
   register (accepted in the specification); during rst_n cfg_clk runs at the
   core_clk rate;
 - global placement ends by reverting to its snapshot at an overflow of about
-  0.25 after diverging near 0.2, in every run of this design;
+  0.25 after diverging near 0.2, in every run of this design, and leaves
+  cells over the macro row (3,265 in the second route pass), which
+  legalization lifts onto the lowest row;
+- the hold stage reads cfg_clk's registers with both corners loaded, which
+  overstates their misses (-116.8 ps there against -21.9 ps at the fast
+  corner alone), so it adds some buffers that are not needed;
+- the scan chains stitched again by leaf clock net have 300 mm of links, and
+  their stitching loop repeats the one of global placement;
 - the bench: a remote command answered with an error after REQUEST_TIMEOUT
   has passed since its acceptance counts as a timeout, so an early timeout at
   least 64 T cycles after acceptance would go unflagged; the lower edge of a
