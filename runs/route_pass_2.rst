@@ -113,7 +113,11 @@ with vertical streaks from there to the north pins (route_pass_2_congestion.png)
 That is where the staging buffer's read registers went once the corner was
 closed, beside the west half of the fence pool and under the staging
 crossbar's north ports. The wire length rose to 3.55 m, against 3.21 m for
-the first pass's tree without hold buffers.
+the first pass's tree without hold buffers. Of the nets that the report
+names in that region's overflowed cells, 40% are logic nets with synthesis
+names, 23% clock nets (the fence pool has two clock gates a row, each with
+its own tree), 16% nets of the repairs, 8% those of the fanout buffers and
+6% the staging read nets.
 
 The same database routed with the platform's stock adjustment (0.25 on every
 layer, in place of 0.5 on M2 and 0.3 on M3), on 3 threads, ended after 75
