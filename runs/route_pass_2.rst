@@ -135,7 +135,12 @@ own database reads the registers at 656.6 ps and the macros at 673.9 ps,
 tree the stage reported 110.8 ps, and the hold stage reads 18.7 ps ahead at
 the slow corner and 2.8 ps at the fast corner. R10 asks for 50 ps ahead at
 the fast corner, so it is not met, and the macro inputs take hold buffers
-instead. The cause of the tree stage's reading was not found.
+instead. The cause of the tree stage's reading was not found. Fresh sessions
+on the tree stage's database read 621.3 ps for the registers whether or not
+cfg_clk is deleted and whether the constraints are read before or after the
+tree, and legalizing the tree before the measurement still gave 697.9 ps in
+the stage, so neither the generated clock, the constraint mode nor the
+unlegalized buffers explain it.
 
 Not done
 --------
