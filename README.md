@@ -24,7 +24,7 @@ and the cell count remains above its cap.
 
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
-| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | WNS +20.0 ps, TNS 0 | route_pass_2: RTL of a66e2cc, flow of this commit, 8 threads |
+| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | WNS +20.0 ps, TNS 0 | route_pass_2: RTL of a66e2cc, flow of 9b388ee, 8 threads |
 | Clock, slow corner, after the tree | 1.111 ns | WNS +17.8 ps, TNS 0 after repair; +20.0 ps after the hold stage | route_pass_2, 4_2_cts_repair and 4_3_cts_hold |
 | Hold, fast corner, after the tree | 0 | -21.9 ps, 31 register and macro inputs below zero, after 12,495 hold buffers; not met | route_pass_2, 4_3_cts_hold, read at the fast corner alone |
 | Global routing overflow | 0 | 27,525 (8,406 with the stock layer adjustment); not met | route_pass_2, 5_1_global_route |
@@ -100,8 +100,9 @@ RTL freeze was declared at commit 210fa34 with its outline (core 437.184 x
 two RTL changes since, each with its reason. Bench and mutant figures come
 from the RTL of commit a66e2cc with the bench of 81947b2, coverage from the
 clean-checkout CI check of 5128b34. Layout figures come from the second route
-pass (runs/route_pass_2.rst): the RTL of a66e2cc with the flow of this
-commit, 8 threads to placement and 12 from the clock tree on. Every open item
+pass (runs/route_pass_2.rst): the RTL of a66e2cc with the flow of commit
+9b388ee, whose flow files differ from this commit's in one comment line, 8
+threads to placement and 12 from the clock tree on. Every open item
 of the sign-off command is listed in signoff/pending, with its figure and
 cause.
 
