@@ -15,8 +15,8 @@ define checks_require
 endef
 
 .PHONY: own-checks own-checks-test
-own-checks: scan-shift reset-x vt-mix final-floorplan
-own-checks-test: scan-shift-test reset-x-test vt-mix-test final-floorplan-test
+own-checks: scan-shift reset-x vt-mix final-floorplan latency
+own-checks-test: scan-shift-test reset-x-test vt-mix-test final-floorplan-test latency-test
 
 # cell models
 # read_liberty models every kit cell but the clock gates, whose state tables it skips, so
@@ -135,3 +135,32 @@ final-floorplan-test:
 	  echo "FAIL final-floorplan-test: check_floorplan passed a bad final layout"; exit 1; fi
 	grep '^FAIL macro_row' $(CHECKS_BUILD)/final_floorplan_test/check.log
 	grep '^FAIL north_order' $(CHECKS_BUILD)/final_floorplan_test/check.log
+
+# lone command latency and the host command rate on the final netlist
+LATENCY_NETLIST ?= $(FINAL_NETLIST)
+LATENCY_BUILD ?= $(CHECKS_BUILD)/latency
+
+.PHONY: latency latency-test
+latency: $(CHECKS_BUILD)/cells.v
+	$(call checks_require,$(LATENCY_NETLIST),latency)
+	mkdir -p $(LATENCY_BUILD)
+	grep -o -E '^\s*(TAPCELL|FILLER|DECAP)\w*' $(LATENCY_NETLIST) | sort -u \
+	  | sed 's/^ *\(.*\)/module \1 (); endmodule/' >$(LATENCY_BUILD)/physical_cells.v
+	$(CHECKS_TIME) iverilog -g2012 -s latency_tb -o $(LATENCY_BUILD)/latency.vvp scripts/latency_tb.sv \
+	  $(LATENCY_NETLIST) $(CHECKS_BUILD)/cells.v $(LATENCY_BUILD)/physical_cells.v scripts/icg_model.v \
+	  rtl/ote_sram_256x128_model.sv >$(LATENCY_BUILD)/compile.log 2>&1 \
+	  || (tail -5 $(LATENCY_BUILD)/compile.log; echo "FAIL latency: the netlist does not compile"; exit 1)
+	$(CHECKS_TIME) vvp -n $(LATENCY_BUILD)/latency.vvp >$(LATENCY_BUILD)/run.log 2>&1; \
+	  grep -E '^(PASS|FAIL)' $(LATENCY_BUILD)/run.log; tail -1 $(LATENCY_BUILD)/run.log
+	@grep -q '^PASS latency check' $(LATENCY_BUILD)/run.log || (grep -q '^FAIL latency check' $(LATENCY_BUILD)/run.log \
+	  || echo "FAIL latency: the simulation ended without a verdict"; exit 1)
+
+# every host input three register stages late
+latency-test: $(CHECKS_BUILD)/cells.v
+	$(call checks_require,$(LATENCY_NETLIST),latency-test)
+	mkdir -p $(CHECKS_BUILD)/latency_test
+	tclsh tests/cases/late_host_inputs.tcl $(LATENCY_NETLIST) $(CHECKS_BUILD)/latency_test/late.v
+	if $(CHECKS_MAKE) latency LATENCY_NETLIST=$(CHECKS_BUILD)/latency_test/late.v \
+	  LATENCY_BUILD=$(CHECKS_BUILD)/latency_test >$(CHECKS_BUILD)/latency_test/check.log 2>&1; then \
+	  echo "FAIL latency-test: the latency check passed host inputs three cycles late"; exit 1; fi
+	grep '^FAIL latency: lone commands' $(CHECKS_BUILD)/latency_test/check.log
