@@ -728,33 +728,41 @@ builds the header, so its header leaves without waiting for them, and a
 The limit of the Muskie-OTE requirements (Fixed latency) is 10 cycles from the
 command at the pins to the first beat of the resulting DRAM write or link
 message, with no bank conflict. The testbench's workload run (seed 1)
-measures every lone command, and gave the figures below, each the largest
-over both bank phases. The slowest path, a remote read, meets the limit
-with no cycle to spare, so a register added on any remote path must be
-paid for by a cycle taken out elsewhere.
+measures every lone command, but its lone writes all reach their bank on the
+early phase. The netlist latency check of the own sign-off checks issues lone
+single-beat commands on both phases, and on the synthesized netlist of commit
+a66e2cc the late phase added one cycle to each kind. The table gives the
+largest figure of each. Both remote paths meet the limit with no cycle to
+spare, so a register added on any remote path must be paid for by a cycle
+taken out elsewhere.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 24 16 16 16
 
    * - Command
      - Event at the pins
-     - 1 beat
-     - 16 beats
+     - Bench, 1 beat
+     - Bench, 16 beats
+     - Netlist, both phases
    * - Local write
      - First W beat
      - 8
      - 8
+     - 9
    * - Local read
      - AR
+     - 9
      - 9
      - 9
    * - Remote write
      - WR_FWD header
      - 9
      - 9
+     - 10
    * - Remote read
      - RD_REQ header
+     - 10
      - 10
      - 10
 
