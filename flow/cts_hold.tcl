@@ -66,7 +66,7 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
       continue
     }
     insert_buffer -buffer_cell $master -load_pins $pin -buffer_name hold_${round}_$buffered \
-      -net_name hold_${round}_$buffered
+      -net_name hold_net_${round}_$buffered
     incr buffered
   }
   puts "cts_hold: round $round, [llength $pins] inputs below the margin, $buffered buffered, $short without setup room"
@@ -89,32 +89,7 @@ check_placement
 
 # early macro branch at the fast corner
 # The offset is sized at the slow corner. Early arrivals, which the fast corner sets, give it here.
-set unit_clock_pins {}
-set macro_clock_pins {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set name [get_full_name $pin]
-  if {[matches_any $macro_units $name] && ![string match *macro* $name] &&
-      ![matches_any $clock_gate_masters [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend unit_clock_pins $pin
-  }
-}
-foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getName] eq $macro_master} {
-    lappend macro_clock_pins [get_pins [$inst getName]/$macro_clock_pin]
-  }
-}
-foreach kind {max min} {
-  set sums {}
-  foreach pins [list $unit_clock_pins $macro_clock_pins] {
-    set sum 0.0
-    foreach pin $pins {
-      set sum [expr {$sum + [get_property $pin arrival_${kind}_rise]}]
-    }
-    lappend sums [expr {$sum / [llength $pins]}]
-  }
-  puts [format "cts_hold: %s arrivals, registers %.1f ps, macros %.1f ps, offset %.1f ps" $kind {*}$sums \
-    [expr {[lindex $sums 0] - [lindex $sums 1]}]]
-}
+report_macro_offset cts_hold
 
 suppress_message ODB 383
 global_connect

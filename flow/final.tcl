@@ -6,6 +6,14 @@ filler_placement $fill_cells
 check_placement
 global_connect
 
+# Verilog allows no net named as an instance, which insert_buffer gives a net when both names are
+# the same.
+foreach net [[block] getNets] {
+  if {[[block] findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 set stem [file rootname $::env(STAGE_OUTPUT)]
 write_db $::env(STAGE_OUTPUT)
 write_def $stem.def

@@ -1,3 +1,4 @@
+set stage_corners slow
 source flow/setup.tcl
 source flow/settings_route.tcl
 read_stage_input
@@ -15,8 +16,42 @@ global_route -congestion_report_file $report_stem.congestion.rpt -congestion_ite
 
 estimate_parasitics -global_routing
 report_worst_slack -max
-report_worst_slack -min
 report_tns
-report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
-report_checks -corner fast -path_delay min -group_path_count 3 -digits 1
+
+# repair on the routed estimate
+# Nets that the router takes round the crowded cells come out several times their placed length,
+# so slew and setup are repaired again here, and the router follows each change.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_stem.repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns $repair_tns_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_stem.repair_timing.rpt
+
+# scan enable
+# The constraints hold scan_en by case analysis, and repair_design passes over its net, which
+# reached 496 ps of slew at the fence pool's clock gates on the routed estimate. It is repaired with
+# the case analysis lifted.
+unset_case_analysis [get_ports $scan_enable_port]
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_stem.scan_enable.rpt
+set_case_analysis 0 [get_ports $scan_enable_port]
+check_placement
+
+suppress_message ODB 383
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -violators
+report_design_area
 write_db $::env(STAGE_OUTPUT)

@@ -50,7 +50,7 @@ foreach net [[block] getNets] {
     set count [llength $members]
     set location [list [to_um [expr {$sum_x / $count}]] [to_um [expr {$sum_y / $count}]]]
     insert_buffer -buffer_cell $fanout_buffer -net [get_nets $name] -load_pins $pins \
-      -location $location -buffer_name fanout_${fanout_trees}_$index -net_name fanout_${fanout_trees}_$index
+      -location $location -buffer_name fanout_${fanout_trees}_$index -net_name fanout_net_${fanout_trees}_$index
     incr index
   }
   incr fanout_trees

@@ -41,14 +41,21 @@ set hold_buffers {{HB4xp67_ASAP7_75t_R 120} {BUFx2_ASAP7_75t_R 35}}
 set repair_tns_percent 20
 
 # global route
-# M2 carries the cells' pin access and is kept lightest. The placement density leaves the upper
-# layers free enough for the stock adjustment.
-set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# The placement leaves the upper layers free enough to give them most of their tracks. With the
+# stock 0.25 on every layer the route pass's tree kept 8,406 units of overflow, mostly one track
+# short on M4 and M6 in the fence pool's west half, and with 0.1 there none.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.1 M5 0.15 M6 0.1 M7 0.1}
 # The overflow removal is bounded, so that a congested run ends with its congestion report and
 # database to read, in place of running on for an hour (see the global routing trial).
 set congestion_iterations 15
 
 # detailed route
 set route_end_iteration 30
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# eco
+set eco_hold_margin 5
+
+# fill
+# Decap cells carry M1 obstructions, which can break spacing to wires placed before them, so the
+# routed rows take plain fillers only.
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

@@ -12,7 +12,7 @@ if {![info exists stage_corners]} {
 }
 define_corners {*}$stage_corners
 foreach corner $stage_corners {
-  set kit_corner [dict get {slow SS fast FF} $corner]
+  set kit_corner [dict get {slow SS typical TT fast FF} $corner]
   foreach vt $vt_flavors {
     foreach library $cell_libraries {
       read_liberty -corner $corner $platform_dir/lib/NLDM/[format $library ${vt}VT $kit_corner]
@@ -67,4 +67,35 @@ proc um {value} {
 
 proc to_um {value} {
   return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
+}
+
+# mean clock arrival of the macros and of the registers of the units beside the row
+proc report_macro_offset {stage} {
+  global macro_units clock_gate_masters macro_master macro_clock_pin
+  set unit_clock_pins {}
+  set macro_clock_pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set name [get_full_name $pin]
+    if {[matches_any $macro_units $name] && ![string match *macro* $name] &&
+        ![matches_any $clock_gate_masters [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend unit_clock_pins $pin
+    }
+  }
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master} {
+      lappend macro_clock_pins [get_pins [$inst getName]/$macro_clock_pin]
+    }
+  }
+  foreach kind {max min} {
+    set sums {}
+    foreach pins [list $unit_clock_pins $macro_clock_pins] {
+      set sum 0.0
+      foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_${kind}_rise]}]
+      }
+      lappend sums [expr {$sum / [llength $pins]}]
+    }
+    puts [format "%s: %s arrivals, registers %.1f ps, macros %.1f ps, offset %.1f ps" $stage $kind {*}$sums \
+      [expr {[lindex $sums 0] - [lindex $sums 1]}]]
+  }
 }

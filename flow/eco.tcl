@@ -1,0 +1,186 @@
+# Each corner and mode is timed in a session of its own, as sign-off times it, because with both
+# corners loaded cfg_clk takes the slow corner's latency up to its divider at the fast corner too.
+# The extract step writes the parasitics, each measure step writes what it finds, and the edit
+# step reads the lists.
+set step $::env(ECO_STEP)
+if {$step eq "measure"} {
+  set stage_corners $::env(ECO_CORNER)
+} else {
+  set stage_corners slow
+}
+source flow/setup.tcl
+source flow/settings_route.tcl
+read_stage_input
+set ::clock_tree_built 1
+read_sdc $::env(STAGE_SDC)
+set_flow_rc
+set_dont_use $dont_use
+set lists [file rootname $::env(STAGE_OUTPUT)]
+
+proc read_list {path} {
+  set file [open $path]
+  set lines [lsearch -all -inline -not -exact [split [read $file] \n] ""]
+  close $file
+  return $lines
+}
+
+proc write_list {path lines} {
+  set file [open $path w]
+  foreach line $lines {
+    puts $file $line
+  }
+  close $file
+}
+
+if {$step eq "extract"} {
+  file delete {*}[glob -nocomplain $lists.func.* $lists.shift.* $lists.setup $lists.drivers $lists.limits.rpt]
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $lists.spef
+  exit
+}
+
+# hold misses of each mode and corner, then the setup room at those inputs and the slew misses at
+# the slow corner in the functional mode, which is timed last
+if {$step eq "measure"} {
+  set mode $::env(ECO_MODE)
+  read_spef $lists.spef
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  if {$mode eq "func"} {
+    report_macro_offset "eco, $stage_corners corner"
+  }
+  set misses [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $eco_hold_margin] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set misses [get_full_name $pin] 1
+    }
+  }
+  set names [dict keys $misses]
+  write_list $lists.$mode.$stage_corners [lmap name $names {list $name [get_property [get_pins $name] slack_min]}]
+  puts "eco: [llength $names] inputs below the hold margin in $mode at the $stage_corners corner"
+
+  if {$mode eq "func" && $stage_corners eq "slow"} {
+    set union [dict create]
+    foreach list [glob $lists.*.*] {
+      if {[file extension $list] ni {.fast .typical .slow}} continue
+      foreach line [read_list $list] {
+        dict set union [lindex $line 0] 1
+      }
+    }
+    write_list $lists.setup [lmap name [dict keys $union] {list $name [get_property [get_pins $name] slack_max]}]
+
+    # drivers of nets over their slew or capacitance limit
+    report_check_types -max_slew -max_capacitance -violators > $lists.limits.rpt
+    set drivers [dict create]
+    foreach line [read_list $lists.limits.rpt] {
+      if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins $name]
+      if {[get_property $pin direction] eq "output"} {
+        set driver [get_cells -of_objects $pin]
+      } else {
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      }
+      dict set drivers [get_full_name $driver] 1
+    }
+    write_list $lists.drivers [dict keys $drivers]
+    puts "eco: [dict size $drivers] drivers of nets over their slew or capacitance limit"
+  }
+  exit
+}
+
+set report_stem [file rootname $::env(STAGE_OUTPUT)]
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+set touched [dict create]
+
+# hold buffers
+# Each input below the margin in any mode and corner gets the largest delay buffer that its setup
+# room at the slow corner covers. At the fast corner a buffer gives about a third of its slow delay.
+set buffered 0
+set short 0
+foreach line [read_list $lists.setup] {
+  lassign $line name room
+  # an input that the functional mode does not time, such as a scan input, has room enough
+  if {![string is double -strict $room]} {
+    set room 1e30
+  }
+  set master ""
+  foreach {candidate cost} [concat {*}$hold_buffers] {
+    if {$room > $cost + $setup_margin} {
+      set master $candidate
+      break
+    }
+  }
+  if {$master eq ""} {
+    puts "eco: $name has [format %.1f $room] ps of setup room, too little for a buffer"
+    incr short
+    continue
+  }
+  set pin [get_pins $name]
+  dict set touched [get_full_name [get_nets -of_objects $pin]] 1
+  insert_buffer -buffer_cell $master -load_pins $pin -buffer_name eco_hold_$buffered -net_name eco_hold_net_$buffered
+  dict set touched [get_full_name [get_nets -of_objects $pin]] 1
+  incr buffered
+}
+puts "eco: $buffered hold buffers, $short inputs without setup room"
+
+# drivers over their limits
+# A driver takes the next size of its kind. Its nets are routed again, since its pins move.
+set resized 0
+foreach name [read_list $lists.drivers] {
+  set inst [[block] findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^([A-Z]+[A-Za-z0-9]*?x)(\d+)(f?)(_ASAP7_75t_[LRS]+)$} $master -> stem size suffix flavour]} {
+    puts "eco: $name ($master) has no larger size here"
+    continue
+  }
+  set larger ""
+  for {set increase 1} {$increase <= 12} {incr increase} {
+    set candidate [[ord::get_db] findMaster $stem[expr {$size + $increase}]$suffix$flavour]
+    if {$candidate ne "NULL"} {
+      set larger $candidate
+      break
+    }
+  }
+  if {$larger eq ""} {
+    puts "eco: $name ($master) has no larger size here"
+    continue
+  }
+  $inst swapMaster $larger
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+  puts "eco: $name from $master to [$larger getName]"
+  incr resized
+}
+puts "eco: $resized drivers resized"
+
+detailed_placement
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+foreach name [dict keys $touched] {
+  set net [[block] findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+suppress_message ODB 383
+global_connect
+
+detailed_route -output_drc $report_stem.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+write_db $::env(STAGE_OUTPUT)
