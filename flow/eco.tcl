@@ -1,7 +1,7 @@
-# Each corner and mode is timed in a session of its own, as sign-off times it, because with both
-# corners loaded cfg_clk takes the slow corner's latency up to its divider at the fast corner too.
-# The extract step writes the parasitics, each measure step writes what it finds, and the edit
-# step reads the lists.
+# Each corner is timed in a session of its own, as sign-off times it, because with both corners
+# loaded cfg_clk takes the slow corner's latency up to its divider at the fast corner too. The
+# extract step writes the parasitics, each measure step writes what it finds, and the edit step
+# reads the lists.
 set step $::env(ECO_STEP)
 if {$step eq "measure"} {
   set stage_corners $::env(ECO_CORNER)
@@ -33,23 +33,24 @@ proc write_list {path lines} {
 }
 
 if {$step eq "extract"} {
-  file delete {*}[glob -nocomplain $lists.func.* $lists.shift.* $lists.setup $lists.drivers $lists.limits.rpt]
+  file delete {*}[glob -nocomplain $lists.hold.* $lists.setup $lists.drivers $lists.limits.rpt]
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $lists.spef
   exit
 }
 
-# hold misses of each mode and corner, then the setup room at those inputs and the slew misses at
-# the slow corner in the functional mode, which is timed last
+# hold misses at each corner, then the setup room at those inputs and the limit misses at the slow
+# corner, which is timed last
+# Hold is read with the scan enable free, so that scan inputs are timed with the functional ones. In
+# the shift mode's constraints the enable holds every clock gate's SE at 1, and OpenSTA then passes
+# no clock through the gates, which put cfg_clk 250 ps early and left the fence pool's rows untimed.
 if {$step eq "measure"} {
-  set mode $::env(ECO_MODE)
   read_spef $lists.spef
   report_worst_slack -max
   report_worst_slack -min
   report_tns
-  if {$mode eq "func"} {
-    report_macro_offset "eco, $stage_corners corner"
-  }
+  report_macro_offset "eco, $stage_corners corner"
+  unset_case_analysis [get_ports $scan_enable_port]
   set misses [dict create]
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max $eco_hold_margin] {
@@ -59,18 +60,19 @@ if {$step eq "measure"} {
     }
   }
   set names [dict keys $misses]
-  write_list $lists.$mode.$stage_corners [lmap name $names {list $name [get_property [get_pins $name] slack_min]}]
-  puts "eco: [llength $names] inputs below the hold margin in $mode at the $stage_corners corner"
+  write_list $lists.hold.$stage_corners [lmap name $names {list $name [get_property [get_pins $name] slack_min]}]
+  puts "eco: [llength $names] inputs below the hold margin at the $stage_corners corner"
 
-  if {$mode eq "func" && $stage_corners eq "slow"} {
+  if {$stage_corners eq "slow"} {
     set union [dict create]
-    foreach list [glob $lists.*.*] {
-      if {[file extension $list] ni {.fast .typical .slow}} continue
+    foreach list [glob $lists.hold.*] {
       foreach line [read_list $list] {
         dict set union [lindex $line 0] 1
       }
     }
+    set_case_analysis 0 [get_ports $scan_enable_port]
     write_list $lists.setup [lmap name [dict keys $union] {list $name [get_property [get_pins $name] slack_max]}]
+    unset_case_analysis [get_ports $scan_enable_port]
 
     # drivers of nets over their slew or capacitance limit
     report_check_types -max_slew -max_capacitance -violators > $lists.limits.rpt
@@ -101,7 +103,7 @@ global_route -start_incremental
 set touched [dict create]
 
 # hold buffers
-# Each input below the margin in any mode and corner gets the largest delay buffer that its setup
+# Each input below the margin at any corner gets the largest delay buffer that its setup
 # room at the slow corner covers. At the fast corner a buffer gives about a third of its slow delay.
 set buffered 0
 set short 0

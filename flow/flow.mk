@@ -73,21 +73,19 @@ $(eval $(call flow_stage,4_3_cts_hold,cts_hold,$(FLOW_BUILD)/4_2_cts_repair.odb,
 $(eval $(call flow_stage,5_1_global_route,global_route,$(FLOW_BUILD)/4_3_cts_hold.odb,$(FLOW_SDC) $(FLOW_ROUTE)))
 $(eval $(call flow_stage,5_2_detail_route,detail_route,$(FLOW_BUILD)/5_1_global_route.odb,$(FLOW_ROUTE)))
 
-# The ECO stage times each mode and corner in a session of its own before it edits the routed
-# database. The functional mode at the slow corner comes last, since it reads the other lists.
-FLOW_ECO_STEPS := extract "measure func fast" "measure func typical" "measure shift fast" \
-  "measure shift typical" "measure shift slow" "measure func slow" edit
+# The ECO stage times each corner in a session of its own before it edits the routed database. The
+# slow corner comes last, since it reads the other lists.
+FLOW_ECO_STEPS := extract "measure fast" "measure typical" "measure slow" edit
 
-$(FLOW_BUILD)/5_3_eco.hash: flow/eco.tcl $(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_COMMON) $(FLOW_ROUTE) \
-  constraints/muskie_ote.func.sdc constraints/muskie_ote.shift.sdc
+$(FLOW_BUILD)/5_3_eco.hash: flow/eco.tcl $(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_COMMON) $(FLOW_ROUTE) $(FLOW_SDC)
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.hash
 	for step in $(FLOW_ECO_STEPS); do \
 	  set -- $$step; \
-	  STAGE_INPUT=$(FLOW_BUILD)/5_2_detail_route.odb STAGE_OUTPUT=$@ STAGE_SDC=constraints/muskie_ote.$${2:-func}.sdc \
-	    ECO_STEP=$$1 ECO_MODE=$$2 ECO_CORNER=$$3 $(FLOW_TIME) $(FLOW_OPENROAD) flow/eco.tcl \
-	    >$(FLOW_BUILD)/5_3_eco.$$1$$2$$3.log 2>&1 || { tail -20 $(FLOW_BUILD)/5_3_eco.$$1$$2$$3.log; exit 1; }; \
-	  tail -1 $(FLOW_BUILD)/5_3_eco.$$1$$2$$3.log; \
+	  STAGE_INPUT=$(FLOW_BUILD)/5_2_detail_route.odb STAGE_OUTPUT=$@ STAGE_SDC=$(FLOW_SDC) ECO_STEP=$$1 \
+	    ECO_CORNER=$$2 $(FLOW_TIME) $(FLOW_OPENROAD) flow/eco.tcl >$(FLOW_BUILD)/5_3_eco.$$1$$2.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/5_3_eco.$$1$$2.log; exit 1; }; \
+	  tail -1 $(FLOW_BUILD)/5_3_eco.$$1$$2.log; \
 	done
 
 $(eval $(call flow_stage,final,final,$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_SDC) $(FLOW_ROUTE)))
