@@ -41,7 +41,8 @@ estimate_parasitics -placement
 proc hold_buffer_for {pin} {
   global hold_buffers setup_margin
   set setup [get_property $pin slack_max]
-  foreach {master cost} [concat {*}$hold_buffers] {
+  foreach entry $hold_buffers {
+    lassign $entry master cost
     if {$setup > $cost + $setup_margin} {
       return $master
     }

@@ -1,8 +1,10 @@
 # Each corner is timed in a session of its own, as sign-off times it, because with both corners
 # loaded cfg_clk takes the slow corner's latency up to its divider at the fast corner too. The
 # extract step writes the parasitics, each measure step writes what it finds, and the edit step
-# reads the lists.
+# reads the lists. The same steps fix hold on the global route's estimate ahead of detailed
+# routing, where the edit ends with the global route.
 set step $::env(ECO_STEP)
+set routed [expr {$::env(ECO_PARASITICS) eq "extracted"}]
 if {$step eq "measure"} {
   set stage_corners $::env(ECO_CORNER)
 } else {
@@ -45,7 +47,11 @@ if {$step eq "extract"} {
 # the shift mode's constraints the enable holds every clock gate's SE at 1, and OpenSTA then passes
 # no clock through the gates, which put cfg_clk 250 ps early and left the fence pool's rows untimed.
 if {$step eq "measure"} {
-  read_spef $lists.spef
+  if {$routed} {
+    read_spef $lists.spef
+  } else {
+    estimate_parasitics -global_routing
+  }
   report_worst_slack -max
   report_worst_slack -min
   report_tns
@@ -64,14 +70,18 @@ if {$step eq "measure"} {
   puts "eco: [llength $names] inputs below the hold margin at the $stage_corners corner"
 
   if {$stage_corners eq "slow"} {
-    set union [dict create]
+    set worst [dict create]
     foreach list [glob $lists.hold.*] {
       foreach line [read_list $list] {
-        dict set union [lindex $line 0] 1
+        lassign $line name slack
+        if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+          dict set worst $name $slack
+        }
       }
     }
     set_case_analysis 0 [get_ports $scan_enable_port]
-    write_list $lists.setup [lmap name [dict keys $union] {list $name [get_property [get_pins $name] slack_max]}]
+    write_list $lists.setup [lmap name [dict keys $worst] \
+      {list $name [get_property [get_pins $name] slack_max] [dict get $worst $name]}]
     unset_case_analysis [get_ports $scan_enable_port]
 
     # drivers of nets over their slew or capacitance limit
@@ -103,41 +113,51 @@ global_route -start_incremental
 set touched [dict create]
 
 # hold buffers
-# Each input below the margin at any corner gets the largest delay buffer that its setup
-# room at the slow corner covers. At the fast corner a buffer gives about a third of its slow delay.
+# Each input below the margin at any corner gets delay buffers in series until their delay at the
+# fast corner covers its worst miss, each the largest that its remaining setup room at the slow
+# corner allows.
 set buffered 0
 set short 0
 foreach line [read_list $lists.setup] {
-  lassign $line name room
+  lassign $line name room hold
   # an input that the functional mode does not time, such as a scan input, has room enough
   if {![string is double -strict $room]} {
     set room 1e30
   }
-  set master ""
-  foreach {candidate cost} [concat {*}$hold_buffers] {
-    if {$room > $cost + $setup_margin} {
-      set master $candidate
-      break
-    }
-  }
-  if {$master eq ""} {
-    puts "eco: $name has [format %.1f $room] ps of setup room, too little for a buffer"
-    incr short
-    continue
-  }
+  set needed [expr {$eco_hold_margin - $hold}]
   set pin [get_pins $name]
-  dict set touched [get_full_name [get_nets -of_objects $pin]] 1
-  insert_buffer -buffer_cell $master -load_pins $pin -buffer_name eco_hold_$buffered -net_name eco_hold_net_$buffered
-  dict set touched [get_full_name [get_nets -of_objects $pin]] 1
-  incr buffered
+  set count 0
+  while {$needed > 0 && $count < $eco_hold_chain} {
+    set master ""
+    foreach entry $hold_buffers {
+      lassign $entry candidate cost gain
+      if {$room > $cost + $setup_margin} {
+        set master $candidate
+        break
+      }
+    }
+    if {$master eq ""} break
+    dict set touched [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] 1
+    insert_buffer -buffer_cell $master -load_pins $pin -buffer_name eco_hold_$buffered \
+      -net_name eco_hold_net_$buffered
+    dict set touched [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] 1
+    set room [expr {$room - $cost}]
+    set needed [expr {$needed - $gain}]
+    incr buffered
+    incr count
+  }
+  if {$needed > 0} {
+    puts [format "eco: %s keeps %.1f ps of its hold miss, with %.1f ps of setup room left" $name $needed $room]
+    incr short
+  }
 }
-puts "eco: $buffered hold buffers, $short inputs without setup room"
+puts "eco: $buffered hold buffers, $short inputs not fully covered"
 
 # drivers over their limits
 # A driver takes the next size of its kind. Its nets are routed again, since its pins move.
 set resized 0
 foreach name [read_list $lists.drivers] {
-  set inst [[block] findInst $name]
+  set inst [sta::sta_to_db_inst [get_cells $name]]
   set master [[$inst getMaster] getName]
   if {![regexp {^([A-Z]+[A-Za-z0-9]*?x)(\d+)(f?)(_ASAP7_75t_[LRS]+)$} $master -> stem size suffix flavour]} {
     puts "eco: $name ($master) has no larger size here"
@@ -184,5 +204,8 @@ global_route -end_incremental
 suppress_message ODB 383
 global_connect
 
-detailed_route -output_drc $report_stem.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+if {$routed} {
+  detailed_route -output_drc $report_stem.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
+report_design_area
 write_db $::env(STAGE_OUTPUT)

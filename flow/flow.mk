@@ -71,22 +71,26 @@ $(eval $(call flow_stage,4_2_cts_repair,cts_repair,$(FLOW_BUILD)/4_1_cts.odb,$(F
 $(eval $(call flow_stage,4_3_cts_hold,cts_hold,$(FLOW_BUILD)/4_2_cts_repair.odb,$(FLOW_SDC) $(FLOW_ROUTE) \
   flow/scan_restitch.tcl))
 $(eval $(call flow_stage,5_1_global_route,global_route,$(FLOW_BUILD)/4_3_cts_hold.odb,$(FLOW_SDC) $(FLOW_ROUTE)))
-$(eval $(call flow_stage,5_2_detail_route,detail_route,$(FLOW_BUILD)/5_1_global_route.odb,$(FLOW_ROUTE)))
+# The hold stage after global routing and the ECO stage after detailed routing run the same steps:
+# each corner is timed in a session of its own before the edit, and the slow corner comes last,
+# since it reads the other lists. The first reads the router's estimate, the second extracted
+# parasitics.
+define flow_eco
+$(FLOW_BUILD)/$(1).hash: flow/eco.tcl $(2) $(FLOW_COMMON) $(FLOW_ROUTE) $(FLOW_SDC)
 
-# The ECO stage times each corner in a session of its own before it edits the routed database. The
-# slow corner comes last, since it reads the other lists.
-FLOW_ECO_STEPS := extract "measure fast" "measure typical" "measure slow" edit
-
-$(FLOW_BUILD)/5_3_eco.hash: flow/eco.tcl $(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_COMMON) $(FLOW_ROUTE) $(FLOW_SDC)
-
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.hash
-	for step in $(FLOW_ECO_STEPS); do \
-	  set -- $$step; \
-	  STAGE_INPUT=$(FLOW_BUILD)/5_2_detail_route.odb STAGE_OUTPUT=$@ STAGE_SDC=$(FLOW_SDC) ECO_STEP=$$1 \
-	    ECO_CORNER=$$2 $(FLOW_TIME) $(FLOW_OPENROAD) flow/eco.tcl >$(FLOW_BUILD)/5_3_eco.$$1$$2.log 2>&1 \
-	    || { tail -20 $(FLOW_BUILD)/5_3_eco.$$1$$2.log; exit 1; }; \
-	  tail -1 $(FLOW_BUILD)/5_3_eco.$$1$$2.log; \
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).hash
+	for step in $(3) "measure fast" "measure typical" "measure slow" edit; do \
+	  set -- $$$$step; \
+	  STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ STAGE_SDC=$(FLOW_SDC) ECO_STEP=$$$$1 ECO_CORNER=$$$$2 \
+	    ECO_PARASITICS=$(4) $(FLOW_TIME) $(FLOW_OPENROAD) flow/eco.tcl >$(FLOW_BUILD)/$(1).$$$$1$$$$2.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/$(1).$$$$1$$$$2.log; exit 1; }; \
+	  tail -1 $(FLOW_BUILD)/$(1).$$$$1$$$$2.log; \
 	done
+endef
+
+$(eval $(call flow_eco,5_1_hold,$(FLOW_BUILD)/5_1_global_route.odb,,global_route))
+$(eval $(call flow_stage,5_2_detail_route,detail_route,$(FLOW_BUILD)/5_1_hold.odb,$(FLOW_ROUTE)))
+$(eval $(call flow_eco,5_3_eco,$(FLOW_BUILD)/5_2_detail_route.odb,extract,extracted))
 
 $(eval $(call flow_stage,final,final,$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_SDC) $(FLOW_ROUTE)))
 

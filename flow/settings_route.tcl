@@ -35,9 +35,8 @@ set tie_ports {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
 set tie_separation 0.5
 set hold_margin 15
 set hold_rounds 4
-# hold buffers, each with its delay at the slow corner as timed after the tree (35 and 13 ps at
-# the fast corner)
-set hold_buffers {{HB4xp67_ASAP7_75t_R 120} {BUFx2_ASAP7_75t_R 35}}
+# hold buffers, each with its delay at the slow and at the fast corner as timed after the tree
+set hold_buffers {{HB4xp67_ASAP7_75t_R 120 35} {BUFx2_ASAP7_75t_R 35 13}}
 set repair_tns_percent 20
 
 # global route
@@ -54,6 +53,7 @@ set route_end_iteration 30
 
 # eco
 set eco_hold_margin 5
+set eco_hold_chain 4
 
 # fill
 # Decap cells carry M1 obstructions, which can break spacing to wires placed before them, so the
