@@ -47,6 +47,9 @@ module ote_tb_csr_master (
   logic r_held = 1'b0;
   logic [31:0] r_held_data = '0;
 
+  // pins are judged only once a reset has acted, because a netlist starts from random state
+  bit reset_seen = 1'b0;
+
   initial begin
     csr_awvalid = 1'b0;
     csr_awaddr = '0;
@@ -97,6 +100,7 @@ module ote_tb_csr_master (
       reads_open = 0;
       b_held = 1'b0;
       r_held = 1'b0;
+      reset_seen = 1'b1;
     end
 
     // the divider restarts with rst_n: low in the second cycle after its end, then high every other cycle
@@ -105,7 +109,7 @@ module ote_tb_csr_master (
                   $sformatf("csr_phase %0d at the edge %0d after rst_n", csr_phase, core_released_edges));
 
     // response channels at cfg_clk edges
-    if (csr_phase && !settled) begin
+    if (csr_phase && !settled && (reset_seen || !interface_reset())) begin
       if (b_held)
         expect_true(csr_bvalid && csr_bresp == b_held_resp, "csr_b_stable", "B response changed before its handshake");
       if (r_held)

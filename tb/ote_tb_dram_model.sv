@@ -80,6 +80,7 @@ module ote_tb_dram_model (
   int r_beats = 0;
 
   int reset_edges = 0;
+  bit reset_seen = 1'b0;
   longint aw_seen = -1;
   longint ar_seen = -1;
   longint w_seen = -1;
@@ -169,6 +170,7 @@ module ote_tb_dram_model (
   always @(posedge core_clk) begin
     reset_edges = rst_n ? 0 : reset_edges + 1;
     if (reset_edges >= 5) begin
+      reset_seen = 1'b1;
       address_queue.delete();
       responses.delete();
       response = null;
@@ -192,86 +194,89 @@ module ote_tb_dram_model (
       expect_true(!dram_awvalid && !dram_wvalid && !dram_arvalid, "dram_quiet_in_reset",
                   "a DRAM valid is high during rst_n");
     end else begin
-      // payload held while valid waits for ready
-      if (aw_pending)
-        expect_true(dram_awvalid && dram_awaddr == aw_pending_addr && dram_awid == aw_pending_id &&
-                    dram_awlen == aw_pending_len, "dram_aw_stable", "AW changed before its handshake");
-      if (w_pending)
-        expect_true(dram_wvalid && dram_wdata == w_pending_data && dram_wlast == w_pending_last, "dram_w_stable",
-                    "W changed before its handshake");
-      if (ar_pending)
-        expect_true(dram_arvalid && dram_araddr == ar_pending_addr && dram_arid == ar_pending_id &&
-                    dram_arlen == ar_pending_len, "dram_ar_stable", "AR changed before its handshake");
-      aw_pending = dram_awvalid && !dram_awready;
-      aw_pending_addr = dram_awaddr;
-      aw_pending_id = dram_awid;
-      aw_pending_len = dram_awlen;
-      w_pending = dram_wvalid && !dram_wready;
-      w_pending_data = dram_wdata;
-      w_pending_last = dram_wlast;
-      ar_pending = dram_arvalid && !dram_arready;
-      ar_pending_addr = dram_araddr;
-      ar_pending_id = dram_arid;
-      ar_pending_len = dram_arlen;
+      // pins are judged only once a reset has acted, because a netlist starts from random state
+      if (rst_n || reset_seen) begin
+        // payload held while valid waits for ready
+        if (aw_pending)
+          expect_true(dram_awvalid && dram_awaddr == aw_pending_addr && dram_awid == aw_pending_id &&
+                      dram_awlen == aw_pending_len, "dram_aw_stable", "AW changed before its handshake");
+        if (w_pending)
+          expect_true(dram_wvalid && dram_wdata == w_pending_data && dram_wlast == w_pending_last, "dram_w_stable",
+                      "W changed before its handshake");
+        if (ar_pending)
+          expect_true(dram_arvalid && dram_araddr == ar_pending_addr && dram_arid == ar_pending_id &&
+                      dram_arlen == ar_pending_len, "dram_ar_stable", "AR changed before its handshake");
+        aw_pending = dram_awvalid && !dram_awready;
+        aw_pending_addr = dram_awaddr;
+        aw_pending_id = dram_awid;
+        aw_pending_len = dram_awlen;
+        w_pending = dram_wvalid && !dram_wready;
+        w_pending_data = dram_wdata;
+        w_pending_last = dram_wlast;
+        ar_pending = dram_arvalid && !dram_arready;
+        ar_pending_addr = dram_araddr;
+        ar_pending_id = dram_arid;
+        ar_pending_len = dram_arlen;
 
-      if (dram_awvalid && aw_seen < 0) aw_seen = cycle;
-      if (dram_arvalid && ar_seen < 0) ar_seen = cycle;
-      if (dram_wvalid && w_seen < 0) w_seen = cycle;
+        if (dram_awvalid && aw_seen < 0) aw_seen = cycle;
+        if (dram_arvalid && ar_seen < 0) ar_seen = cycle;
+        if (dram_wvalid && w_seen < 0) w_seen = cycle;
 
-      // write address
-      if (dram_awvalid && dram_awready) begin
-        axi_burst w;
-        check_address("AW", dram_awaddr, dram_awlen, dram_awsize, dram_awburst, dram_awlock, dram_awcache,
-                      dram_awprot, dram_awqos, dram_awid, 1'b1);
-        w = new();
-        w.id = int'(dram_awid);
-        w.addr = dram_awaddr;
-        w.len = int'(dram_awlen);
-        w.command = dram_awaddr[33];
-        w.address_cycle = aw_seen;
-        w.accept_cycle = cycle;
-        address_queue.push_back(w);
-        trace($sformatf("dram aw id %0d beat %h x%0d%s", w.id, w.beat_address(), w.len + 1, w.command ? " command" : ""));
-        bump(writes_open, w.extent(), 1);
-        muskie_ote_tb.u_scoreboard.dram_write_address(w, cycle);
-        aw_seen = -1;
-      end
-
-      // write data, in address order
-      if (dram_wvalid && dram_wready) begin
-        w_beats++;
-        if (address_queue.size() == 0) begin
-          fail("DRAM W beat ahead of its write address");
-        end else begin
+        // write address
+        if (dram_awvalid && dram_awready) begin
           axi_burst w;
-          w = address_queue[0];
-          if (w.done == 0) begin
-            w.first_data_cycle = w_seen;
-            expect_true(w_seen >= w.accept_cycle + 2, "dram_w_after_aw",
-                        $sformatf("first W beat in cycle %0d, its AW handshake in cycle %0d", w_seen, w.accept_cycle));
-          end
-          expect_true(dram_wstrb == '1, "dram_wstrb", $sformatf("wstrb %h", dram_wstrb));
-          expect_true(dram_wlast == (w.done == w.len), "dram_wlast",
-                      $sformatf("wlast %0d on beat %0d of a %0d-beat burst", dram_wlast, w.done, w.len + 1));
-          w.data.push_back(dram_wdata);
-          w.done++;
-          if (w.done == w.len + 1) begin
-            void'(address_queue.pop_front());
-            if (w.command) begin
-              expect_true(dram_wdata == {224'd0, 8'h01, 11'd0, w.addr[17:5]}, "dram_invalidate_data",
-                          $sformatf("command window data %h", dram_wdata[31:0]));
-              store.invalidate(w.extent());
-              w.resp = 2'b00;
-            end else begin
-              for (int b = 0; b <= w.len; b++) store.write(w.beat_address() + 28'(b), w.data[b]);
-              w.resp = error_response(w.beat_address(), w.len + 1);
-            end
-            w.due = cycle + write_latency + (latency_jitter > 0 ? $urandom_range(0, latency_jitter) : 0);
-            responses[w.id].push_back(w);
-            muskie_ote_tb.u_scoreboard.dram_write_data(w, cycle);
-          end
+          check_address("AW", dram_awaddr, dram_awlen, dram_awsize, dram_awburst, dram_awlock, dram_awcache,
+                        dram_awprot, dram_awqos, dram_awid, 1'b1);
+          w = new();
+          w.id = int'(dram_awid);
+          w.addr = dram_awaddr;
+          w.len = int'(dram_awlen);
+          w.command = dram_awaddr[33];
+          w.address_cycle = aw_seen;
+          w.accept_cycle = cycle;
+          address_queue.push_back(w);
+          trace($sformatf("dram aw id %0d beat %h x%0d%s", w.id, w.beat_address(), w.len + 1, w.command ? " command" : ""));
+          bump(writes_open, w.extent(), 1);
+          muskie_ote_tb.u_scoreboard.dram_write_address(w, cycle);
+          aw_seen = -1;
         end
-        w_seen = -1;
+
+        // write data, in address order
+        if (dram_wvalid && dram_wready) begin
+          w_beats++;
+          if (address_queue.size() == 0) begin
+            fail("DRAM W beat ahead of its write address");
+          end else begin
+            axi_burst w;
+            w = address_queue[0];
+            if (w.done == 0) begin
+              w.first_data_cycle = w_seen;
+              expect_true(w_seen >= w.accept_cycle + 2, "dram_w_after_aw",
+                          $sformatf("first W beat in cycle %0d, its AW handshake in cycle %0d", w_seen, w.accept_cycle));
+            end
+            expect_true(dram_wstrb == '1, "dram_wstrb", $sformatf("wstrb %h", dram_wstrb));
+            expect_true(dram_wlast == (w.done == w.len), "dram_wlast",
+                        $sformatf("wlast %0d on beat %0d of a %0d-beat burst", dram_wlast, w.done, w.len + 1));
+            w.data.push_back(dram_wdata);
+            w.done++;
+            if (w.done == w.len + 1) begin
+              void'(address_queue.pop_front());
+              if (w.command) begin
+                expect_true(dram_wdata == {224'd0, 8'h01, 11'd0, w.addr[17:5]}, "dram_invalidate_data",
+                            $sformatf("command window data %h", dram_wdata[31:0]));
+                store.invalidate(w.extent());
+                w.resp = 2'b00;
+              end else begin
+                for (int b = 0; b <= w.len; b++) store.write(w.beat_address() + 28'(b), w.data[b]);
+                w.resp = error_response(w.beat_address(), w.len + 1);
+              end
+              w.due = cycle + write_latency + (latency_jitter > 0 ? $urandom_range(0, latency_jitter) : 0);
+              responses[w.id].push_back(w);
+              muskie_ote_tb.u_scoreboard.dram_write_data(w, cycle);
+            end
+          end
+          w_seen = -1;
+        end
       end
 
       // write response, in order within an ID
@@ -299,7 +304,7 @@ module ote_tb_dram_model (
       bvalid_next = response != null;
 
       // read address
-      if (dram_arvalid && dram_arready) begin
+      if ((rst_n || reset_seen) && dram_arvalid && dram_arready) begin
         axi_burst r;
         check_address("AR", dram_araddr, dram_arlen, dram_arsize, dram_arburst, dram_arlock, dram_arcache,
                       dram_arprot, dram_arqos, dram_arid, 1'b0);

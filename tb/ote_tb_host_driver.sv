@@ -106,15 +106,19 @@ module ote_tb_host_driver (
   // the engine acts on rst_n two edges after the pin, so transfers go on until then
   int reset_edges = 0;
 
+  // pins are judged only once a reset has acted, because a netlist starts from random state
+  bit reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
     reset_edges = rst_n ? 0 : reset_edges + 1;
     if (reset_edges >= 4) begin
+      reset_seen = 1'b1;
       current = null;
       beats.delete();
       foreach (tag_busy[i]) tag_busy[i] = 1'b0;
       cmd_valid_next = 1'b0;
       wdata_valid_next = 1'b0;
-    end else begin
+    end else if (rst_n || reset_seen) begin
       // transfers of the ending cycle
       if (host_cmd_valid && host_cmd_ready && current != null) begin
         trace($sformatf("host command %s", current.describe()));

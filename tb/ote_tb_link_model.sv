@@ -65,6 +65,9 @@ module ote_tb_link_model (
   bit in_reset = 1'b0;
   int reset_edges = 0;
 
+  // pins are judged only once a reset has acted, because a netlist starts from random state
+  bit reset_seen = 1'b0;
+
   logic rx_valid_next = 1'b0;
   logic [255:0] rx_flit_next = '0;
   logic rx_vc_next = 1'b0;
@@ -162,6 +165,7 @@ module ote_tb_link_model (
         end
       end
       in_reset = 1'b1;
+      reset_seen = 1'b1;
       engine_enabled = 1'b0;
       for (int v = 0; v < 2; v++) begin
         engine_credits[v] = 0;
@@ -177,7 +181,7 @@ module ote_tb_link_model (
       credit_next = '0;
       expect_true(!link_tx_valid && link_rx_credit == 2'b00, "link_quiet_in_reset",
                     "link_tx_valid or link_rx_credit during rst_n");
-    end else begin
+    end else if (rst_n || reset_seen) begin
       in_reset = 1'b0;
 
       // headers that reached the engine in the ending cycle
