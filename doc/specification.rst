@@ -1131,6 +1131,28 @@ buffer, and inputs without that room go to the ECO. The scan chains are
 stitched again after the tree (Modes above) so that few links pass
 between branches.
 
+Routing
+~~~~~~~
+
+Signals are routed on M2 to M7 and clock nets on M4 to M7. Global routing
+keeps a quarter of the tracks on M2 and M3 in reserve for pin access and
+detailed routing, 15% on M5 and 10% on M4, M6 and M7. The fence pool's
+register rows, each with two clock gates and their own trees, need most of
+the horizontal tracks over the west half of the pool, where the stock 25%
+on every layer left them one track short.
+
+Nets are longer once routed than the placement estimate makes them, so slew,
+capacitance and setup are repaired on the router's estimate, and the scan
+enable's net with its case analysis lifted. Hold is then read at each corner
+in a session of its own and mended by delay buffers in series at each
+failing input, as far as the input's setup room at the slow corner allows,
+and drivers of nets over the slew limit are upsized. The same steps run
+again on extracted parasitics after detailed routing, as the ECO stage,
+which routes the changed nets once more. Hold is read with the functional
+constraints and the scan enable free, which times the scan inputs too,
+because with the enable held at 1 OpenSTA passes no clock through the clock
+gates.
+
 Sign-off targets
 ----------------
 
@@ -1177,6 +1199,9 @@ derates, clock slew) apply as shipped.
      - 28% of cells at most
    * - Utilization (own script)
      - 54% at RTL freeze
+   * - Lone-command latency and host command rate on the layout netlist
+       (own script)
+     - 10 cycles at most, one command a cycle across banks
 
 The testbench prints the figures host_cmd_rate_pct, bank_rmw_rate_pct,
 port_beat_rate_pct and cmd_latency_cycles, which the command reports with the

@@ -57,5 +57,9 @@ set eco_hold_chain 4
 
 # fill
 # Decap cells carry M1 obstructions, which can break spacing to wires placed before them, so the
-# routed rows take plain fillers only.
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# routed rows take plain fillers only, in each Vt, since a gap takes a filler of its neighbours'
+# implant.
+set fill_cells {}
+foreach flavor $vt_flavors {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor
+}
