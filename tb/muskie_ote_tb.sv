@@ -209,6 +209,10 @@ module muskie_ote_tb;
                   "host_cmd_ready or host_wdata_ready high before CTRL.ENABLE");
       expect_true(!dram_awvalid && !dram_wvalid && !dram_arvalid, "dram_quiet_before_enable",
                   "a DRAM valid is high before CTRL.ENABLE");
+      expect_true(!host_rdata_valid && !host_wresp_valid, "host_answers_before_enable",
+                  {"host read data or write response before CTRL.ENABLE with no command accepted since rst_n ",
+                   "(the Interface specification gives no reset state for these outputs, and a host expects no answer ",
+                   "without a command)"});
     end
     if (rst_n) begin
       if (rdata_held)

@@ -1457,6 +1457,24 @@
       wait_quiet(4000, "after a minimum reset");
     end
 
+    // rst_n after a host read was handed back to its bank as released
+    // The read meets an entry written RELEASING with no transfer open, so the bank fences it and takes
+    // it back as released. The entry is then written INVALID, so that the read, if it were issued
+    // again after rst_n, would reach the host pins at once as an error.
+    begin
+      entry_t t;
+      int x;
+      x = 8040;
+      t = stable(engine_id, 0);
+      t.state = STATE_RELEASING;
+      dir_write(x, t);
+      issue(0, at(x, 0), 1);
+      wait_quiet(800, "read on a RELEASING entry");
+      dir_write(x, '0);
+      reset_core(16);
+      check_after_core_reset();
+    end
+
     // rst_n in each cycle of a register write
     for (int k = 0; k < 8; k++) begin
       bit ok;
