@@ -26,6 +26,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and clock gate test enables are added by the flow after synthesis"
 
+# outputs and inputs fixed by the interface
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp", "csr_rresp", "dram_awsize", "dram_arsize", "dram_awburst", "dram_arburst",
+  "dram_awlock", "dram_arlock", "dram_awcache", "dram_arcache", "dram_awprot", "dram_arprot",
+  "dram_awqos", "dram_arqos"]
+reason = "the CSR slave answers OKAY to every access, and the DRAM master drives fixed AXI4 size, burst, lock, cache, protection and QoS fields (Interface specification)"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]", "csr_awprot", "csr_arprot",
+  "csr_wstrb", "dram_rid[5]", "host_wdata_last"]
+reason = "the CSR slave ignores address bits [1:0], the protection fields and the write strobes; read IDs run from 0 to 31; the host port counts write beats from host_cmd_beats (Interface specification)"
+
 # static drop at the bumps
 # Each rail has a 16 um bump every 51.2 um in both directions, the first VDD bump 12.8 um from
 # the core's south-west corner and the VSS bumps midway between them. Each bump feeds the M9
@@ -436,9 +450,3 @@ scheme = "reset"
 from = ["rst_n", "csr_aresetn"]
 modes = ["func"]
 reason = "asynchronous at the pins, each into a two-stage synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "csr_aresetn"]
-modes = ["shift"]
-reason = "in shift every flop takes its scan input, so the resets reach no synchronizer stage"
