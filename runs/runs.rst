@@ -35,11 +35,20 @@ this record, 8 and 12 threads)    (15 extra                                (fast
                                                                            stage)
 route_pass_2, stock adjustment    global route      not read    not read   not       8,406       not    as above
 (3 threads)                                                                read                  run
+route_pass_3, global route        global route,     -16.6       -0.05      -87       0           not    60,754 placed
+(tree of route_pass_2, flow of    repaired on the                          (fast,                run    (64%)
+this record, 4 and 12 threads)    estimate                                 1,977
+                                                                           inputs)
+route_pass_3, hold stage          hold stage        not read    not read   not       0 after     not    60,971 placed
+(12 threads)                                                               read      rerouting   run    (64%)
+route_pass_3, detailed route      first pass of     not read    not read   not       0           see    as above
+(12 threads)                      the detailed                             read                  text
+                                  router
 ================================  ================  ==========  =========  ========  ==========  =====  ===============
 
 Each decisive run has a record beside this table: placement_trial.rst,
 placement_repair.rst, clock_tree.rst, routing_trial.rst,
-placement_closure.rst, route_pass.rst and route_pass_2.rst. The landing
+placement_closure.rst, route_pass.rst, route_pass_2.rst and route_pass_3.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
 (154,972 cells), early sign-off and every floorplan check passed, and the

@@ -296,7 +296,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
   incr cells
   if {[string match *_SL $master]} {
     incr slvt

@@ -1,4 +1,4 @@
-# usage: klayout -zz -r scripts/layout_picture.py -rd def=IN.def -rd png=OUT.png
+# usage: klayout -zz -r scripts/layout_picture.py -rd def_file=IN.def -rd png_file=OUT.png
 import os
 import klayout.db as db
 import klayout.lay as lay

@@ -13,12 +13,14 @@ ASAP7 at 900 MHz with 20 fakeram_256x128 macros.
 
 The design is **not signed off**. The RTL and testbench pass every bench run
 with the throughput and latency targets met, the mutant and coverage bars are
-met, RTL freeze is declared, and placed timing meets the slow corner. The
-flow of this commit runs through the clock tree, its setup and hold repairs
-and global routing, which ends with 27,525 units of overflow in the region
-north of the staging buffer's macros. No detailed routing, GDS or whole
-sign-off run exists yet, hold after the tree is 21.9 ps short at 31 inputs,
-and the cell count remains above its cap.
+met, RTL freeze is declared, and the gate-level runs pass on the synthesized
+netlist. The flow of this commit runs from synthesis through global routing
+without overflow, repair and a hold stage on the router's estimate, to
+detailed routing, which did not converge: its first pass left 366,031
+violations. The GDS of this pass was therefore streamed from the filled
+hold-stage database, which has no detailed wiring, and the whole sign-off
+run on it could not extract parasitics, so every timing item and power
+stopped there. The cell count remains above its cap.
 
 ## Targets and results
 
@@ -27,16 +29,21 @@ and the cell count remains above its cap.
 | Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | WNS +20.0 ps, TNS 0 | route_pass_2: RTL of a66e2cc, flow of 9b388ee, 8 threads |
 | Clock, slow corner, after the tree | 1.111 ns | WNS +17.8 ps, TNS 0 after repair; +20.0 ps after the hold stage | route_pass_2, 4_2_cts_repair and 4_3_cts_hold |
 | Hold, fast corner, after the tree | 0 | -21.9 ps, 31 register and macro inputs below zero, after 12,495 hold buffers; not met | route_pass_2, 4_3_cts_hold, read at the fast corner alone |
-| Global routing overflow | 0 | 27,525 (8,406 with the stock layer adjustment); not met | route_pass_2, 5_1_global_route |
-| Macro branch ahead of the registers, fast corner | 50 ps or more (R10) | 2.8 ps (18.7 ps at the slow corner); not met | route_pass_2, 4_3_cts_hold |
-| Cells | about 50,000 (sign-off cap 150,000) | 154,774 (40,949 flops); not met | synthesis of a66e2cc |
+| Global routing overflow | 0 | 0 (49 minutes), 3.21 m of wire | route_pass_3, global route on 4 threads |
+| Clock, slow corner, router's estimate | 1.111 ns | WNS -16.6 ps, TNS -48.9 ps after repair on the estimate; not met | route_pass_3, 5_1_global_route |
+| Hold, router's estimate | 0 | 1,977 inputs below 5 ps at the fast corner (worst -87.3 ps), 145 at the slow corner (worst -58.5 ps); 2,100 buffers added, 36 inputs left short; not read since | route_pass_3, 5_1_hold, one session a corner |
+| Detailed routing | no violation | 366,031 violations after the first pass; stopped, not converging; not met | route_pass_3, 5_2_detail_route on 12 threads |
+| Sign-off timing, func and shift, three corners | no negative slack | not timed: the database given to sign-off has no detailed wiring, so extraction stopped every timing item | route_pass_3, `signoff run` on the hold-stage database |
+| Macro branch ahead of the registers, fast corner | 50 ps or more (R10) | 0.4 ps (8.5 ps at the slow corner) on the router's estimate; not met | route_pass_3, 5_1_hold measure steps |
+| Cells | about 50,000 (sign-off cap 150,000) | 154,774 synthesized (40,949 flops), 153,750 without buffers and ties; not met | synthesis of a66e2cc, `signoff` size |
 | Macros | 20 fakeram_256x128 | 20, one row on the south edge, the corner east of it kept free | route_pass_2 (check_floorplan) |
 | Starting utilization | 54% at freeze | 54.0% at freeze (210fa34); 53.96% for a66e2cc in the frozen outline | route_pass_2 (check_floorplan) |
 | Outline, long edge north | about 2:1 | core 437.184 x 218.70 um, die 441.504 x 223.02 um, 2.00:1 | RTL freeze |
 | North pins in fabric order | host, DRAM, link | 1,804 pins in order, M5 and M7 | route_pass_2 (check_floorplan) |
-| SLVT share | 28% or less | 0.9% of cells after the placed repairs | route_pass_2 (check_floorplan) |
-| Scan | 16 chains | 16 chains, 40,949 flops, none ending on a synchronizer; stitched again by leaf clock net after the tree | route_pass_2 (check_floorplan at placement) |
-| Static IR drop | 3% | not run | |
+| SLVT share | 28% or less | 2.09% of cells (4,099 of 195,729, fill and taps aside) | route_pass_3 final netlist, `make vt-mix` |
+| Scan | 16 chains | 16 chains, 40,949 flops, none ending on a synchronizer; 128 random bits shifted through each chain of the final netlist | route_pass_3 final netlist, `make scan-shift` |
+| Static IR drop | 3% | not read: sign-off's power and drop stopped at extraction | route_pass_3 |
+| Latency and command rate on the netlist | 10 cycles, one command a cycle | local write 9, local read 9, remote write 10, remote read 10; 400 commands in 400 cycles | route_pass_3 final netlist, `make latency` |
 | host_cmd_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | bank_rmw_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | port_beat_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
@@ -68,9 +75,9 @@ global placement (1,462 s) and the mutant draw.
 | `make placed-timing` | Slow-corner paths of the placed database |
 | `make unit-map` | Picture of the placed database with its registers coloured by unit |
 | `make congestion-map` | Picture of global routing's congestion report over its placement |
-| `make cts`, `make route`, `make final`, `make gds`, `make views` | Clock tree, routing, the final database and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) |
+| `make cts`, `make route`, `make final`, `make gds`, `make views` | Clock tree, routing (global route with repair, hold stage, detailed route), the ECO stage and the final database, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) |
 | `make signoff` | Everything from a clean checkout, the whole `signoff` run and the own checks |
-| `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, and each on its bad input |
+| `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, latency and command rate on the final netlist, and each on its bad input |
 | `make model` | Both Murphi models (needs rumur, `make -C model deps`) |
 
 Tools: the machine's `signoff` command (the project's sign-off; only
@@ -93,18 +100,39 @@ the content of its inputs changes.
 | doc/ | Specification, interface, protocol models, review table, integration notes |
 | runs/ | Run table, run records and pictures |
 
+## Sign-off run
+
+`signoff run signoff/muskie_ote.toml` ran on the third route pass's final
+database and GDS (filled hold-stage database, no detailed wiring), with this
+commit's bench and configuration, on 4 threads:
+
+| Check | Verdict | Figure or cause |
+|---|---|---|
+| lock, design, bench, coverage | PASS | 12 of 12 bench runs; coverage above 90% of lines and branches |
+| gatesim | PASS | every run on the synthesized and the final netlist, from three random starts and all ones |
+| equiv | PASS | final netlist equal to the synthesized one with scan_en = 0 |
+| crossings, placement, macros, grid | PASS | |
+| size | OPEN | 153,750 cells without buffers and ties against 150,000 |
+| structure | FAIL | 52 constant outputs not yet listed |
+| routing, lvs | FAIL | every signal net open: the database has no detailed wiring |
+| parasitics, slack, clocks, electrical, sdc, constrained, corners, exceptions, power, ir | ERROR | extraction found no routed net |
+| antenna | N/A | the kit has no antenna rules |
+| rebuilt, frozen | N/A | nothing listed |
+| mutants, rtl, drc, goals, faults, record, levels | running | not finished when this commit was made |
+
 ## Status
 
 RTL freeze was declared at commit 210fa34 with its outline (core 437.184 x
 218.70 um, die 441.504 x 223.02 um); the specification (RTL freeze) lists the
-two RTL changes since, each with its reason. Bench and mutant figures come
-from the RTL of commit a66e2cc with the bench of 81947b2, coverage from the
-clean-checkout CI check of 5128b34. Layout figures come from the second route
-pass (runs/route_pass_2.rst): the RTL of a66e2cc with the flow of commit
-9b388ee, whose flow files differ from this commit's in one comment line, 8
-threads to placement and 12 from the clock tree on. Every open item
-of the sign-off command is listed in signoff/pending, with its figure and
-cause.
+two RTL changes since, each with its reason. Layout figures come from the
+third route pass (runs/route_pass_3.rst): the placement and tree of the
+second route pass (RTL of a66e2cc, flow of 9b388ee, 8 threads to placement
+and 12 from the tree on), taken from global routing on by the flow of this
+commit, stage by stage by hand on 4 and 12 threads. The sign-off verdict and
+the own checks come from the run on that pass's final database (see
+Sign-off run below), whose bench and mutant figures are those of this
+commit's bench. Every open item of the sign-off command is listed in
+signoff/pending, with its figure and cause.
 
 Done:
 - the specification, interface specification, integration notes and review
@@ -112,40 +140,54 @@ Done:
 - both Murphi models, which find no error with the specified rules and catch
   eight planted faults (`make model-bad`);
 - the whole RTL at full size (TRACKER_ENTRIES 24) and the testbench, which
-  passes all 12 runs with every throughput and latency figure at its target;
+  passes all 12 runs with every throughput and latency figure at its target,
+  and all 12 on the synthesized and the final netlist from random and
+  all-ones starts;
 - RTL freeze with its outline, coverage and the mutant draw in CI, both
   above their bars;
 - placed timing at the slow corner: +20.0 ps, TNS 0, with every floorplan
   check passing, the corner east of the macro row kept free;
-- the clock tree, setup repair after it (+17.8 ps), and a hold stage that
-  stitches the scan chains again by leaf clock net and buffers each failing
-  input where its setup slack allows (12,495 buffers, hold -21.9 ps at 31
-  inputs, setup +20.0 ps);
-- the own sign-off checks with their failing cases, and pictures of the
-  placement by unit and of global routing's congestion.
+- the clock tree, setup repair after it, and a hold stage that stitches the
+  scan chains again by leaf clock net and buffers each failing input where
+  its setup slack allows;
+- global routing without overflow, repair on the router's estimate, and a
+  hold stage ahead of detailed routing that reads each corner in a session
+  of its own; the same steps form the ECO stage after detailed routing;
+- fill, a GDS streamed from the final database, the final netlist, and the
+  whole `signoff run` in func and shift on that database;
+- the own sign-off checks on the final netlist (scan shift through every
+  chain, four-state reset, SLVT share, floorplan, latency and command rate),
+  each seen to fail on its bad input.
 
 Open:
-- routing: global routing ends with 27,525 units of overflow (8,406 with the
-  platform's stock layer adjustment), between x 180 and 320 um from the top
-  of the staging macros to y 150 um, where the staging read registers, the
-  west half of the fence pool and the staging crossbar's north buses meet.
-  Detailed routing was not started, because its rule (no overflow, timing
-  nearly met) is not met. So no GDS, final netlist, SPEF or hand-off views
-  exist, the whole `signoff run` in func and shift has not run (IR drop, DRC
-  and LVS included), and the ECO has not been made;
-- hold after the tree: 31 inputs below zero at the fast corner (worst
-  -21.9 ps), 86 inputs without setup room for a buffer; left to the ECO stage,
-  which is not written;
-- the macro branch is 2.8 ps ahead of the registers at the fast corner
-  against the 50 ps of R10 (18.7 ps at the slow corner), although the tree
-  stage measured 110.8 ps; the cause of that reading was not found;
+- detailed routing: its first pass left 366,031 violations, most of them on
+  M2 to M4 (shorts, end-of-line keep-outs and spacing), and 20% into the
+  second pass 344,861 were left, so it was stopped. Global routing showed no
+  overflow with reserves of 10% on M4, M6 and M7 and 25% on M2 and M3, which
+  were too thin for a core at 64% with the fence pool's density. The
+  placement has to leave more room there (lower density over the pool, or
+  the pool spread), judged at global routing with reserves that detailed
+  routing can meet;
+- so the GDS of this pass was streamed from the filled hold-stage database,
+  which has global routes but no wires. On it, sign-off's routing and lvs
+  find every signal net open, and extraction found no routed net, which
+  stopped parasitics, slack, clocks, electrical, sdc, constrained, corners,
+  exceptions, power and ir. Timing, IR drop, DRC over wires and the ECO stage
+  wait for a routed database; no SPEF or hand-off views were written;
+- hold: on the router's estimate 1,977 inputs were below the 5 ps margin at
+  the fast corner and 145 at the slow corner; the hold stage buffered them,
+  36 inputs without the setup room for all they need, and hold was not read
+  again since;
+- the macro branch is 0.4 ps ahead of the registers at the fast corner on the
+  router's estimate, against the 50 ps of R10 (8.5 ps at the slow corner),
+  although the tree stage measured 110.8 ps; the cause of that reading was
+  not found;
 - size: 154,774 synthesized cells at a66e2cc against about 50,000 and a
   sign-off cap of 150,000, after three attempts (TRACKER_ENTRIES 24,
   synthesis without the mapper's buffering, cuts in every unit). The fence
   pool of 256 operations (13,240 flops) limits it;
-- the own script for the latency and throughput figures was not written,
-  because the `signoff` goals item reads the same figures against the locked
-  goals and the project writes no check that the command makes;
+- structure: 52 constant outputs (dram_araddr and dram_awaddr low bits and
+  others that the interface fixes) are not yet listed in the configuration;
 - the last mutant survivor (the action pick's round-robin order among
   entries) changes nothing that the interface fixes.
 
@@ -165,11 +207,23 @@ Weaknesses found and not fixed:
   0.25 after diverging near 0.2, in every run of this design, and leaves
   cells over the macro row (3,265 in the second route pass), which
   legalization lifts onto the lowest row;
-- the hold stage reads cfg_clk's registers with both corners loaded, which
-  overstates their misses (-116.8 ps there against -21.9 ps at the fast
-  corner alone), so it adds some buffers that are not needed;
+- the tree's hold stage reads cfg_clk's registers with both corners loaded,
+  which overstates their misses (-116.8 ps there against -21.9 ps at the
+  fast corner alone), so it adds some buffers that are not needed; the
+  hold stage after global routing and the ECO stage read one corner a
+  session;
+- the flow's hold steps read the functional constraints with the scan
+  enable free, because with the shift mode's enable at 1 OpenSTA passes no
+  clock through the clock gates; shift-mode hold between core_clk and
+  cfg_clk, which the shift mode divides by one, is left to sign-off;
 - the scan chains stitched again by leaf clock net have 300 mm of links, and
   their stitching loop repeats the one of global placement;
+- detailed routing of this design takes 29 GB and about 90 minutes a pass
+  on 12 threads, and the final database holds 905,498 fillers, since the
+  plain fillers are one and two sites wide;
+- a four-state Icarus run of the RTL (read through read_slang) stalled in
+  the latency check's command burst after 74 commands, where the netlist and
+  the bench's Verilator runs do not; the cause was not looked into;
 - the bench: a remote command answered with an error after REQUEST_TIMEOUT
   has passed since its acceptance counts as a timeout, so an early timeout at
   least 64 T cycles after acceptance would go unflagged; the lower edge of a
