@@ -103,22 +103,26 @@ the content of its inputs changes.
 ## Sign-off run
 
 `signoff run signoff/muskie_ote.toml` ran on the third route pass's final
-database and GDS (filled hold-stage database, no detailed wiring), with this
-commit's bench and configuration, on 4 threads:
+database and GDS (the filled hold-stage database, without detailed wiring),
+with the bench and configuration of this commit, on 4 threads in 104
+minutes. Its verdict is SIGNOFF FAIL:
 
 | Check | Verdict | Figure or cause |
 |---|---|---|
-| lock, design, bench, coverage | PASS | 12 of 12 bench runs; coverage above 90% of lines and branches |
+| lock, design, bench, coverage, goals | PASS | 12 of 12 bench runs, each rate 100% and latency 10 cycles; coverage above 90% of lines and branches |
+| mutants | PASS | survivor 24 only (the action pick's round-robin order) |
 | gatesim | PASS | every run on the synthesized and the final netlist, from three random starts and all ones |
 | equiv | PASS | final netlist equal to the synthesized one with scan_en = 0 |
 | crossings, placement, macros, grid | PASS | |
+| drc | PASS | 207 of the die's 1,035 windows; 73,106 markers in rules that stock blocks break too |
 | size | OPEN | 153,750 cells without buffers and ties against 150,000 |
 | structure | FAIL | 52 constant outputs not yet listed |
+| rtl | FAIL | over random cycles 525 of 1,006 outputs and 12,076 register next states differ from the RTL; cause not found |
 | routing, lvs | FAIL | every signal net open: the database has no detailed wiring |
 | parasitics, slack, clocks, electrical, sdc, constrained, corners, exceptions, power, ir | ERROR | extraction found no routed net |
+| record | ERROR | runs/signoff.csv not written yet |
 | antenna | N/A | the kit has no antenna rules |
-| rebuilt, frozen | N/A | nothing listed |
-| mutants, rtl, drc, goals, faults, record, levels | running | not finished when this commit was made |
+| rebuilt, frozen, levels, faults | N/A | nothing listed |
 
 ## Status
 
@@ -188,6 +192,13 @@ Open:
   pool of 256 operations (13,240 flops) limits it;
 - structure: 52 constant outputs (dram_araddr and dram_awaddr low bits and
   others that the interface fixes) are not yet listed in the configuration;
+- rtl: over random cycles about half the outputs and 12,076 register next
+  states differ from the RTL, and 1,763 RTL registers have no partner, while
+  equiv proves the final netlist equal to the synthesized one and every
+  bench run passes on both netlists; the cause, between the RTL and
+  synthesis under that check's inputs, was not found;
+- record: runs/signoff.csv is not written, since no routed database has
+  given figures worth recording;
 - the last mutant survivor (the action pick's round-robin order among
   entries) changes nothing that the interface fixes.
 
