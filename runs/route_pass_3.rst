@@ -7,9 +7,13 @@ database of route_pass_2: RTL of a66e2cc, flow of 9b388ee, 8 threads to
 placement, 12 from the tree on) through global routing with a new layer
 adjustment, repair on the router's estimate, a hold stage ahead of detailed
 routing, detailed routing, the ECO stage, fill and the GDS, and then the
-whole sign-off run. The stages from global routing on ran the flow of this
-record by hand in a tree of their own, each reading the database that the
-one before wrote.
+whole sign-off run. The stages from global routing on ran the flow of
+commit 1181a27 by hand in a tree of their own, each reading the database
+that the one before wrote. The global routing stage ran in three sessions
+from saved databases (the route on 4 threads, the repairs, the scan
+enable), in the order of its script; the router's estimate read the same
+slack in a fresh session as in the one that routed (-1,194.37 ps on the
+second pass's route).
 
 Global routing
 --------------

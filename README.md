@@ -13,8 +13,8 @@ ASAP7 at 900 MHz with 20 fakeram_256x128 macros.
 
 The design is **not signed off**. The RTL and testbench pass every bench run
 with the throughput and latency targets met, the mutant and coverage bars are
-met, RTL freeze is declared, and the gate-level runs pass on the synthesized
-netlist. The flow of this commit runs from synthesis through global routing
+met, RTL freeze is declared, and every bench run passes on the synthesized
+and the final netlist. The flow of this commit runs from synthesis through global routing
 without overflow, repair and a hold stage on the router's estimate, to
 detailed routing, which did not converge: its first pass left 366,031
 violations. The GDS of this pass was therefore streamed from the filled
@@ -131,11 +131,11 @@ RTL freeze was declared at commit 210fa34 with its outline (core 437.184 x
 two RTL changes since, each with its reason. Layout figures come from the
 third route pass (runs/route_pass_3.rst): the placement and tree of the
 second route pass (RTL of a66e2cc, flow of 9b388ee, 8 threads to placement
-and 12 from the tree on), taken from global routing on by the flow of this
-commit, stage by stage by hand on 4 and 12 threads. The sign-off verdict and
-the own checks come from the run on that pass's final database (see
-Sign-off run below), whose bench and mutant figures are those of this
-commit's bench. Every open item of the sign-off command is listed in
+and 12 from the tree on), taken from global routing on by the flow of commit
+1181a27, whose flow files are those of this commit, stage by stage by hand on
+4 and 12 threads. The sign-off verdict and the own checks come from the run
+on that pass's final database (Sign-off run above), whose bench and mutant
+figures are those of this commit's bench. Every open item of the sign-off command is listed in
 signoff/pending, with its figure and cause.
 
 Done:
