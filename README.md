@@ -161,7 +161,9 @@ Done:
   whole `signoff run` in func and shift on that database;
 - the own sign-off checks on the final netlist (scan shift through every
   chain, four-state reset, SLVT share, floorplan, latency and command rate),
-  each seen to fail on its bad input.
+  each seen to fail on its bad input. The constraints set no slew limit on
+  the clock paths, so no own clock-slew script is needed; the clock pins are
+  held to Liberty's limits by sign-off's electrical check.
 
 Open:
 - detailed routing: its first pass left 366,031 violations, most of them on
