@@ -6,8 +6,9 @@ overflow. This pass takes the same placement and tree (the hold-stage
 database of route_pass_2: RTL of a66e2cc, flow of 9b388ee, 8 threads to
 placement, 12 from the tree on) through global routing with a new layer
 adjustment, repair on the router's estimate, a hold stage ahead of detailed
-routing, detailed routing, the ECO stage, fill and the GDS, and then the
-whole sign-off run. The stages from global routing on ran the flow of
+routing and detailed routing, and then fill, the GDS and the whole sign-off
+run. Detailed routing did not converge, so the ECO stage and a routed final
+database were not reached. The stages from global routing on ran the flow of
 commit 1181a27 by hand in a tree of their own, each reading the database
 that the one before wrote. The global routing stage ran in three sessions
 from saved databases (the route on 4 threads, the repairs, the scan
@@ -30,7 +31,7 @@ the stock route used 41% of the tracks that it left on M5 and M6 and 22% on
 M7, so the adjustment was lowered on the upper layers:
 
 =====================================================  =========  ========  ===========
-Layer adjustment (4 threads, 15 extra iterations)      Overflow   Minutes   Wire (m)
+Layer adjustment (15 extra iterations)                 Overflow   Minutes   Wire (m)
 =====================================================  =========  ========  ===========
 route_pass_2: M2 0.5, M3 0.3, others 0.25              27,525     95        3.55
 stock: 0.25 on M2 to M7                                8,406      75        3.45
@@ -38,7 +39,8 @@ M2 0.25, M3 0.25, M4 0.1, M5 0.15, M6 0.1, M7 0.1      0          49        3.21
 M2 0.25, M3 0.2, M4 0.05, M5 0.1, M6 0.05, M7 0.05     0          45        3.17
 =====================================================  =========  ========  ===========
 
-The flow takes the third row, which leaves more tracks in reserve for the
+The second pass's route ran on 12 threads, the stock one on 3 and the
+last two on 4. The flow takes the third row, which leaves more tracks in reserve for the
 detailed router. M4 then carries 49.6% of its tracks, M6 33.7% and M7 18.9%.
 
 Repair on the router's estimate
@@ -140,3 +142,15 @@ latency                          local write 9, local read 9, remote write 10,
 
 The floorplan check's SLVT share counted fillers (16,206 of 1,101,227
 cells); it now leaves fill and decap cells out, as vt-mix does.
+
+The sign-off run took 104 minutes on 4 threads and ended SIGNOFF FAIL. Lock,
+design, bench, coverage, goals, mutants, gatesim (every run on both
+netlists), equiv, crossings, placement, macros, grid and drc (207 of 1,035
+windows) pass, and size stays open. Structure finds 52 constant outputs not
+yet listed, and rtl finds 525 of 1,006 outputs differing from the RTL over
+random cycles, with 1,763 RTL registers unpartnered, although equiv and
+gatesim pass; its cause was not found. Routing and lvs find every signal net
+open, extraction found no routed net, so parasitics, slack, clocks,
+electrical, sdc, constrained, corners, exceptions, power and ir stopped
+there, and record has no runs/signoff.csv yet. Timing at sign-off, IR drop
+and the ECO stage therefore wait for a routed database.
