@@ -146,8 +146,10 @@ cells); it now leaves fill and decap cells out, as vt-mix does.
 The sign-off run took 104 minutes on 4 threads and ended SIGNOFF FAIL. Lock,
 design, bench, coverage, goals, mutants, gatesim (every run on both
 netlists), equiv, crossings, placement, macros, grid and drc (207 of 1,035
-windows) pass, and size stays open. Structure finds 52 constant outputs not
-yet listed, and rtl finds 525 of 1,006 outputs differing from the RTL over
+windows) pass, and size stays open. Structure found 52 constant outputs not
+listed; with the address, length, strobe and ID bits that the interface
+fixes added to the list, a structure run alone on the same database passes.
+Rtl finds 525 of 1,006 outputs differing from the RTL over
 random cycles, with 1,763 RTL registers unpartnered, although equiv and
 gatesim pass; its cause was not found. Routing and lvs find every signal net
 open, extraction found no routed net, so parasitics, slack, clocks,

@@ -31,8 +31,11 @@ reason = "scan flops, chains and clock gate test enables are added by the flow a
 what = "constant_output"
 names = ["csr_bresp", "csr_rresp", "dram_awsize", "dram_arsize", "dram_awburst", "dram_arburst",
   "dram_awlock", "dram_arlock", "dram_awcache", "dram_arcache", "dram_awprot", "dram_arprot",
-  "dram_awqos", "dram_arqos"]
-reason = "the CSR slave answers OKAY to every access, and the DRAM master drives fixed AXI4 size, burst, lock, cache, protection and QoS fields (Interface specification)"
+  "dram_awqos", "dram_arqos", "dram_wstrb", "dram_awaddr[0]", "dram_awaddr[1]", "dram_awaddr[2]",
+  "dram_awaddr[3]", "dram_awaddr[4]", "dram_araddr[0]", "dram_araddr[1]", "dram_araddr[2]", "dram_araddr[3]",
+  "dram_araddr[4]", "dram_araddr[33]", "dram_awlen[4]", "dram_awlen[5]", "dram_awlen[6]", "dram_awlen[7]",
+  "dram_arlen[4]", "dram_arlen[5]", "dram_arlen[6]", "dram_arlen[7]", "dram_arid[5]"]
+reason = "the CSR slave answers OKAY to every access, and the DRAM master drives fixed AXI4 size, burst, lock, cache, protection and QoS fields, all write strobes, beat-aligned addresses (bits [4:0] zero, araddr bit 33 zero), bursts of at most 16 beats and read IDs of 0 to 31 (Interface specification)"
 
 [[allow]]
 what = "unread_input"

@@ -116,7 +116,7 @@ minutes. Its verdict is SIGNOFF FAIL:
 | crossings, placement, macros, grid | PASS | |
 | drc | PASS | 207 of the die's 1,035 windows; 73,106 markers in rules that stock blocks break too |
 | size | OPEN | 153,750 cells without buffers and ties against 150,000 |
-| structure | FAIL | 52 constant outputs not yet listed |
+| structure | FAIL, then PASS | 52 constant outputs were not listed; with the interface's fixed fields all listed, `--only structure` on the same database passes (90 constant outputs, 16 unread inputs, each with its reason) |
 | rtl | FAIL | over random cycles 525 of 1,006 outputs and 12,076 register next states differ from the RTL; cause not found |
 | routing, lvs | FAIL | every signal net open: the database has no detailed wiring |
 | parasitics, slack, clocks, electrical, sdc, constrained, corners, exceptions, power, ir | ERROR | extraction found no routed net |
@@ -192,8 +192,6 @@ Open:
   sign-off cap of 150,000, after three attempts (TRACKER_ENTRIES 24,
   synthesis without the mapper's buffering, cuts in every unit). The fence
   pool of 256 operations (13,240 flops) limits it;
-- structure: 52 constant outputs (dram_araddr and dram_awaddr low bits and
-  others that the interface fixes) are not yet listed in the configuration;
 - rtl: over random cycles about half the outputs and 12,076 register next
   states differ from the RTL, and 1,763 RTL registers have no partner, while
   equiv proves the final netlist equal to the synthesized one and every
