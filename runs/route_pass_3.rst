@@ -114,6 +114,12 @@ route's reserves of 10% on M4, M6 and M7 and 25% on M2 and M3 were too thin
 for a core at 64% with the fence pool's density: global routing reported no
 overflow where detailed routing could not place the wires.
 
+A second run of the router on the same database, bounded to two passes so
+that it would write its database and violation report, repeated the first
+pass exactly (366,031) and was at 274,752 violations 80% into its second
+pass when the session ended. At about a quarter fewer a pass, the router
+would need many more passes than a session holds.
+
 Final database, GDS and sign-off
 --------------------------------
 
