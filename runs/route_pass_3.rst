@@ -117,7 +117,7 @@ overflow where detailed routing could not place the wires.
 A second run of the router on the same database, bounded to two passes so
 that it would write its database and violation report, repeated the first
 pass exactly (366,031) and was at 274,752 violations 80% into its second
-pass when the session ended. At about a quarter fewer a pass, the router
+pass when this record was written. At about a quarter fewer a pass, the router
 would need many more passes than a session holds.
 
 Final database, GDS and sign-off
