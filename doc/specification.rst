@@ -1058,6 +1058,10 @@ at the centre, the transfer engine east of centre, and the CSR block and the
 clock and reset logic at the west edge. SLVT cells may make up at most 28% of
 the cells.
 
+Every cell is placed with one site of padding on either side, in global
+placement and in every later legalization, so that the router has room to
+reach the pins on M1 and M2.
+
 Spare cells are placed after global placement beside every directory bank's
 update logic and beside the CSR block, where the ECO adds logic.
 
@@ -1110,6 +1114,18 @@ branch of the clock tree. The offset is sized at the fast corner, at least
 row leave room for one hold buffer on each macro input, which is
 20 × 138 = 2,760 buffers (8 address, 128 write data, write enable and chip
 enable on each macro).
+
+The branch is a root buffer above the middle of the row, a buffer at each
+quarter point and a buffer above each pin channel. The tree stage builds it
+and hangs it from the clock pin. A stage of its own then times the fast corner
+alone and hangs the branch from the point of the register tree, or of the
+repeaters between the clock pin and the tree's first buffer, that puts the
+mean clock arrival of the macros 70 ps ahead of that of the registers of the
+units beside the row, within 12 ps. Only points ahead of every clock gate and
+within 150 µm of the branch root qualify. A fresh session is needed because
+the tree stage's own reading of the offset was up to 90 ps above what any
+later session read on the same database. Global routing's estimate read the
+offset 2 to 3 ps below placement's on the same tree.
 
 Clock tree
 ~~~~~~~~~~

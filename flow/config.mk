@@ -18,7 +18,8 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# State machines keep the RTL's encoding, so that the RTL check can pair their registers.
+export SYNTH_ARGS = -noabc -nofsm
 export SYNTH_SCRIPT = flow/synth.tcl
 export SYNTH_REPEATABLE_BUILD = 1
 export CLOCK_GATE_MIN_FLOPS = 4

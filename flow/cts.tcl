@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/settings_route.tcl
 read_stage_input
+set_flow_padding
 read_sdc $::env(STAGE_SDC)
 set_flow_rc
 set_wire_rc -clock -layer $clock_wire_layer
@@ -85,102 +86,14 @@ foreach half $halves side {0 1} {
 }
 puts "cts: $index macro pair buffers"
 
-# tap of the branch
-# The branch is hung from the point of the register tree whose arrival, plus the branch's own
-# delay, puts the macros the offset ahead of the registers beside them. Only buffers ahead of
-# every clock gate qualify.
-proc pin_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
-}
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [pin_arrival $pin]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-set unit_clock_pins {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set name [get_full_name $pin]
-  if {[matches_any $macro_units $name] && ![string match *macro* $name]} {
-    lappend unit_clock_pins $pin
-  }
-}
-set register_arrival [mean_arrival $unit_clock_pins]
-set macro_sta_pins [lmap pin $macro_pins {get_pins [[$pin getInst] getName]/$macro_clock_pin}]
-set root_input [get_pins macro_clock_root/A]
-set taps {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[string match clkbuf_* $name] && [regexp {_core_clk(_regs)?$} $name]} {
-    set location [$inst getLocation]
-    set distance [expr {abs([lindex $location 0] - $middle) + abs([lindex $location 1] - $root_y)}]
-    if {$distance <= [um $macro_tap_distance]} {
-      lappend taps [get_pins $name/Y]
-    }
-  }
-}
-puts "cts: [llength $taps] tree buffers within $macro_tap_distance um of the branch root"
-
-proc hang_branch {tap_net} {
-  set root [[block] findInst macro_clock_root]
-  foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $tap_net
-    }
-  }
-  estimate_parasitics -placement
-}
-
-# Each round measures the offset and moves the tap by the error. The best tap measured is kept.
-set tap_net $clock_net
-set best_tap $clock_net
-set best_error ""
-for {set round 0} {$round < $macro_tap_rounds} {incr round} {
-  set macro_arrival [mean_arrival $macro_sta_pins]
-  set offset [expr {$register_arrival - $macro_arrival}]
-  set error [expr {abs($offset - $macro_offset)}]
-  puts [format "cts: round %d, tap %s, registers %.1f ps, macros %.1f ps, offset %.1f ps" \
-    $round [$tap_net getName] $register_arrival $macro_arrival $offset]
-  if {$best_error eq "" || $error < $best_error} {
-    set best_tap $tap_net
-    set best_error $error
-  }
-  if {$error <= $macro_offset_tolerance} break
-
-  set branch_delay [expr {$macro_arrival - [pin_arrival $root_input]}]
-  set target [expr {$register_arrival - $macro_offset - $branch_delay}]
-  set candidate ""
-  foreach tap $taps {
-    set distance [expr {abs([pin_arrival $tap] - $target)}]
-    if {$candidate eq "" || $distance < $candidate_distance} {
-      set candidate $tap
-      set candidate_distance $distance
-    }
-  }
-  set tap_net [[[[block] findInst [get_full_name [get_cells -of_objects $candidate]]] findITerm Y] getNet]
-  hang_branch $tap_net
-}
-if {$tap_net ne $best_tap} {
-  hang_branch $best_tap
-}
-puts [format "cts: branch hung from %s, %.1f ps from the offset" [$best_tap getName] $best_error]
+# The branch hangs from the clock pin until the next stage sizes its offset in a session of the
+# fast corner alone.
 global_connect
-
-# the branch's own long wires get repeaters
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length $clock_wire_limit
 detailed_placement
 check_placement
 
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-foreach pin $macro_sta_pins {
-  puts [format "cts: %s at %.1f ps" [get_full_name $pin] [pin_arrival $pin]]
-}
 report_clock_skew
 report_worst_slack -max
 write_db $::env(STAGE_OUTPUT)

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/settings_route.tcl
 read_stage_input
+set_flow_padding
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
 set_flow_rc

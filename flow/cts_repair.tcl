@@ -2,6 +2,7 @@ set stage_corners slow
 source flow/setup.tcl
 source flow/settings_route.tcl
 read_stage_input
+set_flow_padding
 # the constraints are read again with the tree in place, so that clocks and port budgets propagate
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 read_stage_input
+set_flow_padding
 
 # Global placement ends at about 25% overflow (it diverges and goes back to its best snapshot),
 # and leaves some cells over the macro row beside the pins that they drive, where the nearest free

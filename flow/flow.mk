@@ -67,10 +67,11 @@ FLOW_PLACED := $(FLOW_BUILD)/3_4_placed_repair.odb
 # Their own settings are kept apart, so that a change to them leaves placement alone.
 FLOW_ROUTE := flow/settings_route.tcl
 $(eval $(call flow_stage,4_1_cts,cts,$(FLOW_PLACED),$(FLOW_SDC) $(FLOW_ROUTE)))
-$(eval $(call flow_stage,4_2_cts_repair,cts_repair,$(FLOW_BUILD)/4_1_cts.odb,$(FLOW_SDC) $(FLOW_ROUTE)))
-$(eval $(call flow_stage,4_3_cts_hold,cts_hold,$(FLOW_BUILD)/4_2_cts_repair.odb,$(FLOW_SDC) $(FLOW_ROUTE) \
+$(eval $(call flow_stage,4_2_macro_branch,macro_branch,$(FLOW_BUILD)/4_1_cts.odb,$(FLOW_SDC) $(FLOW_ROUTE)))
+$(eval $(call flow_stage,4_3_cts_repair,cts_repair,$(FLOW_BUILD)/4_2_macro_branch.odb,$(FLOW_SDC) $(FLOW_ROUTE)))
+$(eval $(call flow_stage,4_4_cts_hold,cts_hold,$(FLOW_BUILD)/4_3_cts_repair.odb,$(FLOW_SDC) $(FLOW_ROUTE) \
   flow/scan_restitch.tcl))
-$(eval $(call flow_stage,5_1_global_route,global_route,$(FLOW_BUILD)/4_3_cts_hold.odb,$(FLOW_SDC) $(FLOW_ROUTE)))
+$(eval $(call flow_stage,5_1_global_route,global_route,$(FLOW_BUILD)/4_4_cts_hold.odb,$(FLOW_SDC) $(FLOW_ROUTE)))
 # The hold stage after global routing and the ECO stage after detailed routing run the same steps:
 # each corner is timed in a session of its own before the edit, and the slow corner comes last,
 # since it reads the other lists. The first reads the router's estimate, the second extracted
@@ -89,10 +90,21 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).hash
 endef
 
 $(eval $(call flow_eco,5_1_hold,$(FLOW_BUILD)/5_1_global_route.odb,,global_route))
-$(eval $(call flow_stage,5_2_detail_route,detail_route,$(FLOW_BUILD)/5_1_hold.odb,$(FLOW_ROUTE)))
+# ROUTE_END_ITERATION=0 stops the router after its first pass, so that sign-off can run on a wired
+# database however many violations are left. The value is kept in a file that the stage's hash reads.
+ROUTE_END_ITERATION ?=
+$(FLOW_BUILD)/route_end_iteration: FORCE
+	@mkdir -p $(@D)
+	@echo '$(ROUTE_END_ITERATION)' >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call flow_stage,5_2_detail_route,detail_route,$(FLOW_BUILD)/5_1_hold.odb,$(FLOW_ROUTE) \
+  $(FLOW_BUILD)/route_end_iteration))
 $(eval $(call flow_eco,5_3_eco,$(FLOW_BUILD)/5_2_detail_route.odb,extract,extracted))
 
-$(eval $(call flow_stage,final,final,$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_SDC) $(FLOW_ROUTE)))
+# a bounded route goes to the final stage without the ECO, which would route again
+FLOW_ROUTED := $(if $(ROUTE_END_ITERATION),$(FLOW_BUILD)/5_2_detail_route.odb,$(FLOW_BUILD)/5_3_eco.odb)
+$(eval $(call flow_stage,final,final,$(FLOW_ROUTED),$(FLOW_SDC) $(FLOW_ROUTE)))
 
 # The GDS is streamed by the kit flow's merge step from the final DEF, placed in its results
 # folder, because the layer file's LEF paths count from the DEF's folder.
@@ -119,7 +131,7 @@ views: $(FLOW_BUILD)/final.gds $(FLOW_VIEWS)/muskie_ote_slow.lib $(FLOW_VIEWS)/m
 	ls -l $(FLOW_VIEWS)
 
 .PHONY: cts route final gds
-cts: $(FLOW_BUILD)/4_3_cts_hold.odb
+cts: $(FLOW_BUILD)/4_4_cts_hold.odb
 route: $(FLOW_BUILD)/5_2_detail_route.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds

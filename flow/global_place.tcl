@@ -1,13 +1,15 @@
 source flow/setup.tcl
 read_stage_input
+set_flow_padding
 read_sdc $::env(STAGE_SDC)
 set_flow_rc
 set_dont_use $dont_use
 
-# Timing-driven mode reweights the critical nets at two overflows only, because each reweight runs
+# Timing-driven mode reweights the critical nets once, at half overflow, because each reweight runs
 # a virtual repair of the whole design.
 global_placement -density $place_density -routability_driven -timing_driven \
-  -timing_driven_net_reweight_overflow {50 30} -keep_resize_below_overflow 0
+  -timing_driven_net_reweight_overflow {50} -keep_resize_below_overflow 0 \
+  -pad_left $cell_padding -pad_right $cell_padding
 
 # loads of a net, through buffers and inverters
 proc loads_through_buffers {net} {

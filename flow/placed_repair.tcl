@@ -1,5 +1,6 @@
 source flow/setup.tcl
 read_stage_input
+set_flow_padding
 read_sdc $::env(STAGE_SDC)
 set_flow_rc
 set_dont_use $dont_use

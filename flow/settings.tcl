@@ -80,6 +80,9 @@ set async_inputs {rst_n csr_aresetn}
 # The cells take 45% of the room beside the macros. At a target density of 0.55 each unit was
 # spread over most of the core, and its control nets were strung with repeaters.
 set place_density 0.65
+# A site of padding on either side of every cell gives the router room for pin access on M1 and M2,
+# where the first pass without it left 151,000 of its 366,000 violations.
+set cell_padding 1
 set port_buffer BUFx4_ASAP7_75t_L
 set setup_margin 20
 set fanout_limit 64

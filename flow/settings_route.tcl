@@ -16,15 +16,16 @@ set cts_args {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_
 set clock_wire_limit 80
 
 # early macro branch
-# The offset is taken at the slow corner against the registers of the units beside the row. It
-# scales to about 55% at the fast corner, where at least 50 ps are needed.
+# The offset is taken at the fast corner, in a session of that corner alone, against the
+# registers of the units beside the row. R10 needs 50 ps there, and global routing's estimate read
+# 2 to 3 ps less than placement's on the same tree.
 set macro_clock_pin clk
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_half_buffer BUFx12_ASAP7_75t_L
 set macro_pair_buffer BUFx8_ASAP7_75t_L
 set macro_units {*dir_bank* *u_staging* *u_transfer*}
-set macro_offset 110
-set macro_offset_tolerance 25
+set macro_fast_offset 70
+set macro_fast_tolerance 12
 set macro_tap_distance 150
 set macro_tap_rounds 6
 

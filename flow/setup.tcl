@@ -38,6 +38,11 @@ proc read_stage_input {} {
   link_design $design
 }
 
+proc set_flow_padding {} {
+  global cell_padding
+  set_placement_padding -global -left $cell_padding -right $cell_padding
+}
+
 # parasitics estimates
 proc set_flow_rc {} {
   global platform_dir signal_layers clock_layers

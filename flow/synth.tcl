@@ -2,6 +2,14 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# arrays
+# Arrays become flops word by word ahead of the coarse passes, which would otherwise merge their
+# words into wider ones and name the flops after those, so that the RTL check could not pair them.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # coarse, flat
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run :fine {*}$synth_args
