@@ -1124,8 +1124,9 @@ mean clock arrival of the macros 70 ps ahead of that of the registers of the
 units beside the row, within 12 ps. Only points ahead of every clock gate and
 within 150 µm of the branch root qualify. A fresh session is needed because
 the tree stage's own reading of the offset was up to 90 ps above what any
-later session read on the same database. Global routing's estimate read the
-offset 2 to 3 ps below placement's on the same tree.
+later session read on the same database. On the fourth route pass's tree the
+offset was 68.0 ps after this stage and 73.1 ps on global routing's estimate,
+at the fast corner.
 
 Clock tree
 ~~~~~~~~~~

@@ -162,3 +162,67 @@ open, extraction found no routed net, so parasitics, slack, clocks,
 electrical, sdc, constrained, corners, exceptions, power and ir stopped
 there, and record has no runs/signoff.csv yet. Timing at sign-off, IR drop
 and the ECO stage therefore wait for a routed database.
+
+Bounded detailed route and the whole sign-off run
+-------------------------------------------------
+
+For a first full pass the router was then run on the same hold-stage
+database for its first pass only (the detailed-routing stage with
+-droute_end_iter 0, which the flow now gives as ROUTE_END_ITERATION=0), on 12
+threads: pin access took 20 minutes and the pass 68, at 29 GB, and it
+repeated the count above exactly (366,031). Its report holds 65,151
+markers: ::
+
+   route_violation_map: 65151 violations drawn, M1 103, M2 22265, M3 14368, M4 9740,
+   M5 2698, M6 757, M7 78, V1 2, V2 3620, V3 5900, V4 4552, V5 824, V6 244
+
+They lie along every pair of M5 straps, at the mouths of the macro pin
+channels and in a grid of clusters over the fence pool
+(route_pass_3_violations.png, drawn by scripts/route_violation_map.py). The
+final stage filled that database (905,498 fillers), extracted it and wrote
+the netlist, DEF and SPEF (8 minutes). On the extracted wires, shorts and
+all, it read +146.2 ps of setup at the slow corner and -74.2 ps of hold
+across both corners. The GDS was streamed from its DEF (1 minute, 448 MB).
+
+The whole sign-off run then ran on that database, its GDS and the
+configuration of commit 7c95a19, on 4 threads, with --record. The items that
+it had reported when this record was written:
+
+===================  ==========  ==============================================
+Check                Verdict     Figure or cause
+===================  ==========  ==============================================
+lock, design,        PASS        bench 15 of 15 items; mutants with survivor 24
+bench, coverage,                 only; gatesim 24 of 24 items on both netlists;
+mutants, gatesim,                equiv 6 of 6
+equiv
+structure            PASS        7 of 7, with the interface's fixed outputs and
+                                 unread inputs listed
+crossings,           PASS
+placement, macros,
+grid
+parasitics,          FAIL        only on their pending rows (3 of 4, 11 of 12,
+corners, power                   3 of 4 items pass), since extraction, corners
+                                 and power now run: the rows are removed
+size                 OPEN        153,750 cells without buffers and ties
+rtl                  OPEN        525 of 1,006 outputs differ over random cycles
+                                 (85 minutes)
+ir                   OPEN        VSS 3.38% (23.7 mV) at the south-west
+                                 directory macro; VDD within 3%
+slack                OPEN        setup -134.2 ps at SS (1,330 endpoints), hold
+                                 -39.9 ps at FF (523), -35.4 ps at SS (129);
+                                 4 to 6 scan outputs short of output hold
+electrical           OPEN        2,816 pins over the slew limit at SS (the scan
+                                 enable at the pool's clock gates, 483 ps)
+lvs                  FAIL        5,201 shorts, VDD to VSS among them
+drc                  FAIL        19 of 22 rule items, on the router's
+                                 violations
+===================  ==========  ==============================================
+
+The timing figures rest on wires with shorts and detours left by one router
+pass, so they guide the next pass rather than judge this one. The worst setup
+paths start at the fence pool's read registers (u_xfer.pool_read_low) and the
+worst hold paths end at the pool's pending link nodes. The own checks all
+pass on this routed netlist (scan shift, four-state reset, SLVT share 2.09%,
+final floorplan, latency 9/9/10/10 cycles and 400 commands in 400 cycles),
+and each fails on its bad input. route_pass_3_final.png shows the final
+database's top layers.

@@ -30,13 +30,13 @@ its netlist was checked by the RTL check alone (below).
 Synthesis
 ---------
 
-=============================  ===============  ===============  ===============
-Netlist                        Cells            Area (µm²)       Flops
-=============================  ===============  ===============  ===============
-a66e2cc, stock memory passes   154,774          51,020           40,949
-arrays word by word (this run) 155,462          51,103           40,887
-and -nofsm (commit)            154,771          51,026           40,893
-=============================  ===============  ===============  ===============
+================================  ==========  ===========  ========
+Netlist                           Cells       Area (µm²)   Flops
+================================  ==========  ===========  ========
+a66e2cc, stock memory passes      154,774     51,020       40,949
+arrays word by word (this run)    155,462     51,103       40,887
+and -nofsm (this commit)          154,771     51,026       40,893
+================================  ==========  ===========  ========
 
 The coarse passes had merged the words of each array into wider ones and
 named the flops after those (the eleven 32-bit CSR counters as three words of
@@ -129,5 +129,46 @@ fourth             3.36       47.7%    46.8%   53.1%   32.3%   34.3%   19.4%
 
 The padding and the more even spread add 4.8% of wire and use more of each
 layer, while the router no longer has to take nets round crowded cells.
-Whether that leaves the detailed router fewer violations is judged by its
-first pass, which had not run when this record was written.
+
+Repair on the estimate and the hold stage
+-----------------------------------------
+
+Timed on the router's estimate, setup read -178.3 ps. repair_design added
+583 buffers and repair_timing brought the worst path to -65.6 ps, but after
+the incremental routes the stage ended at -401.9 ps, TNS -91.6 ns, at the
+slow corner, while the fast corner read -1.7 ps. The worst paths start at
+the flops of one fence-pool row: ::
+
+   810.9    0.0 1434.2 ^ u_xfer.u_pool.g_row[119].payload_row[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   ...
+                              -401.9   slack (VIOLATED)
+
+That row's clock arrives 800 ps late with 811 ps of slew. Its leaf net
+(nine flops over 43 µm by 59 µm, driven by a BUFx12) holds 97 µm of guides
+on M3 and 27 µm on M2, although clock nets are given M4 to M7. Global routing
+puts part of many clock nets there: 3,200 of the 8,525 clock nets hold more
+than 20 µm of guides on M2 and M3 after the first route alone, and 2,955 did
+in the third pass, so the layer range of set_routing_layers does not bind
+the global router here. The padding spread the pool's rows further, which
+made the longest of these nets worse than in the third pass (five pins over
+the slew limit there).
+
+The hold stage then read 2,155 inputs below the margin at the fast corner and
+1,106 at the slow corner, many of them behind the late row clocks, added
+3,790 buffers, left 250 inputs short of their setup room (the worst at that
+row, 396.5 ps) and upsized the row trees' buffers from BUFx12 to BUFx24 (area
+61,500 µm², 64%). With the slow corner 400 ps short, detailed routing was not
+started.
+
+Next
+----
+
+- Keep clock nets on M4 to M7 in global routing, or repair the row clocks
+  after it, before the pass is routed in detail.
+- Keep each fence-pool row's flops together (its clock gate's group), so
+  that its leaf nets stay short with padding.
+- Order each scan chain within its leaf group by clock arrival, so that the
+  scan links need fewer hold buffers.
+- The comment in flow/global_place.tcl was corrected after this run; the
+  file that ran said that the second reweight had been followed by the
+  divergence.

@@ -44,11 +44,23 @@ route_pass_3, hold stage          hold stage        not read    not read   not  
 route_pass_3, detailed route      first pass of     not read    not read   not       0           see    as above
 (12 threads)                      the detailed                             read                  text
                                   router
+route_pass_3, bounded route,      final, GDS,       -134.2      -55.7      -39.9     0           see    60,971 placed
+final and sign-off (flow of       sign-off                                 (FF)                  text   (64%), 905,498
+7c95a19, 12 and 4 threads)        (extracted)                                                           fillers
+route_pass_4, placement (flow     placed,           +19.6       0          not       not run     not    57,751 placed
+of 839cbcf, 8 threads)            repaired twice                           timed                 run    (60%)
+route_pass_4, tree (12 threads)   hold stage        +12.2       0          -29.2     not run     not    60,953 placed
+                                  after the tree                           (FF,                  run    (64%)
+                                                                           alone)
+route_pass_4, global route and    hold stage        -401.9      -91.6      not       0           not    61,500 placed
+hold stage (12 threads)           after global                             read      (10 min)    run    (64%)
+                                  routing                                  after
 ================================  ================  ==========  =========  ========  ==========  =====  ===============
 
 Each decisive run has a record beside this table: placement_trial.rst,
 placement_repair.rst, clock_tree.rst, routing_trial.rst,
-placement_closure.rst, route_pass.rst, route_pass_2.rst and route_pass_3.rst. The landing
+placement_closure.rst, route_pass.rst, route_pass_2.rst, route_pass_3.rst and
+route_pass_4.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
 (154,972 cells), early sign-off and every floorplan check passed, and the

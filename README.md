@@ -14,13 +14,17 @@ ASAP7 at 900 MHz with 20 fakeram_256x128 macros.
 The design is **not signed off**. The RTL and testbench pass every bench run
 with the throughput and latency targets met, the mutant and coverage bars are
 met, RTL freeze is declared, and every bench run passes on the synthesized
-and the final netlist. The flow of this commit runs from synthesis through global routing
-without overflow, repair and a hold stage on the router's estimate, to
-detailed routing, which did not converge: its first pass left 366,031
-violations. The GDS of this pass was therefore streamed from the filled
-hold-stage database, which has no detailed wiring, and the whole sign-off
-run on it could not extract parasitics, so every timing item and power
-stopped there. The cell count remains above its cap.
+and the final netlist. The first full pass has gone to GDS: the third route
+pass was routed in detail for one pass of the router only, since the router
+was not converging, and its final database, with 65,151 routing violations
+left, was filled, extracted, streamed to GDS and given to the whole sign-off
+run in func and shift. That run ends SIGNOFF FAIL, with -134 ps of setup at
+the slow corner and -40 ps of hold at the fast corner on the extracted
+wires, and every miss is listed in signoff/pending. The flow of this commit
+adds cell padding, a macro clock branch sized at the fast corner and register
+names that the RTL check can pair; its fourth route pass reached global
+routing and its hold stage, and is not routed in detail. The cell count
+remains above its cap.
 
 ## Targets and results
 
@@ -29,21 +33,21 @@ stopped there. The cell count remains above its cap.
 | Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | WNS +20.0 ps, TNS 0 | route_pass_2: RTL of a66e2cc, flow of 9b388ee, 8 threads |
 | Clock, slow corner, after the tree | 1.111 ns | WNS +17.8 ps, TNS 0 after repair; +20.0 ps after the hold stage | route_pass_2, 4_2_cts_repair and 4_3_cts_hold |
 | Hold, fast corner, after the tree | 0 | -21.9 ps, 31 register and macro inputs below zero, after 12,495 hold buffers; not met | route_pass_2, 4_3_cts_hold, read at the fast corner alone |
-| Global routing overflow | 0 | 0 (49 minutes), 3.21 m of wire | route_pass_3, global route on 4 threads |
-| Clock, slow corner, router's estimate | 1.111 ns | WNS -16.6 ps, TNS -48.9 ps after repair on the estimate; not met | route_pass_3, 5_1_global_route |
+| Global routing overflow | 0 | 0 (49 minutes, 3.21 m of wire); 0 in 10 minutes with padding (3.36 m) | route_pass_3 on 4 threads; route_pass_4 on 12 threads |
+| Clock, slow corner, router's estimate | 1.111 ns | WNS -16.6 ps, TNS -48.9 ps after repair on the estimate (route_pass_3); -401.9 ps, TNS -91.6 ns in route_pass_4, where fence-pool row clocks reached 811 ps of slew; not met | route_pass_3 and route_pass_4, 5_1_global_route |
 | Hold, router's estimate | 0 | 1,977 inputs below 5 ps at the fast corner (worst -87.3 ps), 145 at the slow corner (worst -58.5 ps); 2,100 buffers added, 36 inputs left short; not read since | route_pass_3, 5_1_hold, one session a corner |
-| Detailed routing | no violation | 366,031 violations after the first pass; stopped, not converging; not met | route_pass_3, 5_2_detail_route on 12 threads |
-| Sign-off timing, func and shift, three corners | no negative slack | not timed: the database given to sign-off has no detailed wiring, so extraction stopped every timing item | route_pass_3, `signoff run` on the hold-stage database |
-| Macro branch ahead of the registers, fast corner | 50 ps or more (R10) | 0.4 ps (8.5 ps at the slow corner) on the router's estimate; not met | route_pass_3, 5_1_hold measure steps |
-| Cells | about 50,000 (sign-off cap 150,000) | 154,774 synthesized (40,949 flops), 153,750 without buffers and ties; not met | synthesis of a66e2cc, `signoff` size |
+| Detailed routing | no violation | 366,031 violations by the router's count after its first pass, 65,151 markers in its report; the second pass was not converging, so the first full pass stops after the first; not met | route_pass_3, 5_2_detail_route on 12 threads |
+| Sign-off timing, func and shift, three corners | no negative slack | setup -134.2 ps at SS (1,330 endpoints), hold -39.9 ps at FF (523 endpoints), on extracted wires with the router's violations left; not met | route_pass_3, `signoff run` on the database routed for one pass |
+| Macro branch ahead of the registers, fast corner | 50 ps or more (R10) | 73.1 ps (144.6 ps at the slow corner) on the router's estimate with the branch stage of this commit; met there. 0.4 ps in route_pass_3 | route_pass_4, 5_1_hold measure steps |
+| Cells | about 50,000 (sign-off cap 150,000) | 154,774 synthesized at a66e2cc (40,949 flops), 153,750 without buffers and ties; 154,771 with the synthesis of this commit; not met | synthesis of a66e2cc and of this commit, `signoff` size |
 | Macros | 20 fakeram_256x128 | 20, one row on the south edge, the corner east of it kept free | route_pass_2 (check_floorplan) |
 | Starting utilization | 54% at freeze | 54.0% at freeze (210fa34); 53.96% for a66e2cc in the frozen outline | route_pass_2 (check_floorplan) |
 | Outline, long edge north | about 2:1 | core 437.184 x 218.70 um, die 441.504 x 223.02 um, 2.00:1 | RTL freeze |
 | North pins in fabric order | host, DRAM, link | 1,804 pins in order, M5 and M7 | route_pass_2 (check_floorplan) |
-| SLVT share | 28% or less | 2.09% of cells (4,099 of 195,729, fill and taps aside) | route_pass_3 final netlist, `make vt-mix` |
-| Scan | 16 chains | 16 chains, 40,949 flops, none ending on a synchronizer; 128 random bits shifted through each chain of the final netlist | route_pass_3 final netlist, `make scan-shift` |
-| Static IR drop | 3% | not read: sign-off's power and drop stopped at extraction | route_pass_3 |
-| Latency and command rate on the netlist | 10 cycles, one command a cycle | local write 9, local read 9, remote write 10, remote read 10; 400 commands in 400 cycles | route_pass_3 final netlist, `make latency` |
+| SLVT share | 28% or less | 2.09% of cells (4,099 of 195,729, fill and taps aside) | route_pass_3 routed final netlist, `make vt-mix` |
+| Scan | 16 chains | 16 chains, 40,949 flops, none ending on a synchronizer; 128 random bits shifted through each chain of the final netlist | route_pass_3 routed final netlist, `make scan-shift` |
+| Static IR drop | 3% | VSS 3.38% (23.7 mV) at the south-west directory macro, VDD within 3%; not met | route_pass_3, `signoff` ir |
+| Latency and command rate on the netlist | 10 cycles, one command a cycle | local write 9, local read 9, remote write 10, remote read 10; 400 commands in 400 cycles | route_pass_3 routed final netlist, `make latency` |
 | host_cmd_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | bank_rmw_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | port_beat_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
@@ -102,41 +106,41 @@ the content of its inputs changes.
 
 ## Sign-off run
 
-`signoff run signoff/muskie_ote.toml` ran on the third route pass's final
-database and GDS (the filled hold-stage database, without detailed wiring),
-with the bench and configuration of this commit, on 4 threads in 104
-minutes. Its verdict is SIGNOFF FAIL:
+`signoff run signoff/muskie_ote.toml --record` ran on the third route pass's
+final database and GDS, routed for one pass of the detailed router, with the
+configuration of commit 7c95a19, on 4 threads. Its verdict is SIGNOFF FAIL:
 
 | Check | Verdict | Figure or cause |
 |---|---|---|
-| lock, design, bench, coverage, goals | PASS | 12 of 12 bench runs, each rate 100% and latency 10 cycles; coverage above 90% of lines and branches |
-| mutants | PASS | survivor 24 only (the action pick's round-robin order) |
-| gatesim | PASS | every run on the synthesized and the final netlist, from three random starts and all ones |
-| equiv | PASS | final netlist equal to the synthesized one with scan_en = 0 |
-| crossings, placement, macros, grid | PASS | |
-| drc | PASS | 207 of the die's 1,035 windows; 73,106 markers in rules that stock blocks break too |
+| lock, design, bench, coverage, mutants, gatesim, equiv | PASS | 12 of 12 bench runs; survivor 24 only; every gatesim run on both netlists; final netlist equal to the synthesized one with scan_en = 0 |
+| structure, crossings, placement, macros, grid | PASS | |
+| parasitics, corners, power | FAIL on their pending rows only | extraction, the corners and power now run; the rows are removed |
 | size | OPEN | 153,750 cells without buffers and ties against 150,000 |
-| structure | FAIL, then PASS | 52 constant outputs were not listed; with the interface's fixed fields all listed, `--only structure` on the same database passes (90 constant outputs, 16 unread inputs, each with its reason) |
-| rtl | FAIL | over random cycles 525 of 1,006 outputs and 12,076 register next states differ from the RTL; cause not found |
-| routing, lvs | FAIL | every signal net open: the database has no detailed wiring |
-| parasitics, slack, clocks, electrical, sdc, constrained, corners, exceptions, power, ir | ERROR | extraction found no routed net |
-| record | ERROR | runs/signoff.csv not written yet |
+| rtl | OPEN | 525 of 1,006 outputs differ over random cycles on the a66e2cc synthesis (0 on this commit's synthesis, checked alone) |
+| slack | OPEN | setup -134.2 ps at SS (1,330 endpoints), hold -39.9 ps at FF (523), scan outputs short of output hold, in func and shift |
+| electrical | OPEN | 2,816 pins over the slew limit at SS (scan enable at the pool's clock gates), 2 or 3 over capacitance |
+| ir | OPEN | VSS 3.38% at the south-west directory macro; VDD within 3% |
+| lvs | FAIL | 5,201 shorts, from the router's violations |
+| drc | FAIL | 19 of 22 rule items, on the router's violations |
+| routing, clocks, sdc, constrained, exceptions, goals, record | not reported at landing | the run was still in its timing audit when this commit landed |
 | antenna | N/A | the kit has no antenna rules |
-| rebuilt, frozen, levels, faults | N/A | nothing listed |
+| rebuilt, frozen | N/A | nothing listed |
 
 ## Status
 
 RTL freeze was declared at commit 210fa34 with its outline (core 437.184 x
 218.70 um, die 441.504 x 223.02 um); the specification (RTL freeze) lists the
-two RTL changes since, each with its reason. Layout figures come from the
-third route pass (runs/route_pass_3.rst): the placement and tree of the
-second route pass (RTL of a66e2cc, flow of 9b388ee, 8 threads to placement
-and 12 from the tree on), taken from global routing on by the flow of commit
-1181a27, whose flow files are those of this commit, stage by stage by hand on
-4 and 12 threads. The sign-off verdict and the own checks come from the run
-on that pass's final database (Sign-off run above), whose bench and mutant
-figures are those of this commit's bench. Every open item of the sign-off command is listed in
-signoff/pending, with its figure and cause.
+two RTL changes since, each with its reason. The sign-off verdict, the own
+checks and the routed figures come from the third route pass
+(runs/route_pass_3.rst): RTL of a66e2cc, placement and tree of the second
+route pass (flow of 9b388ee), global routing and the hold stage by the flow of
+commit 1181a27, and the first pass of the detailed router, the final stage
+and the GDS by the flow files of commit 7c95a19, on 12 threads. The fourth
+route pass (runs/route_pass_4.rst) ran the flow of this commit from synthesis
+to the hold stage after global routing, with one difference: its synthesis
+did not yet keep the state machines' encoding (-nofsm). Every open item of
+the sign-off command is listed in signoff/pending, with its figure and
+cause.
 
 Done:
 - the specification, interface specification, integration notes and review
@@ -151,54 +155,65 @@ Done:
   above their bars;
 - placed timing at the slow corner: +20.0 ps, TNS 0, with every floorplan
   check passing, the corner east of the macro row kept free;
-- the clock tree, setup repair after it, and a hold stage that stitches the
-  scan chains again by leaf clock net and buffers each failing input where
-  its setup slack allows;
+- the clock tree, with the macro branch sized at the fast corner by a stage of
+  its own (73.1 ps ahead of the registers there on the router's estimate,
+  R10), setup repair after it, and a hold stage that stitches the scan chains
+  again by leaf clock net and buffers each failing input where its setup slack
+  allows;
 - global routing without overflow, repair on the router's estimate, and a
   hold stage ahead of detailed routing that reads each corner in a session
   of its own; the same steps form the ECO stage after detailed routing;
-- fill, a GDS streamed from the final database, the final netlist, and the
-  whole `signoff run` in func and shift on that database;
-- the own sign-off checks on the final netlist (scan shift through every
-  chain, four-state reset, SLVT share, floorplan, latency and command rate),
-  each seen to fail on its bad input. The constraints set no slew limit on
-  the clock paths, so no own clock-slew script is needed; the clock pins are
-  held to Liberty's limits by sign-off's electrical check.
+- a first full pass: detailed routing bounded to one pass
+  (ROUTE_END_ITERATION=0), fill, extraction, a GDS streamed from the final
+  database with its wires, the final netlist and SPEF, and the whole
+  `signoff run` in func and shift at the three corners on that database;
+- the own sign-off checks on the routed final netlist (scan shift through
+  every chain, four-state reset, SLVT share, floorplan, latency and command
+  rate), each seen to fail on its bad input. The constraints set no slew
+  limit on the clock paths, so no own clock-slew script is needed; the clock
+  pins are held to Liberty's limits by sign-off's electrical check.
 
 Open:
-- detailed routing: its first pass left 366,031 violations, most of them on
-  M2 to M4 (shorts, end-of-line keep-outs and spacing), and 20% into the
-  second pass 344,861 were left, so it was stopped. Global routing showed no
-  overflow with reserves of 10% on M4, M6 and M7 and 25% on M2 and M3, which
-  were too thin for a core at 64% with the fence pool's density. The
-  placement has to leave more room there (lower density over the pool, or
-  the pool spread), judged at global routing with reserves that detailed
-  routing can meet;
-- so the GDS of this pass was streamed from the filled hold-stage database,
-  which has global routes but no wires. On it, sign-off's routing and lvs
-  find every signal net open, and extraction found no routed net, which
-  stopped parasitics, slack, clocks, electrical, sdc, constrained, corners,
-  exceptions, power and ir. Timing, IR drop, DRC over wires and the ECO stage
-  wait for a routed database; no SPEF or hand-off views were written;
-- hold: on the router's estimate 1,977 inputs were below the 5 ps margin at
-  the fast corner and 145 at the slow corner; the hold stage buffered them,
-  36 inputs without the setup room for all they need, and hold was not read
-  again since;
-- the macro branch is 0.4 ps ahead of the registers at the fast corner on the
-  router's estimate, against the 50 ps of R10 (8.5 ps at the slow corner),
-  although the tree stage measured 110.8 ps; the cause of that reading was
-  not found;
-- size: 154,774 synthesized cells at a66e2cc against about 50,000 and a
-  sign-off cap of 150,000, after three attempts (TRACKER_ENTRIES 24,
-  synthesis without the mapper's buffering, cuts in every unit). The fence
-  pool of 256 operations (13,240 flops) limits it;
-- rtl: over random cycles about half the outputs and 12,076 register next
-  states differ from the RTL, and 1,763 RTL registers have no partner, while
-  equiv proves the final netlist equal to the synthesized one and every
-  bench run passes on both netlists; the cause, between the RTL and
-  synthesis under that check's inputs, was not found;
-- record: runs/signoff.csv is not written, since no routed database has
-  given figures worth recording;
+- detailed routing does not converge: the first pass leaves 366,031
+  violations by the router's count (65,151 markers in its report), along the
+  M5 straps' via stacks, at the macro pin channels' mouths and over the fence
+  pool, and the second pass removes about a quarter a pass at 90 minutes
+  each. The fourth route pass spreads the cells with padding (global routing
+  then took 10 minutes in place of 49, without overflow) but has not been
+  routed in detail;
+- timing at sign-off on the wires of that first pass: setup -134.2 ps at the
+  slow corner (1,330 endpoints, from the pool's read registers), hold -39.9
+  ps at the fast corner (523 endpoints) and 4 to 6 scan outputs, 2,816 pins
+  over the slew limit at the slow corner (the scan enable at the pool's clock
+  gates, 483 ps) and 2 or 3 over the capacitance limit. These rest on wires
+  with shorts, so they guide rather than judge;
+- routing, lvs and drc fail on the router's violations (5,201 shorts, VDD to
+  VSS among them, and spacing, width and bend rules on M2 to M7);
+- static IR drop on VSS is 3.38% (23.7 mV) at the south-west directory macro,
+  over the 3% limit; VDD is within it;
+- on the fourth pass the fence pool's row clocks reached 811 ps of slew on the
+  router's estimate (setup -401.9 ps there): the global router puts clock
+  nets on M2 and M3 despite their M4 to M7 range (3,200 of 8,525 clock nets
+  hold more than 20 um of guides there), and the padding spread the pool's
+  rows further;
+- hold buffers: about 13,500 after the tree in both the second and the fourth
+  pass, most of them on scan links (14,945 of 20,072 inputs below the margin
+  before the chains are stitched again were scan inputs), not at the macros;
+- size: 154,771 synthesized cells against about 50,000 and a sign-off cap of
+  150,000, after three attempts (TRACKER_ENTRIES 24, synthesis without the
+  mapper's buffering, cuts in every unit). The fence pool of 256 operations
+  (13,240 flops) limits it;
+- rtl: on the third pass's netlist (a66e2cc, before the synthesis of this
+  commit) 525 of 1,006 outputs differed over random cycles, with 1,763 RTL
+  registers unpartnered. The synthesis of this commit names each array word's
+  flops as the RTL does and keeps the state machines' encoding; on its
+  synthesized netlist every output matches and 149 register next states
+  differ, all through 43 RTL registers that the check cannot pair (bits of
+  the bank decisions and held words, of two queues, u_xfer.q1 and
+  u_xfer.pass_op); keeping every register through synthesis did not change
+  that;
+- the ECO stage, the hand-off views and a routed database without
+  violations wait for a detailed route that converges;
 - the last mutant survivor (the action pick's round-robin order among
   entries) changes nothing that the interface fixes.
 
@@ -215,9 +230,9 @@ Weaknesses found and not fixed:
   register (accepted in the specification); during rst_n cfg_clk runs at the
   core_clk rate;
 - global placement ends by reverting to its snapshot at an overflow of about
-  0.25 after diverging near 0.2, in every run of this design, and leaves
-  cells over the macro row (3,265 in the second route pass), which
-  legalization lifts onto the lowest row;
+  0.2 to 0.25 after diverging, in every run of this design, with one timing
+  reweight as with two, and leaves cells over the macro row (2,755 in the
+  fourth route pass), which legalization lifts onto the lowest row;
 - the tree's hold stage reads cfg_clk's registers with both corners loaded,
   which overstates their misses (-116.8 ps there against -21.9 ps at the
   fast corner alone), so it adds some buffers that are not needed; the
@@ -229,7 +244,7 @@ Weaknesses found and not fixed:
   cfg_clk, which the shift mode divides by one, is left to sign-off;
 - the scan chains stitched again by leaf clock net have 300 mm of links, and
   their stitching loop repeats the one of global placement;
-- detailed routing of this design takes 29 GB and about 90 minutes a pass
+- detailed routing of this design takes 29 GB and 70 to 90 minutes a pass
   on 12 threads, and the final database holds 905,498 fillers, since the
   plain fillers are one and two sites wide;
 - a four-state Icarus run of the RTL (read through read_slang) stalled in
