@@ -145,13 +145,15 @@ the flops of one fence-pool row: ::
 
 That row's clock arrives 800 ps late with 811 ps of slew. Its leaf net
 (nine flops over 43 µm by 59 µm, driven by a BUFx12) holds 97 µm of guides
-on M3 and 27 µm on M2, although clock nets are given M4 to M7. Global routing
-puts part of many clock nets there: 3,200 of the 8,525 clock nets hold more
-than 20 µm of guides on M2 and M3 after the first route alone, and 2,955 did
-in the third pass, so the layer range of set_routing_layers does not bind
-the global router here. The padding spread the pool's rows further, which
-made the longest of these nets worse than in the third pass (five pins over
-the slew limit there).
+on M3 and 27 µm on M2, although clock nets are given M4 to M7. The global
+router keeps that range for the tree's upper nets but routes its leaf nets
+like signals: after the first route alone, 2,989 of the 5,195 clock nets that
+drive registers or clock gates hold more than 20 µm of guides on M2 and M3,
+against 211 of the 3,330 nets that drive only clock buffers, whose guides
+there are mostly the stacks down to their pins (3,200 of 8,525 clock nets in
+all, and 2,955 in the third pass). The padding spread the pool's rows
+further, which made the longest of these leaf nets worse than in the third
+pass (five pins over the slew limit there).
 
 The hold stage then read 2,155 inputs below the margin at the fast corner and
 1,106 at the slow corner, many of them behind the late row clocks, added
@@ -163,8 +165,9 @@ started.
 Next
 ----
 
-- Keep clock nets on M4 to M7 in global routing, or repair the row clocks
-  after it, before the pass is routed in detail.
+- Keep the leaf clock nets short (a smaller cluster diameter under the
+  pool's row gates) or repair the row clocks after global routing, before
+  the pass is routed in detail.
 - Keep each fence-pool row's flops together (its clock gate's group), so
   that its leaf nets stay short with padding.
 - Order each scan chain within its leaf group by clock arrival, so that the

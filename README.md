@@ -192,10 +192,10 @@ Open:
 - static IR drop on VSS is 3.38% (23.7 mV) at the south-west directory macro,
   over the 3% limit; VDD is within it;
 - on the fourth pass the fence pool's row clocks reached 811 ps of slew on the
-  router's estimate (setup -401.9 ps there): the global router puts clock
-  nets on M2 and M3 despite their M4 to M7 range (3,200 of 8,525 clock nets
-  hold more than 20 um of guides there), and the padding spread the pool's
-  rows further;
+  router's estimate (setup -401.9 ps there): the global router keeps the
+  clock layer range (M4 to M7) for the tree's upper nets only and routes
+  leaf clock nets like signals (2,989 of 5,195 hold more than 20 um of guides
+  on M2 and M3), and the padding spread the pool's rows further;
 - hold buffers: about 13,500 after the tree in both the second and the fourth
   pass, most of them on scan links (14,945 of 20,072 inputs below the margin
   before the chains are stitched again were scan inputs), not at the macros;
