@@ -172,6 +172,6 @@ Next
   that its leaf nets stay short with padding.
 - Order each scan chain within its leaf group by clock arrival, so that the
   scan links need fewer hold buffers.
-- The comment in flow/global_place.tcl was corrected after this run; the
-  file that ran said that the second reweight had been followed by the
-  divergence.
+- The comment in flow/global_place.tcl was corrected before commit 839cbcf;
+  the file that ran differed only there, where it said that the second
+  reweight had been followed by the divergence.

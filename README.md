@@ -69,7 +69,10 @@ timing-driven global placement with the scan chains, legalization,
 `signoff run --early` on that database, and `scripts/check_floorplan.tcl`
 with its failing case. On a clean checkout of commit 5128b34, `make -j4 ci`
 passed in 3,479 s (58 minutes) on 8 threads, most of it in timing-driven
-global placement (1,462 s) and the mutant draw.
+global placement (1,462 s) and the mutant draw. The flow part alone (`make
+ci-flow`) passed on a clean tree with the flow files of commit 839cbcf, whose
+flow/global_place.tcl differed only by a comment, with global placement in
+5 minutes.
 
 | Target | What it does |
 |---|---|
@@ -80,6 +83,7 @@ global placement (1,462 s) and the mutant draw.
 | `make unit-map` | Picture of the placed database with its registers coloured by unit |
 | `make congestion-map` | Picture of global routing's congestion report over its placement |
 | `make cts`, `make route`, `make final`, `make gds`, `make views` | Clock tree, routing (global route with repair, hold stage, detailed route), the ECO stage and the final database, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) |
+| `make final ROUTE_END_ITERATION=0`, `make gds ROUTE_END_ITERATION=0` | A first full pass: the detailed router stops after its first pass, and the final stage reads its database without the ECO stage |
 | `make signoff` | Everything from a clean checkout, the whole `signoff` run and the own checks |
 | `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, latency and command rate on the final netlist, and each on its bad input |
 | `make model` | Both Murphi models (needs rumur, `make -C model deps`) |
