@@ -1101,7 +1101,31 @@ pitch, so the pitch of 16 µm gives about 25 mV × 16 / 40 = 10 mV from M7 at
 the same M8 spacing. This is an estimate from that case, not a run. The early
 grid analysis at floorplan and the ir check of the first full run replace it.
 The drop is judged with sources on M9 at the bump pattern of the grid script,
-with pad-sized source areas, never with a source on every strap.
+with pad-sized source areas, never with a source on every strap. Each rail
+has a 16 µm bump every 51.2 µm in both directions, the first VDD bump 12.8 µm
+from the core's south-west corner. The VSS bumps stand in the same columns,
+midway between the VDD bumps in y, and each bump feeds the M9 straps of its
+net under its pad.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - VSS bumps (third route pass, ir check)
+     - VDD drop
+     - VSS drop
+     - Worst VSS point
+   * - midway in x and y
+     - 1.93% (13.5 mV)
+     - 3.38% (23.7 mV)
+     - west directory macro
+   * - midway in y, VDD columns
+     - 1.93% (13.5 mV)
+     - 2.86% (20.0 mV)
+     - staging macros, bank 2
+
+With the VSS bumps midway in x as well, the west column of macros lay 38 µm
+from the nearest VSS bump.
 
 Macro clock
 ~~~~~~~~~~~

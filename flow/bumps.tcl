@@ -21,7 +21,7 @@ foreach {net shift} {VDD 0.0 VSS 0.5} {
     }
   }
   set points {}
-  for {set x [expr {$x0 + $first_bump + $shift * $bump_pitch}]} {$x < $x1} {set x [expr {$x + $bump_pitch}]} {
+  for {set x [expr {$x0 + $first_bump}]} {$x < $x1} {set x [expr {$x + $bump_pitch}]} {
     for {set y [expr {$y0 + $first_bump + $shift * $bump_pitch}]} {$y < $y1} {set y [expr {$y + $bump_pitch}]} {
       foreach strap $straps {
         lassign $strap strap_x bottom top

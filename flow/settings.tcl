@@ -59,8 +59,10 @@ set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
 # bumps, for the sign-off drop
-# Each rail has a bump every 51.2 um in both directions, the VSS bumps midway between the VDD
-# bumps, and each 16 um pad covers two M9 straps of its own net.
+# Each rail has a bump every 51.2 um in both directions, and each 16 um pad covers two M9 straps
+# of its own net. The VSS bumps sit in the VDD bumps' columns, midway between them in y. Placed
+# midway in x as well, they left the west column of macros 38 um from the nearest VSS bump, and
+# VSS dropped 3.38% there against 1.93% on VDD.
 set bump_pitch 51.2
 set bump_pad 16.0
 set first_bump 12.8

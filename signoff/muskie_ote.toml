@@ -45,8 +45,9 @@ reason = "the CSR slave ignores address bits [1:0], the protection fields and th
 
 # static drop at the bumps
 # Each rail has a 16 um bump every 51.2 um in both directions, the first VDD bump 12.8 um from
-# the core's south-west corner and the VSS bumps midway between them. Each bump feeds the M9
-# straps of its net that run under its pad, three points to a strap, as make bumps lists them.
+# the core's south-west corner. The VSS bumps share the VDD bumps' columns, midway between them
+# in y. Each bump feeds the M9 straps of its net that run under its pad, three points to a
+# strap, as make bumps lists them.
 [power]
 sources.VDD = [
   ["M9", 16.160, 20.293],
@@ -231,182 +232,204 @@ sources.VDD = [
   ["M9", 424.160, 173.893]
 ]
 sources.VSS = [
-  ["M9", 44.160, 35.227],
-  ["M9", 44.160, 40.560],
-  ["M9", 44.160, 45.893],
-  ["M9", 36.160, 35.227],
-  ["M9", 36.160, 40.560],
-  ["M9", 36.160, 45.893],
-  ["M9", 44.160, 86.427],
-  ["M9", 44.160, 91.760],
-  ["M9", 44.160, 97.093],
-  ["M9", 36.160, 86.427],
-  ["M9", 36.160, 91.760],
-  ["M9", 36.160, 97.093],
-  ["M9", 44.160, 137.627],
-  ["M9", 44.160, 142.960],
-  ["M9", 44.160, 148.293],
-  ["M9", 36.160, 137.627],
-  ["M9", 36.160, 142.960],
-  ["M9", 36.160, 148.293],
-  ["M9", 44.160, 188.827],
-  ["M9", 44.160, 194.160],
-  ["M9", 36.160, 188.827],
-  ["M9", 36.160, 194.160],
-  ["M9", 92.160, 35.227],
-  ["M9", 92.160, 40.560],
-  ["M9", 92.160, 45.893],
-  ["M9", 84.160, 35.227],
-  ["M9", 84.160, 40.560],
-  ["M9", 84.160, 45.893],
-  ["M9", 92.160, 86.427],
-  ["M9", 92.160, 91.760],
-  ["M9", 92.160, 97.093],
-  ["M9", 84.160, 86.427],
-  ["M9", 84.160, 91.760],
-  ["M9", 84.160, 97.093],
-  ["M9", 92.160, 137.627],
-  ["M9", 92.160, 142.960],
-  ["M9", 92.160, 148.293],
-  ["M9", 84.160, 137.627],
-  ["M9", 84.160, 142.960],
-  ["M9", 84.160, 148.293],
-  ["M9", 92.160, 188.827],
-  ["M9", 92.160, 194.160],
-  ["M9", 84.160, 188.827],
-  ["M9", 84.160, 194.160],
-  ["M9", 148.160, 35.227],
-  ["M9", 148.160, 40.560],
-  ["M9", 148.160, 45.893],
-  ["M9", 140.160, 35.227],
-  ["M9", 140.160, 40.560],
-  ["M9", 140.160, 45.893],
-  ["M9", 148.160, 86.427],
-  ["M9", 148.160, 91.760],
-  ["M9", 148.160, 97.093],
-  ["M9", 140.160, 86.427],
-  ["M9", 140.160, 91.760],
-  ["M9", 140.160, 97.093],
-  ["M9", 148.160, 137.627],
-  ["M9", 148.160, 142.960],
-  ["M9", 148.160, 148.293],
-  ["M9", 140.160, 137.627],
-  ["M9", 140.160, 142.960],
-  ["M9", 140.160, 148.293],
-  ["M9", 148.160, 188.827],
-  ["M9", 148.160, 194.160],
-  ["M9", 140.160, 188.827],
-  ["M9", 140.160, 194.160],
-  ["M9", 196.160, 35.227],
-  ["M9", 196.160, 40.560],
-  ["M9", 196.160, 45.893],
-  ["M9", 188.160, 35.227],
-  ["M9", 188.160, 40.560],
-  ["M9", 188.160, 45.893],
-  ["M9", 196.160, 86.427],
-  ["M9", 196.160, 91.760],
-  ["M9", 196.160, 97.093],
-  ["M9", 188.160, 86.427],
-  ["M9", 188.160, 91.760],
-  ["M9", 188.160, 97.093],
-  ["M9", 196.160, 137.627],
-  ["M9", 196.160, 142.960],
-  ["M9", 196.160, 148.293],
-  ["M9", 188.160, 137.627],
-  ["M9", 188.160, 142.960],
-  ["M9", 188.160, 148.293],
-  ["M9", 196.160, 188.827],
-  ["M9", 196.160, 194.160],
-  ["M9", 188.160, 188.827],
-  ["M9", 188.160, 194.160],
-  ["M9", 252.160, 35.227],
-  ["M9", 252.160, 40.560],
-  ["M9", 252.160, 45.893],
-  ["M9", 244.160, 35.227],
-  ["M9", 244.160, 40.560],
-  ["M9", 244.160, 45.893],
-  ["M9", 252.160, 86.427],
-  ["M9", 252.160, 91.760],
-  ["M9", 252.160, 97.093],
-  ["M9", 244.160, 86.427],
-  ["M9", 244.160, 91.760],
-  ["M9", 244.160, 97.093],
-  ["M9", 252.160, 137.627],
-  ["M9", 252.160, 142.960],
-  ["M9", 252.160, 148.293],
-  ["M9", 244.160, 137.627],
-  ["M9", 244.160, 142.960],
-  ["M9", 244.160, 148.293],
-  ["M9", 252.160, 188.827],
-  ["M9", 252.160, 194.160],
-  ["M9", 244.160, 188.827],
-  ["M9", 244.160, 194.160],
-  ["M9", 300.160, 35.227],
-  ["M9", 300.160, 40.560],
-  ["M9", 300.160, 45.893],
-  ["M9", 292.160, 35.227],
-  ["M9", 292.160, 40.560],
-  ["M9", 292.160, 45.893],
-  ["M9", 300.160, 86.427],
-  ["M9", 300.160, 91.760],
-  ["M9", 300.160, 97.093],
-  ["M9", 292.160, 86.427],
-  ["M9", 292.160, 91.760],
-  ["M9", 292.160, 97.093],
-  ["M9", 300.160, 137.627],
-  ["M9", 300.160, 142.960],
-  ["M9", 300.160, 148.293],
-  ["M9", 292.160, 137.627],
-  ["M9", 292.160, 142.960],
-  ["M9", 292.160, 148.293],
-  ["M9", 300.160, 188.827],
-  ["M9", 300.160, 194.160],
-  ["M9", 292.160, 188.827],
-  ["M9", 292.160, 194.160],
-  ["M9", 348.160, 35.227],
-  ["M9", 348.160, 40.560],
-  ["M9", 348.160, 45.893],
-  ["M9", 340.160, 35.227],
-  ["M9", 340.160, 40.560],
-  ["M9", 340.160, 45.893],
-  ["M9", 348.160, 86.427],
-  ["M9", 348.160, 91.760],
-  ["M9", 348.160, 97.093],
-  ["M9", 340.160, 86.427],
-  ["M9", 340.160, 91.760],
-  ["M9", 340.160, 97.093],
-  ["M9", 348.160, 137.627],
-  ["M9", 348.160, 142.960],
-  ["M9", 348.160, 148.293],
-  ["M9", 340.160, 137.627],
-  ["M9", 340.160, 142.960],
-  ["M9", 340.160, 148.293],
-  ["M9", 348.160, 188.827],
-  ["M9", 348.160, 194.160],
-  ["M9", 340.160, 188.827],
-  ["M9", 340.160, 194.160],
-  ["M9", 404.160, 35.227],
-  ["M9", 404.160, 40.560],
-  ["M9", 404.160, 45.893],
-  ["M9", 396.160, 35.227],
-  ["M9", 396.160, 40.560],
-  ["M9", 396.160, 45.893],
-  ["M9", 404.160, 86.427],
-  ["M9", 404.160, 91.760],
-  ["M9", 404.160, 97.093],
-  ["M9", 396.160, 86.427],
-  ["M9", 396.160, 91.760],
-  ["M9", 396.160, 97.093],
-  ["M9", 404.160, 137.627],
-  ["M9", 404.160, 142.960],
-  ["M9", 404.160, 148.293],
-  ["M9", 396.160, 137.627],
-  ["M9", 396.160, 142.960],
-  ["M9", 396.160, 148.293],
-  ["M9", 404.160, 188.827],
-  ["M9", 404.160, 194.160],
-  ["M9", 396.160, 188.827],
-  ["M9", 396.160, 194.160]
+  ["M9", 20.160, 35.227],
+  ["M9", 20.160, 40.560],
+  ["M9", 20.160, 45.893],
+  ["M9", 12.160, 35.227],
+  ["M9", 12.160, 40.560],
+  ["M9", 12.160, 45.893],
+  ["M9", 20.160, 86.427],
+  ["M9", 20.160, 91.760],
+  ["M9", 20.160, 97.093],
+  ["M9", 12.160, 86.427],
+  ["M9", 12.160, 91.760],
+  ["M9", 12.160, 97.093],
+  ["M9", 20.160, 137.627],
+  ["M9", 20.160, 142.960],
+  ["M9", 20.160, 148.293],
+  ["M9", 12.160, 137.627],
+  ["M9", 12.160, 142.960],
+  ["M9", 12.160, 148.293],
+  ["M9", 20.160, 188.827],
+  ["M9", 20.160, 194.160],
+  ["M9", 12.160, 188.827],
+  ["M9", 12.160, 194.160],
+  ["M9", 68.160, 35.227],
+  ["M9", 68.160, 40.560],
+  ["M9", 68.160, 45.893],
+  ["M9", 60.160, 35.227],
+  ["M9", 60.160, 40.560],
+  ["M9", 60.160, 45.893],
+  ["M9", 68.160, 86.427],
+  ["M9", 68.160, 91.760],
+  ["M9", 68.160, 97.093],
+  ["M9", 60.160, 86.427],
+  ["M9", 60.160, 91.760],
+  ["M9", 60.160, 97.093],
+  ["M9", 68.160, 137.627],
+  ["M9", 68.160, 142.960],
+  ["M9", 68.160, 148.293],
+  ["M9", 60.160, 137.627],
+  ["M9", 60.160, 142.960],
+  ["M9", 60.160, 148.293],
+  ["M9", 68.160, 188.827],
+  ["M9", 68.160, 194.160],
+  ["M9", 60.160, 188.827],
+  ["M9", 60.160, 194.160],
+  ["M9", 124.160, 35.227],
+  ["M9", 124.160, 40.560],
+  ["M9", 124.160, 45.893],
+  ["M9", 116.160, 35.227],
+  ["M9", 116.160, 40.560],
+  ["M9", 116.160, 45.893],
+  ["M9", 124.160, 86.427],
+  ["M9", 124.160, 91.760],
+  ["M9", 124.160, 97.093],
+  ["M9", 116.160, 86.427],
+  ["M9", 116.160, 91.760],
+  ["M9", 116.160, 97.093],
+  ["M9", 124.160, 137.627],
+  ["M9", 124.160, 142.960],
+  ["M9", 124.160, 148.293],
+  ["M9", 116.160, 137.627],
+  ["M9", 116.160, 142.960],
+  ["M9", 116.160, 148.293],
+  ["M9", 124.160, 188.827],
+  ["M9", 124.160, 194.160],
+  ["M9", 116.160, 188.827],
+  ["M9", 116.160, 194.160],
+  ["M9", 172.160, 35.227],
+  ["M9", 172.160, 40.560],
+  ["M9", 172.160, 45.893],
+  ["M9", 164.160, 35.227],
+  ["M9", 164.160, 40.560],
+  ["M9", 164.160, 45.893],
+  ["M9", 172.160, 86.427],
+  ["M9", 172.160, 91.760],
+  ["M9", 172.160, 97.093],
+  ["M9", 164.160, 86.427],
+  ["M9", 164.160, 91.760],
+  ["M9", 164.160, 97.093],
+  ["M9", 172.160, 137.627],
+  ["M9", 172.160, 142.960],
+  ["M9", 172.160, 148.293],
+  ["M9", 164.160, 137.627],
+  ["M9", 164.160, 142.960],
+  ["M9", 164.160, 148.293],
+  ["M9", 172.160, 188.827],
+  ["M9", 172.160, 194.160],
+  ["M9", 164.160, 188.827],
+  ["M9", 164.160, 194.160],
+  ["M9", 220.160, 35.227],
+  ["M9", 220.160, 40.560],
+  ["M9", 220.160, 45.893],
+  ["M9", 212.160, 35.227],
+  ["M9", 212.160, 40.560],
+  ["M9", 212.160, 45.893],
+  ["M9", 220.160, 86.427],
+  ["M9", 220.160, 91.760],
+  ["M9", 220.160, 97.093],
+  ["M9", 212.160, 86.427],
+  ["M9", 212.160, 91.760],
+  ["M9", 212.160, 97.093],
+  ["M9", 220.160, 137.627],
+  ["M9", 220.160, 142.960],
+  ["M9", 220.160, 148.293],
+  ["M9", 212.160, 137.627],
+  ["M9", 212.160, 142.960],
+  ["M9", 212.160, 148.293],
+  ["M9", 220.160, 188.827],
+  ["M9", 220.160, 194.160],
+  ["M9", 212.160, 188.827],
+  ["M9", 212.160, 194.160],
+  ["M9", 276.160, 35.227],
+  ["M9", 276.160, 40.560],
+  ["M9", 276.160, 45.893],
+  ["M9", 268.160, 35.227],
+  ["M9", 268.160, 40.560],
+  ["M9", 268.160, 45.893],
+  ["M9", 276.160, 86.427],
+  ["M9", 276.160, 91.760],
+  ["M9", 276.160, 97.093],
+  ["M9", 268.160, 86.427],
+  ["M9", 268.160, 91.760],
+  ["M9", 268.160, 97.093],
+  ["M9", 276.160, 137.627],
+  ["M9", 276.160, 142.960],
+  ["M9", 276.160, 148.293],
+  ["M9", 268.160, 137.627],
+  ["M9", 268.160, 142.960],
+  ["M9", 268.160, 148.293],
+  ["M9", 276.160, 188.827],
+  ["M9", 276.160, 194.160],
+  ["M9", 268.160, 188.827],
+  ["M9", 268.160, 194.160],
+  ["M9", 324.160, 35.227],
+  ["M9", 324.160, 40.560],
+  ["M9", 324.160, 45.893],
+  ["M9", 316.160, 35.227],
+  ["M9", 316.160, 40.560],
+  ["M9", 316.160, 45.893],
+  ["M9", 324.160, 86.427],
+  ["M9", 324.160, 91.760],
+  ["M9", 324.160, 97.093],
+  ["M9", 316.160, 86.427],
+  ["M9", 316.160, 91.760],
+  ["M9", 316.160, 97.093],
+  ["M9", 324.160, 137.627],
+  ["M9", 324.160, 142.960],
+  ["M9", 324.160, 148.293],
+  ["M9", 316.160, 137.627],
+  ["M9", 316.160, 142.960],
+  ["M9", 316.160, 148.293],
+  ["M9", 324.160, 188.827],
+  ["M9", 324.160, 194.160],
+  ["M9", 316.160, 188.827],
+  ["M9", 316.160, 194.160],
+  ["M9", 380.160, 35.227],
+  ["M9", 380.160, 40.560],
+  ["M9", 380.160, 45.893],
+  ["M9", 372.160, 35.227],
+  ["M9", 372.160, 40.560],
+  ["M9", 372.160, 45.893],
+  ["M9", 380.160, 86.427],
+  ["M9", 380.160, 91.760],
+  ["M9", 380.160, 97.093],
+  ["M9", 372.160, 86.427],
+  ["M9", 372.160, 91.760],
+  ["M9", 372.160, 97.093],
+  ["M9", 380.160, 137.627],
+  ["M9", 380.160, 142.960],
+  ["M9", 380.160, 148.293],
+  ["M9", 372.160, 137.627],
+  ["M9", 372.160, 142.960],
+  ["M9", 372.160, 148.293],
+  ["M9", 380.160, 188.827],
+  ["M9", 380.160, 194.160],
+  ["M9", 372.160, 188.827],
+  ["M9", 372.160, 194.160],
+  ["M9", 428.160, 35.227],
+  ["M9", 428.160, 40.560],
+  ["M9", 428.160, 45.893],
+  ["M9", 420.160, 35.227],
+  ["M9", 420.160, 40.560],
+  ["M9", 420.160, 45.893],
+  ["M9", 428.160, 86.427],
+  ["M9", 428.160, 91.760],
+  ["M9", 428.160, 97.093],
+  ["M9", 420.160, 86.427],
+  ["M9", 420.160, 91.760],
+  ["M9", 420.160, 97.093],
+  ["M9", 428.160, 137.627],
+  ["M9", 428.160, 142.960],
+  ["M9", 428.160, 148.293],
+  ["M9", 420.160, 137.627],
+  ["M9", 420.160, 142.960],
+  ["M9", 420.160, 148.293],
+  ["M9", 428.160, 188.827],
+  ["M9", 428.160, 194.160],
+  ["M9", 420.160, 188.827],
+  ["M9", 420.160, 194.160]
 ]
 
 # port budgets that the limits leave open
