@@ -10,6 +10,12 @@ memory_collect
 memory_map
 opt_clean
 
+# start values
+# Every flop starts at zero until the flops are named, because Yosys otherwise takes a flop without
+# reset that only ever loads a one (a bank's own extent bits, a forward slot number) to hold it
+# from power-up and removes it, and the RTL check then finds no partner for that register.
+setundef -zero -init t:\$*dff*
+
 # coarse, flat
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run :fine {*}$synth_args
@@ -23,6 +29,7 @@ delete t:\$print
 splitnets
 yosys rename -wire t:*DFF*
 opt -purge
+setattr -unset init
 
 # clock gates
 # Every enable with enough flops gets its own gate. The test enable is tied low here and moved
