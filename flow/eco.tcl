@@ -58,13 +58,21 @@ if {$step eq "measure"} {
   report_tns
   report_macro_offset "eco, $stage_corners corner"
   unset_case_analysis [get_ports $scan_enable_port]
+  # An output port below the margin is mended at the input of the buffer that drives it, whose
+  # slack is the port's. On the third route pass four to six scan_out ports missed output hold at
+  # sign-off.
   set misses [dict create]
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max $eco_hold_margin] {
     set pin [get_property $path endpoint]
-    if {![get_property $pin is_port]} {
-      dict set misses [get_full_name $pin] 1
+    if {[get_property $pin is_port]} {
+      set driver [[[[block] findBTerm [get_full_name $pin]] getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set cell [get_cells [[$driver getInst] getName]]
+      if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} continue
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
     }
+    dict set misses [get_full_name $pin] 1
   }
   set names [dict keys $misses]
   write_list $lists.hold.$stage_corners [lmap name $names {list $name [get_property [get_pins $name] slack_min]}]

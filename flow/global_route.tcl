@@ -19,18 +19,41 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 
+# clock sinks stay put
+# Legalization after a repair moved flops aside for the new buffers, and the router then routed
+# their leaf clock nets again through the crowded fence pool, one of them at five times its span
+# (811 ps of slew at a pool row on the fourth route pass). Every instance on a clock net is locked
+# while the new cells are legalized.
+proc legalize_beside_clocks {} {
+  set locked {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # repair on the routed estimate
 # Nets that the router takes round the crowded cells come out several times their placed length,
 # so slew and setup are repaired again here, and the router follows each change.
 repair_design
 global_route -start_incremental
-detailed_placement
+legalize_beside_clocks
 global_route -end_incremental -congestion_report_file $report_stem.repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns $repair_tns_percent
 global_route -start_incremental
-detailed_placement
+legalize_beside_clocks
 global_route -end_incremental -congestion_report_file $report_stem.repair_timing.rpt
 
 # scan enable
@@ -41,7 +64,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
-detailed_placement
+legalize_beside_clocks
 global_route -end_incremental -congestion_report_file $report_stem.scan_enable.rpt
 set_case_analysis 0 [get_ports $scan_enable_port]
 check_placement
