@@ -1184,10 +1184,15 @@ on every layer left them one track short.
 
 Nets are longer once routed than the placement estimate makes them, so slew,
 capacitance and setup are repaired on the router's estimate, and the scan
-enable's net with its case analysis lifted. Hold is then read at each corner
-in a session of its own and mended by delay buffers in series at each
-failing input, as far as the input's setup room at the slow corner allows,
-and drivers of nets over the slew limit are upsized. The same steps run
+enable's net with its case analysis lifted. Every instance on a clock net is
+held in place while the repair's new cells are legalized, because a clock
+net with a moved pin is routed again incrementally through the crowded pool,
+and one pool row's leaf net came back at five times its span. Hold is then
+read at each corner in a session of its own and mended by delay buffers in
+series at each failing input, as far as the input's setup room at the slow
+corner allows, and drivers of nets over the slew limit are upsized. An
+output port below the hold margin is mended at the input of its port
+buffer. The same steps run
 again on extracted parasitics after detailed routing, as the ECO stage,
 which routes the changed nets once more. Hold is read with the functional
 constraints and the scan enable free, which times the scan inputs too,

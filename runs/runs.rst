@@ -55,12 +55,20 @@ route_pass_4, tree (12 threads)   hold stage        +12.2       0          -29.2
 route_pass_4, global route and    hold stage        -401.9      -91.6      not       0           not    61,500 placed
 hold stage (12 threads)           after global                             read      (10 min)    run    (64%)
                                   routing                                  after
+route_pass_5, R11C (tree of       hold stage        -188.4      -41.0      not       0           not    61,399 placed
+route_pass_4, clock instances     after global                             read      (10 min)    run    (64%)
+locked, 12 threads)               routing                                  after
+route_pass_5, R12 (flow of        global route,     -268.8      -59.1      not       1,921       not    60,965 placed
+ed4ae0d from synthesis, 8 and     first route                              read      (15         run    (64%) after
+12 threads)                                                                          iterations)        the tree
+synthesis_cells, R13 (weight      placed,           -48.4       -1.55      not       not run     not    57,861 placed
+0.05, 8 threads)                  repaired twice                           timed                 run    (61%)
 ================================  ================  ==========  =========  ========  ==========  =====  ===============
 
 Each decisive run has a record beside this table: placement_trial.rst,
 placement_repair.rst, clock_tree.rst, routing_trial.rst,
-placement_closure.rst, route_pass.rst, route_pass_2.rst, route_pass_3.rst and
-route_pass_4.rst. The landing
+placement_closure.rst, route_pass.rst, route_pass_2.rst, route_pass_3.rst,
+route_pass_4.rst, route_pass_5.rst and synthesis_cells.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
 (154,972 cells), early sign-off and every floorplan check passed, and the
