@@ -18,35 +18,40 @@ and the final netlist. The first full pass has gone to GDS: the third route
 pass was routed in detail for one pass of the router only, since the router
 was not converging, and its final database, with 65,151 routing violations
 left, was filled, extracted, streamed to GDS and given to the whole sign-off
-run in func and shift. That run ends SIGNOFF FAIL, with -134 ps of setup at
+run in func and shift. Every check of that run that has reported passes or
+misses only on an item listed in signoff/pending, with -134 ps of setup at
 the slow corner and -40 ps of hold at the fast corner on the extracted
-wires, and every miss is listed in signoff/pending. The flow of this commit
-adds cell padding, a macro clock branch sized at the fast corner and register
-names that the RTL check can pair; its fourth route pass reached global
-routing and its hold stage, and is not routed in detail. The cell count
-remains above its cap.
+wires; its routing check and timing audits had not finished when this
+commit landed (Sign-off run below). The flow of this commit
+keeps every RTL register through synthesis, so that the RTL check passes on
+the synthesized netlist, holds the clock instances in place during repair at
+global routing (the fourth pass's slow corner there went from -401.9 ps to
+-188.4 ps), mends output ports in its hold stages, and places the VSS bumps
+so that both rails drop less than 3%. No pass since the third has been
+routed in detail, because global routing is congested by the tree's hold
+buffers and by the fence pool. The cell count remains above its cap.
 
 ## Targets and results
 
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
-| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | WNS +20.0 ps, TNS 0 | route_pass_2: RTL of a66e2cc, flow of 9b388ee, 8 threads |
+| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | WNS +20.2 ps, TNS 0 | route_pass_5 (R12): flow of ed4ae0d from synthesis, 8 threads |
 | Clock, slow corner, after the tree | 1.111 ns | WNS +17.8 ps, TNS 0 after repair; +20.0 ps after the hold stage | route_pass_2, 4_2_cts_repair and 4_3_cts_hold |
 | Hold, fast corner, after the tree | 0 | -21.9 ps, 31 register and macro inputs below zero, after 12,495 hold buffers; not met | route_pass_2, 4_3_cts_hold, read at the fast corner alone |
-| Global routing overflow | 0 | 0 (49 minutes, 3.21 m of wire); 0 in 10 minutes with padding (3.36 m) | route_pass_3 on 4 threads; route_pass_4 on 12 threads |
-| Clock, slow corner, router's estimate | 1.111 ns | WNS -16.6 ps, TNS -48.9 ps after repair on the estimate (route_pass_3); -401.9 ps, TNS -91.6 ns in route_pass_4, where fence-pool row clocks reached 811 ps of slew; not met | route_pass_3 and route_pass_4, 5_1_global_route |
-| Hold, router's estimate | 0 | 1,977 inputs below 5 ps at the fast corner (worst -87.3 ps), 145 at the slow corner (worst -58.5 ps); 2,100 buffers added, 36 inputs left short; not read since | route_pass_3, 5_1_hold, one session a corner |
+| Global routing overflow | 0 | 0 (49 minutes, 3.21 m of wire); 0 in 10 minutes with padding (3.36 m); 1,921 left after 15 iterations with the 14,599 hold buffers of R12's tree | route_pass_3 on 4 threads; route_pass_4 and route_pass_5 (R12) on 12 threads |
+| Clock, slow corner, router's estimate | 1.111 ns | WNS -16.6 ps, TNS -48.9 ps after repair on the estimate (route_pass_3); -401.9 ps, TNS -91.6 ns in route_pass_4, where fence-pool row clocks reached 811 ps of slew; -188.4 ps, TNS -41.0 ns on the same tree with the clock instances locked during repair (this commit's global routing stage); not met | route_pass_3, route_pass_4 and route_pass_5 (R11C), 5_1_global_route |
+| Hold, router's estimate | 0 | 1,817 inputs below 5 ps at the fast corner, 703 at the slow corner; 2,477 buffers added, 119 inputs left short; not met | route_pass_5 (R11C), 5_1_hold, one session a corner |
 | Detailed routing | no violation | 366,031 violations by the router's count after its first pass, 65,151 markers in its report; the second pass was not converging, so the first full pass stops after the first; not met | route_pass_3, 5_2_detail_route on 12 threads |
 | Sign-off timing, func and shift, three corners | no negative slack | setup -134.2 ps at SS (1,330 endpoints), hold -39.9 ps at FF (523 endpoints), on extracted wires with the router's violations left; not met | route_pass_3, `signoff run` on the database routed for one pass |
 | Macro branch ahead of the registers, fast corner | 50 ps or more (R10) | 73.1 ps (144.6 ps at the slow corner) on the router's estimate with the branch stage of this commit; met there. 0.4 ps in route_pass_3 | route_pass_4, 5_1_hold measure steps |
-| Cells | about 50,000 (sign-off cap 150,000) | 154,774 synthesized at a66e2cc (40,949 flops), 153,750 without buffers and ties; 154,771 with the synthesis of this commit; not met | synthesis of a66e2cc and of this commit, `signoff` size |
+| Cells | about 50,000 (sign-off cap 150,000) | 153,216 without buffers and ties (154,238 in all, 40,923 flops) with the synthesis of this commit, 153,750 at a66e2cc; 146,524 with a mapper that weighs every cell, which placed 69 ps worse and was not adopted; not met | synthesis_cells (R12, R13), `signoff run --only size` |
 | Macros | 20 fakeram_256x128 | 20, one row on the south edge, the corner east of it kept free | route_pass_2 (check_floorplan) |
 | Starting utilization | 54% at freeze | 54.0% at freeze (210fa34); 53.96% for a66e2cc in the frozen outline | route_pass_2 (check_floorplan) |
 | Outline, long edge north | about 2:1 | core 437.184 x 218.70 um, die 441.504 x 223.02 um, 2.00:1 | RTL freeze |
 | North pins in fabric order | host, DRAM, link | 1,804 pins in order, M5 and M7 | route_pass_2 (check_floorplan) |
 | SLVT share | 28% or less | 2.09% of cells (4,099 of 195,729, fill and taps aside) | route_pass_3 routed final netlist, `make vt-mix` |
 | Scan | 16 chains | 16 chains, 40,949 flops, none ending on a synchronizer; 128 random bits shifted through each chain of the final netlist | route_pass_3 routed final netlist, `make scan-shift` |
-| Static IR drop | 3% | VSS 3.38% (23.7 mV) at the south-west directory macro, VDD within 3%; not met | route_pass_3, `signoff` ir |
+| Static IR drop | 3% | VSS 2.86% (20.0 mV) at the staging macros, VDD 1.93% (13.5 mV), with the bumps of this commit; VSS 3.38% with the earlier pattern | route_pass_3 database, `signoff run --only ir` with this commit's sources |
 | Latency and command rate on the netlist | 10 cycles, one command a cycle | local write 9, local read 9, remote write 10, remote read 10; 400 commands in 400 cycles | route_pass_3 routed final netlist, `make latency` |
 | host_cmd_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | bank_rmw_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
@@ -67,12 +72,10 @@ mutant draw and coverage (`--only mutants`, `--only coverage`), then
 synthesis, floorplan, pin and macro placement, the power grid, the scan swap,
 timing-driven global placement with the scan chains, legalization,
 `signoff run --early` on that database, and `scripts/check_floorplan.tcl`
-with its failing case. On a clean checkout of commit 5128b34, `make -j4 ci`
-passed in 3,479 s (58 minutes) on 8 threads, most of it in timing-driven
-global placement (1,462 s) and the mutant draw. The flow part alone (`make
-ci-flow`) passed on a clean tree with the flow files of commit 839cbcf, whose
-flow/global_place.tcl differed only by a comment, with global placement in
-5 minutes.
+with its failing case. On a clean checkout of commit ed4ae0d, `.ci/run`
+(which calls `make ci` after installing make, jq and python3) passed in 2,452 s
+(41 minutes), with the sign-off checks on 8 threads, while other runs shared
+the machine.
 
 | Target | What it does |
 |---|---|
@@ -110,23 +113,33 @@ the content of its inputs changes.
 
 ## Sign-off run
 
-`signoff run signoff/muskie_ote.toml --record` ran on the third route pass's
-final database and GDS, routed for one pass of the detailed router, with the
-configuration of commit 7c95a19, on 4 threads. Its verdict is SIGNOFF FAIL:
+`signoff run signoff/muskie_ote.toml --record` ran again on the third route
+pass's final database and GDS, routed for one pass of the detailed router,
+with the configuration of commit d972a58, on 5 threads. Its first attempt
+was stopped by the machine's memory limit, and the second had not finished
+when this commit landed: its routing check was still working through the
+die in strips. The checks that it had not reported were started alone on
+the same database and configuration (`--only
+clocks,sdc,constrained,exceptions,goals`, 3 threads) and had not finished
+either. The run of the previous landing, on the same database with the
+configuration of commit 7c95a19, had given the same figures for every check
+that both reported; lvs, drc, power, parasitics and corners failed there
+only on pending rows that have since been removed or corrected.
 
 | Check | Verdict | Figure or cause |
 |---|---|---|
 | lock, design, bench, coverage, mutants, gatesim, equiv | PASS | 12 of 12 bench runs; survivor 24 only; every gatesim run on both netlists; final netlist equal to the synthesized one with scan_en = 0 |
-| structure, crossings, placement, macros, grid | PASS | |
-| parasitics, corners, power | FAIL on their pending rows only | extraction, the corners and power now run; the rows are removed |
-| size | OPEN | 153,750 cells without buffers and ties against 150,000 |
-| rtl | OPEN | 525 of 1,006 outputs differ over random cycles on the a66e2cc synthesis (0 on this commit's synthesis, checked alone) |
+| structure, crossings, placement, macros, grid, power, parasitics, corners | PASS | |
+| size | OPEN | 153,750 cells without buffers and ties (a66e2cc synthesis) against 150,000 |
+| rtl | OPEN | 525 of 1,006 outputs differ over random cycles on the a66e2cc synthesis; this commit's synthesis passes every item, checked alone through the floorplan stage |
 | slack | OPEN | setup -134.2 ps at SS (1,330 endpoints), hold -39.9 ps at FF (523), scan outputs short of output hold, in func and shift |
 | electrical | OPEN | 2,816 pins over the slew limit at SS (scan enable at the pool's clock gates), 2 or 3 over capacitance |
-| ir | OPEN | VSS 3.38% at the south-west directory macro; VDD within 3% |
-| lvs | FAIL | 5,201 shorts, from the router's violations |
-| drc | FAIL | 19 of 22 rule items, on the router's violations |
-| routing, clocks, sdc, constrained, exceptions, goals, record | not reported at landing | the run was still in its timing audit when this commit landed |
+| lvs | OPEN | 5,201 shorts, from the router's violations |
+| drc | OPEN | 19 of 22 rule items, on the router's violations |
+| ir | OPEN | VSS 3.38% with the bumps of d972a58; 2.86% with those of this commit (`--only ir`), VDD 1.93% |
+| clocks, sdc, constrained, exceptions, goals | not reported | in both runs these wait for the timing audits, one a mode and corner of about an hour each on one thread; run alone they had finished the audits of func but not of shift when this commit landed |
+| routing | not reported | still running in the record run at landing; its pending row stands on the router's own count |
+| record | not written | runs/signoff.csv comes from a whole run with --record, which had not finished |
 | antenna | N/A | the kit has no antenna rules |
 | rebuilt, frozen | N/A | nothing listed |
 
@@ -139,12 +152,13 @@ checks and the routed figures come from the third route pass
 (runs/route_pass_3.rst): RTL of a66e2cc, placement and tree of the second
 route pass (flow of 9b388ee), global routing and the hold stage by the flow of
 commit 1181a27, and the first pass of the detailed router, the final stage
-and the GDS by the flow files of commit 7c95a19, on 12 threads. The fourth
-route pass (runs/route_pass_4.rst) ran the flow of this commit from synthesis
-to the hold stage after global routing, with one difference: its synthesis
-did not yet keep the state machines' encoding (-nofsm). Every open item of
-the sign-off command is listed in signoff/pending, with its figure and
-cause.
+and the GDS by the flow files of commit 7c95a19, on 12 threads. The whole
+sign-off run on it (Sign-off run above) used the configuration of commit
+d972a58. The fifth route pass (runs/route_pass_5.rst) found why the fourth
+pass's slow corner fell at global routing and fixed it (R11C, on the fourth
+pass's tree), and ran the flow of commit ed4ae0d from synthesis to the hold
+stage after global routing (R12). Every open item of the sign-off command is
+listed in signoff/pending, with its figure and cause.
 
 Done:
 - the specification, interface specification, integration notes and review
@@ -157,20 +171,26 @@ Done:
   all-ones starts;
 - RTL freeze with its outline, coverage and the mutant draw in CI, both
   above their bars;
-- placed timing at the slow corner: +20.0 ps, TNS 0, with every floorplan
-  check passing, the corner east of the macro row kept free;
+- placed timing at the slow corner: +20.2 ps, TNS 0 (R12), and every
+  floorplan check passing on the same synthesis in the CI check of commit
+  ed4ae0d, the corner east of the macro row kept free;
+- synthesis that keeps the RTL's array words, state encodings and every
+  register that only ever loads a one, so that the RTL check passes every
+  item on the synthesized netlist (checked through the floorplan stage);
 - the clock tree, with the macro branch sized at the fast corner by a stage of
-  its own (73.1 ps ahead of the registers there on the router's estimate,
-  R10), setup repair after it, and a hold stage that stitches the scan chains
-  again by leaf clock net and buffers each failing input where its setup slack
-  allows;
-- global routing without overflow, repair on the router's estimate, and a
-  hold stage ahead of detailed routing that reads each corner in a session
-  of its own; the same steps form the ECO stage after detailed routing;
+  its own (74.0 ps ahead of the registers there in R12, R10), setup repair
+  after it, and a hold stage that stitches the scan chains again by leaf
+  clock net and buffers each failing input where its setup slack allows;
+- global routing without overflow, repair on the router's estimate with the
+  clock instances held in place, and a hold stage ahead of detailed routing
+  that reads each corner in a session of its own and mends output ports too;
+  the same steps form the ECO stage after detailed routing;
 - a first full pass: detailed routing bounded to one pass
   (ROUTE_END_ITERATION=0), fill, extraction, a GDS streamed from the final
   database with its wires, the final netlist and SPEF, and the whole
   `signoff run` in func and shift at the three corners on that database;
+- static IR drop within 3% on both rails with the bump pattern of this
+  commit (VSS 2.86%, VDD 1.93% on the third pass's database);
 - the own sign-off checks on the routed final netlist (scan shift through
   every chain, four-state reset, SLVT share, floorplan, latency and command
   rate), each seen to fail on its bad input. The constraints set no slew
@@ -182,9 +202,8 @@ Open:
   violations by the router's count (65,151 markers in its report), along the
   M5 straps' via stacks, at the macro pin channels' mouths and over the fence
   pool, and the second pass removes about a quarter a pass at 90 minutes
-  each. The fourth route pass spreads the cells with padding (global routing
-  then took 10 minutes in place of 49, without overflow) but has not been
-  routed in detail;
+  each. No later pass has been routed in detail, because none reached
+  global routing with timing nearly met;
 - timing at sign-off on the wires of that first pass: setup -134.2 ps at the
   slow corner (1,330 endpoints, from the pool's read registers), hold -39.9
   ps at the fast corner (523 endpoints) and 4 to 6 scan outputs, 2,816 pins
@@ -193,29 +212,25 @@ Open:
   with shorts, so they guide rather than judge;
 - routing, lvs and drc fail on the router's violations (5,201 shorts, VDD to
   VSS among them, and spacing, width and bend rules on M2 to M7);
-- static IR drop on VSS is 3.38% (23.7 mV) at the south-west directory macro,
-  over the 3% limit; VDD is within it;
-- on the fourth pass the fence pool's row clocks reached 811 ps of slew on the
-  router's estimate (setup -401.9 ps there): the global router keeps the
-  clock layer range (M4 to M7) for the tree's upper nets only and routes
-  leaf clock nets like signals (2,989 of 5,195 hold more than 20 um of guides
-  on M2 and M3), and the padding spread the pool's rows further;
-- hold buffers: about 13,500 after the tree in both the second and the fourth
-  pass, most of them on scan links (14,945 of 20,072 inputs below the margin
-  before the chains are stitched again were scan inputs), not at the macros;
-- size: 154,771 synthesized cells against about 50,000 and a sign-off cap of
-  150,000, after three attempts (TRACKER_ENTRIES 24, synthesis without the
-  mapper's buffering, cuts in every unit). The fence pool of 256 operations
-  (13,240 flops) limits it;
-- rtl: on the third pass's netlist (a66e2cc, before the synthesis of this
-  commit) 525 of 1,006 outputs differed over random cycles, with 1,763 RTL
-  registers unpartnered. The synthesis of this commit names each array word's
-  flops as the RTL does and keeps the state machines' encoding; on its
-  synthesized netlist every output matches and 149 register next states
-  differ, all through 43 RTL registers that the check cannot pair (bits of
-  the bank decisions and held words, of two queues, u_xfer.q1 and
-  u_xfer.pass_op); keeping every register through synthesis did not change
-  that;
+- timing at global routing: with the clock instances locked the fourth
+  pass's tree ends the stage at -188.4 ps (TNS -41.0 ns), on the pool's read
+  path, in place of -401.9 ps. The congestion under it comes from the tree's
+  hold stage, which multiplies the router's pattern overflow by 2.7 (25,034
+  to 66,549) with about 13,500 to 14,600 hold buffers and the restitched scan
+  links, and from one spot of 60 by 65 um over the fence pool that holds
+  every row gate of the pool, 2,265 of its clock buffers and its read at 74%
+  of its area (route_pass_5_pattern_congestion.png);
+- size: 153,216 cells without buffers and ties against about 50,000 and a
+  sign-off cap of 150,000, after four attempts (TRACKER_ENTRIES 24,
+  synthesis without the mapper's buffering, cuts in every unit, a mapper
+  that weighs every cell). The weighted mapper reached 146,524 cells, under
+  the cap, but its netlist placed at -48.4 ps against +20.2 ps
+  (runs/synthesis_cells.rst). The fence pool of 256 operations (13,240
+  flops) limits the count;
+- rtl: the routed database of the third pass comes from the a66e2cc
+  synthesis, on which 525 of 1,006 outputs differed over random cycles; the
+  synthesis of this commit passes the check on its own netlist, and the row
+  stays until a layout built from it has passed;
 - the ECO stage, the hand-off views and a routed database without
   violations wait for a detailed route that converges;
 - the last mutant survivor (the action pick's round-robin order among
