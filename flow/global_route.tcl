@@ -12,6 +12,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set report_stem [file rootname $::env(STAGE_OUTPUT)]
+file delete -force $report_stem.congestion.rpt
 global_route -congestion_report_file $report_stem.congestion.rpt -congestion_iterations $congestion_iterations \
   -allow_congestion -verbose
 
@@ -45,28 +46,38 @@ proc legalize_beside_clocks {} {
 # repair on the routed estimate
 # Nets that the router takes round the crowded cells come out several times their placed length,
 # so slew and setup are repaired again here, and the router follows each change.
-repair_design
-global_route -start_incremental
-legalize_beside_clocks
-global_route -end_incremental -congestion_report_file $report_stem.repair_design.rpt
+# Where the router has kept overflow, each repeater that a repair adds reroutes its nets through
+# the congestion left: this flow's first repair_design from synthesis ran for over an hour on
+# 1,921 units of overflow. Read on the placement's estimate instead, the same repair found 3
+# slew violations, and the router then crashed in its net update while legalizing. So a
+# congested route is not repaired here; the hold stage and the ECO stage follow it as they are.
+set congested [expr {[file exists $report_stem.congestion.rpt] && [file size $report_stem.congestion.rpt] > 0}]
+if {$congested} {
+  puts "global route: overflow left, so no repair on the router's estimate"
+} else {
+  repair_design
+  global_route -start_incremental
+  legalize_beside_clocks
+  global_route -end_incremental -congestion_report_file $report_stem.repair_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns $repair_tns_percent
-global_route -start_incremental
-legalize_beside_clocks
-global_route -end_incremental -congestion_report_file $report_stem.repair_timing.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns $repair_tns_percent
+  global_route -start_incremental
+  legalize_beside_clocks
+  global_route -end_incremental -congestion_report_file $report_stem.repair_timing.rpt
 
-# scan enable
-# The constraints hold scan_en by case analysis, and repair_design passes over its net, which
-# reached 496 ps of slew at the fence pool's clock gates on the routed estimate. It is repaired with
-# the case analysis lifted.
-unset_case_analysis [get_ports $scan_enable_port]
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-legalize_beside_clocks
-global_route -end_incremental -congestion_report_file $report_stem.scan_enable.rpt
-set_case_analysis 0 [get_ports $scan_enable_port]
+  # scan enable
+  # The constraints hold scan_en by case analysis, and repair_design passes over its net, which
+  # reached 496 ps of slew at the fence pool's clock gates on the routed estimate. It is repaired
+  # with the case analysis lifted.
+  unset_case_analysis [get_ports $scan_enable_port]
+  estimate_parasitics -global_routing
+  repair_design
+  global_route -start_incremental
+  legalize_beside_clocks
+  global_route -end_incremental -congestion_report_file $report_stem.scan_enable.rpt
+  set_case_analysis 0 [get_ports $scan_enable_port]
+}
 check_placement
 
 suppress_message ODB 383
