@@ -1187,7 +1187,11 @@ capacitance and setup are repaired on the router's estimate, and the scan
 enable's net with its case analysis lifted. Every instance on a clock net is
 held in place while the repair's new cells are legalized, because a clock
 net with a moved pin is routed again incrementally through the crowded pool,
-and one pool row's leaf net came back at five times its span. Hold is then
+and one pool row's leaf net came back at five times its span. A route that
+keeps overflow after the router's iterations is not repaired there, since
+each repeater would be routed again through the congestion left (over an
+hour for the first repair of the sixth route pass); it goes to the hold
+stage as it is. Hold is then
 read at each corner in a session of its own and mended by delay buffers in
 series at each failing input, as far as the input's setup room at the slow
 corner allows, and drivers of nets over the slew limit are upsized. An

@@ -60,15 +60,26 @@ route_pass_4, clock instances     after global                             read 
 locked, 12 threads)               routing                                  after
 route_pass_5, R12 (flow of        global route,     -268.8      -59.1      not       1,921       not    60,965 placed
 ed4ae0d from synthesis, 8 and     first route                              read      (15         run    (64%) after
-12 threads)                                                                          iterations)        the tree
+12 threads)                                                                          rounds)            the tree
 synthesis_cells, R13 (weight      placed,           -48.4       -1.55      not       not run     not    57,861 placed
 0.05, 8 threads)                  repaired twice                           timed                 run    (61%)
+route_pass_6, R15 (flow of        global route,     -268.8      -59.1      not       1,921       not    60,965 placed
+57b7b63 from synthesis, 8 and     first route;                             read      (15         run    (64%)
+12 threads)                       repair stopped                                     rounds)
+                                  after 66 min
+route_pass_6, R16 (global         hold stage,       -268.8      -59.1      -205.9    1,921       see    61,410 placed
+route of b9cb7f2 on R15's tree,   first pass of     (route)     (route)    (FF,                  text   (64%)
+12 threads)                       the detailed                             route)
+                                  router, final
+route_pass_6, X2 (balanced        global route,     -703.0      -216.9     not       2,531       not    not read
+branches on R15's tree,           first route                              read      (15         run
+4 threads; not adopted)                                                              rounds)
 ================================  ================  ==========  =========  ========  ==========  =====  ===============
 
 Each decisive run has a record beside this table: placement_trial.rst,
 placement_repair.rst, clock_tree.rst, routing_trial.rst,
 placement_closure.rst, route_pass.rst, route_pass_2.rst, route_pass_3.rst,
-route_pass_4.rst, route_pass_5.rst and synthesis_cells.rst. The landing
+route_pass_4.rst, route_pass_5.rst, route_pass_6.rst and synthesis_cells.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
 (154,972 cells), early sign-off and every floorplan check passed, and the

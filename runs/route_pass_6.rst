@@ -1,0 +1,163 @@
+Sixth route pass
+================
+
+The flow of commit 57b7b63 ran again from synthesis on a new machine
+(15 cores), in trees of their own: R15 with the committed flow, R16 with the
+global routing stage of commit b9cb7f2, and the trial X2 on R15's tree. R15
+and R16 ran on 8 threads to placement and 12 from the tree on; X2 on 4.
+
+R15: the committed flow from synthesis
+--------------------------------------
+
+R15 repeated R12 of the fifth route pass to the figure: 154,218 cells
+synthesized, +20.19 ps placed (TNS 0, 57,648 µm²), -52.76 ps after the
+tree's repair (TNS -15.5 ns), 14,599 hold buffers in the tree's hold stage
+(rounds of 12,253, 1,848, 448 and 50), and 1,921 units of overflow left after
+the router's 15 iterations (M4 1,082, M6 753, M5 47, M7 33, M2 6), with
+3.40 m of wire and -268.83 ps (TNS -59.1 ns) on the first route. The stages
+took 230 s (synthesis), 156 s (global placement), 391 s (repair), 166 s,
+104 s, 148 s (tree), 86 s, 343 s, 624 s (the tree's hold stage) and 22
+minutes of global routing.
+
+The stage's first repair_design then ran for 66 minutes without finishing,
+and was stopped. A stack trace showed why: each repeater that the repair
+added asked for its wire parasitics, and the router rerouted the changed
+nets each time through the congestion left (resizeToTargetSlew,
+ensureWireParasitic, updateDirtyRoutes, FastRouteCore::run). In R12 the same
+step was still running when the fifth pass's record was written.
+
+R16: no repair on a congested route
+-----------------------------------
+
+Read on the placement's estimate instead, the same repair_design found 3
+slew violations and added 6 buffers, and the router then crashed in its net
+update (GlobalRouter::addDirtyNet) when legalization moved the clock
+instances' neighbours. The stage of commit b9cb7f2 therefore leaves a route
+that keeps overflow unrepaired and writes it as it is; an uncongested route
+is repaired as before. From R15's tree:
+
+=================================  =====================================
+Global routing stage               22 min 59 s, 1,921 overflow, -268.83 ps
+                                   (TNS -59.1 ns), 60,965 µm² (64%)
+Hold stage, inputs below 5 ps      2,822 fast, 1,651 typical, 784 slow
+Hold stage edit                    4,456 hold buffers, 779 inputs not
+                                   fully covered, 436 drivers resized;
+                                   61,410 µm²; 6.5 minutes for the four
+                                   sessions
+Detailed route, first pass only    248,444 violations by the router's
+                                   count, 63,723 markers in its report
+                                   (each kind capped at 10,000: shorts,
+                                   spacing, end-of-line and cut spacing);
+                                   no antenna violation; 35.6 minutes,
+                                   29.0 GB
+=================================  =====================================
+
+The router's markers gather north of the fifth to eighth macros, x = 160 to
+290 µm, and most densely over the fence pool at x = 230 to 290 µm, y = 80
+to 170 µm (route_pass_6_violations.png, drawn by
+scripts/route_violation_map.py: M2 22,110, M3 14,610, M4 9,617, V3 5,440, V4
+4,676 of the 63,723). Its final database and GDS are the ones that the
+sign-off run of this pass reads (README, Sign-off run).
+
+Where the overflow lies
+-----------------------
+
+The congestion report of R16's global route lists its overflowing cells in
+one column, x = 255 to 267 µm, y = 82 to 145 µm, north of the eighth macro
+(picture: route_pass_6_congestion.png). Along x = 261.6 to 262.4 µm the
+logic grid's M5 strap pair (VSS 261.60, VDD 261.79) with its M3 stubs and
+via stacks at every row meets an M7 strap (VSS 261.89 to 262.43) and its
+vias down to M5, so that the horizontal layers M4 and M6, which carry the
+overflow, lose tracks there. Other strap columns of the die cross less
+traffic; this one lies across the paths between the fence pool and the
+units west of it.
+
+Why the tree needs so many hold buffers
+---------------------------------------
+
+A hold census of R15's tree after its repair (scripts/hold_census.tcl, fast
+corner alone, scan chains stitched again by leaf clock net as the hold stage
+does) counts the inputs below the stage's 15 ps margin:
+
+=============  ==========  =========  ==========  ===========
+Input          below 0     0 to 5     5 to 10     10 to 15
+=============  ==========  =========  ==========  ===========
+D              4,679       909        1,065       1,393
+SI             1,386       518        857         1,136
+clock gate     27          5          11          15
+macro          3           9          21          30
+=============  ==========  =========  ==========  ===========
+
+Three causes were found:
+
+- The tree's branches are spread. The arrivals at the clock gates' inputs
+  (scripts/gate_arrivals.tcl, fast corner, after the macro branch) run from
+  283 to 358 ps (5th to 95th percentile), although the trees under most gates
+  take the same 27 to 30 ps, so that gated registers arrive from 332 to 400
+  ps and free ones from 321 to 367 ps. The tree builder clusters the 1,517
+  gates as macro sinks in fours; a cluster diameter of 40 µm in place of the
+  168 µm that it chose (trial X1) left the gated registers' spread as it was
+  (327 to 403 ps in the census's arrival list, against 329 to 400 ps).
+- Scan links that pass from one leaf net to another lose the derates on the
+  part of the clock path that the two flops do not share. On X2's tree
+  (scripts/scan_link_hold.tcl), 3,846 of the 4,394 scan inputs below the
+  margin follow a flop on another leaf net, with a median slack of 1.6 ps
+  although the two clock arrivals differ by 0.2 ps at the median: 5% early
+  and late on about 400 ps of clock path that is not common costs up to
+  40 ps.
+- A link within one leaf net has about 15 ps of hold slack with no skew at
+  all (the flop's clock-to-output at the fast corner less the hold
+  uncertainty of 8 ps and the derates), so the margin of 15 ps buffers it
+  for the smallest skew: 548 such links sat between 13.4 and 15.0 ps.
+
+Trial X2: balancing the branches
+--------------------------------
+
+flow/clock_balance.tcl, sourced at the start of the macro branch stage,
+times each clock gate with the registers below it, and each net of the free
+tree with its registers, at the fast corner alone, and puts a BUFx4 ahead of
+every group whose mean arrival lies more than 8 ps below the 75th percentile
+of all groups, taken once, round by round. On R15's tree:
+
+==============================  ================  ================
+Tree                            R15               X2
+==============================  ================  ================
+Branch means, 5th to 95th pct   411.7 to 491.2    469.8 to 491.5
+(fast, macro branch on the      ps                ps
+clock pin)
+Balance buffers                 none              2,708 in 5 rounds
+After the tree's repair (ps)    -52.76            -45.54
+TNS after it (ns)               -15.5             -10.4
+Census, D below 15 ps (*)       8,046             3,980
+Census, SI below 15 ps (*)      3,897             4,410
+Hold buffers of the tree's      14,599            8,942
+hold stage
+Global route overflow           1,921             2,531
+Wire (m)                        3.40              3.48
+First route, slow (ps)          -268.8            -703.0
+==============================  ================  ================
+
+(*) R15 after the tree's repair, X2 after the balance and before it.
+
+The balance halved the register inputs below the margin and took 5,657 hold
+buffers out, for 2,708 clock buffers, and the repair after the tree ended
+7 ps better; but global routing kept more overflow, over the same column,
+and its first route read -703 ps, on a write-channel path of the DRAM
+master whose AO21 drove 74 fF at 976 ps of slew round the congestion, with
+the launching register's clock 127 ps later than the capturing one's at the
+slow corner. Judged at global routing it is worse, so it was not taken into
+the flow. The scan inputs rose, because the balance moved the leaf nets'
+arrivals without changing which links cross between them.
+
+Next
+----
+
+- Relieve the strap column at x = 261 to 262 µm (the M7 strap over the M5
+  pair), or keep the pool's westward traffic away from it, and judge at
+  global routing.
+- Give the hold stage a margin that follows the kind of input: a scan link
+  within one leaf net has no room for 15 ps.
+- Stitch the scan chains so that a link crosses only between leaf nets that
+  share their parent buffer, where the derates cost little.
+- A shallower tree: every 100 ps of clock path that two registers do not
+  share costs about 10 ps of hold through the derates.
