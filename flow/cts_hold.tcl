@@ -59,6 +59,14 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
     if {[get_property $pin is_port]} continue
     lappend pins $pin
   }
+  # A scan link within one leaf net has about 15 ps of hold slack with no skew at all, so it is held
+  # to a margin of its own; the hold stage after global routing reads it again.
+  set pins [lmap pin $pins {
+    if {[string match */SI [get_full_name $pin]] && [get_property $pin slack_min] >= $hold_margin_scan} {
+      continue
+    }
+    set pin
+  }]
   set masters [lmap pin $pins {hold_buffer_for $pin}]
   set buffered 0
   set short 0

@@ -35,6 +35,10 @@ set macro_tap_rounds 6
 set tie_ports {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
 set tie_separation 0.5
 set hold_margin 15
+# Scan inputs take less: on trial X2's tree 548 links within one leaf net sat between 13.4 and
+# 15.0 ps, and on R15's tree 5 ps took 2,117 buffers out of the tree's hold stage (trial X3 of the
+# sixth route pass).
+set hold_margin_scan 5
 set hold_rounds 4
 # hold buffers, each with its delay at the slow and at the fast corner as timed after the tree
 set hold_buffers {{HB4xp67_ASAP7_75t_R 120 35} {BUFx2_ASAP7_75t_R 35 13}}

@@ -64,13 +64,14 @@ Where the overflow lies
 
 The congestion report of R16's global route lists its overflowing cells in
 one column, x = 255 to 267 µm, y = 82 to 145 µm, north of the eighth macro
-(picture: route_pass_6_congestion.png). Along x = 261.6 to 262.4 µm the
-logic grid's M5 strap pair (VSS 261.60, VDD 261.79) with its M3 stubs and
-via stacks at every row meets an M7 strap (VSS 261.89 to 262.43) and its
-vias down to M5, so that the horizontal layers M4 and M6, which carry the
-overflow, lose tracks there. Other strap columns of the die cross less
-traffic; this one lies across the paths between the fence pool and the
-units west of it.
+(route_pass_6_congestion.png). Along x = 261.6 to 262.4 µm runs one of the
+logic grid's strap columns, which repeat every 32 µm (229.9, 261.9, 293.9
+µm and so on): the M5 strap pair (VSS 261.60, VDD 261.79) with its M3 stubs
+and via stacks at every row, and a VSS M7 strap (261.89 to 262.43, y = 88.9
+to 218.8 µm) over it with its vias down to M5. The horizontal layers M4 and
+M6, which carry the overflow, lose tracks at such a column, and this one
+lies across the traffic between the fence pool and the units west of it;
+the columns beside it, 32 µm either way, show no overflow.
 
 Why the tree needs so many hold buffers
 ---------------------------------------
@@ -149,12 +150,37 @@ slow corner. Judged at global routing it is worse, so it was not taken into
 the flow. The scan inputs rose, because the balance moved the leaf nets'
 arrivals without changing which links cross between them.
 
+Trial X3: a margin of its own for scan links
+--------------------------------------------
+
+The tree's hold stage held scan inputs to 5 ps in place of 15 ps, on R15's
+tree after its repair (4 threads), with the global routing stage of commit
+b9cb7f2:
+
+==============================  ================  ================
+Tree's hold stage and route     R15 / R16         X3
+==============================  ================  ================
+Inputs below the margin,        12,332            10,340
+first round
+Hold buffers                    14,599            12,482
+Global route overflow           1,921             1,838 (M4 979,
+                                                  M6 753)
+Wire (m)                        3.40              3.41
+First route, slow (ps)          -268.8            -244.7
+TNS (ns)                        -59.1             -61.5
+Router's time                   23 min            17 min 29 s
+==============================  ================  ================
+
+The overflow stays in place, so the scan links are not what holds global
+routing back, but the stage adds 2,117 fewer buffers for the same result;
+the flow takes this margin from the commit after this record.
+
 Next
 ----
 
-- Relieve the strap column at x = 261 to 262 µm (the M7 strap over the M5
-  pair), or keep the pool's westward traffic away from it, and judge at
-  global routing.
+- Relieve the horizontal demand across the fence pool, or the tracks that
+  a strap column takes where that traffic crosses one (x = 261 to 262 µm
+  here), and judge at global routing.
 - Give the hold stage a margin that follows the kind of input: a scan link
   within one leaf net has no room for 15 ps.
 - Stitch the scan chains so that a link crosses only between leaf nets that
