@@ -74,7 +74,7 @@ route of b9cb7f2 on R15's tree,   first pass of     (route)     (route)    (FF, 
 route_pass_6, X2 (balanced        global route,     -703.0      -216.9     not       2,531       not    not read
 branches on R15's tree,           first route                              read      (15         run
 4 threads; not adopted)                                                              rounds)
-route_pass_6, X3 (scan links     global route,     -244.7      -61.5      not       1,838       not    not read
+route_pass_6, X3 (scan links      global route,     -244.7      -61.5      not       1,838       not    not read
 held to 5 ps in the tree's hold   first route                              read      (15         run
 stage, 4 threads)                                                                    rounds)
 ================================  ================  ==========  =========  ========  ==========  =====  ===============

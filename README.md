@@ -35,24 +35,24 @@ buffers and by the fence pool. The cell count remains above its cap.
 
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
-| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | WNS +20.2 ps, TNS 0 | route_pass_5 (R12): flow of ed4ae0d from synthesis, 8 threads |
+| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | WNS +20.2 ps, TNS 0 | route_pass_5 (R12) and route_pass_6 (R15): flow of ed4ae0d and of 57b7b63 from synthesis, 8 threads |
 | Clock, slow corner, after the tree | 1.111 ns | WNS +17.8 ps, TNS 0 after repair; +20.0 ps after the hold stage | route_pass_2, 4_2_cts_repair and 4_3_cts_hold |
 | Hold, fast corner, after the tree | 0 | -21.9 ps, 31 register and macro inputs below zero, after 12,495 hold buffers; not met | route_pass_2, 4_3_cts_hold, read at the fast corner alone |
-| Global routing overflow | 0 | 0 (49 minutes, 3.21 m of wire); 0 in 10 minutes with padding (3.36 m); 1,921 left after 15 iterations with the 14,599 hold buffers of R12's tree | route_pass_3 on 4 threads; route_pass_4 and route_pass_5 (R12) on 12 threads |
-| Clock, slow corner, router's estimate | 1.111 ns | WNS -16.6 ps, TNS -48.9 ps after repair on the estimate (route_pass_3); -401.9 ps, TNS -91.6 ns in route_pass_4, where fence-pool row clocks reached 811 ps of slew; -188.4 ps, TNS -41.0 ns on the same tree with the clock instances locked during repair (this commit's global routing stage); not met | route_pass_3, route_pass_4 and route_pass_5 (R11C), 5_1_global_route |
-| Hold, router's estimate | 0 | 1,817 inputs below 5 ps at the fast corner, 703 at the slow corner; 2,477 buffers added, 119 inputs left short; not met | route_pass_5 (R11C), 5_1_hold, one session a corner |
-| Detailed routing | no violation | 366,031 violations by the router's count after its first pass, 65,151 markers in its report; the second pass was not converging, so the first full pass stops after the first; not met | route_pass_3, 5_2_detail_route on 12 threads |
+| Global routing overflow | 0 | 0 (49 minutes, 3.21 m of wire); 0 in 10 minutes with padding (3.36 m); 1,921 left after 15 rounds with the 14,599 hold buffers of the tree of commit ed4ae0d's flow (3.40 m, 23 minutes), in one strap column across the fence pool's traffic; not met | route_pass_3 on 4 threads; route_pass_4 on 12; route_pass_5 (R12) and route_pass_6 (R15, R16) on 12 |
+| Clock, slow corner, router's estimate | 1.111 ns | WNS -16.6 ps, TNS -48.9 ps after repair on the estimate (route_pass_3); -188.4 ps, TNS -41.0 ns on route_pass_4's tree with the clock instances locked during repair (route_pass_5, R11C); -268.8 ps, TNS -59.1 ns on the first route of R16, not repaired there because the route kept overflow; not met | route_pass_3, route_pass_5 (R11C), route_pass_6 (R16), 5_1_global_route |
+| Hold, router's estimate | 0 | 2,822 inputs below 5 ps at the fast corner, 1,651 at the typical, 784 at the slow; 4,456 buffers added, 779 inputs left short; not met | route_pass_6 (R16), 5_1_hold, one session a corner |
+| Detailed routing | no violation | 248,444 violations by the router's count after its first pass (63,723 markers in its report), over the fence pool and along the macro row's north edge; bounded to the first pass, as in route_pass_3 (366,031 there); not met | route_pass_6 (R16), 5_2_detail_route on 12 threads, 35.6 minutes |
 | Sign-off timing, func and shift, three corners | no negative slack | setup -134.2 ps at SS (1,330 endpoints), hold -39.9 ps at FF (523 endpoints), on extracted wires with the router's violations left; not met | route_pass_3, `signoff run` on the database routed for one pass |
 | Macro branch ahead of the registers, fast corner | 50 ps or more (R10) | 73.1 ps (144.6 ps at the slow corner) on the router's estimate with the branch stage of this commit; met there. 0.4 ps in route_pass_3 | route_pass_4, 5_1_hold measure steps |
-| Cells | about 50,000 (sign-off cap 150,000) | 153,216 without buffers and ties (154,238 in all, 40,923 flops) with the synthesis of this commit, 153,750 at a66e2cc; 146,524 with a mapper that weighs every cell, which placed 69 ps worse and was not adopted; not met | synthesis_cells (R12, R13), `signoff run --only size` |
+| Cells | about 50,000 (sign-off cap 150,000) | 153,216 without buffers and ties (154,218 in all, 40,923 flops) with the synthesis of this commit, 153,750 at a66e2cc; 146,524 with a mapper that weighs every cell, which placed 69 ps worse and was not adopted; not met | synthesis_cells (R12, R13), `signoff run --only size` |
 | Macros | 20 fakeram_256x128 | 20, one row on the south edge, the corner east of it kept free | route_pass_2 (check_floorplan) |
 | Starting utilization | 54% at freeze | 54.0% at freeze (210fa34); 53.96% for a66e2cc in the frozen outline | route_pass_2 (check_floorplan) |
 | Outline, long edge north | about 2:1 | core 437.184 x 218.70 um, die 441.504 x 223.02 um, 2.00:1 | RTL freeze |
 | North pins in fabric order | host, DRAM, link | 1,804 pins in order, M5 and M7 | route_pass_2 (check_floorplan) |
-| SLVT share | 28% or less | 2.09% of cells (4,099 of 195,729, fill and taps aside) | route_pass_3 routed final netlist, `make vt-mix` |
-| Scan | 16 chains | 16 chains, 40,949 flops, none ending on a synchronizer; 128 random bits shifted through each chain of the final netlist | route_pass_3 routed final netlist, `make scan-shift` |
+| SLVT share | 28% or less | 2.74% of cells (5,465 of 199,801, fill and taps aside) | route_pass_6 (R16) final netlist, `make vt-mix` |
+| Scan | 16 chains | 16 chains, 40,923 flops, none ending on a synchronizer; 128 random bits shifted through each chain of the final netlist | route_pass_6 (R16) final netlist, `make scan-shift` |
 | Static IR drop | 3% | VSS 2.86% (20.0 mV) at the staging macros, VDD 1.93% (13.5 mV), with the bumps of this commit; VSS 3.38% with the earlier pattern | route_pass_3 database, `signoff run --only ir` with this commit's sources |
-| Latency and command rate on the netlist | 10 cycles, one command a cycle | local write 9, local read 9, remote write 10, remote read 10; 400 commands in 400 cycles | route_pass_3 routed final netlist, `make latency` |
+| Latency and command rate on the netlist | 10 cycles, one command a cycle | local write 9, local read 9, remote write 10, remote read 10; 400 commands in 400 cycles | route_pass_6 (R16) final netlist, `make latency` |
 | host_cmd_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | bank_rmw_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | port_beat_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
