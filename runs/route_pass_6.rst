@@ -59,6 +59,26 @@ scripts/route_violation_map.py: M2 22,110, M3 14,610, M4 9,617, V3 5,440, V4
 4,676 of the 63,723). Its final database and GDS are the ones that the
 sign-off run of this pass reads (README, Sign-off run).
 
+Sign-off and own checks on R16
+------------------------------
+
+The own checks (``make own-checks own-checks-test``) pass on R16's final
+netlist and database: 16 chains of 40,923 flops shift 128 random bits each,
+44 control outputs are known in each of 200 cycles after reset, 5,465 of
+199,801 cells are SLVT (2.74%), every floorplan item passes, and the latency
+check reads 9 to 10 cycles with 400 commands in 400 cycles; each fails on its
+bad input. ``signoff run --record`` (signoff 1.6d, 10 cores) on the same
+database had reported, when this record was written: PASS for lock, design,
+bench, coverage, mutants, gatesim, equiv, structure, placement, crossings,
+grid, power, parasitics and corners; every item of rtl (its only failing
+item was the stale pending row of the earlier synthesis); OPEN for size,
+slack (setup -471.6 ps at SS over 3,800 endpoints, into the staging macros'
+write data; hold -98.6 ps at SS and -81.0 ps at FF; output hold down to
+-16.6 ps) and electrical (3,947 pins over the slew limit at SS, the worst
+the scan enable at the pool's clock gates at 1.20 ns, which the congested
+route left unrepaired). Its timing sessions ran one after another, 6 to 14
+minutes each, and its drc deck and timing audits followed.
+
 Where the overflow lies
 -----------------------
 

@@ -14,22 +14,23 @@ ASAP7 at 900 MHz with 20 fakeram_256x128 macros.
 The design is **not signed off**. The RTL and testbench pass every bench run
 with the throughput and latency targets met, the mutant and coverage bars are
 met, RTL freeze is declared, and every bench run passes on the synthesized
-and the final netlist. The first full pass has gone to GDS: the third route
-pass was routed in detail for one pass of the router only, since the router
-was not converging, and its final database, with 65,151 routing violations
-left, was filled, extracted, streamed to GDS and given to the whole sign-off
-run in func and shift. Every check of that run that has reported passes or
-misses only on an item listed in signoff/pending, with -134 ps of setup at
-the slow corner and -40 ps of hold at the fast corner on the extracted
-wires; its routing check and timing audits had not finished when this
-commit landed (Sign-off run below). The flow of this commit
-keeps every RTL register through synthesis, so that the RTL check passes on
-the synthesized netlist, holds the clock instances in place during repair at
-global routing (the fourth pass's slow corner there went from -401.9 ps to
--188.4 ps), mends output ports in its hold stages, and places the VSS bumps
-so that both rails drop less than 3%. No pass since the third has been
-routed in detail, because global routing is congested by the tree's hold
-buffers and by the fence pool. The cell count remains above its cap.
+and the final netlist. The flow runs from a clean checkout to a GDS: in the
+sixth route pass (runs/route_pass_6.rst) the flow of commit b9cb7f2 went
+from synthesis to a final database and GDS on this machine, with the
+detailed router bounded to its first pass, which left 248,444 violations by
+its own count, because global routing keeps 1,921 units of overflow in one
+strap column across the fence pool's traffic. The whole sign-off run in func
+and shift on that database had not finished when this commit landed; of the
+checks that it had reported, the RTL check now passes on a layout (the
+synthesis keeps every RTL register), and slack, electrical limits and the
+cell count miss, each listed in signoff/pending (Sign-off run below). Setup
+misses by 472 ps at the slow corner and hold by 99 ps, on wires that still
+carry the router's violations. The same pass found why the tree needs about
+14,600 hold buffers (spread branches, the derates on unshared clock paths, and
+a margin as large as a scan link's whole slack), took 2,117 of them out by a
+margin of its own for scan links, and tried a branch balance that halved the
+failing register inputs but left global routing more congested (not
+adopted). The cell count remains above its cap.
 
 ## Targets and results
 
@@ -42,7 +43,7 @@ buffers and by the fence pool. The cell count remains above its cap.
 | Clock, slow corner, router's estimate | 1.111 ns | WNS -16.6 ps, TNS -48.9 ps after repair on the estimate (route_pass_3); -188.4 ps, TNS -41.0 ns on route_pass_4's tree with the clock instances locked during repair (route_pass_5, R11C); -268.8 ps, TNS -59.1 ns on the first route of R16, not repaired there because the route kept overflow; not met | route_pass_3, route_pass_5 (R11C), route_pass_6 (R16), 5_1_global_route |
 | Hold, router's estimate | 0 | 2,822 inputs below 5 ps at the fast corner, 1,651 at the typical, 784 at the slow; 4,456 buffers added, 779 inputs left short; not met | route_pass_6 (R16), 5_1_hold, one session a corner |
 | Detailed routing | no violation | 248,444 violations by the router's count after its first pass (63,723 markers in its report), over the fence pool and along the macro row's north edge; bounded to the first pass, as in route_pass_3 (366,031 there); not met | route_pass_6 (R16), 5_2_detail_route on 12 threads, 35.6 minutes |
-| Sign-off timing, func and shift, three corners | no negative slack | setup -134.2 ps at SS (1,330 endpoints), hold -39.9 ps at FF (523 endpoints), on extracted wires with the router's violations left; not met | route_pass_3, `signoff run` on the database routed for one pass |
+| Sign-off timing, func and shift, three corners | no negative slack | setup -471.6 ps at SS (3,800 endpoints, TNS -389.5 ns), hold -98.6 ps at SS (267) and -81.0 ps at FF (332), on extracted wires with the router's violations left (route_pass_3: -134.2 ps and -39.9 ps); not met | route_pass_6 (R16), `signoff run` on the database routed for one pass |
 | Macro branch ahead of the registers, fast corner | 50 ps or more (R10) | 73.1 ps (144.6 ps at the slow corner) on the router's estimate with the branch stage of this commit; met there. 0.4 ps in route_pass_3 | route_pass_4, 5_1_hold measure steps |
 | Cells | about 50,000 (sign-off cap 150,000) | 153,216 without buffers and ties (154,218 in all, 40,923 flops) with the synthesis of this commit, 153,750 at a66e2cc; 146,524 with a mapper that weighs every cell, which placed 69 ps worse and was not adopted; not met | synthesis_cells (R12, R13), `signoff run --only size` |
 | Macros | 20 fakeram_256x128 | 20, one row on the south edge, the corner east of it kept free | route_pass_2 (check_floorplan) |
@@ -75,7 +76,9 @@ timing-driven global placement with the scan chains, legalization,
 with its failing case. On a clean checkout of commit ed4ae0d, `.ci/run`
 (which calls `make ci` after installing make, jq and python3) passed in 2,452 s
 (41 minutes), with the sign-off checks on 8 threads, while other runs shared
-the machine.
+the machine; the landing check of commit 57b7b63 passed in 2,467 s. This
+commit's changes lie outside the stages that `make ci` runs, and `.ci/run`
+was not run on it here.
 
 | Target | What it does |
 |---|---|
@@ -113,52 +116,46 @@ the content of its inputs changes.
 
 ## Sign-off run
 
-`signoff run signoff/muskie_ote.toml --record` ran again on the third route
-pass's final database and GDS, routed for one pass of the detailed router,
-with the configuration of commit d972a58, on 5 threads. Its first attempt
-was stopped by the machine's memory limit, and the second had not finished
-when this commit landed: its routing check was still working through the
-die in strips. The checks that it had not reported were started alone on
-the same database and configuration (`--only
-clocks,sdc,constrained,exceptions,goals`, 3 threads) and had not finished
-either. The run of the previous landing, on the same database with the
-configuration of commit 7c95a19, had given the same figures for every check
-that both reported; lvs, drc, power, parasitics and corners failed there
-only on pending rows that have since been removed or corrected.
+`signoff run signoff/muskie_ote.toml --record` (signoff 1.6d, `-j 10`) ran on
+the final database and GDS of R16 in the sixth route pass: the flow of
+commit b9cb7f2 from synthesis, with the detailed router bounded to its first
+pass, and the configuration of the same commit. It started at 11:03 UTC and
+had not finished when this commit landed: its timing sessions, one a mode
+and corner, ran one after another in 6 to 14 minutes each, then its drc
+deck and its timing audits, which also run one a mode and corner (the first
+took more than an hour to report); the checks that wait for them had not
+reported. What it had reported:
 
 | Check | Verdict | Figure or cause |
 |---|---|---|
-| lock, design, bench, coverage, mutants, gatesim, equiv | PASS | 12 of 12 bench runs; survivor 24 only; every gatesim run on both netlists; final netlist equal to the synthesized one with scan_en = 0 |
-| structure, crossings, placement, macros, grid, power, parasitics, corners | PASS | |
-| size | OPEN | 153,750 cells without buffers and ties (a66e2cc synthesis) against 150,000 |
-| rtl | OPEN | 525 of 1,006 outputs differ over random cycles on the a66e2cc synthesis; this commit's synthesis passes every item, checked alone through the floorplan stage |
-| slack | OPEN | setup -134.2 ps at SS (1,330 endpoints), hold -39.9 ps at FF (523), scan outputs short of output hold, in func and shift |
-| electrical | OPEN | 2,816 pins over the slew limit at SS (scan enable at the pool's clock gates), 2 or 3 over capacitance |
-| lvs | OPEN | 5,201 shorts, from the router's violations |
-| drc | OPEN | 19 of 22 rule items, on the router's violations |
-| ir | OPEN | VSS 3.38% with the bumps of d972a58; 2.86% with those of this commit (`--only ir`), VDD 1.93% |
-| clocks, sdc, constrained, exceptions, goals | not reported | in both runs these wait for the timing audits, one a mode and corner of about an hour each on one thread; run alone they had finished the audits of func but not of shift when this commit landed |
-| routing | not reported | still running in the record run at landing; its pending row stands on the router's own count |
+| lock, design, bench, coverage, mutants, gatesim, equiv | PASS | 15 of 15 bench items; survivor 24 only; 24 of 24 gatesim runs on both netlists; final netlist equal to the synthesized one with scan_en = 0 |
+| structure, placement, crossings, grid, power, parasitics, corners | PASS | |
+| rtl | every item passes | the final netlist matches the RTL (13 of 127,526 compare points rest on 20,000 random cycles); the run marked the check FAIL only because the pending row of the earlier synthesis was still listed, which this commit removes |
+| size | OPEN | 153,216 cells without buffers and ties against 150,000 |
+| slack | OPEN | setup -471.6 ps at SS (3,800 endpoints, TNS -389.5 ns), -76.9 ps at TT; hold -98.6 ps at SS (267), -81.0 ps at FF (332); output hold -6.6 to -16.6 ps at 77 to 173 ports; in func and shift |
+| electrical | OPEN | 3,947 pins over the slew limit at SS, the worst the scan enable at the fence pool's clock gates (1.20 ns), 2 outputs over capacitance |
+| drc, lvs, routing, macros, ir, clocks, sdc, constrained, exceptions, goals | not reported | still running at landing; the pending rows of drc, lvs and routing stand on the third route pass's run and on R16's router count, those of the audits on no figure |
 | record | not written | runs/signoff.csv comes from a whole run with --record, which had not finished |
 | antenna | N/A | the kit has no antenna rules |
 | rebuilt, frozen | N/A | nothing listed |
+
+The own checks (`make own-checks own-checks-test`) ran on R16's final netlist
+and database and pass, each failing on its bad input.
 
 ## Status
 
 RTL freeze was declared at commit 210fa34 with its outline (core 437.184 x
 218.70 um, die 441.504 x 223.02 um); the specification (RTL freeze) lists the
-two RTL changes since, each with its reason. The sign-off verdict, the own
-checks and the routed figures come from the third route pass
-(runs/route_pass_3.rst): RTL of a66e2cc, placement and tree of the second
-route pass (flow of 9b388ee), global routing and the hold stage by the flow of
-commit 1181a27, and the first pass of the detailed router, the final stage
-and the GDS by the flow files of commit 7c95a19, on 12 threads. The whole
-sign-off run on it (Sign-off run above) used the configuration of commit
-d972a58. The fifth route pass (runs/route_pass_5.rst) found why the fourth
-pass's slow corner fell at global routing and fixed it (R11C, on the fourth
-pass's tree), and ran the flow of commit ed4ae0d from synthesis to the hold
-stage after global routing (R12). Every open item of the sign-off command is
-listed in signoff/pending, with its figure and cause.
+two RTL changes since, each with its reason. The sign-off figures, the own
+checks and the routed figures come from R16 of the sixth route pass
+(runs/route_pass_6.rst): the RTL, synthesis and flow of commit b9cb7f2 from
+synthesis on this machine, 8 threads to placement and 12 from the tree on,
+with the detailed router bounded to its first pass. The sign-off run on it
+(Sign-off run above) used the configuration of the same commit. The flow of
+this commit differs from it only in the tree's hold stage, which holds scan
+inputs to a margin of their own (trial X3, judged at global routing); no
+database of that flow has been routed in detail. Every open item of the
+sign-off command is listed in signoff/pending, with its figure and cause.
 
 Done:
 - the specification, interface specification, integration notes and review
@@ -176,50 +173,55 @@ Done:
   ed4ae0d, the corner east of the macro row kept free;
 - synthesis that keeps the RTL's array words, state encodings and every
   register that only ever loads a one, so that the RTL check passes every
-  item on the synthesized netlist (checked through the floorplan stage);
+  item on the routed layout of R16;
 - the clock tree, with the macro branch sized at the fast corner by a stage of
   its own (74.0 ps ahead of the registers there in R12, R10), setup repair
   after it, and a hold stage that stitches the scan chains again by leaf
   clock net and buffers each failing input where its setup slack allows;
-- global routing without overflow, repair on the router's estimate with the
-  clock instances held in place, and a hold stage ahead of detailed routing
-  that reads each corner in a session of its own and mends output ports too;
-  the same steps form the ECO stage after detailed routing;
-- a first full pass: detailed routing bounded to one pass
+- global routing, repair on the router's estimate with the clock instances
+  held in place where the route has no overflow left (a congested route goes
+  on unrepaired, since each repeater was routed again through the
+  congestion), and a hold stage ahead of detailed routing that reads each
+  corner in a session of its own and mends output ports too; the same steps
+  form the ECO stage after detailed routing;
+- full passes from synthesis to GDS: detailed routing bounded to one pass
   (ROUTE_END_ITERATION=0), fill, extraction, a GDS streamed from the final
   database with its wires, the final netlist and SPEF, and the whole
-  `signoff run` in func and shift at the three corners on that database;
+  `signoff run` in func and shift at the three corners on that database
+  (route_pass_3, and R16 of route_pass_6, whose run had not finished at
+  landing);
 - static IR drop within 3% on both rails with the bump pattern of this
   commit (VSS 2.86%, VDD 1.93% on the third pass's database);
-- the own sign-off checks on the routed final netlist (scan shift through
+- the own sign-off checks on R16's final netlist (scan shift through
   every chain, four-state reset, SLVT share, floorplan, latency and command
   rate), each seen to fail on its bad input. The constraints set no slew
   limit on the clock paths, so no own clock-slew script is needed; the clock
   pins are held to Liberty's limits by sign-off's electrical check.
 
 Open:
-- detailed routing does not converge: the first pass leaves 366,031
-  violations by the router's count (65,151 markers in its report), along the
-  M5 straps' via stacks, at the macro pin channels' mouths and over the fence
-  pool, and the second pass removes about a quarter a pass at 90 minutes
-  each. No later pass has been routed in detail, because none reached
-  global routing with timing nearly met;
-- timing at sign-off on the wires of that first pass: setup -134.2 ps at the
-  slow corner (1,330 endpoints, from the pool's read registers), hold -39.9
-  ps at the fast corner (523 endpoints) and 4 to 6 scan outputs, 2,816 pins
-  over the slew limit at the slow corner (the scan enable at the pool's clock
-  gates, 483 ps) and 2 or 3 over the capacitance limit. These rest on wires
-  with shorts, so they guide rather than judge;
-- routing, lvs and drc fail on the router's violations (5,201 shorts, VDD to
-  VSS among them, and spacing, width and bend rules on M2 to M7);
-- timing at global routing: with the clock instances locked the fourth
-  pass's tree ends the stage at -188.4 ps (TNS -41.0 ns), on the pool's read
-  path, in place of -401.9 ps. The congestion under it comes from the tree's
-  hold stage, which multiplies the router's pattern overflow by 2.7 (25,034
-  to 66,549) with about 13,500 to 14,600 hold buffers and the restitched scan
-  links, and from one spot of 60 by 65 um over the fence pool that holds
-  every row gate of the pool, 2,265 of its clock buffers and its read at 74%
-  of its area (route_pass_5_pattern_congestion.png);
+- detailed routing does not converge: R16's first pass leaves 248,444
+  violations by the router's count (63,723 markers in its report), over the
+  fence pool and along the macro row's north edge from the fifth to the
+  eighth macro; the third pass's second pass removed about a quarter a pass.
+  Global routing keeps 1,921 units of overflow (1,838 with this commit's
+  hold stage) in one column at x = 255 to 267 um, where a strap column of
+  the logic grid (the M5 pair with its via stacks and an M7 strap over it)
+  crosses the fence pool's traffic on M4 and M6;
+- timing at sign-off on R16's wires: setup -471.6 ps at the slow corner
+  (3,800 endpoints, into the staging macros' write data), hold -98.6 ps at
+  the slow and -81.0 ps at the fast corner, 77 to 173 output ports short of
+  output hold, 3,947 pins over the slew limit at the slow corner (the scan
+  enable at the pool's clock gates, 1.20 ns, which the congested route left
+  unrepaired) and 2 over the capacitance limit. These rest on wires with the
+  router's violations, so they guide rather than judge;
+- routing, lvs and drc fail on the router's violations (the third pass's run:
+  5,201 shorts, VDD to VSS among them, and spacing, width and bend rules on
+  M2 to M7); R16's run had not reported them at landing;
+- the tree's hold stage: 14,599 buffers on R15's tree (12,482 with this
+  commit's margin for scan links), from branches whose clock gates' inputs
+  spread over 75 ps at the fast corner, and from the derates on the clock
+  path that two registers do not share (5% of about 400 ps); balancing the
+  branches took 5,657 buffers out but left global routing worse (trial X2);
 - size: 153,216 cells without buffers and ties against about 50,000 and a
   sign-off cap of 150,000, after four attempts (TRACKER_ENTRIES 24,
   synthesis without the mapper's buffering, cuts in every unit, a mapper
@@ -227,12 +229,11 @@ Open:
   the cap, but its netlist placed at -48.4 ps against +20.2 ps
   (runs/synthesis_cells.rst). The fence pool of 256 operations (13,240
   flops) limits the count;
-- rtl: the routed database of the third pass comes from the a66e2cc
-  synthesis, on which 525 of 1,006 outputs differed over random cycles; the
-  synthesis of this commit passes the check on its own netlist, and the row
-  stays until a layout built from it has passed;
 - the ECO stage, the hand-off views and a routed database without
   violations wait for a detailed route that converges;
+- the whole sign-off run with --record (runs/signoff.csv): its timing audits
+  run one a mode and corner after the timing sessions, and the run on R16
+  had not finished in the 2.5 hours before landing;
 - the last mutant survivor (the action pick's round-robin order among
   entries) changes nothing that the interface fixes.
 
@@ -251,7 +252,9 @@ Weaknesses found and not fixed:
 - global placement ends by reverting to its snapshot at an overflow of about
   0.2 to 0.25 after diverging, in every run of this design, with one timing
   reweight as with two, and leaves cells over the macro row (2,755 in the
-  fourth route pass), which legalization lifts onto the lowest row;
+  fourth route pass), which legalization lifts onto the lowest row; in R15
+  the density overflow stalled at 0.19 to 0.20 while the wire length grew
+  fivefold, and the run went back to its snapshot at 0.240;
 - the tree's hold stage reads cfg_clk's registers with both corners loaded,
   which overstates their misses (-116.8 ps there against -21.9 ps at the
   fast corner alone), so it adds some buffers that are not needed; the
@@ -263,8 +266,8 @@ Weaknesses found and not fixed:
   cfg_clk, which the shift mode divides by one, is left to sign-off;
 - the scan chains stitched again by leaf clock net have 300 mm of links, and
   their stitching loop repeats the one of global placement;
-- detailed routing of this design takes 29 GB and 70 to 90 minutes a pass
-  on 12 threads, and the final database holds 905,498 fillers, since the
+- detailed routing of this design takes 29 GB and 36 minutes (R16, this
+  machine) to 90 minutes a pass on 12 threads, and the final database holds 905,498 fillers, since the
   plain fillers are one and two sites wide;
 - a four-state Icarus run of the RTL (read through read_slang) stalled in
   the latency check's command burst after 74 commands, where the netlist and
@@ -276,8 +279,19 @@ Weaknesses found and not fixed:
   rely on today's allocation order (pull entries from the bottom, grant
   contexts from the top, pool nodes lowest first) to reach their mutants; and
   the full-pool runs type FENCE_ENTRIES (256) into the reference model;
+- with a congested route, the global routing stage leaves the scan
+  enable's net unrepaired, and it reached 1.20 ns of slew at the pool's
+  clock gates in R16;
+- the tree builder adds chains of delay buffers (five BUFx12 in series on
+  some branches) to balance its register tree against the clock gates' tree,
+  and the clock reaches registers after about 760 ps at the slow corner,
+  which the derates turn into hold misses between registers far apart in
+  the tree;
 - duplicates reports repeated shapes across units (port lists, the staging
-  and transfer buffer read ports) that were left as they are.
+  and transfer buffer read ports) and the session preamble (stage input,
+  constraints and estimates) repeated across the flow's stage scripts and
+  the diagnostic scripts of the sixth route pass; they were left as they
+  are.
 
 Cases of the second plan review, by number: 1 fixed (the invalidate waits
 for earlier reads of the extent; run dram passes); 2 fixed (a timed-out
