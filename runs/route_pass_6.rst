@@ -76,8 +76,13 @@ slack (setup -471.6 ps at SS over 3,800 endpoints, into the staging macros'
 write data; hold -98.6 ps at SS and -81.0 ps at FF; output hold down to
 -16.6 ps) and electrical (3,947 pins over the slew limit at SS, the worst
 the scan enable at the pool's clock gates at 1.20 ns, which the congested
-route left unrepaired). Its timing sessions ran one after another, 6 to 14
-minutes each, and its drc deck and timing audits followed.
+route left unrepaired), and, 92 minutes in, OPEN for drc (20 of 23 rule
+items, in the 207 of 1,035 windows that the deck read: M4 bends 3,176, M4
+spacing 2,544 and 3,770, M5 spacing 1,108 among them). Its timing sessions
+ran one after another, 6 to 14 minutes each, and its timing audits, one a
+mode and corner, followed them; the first of those (shift, SS) was still
+running after half an hour, so lvs, routing, macros, ir, clocks, sdc,
+constrained, exceptions, goals and the record had not reported.
 
 Where the overflow lies
 -----------------------

@@ -109,7 +109,7 @@ the content of its inputs changes.
 | model/ | Murphi models of the protocol and the bank pipeline |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | Synthesis settings and the Tcl stages |
-| scripts/ | Floorplan, scan shift, four-state and SLVT checks, layout picture |
+| scripts/ | Floorplan, scan shift, four-state and SLVT checks, layout picture, hold census and clock arrival diagnostics (run by hand, each with its usage in its header) |
 | signoff/ | Sign-off configuration, locked limits and open items |
 | doc/ | Specification, interface, protocol models, review table, integration notes |
 | runs/ | Run table, run records and pictures |
@@ -122,9 +122,9 @@ commit b9cb7f2 from synthesis, with the detailed router bounded to its first
 pass, and the configuration of the same commit. It started at 11:03 UTC and
 had not finished when this commit landed: its timing sessions, one a mode
 and corner, ran one after another in 6 to 14 minutes each, then its drc
-deck and its timing audits, which also run one a mode and corner (the first
-took more than an hour to report); the checks that wait for them had not
-reported. What it had reported:
+deck (92 minutes in) and its timing audits, which also run one a mode and
+corner, the first of them for more than half an hour; the checks that wait for
+them had not reported. What it had reported:
 
 | Check | Verdict | Figure or cause |
 |---|---|---|
@@ -134,7 +134,8 @@ reported. What it had reported:
 | size | OPEN | 153,216 cells without buffers and ties against 150,000 |
 | slack | OPEN | setup -471.6 ps at SS (3,800 endpoints, TNS -389.5 ns), -76.9 ps at TT; hold -98.6 ps at SS (267), -81.0 ps at FF (332); output hold -6.6 to -16.6 ps at 77 to 173 ports; in func and shift |
 | electrical | OPEN | 3,947 pins over the slew limit at SS, the worst the scan enable at the fence pool's clock gates (1.20 ns), 2 outputs over capacitance |
-| drc, lvs, routing, macros, ir, clocks, sdc, constrained, exceptions, goals | not reported | still running at landing; the pending rows of drc, lvs and routing stand on the third route pass's run and on R16's router count, those of the audits on no figure |
+| drc | OPEN | 20 of 23 rule items fail on the router's violations, in the 207 of 1,035 windows that the deck read (M4 bends 3,176, M4 spacing 2,544 and 3,770, M5 spacing 1,108 among them) |
+| lvs, routing, macros, ir, clocks, sdc, constrained, exceptions, goals | not reported | still running at landing (the first timing audit, of shift at SS, had run for more than half an hour); the pending rows of lvs and routing stand on the third route pass's run and on R16's router count, those of the audits on no figure |
 | record | not written | runs/signoff.csv comes from a whole run with --record, which had not finished |
 | antenna | N/A | the kit has no antenna rules |
 | rebuilt, frozen | N/A | nothing listed |
@@ -214,9 +215,10 @@ Open:
   enable at the pool's clock gates, 1.20 ns, which the congested route left
   unrepaired) and 2 over the capacitance limit. These rest on wires with the
   router's violations, so they guide rather than judge;
-- routing, lvs and drc fail on the router's violations (the third pass's run:
-  5,201 shorts, VDD to VSS among them, and spacing, width and bend rules on
-  M2 to M7); R16's run had not reported them at landing;
+- routing, lvs and drc fail on the router's violations: R16's drc fails 20
+  of 23 rule items (bends and spacing on M4 to M6 most), and its lvs and
+  routing checks had not reported at landing; the third pass's run found
+  5,201 shorts, VDD to VSS among them;
 - the tree's hold stage: 14,599 buffers on R15's tree (12,482 with this
   commit's margin for scan links), from branches whose clock gates' inputs
   spread over 75 ps at the fast corner, and from the derates on the clock
