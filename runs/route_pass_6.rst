@@ -200,8 +200,23 @@ The overflow stays in place, so the scan links are not what holds global
 routing back, but the stage adds 2,117 fewer buffers for the same result;
 the flow takes this margin from the commit after this record.
 
+Trial X4, unfinished: the scan enable on a congested route
+----------------------------------------------------------
+
+On R15's tree, with the routing stage of commit b9cb7f2, the scan enable's
+tree (643 nets from its port through its buffers) was repaired alone on the
+router's estimate, every other net held by dont_touch: before it, the
+pool's clock gates' SE pins read 836 ps of slew on the estimate, and
+repair_design found 14 slew violations and added 15 buffers in 14 nets in a
+few minutes. The incremental route after it had not ended when this record
+was written, so its slew after the repair was not read.
+
 Next
 ----
+
+- Repair the scan enable's tree on a congested route (trial X4), which the
+  routing stage of commit b9cb7f2 leaves as placed: 1.20 ns of slew at the
+  pool's clock gates at sign-off, against 483 ps in the third route pass.
 
 - Relieve the horizontal demand across the fence pool, or the tracks that
   a strap column takes where that traffic crosses one (x = 261 to 262 µm
