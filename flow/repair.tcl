@@ -16,6 +16,10 @@ insert_buffer -buffer_cell $port_buffer -net [get_nets [$scan_enable getName]] \
 # repair_design buffers a net of thousands of loads along its Steiner tree, which strung up to 35
 # buffers in series on the unit reset copies (1 ns). Such a net first gets a buffer for each
 # square of its loads, at their centre, so that repair_design sees short nets.
+# The scan enable takes its squares too: repaired alone, its 42,000 loads were strung on a chain of
+# BUFx24 buffers of 48 to 79 loads each, whose nets spanned up to 100 um, and R16's wires left
+# 1.20 ns of slew at the fence pool's clock gates.
+set fanout_skip_nets [lsearch -all -inline -not -exact $fanout_skip_nets scan_en*]
 set fanout_side [um $fanout_square]
 set fanout_trees 0
 foreach net [[block] getNets] {
