@@ -14,34 +14,31 @@ ASAP7 at 900 MHz with 20 fakeram_256x128 macros.
 The design is **not signed off**. The RTL and testbench pass every bench run
 with the throughput and latency targets met, the mutant and coverage bars are
 met, RTL freeze is declared, and every bench run passes on the synthesized
-and the final netlist. The flow runs from a clean checkout to a GDS: in the
-sixth route pass (runs/route_pass_6.rst) the flow of commit b9cb7f2 went
-from synthesis to a final database and GDS on this machine, with the
-detailed router bounded to its first pass, which left 248,444 violations by
-its own count, because global routing keeps 1,921 units of overflow in one
-strap column across the fence pool's traffic. The whole sign-off run in func
-and shift on that database had not finished when this commit landed; of the
-checks that it had reported, the RTL check now passes on a layout (the
-synthesis keeps every RTL register), and slack, electrical limits and the
-cell count miss, each listed in signoff/pending (Sign-off run below). Setup
-misses by 472 ps at the slow corner and hold by 99 ps, on wires that still
-carry the router's violations. The same pass found why the tree needs about
-14,600 hold buffers (spread branches, the derates on unshared clock paths, and
-a margin as large as a scan link's whole slack), took 2,117 of them out by a
-margin of its own for scan links, and tried a branch balance that halved the
-failing register inputs but left global routing more congested (not
-adopted). The cell count remains above its cap.
+and the final netlist. The flow runs from a clean checkout to a GDS, and the
+whole sign-off run in func and shift at the three corners has run on the
+GDS of the sixth route pass (runs/route_pass_6.rst, R16), whose detailed
+router was bounded to its first pass because global routing kept 1,921
+units of overflow: 18 checks pass, and size, routing, drc, lvs, slack,
+clocks and electrical are open, each listed in signoff/pending (Sign-off run
+below). Setup misses by 472 ps at the slow corner and hold by 99 ps, on
+wires that still carry the router's violations. The seventh route pass
+(runs/route_pass_7.rst) found what the overflow was made of, the fence
+pool's stacked clock gates and a scan enable strung on a chain of large
+buffers across the pool, and with the scan enable buffered by squares of its
+loads (commit 51854eb) global routing leaves no overflow on any layer, the
+tree's repair ends at -7.5 ps, and the first route reads -223.6 ps, against
+-268.8 ps. The cell count remains above its cap.
 
 ## Targets and results
 
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
 | Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | WNS +20.2 ps, TNS 0 | route_pass_5 (R12) and route_pass_6 (R15): flow of ed4ae0d and of 57b7b63 from synthesis, 8 threads |
-| Clock, slow corner, after the tree | 1.111 ns | WNS +17.8 ps, TNS 0 after repair; +20.0 ps after the hold stage | route_pass_2, 4_2_cts_repair and 4_3_cts_hold |
+| Clock, slow corner, after the tree | 1.111 ns | WNS -7.53 ps, TNS -0.03 ns after repair with the flow of commit 51854eb (-52.76 ps, TNS -15.5 ns with that of ed4ae0d); +17.8 ps, TNS 0, on the tree of route_pass_2; not met | route_pass_7 (X6), route_pass_6 (R15), route_pass_2; 4_3_cts_repair |
 | Hold, fast corner, after the tree | 0 | -21.9 ps, 31 register and macro inputs below zero, after 12,495 hold buffers; not met | route_pass_2, 4_3_cts_hold, read at the fast corner alone |
-| Global routing overflow | 0 | 0 (49 minutes, 3.21 m of wire); 0 in 10 minutes with padding (3.36 m); 1,921 left after 15 rounds with the 14,599 hold buffers of the tree of commit ed4ae0d's flow (3.40 m, 23 minutes), in one strap column across the fence pool's traffic; not met | route_pass_3 on 4 threads; route_pass_4 on 12; route_pass_5 (R12) and route_pass_6 (R15, R16) on 12 |
-| Clock, slow corner, router's estimate | 1.111 ns | WNS -16.6 ps, TNS -48.9 ps after repair on the estimate (route_pass_3); -188.4 ps, TNS -41.0 ns on route_pass_4's tree with the clock instances locked during repair (route_pass_5, R11C); -268.8 ps, TNS -59.1 ns on the first route of R16, not repaired there because the route kept overflow; not met | route_pass_3, route_pass_5 (R11C), route_pass_6 (R16), 5_1_global_route |
-| Hold, router's estimate | 0 | 2,822 inputs below 5 ps at the fast corner, 1,651 at the typical, 784 at the slow; 4,456 buffers added, 779 inputs left short; not met | route_pass_6 (R16), 5_1_hold, one session a corner |
+| Global routing overflow | 0 | 0 on every layer with the flow of commit 51854eb (3.38 m, 21 minutes), 5 cells of the two-dimensional route still one track over; 1,921 left after 15 rounds with the flow of commit ed4ae0d (3.40 m, 23 minutes), where the fence pool's next-pointer clock gates stack; met on the layers | route_pass_7 (X6, 6 threads); route_pass_6 (R15, R16) on 12 |
+| Clock, slow corner, router's estimate | 1.111 ns | WNS -16.6 ps, TNS -48.9 ps after repair on the estimate (route_pass_3); -188.4 ps, TNS -41.0 ns on route_pass_4's tree with the clock instances locked during repair (route_pass_5, R11C); -268.8 ps, TNS -59.1 ns on the first route of R16, and -223.6 ps, TNS -39.9 ns on X6's with the flow of commit 51854eb, neither repaired there because cells of the route kept overflow; not met | route_pass_3, route_pass_5 (R11C), route_pass_6 (R16), route_pass_7 (X6), 5_1_global_route |
+| Hold, router's estimate | 0 | 2,189 inputs below 5 ps at the fast corner, 1,009 at the typical, 892 at the slow; 3,814 buffers added, 200 inputs left short (R16: 2,822, 1,651 and 784; 4,456 buffers, 779 short); not met | route_pass_7 (X6), route_pass_6 (R16), 5_1_hold, one session a corner |
 | Detailed routing | no violation | 248,444 violations by the router's count after its first pass (63,723 markers in its report), over the fence pool and along the macro row's north edge; bounded to the first pass, as in route_pass_3 (366,031 there); not met | route_pass_6 (R16), 5_2_detail_route on 12 threads, 35.6 minutes |
 | Sign-off timing, func and shift, three corners | no negative slack | setup -471.6 ps at SS (3,800 endpoints, TNS -389.5 ns), hold -98.6 ps at SS (267) and -81.0 ps at FF (332), on extracted wires with the router's violations left (route_pass_3: -134.2 ps and -39.9 ps); not met | route_pass_6 (R16), `signoff run` on the database routed for one pass |
 | Macro branch ahead of the registers, fast corner | 50 ps or more (R10) | 73.1 ps (144.6 ps at the slow corner) on the router's estimate with the branch stage of this commit; met there. 0.4 ps in route_pass_3 | route_pass_4, 5_1_hold measure steps |
@@ -116,29 +113,33 @@ the content of its inputs changes.
 
 ## Sign-off run
 
-`signoff run signoff/muskie_ote.toml --record` (signoff 1.6d, `-j 10`) ran on
-the final database and GDS of R16 in the sixth route pass: the flow of
-commit b9cb7f2 from synthesis, with the detailed router bounded to its first
-pass, and the configuration of the same commit. It started at 11:03 UTC and
-had not finished when this commit landed: its timing sessions, one a mode
-and corner, ran one after another in 6 to 14 minutes each, then its drc
-deck (92 minutes in) and its timing audits, which also run one a mode and
-corner, the first of them for more than half an hour; the checks that wait for
-them had not reported. What it had reported:
+`signoff run signoff/muskie_ote.toml --record` (signoff 1.6d, `-j 10`) ran
+whole, in func and shift at the slow, typical and fast corners, on the final
+database and GDS of R16 in the sixth route pass: the flow of commit b9cb7f2
+from synthesis, with the detailed router bounded to its first pass. It ran
+from the tree of commit 7e84e1d (configuration, constraints and pending list
+of that commit), started at 13:47 UTC and took 3 h 9 min; its 17 figures
+are in runs/signoff.csv, which it wrote. Its verdict was SIGNOFF FAIL, not
+signed off: 18 checks passed; sdc, constrained, exceptions and record failed
+only on their pending rows, written before they had reported, since no item
+of theirs failed (this commit removes those rows; the run was not repeated
+without them); size, routing, drc, lvs, slack, clocks and electrical are
+open, each listed in signoff/pending with its figure and cause.
 
 | Check | Verdict | Figure or cause |
 |---|---|---|
-| lock, design, bench, coverage, mutants, gatesim, equiv | PASS | 15 of 15 bench items; survivor 24 only; 24 of 24 gatesim runs on both netlists; final netlist equal to the synthesized one with scan_en = 0 |
-| structure, placement, crossings, grid, power, parasitics, corners | PASS | |
-| rtl | every item passes | the final netlist matches the RTL (13 of 127,526 compare points rest on 20,000 random cycles); the run marked the check FAIL only because the pending row of the earlier synthesis was still listed, which this commit removes |
+| lock, design, structure, bench, coverage, equiv, placement, grid, gatesim, mutants, rtl, goals | PASS | 15 of 15 bench items; survivor 24 only; 24 of 24 gatesim runs on both netlists; the final netlist equal to the synthesized one with scan_en = 0, and to the RTL (13 of 127,526 compare points rest on 20,000 random cycles) |
+| parasitics, corners, macros, power, crossings, ir | PASS | static drop within its limit on both rails at the bumps of the configuration |
+| exceptions, constrained, sdc, record | every item passes | the run marked them FAIL only because their pending rows, written before they had reported, were still listed; this commit removes the rows. record wrote its 17 figures to runs/signoff.csv |
 | size | OPEN | 153,216 cells without buffers and ties against 150,000 |
-| slack | OPEN | setup -471.6 ps at SS (3,800 endpoints, TNS -389.5 ns), -76.9 ps at TT; hold -98.6 ps at SS (267), -81.0 ps at FF (332); output hold -6.6 to -16.6 ps at 77 to 173 ports; in func and shift |
-| electrical | OPEN | 3,947 pins over the slew limit at SS, the worst the scan enable at the fence pool's clock gates (1.20 ns), 2 outputs over capacitance |
+| slack | OPEN | setup -471.6 ps at SS (3,800 endpoints, TNS -389.5 ns), -76.9 ps at TT; hold -98.6 ps at SS (267), -63.6 ps at TT (102), -81.0 ps at FF (332); output hold -6.6 to -16.6 ps at 77 to 173 ports; in func and shift |
+| electrical | OPEN | 3,947 pins over the slew limit at SS (1,012 at TT, 973 at FF), the worst the scan enable at the fence pool's clock gates (1.20 ns); 2 outputs over capacitance |
+| clocks | OPEN | port skew of core_clk 124.1 ps at SS against 55.6 ps (1,391 of 2,863 port registers), 91.8 ps at TT, 75.0 ps at FF; clock slew 318.2 ps at TT against 60 ps at 4,638 of 40,923 register clock pins; 11 of 16 items pass |
 | drc | OPEN | 20 of 23 rule items fail on the router's violations, in the 207 of 1,035 windows that the deck read (M4 bends 3,176, M4 spacing 2,544 and 3,770, M5 spacing 1,108 among them) |
-| lvs, routing, macros, ir, clocks, sdc, constrained, exceptions, goals | not reported | still running at landing (the first timing audit, of shift at SS, had run for more than half an hour); the pending rows of lvs and routing stand on the third route pass's run and on R16's router count, those of the audits on no figure |
-| record | not written | runs/signoff.csv comes from a whole run with --record, which had not finished |
+| lvs | OPEN | 5,000 shorts listed (VDD to VSS among them), from the router's violations; 6 of 7 items pass |
+| routing | OPEN | 160,013 rule violations and 66,548 shorts in the wires (shorts on M2 20,698; end-of-line keep-out on M2 32,298; cut spacing on V3 6,022), most north of the fifth to eighth macros and over the fence pool; no open net; 4 of 44 items pass |
 | antenna | N/A | the kit has no antenna rules |
-| rebuilt, frozen | N/A | nothing listed |
+| rebuilt, frozen, levels, faults | N/A | nothing listed; no macro is a hardened block with a GDS |
 
 The own checks (`make own-checks own-checks-test`) ran on R16's final netlist
 and database and pass, each failing on its bad input.
@@ -147,16 +148,19 @@ and database and pass, each failing on its bad input.
 
 RTL freeze was declared at commit 210fa34 with its outline (core 437.184 x
 218.70 um, die 441.504 x 223.02 um); the specification (RTL freeze) lists the
-two RTL changes since, each with its reason. The sign-off figures, the own
-checks and the routed figures come from R16 of the sixth route pass
-(runs/route_pass_6.rst): the RTL, synthesis and flow of commit b9cb7f2 from
-synthesis on this machine, 8 threads to placement and 12 from the tree on,
-with the detailed router bounded to its first pass. The sign-off run on it
-(Sign-off run above) used the configuration of the same commit. The flow of
-this commit differs from it only in the tree's hold stage, which holds scan
-inputs to a margin of their own (trial X3, judged at global routing); no
-database of that flow has been routed in detail. Every open item of the
-sign-off command is listed in signoff/pending, with its figure and cause.
+two RTL changes since, each with its reason. The sign-off figures and the
+own checks come from R16 of the sixth route pass (runs/route_pass_6.rst):
+the RTL, synthesis and flow of commit b9cb7f2 from synthesis on this machine,
+8 threads to placement and 12 from the tree on, with the detailed router
+bounded to its first pass; the whole sign-off run on it (Sign-off run above)
+used the configuration of commit 7e84e1d. The flow of this commit differs
+from R16's in the tree's hold stage, which holds scan inputs to a margin of
+their own (trial X3), and in the repair stage, which buffers the scan enable
+by squares of its loads (trial X6 of the seventh route pass,
+runs/route_pass_7.rst); X6 is the flow of commit 51854eb on R15's synthesis
+and placement, and its figures to global routing and the hold stage are in
+that record. Every open item of the sign-off command is listed in
+signoff/pending, with its figure and cause.
 
 Done:
 - the specification, interface specification, integration notes and review
@@ -204,21 +208,32 @@ Open:
   violations by the router's count (63,723 markers in its report), over the
   fence pool and along the macro row's north edge from the fifth to the
   eighth macro; the third pass's second pass removed about a quarter a pass.
-  Global routing keeps 1,921 units of overflow (1,838 with this commit's
-  hold stage) in one column at x = 255 to 267 um, where a strap column of
-  the logic grid (the M5 pair with its via stacks and an M7 strap over it)
-  crosses the fence pool's traffic on M4 and M6;
+  R16's global route kept 1,921 units of overflow, where the fence pool's
+  256 next-pointer clock gates stand stacked in 45 x 10 um with the trees
+  and enables that leave them, and the scan enable crossed the pool on a
+  chain of BUFx24 buffers; with the scan enable buffered by squares (commit
+  51854eb, X6) no layer keeps overflow, but 5 cells of the two-dimensional
+  route stay one track over, and X6 has not been routed in detail in this commit's record;
+- the repair on the router's estimate does not run: with any cell of the
+  two-dimensional route over capacity, each repeater's nets are routed
+  again over the whole grid, and repair_design added none in 8 minutes on
+  X6's route, so the flow goes on unrepaired there, with 4,137 pins over their slew or
+  capacitance limit on X6's estimate (the roots of some payload gates'
+  trees at 790 ps of slew);
 - timing at sign-off on R16's wires: setup -471.6 ps at the slow corner
   (3,800 endpoints, into the staging macros' write data), hold -98.6 ps at
   the slow and -81.0 ps at the fast corner, 77 to 173 output ports short of
   output hold, 3,947 pins over the slew limit at the slow corner (the scan
-  enable at the pool's clock gates, 1.20 ns, which the congested route left
-  unrepaired) and 2 over the capacitance limit. These rest on wires with the
-  router's violations, so they guide rather than judge;
-- routing, lvs and drc fail on the router's violations: R16's drc fails 20
-  of 23 rule items (bends and spacing on M4 to M6 most), and its lvs and
-  routing checks had not reported at landing; the third pass's run found
-  5,201 shorts, VDD to VSS among them;
+  enable at the pool's clock gates, 1.20 ns, on the chain that commit
+  51854eb replaces) and 2 over the capacitance limit; port skew of core_clk
+  124.1 ps at the slow corner against 55.6 ps, and clock slew up to 318 ps
+  at the typical corner against 60 ps at 4,638 register clock pins. These
+  rest on wires with the router's violations, so they guide rather than
+  judge;
+- routing, lvs and drc fail on the router's violations: on R16 the routing
+  check finds 160,013 rule violations and 66,548 shorts (no open net), lvs
+  lists 5,000 shorts, VDD to VSS among them, and drc fails 20 of 23 rule
+  items (bends and spacing on M4 to M6 most);
 - the tree's hold stage: 14,599 buffers on R15's tree (12,482 with this
   commit's margin for scan links), from branches whose clock gates' inputs
   spread over 75 ps at the fast corner, and from the derates on the clock
@@ -233,9 +248,6 @@ Open:
   flops) limits the count;
 - the ECO stage, the hand-off views and a routed database without
   violations wait for a detailed route that converges;
-- the whole sign-off run with --record (runs/signoff.csv): its timing audits
-  run one a mode and corner after the timing sessions, and the run on R16
-  had not finished in the 2.5 hours before landing;
 - the last mutant survivor (the action pick's round-robin order among
   entries) changes nothing that the interface fixes.
 
@@ -281,9 +293,14 @@ Weaknesses found and not fixed:
   rely on today's allocation order (pull entries from the bottom, grant
   contexts from the top, pool nodes lowest first) to reach their mutants; and
   the full-pool runs type FENCE_ENTRIES (256) into the reference model;
-- with a congested route, the global routing stage leaves the scan
-  enable's net unrepaired, and it reached 1.20 ns of slew at the pool's
-  clock gates in R16;
+- with a congested route, the global routing stage leaves every net
+  unrepaired; the scan enable reached 1.20 ns of slew at the pool's clock
+  gates in R16, on a chain that the flow of commit 51854eb no longer builds;
+- the fence pool's clock gates of each kind share one centroid, since every
+  row keeps its registers spread along the pool bit by bit, and placement
+  stacks them there (scripts/gate_sinks.tcl); setting them on a lattice
+  after placement (trial X5b, flow/gate_lattice.tcl) routed no better than
+  X6 and read 48 ps worse on its first route, so they stay stacked;
 - the tree builder adds chains of delay buffers (five BUFx12 in series on
   some branches) to balance its register tree against the clock gates' tree,
   and the clock reaches registers after about 760 ps at the slow corner,
