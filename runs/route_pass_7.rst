@@ -57,7 +57,8 @@ Trials
 ==============================  =============  =============  =============
 From R15's synthesis            R15 and R16    X5b            X6
                                 (sixth pass;
-                                X3 in brackets)
+                                X3 in
+                                brackets)
 ==============================  =============  =============  =============
 Scan enable by squares          no             yes            yes
 Pool gates on a lattice         no             yes            no
@@ -104,3 +105,52 @@ stopped. Five two-dimensional cells over capacity, with no overflow on the
 layers, stalled the repair as 1,921 units of overflow did on R15's route, so
 the stage keeps the report as its test, and X6 goes on from its unrepaired
 route.
+
+X6 to a routed database
+-----------------------
+
+X6's unrepaired route went on through the hold stage (one session a corner,
+12 threads) and the detailed router's first pass (ROUTE_END_ITERATION=0, 12
+threads), as R16 did:
+
+=================================  ==================  ==================
+Hold stage                         R16                 X6
+=================================  ==================  ==================
+Inputs below 5 ps, fast / typical  2,822 / 1,651 /     2,189 / 1,009 /
+/ slow                             784                 892
+Worst hold at the fast corner      -205.9              -290.9
+(ps)
+Hold buffers added                 4,456               3,814
+Inputs not fully covered           779                 200
+Drivers resized for their limits   436                 439
+=================================  ==================  ==================
+
+The worst hold misses at the fast corner sit under the payload gate of the
+pool's row 22, whose two tree buffers read 790 ps of input slew on the
+unrepaired route.
+
+The detailed router's first pass on X6 took 54.4 minutes (12 threads, 28.7
+GB, beside no other run) and left 226,926 violations by its own count
+(R16: 248,444), 61,951 markers in its report (63,723), and 2.92 m of wire
+with 3,048,421 vias. route_pass_7_violations.png (scripts/route_violation_map.py,
+over X6's placement at global routing) shows where: M2 23,578, M3 13,715,
+M4 9,289, V3 5,326 and V4 3,750 of the markers. Most lie over the fence pool
+(x = 223 to 310 um, y = 85 to 150 um) and along the sixth macro's north
+edge, and over the pool they stand in upright stripes 5.4 um apart, the
+pitch of the logic grid's M5 strap pairs, whose via stacks to the M2 rails
+take M2 to M4 tracks at every row. route_pass_7_congestion.png
+(scripts/congestion_map.py) marks the 5 two-dimensional cells over capacity
+of X6's global route, at x = 267 to 279 um, y = 111 to 116 um.
+
+Next
+----
+
+- The pool's wiring against the logic grid: its markers follow the M5 strap
+  pairs' via stacks, so a wider M5 pitch over the pool, or fewer stacks to
+  the rails there, judged at global routing with the drop checked again.
+- The repair after global routing on a route that keeps two-dimensional
+  cells over capacity: repair on the router's estimate without rerouting
+  each repeater (edits collected first, as the hold stage does, then one
+  incremental route).
+- The fence pool's clock gates: registers placed by row, so that a gate's
+  tree stays local, in place of the lattice of X5b.

@@ -77,12 +77,20 @@ branches on R15's tree,           first route                              read 
 route_pass_6, X3 (scan links      global route,     -244.7      -61.5      not       1,838       not    not read
 held to 5 ps in the tree's hold   first route                              read      (15         run
 stage, 4 threads)                                                                    rounds)
+route_pass_7, X5b (pool clock     global route,     -271.8      -70.8      not       0 (3 cells  not    60,633 placed
+gates on a lattice, scan enable   first route                              read      of the 2-D  run    (63%)
+by squares, 4 threads; not                                                           route
+adopted)                                                                             over)
+route_pass_7, X6 (flow of         hold stage,       -223.6      -39.9      -290.9    0 (5 cells  see    60,653 placed
+51854eb on R15's placement, 6     first pass of     (route)     (route)    (FF,      of the 2-D  text   (63%) at
+threads to global route, 12       the detailed                             route)    route              global route
+after)                            router                                             over)
 ================================  ================  ==========  =========  ========  ==========  =====  ===============
 
 Each decisive run has a record beside this table: placement_trial.rst,
 placement_repair.rst, clock_tree.rst, routing_trial.rst,
 placement_closure.rst, route_pass.rst, route_pass_2.rst, route_pass_3.rst,
-route_pass_4.rst, route_pass_5.rst, route_pass_6.rst and synthesis_cells.rst. The landing
+route_pass_4.rst, route_pass_5.rst, route_pass_6.rst, route_pass_7.rst and synthesis_cells.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
 (154,972 cells), early sign-off and every floorplan check passed, and the

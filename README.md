@@ -39,7 +39,7 @@ tree's repair ends at -7.5 ps, and the first route reads -223.6 ps, against
 | Global routing overflow | 0 | 0 on every layer with the flow of commit 51854eb (3.38 m, 21 minutes), 5 cells of the two-dimensional route still one track over; 1,921 left after 15 rounds with the flow of commit ed4ae0d (3.40 m, 23 minutes), where the fence pool's next-pointer clock gates stack; met on the layers | route_pass_7 (X6, 6 threads); route_pass_6 (R15, R16) on 12 |
 | Clock, slow corner, router's estimate | 1.111 ns | WNS -16.6 ps, TNS -48.9 ps after repair on the estimate (route_pass_3); -188.4 ps, TNS -41.0 ns on route_pass_4's tree with the clock instances locked during repair (route_pass_5, R11C); -268.8 ps, TNS -59.1 ns on the first route of R16, and -223.6 ps, TNS -39.9 ns on X6's with the flow of commit 51854eb, neither repaired there because cells of the route kept overflow; not met | route_pass_3, route_pass_5 (R11C), route_pass_6 (R16), route_pass_7 (X6), 5_1_global_route |
 | Hold, router's estimate | 0 | 2,189 inputs below 5 ps at the fast corner, 1,009 at the typical, 892 at the slow; 3,814 buffers added, 200 inputs left short (R16: 2,822, 1,651 and 784; 4,456 buffers, 779 short); not met | route_pass_7 (X6), route_pass_6 (R16), 5_1_hold, one session a corner |
-| Detailed routing | no violation | 248,444 violations by the router's count after its first pass (63,723 markers in its report), over the fence pool and along the macro row's north edge; bounded to the first pass, as in route_pass_3 (366,031 there); not met | route_pass_6 (R16), 5_2_detail_route on 12 threads, 35.6 minutes |
+| Detailed routing | no violation | 226,926 violations by the router's count after its first pass on X6 with the flow of commit 51854eb (61,951 markers, 54 minutes), 248,444 on R16 (63,723 markers, 36 minutes), over the fence pool and along the macro row's north edge; bounded to the first pass, as in route_pass_3 (366,031 there); not met | route_pass_7 (X6) and route_pass_6 (R16), 5_2_detail_route on 12 threads |
 | Sign-off timing, func and shift, three corners | no negative slack | setup -471.6 ps at SS (3,800 endpoints, TNS -389.5 ns), hold -98.6 ps at SS (267) and -81.0 ps at FF (332), on extracted wires with the router's violations left (route_pass_3: -134.2 ps and -39.9 ps); not met | route_pass_6 (R16), `signoff run` on the database routed for one pass |
 | Macro branch ahead of the registers, fast corner | 50 ps or more (R10) | 73.1 ps (144.6 ps at the slow corner) on the router's estimate with the branch stage of this commit; met there. 0.4 ps in route_pass_3 | route_pass_4, 5_1_hold measure steps |
 | Cells | about 50,000 (sign-off cap 150,000) | 153,216 without buffers and ties (154,218 in all, 40,923 flops) with the synthesis of this commit, 153,750 at a66e2cc; 146,524 with a mapper that weighs every cell, which placed 69 ps worse and was not adopted; not met | synthesis_cells (R12, R13), `signoff run --only size` |
@@ -213,7 +213,10 @@ Open:
   and enables that leave them, and the scan enable crossed the pool on a
   chain of BUFx24 buffers; with the scan enable buffered by squares (commit
   51854eb, X6) no layer keeps overflow, but 5 cells of the two-dimensional
-  route stay one track over, and X6 has not been routed in detail in this commit's record;
+  route stay one track over, and the router's first pass on X6 still
+  leaves 226,926 violations, in upright stripes over the pool 5.4 um apart,
+  the pitch of the logic grid's M5 strap pairs and their via stacks to the
+  rails;
 - the repair on the router's estimate does not run: with any cell of the
   two-dimensional route over capacity, each repeater's nets are routed
   again over the whole grid, and repair_design added none in 8 minutes on
@@ -309,8 +312,11 @@ Weaknesses found and not fixed:
 - duplicates reports repeated shapes across units (port lists, the staging
   and transfer buffer read ports) and the session preamble (stage input,
   constraints and estimates) repeated across the flow's stage scripts and
-  the diagnostic scripts of the sixth route pass; they were left as they
-  are.
+  the diagnostic scripts of the sixth route pass, and the walk through a
+  net's buffers to its loads written three times (global placement's scan
+  stitching, flow/clock_balance.tcl and scripts/gate_sinks.tcl), since
+  moving it into the common setup file would start every stage again; they
+  were left as they are.
 
 Cases of the second plan review, by number: 1 fixed (the invalidate waits
 for earlier reads of the extent; run dram passes); 2 fixed (a timed-out
