@@ -1182,16 +1182,23 @@ register rows, each with two clock gates and their own trees, need most of
 the horizontal tracks over the west half of the pool, where the stock 25%
 on every layer left them one track short.
 
-Nets are longer once routed than the placement estimate makes them, so slew,
-capacitance and setup are repaired on the router's estimate, and the scan
-enable's net with its case analysis lifted. Every instance on a clock net is
+Before the first repair after global placement every net of more than 64
+loads, the scan enable among them, gets a buffer for each 20 µm square of its
+loads, so that no net of thousands of loads is buffered along one Steiner
+tree; repaired alone, the scan enable had become a chain of BUFx24 buffers
+across the fence pool (seventh route pass). Nets are longer once routed than
+the placement estimate makes them, so slew, capacitance and setup are
+repaired on the router's estimate, and the scan enable's net with its case
+analysis lifted. Every instance on a clock net is
 held in place while the repair's new cells are legalized, because a clock
 net with a moved pin is routed again incrementally through the crowded pool,
-and one pool row's leaf net came back at five times its span. A route that
-keeps overflow after the router's iterations is not repaired there, since
-each repeater would be routed again through the congestion left (over an
-hour for the first repair of the sixth route pass); it goes to the hold
-stage as it is. Hold is then
+and one pool row's leaf net came back at five times its span. A route whose
+congestion report still lists cells over capacity after the router's
+iterations is not repaired there, even with no overflow left on the layers,
+since each repeater would be routed again over the whole grid (over an hour
+for the first repair of the sixth route pass, and no repeater in 8 minutes
+on the seventh pass's route with five such cells); it goes to the hold stage
+as it is. Hold is then
 read at each corner in a session of its own and mended by delay buffers in
 series at each failing input, as far as the input's setup room at the slow
 corner allows, and drivers of nets over the slew limit are upsized. An

@@ -142,6 +142,10 @@ take M2 to M4 tracks at every row. route_pass_7_congestion.png
 (scripts/congestion_map.py) marks the 5 two-dimensional cells over capacity
 of X6's global route, at x = 267 to 279 um, y = 111 to 116 um.
 
+The final stage (fill, extraction, netlist) and the GDS followed;
+route_pass_7_final.png is X6's final layout drawn by
+scripts/layout_picture.py from its DEF.
+
 Next
 ----
 
