@@ -158,3 +158,26 @@ Next
   incremental route).
 - The fence pool's clock gates: registers placed by row, so that a gate's
   tree stays local, in place of the lattice of X5b.
+
+Sign-off checks on X6
+---------------------
+
+`signoff run --only slack,electrical,routing,lvs,drc` (signoff 1.6d, 12
+cores) started on X6's final database and GDS with the configuration of
+commit 51854eb at 18:02 UTC. When this record was written, drc and lvs had
+reported and the timing sessions (three of six done) and the routing check
+had not:
+
+================================  ==================  ==================
+Check                             R16 (whole run)     X6 (partial run)
+================================  ==================  ==================
+drc, rule items failing           20 of 23            20 of 23
+M4 bends (M4.AUX.3)               3,176               2,716
+M4 spacing (M4.S.1, M4.S.2)       2,544 and 3,770     2,356 and 3,097
+M5 spacing (M5.S.2)               1,108               734
+M6 spacing (M6.S.1, M6.S.2)       78 and 298          56 and 238
+lvs, shorts listed                5,000               5,025
+================================  ==================  ==================
+
+Both runs' decks read 207 of the die's 1,035 windows, drawn with the default
+seed. slack, electrical and routing on X6 are not known.

@@ -236,7 +236,10 @@ Open:
 - routing, lvs and drc fail on the router's violations: on R16 the routing
   check finds 160,013 rule violations and 66,548 shorts (no open net), lvs
   lists 5,000 shorts, VDD to VSS among them, and drc fails 20 of 23 rule
-  items (bends and spacing on M4 to M6 most);
+  items (bends and spacing on M4 to M6 most) On X6's GDS a partial sign-off run
+  had reported drc (20 of 23 rule items, M4 bends 2,716 against 3,176) and
+  lvs (5,025 shorts) at landing; its slack, electrical and routing checks
+  had not reported (runs/route_pass_7.rst);
 - the tree's hold stage: 14,599 buffers on R15's tree (12,482 with this
   commit's margin for scan links), from branches whose clock gates' inputs
   spread over 75 ps at the fast corner, and from the derates on the clock
