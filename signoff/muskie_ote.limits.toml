@@ -1,8 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 50,000 cells
-cells = 100000
+# twice the corrected estimate of 155,000 cells at TRACKER_ENTRIES 24
+cells = 310000
 
 # clocks by mode
 [[timing.clock]]
@@ -81,3 +81,8 @@ min = 100
 [[goal]]
 figure = "bench_max_cmd_latency_cycles"
 max = 10
+
+# outline fixed at RTL freeze from 54% utilization, 441.504 x 223.02 um
+[[goal]]
+figure = "die_area_um2"
+max = 98465
