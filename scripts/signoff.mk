@@ -15,8 +15,8 @@ define checks_require
 endef
 
 .PHONY: own-checks own-checks-test
-own-checks: scan-shift reset-x vt-mix final-floorplan latency
-own-checks-test: scan-shift-test reset-x-test vt-mix-test final-floorplan-test latency-test
+own-checks: scan-shift reset-x vt-mix final-floorplan latency latency-rtl
+own-checks-test: scan-shift-test reset-x-test vt-mix-test final-floorplan-test latency-test latency-rtl-test
 
 # cell models
 # read_liberty models every kit cell but the clock gates, whose state tables it skips, so
@@ -67,15 +67,18 @@ scan-shift-test: $(CHECKS_BUILD)/cells.v
 # Icarus cannot read parts of the rtl (assignment patterns of unpacked arrays, variable indices
 # in package functions), so read_slang elaborates it first and writes it back as Verilog with its
 # processes kept, to leave the four-state meaning of if and case as written.
-RESET_X_RTL ?= $(shell jq -r '.files[]' design.json)
+# write_verilog -sv writes always_comb, which runs once at time zero. Its always @* blocks would
+# wait for a change that Icarus never makes in SystemVerilog mode, and the 927 blocks with no other
+# input (write enables of array words among them) would stay unknown (tests/cases/always_star_start.v).
+FOUR_STATE_RTL ?= $(shell jq -r '.files[]' design.json)
+FOUR_STATE_ELABORATE = read_slang --no-proc --keep-hierarchy --top muskie_ote $(FOUR_STATE_RTL) scripts/icg_model.v \
+  rtl/ote_sram_256x128_model.sv; bwmuxmap; write_verilog -sv -noattr
 RESET_X_BUILD ?= $(CHECKS_BUILD)/reset_x
-RESET_X_ELABORATE = read_slang --no-proc --keep-hierarchy --top muskie_ote $(RESET_X_RTL) scripts/icg_model.v \
-  rtl/ote_sram_256x128_model.sv; bwmuxmap; write_verilog -noattr $(RESET_X_BUILD)/rtl.v
 
 .PHONY: reset-x reset-x-test
 reset-x:
 	mkdir -p $(RESET_X_BUILD)
-	yosys -q -l $(RESET_X_BUILD)/elaborate.log -p '$(RESET_X_ELABORATE)' >/dev/null \
+	yosys -q -l $(RESET_X_BUILD)/elaborate.log -p '$(FOUR_STATE_ELABORATE) $(RESET_X_BUILD)/rtl.v' >/dev/null \
 	  || (tail -5 $(RESET_X_BUILD)/elaborate.log; echo "FAIL reset_x: the rtl does not elaborate"; exit 1)
 	iverilog -g2012 -s reset_x_tb -o $(RESET_X_BUILD)/reset_x.vvp scripts/reset_x_tb.sv $(RESET_X_BUILD)/rtl.v \
 	  >$(RESET_X_BUILD)/compile.log 2>&1 \
@@ -92,7 +95,7 @@ reset-x-test:
 	cp rtl/ote_clock_reset.sv $(CHECKS_BUILD)/reset_x_test/rtl/
 	patch -s -d $(CHECKS_BUILD)/reset_x_test -p1 <tests/cases/free_running_phase.patch
 	if $(CHECKS_MAKE) reset-x RESET_X_BUILD=$(CHECKS_BUILD)/reset_x_test \
-	  RESET_X_RTL="$(subst rtl/ote_clock_reset.sv,$(CHECKS_BUILD)/reset_x_test/rtl/ote_clock_reset.sv,$(RESET_X_RTL))" \
+	  FOUR_STATE_RTL="$(subst rtl/ote_clock_reset.sv,$(CHECKS_BUILD)/reset_x_test/rtl/ote_clock_reset.sv,$(FOUR_STATE_RTL))" \
 	  >$(CHECKS_BUILD)/reset_x_test/check.log 2>&1; then \
 	  echo "FAIL reset-x-test: the four-state run passed an unknown csr_phase"; exit 1; fi
 	grep '^FAIL reset_x: csr_phase unknown in 200 of 200' $(CHECKS_BUILD)/reset_x_test/check.log
@@ -164,3 +167,31 @@ latency-test: $(CHECKS_BUILD)/cells.v
 	  LATENCY_BUILD=$(CHECKS_BUILD)/latency_test >$(CHECKS_BUILD)/latency_test/check.log 2>&1; then \
 	  echo "FAIL latency-test: the latency check passed host inputs three cycles late"; exit 1; fi
 	grep '^FAIL latency: lone commands' $(CHECKS_BUILD)/latency_test/check.log
+
+# lone command latency and the host command rate on the rtl, four-state
+LATENCY_RTL_BUILD ?= $(CHECKS_BUILD)/latency_rtl
+
+.PHONY: latency-rtl latency-rtl-test
+latency-rtl:
+	mkdir -p $(LATENCY_RTL_BUILD)
+	yosys -q -l $(LATENCY_RTL_BUILD)/elaborate.log -p '$(FOUR_STATE_ELABORATE) $(LATENCY_RTL_BUILD)/rtl.v' >/dev/null \
+	  || (tail -5 $(LATENCY_RTL_BUILD)/elaborate.log; echo "FAIL latency_rtl: the rtl does not elaborate"; exit 1)
+	iverilog -g2012 -s latency_tb -o $(LATENCY_RTL_BUILD)/latency.vvp scripts/latency_tb.sv $(LATENCY_RTL_BUILD)/rtl.v \
+	  >$(LATENCY_RTL_BUILD)/compile.log 2>&1 \
+	  || (tail -5 $(LATENCY_RTL_BUILD)/compile.log; echo "FAIL latency_rtl: the rtl does not compile"; exit 1)
+	$(CHECKS_TIME) vvp -n $(LATENCY_RTL_BUILD)/latency.vvp >$(LATENCY_RTL_BUILD)/run.log 2>&1; \
+	  grep -E '^(PASS|FAIL)' $(LATENCY_RTL_BUILD)/run.log; tail -1 $(LATENCY_RTL_BUILD)/run.log
+	@grep -q '^PASS latency check' $(LATENCY_RTL_BUILD)/run.log || (grep -q '^FAIL latency check' $(LATENCY_RTL_BUILD)/run.log \
+	  || echo "FAIL latency_rtl: the simulation ended without a verdict"; exit 1)
+
+# the staging free map without its reset
+latency-rtl-test:
+	rm -rf $(CHECKS_BUILD)/latency_rtl_test
+	mkdir -p $(CHECKS_BUILD)/latency_rtl_test/rtl
+	cp rtl/ote_staging_buffer.sv $(CHECKS_BUILD)/latency_rtl_test/rtl/
+	patch -s -d $(CHECKS_BUILD)/latency_rtl_test -p1 <tests/cases/free_map_without_reset.patch
+	if $(CHECKS_MAKE) latency-rtl LATENCY_RTL_BUILD=$(CHECKS_BUILD)/latency_rtl_test \
+	  FOUR_STATE_RTL="$(subst rtl/ote_staging_buffer.sv,$(CHECKS_BUILD)/latency_rtl_test/rtl/ote_staging_buffer.sv,$(FOUR_STATE_RTL))" \
+	  >$(CHECKS_BUILD)/latency_rtl_test/check.log 2>&1; then \
+	  echo "FAIL latency-rtl-test: the four-state latency check passed a free map without its reset"; exit 1; fi
+	grep '^FAIL latency: lone command [0-9]* was not accepted' $(CHECKS_BUILD)/latency_rtl_test/check.log
