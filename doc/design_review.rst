@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the Muskie-OTE requirements before design work.
 Findings R1 to R11 come from the first review and S1 to S5 from a second
-review of the plan, T1 to T7 from work on the transfer engine, and T8 from
-the testbench. Each fix is part of the Specification. Every run named below
-passes from commit 3cfc45a on, and the run for T8 from commit a66e2cc on.
+review of the plan, T1 to T7 from work on the transfer engine, T8 from
+the testbench, and T9 from the four-state checks. Each fix to the design is
+part of the Specification. Every run named below passes from commit 3cfc45a on, the run
+for T8 from commit a66e2cc on, and the checks for T9 from commit b7b1c9f on.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +243,22 @@ passes from commit 3cfc45a on, and the run for T8 from commit a66e2cc on.
        and release, so a group gives a node every cycle (commit a66e2cc).
      - run fence (27 partner requests back to back against a nearly full
        pool)
+   * - T9
+     - A four-state Icarus run of the RTL, elaborated by read_slang and
+       written back by write_verilog, stops taking host commands after 74 in
+       the latency check's command rate phase. write_verilog starts every
+       always @* block on a register that is set in its declaration, and
+       Icarus 13.0 in SystemVerilog mode sets it before any process starts,
+       so the 927 blocks that read no other signal never run. One of them is
+       the write enable of the staging buffer's freed granule register, which
+       stays unknown, and the first granule freed makes the whole free map
+       unknown. The RTL, Verilator and the netlists are not affected.
+     - low
+     - The four-state RTL is written with write_verilog -sv, whose always_comb
+       blocks Icarus runs once at time zero. The RTL is not changed.
+       tests/cases/always_star_start.v shows the simulator's behaviour.
+     - make latency-rtl (lone commands at most 10 cycles, 400 commands in
+       400 cycles) and make reset-x, on the RTL of commit b7b1c9f
 
 The limit of S5 was set at 240 rather than lower, so that the 200 fenced
 short writes of R1 still fit under it without a stall.

@@ -88,7 +88,7 @@ was not run on it here.
 | `make cts`, `make route`, `make final`, `make gds`, `make views` | Clock tree, routing (global route with repair, hold stage, detailed route), the ECO stage and the final database, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) |
 | `make final ROUTE_END_ITERATION=0`, `make gds ROUTE_END_ITERATION=0` | A first full pass: the detailed router stops after its first pass, and the final stage reads its database without the ECO stage |
 | `make signoff` | Everything from a clean checkout, the whole `signoff` run and the own checks |
-| `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, latency and command rate on the final netlist, and each on its bad input |
+| `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, latency and command rate on the final netlist and on the four-state RTL, and each on its bad input |
 | `make model` | Both Murphi models (needs rumur, `make -C model deps`) |
 
 Tools: the machine's `signoff` command (the project's sign-off; only
@@ -142,7 +142,10 @@ open, each listed in signoff/pending with its figure and cause.
 | rebuilt, frozen, levels, faults | N/A | nothing listed; no macro is a hardened block with a GDS |
 
 The own checks (`make own-checks own-checks-test`) ran on R16's final netlist
-and database and pass, each failing on its bad input.
+and database and pass, each failing on its bad input. The latency check on
+the four-state RTL (`make latency-rtl latency-rtl-test`) was added after that
+run and passes on the RTL of commit b7b1c9f, failing on a staging free map
+without its reset.
 
 ## Status
 
@@ -289,9 +292,17 @@ Weaknesses found and not fixed:
 - detailed routing of this design takes 29 GB and 36 minutes (R16, this
   machine) to 90 minutes a pass on 12 threads, and the final database holds 905,498 fillers, since the
   plain fillers are one and two sites wide;
-- a four-state Icarus run of the RTL (read through read_slang) stalled in
-  the latency check's command burst after 74 commands, where the netlist and
-  the bench's Verilator runs do not; the cause was not looked into;
+- Yosys write_verilog, which writes the RTL back for the four-state checks
+  after read_slang, starts every always @* block on a register set in its
+  declaration, and Icarus 13.0 sets that register before any process starts
+  in SystemVerilog mode (tests/cases/always_star_start.v prints enable = x).
+  The 927 blocks that read no other signal then never ran, and the staging
+  buffer's free map became unknown at the first granule freed, which stalled
+  a four-state run of the RTL after 74 commands of the latency check's
+  burst. The RTL is now written with `write_verilog -sv`, whose always_comb
+  blocks run at time zero, and `make latency-rtl` passes on it (lone
+  commands at most 10 cycles, 400 commands in 400 cycles). The RTL was not
+  at fault;
 - the bench: a remote command answered with an error after REQUEST_TIMEOUT
   has passed since its acceptance counts as a timeout, so an early timeout at
   least 64 T cycles after acceptance would go unflagged; the lower edge of a
