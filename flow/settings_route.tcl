@@ -14,6 +14,11 @@ set clock_wire_layer M5
 set cts_args {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60
   -distance_between_buffers 100 -apply_ndr none}
 set clock_wire_limit 80
+# the specification's Clock tree targets, for scripts/clock_tree.tcl: insertion delay at the 95th
+# percentile of the register clock pins at the slow corner, and the spread of the branches' mean
+# arrivals at every corner
+set clock_insertion_limit_slow 350
+set clock_branch_spread_limit 40
 
 # early macro branch
 # The offset is taken at the fast corner, in a session of that corner alone, against the
