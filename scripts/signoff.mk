@@ -164,3 +164,26 @@ latency-test: $(CHECKS_BUILD)/cells.v
 	  LATENCY_BUILD=$(CHECKS_BUILD)/latency_test >$(CHECKS_BUILD)/latency_test/check.log 2>&1; then \
 	  echo "FAIL latency-test: the latency check passed host inputs three cycles late"; exit 1; fi
 	grep '^FAIL latency: lone commands' $(CHECKS_BUILD)/latency_test/check.log
+
+# clock tree insertion delay, branch spread and the macro branch, one session a corner
+CLOCK_TREE_INPUT ?= build/flow/4_4_cts_hold.odb
+CLOCK_TREE_SPEF ?=
+CLOCK_TREE_CORNERS ?= slow typical fast
+CLOCK_TREE_BUILD ?= $(CHECKS_BUILD)/clock_tree
+
+.PHONY: clock-tree
+clock-tree:
+	$(call checks_require,$(CLOCK_TREE_INPUT),clock_tree)
+	mkdir -p $(CLOCK_TREE_BUILD)
+	rc=0; for corner in $(CLOCK_TREE_CORNERS); do \
+	  STAGE_INPUT=$(CLOCK_TREE_INPUT) STAGE_SDC=constraints/muskie_ote.func.sdc CLOCK_TREE_CORNER=$$corner \
+	    CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_REPORT=$(CLOCK_TREE_BUILD)/$$corner.txt \
+	    $(CHECKS_TIME) $(CHECKS_OPENROAD) scripts/clock_tree.tcl >$(CLOCK_TREE_BUILD)/$$corner.log 2>&1 || rc=1; \
+	  tail -1 $(CLOCK_TREE_BUILD)/$$corner.log; \
+	  grep -E '^(PASS|FAIL|N/A) ' $(CLOCK_TREE_BUILD)/$$corner.log; \
+	  for target in clock_insertion clock_branch_spread; do \
+	    grep -q -E "^(PASS|FAIL|N/A) $$target:" $(CLOCK_TREE_BUILD)/$$corner.log \
+	      || { tail -5 $(CLOCK_TREE_BUILD)/$$corner.log; echo "FAIL $$target: the $$corner session ended without a verdict"; rc=1; }; \
+	  done; \
+	done; exit $$rc
+
