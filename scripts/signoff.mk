@@ -171,7 +171,7 @@ CLOCK_TREE_SPEF ?=
 CLOCK_TREE_CORNERS ?= slow typical fast
 CLOCK_TREE_BUILD ?= $(CHECKS_BUILD)/clock_tree
 
-.PHONY: clock-tree
+.PHONY: clock-tree clock-tree-test
 clock-tree:
 	$(call checks_require,$(CLOCK_TREE_INPUT),clock_tree)
 	mkdir -p $(CLOCK_TREE_BUILD)
@@ -187,3 +187,14 @@ clock-tree:
 	  done; \
 	done; exit $$rc
 
+# the placed database, whose registers hang on the clock port's own net
+CLOCK_TREE_TEST_INPUT ?= build/flow/3_4_placed_repair.odb
+
+clock-tree-test:
+	$(call checks_require,$(CLOCK_TREE_TEST_INPUT),clock-tree-test)
+	mkdir -p $(CHECKS_BUILD)/clock_tree_test
+	if $(CHECKS_MAKE) clock-tree CLOCK_TREE_INPUT=$(CLOCK_TREE_TEST_INPUT) CLOCK_TREE_CORNERS=slow \
+	  CLOCK_TREE_BUILD=$(CHECKS_BUILD)/clock_tree_test >$(CHECKS_BUILD)/clock_tree_test/check.log 2>&1; then \
+	  echo "FAIL clock-tree-test: the clock tree check passed a database without a tree"; exit 1; fi
+	grep '^FAIL clock_insertion: cannot be computed at the slow corner,.* no clock tree' \
+	  $(CHECKS_BUILD)/clock_tree_test/check.log

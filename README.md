@@ -88,7 +88,7 @@ was not run on it here.
 | `make cts`, `make route`, `make final`, `make gds`, `make views` | Clock tree, routing (global route with repair, hold stage, detailed route), the ECO stage and the final database, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) |
 | `make final ROUTE_END_ITERATION=0`, `make gds ROUTE_END_ITERATION=0` | A first full pass: the detailed router stops after its first pass, and the final stage reads its database without the ECO stage |
 | `make signoff` | Everything from a clean checkout, the whole `signoff` run and the own checks |
-| `make clock-tree CLOCK_TREE_INPUT=DB` | Insertion delay, branch spread, port registers and the macro branch of a database with its tree (with `CLOCK_TREE_SPEF` for a routed one), one session a corner, against the limits in flow/settings_route.tcl |
+| `make clock-tree CLOCK_TREE_INPUT=DB`, `make clock-tree-test` | Insertion delay, branch spread, port registers and the macro branch of a database with its tree (with `CLOCK_TREE_SPEF` for a routed one), one session a corner, against the limits in flow/settings_route.tcl, and the same check failing on the placed database |
 | `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, latency and command rate on the final netlist, and each on its bad input |
 | `make model` | Both Murphi models (needs rumur, `make -C model deps`) |
 
