@@ -195,3 +195,37 @@ latency-rtl-test:
 	  >$(CHECKS_BUILD)/latency_rtl_test/check.log 2>&1; then \
 	  echo "FAIL latency-rtl-test: the four-state latency check passed a free map without its reset"; exit 1; fi
 	grep '^FAIL latency: lone command [0-9]* was not accepted' $(CHECKS_BUILD)/latency_rtl_test/check.log
+
+# clock tree insertion delay, branch spread and the macro branch, one session a corner
+CLOCK_TREE_INPUT ?= build/flow/4_4_cts_hold.odb
+CLOCK_TREE_SPEF ?=
+CLOCK_TREE_CORNERS ?= slow typical fast
+CLOCK_TREE_BUILD ?= $(CHECKS_BUILD)/clock_tree
+
+.PHONY: clock-tree clock-tree-test
+clock-tree:
+	$(call checks_require,$(CLOCK_TREE_INPUT),clock_tree)
+	mkdir -p $(CLOCK_TREE_BUILD)
+	rc=0; for corner in $(CLOCK_TREE_CORNERS); do \
+	  STAGE_INPUT=$(CLOCK_TREE_INPUT) STAGE_SDC=constraints/muskie_ote.func.sdc CLOCK_TREE_CORNER=$$corner \
+	    CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_REPORT=$(CLOCK_TREE_BUILD)/$$corner.txt \
+	    $(CHECKS_TIME) $(CHECKS_OPENROAD) scripts/clock_tree.tcl >$(CLOCK_TREE_BUILD)/$$corner.log 2>&1 || rc=1; \
+	  tail -1 $(CLOCK_TREE_BUILD)/$$corner.log; \
+	  grep -E '^(PASS|FAIL|N/A) ' $(CLOCK_TREE_BUILD)/$$corner.log; \
+	  for target in clock_insertion clock_branch_spread; do \
+	    grep -q -E "^(PASS|FAIL|N/A) $$target:" $(CLOCK_TREE_BUILD)/$$corner.log \
+	      || { tail -5 $(CLOCK_TREE_BUILD)/$$corner.log; echo "FAIL $$target: the $$corner session ended without a verdict"; rc=1; }; \
+	  done; \
+	done; exit $$rc
+
+# the placed database, whose registers hang on the clock port's own net
+CLOCK_TREE_TEST_INPUT ?= build/flow/3_4_placed_repair.odb
+
+clock-tree-test:
+	$(call checks_require,$(CLOCK_TREE_TEST_INPUT),clock-tree-test)
+	mkdir -p $(CHECKS_BUILD)/clock_tree_test
+	if $(CHECKS_MAKE) clock-tree CLOCK_TREE_INPUT=$(CLOCK_TREE_TEST_INPUT) CLOCK_TREE_CORNERS=slow \
+	  CLOCK_TREE_BUILD=$(CHECKS_BUILD)/clock_tree_test >$(CHECKS_BUILD)/clock_tree_test/check.log 2>&1; then \
+	  echo "FAIL clock-tree-test: the clock tree check passed a database without a tree"; exit 1; fi
+	grep '^FAIL clock_insertion: cannot be computed at the slow corner,.* no clock tree' \
+	  $(CHECKS_BUILD)/clock_tree_test/check.log
