@@ -11,27 +11,6 @@ global_placement -density $place_density -routability_driven -timing_driven \
   -timing_driven_net_reweight_overflow {50} -keep_resize_below_overflow 0 \
   -pad_left $cell_padding -pad_right $cell_padding
 
-# loads of a net, through buffers and inverters
-proc loads_through_buffers {net} {
-  global buffer_masters
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {![matches_any $buffer_masters $master]} {
-      lappend loads $iterm
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend loads {*}[loads_through_buffers [$output getNet]]
-      }
-    }
-  }
-  return $loads
-}
-
 proc fed_flops {net} {
   global scan_flops
   set flops {}

@@ -62,6 +62,27 @@ proc matches_any {patterns name} {
   return 0
 }
 
+# loads of a net, through buffers and inverters
+proc loads_through_buffers {net} {
+  global buffer_masters
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![matches_any $buffer_masters $master]} {
+      lappend loads $iterm
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend loads {*}[loads_through_buffers [$output getNet]]
+      }
+    }
+  }
+  return $loads
+}
+
 proc block {} {
   return [ord::get_db_block]
 }

@@ -1,46 +1,17 @@
 # Where the clock gates of a pattern stand against the registers that they clock.
-# usage: GATE_SINKS_INPUT=IN.odb GATE_SINKS_PATTERNS='PATTERN ...' openroad -exit scripts/gate_sinks.tcl
+# usage: STAGE_INPUT=IN.odb GATE_SINKS_PATTERNS='PATTERN ...' openroad -exit scripts/gate_sinks.tcl
 # For each pattern: the gates' spread in x and y (5th, 50th and 95th percentile, um), and for the
 # registers below each gate, through the tree's buffers, the width and height of their box and the
 # gate's distance from its centre (5th, 50th and 95th percentile over the gates, um).
-read_db $::env(GATE_SINKS_INPUT)
-set block [ord::get_db_block]
+source flow/setup.tcl
+read_stage_input
+set block [block]
 set unit [$block getDbUnitsPerMicron]
-set buffer_masters {BUF* INV* HB* CLKBUF*}
-
-proc matches_any {patterns name} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
 
 proc percentiles {values} {
   set values [lsort -real $values]
   set count [llength $values]
   return [lmap share {0.05 0.5 0.95} {format %.1f [lindex $values [expr {int($share * ($count - 1))}]]}]
-}
-
-# registers below a net, through buffers
-proc sinks {net} {
-  global buffer_masters
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[matches_any $buffer_masters [[$inst getMaster] getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[sinks [$output getNet]]
-        }
-      }
-    } else {
-      lappend found $inst
-    }
-  }
-  return $found
 }
 
 foreach pattern $::env(GATE_SINKS_PATTERNS) {
@@ -58,7 +29,7 @@ foreach pattern $::env(GATE_SINKS_PATTERNS) {
     lappend gate_y $y
     set xs {}
     set ys {}
-    foreach sink [sinks [[$inst findITerm GCLK] getNet]] {
+    foreach sink [lmap iterm [loads_through_buffers [[$inst findITerm GCLK] getNet]] {$iterm getInst}] {
       set box [$sink getBBox]
       lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
       lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
