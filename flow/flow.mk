@@ -114,21 +114,56 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 	$(FLOW_TIME) $(FLOW_ORFS) do-gds >$(FLOW_BUILD)/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/gds.log; exit 1)
 	cp $(FLOW_ORFS_RESULTS)/6_final.gds $@
 
-# hand-off views: netlist, DEF, SPEF and SDC come from the final stage, LEF, Liberty and the pin
-# order from one session a corner
-FLOW_VIEWS := $(FLOW_BUILD)/views
-$(FLOW_VIEWS)/muskie_ote_slow.lib $(FLOW_VIEWS)/muskie_ote_fast.lib: $(FLOW_VIEWS)/muskie_ote_%.lib: \
-  $(FLOW_BUILD)/final.odb flow/views.tcl
-	mkdir -p $(FLOW_VIEWS)
-	STAGE_INPUT=$< STAGE_SDC=$(FLOW_SDC) VIEW_CORNER=$* VIEW_SPEF=$(FLOW_BUILD)/final.spef \
-	  VIEW_STEM=$(FLOW_VIEWS)/muskie_ote $(FLOW_OPENROAD) flow/views.tcl >$(FLOW_VIEWS)/$*.log 2>&1 \
-	  || (tail -20 $(FLOW_VIEWS)/$*.log; exit 1)
+# hand-off views
+# The Liberty and SPEF of each corner come from a session with that corner alone loaded, because
+# with several corners loaded the fast view takes the slow corner's clock-to-output. The ECO's
+# views are made by the same rules with VIEW_DATABASE, VIEW_GDS and VIEW_FOLDER set to its own.
+VIEW_DATABASE ?= $(FLOW_BUILD)/final.odb
+VIEW_GDS ?= $(FLOW_BUILD)/final.gds
+VIEW_FOLDER ?= $(FLOW_BUILD)/views
+VIEW_STEM = $(VIEW_FOLDER)/muskie_ote
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_SDC := constraints/muskie_ote.model.sdc
+VIEW_THREADS ?= 4
+# ASAP7 ships one set of extraction rules, so the three corners are extracted with the same RC.
+VIEW_RULES_SS := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+VIEW_RULES_TT := $(VIEW_RULES_SS)
+VIEW_RULES_FF := $(VIEW_RULES_SS)
+
+$(VIEW_STEM)_%.lib $(VIEW_STEM)_%.spef: $(VIEW_DATABASE) $(VIEW_SDC) flow/views.tcl $(FLOW_COMMON)
+	mkdir -p $(VIEW_FOLDER)
+	STAGE_INPUT=$< VIEW_CORNER=$* VIEW_RULES=$(VIEW_RULES_$*) VIEW_SDC=$(VIEW_SDC) VIEW_STEM=$(VIEW_STEM) \
+	  VIEW_THREADS=$(VIEW_THREADS) $(FLOW_TIME) $(FLOW_OPENROAD) flow/views.tcl >$(VIEW_FOLDER)/$*.log 2>&1 \
+	  || (tail -20 $(VIEW_FOLDER)/$*.log; exit 1)
+	@tail -1 $(VIEW_FOLDER)/$*.log
+
+$(VIEW_STEM).lef $(VIEW_STEM).pins &: $(VIEW_DATABASE) flow/abstract.tcl $(FLOW_COMMON)
+	mkdir -p $(VIEW_FOLDER)
+	STAGE_INPUT=$< VIEW_STEM=$(VIEW_STEM) VIEW_THREADS=$(VIEW_THREADS) $(FLOW_TIME) $(FLOW_OPENROAD) flow/abstract.tcl \
+	  >$(VIEW_FOLDER)/abstract.log 2>&1 || (tail -20 $(VIEW_FOLDER)/abstract.log; exit 1)
+	@tail -1 $(VIEW_FOLDER)/abstract.log
+
+$(VIEW_STEM).gds: $(VIEW_GDS)
+	mkdir -p $(VIEW_FOLDER)
+	cp $< $@
+
+# the final stage writes the netlist beside its database
+$(VIEW_STEM).v: $(VIEW_DATABASE)
+	mkdir -p $(VIEW_FOLDER)
+	cp $(basename $<).v $@
+
+$(VIEW_STEM).%.sdc: constraints/muskie_ote.%.sdc
+	mkdir -p $(VIEW_FOLDER)
+	cp $< $@
+
+VIEW_FILES = $(VIEW_STEM).gds $(VIEW_STEM).v $(VIEW_STEM).lef $(VIEW_STEM).pins \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_STEM)_$(corner).lib $(VIEW_STEM)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_STEM).$(mode).sdc)
 
 .PHONY: views
-views: $(FLOW_BUILD)/final.gds $(FLOW_VIEWS)/muskie_ote_slow.lib $(FLOW_VIEWS)/muskie_ote_fast.lib
-	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final.sdc $(FLOW_VIEWS)/
-	cp constraints/muskie_ote.func.sdc constraints/muskie_ote.shift.sdc $(FLOW_VIEWS)/
-	ls -l $(FLOW_VIEWS)
+views: $(VIEW_FILES)
+	ls -l $(VIEW_FILES)
 
 .PHONY: cts route final gds
 cts: $(FLOW_BUILD)/4_4_cts_hold.odb

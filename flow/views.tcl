@@ -1,45 +1,21 @@
-set stage_corners $::env(VIEW_CORNER)
+set view_corner $::env(VIEW_CORNER)
+set stage_corners [dict get {SS slow TT typical FF fast} $view_corner]
 source flow/setup.tcl
-source flow/settings_route.tcl
+set_thread_count $::env(VIEW_THREADS)
 read_stage_input
-set ::clock_tree_built 1
-read_sdc $::env(STAGE_SDC)
-set_flow_rc
-read_spef $::env(VIEW_SPEF)
-
-# The clock port's driving cell would be counted into every arc of the model, so the views are
-# written with an ideal transition at that port.
-set_input_transition 0 [get_ports core_clk]
-
 set stem $::env(VIEW_STEM)
-write_timing_model -corner $stage_corners ${stem}_$stage_corners.lib
-if {$stage_corners eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers ${stem}.lef
-}
 
-# pin order, as placed: edge, position along it, layer and port bit
-if {$stage_corners eq "slow"} {
-  set die [[block] getDieArea]
-  set rows {}
-  foreach bterm [[block] getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
-      if {$y >= [$die yMax] - [um 1]} {
-        lappend rows [list north $x $layer [$bterm getName]]
-      } elseif {$x <= [$die xMin] + [um 1]} {
-        lappend rows [list west $y $layer [$bterm getName]]
-      } else {
-        lappend rows [list other $x $layer [$bterm getName]]
-      }
-    }
-  }
-  set out [open ${stem}.pins w]
-  foreach row [lsort -index 0 [lsort -index 1 -integer $rows]] {
-    lassign $row edge position layer name
-    puts $out [format "%-6s %10.3f %-3s %s" $edge [to_um $position] $layer $name]
-  }
-  close $out
-}
+# parasitics of this corner
+set_flow_rc
+extract_parasitics -ext_model_file $::env(VIEW_RULES)
+write_spef ${stem}_$view_corner.spef
+read_spef ${stem}_$view_corner.spef
+report_parasitic_annotation -report_unannotated
+
+# timing model
+read_sdc $::env(VIEW_SDC)
+write_timing_model -library_name muskie_ote_$view_corner -cell_name muskie_ote ${stem}_$view_corner.lib
+
+# mean register clock arrival, from which the port budgets count
+source /opt/signoff/sdc.tcl
+puts [format "core_clk mean arrival %.1f ps" [mean_clock_arrival core_clk]]
