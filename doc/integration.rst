@@ -1,70 +1,156 @@
 Integration notes
 =================
 
-Muskie-OTE is delivered as one flat hard block of about 372 µm by 186 µm. Its
-host, DRAM and link ports lie on the north edge, in the pin order of the
-front-end fabric, and its AXI4-Lite, clock, reset and scan ports on the west
-edge. Each controller ASIC carries one instance, and the two instances of an
-array are joined through the link layer. The ports and registers are
-specified in the Interface specification, and the design in the
-Specification.
+Muskie-OTE is delivered as one flat hard block in ASAP7, 441.504 µm wide and
+223.02 µm high (98,464 µm²), with a core of 437.184 µm by 218.70 µm inside a
+2.16 µm margin. Its host, DRAM and link ports lie on the north edge in the pin
+order of the front-end fabric, and its AXI4-Lite, clock, reset and scan ports
+on the west edge. Each controller ASIC carries one instance, and the two
+instances of an array are joined through the link layer. The Interface
+specification gives the ports and registers, and the Specification gives the
+design.
+
+The block is not signed off. The hand-off views below are built by
+``make views`` and were tried on the routed database of trial X6 of the
+seventh route pass, which is not the closed design. Its detailed router ran a
+single pass and left 226,926 violations. Each figure below names the run
+that gave it.
 
 Clocks
 ------
 
 core_clk must be supplied at 900 MHz (1.111 ns) in functional mode and at
-100 MHz (10 ns) in scan shift. The block's timing assumes 30 ps of setup and
-8 ps of hold uncertainty on core_clk at its pin. core_clk must run during both
-resets.
+100 MHz (10 ns) in scan shift, and it must run during both resets. The
+block's timing assumes 30 ps of setup and 8 ps of hold uncertainty at its
+pin, and 5% on-chip variation on cells and nets, early and late.
 
-cfg_clk is made inside the block by gating core_clk on alternate cycles, and
-it leaves the block on no port. Its rising edges coincide with every other
-rising edge of core_clk. The AXI4-Lite master therefore runs on core_clk and
-follows the output csr_phase, which is high in the core_clk cycle that ends
-with a rising edge of cfg_clk. The master must sample the csr outputs and
-change the csr inputs only at the core_clk edge that ends a cycle with
-csr_phase high. It must follow csr_phase rather than count cycles, because
-the divider restarts when rst_n ends and one cfg_clk period can then last
-three core_clk cycles. Between those edges a csr path has the full cfg_clk period of
-2.222 ns, of which the block leaves 55% (1,222 ps) to the outside.
-csr_phase itself is a core_clk output, with 611 ps outside the block.
+cfg_clk is made inside the block by a clock gate that passes every other
+core_clk pulse, and it leaves the block on no port. An AXI4-Lite master runs
+on core_clk and follows the output csr_phase, which is high in the core_clk
+cycle that ends with a rising edge of cfg_clk. The master samples the csr
+outputs and changes the csr inputs only at the core_clk edge that ends a
+cycle with csr_phase high. It must follow csr_phase rather than count cycles,
+because the divider restarts when rst_n ends, and one cfg_clk period can then
+last three core_clk cycles.
+
+Every register, macro and clock gate hangs on one tree from the core_clk pin.
+The Liberty views give the spread of the clock's arrival at the sinks as the
+clock-tree path of core_clk, and the sessions that wrote them measured the
+mean arrival at the registers, which is the reference of the port budgets
+(Port budgets below).
+
+.. list-table:: core_clk arrival at the sinks, trial X6 (``make views``)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Earliest sink (ps)
+     - Latest sink (ps)
+     - Mean at the registers (ps)
+   * - SS
+     - 495.6
+     - 1,057.1
+     - 697.4
+   * - TT
+     - 374.9
+     - 861.4
+     - 525.4
+   * - FF
+     - 304.8
+     - 749.2
+     - 428.4
+
+The spread is X6's, whose route was not repaired after global routing, and
+the closed design's views replace these figures.
+
+Port budgets
+------------
+
+The delays outside the block are shares of the period of the delay's own
+clock, as the Muskie-OTE requirements (I/O budgets) state. Every input and
+output is registered at the pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 20 20 30 30
 
    * - Ports
      - Clock
-     - Input and output delay outside the block
+     - Share
+     - Delay outside the block
    * - ``host_*``
      - core_clk
-     - 444 ps (40%)
+     - 40%
+     - 444 ps
    * - ``link_*``
      - core_clk
-     - 500 ps (45%)
+     - 45%
+     - 500 ps
    * - ``dram_*``
      - core_clk
-     - 556 ps (50%)
+     - 50%
+     - 556 ps
    * - ``csr_*``
      - cfg_clk
-     - 1,222 ps (55%)
+     - 55%
+     - 1,222 ps
    * - csr_phase
      - core_clk
-     - 611 ps (55%)
+     - 55%
+     - 611 ps
+   * - ``scan_in*``, ``scan_out*``
+     - core_clk
+     - 50%
+     - 556 ps (5,000 ps in shift)
 
-Every input and output is registered at the pins. The block's constraints
-drive each input with BUFx4_ASAP7_75t_R and load each output with 5 fF.
+The budgets count from the mean arrival of core_clk at the block's
+registers, not from the core_clk pin. In the block's constraints each input
+and output delay carries a reference pin, the clock pin of the register whose
+arrival is nearest that mean at every corner, chosen by the helper of the
+sign-off command (``at_mean_arrival``, sourced from /opt/signoff/sdc.tcl).
+The top therefore meets the budgets when its own interface registers are
+clocked at the block's mean register arrival, that is when its tree treats
+the block's core_clk pin as a sink with that insertion delay.
+
+The minimum delays outside the block are 0 at all ports. A top that builds
+its own constraints for the block's ports must also keep the csr ports on
+cfg_clk's timing. In the Liberty views they are related to core_clk, because
+cfg_clk is made inside the block, so at the top the paths to and from every
+``csr_*`` port other than csr_phase take two core_clk cycles for setup and
+one for hold (set_multicycle_path 2 -setup and 1 -hold), as the csr_phase
+rule above allows.
+
+The sign-off drives every input, core_clk included, from a
+BUFx4_ASAP7_75t_R and loads every port with 5 fF. The Liberty views are
+written without that drive and load, because the top times its own drivers
+and wires.
+
+Hold at the boundary
+--------------------
+
+Hold at the ports is met against an outside delay of 0 from the mean
+register arrival, with the 8 ps hold uncertainty. An input may therefore
+change as early as the block's mean register arrival of the edge that samples
+it, and an output holds its value for at least 8 ps after that arrival. The
+flow's hold stages after routing repair register and macro inputs to 5 ps
+above their hold requirement, which a flat analysis at the top may spend
+on the difference between its own tree and derates and the block's.
+
+Neither margin is met yet. In the whole sign-off run on R16 of the sixth
+route pass, 77 to 173 output ports missed output hold by 6.6 to 16.6 ps, and
+register hold missed by up to 98.6 ps (Open sign-off items).
 
 Resets
 ------
 
 rst_n and csr_aresetn are active low and asynchronous at the pins, and the
-block synchronizes them itself. Either can be asserted at any time, alone or
-together, and the two controllers of an array can be reset independently.
+block synchronizes each on core_clk by two stages. Either can be asserted at
+any time, alone or together, and the two controllers of an array can be
+reset independently.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 55
+   :widths: 18 22 60
 
    * - Reset
      - Minimum low time
@@ -72,99 +158,59 @@ together, and the two controllers of an array can be reset independently.
    * - rst_n
      - 16 core_clk cycles
      - Whole block, registers and counters included. The directory is
-       INVALID afterwards, and the ports stay closed until firmware sets
-       CTRL.ENABLE.
+       undefined afterwards, and the host port, the link receiver and the
+       DRAM port stay closed until firmware sets CTRL.ENABLE.
    * - csr_aresetn
      - 8 core_clk cycles
      - AXI4-Lite interface only. A transfer in progress is dropped, and the
        registers and the rest of the block are not affected.
 
+Counting the first core_clk edge with the pin low as edge 1, the AXI4-Lite
+front enters reset at the first cfg_clk edge after edge 2 (edge 3 or 4) and
+the core registers at edge 4, each one edge later when the first
+synchronizer stage resolves late. The ready and valid outputs of every port
+are low from edge 5 (edge 6 with a late first stage) for as long as the reset
+lasts. The release takes the same steps, so the front leaves reset one
+core_clk edge before the core, and the csr ready outputs are still low at the
+first two edges after the pin rises. The Interface specification (Reset and
+initialization) gives the CSR handshakes that a reset drops.
+
 Scan
 ----
 
-In shift, scan_en is held at 1 and the 16 chains run from scan_in[i] to
-scan_out[i]. In functional mode scan_en must be held at 0.
+In shift, scan_en is held at 1 and core_clk runs at 10 ns. Every clock gate,
+the cfg_clk gate included, has its test enable on scan_en, so every register
+shifts on core_clk and cfg_clk follows core_clk one to one. The 16 chains run
+from scan_in[i] to scan_out[i] through SDFHx1 flops, which have only an
+inverted output, so some chains deliver their data inverted. In functional
+mode scan_en must be held at 0.
 
-Link layer
-----------
+.. list-table:: Scan chains of trial X6's final netlist (scripts/scan_chains.tcl)
+   :header-rows: 1
+   :widths: 25 25 25 25
 
-The link layer carries two virtual channels between the two engines, each
-delivered in order and exactly once, with no order between the channels. Each
-channel has 32 credits, and the engine spends one credit for every flit. The
-engine can send one flit per cycle only when a credit returns within 32 cycles
-of the flit that spent it, counted from link_tx_valid to the credit pulse on
-link_tx_credit and including both engines and the link layer.
+   * - Chains
+     - Flops
+     - Inverted at scan_out
+     - Longest shift
+   * - 16
+     - 40,923 (2,547 to 2,572 a chain)
+     - 3, 4, 9, 10 and 15
+     - 2,572 cycles (25.7 µs)
 
-When one controller is reset, the link layer must discard the flits in flight
-towards it and reset the partner's transmit credit counter for that direction
-to zero, so that the 32 credits that the reset controller returns after its
-CTRL.ENABLE are the only ones. The reset controller loses its directory, its
-fences and its outstanding operations. At the partner, the WR_FWD and RD_REQ
-messages sent towards it complete to the host with errors at REQUEST_TIMEOUT,
-and its open pull entries and grant contexts for that controller go FAILED at
-PULL_TIMEOUT or GRANT_TIMEOUT. The reset controller's firmware copies the
-partner's entries only after the partner's firmware has resolved them, so
-that the two directories agree before CTRL.ENABLE is set.
+The chains are stitched by location and again after the clock tree, so their
+lengths and polarities change with the layout, and the final netlist of
+the closed design fixes them. No capture mode and no test patterns are part
+of the hand-off.
 
-Cache memory controller
------------------------
+Pins and layers
+---------------
 
-The DRAM cache port is an AXI4 master. The cache memory controller must meet
-these obligations:
-
-- It completes the writes of one AXI ID in issue order and applies them in
-  that order. The engine gives every write of one extent the ID extent[5:0]
-  and relies on this order.
-- It returns the beats of each read burst contiguously (read data
-  interleaving depth of one).
-- It treats a single-beat write with awaddr bit 33 set as a command, never as
-  data. For the invalidate command it writes back every dirty line of the
-  extent to the array's backing store, drops every line of the extent, and
-  only then returns the write response. The command format is given in the
-  Interface specification (DRAM cache port).
-- It fills misses from the backing store that the two controllers share, so
-  that a read after an invalidate returns the data last written at either
-  controller.
-- It answers OKAY unless an access fails. Any other response is returned to
-  the host as an error.
-
-The engine places no order between reads and writes, nor between writes of
-different IDs, and needs none from the cache memory controller.
-
-Firmware bring-up
------------------
-
-After rst_n, firmware on each controller takes these steps before traffic
-starts. Registers are written whole, because write strobes are ignored.
-
-1. Read ID and check that it returns 32'h4D4F5445.
-2. Write CTRL with CONTROLLER_ID set, 0 on one controller and 1 on the other,
-   and ENABLE clear.
-3. Fill the directory. Either write INIT_PATTERN and then 1 to INIT_START and
-   wait until STATUS bit 1 is low (about 520 cycles), or copy each of the
-   partner's entries through DIR_ADDR, DIR_DATA and DIR_CMD 2. Both
-   controllers must use the same INIT_PATTERN. A controller reset alone must
-   copy its partner's entries, because extents may have migrated since the
-   sweep.
-4. Write MIGRATE_THRESHOLD, PULL_TIMEOUT, GRANT_TIMEOUT, REQUEST_TIMEOUT and
-   IRQ_ENABLE.
-5. Write CTRL again with the same CONTROLLER_ID, ENABLE set and
-   MIGRATE_ENABLE as required.
-
-When csr_irq reports a pull or grant timeout, firmware reads XFER_FAILED,
-agrees with the partner's firmware on the extent's owner and epoch, rewrites
-the entry through DIR_DATA and DIR_CMD 2, and writes the extent to
-XFER_RESOLVE. The fenced operations are then released against the rewritten
-entry. An uncorrectable entry (IRQ_STATUS bit 0, extent in ECC_EXTENT) is
-repaired by rewriting it through DIR_DATA and DIR_CMD 2.
-
-North-edge pin order
---------------------
-
-The 1,804 north pins run west to east in the order below. Within each group
-the ports follow the port list of muskie_ote, and the bits of each port
-ascend. Pins alternate between M5 and M7, starting on M5, at a pitch of about
-0.41 µm on each layer.
+The north edge carries 1,804 pins from x = 2.268 µm to x = 439.248 µm. They
+run west to east in the groups below, in the order of the port list of
+muskie_ote within each group, with the bits of each port ascending. Pin k,
+counted from 0 at the west end, is on M5 when k is even and on M7 when k is
+odd, at a mean pitch of 0.485 µm on each layer.
 
 .. list-table::
    :header-rows: 1
@@ -233,30 +279,259 @@ ascend. Pins alternate between M5 and M7, starting on M5, at a pitch of about
      - 1544
      - 1803
 
-Pin k, counted from 0 at the west end, is on M5 when k is even and on M7 when
-k is odd.
+The west edge carries 150 pins on M4 from y = 88.044 µm to y = 220.428 µm.
+The AXI4-Lite ports run south to north in port-list order, with a pair of
+scan_in and scan_out pins set in after about every eight of them. csr_phase,
+csr_irq and core_clk (y = 215.964 µm), the last scan pair, rst_n, csr_aresetn
+and scan_en close the edge at its north end. The pin-order view gives every
+pin with its edge, position and layer.
+
+Signals inside the block use M1 to M7. The abstract obstructs M1 to M9 over
+the whole block but for strips along its east and south edges (2.16 µm and
+0.69 µm) that hold no shape, so the top routes no signal across it. The pin
+positions, like the outline and the macro placement, are frozen, and the ECO
+keeps them.
+
+Power grid and IR drop
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Layers
+     - Grid
+   * - M1, M2
+     - Standard-cell rails, 0.018 µm
+   * - M5, M6
+     - Strap pairs every 5.4 µm over the logic (M5 0.12 µm, M6 0.288 µm)
+   * - M7
+     - 0.544 µm straps, a pair every 32 µm over the logic and every 8.36 µm
+       over the macro row
+   * - M8
+     - 1.6 µm straps, a pair every 24 µm
+   * - M9
+     - 1.6 µm straps, a pair every 8 µm, where the supply enters
+
+The M8 and M9 straps stand for the chip grid, and the block's VDD and VSS
+pins in the abstract include them. The block's static drop is judged with the
+supply entering on M9 at an assumed bump pattern, never over every strap.
+Each rail has a 16 µm bump every 51.2 µm in both directions, the first VDD
+bump 12.8 µm east and north of the core's south-west corner, and the VSS
+bumps in the same columns, midway between the VDD bumps in y. Each bump feeds
+the M9 straps of its net under its pad, three points to a strap
+(flow/bumps.tcl writes them as the sign-off configuration's sources). A chip
+whose bumps differ must judge the block's drop again at its own pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Static drop at the bumps (estimate)
+     - VDD
+     - VSS
+   * - Third route pass, ``signoff run --only ir``
+     - 1.93% (13.5 mV)
+     - 2.86% (20.0 mV), at the staging macros
+
+The figures are estimates, because each macro is counted at 3 mW at full
+access rate, the Muskie-OTE requirements' estimate. The whole sign-off run on
+R16 passed the drop check at the same bumps and estimated the block's power at
+139.4 mW at the typical corner from the testbench's workload, also an
+estimate. Drops add across the levels of a hierarchy, and on the third route
+pass's database the block alone used 2.86% of the 3% per rail, so the chip's
+bumps, package and grid above M9 must be budgeted apart from that 3%, or the
+block's share lowered.
+
+Link layer
+----------
+
+The link layer carries two virtual channels between the two engines, each
+delivered in order and exactly once, with no order between the channels.
+Each channel has 32 credits, and the engine spends one credit for every flit.
+The engine sends one flit per cycle only when a credit returns within 32
+cycles of the flit that spent it, counted from link_tx_valid to the credit
+pulse on link_tx_credit and including both engines and the link layer.
+
+When one controller is reset, the link layer must discard the flits in flight
+towards it. It counts the flits and credits of each direction, and after the
+reset it forwards the credits that the reset controller returns only up to the
+number that the partner is owed, so that the partner's transmit credit
+counter never exceeds 32. The reset controller loses its directory, its fences
+and its outstanding operations. At the partner, the WR_FWD and RD_REQ
+messages sent towards it complete to the host with errors at REQUEST_TIMEOUT,
+and firmware writes PARTNER_RESET, which marks the open pull entries and grant
+contexts FAILED, to be resolved through XFER_RESOLVE. The reset controller's
+firmware copies the partner's entries before it sets CTRL.ENABLE, so that the
+two directories agree.
+
+Cache memory controller
+-----------------------
+
+The DRAM cache port is an AXI4 master. The cache memory controller must meet
+these obligations:
+
+- It completes the writes of one AXI ID in issue order and applies them in
+  that order. The engine gives every write of one extent the ID extent[5:0]
+  and relies on this order.
+- It returns the beats of each read burst contiguously (read data
+  interleaving depth of one).
+- It treats a single-beat write with awaddr bit 33 set as a command, never as
+  data. For the invalidate command it writes back every dirty line of the
+  extent to the array's backing store, drops every line of the extent, and
+  only then returns the write response. The Interface specification (DRAM
+  cache port) gives the command format.
+- It fills misses from the backing store that the two controllers share, so
+  that a read after an invalidate returns the data last written at either
+  controller.
+- It answers OKAY unless an access fails. Any other response is returned to
+  the host as an error.
+
+The engine places no order between reads and writes, nor between writes of
+different IDs, and needs none from the cache memory controller.
+
+Firmware bring-up
+-----------------
+
+After rst_n, firmware on each controller takes these steps before traffic
+starts. Registers are written whole, because write strobes are ignored.
+
+1. Read ID and check that it returns 32'h4D4F5445.
+2. Write CTRL with CONTROLLER_ID set, 0 on one controller and 1 on the other,
+   and ENABLE clear.
+3. Fill the directory. Either write INIT_PATTERN, then 1 to INIT_START, and
+   wait until STATUS bit 1 is low (about 520 cycles), or copy each of the
+   partner's entries through DIR_ADDR, DIR_DATA and DIR_CMD 2. Both
+   controllers must use the same INIT_PATTERN. A controller reset alone must
+   copy its partner's entries, because extents may have migrated since the
+   sweep.
+4. Write MIGRATE_THRESHOLD, PULL_TIMEOUT, GRANT_TIMEOUT, REQUEST_TIMEOUT and
+   IRQ_ENABLE.
+5. Write CTRL again with the same CONTROLLER_ID, ENABLE set and
+   MIGRATE_ENABLE as required.
+
+When csr_irq reports a pull or grant timeout, firmware reads XFER_FAILED,
+agrees with the partner's firmware on the extent's owner and epoch, rewrites
+the entry through DIR_DATA and DIR_CMD 2, and writes the extent to
+XFER_RESOLVE. The fenced operations are then released against the rewritten
+entry. An uncorrectable entry (IRQ_STATUS bit 0, extent in ECC_EXTENT) is
+repaired by rewriting it through DIR_DATA and DIR_CMD 2.
 
 Hand-off views
 --------------
 
+``make views`` writes the views into build/flow/views from the final
+database, which it builds first if needed. The ECO's views come from the
+same rules with VIEW_DATABASE, VIEW_GDS and VIEW_FOLDER naming the ECO's
+database, GDS and folder. The Liberty and SPEF of each corner come from an
+OpenROAD session with that corner alone loaded, because with several corners
+loaded the fast view takes the slow corner's clock-to-output and hides hold
+misses at the top.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 26 44 30
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - Layout of the closed block
-   * - LEF
-     - Abstract with the outline, pins and obstructions
-   * - Liberty
-     - Timing model of the block at the sign-off corners
-   * - Netlist
-     - Final Verilog netlist, scan chains included
-   * - SPEF
-     - Extracted parasitics
-   * - SDC
-     - Constraints of the func and shift modes
+     - Trial X6
+   * - muskie_ote.gds
+     - Layout, streamed by the kit flow from the final DEF
+     - 442.0 MB
+   * - muskie_ote.v
+     - Final netlist, scan chains included
+     - 65.1 MB
+   * - muskie_ote.lef
+     - Abstract (write_abstract_lef), outline, pins, supply pins and
+       obstructions of M1 to M9
+     - 10.8 MB
+   * - muskie_ote.pins
+     - Pin order, each pin with its edge, position in µm and layer
+     - 76.5 kB
+   * - muskie_ote_SS.lib, _TT.lib, _FF.lib
+     - Timing model of the functional mode at each corner
+       (write_timing_model)
+     - 1.6 MB each
+   * - muskie_ote_SS.spef, _TT.spef, _FF.spef
+     - Parasitics extracted at each corner (OpenRCX)
+     - 569.2 MB each
+   * - muskie_ote.func.sdc, muskie_ote.shift.sdc
+     - Constraints of the two modes, as sign-off reads them
+     - 4.5 kB and 3.5 kB
 
-The views are produced by ``make views`` for the closed design and for the
-ECO. That target is not built yet, so no view exists at this time.
+The timing models are written from constraints/muskie_ote.model.sdc, which
+holds core_clk, the functional mode's case analysis and no exception but one
+on the resets. It defines no cfg_clk, gives no drive, load, derate or
+uncertainty and no port delay, and the top applies its own. The models carry
+setup and hold arcs at the inputs, clock-to-output tables over the output
+load, and the clock-tree path of core_clk. rst_n and csr_aresetn have no arc,
+being asynchronous. The kit ships one set of extraction rules, so the three
+SPEF files carry the same values. The mode constraints source the sign-off
+command's helper for the mean-arrival reference, so they are read where that
+command is installed.
+
+On trial X6's final database (the flow of commit 51854eb on the synthesis and
+placement of R15, detailed routing bounded to its first pass), ``make views``
+of commit 692f34e ran with 4 threads in 1,058 s (runs/hand_off_views.rst). Each corner's
+session took 312 to 361 s and at most 4.5 GB of memory, about two minutes of
+it up to the written SPEF, and the abstract took 30 s. The sessions found parasitics on every loaded net. The
+1,955 drivers left without them at each corner drive no load, and they are
+the clock tree's dummy loads (1,707), the spare cells (216), 16 buffers with
+unconnected outputs and 16 unread input bits.
+
+Open sign-off items
+-------------------
+
+Each item below stands in the project's list of open sign-off items
+(signoff/pending), with the figure of the run named. R16 is the run of the
+sixth route pass on whose final database the whole sign-off run was made, and
+X6 the trial of the seventh route pass, on whose GDS a partial sign-off run
+reported drc and lvs. Setup and hold figures on paths into or out of the macros rest on the
+macro's typical-only Liberty, derated by 10% at every corner, and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - Item
+     - Figure
+     - Run
+   * - slack
+     - Setup -471.6 ps at SS (3,800 endpoints, TNS -389.5 ns, into the
+       staging macros' write data, an estimate) and -76.9 ps at TT. Hold
+       -98.6 ps at SS (from a staging macro's read data, an estimate),
+       -63.6 ps at TT and -81.0 ps at FF. Output hold -6.6 to -16.6 ps at 77
+       to 173 ports. The same in shift.
+     - R16, extracted from wires with the router's violations
+   * - electrical
+     - 3,947 pins over the 320 ps slew limit at SS, 1,012 at TT and 973 at
+       FF, the worst the scan enable at the fence pool's clock gates
+       (1.20 ns). 2 outputs over the 23.04 fF capacitance limit.
+     - R16
+   * - clocks
+     - Port skew of core_clk 124.1 ps at SS against 55.6 ps, 91.8 ps at TT
+       and 75.0 ps at FF. Clock slew 318.2 ps at TT against 60 ps at 4,638
+       of 40,923 register clock pins.
+     - R16
+   * - routing
+     - 160,013 rule violations and 66,548 shorts in the wires, no open net
+     - R16
+   * - drc
+     - 20 of 23 rule items fail (M4 bends 3,176, M4 spacing 2,544 and 3,770,
+       M5 spacing 1,108 among them). X6: 20 of 23 (M4 bends 2,716).
+     - R16; X6
+   * - lvs
+     - 5,000 shorts listed, VDD to VSS among them. X6: 5,025.
+     - R16; X6
+   * - size
+     - 153,216 cells without buffers and ties. The list gives the cap of
+       150,000 that stood at that run, and the locked limit is now 310,000,
+       against which the check has not been run again.
+     - R16
+
+The detailed router does not converge on this design. Its first pass left
+248,444 violations on R16 and 226,926 on X6, over the fence pool and along
+the macro row's north edge, and the routing, drc, lvs, slack, electrical
+and clocks figures above rest on those wires. The ECO waits for a converged
+route too. The Specification (Sign-off targets) gives the limits.

@@ -90,7 +90,8 @@ after)                            router                                        
 Each decisive run has a record beside this table: placement_trial.rst,
 placement_repair.rst, clock_tree.rst, routing_trial.rst,
 placement_closure.rst, route_pass.rst, route_pass_2.rst, route_pass_3.rst,
-route_pass_4.rst, route_pass_5.rst, route_pass_6.rst, route_pass_7.rst and synthesis_cells.rst. The landing
+route_pass_4.rst, route_pass_5.rst, route_pass_6.rst, route_pass_7.rst, synthesis_cells.rst and
+hand_off_views.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
 (154,972 cells), early sign-off and every floorplan check passed, and the

@@ -85,7 +85,7 @@ was not run on it here.
 | `make placed-timing` | Slow-corner paths of the placed database |
 | `make unit-map` | Picture of the placed database with its registers coloured by unit |
 | `make congestion-map` | Picture of global routing's congestion report over its placement |
-| `make cts`, `make route`, `make final`, `make gds`, `make views` | Clock tree, routing (global route with repair, hold stage, detailed route), the ECO stage and the final database, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) |
+| `make cts`, `make route`, `make final`, `make gds`, `make views` | Clock tree, routing (global route with repair, hold stage, detailed route), the ECO stage and the final database, and the hand-off views (GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of each mode, pin order) |
 | `make final ROUTE_END_ITERATION=0`, `make gds ROUTE_END_ITERATION=0` | A first full pass: the detailed router stops after its first pass, and the final stage reads its database without the ECO stage |
 | `make signoff` | Everything from a clean checkout, the whole `signoff` run and the own checks |
 | `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, latency and command rate on the final netlist, and each on its bad input |
@@ -252,8 +252,10 @@ Open:
   the cap, but its netlist placed at -48.4 ps against +20.2 ps
   (runs/synthesis_cells.rst). The fence pool of 256 operations (13,240
   flops) limits the count;
-- the ECO stage, the hand-off views and a routed database without
-  violations wait for a detailed route that converges;
+- the ECO stage and a routed database without violations wait for a
+  detailed route that converges. `make views` writes the hand-off views,
+  with Liberty and SPEF at SS, TT and FF from a session a corner, and has
+  run only on X6's routed database (Integration notes, Hand-off views);
 - the last mutant survivor (the action pick's round-robin order among
   entries) changes nothing that the interface fixes.
 
