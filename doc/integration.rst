@@ -33,8 +33,8 @@ cycle with csr_phase high. It must follow csr_phase rather than count cycles,
 because the divider restarts when rst_n ends, and one cfg_clk period can then
 last three core_clk cycles.
 
-Every register, macro and clock gate hangs on one tree from the core_clk pin.
-The Liberty views give the spread of the clock's arrival at the sinks as the
+Every register, clock gate and macro is clocked from the core_clk pin
+through one tree, the macros from an early branch of it. The Liberty views give the spread of the clock's arrival at the sinks as the
 clock-tree path of core_clk, and the sessions that wrote them measured the
 mean arrival at the registers, which is the reference of the port budgets
 (Port budgets below).
