@@ -4,6 +4,8 @@ module ote_link_port
   input  logic         clock,
   input  logic         reset,
   input  logic         enable,
+  input  logic         partner_reset,
+  input  logic [1:0]   requests_refused,
 
   // link pins
   output logic         link_tx_valid,
@@ -65,7 +67,7 @@ module ote_link_port
   output link_header_t rx_response_header
 );
 
-  localparam int REQUEST_WIDTH  = 48;
+  localparam int REQUEST_WIDTH  = 49;
   localparam int RESPONSE_WIDTH = 30;
   localparam int RESPONSE_DEPTH = 2;
 
@@ -99,6 +101,29 @@ module ote_link_port
   logic [REQUEST_WIDTH-1:0]  request_queue_word;
   logic [RESPONSE_WIDTH-1:0] response_queue_word;
   logic [7:0]   complete_field;
+
+  // link reset exchange
+  logic         link_reset_owed;
+  logic         responses_open;
+  logic         collect_stale;
+  logic         complete_stale;
+  logic         stale_header;
+  logic         head_link_reset;
+  logic         request_hold;
+  logic         link_reset_take;
+  logic         request_counted;
+  logic [7:0]   answers_sent;
+  logic         partner_answered;
+  logic [7:0]   answers_owed;
+  logic         link_ack_due;
+  logic         link_ack_queued;
+  logic         link_ack_left;
+  logic         response_push;
+  logic         response_in_ready;
+  logic         response_in_valid;
+  link_header_t response_in_header;
+  link_header_t link_reset_header;
+  link_header_t link_ack_header;
 
   // receive credits
   logic         credits_given;
@@ -207,11 +232,34 @@ module ote_link_port
       collect_beat[rx_vc]       <= 4'd0;
       collect_beats[rx_vc]      <= rx_header.beats;
       collect_slot[rx_vc]       <= arrival_slot;
-      collect_slot_valid[rx_vc] <= arrival_slot_valid;
+      collect_slot_valid[rx_vc] <= arrival_slot_valid & ~stale_header;
     end else if (rx_data_flit) begin
       collect_beat[rx_vc] <= collect_beat[rx_vc] + 4'd1;
     end
   end
+
+  // responses after rst_n are answers to requests from before it until LINK_RESET_ACK arrives, so they
+  // are dropped with their data and their credits returned. PARTNER_RESET also ends the wait, for a
+  // partner that was reset before it answered
+  assign stale_header = rx_header_flit & (rx_vc == VC_RESPONSE) & ~responses_open;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      responses_open <= 1'b0;
+    end else if (stale_header && rx_header.kind == MSG_LINK_RESET_ACK) begin
+      responses_open <= 1'b1;
+    end else if (partner_reset) begin
+      responses_open <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (rx_header_flit && rx_vc == VC_RESPONSE) begin
+      collect_stale <= ~responses_open;
+    end
+  end
+
+  assign complete_stale = (rx_vc == VC_RESPONSE) & (rx_header_flit ? ~responses_open : collect_stale);
 
   assign transfer_write_valid = rx_data_flit && collect_slot_valid[rx_vc];
   assign transfer_write_slot  = collect_slot[rx_vc];
@@ -248,17 +296,18 @@ module ote_link_port
   // response header every cycle, so two entries cover the response channel. A WR_FWD slot is one of
   // 24 to 31 and is kept as its low three bits
   assign queue_push[0] = complete && rx_vc == VC_REQUEST && queue_open[0];
-  assign queue_push[1] = complete && rx_vc == VC_RESPONSE && queue_open[1];
+  assign queue_push[1] = complete && rx_vc == VC_RESPONSE && queue_open[1] && !complete_stale;
 
   ote_fifo #(.WIDTH(REQUEST_WIDTH), .DEPTH(LINK_CREDITS)) u_rx_requests (
     .clock     (clock),
     .reset     (reset),
     .in_valid  (queue_push[0]),
     .in_ready  (queue_open[0]),
-    .in_data   ({complete_slot_valid, complete_slot[2:0], complete_header.beats, complete_header.offset,
-                 complete_field, complete_header.extent, complete_header.kind}),
+    .in_data   ({complete_header.kind == MSG_LINK_RESET, complete_slot_valid, complete_slot[2:0],
+                 complete_header.beats, complete_header.offset, complete_field, complete_header.extent,
+                 complete_header.kind}),
     .out_valid (request_queue_valid),
-    .out_ready (rx_request_ready),
+    .out_ready ((rx_request_ready & ~request_hold) | link_reset_take),
     .out_data  (request_queue_word)
   );
 
@@ -274,10 +323,56 @@ module ote_link_port
     .out_data  (response_queue_word)
   );
 
-  assign queue_pop[0] = request_queue_valid && rx_request_ready;
+  assign queue_pop[0] = request_queue_valid && ((rx_request_ready && !request_hold) || link_reset_take);
   assign queue_pop[1] = response_queue_valid && rx_response_ready;
 
-  assign rx_request_valid      = request_queue_valid;
+  // a partner's LINK_RESET holds the requests behind it until every request ahead of it has its answer
+  // on the response channel and LINK_RESET_ACK has left. An answer is counted as it enters the transmit
+  // queue, or as a partner read starts, and every count is registered, so the wait errs long
+  assign head_link_reset = request_queue_word[48];
+  assign request_hold    = head_link_reset | link_ack_due | link_ack_queued;
+  assign link_reset_take = request_queue_valid & head_link_reset & ~link_ack_due & ~link_ack_queued
+                           & (answers_owed == 8'd0) & ~request_counted;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      request_counted  <= 1'b0;
+      answers_sent     <= '0;
+      partner_answered <= 1'b0;
+      answers_owed     <= '0;
+      link_ack_due     <= 1'b0;
+      link_ack_queued  <= 1'b0;
+      link_ack_left    <= 1'b0;
+    end else begin
+      request_counted  <= queue_pop[0] && !head_link_reset
+                          && (rx_request_header.kind == MSG_REQ || rx_request_header.kind == MSG_WR_FWD
+                              || rx_request_header.kind == MSG_RD_REQ);
+      partner_answered <= partner_started;
+      link_ack_left    <= response_pop && response_header.kind == MSG_LINK_RESET_ACK;
+      if (response_push && tx_response_header.kind == MSG_CTX_CREDIT) begin
+        answers_sent <= tx_response_header.credits;
+      end else if (response_push
+                   && (tx_response_header.kind == MSG_WR_ACK || tx_response_header.kind == MSG_RD_DATA)) begin
+        answers_sent <= 8'd1;
+      end else begin
+        answers_sent <= 8'd0;
+      end
+      answers_owed <= answers_owed + {7'd0, request_counted} - answers_sent - {7'd0, partner_answered}
+                      - {6'd0, requests_refused};
+      if (link_reset_take) begin
+        link_ack_due <= 1'b1;
+      end else if (response_in_ready) begin
+        link_ack_due <= 1'b0;
+      end
+      if (link_ack_due && response_in_ready) begin
+        link_ack_queued <= 1'b1;
+      end else if (link_ack_left) begin
+        link_ack_queued <= 1'b0;
+      end
+    end
+  end
+
+  assign rx_request_valid      = request_queue_valid & ~request_hold;
   assign rx_request_slot_valid = request_queue_word[47];
   assign rx_request_slot       = {2'b11, request_queue_word[46:44]};
   assign rx_response_valid     = response_queue_valid;
@@ -323,6 +418,7 @@ module ote_link_port
       for (int v = 0; v < 2; v++) begin
         owed[v] <= owed[v] - {5'd0, returned[v]}
                    + {5'd0, rx_data_flit && rx_vc == 1'(v)} + {5'd0, queue_pop[v]}
+                   + {5'd0, complete && complete_stale && v == 1}
                    + ((enable && !credits_given) ? 6'(LINK_CREDITS) : 6'd0);
       end
       link_rx_credit <= returned;
@@ -341,12 +437,28 @@ module ote_link_port
     end
   end
 
-  // transmit queues; the request queue is passed by while it is empty
-  assign tx_request_ready = request_in_ready;
-  assign head_valid       = request_valid | (tx_request_valid & request_in_ready);
+  // transmit queues; the request queue is passed by while it is empty. LINK_RESET takes the request
+  // queue's first place after rst_n, and LINK_RESET_ACK takes the response queue's next one
+  always_comb begin
+    link_reset_header      = '0;
+    link_reset_header.kind = MSG_LINK_RESET;
+    link_ack_header        = '0;
+    link_ack_header.kind   = MSG_LINK_RESET_ACK;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      link_reset_owed <= 1'b1;
+    end else if (request_in_ready) begin
+      link_reset_owed <= 1'b0;
+    end
+  end
+
+  assign tx_request_ready = request_in_ready & ~link_reset_owed;
+  assign head_valid       = request_valid | (tx_request_valid & tx_request_ready);
   assign request_header   = request_valid ? request_queue_header : tx_request_header;
   assign request_staged   = request_valid ? request_queue_staged : tx_request_from_staging;
-  assign request_push     = tx_request_valid & (request_valid | ~start_request);
+  assign request_push     = link_reset_owed | (tx_request_valid & (request_valid | ~start_request));
   assign request_pop      = request_valid & start_request;
 
   ote_fifo #(.WIDTH(62), .DEPTH(2)) u_tx_requests (
@@ -354,18 +466,23 @@ module ote_link_port
     .reset     (reset),
     .in_valid  (request_push),
     .in_ready  (request_in_ready),
-    .in_data   ({tx_request_from_staging, tx_request_header}),
+    .in_data   (link_reset_owed ? {1'b0, link_reset_header} : {tx_request_from_staging, tx_request_header}),
     .out_valid (request_valid),
     .out_ready (request_pop),
     .out_data  ({request_queue_staged, request_queue_header})
   );
 
+  assign tx_response_ready  = response_in_ready & ~link_ack_due;
+  assign response_push      = tx_response_valid & tx_response_ready;
+  assign response_in_valid  = tx_response_valid | link_ack_due;
+  assign response_in_header = link_ack_due ? link_ack_header : tx_response_header;
+
   ote_fifo #(.WIDTH(61), .DEPTH(2)) u_tx_responses (
     .clock     (clock),
     .reset     (reset),
-    .in_valid  (tx_response_valid),
-    .in_ready  (tx_response_ready),
-    .in_data   (tx_response_header),
+    .in_valid  (response_in_valid),
+    .in_ready  (response_in_ready),
+    .in_data   (response_in_header),
     .out_valid (response_valid),
     .out_ready (response_pop),
     .out_data  (response_header)

@@ -50,16 +50,18 @@ package ote_pkg;
 
   // link message types
   typedef enum logic [3:0] {
-    MSG_NONE       = 4'd0,
-    MSG_REQ        = 4'd1,
-    MSG_GNT        = 4'd2,
-    MSG_INV        = 4'd3,
-    MSG_ACK        = 4'd4,
-    MSG_WR_FWD     = 4'd5,
-    MSG_WR_ACK     = 4'd6,
-    MSG_RD_REQ     = 4'd7,
-    MSG_RD_DATA    = 4'd8,
-    MSG_CTX_CREDIT = 4'd9
+    MSG_NONE           = 4'd0,
+    MSG_REQ            = 4'd1,
+    MSG_GNT            = 4'd2,
+    MSG_INV            = 4'd3,
+    MSG_ACK            = 4'd4,
+    MSG_WR_FWD         = 4'd5,
+    MSG_WR_ACK         = 4'd6,
+    MSG_RD_REQ         = 4'd7,
+    MSG_RD_DATA        = 4'd8,
+    MSG_CTX_CREDIT     = 4'd9,
+    MSG_LINK_RESET     = 4'd10,
+    MSG_LINK_RESET_ACK = 4'd11
   } msg_type_t;
 
   localparam logic VC_REQUEST  = 1'b0;

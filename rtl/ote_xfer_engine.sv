@@ -98,6 +98,7 @@ module ote_xfer_engine
   output logic [1:0]                     count_grants,
   output logic [1:0]                     count_timeouts,
   output logic [1:0]                     count_protocol_errors,
+  output logic [1:0]                     requests_refused,
   output logic                           pull_failed,
   output logic                           grant_failed,
   output logic [EXTENT_BITS-1:0]         failed_extent,
@@ -540,6 +541,8 @@ module ote_xfer_engine
   logic                         credit_message_in;
   logic [7:0]                   context_credits;
   logic [7:0]                   credits_owed;
+  logic                         refused_closed;
+  logic                         refused_handed;
   logic [7:0]                   pulls_open;
   logic                         credit_message;
   logic [1:0]                   owed_add;
@@ -2011,6 +2014,11 @@ module ote_xfer_engine
   assign pull_closed  = d2_closing_pull;
   assign pull_handed  = a3_handoff & ~a3_grant_side;
   assign grant_handed = a3_handoff & a3_grant_side & ~a3_refused;
+
+  // a partner REQ that ends without a context credit, for the link port's count of unanswered requests
+  assign refused_closed = |(entry_closing & d2_target & entry_grant_side & entry_refused);
+  assign refused_handed = a3_handoff & a3_grant_side & a3_refused;
+
   assign d2_error     = d2_fire & (d2_partner_error | ((d2.kind == OP_PART_REQ) & ~d2_success)
                                  | (d2_fence & d2_partner & |(d2_hit & entry_grant_side)));
   always_ff @(posedge clock) begin
@@ -2069,6 +2077,7 @@ module ote_xfer_engine
       count_grants          <= '0;
       count_timeouts        <= '0;
       count_protocol_errors <= '0;
+      requests_refused      <= '0;
       pull_failed           <= 1'b0;
       grant_failed          <= 1'b0;
       request_timed_out     <= 1'b0;
@@ -2076,6 +2085,7 @@ module ote_xfer_engine
       count_pulls           <= pulls_add;
       count_grants          <= grants_add;
       count_protocol_errors <= errors_add;
+      requests_refused      <= 2'(q2_dropped_req) + 2'(refused_closed) + 2'(refused_handed);
       pull_failed           <= d2_fail & ~|(d2_target & entry_grant_side);
       grant_failed          <= d2_fail & |(d2_target & entry_grant_side);
       request_timed_out     <= forward_timed_out | read_timed_out;
