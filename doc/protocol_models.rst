@@ -10,7 +10,7 @@ Transfer protocol model
 
 The model contains two controllers and two extents. Controller 0 owns extent 0 and controller 1 owns extent 1 at the start, and every directory entry is STABLE at epoch 0. Each controller has one pull entry, one grant context, a DRAM cache and a host that issues two operations in order. An operation is a write or a read of either extent. Write data is a value unique to the operation (1 + 2 × controller + operation index), and 0 is the initial content of the shared backing store.
 
-Each direction of the link has a request channel (REQ, INV, WR_FWD, RD_REQ) and a response channel (GNT, ACK, WR_ACK, RD_DATA, CTX_CREDIT). Each channel is a FIFO with its own credits, and the model may deliver from either channel first, so a message on one channel can pass an earlier message on the other.
+Each direction of the link has a request channel (REQ, INV, WR_FWD, RD_REQ, LINK_RESET) and a response channel (GNT, ACK, WR_ACK, RD_DATA, CTX_CREDIT, LINK_RESET_ACK). Each channel is a FIFO with its own credits, and the model may deliver from either channel first, so a message on one channel can pass an earlier message on the other.
 
 The DRAM cache of a controller applies the writes of one extent in order (one AXI ID per extent). Reads are served in any order against writes and against each other. A read miss fills the line from the backing store. The invalidate command writes the extent's line back and drops it, and it is served in any order against the extent's data writes because it is a write to a command window. In the configuration without timeouts the cache may also evict a line at any time.
 
@@ -64,7 +64,18 @@ Message handling follows steps 1 to 6 of the transfer protocol table. The owner'
 
 Every transfer needs a host write, so the four writes can move one extent four times, and the epoch then wraps from 3 to 0. The migration threshold is a register, so the model lets any remote write either be forwarded or start a pull, which covers every threshold setting. The forwarded-write count only steers that choice and is not stored.
 
-Two configurations are run. With timeouts, a pull entry in PULLING or INVALIDATING and a grant context in GRANTING can time out to FAILED, and a forwarded WR_FWD or RD_REQ can complete to its host with an error. Without timeouts, none of these can happen, so every operation must complete by the normal protocol alone.
+Three configurations are run. With timeouts, a pull entry in PULLING or INVALIDATING and a grant context in GRANTING can time out to FAILED, and a forwarded WR_FWD or RD_REQ can complete to its host with an error. Without timeouts, none of these can happen, so every operation must complete by the normal protocol alone. The reset configuration keeps the timeouts and adds a reset of one controller alone.
+
+Reset configuration
+~~~~~~~~~~~~~~~~~~~
+
+In the reset configuration (RESET set, eviction off) controller 1 can be reset once, at any point, with messages in flight in both directions. The start state is symmetric between the controllers, so a reset of controller 0 adds nothing. The reset clears controller 1's directory to INVALID, frees its pull entry and grant context, gives it back its context credit and its transfer-buffer slots, and lets its host issue two new operations under the same operation indices, which are the tags of the design. Its earlier operations that had not completed are lost. Its cache memory controller is not reset, so the writes that it holds are applied during the reset without a response to the engine, and its pending reads are dropped. The link layer discards every message towards controller 1 from the reset until it is enabled again, and returns the credits of the discarded responses to controller 0.
+
+Each message and each queued operation carries a generation, which is not part of the design: the number of resets that its requester had gone through when it sent the request. It lets the model tell an answer to a request from before the reset from an answer under the same tag or extent after it.
+
+Firmware is modelled in three steps. PARTNER_RESET is written at controller 0 once every WR_FWD and RD_REQ of its own towards controller 1 has timed out and every flit from controller 1 has landed. It frees the read slots of timed-out reads, sets the context credit back and fails a grant context still in GRANTING. A failed grant context of a request from before the reset is resolved with the extent left at controller 0 and its fenced host operations served there, and its CTX_CREDIT is sent. Controller 1 is then enabled with a copy of controller 0's directory, once every entry there is STABLE, or RELEASING towards controller 1 with its invalidate done. Controller 1 sends LINK_RESET as its first request, drops every response until LINK_RESET_ACK, and controller 0 sends LINK_RESET_ACK only when it holds no grant context and no WR_FWD or RD_REQ of controller 1 in service or parked, taking no later request until then.
+
+To keep the run within five minutes, controller 0 does not pull and its host issues one operation. Its host holds remote commands while controller 1 is reset, and a grant context of controller 0 that has applied an INV holds its forwarding until controller 1 is enabled.
 
 Transfer model checks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -90,6 +101,8 @@ Transfer model checks
      - The count in the owner's entry equals the DRAM writes of the extent not yet answered.
    * - Messages
      - Every REQ, GNT, INV and ACK finds the state and epoch it expects, a REQ always finds a free grant context, and no partner request names an extent with an open grant context.
+   * - Reset
+     - No GNT, ACK, WR_ACK, RD_DATA or CTX_CREDIT of a request from before the reset is taken after it, the context credit never exceeds its maximum, no INV from before the reset reaches a later grant context, no request is sent ahead of LINK_RESET, and LINK_RESET_ACK comes only while one is awaited. The other checks hold across the reset, with the lost operations taken as never completed, so a write of theirs that lands later is concurrent with every read.
    * - Deadlock
      - No state is stuck unless every operation has completed or an entry has FAILED. Without timeouts, every operation can still complete from every reachable state (a rumur liveness property).
 
@@ -171,6 +184,9 @@ The following rules were fixed while the models were written. The RTL must follo
 #. The bank bypass compares word addresses only and takes the whole write register, raw uncorrectable entries included, which are decoded again like macro data. It applies only when the previous operation was in the modify stage one slot (two cycles) earlier. In a slot without an operation the write register is marked invalid (C6).
 #. The block limits outstanding DRAM writes to 255, the in-flight count's maximum, counting host writes to owned extents and served WR_FWDs, since both increment a count. A write's limit slot is freed when its decrement enters the bank queue, which is one FIFO for host and engine operations, so the decrement reaches the pipeline before any later increment of the same entry. A host write whose entry is uncorrectable frees its slot at the modify stage (C8).
 #. A correctable entry is written back corrected and an uncorrectable entry is written back raw, whether it is the addressed entry or a neighbour (C7).
+#. After rst_n a controller drops every response until LINK_RESET_ACK, and its first request is LINK_RESET (C9).
+#. A controller sends LINK_RESET_ACK only once every request received before the LINK_RESET has its answer: WR_ACK, RD_DATA, or the CTX_CREDIT of the REQ's grant context. It takes no request received after the LINK_RESET before the ACK has left (C10).
+#. Firmware copies an entry of the partner that is RELEASING towards the reset controller only after the partner's invalidate has completed. Copied earlier, the reset controller reads the backing store while the old owner's cache still holds a newer line (found by the reset configuration while it was written, read returned data older than a completed write).
 
 What the models leave out
 -------------------------
@@ -179,7 +195,9 @@ Firmware resolution of a FAILED extent is not modelled. Its fenced operations, a
 
 Lines are single values rather than bursts of beats, so a DRAM read is treated as returned when it samples the cache. The host accepts read data at once. Because of that, a run with no transfer-buffer slot kept for WR_FWD data also passed (WRITE_SLOTS set to 0 in the configuration without timeouts, run on 2026-12-24, 1,218,449 states in 90 s). The model therefore does not show the need for the kept slot, which rests on the host read stall of design review finding R6.
 
-Link messages are delivered exactly once, so link retry, duplicated grants and the ECO's epoch check are not exercised. Resets, directory initialization, TRACKER_ENTRIES above one and exhaustion of the fence pointer pool are not modelled. The directory bank pipeline is taken as atomic in the transfer model and is checked on its own in the pipeline model.
+Link messages are delivered exactly once, so link retry, duplicated grants and the ECO's epoch check are not exercised. Directory initialization by the sweep, TRACKER_ENTRIES above one and exhaustion of the fence pointer pool are not modelled.
+
+The reset configuration leaves out a reset of controller 0, a second reset, the partner being reset while LINK_RESET_ACK is awaited (which PARTNER_RESET ends), pulls by the controller that is not reset and so its pull entries' failure and resolution, eviction and the liveness property. It does not model the requests that the partner sends between the reset and PARTNER_RESET, because its host holds them, nor a grant context's forwarding during the reset. In the design such a request is lost at the reset controller and times out, and a read slot that it holds after PARTNER_RESET is never freed. The directory copy is one atomic step, and the link layer's discard lasts until the enable, where the design's link layer discards only the flits in flight at the reset. The directory bank pipeline is taken as atomic in the transfer model and is checked on its own in the pipeline model.
 
 The pipeline model uses an abstract error flag in place of the (32,26) code, 2 words of 2 entries in place of 256 words of 4, and no forwarded-write count. Its operations are not restricted to the legal protocol order, which covers more input words than the protocol can produce. Errors appear only in a word with no operation in flight, because a write in flight would repair the error and the reference could not follow it. The CSR record of an uncorrectable extent and csr_irq are not modelled.
 
@@ -188,7 +206,7 @@ A full configuration of the transfer model, with timeouts, eviction and the live
 Results
 -------
 
-The figures below come from ``make model`` and ``make model-bad``, run one after the other on 2026-12-24 from 06:09 UTC on a 15-core machine, each check on 4 threads except the planted faults, which run on one thread so that the first error found is the same in every run. Times are rumur's own and leave out the C compile, which takes about 45 s for each transfer model binary. ``make model`` took 281 s in all and ``make model-bad`` 288 s.
+The figures below come from ``make model THREADS=2`` and ``make model-bad THREADS=2``, run one after the other on 2026-12-26 from 20:22 UTC on a 15-core machine shared with other runs, each check on 2 threads except the planted faults, which run on one thread so that the first error found is the same in every run. Times are rumur's own and leave out the C compile, which takes about 30 s for each transfer model binary. ``make model`` took 504 s in all and ``make model-bad`` 221 s. The expected error of early_link_ack was then corrected and that fault run again alone. The first two configurations give the same state counts as before the reset configuration was added.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -201,17 +219,22 @@ The figures below come from ``make model`` and ``make model-bad``, run one after
    * - Transfer model with timeouts
      - 2,918,414
      - 13,245,862
-     - 73 s
+     - 98 s
      - No error found
    * - Transfer model without timeouts
      - 1,127,460
      - 4,085,115
-     - 90 s
+     - 86 s
+     - No error found
+   * - Transfer model with a reset of one controller
+     - 6,304,789
+     - 22,746,553
+     - 210 s
      - No error found
    * - Bank pipeline model
      - 8,946,514
      - 24,501,134
-     - 58 s
+     - 64 s
      - No error found
 
 .. list-table:: Planted faults
@@ -225,22 +248,22 @@ The figures below come from ``make model`` and ``make model-bad``, run one after
    * - C1 drain
      - Transfer without timeouts
      - 91,417
-     - 7 s
+     - 4 s
      - Cache lines only at the owner
    * - C2 parking
      - Transfer without timeouts
      - 149,415
-     - 10 s
+     - 8 s
      - REQ at a non-owner
    * - C3 early_ack
      - Transfer without timeouts
      - 189,723
-     - 13 s
+     - 11 s
      - Read returned data older than a completed write
    * - C4 release_order
      - Transfer without timeouts
      - 213,703
-     - 16 s
+     - 12 s
      - Host writes reached the store out of order
    * - C5 early_grant
      - Transfer without timeouts
@@ -250,20 +273,30 @@ The figures below come from ``make model`` and ``make model-bad``, run one after
    * - C6 bypass
      - Bank pipeline
      - 326,336
-     - 2 s
+     - 1 s
      - Operation missed an earlier update
    * - C7 raw_writeback
      - Bank pipeline
      - 232,316
-     - 2 s
+     - 1 s
      - Uncorrectable entry never re-encoded as valid
    * - C8 write_limit
      - Bank pipeline
      - 6,363,938
-     - 147 s
+     - 85 s
      - In-flight count wrapped
+   * - C9 stale_answer
+     - Transfer with a reset
+     - 11,203
+     - 1 s
+     - Answer to a request from before rst_n taken after it
+   * - C10 early_link_ack
+     - Transfer with a reset
+     - 44,464
+     - 1 s
+     - Partner request at an open grant context
 
-The models found no fault in the protocol or the pipeline as decided. Each planted fault below removes one of the rules above and was found by the check named. The traces come from single-thread runs, so they are the shortest ones. Each becomes a directed testbench run.
+The models found no fault in the protocol or the pipeline as decided. While the reset configuration was written, it found two faults in firmware steps that it first assumed: a directory copied from an entry whose invalidate had not completed (rule 18 above), and a read slot that is never freed when a grant context forwards a read towards the reset controller after PARTNER_RESET (left open, see What the models leave out). Each planted fault below removes one of the rules above and was found by the check named. The traces come from single-thread runs, so they are the shortest ones. Each becomes a directed testbench run.
 
 .. list-table:: Counterexamples
    :header-rows: 1
@@ -304,3 +337,11 @@ The models found no fault in the protocol or the pipeline as decided. Each plant
      - Write limit one above the count's maximum. Four host writes to one entry wrap its 2-bit count.
      - In-flight count wrapped
      - 256 host writes to one extent with every DRAM write response withheld. The 256th is held at the host port, and no count wraps.
+   * - C9
+     - Responses not dropped after rst_n. Controller 1 forwards a write of X and is reset. Controller 0 serves the write, and its WR_ACK reaches controller 1 after it is enabled again, under a tag that its host may have given to a new write.
+     - Answer to a request from before rst_n taken after it
+     - reset_alone: the engine is reset with WR_FWD, RD_REQ, a pull and a grant in flight, and reuses their tags and extents after its enable. No answer from before the reset completes a later command.
+   * - C10
+     - LINK_RESET_ACK sent at once. Controller 1 sends REQ(X) and is reset, and the REQ reaches controller 0 after controller 1 is enabled again and opens a grant context there. Controller 1's LINK_RESET is answered at once, and its new WR_FWD of X meets the grant context of its earlier REQ.
+     - Partner request at an open grant context
+     - reset_alone: LINK_RESET_ACK leaves only after every answer to an earlier request, and the context credits never exceed TRACKER_ENTRIES.

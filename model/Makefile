@@ -7,7 +7,7 @@ CFLAGS := -O2 -mcx16 -pthread
 
 VERDICT := ^[[:space:]]*(No error found|[0-9]+ error\(s\) found|[0-9]+ states, |invariant .* failed|Assertion failed|.*deadlock|cover .* not hit)
 
-CONFIGS := protocol_timeouts protocol_no_timeouts bank_pipeline
+CONFIGS := protocol_timeouts protocol_no_timeouts protocol_reset bank_pipeline
 
 .SECONDARY:
 .PHONY: model model-bad deps clean FORCE
@@ -32,6 +32,12 @@ $(BUILD)/protocol_no_timeouts.m: ote_protocol.m | $(BUILD)
 	sed -e 's/^  TIMEOUTS: true;/  TIMEOUTS: false;/' $< > $@
 	@if cmp -s $< $@; then echo "$@ is the same as $<"; rm -f $@; exit 1; fi
 
+# the covers deleted here sit in rules that a run with only one controller pulling never fires
+$(BUILD)/protocol_reset.m: ote_protocol.m | $(BUILD)
+	sed -e 's/^  RESET: false;/  RESET: true;/' -e 's/^  EVICTION: true;/  EVICTION: false;/' \
+	  -e '/cover "epoch wraps"/d' -e '/cover "grant context takes over a fence list"/d' $< > $@
+	@if cmp -s $< $@; then echo "$@ is the same as $<"; rm -f $@; exit 1; fi
+
 $(BUILD)/bank_pipeline.m: ote_bank_pipeline.m | $(BUILD)
 	cp $< $@
 
@@ -54,7 +60,8 @@ run-%: $(BUILD)/%.bin FORCE
 	  echo "$*: PASS"
 
 # planted faults, each of which must be found with its own message
-FAULTS := drain parking early_ack release_order early_grant bypass raw_writeback write_limit
+FAULTS := drain parking early_ack release_order early_grant bypass raw_writeback write_limit \
+  stale_answer early_link_ack
 
 drain.base := protocol_no_timeouts
 drain.sed := -e 's/ & !reads_of(s, context\[s\].extent)//'
@@ -65,13 +72,13 @@ parking.sed := -e 's/if pull\[r\].busy & pull\[r\].extent = m.extent then/if fal
 parking.expect := REQ at a non-owner
 
 early_ack.base := protocol_no_timeouts
-early_ack.sed := -e 's/^    context\[s\].phase := INVALIDATE;/    context[s].phase := INVALIDATE; send_response(s, ACK, context[s].extent, dir[s][context[s].extent].epoch, 0, 0);/' \
-  -e 's/^    send_response(s, ACK, x, dir\[s\]\[x\].epoch, 0, 0);//'
+early_ack.sed := -e 's/^    context\[s\].phase := INVALIDATE;/    context[s].phase := INVALIDATE; send_response(s, ACK, context[s].extent, dir[s][context[s].extent].epoch, 0, 0, context[s].generation);/' \
+  -e 's/^    send_response(s, ACK, x, dir\[s\]\[x\].epoch, 0, 0, context\[s\].generation);//'
 early_ack.expect := read returned data older than a completed write
 
 release_order.base := protocol_no_timeouts
-release_order.sed := -e 's/next_op(s) < 2 & dir\[s\]\[x\].state != STABLE/next_op(s) < 2 \& dir[s][x].state != STABLE \& !(dir[s][x].state = RELEASING \& dir[s][x].owner = s)/' \
-  -e 's/next_op(s) < 2 & dir\[s\]\[x\].state = STABLE & dir\[s\]\[x\].owner = s/next_op(s) < 2 \& (dir[s][x].state = STABLE | dir[s][x].state = RELEASING) \& dir[s][x].owner = s/'
+release_order.sed := -e 's/next_op(s) < host_ops(s) & dir\[s\]\[x\].state != STABLE/next_op(s) < host_ops(s) \& dir[s][x].state != STABLE \& !(dir[s][x].state = RELEASING \& dir[s][x].owner = s)/' \
+  -e 's/next_op(s) < host_ops(s) & dir\[s\]\[x\].state = STABLE & dir\[s\]\[x\].owner = s/next_op(s) < host_ops(s) \& (dir[s][x].state = STABLE | dir[s][x].state = RELEASING) \& dir[s][x].owner = s/'
 release_order.expect := host writes reached the store out of order
 
 early_grant.base := protocol_no_timeouts
@@ -89,6 +96,14 @@ raw_writeback.expect := uncorrectable entry never re-encoded as valid
 write_limit.base := bank_pipeline
 write_limit.sed := -e 's/^  WRITE_LIMIT: 3;/  WRITE_LIMIT: 4;/'
 write_limit.expect := in-flight count wrapped
+
+stale_answer.base := protocol_reset
+stale_answer.sed := -e 's/^  return awaiting_ack\[r\];/  return false;/'
+stale_answer.expect := answer to a request from before rst_n taken after it
+
+early_link_ack.base := protocol_reset
+early_link_ack.sed := -e 's/^    & response_credit\[r\] > 0 & answered_all(r)$$/    \& response_credit[r] > 0/'
+early_link_ack.expect := partner request at an open grant context
 
 model-bad:
 	$(MAKE) -j$(THREADS) $(FAULTS:%=$(BUILD)/fault_%.bin)
