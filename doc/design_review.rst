@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed against the Muskie-OTE requirements before design work.
 Findings R1 to R11 come from the first review and S1 to S5 from a second
-review of the plan, T1 to T7 from work on the transfer engine, and T8 from
-the testbench. Each fix is part of the Specification. Every run named below
-passes from commit 3cfc45a on, and the run for T8 from commit a66e2cc on.
+review of the plan, T1 to T7 from work on the transfer engine, T8 from
+the testbench, and T9 from the reset of one controller alone. Each fix is
+part of the Specification. Every run named below passes from commit 3cfc45a
+on, and the run for T8 from commit a66e2cc on. The run for T9 had not been
+run on the RTL of its fix when the row was written.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +244,21 @@ passes from commit 3cfc45a on, and the run for T8 from commit a66e2cc on.
        and release, so a group gives a node every cycle (commit a66e2cc).
      - run fence (27 partner requests back to back against a nearly full
        pool)
+   * - T9
+     - Controller A is reset alone while B serves A's RD_REQ with tag 3.
+       After re-initialization A's host reads another remote line, which
+       takes read slot 3 again, and B's RD_DATA for the earlier read fills
+       it. A GNT for an earlier REQ of extent x meets A's new pull of x in
+       the same way, and the CTX_CREDIT of that REQ's grant context raises
+       A's context credits above TRACKER_ENTRIES.
+     - high
+     - Link reset exchange (commit 3ebc756). After rst_n A sends LINK_RESET
+       first and drops every response until LINK_RESET_ACK. B sends the ACK
+       only once every request received before the LINK_RESET has its
+       answer, the CTX_CREDIT of each REQ included, and takes no later
+       request until the ACK has left.
+     - protocol model with a reset (planted faults C9 and C10), run
+       reset_alone
 
 The limit of S5 was set at 240 rather than lower, so that the 200 fenced
 short writes of R1 still fit under it without a stall.

@@ -104,7 +104,16 @@ messages sent towards it complete to the host with errors at REQUEST_TIMEOUT,
 and its open pull entries and grant contexts for that controller go FAILED at
 PULL_TIMEOUT or GRANT_TIMEOUT. The reset controller's firmware copies the
 partner's entries only after the partner's firmware has resolved them, so
-that the two directories agree before CTRL.ENABLE is set.
+that the two directories agree before CTRL.ENABLE is set. The partner's
+firmware writes PARTNER_RESET before that enable, and keeps its own
+CTRL.MIGRATE_ENABLE clear from the reset until the write.
+
+After the enable the two engines exchange LINK_RESET and LINK_RESET_ACK on
+their own, as the Interface specification (Link reset exchange) states. The
+link layer carries both like any other header flit. The reset controller's
+requests wait at the partner until the partner has answered every earlier
+request, which lasts until the transfers that the reset broke have been
+resolved by firmware.
 
 Cache memory controller
 -----------------------

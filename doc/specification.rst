@@ -479,6 +479,54 @@ credits back to TRACKER_ENTRIES, since every grant context of the reset
 partner is free again, and marks every open pull entry and grant context
 FAILED, to be resolved through XFER_RESOLVE.
 
+Reset of one controller
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partner of a controller that is reset alone goes on serving the requests
+that reached it before the reset, and its answers would reach the reset
+controller under tags and extents that it has given to new requests. The
+link reset exchange of the Interface specification (Link reset exchange)
+separates them. The link port carries it out alone, so the transfer engine
+never sees LINK_RESET, LINK_RESET_ACK or a dropped answer.
+
+After rst_n, link_reset_owed places LINK_RESET in the first place of the
+transmit request queue (u_tx_requests), ahead of the engine's first request,
+and responses_open stays low until a LINK_RESET_ACK arrives or partner_reset
+pulses. While it is low, the receive path drops every response header, does
+not write the data flits of an RD_DATA to the transfer buffer, and returns
+the credit of each flit as usual.
+
+A LINK_RESET from the partner is marked by a flag in the receive request
+queue (u_rx_requests) and stays at its head, holding the requests behind it,
+while answers_owed is above zero. answers_owed counts the partner's WR_FWD,
+RD_REQ and REQ messages that the engine has taken, less the WR_ACK and
+RD_DATA headers that have entered the transmit response queue
+(u_tx_responses) or started as a partner read, the credits of every
+CTX_CREDIT, and the REQs that end without a grant context (requests_refused
+from the engine, for a REQ dropped in the request lane or refused by the
+bank). Every term is registered, so the count trails its events by a cycle
+and errs high. When the count is zero, the link port pops the LINK_RESET,
+writes LINK_RESET_ACK into the next place of u_tx_responses, with
+tx_response_ready held low for that cycle, and holds the requests behind it
+until the ACK has left. Every answer to an earlier request is then ahead of
+the ACK on the response channel, because the engine's answers pass through
+u_tx_responses in order and a partner read is counted only once it has
+started.
+
+The counts and the hold add no logic to the transmit scheduler or to the
+flit multiplexer, and the receive request queue gains one bit (32 flops).
+When both controllers leave rst_n together, neither holds a request of the
+other, and the first requests after each LINK_RESET wait at the partner only
+for the few cycles that the ACK takes to be queued and sent.
+
+A LINK_RESET holds the partner's requests behind it until everything ahead of
+it is answered, so it must never be sent while its sender has a transfer
+open, or the grant context waiting for that transfer's INV would wait for a
+message behind the LINK_RESET. It is sent only as the first request after
+rst_n, when no transfer is open. A grant context that the reset left waiting
+for an INV is failed by GRANT_TIMEOUT or PARTNER_RESET and resolved by
+firmware, and the LINK_RESET_ACK waits for that.
+
 Buffers
 -------
 
@@ -673,7 +721,8 @@ engine takes headers.
        queue is passed by while it is empty.
 
 A request header keeps the fields that the request kinds carry: kind,
-extent, epoch or tag, offset, beats and the WR_FWD slot. The slot is one of
+extent, epoch or tag, offset, beats and the WR_FWD slot, and a flag that
+marks LINK_RESET. The slot is one of
 24 to 31 and is stored as its low three bits. A response header keeps kind,
 extent, epoch, tag or credits, beats and err. The slot of an RD_DATA is its
 tag, so the response queue does not store it.
@@ -924,7 +973,9 @@ A reset of one controller alone leaves its partner running. The partner's
 WR_FWD and RD_REQ messages towards the reset controller complete by
 REQUEST_TIMEOUT, and its open pull entries and grant contexts wait for
 messages that were discarded. The partner's firmware releases what they hold
-by a write to PARTNER_RESET (see Timeouts and failures).
+by a write to PARTNER_RESET (see Timeouts and failures). The answers that the
+partner still sends to the reset controller's earlier requests are dropped
+by the link reset exchange (see Reset of one controller).
 
 Modes
 -----
@@ -1273,6 +1324,27 @@ The ownership protocol and the bank pipeline are model-checked in Murphi
 CI. The models, their sizes, what they leave out and what they found are
 described in Protocol models.
 
+A third configuration of the message model resets one controller alone, with
+messages in flight both ways, and reuses its tags and extents afterwards. It
+checks that no answer to a request from before the reset is taken after it,
+that the context credits stay within their maximum and that both directories
+agree. With the link reset exchange it finds no error (6,304,789 states in
+210 s on 2 threads). Without the drop after rst_n a WR_ACK from before the
+reset is taken after it, and with LINK_RESET_ACK sent at once a new WR_FWD
+meets the grant context of a REQ from before the reset. Its writing decided
+three points. The partner sends LINK_RESET_ACK only after the CTX_CREDIT of
+every grant context that the earlier REQs opened, not only after WR_ACK and
+RD_DATA, because the reset side's credits must not count them. The reset
+side's firmware copies an entry that is RELEASING towards it only after the
+partner's invalidate has completed, because the model otherwise read stale
+data from the backing store. PARTNER_RESET stays with firmware, because it
+must act before the reset controller is enabled, which is before LINK_RESET
+can arrive. To finish within five minutes the configuration lets only the
+reset controller pull and gives the partner's host one operation. It leaves
+out the partner's requests between the reset and PARTNER_RESET, and a grant
+context's forwarding during the reset. A read that such forwarding sends
+after PARTNER_RESET is lost and keeps its read slot, which remains open.
+
 RTL freeze
 ----------
 
@@ -1307,3 +1379,13 @@ finding or a failing test.
        arriving every other cycle were answered with err while pointers
        were still free (Fences and release order allows err only when none
        is left)
+   * - 3ebc756
+     - The link port sends LINK_RESET first after rst_n and drops every
+       response until LINK_RESET_ACK, and answers a partner's LINK_RESET
+       only once every earlier request has its answer, holding the later
+       requests until then. The engine reports REQs that end without a
+       context credit (requests_refused)
+     - Review finding T9: a controller reset alone while its partner runs
+       could take answers to its earlier requests under reused tags and
+       extents, and CTX_CREDIT of its earlier grant contexts could raise its
+       context credits above TRACKER_ENTRIES

@@ -148,7 +148,11 @@ and database and pass, each failing on its bad input.
 
 RTL freeze was declared at commit 210fa34 with its outline (core 437.184 x
 218.70 um, die 441.504 x 223.02 um); the specification (RTL freeze) lists the
-two RTL changes since, each with its reason. The sign-off figures and the
+three RTL changes since, each with its reason. The last of them, the link
+reset exchange after rst_n (commit 3ebc756), is newer than every run and
+figure in this README: its bench runs stop at the first LINK_RESET, because
+the bench's partner model does not answer that message yet, and the RTL has
+not been synthesized or placed again. The sign-off figures and the
 own checks come from R16 of the sixth route pass (runs/route_pass_6.rst):
 the RTL, synthesis and flow of commit b9cb7f2 from synthesis on this machine,
 8 threads to placement and 12 from the tree on, with the detailed router
@@ -166,7 +170,8 @@ Done:
 - the specification, interface specification, integration notes and review
   table (R1 to R11, S1 to S5 of the second review, T1 to T8);
 - both Murphi models, which find no error with the specified rules and catch
-  eight planted faults (`make model-bad`);
+  ten planted faults (`make model-bad`), with a configuration of the message
+  model in which one controller is reset alone with messages in flight;
 - the whole RTL at full size (TRACKER_ENTRIES 24) and the testbench, which
   passes all 12 runs with every throughput and latency figure at its target,
   and all 12 on the synthesized and the final netlist from random and
@@ -258,8 +263,6 @@ Open:
   entries) changes nothing that the interface fixes.
 
 Weaknesses found and not fixed:
-- with one controller reset alone, answers to its earlier requests can reach
-  it under reused tags, and the specification does not say who drops them;
 - the 2-entry response header queue relies on the engine taking a header
   every cycle;
 - a WR_FWD starting on its first beat lets a slow host hold the request
