@@ -6,8 +6,8 @@ Findings R1 to R11 come from the first review and S1 to S5 from a second
 review of the plan, T1 to T7 from work on the transfer engine, T8 from
 the testbench, and T9 from the reset of one controller alone. Each fix is
 part of the Specification. Every run named below passes from commit 3cfc45a
-on, and the run for T8 from commit a66e2cc on. The run for T9 had not been
-run on the RTL of its fix when the row was written.
+on, and the run for T8 from commit a66e2cc on. The run for T9 passes on the
+RTL of commit 3ebc756 with the testbench that adds it.
 
 .. list-table::
    :header-rows: 1

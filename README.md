@@ -149,10 +149,13 @@ and database and pass, each failing on its bad input.
 RTL freeze was declared at commit 210fa34 with its outline (core 437.184 x
 218.70 um, die 441.504 x 223.02 um); the specification (RTL freeze) lists the
 three RTL changes since, each with its reason. The last of them, the link
-reset exchange after rst_n (commit 3ebc756), is newer than every run and
-figure in this README: its bench runs stop at the first LINK_RESET, because
-the bench's partner model does not answer that message yet, and the RTL has
-not been synthesized or placed again. The sign-off figures and the
+reset exchange after rst_n (commit 3ebc756), is newer than the other runs and
+figures in this README. The bench of commit 856fe97 stops at its first
+LINK_RESET, because its partner model predates the message. With the
+testbench that adds run reset_alone and answers LINK_RESET, `signoff run
+--only design,bench` passed 14 of its 15 runs on this RTL, reset_alone
+included, and failed dram_latency, a DRAM port case that does not involve
+the link. The RTL has not been synthesized or placed again. The sign-off figures and the
 own checks come from R16 of the sixth route pass (runs/route_pass_6.rst):
 the RTL, synthesis and flow of commit b9cb7f2 from synthesis on this machine,
 8 threads to placement and 12 from the tree on, with the detailed router
