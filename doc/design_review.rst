@@ -4,9 +4,11 @@ Design review
 The plan was reviewed against the Muskie-OTE requirements before design work.
 Findings R1 to R11 come from the first review and S1 to S5 from a second
 review of the plan, T1 to T7 from work on the transfer engine, T8 from
-the testbench, and T9 from the four-state checks. Each fix to the design is
-part of the Specification. Every run named below passes from commit 3cfc45a on, the run
-for T8 from commit a66e2cc on, and the checks for T9 from commit b7b1c9f on.
+the testbench, T9 from the four-state checks and T10 from the reset of one
+controller alone. Each fix to the design is part of the Specification. Every
+run named below passes from commit 3cfc45a on, the run for T8 from commit
+a66e2cc on, and the checks for T9 from commit b7b1c9f on. The run for T10
+passes on the RTL of commit 3ebc756 with the testbench that adds it.
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +261,21 @@ for T8 from commit a66e2cc on, and the checks for T9 from commit b7b1c9f on.
        tests/cases/always_star_start.v shows the simulator's behaviour.
      - make latency-rtl (lone commands at most 10 cycles, 400 commands in
        400 cycles) and make reset-x, on the RTL of commit b7b1c9f
+   * - T10
+     - Controller A is reset alone while B serves A's RD_REQ with tag 3.
+       After re-initialization A's host reads another remote line, which
+       takes read slot 3 again, and B's RD_DATA for the earlier read fills
+       it. A GNT for an earlier REQ of extent x meets A's new pull of x in
+       the same way, and the CTX_CREDIT of that REQ's grant context raises
+       A's context credits above TRACKER_ENTRIES.
+     - high
+     - Link reset exchange (commit 3ebc756). After rst_n A sends LINK_RESET
+       first and drops every response until LINK_RESET_ACK. B sends the ACK
+       only once every request received before the LINK_RESET has its
+       answer, the CTX_CREDIT of each REQ included, and takes no later
+       request until the ACK has left.
+     - protocol model with a reset (planted faults C9 and C10), run
+       reset_alone
 
 The limit of S5 was set at 240 rather than lower, so that the 200 fenced
 short writes of R1 still fit under it without a stall.

@@ -361,9 +361,19 @@ counter never exceeds 32. The reset controller loses its directory, its fences
 and its outstanding operations. At the partner, the WR_FWD and RD_REQ
 messages sent towards it complete to the host with errors at REQUEST_TIMEOUT,
 and firmware writes PARTNER_RESET, which marks the open pull entries and grant
-contexts FAILED, to be resolved through XFER_RESOLVE. The reset controller's
-firmware copies the partner's entries before it sets CTRL.ENABLE, so that the
-two directories agree.
+contexts FAILED, to be resolved through XFER_RESOLVE. The partner's firmware
+writes PARTNER_RESET before the reset controller's CTRL.ENABLE, and keeps its
+own CTRL.MIGRATE_ENABLE clear from the reset until the write. The reset
+controller's firmware copies the partner's entries only after the partner's
+firmware has resolved them, before it sets CTRL.ENABLE, so that the two
+directories agree.
+
+After the enable the two engines exchange LINK_RESET and LINK_RESET_ACK on
+their own, as the Interface specification (Link reset exchange) states. The
+link layer carries both like any other header flit. The reset controller's
+requests wait at the partner until the partner has answered every earlier
+request, which lasts until the transfers that the reset broke have been
+resolved by firmware.
 
 Cache memory controller
 -----------------------
