@@ -600,8 +600,8 @@ units of 64 cycles, so a timeout of T is reached after between 64T and
 64(T + 1) cycles.
 
 A timer starts when the link port takes the message from the engine: the REQ
-for PULL_TIMEOUT, the GNT for GRANT_TIMEOUT and the WR_FWD or RD_REQ for
-REQUEST_TIMEOUT. While the partner holds back credits, the message can wait in
+for PULL_TIMEOUT while the pull waits for GNT, the INV while it waits for ACK,
+the GNT for GRANT_TIMEOUT and the WR_FWD or RD_REQ for REQUEST_TIMEOUT. While the partner holds back credits, the message can wait in
 the link port after its timer has started, so a request can time out before
 its header leaves on link_tx. The deadline is fixed when the timer starts, and
 a later write to a timeout register applies only to timers started after it.

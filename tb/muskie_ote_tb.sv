@@ -236,10 +236,13 @@ module muskie_ote_tb;
   // register access
   task automatic csr_write(input logic [11:0] addr, input logic [31:0] data);
     csr_request r;
+    longint start;
+    start = cycle;
     r = new(1'b1, addr, data);
     u_csr.requests.push_back(r);
     while (!r.done) @(posedge core_clk);
     if (!r.ok) fail($sformatf("register write to %h did not complete", addr));
+    else u_scoreboard.timeout_written(addr, data, start, cycle + 2);
   endtask
 
   task automatic csr_read(input logic [11:0] addr, output logic [31:0] data);

@@ -13,21 +13,30 @@
     fail($sformatf("%s: host commands still outstanding", what));
   endtask
 
-  // polls IRQ_STATUS, so the time seen is late by up to one register read
-  task automatic wait_irq(input int bit_index, input longint since, input longint low, input longint high,
-                          input string name);
+  // Polls IRQ_STATUS and takes the time of the failure from the rise of csr_irq. The timer started
+  // between cycles low and high, where its message was taken by the link port.
+  task automatic wait_timer_irq(input int bit_index, input int timer, input longint low, input longint high,
+                                input string name);
     logic [31:0] status;
-    longint seen;
-    seen = -1;
-    for (int i = 0; i < 100 && seen < 0; i++) begin
+    longint earliest;
+    longint latest;
+    bit off;
+    bit seen;
+    seen = 1'b0;
+    for (int i = 0; i < 100 && !seen; i++) begin
       csr_read(REG_IRQ_STATUS, status);
-      if (status[bit_index]) seen = cycle;
+      seen = status[bit_index];
     end
-    expect_true(seen >= 0, name, $sformatf("IRQ_STATUS bit %0d did not rise", bit_index));
-    if (seen >= 0)
-      expect_true(seen - since >= low && seen - since <= high + 16, {name, "_window"},
-                  $sformatf("timeout seen after %0d cycles, expected %0d to %0d", seen - since, low, high));
+    expect_true(seen, name, $sformatf("IRQ_STATUS bit %0d did not rise", bit_index));
     expect_true(csr_irq, {name, "_irq_pin"}, "csr_irq low with an enabled IRQ_STATUS bit set");
+    if (!seen) return;
+    void'(u_scoreboard.timer_window(timer, low, high, earliest, latest, off));
+    expect_true(irq_rise >= earliest, {name, "_lower_edge"},
+                $sformatf("failed %0d cycles after its timer could first start, the deadline at %0d at the earliest",
+                          irq_rise - low, earliest - low));
+    expect_true(irq_rise <= latest + TIMEOUT_MARGIN, {name, "_upper_edge"},
+                $sformatf("failed %0d cycles after its message left, the deadline at %0d at the latest",
+                          irq_rise - high, latest - high));
   endtask
 
   // responses with unknown tags, which the engine drops and counts, one header a cycle
@@ -901,7 +910,7 @@
     for (int i = 0; i < 400 && !u_scoreboard.pull_phase.exists(p1); i++) @(posedge core_clk);
     issue(1, at(p1, 16), 2);
     issue(0, at(p1, 32), 1);
-    wait_irq(1, u_scoreboard.pull_cycle[p1], 64 * 2 - 4, 64 * 3 + 40, "pull_timeout");
+    wait_timer_irq(1, TIMER_PULL, u_scoreboard.pull_floor[p1], u_scoreboard.pull_cycle[p1], "pull_timeout");
     check_irq(5'b00010);
     csr_expect(REG_XFER_FAILED, 32'h8000_0000 | 32'(p1), "xfer_failed_pull");
     dir_read(p1, e, raw);
@@ -932,7 +941,7 @@
     for (int i = 0; i < 400 && !(u_scoreboard.pull_phase.exists(p2) && u_scoreboard.pull_phase[p2] == 3); i++)
       @(posedge core_clk);
     issue(1, at(p2, 16), 3);
-    wait_irq(1, u_scoreboard.inv_cycle[p2], 64 * 2 - 4, 64 * 3 + 40, "ack_timeout");
+    wait_timer_irq(1, TIMER_PULL, u_scoreboard.gnt_arrival[p2], u_scoreboard.inv_cycle[p2], "ack_timeout");
     check_irq(5'b00010);
     csr_expect(REG_XFER_FAILED, 32'h8000_0000 | 32'(p2), "xfer_failed_ack");
     extra_timeouts++;
@@ -954,7 +963,7 @@
       @(posedge core_clk);
     issue(1, at(g, 0), 2);
     issue(0, at(g, 16), 1);
-    wait_irq(2, u_scoreboard.grant_cycle[g], 64 * 2 - 4, 64 * 3 + 40, "grant_timeout");
+    wait_timer_irq(2, TIMER_GRANT, u_scoreboard.req_arrival[g], u_scoreboard.grant_cycle[g], "grant_timeout");
     check_irq(5'b00100);
     csr_expect(REG_XFER_FAILED, 32'h8000_0000 | 32'(g), "xfer_failed_grant");
     extra_timeouts++;
@@ -984,13 +993,32 @@
     foreach (late[i]) u_partner.swallow_req[late[i]] = 1'b1;
     foreach (failed[i]) issue(1, at(failed[i], 0), 1);
     for (int i = 0; i < 600 && u_scoreboard.pull_phase.size() < failed.size(); i++) @(posedge core_clk);
-    wait_cycles(64 * 3 + 40);
-    check_irq(5'b00010);
+    begin
+      longint low;
+      longint high;
+      longint earliest;
+      longint latest;
+      bit off;
+      low = cycle;
+      high = 0;
+      foreach (failed[i]) begin
+        if (u_scoreboard.pull_floor[failed[i]] < low) low = u_scoreboard.pull_floor[failed[i]];
+        if (u_scoreboard.pull_cycle[failed[i]] > high) high = u_scoreboard.pull_cycle[failed[i]];
+      end
+      void'(u_scoreboard.timer_window(TIMER_PULL, low, high, earliest, latest, off));
+      while (cycle <= latest + TIMEOUT_MARGIN) @(posedge core_clk);
+      check_irq(5'b00010);
+      expect_true(irq_rise >= earliest, "failed_pulls_lower_edge",
+                  $sformatf("the first of %0d pulls failed %0d cycles after the first could start, the earliest deadline at %0d",
+                            failed.size(), irq_rise - low, earliest - low));
+      csr_expect(REG_CNT_TIMEOUTS, u_scoreboard.count_timeouts + extra_timeouts + failed.size(), "failed_pulls_upper_edge");
+    end
     clear_irq();
     foreach (late[k]) begin
       issue(1, at(late[k], 0), 1);
       for (int i = 0; i < 400 && !u_scoreboard.pull_phase.exists(late[k]); i++) @(posedge core_clk);
-      wait_irq(1, u_scoreboard.pull_cycle[late[k]], 64 * 2 - 4, 64 * 3 + 40, "pull_timeout_beside_failed");
+      wait_timer_irq(1, TIMER_PULL, u_scoreboard.pull_floor[late[k]], u_scoreboard.pull_cycle[late[k]],
+                     "pull_timeout_beside_failed");
       csr_expect(REG_XFER_FAILED, 32'h8000_0000 | 32'(late[k]), "xfer_failed_beside_failed");
       resolve_pull(late[k]);
       clear_irq();

@@ -166,6 +166,15 @@ package ote_tb_pkg;
     endfunction
   endclass
 
+  // timers, by register
+  localparam int TIMER_PULL = 0;
+  localparam int TIMER_GRANT = 1;
+  localparam int TIMER_REQUEST = 2;
+  localparam int TIMER_UNIT = 64;
+
+  // cycles from a timer's deadline to its consequence at the pins (host response or csr_irq)
+  localparam int TIMEOUT_MARGIN = 48;
+
   localparam int EXPECT_OKAY = 0;
   localparam int EXPECT_REJECTED = 1;
   localparam int EXPECT_FAILED = 2;
@@ -188,6 +197,8 @@ package ote_tb_pkg;
     bit routed;
     bit evidence;
     bit remote;
+    longint answer_cycle;
+    bit answer_err;
 
     function new(logic [1:0] op = 2'd0, logic [27:0] addr = '0, int beats = 1);
       this.op = op;
@@ -204,6 +215,8 @@ package ote_tb_pkg;
       routed = 1'b0;
       evidence = 1'b0;
       remote = 1'b0;
+      answer_cycle = -1;
+      answer_err = 1'b0;
     endfunction
 
     function bit is_write();

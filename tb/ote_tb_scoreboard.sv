@@ -33,6 +33,15 @@ module ote_tb_scoreboard (
   int request_timeout = 0;
   directory mirror = new();
 
+  // timeout registers as written; a write takes effect somewhere between its first and last cycle
+  typedef struct {
+    longint first_cycle;
+    longint last_cycle;
+    int value;
+  } setting_t;
+
+  setting_t timeout_settings[3][$];
+
   // every write ever issued, and who wrote each beat
   write_record writes[int];
   int writers[logic [27:0]][$];
@@ -63,10 +72,14 @@ module ote_tb_scoreboard (
   longint grant_cycle[int];
   longint last_transfer[int];
   longint pull_cycle[int];
+  longint pull_floor[int];
   longint inv_cycle[int];
+  longint gnt_arrival[int];
+  longint req_arrival[int];
   bit fwd_unknown[int];
   longint write_cycles[int][$];
   longint transfer_start[int];
+  int late_forwards[int];
   acked_t acked[$];
   int contexts_resolved = 0;
   int context_credits_returned = 0;
@@ -312,28 +325,108 @@ module ote_tb_scoreboard (
     if (err && !c.routed && c.outcome != EXPECT_REJECTED && !c.is_write()) expired[c.extent()].push_back(c);
   endfunction
 
+  function automatic void timeout_written(logic [11:0] addr, logic [31:0] data, longint first_cycle,
+                                          longint last_cycle);
+    setting_t w;
+    int index;
+    case (addr)
+      12'h010: index = TIMER_PULL;
+      12'h014: index = TIMER_GRANT;
+      12'h018: index = TIMER_REQUEST;
+      default: return;
+    endcase
+    w.first_cycle = first_cycle;
+    w.last_cycle = last_cycle;
+    w.value = int'(data[15:0]);
+    timeout_settings[index].push_back(w);
+  endfunction
+
+  // A timer that starts between cycles low and high takes the setting in effect then, and its deadline
+  // falls between 64T and 64(T + 1) cycles after its start. earliest and latest bound the deadline over
+  // every setting that may apply. off is set when a setting of 0 may apply.
+  function automatic bit timer_window(input int index, input longint low, input longint high, output longint earliest,
+                                      output longint latest, output bit off);
+    int values[$];
+    int prior;
+    bit on;
+    prior = 0;
+    foreach (timeout_settings[index][i]) begin
+      setting_t w;
+      w = timeout_settings[index][i];
+      if (w.last_cycle <= low) prior = w.value;
+      else if (w.first_cycle <= high) values.push_back(w.value);
+    end
+    values.push_back(prior);
+    earliest = 0;
+    latest = 0;
+    off = 1'b0;
+    on = 1'b0;
+    foreach (values[i]) begin
+      if (values[i] == 0) off = 1'b1;
+      else begin
+        if (!on || low + TIMER_UNIT * values[i] < earliest) earliest = low + TIMER_UNIT * values[i];
+        if (!on || high + TIMER_UNIT * (values[i] + 1) > latest) latest = high + TIMER_UNIT * (values[i] + 1);
+        on = 1'b1;
+      end
+    end
+    return on;
+  endfunction
+
+  // An error that no answer explains is a REQUEST_TIMEOUT. Its timer started when the link port took the
+  // message, which is after the command's acceptance and no later than its header on link_tx.
+  function automatic void judge_request_timeout(host_command c, longint now);
+    longint earliest;
+    longint latest;
+    bit off;
+    count_timeouts++;
+    if (!timer_window(TIMER_REQUEST, c.accept_cycle, c.routed ? c.routed_cycle : now, earliest, latest, off)) begin
+      fail_check("request_timeout_enabled", $sformatf("%s failed with REQUEST_TIMEOUT 0", c.describe()));
+      return;
+    end
+    expect_true(now >= earliest, "request_timeout_lower_edge",
+                $sformatf("%s timed out %0d cycles after its acceptance, before its earliest deadline at %0d",
+                          c.describe(), now - c.accept_cycle, earliest - c.accept_cycle));
+    if (c.routed)
+      expect_true(now <= latest + TIMEOUT_MARGIN, "request_timeout_upper_edge",
+                  $sformatf("%s timed out %0d cycles after its header, its latest deadline %0d cycles after it",
+                            c.describe(), now - c.routed_cycle, latest - c.routed_cycle));
+    if (c.answer_cycle >= 0)
+      expect_true(c.answer_cycle + 24 >= earliest, "request_answer_in_time",
+                  $sformatf("%s failed although its answer arrived %0d cycles before its earliest deadline",
+                            c.describe(), earliest - c.answer_cycle));
+  endfunction
+
+  // an answer taken well after the latest deadline means that the timer never fired
+  function automatic void judge_request_answer(host_command c);
+    longint earliest;
+    longint latest;
+    bit off;
+    if (!c.remote || !c.routed || c.answer_cycle < 0) return;
+    if (!timer_window(TIMER_REQUEST, c.accept_cycle, c.routed_cycle, earliest, latest, off) || off) return;
+    expect_true(c.answer_cycle <= latest + 4, "request_timeout_upper_edge",
+                $sformatf("%s completed without error on an answer %0d cycles after its header, its latest deadline %0d cycles after it",
+                          c.describe(), c.answer_cycle - c.routed_cycle, latest - c.routed_cycle));
+  endfunction
+
   function automatic void check_error(host_command c, bit err, longint now);
     if (c.outcome == EXPECT_EITHER) begin
-      if (err) count_timeouts++;
+      if (!err) judge_request_answer(c);
+      else if (c.answer_err || (c.routed && !c.remote)) count_timeouts++;
+      else judge_request_timeout(c, now);
       return;
     end
 
-    // A WR_FWD or RD_REQ can wait in the link port after its timer has started, so an answer that
-    // comes later than REQUEST_TIMEOUT after the command may have been too late.
-    if (c.outcome == EXPECT_OKAY && err && c.remote && request_timeout != 0 &&
-        now - c.accept_cycle >= 64 * request_timeout - 4) begin
-      count_timeouts++;
-      note("request_timeout_late_answer");
+    // a remote command whose answer came late may have timed out
+    if (c.outcome == EXPECT_OKAY && err && c.remote && !c.answer_err) begin
+      judge_request_timeout(c, now);
       return;
     end
     expect_true(err == (c.outcome != EXPECT_OKAY), "host_response_err",
                 $sformatf("%s answered err %0d, expected %0d", c.describe(), err, c.outcome != EXPECT_OKAY));
+    if (!err && c.outcome == EXPECT_OKAY) judge_request_answer(c);
     if (err && c.outcome == EXPECT_TIMEOUT) begin
-      count_timeouts++;
-      expect_true(c.routed && now - c.routed_cycle >= 64 * request_timeout - 4 &&
-                  now - c.routed_cycle <= 64 * (request_timeout + 1) + 48, "request_timeout_window",
-                  $sformatf("%s timed out %0d cycles after its request, REQUEST_TIMEOUT %0d", c.describe(),
-                            now - c.routed_cycle, request_timeout));
+      expect_true(c.routed, "request_timeout_sent", $sformatf("%s timed out before its header left", c.describe()));
+      judge_request_timeout(c, now);
     end
   endfunction
 
@@ -425,6 +518,7 @@ module ote_tb_scoreboard (
     writes_outstanding = 0;
     enabled = 1'b0;
     mirror.clear();
+    foreach (timeout_settings[i]) timeout_settings[i].delete();
     pull_phase.delete();
     grant_phase.delete();
     forward_tags.delete();
@@ -557,7 +651,9 @@ module ote_tb_scoreboard (
         expect_true(migrate_enable && migrate_threshold != 0 && writes_since(x) >= migrate_threshold, "req_threshold",
                     $sformatf("REQ for extent %0d after %0d writes, MIGRATE_THRESHOLD %0d", x, writes_since(x),
                               migrate_threshold));
+        pull_floor[x] = threshold_cycle(x);
         transfer_start[x] = now;
+        late_forwards.delete(x);
         expect_true(engine_context_credits > 0, "req_context_credit",
                     $sformatf("REQ for extent %0d beyond the context credits", x));
         expect_true(pull_phase.size() < TRACKER_ENTRIES, "req_pull_entries",
@@ -629,14 +725,29 @@ module ote_tb_scoreboard (
     return contexts_resolved + acked.size();
   endfunction
 
-  // host writes that may have reached the bank after the extent's last transfer began
-  function automatic int writes_since(int x);
-    int n;
-    n = 0;
+  // Host writes that may have reached the bank after the extent's last transfer began, each by the cycle
+  // from which it can count. A write fenced by that transfer and forwarded after it counts from the start.
+  function automatic void counted_writes(input int x, output longint times[$]);
+    times.delete();
     if (write_cycles.exists(x))
       foreach (write_cycles[x][i])
-        if (!transfer_start.exists(x) || write_cycles[x][i] >= transfer_start[x] - 32) n++;
-    return n;
+        if (!transfer_start.exists(x) || write_cycles[x][i] >= transfer_start[x] - 32) times.push_back(write_cycles[x][i]);
+    if (late_forwards.exists(x)) repeat (late_forwards[x]) times.push_back(transfer_start[x]);
+    times.sort();
+  endfunction
+
+  function automatic int writes_since(int x);
+    longint times[$];
+    counted_writes(x, times);
+    return times.size();
+  endfunction
+
+  // the cycle from which the count can first have reached MIGRATE_THRESHOLD, before which no REQ can start
+  function automatic longint threshold_cycle(int x);
+    longint times[$];
+    counted_writes(x, times);
+    if (migrate_threshold == 0 || times.size() < migrate_threshold) return 0;
+    return times[migrate_threshold - 1];
   endfunction
 
   function automatic bit recently_moved(int x, longint now);
@@ -666,6 +777,10 @@ module ote_tb_scoreboard (
       expect_true(m.address() == c.addr && m.beats == c.beats, "wr_fwd_matches_command",
                   $sformatf("%s for %s", m.describe(), c.describe()));
       routed(c, m.first_cycle, "WR_FWD");
+      if (transfer_start.exists(x) && c.accept_cycle < transfer_start[x] - 32 && m.first_cycle > transfer_start[x]) begin
+        if (!late_forwards.exists(x)) late_forwards[x] = 0;
+        late_forwards[x]++;
+      end
       forward_tags[int'(m.tag)] = o.serial;
       count_writes_forwarded++;
       if (!fwd_unknown.exists(x)) begin
@@ -728,7 +843,10 @@ module ote_tb_scoreboard (
     int x;
     x = int'(m.extent);
     case (m.kind)
-      MSG_GNT: if (pull_phase.exists(x) && pull_phase[x] == PULL_REQ) pull_phase[x] = PULL_GNT;
+      MSG_GNT: if (pull_phase.exists(x) && pull_phase[x] == PULL_REQ) begin
+        pull_phase[x] = PULL_GNT;
+        gnt_arrival[x] = now;
+      end
       MSG_ACK: if (pull_phase.exists(x) && pull_phase[x] == PULL_INV) begin
         pull_phase.delete(x);
         last_transfer[x] = now;
@@ -738,8 +856,10 @@ module ote_tb_scoreboard (
         if (engine_owns(x) || pull_phase.exists(x)) begin
           fwd_unknown[x] = 1'b1;
           transfer_start[x] = now;
+          late_forwards.delete(x);
           grant_phase[x] = GRANT_REQ;
           grant_epoch[x] = m.epoch;
+          req_arrival[x] = now;
           void'(mirror.access(x));
         end
       end
@@ -767,11 +887,19 @@ module ote_tb_scoreboard (
         if (forward_tags.exists(int'(m.tag))) begin
           int s;
           s = forward_tags[int'(m.tag)];
-          if (s >= 0 && by_serial.exists(s)) by_serial[s].evidence = 1'b1;
+          if (s >= 0 && by_serial.exists(s)) begin
+            by_serial[s].evidence = 1'b1;
+            by_serial[s].answer_cycle = now;
+            by_serial[s].answer_err = m.err;
+          end
           forward_tags.delete(int'(m.tag));
         end
       end
       MSG_RD_DATA: begin
+        if (read_tags.exists(int'(m.tag))) begin
+          read_tags[int'(m.tag)].answer_cycle = now;
+          read_tags[int'(m.tag)].answer_err = m.err;
+        end
         if (read_tag_used.exists(int'(m.tag))) begin
           read_tag_used.delete(int'(m.tag));
           read_tags.delete(int'(m.tag));
