@@ -198,21 +198,25 @@ Bits      Field    Meaning
 [60:53]   credits  Number of grant contexts freed (CTX_CREDIT)
 ========  =======  ===========================================================
 
-==========  ====  ========  =================================================
-Message     kind  Channel   Function
-==========  ====  ========  =================================================
-REQ         1     request   Ask the owner for ownership of an extent at epoch
-GNT         2     response  Grant, echoing the REQ's epoch
-INV         3     request   New owner has committed at epoch + 1
-ACK         4     response  Old owner has invalidated its cache
-WR_FWD      5     request   Write forwarded to the owner, with beats + 1 data
-                            flits
-WR_ACK      6     response  Forwarded write done at the owner
-RD_REQ      7     request   Read of the owner's data
-RD_DATA     8     response  Read data, with beats + 1 data flits, or none if
-                            err is set
-CTX_CREDIT  9     response  Grant contexts freed at the sender
-==========  ====  ========  =================================================
+==============  ====  ========  =================================================
+Message         kind  Channel   Function
+==============  ====  ========  =================================================
+REQ             1     request   Ask the owner for ownership of an extent at epoch
+GNT             2     response  Grant, echoing the REQ's epoch
+INV             3     request   New owner has committed at epoch + 1
+ACK             4     response  Old owner has invalidated its cache
+WR_FWD          5     request   Write forwarded to the owner, with beats + 1 data
+                                flits
+WR_ACK          6     response  Forwarded write done at the owner
+RD_REQ          7     request   Read of the owner's data
+RD_DATA         8     response  Read data, with beats + 1 data flits, or none if
+                                err is set
+CTX_CREDIT      9     response  Grant contexts freed at the sender
+LINK_RESET      10    request   The sender has left rst_n (see Link reset
+                                exchange)
+LINK_RESET_ACK  11    response  Every request received before the LINK_RESET
+                                has been answered
+==============  ====  ========  =================================================
 
 A controller keeps at most FWD_LIMIT (8) WR_FWD messages without their
 WR_ACK, and at most 24 RD_REQ messages without their RD_DATA. WR_FWD and
@@ -449,13 +453,93 @@ takes these steps:
 An operation on an INVALID entry completes with an error. A controller that is
 reset alone loses its directory, its fences and its outstanding operations.
 Its partner's WR_FWD and RD_REQ messages towards it then complete at the
-partner by their timeouts, with errors, and firmware copies the partner's
-entries back before setting the enable. Firmware then writes PARTNER_RESET at
-the partner that was not reset. It frees the transfer-buffer slots and
-WR_FWD table entries held for timed-out requests whose responses can no
-longer come, sets the context credits back to TRACKER_ENTRIES, and marks
-every open pull entry and grant context FAILED, to be resolved through
-XFER_RESOLVE.
+partner by their timeouts, with errors. Firmware then writes PARTNER_RESET at
+the partner that was not reset, before the reset controller sets
+CTRL.ENABLE. It frees the transfer-buffer slots and WR_FWD table entries held
+for timed-out requests whose responses can no longer come, sets the context
+credits back to TRACKER_ENTRIES, and marks every open pull entry and grant
+context FAILED, to be resolved through XFER_RESOLVE. The context credits are
+right only if no REQ of this controller reaches the partner between the
+partner's rst_n and the write, so firmware keeps CTRL.MIGRATE_ENABLE clear
+here for that time. Firmware at the reset controller copies the partner's
+entries once they are resolved, and then sets the enable.
+
+Link reset exchange
+~~~~~~~~~~~~~~~~~~~
+
+A controller that is reset alone can still receive answers to the requests
+that it sent before rst_n, because its partner goes on serving the requests
+that had reached it. They would be taken under tags and extents that the
+controller has since given to new requests. The two controllers therefore
+exchange LINK_RESET and LINK_RESET_ACK after every rst_n. Both messages are a
+header flit alone, with every field other than kind zero.
+
+After rst_n the engine's first request message is LINK_RESET. It starts at the
+first setting of CTRL.ENABLE, once a request credit is held, ahead of every
+other request message, and the request messages that follow may start in the
+next cycles. It is sent once for each rst_n, so clearing and setting
+CTRL.ENABLE again sends no further LINK_RESET.
+
+From rst_n until a LINK_RESET_ACK arrives, the engine drops every message
+that it receives on the response channel, with the data flits of an RD_DATA.
+A dropped message changes no state, writes nothing to the transfer buffer,
+is not counted in CNT_PROTOCOL_ERRORS and sets no IRQ_STATUS bit. Its credits
+are returned as for any other flit. The LINK_RESET_ACK itself is taken in the
+same way, and the messages after it are received as usual. The request
+channel is received as usual throughout. A write of 1 to PARTNER_RESET also
+ends the wait, for the case in which the partner was reset before it sent
+the LINK_RESET_ACK. A LINK_RESET_ACK that arrives while none is awaited is an
+unexpected message (see Transfers).
+
+A controller that receives LINK_RESET takes no request message that follows
+it on the request channel until its LINK_RESET_ACK has been sent. It sends the
+LINK_RESET_ACK once it has answered every request message received before the
+LINK_RESET. An answer counts from the cycle in which its header flit is sent.
+
+========  ==============================================================
+Request   Answered by
+========  ==============================================================
+WR_FWD    Its WR_ACK
+RD_REQ    Its RD_DATA
+REQ       The CTX_CREDIT that returns its grant context, or nothing when
+          the REQ is dropped as an unexpected message
+INV       Nothing further, because its ACK leaves before the CTX_CREDIT of
+          its grant context
+========  ==============================================================
+
+The LINK_RESET_ACK is a response message and follows the transmit rules of
+the link port, so it needs a response credit and CTRL.ENABLE. Each channel is
+delivered in order, so every answer to a request sent before the reset
+arrives ahead of the LINK_RESET_ACK, and every response after it answers a
+request sent after the LINK_RESET. LINK_RESET changes nothing else at the
+controller that receives it: its directory, pull entries, grant contexts,
+context credits, timers and counters are kept, and LINK_RESET is not counted
+as a protocol error. Its own requests towards the reset partner are cleaned
+up by their timeouts and PARTNER_RESET, as described above.
+
+The engine holds TRACKER_ENTRIES context credits after rst_n. Every grant
+context that its earlier REQs opened at the partner has been freed before the
+LINK_RESET_ACK, and the CTX_CREDIT messages that return them are dropped. A
+CTX_CREDIT taken after the LINK_RESET_ACK therefore returns a context of a REQ
+sent after rst_n, and the count never exceeds TRACKER_ENTRIES.
+
+When both controllers leave rst_n together, neither holds a request of the
+other. Each sends its LINK_RESET_ACK as soon as the partner's LINK_RESET
+reaches the head of its request queue, and no response message is dropped.
+The exchange then costs one flit on each channel in each direction, and the
+first requests after the LINK_RESET wait at the partner only until the
+LINK_RESET_ACK has been sent.
+
+After a reset of one controller alone, the partner can hold requests of the
+reset controller that wait for a transfer that the reset broke: a WR_FWD,
+RD_REQ or REQ parked behind a pull entry that waits for a lost GNT or ACK, or
+a grant context that waits for a lost INV. The LINK_RESET_ACK then waits until
+these entries have gone FAILED, by their timeouts or PARTNER_RESET, and
+firmware has resolved them through XFER_RESOLVE. The requests of the reset
+controller wait behind the LINK_RESET for that time, and their timers run,
+so a WR_FWD or RD_REQ can complete with an error at REQUEST_TIMEOUT. Its
+answer then arrives after the LINK_RESET_ACK and is discarded as a late
+answer.
 
 Operation
 ---------
@@ -609,8 +693,8 @@ a later write to a timeout register applies only to timers started after it.
 A partner message that the state does not expect (GNT or ACK with no pull
 entry for the extent, INV with no grant context, WR_ACK or RD_DATA with an
 unknown tag, WR_FWD, RD_REQ or REQ for an extent that is not OWNED here and
-has no open entry or context) is dropped, counted in CNT_PROTOCOL_ERRORS and
-sets IRQ_STATUS bit 4. A dropped WR_FWD or
+has no open entry or context, LINK_RESET_ACK while none is awaited) is
+dropped, counted in CNT_PROTOCOL_ERRORS and sets IRQ_STATUS bit 4. A dropped WR_FWD or
 RD_REQ is answered by WR_ACK or RD_DATA with err set.
 
 Partner requests
