@@ -7,7 +7,9 @@ package ote_reference_model;
   localparam int FWD_LIMIT = 8;
   localparam int READ_REQUEST_LIMIT = 24;
   localparam int HOST_WRITE_LIMIT = 240;
-  localparam int FENCE_ENTRIES = 256;
+
+  // the pool's size is the design's own, so that the full-pool cases follow it
+  localparam int FENCE_ENTRIES = ote_pkg::FENCE_ENTRIES;
 
   localparam logic [2:0] STATE_INVALID = 3'd0;
   localparam logic [2:0] STATE_STABLE = 3'd1;
