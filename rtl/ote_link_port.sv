@@ -277,6 +277,16 @@ module ote_link_port
   assign queue_pop[0] = request_queue_valid && rx_request_ready;
   assign queue_pop[1] = response_queue_valid && rx_response_ready;
 
+  // two places are enough only while the engine takes a response header in every cycle
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      assert (!response_queue_valid || rx_response_ready)
+        else $error("response header not taken by the engine in the cycle after its arrival");
+      assert (!(complete && rx_vc == VC_RESPONSE && !queue_open[1]))
+        else $error("response header dropped: the queue of %0d headers is full", RESPONSE_DEPTH);
+    end
+  end
+
   assign rx_request_valid      = request_queue_valid;
   assign rx_request_slot_valid = request_queue_word[47];
   assign rx_request_slot       = {2'b11, request_queue_word[46:44]};
