@@ -72,11 +72,11 @@
       "+test=credits",
       "+test=remote",
       "+test=dram",
+      "+test=dram_latency +dram_latency=40",
       "+test=timeouts",
-      "+test=ecc",
       "+test=errors",
-      "+test=core_reset",
-      "+test=csr_reset",
+      "+test=resets",
+      "+test=reset_alone",
       "+test=random +seed=7"
     ]
   },

@@ -104,6 +104,18 @@ they reach the cache memory controller and complete in issue order. The
 engine places no order between reads and writes, nor between writes of
 different IDs.
 
+The engine keeps at most 32 writes and 32 reads outstanding, one for each
+entry of its write table and of its read table. A write holds its entry for
+5 cycles beyond the latency from its AW handshake to its B handshake, and a
+read for 4 cycles beyond the latency from its AR handshake to its first R
+beat and one cycle for each further beat. Single-beat writes and reads at one
+a cycle therefore keep one beat a cycle on W and on R while the cache memory
+controller answers a write within 27 cycles of its AW (32 - 5) and a read
+within 28 cycles of its AR (32 - 4). At a latency of L cycles beyond that, the
+rate of single-beat writes falls to 32 / (L + 5) beats a cycle, and that of
+reads to 32 / (L + 4). 16-beat bursts keep one beat a cycle up to a latency of
+about 500 cycles.
+
 The first W beat of a write is driven no earlier than two cycles after its
 AW handshake (cycle t + 2 for a handshake in cycle t). The cache memory
 controller must therefore accept a write address without waiting for the

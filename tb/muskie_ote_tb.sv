@@ -644,20 +644,20 @@ module muskie_ote_tb;
 
   initial begin
     #0.1;
-    if (test == "timeouts") begin
+    if (test == "dram_latency") begin
       known_run = 1'b1;
       power_up();
-      run_timeouts(touched);
+      run_dram_latency(touched);
       run_done = 1'b1;
     end
   end
 
   initial begin
     #0.1;
-    if (test == "ecc") begin
+    if (test == "timeouts") begin
       known_run = 1'b1;
       power_up();
-      run_ecc(touched);
+      run_timeouts(touched);
       run_done = 1'b1;
     end
   end
@@ -674,20 +674,10 @@ module muskie_ote_tb;
 
   initial begin
     #0.1;
-    if (test == "core_reset") begin
+    if (test == "resets") begin
       known_run = 1'b1;
       power_up();
       run_core_reset(touched);
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    #0.1;
-    if (test == "csr_reset") begin
-      known_run = 1'b1;
-      power_up();
-      run_csr_reset(touched);
       run_done = 1'b1;
     end
   end

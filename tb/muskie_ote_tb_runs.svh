@@ -819,6 +819,7 @@
     u_host.wresp_ready_pct = 100;
     u_host.wdata_valid_pct = 100;
     wait_quiet(6000, "back-pressure");
+
     touched.push_back(z);
     touched.push_back(z2);
     touched.push_back(5024);
@@ -828,6 +829,58 @@
     touched.push_back(5202);
     touched.push_back(e1);
     for (int i = 0; i < 8; i++) touched.push_back(mixed[i]);
+  endtask
+
+  // Single-beat writes, then reads, at one a cycle from every bank while the cache memory controller
+  // answers late. The DRAM model counts a write's latency from its W beat to B, which comes two cycles
+  // or more after AW, and a read's from AR to the cycle before its first R beat.
+  task automatic run_dram_latency(output int touched[$]);
+    int latency;
+    int write_rate;
+    int read_rate;
+    int bound;
+    max_cycles = 40000;
+    bring_up(0, 2);
+    configure(0, 1'b0, 0, 0, 0);
+    for (int x = 640; x < 672; x++) if (x % 2 == 1) set_owner(x, 0, 0);
+    enable();
+    if (!$value$plusargs("dram_latency=%d", latency)) latency = 40;
+    u_dram.write_latency = latency;
+    u_dram.read_latency = latency;
+    for (int op = 1; op >= 0; op--) begin
+      longint start;
+      int rate_seen;
+      for (int i = 0; i < 1200; i++) issue(op, at(640 + i % 32, 16 * ((i / 32) % 8) + (i / 256) % 16), 1);
+      wait_accepted(200, 2000);
+      start = op == 1 ? u_dram.w_beats : u_dram.r_beats;
+      wait_cycles(600);
+      rate_seen = rate((op == 1 ? u_dram.w_beats : u_dram.r_beats) - start, 600, 1);
+      if (op == 1) write_rate = rate_seen;
+      else read_rate = rate_seen;
+      wait_quiet(8000, "slow DRAM");
+    end
+    $display("DRAM latency %0d cycles: W %0d beats per 100 cycles, R %0d", latency, write_rate, read_rate);
+
+    // 32 table entries, a write's held 5 cycles beyond its B latency from AW and a read's 4 beyond its
+    // first beat, with a cycle more for the model's count
+    bound = latency + 3 <= 27 ? 100 : 3200 / (8 + latency);
+    expect_true(write_rate >= bound - 2, "slow_dram_write_rate",
+                $sformatf("W at %0d beats per 100 cycles with B %0d cycles after W, the write table allows %0d",
+                          write_rate, latency, bound));
+    bound = latency + 2 <= 28 ? 100 : 3200 / (6 + latency);
+    expect_true(read_rate >= bound - 2, "slow_dram_read_rate",
+                $sformatf("R at %0d beats per 100 cycles with R %0d cycles after AR, the read table allows %0d",
+                          read_rate, latency, bound));
+
+    // the same writes with B of different IDs in any order, as AXI4 allows
+    u_dram.respond_oldest = 1'b0;
+    for (int i = 0; i < 400; i++) issue(1, at(640 + i % 32, 16 * ((i / 32) % 8) + 1), 1);
+    wait_quiet(8000, "slow DRAM with B out of order");
+    expect_true(u_host.idle() && u_scoreboard.by_tag.size() == 0, "slow_dram_writes_complete",
+                $sformatf("%0d host commands outstanding, dram_bvalid %0d dram_bready %0d", u_scoreboard.by_tag.size(),
+                          dram_bvalid, dram_bready));
+    u_dram.respond_oldest = 1'b1;
+    extents_of(touched, 640, 32, 1);
   endtask
 
   // firmware gives a failed pull back to the partner; the partner never saw its REQ
@@ -1034,16 +1087,12 @@
 
   // R8 single and double errors in a target entry and its neighbours, directory commands, transfer states
   // written by firmware, registers
-  task automatic run_ecc(output int touched[$]);
+  task automatic ecc_cases(output int touched[$]);
     int x0;
     int x1;
     int x2;
     int v;
     logic [31:0] value;
-    max_cycles = 40000;
-    bring_up(0, 2);
-    configure(0, 1'b0, 0, 0, 0);
-    enable();
 
     // single error in the target entry
     x0 = (10 << 5) | 2;
@@ -1251,10 +1300,12 @@
     touched.push_back(v);
   endtask
 
-  // reserved ops, commands across a line, unexpected messages, error answers from the partner
+  // reserved ops, commands across a line, unexpected messages, error answers from the partner, then the
+  // directory's error cases
   task automatic run_errors(output int touched[$]);
     int mixed[$];
-    max_cycles = 30000;
+    int more[$];
+    max_cycles = 70000;
     bring_up(0, 2);
     configure(0, 1'b0, 0, 0, 0);
     enable();
@@ -1323,6 +1374,8 @@
     u_host.wresp_ready_pct = 100;
     u_host.wdata_valid_pct = 100;
     wait_quiet(4000, "mixed traffic");
+    ecc_cases(more);
+    touched = more;
     touched.push_back(7000);
     touched.push_back(7001);
     touched.push_back(7007);
@@ -1370,10 +1423,12 @@
     csr_expect(REG_MIGRATE_THRESHOLD, 32'd0, "threshold_after_rst_n");
   endtask
 
-  // R7 rst_n alone in mid-traffic, minimum lengths, together with csr_aresetn, in each cycle of a transfer
+  // R7 rst_n alone in mid-traffic, minimum lengths, together with csr_aresetn, in each cycle of a transfer,
+  // then csr_aresetn alone
   task automatic run_core_reset(output int touched[$]);
     int mixed[$];
-    max_cycles = 45000;
+    int more[$];
+    max_cycles = 90000;
     bring_up(0, 2);
     configure(3, 1'b1, 0, 0, 0);
     enable();
@@ -1518,7 +1573,10 @@
     end
     reinitialize(0, 1'b0);
     traffic(300, mixed, 60, 40, 0, 50);
+    wait_quiet(4000, "after the last rst_n");
+    csr_reset_cases(more);
     touched = mixed;
+    foreach (more[i]) touched.push_back(more[i]);
   endtask
 
   task automatic check_registers_kept(input logic [31:0] dir_addr);
@@ -1533,15 +1591,12 @@
   endtask
 
   // csr_aresetn alone in mid-traffic, in each cycle of a register transfer, the first access after it
-  task automatic run_csr_reset(output int touched[$]);
+  task automatic csr_reset_cases(output int touched[$]);
     int mixed[$];
     logic [31:0] dir_addr;
     logic [31:0] value;
     logic [31:0] commands;
-    max_cycles = 40000;
-    bring_up(0, 2);
     configure(2, 1'b0, 7, 9, 0);
-    enable();
     dir_addr = 32'h123;
     csr_write(REG_DIR_ADDR, dir_addr);
     extents_of(mixed, 7800, 24, 1);
