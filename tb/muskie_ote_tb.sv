@@ -684,6 +684,16 @@ module muskie_ote_tb;
 
   initial begin
     #0.1;
+    if (test == "reset_alone") begin
+      known_run = 1'b1;
+      power_up();
+      run_reset_alone(touched);
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    #0.1;
     if (test == "random") begin
       known_run = 1'b1;
       power_up();

@@ -1579,6 +1579,102 @@
     foreach (more[i]) touched.push_back(more[i]);
   endtask
 
+  // The engine is reset alone while the partner serves on, with an answer of every kind owed to it: a GNT
+  // held back, an ACK held back, an ACK and a CTX_CREDIT behind a held response channel, WR_ACK and
+  // RD_DATA, and a grant context of its own waiting for INV. Every one of them reaches the engine after
+  // its reset, ahead of the LINK_RESET_ACK, and must be dropped. New requests then take the same tags.
+  task automatic run_reset_alone(output int touched[$]);
+    int mixed[$];
+    int special[$];
+    int failed[$];
+    int kinds[string];
+    int x_req;
+    int x_inv;
+    int x_ctx;
+    int x_gnt;
+    max_cycles = 40000;
+    u_scoreboard.link_reset_strict = 1'b1;
+    u_scoreboard.dropping = 1'b1;
+    u_partner.link_reset_strict = 1'b1;
+    u_link.link_reset_strict = 1'b1;
+    bring_up(0, 2);
+    configure(2, 1'b1, 0, 0, 0);
+    u_partner.brain.request_timeout = 8;
+
+    // both sides leave rst_n together
+    u_partner.send_link_reset();
+    enable();
+    for (int i = 0; i < 500 && (u_scoreboard.dropping || u_partner.awaiting_ack); i++) @(posedge core_clk);
+    expect_true(!u_scoreboard.dropping && !u_partner.awaiting_ack && u_scoreboard.responses_dropped == 0,
+                "power_up_exchange", $sformatf("LINK_RESET_ACK taken by the engine %0d, by the partner %0d, %0d dropped",
+                                               !u_scoreboard.dropping, !u_partner.awaiting_ack,
+                                               u_scoreboard.responses_dropped));
+    extents_of(mixed, 2600, 24, 1);
+    traffic(600, mixed, 60, 40, 0, 50);
+    wait_quiet(4000, "traffic before the reset");
+
+    // open transfers that wait on the partner
+    x_req = 2701;
+    x_inv = 2703;
+    x_ctx = 2705;
+    x_gnt = 2700;
+    special = '{x_req, x_inv, x_ctx, x_gnt, 2711, 2713, 2715, 2717, 2719};
+    u_partner.brain.hold_grant[x_req] = 1'b1;
+    u_partner.hold_ack[x_inv] = 1'b1;
+    u_partner.brain.hold_inv[x_gnt] = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      issue(1, at(x_req, 16 * i), 1);
+      issue(1, at(x_inv, 16 * i), 1);
+    end
+    void'(u_partner.pull(x_gnt));
+    for (int i = 0; i < 600 && !(u_scoreboard.pull_phase.exists(x_inv) && u_scoreboard.pull_phase[x_inv] == 3 &&
+                                 u_scoreboard.pull_phase.exists(x_req) && u_scoreboard.grant_phase.exists(x_gnt) &&
+                                 u_scoreboard.grant_phase[x_gnt] == 2); i++)
+      @(posedge core_clk);
+
+    // the response channel stops as the INV of one more pull leaves, so its ACK and CTX_CREDIT wait
+    for (int i = 0; i < 2; i++) issue(1, at(x_ctx, 16 * i), 1);
+    for (int i = 0; i < 600 && !(u_scoreboard.pull_phase.exists(x_ctx) && u_scoreboard.pull_phase[x_ctx] == 3); i++)
+      @(posedge core_clk);
+    u_link.hold_vc[VC_RESPONSE] = 1'b1;
+    for (int i = 0; i < 6; i++) issue(0, at(2711 + 2 * (i % 3), 16 * i), 1 + i % 3);
+    for (int i = 0; i < 3; i++) issue(1, at(2715 + 2 * i, 32), 2);
+    for (int i = 0; i < 3; i++) u_partner.host_read(at(2610 + 2 * i, 16 * i), 2);
+    wait_cycles(100);
+    foreach (u_partner.outbox[VC_RESPONSE][i]) kinds[kind_name(u_partner.outbox[VC_RESPONSE][i].kind)] = 1;
+    foreach (u_partner.acks_held[i]) kinds["ACK"] = 1;
+    if (u_partner.brain.contexts.exists(x_req)) kinds["REQ"] = 1;
+    if (u_scoreboard.grant_phase.exists(x_gnt) && u_scoreboard.grant_phase[x_gnt] == 2) kinds["grant"] = 1;
+    foreach (kinds[k]) $display("reset_alone: %s owed across the reset", k);
+    expect_true(kinds.exists("REQ") && kinds.exists("grant") && kinds.exists("ACK") && kinds.exists("WR_ACK") &&
+                kinds.exists("RD_DATA") && kinds.exists("CTX_CREDIT"), "reset_alone_every_kind",
+                $sformatf("%0d kinds owed across the reset", kinds.size()));
+
+    // rst_n alone; the partner's firmware writes PARTNER_RESET once its lost requests have timed out
+    reset_core(16);
+    u_link.hold_vc[VC_RESPONSE] = 1'b0;
+    u_partner.release_acks();
+    u_partner.brain.hold_grant.delete();
+    check_after_core_reset();
+    wait_cycles(64 * 9 + 40);
+    u_partner.partner_reset_written(failed);
+    u_partner.brain.hold_inv.delete();
+    expect_true(failed.size() >= 2, "reset_alone_partner_failed",
+                $sformatf("%0d transfers failed at the partner's PARTNER_RESET", failed.size()));
+
+    // the engine comes back with the partner's entries, and its new requests reuse the old tags
+    reinitialize(2, 1'b1);
+    for (int i = 0; i < 3000 && u_scoreboard.dropping; i++) @(posedge core_clk);
+    expect_true(!u_scoreboard.dropping, "reset_alone_exchange", "no LINK_RESET_ACK reached the engine after its reset");
+    $display("reset_alone: %0d responses dropped by the engine before the LINK_RESET_ACK", u_scoreboard.responses_dropped);
+    expect_true(u_scoreboard.responses_dropped >= 4, "reset_alone_answers_dropped",
+                $sformatf("only %0d answers reached the engine ahead of the LINK_RESET_ACK", u_scoreboard.responses_dropped));
+    foreach (special[i]) mixed.push_back(special[i]);
+    traffic(1500, mixed, 60, 40, 0, 50);
+    wait_quiet(6000, "traffic after the reset");
+    touched = mixed;
+  endtask
+
   task automatic check_registers_kept(input logic [31:0] dir_addr);
     csr_expect(REG_CTRL, 32'd1, "ctrl_kept");
     csr_expect(REG_MIGRATE_THRESHOLD, 32'd2, "threshold_kept");

@@ -28,6 +28,8 @@ package ote_reference_model;
   localparam logic [3:0] MSG_RD_REQ = 4'd7;
   localparam logic [3:0] MSG_RD_DATA = 4'd8;
   localparam logic [3:0] MSG_CTX_CREDIT = 4'd9;
+  localparam logic [3:0] MSG_LINK_RESET = 4'd10;
+  localparam logic [3:0] MSG_LINK_RESET_ACK = 4'd11;
 
   localparam int VC_REQUEST = 0;
   localparam int VC_RESPONSE = 1;
@@ -109,8 +111,8 @@ package ote_reference_model;
 
   function automatic logic [1:0] channel_of(logic [3:0] kind);
     case (kind)
-      MSG_REQ, MSG_INV, MSG_WR_FWD, MSG_RD_REQ: return 2'd0;
-      MSG_GNT, MSG_ACK, MSG_WR_ACK, MSG_RD_DATA, MSG_CTX_CREDIT: return 2'd1;
+      MSG_REQ, MSG_INV, MSG_WR_FWD, MSG_RD_REQ, MSG_LINK_RESET: return 2'd0;
+      MSG_GNT, MSG_ACK, MSG_WR_ACK, MSG_RD_DATA, MSG_CTX_CREDIT, MSG_LINK_RESET_ACK: return 2'd1;
       default: return 2'd2;
     endcase
   endfunction
@@ -126,6 +128,8 @@ package ote_reference_model;
       MSG_RD_REQ: return "RD_REQ";
       MSG_RD_DATA: return "RD_DATA";
       MSG_CTX_CREDIT: return "CTX_CREDIT";
+      MSG_LINK_RESET: return "LINK_RESET";
+      MSG_LINK_RESET_ACK: return "LINK_RESET_ACK";
       default: return $sformatf("kind%0d", kind);
     endcase
   endfunction
@@ -325,6 +329,7 @@ package ote_reference_model;
     longint accept_cycle;
     bit forced;
     int generation;
+    int link_generation;
     operation origin;
 
     function new(op_kind_t kind = OP_HOST_READ, logic [27:0] addr = '0, logic [3:0] beats = '0);
@@ -337,6 +342,7 @@ package ote_reference_model;
       accept_cycle = 0;
       forced = 1'b0;
       generation = 0;
+      link_generation = 0;
       origin = null;
     endfunction
 
@@ -389,6 +395,8 @@ package ote_reference_model;
   class transfer;
     int extent;
     int phase;
+    int link_generation;
+    bit for_peer;
     logic [7:0] epoch;
     operation fence[$];
     longint deadline;
@@ -435,6 +443,10 @@ package ote_reference_model;
     int late_responses;
     int peer_generation;
 
+    // requests of the peer not yet answered, by the LINK_RESET count when they arrived
+    int link_generation;
+    int unanswered[int];
+
     function new(int identity);
       this.identity = identity;
       dir = new();
@@ -451,6 +463,24 @@ package ote_reference_model;
       grants_done = 0;
       late_responses = 0;
       peer_generation = 0;
+      link_generation = 0;
+    endfunction
+
+    function void peer_request(operation op);
+      op.link_generation = link_generation;
+      unanswered[link_generation] = (unanswered.exists(link_generation) ? unanswered[link_generation] : 0) + 1;
+    endfunction
+
+    function void peer_answered(int generation);
+      if (!unanswered.exists(generation)) return;
+      unanswered[generation]--;
+      if (unanswered[generation] == 0) unanswered.delete(generation);
+    endfunction
+
+    // every request received before the last LINK_RESET has its answer
+    function bit earlier_answered();
+      foreach (unanswered[g]) if (g < link_generation) return 1'b0;
+      return 1'b1;
     endfunction
 
     // state queries
@@ -605,6 +635,7 @@ package ote_reference_model;
       case (op.kind)
         OP_HOST_WRITE, OP_HOST_READ: complete(op, 1'b1);
         OP_PARTNER_WR_FWD: begin
+          peer_answered(op.link_generation);
           fault($sformatf("WR_FWD for extent %0d that is not owned here", op.extent()));
           m = new(MSG_WR_ACK, op.extent());
           m.tag = op.tag;
@@ -612,6 +643,7 @@ package ote_reference_model;
           send(m);
         end
         OP_PARTNER_RD_REQ: begin
+          peer_answered(op.link_generation);
           fault($sformatf("RD_REQ for extent %0d that is not owned here", op.extent()));
           m = new(MSG_RD_DATA, op.extent());
           m.tag = op.tag;
@@ -620,7 +652,10 @@ package ote_reference_model;
           m.err = 1'b1;
           send(m);
         end
-        default: fault($sformatf("REQ for extent %0d that is not owned here", op.extent()));
+        default: begin
+          peer_answered(op.link_generation);
+          fault($sformatf("REQ for extent %0d that is not owned here", op.extent()));
+        end
       endcase
     endfunction
 
@@ -662,6 +697,8 @@ package ote_reference_model;
       t.phase = CTX_WAIT_INFLIGHT;
       t.epoch = op.epoch;
       t.deadline = -1;
+      t.link_generation = op.link_generation;
+      t.for_peer = 1'b1;
       contexts[x] = t;
       set_state(x, STATE_GRANTING);
     endfunction
@@ -730,9 +767,13 @@ package ote_reference_model;
           op.epoch = m.epoch;
           op.accept_cycle = now;
           op.generation = peer_generation;
+          peer_request(op);
           if (is_open(x)) dispatch(op);
           else if (owned(x)) open_context(op);
-          else fault($sformatf("REQ for extent %0d that is not owned here", x));
+          else begin
+            fault($sformatf("REQ for extent %0d that is not owned here", x));
+            peer_answered(op.link_generation);
+          end
         end
         MSG_GNT: begin
           if (pulls.exists(x) && pulls[x].phase == PULL_REQ_SENT) begin
@@ -785,6 +826,7 @@ package ote_reference_model;
           op.data = m.data;
           op.accept_cycle = now;
           op.generation = peer_generation;
+          peer_request(op);
           dispatch(op);
         end
         MSG_WR_ACK: begin
@@ -833,12 +875,14 @@ package ote_reference_model;
         OP_HOST_WRITE: complete(op, err);
         OP_HOST_READ: complete_read(op, err, data);
         OP_PARTNER_WR_FWD: begin
+          peer_answered(op.link_generation);
           m = new(MSG_WR_ACK, op.extent());
           m.tag = op.tag;
           m.err = err;
           send(m);
         end
         OP_PARTNER_RD_REQ: begin
+          peer_answered(op.link_generation);
           m = new(MSG_RD_DATA, op.extent());
           m.tag = op.tag;
           m.offset = op.addr[14:0];
@@ -1019,6 +1063,7 @@ package ote_reference_model;
         message m;
         contexts.delete(x);
         grants_done++;
+        if (t.for_peer) peer_answered(t.link_generation);
         m = new(MSG_CTX_CREDIT, x);
         m.credits = 8'd1;
         send(m);
@@ -1036,6 +1081,7 @@ package ote_reference_model;
       else contexts.delete(x);
       if (!pull) begin
         message m;
+        if (t.for_peer) peer_answered(t.link_generation);
         m = new(MSG_CTX_CREDIT, x);
         m.credits = 8'd1;
         send(m);
@@ -1044,11 +1090,32 @@ package ote_reference_model;
       foreach (t.fence[i]) dispatch(t.fence[i]);
     endfunction
 
+    // PARTNER_RESET: transfers that wait for the reset peer fail, to be resolved by firmware, and the
+    // context credits are whole again. The tags of lost requests are freed as they time out.
+    function void partner_reset_written(ref int failed[$]);
+      context_credits = TRACKER_ENTRIES;
+      foreach (pulls[x])
+        if (pulls[x].phase == PULL_REQ_SENT || pulls[x].phase == PULL_INV_SENT) begin
+          pulls[x].phase = PULL_FAILED;
+          pulls[x].deadline = -1;
+          set_state(x, STATE_FAILED);
+          failed.push_back(x);
+        end
+      foreach (contexts[x])
+        if (contexts[x].phase == CTX_WAIT_INFLIGHT || contexts[x].phase == CTX_GNT_SENT) begin
+          contexts[x].phase = CTX_FAILED;
+          contexts[x].deadline = -1;
+          set_state(x, STATE_FAILED);
+          failed.push_back(x);
+        end
+    endfunction
+
     // the peer controller was reset: its requests and our answers to it are gone
     function void peer_reset();
       int keys[$];
       message kept[$];
       peer_generation++;
+      unanswered.delete();
       kept = tx[VC_REQUEST];
       tx[VC_RESPONSE].delete();
       tx[VC_REQUEST] = kept;

@@ -28,6 +28,7 @@ module ote_tb_link_model (
   } credit_t;
 
   int latency = 3;
+  bit link_reset_strict = 1'b0;
   bit engine_enabled = 1'b0;
   bit partner_enabled = 1'b1;
 
@@ -150,11 +151,15 @@ module ote_tb_link_model (
     reset_edges = rst_n ? 0 : reset_edges + 1;
     if (reset_edges >= 5) begin
       if (!in_reset) begin
-        // the partner ignores what the engine sent before its reset, since any answer would reach the
-        // new engine under a tag that it may have given to another request
-        foreach (to_partner[i]) to_partner[i].stale = 1'b1;
-        for (int v = 0; v < 2; v++) foreach (buffer[v][i]) buffer[v][i].stale = 1'b1;
-        muskie_ote_tb.u_partner.engine_reset();
+        // Without the link reset exchange the partner ignores what the engine sent before its reset,
+        // since any answer would reach the new engine under a tag that it may have given to another
+        // request. With it, only the flits towards the engine are lost.
+        if (link_reset_strict) muskie_ote_tb.u_partner.engine_reset_strict();
+        else begin
+          foreach (to_partner[i]) to_partner[i].stale = 1'b1;
+          for (int v = 0; v < 2; v++) foreach (buffer[v][i]) buffer[v][i].stale = 1'b1;
+          muskie_ote_tb.u_partner.engine_reset();
+        end
         for (int v = 0; v < 2; v++) begin
           if (sending[v] != null) begin
             rx_outstanding[v] -= sending[v].flits() - sending_index[v];
@@ -297,6 +302,7 @@ module ote_tb_link_model (
           sending[v] = muskie_ote_tb.u_partner.outbox[v].pop_front();
           sending_index[v] = 0;
           muskie_ote_tb.u_partner.brain.request_sent(sending[v]);
+          if (sending[v].kind == MSG_LINK_RESET_ACK) muskie_ote_tb.u_partner.link_reset_ack_sent();
           partner_credits[v] -= sending[v].flits();
           rx_outstanding[v] += sending[v].flits();
         end

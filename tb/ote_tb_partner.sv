@@ -30,6 +30,14 @@ module ote_tb_partner (
   bit lost_write_tags[int];
   bit lost_read_tags[int];
 
+  // link reset exchange; strict follows the rule at the engine's rst_n too, where the partner serves on
+  bit link_reset_strict = 1'b0;
+  bit ack_pending = 1'b0;
+  bit ack_queued = 1'b0;
+  bit awaiting_ack = 1'b0;
+  int link_resets_answered = 0;
+  message deferred[$];
+
   function automatic void configure(int identity, int pattern);
     brain = new(identity);
     brain.dir.sweep(pattern);
@@ -102,6 +110,27 @@ module ote_tb_partner (
 
   function automatic void deliver(message m);
     brain.now = cycle;
+    if (m.kind == MSG_LINK_RESET) begin
+      expect_true(!ack_pending, "link_reset_once", "a second LINK_RESET before the first was answered");
+      expect_true(m.header()[255:4] == '0, "link_reset_fields", $sformatf("%s has fields set", m.describe()));
+      brain.link_generation++;
+      ack_pending = 1'b1;
+      ack_queued = 1'b0;
+      return;
+    end
+    if (m.kind == MSG_LINK_RESET_ACK) begin
+      expect_true(awaiting_ack, "link_reset_ack_awaited", "LINK_RESET_ACK from the engine with none awaited");
+      awaiting_ack = 1'b0;
+      return;
+    end
+
+    // responses are dropped until the engine has answered this side's LINK_RESET, and requests after
+    // the engine's LINK_RESET wait until its answer has left
+    if (awaiting_ack && m.vc() == VC_RESPONSE) return;
+    if (ack_pending && m.vc() == VC_REQUEST) begin
+      deferred.push_back(m);
+      return;
+    end
     if ((m.kind == MSG_WR_FWD || m.kind == MSG_RD_REQ) && touches_blackhole(m)) begin
       held.push_back(m);
       return;
@@ -183,6 +212,67 @@ module ote_tb_partner (
     outbox[VC_RESPONSE].delete();
     held.delete();
     swallowed.delete();
+  endfunction
+
+  // the LINK_RESET_ACK has left, so the requests held behind the LINK_RESET are taken
+  function automatic void link_reset_ack_sent();
+    message later[$];
+    ack_pending = 1'b0;
+    link_resets_answered++;
+    later = deferred;
+    deferred.delete();
+    foreach (later[i]) deliver(later[i]);
+  endfunction
+
+  // after this side's own reset, its first request message
+  function automatic void send_link_reset();
+    message m;
+    m = new(MSG_LINK_RESET, 0);
+    outbox[VC_REQUEST].push_front(m);
+    awaiting_ack = 1'b1;
+  endfunction
+
+  // The engine was reset alone and this side serves on. Only what was on the wire towards the engine is
+  // lost, and its answers to the engine's earlier requests still leave, ahead of the LINK_RESET_ACK.
+  function automatic void engine_reset_strict();
+    engine_reset_cycle = cycle;
+    foreach (brain.writes_out[tag]) begin
+      muskie_ote_tb.u_scoreboard.partner_op_either(brain.writes_out[tag]);
+      if (!queued(MSG_WR_FWD, tag)) begin
+        lost_by_reset[brain.writes_out[tag].serial] = 1'b1;
+        lost_write_tags[tag] = 1'b1;
+        lost_requests++;
+      end
+    end
+    foreach (brain.reads_out[tag]) begin
+      muskie_ote_tb.u_scoreboard.partner_op_either(brain.reads_out[tag]);
+      if (!queued(MSG_RD_REQ, tag)) begin
+        lost_by_reset[brain.reads_out[tag].serial] = 1'b1;
+        lost_read_tags[tag] = 1'b1;
+        lost_requests++;
+      end
+    end
+    foreach (brain.waiting[i]) muskie_ote_tb.u_scoreboard.partner_op_either(brain.waiting[i]);
+    $display("engine reset alone at cycle %0d: partner has %0d WR_FWD and %0d RD_REQ outstanding, %0d answers queued",
+             cycle, brain.writes_out.size(), brain.reads_out.size(), outbox[VC_RESPONSE].size());
+  endfunction
+
+  // firmware writes PARTNER_RESET here and resolves each failed transfer against its entry as it stands
+  function automatic void partner_reset_written(output int failed[$]);
+    failed.delete();
+    brain.now = cycle;
+    brain.partner_reset_written(failed);
+    foreach (failed[i]) begin
+      entry_t e;
+      e = brain.dir.get(failed[i]);
+      e.state = STATE_STABLE;
+      e.inflight = '0;
+      brain.dir.set(failed[i], e);
+      brain.resolve(failed[i]);
+    end
+    lost_write_tags.delete();
+    lost_read_tags.delete();
+    awaiting_ack = 1'b0;
   endfunction
 
   // the partner controller is reset alone and its firmware copies the engine's entries back
@@ -286,5 +376,13 @@ module ote_tb_partner (
         if (m.kind == MSG_ACK && hold_ack.exists(int'(m.extent))) acks_held.push_back(m);
         else outbox[v].push_back(m);
       end
+
+    // the answer to the engine's LINK_RESET follows every answer to the requests before it
+    if (ack_pending && !ack_queued && brain.earlier_answered() && acks_held.size() == 0) begin
+      message m;
+      m = new(MSG_LINK_RESET_ACK, 0);
+      outbox[VC_RESPONSE].push_back(m);
+      ack_queued = 1'b1;
+    end
   end
 endmodule

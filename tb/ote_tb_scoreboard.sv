@@ -33,6 +33,16 @@ module ote_tb_scoreboard (
   int request_timeout = 0;
   directory mirror = new();
 
+  // link reset exchange. Strict requires the exchange after every rst_n, otherwise it is judged only
+  // where the engine starts it.
+  bit link_reset_strict = 1'b0;
+  bit link_reset_due = 1'b0;
+  bit dropping = 1'b0;
+  bit partner_link_reset_pending = 1'b0;
+  int responses_dropped = 0;
+  int link_resets_seen = 0;
+  int link_reset_acks_taken = 0;
+
   // timeout registers as written; a write takes effect somewhere between its first and last cycle
   typedef struct {
     longint first_cycle;
@@ -153,8 +163,9 @@ module ote_tb_scoreboard (
     for (int b = 0; b < w.beats; b++) writers[w.addr + 28'(b)].push_back(serial);
   endfunction
 
+  // a write answered with an error may still reach the owner later, so only a successful answer orders it
   function automatic bit precedes(write_record a, write_record b);
-    if (a.resp >= 0 && a.resp < b.accept) return 1'b1;
+    if (a.ok && a.resp >= 0 && a.resp < b.accept) return 1'b1;
     return a.source == b.source && a.serial < b.serial;
   endfunction
 
@@ -517,6 +528,9 @@ module ote_tb_scoreboard (
     reading = null;
     writes_outstanding = 0;
     enabled = 1'b0;
+    link_reset_due = 1'b1;
+    dropping = link_reset_strict;
+    partner_link_reset_pending = 1'b0;
     mirror.clear();
     foreach (timeout_settings[i]) timeout_settings[i].delete();
     pull_phase.delete();
@@ -642,7 +656,25 @@ module ote_tb_scoreboard (
   function automatic void engine_message(message m, longint now);
     int x;
     x = int'(m.extent);
+    if (m.vc() == VC_REQUEST && m.kind != MSG_LINK_RESET && link_reset_due) begin
+      if (link_reset_strict)
+        fail_check("link_reset_first", $sformatf("%s is the engine's first request message after rst_n", m.describe()));
+      link_reset_due = 1'b0;
+    end
     case (m.kind)
+      MSG_LINK_RESET: begin
+        expect_true(link_reset_due, "link_reset_once_per_reset", "LINK_RESET without an rst_n before it");
+        expect_true(m.extent == '0 && m.epoch == '0 && m.tag == '0 && m.offset == '0 && m.beats == '0 && !m.err &&
+                    m.credits == '0, "link_reset_header", $sformatf("%s has fields set", m.describe()));
+        link_reset_due = 1'b0;
+        if (!link_reset_strict) dropping = 1'b1;
+        link_resets_seen++;
+      end
+      MSG_LINK_RESET_ACK: begin
+        expect_true(partner_link_reset_pending, "link_reset_ack_answers",
+                    "LINK_RESET_ACK from the engine without a LINK_RESET of the partner");
+        partner_link_reset_pending = 1'b0;
+      end
       MSG_REQ: begin
         expect_true(!engine_owns(x), "req_not_owned", $sformatf("REQ for extent %0d, which the engine owns", x));
         expect_true(!pull_phase.exists(x), "req_once", $sformatf("second REQ for extent %0d", x));
@@ -842,6 +874,23 @@ module ote_tb_scoreboard (
   function automatic void partner_message(message m, longint now);
     int x;
     x = int'(m.extent);
+    if (m.kind == MSG_LINK_RESET) begin
+      partner_link_reset_pending = 1'b1;
+      return;
+    end
+
+    // from rst_n to the LINK_RESET_ACK the engine drops every response, which changes nothing
+    if (m.vc() == VC_RESPONSE && dropping) begin
+      if (m.kind == MSG_LINK_RESET_ACK) begin
+        dropping = 1'b0;
+        link_reset_acks_taken++;
+      end else responses_dropped++;
+      return;
+    end
+    if (m.kind == MSG_LINK_RESET_ACK) begin
+      count_protocol_errors++;
+      return;
+    end
     case (m.kind)
       MSG_GNT: if (pull_phase.exists(x) && pull_phase[x] == PULL_REQ) begin
         pull_phase[x] = PULL_GNT;
@@ -947,6 +996,7 @@ module ote_tb_scoreboard (
         read_tags.delete(keys[i]);
       end
     engine_context_credits = TRACKER_ENTRIES;
+    dropping = 1'b0;
   endfunction
 
   function automatic void partner_ops_lost();
