@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed against the Muskie-OTE requirements before design work.
 Findings R1 to R11 come from the first review and S1 to S5 from a second
-review of the plan, T1 to T7 from work on the transfer engine, and T8 from
-the testbench. Each fix is part of the Specification. Every run named below
-passes from commit 3cfc45a on, and the run for T8 from commit a66e2cc on.
+review of the plan, T1 to T7 from work on the transfer engine, and T8 to
+T13 from the testbench. Each fix is part of the Specification. Every run
+named below passes from commit 3cfc45a on, the run for T8 from commit
+a66e2cc on, and those for T9 to T11 from the commits that added them. Runs
+dram_latency (T12) and reset_alone (T13) fail on the RTL of this commit.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +86,7 @@ passes from commit 3cfc45a on, and the run for T8 from commit a66e2cc on.
        firmware writes the identity and the pattern or copied entries, runs
        the sweep and sets CTRL.ENABLE. Every WR_FWD and RD_REQ has a timeout
        that completes it with an error.
-     - runs core_reset and csr_reset
+     - run resets
    * - R8
      - A double-bit error flips the owner of entry 1. An access to entry 0 of
        the same word re-encodes entry 1 with fresh check bits, and both
@@ -93,8 +95,8 @@ passes from commit 3cfc45a on, and the run for T8 from commit a66e2cc on.
      - Uncorrectable entries are written back raw, the extent is recorded in
        ECC_EXTENT with csr_irq, and a command on an uncorrectable entry
        completes with an error and changes nothing.
-     - run ecc (single and double errors injected into a target entry and
-       its neighbours)
+     - run errors (single and double errors injected into a target entry
+       and its neighbours)
    * - R9
      - 20 macros at 3 mW give 1.9 W/mm² through M7 alone. One 0.544 µm M7
        strap every 40 µm drops about 25 mV against 21 mV allowed.
@@ -242,6 +244,56 @@ passes from commit 3cfc45a on, and the run for T8 from commit a66e2cc on.
        and release, so a group gives a node every cycle (commit a66e2cc).
      - run fence (27 partner requests back to back against a nearly full
        pool)
+   * - T9
+     - An RD_REQ that waits in the engine behind a fence or for a read slot
+       has its timer started at the command's acceptance rather than when
+       the link port takes it, and times out up to 64T cycles early. The
+       bench counted any error more than 64T cycles after acceptance as a
+       timeout and did not flag it, and held the lower edge only where no
+       credits were held back.
+     - medium
+     - Every timeout is judged at both edges of its window, from the
+       earliest start of its timer (the acceptance, the message answered, or
+       the write that reached MIGRATE_THRESHOLD) to its header on link_tx,
+       with the setting in force then, for requests, pulls and grants
+     - run timeouts, the partner-reset phase of run resets; fails on a copy
+       of the RTL with every deadline one unit short
+   * - T10
+     - The full-pool cases took FENCE_ENTRIES as a number typed into the
+       reference model, and two runs reach their cases only through the
+       order in which entries and pool nodes are taken today.
+     - low
+     - FENCE_ENTRIES comes from the design's package. The runs that rely on
+       the order are named in the README.
+     - run fence
+   * - T11
+     - The link port's response header queue has two places because the
+       engine takes a header in every cycle. A change that stalls the engine
+       for a cycle would drop a GNT, ACK or RD_DATA header without a trace.
+     - medium
+     - No change to the design. Two assertions in the link port fail any
+       simulation in which a header waits at the queue's head or meets a
+       full queue.
+     - every run; fails with rx_response_ready tied low
+   * - T12
+     - The cache memory controller answers single-beat writes 40 cycles after
+       the W beat. The 32-entry write and read tables limit W to 66 and R to
+       71 beats per 100 cycles. With B of different IDs returned out of age
+       order, as AXI4 allows, the engine holds dram_bready low with 29
+       responses waiting, from 30 cycles on, and every later write stops.
+     - high
+     - The latency bound is stated in the Interface specification (DRAM
+       cache port). None yet for the stall.
+     - run dram_latency (fails)
+   * - T13
+     - A controller reset alone takes answers to the requests that it sent
+       before the reset (GNT, ACK, WR_ACK, RD_DATA, CTX_CREDIT) under tags
+       and extents that it has given out again. The bench had hidden this by
+       letting the link model drop the reset engine's earlier requests.
+     - high
+     - Link reset exchange (LINK_RESET, LINK_RESET_ACK) in the Interface
+       specification. The RTL change is not in this commit.
+     - run reset_alone (fails on this RTL)
 
 The limit of S5 was set at 240 rather than lower, so that the 200 fenced
 short writes of R1 still fit under it without a stall.

@@ -11,9 +11,12 @@ ASAP7 at 900 MHz with 20 fakeram_256x128 macros.
 
 ![Placed design, registers coloured by unit](runs/placed_units.png)
 
-The design is **not signed off**. The RTL and testbench pass every bench run
-with the throughput and latency targets met, the mutant and coverage bars are
-met, RTL freeze is declared, and every bench run passes on the synthesized
+The design is **not signed off**. The RTL passes 10 of the 12 bench runs
+with the throughput and latency targets met (reset_alone waits for the link
+reset exchange in the RTL, and dram_latency finds the DRAM master stalled by
+a slow cache memory controller), the mutant and coverage bars were met by
+the bench of earlier commits (not run again on this one), RTL freeze is
+declared, and every bench run of commit a66e2cc passes on the synthesized
 and the final netlist. The flow runs from a clean checkout to a GDS, and the
 whole sign-off run in func and shift at the three corners has run on the
 GDS of the sixth route pass (runs/route_pass_6.rst, R16), whose detailed
@@ -55,7 +58,7 @@ tree's repair ends at -7.5 ps, and the first route reads -223.6 ps, against
 | bank_rmw_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | port_beat_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | cmd_latency_cycles | 10 or less | 10 (local 8 to 9, remote 9 to 10) | every bench run, commit a66e2cc |
-| Bench runs | 12 of 12 | 12 of 12 | `signoff run --only design,bench`, commit a66e2cc |
+| Bench runs | 12 of 12 | 10 of 12 (reset_alone and dram_latency fail on this RTL); 12 of 12 with the runs of commit a66e2cc | `signoff run --only design,bench` on this commit |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | `make coverage` in the CI check of commit 5128b34 |
 | Mutants | 85% of all, 14 of 20 control | 29 of 30 (96.7%); control 20 of 20 | `signoff run --only mutants` on the RTL of a66e2cc with the bench of this commit |
 
@@ -164,13 +167,14 @@ signoff/pending, with its figure and cause.
 
 Done:
 - the specification, interface specification, integration notes and review
-  table (R1 to R11, S1 to S5 of the second review, T1 to T8);
+  table (R1 to R11, S1 to S5 of the second review, T1 to T13);
 - both Murphi models, which find no error with the specified rules and catch
   eight planted faults (`make model-bad`);
-- the whole RTL at full size (TRACKER_ENTRIES 24) and the testbench, which
-  passes all 12 runs with every throughput and latency figure at its target,
-  and all 12 on the synthesized and the final netlist from random and
-  all-ones starts;
+- the whole RTL at full size (TRACKER_ENTRIES 24) and the testbench, whose
+  12 runs of commit a66e2cc passed with every throughput and latency figure
+  at its target, on the RTL and on the synthesized and the final netlist from
+  random and all-ones starts (the runs of this commit were not run on the
+  netlists);
 - RTL freeze with its outline, coverage and the mutant draw in CI, both
   above their bars;
 - placed timing at the slow corner: +20.2 ps, TNS 0 (R12), and every
@@ -258,14 +262,23 @@ Open:
   entries) changes nothing that the interface fixes.
 
 Weaknesses found and not fixed:
-- with one controller reset alone, answers to its earlier requests can reach
-  it under reused tags, and the specification does not say who drops them;
+- with one controller reset alone, answers to its earlier requests reach it
+  under reused tags; the Interface specification now gives the link reset
+  exchange that drops them, which this RTL lacks, so run reset_alone fails
+  (link_reset_first, then host write responses before their WR_ACK and
+  reused WR_FWD and RD_REQ tags);
 - the 2-entry response header queue relies on the engine taking a header
-  every cycle;
+  every cycle, which two assertions in the link port hold in every run;
 - a WR_FWD starting on its first beat lets a slow host hold the request
   channel;
-- the DRAM master's 32-entry tables keep full rate only while the memory
-  controller answers within about 27 cycles;
+- the DRAM master's 32-entry tables keep one beat a cycle for single-beat
+  commands only while the cache memory controller answers a write within 27
+  cycles of AW and a read within 28 of AR; run dram_latency
+  (+dram_latency=40) measures 66 W and 71 R beats per 100 cycles. In the
+  same run, with B of different IDs returned out of age order, the engine
+  holds dram_bready low with 29 responses waiting and stops, from a latency
+  of 30 cycles on (none at 20); the run fails and is listed in
+  signoff/pending;
 - outputs leave through a 2:1 queue multiplexer rather than straight from a
   register (accepted in the specification); during rst_n cfg_clk runs at the
   core_clk rate;
@@ -292,13 +305,18 @@ Weaknesses found and not fixed:
 - a four-state Icarus run of the RTL (read through read_slang) stalled in
   the latency check's command burst after 74 commands, where the netlist and
   the bench's Verilator runs do not; the cause was not looked into;
-- the bench: a remote command answered with an error after REQUEST_TIMEOUT
-  has passed since its acceptance counts as a timeout, so an early timeout at
-  least 64 T cycles after acceptance would go unflagged; the lower edge of a
-  timeout window is checked only where no credits are held back; a few runs
-  rely on today's allocation order (pull entries from the bottom, grant
-  contexts from the top, pool nodes lowest first) to reach their mutants; and
-  the full-pool runs type FENCE_ENTRIES (256) into the reference model;
+- the bench: a timer's start is known only between the command's acceptance
+  (or the message that it answers) and its header on link_tx, so an early
+  timeout within a wait before the link port takes the message, behind a
+  fence or for a read slot, goes unflagged. Two runs rely on today's
+  allocation order: run fence reaches a single free pointer inside a full
+  pool only while nodes are taken lowest first, and run timeouts reaches the
+  last pull entries beside 22 failed pulls only while entries are taken from
+  the bottom. The link reset exchange is required only in run reset_alone;
+  in the other runs the link model drops the engine's requests from before
+  its reset, and the partner-reset phase of run resets sends no LINK_RESET
+  from the partner and writes PARTNER_RESET after the partner's enable, so
+  that they pass on an RTL without the exchange;
 - with a congested route, the global routing stage leaves every net
   unrepaired; the scan enable reached 1.20 ns of slew at the pool's clock
   gates in R16, on a chain that the flow of commit 51854eb no longer builds;
