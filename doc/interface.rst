@@ -104,6 +104,18 @@ they reach the cache memory controller and complete in issue order. The
 engine places no order between reads and writes, nor between writes of
 different IDs.
 
+The engine keeps at most 32 writes and 32 reads outstanding, one for each
+entry of its write table and of its read table. A write holds its entry for
+5 cycles beyond the latency from its AW handshake to its B handshake, and a
+read for 4 cycles beyond the latency from its AR handshake to its first R
+beat and one cycle for each further beat. Single-beat writes and reads at one
+a cycle therefore keep one beat a cycle on W and on R while the cache memory
+controller answers a write within 27 cycles of its AW (32 - 5) and a read
+within 28 cycles of its AR (32 - 4). At a latency of L cycles beyond that, the
+rate of single-beat writes falls to 32 / (L + 5) beats a cycle, and that of
+reads to 32 / (L + 4). 16-beat bursts keep one beat a cycle up to a latency of
+about 500 cycles.
+
 The first W beat of a write is driven no earlier than two cycles after its
 AW handshake (cycle t + 2 for a handshake in cycle t). The cache memory
 controller must therefore accept a write address without waiting for the
@@ -684,8 +696,8 @@ units of 64 cycles, so a timeout of T is reached after between 64T and
 64(T + 1) cycles.
 
 A timer starts when the link port takes the message from the engine: the REQ
-for PULL_TIMEOUT, the GNT for GRANT_TIMEOUT and the WR_FWD or RD_REQ for
-REQUEST_TIMEOUT. While the partner holds back credits, the message can wait in
+for PULL_TIMEOUT while the pull waits for GNT, the INV while it waits for ACK,
+the GNT for GRANT_TIMEOUT and the WR_FWD or RD_REQ for REQUEST_TIMEOUT. While the partner holds back credits, the message can wait in
 the link port after its timer has started, so a request can time out before
 its header leaves on link_tx. The deadline is fixed when the timer starts, and
 a later write to a timeout register applies only to timers started after it.

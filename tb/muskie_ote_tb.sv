@@ -236,10 +236,13 @@ module muskie_ote_tb;
   // register access
   task automatic csr_write(input logic [11:0] addr, input logic [31:0] data);
     csr_request r;
+    longint start;
+    start = cycle;
     r = new(1'b1, addr, data);
     u_csr.requests.push_back(r);
     while (!r.done) @(posedge core_clk);
     if (!r.ok) fail($sformatf("register write to %h did not complete", addr));
+    else u_scoreboard.timeout_written(addr, data, start, cycle + 2);
   endtask
 
   task automatic csr_read(input logic [11:0] addr, output logic [31:0] data);
@@ -641,20 +644,20 @@ module muskie_ote_tb;
 
   initial begin
     #0.1;
-    if (test == "timeouts") begin
+    if (test == "dram_latency") begin
       known_run = 1'b1;
       power_up();
-      run_timeouts(touched);
+      run_dram_latency(touched);
       run_done = 1'b1;
     end
   end
 
   initial begin
     #0.1;
-    if (test == "ecc") begin
+    if (test == "timeouts") begin
       known_run = 1'b1;
       power_up();
-      run_ecc(touched);
+      run_timeouts(touched);
       run_done = 1'b1;
     end
   end
@@ -671,7 +674,7 @@ module muskie_ote_tb;
 
   initial begin
     #0.1;
-    if (test == "core_reset") begin
+    if (test == "resets") begin
       known_run = 1'b1;
       power_up();
       run_core_reset(touched);
@@ -681,10 +684,10 @@ module muskie_ote_tb;
 
   initial begin
     #0.1;
-    if (test == "csr_reset") begin
+    if (test == "reset_alone") begin
       known_run = 1'b1;
       power_up();
-      run_csr_reset(touched);
+      run_reset_alone(touched);
       run_done = 1'b1;
     end
   end

@@ -13,21 +13,30 @@
     fail($sformatf("%s: host commands still outstanding", what));
   endtask
 
-  // polls IRQ_STATUS, so the time seen is late by up to one register read
-  task automatic wait_irq(input int bit_index, input longint since, input longint low, input longint high,
-                          input string name);
+  // Polls IRQ_STATUS and takes the time of the failure from the rise of csr_irq. The timer started
+  // between cycles low and high, where its message was taken by the link port.
+  task automatic wait_timer_irq(input int bit_index, input int timer, input longint low, input longint high,
+                                input string name);
     logic [31:0] status;
-    longint seen;
-    seen = -1;
-    for (int i = 0; i < 100 && seen < 0; i++) begin
+    longint earliest;
+    longint latest;
+    bit off;
+    bit seen;
+    seen = 1'b0;
+    for (int i = 0; i < 100 && !seen; i++) begin
       csr_read(REG_IRQ_STATUS, status);
-      if (status[bit_index]) seen = cycle;
+      seen = status[bit_index];
     end
-    expect_true(seen >= 0, name, $sformatf("IRQ_STATUS bit %0d did not rise", bit_index));
-    if (seen >= 0)
-      expect_true(seen - since >= low && seen - since <= high + 16, {name, "_window"},
-                  $sformatf("timeout seen after %0d cycles, expected %0d to %0d", seen - since, low, high));
+    expect_true(seen, name, $sformatf("IRQ_STATUS bit %0d did not rise", bit_index));
     expect_true(csr_irq, {name, "_irq_pin"}, "csr_irq low with an enabled IRQ_STATUS bit set");
+    if (!seen) return;
+    void'(u_scoreboard.timer_window(timer, low, high, earliest, latest, off));
+    expect_true(irq_rise >= earliest, {name, "_lower_edge"},
+                $sformatf("failed %0d cycles after its timer could first start, the deadline at %0d at the earliest",
+                          irq_rise - low, earliest - low));
+    expect_true(irq_rise <= latest + TIMEOUT_MARGIN, {name, "_upper_edge"},
+                $sformatf("failed %0d cycles after its message left, the deadline at %0d at the latest",
+                          irq_rise - high, latest - high));
   endtask
 
   // responses with unknown tags, which the engine drops and counts, one header a cycle
@@ -810,6 +819,7 @@
     u_host.wresp_ready_pct = 100;
     u_host.wdata_valid_pct = 100;
     wait_quiet(6000, "back-pressure");
+
     touched.push_back(z);
     touched.push_back(z2);
     touched.push_back(5024);
@@ -819,6 +829,58 @@
     touched.push_back(5202);
     touched.push_back(e1);
     for (int i = 0; i < 8; i++) touched.push_back(mixed[i]);
+  endtask
+
+  // Single-beat writes, then reads, at one a cycle from every bank while the cache memory controller
+  // answers late. The DRAM model counts a write's latency from its W beat to B, which comes two cycles
+  // or more after AW, and a read's from AR to the cycle before its first R beat.
+  task automatic run_dram_latency(output int touched[$]);
+    int latency;
+    int write_rate;
+    int read_rate;
+    int bound;
+    max_cycles = 40000;
+    bring_up(0, 2);
+    configure(0, 1'b0, 0, 0, 0);
+    for (int x = 640; x < 672; x++) if (x % 2 == 1) set_owner(x, 0, 0);
+    enable();
+    if (!$value$plusargs("dram_latency=%d", latency)) latency = 40;
+    u_dram.write_latency = latency;
+    u_dram.read_latency = latency;
+    for (int op = 1; op >= 0; op--) begin
+      longint start;
+      int rate_seen;
+      for (int i = 0; i < 1200; i++) issue(op, at(640 + i % 32, 16 * ((i / 32) % 8) + (i / 256) % 16), 1);
+      wait_accepted(200, 2000);
+      start = op == 1 ? u_dram.w_beats : u_dram.r_beats;
+      wait_cycles(600);
+      rate_seen = rate((op == 1 ? u_dram.w_beats : u_dram.r_beats) - start, 600, 1);
+      if (op == 1) write_rate = rate_seen;
+      else read_rate = rate_seen;
+      wait_quiet(8000, "slow DRAM");
+    end
+    $display("DRAM latency %0d cycles: W %0d beats per 100 cycles, R %0d", latency, write_rate, read_rate);
+
+    // 32 table entries, a write's held 5 cycles beyond its B latency from AW and a read's 4 beyond its
+    // first beat, with a cycle more for the model's count
+    bound = latency + 3 <= 27 ? 100 : 3200 / (8 + latency);
+    expect_true(write_rate >= bound - 2, "slow_dram_write_rate",
+                $sformatf("W at %0d beats per 100 cycles with B %0d cycles after W, the write table allows %0d",
+                          write_rate, latency, bound));
+    bound = latency + 2 <= 28 ? 100 : 3200 / (6 + latency);
+    expect_true(read_rate >= bound - 2, "slow_dram_read_rate",
+                $sformatf("R at %0d beats per 100 cycles with R %0d cycles after AR, the read table allows %0d",
+                          read_rate, latency, bound));
+
+    // the same writes with B of different IDs in any order, as AXI4 allows
+    u_dram.respond_oldest = 1'b0;
+    for (int i = 0; i < 400; i++) issue(1, at(640 + i % 32, 16 * ((i / 32) % 8) + 1), 1);
+    wait_quiet(8000, "slow DRAM with B out of order");
+    expect_true(u_host.idle() && u_scoreboard.by_tag.size() == 0, "slow_dram_writes_complete",
+                $sformatf("%0d host commands outstanding, dram_bvalid %0d dram_bready %0d", u_scoreboard.by_tag.size(),
+                          dram_bvalid, dram_bready));
+    u_dram.respond_oldest = 1'b1;
+    extents_of(touched, 640, 32, 1);
   endtask
 
   // firmware gives a failed pull back to the partner; the partner never saw its REQ
@@ -901,7 +963,7 @@
     for (int i = 0; i < 400 && !u_scoreboard.pull_phase.exists(p1); i++) @(posedge core_clk);
     issue(1, at(p1, 16), 2);
     issue(0, at(p1, 32), 1);
-    wait_irq(1, u_scoreboard.pull_cycle[p1], 64 * 2 - 4, 64 * 3 + 40, "pull_timeout");
+    wait_timer_irq(1, TIMER_PULL, u_scoreboard.pull_floor[p1], u_scoreboard.pull_cycle[p1], "pull_timeout");
     check_irq(5'b00010);
     csr_expect(REG_XFER_FAILED, 32'h8000_0000 | 32'(p1), "xfer_failed_pull");
     dir_read(p1, e, raw);
@@ -932,7 +994,7 @@
     for (int i = 0; i < 400 && !(u_scoreboard.pull_phase.exists(p2) && u_scoreboard.pull_phase[p2] == 3); i++)
       @(posedge core_clk);
     issue(1, at(p2, 16), 3);
-    wait_irq(1, u_scoreboard.inv_cycle[p2], 64 * 2 - 4, 64 * 3 + 40, "ack_timeout");
+    wait_timer_irq(1, TIMER_PULL, u_scoreboard.gnt_arrival[p2], u_scoreboard.inv_cycle[p2], "ack_timeout");
     check_irq(5'b00010);
     csr_expect(REG_XFER_FAILED, 32'h8000_0000 | 32'(p2), "xfer_failed_ack");
     extra_timeouts++;
@@ -954,7 +1016,7 @@
       @(posedge core_clk);
     issue(1, at(g, 0), 2);
     issue(0, at(g, 16), 1);
-    wait_irq(2, u_scoreboard.grant_cycle[g], 64 * 2 - 4, 64 * 3 + 40, "grant_timeout");
+    wait_timer_irq(2, TIMER_GRANT, u_scoreboard.req_arrival[g], u_scoreboard.grant_cycle[g], "grant_timeout");
     check_irq(5'b00100);
     csr_expect(REG_XFER_FAILED, 32'h8000_0000 | 32'(g), "xfer_failed_grant");
     extra_timeouts++;
@@ -984,13 +1046,32 @@
     foreach (late[i]) u_partner.swallow_req[late[i]] = 1'b1;
     foreach (failed[i]) issue(1, at(failed[i], 0), 1);
     for (int i = 0; i < 600 && u_scoreboard.pull_phase.size() < failed.size(); i++) @(posedge core_clk);
-    wait_cycles(64 * 3 + 40);
-    check_irq(5'b00010);
+    begin
+      longint low;
+      longint high;
+      longint earliest;
+      longint latest;
+      bit off;
+      low = cycle;
+      high = 0;
+      foreach (failed[i]) begin
+        if (u_scoreboard.pull_floor[failed[i]] < low) low = u_scoreboard.pull_floor[failed[i]];
+        if (u_scoreboard.pull_cycle[failed[i]] > high) high = u_scoreboard.pull_cycle[failed[i]];
+      end
+      void'(u_scoreboard.timer_window(TIMER_PULL, low, high, earliest, latest, off));
+      while (cycle <= latest + TIMEOUT_MARGIN) @(posedge core_clk);
+      check_irq(5'b00010);
+      expect_true(irq_rise >= earliest, "failed_pulls_lower_edge",
+                  $sformatf("the first of %0d pulls failed %0d cycles after the first could start, the earliest deadline at %0d",
+                            failed.size(), irq_rise - low, earliest - low));
+      csr_expect(REG_CNT_TIMEOUTS, u_scoreboard.count_timeouts + extra_timeouts + failed.size(), "failed_pulls_upper_edge");
+    end
     clear_irq();
     foreach (late[k]) begin
       issue(1, at(late[k], 0), 1);
       for (int i = 0; i < 400 && !u_scoreboard.pull_phase.exists(late[k]); i++) @(posedge core_clk);
-      wait_irq(1, u_scoreboard.pull_cycle[late[k]], 64 * 2 - 4, 64 * 3 + 40, "pull_timeout_beside_failed");
+      wait_timer_irq(1, TIMER_PULL, u_scoreboard.pull_floor[late[k]], u_scoreboard.pull_cycle[late[k]],
+                     "pull_timeout_beside_failed");
       csr_expect(REG_XFER_FAILED, 32'h8000_0000 | 32'(late[k]), "xfer_failed_beside_failed");
       resolve_pull(late[k]);
       clear_irq();
@@ -1006,16 +1087,12 @@
 
   // R8 single and double errors in a target entry and its neighbours, directory commands, transfer states
   // written by firmware, registers
-  task automatic run_ecc(output int touched[$]);
+  task automatic ecc_cases(output int touched[$]);
     int x0;
     int x1;
     int x2;
     int v;
     logic [31:0] value;
-    max_cycles = 40000;
-    bring_up(0, 2);
-    configure(0, 1'b0, 0, 0, 0);
-    enable();
 
     // single error in the target entry
     x0 = (10 << 5) | 2;
@@ -1223,10 +1300,12 @@
     touched.push_back(v);
   endtask
 
-  // reserved ops, commands across a line, unexpected messages, error answers from the partner
+  // reserved ops, commands across a line, unexpected messages, error answers from the partner, then the
+  // directory's error cases
   task automatic run_errors(output int touched[$]);
     int mixed[$];
-    max_cycles = 30000;
+    int more[$];
+    max_cycles = 70000;
     bring_up(0, 2);
     configure(0, 1'b0, 0, 0, 0);
     enable();
@@ -1295,6 +1374,8 @@
     u_host.wresp_ready_pct = 100;
     u_host.wdata_valid_pct = 100;
     wait_quiet(4000, "mixed traffic");
+    ecc_cases(more);
+    touched = more;
     touched.push_back(7000);
     touched.push_back(7001);
     touched.push_back(7007);
@@ -1342,10 +1423,12 @@
     csr_expect(REG_MIGRATE_THRESHOLD, 32'd0, "threshold_after_rst_n");
   endtask
 
-  // R7 rst_n alone in mid-traffic, minimum lengths, together with csr_aresetn, in each cycle of a transfer
+  // R7 rst_n alone in mid-traffic, minimum lengths, together with csr_aresetn, in each cycle of a transfer,
+  // then csr_aresetn alone
   task automatic run_core_reset(output int touched[$]);
     int mixed[$];
-    max_cycles = 45000;
+    int more[$];
+    max_cycles = 90000;
     bring_up(0, 2);
     configure(3, 1'b1, 0, 0, 0);
     enable();
@@ -1490,6 +1573,105 @@
     end
     reinitialize(0, 1'b0);
     traffic(300, mixed, 60, 40, 0, 50);
+    wait_quiet(4000, "after the last rst_n");
+    csr_reset_cases(more);
+    touched = mixed;
+    foreach (more[i]) touched.push_back(more[i]);
+  endtask
+
+  // The engine is reset alone while the partner serves on, with an answer of every kind owed to it: a GNT
+  // held back, an ACK held back, an ACK and a CTX_CREDIT behind a held response channel, WR_ACK and
+  // RD_DATA, and a grant context of its own waiting for INV. Every one of them reaches the engine after
+  // its reset, ahead of the LINK_RESET_ACK, and must be dropped. New requests then take the same tags.
+  task automatic run_reset_alone(output int touched[$]);
+    int mixed[$];
+    int special[$];
+    int failed[$];
+    int kinds[string];
+    int x_req;
+    int x_inv;
+    int x_ctx;
+    int x_gnt;
+    max_cycles = 40000;
+    u_scoreboard.link_reset_strict = 1'b1;
+    u_scoreboard.dropping = 1'b1;
+    u_partner.link_reset_strict = 1'b1;
+    u_link.link_reset_strict = 1'b1;
+    bring_up(0, 2);
+    configure(2, 1'b1, 0, 0, 0);
+    u_partner.brain.request_timeout = 8;
+
+    // both sides leave rst_n together
+    u_partner.send_link_reset();
+    enable();
+    for (int i = 0; i < 500 && (u_scoreboard.dropping || u_partner.awaiting_ack); i++) @(posedge core_clk);
+    expect_true(!u_scoreboard.dropping && !u_partner.awaiting_ack && u_scoreboard.responses_dropped == 0,
+                "power_up_exchange", $sformatf("LINK_RESET_ACK taken by the engine %0d, by the partner %0d, %0d dropped",
+                                               !u_scoreboard.dropping, !u_partner.awaiting_ack,
+                                               u_scoreboard.responses_dropped));
+    extents_of(mixed, 2600, 24, 1);
+    traffic(600, mixed, 60, 40, 0, 50);
+    wait_quiet(4000, "traffic before the reset");
+
+    // open transfers that wait on the partner
+    x_req = 2701;
+    x_inv = 2703;
+    x_ctx = 2705;
+    x_gnt = 2700;
+    special = '{x_req, x_inv, x_ctx, x_gnt, 2711, 2713, 2715, 2717, 2719};
+    u_partner.brain.hold_grant[x_req] = 1'b1;
+    u_partner.hold_ack[x_inv] = 1'b1;
+    u_partner.brain.hold_inv[x_gnt] = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      issue(1, at(x_req, 16 * i), 1);
+      issue(1, at(x_inv, 16 * i), 1);
+    end
+    void'(u_partner.pull(x_gnt));
+    for (int i = 0; i < 600 && !(u_scoreboard.pull_phase.exists(x_inv) && u_scoreboard.pull_phase[x_inv] == 3 &&
+                                 u_scoreboard.pull_phase.exists(x_req) && u_scoreboard.grant_phase.exists(x_gnt) &&
+                                 u_scoreboard.grant_phase[x_gnt] == 2); i++)
+      @(posedge core_clk);
+
+    // the response channel stops as the INV of one more pull leaves, so its ACK and CTX_CREDIT wait
+    for (int i = 0; i < 2; i++) issue(1, at(x_ctx, 16 * i), 1);
+    for (int i = 0; i < 600 && !(u_scoreboard.pull_phase.exists(x_ctx) && u_scoreboard.pull_phase[x_ctx] == 3); i++)
+      @(posedge core_clk);
+    u_link.hold_vc[VC_RESPONSE] = 1'b1;
+    for (int i = 0; i < 6; i++) issue(0, at(2711 + 2 * (i % 3), 16 * i), 1 + i % 3);
+    for (int i = 0; i < 3; i++) issue(1, at(2715 + 2 * i, 32), 2);
+    for (int i = 0; i < 3; i++) u_partner.host_read(at(2610 + 2 * i, 16 * i), 2);
+    wait_cycles(100);
+    foreach (u_partner.outbox[VC_RESPONSE][i]) kinds[kind_name(u_partner.outbox[VC_RESPONSE][i].kind)] = 1;
+    foreach (u_partner.acks_held[i]) kinds["ACK"] = 1;
+    if (u_partner.brain.contexts.exists(x_req)) kinds["REQ"] = 1;
+    if (u_scoreboard.grant_phase.exists(x_gnt) && u_scoreboard.grant_phase[x_gnt] == 2) kinds["grant"] = 1;
+    foreach (kinds[k]) $display("reset_alone: %s owed across the reset", k);
+    expect_true(kinds.exists("REQ") && kinds.exists("grant") && kinds.exists("ACK") && kinds.exists("WR_ACK") &&
+                kinds.exists("RD_DATA") && kinds.exists("CTX_CREDIT"), "reset_alone_every_kind",
+                $sformatf("%0d kinds owed across the reset", kinds.size()));
+
+    // rst_n alone; the partner's firmware writes PARTNER_RESET once its lost requests have timed out
+    reset_core(16);
+    u_link.hold_vc[VC_RESPONSE] = 1'b0;
+    u_partner.release_acks();
+    u_partner.brain.hold_grant.delete();
+    check_after_core_reset();
+    wait_cycles(64 * 9 + 40);
+    u_partner.partner_reset_written(failed);
+    u_partner.brain.hold_inv.delete();
+    expect_true(failed.size() >= 2, "reset_alone_partner_failed",
+                $sformatf("%0d transfers failed at the partner's PARTNER_RESET", failed.size()));
+
+    // the engine comes back with the partner's entries, and its new requests reuse the old tags
+    reinitialize(2, 1'b1);
+    for (int i = 0; i < 3000 && u_scoreboard.dropping; i++) @(posedge core_clk);
+    expect_true(!u_scoreboard.dropping, "reset_alone_exchange", "no LINK_RESET_ACK reached the engine after its reset");
+    $display("reset_alone: %0d responses dropped by the engine before the LINK_RESET_ACK", u_scoreboard.responses_dropped);
+    expect_true(u_scoreboard.responses_dropped >= 4, "reset_alone_answers_dropped",
+                $sformatf("only %0d answers reached the engine ahead of the LINK_RESET_ACK", u_scoreboard.responses_dropped));
+    foreach (special[i]) mixed.push_back(special[i]);
+    traffic(1500, mixed, 60, 40, 0, 50);
+    wait_quiet(6000, "traffic after the reset");
     touched = mixed;
   endtask
 
@@ -1505,15 +1687,12 @@
   endtask
 
   // csr_aresetn alone in mid-traffic, in each cycle of a register transfer, the first access after it
-  task automatic run_csr_reset(output int touched[$]);
+  task automatic csr_reset_cases(output int touched[$]);
     int mixed[$];
     logic [31:0] dir_addr;
     logic [31:0] value;
     logic [31:0] commands;
-    max_cycles = 40000;
-    bring_up(0, 2);
     configure(2, 1'b0, 7, 9, 0);
-    enable();
     dir_addr = 32'h123;
     csr_write(REG_DIR_ADDR, dir_addr);
     extents_of(mixed, 7800, 24, 1);
