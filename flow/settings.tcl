@@ -27,7 +27,7 @@ set core_margin 2.16
 # macro row, west to east
 set macro_master fakeram_256x128
 set macro_groups {*dir_bank* *staging* *transfer*}
-set macro_channel 3.7
+set macro_channel 10.0
 set macro_row_halo 0.54
 
 # pins
@@ -78,10 +78,26 @@ set buffer_masters {BUF* INV* HB*}
 set scan_enable_port scan_en
 set async_inputs {rst_n csr_aresetn}
 
+# fence pool array, before global placement
+# 256 slots of 52 cells (42 payload and 8 next registers, two clock gates) in 16 groups, the
+# groups that a read address's high part selects, 8 across and 2 high. A slot has 4 register rows
+# of 13 cells with a free row above each, so 22 um of width per group leaves room for a tap.
+set pool_register_pattern {^u_xfer\.u_pool\.g_row\\\[(\d+)\\\]\.(payload_row|next_row)\\\[(\d+)\\\]}
+set pool_gate_pattern {^u_xfer\.u_pool\.g_row\\\[(\d+)\\\]\.u_(payload|next)_gate\.u_icg$}
+set pool_rows 256
+set pool_groups 16
+set pool_group_columns 8
+set pool_group_pitch 22.0
+set pool_slot_rows 4
+set pool_tier_gap 4
+set pool_array_origin {204.0 94.0}
+
 # placement and repair
-# The cells take 45% of the room beside the macros. At a target density of 0.55 each unit was
-# spread over most of the core, and its control nets were strung with repeaters.
-set place_density 0.65
+# Padded by a site on either side, the cells take 65% of the free area of the logic band (58,359
+# um2 without the macros and keep-outs). A target density equal to that left the placer no room,
+# so it stalled at an overflow of 0.2, diverged and went back to its snapshot in every run; 0.70
+# leaves it about a tenth of the band, and routability-driven mode room to inflate.
+set place_density 0.70
 # A site of padding on either side of every cell gives the router room for pin access on M1 and M2,
 # where the first pass without it left 151,000 of its 366,000 violations.
 set cell_padding 1
