@@ -42,6 +42,8 @@ module ote_xfer_fence_pool
   logic [WIDTH-1:0]         write_pending_payload;
   logic [FENCE_ENTRIES-1:0] payload_enable;
   logic [FENCE_ENTRIES-1:0] next_enable;
+  (* keep *) logic [WIDTH-1:0] group_payload [GROUPS];
+  (* keep *) logic [7:0]       group_next [GROUPS];
 
   logic [FENCE_ENTRIES-1:0] free_map;
   logic [FENCE_ENTRIES-1:0] free_map_next;
@@ -119,12 +121,26 @@ module ote_xfer_fence_pool
     end
   end
 
+  // The and-or is split at the 16 rows that share a high address bit, and the group results are
+  // kept, so that synthesis cannot pair rows of different groups and each group's first level
+  // stays beside its rows in the placed array.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_payload[g] = '0;
+      group_next[g]    = '0;
+      for (int n = 16 * g; n < 16 * g + 16; n++) begin
+        group_payload[g] = group_payload[g] | ({WIDTH{read_select[n]}} & payload[n]);
+        group_next[g]    = group_next[g] | ({8{read_select[n]}} & next[n]);
+      end
+    end
+  end
+
   always_comb begin
     read_payload = '0;
     read_next    = '0;
-    for (int n = 0; n < FENCE_ENTRIES; n++) begin
-      read_payload = read_payload | ({WIDTH{read_select[n]}} & payload[n]);
-      read_next    = read_next | ({8{read_select[n]}} & next[n]);
+    for (int g = 0; g < GROUPS; g++) begin
+      read_payload = read_payload | group_payload[g];
+      read_next    = read_next | group_next[g];
     end
   end
 
