@@ -77,7 +77,8 @@ proc row_obstacles {row} {
   return [lsort -integer -index 0 $spans]
 }
 
-# The first free x at or after x for a cell of this width with its padding, on the row's site grid.
+# The first free x at or after x for a cell of this width, on the row's site grid, with its own
+# padding and that of the fixed cell beside it.
 proc free_x {row spans x width} {
   global cell_padding
   set site [[$row getSite] getWidth]
@@ -86,8 +87,8 @@ proc free_x {row spans x width} {
   set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
   foreach span $spans {
     lassign $span low high
-    if {$x - $pad < $high && $x + $width + $pad > $low} {
-      set x [expr {$origin + (($high + $pad - $origin + $site - 1) / $site) * $site}]
+    if {$x - 2 * $pad < $high && $x + $width + 2 * $pad > $low} {
+      set x [expr {$origin + (($high + 2 * $pad - $origin + $site - 1) / $site) * $site}]
     }
   }
   return $x
