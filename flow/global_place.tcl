@@ -7,7 +7,7 @@ set_dont_use $dont_use
 
 # Timing-driven mode reweights the critical nets once, at half overflow, because each reweight runs
 # a virtual repair of the whole design.
-global_placement -density $place_density -routability_driven -timing_driven \
+global_placement -density $place_density -bin_grid_count $place_bins -routability_driven -timing_driven \
   -timing_driven_net_reweight_overflow {50} -keep_resize_below_overflow 0 \
   -pad_left $cell_padding -pad_right $cell_padding
 

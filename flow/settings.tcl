@@ -93,11 +93,15 @@ set pool_tier_gap 4
 set pool_array_origin {204.0 94.0}
 
 # placement and repair
-# Padded by a site on either side, the cells take 65% of the free area of the logic band (58,359
-# um2 without the macros and keep-outs). A target density equal to that left the placer no room,
-# so it stalled at an overflow of 0.2, diverged and went back to its snapshot in every run; 0.70
-# leaves it about a tenth of the band, and routability-driven mode room to inflate.
+# Padded by a site on either side, the cells take 58% of the free area of the logic band (58,359
+# um2 without the macros and keep-outs), and 0.70 leaves the placer's routability mode room to
+# inflate them.
 set place_density 0.70
+# The placer sizes its bins from the mean cell area, which gave 512 by 512 bins of 0.85 by 0.43
+# um, narrower than a padded scan flop (1.46 um) although flops hold two fifths of the cell area.
+# With those bins it stalled at an overflow of 0.2, diverged and went back to its snapshot in
+# every run. Bins of 3.4 by 1.7 um, a dozen mean cells each, reach the overflow target of 0.1.
+set place_bins 128
 # A site of padding on either side of every cell gives the router room for pin access on M1 and M2,
 # where the first pass without it left 151,000 of its 366,000 violations.
 set cell_padding 1
