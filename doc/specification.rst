@@ -988,18 +988,17 @@ cells. Synthesis of the frozen RTL gave 23,511 µm², and the 20 macros of
      - 218.70 − 84 = 134.7 µm
 
 The width is rounded up to whole sites and the height to whole rows. The
-macro row needs 371.4 µm, so it fits the width with room at its east end.
-The outline stays fixed after freeze, and a later netlist is placed in it at
+outline stays fixed after freeze, and a later netlist is placed in it at
 whatever utilization its area gives.
 
 Macro row
 ~~~~~~~~~
 
 All 20 macros stand upright in one row flush with the south core edge. They
-form ten pairs whose pin edges face each other across a pin channel of
-3.7 µm, so the row is 20 × 16.72 µm + 10 × 3.7 µm = 371.4 µm wide and leaves
-0.3 µm at each end of the core. Each buffer lies below the ports that it
-serves.
+form ten pairs whose pin edges face each other across a pin channel, and the
+pairs abut back to back. The channels are 10 µm wide, so the row is
+20 × 16.72 µm + 10 × 10 µm = 434.4 µm wide and leaves 2.8 µm at the core's
+east end. Each buffer lies below the ports that it serves.
 
 .. list-table::
    :header-rows: 1
@@ -1011,21 +1010,25 @@ serves.
      - Ports above
    * - Directory banks 0 to 7
      - 4
-     - 0.3 to 148.9
+     - 2.2 to 175.9
      - host
    * - Staging buffer
      - 4
-     - 148.9 to 297.4
+     - 175.9 to 349.6
      - DRAM
    * - Transfer buffer
      - 2
-     - 297.4 to 371.7
+     - 349.6 to 436.5
      - link
 
-The channels carry no cells, and neither does the corner east of the row.
-Cells placed there draw the staging buffer's read nets east over the macros,
-where M6 is the only horizontal layer. Macro pins escape on M4 into the channel and
-route north on M5 to M7 over the macros, which obstruct only M1 to M4.
+The channels carry no cells. Macro pins escape on M4 into the channel and
+route north on M5 to M7 over the macros, which obstruct only M1 to M4. Each
+macro has 267 signal pins on its channel edge, so a channel takes 534 nets
+north. At 3.7 µm, with the corner east of the row kept free, a channel held
+about 100 M3, 77 M5 and 58 M7 tracks for them, and the router's markers lay
+along the row's north edge. The 66 µm that the row left free at its east end
+are shared among the channels instead, which gives each channel 2.7 times
+the tracks and leaves no corner for cells to stray into.
 
 Pins
 ~~~~
@@ -1061,6 +1064,28 @@ the cells.
 Every cell is placed with one site of padding on either side, in global
 placement and in every later legalization, so that the router has room to
 reach the pins on M1 and M2.
+
+The fence pool is placed as an array before global placement, and held in
+place from then on. Each of its 256 rows gets a slot of eight standard rows,
+22 µm wide, with its 42 payload registers, its 8 next-pointer registers and
+its two clock gates on every other standard row, 13 cells a row, and the
+rows between left to the read logic. The 16 rows that share a high read
+address bit form a group of 16 slots stacked north, and the 16 groups stand
+8 across and 2 high from (204, 94) µm, 176 µm by 70 µm in all. A register
+bit stands at the same x in every slot of its group, beside the first level
+of the read port's and-or, which the RTL keeps within the group. Left to the
+placer, every row's registers lay spread bit by bit along the whole pool,
+each row's clock gate drove a tree across it, and the 512 gates stacked on
+one spot where global routing overflowed (sixth and seventh route passes).
+
+Global placement aims at a density of 0.70, where the padded cells take 58%
+of the band's free area, with bins of 3.4 µm by 1.7 µm (128 by 128). The
+placer's own bins, sized from the mean cell area, were 0.85 µm by 0.43 µm,
+narrower than a padded scan flop, and with them it stalled at an overflow of
+0.2, diverged and went back to its snapshot in every run. Cells that the
+macros' pins draw over the macro row, where the placer sees no free room and
+no force out, are lifted onto the band's lowest row by legalization (about
+2,700).
 
 Spare cells are placed after global placement beside every directory bank's
 update logic and beside the CSR block, where the ECO adds logic.
@@ -1307,3 +1332,12 @@ finding or a failing test.
        arriving every other cycle were answered with err while pointers
        were still free (Fences and release order allows err only when none
        is left)
+   * - 7833702
+     - The fence pool's read and-or is split at the 16 rows that share a
+       high address bit, and the 16 group results are kept (group_payload,
+       group_next), with the same cycle behaviour
+     - Congestion and clock reports of the sixth and seventh route passes:
+       synthesis paired rows of different groups in the and-or's first
+       level (rows 0 and 56, 100 and 228), so a row's registers could not
+       share a place, and placed as an array the pool's wire length rose
+       from 1.72 to 2.64 m at an overflow of 0.33 (trial X7)
