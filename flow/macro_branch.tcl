@@ -1,6 +1,14 @@
-# The offset is sized at the fast corner alone, in a session of its own, because the tree stage's
-# own reading was up to 90 ps more than a fresh session read on the same database.
-set stage_corners fast
+# The offset is budgeted at the fast and at the slow corner, each read in a session of that corner
+# alone, because the tree stage's own reading was up to 90 ps more than a fresh session read on the
+# same database. This session times the fast corner and hangs the branch. For each tap it runs the
+# same script at the slow corner on a copy of the database, with MACRO_BRANCH_MEASURE naming the
+# file for its arrivals.
+set measure_only [info exists ::env(MACRO_BRANCH_MEASURE)]
+if {$measure_only} {
+  set stage_corners slow
+} else {
+  set stage_corners fast
+}
 source flow/setup.tcl
 source flow/settings_route.tcl
 read_stage_input
@@ -73,18 +81,6 @@ foreach inst [[block] getInsts] {
     lappend taps [[$inst findITerm Y] getNet]
   }
 }
-puts "macro branch: [llength $taps] taps within $macro_tap_distance um of the branch root"
-
-proc hang_branch {tap_net} {
-  global root
-  foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $tap_net
-    }
-  }
-  estimate_parasitics -placement
-}
 
 proc net_arrival {net} {
   if {[$net getName] eq "core_clk"} {
@@ -97,45 +93,105 @@ proc net_arrival {net} {
   }
 }
 
-# Each round measures the offset and moves the tap by the error. The best tap measured is kept.
-# The registers are timed again each round, because the branch's wire on the clock pin's net
-# slowed the whole tree by 56 ps.
-set tap_net [[$root findITerm A] getNet]
-set best_tap $tap_net
-set best_error ""
-set tried {}
-for {set round 0} {$round < $macro_tap_rounds} {incr round} {
-  set register_arrival [mean_arrival $register_pins]
-  set macro_arrival [mean_arrival $macro_pins]
-  set offset [expr {$register_arrival - $macro_arrival}]
-  set error [expr {abs($offset - $macro_fast_offset)}]
-  puts [format "macro branch: round %d, tap %s, registers %.1f ps, macros %.1f ps, offset %.1f ps" \
-    $round [$tap_net getName] $register_arrival $macro_arrival $offset]
-  if {$best_error eq "" || $error < $best_error} {
-    set best_tap $tap_net
-    set best_error $error
-  }
-  if {$error <= $macro_fast_tolerance} break
-
-  set branch_delay [expr {$macro_arrival - [pin_arrival $root_input]}]
-  set target [expr {$register_arrival - $macro_fast_offset - $branch_delay}]
-  set candidate ""
-  lappend tried $tap_net
+# arrivals of this corner: registers, macros, the branch's input and every tap
+proc measure {} {
+  global register_pins macro_pins root_input taps
+  set arrivals [dict create registers [mean_arrival $register_pins] macros [mean_arrival $macro_pins] \
+    root [pin_arrival $root_input]]
   foreach tap $taps {
-    if {[lsearch -exact $tried $tap] >= 0} continue
-    set distance [expr {abs([net_arrival $tap] - $target)}]
-    if {$candidate eq "" || $distance < $candidate_distance} {
-      set candidate $tap
-      set candidate_distance $distance
+    dict set arrivals tap [$tap getName] [net_arrival $tap]
+  }
+  return $arrivals
+}
+
+if {$measure_only} {
+  set channel [open $::env(MACRO_BRANCH_MEASURE) w]
+  puts $channel [measure]
+  close $channel
+  exit
+}
+puts "macro branch: [llength $taps] taps within $macro_tap_distance um of the branch root"
+
+proc measure_slow {} {
+  set copy [file rootname $::env(STAGE_OUTPUT)].measure.odb
+  set report [file rootname $::env(STAGE_OUTPUT)].measure.slow
+  write_db $copy
+  exec env STAGE_INPUT=$copy MACRO_BRANCH_MEASURE=$report openroad -exit -no_init -no_splash \
+    [info script] >$report.log 2>@1
+  set channel [open $report]
+  set arrivals [read $channel]
+  close $channel
+  file delete $copy
+  return $arrivals
+}
+
+proc hang_branch {tap_net} {
+  global root
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $tap_net
     }
   }
+  estimate_parasitics -placement
+}
+
+# how far a pair of offsets lies outside the budget, in ps
+proc budget_miss {fast slow} {
+  global macro_fast_min macro_slow_max
+  return [expr {max(0.0, $macro_fast_min - $fast) + max(0.0, $slow - $macro_slow_max)}]
+}
+
+# Each round measures both corners, and then predicts each untried tap's offsets from its arrival
+# and the branch's own delay at each corner. The branch wire on a tap's net slows the registers
+# below it, so every tap is measured again once it is hung, and the best tap measured is kept.
+set tap_net [[$root findITerm A] getNet]
+set best_tap $tap_net
+set best_miss ""
+set tried {}
+for {set round 0} {$round < $macro_tap_rounds} {incr round} {
+  set fast [measure]
+  set slow [measure_slow]
+  set offsets {}
+  foreach corner {fast slow} {
+    set arrivals [set $corner]
+    lappend offsets [expr {[dict get $arrivals registers] - [dict get $arrivals macros]}]
+  }
+  set miss [budget_miss {*}$offsets]
+  puts [format "macro branch: round %d, tap %s, offset %.1f ps fast, %.1f ps slow" \
+    $round [$tap_net getName] {*}$offsets]
+  if {$best_miss eq "" || $miss < $best_miss} {
+    set best_tap $tap_net
+    set best_miss $miss
+  }
+  if {$miss == 0.0} break
+
+  lappend tried [$tap_net getName]
+  set candidate ""
+  foreach tap $taps {
+    set name [$tap getName]
+    if {[lsearch -exact $tried $name] >= 0} continue
+    set predicted {}
+    foreach corner {fast slow} {
+      set arrivals [set $corner]
+      set branch_delay [expr {[dict get $arrivals macros] - [dict get $arrivals root]}]
+      lappend predicted [expr {[dict get $arrivals registers] - [dict get $arrivals tap $name] - $branch_delay}]
+    }
+    set score [list [budget_miss {*}$predicted] [lindex $predicted 1]]
+    if {$candidate eq "" || [lindex $score 0] < [lindex $candidate_score 0] ||
+        ([lindex $score 0] == [lindex $candidate_score 0] && [lindex $score 1] < [lindex $candidate_score 1])} {
+      set candidate $tap
+      set candidate_score $score
+    }
+  }
+  if {$candidate eq ""} break
   set tap_net $candidate
   hang_branch $tap_net
 }
 if {$tap_net ne $best_tap} {
   hang_branch $best_tap
 }
-puts [format "macro branch: hung from %s, %.1f ps from the offset" [$best_tap getName] $best_error]
+puts [format "macro branch: hung from %s, %.1f ps outside the budget" [$best_tap getName] $best_miss]
 
 # The wire from the tap takes no repeaters, which added 17 ps to the branch after the offset was
 # measured. It is 150 um long at most.

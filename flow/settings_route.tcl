@@ -16,16 +16,19 @@ set cts_args {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_
 set clock_wire_limit 80
 
 # early macro branch
-# The offset is taken at the fast corner, in a session of that corner alone, against the
-# registers of the units beside the row. R10 needs 50 ps there, and global routing's estimate read
-# 2 to 3 ps less than placement's on the same tree.
+# The macros need 50 ps of hold at their inputs, 58 ps with the hold uncertainty, so their mean
+# clock arrival leads that of the registers of the units beside the row by 58 ps at the fast
+# corner at least. The tree's buffers are 1.85 times slower at the slow corner, where the macros'
+# view does not change, and a lead of 206 ps there (trial X8, branch on the clock pin's net) cost
+# the staging macros' address paths 130 ps of setup, so the lead is held to 120 ps at the slow
+# corner. Each corner is read in a session of that corner alone.
 set macro_clock_pin clk
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_half_buffer BUFx12_ASAP7_75t_L
 set macro_pair_buffer BUFx8_ASAP7_75t_L
 set macro_units {*dir_bank* *u_staging* *u_transfer*}
-set macro_fast_offset 70
-set macro_fast_tolerance 12
+set macro_fast_min 58
+set macro_slow_max 120
 set macro_tap_distance 150
 set macro_tap_rounds 6
 
