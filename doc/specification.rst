@@ -1164,18 +1164,30 @@ row leave room for one hold buffer on each macro input, which is
 20 × 138 = 2,760 buffers (8 address, 128 write data, write enable and chip
 enable on each macro).
 
+The lead is budgeted at both corners. The macros' mean clock arrival must
+lead that of the registers of the units beside the row by 58 ps at least at
+the fast corner (the 50 ps hold and the 8 ps hold uncertainty), and by
+120 ps at most at the slow corner. The tree's buffers are about 1.85 times
+slower at the slow corner than at the fast one, while the macros' typical
+view does not change, so a lead sized at the fast corner alone grows at the
+slow one. On trial X6 the lead was 77 ps fast and 143 ps slow. On trial X8,
+with the branch hung on the clock pin's own net, it was 80 ps fast and 206 ps
+slow, and the staging macros' address paths missed setup by 130 ps after the
+tree's repair.
+
 The branch is a root buffer above the middle of the row, a buffer at each
 quarter point and a buffer above each pin channel. The tree stage builds it
-and hangs it from the clock pin. A stage of its own then times the fast corner
-alone and hangs the branch from the point of the register tree, or of the
-repeaters between the clock pin and the tree's first buffer, that puts the
-mean clock arrival of the macros 70 ps ahead of that of the registers of the
-units beside the row, within 12 ps. Only points ahead of every clock gate and
-within 150 µm of the branch root qualify. A fresh session is needed because
-the tree stage's own reading of the offset was up to 90 ps above what any
-later session read on the same database. On the fourth route pass's tree the
-offset was 68.0 ps after this stage and 73.1 ps on global routing's estimate,
-at the fast corner.
+and hangs it from the clock pin. A stage of its own then hangs the branch
+from the point of the register tree, or of the repeaters between the clock
+pin and the tree's first buffer, whose offsets fall within the budget. Only
+points ahead of every clock gate and within 150 µm of the branch root
+qualify. Each round reads the fast corner in the stage's session and the
+slow corner in a session of its own on a copy of the database, predicts
+every other point's offsets from its arrival and the branch's own delay at
+each corner, and hangs the branch from the point that the prediction puts
+nearest the budget. A fresh session is needed for each corner because the
+tree stage's own reading of the offset was up to 90 ps above what any later
+session read on the same database.
 
 Clock tree
 ~~~~~~~~~~
@@ -1187,6 +1199,41 @@ take no non-default rule, and cfg_clk is balanced with the rest behind its
 divider gate. The macros hang on their own early branch (Macro clock above).
 Registers sit about 660 ps from the clock pin at the slow corner and 350 ps
 at the fast corner (second route pass, first tree).
+
+The tree should give the registers an insertion delay under 350 ps at the
+slow corner at its 95th percentile, and keep the mean arrivals of its
+branches within 40 ps of each other. A branch is the set of registers behind
+one clock gate, or the free registers below one parent of a leaf driver. The
+5% derate on either side of a hold check costs 5% of the insertion that two
+registers do not share, so 350 ps bounds that cost at about 35 ps, and 40 ps
+of branch spread leaves room within the 55.6 ps port skew limit for the
+leaves. make clock-tree (scripts/clock_tree.tcl) measures both at each
+corner, one session a corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Tree, slow corner
+     - Insertion, 95th percentile
+     - Branch spread
+     - Deepest path
+     - Port registers' spread
+   * - Trial X6, after the hold stage
+     - 777.2 ps
+     - 262.6 ps
+     - 22 buffers
+     - 212.6 ps
+   * - Trial X8, after the macro branch
+     - 796.4 ps
+     - 252.2 ps
+     - 21 buffers
+     - 142.3 ps
+
+Neither tree meets the targets. On X8's deepest path five repeaters carry the
+clock 200 µm from the west pin to the tree's root at the core's centre and
+back, and the tree builder adds ten delay buffers on the same path to
+balance it against later branches.
 
 The tree builder balances gated branches against free ones coarsely, so the
 clock gates sit some 350 ps earlier than the registers that drive their
