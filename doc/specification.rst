@@ -1050,18 +1050,17 @@ cells. Synthesis of the frozen RTL gave 23,511 µm², and the 20 macros of
      - 218.70 − 84 = 134.7 µm
 
 The width is rounded up to whole sites and the height to whole rows. The
-macro row needs 371.4 µm, so it fits the width with room at its east end.
-The outline stays fixed after freeze, and a later netlist is placed in it at
+outline stays fixed after freeze, and a later netlist is placed in it at
 whatever utilization its area gives.
 
 Macro row
 ~~~~~~~~~
 
 All 20 macros stand upright in one row flush with the south core edge. They
-form ten pairs whose pin edges face each other across a pin channel of
-3.7 µm, so the row is 20 × 16.72 µm + 10 × 3.7 µm = 371.4 µm wide and leaves
-0.3 µm at each end of the core. Each buffer lies below the ports that it
-serves.
+form ten pairs whose pin edges face each other across a pin channel, and the
+pairs abut back to back. The channels are 10 µm wide, so the row is
+20 × 16.72 µm + 10 × 10 µm = 434.4 µm wide and leaves 2.8 µm at the core's
+east end. Each buffer lies below the ports that it serves.
 
 .. list-table::
    :header-rows: 1
@@ -1073,21 +1072,25 @@ serves.
      - Ports above
    * - Directory banks 0 to 7
      - 4
-     - 0.3 to 148.9
+     - 2.2 to 175.9
      - host
    * - Staging buffer
      - 4
-     - 148.9 to 297.4
+     - 175.9 to 349.6
      - DRAM
    * - Transfer buffer
      - 2
-     - 297.4 to 371.7
+     - 349.6 to 436.5
      - link
 
-The channels carry no cells, and neither does the corner east of the row.
-Cells placed there draw the staging buffer's read nets east over the macros,
-where M6 is the only horizontal layer. Macro pins escape on M4 into the channel and
-route north on M5 to M7 over the macros, which obstruct only M1 to M4.
+The channels carry no cells. Macro pins escape on M4 into the channel and
+route north on M5 to M7 over the macros, which obstruct only M1 to M4. Each
+macro has 267 signal pins on its channel edge, so a channel takes 534 nets
+north. At 3.7 µm, with the corner east of the row kept free, a channel held
+about 100 M3, 77 M5 and 58 M7 tracks for them, and the router's markers lay
+along the row's north edge. The 66 µm that the row left free at its east end
+are shared among the channels instead, which gives each channel 2.7 times
+the tracks and leaves no corner for cells to stray into.
 
 Pins
 ~~~~
@@ -1123,6 +1126,28 @@ the cells.
 Every cell is placed with one site of padding on either side, in global
 placement and in every later legalization, so that the router has room to
 reach the pins on M1 and M2.
+
+The fence pool is placed as an array before global placement, and held in
+place from then on. Each of its 256 rows gets a slot of eight standard rows,
+22 µm wide, with its 42 payload registers, its 8 next-pointer registers and
+its two clock gates on every other standard row, 13 cells a row, and the
+rows between left to the read logic. The 16 rows that share a high read
+address bit form a group of 16 slots stacked north, and the 16 groups stand
+8 across and 2 high from (204, 94) µm, 176 µm by 70 µm in all. A register
+bit stands at the same x in every slot of its group, beside the first level
+of the read port's and-or, which the RTL keeps within the group. Left to the
+placer, every row's registers lay spread bit by bit along the whole pool,
+each row's clock gate drove a tree across it, and the 512 gates stacked on
+one spot where global routing overflowed (sixth and seventh route passes).
+
+Global placement aims at a density of 0.70, where the padded cells take 58%
+of the band's free area, with bins of 3.4 µm by 1.7 µm (128 by 128). The
+placer's own bins, sized from the mean cell area, were 0.85 µm by 0.43 µm,
+narrower than a padded scan flop, and with them it stalled at an overflow of
+0.2, diverged and went back to its snapshot in every run. Cells that the
+macros' pins draw over the macro row, where the placer sees no free room and
+no force out, are lifted onto the band's lowest row by legalization (about
+2,700).
 
 Spare cells are placed after global placement beside every directory bank's
 update logic and beside the CSR block, where the ECO adds logic.
@@ -1201,18 +1226,30 @@ row leave room for one hold buffer on each macro input, which is
 20 × 138 = 2,760 buffers (8 address, 128 write data, write enable and chip
 enable on each macro).
 
+The lead is budgeted at both corners. The macros' mean clock arrival must
+lead that of the registers of the units beside the row by 58 ps at least at
+the fast corner (the 50 ps hold and the 8 ps hold uncertainty), and by
+120 ps at most at the slow corner. The tree's buffers are about 1.85 times
+slower at the slow corner than at the fast one, while the macros' typical
+view does not change, so a lead sized at the fast corner alone grows at the
+slow one. On trial X6 the lead was 77 ps fast and 143 ps slow. On trial X8,
+with the branch hung on the clock pin's own net, it was 80 ps fast and 206 ps
+slow, and the staging macros' address paths missed setup by 130 ps after the
+tree's repair.
+
 The branch is a root buffer above the middle of the row, a buffer at each
 quarter point and a buffer above each pin channel. The tree stage builds it
-and hangs it from the clock pin. A stage of its own then times the fast corner
-alone and hangs the branch from the point of the register tree, or of the
-repeaters between the clock pin and the tree's first buffer, that puts the
-mean clock arrival of the macros 70 ps ahead of that of the registers of the
-units beside the row, within 12 ps. Only points ahead of every clock gate and
-within 150 µm of the branch root qualify. A fresh session is needed because
-the tree stage's own reading of the offset was up to 90 ps above what any
-later session read on the same database. On the fourth route pass's tree the
-offset was 68.0 ps after this stage and 73.1 ps on global routing's estimate,
-at the fast corner.
+and hangs it from the clock pin. A stage of its own then hangs the branch
+from the point of the register tree, or of the repeaters between the clock
+pin and the tree's first buffer, whose offsets fall within the budget. Only
+points ahead of every clock gate and within 150 µm of the branch root
+qualify. Each round reads the fast corner in the stage's session and the
+slow corner in a session of its own on a copy of the database, predicts
+every other point's offsets from its arrival and the branch's own delay at
+each corner, and hangs the branch from the point that the prediction puts
+nearest the budget. A fresh session is needed for each corner because the
+tree stage's own reading of the offset was up to 90 ps above what any later
+session read on the same database.
 
 Clock tree
 ~~~~~~~~~~
@@ -1224,6 +1261,41 @@ take no non-default rule, and cfg_clk is balanced with the rest behind its
 divider gate. The macros hang on their own early branch (Macro clock above).
 Registers sit about 660 ps from the clock pin at the slow corner and 350 ps
 at the fast corner (second route pass, first tree).
+
+The tree should give the registers an insertion delay under 350 ps at the
+slow corner at its 95th percentile, and keep the mean arrivals of its
+branches within 40 ps of each other. A branch is the set of registers behind
+one clock gate, or the free registers below one parent of a leaf driver. The
+5% derate on either side of a hold check costs 5% of the insertion that two
+registers do not share, so 350 ps bounds that cost at about 35 ps, and 40 ps
+of branch spread leaves room within the 55.6 ps port skew limit for the
+leaves. make clock-tree (scripts/clock_tree.tcl) measures both at each
+corner, one session a corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Tree, slow corner
+     - Insertion, 95th percentile
+     - Branch spread
+     - Deepest path
+     - Port registers' spread
+   * - Trial X6, after the hold stage
+     - 777.2 ps
+     - 262.6 ps
+     - 22 buffers
+     - 212.6 ps
+   * - Trial X8, after the macro branch
+     - 796.4 ps
+     - 252.2 ps
+     - 21 buffers
+     - 142.3 ps
+
+Neither tree meets the targets. On X8's deepest path five repeaters carry the
+clock 200 µm from the west pin to the tree's root at the core's centre and
+back, and the tree builder adds ten delay buffers on the same path to
+balance it against later branches.
 
 The tree builder balances gated branches against free ones coarsely, so the
 clock gates sit some 350 ps earlier than the registers that drive their
@@ -1398,7 +1470,16 @@ finding or a failing test.
        only once every earlier request has its answer, holding the later
        requests until then. The engine reports REQs that end without a
        context credit (requests_refused)
-     - Review finding T9: a controller reset alone while its partner runs
+     - Review finding T10: a controller reset alone while its partner runs
        could take answers to its earlier requests under reused tags and
        extents, and CTX_CREDIT of its earlier grant contexts could raise its
        context credits above TRACKER_ENTRIES
+   * - 7833702
+     - The fence pool's read and-or is split at the 16 rows that share a
+       high address bit, and the 16 group results are kept (group_payload,
+       group_next), with the same cycle behaviour
+     - Congestion and clock reports of the sixth and seventh route passes:
+       synthesis paired rows of different groups in the and-or's first
+       level (rows 0 and 56, 100 and 228), so a row's registers could not
+       share a place, and placed as an array the pool's wire length rose
+       from 1.72 to 2.64 m at an overflow of 0.33 (trial X7)

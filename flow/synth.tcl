@@ -50,6 +50,12 @@ abc {*}$abc_args
 splitnets
 opt_clean -purge
 
+# The fence pool's group results are kept through mapping, so that the first level of its read
+# and-or stays within a group of rows. ABC leaves an inverter without a load on most of them, so
+# the attribute is dropped here and those inverters with it.
+setattr -unset keep w:*group_payload* w:*group_next*
+opt_clean -purge
+
 # constants and feedthroughs
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
