@@ -10,8 +10,13 @@ include flow/flow.mk
 include scripts/signoff.mk
 
 # landing checks
-ci: function mutants coverage ci-flow
+# The flow and the sign-off checks of the RTL run side by side, the flow first since it takes longest.
+ci:
+	$(MAKE) -j 2 --output-sync=target ci-checks
 	@echo "ci: 4 passed, 0 failed"
+
+.PHONY: ci-checks
+ci-checks: ci-flow function mutants coverage
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/function -j $(SIGNOFF_THREADS)

@@ -209,14 +209,22 @@ check-floorplan-test: $(FLOW_PLACED) $(FLOW_BUILD)/2_1_floorplan.odb
 	grep "^FAIL macro_row" $(FLOW_BUILD)/tests/check.log
 	grep "^FAIL north_order" $(FLOW_BUILD)/tests/check.log
 
-# continuous integration: synthesis through global placement, legalized without timing repair,
-# then early sign-off and the floorplan check on that database
+# continuous integration: synthesis through global placement without timing-driven mode,
+# legalized without timing repair, then early sign-off and the floorplan check on that database
 FLOW_CI_PLACED := $(FLOW_BUILD)/ci_placed.odb
 
-$(FLOW_BUILD)/ci_placed.hash: flow/detail_place.tcl $(FLOW_BUILD)/3_1_global_place.odb $(FLOW_COMMON)
+$(FLOW_BUILD)/ci_global_place.hash: flow/global_place.tcl $(FLOW_BUILD)/2_6_pool_array.odb $(FLOW_COMMON) $(FLOW_SDC)
+
+$(FLOW_BUILD)/ci_global_place.odb: $(FLOW_BUILD)/ci_global_place.hash
+	PLACE_WITHOUT_TIMING=1 STAGE_INPUT=$(FLOW_BUILD)/2_6_pool_array.odb STAGE_OUTPUT=$@ STAGE_SDC=$(FLOW_SDC) \
+	  $(FLOW_TIME) $(FLOW_OPENROAD) flow/global_place.tcl >$(FLOW_BUILD)/ci_global_place.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/ci_global_place.log; exit 1)
+	@tail -1 $(FLOW_BUILD)/ci_global_place.log
+
+$(FLOW_BUILD)/ci_placed.hash: flow/detail_place.tcl $(FLOW_BUILD)/ci_global_place.odb $(FLOW_COMMON)
 
 $(FLOW_CI_PLACED): $(FLOW_BUILD)/ci_placed.hash
-	STAGE_INPUT=$(FLOW_BUILD)/3_1_global_place.odb STAGE_OUTPUT=$@ \
+	STAGE_INPUT=$(FLOW_BUILD)/ci_global_place.odb STAGE_OUTPUT=$@ \
 	  $(FLOW_TIME) $(FLOW_OPENROAD) flow/detail_place.tcl >$(FLOW_BUILD)/ci_placed.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/ci_placed.log; exit 1)
 	@tail -1 $(FLOW_BUILD)/ci_placed.log

@@ -6,9 +6,14 @@ set_flow_rc
 set_dont_use $dont_use
 
 # Timing-driven mode reweights the critical nets once, at half overflow, because each reweight runs
-# a virtual repair of the whole design.
-global_placement -density $place_density -bin_grid_count $place_bins -routability_driven -timing_driven \
-  -timing_driven_net_reweight_overflow {50} -keep_resize_below_overflow 0 \
+# a virtual repair of the whole design. The landing check places without it (PLACE_WITHOUT_TIMING),
+# since it judges constraints and the floorplan rather than slack, and the reweight takes two
+# thirds of the stage's time.
+set timing_args {-timing_driven -timing_driven_net_reweight_overflow {50} -keep_resize_below_overflow 0}
+if {[info exists ::env(PLACE_WITHOUT_TIMING)]} {
+  set timing_args {}
+}
+global_placement -density $place_density -bin_grid_count $place_bins -routability_driven {*}$timing_args \
   -pad_left $cell_padding -pad_right $cell_padding
 
 proc fed_flops {net} {
