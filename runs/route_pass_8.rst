@@ -1,0 +1,157 @@
+Eighth route pass
+=================
+
+The seventh route pass traced the global route's overflow to the fence pool,
+whose 256 rows each kept their registers spread bit by bit along the whole
+pool, so that every row's clock gate drove a tree across it and the 512 gates
+stacked on one spot. This pass placed the pool as an array, split the pool's
+read and-or so that synthesis keeps the rows of a group together, widened the
+macro channels across the core's width, made global placement converge, and
+budgeted the early macro branch at both corners. Each trial ran in a tree of
+its own on 8 threads to the tree and 12 from it, from the synthesis named
+below.
+
+Global placement
+----------------
+
+Global placement had diverged and gone back to its snapshot at an overflow
+of 0.2 to 0.25 in every run of this design. The placer's own bins, sized from
+the mean cell area, were 512 by 512 of 0.85 um by 0.43 um, narrower than a
+padded scan flop (1.46 um), while flops hold two fifths of the cell area.
+Each trial below placed R15's netlist on X7b's floorplan (macro channels of
+10 um, density 0.70), routability-driven on 4 threads, and changed one thing.
+
+=====================================  ==========================  ==========
+Trial                                  End                         Cells over
+                                                                   the macro
+                                                                   row
+=====================================  ==========================  ==========
+Stock bins (512)                       diverged, back to 0.232     932
+Without the initial placement          diverged, back to 0.235     755
+Timing-driven, not routability-driven  diverged, back to 0.239     889
+Scan enable's 42,444 loads taken off   diverged, back to 0.246     986
+No padding                             diverged, back to 0.245     1,403
+256 bins                               diverged at 0.114, back to  1,177
+                                       0.179
+128 bins (3.4 um by 1.7 um)            overflow 0.0998 at          926
+                                       iteration 1,048, HPWL
+                                       1.525 m
+128 bins, cells over the row lifted    overflow 0.0995; 648 of     648
+and placed again incrementally         the 937 lifted cells drawn
+                                       back
+=====================================  ==========================  ==========
+
+Neither the scan enable, the timing reweight, routability mode, the padding
+nor the initial placement changed the outcome; the bins did. With 128 bins
+the flow's placement (X8, timing- and routability-driven) reached 0.0995 at
+iteration 1,017 without going back to a snapshot::
+
+  [INFO GPL-1001] Global placement finished at iteration 1017
+  [INFO GPL-1004] Minimum Feasible Density        0.5400 (cell_area / free_area)
+
+About 930 cells still end over the macro row, drawn there by the macros'
+pins, where the placer sees the row as full and exerts no force out of it;
+legalization lifts them onto the band's lowest row (2,754 in X8). Lifting
+them after global placement and placing them again incrementally drew 648 of
+937 back. This part of the placement target stays open.
+
+The fence pool
+--------------
+
+Placed as an array on R15's netlist (trial X7), the pool raised the wire
+length from 1.72 m to 2.64 m at an overflow of 0.33, and the run was stopped.
+Synthesis had built the read port's and-or with rows of different groups in
+its first level (OA33x2 with rows 0 and 56, OA22x2 with rows 100 and 228), so
+the rows of a slot had no common place. Commit 7833702 splits the and-or at
+the 16 rows that share a high address bit and keeps the group results, so
+that every first-level gate takes rows of one group; the pool is then placed
+as 16 groups of 16 slots (flow/pool_array.tcl), each row's registers and two
+gates in a slot of 22 um by 2.2 um (route_pass_8_placed_units.png, drawn by
+make unit-map from X8's placed database: the pool is the red grid at the
+centre). The kept results left 738 inverters
+without a load after mapping, which X8 and X9 carry (synthesis drops them
+from the next commit on, 155,039 cells against 155,777).
+
+Trials
+------
+
+==============================  ============  ============  ============  ============
+                                X6 (seventh   X7c           X8            X9
+                                pass)
+==============================  ============  ============  ============  ============
+Netlist                         R15           R15           pool split    as X8
+                                                            (7833702)
+Macro channels, density, bins   3.7 um,       10 um, 0.70,  10 um, 0.70,  as X8
+                                0.65, 512     128           128
+Pool                            placer        placer        array         array
+Macro branch                    fast corner   fast corner   fast corner   both corners
+Global placement                back to 0.24  0.0998        0.0995        as X8
+Placed WNS, slow corner         +20.03 ps                   +15.85 ps     as X8
+After the tree's repair         -7.53 ps,     not read      -130.59 ps,   -41.56 ps,
+                                TNS -0.03 ns                TNS -23.3 ns  TNS -2.51 ns
+Hold buffers, tree stage        12,195                      12,541
+Global route overflow           0 on the      1,560 (M4     0, no cell    see below
+                                layers, 5     830, M6 619)  over
+                                cells over                  capacity
+Wire length                     3.38 m        3.37 m        3.07 m
+Global route time               20.5 min      17.3 min      6.2 min
+Route estimate, after repair    -223.6 ps     not repaired  -113.07 ps,
+                                (not                        TNS -17.0 ns
+                                repaired)
+==============================  ============  ============  ============  ============
+
+X7c, with every change but the pool's, kept 1,560 units of overflow, and the
+cells in its congestion report list the pool rows' payload clock nets again
+(clknet_2_0__leaf_u_xfer.u_pool.g_row[33].payload_clock among them). X8, with
+the pool as an array, routes with no overflow on any layer and no cell of
+the two-dimensional route over capacity, in less wire, so the routing stage
+repaired on the router's estimate for the first time since the third route
+pass.
+
+The macro branch
+----------------
+
+X8's slow-corner misses all end at the staging macros' address pins. The
+branch stage had hung the branch on the clock pin's own net, which put the
+macros 80.1 ps ahead of their units' registers at the fast corner and
+206.0 ps at the slow one, because the register tree's twenty levels slow by
+about 1.85 while the branch's three buffers and the macros' typical view
+barely change. The stage now reads both corners, one session each, and
+hangs the branch where the lead is at least 58 ps fast and at most 120 ps
+slow (X9)::
+
+  macro branch: round 0, tap core_clk, offset 80.1 ps fast, 206.0 ps slow
+  macro branch: round 1, tap delaynet_293_core_clk, offset 76.6 ps fast, 146.3 ps slow
+  macro branch: round 2, tap core_clk_regs, offset 66.7 ps fast, 125.0 ps slow
+  macro branch: round 3, tap clknet_0_core_clk_regs, offset 38.7 ps fast, 81.6 ps slow
+  macro branch: hung from core_clk_regs, 5.0 ps outside the budget
+
+The taps come in steps of about 28 ps at the fast corner, so the best one
+leaves the slow lead 5 ps over its budget; a trim of the branch's own delay
+is the next step. The tree's repair then ended at -41.56 ps against
+-130.59 ps.
+
+Clock tree
+----------
+
+scripts/clock_tree.tcl on X8 after the macro branch, one session a corner:
+
+===========================  ============  ============  ============
+                             Slow          Typical       Fast
+===========================  ============  ============  ============
+Insertion, 95th percentile   796.4 ps      582.6 ps
+Branch spread                252.2 ps      179.6 ps
+Deepest path                 21 buffers
+Port registers' spread       142.3 ps
+===========================  ============  ============  ============
+
+On the deepest path five repeaters carry the clock from the west pin to the
+root at the core's centre, and ten delay buffers balance the path against
+later branches. The pool's array did not shorten the tree, whose targets
+(350 ps, 40 ps) stay unmet.
+
+Not run
+-------
+
+The sign-off command did not run on these trials. X7c and X9 stopped at the
+global route, and X8's detailed route is recorded below.
