@@ -8,6 +8,7 @@ all: ci
 
 include flow/flow.mk
 include scripts/signoff.mk
+include eco/eco.mk
 
 # landing checks
 ci: function mutants coverage ci-flow
