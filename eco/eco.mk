@@ -21,3 +21,23 @@ eco-src:
 .PHONY: eco-function
 eco-function: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_function -j 2
+
+# cells of one directory bank, frozen and patched
+# The bank is synthesized alone with the flow's synthesis settings, on a clock of its own.
+ECO_BANK_FILES := rtl/ote_pkg.sv rtl/ote_secded.sv rtl/ote_sram_256x128.sv rtl/ote_dir_bank.sv
+
+define eco_bank_synth
+	mkdir -p $(ECO_BUILD)/bank/$(1)
+	echo 'create_clock -name core_clk -period 1111 [get_ports clock]' >$(ECO_BUILD)/bank/$(1)/bank.sdc
+	$(FLOW_ORFS) WORK_HOME=$(ECO_BUILD)/bank/$(1)/orfs NUM_CORES=2 DESIGN_NAME=ote_dir_bank \
+	  DESIGN_NICKNAME=ote_dir_bank VERILOG_FILES="$(addprefix $(2),$(ECO_BANK_FILES))" \
+	  SDC_FILE=$(ECO_BUILD)/bank/$(1)/bank.sdc do-yosys-canonicalize do-yosys >$(ECO_BUILD)/bank/$(1)/synth.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/bank/$(1)/synth.log; exit 1)
+	grep -E '^ +[0-9]+ .*cells$$' $(ECO_BUILD)/bank/$(1)/orfs/reports/asap7/ote_dir_bank/base/synth_stat.txt \
+	  | sed 's/^/$(1): /'
+endef
+
+.PHONY: eco-bank-cells
+eco-bank-cells: eco-src
+	$(call eco_bank_synth,frozen,)
+	$(call eco_bank_synth,eco,$(ECO_SOURCE)/)
