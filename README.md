@@ -90,6 +90,9 @@ was not run on it here.
 | `make signoff` | Everything from a clean checkout, the whole `signoff` run and the own checks |
 | `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, latency and command rate on the final netlist, and each on its bad input |
 | `make model` | Both Murphi models (needs rumur, `make -C model deps`) |
+| `make eco-src` | The epoch check's patched copy under build/eco/src: the committed tree with eco/*.patch applied in order, stopping on a patch that does not apply |
+| `make eco-function` | `signoff run signoff/muskie_ote_eco.toml --only lock,design,bench` on the patched copy |
+| `make eco-bank-cells` | One directory bank synthesized alone, frozen and patched, with the flow's synthesis settings |
 
 Tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts, Yosys with
