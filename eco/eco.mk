@@ -41,3 +41,8 @@ endef
 eco-bank-cells: eco-src
 	$(call eco_bank_synth,frozen,)
 	$(call eco_bank_synth,eco,$(ECO_SOURCE)/)
+
+# protocol model with the link's repeated GNT, and its planted fault, outside ci
+.PHONY: eco-model
+eco-model: eco-src
+	$(MAKE) -C $(ECO_SOURCE)/model model-eco THREADS=2

@@ -1,0 +1,204 @@
+diff --git a/model/Makefile b/model/Makefile
+index 314546b..81ee0a8 100644
+--- a/model/Makefile
++++ b/model/Makefile
+@@ -10,7 +10,7 @@ VERDICT := ^[[:space:]]*(No error found|[0-9]+ error\(s\) found|[0-9]+ states, |
+ CONFIGS := protocol_timeouts protocol_no_timeouts bank_pipeline
+ 
+ .SECONDARY:
+-.PHONY: model model-bad deps clean FORCE
++.PHONY: model model-bad model-eco deps clean FORCE
+ 
+ # compile in parallel, then check one model at a time on $(THREADS) threads
+ model:
+@@ -35,6 +35,11 @@ $(BUILD)/protocol_no_timeouts.m: ote_protocol.m | $(BUILD)
+ $(BUILD)/bank_pipeline.m: ote_bank_pipeline.m | $(BUILD)
+ 	cp $< $@
+ 
++# the link may deliver a GNT again, and the requester checks its epoch
++$(BUILD)/protocol_retry.m: ote_protocol.m | $(BUILD)
++	sed -e 's/^  TIMEOUTS: true;/  TIMEOUTS: false;/' -e 's/^  RETRY: false;/  RETRY: true;/' $< > $@
++	@if cmp -s $< $@; then echo "$@ is the same as $<"; rm -f $@; exit 1; fi
++
+ $(BUILD)/%.c: $(BUILD)/%.m
+ 	$(RUMUR) --threads $(THREADS) --output $@ $<
+ 
+@@ -90,6 +95,14 @@ write_limit.base := bank_pipeline
+ write_limit.sed := -e 's/^  WRITE_LIMIT: 3;/  WRITE_LIMIT: 4;/'
+ write_limit.expect := in-flight count wrapped
+ 
++stale_grant.base := protocol_retry
++stale_grant.sed := -e 's/^  STALE_CHECK: true;/  STALE_CHECK: false;/'
++stale_grant.expect := invariant "at most one owner per extent" failed
++
++model-eco:
++	$(MAKE) -j$(THREADS) $(BUILD)/protocol_retry.bin $(BUILD)/fault_stale_grant.bin
++	$(MAKE) -j1 run-protocol_retry fault-stale_grant
++
+ model-bad:
+ 	$(MAKE) -j$(THREADS) $(FAULTS:%=$(BUILD)/fault_%.bin)
+ 	$(MAKE) -j1 $(FAULTS:%=fault-%)
+diff --git a/model/ote_protocol.m b/model/ote_protocol.m
+index a54d256..39984b7 100644
+--- a/model/ote_protocol.m
++++ b/model/ote_protocol.m
+@@ -1,6 +1,8 @@
+ const
+   TIMEOUTS: true;
+   EVICTION: true;
++  RETRY: false;
++  STALE_CHECK: true;
+   EPOCHS: 4;
+   GRANT_CONTEXTS: 1;
+   FENCE_DEPTH: 4;
+@@ -101,6 +103,12 @@ type
+     slot: array [0..WRITE_DEPTH-1] of dram_write_t;
+   end;
+ 
++  retry_t: record
++    valid: boolean;
++    extent: extent_t;
++    epoch: epoch_t;
++  end;
++
+ var
+   dir: array [side_t] of array [extent_t] of entry_t;
+   pull: array [side_t] of pull_t;
+@@ -117,6 +125,7 @@ var
+   cache: array [side_t] of array [extent_t] of value_t;
+   backing: array [extent_t] of value_t;
+   serial: array [extent_t] of serial_t;
++  retry: array [side_t] of retry_t;
+ 
+ -- values and store order
+ 
+@@ -383,6 +392,25 @@ begin
+   dram_read(s, origin, op);
+ end;
+ 
++-- a GNT that finds no pull waiting for it is dropped as unexpected, and one whose epoch differs
++-- from the entry's is dropped as stale
++procedure take_grant(r: side_t; x: extent_t; epoch: epoch_t);
++begin
++  if pull[r].busy & pull[r].extent = x & dir[r][x].state = PULLING then
++    if epoch = dir[r][x].epoch | !STALE_CHECK then
++      dir[r][x].owner := r;
++      dir[r][x].epoch := (epoch + 1) % EPOCHS;
++      cover "epoch wraps" dir[r][x].epoch = 0;
++      dir[r][x].state := INVALIDATING;
++      pull[r].inv_sent := false;
++    else
++      cover "stale grant dropped" true;
++    end;
++  else
++    cover "repeated grant dropped as unexpected" RETRY;
++  end;
++end;
++
+ procedure close_pull(s: side_t);
+ var x: extent_t;
+ begin
+@@ -394,6 +422,13 @@ end;
+ 
+ -- ownership counting messages in flight
+ 
++-- a GNT from s can still commit while the partner's pull of x waits at the GNT's epoch
++function live_grant(s: side_t; x: extent_t; epoch: epoch_t): boolean;
++begin
++  return pull[1 - s].busy & pull[1 - s].extent = x & dir[1 - s][x].state = PULLING
++         & dir[1 - s][x].epoch = epoch;
++end;
++
+ function owners(x: extent_t): 0..4;
+ var n: 0..4;
+ begin
+@@ -403,12 +438,11 @@ begin
+        & !(context[s].busy & context[s].extent = x & context[s].phase = WAIT_INV) then
+       n := n + 1;
+     end;
+-    for j: 0..RESPONSE_CREDITS-1 do
+-      if j < response[s].count then
+-        if response[s].slot[j].kind = GNT & response[s].slot[j].extent = x then
+-          n := n + 1;
+-        end;
+-      end;
++    if (exists j: 0..RESPONSE_CREDITS-1 do
++          j < response[s].count & response[s].slot[j].kind = GNT & response[s].slot[j].extent = x
++          & live_grant(s, x, response[s].slot[j].epoch) end)
++       | (retry[s].valid & retry[s].extent = x & live_grant(s, x, retry[s].epoch)) then
++      n := n + 1;
+     end;
+   end;
+   return n;
+@@ -467,6 +501,7 @@ begin
+   undefine response;
+   undefine write_queue;
+   undefine cache;
++  undefine retry;
+   for s: side_t do
+     for x: extent_t do
+       dir[s][x].owner := x;
+@@ -491,6 +526,7 @@ begin
+     end;
+     request[s].count := 0;
+     response[s].count := 0;
++    retry[s].valid := false;
+   end;
+   for x: extent_t do
+     backing[x] := 0;
+@@ -655,16 +691,25 @@ ruleset r: side_t do
+   begin
+     m := response[1 - r].slot[0];
+     pop_response(1 - r);
+-    assert pull[r].busy & pull[r].extent = m.extent "GNT without a pull entry";
+-    if dir[r][m.extent].state != FAILED then
+-      assert dir[r][m.extent].state = PULLING "GNT in a state other than PULLING";
+-      assert m.epoch = dir[r][m.extent].epoch "GNT epoch differs from the entry";
+-      dir[r][m.extent].owner := r;
+-      dir[r][m.extent].epoch := (m.epoch + 1) % EPOCHS;
+-      cover "epoch wraps" dir[r][m.extent].epoch = 0;
+-      dir[r][m.extent].state := INVALIDATING;
+-      pull[r].inv_sent := false;
++    if !RETRY then
++      assert pull[r].busy & pull[r].extent = m.extent "GNT without a pull entry";
++      if dir[r][m.extent].state != FAILED then
++        assert dir[r][m.extent].state = PULLING "GNT in a state other than PULLING";
++        assert m.epoch = dir[r][m.extent].epoch "GNT epoch differs from the entry";
++      end;
+     end;
++    take_grant(r, m.extent, m.epoch);
++  end;
++
++  -- the link holds a copy of the last GNT that it carried each way, and can deliver it again at
++  -- any later time, ahead of or behind the rest of the response channel
++  rule "link retry delivers GNT again"
++    RETRY & retry[1 - r].valid
++  ==>
++  begin
++    take_grant(r, retry[1 - r].extent, retry[1 - r].epoch);
++    undefine retry[1 - r];
++    retry[1 - r].valid := false;
+   end;
+ 
+   rule "receive ACK"
+@@ -744,6 +789,11 @@ ruleset s: side_t do
+     response_credit[s] := response_credit[s] - 1;
+     send_response(s, GNT, context[s].extent, context[s].epoch, 0, 0);
+     context[s].phase := WAIT_INV;
++    if RETRY then
++      retry[s].valid := true;
++      retry[s].extent := context[s].extent;
++      retry[s].epoch := context[s].epoch;
++    end;
+   end;
+ 
+   -- the ACK credit is taken here so that the dram write response never waits for the link
+@@ -1022,3 +1072,8 @@ cover "transfer buffer full"
+ 
+ cover "entry timed out"
+   !TIMEOUTS | failed_exists();
++
++cover "repeated GNT held while a later pull of its extent waits"
++  !RETRY | exists s: side_t do
++    retry[s].valid & pull[1 - s].busy & pull[1 - s].extent = retry[s].extent
++    & dir[1 - s][retry[s].extent].state = PULLING & dir[1 - s][retry[s].extent].epoch != retry[s].epoch end;
