@@ -1,5 +1,5 @@
 diff --git a/doc/specification.rst b/doc/specification.rst
-index c4ef8eb..5c3a6d5 100644
+index c4ef8eb..fd5e077 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -215,9 +215,9 @@ The loop from the write register through the bypass multiplexer, the decode
@@ -37,7 +37,7 @@ index c4ef8eb..5c3a6d5 100644
  therefore overtake B's own ACK. A partner request that names an extent with an
  open entry or context here is parked in that entry's fence list and served
  when it is released, so the request channel keeps moving.
-@@ -1273,6 +1275,115 @@ The ownership protocol and the bank pipeline are model-checked in Murphi
+@@ -1273,6 +1275,118 @@ The ownership protocol and the bank pipeline are model-checked in Murphi
  CI. The models, their sizes, what they leave out and what they found are
  described in Protocol models.
  
@@ -144,16 +144,19 @@ index c4ef8eb..5c3a6d5 100644
 +Verification
 +~~~~~~~~~~~~
 +
++The transfer model was run with a link that delivers a GNT again (Protocol
++models, Repeated grants). With the check it finds no error, and without it a
++repeated GNT of an earlier transfer gives the extent two owners.
++
 +Every bench run of the frozen design passes on the patched copy (12 of 12),
 +so a grant whose epoch matches still commits and nothing that those runs
 +observe has changed. They contain no stale grant, which needs runs of its
-+own. The protocol models do not include a link retry, and were not run for
-+this change.
++own.
 +
  RTL freeze
  ----------
  
-@@ -1307,3 +1418,10 @@ finding or a failing test.
+@@ -1307,3 +1421,10 @@ finding or a failing test.
         arriving every other cycle were answered with err while pointers
         were still free (Fences and release order allows err only when none
         is left)

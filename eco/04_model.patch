@@ -1,3 +1,53 @@
+diff --git a/doc/protocol_models.rst b/doc/protocol_models.rst
+index 9f6dd04..6aa131c 100644
+--- a/doc/protocol_models.rst
++++ b/doc/protocol_models.rst
+@@ -185,6 +185,13 @@ The pipeline model uses an abstract error flag in place of the (32,26) code, 2 w
+ 
+ A full configuration of the transfer model, with timeouts, eviction and the liveness property, was run once on 2026-12-24 (6,891,649 states, 289 s, no error found). It was within 11 s of the five-minute limit, so the standing configuration with timeouts leaves out eviction and the liveness property, and the configuration without timeouts keeps both. Eviction matters for the invalidate and for the reads that it waits for, which do not depend on timeouts.
+ 
++Repeated grants
++---------------
++
++The epoch check adds a configuration of the transfer model, protocol_retry, in which the link can deliver a GNT again. The link keeps a copy of the last GNT that it carried in each direction and can deliver it once more at any later time, ahead of or behind the rest of the response channel, so a newer GNT replaces an older copy. A GNT, first or repeated, commits only at a PULLING entry whose epoch equals the GNT's. At a PULLING entry of another epoch it is dropped as stale, and with no pull waiting it is dropped as unexpected. A grant in flight counts as an owner of its extent once, and only while it can still commit, so a copy that can no longer commit is not taken for a second owner.
++
++The configuration runs without timeouts, with eviction and the liveness property, on 2 threads (``make eco-model``), and the planted fault stale_grant turns the check off. The four host writes allow at most four transfers, so the epoch, counted modulo 4 here, never comes back to the value of a repeated GNT. This stands for the rule that the link delivers a repeated GNT before its extent has completed 256 further transfers. The pull entry's one GNT at a time is below the model's level, since the model takes a GNT and its commit in one step. The configuration with timeouts was not run with repeated grants, because its run without them already takes 2,918,414 states on 4 threads.
++
+ Results
+ -------
+ 
+@@ -213,6 +220,11 @@ The figures below come from ``make model`` and ``make model-bad``, run one after
+      - 24,501,134
+      - 58 s
+      - No error found
++   * - Transfer model with repeated grants, without timeouts, 2 threads
++     - 3,484,996
++     - 15,615,067
++     - 235 s
++     - No error found
+ 
+ .. list-table:: Planted faults
+    :header-rows: 1
+@@ -262,6 +274,11 @@ The figures below come from ``make model`` and ``make model-bad``, run one after
+      - 6,363,938
+      - 147 s
+      - In-flight count wrapped
++   * - C9 stale_grant
++     - Transfer with repeated grants
++     - 1,998,325
++     - 117 s
++     - At most one owner per extent
+ 
+ The models found no fault in the protocol or the pipeline as decided. Each planted fault below removes one of the rules above and was found by the check named. The traces come from single-thread runs, so they are the shortest ones. Each becomes a directed testbench run.
+ 
+@@ -304,3 +321,7 @@ The models found no fault in the protocol or the pipeline as decided. Each plant
+      - Write limit one above the count's maximum. Four host writes to one entry wrap its 2-bit count.
+      - In-flight count wrapped
+      - 256 host writes to one extent with every DRAM write response withheld. The 256th is held at the host port, and no count wraps.
++   * - C9
++     - Epoch check removed. A pulls X from B, B pulls X back, A pulls X again, and the link delivers B's first GNT again, which A commits while B still owns X.
++     - At most one owner per extent
++     - A pulls X, B pulls X back and A pulls X again, and the bench link delivers B's first GNT again while A's second pull waits. A drops it, CNT_STALE_GRANTS reads 1, and X ends owned by A at one above the epoch of A's second REQ.
 diff --git a/model/Makefile b/model/Makefile
 index 314546b..81ee0a8 100644
 --- a/model/Makefile
