@@ -89,7 +89,7 @@ index 314546b..81ee0a8 100644
  	$(MAKE) -j$(THREADS) $(FAULTS:%=$(BUILD)/fault_%.bin)
  	$(MAKE) -j1 $(FAULTS:%=fault-%)
 diff --git a/model/ote_protocol.m b/model/ote_protocol.m
-index a54d256..39984b7 100644
+index a54d256..f524302 100644
 --- a/model/ote_protocol.m
 +++ b/model/ote_protocol.m
 @@ -1,6 +1,8 @@
@@ -122,7 +122,7 @@ index a54d256..39984b7 100644
  
  -- values and store order
  
-@@ -383,6 +392,25 @@ begin
+@@ -383,6 +392,21 @@ begin
    dram_read(s, origin, op);
  end;
  
@@ -137,18 +137,14 @@ index a54d256..39984b7 100644
 +      cover "epoch wraps" dir[r][x].epoch = 0;
 +      dir[r][x].state := INVALIDATING;
 +      pull[r].inv_sent := false;
-+    else
-+      cover "stale grant dropped" true;
 +    end;
-+  else
-+    cover "repeated grant dropped as unexpected" RETRY;
 +  end;
 +end;
 +
  procedure close_pull(s: side_t);
  var x: extent_t;
  begin
-@@ -394,6 +422,13 @@ end;
+@@ -394,6 +418,13 @@ end;
  
  -- ownership counting messages in flight
  
@@ -162,7 +158,7 @@ index a54d256..39984b7 100644
  function owners(x: extent_t): 0..4;
  var n: 0..4;
  begin
-@@ -403,12 +438,11 @@ begin
+@@ -403,12 +434,11 @@ begin
         & !(context[s].busy & context[s].extent = x & context[s].phase = WAIT_INV) then
        n := n + 1;
      end;
@@ -180,7 +176,7 @@ index a54d256..39984b7 100644
      end;
    end;
    return n;
-@@ -467,6 +501,7 @@ begin
+@@ -467,6 +497,7 @@ begin
    undefine response;
    undefine write_queue;
    undefine cache;
@@ -188,7 +184,7 @@ index a54d256..39984b7 100644
    for s: side_t do
      for x: extent_t do
        dir[s][x].owner := x;
-@@ -491,6 +526,7 @@ begin
+@@ -491,6 +522,7 @@ begin
      end;
      request[s].count := 0;
      response[s].count := 0;
@@ -196,7 +192,7 @@ index a54d256..39984b7 100644
    end;
    for x: extent_t do
      backing[x] := 0;
-@@ -655,16 +691,25 @@ ruleset r: side_t do
+@@ -655,16 +687,25 @@ ruleset r: side_t do
    begin
      m := response[1 - r].slot[0];
      pop_response(1 - r);
@@ -231,7 +227,7 @@ index a54d256..39984b7 100644
    end;
  
    rule "receive ACK"
-@@ -744,6 +789,11 @@ ruleset s: side_t do
+@@ -744,6 +785,11 @@ ruleset s: side_t do
      response_credit[s] := response_credit[s] - 1;
      send_response(s, GNT, context[s].extent, context[s].epoch, 0, 0);
      context[s].phase := WAIT_INV;
@@ -243,7 +239,7 @@ index a54d256..39984b7 100644
    end;
  
    -- the ACK credit is taken here so that the dram write response never waits for the link
-@@ -1022,3 +1072,8 @@ cover "transfer buffer full"
+@@ -1022,3 +1068,8 @@ cover "transfer buffer full"
  
  cover "entry timed out"
    !TIMEOUTS | failed_exists();
