@@ -10,6 +10,101 @@ diff --git a/design.json b/design.json
        "+test=core_reset",
        "+test=csr_reset",
        "+test=random +seed=7"
+diff --git a/doc/specification.rst b/doc/specification.rst
+--- a/doc/specification.rst
++++ b/doc/specification.rst
+@@ -1382,10 +1382,73 @@
+ models, Repeated grants). With the check it finds no error, and without it a
+ repeated GNT of an earlier transfer gives the extent two owners.
+ 
+-Every bench run of the frozen design passes on the patched copy (12 of 12),
+-so a grant whose epoch matches still commits and nothing that those runs
+-observe has changed. They contain no stale grant, which needs runs of its
+-own.
++The testbench's link model can deliver a GNT again on the response channel,
++either the last GNT of the extent that reached the engine or a GNT of another
++epoch, and it spends a response credit for it like for any flit. The
++scoreboard judges every GNT at the pins by the Interface specification (Stale
++grants), and every run compares CNT_STALE_GRANTS with its own count. The
++stale grants are a second part of the errors run, which the patched
++design.json starts with +stale_grants, because the command takes at most
++twelve runs and the frozen bench already has twelve. The core_reset run
++counts one stale grant before rst_n and reads zero after it.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 50 50
++
++   * - GNT delivered
++     - Outcome checked
++   * - With a matching epoch, also 255
++     - Commits, INV at the next epoch (0 after 255)
++   * - Again with the extent STABLE (owned or remote), GRANTING before and
++       after the owner's GNT, RELEASING at a grant context, or with the pull
++       INVALIDATING, RELEASING or FAILED
++     - Dropped as unexpected, CNT_PROTOCOL_ERRORS and IRQ_STATUS bit 4, the
++       entry unchanged
++   * - Of an earlier transfer, or with an epoch that differs in one bit
++       (each of the eight), at a PULLING entry
++     - Counted in CNT_STALE_GRANTS, the entry, fenced commands, IRQ_STATUS,
++       csr_irq and every other counter unchanged, the later matching GNT
++       commits
++   * - Matching, at an entry that firmware wrote INVALID, STABLE, GRANTING,
++       INVALIDATING, RELEASING or FAILED during the pull, or made
++       uncorrectable
++     - Refused and not counted, the entry as written (ECC_EXTENT and
++       IRQ_STATUS bit 0 when uncorrectable), commits once PULLING is written
++       back
++   * - Stale, three times while a pull waits with PULL_TIMEOUT 4
++     - The pull fails 252 to 360 cycles after its REQ
++   * - Stale, one cycle ahead of the pull's own GNT
++     - One stale grant and one protocol error, the pull and the owner's grant
++       context fail at their timeouts, both sides resolved
++   * - Stale, from 8 cycles before to 10 cycles after a host write to the
++       entry, a host write to each of two other entries of its word and a
++       partner WR_FWD to one of them, and with a correctable entry in the
++       word
++     - The fenced write kept, the other entries' in-flight and forwarded
++       counts as written, the correctable entry corrected and counted once
++   * - Stale, 288 times over 24 pull entries in the eight banks, one a cycle
++     - The exact count past 256, a write to the register ignored, the count
++       kept through csr_aresetn
++
++A GNT that arrives 3 to 63 cycles after one that the same pull entry took has
++no stated outcome, so the scoreboard fails the run on it, and the runs keep
++the GNTs of one extent at least 80 cycles apart. The wrap of CNT_STALE_GRANTS
++from 0xFFFFFFFF to zero is not checked, because the register cannot be
++written and 2^32 stale grants take more than 4 × 10^9 cycles. The errors
++run reaches 378.
++
++On the patched copy every run passes (``make eco-function``), the errors run
++in 24,769 cycles with 378 stale grants counted and 7 GNTs refused, and the
++workload run keeps its figures (command, bank and port rates of 100%, a
++latency of 10 cycles). On the frozen RTL the same bench fails the errors run
++(117 errors) and the core_reset run (5), because a stale GNT commits there and
++sends INV, and passes the other ten. With the patched copy the mutant draw
++catches 29 of 30 and 20 of 20 in control logic, the stale compare held at
++zero among them. The survivor is the frozen design's, in the round-robin
++order of the transfer engine's action pick, which the Interface specification
++leaves free. Coverage is 99.6% of lines and 98.6% of branches, and every line
++and branch of the check is reached.
+ 
+ RTL freeze
+ ----------
+diff --git a/doc/design_review.rst b/doc/design_review.rst
+--- a/doc/design_review.rst
++++ b/doc/design_review.rst
+@@ -121,8 +121,8 @@
+      - GNT echoes the REQ's epoch and the requester writes e + 1. The bank
+        loop keeps about 100 ps for the 8-bit compare and is built in LVT,
+        because it misses 1,111 ps in RVT.
+-     - the ECO's duplicated-grant run (not written yet), placed timing of
+-       the bank loop
++     - run errors with +stale_grants, on the ECO's patched copy only
++       (Specification, Epoch check), and placed timing of the bank loop
+    * - S1
+      - The old owner has a DRAM read of the extent outstanding when INV
+        arrives. AXI4 does not order it against the invalidate command, so its
 diff --git a/tb/muskie_ote_tb.sv b/tb/muskie_ote_tb.sv
 --- a/tb/muskie_ote_tb.sv
 +++ b/tb/muskie_ote_tb.sv
@@ -34,8 +129,8 @@ diff --git a/tb/muskie_ote_tb.sv b/tb/muskie_ote_tb.sv
               test, seed, cycle, total, error_count, u_scoreboard.host_reads_checked, u_scoreboard.host_writes_checked,
               u_scoreboard.beats_checked, u_scoreboard.partner_reads_checked, u_link.tx_flits, u_link.rx_flits);
 +    if (u_link.grants_repeated > 0)
-+      $display("stale grants: %0d GNTs delivered again by the link, %0d counted stale, %0d refused", u_link.grants_repeated,
-+               u_scoreboard.count_stale_grants, u_scoreboard.grants_refused);
++      $display("stale grants: %0d GNTs delivered again by the link, %0d counted stale, %0d refused",
++               u_link.grants_repeated, u_scoreboard.count_stale_grants, u_scoreboard.grants_refused);
      foreach (failures[name]) $display("failed check %s: %0d times", name, failures[name]);
      if (error_count == 0) $display("BENCH PASS");
      else $display("BENCH FAIL");
@@ -508,8 +603,8 @@ diff --git a/tb/ote_tb_link_model.sv b/tb/ote_tb_link_model.sv
    function automatic bit idle();
      return arriving[0] == null && arriving[1] == null && to_partner.size() == 0 && buffer[0].size() == 0 &&
 -           buffer[1].size() == 0 && sending[0] == null && sending[1] == null && to_engine.size() == 0 && !rx_valid_next;
-+           buffer[1].size() == 0 && sending[0] == null && sending[1] == null && to_engine.size() == 0 && !rx_valid_next &&
-+           retries.size() == 0;
++           buffer[1].size() == 0 && sending[0] == null && sending[1] == null && to_engine.size() == 0 && !rx_valid_next
++           && retries.size() == 0;
 +  endfunction
 +
 +  function automatic message copy_grant(message m);
