@@ -8,6 +8,7 @@ all: ci
 
 include flow/flow.mk
 include scripts/signoff.mk
+include eco/eco.mk
 
 # landing checks
 # The flow and the sign-off checks of the RTL run side by side, the flow first since it takes longest.
