@@ -1,5 +1,5 @@
 diff --git a/doc/protocol_models.rst b/doc/protocol_models.rst
-index 9f6dd04..6aa131c 100644
+index 9f6dd04..ea0b3a9 100644
 --- a/doc/protocol_models.rst
 +++ b/doc/protocol_models.rst
 @@ -185,6 +185,13 @@ The pipeline model uses an abstract error flag in place of the (32,26) code, 2 w
@@ -11,7 +11,7 @@ index 9f6dd04..6aa131c 100644
 +
 +The epoch check adds a configuration of the transfer model, protocol_retry, in which the link can deliver a GNT again. The link keeps a copy of the last GNT that it carried in each direction and can deliver it once more at any later time, ahead of or behind the rest of the response channel, so a newer GNT replaces an older copy. A GNT, first or repeated, commits only at a PULLING entry whose epoch equals the GNT's. At a PULLING entry of another epoch it is dropped as stale, and with no pull waiting it is dropped as unexpected. A grant in flight counts as an owner of its extent once, and only while it can still commit, so a copy that can no longer commit is not taken for a second owner.
 +
-+The configuration runs without timeouts, with eviction and the liveness property, on 2 threads (``make eco-model``), and the planted fault stale_grant turns the check off. The four host writes allow at most four transfers, so the epoch, counted modulo 4 here, never comes back to the value of a repeated GNT. This stands for the rule that the link delivers a repeated GNT before its extent has completed 256 further transfers. The pull entry's one GNT at a time is below the model's level, since the model takes a GNT and its commit in one step. The configuration with timeouts was not run with repeated grants, because its run without them already takes 2,918,414 states on 4 threads.
++The configuration runs without timeouts, with eviction and the liveness property, on 2 threads (``make eco-model``), and the planted fault stale_grant turns the check off. The four host writes allow at most four transfers, so the epoch, counted modulo 4 here, never comes back to the value of a repeated GNT. This stands for the rule that the link delivers a repeated GNT before its extent has completed 256 further transfers. The pull entry's one GNT at a time is below the model's level, since the model takes a GNT and its commit in one step. The configuration with timeouts was not run with repeated grants, because its run without them already takes 2,918,414 states on 4 threads. With repeated grants off, the configuration without timeouts explores the same 1,127,460 states as before and finds no error (66 s on 2 threads). The configuration with timeouts and the bank pipeline model were not run again for this change.
 +
  Results
  -------
@@ -23,7 +23,7 @@ index 9f6dd04..6aa131c 100644
 +   * - Transfer model with repeated grants, without timeouts, 2 threads
 +     - 3,484,996
 +     - 15,615,067
-+     - 235 s
++     - 221 s
 +     - No error found
  
  .. list-table:: Planted faults
@@ -35,7 +35,7 @@ index 9f6dd04..6aa131c 100644
 +   * - C9 stale_grant
 +     - Transfer with repeated grants
 +     - 1,998,325
-+     - 117 s
++     - 118 s
 +     - At most one owner per extent
  
  The models found no fault in the protocol or the pipeline as decided. Each planted fault below removes one of the rules above and was found by the check named. The traces come from single-thread runs, so they are the shortest ones. Each becomes a directed testbench run.

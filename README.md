@@ -93,6 +93,7 @@ was not run on it here.
 | `make eco-src` | The epoch check's patched copy under build/eco/src: the committed tree with eco/*.patch applied in order, stopping on a patch that does not apply |
 | `make eco-function` | `signoff run signoff/muskie_ote_eco.toml --only lock,design,bench` on the patched copy |
 | `make eco-bank-cells` | One directory bank synthesized alone, frozen and patched, with the flow's synthesis settings |
+| `make eco-model` | The transfer model with repeated grants, and its planted fault, on the patched copy (outside CI) |
 
 Tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts, Yosys with
@@ -260,7 +261,21 @@ Open:
 - the last mutant survivor (the action pick's round-robin order among
   entries) changes nothing that the interface fixes.
 
+- the epoch check (the requirements' ECO) stands as patches in eco/ to the
+  interface, RTL, specification and transfer model, which `make eco-src`
+  applies to a copy under build/eco/src. On that copy every bench run of
+  the frozen design passes (12 of 12) and the transfer model with repeated
+  grants finds no error. The bench has no stale-grant run yet, and the
+  bench already holds the command's maximum of 12 runs. The layout of the
+  change (spare cells at the banks, about 311 new cells, mostly the
+  counter in ote_csr) has no script yet, so signoff/muskie_ote_eco.toml
+  has only been run for lock, design and bench.
+
 Weaknesses found and not fixed:
+- with the epoch check, a pull entry holds one GNT at a time, so a stale
+  GNT that arrives just ahead of the pull's own GNT makes the own GNT be
+  dropped as unexpected, and the transfer fails at its timeouts (Interface
+  specification of the patched copy, Stale grants);
 - with one controller reset alone, answers to its earlier requests can reach
   it under reused tags, and the specification does not say who drops them;
 - the 2-entry response header queue relies on the engine taking a header
