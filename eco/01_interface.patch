@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index be1b0cd..4909128 100644
+index 696a9ef..fc6ffe8 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -160,9 +160,10 @@ returns its 32 receive credits of each channel after the enable bit
+@@ -172,9 +172,10 @@ returns its 32 receive credits of each channel after the enable bit
  (CTRL.ENABLE) is set, one pulse a cycle on each channel. It does this only
  at the first setting after rst_n, so clearing and setting CTRL.ENABLE again
  returns no further credits. The link layer between the two controllers
@@ -16,7 +16,7 @@ index be1b0cd..4909128 100644
  layer counts the flits and credits of each direction, so it knows how many
  credits the partner is owed. After the reset it forwards the credits that the
  reset controller returns only up to that number, so that the partner's
-@@ -322,6 +323,8 @@ Address      Register                 Type  Fields
+@@ -338,6 +339,8 @@ Address      Register                 Type  Fields
  0x07C        CNT_TIMEOUTS             RO    Timeouts of every kind
  0x080        CNT_PROTOCOL_ERRORS      RO    Unexpected messages dropped
  0x084        CNT_ERROR_RESPONSES      RO    Host responses with err set
@@ -25,7 +25,7 @@ index be1b0cd..4909128 100644
  0x090        XFER_FAILED              RO    [12:0] extent of the last failed
                                              transfer, [31] valid
  0x094        XFER_RESOLVE             WO    [12:0] extent: release the fenced
-@@ -332,7 +335,8 @@ Address      Register                 Type  Fields
+@@ -348,7 +351,8 @@ Address      Register                 Type  Fields
                                              Reset and initialization)
  ===========  =======================  ====  ====================================
  
@@ -35,7 +35,7 @@ index be1b0cd..4909128 100644
  
  A write of 1, 2 or 3 to DIR_CMD, and every write to ERR_INJECT (a zero mask
  included), starts one access to the entry of DIR_ADDR. STATUS bit 2 is set
-@@ -549,6 +553,7 @@ Both controllers start transfers       Each controller pulls only extents that
+@@ -645,6 +649,7 @@ Both controllers start transfers       Each controller pulls only extents that
  Partner request (REQ, WR_FWD, RD_REQ)  Parked in the open entry or context's
  on an extent with an open entry or     fence list and served when released
  context here
@@ -43,7 +43,7 @@ index be1b0cd..4909128 100644
  =====================================  ======================================
  
  Transfers
-@@ -567,7 +572,8 @@ Step    Action                                                     State
+@@ -663,7 +668,8 @@ Step    Action                                                     State
  A1      Requester A: pull entry and context credit taken; REQ(e)   PULLING
  B1      Owner B: grant context taken; waits for inflight = 0;      GRANTING
          GNT(e)
@@ -53,7 +53,7 @@ index be1b0cd..4909128 100644
  B2      B: owner A at epoch e + 1; waits until every DRAM read of  RELEASING
          the extent issued before has returned its last beat;
          writes the invalidate command; ACK(e + 1) on its B
-@@ -606,13 +612,63 @@ the link port after its timer has started, so a request can time out before
+@@ -702,13 +708,67 @@ the link port after its timer has started, so a request can time out before
  its header leaves on link_tx. The deadline is fixed when the timer starts, and
  a later write to a timeout register applies only to timers started after it.
  
@@ -63,8 +63,8 @@ index be1b0cd..4909128 100644
 +the extent waiting for its GNT, ACK with no pull entry for the extent, INV
 +with no grant context, WR_ACK or RD_DATA with an
  unknown tag, WR_FWD, RD_REQ or REQ for an extent that is not OWNED here and
- has no open entry or context) is dropped, counted in CNT_PROTOCOL_ERRORS and
- sets IRQ_STATUS bit 4. A dropped WR_FWD or
+ has no open entry or context, LINK_RESET_ACK while none is awaited) is
+ dropped, counted in CNT_PROTOCOL_ERRORS and sets IRQ_STATUS bit 4. A dropped WR_FWD or
  RD_REQ is answered by WR_ACK or RD_DATA with err set.
  
 +Stale grants
@@ -107,6 +107,10 @@ index be1b0cd..4909128 100644
 +fails at its PULL_TIMEOUT deadline, the grant context at the owner fails at
 +its GRANT_TIMEOUT deadline, and firmware resolves the extent at both
 +controllers through XFER_RESOLVE.
++
++A GNT that arrives while the engine waits for a LINK_RESET_ACK after rst_n is
++dropped by the link port (see Link reset exchange). It reaches no bank and is
++not counted in CNT_STALE_GRANTS.
 +
 +Epochs count modulo 256, so a GNT delivered again 256 transfers of its extent
 +later carries the current epoch and commits. The link layer must deliver a

@@ -1,8 +1,8 @@
 diff --git a/rtl/muskie_ote.sv b/rtl/muskie_ote.sv
-index 0707fa1..0845869 100644
+index 8ab153b..3b9b4c8 100644
 --- a/rtl/muskie_ote.sv
 +++ b/rtl/muskie_ote.sv
-@@ -218,6 +218,7 @@ module muskie_ote #(
+@@ -219,6 +219,7 @@ module muskie_ote #(
    logic [BANKS-1:0][3:0]        ecc_corrected;
    logic [BANKS-1:0][3:0]        ecc_uncorrectable_entries;
    logic [BANKS-1:0][7:0]        ecc_word;
@@ -10,7 +10,7 @@ index 0707fa1..0845869 100644
    logic [FENCE_LISTS-1:0]       fence_nonempty;
    logic [BANKS-1:0]             fence_taken;
  
-@@ -447,6 +448,7 @@ module muskie_ote #(
+@@ -448,6 +449,7 @@ module muskie_ote #(
      .count_protocol_errors    ({2'd0, count_protocol_errors}),
      .count_error_responses    ({2'd0, count_error_responses}),
      .count_ecc_corrected      (count_ecc_corrected),
@@ -18,7 +18,7 @@ index 0707fa1..0845869 100644
      .ecc_uncorrectable        (ecc_uncorrectable),
      .ecc_uncorrectable_extent (ecc_uncorrectable_extent),
      .pull_failed              (pull_failed),
-@@ -574,7 +576,8 @@ module muskie_ote #(
+@@ -575,7 +577,8 @@ module muskie_ote #(
        .ecc_valid         (ecc_valid[b]),
        .ecc_corrected     (ecc_corrected[b]),
        .ecc_uncorrectable (ecc_uncorrectable_entries[b]),

@@ -1,8 +1,8 @@
 diff --git a/doc/specification.rst b/doc/specification.rst
-index c4ef8eb..fd5e077 100644
+index c6fb0e3..4c82e48 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -215,9 +215,9 @@ The loop from the write register through the bypass multiplexer, the decode
+@@ -226,9 +226,9 @@ The loop from the write register through the bypass multiplexer, the decode
  of four entries, the modify logic and the encode back into the write register
  is the tightest path of the design. It is placed within one bank's logic,
  directly above the bank's macro, and is built in LVT because in RVT it misses
@@ -15,7 +15,7 @@ index c4ef8eb..fd5e077 100644
  
  Errors and initialization
  ~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -298,7 +298,8 @@ the requester's or owner's bank pipeline.
+@@ -309,7 +309,8 @@ the requester's or owner's bank pipeline.
       - GRANTING
     * - A2
       - OP_GRANT_COMMIT
@@ -25,7 +25,7 @@ index c4ef8eb..fd5e077 100644
       - INVALIDATING
     * - B2
       - OP_INV_APPLY
-@@ -382,8 +383,9 @@ Virtual channels and parking
+@@ -393,8 +394,9 @@ Virtual channels and parking
  
  Requests (REQ, INV, WR_FWD, RD_REQ) travel on virtual channel 0 and responses
  (GNT, ACK, WR_ACK, RD_DATA, CTX_CREDIT) on channel 1, with 32 credits each.
@@ -37,9 +37,9 @@ index c4ef8eb..fd5e077 100644
  therefore overtake B's own ACK. A partner request that names an extent with an
  open entry or context here is parked in that entry's fence list and served
  when it is released, so the request channel keeps moving.
-@@ -1273,6 +1275,118 @@ The ownership protocol and the bank pipeline are model-checked in Murphi
- CI. The models, their sizes, what they leave out and what they found are
- described in Protocol models.
+@@ -1430,6 +1432,118 @@ out the partner's requests between the reset and PARTNER_RESET, and a grant
+ context's forwarding during the reset. A read that such forwarding sends
+ after PARTNER_RESET is lost and keeps its read slot, which remains open.
  
 +Epoch check
 +-----------
@@ -156,10 +156,10 @@ index c4ef8eb..fd5e077 100644
  RTL freeze
  ----------
  
-@@ -1307,3 +1421,10 @@ finding or a failing test.
-        arriving every other cycle were answered with err while pointers
-        were still free (Fences and release order allows err only when none
-        is left)
+@@ -1483,3 +1597,10 @@ finding or a failing test.
+        level (rows 0 and 56, 100 and 228), so a row's registers could not
+        share a place, and placed as an array the pool's wire length rose
+        from 1.72 to 2.64 m at an overflow of 0.33 (trial X7)
 +   * - Epoch check (ECO)
 +     - Each directory bank refuses an OP_GRANT_COMMIT whose epoch differs
 +       from the PULLING entry's and pulses stale_grant, and ote_csr counts
