@@ -1,8 +1,8 @@
 diff --git a/doc/protocol_models.rst b/doc/protocol_models.rst
-index 9f6dd04..ea0b3a9 100644
+index 099b806..0e96e25 100644
 --- a/doc/protocol_models.rst
 +++ b/doc/protocol_models.rst
-@@ -185,6 +185,13 @@ The pipeline model uses an abstract error flag in place of the (32,26) code, 2 w
+@@ -203,6 +203,15 @@ The pipeline model uses an abstract error flag in place of the (32,26) code, 2 w
  
  A full configuration of the transfer model, with timeouts, eviction and the liveness property, was run once on 2026-12-24 (6,891,649 states, 289 s, no error found). It was within 11 s of the five-minute limit, so the standing configuration with timeouts leaves out eviction and the liveness property, and the configuration without timeouts keeps both. Eviction matters for the invalidate and for the reads that it waits for, which do not depend on timeouts.
  
@@ -11,49 +11,51 @@ index 9f6dd04..ea0b3a9 100644
 +
 +The epoch check adds a configuration of the transfer model, protocol_retry, in which the link can deliver a GNT again. The link keeps a copy of the last GNT that it carried in each direction and can deliver it once more at any later time, ahead of or behind the rest of the response channel, so a newer GNT replaces an older copy. A GNT, first or repeated, commits only at a PULLING entry whose epoch equals the GNT's. At a PULLING entry of another epoch it is dropped as stale, and with no pull waiting it is dropped as unexpected. A grant in flight counts as an owner of its extent once, and only while it can still commit, so a copy that can no longer commit is not taken for a second owner.
 +
-+The configuration runs without timeouts, with eviction and the liveness property, on 2 threads (``make eco-model``), and the planted fault stale_grant turns the check off. The four host writes allow at most four transfers, so the epoch, counted modulo 4 here, never comes back to the value of a repeated GNT. This stands for the rule that the link delivers a repeated GNT before its extent has completed 256 further transfers. The pull entry's one GNT at a time is below the model's level, since the model takes a GNT and its commit in one step. The configuration with timeouts was not run with repeated grants, because its run without them already takes 2,918,414 states on 4 threads. With repeated grants off, the configuration without timeouts explores the same 1,127,460 states as before and finds no error (66 s on 2 threads). The configuration with timeouts and the bank pipeline model were not run again for this change.
++The configuration runs without timeouts, with eviction and the liveness property, on 2 threads (``make eco-model``), and the planted fault stale_grant turns the check off. The four host writes allow at most four transfers, so the epoch, counted modulo 4 here, never comes back to the value of a repeated GNT. This stands for the rule that the link delivers a repeated GNT before its extent has completed 256 further transfers. The pull entry's one GNT at a time is below the model's level, since the model takes a GNT and its commit in one step. The configuration with timeouts was not run with repeated grants, because its run without them already takes 2,918,414 states on 4 threads. Repeated grants are not combined with the reset of one controller either. In the model the link discards its copy of a GNT towards the reset controller with the rest of that channel, and a repeated GNT that arrives while the engine drops responses before its LINK_RESET_ACK is dropped with them, but no configuration runs both.
++
++With repeated grants off, every standing configuration explores the same states as without the change and finds no error, and every planted fault of ``make model-bad`` is found with its own message (figures in Results). protocol_retry took 292 s on 2 threads on a machine shared with other runs, close to the five-minute limit.
 +
  Results
  -------
  
-@@ -213,6 +220,11 @@ The figures below come from ``make model`` and ``make model-bad``, run one after
+@@ -236,6 +245,11 @@ The figures below come from ``make model THREADS=2`` and ``make model-bad THREAD
       - 24,501,134
-      - 58 s
+      - 64 s
       - No error found
 +   * - Transfer model with repeated grants, without timeouts, 2 threads
 +     - 3,484,996
 +     - 15,615,067
-+     - 221 s
++     - 292 s
 +     - No error found
  
  .. list-table:: Planted faults
     :header-rows: 1
-@@ -262,6 +274,11 @@ The figures below come from ``make model`` and ``make model-bad``, run one after
-      - 6,363,938
-      - 147 s
-      - In-flight count wrapped
-+   * - C9 stale_grant
+@@ -295,6 +309,11 @@ The figures below come from ``make model THREADS=2`` and ``make model-bad THREAD
+      - 44,464
+      - 1 s
+      - Partner request at an open grant context
++   * - C11 stale_grant
 +     - Transfer with repeated grants
 +     - 1,998,325
-+     - 118 s
++     - 148 s
 +     - At most one owner per extent
  
- The models found no fault in the protocol or the pipeline as decided. Each planted fault below removes one of the rules above and was found by the check named. The traces come from single-thread runs, so they are the shortest ones. Each becomes a directed testbench run.
+ The models found no fault in the protocol or the pipeline as decided. While the reset configuration was written, it found two faults in firmware steps that it first assumed: a directory copied from an entry whose invalidate had not completed (rule 18 above), and a read slot that is never freed when a grant context forwards a read towards the reset controller after PARTNER_RESET (left open, see What the models leave out). Each planted fault below removes one of the rules above and was found by the check named. The traces come from single-thread runs, so they are the shortest ones. Each becomes a directed testbench run.
  
-@@ -304,3 +321,7 @@ The models found no fault in the protocol or the pipeline as decided. Each plant
-      - Write limit one above the count's maximum. Four host writes to one entry wrap its 2-bit count.
-      - In-flight count wrapped
-      - 256 host writes to one extent with every DRAM write response withheld. The 256th is held at the host port, and no count wraps.
-+   * - C9
+@@ -345,3 +364,7 @@ The models found no fault in the protocol or the pipeline as decided. While the
+      - LINK_RESET_ACK sent at once. Controller 1 sends REQ(X) and is reset, and the REQ reaches controller 0 after controller 1 is enabled again and opens a grant context there. Controller 1's LINK_RESET is answered at once, and its new WR_FWD of X meets the grant context of its earlier REQ.
+      - Partner request at an open grant context
+      - reset_alone: LINK_RESET_ACK leaves only after every answer to an earlier request, and the context credits never exceed TRACKER_ENTRIES.
++   * - C11
 +     - Epoch check removed. A pulls X from B, B pulls X back, A pulls X again, and the link delivers B's first GNT again, which A commits while B still owns X.
 +     - At most one owner per extent
 +     - A pulls X, B pulls X back and A pulls X again, and the bench link delivers B's first GNT again while A's second pull waits. A drops it, CNT_STALE_GRANTS reads 1, and X ends owned by A at one above the epoch of A's second REQ.
 diff --git a/model/Makefile b/model/Makefile
-index 314546b..81ee0a8 100644
+index d029150..db5a5ec 100644
 --- a/model/Makefile
 +++ b/model/Makefile
 @@ -10,7 +10,7 @@ VERDICT := ^[[:space:]]*(No error found|[0-9]+ error\(s\) found|[0-9]+ states, |
- CONFIGS := protocol_timeouts protocol_no_timeouts bank_pipeline
+ CONFIGS := protocol_timeouts protocol_no_timeouts protocol_reset bank_pipeline
  
  .SECONDARY:
 -.PHONY: model model-bad deps clean FORCE
@@ -61,7 +63,7 @@ index 314546b..81ee0a8 100644
  
  # compile in parallel, then check one model at a time on $(THREADS) threads
  model:
-@@ -35,6 +35,11 @@ $(BUILD)/protocol_no_timeouts.m: ote_protocol.m | $(BUILD)
+@@ -41,6 +41,11 @@ $(BUILD)/protocol_reset.m: ote_protocol.m | $(BUILD)
  $(BUILD)/bank_pipeline.m: ote_bank_pipeline.m | $(BUILD)
  	cp $< $@
  
@@ -73,9 +75,9 @@ index 314546b..81ee0a8 100644
  $(BUILD)/%.c: $(BUILD)/%.m
  	$(RUMUR) --threads $(THREADS) --output $@ $<
  
-@@ -90,6 +95,14 @@ write_limit.base := bank_pipeline
- write_limit.sed := -e 's/^  WRITE_LIMIT: 3;/  WRITE_LIMIT: 4;/'
- write_limit.expect := in-flight count wrapped
+@@ -105,6 +110,14 @@ early_link_ack.base := protocol_reset
+ early_link_ack.sed := -e 's/^    & response_credit\[r\] > 0 & answered_all(r)$$/    \& response_credit[r] > 0/'
+ early_link_ack.expect := partner request at an open grant context
  
 +stale_grant.base := protocol_retry
 +stale_grant.sed := -e 's/^  STALE_CHECK: true;/  STALE_CHECK: false;/'
@@ -89,19 +91,19 @@ index 314546b..81ee0a8 100644
  	$(MAKE) -j$(THREADS) $(FAULTS:%=$(BUILD)/fault_%.bin)
  	$(MAKE) -j1 $(FAULTS:%=fault-%)
 diff --git a/model/ote_protocol.m b/model/ote_protocol.m
-index a54d256..f524302 100644
+index 3536e46..88a1780 100644
 --- a/model/ote_protocol.m
 +++ b/model/ote_protocol.m
-@@ -1,6 +1,8 @@
- const
+@@ -2,6 +2,8 @@ const
    TIMEOUTS: true;
    EVICTION: true;
+   RESET: false;
 +  RETRY: false;
 +  STALE_CHECK: true;
    EPOCHS: 4;
    GRANT_CONTEXTS: 1;
    FENCE_DEPTH: 4;
-@@ -101,6 +103,12 @@ type
+@@ -109,6 +111,12 @@ type
      slot: array [0..WRITE_DEPTH-1] of dram_write_t;
    end;
  
@@ -114,16 +116,16 @@ index a54d256..f524302 100644
  var
    dir: array [side_t] of array [extent_t] of entry_t;
    pull: array [side_t] of pull_t;
-@@ -117,6 +125,7 @@ var
+@@ -126,6 +134,7 @@ var
    cache: array [side_t] of array [extent_t] of value_t;
    backing: array [extent_t] of value_t;
    serial: array [extent_t] of serial_t;
 +  retry: array [side_t] of retry_t;
  
- -- values and store order
- 
-@@ -383,6 +392,21 @@ begin
-   dram_read(s, origin, op);
+   -- controller 1 may be reset once; the start state is symmetric, so controller 0 need not be
+   reset_done: boolean;
+@@ -534,6 +543,21 @@ begin
+   dram_read(s, origin, op, g);
  end;
  
 +-- a GNT that finds no pull waiting for it is dropped as unexpected, and one whose epoch differs
@@ -144,7 +146,7 @@ index a54d256..f524302 100644
  procedure close_pull(s: side_t);
  var x: extent_t;
  begin
-@@ -394,6 +418,13 @@ end;
+@@ -545,6 +569,13 @@ end;
  
  -- ownership counting messages in flight
  
@@ -158,25 +160,27 @@ index a54d256..f524302 100644
  function owners(x: extent_t): 0..4;
  var n: 0..4;
  begin
-@@ -403,12 +434,11 @@ begin
-        & !(context[s].busy & context[s].extent = x & context[s].phase = WAIT_INV) then
+@@ -556,13 +587,12 @@ begin
+            & context[s].generation = generation_of(1 - s)) then
        n := n + 1;
      end;
 -    for j: 0..RESPONSE_CREDITS-1 do
 -      if j < response[s].count then
--        if response[s].slot[j].kind = GNT & response[s].slot[j].extent = x then
+-        if response[s].slot[j].kind = GNT & response[s].slot[j].extent = x
+-           & response[s].slot[j].generation = generation_of(1 - s) then
 -          n := n + 1;
 -        end;
 -      end;
 +    if (exists j: 0..RESPONSE_CREDITS-1 do
 +          j < response[s].count & response[s].slot[j].kind = GNT & response[s].slot[j].extent = x
++          & response[s].slot[j].generation = generation_of(1 - s)
 +          & live_grant(s, x, response[s].slot[j].epoch) end)
 +       | (retry[s].valid & retry[s].extent = x & live_grant(s, x, retry[s].epoch)) then
 +      n := n + 1;
      end;
    end;
    return n;
-@@ -467,6 +497,7 @@ begin
+@@ -633,6 +663,7 @@ begin
    undefine response;
    undefine write_queue;
    undefine cache;
@@ -184,18 +188,18 @@ index a54d256..f524302 100644
    for s: side_t do
      for x: extent_t do
        dir[s][x].owner := x;
-@@ -491,6 +522,7 @@ begin
+@@ -658,6 +689,7 @@ begin
      end;
      request[s].count := 0;
      response[s].count := 0;
 +    retry[s].valid := false;
-   end;
-   for x: extent_t do
-     backing[x] := 0;
-@@ -655,16 +687,25 @@ ruleset r: side_t do
-   begin
+     enabled[s] := true;
+     link_reset_pending[s] := false;
+     awaiting_ack[s] := false;
+@@ -849,16 +881,27 @@ ruleset r: side_t do
      m := response[1 - r].slot[0];
      pop_response(1 - r);
+     assert m.generation = generation_of(r) "answer to a request from before rst_n taken after it";
 -    assert pull[r].busy & pull[r].extent = m.extent "GNT without a pull entry";
 -    if dir[r][m.extent].state != FAILED then
 -      assert dir[r][m.extent].state = PULLING "GNT in a state other than PULLING";
@@ -221,15 +225,17 @@ index a54d256..f524302 100644
 +    RETRY & retry[1 - r].valid
 +  ==>
 +  begin
-+    take_grant(r, retry[1 - r].extent, retry[1 - r].epoch);
++    if !dropping(r) then
++      take_grant(r, retry[1 - r].extent, retry[1 - r].epoch);
++    end;
 +    undefine retry[1 - r];
 +    retry[1 - r].valid := false;
    end;
  
    rule "receive ACK"
-@@ -744,6 +785,11 @@ ruleset s: side_t do
+@@ -961,6 +1004,11 @@ ruleset s: side_t do
      response_credit[s] := response_credit[s] - 1;
-     send_response(s, GNT, context[s].extent, context[s].epoch, 0, 0);
+     send_response(s, GNT, context[s].extent, context[s].epoch, 0, 0, context[s].generation);
      context[s].phase := WAIT_INV;
 +    if RETRY then
 +      retry[s].valid := true;
@@ -239,10 +245,19 @@ index a54d256..f524302 100644
    end;
  
    -- the ACK credit is taken here so that the dram write response never waits for the link
-@@ -1022,3 +1068,8 @@ cover "transfer buffer full"
- 
- cover "entry timed out"
-   !TIMEOUTS | failed_exists();
+@@ -1240,6 +1288,8 @@ begin
+   response_credit[0] := response_credit[0] + response[0].count;
+   undefine response[0];
+   response[0].count := 0;
++  undefine retry[0];
++  retry[0].valid := false;
+   undefine request[0];
+   request[0].count := 0;
+   response_credit[1] := RESPONSE_CREDITS - response[1].count;
+@@ -1396,3 +1446,8 @@ cover "pull of controller 1 completed after its reset"
+   !RESET | (reset_done & exchange_done()
+             & exists j: op_t do host[1][j].status = DONE & host[1][j].kind = WRITE end
+             & exists x: extent_t do x = 0 & dir[1][x].owner = 1 & dir[1][x].epoch != 0 end);
 +
 +cover "repeated GNT held while a later pull of its extent waits"
 +  !RETRY | exists s: side_t do
