@@ -1,19 +1,21 @@
 diff --git a/design.json b/design.json
+index 7ebb90d..5e992f2 100644
 --- a/design.json
 +++ b/design.json
 @@ -74,7 +74,7 @@
        "+test=dram",
+       "+test=dram_latency +dram_latency=40",
        "+test=timeouts",
-       "+test=ecc",
 -      "+test=errors",
 +      "+test=errors +stale_grants",
-       "+test=core_reset",
-       "+test=csr_reset",
+       "+test=resets",
+       "+test=reset_alone",
        "+test=random +seed=7"
 diff --git a/doc/specification.rst b/doc/specification.rst
+index 4c82e48..27d5a8b 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1382,10 +1382,73 @@
+@@ -1539,10 +1539,79 @@ The transfer model was run with a link that delivers a GNT again (Protocol
  models, Repeated grants). With the check it finds no error, and without it a
  repeated GNT of an earlier transfer gives the extent two owners.
  
@@ -28,8 +30,8 @@ diff --git a/doc/specification.rst b/doc/specification.rst
 +grants), and every run compares CNT_STALE_GRANTS with its own count. The
 +stale grants are a second part of the errors run, which the patched
 +design.json starts with +stale_grants, because the command takes at most
-+twelve runs and the frozen bench already has twelve. The core_reset run
-+counts one stale grant before rst_n and reads zero after it.
++twelve runs and the frozen bench already has twelve. The resets run counts
++one stale grant before rst_n and reads zero after it.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -56,7 +58,8 @@ diff --git a/doc/specification.rst b/doc/specification.rst
 +       IRQ_STATUS bit 0 when uncorrectable), commits once PULLING is written
 +       back
 +   * - Stale, three times while a pull waits with PULL_TIMEOUT 4
-+     - The pull fails 252 to 360 cycles after its REQ
++     - The pull fails at its deadline, within the window that the timeouts
++       run checks
 +   * - Stale, one cycle ahead of the pull's own GNT
 +     - One stale grant and one protocol error, the pull and the owner's grant
 +       context fail at their timeouts, both sides resolved
@@ -75,26 +78,32 @@ diff --git a/doc/specification.rst b/doc/specification.rst
 +the GNTs of one extent at least 80 cycles apart. The wrap of CNT_STALE_GRANTS
 +from 0xFFFFFFFF to zero is not checked, because the register cannot be
 +written and 2^32 stale grants take more than 4 × 10^9 cycles. The errors
-+run reaches 378.
++run reaches 378. No run delivers a GNT again while the engine waits for
++LINK_RESET_ACK.
 +
-+On the patched copy every run passes (``make eco-function``), the errors run
-+in 24,769 cycles with 378 stale grants counted and 7 GNTs refused, and the
-+workload run keeps its figures (command, bank and port rates of 100%, a
-+latency of 10 cycles). On the frozen RTL the same bench fails the errors run
-+(117 errors) and the core_reset run (5), because a stale GNT commits there and
-+sends INV, and passes the other ten. With the patched copy the mutant draw
-+catches 29 of 30 and 20 of 20 in control logic, the stale compare held at
-+zero among them. The survivor is the frozen design's, in the round-robin
-+order of the transfer engine's action pick, which the Interface specification
-+leaves free. Coverage is 99.6% of lines and 98.6% of branches, and every line
-+and branch of the check is reached.
++On the patched copy every run but dram_latency passes (``make
++eco-function``), the errors run in 33,791 cycles with 378 stale grants
++counted and 7 GNTs refused, and the workload run keeps its figures (command,
++bank and port rates of 100%, a latency of 10 cycles). dram_latency fails as
++it does on the frozen design, on the DRAM master's stall that the open items
++list. On the frozen RTL the same bench fails the errors run (119 errors) and
++the resets run (5), because a stale GNT commits there and sends INV, fails
++dram_latency in the same way and passes the other nine. The mutant draw
++caught 29 of 30 and 20 of 20 in control logic, the stale compare held at zero
++among them, and coverage reached 99.6% of lines and 98.6% of branches, with
++every line and branch of the check. These two were measured on the patched
++copy of the tree before the link reset exchange and the merged runs, and have
++not been run again since. The survivor then was the frozen design's, in the
++round-robin order of the transfer engine's action pick, which the Interface
++specification leaves free.
  
  RTL freeze
  ----------
 diff --git a/doc/design_review.rst b/doc/design_review.rst
+index 6f5904c..2977959 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -121,8 +121,8 @@
+@@ -126,8 +126,8 @@ dram_latency (T14) fails.
       - GNT echoes the REQ's epoch and the requester writes e + 1. The bank
         loop keeps about 100 ps for the 8-bit compare and is built in LVT,
         because it misses 1,111 ps in RVT.
@@ -106,9 +115,10 @@ diff --git a/doc/design_review.rst b/doc/design_review.rst
       - The old owner has a DRAM read of the extent outstanding when INV
         arrives. AXI4 does not order it against the invalidate command, so its
 diff --git a/tb/muskie_ote_tb.sv b/tb/muskie_ote_tb.sv
+index c4306dc..dc3b322 100644
 --- a/tb/muskie_ote_tb.sv
 +++ b/tb/muskie_ote_tb.sv
-@@ -32,6 +32,7 @@
+@@ -32,6 +32,7 @@ module muskie_ote_tb;
    localparam logic [11:0] REG_CNT_TIMEOUTS = 12'h07C;
    localparam logic [11:0] REG_CNT_PROTOCOL_ERRORS = 12'h080;
    localparam logic [11:0] REG_CNT_ERROR_RESPONSES = 12'h084;
@@ -116,7 +126,7 @@ diff --git a/tb/muskie_ote_tb.sv b/tb/muskie_ote_tb.sv
    localparam logic [11:0] REG_XFER_FAILED = 12'h090;
    localparam logic [11:0] REG_XFER_RESOLVE = 12'h094;
    localparam logic [11:0] REG_PARTNER_RESET = 12'h098;
-@@ -502,6 +503,7 @@
+@@ -505,6 +506,7 @@ module muskie_ote_tb;
      csr_expect(REG_CNT_TIMEOUTS, u_scoreboard.count_timeouts + extra_timeouts, "cnt_timeouts");
      csr_expect(REG_CNT_PROTOCOL_ERRORS, u_scoreboard.count_protocol_errors, "cnt_protocol_errors");
      csr_expect(REG_CNT_ERROR_RESPONSES, u_scoreboard.count_error_responses, "cnt_error_responses");
@@ -124,7 +134,7 @@ diff --git a/tb/muskie_ote_tb.sv b/tb/muskie_ote_tb.sv
    endtask
  
    task automatic check_irq(input logic [4:0] expected);
-@@ -563,6 +565,9 @@
+@@ -566,6 +568,9 @@ module muskie_ote_tb;
      $display("SUMMARY run %s seed %0d: %0d cycles, %0d checks held, %0d errors; host reads %0d, writes %0d, beats compared %0d, partner reads %0d, link flits %0d out %0d in",
               test, seed, cycle, total, error_count, u_scoreboard.host_reads_checked, u_scoreboard.host_writes_checked,
               u_scoreboard.beats_checked, u_scoreboard.partner_reads_checked, u_link.tx_flits, u_link.rx_flits);
@@ -134,7 +144,7 @@ diff --git a/tb/muskie_ote_tb.sv b/tb/muskie_ote_tb.sv
      foreach (failures[name]) $display("failed check %s: %0d times", name, failures[name]);
      if (error_count == 0) $display("BENCH PASS");
      else $display("BENCH FAIL");
-@@ -665,6 +670,7 @@
+@@ -668,6 +673,7 @@ module muskie_ote_tb;
        known_run = 1'b1;
        power_up();
        run_errors(touched);
@@ -143,9 +153,10 @@ diff --git a/tb/muskie_ote_tb.sv b/tb/muskie_ote_tb.sv
      end
    end
 diff --git a/tb/muskie_ote_tb_runs.svh b/tb/muskie_ote_tb_runs.svh
+index fedfd7e..8a3312d 100644
 --- a/tb/muskie_ote_tb_runs.svh
 +++ b/tb/muskie_ote_tb_runs.svh
-@@ -1173,7 +1173,7 @@
+@@ -1250,7 +1250,7 @@
      csr_expect(REG_ID, ID_VALUE, "id_read_only");
      begin
        logic [11:0] undefined[7];
@@ -154,7 +165,7 @@ diff --git a/tb/muskie_ote_tb_runs.svh b/tb/muskie_ote_tb_runs.svh
        foreach (undefined[i]) begin
          csr_write(undefined[i], 32'hFFFF_FFFF);
          csr_expect(undefined[i], 32'd0, "undefined_reads_zero");
-@@ -1187,6 +1187,8 @@
+@@ -1264,6 +1264,8 @@
      csr_expect(REG_ID | 12'h3, ID_VALUE, "address_low_bits_ignored");
      csr_write(REG_CNT_HOST_CMDS, 32'h1234);
      csr_expect(REG_CNT_HOST_CMDS, u_scoreboard.count_host_cmds, "counter_read_only");
@@ -163,7 +174,7 @@ diff --git a/tb/muskie_ote_tb_runs.svh b/tb/muskie_ote_tb_runs.svh
      csr_write(REG_STATUS, 32'h0);
      csr_expect(REG_STATUS, 32'd1, "status_read_only");
      csr_write(REG_MIGRATE_THRESHOLD, 32'hFFFF_FFFF);
-@@ -1271,7 +1273,7 @@
+@@ -1350,7 +1352,7 @@
        u_partner.inject(m);
        m = new(MSG_REQ, 7001);
        u_partner.inject(m);
@@ -172,7 +183,7 @@ diff --git a/tb/muskie_ote_tb_runs.svh b/tb/muskie_ote_tb_runs.svh
      end
      u_partner.host_forced(1'b1, at(7003, 0), 2);
      u_partner.host_forced(1'b0, at(7005, 16), 4);
-@@ -1301,6 +1303,374 @@
+@@ -1382,6 +1384,379 @@
      for (int i = 0; i < 4; i++) touched.push_back(mixed[i]);
    endtask
  
@@ -398,7 +409,7 @@ diff --git a/tb/muskie_ote_tb_runs.svh b/tb/muskie_ote_tb_runs.svh
 +    issue(1, at(f, 0), 1);
 +    for (int i = 0; i < 400 && !u_scoreboard.pull_phase.exists(f); i++) @(posedge core_clk);
 +    fork
-+      wait_irq(1, u_scoreboard.pull_cycle[f], 64 * 4 - 4, 64 * 5 + 40, "stale_pull_timeout");
++      wait_timer_irq(1, TIMER_PULL, u_scoreboard.pull_floor[f], u_scoreboard.pull_cycle[f], "stale_pull_timeout");
 +      begin
 +        wait_cycles(30);
 +        u_link.repeat_grant(f, 8'h80);
@@ -442,10 +453,15 @@ diff --git a/tb/muskie_ote_tb_runs.svh b/tb/muskie_ote_tb_runs.svh
 +    for (int i = 0; i < 100 && u_partner.outbox[VC_RESPONSE].size() == 0; i++) @(posedge core_clk);
 +    u_partner.expected_faults++;
 +    u_link.hold_vc[VC_RESPONSE] = 1'b0;
-+    wait_irq(1, u_scoreboard.pull_cycle[g], 64 * 4 - 4, 64 * 5 + 40, "stale_ahead_pull_timeout");
++
++    // the dropped GNT raises csr_irq first, so it is cleared to let the timeout's own edge be timed
++    wait_cycles(30);
++    check_irq(5'b10000);
++    clear_irq();
++    wait_timer_irq(1, TIMER_PULL, u_scoreboard.pull_floor[g], u_scoreboard.pull_cycle[g], "stale_ahead_pull_timeout");
 +    u_scoreboard.pull_failed(g);
 +    extra_timeouts++;
-+    check_irq(5'b10010);
++    check_irq(5'b00010);
 +    csr_expect(REG_XFER_FAILED, 32'h8000_0000 | 32'(g), "stale_ahead_xfer_failed");
 +    for (int i = 0; i < 600 && !(u_partner.brain.contexts.exists(g) && u_partner.brain.contexts[g].phase == CTX_FAILED); i++)
 +      @(posedge core_clk);
@@ -547,7 +563,7 @@ diff --git a/tb/muskie_ote_tb_runs.svh b/tb/muskie_ote_tb_runs.svh
    // firmware after rst_n: the sweep, then the entries that differ copied from the partner
    task automatic reinitialize(input int threshold, input bit migrate, input bit pattern_written = 1'b0);
      extra_pulls = 0;
-@@ -1339,6 +1709,7 @@
+@@ -1420,6 +1795,7 @@
      expect_true(ok && value == ID_VALUE, "first_access_after_rst_n", $sformatf("ID reads %h after rst_n", value));
      csr_expect(REG_CTRL, 32'd0, "ctrl_after_rst_n");
      for (int i = 0; i < 10; i++) csr_expect(REG_CNT_HOST_CMDS + 12'(4 * i), 32'd0, "counters_after_rst_n");
@@ -555,7 +571,7 @@ diff --git a/tb/muskie_ote_tb_runs.svh b/tb/muskie_ote_tb_runs.svh
      csr_expect(REG_MIGRATE_THRESHOLD, 32'd0, "threshold_after_rst_n");
    endtask
  
-@@ -1359,14 +1730,25 @@
+@@ -1442,14 +1818,25 @@
      wait_quiet(3000, "migrations");
      set_migrate(1'b0);
  
@@ -584,9 +600,10 @@ diff --git a/tb/muskie_ote_tb_runs.svh b/tb/muskie_ote_tb_runs.svh
      u_partner.brain.request_timeout = 8;
  
 diff --git a/tb/ote_tb_link_model.sv b/tb/ote_tb_link_model.sv
+index d7948fd..fe3dd71 100644
 --- a/tb/ote_tb_link_model.sv
 +++ b/tb/ote_tb_link_model.sv
-@@ -58,6 +58,11 @@
+@@ -59,6 +59,11 @@ module ote_tb_link_model (
    int gap_pct = 0;
    message on_pins = null;
  
@@ -598,7 +615,7 @@ diff --git a/tb/ote_tb_link_model.sv b/tb/ote_tb_link_model.sv
    longint tx_flits = 0;
    longint rx_flits = 0;
    int tx_messages = 0;
-@@ -98,7 +103,30 @@
+@@ -99,7 +104,30 @@ module ote_tb_link_model (
  
    function automatic bit idle();
      return arriving[0] == null && arriving[1] == null && to_partner.size() == 0 && buffer[0].size() == 0 &&
@@ -630,7 +647,7 @@ diff --git a/tb/ote_tb_link_model.sv b/tb/ote_tb_link_model.sv
    endfunction
  
    function automatic int credits_on_way(ref credit_t line[$], input int vc);
-@@ -176,6 +204,7 @@
+@@ -181,6 +209,7 @@ module ote_tb_link_model (
        end
        credit_line.delete();
        to_engine.delete();
@@ -638,7 +655,7 @@ diff --git a/tb/ote_tb_link_model.sv b/tb/ote_tb_link_model.sv
        on_pins = null;
        rx_valid_next = 1'b0;
        credit_next = '0;
-@@ -191,6 +220,7 @@
+@@ -196,6 +225,7 @@ module ote_tb_link_model (
        end
        if (on_pins != null) begin
          trace($sformatf("link rx %s", on_pins.describe()));
@@ -646,7 +663,7 @@ diff --git a/tb/ote_tb_link_model.sv b/tb/ote_tb_link_model.sv
          muskie_ote_tb.u_scoreboard.partner_message(on_pins, cycle);
        end
  
-@@ -289,6 +319,16 @@
+@@ -294,6 +324,16 @@ module ote_tb_link_model (
          else rx_outstanding[c.vc]++;
        end
  
@@ -664,9 +681,10 @@ diff --git a/tb/ote_tb_link_model.sv b/tb/ote_tb_link_model.sv
        for (int v = 0; v < 2; v++) begin
          if (sending[v] == null && !hold_vc[v] && engine_enabled && partner_enabled &&
 diff --git a/tb/ote_tb_scoreboard.sv b/tb/ote_tb_scoreboard.sv
+index 5a417b6..634423d 100644
 --- a/tb/ote_tb_scoreboard.sv
 +++ b/tb/ote_tb_scoreboard.sv
-@@ -72,6 +72,12 @@
+@@ -95,6 +95,12 @@ module ote_tb_scoreboard (
    int context_credits_returned = 0;
    int engine_context_credits = TRACKER_ENTRIES;
  
@@ -679,7 +697,7 @@ diff --git a/tb/ote_tb_scoreboard.sv b/tb/ote_tb_scoreboard.sv
    // engine link requests
    int forward_tags[int];
    host_command read_tags[int];
-@@ -91,6 +97,7 @@
+@@ -114,6 +120,7 @@ module ote_tb_scoreboard (
    int unsigned count_timeouts = 0;
    int unsigned count_protocol_errors = 0;
    int unsigned count_error_responses = 0;
@@ -687,7 +705,7 @@ diff --git a/tb/ote_tb_scoreboard.sv b/tb/ote_tb_scoreboard.sv
    int reads_ambiguous = 0;
  
    // latency of commands flagged for it
-@@ -216,11 +223,13 @@
+@@ -240,11 +247,13 @@ module ote_tb_scoreboard (
    function automatic void firmware_entry(int extent, entry_t e);
      void'(mirror.access(extent));
      mirror.set(extent, e);
@@ -701,8 +719,8 @@ diff --git a/tb/ote_tb_scoreboard.sv b/tb/ote_tb_scoreboard.sv
    endfunction
  
    function automatic bit engine_owns(int extent);
-@@ -427,6 +436,8 @@
-     mirror.clear();
+@@ -535,6 +544,8 @@ module ote_tb_scoreboard (
+     foreach (timeout_settings[i]) timeout_settings[i].delete();
      pull_phase.delete();
      grant_phase.delete();
 +    grant_taken.delete();
@@ -710,7 +728,7 @@ diff --git a/tb/ote_tb_scoreboard.sv b/tb/ote_tb_scoreboard.sv
      forward_tags.delete();
      read_tags.delete();
      read_tag_used.delete();
-@@ -446,6 +457,7 @@
+@@ -554,6 +565,7 @@ module ote_tb_scoreboard (
      count_timeouts = 0;
      count_protocol_errors = 0;
      count_error_responses = 0;
@@ -718,7 +736,7 @@ diff --git a/tb/ote_tb_scoreboard.sv b/tb/ote_tb_scoreboard.sv
      reads_ambiguous = 0;
    endfunction
  
-@@ -578,8 +590,10 @@
+@@ -706,8 +718,10 @@ module ote_tb_scoreboard (
            e = mirror.get(x);
            e.owner = 1'(engine_id);
            e.epoch = pull_epoch[x] + 8'd1;
@@ -729,11 +747,14 @@ diff --git a/tb/ote_tb_scoreboard.sv b/tb/ote_tb_scoreboard.sv
            inv_cycle[x] = now;
          end
        end
-@@ -728,9 +742,10 @@
-     int x;
-     x = int'(m.extent);
+@@ -892,12 +906,10 @@ module ote_tb_scoreboard (
+       return;
+     end
      case (m.kind)
--      MSG_GNT: if (pull_phase.exists(x) && pull_phase[x] == PULL_REQ) pull_phase[x] = PULL_GNT;
+-      MSG_GNT: if (pull_phase.exists(x) && pull_phase[x] == PULL_REQ) begin
+-        pull_phase[x] = PULL_GNT;
+-        gnt_arrival[x] = now;
+-      end
 +      MSG_GNT: grant_arrived(m, now);
        MSG_ACK: if (pull_phase.exists(x) && pull_phase[x] == PULL_INV) begin
          pull_phase.delete(x);
@@ -741,7 +762,7 @@ diff --git a/tb/ote_tb_scoreboard.sv b/tb/ote_tb_scoreboard.sv
          last_transfer[x] = now;
          count_pulls++;
        end
-@@ -782,9 +797,46 @@
+@@ -959,9 +971,47 @@ module ote_tb_scoreboard (
      endcase
    endfunction
  
@@ -773,6 +794,7 @@ diff --git a/tb/ote_tb_scoreboard.sv b/tb/ote_tb_scoreboard.sv
 +    end
 +    grants_committed++;
 +    pull_phase[x] = PULL_GNT;
++    gnt_arrival[x] = now;
 +  endfunction
 +
 +  // a pull timed out, seen by firmware
