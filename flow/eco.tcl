@@ -104,6 +104,11 @@ if {$step eq "measure"} {
       } else {
         set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
       }
+      # a net driven from an input port has no driver cell to size
+      if {$driver eq ""} {
+        puts "eco: $name lies on a net driven from a port, and is left"
+        continue
+      }
       dict set drivers [get_full_name $driver] 1
     }
     write_list $lists.drivers [dict keys $drivers]
