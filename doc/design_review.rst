@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the Muskie-OTE requirements before design work.
 Findings R1 to R11 come from the first review and S1 to S5 from a second
 review of the plan, T1 to T7 from work on the transfer engine, T8 and T11
-to T14 from the testbench, T9 from the four-state checks and T10 from the
-reset of one controller alone. Each fix to the design is part of the
+to T14 from the testbench, T9 from the four-state checks, T10 from the
+reset of one controller alone, and P1 to P10 from the layout. Each fix to the design is part of the
 Specification. Every run named below passes from commit 3cfc45a on, the run
 for T8 from commit a66e2cc on, the checks for T9 from commit b7b1c9f on, and
 those for T11 to T13 from the commits that added them. The run for T10 passes
@@ -319,6 +319,93 @@ dram_latency (T14) fails.
      - The latency bound is stated in the Interface specification (DRAM
        cache port). None yet for the stall.
      - run dram_latency (fails)
+   * - P1
+     - Global placement stalls at an overflow of about 0.2, diverges and
+       goes back to its snapshot at 0.23 to 0.25 in every run, so
+       legalization's displacement finishes the placement.
+     - medium
+     - Bins of 3.4 µm by 1.7 µm (128 by 128) in place of the placer's own
+       0.85 µm by 0.43 µm, narrower than a padded scan flop. Taking off the
+       scan enable's loads, the padding, routability or timing mode, or the
+       initial placement changed nothing.
+     - eighth route pass, X8's global placement (overflow 0.0995 at
+       iteration 1,017, no snapshot taken back)
+   * - P2
+     - About 930 cells end global placement over the macro row, drawn there
+       by the macros' pins, and legalization lifts them onto the band's
+       lowest row (2,754 in X8).
+     - medium
+     - None yet. Placing them again incrementally after lifting them drew
+       648 of 937 back.
+     - eighth route pass (open)
+   * - P3
+     - The corner east of the macro row (66 µm by 84 µm) is kept free while
+       each pin channel of 3.7 µm takes the 534 nets of its two macros
+       north.
+     - medium
+     - The pairs are spread over the core's width with channels of 10 µm,
+       which leaves no corner.
+     - make check-floorplan (channels); eighth route pass, X8's global
+       route
+   * - P4
+     - Every row of the fence pool keeps its 52 registers spread bit by bit
+       over about 190 µm by 48 µm, so each row's clock gate drives a tree
+       across the pool, the 512 gates stack on one spot, and global routing
+       overflows there.
+     - high
+     - The read and-or is split at groups of 16 rows with kept group
+       results (RTL freeze, 7833702), and the pool is placed as an array of
+       16 groups of 16 slots before global placement.
+     - eighth route pass: X8 routes globally with no overflow and no cell
+       over capacity in 3.07 m; X7c without the array keeps 1,560 units
+   * - P5
+     - Registers are clocked about 760 ps after the clock pin at the slow
+       corner through up to 22 buffers, and the derates on that insertion
+       call for 12,000 to 15,000 hold buffers.
+     - high
+     - Targets of 350 ps insertion and 40 ps branch spread in the
+       Specification (Clock tree), measured by make clock-tree. Not met: the
+       trunk from the west pin to the root and the tree builder's delay
+       buffers remain.
+     - make clock-tree on X8 (796.4 ps, 252.2 ps at the slow corner)
+   * - P6
+     - Port skew of core_clk is 124.1 ps at the slow corner against 55.6 ps
+       on 1,391 of 2,863 port registers (R16).
+     - high
+     - None yet. The port registers' spread is measured by make clock-tree
+       (142.3 ps on X8).
+     - signoff clocks (open)
+   * - P7
+     - Clock slew reaches 318 ps at the typical corner against 60 ps at
+       4,638 register clock pins, worst in the fence pool's gated trees.
+     - high
+     - The pool's gates now stand beside their registers (P4). Not yet
+       measured by sign-off.
+     - signoff clocks (open)
+   * - P8
+     - The early macro branch leads the registers by 73 ps at the fast
+       corner but 144.6 ps at the slow one, which costs setup into the
+       staging macros and hold from their read data.
+     - high
+     - The branch stage reads both corners, one session each, and hangs the
+       branch where the lead is at least 58 ps fast and at most 120 ps slow.
+       The nearest tap leaves 66.7 ps and 125.0 ps.
+     - eighth route pass, X9's macro branch stage (5 ps over the slow
+       budget)
+   * - P9
+     - Repair on the router's estimate reroutes the whole grid for each
+       repeater on a route with a cell over capacity, and stalls.
+     - medium
+     - Such a route is not repaired (the routing stage's test). X8's route
+       has no cell over capacity and was repaired on its estimate.
+     - eighth route pass, X8's routing stage (-144.07 ps to -113.07 ps)
+   * - P10
+     - Detailed routing has only run its first pass, from which 227,000
+       violations cannot converge in the time a run has.
+     - high
+     - A route from the pool's array (X9), first pass recorded in the
+       eighth route pass. A route to the end has not run.
+     - eighth route pass (open)
 
 The limit of S5 was set at 240 rather than lower, so that the 200 fenced
 short writes of R1 still fit under it without a stall.
