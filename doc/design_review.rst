@@ -317,7 +317,19 @@ dram_latency (T14) fails.
        responses waiting, from 30 cycles on, and every later write stops.
      - high
      - The latency bound is stated in the Interface specification (DRAM
-       cache port). None yet for the stall.
+       cache port). None yet for the stall, which is a loop of waits. A
+       write table entry is freed only when its completion enters the
+       DRAM master's two-place completion queue. A host or partner
+       completion leaves that queue only with room in the dispatcher's
+       done queue, whose head OP_WRITE_DONE waits for room in its bank's
+       queue. That queue is full of host commands behind a DRAM write
+       decision, which waits for a free table entry. Responses of
+       different IDs out of age order bring several OP_WRITE_DONE of one
+       bank to the head while the DRAM write route serves the other banks
+       in turn. A deeper completion queue would only move the point at
+       which the loop closes, because every entry that it frees goes to a
+       write of another bank and adds one more completion behind the
+       waiting one.
      - run dram_latency (fails)
 
 The limit of S5 was set at 240 rather than lower, so that the 200 fenced
