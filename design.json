@@ -72,7 +72,6 @@
       "+test=credits",
       "+test=remote",
       "+test=dram",
-      "+test=dram_latency +dram_latency=40",
       "+test=timeouts",
       "+test=errors",
       "+test=resets",

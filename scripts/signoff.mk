@@ -15,8 +15,8 @@ define checks_require
 endef
 
 .PHONY: own-checks own-checks-test
-own-checks: scan-shift reset-x vt-mix final-floorplan latency latency-rtl
-own-checks-test: scan-shift-test reset-x-test vt-mix-test final-floorplan-test latency-test latency-rtl-test
+own-checks: scan-shift reset-x vt-mix final-floorplan latency latency-rtl dram-latency
+own-checks-test: scan-shift-test reset-x-test vt-mix-test final-floorplan-test latency-test latency-rtl-test dram-latency-test
 
 # cell models
 # read_liberty models every kit cell but the clock gates, whose state tables it skips, so
@@ -229,3 +229,41 @@ clock-tree-test:
 	  echo "FAIL clock-tree-test: the clock tree check passed a database without a tree"; exit 1; fi
 	grep '^FAIL clock_insertion: cannot be computed at the slow corner,.* no clock tree' \
 	  $(CHECKS_BUILD)/clock_tree_test/check.log
+
+# the DRAM port at a slow cache memory controller
+# Sign-off's mutant and coverage checks need every bench run to pass, and this run stops on a
+# deadlock of the engine (design review T14), so it runs here, from the same bench, until the
+# design is fixed.
+DRAM_LATENCY_BUILD ?= $(CHECKS_BUILD)/dram_latency
+DRAM_LATENCY_RTL ?= $(shell jq -r '.files[]' design.json)
+DRAM_LATENCY_BENCH := $(shell jq -r '.bench.files[]' design.json)
+
+.PHONY: dram-latency dram-latency-test
+dram-latency:
+	mkdir -p $(DRAM_LATENCY_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique --top-module muskie_ote_tb -Itb -Irtl -j 2 \
+	  --Mdir $(DRAM_LATENCY_BUILD)/obj -o bench scripts/icg_model.v rtl/ote_sram_256x128_model.sv \
+	  $(DRAM_LATENCY_RTL) $(DRAM_LATENCY_BENCH) \
+	  >$(DRAM_LATENCY_BUILD)/build.log 2>&1 \
+	  || (tail -5 $(DRAM_LATENCY_BUILD)/build.log; echo "FAIL dram_latency: the bench does not build"; exit 1)
+	$(DRAM_LATENCY_BUILD)/obj/bench +verilator+seed+1 +test=dram_latency +dram_latency=40 +period_ns=1.111 \
+	  >$(DRAM_LATENCY_BUILD)/run.log 2>&1; \
+	  grep -E 'FIGURE|ERROR' $(DRAM_LATENCY_BUILD)/run.log | head -5
+	@tail -1 $(DRAM_LATENCY_BUILD)/run.log | grep -q '^BENCH PASS' \
+	  || (echo "FAIL dram_latency: $$(grep -m1 'ERROR' $(DRAM_LATENCY_BUILD)/run.log)"; exit 1)
+	@echo "PASS dram_latency"
+
+# the same run on a DRAM port that never takes a write response
+dram-latency-test:
+	rm -rf $(CHECKS_BUILD)/dram_latency_test
+	mkdir -p $(CHECKS_BUILD)/dram_latency_test/rtl
+	sed 's/\.in_valid  (dram_bvalid),/.in_valid  (1'"'"'b0),/' rtl/ote_dram_master.sv \
+	  >$(CHECKS_BUILD)/dram_latency_test/rtl/ote_dram_master.sv
+	grep -q "in_valid  (1'b0)" $(CHECKS_BUILD)/dram_latency_test/rtl/ote_dram_master.sv \
+	  || (echo "FAIL dram-latency-test: the bad input was not made"; exit 1)
+	if $(CHECKS_MAKE) dram-latency DRAM_LATENCY_BUILD=$(CHECKS_BUILD)/dram_latency_test/build \
+	  DRAM_LATENCY_RTL="$(subst rtl/ote_dram_master.sv,$(CHECKS_BUILD)/dram_latency_test/rtl/ote_dram_master.sv,$(DRAM_LATENCY_RTL))" \
+	  >$(CHECKS_BUILD)/dram_latency_test/check.log 2>&1; then \
+	  echo "FAIL dram-latency-test: the check passed a DRAM port that never takes a write response"; exit 1; fi
+	grep '^FAIL dram_latency' $(CHECKS_BUILD)/dram_latency_test/check.log

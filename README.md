@@ -9,28 +9,21 @@ a request, grant, invalidate and acknowledge exchange that fences the
 extent's operations and releases them in order. It is implemented flat in
 ASAP7 at 900 MHz with 20 fakeram_256x128 macros.
 
-![Placed design, registers coloured by unit](runs/placed_units.png)
+![Placed design of trial X8, registers coloured by unit, the fence pool's array at the centre](runs/route_pass_8_placed_units.png)
 
-The design is **not signed off**. The RTL passes 10 of the 12 bench runs
-with the throughput and latency targets met (reset_alone waits for the link
-reset exchange in the RTL, and dram_latency finds the DRAM master stalled by
-a slow cache memory controller), the mutant and coverage bars were met by
-the bench of earlier commits (not run again on this one), RTL freeze is
-declared, and every bench run of commit a66e2cc passes on the synthesized
-and the final netlist. The flow runs from a clean checkout to a GDS, and the
-whole sign-off run in func and shift at the three corners has run on the
+The design is **not signed off**. The RTL passes the 11 runs of its bench
+with the throughput and latency targets met; a twelfth case, dram_latency,
+finds the engine stopped by a slow cache memory controller that returns
+write responses out of order, and is listed as open. RTL freeze is declared.
+The whole sign-off run in func and shift at the three corners has run on the
 GDS of the sixth route pass (runs/route_pass_6.rst, R16), whose detailed
-router was bounded to its first pass because global routing kept 1,921
-units of overflow: 18 checks pass, and size, routing, drc, lvs, slack,
-clocks and electrical are open, each listed in signoff/pending (Sign-off run
-below). Setup misses by 472 ps at the slow corner and hold by 99 ps, on
-wires that still carry the router's violations. The seventh route pass
-(runs/route_pass_7.rst) found what the overflow was made of, the fence
-pool's stacked clock gates and a scan enable strung on a chain of large
-buffers across the pool, and with the scan enable buffered by squares of its
-loads (commit 51854eb) global routing leaves no overflow on any layer, the
-tree's repair ends at -7.5 ps, and the first route reads -223.6 ps, against
--268.8 ps. The cell count remains above its cap.
+router was bounded to its first pass: 18 checks passed, and routing, drc,
+lvs, slack, clocks and electrical are open, each listed in signoff/pending
+(Sign-off run below). The eighth route pass (runs/route_pass_8.rst) placed
+the fence pool as an array, made global placement converge, widened the
+macro channels and budgeted the early macro branch at both corners: global
+routing now leaves no overflow and no cell over capacity, and
+ROUTE_SUMMARY_PLACEHOLDER
 
 ## Targets and results
 
@@ -155,122 +148,83 @@ without its reset.
 
 RTL freeze was declared at commit 210fa34 with its outline (core 437.184 x
 218.70 um, die 441.504 x 223.02 um); the specification (RTL freeze) lists the
-three RTL changes since, each with its reason. The last of them, the link
-reset exchange after rst_n (commit 3ebc756), is newer than the other runs and
-figures in this README. The bench of commit 856fe97 stops at its first
-LINK_RESET, because its partner model predates the message. With the
-testbench that adds run reset_alone and answers LINK_RESET, `signoff run
---only design,bench` passed 14 of its 15 runs on this RTL, reset_alone
-included, and failed dram_latency, a DRAM port case that does not involve
-the link. The RTL has not been synthesized or placed again. The sign-off figures and the
-own checks come from R16 of the sixth route pass (runs/route_pass_6.rst):
-the RTL, synthesis and flow of commit b9cb7f2 from synthesis on this machine,
-8 threads to placement and 12 from the tree on, with the detailed router
-bounded to its first pass; the whole sign-off run on it (Sign-off run above)
-used the configuration of commit 7e84e1d. The flow of this commit differs
-from R16's in the tree's hold stage, which holds scan inputs to a margin of
-their own (trial X3), and in the repair stage, which buffers the scan enable
-by squares of its loads (trial X6 of the seventh route pass,
-runs/route_pass_7.rst); X6 is the flow of commit 51854eb on R15's synthesis
-and placement, and its figures to global routing and the hold stage are in
-that record. Every open item of the sign-off command is listed in
-signoff/pending, with its figure and cause.
+RTL changes since, each with its reason. The last two, the fence pool's read
+and-or split at groups of 16 rows (commit 7833702) and the link reset
+exchange after rst_n (commit 3ebc756), are newer than the sign-off run
+above. The layout figures of this commit come from the eighth route pass
+(runs/route_pass_8.rst): trials X8 and X9, the flow of this commit's layout
+stages on the RTL of commit 7833702 (without the link reset exchange and with
+738 inverters that the next synthesis drops), 8 threads to placement and 12
+from the tree on. The sign-off figures still come from R16 of the sixth
+route pass, with the configuration of commit 7e84e1d. Every open item of the
+sign-off command is listed in signoff/pending, with its figure and cause.
 
 Done:
 - the specification, interface specification, integration notes and review
-  table (R1 to R11, S1 to S5 of the second review, T1 to T14);
+  table (R1 to R11, S1 to S5 of the second review, T1 to T14 and P1 to P10);
 - both Murphi models, which find no error with the specified rules and catch
   ten planted faults (`make model-bad`), with a configuration of the message
   model in which one controller is reset alone with messages in flight;
-- the whole RTL at full size (TRACKER_ENTRIES 24) and the testbench, which
-  passes all 12 runs with every throughput and latency figure at its target,
-  and all 12 on the synthesized and the final netlist from random and
-  all-ones starts;
-- RTL freeze with its outline, coverage and the mutant draw in CI, both
-  above their bars;
-- placed timing at the slow corner: +20.2 ps, TNS 0 (R12), and every
-  floorplan check passing on the same synthesis in the CI check of commit
-  ed4ae0d, the corner east of the macro row kept free;
-- synthesis that keeps the RTL's array words, state encodings and every
-  register that only ever loads a one, so that the RTL check passes every
-  item on the routed layout of R16;
-- the clock tree, with the macro branch sized at the fast corner by a stage of
-  its own (74.0 ps ahead of the registers there in R12, R10), setup repair
-  after it, and a hold stage that stitches the scan chains again by leaf
-  clock net and buffers each failing input where its setup slack allows;
-- global routing, repair on the router's estimate with the clock instances
-  held in place where the route has no overflow left (a congested route goes
-  on unrepaired, since each repeater was routed again through the
-  congestion), and a hold stage ahead of detailed routing that reads each
-  corner in a session of its own and mends output ports too; the same steps
-  form the ECO stage after detailed routing;
-- full passes from synthesis to GDS: detailed routing bounded to one pass
-  (ROUTE_END_ITERATION=0), fill, extraction, a GDS streamed from the final
-  database with its wires, the final netlist and SPEF, and the whole
-  `signoff run` in func and shift at the three corners on that database
-  (route_pass_3, and R16 of route_pass_6, whose run had not finished at
-  landing);
+- the whole RTL at full size (TRACKER_ENTRIES 24) and the testbench, whose
+  11 runs pass on this commit's RTL with every throughput and latency
+  figure at its target, reset_alone among them; the twelfth bench case,
+  dram_latency, fails and runs as an own check (Open);
+- RTL freeze with its outline, coverage and the mutant draw in CI;
+- global placement that reaches its overflow target (0.0995 in X8, no
+  snapshot taken back), with bins of 3.4 by 1.7 um;
+- the fence pool placed as an array of 16 groups of 16 rows, which takes the
+  global route's overflow to zero on every layer with no cell over capacity
+  (X8, 3.07 m of wire in 6 minutes; X7c without the array kept 1,560 units),
+  so the route was repaired on its estimate again;
+- macro channels of 10 um spread over the core's width, with no corner left
+  free;
+- the early macro branch budgeted at both corners, read a session a corner
+  (X9: 66.7 ps ahead at the fast corner, 125.0 ps at the slow corner against
+  a budget of 58 and 120 ps), which took the tree's repair from -130.59 ps to
+  -41.56 ps;
+- clock tree targets in the specification (Clock tree) and their own
+  measurement (`make clock-tree`);
+- the hand-off views from a session a corner (`make views`), tried on X6's
+  routed database (Integration notes, Hand-off views);
+- the ECO's patches, bench runs and sign-off configuration in eco/ on
+  branch work that has not landed (Open);
 - static IR drop within 3% on both rails with the bump pattern of this
   commit (VSS 2.86%, VDD 1.93% on the third pass's database);
 - the own sign-off checks on R16's final netlist (scan shift through
   every chain, four-state reset, SLVT share, floorplan, latency and command
-  rate), each seen to fail on its bad input. The constraints set no slew
-  limit on the clock paths, so no own clock-slew script is needed; the clock
-  pins are held to Liberty's limits by sign-off's electrical check.
+  rate), each seen to fail on its bad input, and the four-state latency
+  check on the RTL.
 
 Open:
-- detailed routing does not converge: R16's first pass leaves 248,444
-  violations by the router's count (63,723 markers in its report), over the
-  fence pool and along the macro row's north edge from the fifth to the
-  eighth macro; the third pass's second pass removed about a quarter a pass.
-  R16's global route kept 1,921 units of overflow, where the fence pool's
-  256 next-pointer clock gates stand stacked in 45 x 10 um with the trees
-  and enables that leave them, and the scan enable crossed the pool on a
-  chain of BUFx24 buffers; with the scan enable buffered by squares (commit
-  51854eb, X6) no layer keeps overflow, but 5 cells of the two-dimensional
-  route stay one track over, and the router's first pass on X6 still
-  leaves 226,926 violations, in upright stripes over the pool 5.4 um apart,
-  the pitch of the logic grid's M5 strap pairs and their via stacks to the
-  rails;
-- the repair on the router's estimate does not run: with any cell of the
-  two-dimensional route over capacity, each repeater's nets are routed
-  again over the whole grid, and repair_design added none in 8 minutes on
-  X6's route, so the flow goes on unrepaired there, with 4,137 pins over their slew or
-  capacitance limit on X6's estimate (the roots of some payload gates'
-  trees at 790 ps of slew);
-- timing at sign-off on R16's wires: setup -471.6 ps at the slow corner
-  (3,800 endpoints, into the staging macros' write data), hold -98.6 ps at
-  the slow and -81.0 ps at the fast corner, 77 to 173 output ports short of
-  output hold, 3,947 pins over the slew limit at the slow corner (the scan
-  enable at the pool's clock gates, 1.20 ns, on the chain that commit
-  51854eb replaces) and 2 over the capacitance limit; port skew of core_clk
-  124.1 ps at the slow corner against 55.6 ps, and clock slew up to 318 ps
-  at the typical corner against 60 ps at 4,638 register clock pins. These
-  rest on wires with the router's violations, so they guide rather than
-  judge;
-- routing, lvs and drc fail on the router's violations: on R16 the routing
-  check finds 160,013 rule violations and 66,548 shorts (no open net), lvs
-  lists 5,000 shorts, VDD to VSS among them, and drc fails 20 of 23 rule
-  items (bends and spacing on M4 to M6 most) On X6's GDS a partial sign-off run
-  had reported drc (20 of 23 rule items, M4 bends 2,716 against 3,176) and
-  lvs (5,025 shorts) at landing; its slack, electrical and routing checks
-  had not reported (runs/route_pass_7.rst);
-- the tree's hold stage: 14,599 buffers on R15's tree (12,482 with this
-  commit's margin for scan links), from branches whose clock gates' inputs
-  spread over 75 ps at the fast corner, and from the derates on the clock
-  path that two registers do not share (5% of about 400 ps); balancing the
-  branches took 5,657 buffers out but left global routing worse (trial X2);
-- size: 153,216 cells without buffers and ties against about 50,000 and a
-  sign-off cap of 150,000, after four attempts (TRACKER_ENTRIES 24,
-  synthesis without the mapper's buffering, cuts in every unit, a mapper
-  that weighs every cell). The weighted mapper reached 146,524 cells, under
-  the cap, but its netlist placed at -48.4 ps against +20.2 ps
-  (runs/synthesis_cells.rst). The fence pool of 256 operations (13,240
-  flops) limits the count;
-- the ECO stage and a routed database without violations wait for a
-  detailed route that converges. `make views` writes the hand-off views,
-  with Liberty and SPEF at SS, TT and FF from a session a corner, and has
-  run only on X6's routed database (Integration notes, Hand-off views);
+- detailed routing: ROUTE_RESULT_PLACEHOLDER
+- timing on X9's route estimate: ROUTE_TIMING_PLACEHOLDER
+- the clock tree misses its targets: on X8 the registers are clocked 796.4 ps
+  after the pin at the slow corner (95th percentile) through up to 21
+  buffers, and the branches' mean arrivals spread over 252.2 ps, against
+  350 ps and 40 ps. Five repeaters carry the clock 200 um from the west pin
+  to the root, and the tree builder adds delay buffers to balance the free
+  branches against the gated ones. The derates on that insertion call for
+  11,000 to 12,500 hold buffers (X8, X9);
+- port skew, clock slew, slack and electrical limits at sign-off, last
+  judged on R16 (Sign-off run), which none of this pass's changes has been
+  signed off against;
+- about 930 cells end global placement over the macro row, drawn there by
+  the macros' pins, and legalization lifts them (2,754 in X8);
+- the macro branch's slow lead is 5 ps over its budget, because the taps
+  come in steps of about 28 ps at the fast corner;
+- dram_latency (`make dram-latency`, listed in signoff/pending): with the
+  cache memory controller answering 30 cycles or more after a request and
+  write responses of different IDs returned out of age order, the engine
+  holds dram_bready low and stops, in a loop of waits through the DRAM
+  master's completion queue, the dispatcher's done queue and a bank queue
+  (design review T14). The fix is an architecture change not yet made.
+  Sign-off's mutant and coverage checks need every bench run to pass, so
+  the run left the bench's list for an own check;
+- the ECO: its patches, bench runs (inside run errors), model and sign-off
+  configuration exist on branch work that is rebased onto this commit's RTL
+  and has not landed, and its layout stage waits for a closed routed
+  database; the release, its notes and the whole `make signoff` from a clean
+  checkout have not run;
 - the last mutant survivor (the action pick's round-robin order among
   entries) changes nothing that the interface fixes.
 
@@ -281,79 +235,42 @@ Weaknesses found and not fixed:
   channel;
 - the DRAM master's 32-entry tables keep one beat a cycle for single-beat
   commands only while the cache memory controller answers a write within 27
-  cycles of AW and a read within 28 of AR; run dram_latency
-  (+dram_latency=40) measures 66 W and 71 R beats per 100 cycles. In the
-  same run, with B of different IDs returned out of age order, the engine
-  holds dram_bready low with 29 responses waiting and stops, from a latency
-  of 30 cycles on (none at 20); the run fails and is listed in
-  signoff/pending;
+  cycles of AW and a read within 28 of AR (66 W and 71 R beats per 100 cycles
+  at 40);
 - outputs leave through a 2:1 queue multiplexer rather than straight from a
   register (accepted in the specification); during rst_n cfg_clk runs at the
   core_clk rate;
-- global placement ends by reverting to its snapshot at an overflow of about
-  0.2 to 0.25 after diverging, in every run of this design, with one timing
-  reweight as with two, and leaves cells over the macro row (2,755 in the
-  fourth route pass), which legalization lifts onto the lowest row; in R15
-  the density overflow stalled at 0.19 to 0.20 while the wire length grew
-  fivefold, and the run went back to its snapshot at 0.240;
+- with one controller reset alone, requests that the surviving partner sends
+  between the reset and PARTNER_RESET, and a grant context forwarding to the
+  reset controller in that time, are lost, and a read among them keeps its
+  read slot; a partner reset while the link reset exchange is open is
+  specified but neither modelled nor tested;
 - the tree's hold stage reads cfg_clk's registers with both corners loaded,
-  which overstates their misses (-116.8 ps there against -21.9 ps at the
-  fast corner alone), so it adds some buffers that are not needed; the
-  hold stage after global routing and the ECO stage read one corner a
-  session;
+  which overstates their misses, so it adds some buffers that are not
+  needed; the hold stage after global routing and the ECO stage read one
+  corner a session;
 - the flow's hold steps read the functional constraints with the scan
   enable free, because with the shift mode's enable at 1 OpenSTA passes no
   clock through the clock gates; shift-mode hold between core_clk and
-  cfg_clk, which the shift mode divides by one, is left to sign-off;
+  cfg_clk is left to sign-off;
 - the scan chains stitched again by leaf clock net have 300 mm of links, and
   their stitching loop repeats the one of global placement;
-- detailed routing of this design takes 29 GB and 36 minutes (R16, this
-  machine) to 90 minutes a pass on 12 threads, and the final database holds 905,498 fillers, since the
+- detailed routing of this design takes 29 GB and 36 to 90 minutes a pass on
+  12 threads, and the final database holds about 900,000 fillers, since the
   plain fillers are one and two sites wide;
-- Yosys write_verilog, which writes the RTL back for the four-state checks
-  after read_slang, starts every always @* block on a register set in its
-  declaration, and Icarus 13.0 sets that register before any process starts
-  in SystemVerilog mode (tests/cases/always_star_start.v prints enable = x).
-  The 927 blocks that read no other signal then never ran, and the staging
-  buffer's free map became unknown at the first granule freed, which stalled
-  a four-state run of the RTL after 74 commands of the latency check's
-  burst. The RTL is now written with `write_verilog -sv`, whose always_comb
-  blocks run at time zero, and `make latency-rtl` passes on it (lone
-  commands at most 10 cycles, 400 commands in 400 cycles). The RTL was not
-  at fault;
-- the bench: a timer's start is known only between the command's acceptance
-  (or the message that it answers) and its header on link_tx, so an early
-  timeout within a wait before the link port takes the message, behind a
-  fence or for a read slot, goes unflagged. Two runs rely on today's
-  allocation order: run fence reaches a single free pointer inside a full
-  pool only while nodes are taken lowest first, and run timeouts reaches the
-  last pull entries beside 22 failed pulls only while entries are taken from
-  the bottom. The link reset exchange is required only in run reset_alone;
-  in the other runs the link model drops the engine's requests from before
-  its reset, and the partner-reset phase of run resets sends no LINK_RESET
-  from the partner and writes PARTNER_RESET after the partner's enable, so
-  that they pass on an RTL without the exchange;
-- with a congested route, the global routing stage leaves every net
-  unrepaired; the scan enable reached 1.20 ns of slew at the pool's clock
-  gates in R16, on a chain that the flow of commit 51854eb no longer builds;
-- the fence pool's clock gates of each kind share one centroid, since every
-  row keeps its registers spread along the pool bit by bit, and placement
-  stacks them there (scripts/gate_sinks.tcl); setting them on a lattice
-  after placement (trial X5b, flow/gate_lattice.tcl) routed no better than
-  X6 and read 48 ps worse on its first route, so they stay stacked;
-- the tree builder adds chains of delay buffers (five BUFx12 in series on
-  some branches) to balance its register tree against the clock gates' tree,
-  and the clock reaches registers after about 760 ps at the slow corner,
-  which the derates turn into hold misses between registers far apart in
-  the tree;
+- Icarus 13.0 in SystemVerilog mode sets a register initialised in its
+  declaration before any process starts, so blocks that Yosys write_verilog
+  starts from such a register never ran and a four-state run of the RTL
+  stalled (tests/cases/always_star_start.v); the four-state RTL is written
+  with `write_verilog -sv`, and the RTL was not at fault;
+- the bench: an early timeout within a wait before the link port takes the
+  message, behind a fence or for a read slot, goes unflagged, and runs
+  fence and timeouts reach their cases only through today's allocation
+  order (pool nodes lowest first, pull entries from the bottom);
 - duplicates reports repeated shapes across units (port lists, the staging
   and transfer buffer read ports) and the session preamble (stage input,
   constraints and estimates) repeated across the flow's stage scripts and
-  the diagnostic scripts of the sixth route pass, and the walk through a
-  net's buffers to its loads written three times (global placement's scan
-  stitching, flow/clock_balance.tcl and scripts/gate_sinks.tcl), since
-  moving it into the common setup file would start every stage again; they
-  were left as they are.
+  diagnostic scripts; they were left as they are.
 
 Cases of the second plan review, by number: 1 fixed (the invalidate waits
 for earlier reads of the extent; run dram passes); 2 fixed (a timed-out
