@@ -397,8 +397,11 @@ module muskie_ote_tb;
     csr_expect(REG_STATUS, 32'd1, "status_enabled");
   endtask
 
+  // both controllers leave rst_n together, so each opens with its own LINK_RESET
   task automatic bring_up(input int id, input int pattern);
     u_partner.configure(1 - id, pattern);
+    u_partner.peer_reset_due = 1'b0;
+    u_partner.send_link_reset();
     sweep(id, pattern);
     configure(0, 1'b0, 0, 0, 0);
     csr_expect(REG_ID, ID_VALUE, "id_register");
@@ -555,6 +558,11 @@ module muskie_ote_tb;
                 $sformatf("partner holds %0d context credits", u_partner.brain.context_credits));
     expect_true(u_scoreboard.engine_context_credits == TRACKER_ENTRIES, "engine_context_credits",
                 $sformatf("engine holds %0d context credits", u_scoreboard.engine_context_credits));
+    expect_true(!u_scoreboard.dropping && !u_scoreboard.partner_link_reset_pending && !u_partner.awaiting_ack &&
+                !u_partner.ack_pending, "link_reset_exchange_done",
+                $sformatf("LINK_RESET_ACK outstanding: to the engine %0d, from the engine %0d, to the partner %0d, from the partner %0d",
+                          u_scoreboard.dropping, u_scoreboard.partner_link_reset_pending, u_partner.awaiting_ack,
+                          u_partner.ack_pending));
     check_counters();
     if (extents.size() > 0) check_directory(extents);
   endtask

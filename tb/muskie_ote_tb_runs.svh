@@ -1387,6 +1387,7 @@
     extra_pulls = 0;
     extra_grants = 0;
     extra_timeouts = 0;
+    if (u_partner.peer_reset_due) partner_firmware_after_reset();
     if (pattern_written) begin
       int kept;
       logic [31:0] status;
@@ -1411,6 +1412,15 @@
     end
     configure(threshold, migrate, 0, 0, 0);
     enable();
+  endtask
+
+  // The partner's firmware writes PARTNER_RESET before the engine's enable, once the requests that the
+  // reset lost have timed out, and resolves what failed against its own entries.
+  task automatic partner_firmware_after_reset();
+    int failed[$];
+    for (int i = 0; i < 2000 && u_partner.lost_by_reset.size() > 0; i++) @(posedge core_clk);
+    u_partner.partner_reset_written(failed);
+    if (failed.size() > 0) $display("PARTNER_RESET at the partner failed %0d transfers", failed.size());
   endtask
 
   task automatic check_after_core_reset();
@@ -1491,15 +1501,20 @@
         u_scoreboard.remote_requests_either();
       end
     join
-    wait_cycles(64 * 3 + 40);
-    trace("partner enabled again");
-    u_link.enable_partner();
-    u_scoreboard.partner_down = 1'b0;
-    partner_paused = 1'b0;
+
+    // PARTNER_RESET once the requests that the engine sent into the reset have timed out, then the
+    // partner's enable. Requests still waiting for a credit go out after the enable.
     wait_cycles(64 * 3 + 40);
     trace("PARTNER_RESET written");
     csr_write(REG_PARTNER_RESET, 32'd1);
     u_scoreboard.partner_was_reset();
+    trace("partner enabled again");
+    u_partner.send_link_reset();
+    u_link.enable_partner();
+    u_scoreboard.partner_down = 1'b0;
+    partner_paused = 1'b0;
+    for (int i = 0; i < 1000 && u_partner.awaiting_ack; i++) @(posedge core_clk);
+    expect_true(!u_partner.awaiting_ack, "partner_reset_exchange", "no LINK_RESET_ACK reached the partner after its reset");
     wait_host_done(2000, "partner reset");
     csr_write(REG_REQUEST_TIMEOUT, 32'd0);
     u_scoreboard.request_timeout = 0;
@@ -1593,16 +1608,11 @@
     int x_ctx;
     int x_gnt;
     max_cycles = 40000;
-    u_scoreboard.link_reset_strict = 1'b1;
-    u_scoreboard.dropping = 1'b1;
-    u_partner.link_reset_strict = 1'b1;
-    u_link.link_reset_strict = 1'b1;
     bring_up(0, 2);
     configure(2, 1'b1, 0, 0, 0);
     u_partner.brain.request_timeout = 8;
 
     // both sides leave rst_n together
-    u_partner.send_link_reset();
     enable();
     for (int i = 0; i < 500 && (u_scoreboard.dropping || u_partner.awaiting_ack); i++) @(posedge core_clk);
     expect_true(!u_scoreboard.dropping && !u_partner.awaiting_ack && u_scoreboard.responses_dropped == 0,

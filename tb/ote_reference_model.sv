@@ -328,7 +328,6 @@ package ote_reference_model;
     int serial;
     longint accept_cycle;
     bit forced;
-    int generation;
     int link_generation;
     operation origin;
 
@@ -341,7 +340,6 @@ package ote_reference_model;
       serial = -1;
       accept_cycle = 0;
       forced = 1'b0;
-      generation = 0;
       link_generation = 0;
       origin = null;
     endfunction
@@ -441,7 +439,6 @@ package ote_reference_model;
     int pulls_done;
     int grants_done;
     int late_responses;
-    int peer_generation;
 
     // requests of the peer not yet answered, by the LINK_RESET count when they arrived
     int link_generation;
@@ -462,7 +459,6 @@ package ote_reference_model;
       pulls_done = 0;
       grants_done = 0;
       late_responses = 0;
-      peer_generation = 0;
       link_generation = 0;
     endfunction
 
@@ -766,7 +762,6 @@ package ote_reference_model;
           op = new(OP_PARTNER_REQ, {m.extent, 15'd0}, 4'd0);
           op.epoch = m.epoch;
           op.accept_cycle = now;
-          op.generation = peer_generation;
           peer_request(op);
           if (is_open(x)) dispatch(op);
           else if (owned(x)) open_context(op);
@@ -825,7 +820,6 @@ package ote_reference_model;
           op.tag = m.tag;
           op.data = m.data;
           op.accept_cycle = now;
-          op.generation = peer_generation;
           peer_request(op);
           dispatch(op);
         end
@@ -869,8 +863,6 @@ package ote_reference_model;
     // a forwarded operation has its answer
     function void finish_forward(operation op, bit err, logic [255:0] data[$]);
       message m;
-      if ((op.kind == OP_PARTNER_WR_FWD || op.kind == OP_PARTNER_RD_REQ) && op.generation != peer_generation)
-        return;
       case (op.kind)
         OP_HOST_WRITE: complete(op, err);
         OP_HOST_READ: complete_read(op, err, data);
@@ -1108,28 +1100,6 @@ package ote_reference_model;
           set_state(x, STATE_FAILED);
           failed.push_back(x);
         end
-    endfunction
-
-    // the peer controller was reset: its requests and our answers to it are gone
-    function void peer_reset();
-      int keys[$];
-      message kept[$];
-      peer_generation++;
-      unanswered.delete();
-      kept = tx[VC_REQUEST];
-      tx[VC_RESPONSE].delete();
-      tx[VC_REQUEST] = kept;
-      context_credits = TRACKER_ENTRIES;
-      foreach (contexts[x]) keys.push_back(x);
-      foreach (keys[i]) begin
-        transfer t;
-        t = contexts[keys[i]];
-        if (t.phase == CTX_WAIT_INFLIGHT || t.phase == CTX_GNT_SENT) begin
-          contexts.delete(keys[i]);
-          set_state(keys[i], STATE_STABLE);
-          foreach (t.fence[j]) dispatch(t.fence[j]);
-        end
-      end
     endfunction
   endclass
 

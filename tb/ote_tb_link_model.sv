@@ -19,7 +19,6 @@ module ote_tb_link_model (
     int vc;
     longint due;
     message m;
-    bit stale;
   } flit_t;
 
   typedef struct {
@@ -28,7 +27,6 @@ module ote_tb_link_model (
   } credit_t;
 
   int latency = 3;
-  bit link_reset_strict = 1'b0;
   bit engine_enabled = 1'b0;
   bit partner_enabled = 1'b1;
 
@@ -151,15 +149,8 @@ module ote_tb_link_model (
     reset_edges = rst_n ? 0 : reset_edges + 1;
     if (reset_edges >= 5) begin
       if (!in_reset) begin
-        // Without the link reset exchange the partner ignores what the engine sent before its reset,
-        // since any answer would reach the new engine under a tag that it may have given to another
-        // request. With it, only the flits towards the engine are lost.
-        if (link_reset_strict) muskie_ote_tb.u_partner.engine_reset_strict();
-        else begin
-          foreach (to_partner[i]) to_partner[i].stale = 1'b1;
-          for (int v = 0; v < 2; v++) foreach (buffer[v][i]) buffer[v][i].stale = 1'b1;
-          muskie_ote_tb.u_partner.engine_reset();
-        end
+        // only the flits towards the engine are lost, and what it sent before still reaches the partner
+        muskie_ote_tb.u_partner.engine_reset();
         for (int v = 0; v < 2; v++) begin
           if (sending[v] != null) begin
             rx_outstanding[v] -= sending[v].flits() - sending_index[v];
@@ -232,7 +223,6 @@ module ote_tb_link_model (
           f.vc = vc;
           f.due = cycle + latency;
           f.m = arriving[vc].data.size() == arriving[vc].data_flits() ? arriving[vc] : null;
-          f.stale = 1'b0;
           to_partner.push_back(f);
         end
         if (arriving[vc].data.size() == arriving[vc].data_flits()) begin
@@ -255,7 +245,7 @@ module ote_tb_link_model (
           f = buffer[v].pop_front();
           tx_outstanding[v]--;
           if (engine_enabled) owed[v]++;
-          if (f.m != null && !f.stale) muskie_ote_tb.u_partner.deliver(f.m);
+          if (f.m != null) muskie_ote_tb.u_partner.deliver(f.m);
         end
       end
       credit_next = '0;
@@ -322,7 +312,6 @@ module ote_tb_link_model (
           f.flit = sending_index[v] == 0 ? sending[v].header() : sending[v].data[sending_index[v] - 1];
           f.due = cycle + latency;
           f.m = sending_index[v] == 0 ? sending[v] : null;
-          f.stale = 1'b0;
           to_engine.push_back(f);
           last_vc = v;
           sending_index[v]++;

@@ -30,12 +30,13 @@ module ote_tb_partner (
   bit lost_write_tags[int];
   bit lost_read_tags[int];
 
-  // link reset exchange; strict follows the rule at the engine's rst_n too, where the partner serves on
-  bit link_reset_strict = 1'b0;
+  // link reset exchange
   bit ack_pending = 1'b0;
   bit ack_queued = 1'b0;
   bit awaiting_ack = 1'b0;
   int link_resets_answered = 0;
+  int responses_dropped = 0;
+  bit peer_reset_due = 1'b0;
   message deferred[$];
 
   function automatic void configure(int identity, int pattern);
@@ -126,7 +127,10 @@ module ote_tb_partner (
 
     // responses are dropped until the engine has answered this side's LINK_RESET, and requests after
     // the engine's LINK_RESET wait until its answer has left
-    if (awaiting_ack && m.vc() == VC_RESPONSE) return;
+    if (awaiting_ack && m.vc() == VC_RESPONSE) begin
+      responses_dropped++;
+      return;
+    end
     if (ack_pending && m.vc() == VC_REQUEST) begin
       deferred.push_back(m);
       return;
@@ -182,38 +186,6 @@ module ote_tb_partner (
     return 1'b0;
   endfunction
 
-  // the engine was reset: the link lost what was in flight towards it
-  function automatic void engine_reset();
-    message kept[$];
-    engine_reset_cycle = cycle;
-    foreach (brain.writes_out[tag]) begin
-      muskie_ote_tb.u_scoreboard.partner_op_either(brain.writes_out[tag]);
-      if (!queued(MSG_WR_FWD, tag)) begin
-        lost_by_reset[brain.writes_out[tag].serial] = 1'b1;
-        lost_write_tags[tag] = 1'b1;
-        lost_requests++;
-      end
-    end
-    foreach (brain.reads_out[tag]) begin
-      muskie_ote_tb.u_scoreboard.partner_op_either(brain.reads_out[tag]);
-      if (!queued(MSG_RD_REQ, tag)) begin
-        lost_by_reset[brain.reads_out[tag].serial] = 1'b1;
-        lost_read_tags[tag] = 1'b1;
-        lost_requests++;
-      end
-    end
-    foreach (brain.waiting[i]) muskie_ote_tb.u_scoreboard.partner_op_either(brain.waiting[i]);
-    acks_held.delete();
-    $display("engine reset at cycle %0d: partner has %0d WR_FWD and %0d RD_REQ outstanding, %0d lost in flight",
-             cycle, brain.writes_out.size(), brain.reads_out.size(), lost_requests);
-    brain.peer_reset();
-    foreach (outbox[VC_REQUEST][i]) kept.push_back(outbox[VC_REQUEST][i]);
-    outbox[VC_REQUEST] = kept;
-    outbox[VC_RESPONSE].delete();
-    held.delete();
-    swallowed.delete();
-  endfunction
-
   // the LINK_RESET_ACK has left, so the requests held behind the LINK_RESET are taken
   function automatic void link_reset_ack_sent();
     message later[$];
@@ -232,10 +204,11 @@ module ote_tb_partner (
     awaiting_ack = 1'b1;
   endfunction
 
-  // The engine was reset alone and this side serves on. Only what was on the wire towards the engine is
-  // lost, and its answers to the engine's earlier requests still leave, ahead of the LINK_RESET_ACK.
-  function automatic void engine_reset_strict();
+  // The engine was reset and this side serves on. Only what was on the wire towards the engine is lost,
+  // and its answers to the engine's earlier requests still leave, ahead of the LINK_RESET_ACK.
+  function automatic void engine_reset();
     engine_reset_cycle = cycle;
+    peer_reset_due = 1'b1;
     foreach (brain.writes_out[tag]) begin
       muskie_ote_tb.u_scoreboard.partner_op_either(brain.writes_out[tag]);
       if (!queued(MSG_WR_FWD, tag)) begin
@@ -253,7 +226,7 @@ module ote_tb_partner (
       end
     end
     foreach (brain.waiting[i]) muskie_ote_tb.u_scoreboard.partner_op_either(brain.waiting[i]);
-    $display("engine reset alone at cycle %0d: partner has %0d WR_FWD and %0d RD_REQ outstanding, %0d answers queued",
+    $display("engine reset at cycle %0d: partner has %0d WR_FWD and %0d RD_REQ outstanding, %0d answers queued",
              cycle, brain.writes_out.size(), brain.reads_out.size(), outbox[VC_RESPONSE].size());
   endfunction
 
@@ -273,6 +246,7 @@ module ote_tb_partner (
     lost_write_tags.delete();
     lost_read_tags.delete();
     awaiting_ack = 1'b0;
+    peer_reset_due = 1'b0;
   endfunction
 
   // the partner controller is reset alone and its firmware copies the engine's entries back
@@ -299,6 +273,10 @@ module ote_tb_partner (
     held.delete();
     swallowed.delete();
     acks_held.delete();
+    deferred.delete();
+    ack_pending = 1'b0;
+    ack_queued = 1'b0;
+    awaiting_ack = 1'b0;
     lost_by_reset.delete();
     lost_write_tags.delete();
     lost_read_tags.delete();

@@ -33,9 +33,7 @@ module ote_tb_scoreboard (
   int request_timeout = 0;
   directory mirror = new();
 
-  // link reset exchange. Strict requires the exchange after every rst_n, otherwise it is judged only
-  // where the engine starts it.
-  bit link_reset_strict = 1'b0;
+  // link reset exchange
   bit link_reset_due = 1'b0;
   bit dropping = 1'b0;
   bit partner_link_reset_pending = 1'b0;
@@ -529,7 +527,7 @@ module ote_tb_scoreboard (
     writes_outstanding = 0;
     enabled = 1'b0;
     link_reset_due = 1'b1;
-    dropping = link_reset_strict;
+    dropping = 1'b1;
     partner_link_reset_pending = 1'b0;
     mirror.clear();
     foreach (timeout_settings[i]) timeout_settings[i].delete();
@@ -657,8 +655,7 @@ module ote_tb_scoreboard (
     int x;
     x = int'(m.extent);
     if (m.vc() == VC_REQUEST && m.kind != MSG_LINK_RESET && link_reset_due) begin
-      if (link_reset_strict)
-        fail_check("link_reset_first", $sformatf("%s is the engine's first request message after rst_n", m.describe()));
+      fail_check("link_reset_first", $sformatf("%s is the engine's first request message after rst_n", m.describe()));
       link_reset_due = 1'b0;
     end
     case (m.kind)
@@ -667,7 +664,6 @@ module ote_tb_scoreboard (
         expect_true(m.extent == '0 && m.epoch == '0 && m.tag == '0 && m.offset == '0 && m.beats == '0 && !m.err &&
                     m.credits == '0, "link_reset_header", $sformatf("%s has fields set", m.describe()));
         link_reset_due = 1'b0;
-        if (!link_reset_strict) dropping = 1'b1;
         link_resets_seen++;
       end
       MSG_LINK_RESET_ACK: begin
