@@ -1423,6 +1423,27 @@
     if (failed.size() > 0) $display("PARTNER_RESET at the partner failed %0d transfers", failed.size());
   endtask
 
+  // The link layer keeps back the engine's response credits, and partner writes take the rest as
+  // WR_ACKs, so that the engine holds no response credit when the partner is reset.
+  task automatic spend_response_credits(input int extents[$]);
+    int spent;
+    u_link.withhold_credit[VC_RESPONSE] = 1'b1;
+    wait_cycles(2 * u_link.latency + 4);
+    spent = 0;
+    foreach (extents[i])
+      if (spent < u_link.engine_credits[VC_RESPONSE] && u_partner.brain.remote(extents[i])) begin
+        for (int w = 0; w < 4 && spent < u_link.engine_credits[VC_RESPONSE]; w++) begin
+          u_partner.host_write(at(extents[i], 16 * w + 8), 1);
+          spent++;
+        end
+      end
+    for (int i = 0; i < 3000 && !u_partner.idle(); i++) @(posedge core_clk);
+    wait_cycles(2 * u_link.latency + 4);
+    expect_true(u_link.engine_credits[VC_RESPONSE] == 0, "response_credits_spent",
+                $sformatf("the engine holds %0d response credits after %0d WR_ACKs", u_link.engine_credits[VC_RESPONSE],
+                          spent));
+  endtask
+
   task automatic check_after_core_reset();
     logic [31:0] value;
     bit ok;
@@ -1494,6 +1515,7 @@
         partner_paused = 1'b1;
         while (!u_partner.brain.idle() || u_partner.outbox[VC_REQUEST].size() > 0 ||
                u_link.sending[0] != null || u_link.sending[1] != null) @(posedge core_clk);
+        spend_response_credits(mixed);
         trace("partner reset alone");
         u_link.reset_partner();
         u_partner.reset_controller(u_scoreboard.mirror);
@@ -1512,6 +1534,23 @@
     u_partner.send_link_reset();
     u_link.enable_partner();
     u_scoreboard.partner_down = 1'b0;
+
+    // the partner's requests behind its LINK_RESET wait while the LINK_RESET_ACK has no credit
+    begin
+      int written;
+      written = 0;
+      foreach (mixed[i])
+        if (written < 4 && u_partner.brain.remote(mixed[i])) begin
+          u_partner.host_write(at(mixed[i], 16 * written), 1 + written);
+          u_partner.host_read(at(mixed[i], 64 + written), 1);
+          written++;
+        end
+    end
+    wait_cycles(300);
+    expect_true(u_scoreboard.partner_link_reset_pending && u_scoreboard.requests_held >= 8, "partner_reset_requests_held",
+                $sformatf("%0d requests behind the partner's LINK_RESET, LINK_RESET_ACK still owed %0d",
+                          u_scoreboard.requests_held, u_scoreboard.partner_link_reset_pending));
+    u_link.withhold_credit[VC_RESPONSE] = 1'b0;
     partner_paused = 1'b0;
     for (int i = 0; i < 1000 && u_partner.awaiting_ack; i++) @(posedge core_clk);
     expect_true(!u_partner.awaiting_ack, "partner_reset_exchange", "no LINK_RESET_ACK reached the partner after its reset");

@@ -41,6 +41,12 @@ module ote_tb_scoreboard (
   int link_resets_seen = 0;
   int link_reset_acks_taken = 0;
 
+  // partner requests behind its LINK_RESET, which the engine must not act on before its LINK_RESET_ACK
+  int requests_held = 0;
+  bit held_writes[int];
+  message held_reads[$];
+  bit held_extents[int];
+
   // timeout registers as written; a write takes effect somewhere between its first and last cycle
   typedef struct {
     longint first_cycle;
@@ -529,6 +535,7 @@ module ote_tb_scoreboard (
     link_reset_due = 1'b1;
     dropping = 1'b1;
     partner_link_reset_pending = 1'b0;
+    release_held();
     mirror.clear();
     foreach (timeout_settings[i]) timeout_settings[i].delete();
     pull_phase.delete();
@@ -567,6 +574,8 @@ module ote_tb_scoreboard (
     int x;
     x = w.extent();
     if (w.command) begin
+      expect_true(!(partner_link_reset_pending && held_extents.exists(x)), "link_reset_holds_requests",
+                  $sformatf("invalidate of extent %0d for an INV behind the partner's LINK_RESET, before LINK_RESET_ACK", x));
       expect_true(grant_phase.exists(x) && grant_phase[x] == GRANT_INV, "invalidate_after_inv",
                   $sformatf("invalidate of extent %0d without an INV", x));
       expect_true(muskie_ote_tb.u_dram.reads_outstanding(x) == 0, "invalidate_after_reads",
@@ -587,6 +596,9 @@ module ote_tb_scoreboard (
       fail($sformatf("DRAM write at %h carries %s", w.beat_address(), show_beat(w.data[0])));
       return;
     end
+    expect_true(!(partner_link_reset_pending && held_writes.exists(o.serial)), "link_reset_holds_requests",
+                $sformatf("DRAM write at %h of a WR_FWD behind the partner's LINK_RESET, before LINK_RESET_ACK",
+                          w.beat_address()));
     for (int b = 0; b <= w.len; b++)
       expect_true(w.data[b] == write_beat(o.serial, w.beat_address() + 28'(b)), "dram_write_data",
                   $sformatf("DRAM write at %h beat %0d carries %s", w.beat_address(), b, show_beat(w.data[b])));
@@ -646,6 +658,9 @@ module ote_tb_scoreboard (
       host.evidence = 1'b1;
       count_reads_local++;
     end else if (partner_index >= 0) begin
+      expect_true(!(partner_link_reset_pending && read_held(partner_reads[partner_index])), "link_reset_holds_requests",
+                  $sformatf("DRAM read at %h for an RD_REQ behind the partner's LINK_RESET, before LINK_RESET_ACK",
+                            r.beat_address()));
       partner_reads.delete(partner_index);
     end else fail($sformatf("DRAM read of %0d beats at %h that no command asked for", beats, r.beat_address()));
   endfunction
@@ -670,6 +685,7 @@ module ote_tb_scoreboard (
         expect_true(partner_link_reset_pending, "link_reset_ack_answers",
                     "LINK_RESET_ACK from the engine without a LINK_RESET of the partner");
         partner_link_reset_pending = 1'b0;
+        release_held();
       end
       MSG_REQ: begin
         expect_true(!engine_owns(x), "req_not_owned", $sformatf("REQ for extent %0d, which the engine owns", x));
@@ -708,6 +724,8 @@ module ote_tb_scoreboard (
         end
       end
       MSG_GNT: begin
+        expect_true(!(partner_link_reset_pending && held_extents.exists(x)), "link_reset_holds_requests",
+                    $sformatf("GNT for extent %0d, whose REQ followed the partner's LINK_RESET, before LINK_RESET_ACK", x));
         expect_true(grant_phase.exists(x) && grant_phase[x] == GRANT_REQ && !pull_phase.exists(x), "gnt_after_req",
                     $sformatf("GNT for extent %0d without a REQ to serve", x));
         expect_true(muskie_ote_tb.u_dram.writes_outstanding(x) == 0, "gnt_after_writes",
@@ -872,8 +890,10 @@ module ote_tb_scoreboard (
     x = int'(m.extent);
     if (m.kind == MSG_LINK_RESET) begin
       partner_link_reset_pending = 1'b1;
+      requests_held = 0;
       return;
     end
+    if (partner_link_reset_pending && m.vc() == VC_REQUEST) hold_request(m);
 
     // from rst_n to the LINK_RESET_ACK the engine drops every response, which changes nothing
     if (m.vc() == VC_RESPONSE && dropping) begin
@@ -953,6 +973,31 @@ module ote_tb_scoreboard (
       MSG_CTX_CREDIT: engine_context_credits += int'(m.credits);
       default: ;
     endcase
+  endfunction
+
+  function automatic void hold_request(message m);
+    origin_t o;
+    requests_held++;
+    case (m.kind)
+      MSG_WR_FWD: begin
+        o = decode_beat(m.data[0]);
+        if (o.valid) held_writes[o.serial] = 1'b1;
+      end
+      MSG_RD_REQ: held_reads.push_back(m);
+      MSG_REQ, MSG_INV: held_extents[int'(m.extent)] = 1'b1;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void release_held();
+    held_writes.delete();
+    held_reads.delete();
+    held_extents.delete();
+  endfunction
+
+  function automatic bit read_held(message m);
+    foreach (held_reads[i]) if (held_reads[i] == m) return 1'b1;
+    return 1'b0;
   endfunction
 
   // firmware freed a failed transfer through XFER_RESOLVE
