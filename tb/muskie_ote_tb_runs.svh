@@ -1646,6 +1646,7 @@
     int x_inv;
     int x_ctx;
     int x_gnt;
+    int pulled[$];
     max_cycles = 40000;
     bring_up(0, 2);
     configure(2, 1'b1, 0, 0, 0);
@@ -1718,7 +1719,32 @@
     $display("reset_alone: %0d responses dropped by the engine before the LINK_RESET_ACK", u_scoreboard.responses_dropped);
     expect_true(u_scoreboard.responses_dropped >= 4, "reset_alone_answers_dropped",
                 $sformatf("only %0d answers reached the engine ahead of the LINK_RESET_ACK", u_scoreboard.responses_dropped));
+
+    // With every CTX_CREDIT kept back at the partner, more extents reach the threshold than the engine
+    // has context credits. The stale CTX_CREDITs dropped above must leave it exactly TRACKER_ENTRIES REQs.
+    u_partner.hold_credits = 1'b1;
+    for (int x = 2801; pulled.size() < TRACKER_ENTRIES + 4; x += 2) pulled.push_back(x);
+    foreach (pulled[i])
+      for (int w = 0; w < 2; w++) issue(1, at(pulled[i], 16 * w), 1);
+
+    // a write past the threshold that finds no free pull entry is forwarded alone, so writes go on
+    // to every extent still remote at the engine
+    for (int round = 0; round < 8; round++) begin
+      wait_host_done(8000, "pulls with the CTX_CREDITs held");
+      wait_cycles(200);
+      foreach (pulled[i])
+        if (!u_scoreboard.engine_owns(pulled[i]) && !u_scoreboard.pull_phase.exists(pulled[i]))
+          issue(1, at(pulled[i], 32 + 16 * (round % 6)), 1);
+    end
+    wait_host_done(8000, "pulls with the CTX_CREDITs held");
+    wait_cycles(600);
+    $display("reset_alone: %0d REQs with every CTX_CREDIT held", u_scoreboard.requests_since_reset);
+    expect_true(u_scoreboard.requests_since_reset == TRACKER_ENTRIES, "context_credit_ceiling",
+                $sformatf("%0d REQs sent after rst_n with every CTX_CREDIT held, TRACKER_ENTRIES %0d",
+                          u_scoreboard.requests_since_reset, TRACKER_ENTRIES));
+    u_partner.release_credits();
     foreach (special[i]) mixed.push_back(special[i]);
+    foreach (pulled[i]) mixed.push_back(pulled[i]);
     traffic(1500, mixed, 60, 40, 0, 50);
     wait_quiet(6000, "traffic after the reset");
     touched = mixed;

@@ -39,6 +39,10 @@ module ote_tb_partner (
   bit peer_reset_due = 1'b0;
   message deferred[$];
 
+  // context credits kept back from the engine
+  bit hold_credits = 1'b0;
+  message credits_held[$];
+
   function automatic void configure(int identity, int pattern);
     brain = new(identity);
     brain.dir.sweep(pattern);
@@ -249,6 +253,11 @@ module ote_tb_partner (
     peer_reset_due = 1'b0;
   endfunction
 
+  function automatic void release_credits();
+    hold_credits = 1'b0;
+    while (credits_held.size() > 0) outbox[VC_RESPONSE].push_back(credits_held.pop_front());
+  endfunction
+
   // the partner controller is reset alone and its firmware copies the engine's entries back
   function automatic void reset_controller(directory entries);
     controller old;
@@ -273,6 +282,7 @@ module ote_tb_partner (
     held.delete();
     swallowed.delete();
     acks_held.delete();
+    credits_held.delete();
     deferred.delete();
     ack_pending = 1'b0;
     ack_queued = 1'b0;
@@ -352,11 +362,13 @@ module ote_tb_partner (
         message m;
         m = brain.tx[v].pop_front();
         if (m.kind == MSG_ACK && hold_ack.exists(int'(m.extent))) acks_held.push_back(m);
+        else if (m.kind == MSG_CTX_CREDIT && hold_credits) credits_held.push_back(m);
         else outbox[v].push_back(m);
       end
 
     // the answer to the engine's LINK_RESET follows every answer to the requests before it
-    if (ack_pending && !ack_queued && brain.earlier_answered() && acks_held.size() == 0) begin
+    if (ack_pending && !ack_queued && brain.earlier_answered() && acks_held.size() == 0 &&
+        credits_held.size() == 0) begin
       message m;
       m = new(MSG_LINK_RESET_ACK, 0);
       outbox[VC_RESPONSE].push_back(m);

@@ -40,6 +40,7 @@ module ote_tb_scoreboard (
   int responses_dropped = 0;
   int link_resets_seen = 0;
   int link_reset_acks_taken = 0;
+  int requests_since_reset = 0;
 
   // partner requests behind its LINK_RESET, which the engine must not act on before its LINK_RESET_ACK
   int requests_held = 0;
@@ -536,6 +537,7 @@ module ote_tb_scoreboard (
     dropping = 1'b1;
     partner_link_reset_pending = 1'b0;
     release_held();
+    requests_since_reset = 0;
     mirror.clear();
     foreach (timeout_settings[i]) timeout_settings[i].delete();
     pull_phase.delete();
@@ -703,6 +705,7 @@ module ote_tb_scoreboard (
         expect_true(pull_phase.size() < TRACKER_ENTRIES, "req_pull_entries",
                     $sformatf("REQ for extent %0d with %0d pulls open", x, pull_phase.size()));
         engine_context_credits--;
+        requests_since_reset++;
         pull_phase[x] = PULL_REQ;
         pull_epoch[x] = m.epoch;
         pull_cycle[x] = now;
@@ -970,7 +973,11 @@ module ote_tb_scoreboard (
           read_tags.delete(int'(m.tag));
         end
       end
-      MSG_CTX_CREDIT: engine_context_credits += int'(m.credits);
+      MSG_CTX_CREDIT: begin
+        engine_context_credits += int'(m.credits);
+        expect_true(engine_context_credits <= TRACKER_ENTRIES, "context_credit_ceiling",
+                    $sformatf("CTX_CREDIT taken by the engine raises its context credits to %0d", engine_context_credits));
+      end
       default: ;
     endcase
   endfunction
