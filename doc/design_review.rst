@@ -276,8 +276,14 @@ dram_latency (T14) fails.
        only once every request received before the LINK_RESET has its
        answer, the CTX_CREDIT of each REQ included, and takes no later
        request until the ACK has left.
-     - protocol model with a reset (planted faults C9 and C10), run
-       reset_alone
+     - protocol model with a reset (planted faults C9 and C10). Every
+       bench run requires the exchange after each rst_n and fails on the
+       RTL from before commit 3ebc756. Run reset_alone holds the engine to
+       TRACKER_ENTRIES REQs with every CTX_CREDIT held after the reset, and
+       fails on a copy of the RTL whose REQ spends no credit. Run resets
+       checks that the engine holds the partner's requests behind its
+       LINK_RESET, and fails on a copy that holds them only while the
+       LINK_RESET is at the queue head
    * - T11
      - An RD_REQ that waits in the engine behind a fence or for a read slot
        has its timer started at the command's acceptance rather than when
@@ -290,8 +296,10 @@ dram_latency (T14) fails.
        earliest start of its timer (the acceptance, the message answered, or
        the write that reached MIGRATE_THRESHOLD) to its header on link_tx,
        with the setting in force then, for requests, pulls and grants
-     - run timeouts, the partner-reset phase of run resets; fails on a copy
-       of the RTL with every deadline one unit short
+     - run timeouts, the partner-reset phase of run resets (PARTNER_RESET
+       written before the partner's enable, which then sends its own
+       LINK_RESET); fails on a copy of the RTL with every deadline one unit
+       short
    * - T12
      - The full-pool cases took FENCE_ENTRIES as a number typed into the
        reference model, and two runs reach their cases only through the

@@ -344,4 +344,4 @@ The models found no fault in the protocol or the pipeline as decided. While the 
    * - C10
      - LINK_RESET_ACK sent at once. Controller 1 sends REQ(X) and is reset, and the REQ reaches controller 0 after controller 1 is enabled again and opens a grant context there. Controller 1's LINK_RESET is answered at once, and its new WR_FWD of X meets the grant context of its earlier REQ.
      - Partner request at an open grant context
-     - reset_alone: LINK_RESET_ACK leaves only after every answer to an earlier request, and the context credits never exceed TRACKER_ENTRIES.
+     - reset_alone: LINK_RESET_ACK leaves only after every answer to an earlier request, and the engine sends exactly TRACKER_ENTRIES REQs with every CTX_CREDIT held. resets: the engine takes no request behind the partner's LINK_RESET before its own LINK_RESET_ACK has left.

@@ -11,13 +11,12 @@ ASAP7 at 900 MHz with 20 fakeram_256x128 macros.
 
 ![Placed design, registers coloured by unit](runs/placed_units.png)
 
-The design is **not signed off**. The RTL passes 10 of the 12 bench runs
-with the throughput and latency targets met (reset_alone waits for the link
-reset exchange in the RTL, and dram_latency finds the DRAM master stalled by
-a slow cache memory controller), the mutant and coverage bars were met by
-the bench of earlier commits (not run again on this one), RTL freeze is
-declared, and every bench run of commit a66e2cc passes on the synthesized
-and the final netlist. The flow runs from a clean checkout to a GDS, and the
+The design is **not signed off**. The RTL passes 11 of the 12 bench runs
+with the throughput and latency targets met (dram_latency finds the DRAM
+master stalled by a slow cache memory controller). The mutant and coverage
+checks cannot run while dram_latency fails, and they meet their bars with
+that run left out. RTL freeze is declared, and every bench run of commit
+a66e2cc passes on the synthesized and the final netlist. The flow runs from a clean checkout to a GDS, and the
 whole sign-off run in func and shift at the three corners has run on the
 GDS of the sixth route pass (runs/route_pass_6.rst, R16), whose detailed
 router was bounded to its first pass because global routing kept 1,921
@@ -58,9 +57,9 @@ tree's repair ends at -7.5 ps, and the first route reads -223.6 ps, against
 | bank_rmw_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | port_beat_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | cmd_latency_cycles | 10 or less | 10 (local 8 to 9, remote 9 to 10) | every bench run, commit a66e2cc |
-| Bench runs | 12 of 12 | 10 of 12 (reset_alone and dram_latency fail on this RTL); 12 of 12 with the runs of commit a66e2cc | `signoff run --only design,bench` on this commit |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | `make coverage` in the CI check of commit 5128b34 |
-| Mutants | 85% of all, 14 of 20 control | 29 of 30 (96.7%); control 20 of 20 | `signoff run --only mutants` on the RTL of a66e2cc with the bench of this commit |
+| Bench runs | 12 of 12 | 11 of 12 (dram_latency fails), with the link reset exchange required in every run; 12 of 12 with the runs of commit a66e2cc | `signoff run --only lock,design,bench` on this commit |
+| Coverage | 90% of lines and branches | 99.6% lines (2,410 of 2,420), 98.6% branches (1,033 of 1,048) with run dram_latency left out; the check as configured fails, because that run fails | `signoff run --only coverage` on a copy of this commit's tree without dram_latency in design.json |
+| Mutants | 85% of all, 14 of 20 control | 29 of 30 (96.7%), control 20 of 20, survivor 24 as before, with run dram_latency left out; the check as configured fails, because that run fails | `signoff run --only mutants` on a copy of this commit's tree without dram_latency in design.json |
 
 ## Using it
 
@@ -328,11 +327,16 @@ Weaknesses found and not fixed:
   allocation order: run fence reaches a single free pointer inside a full
   pool only while nodes are taken lowest first, and run timeouts reaches the
   last pull entries beside 22 failed pulls only while entries are taken from
-  the bottom. The link reset exchange is required only in run reset_alone;
-  in the other runs the link model drops the engine's requests from before
-  its reset, and the partner-reset phase of run resets sends no LINK_RESET
-  from the partner and writes PARTNER_RESET after the partner's enable, so
-  that they pass on an RTL without the exchange;
+  the bottom. Every run requires the link reset exchange, and the 11 runs
+  other than dram_latency fail on the RTL from before it. The engine's hold of the partner's
+  requests behind a LINK_RESET is judged by their effects at the pins (DRAM
+  accesses, GNT, the invalidate), and only run resets opens a long hold, in
+  which the engine's LINK_RESET_ACK waits for a response credit. A hold that
+  waits for answers owed from before the partner's reset is not run. A stale
+  CTX_CREDIT that the engine took would not show, because it arrives before
+  the first REQ after rst_n and the engine's count stops at
+  TRACKER_ENTRIES, so run reset_alone detects only a REQ beyond the
+  count;
 - with a congested route, the global routing stage leaves every net
   unrepaired; the scan enable reached 1.20 ns of slew at the pool's clock
   gates in R16, on a chain that the flow of commit 51854eb no longer builds;
