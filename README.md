@@ -51,9 +51,9 @@ ROUTE_SUMMARY_PLACEHOLDER
 | bank_rmw_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | port_beat_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | cmd_latency_cycles | 10 or less | 10 (local 8 to 9, remote 9 to 10) | every bench run, commit a66e2cc |
-| Bench runs | 12 of 12 | 10 of 12 (reset_alone and dram_latency fail on this RTL); 12 of 12 with the runs of commit a66e2cc | `signoff run --only design,bench` on this commit |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | `make coverage` in the CI check of commit 5128b34 |
-| Mutants | 85% of all, 14 of 20 control | 29 of 30 (96.7%); control 20 of 20 | `signoff run --only mutants` on the RTL of a66e2cc with the bench of this commit |
+| Bench runs | 12 of 12 | 11 of 12 (dram_latency fails), with the link reset exchange required in every run; 12 of 12 with the runs of commit a66e2cc | `signoff run --only lock,design,bench` on this commit |
+| Coverage | 90% of lines and branches | 99.6% lines (2,410 of 2,420), 98.6% branches (1,033 of 1,048) with run dram_latency left out; the check as configured fails, because that run fails | `signoff run --only coverage` on a copy of this commit's tree without dram_latency in design.json |
+| Mutants | 85% of all, 14 of 20 control | 29 of 30 (96.7%), control 20 of 20, survivor 24 as before, with run dram_latency left out; the check as configured fails, because that run fails | `signoff run --only mutants` on a copy of this commit's tree without dram_latency in design.json |
 
 ## Using it
 
@@ -266,7 +266,13 @@ Weaknesses found and not fixed:
 - the bench: an early timeout within a wait before the link port takes the
   message, behind a fence or for a read slot, goes unflagged, and runs
   fence and timeouts reach their cases only through today's allocation
-  order (pool nodes lowest first, pull entries from the bottom);
+  order (pool nodes lowest first, pull entries from the bottom). Every run
+  requires the link reset exchange. The engine's hold of the partner's
+  requests behind a LINK_RESET is judged by their effects at the pins, and
+  only run resets opens a long hold; a hold that waits for answers owed from
+  before the partner's reset is not run. A stale CTX_CREDIT that the engine
+  took would not show, because it arrives before the first REQ after rst_n
+  and the engine's count stops at TRACKER_ENTRIES;
 - duplicates reports repeated shapes across units (port lists, the staging
   and transfer buffer read ports) and the session preamble (stage input,
   constraints and estimates) repeated across the flow's stage scripts and
