@@ -85,12 +85,30 @@ route_pass_7, X6 (flow of         hold stage,       -223.6      -39.9      -290.
 51854eb on R15's placement, 6     first pass of     (route)     (route)    (FF,      of the 2-D  text   (63%) at
 threads to global route, 12       the detailed                             route)    route              global route
 after)                            router                                             over)
+route_pass_8, X7 (pool array on   global            not read    not read   not       not run     not    not read
+R15's netlist, 8 threads;         placement,                               read                  run
+stopped)                          stopped at
+                                  overflow 0.33
+route_pass_8, X7c (channels of    global route      not read    not read   not       1,560       not    not read
+10 um, density 0.70, 128 bins,                                             read                  run
+pool left to the placer, 8 and
+12 threads)
+route_pass_8, X8 (pool split      global route,     -113.07     -17.0      -61.94    0 (no cell  not    60,931 placed
+7833702 and its array, 8 and 12   repaired on the   (route)     (route)    (SS,      over)       run    (64%)
+threads; macro branch at the      estimate                                 route)
+fast corner)
+route_pass_8, X9 (X8 with the     global route,     -35.05      -0.62      see       0 (no cell  see    60,748 placed
+macro branch at both corners)     repaired on the   (route)     (route)    text      over)       text   (64%)
+                                  estimate, first
+                                  pass of the
+                                  detailed router
 ================================  ================  ==========  =========  ========  ==========  =====  ===============
 
 Each decisive run has a record beside this table: placement_trial.rst,
 placement_repair.rst, clock_tree.rst, routing_trial.rst,
 placement_closure.rst, route_pass.rst, route_pass_2.rst, route_pass_3.rst,
-route_pass_4.rst, route_pass_5.rst, route_pass_6.rst, route_pass_7.rst, synthesis_cells.rst and
+route_pass_4.rst, route_pass_5.rst, route_pass_6.rst, route_pass_7.rst, route_pass_8.rst,
+synthesis_cells.rst and
 hand_off_views.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
