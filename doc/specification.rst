@@ -1311,10 +1311,12 @@ Routing
 
 Signals are routed on M2 to M7 and clock nets on M4 to M7. Global routing
 keeps a quarter of the tracks on M2 and M3 in reserve for pin access and
-detailed routing, 15% on M5 and 10% on M4, M6 and M7. The fence pool's
-register rows, each with two clock gates and their own trees, need most of
-the horizontal tracks over the west half of the pool, where the stock 25%
-on every layer left them one track short.
+detailed routing, 15% on M5 and 10% on M4, M6 and M7. Placed by the
+global placer, the fence pool's rows needed most of the horizontal tracks
+over the pool for their clock gates' trees, where the stock 25% on every
+layer left them one track short. Placed as an array, the pool leaves the
+global route with no overflow and no cell over capacity (eighth route
+pass, 3.05 m of wire).
 
 Before the first repair after global placement every net of more than 64
 loads, the scan enable among them, gets a buffer for each 20 µm square of its
