@@ -1387,6 +1387,7 @@
     extra_pulls = 0;
     extra_grants = 0;
     extra_timeouts = 0;
+    if (u_partner.peer_reset_due) partner_firmware_after_reset();
     if (pattern_written) begin
       int kept;
       logic [31:0] status;
@@ -1411,6 +1412,36 @@
     end
     configure(threshold, migrate, 0, 0, 0);
     enable();
+  endtask
+
+  // The partner's firmware writes PARTNER_RESET before the engine's enable, once the requests that the
+  // reset lost have timed out, and resolves what failed against its own entries.
+  task automatic partner_firmware_after_reset();
+    int failed[$];
+    for (int i = 0; i < 2000 && u_partner.lost_by_reset.size() > 0; i++) @(posedge core_clk);
+    u_partner.partner_reset_written(failed);
+    if (failed.size() > 0) $display("PARTNER_RESET at the partner failed %0d transfers", failed.size());
+  endtask
+
+  // The link layer keeps back the engine's response credits, and partner writes take the rest as
+  // WR_ACKs, so that the engine holds no response credit when the partner is reset.
+  task automatic spend_response_credits(input int extents[$]);
+    int spent;
+    u_link.withhold_credit[VC_RESPONSE] = 1'b1;
+    wait_cycles(2 * u_link.latency + 4);
+    spent = 0;
+    foreach (extents[i])
+      if (spent < u_link.engine_credits[VC_RESPONSE] && u_partner.brain.remote(extents[i])) begin
+        for (int w = 0; w < 4 && spent < u_link.engine_credits[VC_RESPONSE]; w++) begin
+          u_partner.host_write(at(extents[i], 16 * w + 8), 1);
+          spent++;
+        end
+      end
+    for (int i = 0; i < 3000 && !u_partner.idle(); i++) @(posedge core_clk);
+    wait_cycles(2 * u_link.latency + 4);
+    expect_true(u_link.engine_credits[VC_RESPONSE] == 0, "response_credits_spent",
+                $sformatf("the engine holds %0d response credits after %0d WR_ACKs", u_link.engine_credits[VC_RESPONSE],
+                          spent));
   endtask
 
   task automatic check_after_core_reset();
@@ -1484,6 +1515,7 @@
         partner_paused = 1'b1;
         while (!u_partner.brain.idle() || u_partner.outbox[VC_REQUEST].size() > 0 ||
                u_link.sending[0] != null || u_link.sending[1] != null) @(posedge core_clk);
+        spend_response_credits(mixed);
         trace("partner reset alone");
         u_link.reset_partner();
         u_partner.reset_controller(u_scoreboard.mirror);
@@ -1491,15 +1523,37 @@
         u_scoreboard.remote_requests_either();
       end
     join
-    wait_cycles(64 * 3 + 40);
-    trace("partner enabled again");
-    u_link.enable_partner();
-    u_scoreboard.partner_down = 1'b0;
-    partner_paused = 1'b0;
+
+    // PARTNER_RESET once the requests that the engine sent into the reset have timed out, then the
+    // partner's enable. Requests still waiting for a credit go out after the enable.
     wait_cycles(64 * 3 + 40);
     trace("PARTNER_RESET written");
     csr_write(REG_PARTNER_RESET, 32'd1);
     u_scoreboard.partner_was_reset();
+    trace("partner enabled again");
+    u_partner.send_link_reset();
+    u_link.enable_partner();
+    u_scoreboard.partner_down = 1'b0;
+
+    // the partner's requests behind its LINK_RESET wait while the LINK_RESET_ACK has no credit
+    begin
+      int written;
+      written = 0;
+      foreach (mixed[i])
+        if (written < 4 && u_partner.brain.remote(mixed[i])) begin
+          u_partner.host_write(at(mixed[i], 16 * written), 1 + written);
+          u_partner.host_read(at(mixed[i], 64 + written), 1);
+          written++;
+        end
+    end
+    wait_cycles(300);
+    expect_true(u_scoreboard.partner_link_reset_pending && u_scoreboard.requests_held >= 8, "partner_reset_requests_held",
+                $sformatf("%0d requests behind the partner's LINK_RESET, LINK_RESET_ACK still owed %0d",
+                          u_scoreboard.requests_held, u_scoreboard.partner_link_reset_pending));
+    u_link.withhold_credit[VC_RESPONSE] = 1'b0;
+    partner_paused = 1'b0;
+    for (int i = 0; i < 1000 && u_partner.awaiting_ack; i++) @(posedge core_clk);
+    expect_true(!u_partner.awaiting_ack, "partner_reset_exchange", "no LINK_RESET_ACK reached the partner after its reset");
     wait_host_done(2000, "partner reset");
     csr_write(REG_REQUEST_TIMEOUT, 32'd0);
     u_scoreboard.request_timeout = 0;
@@ -1592,17 +1646,13 @@
     int x_inv;
     int x_ctx;
     int x_gnt;
+    int pulled[$];
     max_cycles = 40000;
-    u_scoreboard.link_reset_strict = 1'b1;
-    u_scoreboard.dropping = 1'b1;
-    u_partner.link_reset_strict = 1'b1;
-    u_link.link_reset_strict = 1'b1;
     bring_up(0, 2);
     configure(2, 1'b1, 0, 0, 0);
     u_partner.brain.request_timeout = 8;
 
     // both sides leave rst_n together
-    u_partner.send_link_reset();
     enable();
     for (int i = 0; i < 500 && (u_scoreboard.dropping || u_partner.awaiting_ack); i++) @(posedge core_clk);
     expect_true(!u_scoreboard.dropping && !u_partner.awaiting_ack && u_scoreboard.responses_dropped == 0,
@@ -1669,7 +1719,32 @@
     $display("reset_alone: %0d responses dropped by the engine before the LINK_RESET_ACK", u_scoreboard.responses_dropped);
     expect_true(u_scoreboard.responses_dropped >= 4, "reset_alone_answers_dropped",
                 $sformatf("only %0d answers reached the engine ahead of the LINK_RESET_ACK", u_scoreboard.responses_dropped));
+
+    // With every CTX_CREDIT kept back at the partner, more extents reach the threshold than the engine
+    // has context credits. The stale CTX_CREDITs dropped above must leave it exactly TRACKER_ENTRIES REQs.
+    u_partner.hold_credits = 1'b1;
+    for (int x = 2801; pulled.size() < TRACKER_ENTRIES + 4; x += 2) pulled.push_back(x);
+    foreach (pulled[i])
+      for (int w = 0; w < 2; w++) issue(1, at(pulled[i], 16 * w), 1);
+
+    // a write past the threshold that finds no free pull entry is forwarded alone, so writes go on
+    // to every extent still remote at the engine
+    for (int round = 0; round < 8; round++) begin
+      wait_host_done(8000, "pulls with the CTX_CREDITs held");
+      wait_cycles(200);
+      foreach (pulled[i])
+        if (!u_scoreboard.engine_owns(pulled[i]) && !u_scoreboard.pull_phase.exists(pulled[i]))
+          issue(1, at(pulled[i], 32 + 16 * (round % 6)), 1);
+    end
+    wait_host_done(8000, "pulls with the CTX_CREDITs held");
+    wait_cycles(600);
+    $display("reset_alone: %0d REQs with every CTX_CREDIT held", u_scoreboard.requests_since_reset);
+    expect_true(u_scoreboard.requests_since_reset == TRACKER_ENTRIES, "context_credit_ceiling",
+                $sformatf("%0d REQs sent after rst_n with every CTX_CREDIT held, TRACKER_ENTRIES %0d",
+                          u_scoreboard.requests_since_reset, TRACKER_ENTRIES));
+    u_partner.release_credits();
     foreach (special[i]) mixed.push_back(special[i]);
+    foreach (pulled[i]) mixed.push_back(pulled[i]);
     traffic(1500, mixed, 60, 40, 0, 50);
     wait_quiet(6000, "traffic after the reset");
     touched = mixed;
