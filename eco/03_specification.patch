@@ -1,5 +1,5 @@
 diff --git a/doc/specification.rst b/doc/specification.rst
-index c6fb0e3..4c82e48 100644
+index 69425a4..172cc8c 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -226,9 +226,9 @@ The loop from the write register through the bypass multiplexer, the decode
@@ -37,7 +37,7 @@ index c6fb0e3..4c82e48 100644
  therefore overtake B's own ACK. A partner request that names an extent with an
  open entry or context here is parked in that entry's fence list and served
  when it is released, so the request channel keeps moving.
-@@ -1430,6 +1432,118 @@ out the partner's requests between the reset and PARTNER_RESET, and a grant
+@@ -1432,6 +1434,118 @@ out the partner's requests between the reset and PARTNER_RESET, and a grant
  context's forwarding during the reset. A read that such forwarding sends
  after PARTNER_RESET is lost and keeps its read slot, which remains open.
  
@@ -156,7 +156,7 @@ index c6fb0e3..4c82e48 100644
  RTL freeze
  ----------
  
-@@ -1483,3 +1597,10 @@ finding or a failing test.
+@@ -1485,3 +1599,10 @@ finding or a failing test.
         level (rows 0 and 56, 100 and 228), so a row's registers could not
         share a place, and placed as an array the pool's wire length rose
         from 1.72 to 2.64 m at an overflow of 0.33 (trial X7)

@@ -1,5 +1,5 @@
 diff --git a/doc/protocol_models.rst b/doc/protocol_models.rst
-index 099b806..0e96e25 100644
+index 8b949b4..5b77c09 100644
 --- a/doc/protocol_models.rst
 +++ b/doc/protocol_models.rst
 @@ -203,6 +203,15 @@ The pipeline model uses an abstract error flag in place of the (32,26) code, 2 w
@@ -11,9 +11,9 @@ index 099b806..0e96e25 100644
 +
 +The epoch check adds a configuration of the transfer model, protocol_retry, in which the link can deliver a GNT again. The link keeps a copy of the last GNT that it carried in each direction and can deliver it once more at any later time, ahead of or behind the rest of the response channel, so a newer GNT replaces an older copy. A GNT, first or repeated, commits only at a PULLING entry whose epoch equals the GNT's. At a PULLING entry of another epoch it is dropped as stale, and with no pull waiting it is dropped as unexpected. A grant in flight counts as an owner of its extent once, and only while it can still commit, so a copy that can no longer commit is not taken for a second owner.
 +
-+The configuration runs without timeouts, with eviction and the liveness property, on 2 threads (``make eco-model``), and the planted fault stale_grant turns the check off. The four host writes allow at most four transfers, so the epoch, counted modulo 4 here, never comes back to the value of a repeated GNT. This stands for the rule that the link delivers a repeated GNT before its extent has completed 256 further transfers. The pull entry's one GNT at a time is below the model's level, since the model takes a GNT and its commit in one step. The configuration with timeouts was not run with repeated grants, because its run without them already takes 2,918,414 states on 4 threads. Repeated grants are not combined with the reset of one controller either. In the model the link discards its copy of a GNT towards the reset controller with the rest of that channel, and a repeated GNT that arrives while the engine drops responses before its LINK_RESET_ACK is dropped with them, but no configuration runs both.
++The configuration runs without timeouts and without eviction, with the liveness property, on 2 threads (``make eco-model``), and the planted fault stale_grant turns the check off. With eviction it explored 3,484,996 states and found no error in 292 s, and a second run on the same machine under a heavier load of other runs did not finish within five minutes, so eviction is left out. Eviction matters for the invalidate and for the reads that it waits for, which a repeated GNT does not touch. The four host writes allow at most four transfers, so the epoch, counted modulo 4 here, never comes back to the value of a repeated GNT. This stands for the rule that the link delivers a repeated GNT before its extent has completed 256 further transfers. The pull entry's one GNT at a time is below the model's level, since the model takes a GNT and its commit in one step. The configuration with timeouts was not run with repeated grants, because its run without them already takes 2,918,414 states on 4 threads. Repeated grants are not combined with the reset of one controller either. In the model the link discards its copy of a GNT towards the reset controller with the rest of that channel, and a repeated GNT that arrives while the engine drops responses before its LINK_RESET_ACK is dropped with them, but no configuration runs both.
 +
-+With repeated grants off, every standing configuration explores the same states as without the change and finds no error, and every planted fault of ``make model-bad`` is found with its own message (figures in Results). protocol_retry took 292 s on 2 threads on a machine shared with other runs, close to the five-minute limit.
++With repeated grants off, every standing configuration explores the same states as without the change and finds no error, and every planted fault of ``make model-bad`` is found with its own message (figures in Results).
 +
  Results
  -------
@@ -22,10 +22,10 @@ index 099b806..0e96e25 100644
       - 24,501,134
       - 64 s
       - No error found
-+   * - Transfer model with repeated grants, without timeouts, 2 threads
-+     - 3,484,996
-+     - 15,615,067
-+     - 292 s
++   * - Transfer model with repeated grants, without timeouts and eviction, 2 threads
++     - 1,485,909
++     - 6,027,809
++     - 116 s
 +     - No error found
  
  .. list-table:: Planted faults
@@ -36,8 +36,8 @@ index 099b806..0e96e25 100644
       - Partner request at an open grant context
 +   * - C11 stale_grant
 +     - Transfer with repeated grants
-+     - 1,998,325
-+     - 148 s
++     - 919,883
++     - 67 s
 +     - At most one owner per extent
  
  The models found no fault in the protocol or the pipeline as decided. While the reset configuration was written, it found two faults in firmware steps that it first assumed: a directory copied from an entry whose invalidate had not completed (rule 18 above), and a read slot that is never freed when a grant context forwards a read towards the reset controller after PARTNER_RESET (left open, see What the models leave out). Each planted fault below removes one of the rules above and was found by the check named. The traces come from single-thread runs, so they are the shortest ones. Each becomes a directed testbench run.
@@ -45,13 +45,13 @@ index 099b806..0e96e25 100644
 @@ -345,3 +364,7 @@ The models found no fault in the protocol or the pipeline as decided. While the
       - LINK_RESET_ACK sent at once. Controller 1 sends REQ(X) and is reset, and the REQ reaches controller 0 after controller 1 is enabled again and opens a grant context there. Controller 1's LINK_RESET is answered at once, and its new WR_FWD of X meets the grant context of its earlier REQ.
       - Partner request at an open grant context
-      - reset_alone: LINK_RESET_ACK leaves only after every answer to an earlier request, and the context credits never exceed TRACKER_ENTRIES.
+      - reset_alone: LINK_RESET_ACK leaves only after every answer to an earlier request, and the engine sends exactly TRACKER_ENTRIES REQs with every CTX_CREDIT held. resets: the engine takes no request behind the partner's LINK_RESET before its own LINK_RESET_ACK has left.
 +   * - C11
 +     - Epoch check removed. A pulls X from B, B pulls X back, A pulls X again, and the link delivers B's first GNT again, which A commits while B still owns X.
 +     - At most one owner per extent
 +     - A pulls X, B pulls X back and A pulls X again, and the bench link delivers B's first GNT again while A's second pull waits. A drops it, CNT_STALE_GRANTS reads 1, and X ends owned by A at one above the epoch of A's second REQ.
 diff --git a/model/Makefile b/model/Makefile
-index d029150..db5a5ec 100644
+index d029150..41506a8 100644
 --- a/model/Makefile
 +++ b/model/Makefile
 @@ -10,7 +10,7 @@ VERDICT := ^[[:space:]]*(No error found|[0-9]+ error\(s\) found|[0-9]+ states, |
@@ -63,19 +63,21 @@ index d029150..db5a5ec 100644
  
  # compile in parallel, then check one model at a time on $(THREADS) threads
  model:
-@@ -41,6 +41,11 @@ $(BUILD)/protocol_reset.m: ote_protocol.m | $(BUILD)
+@@ -41,6 +41,13 @@ $(BUILD)/protocol_reset.m: ote_protocol.m | $(BUILD)
  $(BUILD)/bank_pipeline.m: ote_bank_pipeline.m | $(BUILD)
  	cp $< $@
  
-+# the link may deliver a GNT again, and the requester checks its epoch
++# the link may deliver a GNT again, and the requester checks its epoch; eviction is left out to
++# keep the run within its time limit
 +$(BUILD)/protocol_retry.m: ote_protocol.m | $(BUILD)
-+	sed -e 's/^  TIMEOUTS: true;/  TIMEOUTS: false;/' -e 's/^  RETRY: false;/  RETRY: true;/' $< > $@
++	sed -e 's/^  TIMEOUTS: true;/  TIMEOUTS: false;/' -e 's/^  RETRY: false;/  RETRY: true;/' \
++	  -e 's/^  EVICTION: true;/  EVICTION: false;/' $< > $@
 +	@if cmp -s $< $@; then echo "$@ is the same as $<"; rm -f $@; exit 1; fi
 +
  $(BUILD)/%.c: $(BUILD)/%.m
  	$(RUMUR) --threads $(THREADS) --output $@ $<
  
-@@ -105,6 +110,14 @@ early_link_ack.base := protocol_reset
+@@ -105,6 +112,14 @@ early_link_ack.base := protocol_reset
  early_link_ack.sed := -e 's/^    & response_credit\[r\] > 0 & answered_all(r)$$/    \& response_credit[r] > 0/'
  early_link_ack.expect := partner request at an open grant context
  

@@ -1,10 +1,10 @@
 diff --git a/design.json b/design.json
-index 7ebb90d..5e992f2 100644
+index c5d5583..e3586fd 100644
 --- a/design.json
 +++ b/design.json
-@@ -74,7 +74,7 @@
+@@ -73,7 +73,7 @@
+       "+test=remote",
        "+test=dram",
-       "+test=dram_latency +dram_latency=40",
        "+test=timeouts",
 -      "+test=errors",
 +      "+test=errors +stale_grants",
@@ -12,10 +12,10 @@ index 7ebb90d..5e992f2 100644
        "+test=reset_alone",
        "+test=random +seed=7"
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 4c82e48..27d5a8b 100644
+index 172cc8c..3cbbb76 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1539,10 +1539,79 @@ The transfer model was run with a link that delivers a GNT again (Protocol
+@@ -1541,10 +1541,78 @@ The transfer model was run with a link that delivers a GNT again (Protocol
  models, Repeated grants). With the check it finds no error, and without it a
  repeated GNT of an earlier transfer gives the extent two owners.
  
@@ -29,9 +29,9 @@ index 4c82e48..27d5a8b 100644
 +scoreboard judges every GNT at the pins by the Interface specification (Stale
 +grants), and every run compares CNT_STALE_GRANTS with its own count. The
 +stale grants are a second part of the errors run, which the patched
-+design.json starts with +stale_grants, because the command takes at most
-+twelve runs and the frozen bench already has twelve. The resets run counts
-+one stale grant before rst_n and reads zero after it.
++design.json starts with +stale_grants, so the patched bench keeps the runs of
++the frozen bench. The resets run counts one stale grant before rst_n and
++reads zero after it.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -81,14 +81,13 @@ index 4c82e48..27d5a8b 100644
 +run reaches 378. No run delivers a GNT again while the engine waits for
 +LINK_RESET_ACK.
 +
-+On the patched copy every run but dram_latency passes (``make
-+eco-function``), the errors run in 33,791 cycles with 378 stale grants
-+counted and 7 GNTs refused, and the workload run keeps its figures (command,
-+bank and port rates of 100%, a latency of 10 cycles). dram_latency fails as
-+it does on the frozen design, on the DRAM master's stall that the open items
-+list. On the frozen RTL the same bench fails the errors run (119 errors) and
-+the resets run (5), because a stale GNT commits there and sends INV, fails
-+dram_latency in the same way and passes the other nine. The mutant draw
++On the patched copy all 11 runs pass (``make eco-function``), the errors run
++in 33,791 cycles with 378 stale grants counted and 7 GNTs refused, and the
++workload run keeps its figures (command, bank and port rates of 100%, a
++latency of 10 cycles). On the frozen RTL the same bench fails the errors run
++(119 errors) and the resets run (5), because a stale GNT commits there and
++sends INV, and passes the other nine. The dram_latency case, which runs
++outside the bench, has not been run on the patched copy. The mutant draw
 +caught 29 of 30 and 20 of 20 in control logic, the stale compare held at zero
 +among them, and coverage reached 99.6% of lines and 98.6% of branches, with
 +every line and branch of the check. These two were measured on the patched
@@ -100,7 +99,7 @@ index 4c82e48..27d5a8b 100644
  RTL freeze
  ----------
 diff --git a/doc/design_review.rst b/doc/design_review.rst
-index 6f5904c..2977959 100644
+index 72935b3..610b5f4 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
 @@ -126,8 +126,8 @@ dram_latency (T14) fails.
@@ -115,7 +114,7 @@ index 6f5904c..2977959 100644
       - The old owner has a DRAM read of the extent outstanding when INV
         arrives. AXI4 does not order it against the invalidate command, so its
 diff --git a/tb/muskie_ote_tb.sv b/tb/muskie_ote_tb.sv
-index c4306dc..dc3b322 100644
+index ecb24cc..de8acb8 100644
 --- a/tb/muskie_ote_tb.sv
 +++ b/tb/muskie_ote_tb.sv
 @@ -32,6 +32,7 @@ module muskie_ote_tb;
@@ -126,7 +125,7 @@ index c4306dc..dc3b322 100644
    localparam logic [11:0] REG_XFER_FAILED = 12'h090;
    localparam logic [11:0] REG_XFER_RESOLVE = 12'h094;
    localparam logic [11:0] REG_PARTNER_RESET = 12'h098;
-@@ -505,6 +506,7 @@ module muskie_ote_tb;
+@@ -508,6 +509,7 @@ module muskie_ote_tb;
      csr_expect(REG_CNT_TIMEOUTS, u_scoreboard.count_timeouts + extra_timeouts, "cnt_timeouts");
      csr_expect(REG_CNT_PROTOCOL_ERRORS, u_scoreboard.count_protocol_errors, "cnt_protocol_errors");
      csr_expect(REG_CNT_ERROR_RESPONSES, u_scoreboard.count_error_responses, "cnt_error_responses");
@@ -134,7 +133,7 @@ index c4306dc..dc3b322 100644
    endtask
  
    task automatic check_irq(input logic [4:0] expected);
-@@ -566,6 +568,9 @@ module muskie_ote_tb;
+@@ -574,6 +576,9 @@ module muskie_ote_tb;
      $display("SUMMARY run %s seed %0d: %0d cycles, %0d checks held, %0d errors; host reads %0d, writes %0d, beats compared %0d, partner reads %0d, link flits %0d out %0d in",
               test, seed, cycle, total, error_count, u_scoreboard.host_reads_checked, u_scoreboard.host_writes_checked,
               u_scoreboard.beats_checked, u_scoreboard.partner_reads_checked, u_link.tx_flits, u_link.rx_flits);
@@ -144,7 +143,7 @@ index c4306dc..dc3b322 100644
      foreach (failures[name]) $display("failed check %s: %0d times", name, failures[name]);
      if (error_count == 0) $display("BENCH PASS");
      else $display("BENCH FAIL");
-@@ -668,6 +673,7 @@ module muskie_ote_tb;
+@@ -676,6 +681,7 @@ module muskie_ote_tb;
        known_run = 1'b1;
        power_up();
        run_errors(touched);
@@ -153,7 +152,7 @@ index c4306dc..dc3b322 100644
      end
    end
 diff --git a/tb/muskie_ote_tb_runs.svh b/tb/muskie_ote_tb_runs.svh
-index fedfd7e..8a3312d 100644
+index 4757be6..41db43b 100644
 --- a/tb/muskie_ote_tb_runs.svh
 +++ b/tb/muskie_ote_tb_runs.svh
 @@ -1250,7 +1250,7 @@
@@ -563,7 +562,7 @@ index fedfd7e..8a3312d 100644
    // firmware after rst_n: the sweep, then the entries that differ copied from the partner
    task automatic reinitialize(input int threshold, input bit migrate, input bit pattern_written = 1'b0);
      extra_pulls = 0;
-@@ -1420,6 +1795,7 @@
+@@ -1451,6 +1826,7 @@
      expect_true(ok && value == ID_VALUE, "first_access_after_rst_n", $sformatf("ID reads %h after rst_n", value));
      csr_expect(REG_CTRL, 32'd0, "ctrl_after_rst_n");
      for (int i = 0; i < 10; i++) csr_expect(REG_CNT_HOST_CMDS + 12'(4 * i), 32'd0, "counters_after_rst_n");
@@ -571,7 +570,7 @@ index fedfd7e..8a3312d 100644
      csr_expect(REG_MIGRATE_THRESHOLD, 32'd0, "threshold_after_rst_n");
    endtask
  
-@@ -1442,14 +1818,25 @@
+@@ -1473,14 +1849,25 @@
      wait_quiet(3000, "migrations");
      set_migrate(1'b0);
  
@@ -600,10 +599,10 @@ index fedfd7e..8a3312d 100644
      u_partner.brain.request_timeout = 8;
  
 diff --git a/tb/ote_tb_link_model.sv b/tb/ote_tb_link_model.sv
-index d7948fd..fe3dd71 100644
+index 1c1fe76..cca5f34 100644
 --- a/tb/ote_tb_link_model.sv
 +++ b/tb/ote_tb_link_model.sv
-@@ -59,6 +59,11 @@ module ote_tb_link_model (
+@@ -57,6 +57,11 @@ module ote_tb_link_model (
    int gap_pct = 0;
    message on_pins = null;
  
@@ -615,7 +614,7 @@ index d7948fd..fe3dd71 100644
    longint tx_flits = 0;
    longint rx_flits = 0;
    int tx_messages = 0;
-@@ -99,7 +104,30 @@ module ote_tb_link_model (
+@@ -97,7 +102,30 @@ module ote_tb_link_model (
  
    function automatic bit idle();
      return arriving[0] == null && arriving[1] == null && to_partner.size() == 0 && buffer[0].size() == 0 &&
@@ -647,7 +646,7 @@ index d7948fd..fe3dd71 100644
    endfunction
  
    function automatic int credits_on_way(ref credit_t line[$], input int vc);
-@@ -181,6 +209,7 @@ module ote_tb_link_model (
+@@ -172,6 +200,7 @@ module ote_tb_link_model (
        end
        credit_line.delete();
        to_engine.delete();
@@ -655,7 +654,7 @@ index d7948fd..fe3dd71 100644
        on_pins = null;
        rx_valid_next = 1'b0;
        credit_next = '0;
-@@ -196,6 +225,7 @@ module ote_tb_link_model (
+@@ -187,6 +216,7 @@ module ote_tb_link_model (
        end
        if (on_pins != null) begin
          trace($sformatf("link rx %s", on_pins.describe()));
@@ -663,7 +662,7 @@ index d7948fd..fe3dd71 100644
          muskie_ote_tb.u_scoreboard.partner_message(on_pins, cycle);
        end
  
-@@ -294,6 +324,16 @@ module ote_tb_link_model (
+@@ -284,6 +314,16 @@ module ote_tb_link_model (
          else rx_outstanding[c.vc]++;
        end
  
@@ -681,10 +680,10 @@ index d7948fd..fe3dd71 100644
        for (int v = 0; v < 2; v++) begin
          if (sending[v] == null && !hold_vc[v] && engine_enabled && partner_enabled &&
 diff --git a/tb/ote_tb_scoreboard.sv b/tb/ote_tb_scoreboard.sv
-index 5a417b6..634423d 100644
+index 96f823b..2855086 100644
 --- a/tb/ote_tb_scoreboard.sv
 +++ b/tb/ote_tb_scoreboard.sv
-@@ -95,6 +95,12 @@ module ote_tb_scoreboard (
+@@ -100,6 +100,12 @@ module ote_tb_scoreboard (
    int context_credits_returned = 0;
    int engine_context_credits = TRACKER_ENTRIES;
  
@@ -697,7 +696,7 @@ index 5a417b6..634423d 100644
    // engine link requests
    int forward_tags[int];
    host_command read_tags[int];
-@@ -114,6 +120,7 @@ module ote_tb_scoreboard (
+@@ -119,6 +125,7 @@ module ote_tb_scoreboard (
    int unsigned count_timeouts = 0;
    int unsigned count_protocol_errors = 0;
    int unsigned count_error_responses = 0;
@@ -705,7 +704,7 @@ index 5a417b6..634423d 100644
    int reads_ambiguous = 0;
  
    // latency of commands flagged for it
-@@ -240,11 +247,13 @@ module ote_tb_scoreboard (
+@@ -245,11 +252,13 @@ module ote_tb_scoreboard (
    function automatic void firmware_entry(int extent, entry_t e);
      void'(mirror.access(extent));
      mirror.set(extent, e);
@@ -719,7 +718,7 @@ index 5a417b6..634423d 100644
    endfunction
  
    function automatic bit engine_owns(int extent);
-@@ -535,6 +544,8 @@ module ote_tb_scoreboard (
+@@ -542,6 +551,8 @@ module ote_tb_scoreboard (
      foreach (timeout_settings[i]) timeout_settings[i].delete();
      pull_phase.delete();
      grant_phase.delete();
@@ -728,7 +727,7 @@ index 5a417b6..634423d 100644
      forward_tags.delete();
      read_tags.delete();
      read_tag_used.delete();
-@@ -554,6 +565,7 @@ module ote_tb_scoreboard (
+@@ -561,6 +572,7 @@ module ote_tb_scoreboard (
      count_timeouts = 0;
      count_protocol_errors = 0;
      count_error_responses = 0;
@@ -736,7 +735,7 @@ index 5a417b6..634423d 100644
      reads_ambiguous = 0;
    endfunction
  
-@@ -706,8 +718,10 @@ module ote_tb_scoreboard (
+@@ -721,8 +733,10 @@ module ote_tb_scoreboard (
            e = mirror.get(x);
            e.owner = 1'(engine_id);
            e.epoch = pull_epoch[x] + 8'd1;
@@ -747,7 +746,7 @@ index 5a417b6..634423d 100644
            inv_cycle[x] = now;
          end
        end
-@@ -892,12 +906,10 @@ module ote_tb_scoreboard (
+@@ -911,12 +925,10 @@ module ote_tb_scoreboard (
        return;
      end
      case (m.kind)
@@ -762,7 +761,7 @@ index 5a417b6..634423d 100644
          last_transfer[x] = now;
          count_pulls++;
        end
-@@ -959,9 +971,47 @@ module ote_tb_scoreboard (
+@@ -982,6 +994,42 @@ module ote_tb_scoreboard (
      endcase
    endfunction
  
@@ -802,6 +801,10 @@ index 5a417b6..634423d 100644
 +    if (pull_phase.exists(x)) pull_phase[x] = PULL_FAILED;
 +  endfunction
 +
+   function automatic void hold_request(message m);
+     origin_t o;
+     requests_held++;
+@@ -1010,6 +1058,8 @@ module ote_tb_scoreboard (
    // firmware freed a failed transfer through XFER_RESOLVE
    function automatic void pull_resolved(int x);
      pull_phase.delete(x);
