@@ -192,8 +192,9 @@ Done:
   measurement (`make clock-tree`);
 - the hand-off views from a session a corner (`make views`), tried on X6's
   routed database (Integration notes, Hand-off views);
-- the ECO's patches, bench runs and sign-off configuration in eco/ on
-  branch work that has not landed (Open);
+- the ECO's patches to the interface, RTL, specification, transfer model
+  and bench in eco/, which `make eco-src` applies without fuzz to this
+  commit's tree, and its sign-off configuration (Open);
 - static IR drop within 3% on both rails with the bump pattern of this
   commit (VSS 2.86%, VDD 1.93% on the third pass's database);
 - the own sign-off checks on R16's final netlist (scan shift through
@@ -226,23 +227,19 @@ Open:
   (design review T14). The fix is an architecture change not yet made.
   Sign-off's mutant and coverage checks need every bench run to pass, so
   the run left the bench's list for an own check;
-- the ECO: its patches, bench runs (inside run errors), model and sign-off
-  configuration exist on branch work that is rebased onto this commit's RTL
-  and has not landed, and its layout stage waits for a closed routed
-  database; the release, its notes and the whole `make signoff` from a clean
-  checkout have not run;
+- the ECO (the epoch check): on the patched copy under build/eco/src,
+  `make eco-function` passes all 11 bench runs, the stale grants among
+  them as a second part of run errors (+stale_grants), and the same bench
+  fails runs errors and resets on the frozen RTL, where a stale GNT commits.
+  The transfer model with repeated grants (`make eco-model`) finds no
+  error and catches its planted fault. The patched copy's mutant draw and
+  coverage date from before the link reset exchange and have not run
+  again, and dram_latency has not run on it. Its layout stage waits for a
+  closed routed database, so signoff/muskie_ote_eco.toml has run only for
+  lock, design and bench; the release, its notes and the whole
+  `make signoff` from a clean checkout have not run;
 - the last mutant survivor (the action pick's round-robin order among
   entries) changes nothing that the interface fixes.
-
-- the epoch check (the requirements' ECO) stands as patches in eco/ to the
-  interface, RTL, specification and transfer model, which `make eco-src`
-  applies to a copy under build/eco/src. On that copy every bench run of
-  the frozen design passes (12 of 12) and the transfer model with repeated
-  grants finds no error. The bench has no stale-grant run yet, and the
-  bench already holds the command's maximum of 12 runs. The layout of the
-  change (spare cells at the banks, about 311 new cells, mostly the
-  counter in ote_csr) has no script yet, so signoff/muskie_ote_eco.toml
-  has only been run for lock, design and bench.
 
 Weaknesses found and not fixed:
 - with the epoch check, a pull entry holds one GNT at a time, so a stale
