@@ -46,3 +46,63 @@ eco-bank-cells: eco-src
 .PHONY: eco-model
 eco-model: eco-src
 	$(MAKE) -C $(ECO_SOURCE)/model model-eco THREADS=2
+
+# layout of the epoch check on the closed database
+# The patched copy is synthesized whole for the sign-off comparison. The change itself is found in
+# the frozen final netlist, mapped alone and put in by flow/eco_epoch.tcl on the routed database.
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_THREADS := 4
+ECO_LIBRARIES := $(foreach group,AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_211120 \
+  SIMPLE_LVT_SS_nldm_211120,$(ECO_FLOW)/lib/asap7sc7p5t_$(group).lib)
+ECO_SEQUENTIAL := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+ECO_START ?= $(FLOW_BUILD)/final.odb
+# ECO_ROUTE_END_ITERATION=0 stops the detailed router after its first pass, and ECO_ROUTE=global
+# stops the stage after global routing, for a start database whose detailed route is not clean.
+ECO_ROUTE ?= detailed
+ECO_ROUTE_END_ITERATION ?=
+
+$(ECO_FLOW)/synth.v: $(FLOW_RTL) eco/*.patch flow/config.mk flow/synth.tcl
+	$(MAKE) --no-print-directory eco-src
+	mkdir -p $(ECO_FLOW)
+	rm -rf $(ECO_BUILD)/orfs/results
+	$(FLOW_TIME) $(FLOW_ORFS) WORK_HOME=$(ECO_BUILD)/orfs DESIGN_JSON=$(ECO_BUILD)/design.json \
+	  NUM_CORES=$(ECO_THREADS) do-yosys-canonicalize do-yosys >$(ECO_FLOW)/synth.log 2>&1 \
+	  || (tail -20 $(ECO_FLOW)/synth.log; exit 1)
+	@tail -1 $(ECO_FLOW)/synth.log
+	cp $(ECO_BUILD)/orfs/results/asap7/muskie_ote/base/1_2_yosys.v $@
+
+$(ECO_FLOW)/lib/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib.gz
+	mkdir -p $(@D)
+	zcat $< >$@
+
+$(ECO_FLOW)/epoch_delta.v: $(basename $(ECO_START)).v scripts/eco_epoch_map.py
+	mkdir -p $(@D)
+	python3 scripts/eco_epoch_map.py find $< $(FLOW_HOME)/platforms/asap7/lib/NLDM $@ $(ECO_FLOW)/epoch_ports.tcl
+
+$(ECO_FLOW)/epoch_cells.tcl: $(ECO_FLOW)/epoch_delta.v flow/eco_epoch.ys $(ECO_LIBRARIES)
+	ECO_DELTA=$< ECO_MAPPED=$(ECO_FLOW)/epoch_cells.v ECO_SEQUENTIAL=$(ECO_SEQUENTIAL) \
+	  ECO_LIBRARIES="$(ECO_LIBRARIES)" yosys -q -l $(ECO_FLOW)/epoch_cells.log -c flow/eco_epoch.ys
+	python3 scripts/eco_epoch_map.py cells $(ECO_FLOW)/epoch_cells.v $(ECO_FLOW)/epoch_ports.tcl $@
+
+$(ECO_FLOW)/final.odb: $(ECO_START) $(ECO_FLOW)/epoch_cells.tcl flow/eco_epoch.tcl $(FLOW_COMMON) $(FLOW_ROUTE)
+	STAGE_INPUT=$(ECO_START) STAGE_OUTPUT=$@ STAGE_SDC=$(FLOW_SDC) ECO_THREADS=$(ECO_THREADS) ECO_PORTS=$(ECO_FLOW)/epoch_ports.tcl \
+	  ECO_CELLS=$(ECO_FLOW)/epoch_cells.tcl ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
+	  $(FLOW_TIME) openroad -exit -no_init -no_splash -threads $(ECO_THREADS) flow/eco_epoch.tcl \
+	  >$(ECO_FLOW)/final.log 2>&1 || (tail -20 $(ECO_FLOW)/final.log; exit 1)
+	@grep '^eco_epoch:' $(ECO_FLOW)/final.log
+	@tail -1 $(ECO_FLOW)/final.log
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb
+	mkdir -p $(ECO_BUILD)/orfs/results/asap7/muskie_ote/base $(ECO_BUILD)/orfs/logs/asap7/muskie_ote/base
+	cp $(ECO_FLOW)/final.def $(ECO_BUILD)/orfs/results/asap7/muskie_ote/base/6_final.def
+	$(FLOW_TIME) $(FLOW_ORFS) WORK_HOME=$(ECO_BUILD)/orfs do-gds >$(ECO_FLOW)/gds.log 2>&1 \
+	  || (tail -20 $(ECO_FLOW)/gds.log; exit 1)
+	cp $(ECO_BUILD)/orfs/results/asap7/muskie_ote/base/6_final.gds $@
+
+.PHONY: eco eco-synth eco-equiv
+eco: $(ECO_FLOW)/synth.v $(ECO_FLOW)/final.gds
+eco-synth: $(ECO_FLOW)/synth.v
+
+# the final netlist of the ECO against the synthesized patched copy and against its RTL
+eco-equiv: $(ECO_FLOW)/synth.v $(ECO_FLOW)/final.odb
+	signoff run $(ECO_CONFIG) --only equiv,rtl --out build/signoff/eco_equiv -j $(ECO_THREADS)

@@ -1,0 +1,412 @@
+#!/usr/bin/env python3
+"""Epoch check ECO: find the nets of the frozen netlist that the change reads, and turn the
+mapped change into cell lists for flow/eco_epoch.tcl.
+
+  eco_epoch_map.py find FINAL.V LIBERTY_DIR DELTA.V PORTS.TCL
+  eco_epoch_map.py cells MAPPED.V PORTS.TCL PATCH.TCL
+"""
+
+import collections
+import glob
+import gzip
+import random
+import re
+import sys
+
+BANKS = 8
+EPOCH_BITS = 8
+WIDTH = 2048
+MASK = (1 << WIDTH) - 1
+OUTPUT_PINS = {"Y", "QN", "Q", "H", "L", "GCLK", "CON", "SN"}
+SEQUENTIAL = ("SDF", "DFF", "ICG", "fakeram", "TIE", "DLL", "DHL")
+
+# field offsets, from ote_pkg
+HELD_EPOCH = 7
+HELD_ENTRY = (60, 61)
+HELD_KIND = 72
+ENTRY_EPOCH = 4
+ENTRY_STATE = 1
+DECISION_ENTRY = 34
+DATA_POSITIONS = [p for p in range(1, 32) if p & (p - 1)]
+CSR_READ_WORD = 0x22
+COUNTER_BITS = 32
+
+
+def read_netlist(path):
+    text = open(path).read()
+    body = text[text.index(");", text.index("module")) + 2:]
+    instances = {}
+    for statement in body.split(";\n"):
+        statement = statement.strip()
+        if not statement or statement.startswith(("wire", "input", "output", "assign", "endmodule")):
+            continue
+        match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
+        if not match:
+            continue
+        master, name, connections = match.groups()
+        pins = {}
+        for pin in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)", connections):
+            if pin.group(2).strip():
+                pins[pin.group(1)] = pin.group(2).strip()
+        instances[name.strip()] = (master, pins)
+    return instances
+
+
+def read_functions(directory):
+    functions = {}
+    for path in glob.glob(f"{directory}/asap7sc7p5t_*VT_TT_nldm_2*.lib*"):
+        text = (gzip.open(path, "rt") if path.endswith(".gz") else open(path)).read()
+        starts = [m for m in re.finditer(r"\n\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text)]
+        for index, start in enumerate(starts):
+            end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+            segment = text[start.end():end]
+            for pin in re.finditer(r"pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{([^{}]*)", segment):
+                body = pin.group(2)
+                function = re.search(r"function\s*:\s*\"([^\"]+)\"", body)
+                if function and re.search(r"direction\s*:\s*\"?output", body):
+                    functions.setdefault(start.group(1), {})[pin.group(1)] = function.group(1)
+    return functions
+
+
+class Netlist:
+    def __init__(self, instances):
+        self.instances = instances
+        self.driver = {}
+        self.loads = collections.defaultdict(list)
+        self.registers = collections.defaultdict(list)
+        for name, (master, pins) in instances.items():
+            if "$" in name:
+                self.registers[name.split("$")[0].lstrip("\\")].append(name)
+            if master.startswith(("FILLER", "TAPCELL")):
+                continue
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS:
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+
+    def flop(self, name):
+        matches = self.registers.get(name, [])
+        if len(matches) != 1:
+            raise SystemExit(f"eco_epoch_map: register {name} matches {len(matches)} instances")
+        return matches[0]
+
+    def pin(self, instance, pin):
+        return self.instances[instance][1][pin]
+
+
+def simulate(netlist, functions, roots, rng):
+    """Random values on every register output and port of the roots' cones, and the value of
+    every net inside them."""
+    cone, leaves, stack, seen = set(), set(), list(roots), set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net not in netlist.driver:
+            leaves.add(net)
+            continue
+        instance, _ = netlist.driver[net]
+        master, pins = netlist.instances[instance]
+        if master.startswith(SEQUENTIAL):
+            leaves.add(net)
+            continue
+        cone.add(instance)
+        stack.extend(net for pin, net in pins.items() if pin not in OUTPUT_PINS)
+    values, registers = {}, {}
+    for net in leaves:
+        if net in netlist.driver:
+            instance, pin = netlist.driver[net]
+            master = netlist.instances[instance][0]
+            if master.startswith(("SDF", "DFF")):
+                q = registers.setdefault(instance, rng.getrandbits(WIDTH))
+                values[net] = (~q & MASK) if pin == "QN" else q
+                continue
+            if master.startswith("TIEHI"):
+                values[net] = MASK
+                continue
+            if master.startswith("TIELO"):
+                values[net] = 0
+                continue
+        values[net] = rng.getrandbits(WIDTH)
+    order, state = [], {}
+    for start in cone:
+        stack = [(start, False)]
+        while stack:
+            instance, done = stack.pop()
+            if done:
+                if state.get(instance) != 2:
+                    state[instance] = 2
+                    order.append(instance)
+                continue
+            if state.get(instance):
+                continue
+            state[instance] = 1
+            stack.append((instance, True))
+            for pin, net in netlist.instances[instance][1].items():
+                if pin not in OUTPUT_PINS and net in netlist.driver and netlist.driver[net][0] in cone:
+                    if not state.get(netlist.driver[net][0]):
+                        stack.append((netlist.driver[net][0], False))
+    for instance in order:
+        master, pins = netlist.instances[instance]
+        for output, function in functions[master].items():
+            expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+            expression = re.sub(r"\b([A-Z][A-Z0-9]*)\b", lambda m: f'values[pins["{m.group(1)}"]]', expression)
+            values[pins[output]] = eval(expression) & MASK
+    return values, registers
+
+
+def find_bank(netlist, functions, bank, rng):
+    prefix = f"g_dir_bank[{bank}].u_bank."
+    flop = lambda name: netlist.flop(prefix + name)
+    roots = [netlist.pin(flop(f"decision[{DECISION_ENTRY + k}]"), "D") for k in range(26)]
+    roots += [netlist.pin(flop(f"decision_outcome[{k}]"), "D") for k in range(4)]
+    values, registers = simulate(netlist, functions, roots, rng)
+    by_value = collections.defaultdict(list)
+    for net, value in values.items():
+        by_value[value].append(net)
+
+    def q(name):
+        instance = flop(name)
+        if instance not in registers:
+            registers[instance] = rng.getrandbits(WIDTH)
+        return registers[instance]
+
+    def lookup(value):
+        for polarity, target in (("", value), ("~", ~value & MASK)):
+            nets = sorted(by_value.get(target, []))
+            if nets:
+                return polarity, nets[0]
+        return None
+
+    entry = [q(f"held[{bit}]") for bit in HELD_ENTRY]
+    select = [(~entry[0] & ~entry[1]), (entry[0] & ~entry[1]), (~entry[0] & entry[1]), (entry[0] & entry[1])]
+    bypass, own = q("bypass"), q("own_from_data")
+
+    def stored(k):
+        position = DATA_POSITIONS[k]
+        written = read = 0
+        for e in range(4):
+            written |= select[e] & q(f"write_word[{32 * e + position}]")
+            read |= select[e] & q(f"read_word[{32 * e + position}]")
+        return ((bypass & written) | (~bypass & read)) & MASK
+
+    def current(k):
+        return ((own & q(f"decision[{DECISION_ENTRY + k}]")) | (~own & stored(k))) & MASK
+
+    state = [current(ENTRY_STATE + i) for i in range(3)]
+    kind = [q(f"held[{HELD_KIND + i}]") for i in range(5)]
+    grant_pulling = ~kind[0] & kind[1] & kind[2] & ~kind[3] & ~kind[4] & ~state[0] & state[1] & ~state[2] & MASK
+    found = {
+        "grant_pulling": lookup(grant_pulling),
+    }
+    for k in range(EPOCH_BITS):
+        found[f"current_epoch[{k}]"] = lookup(current(ENTRY_EPOCH + k))
+        found[f"stored_epoch[{k}]"] = lookup(stored(ENTRY_EPOCH + k))
+    return found
+
+
+def odb_name(net):
+    if net.startswith("\\"):
+        return net[1:].replace("[", "\\[").replace("]", "\\]")
+    return net
+
+
+def tcl_pair(port, net):
+    return f"    {{{port}}} {{{odb_name(net)}}}\n"
+
+
+def bank_delta(netlist, bank, found):
+    """One module for one bank, with every input a net of the frozen netlist."""
+    prefix = f"g_dir_bank[{bank}].u_bank."
+    flop = lambda name: netlist.flop(prefix + name)
+    ports, body, nets = [], [], {}
+
+    def register(port, name):
+        nets[port] = netlist.pin(flop(name), "QN")
+        ports.append(f"input {port}")
+        return f"~{port}"
+
+    def existing(port, result):
+        polarity, net = result
+        nets[port] = net
+        ports.append(f"input {port}")
+        return f"{polarity}{port}"
+
+    entry = [register(f"entry_{i}", f"held[{bit}]") for i, bit in enumerate(HELD_ENTRY)]
+    select = [f"(~{entry[0]} & ~{entry[1]})", f"({entry[0]} & ~{entry[1]})",
+              f"(~{entry[0]} & {entry[1]})", f"({entry[0]} & {entry[1]})"]
+    bypass = own = None
+    mismatch = []
+    for k in range(EPOCH_BITS):
+        held = register(f"held_epoch_{k}", f"held[{HELD_EPOCH + k}]")
+        if found[f"current_epoch[{k}]"]:
+            current = existing(f"current_epoch_{k}", found[f"current_epoch[{k}]"])
+        else:
+            own = own or register("own_from_data", "own_from_data")
+            written = register(f"written_epoch_{k}", f"decision[{DECISION_ENTRY + ENTRY_EPOCH + k}]")
+            if found[f"stored_epoch[{k}]"]:
+                stored = existing(f"stored_epoch_{k}", found[f"stored_epoch[{k}]"])
+            else:
+                bypass = bypass or register("bypass", "bypass")
+                position = DATA_POSITIONS[ENTRY_EPOCH + k]
+                terms = []
+                for e in range(4):
+                    write = register(f"write_word_{e}_{k}", f"write_word[{32 * e + position}]")
+                    read = register(f"read_word_{e}_{k}", f"read_word[{32 * e + position}]")
+                    terms.append(f"({select[e]} & ({bypass} ? {write} : {read}))")
+                stored = "(" + " | ".join(terms) + ")"
+            current = f"({own} ? {written} : {stored})"
+        mismatch.append(f"({held} ^ {current})")
+    grant_pulling = existing("grant_pulling", found["grant_pulling"])
+    nets["refused"] = netlist.pin(flop("decision_outcome[0]"), "D")
+    ports.append("input refused")
+    kind_n = "kind_0_n"
+    nets[kind_n] = netlist.pin(flop(f"held[{HELD_KIND}]"), "QN")
+    ports.append(f"input {kind_n}")
+    nets["decide_run"] = netlist.pin(flop("write_pending"), "D")
+    ports.append("input decide_run")
+    ports += ["input clock", "output kind_0_copy", "output kind_0_eco_n", "output stale_grant"]
+    nets["clock"] = netlist.pin(flop("write_pending"), "CLK")
+
+    # A stale grant is turned into OP_INV_APPLY (kind bit 0 set) for the decide logic, which then
+    # refuses it at a PULLING entry and writes the entry back unchanged.
+    body.append(f"  wire stale = grant_pulling_value & (|{{{', '.join(mismatch)}}});")
+    body.append(f"  wire grant_pulling_value = {grant_pulling};")
+    body.append(f"  assign kind_0_copy = ~{kind_n};")
+    body.append(f"  assign kind_0_eco_n = ~(~{kind_n} | stale);")
+    body.append("  reg stale_q;")
+    # With the grant turned, the decision is DO_REFUSED, or DO_ERROR for an uncorrectable entry or a
+    # failed operation, which bit 0 of the outcome tells apart.
+    body.append("  always @(posedge clock) stale_q <= decide_run & stale & refused;")
+    body.append("  assign stale_grant = stale_q;")
+    text = f"module eco_bank_{bank} (\n  " + ",\n  ".join(ports) + "\n);\n" + "\n".join(body) + "\nendmodule\n\n"
+    return text, nets
+
+
+def csr_delta(netlist):
+    nets = {}
+    ports = [f"input [{BANKS - 1}:0] stale_grant", "input clock", "input reset_n",
+             "input [9:0] read_word_n", f"input [{COUNTER_BITS - 1}:0] rdata_d",
+             f"output [{COUNTER_BITS - 1}:0] rdata_d_eco"]
+    for k in range(10):
+        nets[f"read_word_n[{k}]"] = netlist.pin(netlist.flop(f"u_csr.read_word[{k}]"), "QN")
+    for k in range(COUNTER_BITS):
+        nets[f"rdata_d[{k}]"] = netlist.pin(netlist.flop(f"u_csr.csr_rdata[{k}]"), "D")
+    reference = netlist.flop("u_csr.counter[10][0]")
+    nets["clock"] = netlist.pin(reference, "CLK")
+    counts = collections.Counter()
+    for k in range(COUNTER_BITS):
+        gate = netlist.driver[netlist.pin(netlist.flop(f"u_csr.counter[10][{k}]"), "D")][0]
+        for pin, net in netlist.instances[gate][1].items():
+            if pin not in OUTPUT_PINS:
+                counts[net] += 1
+    net = counts.most_common(1)[0][0]
+    inversions = 0
+    while netlist.instances[netlist.driver[net][0]][0].startswith(("BUF", "INV", "HB")):
+        instance = netlist.driver[net][0]
+        inversions ^= netlist.instances[instance][0].startswith("INV")
+        net = netlist.instances[instance][1]["A"]
+    instance, pin = netlist.driver[net]
+    if not netlist.instances[instance][0].startswith(("SDF", "DFF")) or pin != "QN" or inversions:
+        raise SystemExit(f"eco_epoch_map: the counters' reset comes from {instance}/{pin}")
+    nets["reset_n"] = net
+    body = f"""
+  reg [{COUNTER_BITS - 1}:0] counter_11;
+  reg [3:0] sum;
+  integer b;
+  always @(*) begin
+    sum = 4'd0;
+    for (b = 0; b < {BANKS}; b = b + 1) sum = sum + stale_grant[b];
+  end
+  always @(posedge clock) counter_11 <= reset_n ? counter_11 + sum : {COUNTER_BITS}'d0;
+  assign rdata_d_eco = rdata_d | ({{{COUNTER_BITS}{{~read_word_n == 10'h{CSR_READ_WORD:03x}}}}} & counter_11);
+"""
+    text = "module eco_csr (\n  " + ",\n  ".join(ports) + "\n);" + body + "endmodule\n"
+    return text, nets
+
+
+def find(final, liberty, delta_path, ports_path):
+    netlist = Netlist(read_netlist(final))
+    functions = read_functions(liberty)
+    rng = random.Random(7)
+    delta = open(delta_path, "w")
+    ports = open(ports_path, "w")
+    ports.write("set eco_ports {\n")
+    for bank in range(BANKS):
+        found = find_bank(netlist, functions, bank, rng)
+        if not found["grant_pulling"]:
+            raise SystemExit(f"eco_epoch_map: bank {bank} has no net for a grant at a PULLING entry")
+        text, nets = bank_delta(netlist, bank, found)
+        delta.write(text)
+        nets["kind_0_copy"] = f"eco_kind_copy_{bank}"
+        nets["kind_0_eco_n"] = f"eco_kind_n_{bank}"
+        nets["stale_grant"] = f"\\g_dir_bank[{bank}].u_bank.stale_grant"
+        ports.write(f"  eco_bank_{bank} {{\n")
+        for port, net in nets.items():
+            ports.write(tcl_pair(port, net))
+        ports.write("  }\n")
+        reused = sum(1 for key, value in found.items() if value and not key.startswith("stored") or
+                     (key.startswith("stored") and value and not found["current" + key[6:]]))
+        print(f"eco_epoch_map: bank {bank}: {reused} nets of the frozen logic reused, "
+              f"{sum(1 for k in range(EPOCH_BITS) if not found[f'current_epoch[{k}]'])} epoch bits selected here")
+    text, nets = csr_delta(netlist)
+    for bank in range(BANKS):
+        nets[f"stale_grant[{bank}]"] = f"\\g_dir_bank[{bank}].u_bank.stale_grant"
+    for k in range(COUNTER_BITS):
+        nets[f"rdata_d_eco[{k}]"] = f"eco_csr_rdata_{k}"
+    delta.write(text)
+    ports.write("  eco_csr {\n")
+    for port, net in nets.items():
+        ports.write(tcl_pair(port, net))
+    ports.write("  }\n}\n")
+
+
+def cells(mapped, patch_path):
+    """The mapped modules as Tcl lists of {instance master {pin net ...}}; a net that is a port
+    keeps the port's name, and the others are the module's own."""
+    text = open(mapped).read()
+    patch = open(patch_path, "w")
+    patch.write("set eco_cells {\n")
+    for module in re.finditer(r"module\s+(\w+)\s*\((.*?)\);(.*?)endmodule", text, re.S):
+        name, body = module.group(1), module.group(3)
+        assigns = re.findall(r"assign\s+(\S+)\s*=", body)
+        patch.write(f"  {name} {{\n")
+        for statement in body.split(";"):
+            statement = statement.strip()
+            match = re.match(r"(\w+_ASAP7_75t_\w+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
+            if not match:
+                continue
+            master, instance, connections = match.groups()
+            pins = []
+            for pin in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)", connections):
+                net = pin.group(2).strip().lstrip("\\")
+                pins.append(f"{pin.group(1)} {{{net}}}")
+            instance = instance.lstrip("\\")
+            register = ""
+            if master.startswith("DFF"):
+                bank = re.match(r"eco_bank_(\d+)$", name)
+                counter = re.match(r"counter_11\[(\d+)\]", instance)
+                if bank:
+                    register = f"g_dir_bank[{bank.group(1)}].u_bank.stale_grant$_SDFF_PP0_"
+                elif counter:
+                    register = f"u_csr.counter[11][{counter.group(1)}]$_SDFF_PP0_"
+                else:
+                    raise SystemExit(f"eco_epoch_map: flop {instance} of {name} has no register of the RTL")
+                register = "{" + odb_name("\\" + register) + "}"
+            instance = re.sub(r"[^A-Za-z0-9]+", "_", instance).strip("_")
+            patch.write(f"    {{{instance} {master} {{{' '.join(pins)}}} {register}}}\n")
+        if assigns:
+            raise SystemExit(f"eco_epoch_map: {name} has assignments, which the stage does not make")
+        patch.write("  }\n")
+    patch.write("}\n")
+
+
+if __name__ == "__main__":
+    if sys.argv[1] == "find":
+        find(*sys.argv[2:6])
+    elif sys.argv[1] == "cells":
+        cells(sys.argv[2], sys.argv[4])
+    else:
+        raise SystemExit(__doc__)
