@@ -58,6 +58,7 @@ ECO_SEQUENTIAL := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_n
 ECO_START ?= $(FLOW_BUILD)/final.odb
 # ECO_ROUTE_END_ITERATION=0 stops the detailed router after its first pass, and ECO_ROUTE=global
 # stops the stage after global routing, for a start database whose detailed route is not clean.
+# Either skips the ECO repair, which would route again.
 ECO_ROUTE ?= detailed
 ECO_ROUTE_END_ITERATION ?=
 
@@ -84,12 +85,31 @@ $(ECO_FLOW)/epoch_cells.tcl: $(ECO_FLOW)/epoch_delta.v flow/eco_epoch.ys $(ECO_L
 	  ECO_LIBRARIES="$(ECO_LIBRARIES)" yosys -q -l $(ECO_FLOW)/epoch_cells.log -c flow/eco_epoch.ys
 	python3 scripts/eco_epoch_map.py cells $(ECO_FLOW)/epoch_cells.v $(ECO_FLOW)/epoch_ports.tcl $@
 
-$(ECO_FLOW)/final.odb: $(ECO_START) $(ECO_FLOW)/epoch_cells.tcl flow/eco_epoch.tcl $(FLOW_COMMON) $(FLOW_ROUTE)
-	STAGE_INPUT=$(ECO_START) STAGE_OUTPUT=$@ STAGE_SDC=$(FLOW_SDC) ECO_THREADS=$(ECO_THREADS) ECO_PORTS=$(ECO_FLOW)/epoch_ports.tcl \
+$(ECO_FLOW)/5_4_epoch.odb: $(ECO_START) $(ECO_FLOW)/epoch_cells.tcl flow/eco_epoch.tcl $(FLOW_COMMON) $(FLOW_ROUTE)
+	STAGE_INPUT=$(ECO_START) STAGE_OUTPUT=$@ ECO_THREADS=$(ECO_THREADS) ECO_PORTS=$(ECO_FLOW)/epoch_ports.tcl \
 	  ECO_CELLS=$(ECO_FLOW)/epoch_cells.tcl ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
 	  $(FLOW_TIME) openroad -exit -no_init -no_splash -threads $(ECO_THREADS) flow/eco_epoch.tcl \
-	  >$(ECO_FLOW)/final.log 2>&1 || (tail -20 $(ECO_FLOW)/final.log; exit 1)
-	@grep '^eco_epoch:' $(ECO_FLOW)/final.log
+	  >$(ECO_FLOW)/5_4_epoch.log 2>&1 || (tail -20 $(ECO_FLOW)/5_4_epoch.log; exit 1)
+	@grep '^eco_epoch:' $(ECO_FLOW)/5_4_epoch.log
+	@tail -1 $(ECO_FLOW)/5_4_epoch.log
+
+# The flow's ECO repair follows on a full detailed route, as after the frozen design's route: each
+# corner in a session of its own, then the edit.
+$(ECO_FLOW)/5_5_eco.odb: $(ECO_FLOW)/5_4_epoch.odb flow/eco.tcl $(FLOW_COMMON) $(FLOW_ROUTE) $(FLOW_SDC)
+	for step in extract "measure fast" "measure typical" "measure slow" edit; do \
+	  set -- $$step; \
+	  STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_SDC=$(FLOW_SDC) ECO_STEP=$$1 ECO_CORNER=$$2 ECO_PARASITICS=extracted \
+	    $(FLOW_TIME) $(FLOW_OPENROAD) flow/eco.tcl >$(ECO_FLOW)/5_5_eco.$$1$$2.log 2>&1 \
+	    || { tail -20 $(ECO_FLOW)/5_5_eco.$$1$$2.log; exit 1; }; \
+	  tail -1 $(ECO_FLOW)/5_5_eco.$$1$$2.log; \
+	done
+
+ECO_ROUTED := $(if $(filter detailed,$(ECO_ROUTE)),$(if $(ECO_ROUTE_END_ITERATION),5_4_epoch,5_5_eco),5_4_epoch)
+
+$(ECO_FLOW)/final.odb: $(ECO_FLOW)/$(ECO_ROUTED).odb flow/final.tcl $(FLOW_COMMON) $(FLOW_ROUTE) $(FLOW_SDC)
+	STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_SDC=$(FLOW_SDC) \
+	  $(FLOW_TIME) $(FLOW_OPENROAD) flow/final.tcl >$(ECO_FLOW)/final.log 2>&1 \
+	  || (tail -20 $(ECO_FLOW)/final.log; exit 1)
 	@tail -1 $(ECO_FLOW)/final.log
 
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb

@@ -39,8 +39,8 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# Fill comes out so that new cells can be placed, and every placed cell is locked, so that only
-# new cells move.
+# Fill comes out so that new cells can be placed, and goes in again at the final stage. Every
+# placed cell is locked, so that only new cells move.
 remove_fillers
 set locked {}
 foreach inst [[block] getInsts] {
@@ -203,7 +203,6 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-filler_placement $fill_cells
 check_placement
 
 foreach {site taken added} $report {
@@ -234,24 +233,4 @@ if {$::env(ECO_ROUTE) eq "detailed"} {
   detailed_route -output_drc $stem.drc.rpt -droute_end_iter $end_iteration -verbose 1
 }
 report_design_area
-
-# views
-foreach net [[block] getNets] {
-  if {[[block] findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-  }
-}
 write_db $::env(STAGE_OUTPUT)
-write_def $stem.def
-write_verilog $stem.v
-
-if {$::env(ECO_ROUTE) eq "detailed"} {
-  set ::clock_tree_built 1
-  read_sdc $::env(STAGE_SDC)
-  set_flow_rc
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $stem.spef
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-}
