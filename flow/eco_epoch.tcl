@@ -8,7 +8,7 @@ source $::env(ECO_CELLS)
 set stem [file rootname $::env(STAGE_OUTPUT)]
 
 proc is_flop {inst} {
-  return [string match {[SD]*FF*} [[$inst getMaster] getName]]
+  return [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]
 }
 
 proc is_buffer {inst} {

@@ -173,9 +173,22 @@ def find_bank(netlist, functions, bank, rng):
             registers[instance] = rng.getrandbits(WIDTH)
         return registers[instance]
 
+    # Nets in the fanout of the kind's bit 0 are passed over, since that bit is turned by the change
+    # and would close a loop through them.
+    tainted, stack = set(), [netlist.pin(flop(f"held[{HELD_KIND}]"), "QN")]
+    while stack:
+        net = stack.pop()
+        if net in tainted:
+            continue
+        tainted.add(net)
+        for instance, _ in netlist.loads.get(net, []):
+            master, pins = netlist.instances[instance]
+            if not master.startswith(SEQUENTIAL):
+                stack.extend(n for p, n in pins.items() if p in OUTPUT_PINS)
+
     def lookup(value):
         for polarity, target in (("", value), ("~", ~value & MASK)):
-            nets = sorted(by_value.get(target, []))
+            nets = sorted(net for net in by_value.get(target, []) if net not in tainted)
             if nets:
                 return polarity, nets[0]
         return None
@@ -196,11 +209,7 @@ def find_bank(netlist, functions, bank, rng):
         return ((own & q(f"decision[{DECISION_ENTRY + k}]")) | (~own & stored(k))) & MASK
 
     state = [current(ENTRY_STATE + i) for i in range(3)]
-    kind = [q(f"held[{HELD_KIND + i}]") for i in range(5)]
-    grant_pulling = ~kind[0] & kind[1] & kind[2] & ~kind[3] & ~kind[4] & ~state[0] & state[1] & ~state[2] & MASK
-    found = {
-        "grant_pulling": lookup(grant_pulling),
-    }
+    found = {f"current_state[{i}]": lookup(state[i]) for i in range(3)}
     for k in range(EPOCH_BITS):
         found[f"current_epoch[{k}]"] = lookup(current(ENTRY_EPOCH + k))
         found[f"stored_epoch[{k}]"] = lookup(stored(ENTRY_EPOCH + k))
@@ -259,7 +268,14 @@ def bank_delta(netlist, bank, found):
                 stored = "(" + " | ".join(terms) + ")"
             current = f"({own} ? {written} : {stored})"
         mismatch.append(f"({held} ^ {current})")
-    grant_pulling = existing("grant_pulling", found["grant_pulling"])
+    kind = [register(f"kind_{i}", f"held[{HELD_KIND + i}]") for i in range(1, 5)]
+    state = []
+    for i in range(3):
+        if not found[f"current_state[{i}]"]:
+            raise SystemExit(f"eco_epoch_map: bank {bank} has no net for bit {i} of the entry's state")
+        state.append(existing(f"current_state_{i}", found[f"current_state[{i}]"]))
+    grant_pulling = (f"~{{kind_0_n}} & {kind[0]} & {kind[1]} & ~{kind[2]} & ~{kind[3]} & "
+                     f"~{state[0]} & {state[1]} & ~{state[2]}").replace("{kind_0_n}", "~kind_0_n")
     nets["refused"] = netlist.pin(flop("decision_outcome[0]"), "D")
     ports.append("input refused")
     kind_n = "kind_0_n"
@@ -336,8 +352,6 @@ def find(final, liberty, delta_path, ports_path):
     ports.write("set eco_ports {\n")
     for bank in range(BANKS):
         found = find_bank(netlist, functions, bank, rng)
-        if not found["grant_pulling"]:
-            raise SystemExit(f"eco_epoch_map: bank {bank} has no net for a grant at a PULLING entry")
         text, nets = bank_delta(netlist, bank, found)
         delta.write(text)
         nets["kind_0_copy"] = f"eco_kind_copy_{bank}"
