@@ -85,8 +85,9 @@ $(ECO_FLOW)/epoch_cells.tcl: $(ECO_FLOW)/epoch_delta.v flow/eco_epoch.ys $(ECO_L
 	  ECO_LIBRARIES="$(ECO_LIBRARIES)" yosys -q -l $(ECO_FLOW)/epoch_cells.log -c flow/eco_epoch.ys
 	python3 scripts/eco_epoch_map.py cells $(ECO_FLOW)/epoch_cells.v $(ECO_FLOW)/epoch_ports.tcl $@
 
-$(ECO_FLOW)/5_4_epoch.odb: $(ECO_START) $(ECO_FLOW)/epoch_cells.tcl flow/eco_epoch.tcl $(FLOW_COMMON) $(FLOW_ROUTE)
-	STAGE_INPUT=$(ECO_START) STAGE_OUTPUT=$@ ECO_THREADS=$(ECO_THREADS) ECO_PORTS=$(ECO_FLOW)/epoch_ports.tcl \
+$(ECO_FLOW)/5_4_epoch.odb: $(ECO_START) $(ECO_FLOW)/epoch_cells.tcl flow/eco_epoch.tcl $(FLOW_COMMON) $(FLOW_ROUTE) \
+  $(FLOW_SDC)
+	STAGE_INPUT=$(ECO_START) STAGE_OUTPUT=$@ STAGE_SDC=$(FLOW_SDC) ECO_THREADS=$(ECO_THREADS) ECO_PORTS=$(ECO_FLOW)/epoch_ports.tcl \
 	  ECO_CELLS=$(ECO_FLOW)/epoch_cells.tcl ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
 	  $(FLOW_TIME) openroad -exit -no_init -no_splash -threads $(ECO_THREADS) flow/eco_epoch.tcl \
 	  >$(ECO_FLOW)/5_4_epoch.log 2>&1 || (tail -20 $(ECO_FLOW)/5_4_epoch.log; exit 1)

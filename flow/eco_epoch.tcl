@@ -7,14 +7,6 @@ source $::env(ECO_PORTS)
 source $::env(ECO_CELLS)
 set stem [file rootname $::env(STAGE_OUTPUT)]
 
-proc is_flop {inst} {
-  return [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]
-}
-
-proc is_buffer {inst} {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
-}
-
 proc net_named {name} {
   set net [[block] findNet $name]
   if {$net eq "NULL"} {
@@ -86,7 +78,7 @@ dict for {module cells} $eco_cells {
       if {$register ne ""} {
         set name $register
       } else {
-        set name eco_${module}_$name
+        set name epoch_[string range $module 4 end]_$name
       }
       set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
       incr added
@@ -95,13 +87,14 @@ dict for {module cells} $eco_cells {
       if {[dict exists $ports $net]} {
         set net_name [dict get $ports $net]
       } else {
-        set net_name eco_${module}_[string trim [regsub -all {[^A-Za-z0-9]+} $net _] _]
+        set net_name epoch_[string range $module 4 end]_[string trim [regsub -all {[^A-Za-z0-9]+} $net _] _]
       }
       set db_net [net_named $net_name]
       [$inst findITerm $pin] connect $db_net
       dict set touched [$db_net getName] 1
     }
     lappend created $inst
+    dict set module_of [$inst getName] $module
   }
   lappend report $site $taken $added
 }
@@ -110,70 +103,20 @@ foreach inst $created {
   dict set new_cells [$inst getName] 1
 }
 
-# held operation kind, bit 0
-# The decide logic reads the turned kind from eco_kind_n_*, which takes every load of the flop's
-# QN but the scan chain. Copies of the kind in flops further down its buffer tree take the
-# original value from eco_kind_copy_* (or from QN itself, if inverted an even number of times).
-dict for {module ports} $eco_ports {
-  if {![regexp {^eco_bank_(\d+)$} $module -> bank]} continue
-  set qn [[block] findNet [dict get $ports kind_0_n]]
-  set turned [net_named [dict get $ports kind_0_eco_n]]
-  set copy [net_named [dict get $ports kind_0_copy]]
-  set tree [list $qn 0]
-  set moves {}
-  for {set index 0} {$index < [llength $tree]} {incr index 2} {
-    set net [lindex $tree $index]
-    set inverted [lindex $tree [expr {$index + 1}]]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || [dict exists $new_cells [$inst getName]]} continue
-      if {[is_buffer $inst]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            set flip [string match INV* [[$inst getMaster] getName]]
-            lappend tree [$output getNet] [expr {$inverted ^ $flip}]
-          }
-        }
-      }
-      if {$net eq $qn} {
-        if {![is_flop $inst]} {
-          lappend moves $iterm $turned
-        }
-      } elseif {[is_flop $inst]} {
-        lappend moves $iterm [expr {$inverted ? $copy : $qn}]
-      }
-    }
+# data inputs that the change takes over
+foreach {name pin net} $eco_moves {
+  set inst [[block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco_epoch: no instance $name"
   }
-  foreach {iterm net} $moves {
-    move_load $iterm $net
-  }
-  puts "eco_epoch: bank $bank kind bit 0 with [llength $moves] loads moved, [expr {[llength $tree] / 2}] nets in its tree"
+  move_load [$inst findITerm $pin] [net_named $net]
 }
-
-# read data of CNT_STALE_GRANTS
-set ports [dict get $eco_ports eco_csr]
-for {set bit 0} {$bit < 32} {incr bit} {
-  set old [[block] findNet [dict get $ports rdata_d\[$bit\]]]
-  set moved 0
-  foreach iterm [$old getITerms] {
-    if {[string match "u_csr.csr_rdata\\\[$bit\\\]*" [string map {\\ {}} [[$iterm getInst] getName]]] &&
-        [[$iterm getMTerm] getName] eq "D"} {
-      move_load $iterm [net_named [dict get $ports rdata_d_eco\[$bit\]]]
-      incr moved
-    }
-  }
-  if {$moved != 1} {
-    error "eco_epoch: csr_rdata\[$bit\] has $moved data pins on [$old getName]"
-  }
-}
+puts "eco_epoch: [expr {[llength $eco_moves] / 3}] register inputs taken over"
 
 # placement
 # New cells start at the mean of the cells that they connect to, clock and high-fanout nets aside,
-# and detailed placement then finds each a legal site.
-set origin [dict create]
-foreach inst $created {
-  dict set origin [$inst getName] [$inst getLocation]
-}
+# and detailed placement then finds each a legal site. Cells of another module are not counted, so
+# a bank's pulse register stays at its bank and the long wire is the one from its output.
 for {set round 0} {$round < 3} {incr round} {
   foreach inst $created {
     if {[$inst getPlacementStatus] eq "LOCKED"} continue
@@ -186,7 +129,9 @@ for {set round 0} {$round < 3} {incr round} {
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour eq $inst} continue
-        if {$round == 0 && [dict exists $new_cells [$neighbour getName]]} continue
+        if {[dict exists $new_cells [$neighbour getName]]} {
+          if {$round == 0 || [dict get $module_of [$neighbour getName]] ne [dict get $module_of [$inst getName]]} continue
+        }
         lassign [$neighbour getLocation] other_x other_y
         incr x $other_x
         incr y $other_y
@@ -200,6 +145,43 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 detailed_placement
+
+# sizes of the new cells
+# The repair may only resize new cells, so every other cell is held dont_touch while it runs and
+# then given back its own flag. It neither buffers nor clones, since that would edit frozen nets.
+set ::clock_tree_built 1
+read_sdc $::env(STAGE_SDC)
+set_flow_rc
+set_dont_use $dont_use
+set masters [dict create]
+foreach inst $created {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set held {}
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+estimate_parasitics -placement
+report_worst_slack -max
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_passes 3
+set resized 0
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+foreach inst $created {
+  if {[$inst getPlacementStatus] ne "LOCKED" && [[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+    incr resized
+  }
+}
+puts "eco_epoch: $resized new cells resized"
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -3,7 +3,10 @@ yosys -import
 read_verilog -sv $::env(ECO_DELTA)
 synth -run begin:fine
 opt -full
-techmap
+
+# The counter's carry is built as a parallel prefix, because a ripple through 32 bits missed the
+# core_clk period by about 600 ps.
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
 opt -fast
 
 # the kit's flops have QN only, and scan flops are left to the frozen chains
@@ -15,7 +18,7 @@ set libraries {}
 foreach library $::env(ECO_LIBRARIES) {
   lappend libraries -liberty $library
 }
-abc {*}$libraries -dont_use *x1p* -dont_use *xp* -dont_use ICG* -dont_use SDF*
+abc {*}$libraries -D 1111 -dont_use *x1p* -dont_use *xp* -dont_use ICG* -dont_use SDF*
 opt_clean -purge
 stat
 write_verilog -noattr $::env(ECO_MAPPED)

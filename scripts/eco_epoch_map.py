@@ -26,6 +26,8 @@ HELD_ENTRY = (60, 61)
 HELD_KIND = 72
 ENTRY_EPOCH = 4
 ENTRY_STATE = 1
+ENTRY_BITS = 26
+ENTRY_ZEROED = range(12, 26)
 DECISION_ENTRY = 34
 DATA_POSITIONS = [p for p in range(1, 32) if p & (p - 1)]
 CSR_READ_WORD = 0x22
@@ -173,22 +175,9 @@ def find_bank(netlist, functions, bank, rng):
             registers[instance] = rng.getrandbits(WIDTH)
         return registers[instance]
 
-    # Nets in the fanout of the kind's bit 0 are passed over, since that bit is turned by the change
-    # and would close a loop through them.
-    tainted, stack = set(), [netlist.pin(flop(f"held[{HELD_KIND}]"), "QN")]
-    while stack:
-        net = stack.pop()
-        if net in tainted:
-            continue
-        tainted.add(net)
-        for instance, _ in netlist.loads.get(net, []):
-            master, pins = netlist.instances[instance]
-            if not master.startswith(SEQUENTIAL):
-                stack.extend(n for p, n in pins.items() if p in OUTPUT_PINS)
-
     def lookup(value):
         for polarity, target in (("", value), ("~", ~value & MASK)):
-            nets = sorted(net for net in by_value.get(target, []) if net not in tainted)
+            nets = sorted(by_value.get(target, []))
             if nets:
                 return polarity, nets[0]
         return None
@@ -208,11 +197,10 @@ def find_bank(netlist, functions, bank, rng):
     def current(k):
         return ((own & q(f"decision[{DECISION_ENTRY + k}]")) | (~own & stored(k))) & MASK
 
-    state = [current(ENTRY_STATE + i) for i in range(3)]
-    found = {f"current_state[{i}]": lookup(state[i]) for i in range(3)}
-    for k in range(EPOCH_BITS):
-        found[f"current_epoch[{k}]"] = lookup(current(ENTRY_EPOCH + k))
-        found[f"stored_epoch[{k}]"] = lookup(stored(ENTRY_EPOCH + k))
+    found = {}
+    for k in range(ENTRY_BITS):
+        found[f"current[{k}]"] = lookup(current(k))
+        found[f"stored[{k}]"] = lookup(stored(k))
     return found
 
 
@@ -227,10 +215,12 @@ def tcl_pair(port, net):
 
 
 def bank_delta(netlist, bank, found):
-    """One module for one bank, with every input a net of the frozen netlist."""
+    """One module for one bank, with every input a net of the frozen netlist. Its outputs replace
+    the data inputs of the decided entry's and outcome's registers."""
     prefix = f"g_dir_bank[{bank}].u_bank."
     flop = lambda name: netlist.flop(prefix + name)
-    ports, body, nets = [], [], {}
+    ports, body, nets, moves = [], [], {}, []
+    shared = {}
 
     def register(port, name):
         nets[port] = netlist.pin(flop(name), "QN")
@@ -243,62 +233,86 @@ def bank_delta(netlist, bank, found):
         ports.append(f"input {port}")
         return f"{polarity}{port}"
 
-    entry = [register(f"entry_{i}", f"held[{bit}]") for i, bit in enumerate(HELD_ENTRY)]
-    select = [f"(~{entry[0]} & ~{entry[1]})", f"({entry[0]} & ~{entry[1]})",
-              f"(~{entry[0]} & {entry[1]})", f"({entry[0]} & {entry[1]})"]
-    bypass = own = None
+    def once(port, name):
+        if port not in shared:
+            shared[port] = register(port, name)
+        return shared[port]
+
+    def current(k):
+        if k not in shared:
+            shared[k] = select_current(k)
+        return shared[k]
+
+    def select_current(k):
+        if found[f"current[{k}]"]:
+            return existing(f"current_{k}", found[f"current[{k}]"])
+        own = once("own_from_data", "own_from_data")
+        written = register(f"written_{k}", f"decision[{DECISION_ENTRY + k}]")
+        if found[f"stored[{k}]"]:
+            stored = existing(f"stored_{k}", found[f"stored[{k}]"])
+        else:
+            entry = [once(f"entry_{i}", f"held[{bit}]") for i, bit in enumerate(HELD_ENTRY)]
+            select = [f"(~{entry[0]} & ~{entry[1]})", f"({entry[0]} & ~{entry[1]})",
+                      f"(~{entry[0]} & {entry[1]})", f"({entry[0]} & {entry[1]})"]
+            bypass = once("bypass", "bypass")
+            position = DATA_POSITIONS[k]
+            terms = []
+            for e in range(4):
+                write = register(f"write_word_{e}_{k}", f"write_word[{32 * e + position}]")
+                read = register(f"read_word_{e}_{k}", f"read_word[{32 * e + position}]")
+                terms.append(f"({select[e]} & ({bypass} ? {write} : {read}))")
+            stored = "(" + " | ".join(terms) + ")"
+        return f"({own} ? {written} : {stored})"
+
+    def replace(port, name, expression):
+        instance = flop(name)
+        if port not in nets:
+            nets[port] = netlist.pin(instance, "D")
+            ports.append(f"input {port}")
+        nets[port + "_eco"] = f"epoch_bank_{bank}_{port}"
+        ports.append(f"output {port}_eco")
+        body.append(f"  assign {port}_eco = {expression};")
+        moves.append((instance, "D", nets[port + "_eco"]))
+
+    kind = [register(f"kind_{i}", f"held[{HELD_KIND + i}]") for i in range(5)]
+    state = [current(ENTRY_STATE + i) for i in range(3)]
     mismatch = []
     for k in range(EPOCH_BITS):
         held = register(f"held_epoch_{k}", f"held[{HELD_EPOCH + k}]")
-        if found[f"current_epoch[{k}]"]:
-            current = existing(f"current_epoch_{k}", found[f"current_epoch[{k}]"])
-        else:
-            own = own or register("own_from_data", "own_from_data")
-            written = register(f"written_epoch_{k}", f"decision[{DECISION_ENTRY + ENTRY_EPOCH + k}]")
-            if found[f"stored_epoch[{k}]"]:
-                stored = existing(f"stored_epoch_{k}", found[f"stored_epoch[{k}]"])
-            else:
-                bypass = bypass or register("bypass", "bypass")
-                position = DATA_POSITIONS[ENTRY_EPOCH + k]
-                terms = []
-                for e in range(4):
-                    write = register(f"write_word_{e}_{k}", f"write_word[{32 * e + position}]")
-                    read = register(f"read_word_{e}_{k}", f"read_word[{32 * e + position}]")
-                    terms.append(f"({select[e]} & ({bypass} ? {write} : {read}))")
-                stored = "(" + " | ".join(terms) + ")"
-            current = f"({own} ? {written} : {stored})"
-        mismatch.append(f"({held} ^ {current})")
-    kind = [register(f"kind_{i}", f"held[{HELD_KIND + i}]") for i in range(1, 5)]
-    state = []
-    for i in range(3):
-        if not found[f"current_state[{i}]"]:
-            raise SystemExit(f"eco_epoch_map: bank {bank} has no net for bit {i} of the entry's state")
-        state.append(existing(f"current_state_{i}", found[f"current_state[{i}]"]))
-    grant_pulling = (f"~{{kind_0_n}} & {kind[0]} & {kind[1]} & ~{kind[2]} & ~{kind[3]} & "
-                     f"~{state[0]} & {state[1]} & ~{state[2]}").replace("{kind_0_n}", "~kind_0_n")
-    nets["refused"] = netlist.pin(flop("decision_outcome[0]"), "D")
-    ports.append("input refused")
-    kind_n = "kind_0_n"
-    nets[kind_n] = netlist.pin(flop(f"held[{HELD_KIND}]"), "QN")
-    ports.append(f"input {kind_n}")
-    nets["decide_run"] = netlist.pin(flop("write_pending"), "D")
-    ports.append("input decide_run")
-    ports += ["input clock", "output kind_0_copy", "output kind_0_eco_n", "output stale_grant"]
-    nets["clock"] = netlist.pin(flop("write_pending"), "CLK")
+        mismatch.append(f"({held} ^ {current(ENTRY_EPOCH + k)})")
+    body.append(f"  wire stale = ~{kind[0]} & {kind[1]} & {kind[2]} & ~{kind[3]} & ~{kind[4]} & "
+                f"~{state[0]} & {state[1]} & ~{state[2]} & (|{{{', '.join(mismatch)}}});")
 
-    # A stale grant is turned into OP_INV_APPLY (kind bit 0 set) for the decide logic, which then
-    # refuses it at a PULLING entry and writes the entry back unchanged.
-    body.append(f"  wire stale = grant_pulling_value & (|{{{', '.join(mismatch)}}});")
-    body.append(f"  wire grant_pulling_value = {grant_pulling};")
-    body.append(f"  assign kind_0_copy = ~{kind_n};")
-    body.append(f"  assign kind_0_eco_n = ~(~{kind_n} | stale);")
+    # A stale grant leaves the entry as it was read, PULLING. The frozen logic commits it, and its
+    # in-flight and forwarded counts are then zero, so those bits only gain the entry's own.
+    for k in range(ENTRY_BITS):
+        name = f"decision[{DECISION_ENTRY + k}]"
+        if k in ENTRY_ZEROED:
+            replace(f"next_{k}", name, f"next_{k} | (stale & {current(k)})")
+        elif ENTRY_STATE <= k < ENTRY_STATE + 3:
+            pulling = k == ENTRY_STATE + 1
+            replace(f"next_{k}", name, f"next_{k} | stale" if pulling else f"next_{k} & ~stale")
+        else:
+            replace(f"next_{k}", name, f"stale ? {current(k)} : next_{k}")
+
+    # The frozen outcome of a grant at a PULLING entry is DO_NOTHING, or DO_ERROR for an uncorrectable
+    # entry or a failed operation, which bit 1 tells apart. A stale grant turns the first into
+    # DO_REFUSED.
+    nets["outcome_1"] = netlist.pin(flop("decision_outcome[1]"), "D")
+    ports.append("input outcome_1")
+    body.append("  wire refused = stale & ~outcome_1;")
+    replace("outcome_0", "decision_outcome[0]", "outcome_0 | refused")
+    replace("outcome_1", "decision_outcome[1]", "outcome_1 | stale")
+    replace("outcome_3", "decision_outcome[3]", "outcome_3 | refused")
+
+    nets["decide_run"] = netlist.pin(flop("write_pending"), "D")
+    nets["clock"] = netlist.pin(flop("write_pending"), "CLK")
+    ports += ["input decide_run", "input clock", "output stale_grant"]
     body.append("  reg stale_q;")
-    # With the grant turned, the decision is DO_REFUSED, or DO_ERROR for an uncorrectable entry or a
-    # failed operation, which bit 0 of the outcome tells apart.
-    body.append("  always @(posedge clock) stale_q <= decide_run & stale & refused;")
+    body.append("  always @(posedge clock) stale_q <= decide_run & refused;")
     body.append("  assign stale_grant = stale_q;")
     text = f"module eco_bank_{bank} (\n  " + ",\n  ".join(ports) + "\n);\n" + "\n".join(body) + "\nendmodule\n\n"
-    return text, nets
+    return text, nets, moves
 
 
 def csr_delta(netlist):
@@ -350,31 +364,36 @@ def find(final, liberty, delta_path, ports_path):
     delta = open(delta_path, "w")
     ports = open(ports_path, "w")
     ports.write("set eco_ports {\n")
+    all_moves = []
     for bank in range(BANKS):
         found = find_bank(netlist, functions, bank, rng)
-        text, nets = bank_delta(netlist, bank, found)
+        text, nets, moves = bank_delta(netlist, bank, found)
         delta.write(text)
-        nets["kind_0_copy"] = f"eco_kind_copy_{bank}"
-        nets["kind_0_eco_n"] = f"eco_kind_n_{bank}"
+        all_moves += moves
         nets["stale_grant"] = f"\\g_dir_bank[{bank}].u_bank.stale_grant"
         ports.write(f"  eco_bank_{bank} {{\n")
         for port, net in nets.items():
             ports.write(tcl_pair(port, net))
         ports.write("  }\n")
-        reused = sum(1 for key, value in found.items() if value and not key.startswith("stored") or
-                     (key.startswith("stored") and value and not found["current" + key[6:]]))
-        print(f"eco_epoch_map: bank {bank}: {reused} nets of the frozen logic reused, "
-              f"{sum(1 for k in range(EPOCH_BITS) if not found[f'current_epoch[{k}]'])} epoch bits selected here")
+        missing = [k for k in range(ENTRY_BITS) if not found[f"current[{k}]"]]
+        rebuilt = [k for k in missing if not found[f"stored[{k}]"]]
+        print(f"eco_epoch_map: bank {bank}: entry bits found {ENTRY_BITS - len(missing)}, selected here "
+              f"{len(missing) - len(rebuilt)}, rebuilt from registers {len(rebuilt)}")
     text, nets = csr_delta(netlist)
     for bank in range(BANKS):
         nets[f"stale_grant[{bank}]"] = f"\\g_dir_bank[{bank}].u_bank.stale_grant"
     for k in range(COUNTER_BITS):
-        nets[f"rdata_d_eco[{k}]"] = f"eco_csr_rdata_{k}"
+        nets[f"rdata_d_eco[{k}]"] = f"epoch_csr_rdata_{k}"
+        all_moves.append((netlist.flop(f"u_csr.csr_rdata[{k}]"), "D", f"epoch_csr_rdata_{k}"))
     delta.write(text)
     ports.write("  eco_csr {\n")
     for port, net in nets.items():
         ports.write(tcl_pair(port, net))
     ports.write("  }\n}\n")
+    ports.write("set eco_moves {\n")
+    for instance, pin, net in all_moves:
+        ports.write(f"  {{{odb_name(instance)}}} {pin} {{{odb_name(net)}}}\n")
+    ports.write("}\n")
 
 
 def cells(mapped, patch_path):
