@@ -23,6 +23,7 @@ SEQUENTIAL = ("SDF", "DFF", "ICG", "fakeram", "TIE", "DLL", "DHL")
 # field offsets, from ote_pkg
 HELD_EPOCH = 7
 HELD_ENTRY = (60, 61)
+HELD_ERROR = 70
 HELD_KIND = 72
 ENTRY_EPOCH = 4
 ENTRY_STATE = 1
@@ -197,7 +198,10 @@ def find_bank(netlist, functions, bank, rng):
     def current(k):
         return ((own & q(f"decision[{DECISION_ENTRY + k}]")) | (~own & stored(k))) & MASK
 
-    found = {}
+    uncorrectable = 0
+    for e in range(4):
+        uncorrectable |= select[e] & ((bypass & q(f"write_uncorrectable[{e}]")) | (~bypass & q(f"read_uncorrectable[{e}]")))
+    found = {"uncorrectable": lookup(uncorrectable & MASK)}
     for k in range(ENTRY_BITS):
         found[f"current[{k}]"] = lookup(current(k))
         found[f"stored[{k}]"] = lookup(stored(k))
@@ -296,11 +300,23 @@ def bank_delta(netlist, bank, found):
             replace(f"next_{k}", name, f"stale ? {current(k)} : next_{k}")
 
     # The frozen outcome of a grant at a PULLING entry is DO_NOTHING, or DO_ERROR for an uncorrectable
-    # entry or a failed operation, which bit 1 tells apart. A stale grant turns the first into
-    # DO_REFUSED.
-    nets["outcome_1"] = netlist.pin(flop("decision_outcome[1]"), "D")
-    ports.append("input outcome_1")
-    body.append("  wire refused = stale & ~outcome_1;")
+    # entry or a failed operation. A stale grant turns the first into DO_REFUSED. Both conditions are
+    # taken from registers, because the frozen outcome arrives at the end of the bank's loop.
+    if found["uncorrectable"]:
+        uncorrectable = existing("uncorrectable", found["uncorrectable"])
+    else:
+        entry = [once(f"entry_{i}", f"held[{bit}]") for i, bit in enumerate(HELD_ENTRY)]
+        select = [f"(~{entry[0]} & ~{entry[1]})", f"({entry[0]} & ~{entry[1]})",
+                  f"(~{entry[0]} & {entry[1]})", f"({entry[0]} & {entry[1]})"]
+        bypass = once("bypass", "bypass")
+        terms = []
+        for e in range(4):
+            write = register(f"write_uncorrectable_{e}", f"write_uncorrectable[{e}]")
+            read = register(f"read_uncorrectable_{e}", f"read_uncorrectable[{e}]")
+            terms.append(f"({select[e]} & ({bypass} ? {write} : {read}))")
+        uncorrectable = "(" + " | ".join(terms) + ")"
+    error = register("held_error", f"held[{HELD_ERROR}]")
+    body.append(f"  wire refused = stale & ~{uncorrectable} & ~{error};")
     replace("outcome_0", "decision_outcome[0]", "outcome_0 | refused")
     replace("outcome_1", "decision_outcome[1]", "outcome_1 | stale")
     replace("outcome_3", "decision_outcome[3]", "outcome_3 | refused")
@@ -376,6 +392,8 @@ def find(final, liberty, delta_path, ports_path):
             ports.write(tcl_pair(port, net))
         ports.write("  }\n")
         missing = [k for k in range(ENTRY_BITS) if not found[f"current[{k}]"]]
+        print(f"eco_epoch_map: bank {bank}: own entry's uncorrectable flag "
+              f"{'found' if found['uncorrectable'] else 'selected here'}")
         rebuilt = [k for k in missing if not found[f"stored[{k}]"]]
         print(f"eco_epoch_map: bank {bank}: entry bits found {ENTRY_BITS - len(missing)}, selected here "
               f"{len(missing) - len(rebuilt)}, rebuilt from registers {len(rebuilt)}")
