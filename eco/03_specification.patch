@@ -1,8 +1,7 @@
 diff --git a/doc/specification.rst b/doc/specification.rst
-index c4ef8eb..fd5e077 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -215,9 +215,9 @@ The loop from the write register through the bypass multiplexer, the decode
+@@ -215,9 +215,9 @@
  of four entries, the modify logic and the encode back into the write register
  is the tightest path of the design. It is placed within one bank's logic,
  directly above the bank's macro, and is built in LVT because in RVT it misses
@@ -15,7 +14,7 @@ index c4ef8eb..fd5e077 100644
  
  Errors and initialization
  ~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -298,7 +298,8 @@ the requester's or owner's bank pipeline.
+@@ -298,7 +298,8 @@
       - GRANTING
     * - A2
       - OP_GRANT_COMMIT
@@ -25,7 +24,7 @@ index c4ef8eb..fd5e077 100644
       - INVALIDATING
     * - B2
       - OP_INV_APPLY
-@@ -382,8 +383,9 @@ Virtual channels and parking
+@@ -382,8 +383,9 @@
  
  Requests (REQ, INV, WR_FWD, RD_REQ) travel on virtual channel 0 and responses
  (GNT, ACK, WR_ACK, RD_DATA, CTX_CREDIT) on channel 1, with 32 credits each.
@@ -37,7 +36,7 @@ index c4ef8eb..fd5e077 100644
  therefore overtake B's own ACK. A partner request that names an extent with an
  open entry or context here is parked in that entry's fence list and served
  when it is released, so the request channel keeps moving.
-@@ -1273,6 +1275,118 @@ The ownership protocol and the bank pipeline are model-checked in Murphi
+@@ -1273,6 +1275,128 @@
  CI. The models, their sizes, what they leave out and what they found are
  described in Protocol models.
  
@@ -130,16 +129,26 @@ index c4ef8eb..fd5e077 100644
 +new condition, and ote_csr from 669 to 701 flip-flops.
 +
 +Each bank site holds 8 XNOR2, 4 NAND2, 4 NOR2, 2 AOI22, 2 OAI21, 2 INV and
-+2 BUF spare cells, and the compare takes the 8 XNOR2. The gates that follow
-+it were counted as the mapper chose them, so their mapping onto the spares
-+is an estimate.
++2 BUF spare cells.
 +
-+The compare lies in the update loop, from the write register through the
-+bypass multiplexer to the select of the committed entry in the write
-+register. The loop was planned with about 100 ps of slack for this 8-bit
-+equality and its gate (see Read-modify-write pipeline). The pulse register
-+and the counter are off the loop. None of these paths has been timed with
-+the change in place, because no layout of it has been built.
++The layout does not place the compare where the plan put it, inside the
++update loop ahead of the select of the committed entry. The frozen netlist
++keeps no net for most bits of the entry's epoch, and the decide logic reads
++the operation's kind near its start, so a compare that turned the kind
++there put the 8-bit equality ahead of the whole loop and cost the banks 530
++to 690 ps with placement estimates.
++The change therefore takes over the data inputs of the decided entry's
++register and of outcome bits 0, 1 and 3, and selects the entry as it was
++read, with DO_REFUSED, when the grant is stale. The uncorrectable and error
++conditions that keep DO_ERROR are taken from registers. This costs 85 to
++125 cells a bank, of which 7 to 11 are spares, and 996 new cells in all,
++above the bound of 400 (Epoch check on the routed database, in the run
++records). The pulse register and the counter are off the loop.
++
++With placement estimates on the final database of route trial X6, every
++path of the change meets or beats that database's own worst slack of
++-98.3 ps at the slow corner. No routed timing of the change exists, because
++that database's detailed route is not clean.
 +
 +Verification
 +~~~~~~~~~~~~
@@ -156,7 +165,7 @@ index c4ef8eb..fd5e077 100644
  RTL freeze
  ----------
  
-@@ -1307,3 +1421,10 @@ finding or a failing test.
+@@ -1307,3 +1431,10 @@
         arriving every other cycle were answered with err while pointers
         were still free (Fences and release order allows err only when none
         is left)

@@ -85,12 +85,15 @@ route_pass_7, X6 (flow of         hold stage,       -223.6      -39.9      -290.
 51854eb on R15's placement, 6     first pass of     (route)     (route)    (FF,      of the 2-D  text   (63%) at
 threads to global route, 12       the detailed                             route)    route              global route
 after)                            router                                             over)
+eco_epoch, third version (the     epoch check on    -98.3       -3.13      not       not read    not    61,155 placed
+epoch check on X6's final         X6, global        (place-     (place-    read                  run    (64%), 996
+database, 4 threads)              route             ment)       ment)                                new cells
 ================================  ================  ==========  =========  ========  ==========  =====  ===============
 
 Each decisive run has a record beside this table: placement_trial.rst,
 placement_repair.rst, clock_tree.rst, routing_trial.rst,
 placement_closure.rst, route_pass.rst, route_pass_2.rst, route_pass_3.rst,
-route_pass_4.rst, route_pass_5.rst, route_pass_6.rst, route_pass_7.rst and synthesis_cells.rst. The landing
+route_pass_4.rst, route_pass_5.rst, route_pass_6.rst, route_pass_7.rst, synthesis_cells.rst and eco_epoch.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
 (154,972 cells), early sign-off and every floorplan check passed, and the

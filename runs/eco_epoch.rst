@@ -1,0 +1,135 @@
+Epoch check on the routed database
+==================================
+
+The epoch check (the requirements' ECO) was put into the final database of
+trial X6 of the seventh route pass by ``make eco ECO_ROUTE=global`` with
+``ECO_START`` set to a hard link of that database and its netlist. X6 was
+routed for the detailed router's first pass only and keeps 226,926 router
+violations, so this trial shows the netlist change, its placement and its
+global route on a real layout, not a sign-off layout. The start database was
+only read. Every OpenROAD session ran on 4 threads.
+
+How the change goes in
+----------------------
+
+The frozen netlist has no named net for the entry that a bank decides on.
+``scripts/eco_epoch_map.py`` therefore simulates each bank's decide logic
+from its registers with 2,048 random values and looks for nets that equal
+each bit of the entry (``current``), or the bit before the own-entry bypass
+(``stored``), in either polarity. The change is then written as one small
+module a bank and one for ote_csr, whose inputs are nets of the frozen
+netlist, and Yosys maps it alone with the flow's Vt and don't-use rules.
+flow/eco_epoch.tcl takes a spare cell of the same master at the module's
+site for each mapped cell, creates the rest, and moves the data pins of the
+registers that the change alters onto the module's outputs:
+
+* the 26 bits of the decided entry and bits 0, 1 and 3 of the outcome in
+  every bank, which take the entry as it was read, PULLING, and DO_REFUSED
+  when the grant is stale;
+* the 32 data pins of csr_rdata, which gain CNT_STALE_GRANTS at word 0x22.
+
+New flops carry the names of the patched RTL's registers
+(``stale_grant$_SDFF_PP0_``, ``counter[11][n]$_SDFF_PP0_``). Only new cells
+move in detailed placement, and only they are resized in a setup repair that
+neither buffers nor clones.
+
+=====  ===========  ===========  ============  ===============  ==========  =========
+Site   Entry bits   Selected by  Rebuilt from  Uncorrectable    Spare       New
+       found        the change   registers     flag             cells used  cells
+=====  ===========  ===========  ============  ===============  ==========  =========
+0      21 of 26     5            0             rebuilt          7           95
+1      20           6            0             rebuilt          9           92
+2      19           7            0             found            8           112
+3      20           6            0             rebuilt          11          97
+4      23           0            3             rebuilt          8           103
+5      21           5            0             found            8           77
+6      21           5            0             rebuilt          7           92
+7      19           6            1             rebuilt          10          115
+CSR                                                             12          213
+All                                                             80          996
+=====  ===========  ===========  ============  ===============  ==========  =========
+
+The 996 new cells hold 40 flops (one pulse register a bank and the 32-bit
+counter) and 147 SLVT cells. Each bank site has 24 spares, and its module
+used 7 to 11 of them. Yosys maps most of the change to AO21, INV, OA211 and
+AND2, while the spares are NAND2, NOR2, XNOR2x1, AOI22, OAI21, INV and BUF.
+
+Three versions
+--------------
+
+The first version turned a stale grant into OP_INV_APPLY by setting bit 0 of
+the held kind for the decide logic, which then refuses it unchanged. It used
+527 new cells. Its first equivalence run failed with loops, because the net
+chosen for "grant at a PULLING entry" was itself in the fanout of that kind
+bit::
+
+    FAIL  equiv        4 of 7 items passed, 148 s
+            fail loops: only in the final netlist: the loop through eco_kind_n_4, ...
+
+With the condition built from the kind flops and the entry's state, equiv
+passed, but the compare then sat ahead of the whole decide logic, and the
+banks' loops read -526 to -686 ps with placement estimates against -2.1 ps
+before.
+
+The second version leaves the kind alone and takes over the data pins of
+the registers that differ, so the compare meets the loop at its end. Its
+counter missed by 610 ps with a ripple carry, and by 404 ps with the carry
+built as a Kogge-Stone prefix. Resizing the new cells brought every ECO path
+to -134 ps, the worst at bank 7's pulse register, which read the frozen
+outcome at the end of the loop.
+
+The third version takes the uncorrectable and error conditions from
+registers. It is the one described above.
+
+============================  ================  ============  ============  ============
+Slow corner, func, placement  Start (X6 final)  First         Second        Third
+estimate                                        version       version       version
+============================  ================  ============  ============  ============
+WNS (ps)                      -98.3             -686.3        -133.8        -98.3
+TNS (ns)                      -2.37             -391.3        -4.52         -3.13
+Worst bank endpoint (ps)      -2.1              -686.3        -133.8        -78.6
+CNT_STALE_GRANTS counter (ps)                   -610.5        -93.8         -93.8
+New cells                                       527           878           996
+equiv                                           PASS          PASS          PASS
+============================  ================  ============  ============  ============
+
+The -98.3 ps WNS in every column is a staging macro's write data, which the
+change does not touch. Frozen paths into fence_count of banks 1 and 7 moved
+from -2.1 ps and no miss to -39 and -46 ps, because the new cells load frozen nets
+and no frozen cell may be resized.
+
+Results of the third version
+----------------------------
+
+======================================  =============================================
+Step                                    Result
+======================================  =============================================
+Finding and mapping the change          7 s and 2 s
+flow/eco_epoch.tcl to global route      208 s, 5.2 GB; 264 register inputs taken
+                                        over, 153 new cells resized, 1,843 nets
+                                        touched and 767 wires destroyed
+flow/final.tcl (fill, views, SPEF)      299 s, 4.4 GB
+Frozen cells moved, resized or removed  0 of 201,887 (start and final DEF and netlist
+                                        compared by script)
+``signoff ... --only equiv``            PASS, 6 of 6 items, against the synthesized
+                                        patched copy (``make eco-synth``, 273 s, 1.1 GB)
+======================================  =============================================
+
+What failed or did not run
+--------------------------
+
+* The detailed route. On the first version, ``detailed_route
+  -droute_end_iter 0`` held 9.8 GB after its data preparation, reported
+  ``[ERROR DRT-1231] Pin g_dir_bank\[0\].u_bank.held\[70\]$_DFFE_PP_/D does
+  not have access point`` on two untouched pins, and passed 11.8 GB at the
+  start of its first pass, where it was stopped. The ECO nets therefore carry
+  a global route only, and the SPEF has no wire for them. The flow's ECO
+  repair (flow/eco.tcl) and the GDS were not run.
+* ``signoff ... --only frozen,goals`` passed 11.8 GB while comparing the two
+  DEFs and was stopped, so signoff's cells_added was not measured. The 996
+  new cells, counted by comparing the netlists, miss the goal of 400, which
+  the specification derived from about 311.
+* Timing rests on placement estimates of a database whose route is not
+  clean. Hold was not read, and the counter's path into csr_rdata has none
+  of the hold buffers that the frozen read path has.
+* The 40 new flops are not on a scan chain.

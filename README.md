@@ -269,10 +269,14 @@ Open:
   applies to a copy under build/eco/src. On that copy every bench run of
   the frozen design passes (12 of 12) and the transfer model with repeated
   grants finds no error. The bench has no stale-grant run yet, and the
-  bench already holds the command's maximum of 12 runs. The layout of the
-  change (spare cells at the banks, about 311 new cells, mostly the
-  counter in ote_csr) has no script yet, so signoff/muskie_ote_eco.toml
-  has only been run for lock, design and bench.
+  bench already holds the command's maximum of 12 runs. `make eco` puts the
+  change into the closed routed database (flow/eco_epoch.tcl). On trial
+  X6's database, whose detailed route is not clean, it was run to global
+  routing (runs/eco_epoch.rst): 80 spare cells and 996 new cells against
+  the goal of 400, no frozen cell moved, and the final netlist passes
+  signoff's equiv against the synthesized patched copy. The ECO's detailed
+  route passed 11.8 GB and was stopped, and signoff's frozen check was
+  stopped at the same size, so neither has a result.
 
 Weaknesses found and not fixed:
 - with the epoch check, a pull entry holds one GNT at a time, so a stale
