@@ -76,6 +76,9 @@ $(ECO_FLOW)/lib/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib.gz
 	mkdir -p $(@D)
 	zcat $< >$@
 
+# the start netlist is written with the start database
+$(basename $(ECO_START)).v: $(ECO_START) ;
+
 $(ECO_FLOW)/epoch_delta.v: $(basename $(ECO_START)).v scripts/eco_epoch_map.py
 	mkdir -p $(@D)
 	python3 scripts/eco_epoch_map.py find $< $(FLOW_HOME)/platforms/asap7/lib/NLDM $@ $(ECO_FLOW)/epoch_ports.tcl

@@ -7,7 +7,9 @@ trial X6 of the seventh route pass by ``make eco ECO_ROUTE=global`` with
 routed for the detailed router's first pass only and keeps 226,926 router
 violations, so this trial shows the netlist change, its placement and its
 global route on a real layout, not a sign-off layout. The start database was
-only read. Every OpenROAD session ran on 4 threads.
+only read. Every OpenROAD session ran on 4 threads; flow/final.tcl, which
+sets the route stages' 12, was started by hand with its thread count held
+at 4.
 
 How the change goes in
 ----------------------
@@ -93,10 +95,11 @@ New cells                                       527           878           996
 equiv                                           PASS          PASS          PASS
 ============================  ================  ============  ============  ============
 
-The -98.3 ps WNS in every column is a staging macro's write data, which the
-change does not touch. Frozen paths into fence_count of banks 1 and 7 moved
-from -2.1 ps and no miss to -39 and -46 ps, because the new cells load frozen nets
-and no frozen cell may be resized.
+The -98.3 ps WNS of the start and the third version is a staging macro's
+write data, which the change does not touch. The paths into fence_count of
+banks 1 and 7, which the change does not alter, read -2.1 ps and no miss
+before and -39 and -46 ps after, because the new cells load frozen nets and
+no frozen cell may be resized.
 
 Results of the third version
 ----------------------------

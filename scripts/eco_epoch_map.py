@@ -163,7 +163,7 @@ def simulate(netlist, functions, roots, rng):
 def find_bank(netlist, functions, bank, rng):
     prefix = f"g_dir_bank[{bank}].u_bank."
     flop = lambda name: netlist.flop(prefix + name)
-    roots = [netlist.pin(flop(f"decision[{DECISION_ENTRY + k}]"), "D") for k in range(26)]
+    roots = [netlist.pin(flop(f"decision[{DECISION_ENTRY + k}]"), "D") for k in range(ENTRY_BITS)]
     roots += [netlist.pin(flop(f"decision_outcome[{k}]"), "D") for k in range(4)]
     values, registers = simulate(netlist, functions, roots, rng)
     by_value = collections.defaultdict(list)
