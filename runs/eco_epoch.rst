@@ -111,11 +111,13 @@ Finding and mapping the change          7 s and 2 s
 flow/eco_epoch.tcl to global route      208 s, 5.2 GB; 264 register inputs taken
                                         over, 153 new cells resized, 1,843 nets
                                         touched and 767 wires destroyed
-flow/final.tcl (fill, views, SPEF)      299 s, 4.4 GB
+flow/final.tcl (fill, views, SPEF)      308 s, 4.4 GB
+GDS, the flow's merge step              44 s, 2.1 GB
 Frozen cells moved, resized or removed  0 of 201,887 (start and final DEF and netlist
                                         compared by script)
-``signoff ... --only equiv``            PASS, 6 of 6 items, against the synthesized
-                                        patched copy (``make eco-synth``, 273 s, 1.1 GB)
+``signoff ... --only equiv``            PASS, 6 of 6 items in 171 s, against the
+                                        synthesized patched copy (``make eco-synth``,
+                                        273 s, 1.1 GB)
 ======================================  =============================================
 
 What failed or did not run
@@ -126,13 +128,15 @@ What failed or did not run
   ``[ERROR DRT-1231] Pin g_dir_bank\[0\].u_bank.held\[70\]$_DFFE_PP_/D does
   not have access point`` on two untouched pins, and passed 11.8 GB at the
   start of its first pass, where it was stopped. The ECO nets therefore carry
-  a global route only, and the SPEF has no wire for them. The flow's ECO
-  repair (flow/eco.tcl) and the GDS were not run.
+  a global route only, and the SPEF and GDS have no wire for them. The
+  flow's ECO repair (flow/eco.tcl) was not run.
 * ``signoff ... --only frozen,goals`` passed 11.8 GB while comparing the two
   DEFs and was stopped, so signoff's cells_added was not measured. The 996
   new cells, counted by comparing the netlists, miss the goal of 400, which
   the specification derived from about 311.
 * Timing rests on placement estimates of a database whose route is not
-  clean. Hold was not read, and the counter's path into csr_rdata has none
+  clean. The final stage's own report on extracted wires reads ``worst
+  slack max 80.37`` and ``worst slack min -98.49``, the same as X6's, since
+  the ECO nets have no wires to extract. Hold was not read, and the counter's path into csr_rdata has none
   of the hold buffers that the frozen read path has.
 * The 40 new flops are not on a scan chain.
