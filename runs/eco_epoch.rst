@@ -126,12 +126,12 @@ What failed or did not run
 * The detailed route. On the first version, ``detailed_route
   -droute_end_iter 0`` held 9.8 GB after its data preparation, reported
   ``[ERROR DRT-1231] Pin g_dir_bank\[0\].u_bank.held\[70\]$_DFFE_PP_/D does
-  not have access point`` on two untouched pins, and passed 11.8 GB at the
-  start of its first pass, where it was stopped. The ECO nets therefore carry
+  not have access point`` on two untouched pins, and passed the 11.8 GB that
+  the run was allowed at the start of its first pass, where it was stopped. The ECO nets therefore carry
   a global route only, and the SPEF and GDS have no wire for them. The
   flow's ECO repair (flow/eco.tcl) was not run.
-* ``signoff ... --only frozen,goals`` passed 11.8 GB while comparing the two
-  DEFs and was stopped, so signoff's cells_added was not measured. The 996
+* ``signoff ... --only frozen,goals`` passed the same 11.8 GB while
+  comparing the two DEFs and was stopped, so signoff's cells_added was not measured. The 996
   new cells, counted by comparing the netlists, miss the goal of 400, which
   the specification derived from about 311.
 * Timing rests on placement estimates of a database whose route is not

@@ -275,8 +275,8 @@ Open:
   routing (runs/eco_epoch.rst): 80 spare cells and 996 new cells against
   the goal of 400, no frozen cell moved, and the final netlist passes
   signoff's equiv against the synthesized patched copy. The ECO's detailed
-  route passed 11.8 GB and was stopped, and signoff's frozen check was
-  stopped at the same size, so neither has a result.
+  route and signoff's frozen check each needed more than the 11.8 GB that
+  the run was allowed and were stopped, so neither has a result.
 
 Weaknesses found and not fixed:
 - with the epoch check, a pull entry holds one GNT at a time, so a stale
