@@ -115,9 +115,14 @@ flow/final.tcl (fill, views, SPEF)      308 s, 4.4 GB
 GDS, the flow's merge step              44 s, 2.1 GB
 Frozen cells moved, resized or removed  0 of 201,887 (start and final DEF and netlist
                                         compared by script)
-``signoff ... --only equiv``            PASS, 6 of 6 items in 171 s, against the
+``signoff ... --only equiv,rtl``        equiv PASS, 6 of 6 items in 171 s, against the
                                         synthesized patched copy (``make eco-synth``,
-                                        273 s, 1.1 GB)
+                                        273 s, 1.1 GB); rtl PASS, 7 of 7 items in
+                                        1,060 s, against the patched RTL, with 13 of
+                                        127,646 compare points in the transfer
+                                        engine's reissue_op on 20,000 random cycles,
+                                        as in the frozen design; 1,073 s and 6.0 GB
+                                        in all
 ======================================  =============================================
 
 What failed or did not run

@@ -274,7 +274,8 @@ Open:
   X6's database, whose detailed route is not clean, it was run to global
   routing (runs/eco_epoch.rst): 80 spare cells and 996 new cells against
   the goal of 400, no frozen cell moved, and the final netlist passes
-  signoff's equiv against the synthesized patched copy. The ECO's detailed
+  signoff's equiv against the synthesized patched copy and its rtl check
+  against the patched RTL. The ECO's detailed
   route and signoff's frozen check each needed more than the 11.8 GB that
   the run was allowed and were stopped, so neither has a result.
 
