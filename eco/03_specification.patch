@@ -1,5 +1,5 @@
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 69425a4..172cc8c 100644
+index 69425a4..d860558 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -226,9 +226,9 @@ The loop from the write register through the bypass multiplexer, the decode
@@ -37,7 +37,7 @@ index 69425a4..172cc8c 100644
  therefore overtake B's own ACK. A partner request that names an extent with an
  open entry or context here is parked in that entry's fence list and served
  when it is released, so the request channel keeps moving.
-@@ -1432,6 +1434,118 @@ out the partner's requests between the reset and PARTNER_RESET, and a grant
+@@ -1432,6 +1434,128 @@ out the partner's requests between the reset and PARTNER_RESET, and a grant
  context's forwarding during the reset. A read that such forwarding sends
  after PARTNER_RESET is lost and keeps its read slot, which remains open.
  
@@ -130,16 +130,26 @@ index 69425a4..172cc8c 100644
 +new condition, and ote_csr from 669 to 701 flip-flops.
 +
 +Each bank site holds 8 XNOR2, 4 NAND2, 4 NOR2, 2 AOI22, 2 OAI21, 2 INV and
-+2 BUF spare cells, and the compare takes the 8 XNOR2. The gates that follow
-+it were counted as the mapper chose them, so their mapping onto the spares
-+is an estimate.
++2 BUF spare cells.
 +
-+The compare lies in the update loop, from the write register through the
-+bypass multiplexer to the select of the committed entry in the write
-+register. The loop was planned with about 100 ps of slack for this 8-bit
-+equality and its gate (see Read-modify-write pipeline). The pulse register
-+and the counter are off the loop. None of these paths has been timed with
-+the change in place, because no layout of it has been built.
++The layout does not place the compare where the plan put it, inside the
++update loop ahead of the select of the committed entry. The frozen netlist
++keeps no net for most bits of the entry's epoch, and the decide logic reads
++the operation's kind near its start, so a compare that turned the kind
++there put the 8-bit equality ahead of the whole loop and cost the banks 530
++to 690 ps with placement estimates.
++The change therefore takes over the data inputs of the decided entry's
++register and of outcome bits 0, 1 and 3, and selects the entry as it was
++read, with DO_REFUSED, when the grant is stale. The uncorrectable and error
++conditions that keep DO_ERROR are taken from registers. This costs 85 to
++125 cells a bank, of which 7 to 11 are spares, and 996 new cells in all,
++above the bound of 400 (Epoch check on the routed database, in the run
++records). The pulse register and the counter are off the loop.
++
++With placement estimates on the final database of route trial X6, every
++path of the change meets or beats that database's own worst slack of
++-98.3 ps at the slow corner. No routed timing of the change exists, because
++that database's detailed route is not clean.
 +
 +Verification
 +~~~~~~~~~~~~
@@ -156,7 +166,7 @@ index 69425a4..172cc8c 100644
  RTL freeze
  ----------
  
-@@ -1485,3 +1599,10 @@ finding or a failing test.
+@@ -1485,3 +1609,10 @@ finding or a failing test.
         level (rows 0 and 56, 100 and 228), so a row's registers could not
         share a place, and placed as an array the pool's wire length rose
         from 1.72 to 2.64 m at an overflow of 0.33 (trial X7)

@@ -12,10 +12,10 @@ index c5d5583..e3586fd 100644
        "+test=reset_alone",
        "+test=random +seed=7"
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 172cc8c..3cbbb76 100644
+index d860558..a44166d 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1541,10 +1541,78 @@ The transfer model was run with a link that delivers a GNT again (Protocol
+@@ -1551,10 +1551,78 @@ The transfer model was run with a link that delivers a GNT again (Protocol
  models, Repeated grants). With the check it finds no error, and without it a
  repeated GNT of an earlier transfer gives the extent two owners.
  

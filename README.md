@@ -93,6 +93,9 @@ was not run on it here.
 | `make eco-function` | `signoff run signoff/muskie_ote_eco.toml --only lock,design,bench` on the patched copy |
 | `make eco-bank-cells` | One directory bank synthesized alone, frozen and patched, with the flow's synthesis settings |
 | `make eco-model` | The transfer model with repeated grants, and its planted fault, on the patched copy (outside CI) |
+| `make eco` | The epoch check on the closed routed database: the patched copy synthesized, the change put in on the banks' and CSR spare cells by flow/eco_epoch.tcl, routed again, the flow's ECO repair, fill, views and GDS under build/eco/flow |
+| `make eco ECO_ROUTE_END_ITERATION=0`, `make eco ECO_ROUTE=global` | The same on a start database whose detailed route is not clean: the router stops after its first pass, or the stage stops after global routing; either skips the ECO repair |
+| `make eco-equiv` | `signoff run signoff/muskie_ote_eco.toml --only equiv,rtl` on the ECO's final database |
 
 Tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts, Yosys with
@@ -234,10 +237,16 @@ Open:
   The transfer model with repeated grants (`make eco-model`) finds no
   error and catches its planted fault. The patched copy's mutant draw and
   coverage date from before the link reset exchange and have not run
-  again, and dram_latency has not run on it. Its layout stage waits for a
-  closed routed database, so signoff/muskie_ote_eco.toml has run only for
-  lock, design and bench; the release, its notes and the whole
-  `make signoff` from a clean checkout have not run;
+  again, and dram_latency has not run on it. `make eco` puts the change
+  into the closed routed database (flow/eco_epoch.tcl). On trial X6's
+  database, whose detailed route is not clean, it was run to global
+  routing (runs/eco_epoch.rst): 80 spare cells and 996 new cells against
+  the goal of 400, no frozen cell moved, and the final netlist passes
+  signoff's equiv against the synthesized patched copy and its rtl check
+  against the patched RTL. The ECO's detailed route and signoff's frozen
+  check each needed more than the 11.8 GB that the run was allowed and
+  were stopped, so neither has a result. The release, its notes and the
+  whole `make signoff` from a clean checkout have not run;
 - the last mutant survivor (the action pick's round-robin order among
   entries) changes nothing that the interface fixes.
 
