@@ -5,7 +5,7 @@ The plan was reviewed against the Muskie-OTE requirements before design work.
 Findings R1 to R11 come from the first review and S1 to S5 from a second
 review of the plan, T1 to T7 from work on the transfer engine, T8 and T11
 to T14 from the testbench, T9 from the four-state checks, T10 from the
-reset of one controller alone, and P1 to P10 from the layout. Each fix to the design is part of the
+reset of one controller alone, P1 to P10 from the layout, and L1 and L2 from the flow. Each fix to the design is part of the
 Specification. Every run named below passes from commit 3cfc45a on, the run
 for T8 from commit a66e2cc on, the checks for T9 from commit b7b1c9f on, and
 those for T11 to T13 from the commits that added them. The run for T10 passes
@@ -426,6 +426,23 @@ dram_latency (T14) fails.
      - A route from the pool's array (X9), first pass recorded in the
        eighth route pass. A route to the end has not run.
      - eighth route pass (open)
+
+   * - L1
+     - The landing check takes 41 to 43 minutes against the requirements'
+       aim of 20, because it places with timing-driven mode and runs the
+       sign-off checks of the RTL one after another before the flow.
+     - low
+     - CI places without the timing reweight (a stage of its own), and the
+       flow runs beside the RTL's sign-off checks, two jobs at a time.
+     - `.ci/run` on a clean clone of commit 6392595: 1,403 s
+   * - L2
+     - The walk through a net's buffers to its loads was written three
+       times (scan stitching, the branch balancing trial, the gate sinks
+       diagnostic).
+     - low
+     - One walk in the flow's common setup; the scripts of trials X2 and
+       X5b, which no stage sourced, are removed.
+     - duplicates --change --base 856fe97 lists no repeated walk
 
 The limit of S5 was set at 240 rather than lower, so that the 200 fenced
 short writes of R1 still fit under it without a stall.
