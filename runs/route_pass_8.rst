@@ -150,8 +150,38 @@ root at the core's centre, and ten delay buffers balance the path against
 later branches. The pool's array did not shorten the tree, whose targets
 (350 ps, 40 ps) stay unmet.
 
+Hold stage and detailed route
+-----------------------------
+
+On X9's repaired route the hold stage read each corner in a session of its
+own and added 236 delay buffers, leaving 33 inputs short where their setup
+room ran out (X6: 3,814 buffers, 200 short). Read on the estimate there,
+setup was -35.05 ps (TNS -0.62 ns) at the slow corner and +213.6 ps at the
+fast, hold -41.3 ps at the slow, -40.2 ps at the typical and -40.2 ps at the
+fast corner before the buffers, and the macros led their units' registers by
+53.3 ps at the fast corner and 111.9 ps at the slow one.
+
+The detailed router then ran unbounded on 12 threads. Its first pass on X9
+took 26 minutes and 27.8 GB and left 143,330 violations by its own count,
+against 226,926 in 54 minutes on X6::
+
+  [INFO DRT-0199]   Number of violations = 143330.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0   2684      0   1167      0    212      0     80      0
+  EOL                  0   7497      0   2815      0   2098      0    155      0     40      0      4
+  Metal Spacing      187   3676      0   8089      0   2911      0    164      0     85      0      4
+  Recheck             34  14116      0  10409      0   3756      0    945      0    174      0     16
+  Short                0  13580    686   5202    119   5330    110    836     53    761     15     48
+  eolKeepOut           0  34050      0   9116      0  11026      0    873      0    195      0     12
+
+Two thirds of them lie on M2 and M3, the pin access layers, and M2's
+end-of-line keep-out alone counts 34,050. The count is still about three
+times the 50,000 at which a route to the end fits a run. ROUTE_ITERATIONS_PLACEHOLDER
+
 Not run
 -------
 
-The sign-off command did not run on these trials. X7c and X9 stopped at the
-global route, and X8's detailed route is recorded below.
+The sign-off command did not run on these trials. X7c stopped at the global
+route and X8 at its hold stage, where a slew miss on the macro branch's root
+(587 ps, with the branch hung on the clock pin's own net) stopped the stage;
+the stage now reports such a miss and passes over it.
