@@ -44,7 +44,7 @@ off.
 | Macro branch ahead of the registers | 58 ps or more at FF and 120 ps or less at SS (Specification, Macro clock) | 66.7 ps at FF and 125.0 ps at SS (X9), the nearest tap; 80.1 and 206.0 ps with the branch sized at the fast corner alone (X8); not met at SS by 5 ps | route_pass_8 (X9, X8), 4_2_macro_branch |
 | Global placement | its overflow target, without going back to a snapshot | overflow 0.0995 at iteration 1,017 (X8), with 128 by 128 bins; about 930 cells end over the macro row and are lifted by legalization; met for the overflow | route_pass_8 (X8), 3_1_global_place |
 | Clock tree insertion and branch spread, slow corner | 350 ps at the 95th percentile, 40 ps (Specification, Clock tree) | 796.4 ps and 252.2 ps (X8), 21 buffers on the deepest path; not met | route_pass_8 (X8), `make clock-tree` |
-| Cells | about 50,000 (sign-off cap 310,000, twice the planned 155,000) | 155,039 in all after mapping with the pool's split read port and the inverters of its kept results dropped (RTL of commit 7833702); 153,216 without buffers and ties at R15; met, size not judged by sign-off again | route_pass_8 synthesis; synthesis_cells (R12, R13) |
+| Cells | about 50,000 (sign-off cap 310,000, twice the planned 155,000) | 154,401 counted by sign-off (155,628 in all after synthesis, 40,983 flops) on the synthesis of commit 6392595, with the pool's split read port and the link reset exchange; met | `signoff run --only size` on the landing check of 6392595 |
 | Macros | 20 fakeram_256x128 | 20, one row on the south edge, pairs over the core's width with pin channels of 10 um | route_pass_8 (X8) |
 | Starting utilization | 54% at freeze | 54.0% at freeze (210fa34); 53.96% for a66e2cc in the frozen outline | route_pass_2 (check_floorplan) |
 | Outline, long edge north | about 2:1 | core 437.184 x 218.70 um, die 441.504 x 223.02 um, 2.00:1 | RTL freeze |
@@ -143,7 +143,7 @@ open, each listed in signoff/pending with its figure and cause.
 | lock, design, structure, bench, coverage, equiv, placement, grid, gatesim, mutants, rtl, goals | PASS | 15 of 15 bench items; survivor 24 only; 24 of 24 gatesim runs on both netlists; the final netlist equal to the synthesized one with scan_en = 0, and to the RTL (13 of 127,526 compare points rest on 20,000 random cycles) |
 | parasitics, corners, macros, power, crossings, ir | PASS | static drop within its limit on both rails at the bumps of the configuration |
 | exceptions, constrained, sdc, record | every item passes | the run marked them FAIL only because their pending rows, written before they had reported, were still listed; this commit removes the rows. record wrote its 17 figures to runs/signoff.csv |
-| size | OPEN | 153,216 cells without buffers and ties against 150,000 |
+| size | PASS (run again) | the R16 run judged 153,216 cells against the cap of 150,000 of the limits then locked; against the locked cap of 310,000, `signoff run --only size` on the synthesis of commit 6392595 passes, with 154,401 of the 310,000 cells planned |
 | slack | OPEN | setup -471.6 ps at SS (3,800 endpoints, TNS -389.5 ns), -76.9 ps at TT; hold -98.6 ps at SS (267), -63.6 ps at TT (102), -81.0 ps at FF (332); output hold -6.6 to -16.6 ps at 77 to 173 ports; in func and shift |
 | electrical | OPEN | 3,947 pins over the slew limit at SS (1,012 at TT, 973 at FF), the worst the scan enable at the fence pool's clock gates (1.20 ns); 2 outputs over capacitance |
 | clocks | OPEN | port skew of core_clk 124.1 ps at SS against 55.6 ps (1,391 of 2,863 port registers), 91.8 ps at TT, 75.0 ps at FF; clock slew 318.2 ps at TT against 60 ps at 4,638 of 40,923 register clock pins; 11 of 16 items pass |
