@@ -44,7 +44,7 @@ off.
 | Macro branch ahead of the registers | 58 ps or more at FF and 120 ps or less at SS (Specification, Macro clock) | 66.7 ps at FF and 125.0 ps at SS (X9), the nearest tap; 80.1 and 206.0 ps with the branch sized at the fast corner alone (X8); not met at SS by 5 ps | route_pass_8 (X9, X8), 4_2_macro_branch |
 | Global placement | its overflow target, without going back to a snapshot | overflow 0.0995 at iteration 1,017 (X8), with 128 by 128 bins; about 930 cells end over the macro row and are lifted by legalization; met for the overflow | route_pass_8 (X8), 3_1_global_place |
 | Clock tree insertion and branch spread, slow corner | 350 ps at the 95th percentile, 40 ps (Specification, Clock tree) | 796.4 ps and 252.2 ps (X8), 21 buffers on the deepest path; not met | route_pass_8 (X8), `make clock-tree` |
-| Cells | about 50,000 (sign-off cap 310,000, twice the planned 155,000) | 154,401 counted by sign-off (155,628 in all after synthesis, 40,983 flops) on the synthesis of commit 6392595, with the pool's split read port and the link reset exchange; met | `signoff run --only size` on the landing check of 6392595 |
+| Cells | about 50,000 (sign-off cap 310,000, twice the planned 155,000) | 154,401 counted by sign-off (155,423 in all after synthesis, 40,983 flops) on the synthesis of commit 6392595, with the pool's split read port and the link reset exchange; met | `signoff run --only size` on the landing check of 6392595 |
 | Macros | 20 fakeram_256x128 | 20, one row on the south edge, pairs over the core's width with pin channels of 10 um | route_pass_8 (X8) |
 | Starting utilization | 54% at freeze | 54.0% at freeze (210fa34); 53.96% for a66e2cc in the frozen outline | route_pass_2 (check_floorplan) |
 | Outline, long edge north | about 2:1 | core 437.184 x 218.70 um, die 441.504 x 223.02 um, 2.00:1 | RTL freeze |
