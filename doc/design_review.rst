@@ -423,8 +423,9 @@ dram_latency (T14) fails.
      - Detailed routing has only run its first pass, from which 227,000
        violations cannot converge in the time a run has.
      - high
-     - A route from the pool's array (X9), first pass recorded in the
-       eighth route pass. A route to the end has not run.
+     - A route from the pool's array (X9): 143,330 violations after the
+       first pass and 47,406 after the second. A route to the end has not
+       yet been recorded.
      - eighth route pass (open)
 
    * - L1
