@@ -106,7 +106,7 @@ macro branch at both corners)     repaired on the   (route)     (route)    text 
                                   violations)
 eco_epoch, third version (the     epoch check on    -98.3       -3.13      not       not read    not    61,155 placed
 epoch check on X6's final         X6, global        (place-     (place-    read                  run    (64%), 996
-database, 4 threads)              route             ment)       ment)                                new cells
+database, 4 threads)              route             ment)       ment)                                   new cells
 ================================  ================  ==========  =========  ========  ==========  =====  ===============
 
 Each decisive run has a record beside this table: placement_trial.rst,
