@@ -90,7 +90,7 @@ estimate                                        version       version       vers
 WNS (ps)                      -98.3             -686.3        -133.8        -98.3
 TNS (ns)                      -2.37             -391.3        -4.52         -3.13
 Worst bank endpoint (ps)      -2.1              -686.3        -133.8        -78.6
-CNT_STALE_GRANTS counter (ps)                   -610.5        -93.8         -93.8
+Stale-grant counter (ps)                        -610.5        -93.8         -93.8
 New cells                                       527           878           996
 equiv                                           PASS          PASS          PASS
 ============================  ================  ============  ============  ============

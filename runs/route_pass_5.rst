@@ -34,19 +34,19 @@ clock gates, clock buffers) while the repair's new cells are legalized, so
 that no clock net is routed again there. On the fourth pass's tree (run
 R11C):
 
-=============================  ==============  ==============
-Global routing stage           fourth pass     R11C
-=============================  ==============  ==============
-Setup, first route (ps)        -178.3          -178.3
-Setup after repair (ps)        -401.9          -188.4
-TNS after repair (ns)          -91.6           -41.0
-Inputs below the hold margin   2,155 / 1,365   1,817 / 1,054
-(fast / typical / slow)        / 1,106         / 703
-Hold buffers                   3,790           2,477
-Inputs left short              250             119
-Pins over a limit (clock pins) 218 (42)        185 (4)
-Area (µm²)                     61,500          61,399
-=============================  ==============  ==============
+===============================  ==============  ==============
+Global routing stage             fourth pass     R11C
+===============================  ==============  ==============
+Setup, first route (ps)          -178.3          -178.3
+Setup after repair (ps)          -401.9          -188.4
+TNS after repair (ns)            -91.6           -41.0
+Inputs below the hold margin     2,155 / 1,365   1,817 / 1,054
+(fast / typical / slow)          / 1,106         / 703
+Hold buffers                     3,790           2,477
+Inputs left short                250             119
+Pins over a limit (clock pins)   218 (42)        185 (4)
+Area (µm²)                       61,500          61,399
+===============================  ==============  ==============
 
 The worst path after repair is now the pool's read path itself (-188.4 ps,
 u_xfer.pool_read_low[5] to the fence entries' heads), with an OR2x2 of the
