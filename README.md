@@ -315,7 +315,8 @@ Weaknesses found and not fixed:
 - duplicates reports repeated shapes across units (port lists, the staging
   and transfer buffer read ports) and the session preamble (stage input,
   constraints and estimates) repeated across the flow's stage scripts and
-  diagnostic scripts; they were left as they are.
+  diagnostic scripts, the own checks' make rules, which share one shape,
+  and two lookups in scripts/eco_epoch_map.py; they were left as they are.
 
 Cases of the second plan review, by number: 1 fixed (the invalidate waits
 for earlier reads of the extent; run dram passes); 2 fixed (a timed-out
