@@ -435,7 +435,8 @@ dram_latency (T14) fails.
      - low
      - CI places without the timing reweight (a stage of its own), and the
        flow runs beside the RTL's sign-off checks, two jobs at a time.
-     - `.ci/run` on a clean clone of commit 6392595: 1,403 s
+     - `.ci/run` on clean clones of commits 6392595 and f4e9e99: 1,403 s
+       and 1,587 s
    * - L2
      - The walk through a net's buffers to its loads was written three
        times (scan stitching, the branch balancing trial, the gate sinks

@@ -57,9 +57,9 @@ R16 has been signed off.
 | bank_rmw_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | port_beat_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | cmd_latency_cycles | 10 or less | 10 (local 8 to 9, remote 9 to 10) | every bench run, commit a66e2cc |
-| Bench runs | 12 of 12 | 11 of 11 in the bench, with the link reset exchange required in every run; the twelfth case, dram_latency, fails and runs as an own check (`make dram-latency`); not met | `signoff run --only lock,design,bench` on commit 5a61096 |
-| Coverage | 90% of lines and branches | 99.67% lines, 98.76% branches | `.ci/run` on a clean clone of commit 6392595 |
-| Mutants | 85% of all, 14 of 20 control | 29 of 30 (96.7%), control 20 of 20, survivor 24 as before | `.ci/run` on a clean clone of commit 6392595 |
+| Bench runs | 12 of 12 | 11 of 11 in the bench, with the link reset exchange required in every run; the twelfth case, dram_latency, fails and runs as an own check (`make dram-latency`); not met | `.ci/run` on a clean clone of commit f4e9e99 |
+| Coverage | 90% of lines and branches | 99.59% lines, 98.57% branches | `.ci/run` on a clean clone of commit f4e9e99 |
+| Mutants | 85% of all, 14 of 20 control | 29 of 30 (96.7%), control 20 of 20, survivor 24 as before | `.ci/run` on a clean clone of commit f4e9e99 |
 
 ## Using it
 
@@ -75,11 +75,12 @@ that database, and `scripts/check_floorplan.tcl` with its failing case. The
 other is `signoff run signoff/muskie_ote.toml --only lock,design,bench`,
 then the mutant draw and coverage (`--only mutants`, `--only coverage`).
 Timing-driven placement, the later stages and the own checks run under
-`make signoff`, outside CI. On a clean clone of commit 6392595, `.ci/run`
+`make signoff`, outside CI. On a clean clone of commit f4e9e99, `.ci/run`
 (which calls `make ci` after installing make, jq and python3) passed in
-1,403 s (23 minutes), with the sign-off checks on 8 threads, while a
-detailed route shared the machine; the same checks had taken 2,452 to
-2,569 s run one after another with timing-driven placement.
+1,587 s (26 minutes), with the sign-off checks on 8 threads, while a
+detailed route on 12 threads shared the machine (1,403 s on commit
+6392595); the same checks had taken 2,452 to 2,569 s run one after another
+with timing-driven placement. The commits after f4e9e99 change only text.
 
 | Target | What it does |
 |---|---|
