@@ -1291,6 +1291,11 @@ corner, one session a corner.
      - 252.2 ps
      - 21 buffers
      - 142.3 ps
+   * - Trial X9, after the hold stage
+     - 707.7 ps
+     - 242.5 ps
+     - 21 buffers
+     - 129.8 ps
 
 Neither tree meets the targets. On X8's deepest path five repeaters carry the
 clock 200 µm from the west pin to the tree's root at the core's centre and

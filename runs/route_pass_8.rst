@@ -134,21 +134,29 @@ is the next step. The tree's repair then ended at -41.56 ps against
 Clock tree
 ----------
 
-scripts/clock_tree.tcl on X8 after the macro branch, one session a corner:
+scripts/clock_tree.tcl, one session a corner, on X8 after the macro branch
+and on X9 after the tree's hold stage:
 
 ===========================  ============  ============  ============
-                             Slow          Typical       Fast
+X8, after the macro branch   Slow          Typical       Fast
 ===========================  ============  ============  ============
-Insertion, 95th percentile   796.4 ps      582.6 ps
-Branch spread                252.2 ps      179.6 ps
+Insertion, 95th percentile   796.4 ps      582.6 ps      465.2 ps
+Branch spread                252.2 ps      179.6 ps      139.2 ps
 Deepest path                 21 buffers
-Port registers' spread       142.3 ps
+Port registers' spread       142.3 ps      100.2 ps      76.4 ps
+X9, after the hold stage
+Insertion, 95th percentile   707.7 ps      523.2 ps      420.2 ps
+Branch spread                242.5 ps      172.9 ps      134.7 ps
+Deepest path                 21 buffers
+Port registers' spread       129.8 ps      92.5 ps       73.3 ps
 ===========================  ============  ============  ============
 
 On the deepest path five repeaters carry the clock from the west pin to the
 root at the core's centre, and ten delay buffers balance the path against
 later branches. The pool's array did not shorten the tree, whose targets
-(350 ps, 40 ps) stay unmet.
+(350 ps, 40 ps) stay unmet. X9's tree, whose macro branch no longer hangs on the
+clock pin's own net, reads 89 ps less insertion than X8's at the slow
+corner; the two were read after different stages.
 
 Hold stage and detailed route
 -----------------------------

@@ -43,7 +43,7 @@ R16 has been signed off.
 | Sign-off timing, func and shift, three corners | no negative slack | setup -471.6 ps at SS (3,800 endpoints, TNS -389.5 ns), hold -98.6 ps at SS (267) and -81.0 ps at FF (332), on extracted wires with the router's violations left (route_pass_3: -134.2 ps and -39.9 ps); not met | route_pass_6 (R16), `signoff run` on the database routed for one pass |
 | Macro branch ahead of the registers | 58 ps or more at FF and 120 ps or less at SS (Specification, Macro clock) | 66.7 ps at FF and 125.0 ps at SS (X9), the nearest tap; 80.1 and 206.0 ps with the branch sized at the fast corner alone (X8); not met at SS by 5 ps | route_pass_8 (X9, X8), 4_2_macro_branch |
 | Global placement | its overflow target, without going back to a snapshot | overflow 0.0995 at iteration 1,017 (X8), with 128 by 128 bins; about 930 cells end over the macro row and are lifted by legalization; met for the overflow | route_pass_8 (X8), 3_1_global_place |
-| Clock tree insertion and branch spread, slow corner | 350 ps at the 95th percentile, 40 ps (Specification, Clock tree) | 796.4 ps and 252.2 ps (X8), 21 buffers on the deepest path; not met | route_pass_8 (X8), `make clock-tree` |
+| Clock tree insertion and branch spread, slow corner | 350 ps at the 95th percentile, 40 ps (Specification, Clock tree) | 707.7 ps and 242.5 ps (X9), 796.4 ps and 252.2 ps (X8), 21 buffers on the deepest path; not met | route_pass_8 (X9, X8), `make clock-tree` |
 | Cells | about 50,000 (sign-off cap 310,000, twice the planned 155,000) | 154,401 counted by sign-off (155,423 in all after synthesis, 40,983 flops) on the synthesis of commit 6392595, with the pool's split read port and the link reset exchange; met | `signoff run --only size` on the landing check of 6392595 |
 | Macros | 20 fakeram_256x128 | 20, one row on the south edge, pairs over the core's width with pin channels of 10 um | route_pass_8 (X8) |
 | Starting utilization | 54% at freeze | 54.0% at freeze (210fa34); 53.96% for a66e2cc in the frozen outline | route_pass_2 (check_floorplan) |
@@ -222,10 +222,11 @@ Open:
   corner after repair; hold down to -41.3 ps before the hold stage, which
   added 236 delay buffers and left 33 inputs short of their margin where
   their setup room ran out;
-- the clock tree misses its targets: on X8 the registers are clocked 796.4 ps
-  after the pin at the slow corner (95th percentile) through up to 21
-  buffers, and the branches' mean arrivals spread over 252.2 ps, against
-  350 ps and 40 ps. Five repeaters carry the clock 200 um from the west pin
+- the clock tree misses its targets: on X9 the registers are clocked
+  707.7 ps after the pin at the slow corner (95th percentile; 796.4 ps on
+  X8) through up to 21 buffers, and the branches' mean arrivals spread over
+  242.5 ps, against 350 ps and 40 ps; the port registers spread over
+  129.8 ps. Five repeaters carry the clock 200 um from the west pin
   to the root, and the tree builder adds delay buffers to balance the free
   branches against the gated ones. The derates on that insertion call for
   11,000 to 12,500 hold buffers (X8, X9);
