@@ -424,8 +424,8 @@ dram_latency (T14) fails.
        violations cannot converge in the time a run has.
      - high
      - A route from the pool's array (X9): 143,330 violations after the
-       first pass and 47,406 after the second. A route to the end has not
-       yet been recorded.
+       first pass, 47,406 after the second and 43,078 after the third. A
+       route to the end has not yet been recorded.
      - eighth route pass (open)
 
    * - L1

@@ -188,9 +188,12 @@ times the 50,000 at which a route to the end fits a run. The second pass,
 in 28 minutes and 28.9 GB, took it to 47,406, a third of the first, with
 M2's end-of-line keep-out at 9,819 and shorts at 3,282 on M2, 2,075 on M3
 and 2,362 on M4, the first pass of any route of this design to end under
-that guide. The route went on unbounded after these figures were taken (its
-later passes, the ECO stage and the final database are not part of this
-record).
+that guide. The third pass (25 minutes) left 43,078, only 9% fewer, with the
+same mix: end-of-line keep-out 8,595 on M2 and 6,198 on M4, metal spacing
+4,602 on M3, shorts 2,873 on M2. At that rate the router's 30 passes would
+not end clean. The route went on unbounded after these figures were taken
+(its later passes, the ECO stage and the final database are not part of
+this record).
 
 Not run
 -------

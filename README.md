@@ -25,9 +25,9 @@ macro channels and budgeted the early macro branch at both corners: global
 routing now leaves no overflow and no cell over capacity, the route is
 repaired on its estimate to -35.05 ps at the slow corner (X9), and the
 detailed router's first pass leaves 143,330 violations against 226,926 on
-the seventh pass's X6, and its second pass 47,406. The route went on after
-these figures were taken; no routed database is clean yet, and nothing after
-R16 has been signed off.
+the seventh pass's X6, its second pass 47,406 and its third 43,078. The
+route went on after these figures were taken; no routed database is clean
+yet, and nothing after R16 has been signed off.
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ R16 has been signed off.
 | Global routing overflow | 0 | 0 on every layer and no cell of the two-dimensional route over capacity, 3.05 m in 4.7 minutes (X9) and 3.07 m in 6.2 minutes (X8), with the fence pool as an array; 1,560 units without the array (X7c); met | route_pass_8 (X9, X8, X7c) |
 | Clock, slow corner, router's estimate | 1.111 ns | WNS -35.05 ps, TNS -0.62 ns after repair on the estimate (X9); -113.07 ps on X8; -223.6 ps on X6, which could not be repaired; not met | route_pass_8 (X9, X8), route_pass_7 (X6); 5_1_global_route |
 | Hold, router's estimate | 0 | 233 inputs below the 5 ps margin at the fast corner, 37 at the typical, 29 at the slow (worst -41.3 ps); 236 buffers added, 33 inputs left short (X6: 2,189, 1,009 and 892; 3,814 buffers, 200 short); not met | route_pass_8 (X9), route_pass_7 (X6); 5_1_hold, one session a corner |
-| Detailed routing | no violation | 143,330 violations by the router's count after its first pass on X9 (26 minutes) and 47,406 after its second (28 minutes), against 226,926 after the first on X6 (54 minutes) and 248,444 on R16; not met | route_pass_8 (X9), route_pass_7 (X6), route_pass_6 (R16); 5_2_detail_route on 12 threads |
+| Detailed routing | no violation | 143,330 violations by the router's count after its first pass on X9 (26 minutes), 47,406 after its second (28 minutes) and 43,078 after its third (25 minutes), against 226,926 after the first on X6 (54 minutes) and 248,444 on R16; not met | route_pass_8 (X9), route_pass_7 (X6), route_pass_6 (R16); 5_2_detail_route on 12 threads |
 | Sign-off timing, func and shift, three corners | no negative slack | setup -471.6 ps at SS (3,800 endpoints, TNS -389.5 ns), hold -98.6 ps at SS (267) and -81.0 ps at FF (332), on extracted wires with the router's violations left (route_pass_3: -134.2 ps and -39.9 ps); not met | route_pass_6 (R16), `signoff run` on the database routed for one pass |
 | Macro branch ahead of the registers | 58 ps or more at FF and 120 ps or less at SS (Specification, Macro clock) | 66.7 ps at FF and 125.0 ps at SS (X9), the nearest tap; 80.1 and 206.0 ps with the branch sized at the fast corner alone (X8); not met at SS by 5 ps | route_pass_8 (X9, X8), 4_2_macro_branch |
 | Global placement | its overflow target, without going back to a snapshot | overflow 0.0995 at iteration 1,017 (X8), with 128 by 128 bins; about 930 cells end over the macro row and are lifted by legalization; met for the overflow | route_pass_8 (X8), 3_1_global_place |
@@ -215,9 +215,10 @@ Done:
 Open:
 - detailed routing: on X9 the router's first pass leaves 143,330
   violations by its count (26 minutes, 27.8 GB), two thirds of them on M2
-  and M3, and its second pass 47,406 (28 minutes, 28.9 GB); the route went
-  on unbounded after these figures were taken, and no routed database is
-  clean yet;
+  and M3, its second pass 47,406 (28 minutes, 28.9 GB) and its third
+  43,078 (25 minutes), only 9% fewer, which at that rate would not end
+  clean within the router's 30 passes; the route went on unbounded after
+  these figures were taken, and no routed database is clean;
 - timing on X9's route estimate: setup -35.05 ps, TNS -0.62 ns at the slow
   corner after repair; hold down to -41.3 ps before the hold stage, which
   added 236 delay buffers and left 33 inputs short of their margin where
