@@ -408,10 +408,10 @@ dram_latency (T14) fails.
        staging macros and hold from their read data.
      - high
      - The branch stage reads both corners, one session each, and hangs the
-       branch where the lead is at least 58 ps fast and at most 120 ps slow.
-       The nearest tap leaves 66.7 ps and 125.0 ps.
-     - eighth route pass, X9's macro branch stage (5 ps over the slow
-       budget)
+       branch where the lead is at least 58 ps fast and at most 120 ps slow,
+       then trims it by a weaker root buffer.
+     - eighth route pass, X9's macro branch stage (63.3 ps and 115.1 ps
+       with a BUFx8 root)
    * - P9
      - Repair on the router's estimate reroutes the whole grid for each
        repeater on a route with a cell over capacity, and stalls.

@@ -1247,7 +1247,11 @@ qualify. Each round reads the fast corner in the stage's session and the
 slow corner in a session of its own on a copy of the database, predicts
 every other point's offsets from its arrival and the branch's own delay at
 each corner, and hangs the branch from the point that the prediction puts
-nearest the budget. A fresh session is needed for each corner because the
+nearest the budget. The points come in steps of about 28 ps at the fast
+corner, so a lead still outside the budget is trimmed by a weaker root
+buffer (BUFx10, BUFx8, BUFx6f, then BUFx4), each read again at both
+corners. On X9's tree the nearest point left 66.7 ps and 125.0 ps, and a
+BUFx8 root 63.3 ps and 115.1 ps. A fresh session is needed for each corner because the
 tree stage's own reading of the offset was up to 90 ps above what any later
 session read on the same database.
 

@@ -193,6 +193,34 @@ if {$tap_net ne $best_tap} {
 }
 puts [format "macro branch: hung from %s, %.1f ps outside the budget" [$best_tap getName] $best_miss]
 
+# trim
+# The taps come in steps of about 28 ps at the fast corner, so a lead still outside its budget is
+# trimmed by a weaker root buffer, which delays the branch at both corners.
+set best_master [$root getMaster]
+foreach name $macro_trim_buffers {
+  if {$best_miss == 0.0} break
+  $root swapMaster [[ord::get_db] findMaster $name]
+  estimate_parasitics -placement
+  set fast [measure]
+  set slow [measure_slow]
+  set offsets {}
+  foreach corner {fast slow} {
+    set arrivals [set $corner]
+    lappend offsets [expr {[dict get $arrivals registers] - [dict get $arrivals macros]}]
+  }
+  set miss [budget_miss {*}$offsets]
+  puts [format "macro branch: root %s, offset %.1f ps fast, %.1f ps slow" $name {*}$offsets]
+  if {$miss < $best_miss} {
+    set best_master [$root getMaster]
+    set best_miss $miss
+  }
+}
+if {[$root getMaster] ne $best_master} {
+  $root swapMaster $best_master
+  estimate_parasitics -placement
+}
+puts [format "macro branch: root %s, %.1f ps outside the budget" [$best_master getName] $best_miss]
+
 # The wire from the tap takes no repeaters, which added 17 ps to the branch after the offset was
 # measured. It is 150 um long at most.
 detailed_placement

@@ -36,6 +36,7 @@ set macro_fast_min 58
 set macro_slow_max 120
 set macro_tap_distance 150
 set macro_tap_rounds 6
+set macro_trim_buffers {BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # repair after the tree
 # At this size a repair of every failing endpoint after the tree ran past 50 minutes without

@@ -127,9 +127,17 @@ slow (X9)::
   macro branch: hung from core_clk_regs, 5.0 ps outside the budget
 
 The taps come in steps of about 28 ps at the fast corner, so the best one
-leaves the slow lead 5 ps over its budget; a trim of the branch's own delay
-is the next step. The tree's repair then ended at -41.56 ps against
--130.59 ps.
+leaves the slow lead 5 ps over its budget. The tree's repair then ended at
+-41.56 ps against -130.59 ps. The stage then gained a trim, a weaker root
+buffer for the branch read again at both corners; run again on X9's tree,
+it keeps a BUFx8 root::
+
+  macro branch: root BUFx10_ASAP7_75t_L, offset 67.3 ps fast, 124.2 ps slow
+  macro branch: root BUFx8_ASAP7_75t_L, offset 63.3 ps fast, 115.1 ps slow
+  macro branch: root BUFx8_ASAP7_75t_L, 0.0 ps outside the budget
+
+The stages after it were not run again with the trimmed branch, so X9's
+later figures carry the BUFx12 root.
 
 Clock tree
 ----------

@@ -41,7 +41,7 @@ yet, and nothing after R16 has been signed off.
 | Hold, router's estimate | 0 | 233 inputs below the 5 ps margin at the fast corner, 37 at the typical, 29 at the slow (worst -41.3 ps); 236 buffers added, 33 inputs left short (X6: 2,189, 1,009 and 892; 3,814 buffers, 200 short); not met | route_pass_8 (X9), route_pass_7 (X6); 5_1_hold, one session a corner |
 | Detailed routing | no violation | 143,330 violations by the router's count after its first pass on X9 (26 minutes), 47,406 after its second (28 minutes) and 43,078 after its third (25 minutes), against 226,926 after the first on X6 (54 minutes) and 248,444 on R16; not met | route_pass_8 (X9), route_pass_7 (X6), route_pass_6 (R16); 5_2_detail_route on 12 threads |
 | Sign-off timing, func and shift, three corners | no negative slack | setup -471.6 ps at SS (3,800 endpoints, TNS -389.5 ns), hold -98.6 ps at SS (267) and -81.0 ps at FF (332), on extracted wires with the router's violations left (route_pass_3: -134.2 ps and -39.9 ps); not met | route_pass_6 (R16), `signoff run` on the database routed for one pass |
-| Macro branch ahead of the registers | 58 ps or more at FF and 120 ps or less at SS (Specification, Macro clock) | 66.7 ps at FF and 125.0 ps at SS (X9), the nearest tap; 80.1 and 206.0 ps with the branch sized at the fast corner alone (X8); not met at SS by 5 ps | route_pass_8 (X9, X8), 4_2_macro_branch |
+| Macro branch ahead of the registers | 58 ps or more at FF and 120 ps or less at SS (Specification, Macro clock) | 63.3 ps at FF and 115.1 ps at SS with the trimmed root (branch stage of this commit on X9's tree); 66.7 and 125.0 ps without the trim, on which X9's later stages ran; 80.1 and 206.0 ps sized at the fast corner alone (X8); met at the branch stage | route_pass_8 (X9, X8), 4_2_macro_branch |
 | Global placement | its overflow target, without going back to a snapshot | overflow 0.0995 at iteration 1,017 (X8), with 128 by 128 bins; about 930 cells end over the macro row and are lifted by legalization; met for the overflow | route_pass_8 (X8), 3_1_global_place |
 | Clock tree insertion and branch spread, slow corner | 350 ps at the 95th percentile, 40 ps (Specification, Clock tree) | 707.7 ps and 242.5 ps (X9), 796.4 ps and 252.2 ps (X8), 21 buffers on the deepest path; not met | route_pass_8 (X9, X8), `make clock-tree` |
 | Cells | about 50,000 (sign-off cap 310,000, twice the planned 155,000) | 154,401 counted by sign-off (155,423 in all after synthesis, 40,983 flops) on the synthesis of commit 6392595, with the pool's split read port and the link reset exchange; met | `signoff run --only size` on the landing check of 6392595 |
@@ -194,10 +194,11 @@ Done:
   so the route was repaired on its estimate again;
 - macro channels of 10 um spread over the core's width, with no corner left
   free;
-- the early macro branch budgeted at both corners, read a session a corner
-  (X9: 66.7 ps ahead at the fast corner, 125.0 ps at the slow corner against
-  a budget of 58 and 120 ps), which took the tree's repair from -130.59 ps to
-  -41.56 ps;
+- the early macro branch budgeted at both corners, read a session a corner,
+  with a trim of its root buffer (X9's tree: 63.3 ps ahead at the fast
+  corner and 115.1 ps at the slow corner against a budget of 58 and
+  120 ps); without the trim (66.7 and 125.0 ps) the tree's repair ended at
+  -41.56 ps against -130.59 ps;
 - clock tree targets in the specification (Clock tree) and their own
   measurement (`make clock-tree`);
 - the hand-off views from a session a corner (`make views`), tried on X6's
@@ -236,8 +237,9 @@ Open:
   signed off against;
 - about 930 cells end global placement over the macro row, drawn there by
   the macros' pins, and legalization lifts them (2,754 in X8);
-- the macro branch's slow lead is 5 ps over its budget, because the taps
-  come in steps of about 28 ps at the fast corner;
+- the macro branch's trim (a BUFx8 root, 63.3 ps fast and 115.1 ps slow)
+  was run on X9's tree at the branch stage only, and the later stages have
+  not run with it;
 - dram_latency (`make dram-latency`, listed in signoff/pending): with the
   cache memory controller answering 30 cycles or more after a request and
   write responses of different IDs returned out of age order, the engine
