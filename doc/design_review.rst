@@ -423,9 +423,8 @@ dram_latency (T14) fails.
      - Detailed routing has only run its first pass, from which 227,000
        violations cannot converge in the time a run has.
      - high
-     - A route from the pool's array (X9): 143,330 violations after the
-       first pass, 47,406 after the second and 43,078 after the third. A
-       route to the end has not yet been recorded.
+     - A route from the pool's array (X9), 143,330 violations after the
+       first pass, ran to its end and left 5 after 30 passes in 2 h 20 min.
      - eighth route pass (open)
 
    * - L1
@@ -435,8 +434,8 @@ dram_latency (T14) fails.
      - low
      - CI places without the timing reweight (a stage of its own), and the
        flow runs beside the RTL's sign-off checks, two jobs at a time.
-     - `.ci/run` on clean clones of commits 6392595 and f4e9e99: 1,403 s
-       and 1,587 s
+     - `.ci/run` on clean clones of commits 6392595, f4e9e99 and 808cc4d:
+       1,403 s, 1,587 s and 1,187 s
    * - L2
      - The walk through a net's buffers to its loads was written three
        times (scan stitching, the branch balancing trial, the gate sinks

@@ -179,7 +179,7 @@ fast corner before the buffers, and the macros led their units' registers by
 
 The detailed router then ran unbounded on 12 threads. Its first pass on X9
 took 26 minutes and 27.8 GB and left 143,330 violations by its own count,
-against 226,926 in 54 minutes on X6::
+against 226,926 in 54 minutes on X6, and the route went on to its end::
 
   [INFO DRT-0199]   Number of violations = 143330.
   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
@@ -198,10 +198,46 @@ M2's end-of-line keep-out at 9,819 and shorts at 3,282 on M2, 2,075 on M3
 and 2,362 on M4, the first pass of any route of this design to end under
 that guide. The third pass (25 minutes) left 43,078, only 9% fewer, with the
 same mix: end-of-line keep-out 8,595 on M2 and 6,198 on M4, metal spacing
-4,602 on M3, shorts 2,873 on M2. At that rate the router's 30 passes would
-not end clean. The route went on unbounded after these figures were taken
-(its later passes, the ECO stage and the final database are not part of
-this record).
+4,602 on M3, shorts 2,873 on M2. From the fourth pass on the router works
+in smaller windows, and the count fell quickly:
+
+==========  ==========  ==========
+Pass        Violations  Time (min)
+==========  ==========  ==========
+1           143,330     26.2
+2           47,406      28.1
+3           43,078      24.7
+4           8,446       18.4
+5           3,705       7.3
+6           2,119       3.8
+7           1,411       2.9
+8           987         2.4
+9           790         2.0
+10          515         3.1
+11          249         2.9
+12 to 20    80 to 23    0.3 to 3.0
+21 to 30    20 to 5     under 0.5
+==========  ==========  ==========
+
+The route ended after its 30 passes in 2 h 20 min on 12 threads, at a peak
+of 29.6 GB, with 5 violations by the router's count, 2.64 m of wire and
+2.89 million vias, and no antenna violation::
+
+  [INFO DRT-0199]   Number of violations = 5.
+  Viol/Layer          M2     M3     V4
+  CutSpcTbl            0      0      1
+  Metal Spacing        0      2      0
+  Short                1      1      0
+  [INFO DRT-0198] Complete detail routing.
+  [INFO ANT-0001] Found 0 pin violations.
+
+Two are M3 spacing to VSS rails (at x = 153.7 and 277.9 um), one a short of
+a signal to VDD on M3, and one a short on M2 with a V4 cut spacing miss
+beside it, at x = 192.2, y = 201 um. This is the first route of the design
+to reach the end of detailed routing. The flow's ECO stage, which repairs
+these with the router again after extraction, the final database, the GDS
+and sign-off on them were started after this record was written, and are
+not part of it.
 
 Not run
 -------

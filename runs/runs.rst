@@ -99,11 +99,11 @@ threads; macro branch at the      estimate                                 route
 fast corner)
 route_pass_8, X9 (X8 with the     global route,     -35.05      -0.62      see       0 (no cell  see    60,748 placed
 macro branch at both corners)     repaired on the   (route)     (route)    text      over)       text   (64%)
-                                  estimate; second
-                                  pass of the
-                                  detailed router
-                                  (47,406
-                                  violations)
+                                  estimate;
+                                  detailed route
+                                  to its end (5
+                                  violations after
+                                  30 passes)
 eco_epoch, third version (the     epoch check on    -98.3       -3.13      not       not read    not    61,155 placed
 epoch check on X6's final         X6, global        (place-     (place-    read                  run    (64%), 996
 database, 4 threads)              route             ment)       ment)                                   new cells

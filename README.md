@@ -25,9 +25,10 @@ macro channels and budgeted the early macro branch at both corners: global
 routing now leaves no overflow and no cell over capacity, the route is
 repaired on its estimate to -35.05 ps at the slow corner (X9), and the
 detailed router's first pass leaves 143,330 violations against 226,926 on
-the seventh pass's X6, its second pass 47,406 and its third 43,078. The
-route went on after these figures were taken; no routed database is clean
-yet, and nothing after R16 has been signed off.
+the seventh pass's X6. For the first time the route ran to its end: after
+30 passes (2 h 20 min) 5 violations remain, with no antenna violation. The
+ECO stage, final database, GDS and sign-off on that route had not run when
+these figures were taken, so nothing after R16 has been signed off.
 
 ## Targets and results
 
@@ -39,7 +40,7 @@ yet, and nothing after R16 has been signed off.
 | Global routing overflow | 0 | 0 on every layer and no cell of the two-dimensional route over capacity, 3.05 m in 4.7 minutes (X9) and 3.07 m in 6.2 minutes (X8), with the fence pool as an array; 1,560 units without the array (X7c); met | route_pass_8 (X9, X8, X7c) |
 | Clock, slow corner, router's estimate | 1.111 ns | WNS -35.05 ps, TNS -0.62 ns after repair on the estimate (X9); -113.07 ps on X8; -223.6 ps on X6, which could not be repaired; not met | route_pass_8 (X9, X8), route_pass_7 (X6); 5_1_global_route |
 | Hold, router's estimate | 0 | 233 inputs below the 5 ps margin at the fast corner, 37 at the typical, 29 at the slow (worst -41.3 ps); 236 buffers added, 33 inputs left short (X6: 2,189, 1,009 and 892; 3,814 buffers, 200 short); not met | route_pass_8 (X9), route_pass_7 (X6); 5_1_hold, one session a corner |
-| Detailed routing | no violation | 143,330 violations by the router's count after its first pass on X9 (26 minutes), 47,406 after its second (28 minutes) and 43,078 after its third (25 minutes), against 226,926 after the first on X6 (54 minutes) and 248,444 on R16; not met | route_pass_8 (X9), route_pass_7 (X6), route_pass_6 (R16); 5_2_detail_route on 12 threads |
+| Detailed routing | no violation | 5 violations by the router's count after 30 passes on X9 (2 h 20 min; 143,330 after the first pass, against 226,926 on X6 and 248,444 on R16), no antenna violation; the ECO stage after it not yet run; not met | route_pass_8 (X9), route_pass_7 (X6), route_pass_6 (R16); 5_2_detail_route on 12 threads |
 | Sign-off timing, func and shift, three corners | no negative slack | setup -471.6 ps at SS (3,800 endpoints, TNS -389.5 ns), hold -98.6 ps at SS (267) and -81.0 ps at FF (332), on extracted wires with the router's violations left (route_pass_3: -134.2 ps and -39.9 ps); not met | route_pass_6 (R16), `signoff run` on the database routed for one pass |
 | Macro branch ahead of the registers | 58 ps or more at FF and 120 ps or less at SS (Specification, Macro clock) | 63.3 ps at FF and 115.1 ps at SS with the trimmed root (branch stage of this commit on X9's tree); 66.7 and 125.0 ps without the trim, on which X9's later stages ran; 80.1 and 206.0 ps sized at the fast corner alone (X8); met at the branch stage | route_pass_8 (X9, X8), 4_2_macro_branch |
 | Global placement | its overflow target, without going back to a snapshot | overflow 0.0995 at iteration 1,017 (X8), with 128 by 128 bins; about 930 cells end over the macro row and are lifted by legalization; met for the overflow | route_pass_8 (X8), 3_1_global_place |
@@ -75,12 +76,13 @@ that database, and `scripts/check_floorplan.tcl` with its failing case. The
 other is `signoff run signoff/muskie_ote.toml --only lock,design,bench`,
 then the mutant draw and coverage (`--only mutants`, `--only coverage`).
 Timing-driven placement, the later stages and the own checks run under
-`make signoff`, outside CI. On a clean clone of commit f4e9e99, `.ci/run`
+`make signoff`, outside CI. On a clean clone of commit 808cc4d, `.ci/run`
 (which calls `make ci` after installing make, jq and python3) passed in
-1,587 s (26 minutes), with the sign-off checks on 8 threads, while a
-detailed route on 12 threads shared the machine (1,403 s on commit
-6392595); the same checks had taken 2,452 to 2,569 s run one after another
-with timing-driven placement. The commits after f4e9e99 change only text.
+1,187 s (20 minutes), with the sign-off checks on 8 threads, while a
+detailed route on 12 threads shared the machine (1,587 s on f4e9e99 and
+1,403 s on 6392595 under more load); the same checks had taken 2,452 to
+2,569 s run one after another with timing-driven placement. The commits
+after 808cc4d change only text.
 
 | Target | What it does |
 |---|---|
@@ -177,7 +179,8 @@ sign-off command is listed in signoff/pending, with its figure and cause.
 
 Done:
 - the specification, interface specification, integration notes and review
-  table (R1 to R11, S1 to S5 of the second review, T1 to T14 and P1 to P10);
+  table (R1 to R11, S1 to S5 of the second review, T1 to T14, P1 to P10,
+  L1 and L2);
 - both Murphi models, which find no error with the specified rules and catch
   ten planted faults (`make model-bad`), with a configuration of the message
   model in which one controller is reset alone with messages in flight;
@@ -194,6 +197,8 @@ Done:
   so the route was repaired on its estimate again;
 - macro channels of 10 um spread over the core's width, with no corner left
   free;
+- the first detailed route of the design to reach its end (X9: 5
+  violations after 30 passes, no antenna violation);
 - the early macro branch budgeted at both corners, read a session a corner,
   with a trim of its root buffer (X9's tree: 63.3 ps ahead at the fast
   corner and 115.1 ps at the slow corner against a budget of 58 and
@@ -214,12 +219,12 @@ Done:
   check on the RTL.
 
 Open:
-- detailed routing: on X9 the router's first pass leaves 143,330
-  violations by its count (26 minutes, 27.8 GB), two thirds of them on M2
-  and M3, its second pass 47,406 (28 minutes, 28.9 GB) and its third
-  43,078 (25 minutes), only 9% fewer, which at that rate would not end
-  clean within the router's 30 passes; the route went on unbounded after
-  these figures were taken, and no routed database is clean;
+- detailed routing: on X9 the router ran to its end and left 5 violations
+  after 30 passes (143,330 after the first, 47,406, 43,078, 8,446 and
+  3,705 after the next four; 2 h 20 min, 29.6 GB): two M3 spacing misses to
+  a supply rail, two shorts and a cut spacing miss. The ECO stage that
+  repairs them, the final database, the GDS and sign-off on them have not
+  run;
 - timing on X9's route estimate: setup -35.05 ps, TNS -0.62 ns at the slow
   corner after repair; hold down to -41.3 ps before the hold stage, which
   added 236 delay buffers and left 33 inputs short of their margin where
