@@ -234,10 +234,26 @@ of 29.6 GB, with 5 violations by the router's count, 2.64 m of wire and
 Two are M3 spacing to VSS rails (at x = 153.7 and 277.9 um), one a short of
 a signal to VDD on M3, and one a short on M2 with a V4 cut spacing miss
 beside it, at x = 192.2, y = 201 um. This is the first route of the design
-to reach the end of detailed routing. The flow's ECO stage, which repairs
-these with the router again after extraction, the final database, the GDS
-and sign-off on them were started after this record was written, and are
-not part of it.
+to reach the end of detailed routing.
+
+The flow's ECO stage then extracted the route and read each corner in a
+session of its own, ahead of its repair:
+
+=============================  ============  ============  ============
+X9 routed, extracted by the    Slow          Typical       Fast
+flow, before the ECO repair
+=============================  ============  ============  ============
+Setup WNS                      -158.66 ps    +104.22 ps    +177.39 ps
+Setup TNS                      -31.09 ns     0             0
+Hold WNS                       -8.54 ps      -15.98 ps     -23.83 ps
+Inputs below the hold margin   9             17            110
+Macros' lead                   122.4 ps      79.3 ps       56.8 ps
+=============================  ============  ============  ============
+
+At the slow corner 471 drivers have a net over its slew or capacitance
+limit. These are the flow's own readings, not sign-off's. The ECO stage's
+repair and routing, the final database, the GDS and sign-off on them were
+still running when this record was written, and are not part of it.
 
 Not run
 -------

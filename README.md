@@ -222,9 +222,13 @@ Open:
 - detailed routing: on X9 the router ran to its end and left 5 violations
   after 30 passes (143,330 after the first, 47,406, 43,078, 8,446 and
   3,705 after the next four; 2 h 20 min, 29.6 GB): two M3 spacing misses to
-  a supply rail, two shorts and a cut spacing miss. The ECO stage that
-  repairs them, the final database, the GDS and sign-off on them have not
-  run;
+  a supply rail, two shorts and a cut spacing miss. Extracted by the flow
+  and read ahead of the ECO stage's repair, the route gives setup
+  -158.66 ps (TNS -31.09 ns) at the slow corner, +104.22 ps at the typical
+  and +177.39 ps at the fast, hold down to -23.83 ps at the fast corner
+  (110 inputs below the margin), and 471 drivers over a slew or
+  capacitance limit at the slow corner. The ECO stage's repair, the final
+  database, the GDS and sign-off on them have not finished;
 - timing on X9's route estimate: setup -35.05 ps, TNS -0.62 ns at the slow
   corner after repair; hold down to -41.3 ps before the hold stage, which
   added 236 delay buffers and left 33 inputs short of their margin where
