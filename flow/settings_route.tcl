@@ -68,6 +68,7 @@ set route_end_iteration 30
 # eco
 set eco_hold_margin 5
 set eco_hold_chain 4
+set eco_route_attempts 6
 
 # fill
 # Decap cells carry M1 obstructions, which can break spacing to wires placed before them, so the
