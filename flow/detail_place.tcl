@@ -2,9 +2,10 @@ source flow/setup.tcl
 read_stage_input
 set_flow_padding
 
-# Global placement keeps every cell in the logic band, but the repair stage puts its buffers on the
-# macro pins' nets along their Steiner trees, over the macro row, where the nearest free row can be
-# 85 um away and out of the legalizer's reach. Such cells are first lifted onto the lowest row.
+# Global placement leaves about 950 cells of the read multiplexers over the macro row, drawn by the
+# rd_out pins, and the repair stage adds buffers on the macro pins' nets there. The nearest free
+# row can be 85 um away, out of the legalizer's reach, so such cells are first lifted onto the
+# lowest row.
 set lowest_row [lindex [lsort -integer [lmap row [[block] getRows] {[$row getBBox] yMin}]] 0]
 set lifted 0
 set highest_lift 0

@@ -5,28 +5,6 @@ read_sdc $::env(STAGE_SDC)
 set_flow_rc
 set_dont_use $dont_use
 
-# placement region
-# The placer counts a macro's area as exactly full at the target density, so a cell drawn over
-# the macro row by the read pins feels no force out of it, and about 950 cells of the staging and
-# transfer read multiplexers stayed there. The core is cut to the logic band above the row for
-# global placement and restored after it.
-set macro_top 0
-foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getName] eq $macro_master} {
-    set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
-  }
-}
-set band_bottom [[[block] getDieArea] yMax]
-foreach row [[block] getRows] {
-  set y [[$row getBBox] yMin]
-  if {$y >= $macro_top && $y < $band_bottom} {
-    set band_bottom $y
-  }
-}
-set core [[block] getCoreArea]
-[block] setCoreArea [odb::Rect band [$core xMin] $band_bottom [$core xMax] [$core yMax]]
-puts [format "global_place: cells kept above y %.3f" [to_um $band_bottom]]
-
 # Timing-driven mode reweights the critical nets once, at half overflow, because each reweight runs
 # a virtual repair of the whole design. The landing check places without it (PLACE_WITHOUT_TIMING),
 # since it judges constraints and the floorplan rather than slack, and the reweight takes two
@@ -37,8 +15,6 @@ if {[info exists ::env(PLACE_WITHOUT_TIMING)]} {
 }
 global_placement -density $place_density -bin_grid_count $place_bins -routability_driven {*}$timing_args \
   -pad_left $cell_padding -pad_right $cell_padding
-[block] setCoreArea $core
-puts [format "global_place: core restored, from y %.3f" [to_um [[[block] getCoreArea] yMin]]]
 
 proc fed_flops {net} {
   global scan_flops

@@ -104,6 +104,10 @@ macro branch at both corners)     repaired on the   (route)     (route)    text 
                                   to its end (5
                                   violations after
                                   30 passes)
+placement_macro_row (X9's         placed,           -100.10     -5.24      not       not run     not    58,428 placed
+floorplan, core cut to the band   repaired twice                           timed                 run    (61%)
+in global placement, 2 threads;
+not adopted)
 eco_epoch, third version (the     epoch check on    -98.3       -3.13      not       not read    not    61,155 placed
 epoch check on X6's final         X6, global        (place-     (place-    read                  run    (64%), 996
 database, 4 threads)              route             ment)       ment)                                   new cells
@@ -113,7 +117,8 @@ Each decisive run has a record beside this table: placement_trial.rst,
 placement_repair.rst, clock_tree.rst, routing_trial.rst,
 placement_closure.rst, route_pass.rst, route_pass_2.rst, route_pass_3.rst,
 route_pass_4.rst, route_pass_5.rst, route_pass_6.rst, route_pass_7.rst, route_pass_8.rst,
-synthesis_cells.rst, hand_off_views.rst and eco_epoch.rst. The landing
+synthesis_cells.rst, hand_off_views.rst, eco_epoch.rst and
+placement_macro_row.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
 (154,972 cells), early sign-off and every floorplan check passed, and the
