@@ -89,6 +89,14 @@ set y_min [expr {$macro_top + $macro_row_halo}]
 set slot_step [expr {([to_um [$core yMax]] - $y_min) / $slot_count}]
 set free [lsearch -all [lrepeat $slot_count 0] 0]
 set slot_of [dict create]
+
+# The clock takes the middle slot first, level with the centre of the logic band, where the
+# clock tree's root stands. In the band's north-west corner it added 64 um of trunk, about
+# 30 ps of insertion delay at the slow corner, to every register.
+set middle [expr {$slot_count / 2}]
+dict set slot_of core_clk $middle
+set free [lsearch -all -inline -not -exact $free $middle]
+set west [lsearch -all -inline -not -exact $west core_clk]
 for {set chain 0} {$chain < [llength $scan_in]} {incr chain} {
   set target [expr {($chain + 0.5) * $slot_count / [llength $scan_in]}]
   foreach pin [list [lindex $scan_in $chain] [lindex $scan_out $chain]] {

@@ -2,18 +2,35 @@
 # The stages from the clock tree on run alone on the machine, so they take more threads than
 # placement does.
 set route_threads 12
+if {[info exists ::env(ROUTE_THREADS)]} {
+  set route_threads $::env(ROUTE_THREADS)
+}
 set_thread_count $route_threads
 
 # clock tree
-# Buffers are LVT, and the wires are estimated on M5, where the router puts the trunks.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
+# Buffers are SLVT, the fastest flavour, for about 2,500 cells of the SLVT share. The wires are
+# estimated on M5, where the router puts the trunks.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_pin_buffer BUFx12_ASAP7_75t_SL
 set clock_wire_layer M5
 # The tree's nets take no non-default rule. Global routing dropped the rule from the fence pool's
-# row clocks one net at a time to relieve the pool, and spent 99 minutes doing so.
+# row clocks one net at a time to relieve the pool, and spent 99 minutes doing so. A buffer every
+# 50 um splits the wide levels of the tree, whose buffers drove up to 16 others at 100 um.
 set cts_args {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60
-  -distance_between_buffers 100 -apply_ndr none}
+  -distance_between_buffers 50 -apply_ndr none}
 set clock_wire_limit 80
+# clock gates
+# Each gate drives its registers directly and is sized by their number. A gate whose registers
+# spread over more than a leaf cluster is cloned, and a net that feeds more leaf drivers than the
+# tree's own leaf parents is split.
+set clock_held_gates {*u_cfg_clock_gate*}
+set clock_gate_fanout 48
+set clock_gate_span 40
+set clock_parent_fanout 12
+set clock_leaf_buffer BUFx8_ASAP7_75t_SL
+set clock_gate_sizes {2 ICGx1_ASAP7_75t_SL 6 ICGx2_ASAP7_75t_SL 14 ICGx3_ASAP7_75t_SL 28 ICGx4_ASAP7_75t_SL
+  48 ICGx5_ASAP7_75t_SL}
 # the specification's Clock tree targets, for scripts/clock_tree.tcl: insertion delay at the 95th
 # percentile of the register clock pins at the slow corner, and the spread of the branches' mean
 # arrivals at every corner
