@@ -384,23 +384,33 @@ dram_latency (T14) fails.
        call for 12,000 to 15,000 hold buffers.
      - high
      - Targets of 350 ps insertion and 40 ps branch spread in the
-       Specification (Clock tree), measured by make clock-tree. Not met: the
-       trunk from the west pin to the root and the tree builder's delay
-       buffers remain.
-     - make clock-tree on X8 (796.4 ps, 252.2 ps at the slow corner)
+       Specification (Clock tree), measured by make clock-tree. The clock
+       pin moves to the middle of the west edge, the tree is built for the
+       registers alone and each clock gate is hung beside its registers'
+       leaf buffers, cloned where they spread, so no delay buffer is left.
+       Not met: the distance from the pin across the band keeps the
+       insertion over 350 ps on M5.
+     - make clock-tree on X9's placement after the hold stage (461.3 ps,
+       60.5 ps at the slow corner, against 707.7 ps and 242.5 ps; 2,636
+       hold buffers against 11,012)
    * - P6
      - Port skew of core_clk is 124.1 ps at the slow corner against 55.6 ps
        on 1,391 of 2,863 port registers (R16).
      - high
-     - None yet. The port registers' spread is measured by make clock-tree
-       (142.3 ps on X8).
+     - The port registers hang on the same balanced tree as the rest. Their
+       spread, measured by make clock-tree, is 32.9 ps at the slow corner on
+       X9's placement after the hold stage (142.3 ps on X8), on the
+       placement estimate.
      - signoff clocks (open)
    * - P7
      - Clock slew reaches 318 ps at the typical corner against 60 ps at
        4,638 register clock pins, worst in the fence pool's gated trees.
      - high
-     - The pool's gates now stand beside their registers (P4). Not yet
-       measured by sign-off.
+     - The pool's gates now stand beside their registers (P4), and every
+       gate drives its registers directly, sized by their number. On X9's
+       placement after the hold stage, 31 register clock pins behind one
+       nested gate of the cfg_clk divider read up to 122.8 ps at the
+       typical corner on the estimate. Not yet measured by sign-off.
      - signoff clocks (open)
    * - P8
      - The early macro branch leads the registers by 73 ps at the fast

@@ -280,9 +280,10 @@ odd, at a mean pitch of 0.485 µm on each layer.
      - 1803
 
 The west edge carries 150 pins on M4 from y = 88.044 µm to y = 220.428 µm.
-The AXI4-Lite ports run south to north in port-list order, with a pair of
-scan_in and scan_out pins set in after about every eight of them. csr_phase,
-csr_irq and core_clk (y = 215.964 µm), the last scan pair, rst_n, csr_aresetn
+core_clk takes the middle slot (y = 154.236 µm), level with the centre of
+the logic band. The AXI4-Lite ports run south to north in port-list order
+around it, with a pair of scan_in and scan_out pins set in after about every
+eight of them. csr_phase, csr_irq, the last scan pair, rst_n, csr_aresetn
 and scan_en close the edge at its north end. The pin-order view gives every
 pin with its edge, position and layer.
 

@@ -1103,8 +1103,10 @@ then carries 902 pins at a pitch of 372 µm / 902 = 0.41 µm, which is 8.6 M5
 tracks (0.048 µm) or 6.4 M7 tracks (0.064 µm). The Muskie-OTE requirements'
 figure of about 1,900 pins would give 0.39 µm. The west edge carries the
 AXI4-Lite ports (114 pins), core_clk, rst_n, csr_aresetn, scan_en and the
-scan chains (36 pins). The Interface specification fixes the ports, and the
-integration notes give the pin order as handed off.
+scan chains (36 pins). core_clk takes the middle slot of the west edge, so
+that the clock's trunk runs straight east to the tree's root. The Interface
+specification fixes the ports, and the integration notes give the pin order
+as handed off.
 
 Every input is taken into a register, and every output leaves a register
 directly or through a 2:1 multiplexer of two queue registers whose select is
@@ -1251,20 +1253,57 @@ nearest the budget. The points come in steps of about 28 ps at the fast
 corner, so a lead still outside the budget is trimmed by a weaker root
 buffer (BUFx10, BUFx8, BUFx6f, then BUFx4), each read again at both
 corners. On X9's tree the nearest point left 66.7 ps and 125.0 ps, and a
-BUFx8 root 63.3 ps and 115.1 ps. A fresh session is needed for each corner because the
+BUFx8 root 63.3 ps and 115.1 ps. The branch's buffers are SLVT, like the
+register tree's. On the tree described below, the trunk's last repeater ahead
+of the root gives 70.6 ps and 111.5 ps with the BUFx12 root, while LVT
+buffers there left 57.2 ps at the fast corner. A fresh session is needed for each corner because the
 tree stage's own reading of the offset was up to 90 ps above what any later
 session read on the same database.
 
 Clock tree
 ~~~~~~~~~~
 
-core_clk enters on the west edge and drives one tree of LVT buffers (BUFx4,
-BUFx8 and BUFx12, a BUFx12 at the root) for the registers and clock gates.
-Sinks are clustered by 20 within 60 µm, the wires are estimated on M5 and
-take no non-default rule, and cfg_clk is balanced with the rest behind its
-divider gate. The macros hang on their own early branch (Macro clock above).
-Registers sit about 660 ps from the clock pin at the slow corner and 350 ps
-at the fast corner (second route pass, first tree).
+core_clk enters at the middle of the west edge, and a BUFx12 beside the pin
+drives the trunk, repeated every 80 µm at most, east to the root at the
+centre of the registers. The tree
+builder builds the tree for the registers alone, gated or not, with SLVT
+buffers (BUFx4, BUFx8 and BUFx12, a BUFx12 at the root), a buffer at least
+every 50 µm, and leaf clusters of 20 registers within 60 µm. The wires are
+estimated on M5 and take no non-default rule. The macros hang on their own
+early branch (Macro clock above).
+
+The clock gates are then put back. Each gate takes its clock from the net
+that feeds the leaf buffers of its registers and drives them directly, so a
+gated register sees a gate where a free one sees a leaf buffer, and no delay
+buffer balances the two. A gate whose registers spread over more than 40 µm
+is cloned for each such net, with the same enable and test enable, and a
+group of more than 48 registers is split by leaf. Each gate is an SLVT ICG
+sized by the registers that it drives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Registers
+     - Gate
+   * - 1 to 2
+     - ICGx1
+   * - 3 to 6
+     - ICGx2
+   * - 7 to 14
+     - ICGx3
+   * - 15 to 28
+     - ICGx4
+   * - 29 to 48
+     - ICGx5
+
+Leaf buffers left without registers are removed, and a net that then feeds
+more than 12 gates and leaf buffers is split among copies of its driver. The
+cfg_clk divider gate is defined as the generated clock's source, so it is
+never cloned. It hangs two levels above its nearest leaf buffers, and its
+own registers take a leaf buffer, because the registers behind its four
+nested gates pass two gates. On X9's placement the stage keeps 1,516 gates
+and adds 2,238 clones.
 
 The tree should give the registers an insertion delay under 350 ps at the
 slow corner at its 95th percentile, and keep the mean arrivals of its
@@ -1300,20 +1339,30 @@ corner, one session a corner.
      - 242.5 ps
      - 21 buffers
      - 129.8 ps
+   * - X9's placement, second tree (T6), after the hold stage
+     - 461.3 ps
+     - 60.5 ps
+     - 11 buffers
+     - 32.9 ps
 
-Neither tree meets the targets. On X8's deepest path five repeaters carry the
-clock 200 µm from the west pin to the tree's root at the core's centre and
-back, and the tree builder adds ten delay buffers on the same path to
-balance it against later branches.
+Neither target is met. Of the 461 ps, the trunk takes about 180 ps to the
+root and the tree's seven levels below it about 250 ps. The deepest paths
+are set by distance, since each register's path runs from the pin to the
+centre and on across half the band, about 500 µm of M5 at 0.5 to 0.7 ps/µm.
+On X9's tree five repeaters carried the clock from the pin in the band's
+north-west corner to the root, and the tree builder added ten delay buffers
+on the deepest path to balance the clock gates' own trees against the free
+registers. The branch spread is set by a few gates: the divider's nested
+gates, whose registers pass two gates (475.5 ps), and clones that drive one
+or two registers (415.0 ps), while the middle 90% of the branches lie
+within 31 ps.
 
-The tree builder balances gated branches against free ones coarsely, so the
-clock gates sit some 350 ps earlier than the registers that drive their
-enables, and launching registers can be early against capturing ones by tens
-of picoseconds. Setup is repaired after the tree. Hold is mended by a delay
-buffer in each failing input's own net wherever its setup slack covers the
-buffer, and inputs without that room go to the ECO. The scan chains are
-stitched again after the tree (Modes above) so that few links pass
-between branches.
+The gates are clocked one stage ahead of their registers, so an enable
+register launches about as late as on the other paths of its branch. Setup
+is repaired after the tree. Hold is mended by a delay buffer in each failing
+input's own net wherever its setup slack covers the buffer, and inputs
+without that room go to the ECO. The scan chains are stitched again after
+the tree (Modes above) so that few links pass between branches.
 
 Routing
 ~~~~~~~

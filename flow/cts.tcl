@@ -96,7 +96,8 @@ puts "cts: [dict size $gated] clock gates and [llength $held_gates] held gate ta
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$cts_args
 
 # pin buffer
-# The port's driver is weak, and it took 76 ps to drive the trunk's first 75 um.
+# The port's driver is weak. Without this buffer the first repeater, 75 um east, switched 77 ps
+# after the port at the slow corner.
 set pin_box [[lindex [[[block] findBTerm core_clk] getBPins] 0] getBBox]
 set loads [input_loads $clock_net]
 set trunk_net [new_buffer $clock_pin_buffer core_clk_pin $clock_net [expr {[$pin_box xMax] + [um 1.0]}] [$pin_box yMin]]

@@ -8,8 +8,8 @@ if {[info exists ::env(ROUTE_THREADS)]} {
 set_thread_count $route_threads
 
 # clock tree
-# Buffers are SLVT, the fastest flavour, for about 2,500 cells of the SLVT share. The wires are
-# estimated on M5, where the router puts the trunks.
+# Buffers and clock gates are SLVT, the fastest flavour, which takes the SLVT share to 5.0% of the
+# cells on trial X9's placement. The wires are estimated on M5, where the router puts the trunks.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_pin_buffer BUFx12_ASAP7_75t_SL
@@ -45,15 +45,17 @@ set clock_branch_spread_limit 40
 # the staging macros' address paths 130 ps of setup, so the lead is held to 120 ps at the slow
 # corner. Each corner is read in a session of that corner alone.
 set macro_clock_pin clk
-set macro_clock_buffer BUFx12_ASAP7_75t_L
-set macro_half_buffer BUFx12_ASAP7_75t_L
-set macro_pair_buffer BUFx8_ASAP7_75t_L
+# The branch is SLVT like the tree. In LVT the earliest tap within reach of the SLVT tree left the
+# lead at 57.2 ps at the fast corner.
+set macro_clock_buffer BUFx12_ASAP7_75t_SL
+set macro_half_buffer BUFx12_ASAP7_75t_SL
+set macro_pair_buffer BUFx8_ASAP7_75t_SL
 set macro_units {*dir_bank* *u_staging* *u_transfer*}
 set macro_fast_min 58
 set macro_slow_max 120
 set macro_tap_distance 150
 set macro_tap_rounds 6
-set macro_trim_buffers {BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set macro_trim_buffers {BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 
 # repair after the tree
 # At this size a repair of every failing endpoint after the tree ran past 50 minutes without

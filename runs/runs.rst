@@ -104,6 +104,9 @@ macro branch at both corners)     repaired on the   (route)     (route)    text 
                                   to its end (5
                                   violations after
                                   30 passes)
+clock_tree_2, T6 (X9's            hold stage        +20.01      0          -65.23    not run     not    59,048 placed
+placement, pin moved, 3                                                    (two                  run    (62%)
+threads)                                                                   corners)
 eco_epoch, third version (the     epoch check on    -98.3       -3.13      not       not read    not    61,155 placed
 epoch check on X6's final         X6, global        (place-     (place-    read                  run    (64%), 996
 database, 4 threads)              route             ment)       ment)                                   new cells
@@ -113,7 +116,7 @@ Each decisive run has a record beside this table: placement_trial.rst,
 placement_repair.rst, clock_tree.rst, routing_trial.rst,
 placement_closure.rst, route_pass.rst, route_pass_2.rst, route_pass_3.rst,
 route_pass_4.rst, route_pass_5.rst, route_pass_6.rst, route_pass_7.rst, route_pass_8.rst,
-synthesis_cells.rst, hand_off_views.rst and eco_epoch.rst. The landing
+clock_tree_2.rst, synthesis_cells.rst, hand_off_views.rst and eco_epoch.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
 (154,972 cells), early sign-off and every floorplan check passed, and the
