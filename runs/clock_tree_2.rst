@@ -101,7 +101,11 @@ after it. E3 and E4 moved the pin to y = 152 µm without a swap. With 100 µm
 between buffers the tree builder let one buffer drive 16 others across its
 part of the band (59 ps), which a buffer every 50 µm splits (E4). In T3 the gates hung on leaf nets loaded the
 leaf buffers and came out up to 100 ps late, and T4 gained too little to
-keep. T6 is T5 with the SLVT macro branch, run through the hold stage.
+keep. T6 is T5 with the SLVT macro branch, run through the hold stage. A
+last trial on T6's settings cloned the divider's nested gates by position
+(T7, tree stage only): only _254846_ split, in two, its branch stayed the
+latest (468.3 ps), the spread grew to 70.8 ps and 5 of its register clock
+pins stayed over 60 ps at the typical corner, so it was dropped.
 
 Result
 ------
