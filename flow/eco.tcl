@@ -201,6 +201,13 @@ foreach name [read_list $lists.drivers] {
 }
 puts "eco: $resized drivers resized"
 
+# A routed database with nothing to mend is passed on as it is, because any edit costs a detailed
+# route of every net (on X9's route the router's first pass began again from the guides).
+if {$routed && $buffered == 0 && $resized == 0} {
+  write_db $::env(STAGE_OUTPUT)
+  exit
+}
+
 detailed_placement
 foreach inst [[block] getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
