@@ -201,9 +201,26 @@ foreach name [read_list $lists.drivers] {
 }
 puts "eco: $resized drivers resized"
 
-# A routed database with nothing to mend is passed on as it is, because any edit costs a detailed
-# route of every net (on X9's route the router's first pass began again from the guides).
-if {$routed && $buffered == 0 && $resized == 0} {
+# nets at the detailed router's leftover violations
+set leftover 0
+set route_report [file rootname $::env(STAGE_INPUT)].drc.rpt
+if {$routed && [file exists $route_report]} {
+  set file [open $route_report]
+  foreach line [split [read $file] \n] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [[block] findNet $name]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched $name 1
+        incr leftover
+      }
+    }
+  }
+  close $file
+}
+puts "eco: $leftover nets at the route's leftover violations"
+
+# A routed database with nothing to mend is passed on as it is.
+if {$routed && $buffered == 0 && $resized == 0 && $leftover == 0} {
   write_db $::env(STAGE_OUTPUT)
   exit
 }
@@ -224,6 +241,20 @@ foreach name [dict keys $touched] {
 global_route -end_incremental
 suppress_message ODB 383
 global_connect
+
+# The detailed router routes every net that has guides, so on a routed database the guides of the
+# nets left alone are cleared. With them, X9's ECO route assigned tracks to 1.94 million wires and
+# began its first pass again; without them, six nets gave it 512.
+proc clear_other_guides {touched} {
+  foreach net [[block] getNets] {
+    if {![dict exists $touched [$net getName]]} {
+      $net clearGuides
+    }
+  }
+}
+if {$routed} {
+  clear_other_guides $touched
+}
 
 # An ECO route can stop (DRT-1231) at a pin without an access point on a net that the edits never
 # touched. That net's wires are taken off and the route runs again.
@@ -247,8 +278,10 @@ if {$routed} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      dict set touched [$net getName] 1
     }
     global_route -end_incremental
+    clear_other_guides $touched
   }
 }
 report_design_area
