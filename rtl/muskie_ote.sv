@@ -227,6 +227,7 @@ module muskie_ote #(
   logic                         done_ready;
   logic [12:0]                  done_extent;
   logic                         write_response_sent;
+  logic [1:0]                   write_credit_return;
 
   // dram master requests and completions
   logic                         dram_write_valid;
@@ -527,6 +528,7 @@ module muskie_ote #(
     .alloc_take          (alloc_take),
     .alloc_beats         (alloc_beats),
     .write_response_sent (write_response_sent),
+    .write_credit_return (write_credit_return),
     .engine_op_valid     (engine_op_valid),
     .engine_op_ready     (engine_op_ready),
     .engine_op           (engine_op),
@@ -666,6 +668,7 @@ module muskie_ote #(
     .host_wresp_ready         (response_ready),
     .host_wresp_tag           (response_tag),
     .host_wresp_err           (response_err),
+    .write_credit_return      (write_credit_return),
     .done_valid               (done_valid),
     .done_ready               (done_ready),
     .done_extent              (done_extent),

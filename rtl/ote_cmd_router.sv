@@ -37,6 +37,9 @@ module ote_cmd_router
   output logic                   engine_op_ready,
   input  bank_op_t               engine_op,
 
+  // write credits given back by the dispatcher
+  input  logic [1:0]             write_credit_return,
+
   // dram write completions
   input  logic                   done_valid,
   output logic                   done_ready,
@@ -86,6 +89,13 @@ module ote_cmd_router
   logic                 write_limit;
   logic                 host_push;
   bank_op_t             host_op;
+
+  logic [4:0]           write_credits;
+  logic [4:0]           write_credits_next;
+  logic                 host_credit;
+  logic                 engine_credit;
+  logic                 engine_write;
+  logic                 engine_credit_take;
 
   logic [2:0]           system_fits;
   logic [2:0]           system_select;
@@ -210,8 +220,31 @@ module ote_cmd_router
     end
   end
 
+  // write credits
+  // An operation that can become a DRAM write enters a bank queue only with a credit, which stands for
+  // a place in the dispatcher's write queue. Its decision therefore never waits for the write table,
+  // and the OP_WRITE_DONE that frees a table entry never waits behind it. The engine may take the
+  // last credit and the host only the others, so that both can take one in the same cycle.
+  assign engine_write       = (engine_op.kind == OP_HOST_WRITE) | (engine_op.kind == OP_PART_WRITE);
+  assign engine_credit_take = engine_op_ready & engine_write;
+  assign write_credits_next = write_credits - 5'(alloc_take) - 5'(engine_credit_take)
+                            + 5'(write_credit_return[0]) + 5'(write_credit_return[1]);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      write_credits <= 5'(WRITE_QUEUE_DEPTH);
+      host_credit   <= 1'b1;
+      engine_credit <= 1'b1;
+    end else begin
+      write_credits <= write_credits_next;
+      host_credit   <= write_credits_next > 5'd1;
+      engine_credit <= write_credits_next != 5'd0;
+    end
+  end
+
   // system operations, one a cycle, the engine, completions and directory access in turn
-  assign system_fits[0] = ~init_busy & engine_op_valid & queue_ready[engine_op.extent[2:0]];
+  assign system_fits[0] = ~init_busy & engine_op_valid & queue_ready[engine_op.extent[2:0]]
+                        & (~engine_write | engine_credit);
   assign system_fits[1] = ~init_busy & done_valid & queue_ready[done_extent[2:0]];
   assign system_fits[2] = ~init_busy & dir_request_valid & queue_ready[dir_request_extent[2:0]];
 
@@ -261,7 +294,7 @@ module ote_cmd_router
   // host command acceptance; a bank that takes a system operation in this cycle stalls the host
   assign cmd_ready = enabled & ~init_busy & ~write_limit & queue_ready[host_bank]
                    & ~(system_push & (system_op.extent[2:0] == host_bank))
-                   & (~host_write | alloc_valid);
+                   & (~host_write | (alloc_valid & host_credit));
   assign host_push   = cmd_valid & cmd_ready;
   assign alloc_take  = host_push & host_write;
   assign alloc_beats = cmd_beats;

@@ -106,6 +106,7 @@ module ote_dispatcher
   output logic                        host_wresp_err,
 
   // command router
+  output logic [1:0]                  write_credit_return,
   output logic                        done_valid,
   input  logic                        done_ready,
   output logic [12:0]                 done_extent,
@@ -166,7 +167,6 @@ module ote_dispatcher
 
   logic [BANKS-1:0]             want_csr;
   logic [BANKS-1:0]             forward_bank;
-  logic [BANKS-1:0]             staged_bank;
   logic [BANKS-1:0]             want_drop;
   logic [BANKS-1:0]             want [ROUTES];
   logic [BANKS-1:0]             pick [ROUTES];
@@ -186,8 +186,16 @@ module ote_dispatcher
   logic [7:0]                   error_tag;
 
   write_entry_t                 write_head;
+  write_entry_t                 write_queue_head;
+  logic                         write_queued;
+  logic                         write_queue_room;
+  logic                         write_queue_push;
+  logic                         write_queue_pop;
   logic                         write_room;
+  logic                         write_offered;
   logic                         write_go;
+  logic                         write_handoff;
+  logic                         engine_write;
   logic                         invalidate_go;
   logic                         forward_room;
   logic                         forward_push;
@@ -263,7 +271,6 @@ module ote_dispatcher
       read_entry[b].beats       = decision[b].op.beats;
       read_entry[b].tag         = decision[b].op.tag;
       forward_bank[b]           = decision[b].outcome == DO_WR_FWD;
-      staged_bank[b]            = decision[b].op.kind == OP_HOST_WRITE;
     end
   end
 
@@ -303,26 +310,68 @@ module ote_dispatcher
   // the staging or transfer buffer for its beats in the same cycle, so that AW and the read of beat 0
   // start a cycle earlier. The engine's invalidate commands take turns with them, and a discarded
   // write answers the host as soon as its beats are handed over
-  assign write_head    = dram_write_in;
+  // A write that the dram master cannot take waits in the write queue, and later decisions queue
+  // behind it. The router's write credits keep a place free for every write decision, so the route
+  // takes each one at once and no bank waits for the write table.
+  assign write_head    = write_queued ? write_queue_head : dram_write_in;
   assign write_room    = write_error_room & staging_request_ready & transfer_request_ready;
-  assign write_go      = (|want[ROUTE_DRAM_WRITE]) & write_room;
+  assign write_offered = write_queued | (|want[ROUTE_DRAM_WRITE]);
+  assign write_go      = write_offered & write_room;
   assign invalidate_go = engine_invalidate_valid & (~write_go | write_last_head);
+  assign write_handoff = write_go & dram_write_ready & ~invalidate_go;
 
-  assign route_ready[ROUTE_DRAM_WRITE] = dram_write_ready & write_room & ~invalidate_go;
+  assign route_ready[ROUTE_DRAM_WRITE] = 1'b1;
 
-  assign staging_request_valid   = |(grant[ROUTE_DRAM_WRITE] & staged_bank);
+  assign write_queue_push = route_push[ROUTE_DRAM_WRITE] & (write_queued | ~write_handoff);
+  assign write_queue_pop  = write_queued & write_handoff;
+
+  ote_fifo #(
+    .WIDTH ($bits(write_entry_t)),
+    .DEPTH (WRITE_QUEUE_DEPTH)
+  ) u_write_queue (
+    .clock     (clock),
+    .reset     (reset),
+    .in_valid  (write_queue_push),
+    .in_ready  (write_queue_room),
+    .in_data   (dram_write_in),
+    .out_valid (write_queued),
+    .out_ready (write_queue_pop),
+    .out_data  (write_queue_head)
+  );
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      assert (!write_queue_push || write_queue_room)
+        else $error("write decision pushed into a full write queue");
+    end
+  end
+
+  assign staging_request_valid   = write_handoff & ~write_head.partner;
   assign staging_request_granule = write_head.granule;
   assign staging_request_bank    = write_head.start_bank;
   assign staging_request_beats   = write_head.beats;
   assign staging_request_discard = write_head.discard;
-  assign transfer_request_valid  = route_push[ROUTE_DRAM_WRITE] & ~staging_request_valid;
+  assign transfer_request_valid  = write_handoff & write_head.partner;
   assign transfer_request_slot   = write_head.slot;
   assign transfer_request_beats  = write_head.beats;
 
   assign dram_write_valid        = write_go | engine_invalidate_valid;
   assign dram_write_invalidate   = invalidate_go;
   assign engine_invalidate_ready = dram_write_ready & invalidate_go;
-  assign write_error_push        = route_push[ROUTE_DRAM_WRITE] & write_head.discard;
+  assign write_error_push        = write_handoff & write_head.discard;
+
+  // write credits go back as a write leaves for the dram master or a write operation takes the
+  // engine's route
+  assign engine_write = (engine_in.op.kind == OP_HOST_WRITE) | (engine_in.op.kind == OP_PART_WRITE);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      write_credit_return <= '0;
+    end else begin
+      write_credit_return[0] <= write_handoff;
+      write_credit_return[1] <= route_push[ROUTE_ENGINE] & engine_write;
+    end
+  end
 
   always_comb begin
     dram_write_kind    = WRITE_HOST;
@@ -595,7 +644,7 @@ module ote_dispatcher
       count_reads_remote     <= 1'b0;
       count_error_responses  <= '0;
     end else begin
-      count_writes_local     <= route_push[ROUTE_DRAM_WRITE] & ~dram_write_in.partner & ~dram_write_in.discard;
+      count_writes_local     <= write_handoff & ~write_head.partner & ~write_head.discard;
       count_writes_forwarded <= forward_push;
       count_reads_local      <= route_push[ROUTE_DRAM_READ] & ~dram_read_in.partner;
       count_reads_remote     <= route_push[ROUTE_ENGINE] & (engine_in.outcome == DO_RD_REQ);
