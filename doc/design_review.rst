@@ -10,7 +10,8 @@ Specification. Every run named below passes from commit 3cfc45a on, the run
 for T8 from commit a66e2cc on, the checks for T9 from commit b7b1c9f on, and
 those for T11 to T13 from the commits that added them. The run for T10 passes
 on the RTL of commit 3ebc756 with the testbench that adds it. Run
-dram_latency (T14) fails.
+dram_latency (T14) fails on the RTL before commit 0d62a5c and passes from it
+on, as an own check (make dram-latency).
 
 .. list-table::
    :header-rows: 1
@@ -325,20 +326,27 @@ dram_latency (T14) fails.
        responses waiting, from 30 cycles on, and every later write stops.
      - high
      - The latency bound is stated in the Interface specification (DRAM
-       cache port). None yet for the stall, which is a loop of waits. A
-       write table entry is freed only when its completion enters the
-       DRAM master's two-place completion queue. A host or partner
-       completion leaves that queue only with room in the dispatcher's
-       done queue, whose head OP_WRITE_DONE waits for room in its bank's
-       queue. That queue is full of host commands behind a DRAM write
-       decision, which waits for a free table entry. Responses of
-       different IDs out of age order bring several OP_WRITE_DONE of one
-       bank to the head while the DRAM write route serves the other banks
-       in turn. A deeper completion queue would only move the point at
-       which the loop closes, because every entry that it frees goes to a
-       write of another bank and adds one more completion behind the
-       waiting one.
-     - run dram_latency (fails)
+       cache port). The stall was a loop of waits, seen in the failing
+       run with all 32 table entries taken: the completion queue's head
+       waited for the done queue, whose OP_WRITE_DONE for bank 1 waited
+       for bank 1's queue, behind a write decision for the same extent
+       that waited for a table entry. A deeper completion or done queue
+       would only move the point at which the loop closes. The loop is
+       removed by write credits (commit 0d62a5c, Specification, Write
+       queue and credits): an operation that can become a DRAM write
+       enters a bank queue only with one of 12 credits, each a place in a
+       dispatcher write queue that holds decisions the DRAM master cannot
+       take. A write decision then never waits for the table, and bank
+       queues drain without waiting for write responses. The engine's
+       operations wait for a credit as they already wait for a bank queue
+       place. A fence decision in the engine waits behind a reissued
+       operation, so the engine's intake can still wait for a bank
+       through either, which this rule does not cover.
+     - run dram_latency at 40 cycles (make dram-latency): 1,600 writes
+       complete, W 66 and R 71 beats per 100 cycles, dram_bready never
+       low while dram_bvalid is high; before 0d62a5c 52 host commands
+       never completed. The rates at 20 to 100 cycles are in the
+       Specification. Not covered by either protocol model
    * - P1
      - Global placement stalls at an overflow of about 0.2, diverges and
        goes back to its snapshot at 0.23 to 0.25 in every run, so

@@ -122,6 +122,15 @@ controller must therefore accept a write address without waiting for the
 write's data. It must return a write response only for an ID that has a
 write outstanding, because the engine does not check this.
 
+Write responses of different IDs may come in any order and after any
+latency. dram_bready can be low while the engine's handling of an earlier
+response waits for host_wresp_ready, for room to send the WR_ACK of a
+forwarded write or for its directory bank, but never for a later write, so a
+cache memory controller that answers slowly and out of age order cannot stop
+the port. While the write table is full, up to 12 further write decisions wait
+inside the engine, and later host writes are then held by host_cmd_ready
+(Specification, Write queue and credits).
+
 The cache memory controller must return the beats of each read burst
 contiguously (read data interleaving depth of one), and must give every beat
 of a burst the same rresp. A response other than OKAY on B or R is taken as

@@ -42,8 +42,8 @@ instance names must be kept.
    * - ote_cmd_router
      - u_router
      - Command decode, bank select, staging allocation, HOST_COMMAND_LIMIT
-       count, arbitration of host, engine and completion operations into the
-       bank queues
+       count, write credits, arbitration of host, engine and completion
+       operations into the bank queues
      - 0
      - 2,500
    * - ote_dir_bank
@@ -54,8 +54,8 @@ instance names must be kept.
      - 1,800 each
    * - ote_dispatcher
      - u_dispatcher
-     - Routes bank decisions to the DRAM master and the transfer engine, merges
-       host read data and write responses
+     - Routes bank decisions to the DRAM master, through its write queue,
+       and to the transfer engine, merges host read data and write responses
      - 0
      - counted with ote_cmd_router
    * - ote_xfer_engine
@@ -660,9 +660,10 @@ entry until 4 cycles after its AR handshake plus the latency to its first R
 beat and one cycle for each further beat. Single-beat commands at one per
 cycle therefore keep the port at full rate while the cache memory controller
 answers a write within 27 cycles and a read within 28 cycles, and 16-beat
-bursts while it answers within about 500 cycles. When a table is full,
-write_request_ready or read_request_ready stays low and the bank decisions
-behind it wait. A write's AXI ID is extent[5:0] whatever the table size, and
+bursts while it answers within about 500 cycles. When the read table is full,
+read_request_ready stays low and the read decisions behind it wait. When the
+write table is full, write decisions wait in the dispatcher's write queue
+(Write queue and credits). A write's AXI ID is extent[5:0] whatever the table size, and
 the writes of one ID complete in issue order. Each write entry holds its ID,
 the index of the next write of that ID and flags for the oldest and the
 youngest outstanding write of its ID, so a B response retires the oldest
@@ -681,6 +682,109 @@ The read-busy query answers one cycle later. read_busy in cycle t + 1 covers
 every read of read_busy_extent that in cycle t is presented to the DRAM
 master, queued in it (a partner's read that waits for response credits
 included) or outstanding on the port.
+
+Write queue and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatcher hands a bank's DRAM write decision to the DRAM master in the
+cycle of the decision when the master can take it. Otherwise the decision
+waits in the dispatcher's write queue of WRITE_QUEUE_DEPTH (12) places, and
+every later write decision joins the queue behind it until the queue is
+empty, so writes reach the DRAM master in decision order. The staging or
+transfer buffer read of a write's beats is requested when the write leaves
+for the DRAM master, as before.
+
+The router admits an operation that can become a DRAM write (OP_HOST_WRITE
+and OP_PART_WRITE, from the host or from the engine) into a bank queue only
+with one of WRITE_QUEUE_DEPTH write credits. The dispatcher returns the
+credit in the cycle after the write leaves for the DRAM master, or after the
+operation leaves its bank by the engine's route (a fence, a WR_FWD, a refusal
+or an error of a partner write). The credits equal the queue's places, so the
+write route takes every write decision at once and a bank never waits for
+the write table. The engine may take the last credit and the host only while
+two or more are left, so that both can take one in the same cycle. While no
+credit is left, host writes wait at the router, and host reads, completions
+and the engine's other operations still pass.
+
+This rule removes the loop of finding T14 of the Design review. A write table
+entry is freed only when its completion enters the DRAM master's completion
+queue. A host or partner completion leaves that queue only with room in the
+dispatcher's done queue, and the done queue's OP_WRITE_DONE waits for room in
+its bank's queue. Without the credits that bank could hold a write decision
+that waits for a table entry, so a slow cache memory controller that returns
+B responses of different IDs out of age order stopped the engine with
+dram_bready low. With the credits every operation in a bank queue leaves its
+bank without waiting for a write response. A write response therefore waits
+only for host_wresp_ready, for room in the engine's WR_ACK queue, or for a
+bank to take the OP_WRITE_DONE of an earlier response, and never for a later
+write.
+
+A credit is held from the router to the write's handoff, about six cycles for
+a write that meets no bank conflict, so the 12 credits keep one write a
+cycle with room for conflicts. The write table, not the credits, sets the
+DRAM latency up to which the port keeps one beat a cycle (DRAM master). The
+testbench's DRAM model counts a write's latency from its W beat, which comes
+at least two cycles after AW. The table gives the single-beat write and read
+rates that run dram_latency measures at several such latencies, in beats per
+100 cycles, on the RTL before and after the write queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Latency (cycles)
+     - W before
+     - W after
+     - R after
+   * - 20
+     - 100
+     - 100
+     - 100
+   * - 24
+     - 100
+     - 100
+     - 100
+   * - 25
+     - 96
+     - 96
+     - 100
+   * - 27
+     - 89
+     - 89
+     - 100
+   * - 30
+     - 50, then stopped
+     - 84
+     - 91
+   * - 40
+     - 66, then stopped
+     - 66
+     - 71
+   * - 60
+     - 0, stopped
+     - 46
+     - 50
+   * - 100
+     - not run
+     - 27
+     - 30
+
+Before the change the run stopped at 30 and 40 cycles once B responses of
+different IDs came out of age order, with dram_bready low and 52 host
+commands never completed, and at 60 cycles it stopped with B in age order
+after 70 of its first 200 commands. At 30 cycles the write rate had already
+fallen to 50, below the 84 that the table allows. After the change, the 1,600 single-beat writes of the run
+complete at every latency in the table, and at 40 cycles dram_bready was
+never low while dram_bvalid was high. The write queue held at most 11
+decisions in that run and at most 6 in the workload run, whose command rate
+stays at 100%.
+
+Neither protocol model contains the DRAM master's tables, its completion
+queue, the done queue or the write credits. The transfer model takes the
+bank pipeline as atomic and lets the DRAM cache answer any write at once, and
+the pipeline model generates write responses without a table. The rule is
+therefore covered by the testbench's run dram_latency alone, which runs as
+an own check (make dram-latency).
 
 Link port
 ~~~~~~~~~
@@ -1494,3 +1598,12 @@ finding or a failing test.
        level (rows 0 and 56, 100 and 228), so a row's registers could not
        share a place, and placed as an array the pool's wire length rose
        from 1.72 to 2.64 m at an overflow of 0.33 (trial X7)
+   * - 0d62a5c
+     - The dispatcher keeps write decisions that the DRAM master cannot
+       take in a write queue of 12 places, and the router admits an
+       operation that can become a DRAM write into a bank queue only with
+       one of 12 write credits (Write queue and credits)
+     - Review finding T14 and the failing run dram_latency: with write
+       responses 40 cycles after W and out of age order, a bank's write
+       decision waited for a write table entry that only the OP_WRITE_DONE
+       queued behind it could free, and 52 host commands never completed

@@ -166,10 +166,10 @@ index 69425a4..d860558 100644
  RTL freeze
  ----------
  
-@@ -1485,3 +1609,10 @@ finding or a failing test.
-        level (rows 0 and 56, 100 and 228), so a row's registers could not
-        share a place, and placed as an array the pool's wire length rose
-        from 1.72 to 2.64 m at an overflow of 0.33 (trial X7)
+@@ -1607,3 +1731,10 @@ finding or a failing test.
+        responses 40 cycles after W and out of age order, a bank's write
+        decision waited for a write table entry that only the OP_WRITE_DONE
+        queued behind it could free, and 52 host commands never completed
 +   * - Epoch check (ECO)
 +     - Each directory bank refuses an OP_GRANT_COMMIT whose epoch differs
 +       from the PULLING entry's and pulses stale_grant, and ote_csr counts

@@ -309,10 +309,9 @@ module ote_dispatcher
   // dram writes go from the bank to the dram master in the cycle of the decision, and the write asks
   // the staging or transfer buffer for its beats in the same cycle, so that AW and the read of beat 0
   // start a cycle earlier. The engine's invalidate commands take turns with them, and a discarded
-  // write answers the host as soon as its beats are handed over
-  // A write that the dram master cannot take waits in the write queue, and later decisions queue
-  // behind it. The router's write credits keep a place free for every write decision, so the route
-  // takes each one at once and no bank waits for the write table.
+  // write answers the host as soon as its beats are handed over. A write that the dram master cannot
+  // take waits in the write queue with the decisions after it. The router's write credits keep a
+  // place free for every write decision, so no bank waits for the write table.
   assign write_head    = write_queued ? write_queue_head : dram_write_in;
   assign write_room    = write_error_room & staging_request_ready & transfer_request_ready;
   assign write_offered = write_queued | (|want[ROUTE_DRAM_WRITE]);
