@@ -248,9 +248,11 @@ dram-latency:
 	  || (tail -5 $(DRAM_LATENCY_BUILD)/build.log; echo "FAIL dram_latency: the bench does not build"; exit 1)
 	$(DRAM_LATENCY_BUILD)/obj/bench +verilator+seed+1 +test=dram_latency +dram_latency=40 +period_ns=1.111 \
 	  >$(DRAM_LATENCY_BUILD)/run.log 2>&1; \
-	  grep -E 'FIGURE|ERROR' $(DRAM_LATENCY_BUILD)/run.log | head -5
-	@tail -1 $(DRAM_LATENCY_BUILD)/run.log | grep -q '^BENCH PASS' \
-	  || (echo "FAIL dram_latency: $$(grep -m1 'ERROR' $(DRAM_LATENCY_BUILD)/run.log)"; exit 1)
+	  grep -E 'DRAM latency|ERROR|%Error' $(DRAM_LATENCY_BUILD)/run.log | head -5
+# Verilator's own report follows the bench's last line, each of its lines starting with a dash
+	@grep -v '^- ' $(DRAM_LATENCY_BUILD)/run.log | tail -1 | grep -q '^BENCH PASS' \
+	  && ! grep -q -E '^BENCH FAIL|%Error' $(DRAM_LATENCY_BUILD)/run.log \
+	  || (echo "FAIL dram_latency: $$(grep -m1 -E 'ERROR|%Error|BENCH' $(DRAM_LATENCY_BUILD)/run.log)"; exit 1)
 	@echo "PASS dram_latency"
 
 # the same run on a DRAM port that never takes a write response

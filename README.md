@@ -12,9 +12,10 @@ ASAP7 at 900 MHz with 20 fakeram_256x128 macros.
 ![Placed design of trial X8, registers coloured by unit, the fence pool's array at the centre](runs/route_pass_8_placed_units.png)
 
 The design is **not signed off**. The RTL passes the 11 runs of its bench
-with the throughput and latency targets met; a twelfth case, dram_latency,
-finds the engine stopped by a slow cache memory controller that returns
-write responses out of order, and is listed as open. RTL freeze is declared.
+with the throughput and latency targets met, and a twelfth case,
+dram_latency, in which a slow cache memory controller returns write
+responses out of order, passes as an own check (`make dram-latency`) since
+the write credits of commit 0d62a5c. RTL freeze is declared.
 The whole sign-off run in func and shift at the three corners has run on the
 GDS of the sixth route pass (runs/route_pass_6.rst, R16), whose detailed
 router was bounded to its first pass: 18 checks passed, and routing, drc,
@@ -187,7 +188,12 @@ Done:
 - the whole RTL at full size (TRACKER_ENTRIES 24) and the testbench, whose
   11 runs pass on this commit's RTL with every throughput and latency
   figure at its target, reset_alone among them; the twelfth bench case,
-  dram_latency, fails and runs as an own check (Open);
+  dram_latency, passes as an own check, built from the same bench
+  (`make dram-latency`, scripts/signoff.mk), at a cache memory controller
+  that answers 40 cycles after W and out of age order: 1,600 writes
+  complete with W at 66 and R at 71 beats per 100 cycles, where 52 host
+  commands never completed before the write credits (Specification, Write
+  queue and credits; design review T14);
 - RTL freeze with its outline, coverage and the mutant draw in CI;
 - global placement that reaches its overflow target (0.0995 in X8, no
   snapshot taken back), with bins of 3.4 by 1.7 um;
@@ -249,14 +255,6 @@ Open:
 - the macro branch's trim (a BUFx8 root, 63.3 ps fast and 115.1 ps slow)
   was run on X9's tree at the branch stage only, and the later stages have
   not run with it;
-- dram_latency (`make dram-latency`, listed in signoff/pending): with the
-  cache memory controller answering 30 cycles or more after a request and
-  write responses of different IDs returned out of age order, the engine
-  holds dram_bready low and stops, in a loop of waits through the DRAM
-  master's completion queue, the dispatcher's done queue and a bank queue
-  (design review T14). The fix is an architecture change not yet made.
-  Sign-off's mutant and coverage checks need every bench run to pass, so
-  the run left the bench's list for an own check;
 - the ECO (the epoch check): on the patched copy under build/eco/src,
   `make eco-function` passes all 11 bench runs, the stale grants among
   them as a second part of run errors (+stale_grants), and the same bench
@@ -286,6 +284,11 @@ Weaknesses found and not fixed:
   every cycle, which two assertions in the link port hold in every run;
 - a WR_FWD starting on its first beat lets a slow host hold the request
   channel;
+- the engine's bank operations wait for a write credit when they are
+  writes, as they wait for a bank queue place, and a fence decision waits
+  in the engine behind a reissued operation, so the engine's intake can
+  still wait for a bank; the write credits do not cover that wait (design
+  review T14);
 - the DRAM master's 32-entry tables keep one beat a cycle for single-beat
   commands only while the cache memory controller answers a write within 27
   cycles of AW and a read within 28 of AR (66 W and 71 R beats per 100 cycles
