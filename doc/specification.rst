@@ -692,7 +692,7 @@ waits in the dispatcher's write queue of WRITE_QUEUE_DEPTH (12) places, and
 every later write decision joins the queue behind it until the queue is
 empty, so writes reach the DRAM master in decision order. The staging or
 transfer buffer read of a write's beats is requested when the write leaves
-for the DRAM master, as before.
+for the DRAM master.
 
 The router admits an operation that can become a DRAM write (OP_HOST_WRITE
 and OP_PART_WRITE, from the host or from the engine) into a bank queue only
@@ -704,7 +704,9 @@ write route takes every write decision at once and a bank never waits for
 the write table. The engine may take the last credit and the host only while
 two or more are left, so that both can take one in the same cycle. While no
 credit is left, host writes wait at the router, and host reads, completions
-and the engine's other operations still pass.
+and the engine's other operations still pass. The engine's write operations
+wait for a credit as they wait for a bank queue place, and that wait of the
+engine is not covered by this rule (Design review, T14).
 
 This rule removes the loop of finding T14 of the Design review. A write table
 entry is freed only when its completion enters the DRAM master's completion
@@ -724,9 +726,10 @@ a write that meets no bank conflict, so the 12 credits keep one write a
 cycle with room for conflicts. The write table, not the credits, sets the
 DRAM latency up to which the port keeps one beat a cycle (DRAM master). The
 testbench's DRAM model counts a write's latency from its W beat, which comes
-at least two cycles after AW. The table gives the single-beat write and read
-rates that run dram_latency measures at several such latencies, in beats per
-100 cycles, on the RTL before and after the write queue.
+at least two cycles after AW, and single-beat writes keep one beat a cycle
+up to 24 cycles on that count. The table gives the single-beat write and
+read rates that run dram_latency measures, in beats per 100 cycles, on the
+RTL before and after the write queue.
 
 .. list-table::
    :header-rows: 1
@@ -765,16 +768,17 @@ rates that run dram_latency measures at several such latencies, in beats per
      - 46
      - 50
    * - 100
-     - not run
+     - 0, stopped
      - 27
      - 30
 
 Before the change the run stopped at 30 and 40 cycles once B responses of
 different IDs came out of age order, with dram_bready low and 52 host
-commands never completed, and at 60 cycles it stopped with B in age order
-after 70 of its first 200 commands. At 30 cycles the write rate had already
-fallen to 50, below the 84 that the table allows. After the change, the 1,600 single-beat writes of the run
-complete at every latency in the table, and at 40 cycles dram_bready was
+commands never completed, and at 60 and 100 cycles it stopped with B in age
+order after 70 of its first 200 commands. At 30 cycles the write rate had
+already fallen to 50, below the 84 that the table allows. After the change,
+the 1,600 single-beat writes of the run complete at every latency in the
+table, and at 40 cycles dram_bready was
 never low while dram_bvalid was high. The write queue held at most 11
 decisions in that run and at most 6 in the workload run, whose command rate
 stays at 100%.

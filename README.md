@@ -59,8 +59,8 @@ these figures were taken, so nothing after R16 has been signed off.
 | bank_rmw_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | port_beat_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | cmd_latency_cycles | 10 or less | 10 (local 8 to 9, remote 9 to 10) | every bench run, commit a66e2cc |
-| Bench runs | 12 of 12 | 11 of 11 in the bench, with the link reset exchange required in every run; the twelfth case, dram_latency, fails and runs as an own check (`make dram-latency`); not met | `.ci/run` on a clean clone of commit f4e9e99 |
-| Coverage | 90% of lines and branches | 99.59% lines, 98.57% branches | `.ci/run` on a clean clone of commit f4e9e99 |
+| Bench runs | 12 of 12 | 11 of 11 in the bench, with the link reset exchange required in every run, and the twelfth case, dram_latency, as an own check (`make dram-latency`, 1,600 writes complete at 40 cycles with B out of age order); met | `signoff run --only bench` and `make dram-latency` on the RTL of commit 0d62a5c; `.ci/run` on a clean clone of commit f4e9e99 for the 11 before it |
+| Coverage | 90% of lines and branches | 99.59% lines, 98.58% branches with the write credits (2,433 of 2,443 lines, 1,040 of 1,055 branches); 99.59% and 98.57% before them | `signoff run --only coverage` on the RTL of commit 0d62a5c; `.ci/run` on a clean clone of commit f4e9e99 |
 | Mutants | 85% of all, 14 of 20 control | 29 of 30 (96.7%), control 20 of 20, survivor 24 as before | `.ci/run` on a clean clone of commit f4e9e99 |
 
 ## Using it
@@ -167,10 +167,12 @@ without its reset.
 
 RTL freeze was declared at commit 210fa34 with its outline (core 437.184 x
 218.70 um, die 441.504 x 223.02 um); the specification (RTL freeze) lists the
-RTL changes since, each with its reason. The last two, the fence pool's read
-and-or split at groups of 16 rows (commit 7833702) and the link reset
-exchange after rst_n (commit 3ebc756), are newer than the sign-off run
-above. The layout figures of this commit come from the eighth route pass
+RTL changes since, each with its reason. The last three, the fence pool's
+read and-or split at groups of 16 rows (commit 7833702), the link reset
+exchange after rst_n (commit 3ebc756) and the write credits with the
+dispatcher's write queue of 12 places of 57 bits (commit 0d62a5c), are newer
+than the sign-off run above. No synthesis or layout has run with the write
+queue yet. The layout figures of this commit come from the eighth route pass
 (runs/route_pass_8.rst): trials X8 and X9, the flow of this commit's layout
 stages on the RTL of commit 7833702 (without the link reset exchange and with
 738 inverters that the next synthesis drops), 8 threads to placement and 12
