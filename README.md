@@ -191,7 +191,8 @@ Done:
   11 runs pass on this commit's RTL with every throughput and latency
   figure at its target, reset_alone among them; the twelfth bench case,
   dram_latency, passes as an own check, built from the same bench
-  (`make dram-latency`, scripts/signoff.mk), at a cache memory controller
+  (`make dram-latency`, scripts/signoff.mk; record runs/dram_latency.rst),
+  at a cache memory controller
   that answers 40 cycles after W and out of age order: 1,600 writes
   complete with W at 66 and R at 71 beats per 100 cycles, where 52 host
   commands never completed before the write credits (Specification, Write
