@@ -399,6 +399,10 @@ these obligations:
 
 The engine places no order between reads and writes, nor between writes of
 different IDs, and needs none from the cache memory controller.
+Write responses of different IDs may come back in any order and after any
+latency. Single-beat writes keep one beat a cycle while each write is
+answered within 27 cycles of its AW, and slow down beyond that as the
+Interface specification (DRAM cache port) gives.
 
 Firmware bring-up
 -----------------
