@@ -61,7 +61,7 @@ these figures were taken, so nothing after R16 has been signed off.
 | cmd_latency_cycles | 10 or less | 10 (local 8 to 9, remote 9 to 10) | every bench run, commit a66e2cc |
 | Bench runs | 12 of 12 | 11 of 11 in the bench, with the link reset exchange required in every run, and the twelfth case, dram_latency, as an own check (`make dram-latency`, 1,600 writes complete at 40 cycles with B out of age order); met | `signoff run --only bench` and `make dram-latency` on the RTL of commit 0d62a5c; `.ci/run` on a clean clone of commit f4e9e99 for the 11 before it |
 | Coverage | 90% of lines and branches | 99.59% lines, 98.58% branches with the write credits (2,433 of 2,443 lines, 1,040 of 1,055 branches); 99.59% and 98.57% before them | `signoff run --only coverage` on the RTL of commit 0d62a5c; `.ci/run` on a clean clone of commit f4e9e99 |
-| Mutants | 85% of all, 14 of 20 control | 29 of 30 (96.7%), control 20 of 20, survivor 24 as before | `.ci/run` on a clean clone of commit f4e9e99 |
+| Mutants | 85% of all, 14 of 20 control | 29 of 30 (96.7%), control 20 of 20, survivor 24 as before, with the write credits and on f4e9e99 | `signoff run --only mutants` on the RTL of commit 0d62a5c (966 s on 2 threads); `.ci/run` on a clean clone of commit f4e9e99 |
 
 ## Using it
 
