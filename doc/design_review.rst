@@ -324,6 +324,7 @@ on, as an own check (make dram-latency).
        71 beats per 100 cycles. With B of different IDs returned out of age
        order, as AXI4 allows, the engine holds dram_bready low with 29
        responses waiting, from 30 cycles on, and every later write stops.
+       At 60 cycles the engine stops with B in age order too.
      - high
      - The latency bound is stated in the Interface specification (DRAM
        cache port). The stall was a loop of waits, seen in the failing
@@ -341,7 +342,12 @@ on, as an own check (make dram-latency).
        operations wait for a credit as they already wait for a bank queue
        place. A fence decision in the engine waits behind a reissued
        operation, so the engine's intake can still wait for a bank
-       through either, which this rule does not cover.
+       through either, which this rule does not cover. Worked through
+       without a fault: writes of one extent stay in decision order (one
+       queue), an invalidate command cannot pass a queued write of its
+       extent (GNT waits for the in-flight count, which counts it), and a
+       write that finds the queue empty is handed over in the cycle of its
+       decision, so the latency table holds.
      - run dram_latency at 40 cycles (make dram-latency): 1,600 writes
        complete, W 66 and R 71 beats per 100 cycles, dram_bready never
        low while dram_bvalid is high; before 0d62a5c 52 host commands
