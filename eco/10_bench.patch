@@ -87,7 +87,7 @@ index d860558..a44166d 100644
 +latency of 10 cycles). On the frozen RTL the same bench fails the errors run
 +(119 errors) and the resets run (5), because a stale GNT commits there and
 +sends INV, and passes the other nine. The dram_latency case, which runs
-+outside the bench, has not been run on the patched copy. The mutant draw
++outside the bench, passes on the patched copy as well. The mutant draw
 +caught 29 of 30 and 20 of 20 in control logic, the stale compare held at zero
 +among them, and coverage reached 99.6% of lines and 98.6% of branches, with
 +every line and branch of the check. These two were measured on the patched
