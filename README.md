@@ -265,8 +265,9 @@ Open:
   The transfer model with repeated grants (`make eco-model`) finds no
   error and catches its planted fault. The patched copy's mutant draw and
   coverage date from before the link reset exchange and have not run
-  again. dram_latency passes on it (`make dram-latency` in build/eco/src). `make eco` puts the change
-  into the closed routed database (flow/eco_epoch.tcl). On trial X6's
+  again. dram_latency passes on it (`make dram-latency` in build/eco/src).
+  `make eco` puts the change into the closed routed database
+  (flow/eco_epoch.tcl). On trial X6's
   database, whose detailed route is not clean, it was run to global
   routing (runs/eco_epoch.rst): 80 spare cells and 996 new cells against
   the goal of 400, no frozen cell moved, and the final netlist passes
