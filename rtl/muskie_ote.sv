@@ -263,6 +263,15 @@ module muskie_ote #(
   logic                         engine_op_valid;
   logic                         engine_op_ready;
   bank_op_t                     engine_op;
+  logic                         engine_credit;
+  logic                         engine_credit_take;
+  logic                         engine_credit_return;
+  logic                         engine_forward_open;
+  logic                         engine_forward_valid;
+  logic                         engine_forward_room;
+  logic [7:0]                   engine_forward_granule;
+  logic [1:0]                   engine_forward_bank;
+  logic [3:0]                   engine_forward_beats;
   logic                         engine_invalidate_valid;
   logic                         engine_invalidate_ready;
   logic [12:0]                  engine_invalidate_extent;
@@ -529,6 +538,9 @@ module muskie_ote #(
     .alloc_beats         (alloc_beats),
     .write_response_sent (write_response_sent),
     .write_credit_return (write_credit_return),
+    .engine_credit_return (engine_credit_return),
+    .engine_credit       (engine_credit),
+    .engine_credit_take  (engine_credit_take),
     .engine_op_valid     (engine_op_valid),
     .engine_op_ready     (engine_op_ready),
     .engine_op           (engine_op),
@@ -647,6 +659,12 @@ module muskie_ote #(
     .engine_rerror_valid      (engine_rerror_valid),
     .engine_rerror_ready      (engine_rerror_ready),
     .engine_rerror_tag        (engine_rerror_tag),
+    .engine_forward_open      (engine_forward_open),
+    .engine_forward_valid     (engine_forward_valid),
+    .engine_forward_room      (engine_forward_room),
+    .engine_forward_granule   (engine_forward_granule),
+    .engine_forward_bank      (engine_forward_bank),
+    .engine_forward_beats     (engine_forward_beats),
     .dram_rdata_valid         (host_read_valid),
     .dram_rdata_ready         (host_read_ready),
     .dram_rdata_data          (host_read_data),
@@ -721,6 +739,15 @@ module muskie_ote #(
     .op_valid                (engine_op_valid),
     .op_ready                (engine_op_ready),
     .op                      (engine_op),
+    .write_credit            (engine_credit),
+    .write_credit_take       (engine_credit_take),
+    .write_credit_return     (engine_credit_return),
+    .forward_open            (engine_forward_open),
+    .forward_request_room    (engine_forward_room),
+    .forward_request_valid   (engine_forward_valid),
+    .forward_request_granule (engine_forward_granule),
+    .forward_request_bank    (engine_forward_bank),
+    .forward_request_beats   (engine_forward_beats),
     .fence_nonempty          (fence_nonempty),
     .fence_taken             (fence_taken),
     .read_busy_extent        (read_busy_extent),

@@ -37,8 +37,11 @@ module ote_cmd_router
   output logic                   engine_op_ready,
   input  bank_op_t               engine_op,
 
-  // write credits given back by the dispatcher
+  // write credits, given back by the dispatcher and the engine, and taken by the engine
   input  logic [1:0]             write_credit_return,
+  input  logic                   engine_credit_return,
+  output logic                   engine_credit,
+  input  logic                   engine_credit_take,
 
   // dram write completions
   input  logic                   done_valid,
@@ -93,9 +96,6 @@ module ote_cmd_router
   logic [4:0]           write_credits;
   logic [4:0]           write_credits_next;
   logic                 host_credit;
-  logic                 engine_credit;
-  logic                 engine_write;
-  logic                 engine_credit_take;
 
   logic [2:0]           system_fits;
   logic [2:0]           system_select;
@@ -223,12 +223,13 @@ module ote_cmd_router
   // write credits
   // An operation that can become a DRAM write enters a bank queue only with a credit, which stands for
   // a place in the dispatcher's write queue. Its decision therefore never waits for the write table,
-  // and the OP_WRITE_DONE that frees a table entry never waits behind it. The engine may take the
-  // last credit and the host only the others, so that both can take one in the same cycle.
-  assign engine_write       = (engine_op.kind == OP_HOST_WRITE) | (engine_op.kind == OP_PART_WRITE);
-  assign engine_credit_take = engine_op_ready & engine_write;
+  // and the OP_WRITE_DONE that frees a table entry never waits behind it. The engine takes its credits
+  // before its operations reach the router, so every engine operation here already holds one. The
+  // engine may take the last credit and the host only the others, so that both can take one in the
+  // same cycle.
   assign write_credits_next = write_credits - 5'(alloc_take) - 5'(engine_credit_take)
-                            + 5'(write_credit_return[0]) + 5'(write_credit_return[1]);
+                            + 5'(write_credit_return[0]) + 5'(write_credit_return[1])
+                            + 5'(engine_credit_return);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -243,8 +244,7 @@ module ote_cmd_router
   end
 
   // system operations, one a cycle, the engine, completions and directory access in turn
-  assign system_fits[0] = ~init_busy & engine_op_valid & queue_ready[engine_op.extent[2:0]]
-                        & (~engine_write | engine_credit);
+  assign system_fits[0] = ~init_busy & engine_op_valid & queue_ready[engine_op.extent[2:0]];
   assign system_fits[1] = ~init_busy & done_valid & queue_ready[done_extent[2:0]];
   assign system_fits[2] = ~init_busy & dir_request_valid & queue_ready[dir_request_extent[2:0]];
 

@@ -58,6 +58,12 @@ module ote_dispatcher
   input  logic                        engine_rerror_valid,
   output logic                        engine_rerror_ready,
   input  logic [7:0]                  engine_rerror_tag,
+  input  logic                        engine_forward_open,
+  input  logic                        engine_forward_valid,
+  output logic                        engine_forward_room,
+  input  logic [7:0]                  engine_forward_granule,
+  input  logic [1:0]                  engine_forward_bank,
+  input  logic [3:0]                  engine_forward_beats,
 
   // staging reads of host writes, issued as the write is handed to the dram master
   output logic                        staging_request_valid,
@@ -199,6 +205,7 @@ module ote_dispatcher
   logic                         invalidate_go;
   logic                         forward_room;
   logic                         forward_push;
+  logic                         forward_queue_push;
   logic                         write_last_head;
   logic                         write_error_push;
   logic                         write_error_room;
@@ -359,8 +366,8 @@ module ote_dispatcher
   assign engine_invalidate_ready = dram_write_ready & invalidate_go;
   assign write_error_push        = write_handoff & write_head.discard;
 
-  // write credits go back as a write leaves for the dram master or a write operation takes the
-  // engine's route
+  // write credits go back as a write leaves for the dram master or a write operation other than a
+  // fence takes the engine's route; the engine gives back the credit of a fence that it lists
   assign engine_write = (engine_in.op.kind == OP_HOST_WRITE) | (engine_in.op.kind == OP_PART_WRITE);
 
   always_ff @(posedge clock) begin
@@ -368,7 +375,7 @@ module ote_dispatcher
       write_credit_return <= '0;
     end else begin
       write_credit_return[0] <= write_handoff;
-      write_credit_return[1] <= route_push[ROUTE_ENGINE] & engine_write;
+      write_credit_return[1] <= route_push[ROUTE_ENGINE] & engine_write & (engine_in.outcome != DO_FENCE);
     end
   end
 
@@ -455,13 +462,17 @@ module ote_dispatcher
     .out_data  (write_error_tag)
   );
 
-  // engine decisions go straight into the engine's input register. A forwarded write also asks the
-  // staging buffer for its data here, so the beats wait at the link port before the WR_FWD header; the
-  // engine sends one WR_FWD for every DO_WR_FWD decision, in decision order
+  // engine decisions go straight into the engine's input register. A forwarded write that finds
+  // engine_forward_open high also asks the staging buffer for its data here, so the beats wait at the
+  // link port before the WR_FWD header. Any other forwarded write waits in the engine, which asks for
+  // its data as it sends the header. The two never meet in one cycle, and the engine sends its WR_FWDs
+  // in decision order.
   assign route_ready[ROUTE_ENGINE] = engine_decision_ready & forward_room;
   assign engine_decision_valid     = (|want[ROUTE_ENGINE]) & forward_room;
   assign engine_decision           = engine_in;
-  assign forward_push              = |(grant[ROUTE_ENGINE] & forward_bank);
+  assign forward_push              = |(grant[ROUTE_ENGINE] & forward_bank) & engine_forward_open;
+  assign forward_queue_push        = forward_push | engine_forward_valid;
+  assign engine_forward_room       = forward_room;
 
   ote_fifo #(
     .WIDTH (14),
@@ -469,13 +480,23 @@ module ote_dispatcher
   ) u_forward_queue (
     .clock     (clock),
     .reset     (reset),
-    .in_valid  (forward_push),
+    .in_valid  (forward_queue_push),
     .in_ready  (forward_room),
-    .in_data   ({engine_in.op.granule, engine_in.op.start_bank, engine_in.op.beats}),
+    .in_data   (engine_forward_valid ? {engine_forward_granule, engine_forward_bank, engine_forward_beats}
+                                     : {engine_in.op.granule, engine_in.op.start_bank, engine_in.op.beats}),
     .out_valid (forward_request_valid),
     .out_ready (forward_request_ready),
     .out_data  ({forward_request_granule, forward_request_bank, forward_request_beats})
   );
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      assert (!(forward_push && engine_forward_valid))
+        else $error("direct and listed WR_FWD staging requests in one cycle");
+      assert (!forward_queue_push || forward_room)
+        else $error("WR_FWD staging request pushed into a full forward queue");
+    end
+  end
 
   ote_fifo #(
     .WIDTH (8),
@@ -644,7 +665,7 @@ module ote_dispatcher
       count_error_responses  <= '0;
     end else begin
       count_writes_local     <= write_handoff & ~write_head.partner & ~write_head.discard;
-      count_writes_forwarded <= forward_push;
+      count_writes_forwarded <= forward_queue_push;
       count_reads_local      <= route_push[ROUTE_DRAM_READ] & ~dram_read_in.partner;
       count_reads_remote     <= route_push[ROUTE_ENGINE] & (engine_in.outcome == DO_RD_REQ);
       count_error_responses  <= {1'b0, read_error_sent} + {1'b0, write_error_sent};

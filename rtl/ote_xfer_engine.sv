@@ -50,6 +50,19 @@ module ote_xfer_engine
   input  logic                           op_ready,
   output bank_op_t                       op,
 
+  // write credits
+  input  logic                           write_credit,
+  output logic                           write_credit_take,
+  output logic                           write_credit_return,
+
+  // forwarded writes: the dispatcher asks the staging buffer early only while forward_open is high
+  output logic                           forward_open,
+  input  logic                           forward_request_room,
+  output logic                           forward_request_valid,
+  output logic [7:0]                     forward_request_granule,
+  output logic [1:0]                     forward_request_bank,
+  output logic [3:0]                     forward_request_beats,
+
   // fence status to the banks
   output logic [2*TRACKER_ENTRIES-1:0]   fence_nonempty,
   output logic [BANKS-1:0]               fence_taken,
@@ -131,6 +144,7 @@ module ote_xfer_engine
     outcome_t               outcome;
     logic [7:0]             epoch;
     logic                   pull_candidate;
+    logic                   forward_wait;
   } lane_decision_t;
 
   typedef struct packed {
@@ -247,6 +261,9 @@ module ote_xfer_engine
   logic                         d2_partner;
   logic                         d2_fence;
   logic                         d2_forward;
+  logic                         d2_forward_direct;
+  logic                         d2_forward_wait;
+  logic                         d2_write;
   logic                         d2_remote_read;
   logic                         d2_read_wait;
   logic                         d2_read_direct;
@@ -264,8 +281,36 @@ module ote_xfer_engine
   logic                         wait_fresh;
   logic [7:0]                   wait_next;
   logic [7:0]                   wait_head_next;
+  logic                         wait_listed_next;
   fenced_op_t                   wait_payload;
-  logic [EXTENT_BITS-1:0]       wait_extent;
+
+  // WR_FWDs that wait for a forward entry, a second list in the pool
+  logic                         forward_in;
+  logic                         forward_direct_in;
+  logic                         forward_wait_in;
+  logic [1:0]                   forward_ahead;
+  logic [7:0]                   forward_waiting;
+  logic [7:0]                   forward_waiting_next;
+  logic [3:0]                   forward_free_count;
+  logic                         forward_spare;
+  logic                         forward_spare_next;
+  logic                         forward_listed;
+  logic                         forward_listed_next;
+  logic                         forward_fresh;
+  logic [7:0]                   forward_head;
+  logic [7:0]                   forward_tail;
+  logic [15:0]                  forward_head_high;
+  logic [15:0]                  forward_head_low;
+  logic                         forward_append;
+  logic                         forward_pop;
+  logic                         forward_last;
+  logic [7:0]                   forward_next;
+  logic [7:0]                   forward_head_next;
+  logic                         forward_head_load;
+  logic                         forward_select;
+  logic                         forward_selected;
+  fenced_op_t                   forward_payload;
+  logic                         list_popped;
   logic [15:0]                  pool_read_high;
   logic [15:0]                  pool_read_low;
   logic                         pool_release;
@@ -296,7 +341,6 @@ module ote_xfer_engine
   answer_t                      d2_answer_data;
   logic                         d2_answer_room;
   logic [2:0]                   forward_index;
-  logic                         forward_free;
   logic                         d2_closing_grant;
   logic                         d2_closing_pull;
   logic                         d2_fail;
@@ -510,6 +554,8 @@ module ote_xfer_engine
   bank_op_t                     pass_out;
   logic                         reissue_valid;
   bank_op_t                     reissue_op;
+  logic                         action_write;
+  logic                         pass_write;
   logic [2:0]                   op_request;
   logic [2:0]                   op_grant;
   logic                         op_in_valid;
@@ -666,6 +712,7 @@ module ote_xfer_engine
     decision_in.outcome        = decision.outcome;
     decision_in.epoch          = decision.entry.epoch;
     decision_in.pull_candidate = decision.pull_candidate;
+    decision_in.forward_wait   = ~forward_open;
   end
 
   ote_skid_buffer #(
@@ -874,6 +921,9 @@ module ote_xfer_engine
 
   assign d2_fence         = d2_valid & ~d2_transfer & (d2_host | d2_partner) & (d2.outcome == DO_FENCE);
   assign d2_forward       = d2_valid & ~d2_transfer & (d2.outcome == DO_WR_FWD);
+  assign d2_forward_direct = d2_forward & ~d2.forward_wait;
+  assign d2_forward_wait   = d2_forward & d2.forward_wait;
+  assign d2_write          = (d2.kind == OP_HOST_WRITE) | (d2.kind == OP_PART_WRITE);
   assign d2_remote_read   = d2_valid & ~d2_transfer & (d2.outcome == DO_RD_REQ);
 
   // a remote read without a read slot joins the wait list, and so does every later one while the list
@@ -908,7 +958,6 @@ module ote_xfer_engine
   // resources of the decision lane
   assign d2_host_room    = pool_alloc_valid & (pool_free_count > 9'(PARTNER_RESERVE + 1));
   assign d2_request_room = (32'(request_used) + 32'(a3_take[DEST_REQUEST]) < REQUEST_DEPTH) & ~a3_request_push;
-  assign forward_free    = |forward_free_entries;
 
   always_comb begin
     forward_index = '0;
@@ -927,9 +976,8 @@ module ote_xfer_engine
 
   assign d2_stall = (d2_begin & ~d2_begin_checked)
                   | (d2_fence & d2_fence_stall)
-                  | (d2_forward & (~forward_free | ~d2_request_room))
-                  | (d2_read_direct & ~d2_request_room)
-                  | (d2_read_wait & (~d2_pool_turn | ~d2_host_room))
+                  | ((d2_forward_direct | d2_read_direct) & ~d2_request_room)
+                  | ((d2_read_wait | d2_forward_wait) & (~d2_pool_turn | ~d2_host_room))
                   | d2_pull_wait
                   | (d2_partner_error & ~d2_answer_room);
   assign d2_fire  = d2_valid & ~d2_stall;
@@ -970,7 +1018,7 @@ module ote_xfer_engine
   assign d2_fail          = d2_transfer_go & (d2.kind == OP_FAIL);
 
   // a pull starts only with a free entry, a context credit and room under TRACKER_ENTRIES pulls, in the
-  // first cycle its decision is here even when a full WR_FWD table holds the decision back
+  // first cycle its decision is here
   assign d2_pull_ok = d2.pull_candidate & (pulls_open < 8'(TRACKER_ENTRIES)) & (context_credits != 8'd0)
                     & free_low_valid & ~(q2_valid & q2_req & free_single);
   assign d2_pull    = d2_valid & ~d2_pull_taken & d2_pull_ok;
@@ -1008,25 +1056,24 @@ module ote_xfer_engine
   // wait list of remote reads; a read leaves it as an RD_REQ once a slot is offered, in a cycle that
   // leaves the pool's read port and the request queue free
   always_comb begin
-    wait_payload            = '0;
-    wait_payload.kind       = FENCED_HOST_READ;
-    wait_payload.offset     = d2.offset;
-    wait_payload.beats      = d2.beats;
-    wait_payload.tag        = d2.tag;
-    wait_payload.extent_top = d2.extent[12:10];
-    wait_payload.granule    = d2.extent[9:2];
-    wait_payload.start_bank = d2.extent[1:0];
+    wait_payload        = '0;
+    wait_payload.kind   = FENCED_HOST_READ;
+    wait_payload.extent = d2.extent;
+    wait_payload.offset = d2.offset;
+    wait_payload.beats  = d2.beats;
+    wait_payload.tag    = d2.tag;
   end
 
-  assign wait_extent = {read_payload.extent_top, read_payload.granule, read_payload.start_bank};
   assign wait_append = d2_fire & d2_read_wait;
-  assign wait_pop    = wait_listed & ~wait_fresh & read_alloc_valid & ~a3_pop & d2_request_room
-                     & ~(d2_fire & (d2_forward | d2_read_direct));
+  assign wait_pop    = wait_listed & ~wait_fresh & ~forward_selected & read_alloc_valid & ~a3_pop & d2_request_room
+                     & ~(d2_fire & (d2_forward_direct | d2_read_direct));
   assign wait_last   = wait_head == wait_tail;
   assign wait_next   = (pending_link_valid & (pending_link_node == wait_head)) ? pending_link_next : read_next;
 
   assign wait_head_next = (wait_pop & ~(wait_append & wait_last)) ? wait_next : pool_alloc_node;
   assign wait_head_load = wait_pop | (wait_append & ~wait_listed);
+
+  assign wait_listed_next = wait_append | (wait_listed & ~(wait_pop & wait_last));
 
   // a node's payload lands in the pool a cycle after its append, so a new head waits a cycle
   always_ff @(posedge clock) begin
@@ -1034,7 +1081,7 @@ module ote_xfer_engine
       wait_listed <= 1'b0;
       wait_fresh  <= 1'b0;
     end else begin
-      wait_listed <= wait_append | (wait_listed & ~(wait_pop & wait_last));
+      wait_listed <= wait_listed_next;
       wait_fresh  <= wait_append & (~wait_listed | (wait_pop & wait_last));
     end
   end
@@ -1047,6 +1094,107 @@ module ote_xfer_engine
     end
     if (wait_append) begin
       wait_tail <= pool_alloc_node;
+    end
+  end
+
+  // forward entries
+  // A WR_FWD that enters while forward_open is high owns a forward entry from then on, and the
+  // dispatcher asks the staging buffer for its beats at once. Any other WR_FWD joins the forward wait
+  // list behind the ones before it, so the lane never waits for a WR_ACK, and its beats are asked
+  // for as it leaves the list. Entries freed in this cycle are counted a cycle late.
+  assign forward_in        = decision_valid & decision_ready & (decision.outcome == DO_WR_FWD);
+  assign forward_direct_in = forward_in & forward_open;
+  assign forward_wait_in   = forward_in & ~forward_open;
+
+  always_comb begin
+    forward_free_count = '0;
+    for (int i = 0; i < FWD_LIMIT; i++) begin
+      forward_free_count = forward_free_count + 4'(forward_free_entries[i]);
+    end
+  end
+
+  assign forward_waiting_next = forward_waiting + 8'(forward_wait_in) - 8'(forward_pop);
+  assign forward_spare_next   = forward_free_count > 4'(forward_ahead) + 4'(forward_direct_in) + 4'(forward_pop);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      forward_ahead   <= '0;
+      forward_waiting <= '0;
+      forward_spare   <= 1'b1;
+      forward_open    <= 1'b1;
+    end else begin
+      forward_ahead   <= forward_ahead + 2'(forward_direct_in) - 2'(d2_fire & d2_forward_direct);
+      forward_waiting <= forward_waiting_next;
+      forward_spare   <= forward_spare_next;
+      forward_open    <= forward_spare_next & (forward_waiting_next == 8'd0) & ~forward_pop;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      assert (!(d2_fire && d2_forward_direct) || (|forward_free_entries))
+        else $error("WR_FWD entered with forward_open found no forward entry");
+    end
+  end
+
+  // forward wait list; a WR_FWD leaves it with a forward entry, at most every other cycle because its
+  // staging request is registered
+  always_comb begin
+    forward_payload            = '0;
+    forward_payload.kind       = FENCED_HOST_WRITE;
+    forward_payload.extent     = d2.extent;
+    forward_payload.offset     = d2.offset;
+    forward_payload.beats      = d2.beats;
+    forward_payload.tag        = d2.tag;
+    forward_payload.granule    = d2.granule;
+    forward_payload.start_bank = d2.start_bank;
+  end
+
+  assign forward_append = d2_fire & d2_forward_wait;
+  assign forward_pop    = forward_listed & ~forward_fresh & forward_selected & forward_spare & forward_request_room
+                        & ~forward_request_valid & ~a3_pop & d2_request_room
+                        & ~(d2_fire & (d2_forward_direct | d2_read_direct));
+  assign forward_last   = forward_head == forward_tail;
+  assign forward_next   = (pending_link_valid & (pending_link_node == forward_head)) ? pending_link_next : read_next;
+
+  assign forward_head_next   = (forward_pop & ~(forward_append & forward_last)) ? forward_next : pool_alloc_node;
+  assign forward_head_load   = forward_pop | (forward_append & ~forward_listed);
+  assign forward_listed_next = forward_append | (forward_listed & ~(forward_pop & forward_last));
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      forward_listed <= 1'b0;
+      forward_fresh  <= 1'b0;
+    end else begin
+      forward_listed <= forward_listed_next;
+      forward_fresh  <= forward_append & (~forward_listed | (forward_pop & forward_last));
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (forward_head_load) begin
+      forward_head      <= forward_head_next;
+      forward_head_high <= 16'(1) << forward_head_next[7:4];
+      forward_head_low  <= 16'(1) << forward_head_next[3:0];
+    end
+    if (forward_append) begin
+      forward_tail <= pool_alloc_node;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      forward_request_valid <= 1'b0;
+    end else begin
+      forward_request_valid <= forward_pop;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (forward_pop) begin
+      forward_request_granule <= read_payload.granule;
+      forward_request_bank    <= read_payload.start_bank;
+      forward_request_beats   <= read_payload.beats;
     end
   end
 
@@ -1213,7 +1361,7 @@ module ote_xfer_engine
   );
 
   // the two appending lanes share the pool's write port and take turns when both want it
-  assign d2_pool_want = d2_fence | d2_read_wait;
+  assign d2_pool_want = d2_fence | d2_read_wait | d2_forward_wait;
   assign d2_pool_turn = ~(d2_pool_want & q2_pool_want) | ~pool_turn_request;
   assign q2_pool_turn = ~(d2_pool_want & q2_pool_want) | pool_turn_request;
 
@@ -1225,14 +1373,16 @@ module ote_xfer_engine
     end
   end
 
-  assign pool_write     = d2_append | q2_append | wait_append;
-  assign pool_payload   = wait_append ? wait_payload : d2_append ? d2_payload : q2_payload;
-  assign pool_link      = wait_append ? wait_listed : d2_append ? d2_listed : q2_listed;
-  assign pool_link_node = wait_append ? wait_tail : d2_append ? d2_tail : q2_tail;
+  assign pool_write     = d2_append | q2_append | wait_append | forward_append;
+  assign pool_payload   = wait_append ? wait_payload : forward_append ? forward_payload : d2_append ? d2_payload
+                                                                                         : q2_payload;
+  assign pool_link      = wait_append ? wait_listed : forward_append ? forward_listed : d2_append ? d2_listed
+                                                                                     : q2_listed;
+  assign pool_link_node = wait_append ? wait_tail : forward_append ? forward_tail : d2_append ? d2_tail : q2_tail;
 
-  // the wait list takes the read port in cycles without an action pop
-  assign pool_release      = a3_pop | wait_pop;
-  assign pool_release_node = a3_pop ? a3_head : wait_head;
+  // the wait lists take the read port in cycles without an action pop, in turn while both hold nodes
+  assign pool_release      = a3_pop | wait_pop | forward_pop;
+  assign pool_release_node = a3_pop ? a3_head : forward_pop ? forward_head : wait_head;
 
   ote_xfer_fence_pool #(
     .WIDTH (FENCED_BITS)
@@ -1314,15 +1464,15 @@ module ote_xfer_engine
 
   // an entry's request register trails its state by a cycle and the pick uses a registered copy of the
   // requests, so an entry stays out of the pick until its action has been seen there; pops of one list
-  // may follow each other every other cycle. A REQ waits while remote reads wait for slots, so that
-  // none of them reaches the owner behind it
+  // may follow each other every other cycle. A REQ waits while remote reads wait for slots or WR_FWDs
+  // for forward entries, so that none of them reaches the owner behind it
   always_ff @(posedge clock) begin
     if (reset) begin
       a0_request <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         a0_request[i] <= entry_request[i] & |(entry_dest[i] & dest_room)
-                       & ~(wait_listed & (entry_state[i] == TRACK_REQ_SEND));
+                       & ~((wait_listed | forward_listed) & (entry_state[i] == TRACK_REQ_SEND));
       end
     end
   end
@@ -1486,16 +1636,32 @@ module ote_xfer_engine
 
   assign a2_pop = ~reset & a2_go & (a2_action == ACTION_POP);
 
+  assign forward_select = forward_listed_next & (~wait_listed_next | ~forward_selected);
+
   always_ff @(posedge clock) begin
     if (a2_pop) begin
       pool_read_high <= 16'(1) << a2_head[7:4];
       pool_read_low  <= 16'(1) << a2_head[3:0];
+    end else if (forward_select & forward_head_load) begin
+      pool_read_high <= 16'(1) << forward_head_next[7:4];
+      pool_read_low  <= 16'(1) << forward_head_next[3:0];
+    end else if (forward_select) begin
+      pool_read_high <= forward_head_high;
+      pool_read_low  <= forward_head_low;
     end else if (wait_head_load) begin
       pool_read_high <= 16'(1) << wait_head_next[7:4];
       pool_read_low  <= 16'(1) << wait_head_next[3:0];
     end else begin
       pool_read_high <= wait_head_high;
       pool_read_low  <= wait_head_low;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      forward_selected <= 1'b0;
+    end else begin
+      forward_selected <= ~a2_pop & forward_select;
     end
   end
 
@@ -1685,10 +1851,10 @@ module ote_xfer_engine
     .timer_on            (request_timer_on),
     .arm                 (request_sent & (request_out.header.kind == MSG_WR_FWD)),
     .arm_index           (request_out.header.tag[4:0]),
-    .allocate            (d2_fire & d2_forward),
+    .allocate            ((d2_fire & d2_forward_direct) | forward_pop),
     .allocate_index      (5'(forward_index)),
-    .allocate_tag        (d2.tag),
-    .allocate_beats      (d2.beats),
+    .allocate_tag        (forward_pop ? read_payload.tag : d2.tag),
+    .allocate_beats      (forward_pop ? read_payload.beats : d2.beats),
     .free_entries        (forward_free_entries),
     .response_valid      (s2_valid & ~s2_resolve & (s2_message == MSG_WR_ACK)),
     .response_tag        (s2_tag),
@@ -1827,6 +1993,8 @@ module ote_xfer_engine
   end
 
   // request channel messages keep their order
+  assign list_popped = wait_pop | forward_pop;
+
   always_comb begin
     request_in = '0;
     if (a3_request_push) begin
@@ -1834,15 +2002,15 @@ module ote_xfer_engine
       request_in.arm       = a3_arm;
       request_in.arm_entry = a3_op.entry;
     end else begin
-      request_in.header.extent = wait_pop ? wait_extent : d2.extent;
-      request_in.header.offset = wait_pop ? read_payload.offset : d2.offset;
-      request_in.header.beats  = wait_pop ? read_payload.beats : d2.beats;
-      if (d2_forward & ~wait_pop) begin
+      request_in.header.extent = list_popped ? read_payload.extent : d2.extent;
+      request_in.header.offset = list_popped ? read_payload.offset : d2.offset;
+      request_in.header.beats  = list_popped ? read_payload.beats : d2.beats;
+      if (forward_pop | (d2_forward & ~wait_pop)) begin
         request_in.header.kind  = MSG_WR_FWD;
         request_in.header.tag   = 8'(forward_index);
         request_in.from_staging = 1'b1;
-        request_in.granule      = d2.granule;
-        request_in.bank         = d2.start_bank;
+        request_in.granule      = list_popped ? read_payload.granule : d2.granule;
+        request_in.bank         = list_popped ? read_payload.start_bank : d2.start_bank;
       end else begin
         request_in.header.kind = MSG_RD_REQ;
         request_in.header.tag  = 8'(read_alloc_slot);
@@ -1850,7 +2018,7 @@ module ote_xfer_engine
     end
   end
 
-  assign d2_request_push = (d2_fire & (d2_forward | d2_read_direct)) | wait_pop;
+  assign d2_request_push = (d2_fire & (d2_forward_direct | d2_read_direct)) | list_popped;
   assign request_push    = a3_request_push | d2_request_push;
 
   always_ff @(posedge clock) begin
@@ -1966,7 +2134,12 @@ module ote_xfer_engine
   assign response_arm  = {ENTRIES{response_sent & response_out.arm}} & (ENTRIES'(1) << response_out.arm_entry);
 
   // bank operations in turn: actions, passed partner requests, reissued fences
-  assign op_request = {reissue_valid, pass_valid, action_op_valid};
+  // An action or passed write takes its write credit here, so that the shared port never holds a
+  // write that waits for one. A reissued fence still holds the credit that it came with.
+  assign action_write = (action_op_out.kind == OP_HOST_WRITE) | (action_op_out.kind == OP_PART_WRITE);
+  assign pass_write   = pass_out.kind == OP_PART_WRITE;
+  assign op_request   = {reissue_valid, pass_valid & (~pass_write | write_credit),
+                         action_op_valid & (~action_write | write_credit)};
 
   ote_xfer_arbiter #(
     .WIDTH (3)
@@ -1982,6 +2155,18 @@ module ote_xfer_engine
   assign op_in           = op_grant[0] ? action_op_out : op_grant[1] ? pass_out : reissue_op;
   assign action_op_ready = op_grant[0] & op_in_ready;
   assign pass_ready      = op_grant[1] & op_in_ready;
+
+  assign write_credit_take = op_in_ready & ((op_request[0] & op_grant[0] & action_write)
+                                          | (op_request[1] & op_grant[1] & pass_write));
+
+  // a fenced write gives its credit back once it is listed or answered; a reissued one keeps it
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      write_credit_return <= 1'b0;
+    end else begin
+      write_credit_return <= d2_fire & d2_fence & d2_any & d2_write;
+    end
+  end
 
   ote_skid_buffer #(
     .WIDTH ($bits(bank_op_t))

@@ -63,9 +63,9 @@ package ote_xfer_pkg;
     FENCED_PART_READ  = 2'd3
   } fenced_kind_t;
 
-  // a host read that waits for a read slot keeps its extent in granule, start_bank and extent_top
+  // only the wait lists store the extent, since a fence list belongs to one extent
   typedef struct packed {
-    logic [2:0]   extent_top;
+    logic [12:0]  extent;
     fenced_kind_t kind;
     logic [14:0]  offset;
     logic [3:0]   beats;
