@@ -79,15 +79,16 @@ set scan_enable_port scan_en
 set async_inputs {rst_n csr_aresetn}
 
 # fence pool array, before global placement
-# 256 slots of 52 cells (42 payload and 8 next registers, two clock gates) in 16 groups, the
+# 256 slots of 62 cells (52 payload and 8 next registers, two clock gates) in 16 groups, the
 # groups that a read address's high part selects, 8 across and 2 high. A slot has 4 register rows
-# of 13 cells with a free row above each, so 22 um of width per group leaves room for a tap.
+# of 16 cells with a free row above each. Padded scan flops take 23.3 um of a row, so 26 um of
+# width per group leaves room for a tap.
 set pool_register_pattern {^u_xfer\.u_pool\.g_row\\\[(\d+)\\\]\.(payload_row|next_row)\\\[(\d+)\\\]}
 set pool_gate_pattern {^u_xfer\.u_pool\.g_row\\\[(\d+)\\\]\.u_(payload|next)_gate\.u_icg$}
 set pool_rows 256
 set pool_groups 16
 set pool_group_columns 8
-set pool_group_pitch 22.0
+set pool_group_pitch 26.0
 set pool_slot_rows 4
 set pool_tier_gap 4
 set pool_array_origin {204.0 94.0}
