@@ -61,8 +61,8 @@ instance names must be kept.
    * - ote_xfer_engine
      - u_xfer
      - REQ, GNT, INV and ACK handling, TRACKER_ENTRIES pull entries and grant
-       contexts, fence lists, parked partner requests, WR_FWD and RD_REQ
-       tables, in-order release, timeouts
+       contexts, fence lists and wait lists, parked partner requests, WR_FWD
+       and RD_REQ tables, in-order release, timeouts
      - 0
      - 10,000
    * - ote_staging_buffer
@@ -364,17 +364,17 @@ STABLE only when the list is empty. Released writes to DRAM keep their order
 because every write of one extent carries AXI ID extent[5:0].
 
 The lists are built from one pool of 256 pointers (FENCE_ENTRIES), shared by
-the pull entries, the grant contexts and the wait list of remote reads (see
-Virtual channels and parking). Each node holds only what the release needs
-(kind, offset within the extent, beats, tag, staging granule and start bank, or
-the transfer-buffer slot of a partner write), because the extent is that of
-the entry that owns the list. A waiting read keeps its extent in the granule,
-start bank and 3 more bits, 42 bits in all.
+the pull entries, the grant contexts and the two wait lists of remote reads
+and WR_FWDs (see Virtual channels and parking). A node of a fence list uses
+only what the release needs (kind, offset within the extent, beats, tag,
+staging granule and start bank, or the transfer-buffer slot of a partner
+write), because the extent is that of the entry that owns the list. A node
+of a wait list also holds the extent, 52 bits in all.
 
 A parked partner request must never wait for a pointer, because the request
 channel would stop behind it. A host operation therefore takes a pointer only
-while the free count shows more than 17, and a remote read that joins the wait
-list counts as a host operation. The free count trails the pool by one cycle,
+while the free count shows more than 17, and a remote read or WR_FWD that
+joins a wait list counts as a host operation. The free count trails the pool by one cycle,
 so host operations can hold up to 240 pointers, as many host commands as
 HOST_COMMAND_LIMIT admits, and 16 always stay for partner requests. The 200 fenced
 single-beat writes of finding R1 of the Design review therefore fit, and so do
@@ -414,15 +414,38 @@ Read slots free as the host takes read data, so a host read stall holds them.
 A remote read that finds no free slot, and every remote read decided while one
 waits, joins a wait list in the fence pool and leaves as an RD_REQ in decision
 order once a slot is free. The engine's decisions therefore keep moving through
-a host read stall, and a transfer never waits for the host. A REQ of this
-controller waits until the list is empty, so that an RD_REQ decided before the
-pull began never reaches the owner after the REQ and meets its grant context
-there.
+a host read stall, and a transfer never waits for the host.
+
+A WR_FWD holds one of FWD_LIMIT forward entries until its WR_ACK, which the
+owner sends only after its DRAM write, so a WR_ACK needs a bank of the owner.
+If a WR_FWD decision waited for a forward entry in the decision lane, it
+would hold its own bank and the dispatcher's engine route, and two controllers
+that forward writes to each other could each hold the bank that the other's
+WR_FWDs need (finding T15 of the Design review). A WR_FWD decision that enters
+the engine while a forward entry is free and no WR_FWD waits (forward_open)
+owns an entry from then on, and the dispatcher asks the staging buffer for its
+beats at once. Every other WR_FWD decision joins a second wait list in the
+fence pool, keeping its staging granule and start bank, and leaves it in
+decision order as entries free. Its staging request is made as it leaves,
+because a staging request made earlier would hold the staging buffer's link
+port and, behind it, the engine route. The decision lane therefore never
+waits for a WR_ACK.
+
+A REQ of this controller waits until both wait lists are empty, so that no
+RD_REQ or WR_FWD decided before the pull began reaches the owner after the
+REQ and meets its grant context there.
 
 The engine passes a partner's WR_FWD and RD_REQ to the bank on a path of their
 own, and the OP_PART_REQ of a REQ on the action path. A REQ waits until the
 partner operations received before it have left for the bank, so that the
 owner counts them in the in-flight count or serves them before it grants.
+
+Actions, passed partner requests and fenced operations that find no open
+entry or context (handed back to the bank as released) share the engine's one
+port to the router, a skid of two operations (u_op_skid). An action or passed
+write takes its write credit before it enters the port, and an operation
+handed back keeps the credit that it came with, so the port waits only for a
+place in the bank queue of its head operation (Write queue and credits).
 
 Context credits
 ~~~~~~~~~~~~~~~
@@ -477,7 +500,8 @@ error. The read slot of a timed-out RD_REQ stays reserved until the late
 RD_DATA arrives and is discarded, because the slot number is the RD_DATA's tag
 and a reused slot would take another read's data. A timed-out WR_FWD keeps its
 place in the FWD_LIMIT count until its WR_ACK arrives, for the same reason, as
-the owner still holds a WR_FWD slot for it.
+the owner still holds a WR_FWD slot for it. The timer of a WR_FWD in the
+forward wait list starts only when the link port takes it.
 
 These late responses never come when the partner has been reset alone,
 because the link layer discards the flits in flight towards it. Firmware
@@ -696,17 +720,26 @@ for the DRAM master.
 
 The router admits an operation that can become a DRAM write (OP_HOST_WRITE
 and OP_PART_WRITE, from the host or from the engine) into a bank queue only
-with one of WRITE_QUEUE_DEPTH write credits. The dispatcher returns the
-credit in the cycle after the write leaves for the DRAM master, or after the
-operation leaves its bank by the engine's route (a fence, a WR_FWD, a refusal
-or an error of a partner write). The credits equal the queue's places, so the
-write route takes every write decision at once and a bank never waits for
-the write table. The engine may take the last credit and the host only while
-two or more are left, so that both can take one in the same cycle. While no
-credit is left, host writes wait at the router, and host reads, completions
-and the engine's other operations still pass. The engine's write operations
-wait for a credit as they wait for a bank queue place, and that wait of the
-engine is not covered by this rule (Design review, T14).
+with one of WRITE_QUEUE_DEPTH write credits. A host write takes its credit at
+the router. The engine takes the credit of a released write or a passed
+partner write before the operation enters its bank port, and a fenced write
+that it hands back to the bank as released keeps its credit. The dispatcher
+returns the credit in the cycle after the write leaves for the DRAM master,
+or after the operation leaves its bank by the engine's route as a WR_FWD, a
+refusal or an error of a partner write. The engine returns the credit of a
+fenced write once the write has joined a fence list or has been answered with
+err. The credits equal the queue's places, so the write route takes every
+write decision at once and a bank never waits for the write table. The engine
+may take the last credit and the host only while two or more are left, so
+that both can take one in the same cycle.
+
+While no credit is left, host writes wait at the router, and the engine's
+released and passed writes wait in the engine ahead of its bank port. Host
+reads, completions and the engine's other operations still pass, because the
+port never holds a write that waits for a credit. Before this rule the
+engine's writes took their credits at the router, so a write at the head of
+the port held every later engine operation, and a fenced write handed back to
+the bank needed a second credit (finding T16 of the Design review).
 
 This rule removes the loop of finding T14 of the Design review. A write table
 entry is freed only when its completion enters the DRAM master's completion
@@ -784,7 +817,7 @@ decisions in that run and at most 6 in the workload run, whose command rate
 stays at 100%.
 
 Neither protocol model contains the DRAM master's tables, its completion
-queue, the done queue or the write credits. The transfer model takes the
+queue, the done queue, the write credits, FWD_LIMIT or the wait lists. The transfer model takes the
 bank pipeline as atomic and lets the DRAM cache answer any write at once, and
 the pipeline model generates write responses without a table. The rule is
 therefore covered by the testbench's run dram_latency alone, which runs as
@@ -807,8 +840,9 @@ can be requested at once.
 The transmit order, the start of a message and the return of the receive
 credits are given in the Interface specification (Link port). A WR_FWD's
 beats are requested from the staging buffer when the transfer engine takes
-its decision, so they wait at the link port's staging input before the
-header arrives. The header then starts as soon as the first beat is there
+its decision with a forward entry free, so they wait at the link port's
+staging input before the header arrives, or else as the WR_FWD leaves the
+forward wait list. The header then starts as soon as the first beat is there
 and the request channel holds credits for every flit of the message.
 
 A data flit returns its credit when it is written to the transfer buffer,
@@ -891,7 +925,9 @@ engine, which builds the WR_FWD or RD_REQ header and hands it to the link
 port, and the link port puts the header on the pins in the cycle after it
 takes it. A WR_FWD's beats are read from the staging buffer while the engine
 builds the header, so its header leaves without waiting for them, and a
-16-beat remote write reaches the pins as early as a single-beat one.
+16-beat remote write reaches the pins as early as a single-beat one. A
+WR_FWD that waits for a forward entry meets back-pressure and is outside the
+limit.
 
 The limit of the Muskie-OTE requirements (Fixed latency) is 10 cycles from the
 command at the pins to the first beat of the resulting DRAM write or link
@@ -1237,11 +1273,11 @@ reach the pins on M1 and M2.
 
 The fence pool is placed as an array before global placement, and held in
 place from then on. Each of its 256 rows gets a slot of eight standard rows,
-22 µm wide, with its 42 payload registers, its 8 next-pointer registers and
-its two clock gates on every other standard row, 13 cells a row, and the
+26 µm wide, with its 52 payload registers, its 8 next-pointer registers and
+its two clock gates on every other standard row, 16 cells a row, and the
 rows between left to the read logic. The 16 rows that share a high read
 address bit form a group of 16 slots stacked north, and the 16 groups stand
-8 across and 2 high from (204, 94) µm, 176 µm by 70 µm in all. A register
+8 across and 2 high from (204, 94) µm, 208 µm by 70 µm in all. A register
 bit stands at the same x in every slot of its group, beside the first level
 of the read port's and-or, which the RTL keeps within the group. Left to the
 placer, every row's registers lay spread bit by bit along the whole pool,
@@ -1611,3 +1647,16 @@ finding or a failing test.
        responses 40 cycles after W and out of age order, a bank's write
        decision waited for a write table entry that only the OP_WRITE_DONE
        queued behind it could free, and 52 host commands never completed
+   * - 7b63132
+     - A WR_FWD decision without a free forward entry joins a second wait
+       list in the fence pool and asks for its staging data as it leaves,
+       and a REQ waits for both wait lists. Released and passed writes take
+       their write credit in the engine ahead of its bank port, and a fence
+       handed back to the bank keeps its credit. The pool's nodes grow from
+       42 to 52 payload bits (2,560 flip-flops), which the pool array's
+       slots take at 26 µm
+     - Review findings T15 and T16: two controllers that forward writes to
+       each other's extents each held a WR_FWD decision in the lane at
+       FWD_LIMIT, with the bank that the other's WR_FWDs needed, and a
+       fenced write handed back without a credit held the engine's only
+       bank port while the bank that it needed filled
