@@ -5,13 +5,16 @@ The plan was reviewed against the Muskie-OTE requirements before design work.
 Findings R1 to R11 come from the first review and S1 to S5 from a second
 review of the plan, T1 to T7 from work on the transfer engine, T8 and T11
 to T14 from the testbench, T9 from the four-state checks, T10 from the
-reset of one controller alone, P1 to P10 from the layout, and L1 and L2 from the flow. Each fix to the design is part of the
+reset of one controller alone, T15 to T17 from a review of the write
+credits, P1 to P10 from the layout, and L1 and L2 from the flow. Each fix to the design is part of the
 Specification. Every run named below passes from commit 3cfc45a on, the run
 for T8 from commit a66e2cc on, the checks for T9 from commit b7b1c9f on, and
 those for T11 to T13 from the commits that added them. The run for T10 passes
 on the RTL of commit 3ebc756 with the testbench that adds it. Run
 dram_latency (T14) fails on the RTL before commit 0d62a5c and passes from it
-on, as an own check (make dram-latency).
+on, as an own check (make dram-latency). No run of the testbench reaches the
+failing cases of T15 and T16, and the runs named for them are not yet part
+of it.
 
 .. list-table::
    :header-rows: 1
@@ -233,11 +236,15 @@ on, as an own check (make dram-latency).
        so 8 pulls send 16 WR_FWDs. The ninth waits for a WR_ACK under
        FWD_LIMIT and holds the decision lane, and host_cmd_ready falls for
        28 cycles below the write limit (run fence, R1 step as at commit
-       8fc192e).
-     - medium
-     - None yet. A bank that sets PULLING on the flagged write itself, with a
-       pull entry reserved by the engine beforehand, closes the window.
-     - not covered
+       8fc192e). Between two controllers the same wait closes a loop (T15).
+     - high
+     - A WR_FWD without a forward entry joins the forward wait list and the
+       lane moves on (commit 7b63132, as T15). The window that sends the
+       extra WR_FWDs stays. A bank that sets PULLING on the flagged write
+       itself, with a pull entry reserved by the engine beforehand, would
+       close it.
+     - run fence passes on commit 7b63132; the lane's wait is covered as
+       for T15
    * - T8
      - With 230 host operations fenced, the pool's free nodes lie in one
        group of 16, which the pool searched only every other cycle. Partner
@@ -353,6 +360,74 @@ on, as an own check (make dram-latency).
        low while dram_bvalid is high; before 0d62a5c 52 host commands
        never completed. The rates at 20 to 100 cycles are in the
        Specification. Not covered by either protocol model
+   * - T15
+     - Controllers A and B each forward writes to the other's bank-1
+       extents, mixed with writes to their own extent 1. Each reaches
+       FWD_LIMIT, and its ninth DO_WR_FWD decision stops the decision lane
+       (d2_forward with no free forward entry). The decision skid, the
+       dispatcher's engine route and bank 1's output and queue then fill.
+       The partner's WR_FWDs to bank 1 wait at the router, the pass queue
+       fills and the request lane stops, while an OP_WRITE_DONE for bank 1
+       holds the done queue and dram_bready stays low. Each side's WR_ACKs
+       need the other's bank 1, and REQUEST_TIMEOUT frees no FWD_LIMIT
+       place.
+     - high
+     - A WR_FWD decision that finds no forward entry, and every later one
+       while any waits, joins a second wait list in the fence pool and
+       leaves in decision order as entries free (commit 7b63132,
+       Specification, Virtual channels and parking). The dispatcher asks
+       the staging buffer for a WR_FWD's beats at its decision only when
+       the engine has reserved an entry for it, and the engine asks for the
+       others as they leave the list, because their early requests would
+       hold the staging link port and the engine route behind it. A REQ
+       waits until both wait lists are empty. Pool nodes grow to 52 bits
+       to hold the extent with the staging granule.
+     - run link_pair of a two-controller testbench, not yet in the tree and
+       not run on this RTL. The 11 bench runs, dram_latency and latency-rtl
+       pass on commit 7b63132. Not covered by either protocol model, which
+       leave out FWD_LIMIT at the sender and the wait lists
+   * - T16
+     - After controller A is reset alone, firmware copies extent x (bank 3)
+       as RELEASING towards A with no pull entry open, so every host
+       operation on x is fenced and handed back to the bank as released.
+       Host writes take the credits down while write responses are held.
+       Write Rx1 takes the last credit. Write Rx2, handed back, needs a
+       second credit and waits at the head of the engine's only bank port
+       (u_op_skid), which actions, passed partner requests and handed-back
+       fences share. Nine reads of x fill the reissue register, the lane,
+       the decision skid and bank 3's output and queue, and a fence
+       decision waits while a reissue is pending. When Rx2 gets its credit,
+       bank 3's queue never frees, the OP_WRITE_DONE of Rx1 holds the done
+       queue and dram_bready stays low.
+     - high
+     - A fenced write handed back keeps the credit that it came with. The
+       engine returns a fenced write's credit only when the write joins a
+       list or is answered with err, and the dispatcher returns credits on
+       the engine route only for WR_FWDs, refusals and partner errors.
+       Released and passed writes take their credit in the engine before
+       they enter the port, so the port never holds a write that waits for
+       a credit (commit 7b63132, Specification, Write queue and credits).
+       Not removed: the port's head still waits for a place in its bank's
+       queue and a fence decision waits while a reissue is pending. Worked
+       through without a run, two such extents in different banks can fill
+       the port with handed-back operations for one bank while the lane
+       stops on the other's, and that loop does not involve a credit. A
+       list of handed-back operations in the pool would remove it.
+     - run of a released entry's reissue, not yet in the testbench and not
+       run on this RTL. The 11 bench runs and dram_latency pass on commit
+       7b63132
+   * - T17
+     - The Specification (Write queue and credits) said that with no credit
+       left host reads, completions and the engine's other operations still
+       pass, which held only while no engine write stood at the head of the
+       engine's bank port. The Interface specification (DRAM cache port)
+       said that a slow cache memory controller answering out of age order
+       cannot stop the port, which T15 and T16 contradicted.
+     - low
+     - Both texts are restated for the RTL of commit 7b63132. The
+       Interface specification now states only that the order and latency
+       of write responses never stop the port.
+     - review of the texts only
    * - P1
      - Global placement stalls at an overflow of about 0.2, diverges and
        goes back to its snapshot at 0.23 to 0.25 in every run, so
