@@ -166,10 +166,10 @@ index 69425a4..d860558 100644
  RTL freeze
  ----------
  
-@@ -1607,3 +1731,10 @@ finding or a failing test.
-        responses 40 cycles after W and out of age order, a bank's write
-        decision waited for a write table entry that only the OP_WRITE_DONE
-        queued behind it could free, and 52 host commands never completed
+@@ -1660,3 +1784,10 @@ finding or a failing test.
+        FWD_LIMIT, with the bank that the other's WR_FWDs needed, and a
+        fenced write handed back without a credit held the engine's only
+        bank port while the bank that it needed filled
 +   * - Epoch check (ECO)
 +     - Each directory bank refuses an OP_GRANT_COMMIT whose epoch differs
 +       from the PULLING entry's and pulses stale_grant, and ote_csr counts
