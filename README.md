@@ -167,12 +167,15 @@ without its reset.
 
 RTL freeze was declared at commit 210fa34 with its outline (core 437.184 x
 218.70 um, die 441.504 x 223.02 um); the specification (RTL freeze) lists the
-RTL changes since, each with its reason. The last three, the fence pool's
+RTL changes since, each with its reason. The last four, the fence pool's
 read and-or split at groups of 16 rows (commit 7833702), the link reset
-exchange after rst_n (commit 3ebc756) and the write credits with the
-dispatcher's write queue of 12 places of 57 bits (commit 0d62a5c), are newer
-than the sign-off run above. No synthesis or layout has run with the write
-queue yet. The layout figures of this commit come from the eighth route pass
+exchange after rst_n (commit 3ebc756), the write credits with the
+dispatcher's write queue of 12 places of 57 bits (commit 0d62a5c) and the
+forward wait list with the engine's own write credits (commit 7b63132, review
+rows T15 and T16), are newer than the sign-off run above. No synthesis or
+layout has run with the write queue yet. Commit 7b63132 widens each of the
+pool's 256 rows by the 10 bits of an extent (2,560 flip-flops), and the pool
+array's slots are widened to 26 um to hold them; that stage has not run. The layout figures of this commit come from the eighth route pass
 (runs/route_pass_8.rst): trials X8 and X9, the flow of this commit's layout
 stages on the RTL of commit 7833702 (without the link reset exchange and with
 738 inverters that the next synthesis drops), 8 threads to placement and 12
@@ -182,7 +185,7 @@ sign-off command is listed in signoff/pending, with its figure and cause.
 
 Done:
 - the specification, interface specification, integration notes and review
-  table (R1 to R11, S1 to S5 of the second review, T1 to T14, P1 to P10,
+  table (R1 to R11, S1 to S5 of the second review, T1 to T17, P1 to P10,
   L1 and L2);
 - both Murphi models, which find no error with the specified rules and catch
   ten planted faults (`make model-bad`), with a configuration of the message
@@ -288,11 +291,17 @@ Weaknesses found and not fixed:
   every cycle, which two assertions in the link port hold in every run;
 - a WR_FWD starting on its first beat lets a slow host hold the request
   channel;
-- the engine's bank operations wait for a write credit when they are
-  writes, as they wait for a bank queue place, and a fence decision waits
-  in the engine behind a reissued operation, so the engine's intake can
-  still wait for a bank; the write credits do not cover that wait (design
-  review T14);
+- the engine's bank port waits for a place in the bank queue of its head
+  operation, and a fence decision waits in the engine while an operation
+  handed back to its bank has not entered the port. Worked through without
+  a run, two extents that firmware writes in a transfer state, in
+  different banks, can close a loop there with no credit in it (design
+  review T16);
+- no run reaches the failing cases of review rows T15 (two controllers
+  forwarding to each other at FWD_LIMIT) and T16 (a handed-back write
+  without a credit): the two-controller run link_pair and the
+  released-entry reissue run are not yet part of the testbench, and no run
+  of the bench is known to fill the forward wait list;
 - the DRAM master's 32-entry tables keep one beat a cycle for single-beat
   commands only while the cache memory controller answers a write within 27
   cycles of AW and a read within 28 of AR (66 W and 71 R beats per 100 cycles
