@@ -384,7 +384,8 @@ of it.
        to hold the extent with the staging granule.
      - run link_pair of a two-controller testbench, not yet in the tree and
        not run on this RTL. The 11 bench runs, dram_latency and latency-rtl
-       pass on commit 7b63132. Not covered by either protocol model, which
+       pass on commit 7b63132, and the bench reaches every line and branch
+       of the forward wait list. Not covered by either protocol model, which
        leave out FWD_LIMIT at the sender and the wait lists
    * - T16
      - After controller A is reset alone, firmware copies extent x (bank 3)
@@ -415,7 +416,8 @@ of it.
        list of handed-back operations in the pool would remove it.
      - run of a released entry's reissue, not yet in the testbench and not
        run on this RTL. The 11 bench runs and dram_latency pass on commit
-       7b63132
+       7b63132, and the bench reaches every line and branch of the engine's
+       credit take and return
    * - T17
      - The Specification (Write queue and credits) said that with no credit
        left host reads, completions and the engine's other operations still

@@ -59,8 +59,8 @@ these figures were taken, so nothing after R16 has been signed off.
 | bank_rmw_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | port_beat_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | cmd_latency_cycles | 10 or less | 10 (local 8 to 9, remote 9 to 10) | every bench run, commit a66e2cc |
-| Bench runs | 12 of 12 | 11 of 11 in the bench, with the link reset exchange required in every run, and the twelfth case, dram_latency, as an own check (`make dram-latency`, 1,600 writes complete at 40 cycles with B out of age order); met | `signoff run --only bench` and `make dram-latency` on the RTL of commit 0d62a5c; `.ci/run` on a clean clone of commit f4e9e99 for the 11 before it |
-| Coverage | 90% of lines and branches | 99.59% lines, 98.58% branches with the write credits (2,433 of 2,443 lines, 1,040 of 1,055 branches); 99.59% and 98.57% before them | `signoff run --only coverage` on the RTL of commit 0d62a5c; `.ci/run` on a clean clone of commit f4e9e99 |
+| Bench runs | 12 of 12 | 11 of 11 in the bench, with the link reset exchange required in every run, and the twelfth case, dram_latency, as an own check (`make dram-latency`, 1,600 writes complete at 40 cycles with B out of age order, W 66 and R 71 beats per 100 cycles); met | `signoff run --only bench` and `make dram-latency` on the RTL of commits 0d62a5c and 7b63132; `.ci/run` on a clean clone of commit f4e9e99 for the 11 before it |
+| Coverage | 90% of lines and branches | 99.60% lines, 98.63% branches with the forward wait list (2,502 of 2,512 lines, 1,076 of 1,091 branches); 99.59% and 98.58% with the write credits alone | `signoff run --only coverage` on the RTL of commits 7b63132 and 0d62a5c; `.ci/run` on a clean clone of commit f4e9e99 |
 | Mutants | 85% of all, 14 of 20 control | 29 of 30 (96.7%), control 20 of 20, survivor 24 as before, with the write credits and on f4e9e99 | `signoff run --only mutants` on the RTL of commit 0d62a5c (966 s on 2 threads); `.ci/run` on a clean clone of commit f4e9e99 |
 
 ## Using it
@@ -300,8 +300,9 @@ Weaknesses found and not fixed:
 - no run reaches the failing cases of review rows T15 (two controllers
   forwarding to each other at FWD_LIMIT) and T16 (a handed-back write
   without a credit): the two-controller run link_pair and the
-  released-entry reissue run are not yet part of the testbench, and no run
-  of the bench is known to fill the forward wait list;
+  released-entry reissue run are not yet part of the testbench. The 11
+  runs reach every line and branch of the forward wait list and of the
+  engine's credits;
 - the DRAM master's 32-entry tables keep one beat a cycle for single-beat
   commands only while the cache memory controller answers a write within 27
   cycles of AW and a read within 28 of AR (66 W and 71 R beats per 100 cycles
