@@ -374,13 +374,13 @@ of a wait list also holds the extent, 52 bits in all.
 A parked partner request must never wait for a pointer, because the request
 channel would stop behind it. A host operation therefore takes a pointer only
 while the free count shows more than 17, and a remote read or WR_FWD that
-joins a wait list counts as a host operation. The free count trails the pool by one cycle,
-so host operations can hold up to 240 pointers, as many host commands as
-HOST_COMMAND_LIMIT admits, and 16 always stay for partner requests. The 200 fenced
-single-beat writes of finding R1 of the Design review therefore fit, and so do
-240 fenced writes at the write limit. A partner WR_FWD or RD_REQ that finds no
-pointer (more than 16 parked while host operations hold 240) is answered with
-err.
+joins a wait list counts as a host operation. The free count trails the pool
+by one cycle, so host operations can hold up to 240 pointers, as many host
+commands as HOST_COMMAND_LIMIT admits, and 16 always stay for partner
+requests. The 200 fenced single-beat writes of finding R1 of the Design
+review therefore fit, and so do 240 fenced writes at the write limit. A
+partner WR_FWD or RD_REQ that finds no pointer (more than 16 parked while
+host operations hold 240) is answered with err.
 
 HOST_COMMAND_LIMIT counts reads as well as writes, from the command handshake
 to the last response handshake at the pins, so no more than 240 host
@@ -445,7 +445,10 @@ entry or context (handed back to the bank as released) share the engine's one
 port to the router, a skid of two operations (u_op_skid). An action or passed
 write takes its write credit before it enters the port, and an operation
 handed back keeps the credit that it came with, so the port waits only for a
-place in the bank queue of its head operation (Write queue and credits).
+place in the bank queue of its head operation (Write queue and credits). The
+engine holds one operation to be handed back, and a fence decision waits
+while that place is taken. These two waits can still meet in a loop through
+a bank (finding T16 of the Design review).
 
 Context credits
 ~~~~~~~~~~~~~~~
@@ -817,8 +820,8 @@ decisions in that run and at most 6 in the workload run, whose command rate
 stays at 100%.
 
 Neither protocol model contains the DRAM master's tables, its completion
-queue, the done queue, the write credits, FWD_LIMIT or the wait lists. The transfer model takes the
-bank pipeline as atomic and lets the DRAM cache answer any write at once, and
+queue, the done queue, the write credits, FWD_LIMIT or the wait lists. The
+transfer model takes the bank pipeline as atomic and lets the DRAM cache answer any write at once, and
 the pipeline model generates write responses without a table. The rule is
 therefore covered by the testbench's run dram_latency alone, which runs as
 an own check (make dram-latency).
