@@ -61,7 +61,7 @@ these figures were taken, so nothing after R16 has been signed off.
 | cmd_latency_cycles | 10 or less | 10 (local 8 to 9, remote 9 to 10) | every bench run, commit a66e2cc |
 | Bench runs | 12 of 12 | 11 of 11 in the bench, with the link reset exchange required in every run, and the twelfth case, dram_latency, as an own check (`make dram-latency`, 1,600 writes complete at 40 cycles with B out of age order, W 66 and R 71 beats per 100 cycles); met | `signoff run --only bench` and `make dram-latency` on the RTL of commits 0d62a5c and 7b63132; `.ci/run` on a clean clone of commit f4e9e99 for the 11 before it |
 | Coverage | 90% of lines and branches | 99.60% lines, 98.63% branches with the forward wait list (2,502 of 2,512 lines, 1,076 of 1,091 branches); 99.59% and 98.58% with the write credits alone | `signoff run --only coverage` on the RTL of commits 7b63132 and 0d62a5c; `.ci/run` on a clean clone of commit f4e9e99 |
-| Mutants | 85% of all, 14 of 20 control | 29 of 30 (96.7%), control 20 of 20, survivor 24 as before, with the write credits and on f4e9e99 | `signoff run --only mutants` on the RTL of commit 0d62a5c (966 s on 2 threads); `.ci/run` on a clean clone of commit f4e9e99 |
+| Mutants | 85% of all, 14 of 20 control | 29 of 30 (96.7%), control 20 of 20, survivor 24 as before, with the forward wait list, with the write credits alone and on f4e9e99 | `signoff run --only mutants` on the RTL of commits 7b63132 (914 s on 2 threads) and 0d62a5c; `.ci/run` on a clean clone of commit f4e9e99 |
 
 ## Using it
 
