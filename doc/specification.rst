@@ -42,8 +42,8 @@ instance names must be kept.
    * - ote_cmd_router
      - u_router
      - Command decode, bank select, staging allocation, HOST_COMMAND_LIMIT
-       count, arbitration of host, engine and completion operations into the
-       bank queues
+       count, write credits, arbitration of host, engine and completion
+       operations into the bank queues
      - 0
      - 2,500
    * - ote_dir_bank
@@ -54,15 +54,15 @@ instance names must be kept.
      - 1,800 each
    * - ote_dispatcher
      - u_dispatcher
-     - Routes bank decisions to the DRAM master and the transfer engine, merges
-       host read data and write responses
+     - Routes bank decisions to the DRAM master, through its write queue,
+       and to the transfer engine, merges host read data and write responses
      - 0
      - counted with ote_cmd_router
    * - ote_xfer_engine
      - u_xfer
      - REQ, GNT, INV and ACK handling, TRACKER_ENTRIES pull entries and grant
-       contexts, fence lists, parked partner requests, WR_FWD and RD_REQ
-       tables, in-order release, timeouts
+       contexts, fence lists and wait lists, parked partner requests, WR_FWD
+       and RD_REQ tables, in-order release, timeouts
      - 0
      - 10,000
    * - ote_staging_buffer
@@ -364,23 +364,23 @@ STABLE only when the list is empty. Released writes to DRAM keep their order
 because every write of one extent carries AXI ID extent[5:0].
 
 The lists are built from one pool of 256 pointers (FENCE_ENTRIES), shared by
-the pull entries, the grant contexts and the wait list of remote reads (see
-Virtual channels and parking). Each node holds only what the release needs
-(kind, offset within the extent, beats, tag, staging granule and start bank, or
-the transfer-buffer slot of a partner write), because the extent is that of
-the entry that owns the list. A waiting read keeps its extent in the granule,
-start bank and 3 more bits, 42 bits in all.
+the pull entries, the grant contexts and the two wait lists of remote reads
+and WR_FWDs (see Virtual channels and parking). A node of a fence list uses
+only what the release needs (kind, offset within the extent, beats, tag,
+staging granule and start bank, or the transfer-buffer slot of a partner
+write), because the extent is that of the entry that owns the list. A node
+of a wait list also holds the extent, 52 bits in all.
 
 A parked partner request must never wait for a pointer, because the request
 channel would stop behind it. A host operation therefore takes a pointer only
-while the free count shows more than 17, and a remote read that joins the wait
-list counts as a host operation. The free count trails the pool by one cycle,
-so host operations can hold up to 240 pointers, as many host commands as
-HOST_COMMAND_LIMIT admits, and 16 always stay for partner requests. The 200 fenced
-single-beat writes of finding R1 of the Design review therefore fit, and so do
-240 fenced writes at the write limit. A partner WR_FWD or RD_REQ that finds no
-pointer (more than 16 parked while host operations hold 240) is answered with
-err.
+while the free count shows more than 17, and a remote read or WR_FWD that
+joins a wait list counts as a host operation. The free count trails the pool
+by one cycle, so host operations can hold up to 240 pointers, as many host
+commands as HOST_COMMAND_LIMIT admits, and 16 always stay for partner
+requests. The 200 fenced single-beat writes of finding R1 of the Design
+review therefore fit, and so do 240 fenced writes at the write limit. A
+partner WR_FWD or RD_REQ that finds no pointer (more than 16 parked while
+host operations hold 240) is answered with err.
 
 HOST_COMMAND_LIMIT counts reads as well as writes, from the command handshake
 to the last response handshake at the pins, so no more than 240 host
@@ -414,15 +414,41 @@ Read slots free as the host takes read data, so a host read stall holds them.
 A remote read that finds no free slot, and every remote read decided while one
 waits, joins a wait list in the fence pool and leaves as an RD_REQ in decision
 order once a slot is free. The engine's decisions therefore keep moving through
-a host read stall, and a transfer never waits for the host. A REQ of this
-controller waits until the list is empty, so that an RD_REQ decided before the
-pull began never reaches the owner after the REQ and meets its grant context
-there.
+a host read stall, and a transfer never waits for the host.
+
+A WR_FWD holds one of FWD_LIMIT forward entries until its WR_ACK, which the
+owner sends only after its DRAM write, so a WR_ACK needs a bank of the owner.
+If a WR_FWD decision waited for a forward entry in the decision lane, it
+would hold its own bank and the dispatcher's engine route, and two controllers
+that forward writes to each other could each hold the bank that the other's
+WR_FWDs need (finding T15 of the Design review). A WR_FWD decision that enters
+the engine while a forward entry is free and no WR_FWD waits (forward_open)
+owns an entry from then on, and the dispatcher asks the staging buffer for its
+beats at once. Every other WR_FWD decision joins a second wait list in the
+fence pool, keeping its staging granule and start bank, and leaves it in
+decision order as entries free. Its staging request is made as it leaves,
+because a staging request made earlier would hold the staging buffer's link
+port and, behind it, the engine route. The decision lane therefore never
+waits for a WR_ACK.
+
+A REQ of this controller waits until both wait lists are empty, so that no
+RD_REQ or WR_FWD decided before the pull began reaches the owner after the
+REQ and meets its grant context there.
 
 The engine passes a partner's WR_FWD and RD_REQ to the bank on a path of their
 own, and the OP_PART_REQ of a REQ on the action path. A REQ waits until the
 partner operations received before it have left for the bank, so that the
 owner counts them in the in-flight count or serves them before it grants.
+
+Actions, passed partner requests and fenced operations that find no open
+entry or context (handed back to the bank as released) share the engine's one
+port to the router, a skid of two operations (u_op_skid). An action or passed
+write takes its write credit before it enters the port, and an operation
+handed back keeps the credit that it came with, so the port waits only for a
+place in the bank queue of its head operation (Write queue and credits). The
+engine holds one operation to be handed back, and a fence decision waits
+while that place is taken. These two waits can still meet in a loop through
+a bank (finding T16 of the Design review).
 
 Context credits
 ~~~~~~~~~~~~~~~
@@ -477,7 +503,8 @@ error. The read slot of a timed-out RD_REQ stays reserved until the late
 RD_DATA arrives and is discarded, because the slot number is the RD_DATA's tag
 and a reused slot would take another read's data. A timed-out WR_FWD keeps its
 place in the FWD_LIMIT count until its WR_ACK arrives, for the same reason, as
-the owner still holds a WR_FWD slot for it.
+the owner still holds a WR_FWD slot for it. The timer of a WR_FWD in the
+forward wait list starts only when the link port takes it.
 
 These late responses never come when the partner has been reset alone,
 because the link layer discards the flits in flight towards it. Firmware
@@ -660,9 +687,10 @@ entry until 4 cycles after its AR handshake plus the latency to its first R
 beat and one cycle for each further beat. Single-beat commands at one per
 cycle therefore keep the port at full rate while the cache memory controller
 answers a write within 27 cycles and a read within 28 cycles, and 16-beat
-bursts while it answers within about 500 cycles. When a table is full,
-write_request_ready or read_request_ready stays low and the bank decisions
-behind it wait. A write's AXI ID is extent[5:0] whatever the table size, and
+bursts while it answers within about 500 cycles. When the read table is full,
+read_request_ready stays low and the read decisions behind it wait. When the
+write table is full, write decisions wait in the dispatcher's write queue
+(Write queue and credits). A write's AXI ID is extent[5:0] whatever the table size, and
 the writes of one ID complete in issue order. Each write entry holds its ID,
 the index of the next write of that ID and flags for the oldest and the
 youngest outstanding write of its ID, so a B response retires the oldest
@@ -682,6 +710,122 @@ every read of read_busy_extent that in cycle t is presented to the DRAM
 master, queued in it (a partner's read that waits for response credits
 included) or outstanding on the port.
 
+Write queue and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatcher hands a bank's DRAM write decision to the DRAM master in the
+cycle of the decision when the master can take it. Otherwise the decision
+waits in the dispatcher's write queue of WRITE_QUEUE_DEPTH (12) places, and
+every later write decision joins the queue behind it until the queue is
+empty, so writes reach the DRAM master in decision order. The staging or
+transfer buffer read of a write's beats is requested when the write leaves
+for the DRAM master.
+
+The router admits an operation that can become a DRAM write (OP_HOST_WRITE
+and OP_PART_WRITE, from the host or from the engine) into a bank queue only
+with one of WRITE_QUEUE_DEPTH write credits. A host write takes its credit at
+the router. The engine takes the credit of a released write or a passed
+partner write before the operation enters its bank port, and a fenced write
+that it hands back to the bank as released keeps its credit. The dispatcher
+returns the credit in the cycle after the write leaves for the DRAM master,
+or after the operation leaves its bank by the engine's route as a WR_FWD, a
+refusal or an error of a partner write. The engine returns the credit of a
+fenced write once the write has joined a fence list or has been answered with
+err. The credits equal the queue's places, so the write route takes every
+write decision at once and a bank never waits for the write table. The engine
+may take the last credit and the host only while two or more are left, so
+that both can take one in the same cycle.
+
+While no credit is left, host writes wait at the router, and the engine's
+released and passed writes wait in the engine ahead of its bank port. Host
+reads, completions and the engine's other operations still pass, because the
+port never holds a write that waits for a credit. Before this rule the
+engine's writes took their credits at the router, so a write at the head of
+the port held every later engine operation, and a fenced write handed back to
+the bank needed a second credit (finding T16 of the Design review).
+
+This rule removes the loop of finding T14 of the Design review. A write table
+entry is freed only when its completion enters the DRAM master's completion
+queue. A host or partner completion leaves that queue only with room in the
+dispatcher's done queue, and the done queue's OP_WRITE_DONE waits for room in
+its bank's queue. Without the credits that bank could hold a write decision
+that waits for a table entry, so a slow cache memory controller that returns
+B responses of different IDs out of age order stopped the engine with
+dram_bready low. With the credits every operation in a bank queue leaves its
+bank without waiting for a write response. A write response therefore waits
+only for host_wresp_ready, for room in the engine's WR_ACK queue, or for a
+bank to take the OP_WRITE_DONE of an earlier response, and never for a later
+write.
+
+A credit is held from the router to the write's handoff, about six cycles for
+a write that meets no bank conflict, so the 12 credits keep one write a
+cycle with room for conflicts. The write table, not the credits, sets the
+DRAM latency up to which the port keeps one beat a cycle (DRAM master). The
+testbench's DRAM model counts a write's latency from its W beat, which comes
+at least two cycles after AW, and single-beat writes keep one beat a cycle
+up to 24 cycles on that count. The table gives the single-beat write and
+read rates that run dram_latency measures, in beats per 100 cycles, on the
+RTL before and after the write queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Latency (cycles)
+     - W before
+     - W after
+     - R after
+   * - 20
+     - 100
+     - 100
+     - 100
+   * - 24
+     - 100
+     - 100
+     - 100
+   * - 25
+     - 96
+     - 96
+     - 100
+   * - 27
+     - 89
+     - 89
+     - 100
+   * - 30
+     - 50, then stopped
+     - 84
+     - 91
+   * - 40
+     - 66, then stopped
+     - 66
+     - 71
+   * - 60
+     - 0, stopped
+     - 46
+     - 50
+   * - 100
+     - 0, stopped
+     - 27
+     - 30
+
+Before the change the run stopped at 30 and 40 cycles once B responses of
+different IDs came out of age order, with dram_bready low and 52 host
+commands never completed, and at 60 and 100 cycles it stopped with B in age
+order after 70 of its first 200 commands. At 30 cycles the write rate had
+already fallen to 50, below the 84 that the table allows. After the change,
+the 1,600 single-beat writes of the run complete at every latency in the
+table, and at 40 cycles dram_bready was
+never low while dram_bvalid was high. The write queue held at most 11
+decisions in that run and at most 6 in the workload run, whose command rate
+stays at 100%.
+
+Neither protocol model contains the DRAM master's tables, its completion
+queue, the done queue, the write credits, FWD_LIMIT or the wait lists. The
+transfer model takes the bank pipeline as atomic and lets the DRAM cache answer any write at once, and
+the pipeline model generates write responses without a table. The rule is
+therefore covered by the testbench's run dram_latency alone, which runs as
+an own check (make dram-latency).
+
 Link port
 ~~~~~~~~~
 
@@ -699,8 +843,9 @@ can be requested at once.
 The transmit order, the start of a message and the return of the receive
 credits are given in the Interface specification (Link port). A WR_FWD's
 beats are requested from the staging buffer when the transfer engine takes
-its decision, so they wait at the link port's staging input before the
-header arrives. The header then starts as soon as the first beat is there
+its decision with a forward entry free, so they wait at the link port's
+staging input before the header arrives, or else as the WR_FWD leaves the
+forward wait list. The header then starts as soon as the first beat is there
 and the request channel holds credits for every flit of the message.
 
 A data flit returns its credit when it is written to the transfer buffer,
@@ -783,7 +928,9 @@ engine, which builds the WR_FWD or RD_REQ header and hands it to the link
 port, and the link port puts the header on the pins in the cycle after it
 takes it. A WR_FWD's beats are read from the staging buffer while the engine
 builds the header, so its header leaves without waiting for them, and a
-16-beat remote write reaches the pins as early as a single-beat one.
+16-beat remote write reaches the pins as early as a single-beat one. A
+WR_FWD that waits for a forward entry meets back-pressure and is outside the
+limit.
 
 The limit of the Muskie-OTE requirements (Fixed latency) is 10 cycles from the
 command at the pins to the first beat of the resulting DRAM write or link
@@ -1131,11 +1278,11 @@ reach the pins on M1 and M2.
 
 The fence pool is placed as an array before global placement, and held in
 place from then on. Each of its 256 rows gets a slot of eight standard rows,
-22 µm wide, with its 42 payload registers, its 8 next-pointer registers and
-its two clock gates on every other standard row, 13 cells a row, and the
+26 µm wide, with its 52 payload registers, its 8 next-pointer registers and
+its two clock gates on every other standard row, 16 cells a row, and the
 rows between left to the read logic. The 16 rows that share a high read
 address bit form a group of 16 slots stacked north, and the 16 groups stand
-8 across and 2 high from (204, 94) µm, 176 µm by 70 µm in all. A register
+8 across and 2 high from (204, 94) µm, 208 µm by 70 µm in all. A register
 bit stands at the same x in every slot of its group, beside the first level
 of the read port's and-or, which the RTL keeps within the group. Left to the
 placer, every row's registers lay spread bit by bit along the whole pool,
@@ -1543,3 +1690,25 @@ finding or a failing test.
        level (rows 0 and 56, 100 and 228), so a row's registers could not
        share a place, and placed as an array the pool's wire length rose
        from 1.72 to 2.64 m at an overflow of 0.33 (trial X7)
+   * - 0d62a5c
+     - The dispatcher keeps write decisions that the DRAM master cannot
+       take in a write queue of 12 places, and the router admits an
+       operation that can become a DRAM write into a bank queue only with
+       one of 12 write credits (Write queue and credits)
+     - Review finding T14 and the failing run dram_latency: with write
+       responses 40 cycles after W and out of age order, a bank's write
+       decision waited for a write table entry that only the OP_WRITE_DONE
+       queued behind it could free, and 52 host commands never completed
+   * - 7b63132
+     - A WR_FWD decision without a free forward entry joins a second wait
+       list in the fence pool and asks for its staging data as it leaves,
+       and a REQ waits for both wait lists. Released and passed writes take
+       their write credit in the engine ahead of its bank port, and a fence
+       handed back to the bank keeps its credit. The pool's nodes grow from
+       42 to 52 payload bits (2,560 flip-flops), which the pool array's
+       slots take at 26 µm
+     - Review findings T15 and T16: two controllers that forward writes to
+       each other's extents each held a WR_FWD decision in the lane at
+       FWD_LIMIT, with the bank that the other's WR_FWDs needed, and a
+       fenced write handed back without a credit held the engine's only
+       bank port while the bank that it needed filled

@@ -12,9 +12,10 @@ ASAP7 at 900 MHz with 20 fakeram_256x128 macros.
 ![Placed design of trial X8, registers coloured by unit, the fence pool's array at the centre](runs/route_pass_8_placed_units.png)
 
 The design is **not signed off**. The RTL passes the 11 runs of its bench
-with the throughput and latency targets met; a twelfth case, dram_latency,
-finds the engine stopped by a slow cache memory controller that returns
-write responses out of order, and is listed as open. RTL freeze is declared.
+with the throughput and latency targets met, and a twelfth case,
+dram_latency, in which a slow cache memory controller returns write
+responses out of order, passes as an own check (`make dram-latency`) since
+the write credits of commit 0d62a5c. RTL freeze is declared.
 The whole sign-off run in func and shift at the three corners has run on the
 GDS of the sixth route pass (runs/route_pass_6.rst, R16), whose detailed
 router was bounded to its first pass: 18 checks passed, and routing, drc,
@@ -58,9 +59,9 @@ these figures were taken, so nothing after R16 has been signed off.
 | bank_rmw_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | port_beat_rate_pct | 100 | 100 | bench workload, commit a66e2cc |
 | cmd_latency_cycles | 10 or less | 10 (local 8 to 9, remote 9 to 10) | every bench run, commit a66e2cc |
-| Bench runs | 12 of 12 | 11 of 11 in the bench, with the link reset exchange required in every run; the twelfth case, dram_latency, fails and runs as an own check (`make dram-latency`); not met | `.ci/run` on a clean clone of commit f4e9e99 |
-| Coverage | 90% of lines and branches | 99.59% lines, 98.57% branches | `.ci/run` on a clean clone of commit f4e9e99 |
-| Mutants | 85% of all, 14 of 20 control | 29 of 30 (96.7%), control 20 of 20, survivor 24 as before | `.ci/run` on a clean clone of commit f4e9e99 |
+| Bench runs | 12 of 12 | 11 of 11 in the bench, with the link reset exchange required in every run, and the twelfth case, dram_latency, as an own check (`make dram-latency`, 1,600 writes complete at 40 cycles with B out of age order, W 66 and R 71 beats per 100 cycles); met | `signoff run --only bench` and `make dram-latency` on the RTL of commits 0d62a5c and 7b63132; `.ci/run` on a clean clone of commit f4e9e99 for the 11 before it |
+| Coverage | 90% of lines and branches | 99.60% lines, 98.63% branches with the forward wait list (2,502 of 2,512 lines, 1,076 of 1,091 branches); 99.59% and 98.58% with the write credits alone | `signoff run --only coverage` on the RTL of commits 7b63132 and 0d62a5c; `.ci/run` on a clean clone of commit f4e9e99 |
+| Mutants | 85% of all, 14 of 20 control | 29 of 30 (96.7%), control 20 of 20, survivor 24 as before, with the forward wait list, with the write credits alone and on f4e9e99 | `signoff run --only mutants` on the RTL of commits 7b63132 (914 s on 2 threads) and 0d62a5c; `.ci/run` on a clean clone of commit f4e9e99 |
 
 ## Using it
 
@@ -166,10 +167,15 @@ without its reset.
 
 RTL freeze was declared at commit 210fa34 with its outline (core 437.184 x
 218.70 um, die 441.504 x 223.02 um); the specification (RTL freeze) lists the
-RTL changes since, each with its reason. The last two, the fence pool's read
-and-or split at groups of 16 rows (commit 7833702) and the link reset
-exchange after rst_n (commit 3ebc756), are newer than the sign-off run
-above. The layout figures of this commit come from the eighth route pass
+RTL changes since, each with its reason. The last four, the fence pool's
+read and-or split at groups of 16 rows (commit 7833702), the link reset
+exchange after rst_n (commit 3ebc756), the write credits with the
+dispatcher's write queue of 12 places of 57 bits (commit 0d62a5c) and the
+forward wait list with the engine's own write credits (commit 7b63132, review
+rows T15 and T16), are newer than the sign-off run above. No synthesis or
+layout has run with the write queue yet. Commit 7b63132 widens each of the
+pool's 256 rows by the 10 bits of an extent (2,560 flip-flops), and the pool
+array's slots are widened to 26 um to hold them; that stage has not run. The layout figures of this commit come from the eighth route pass
 (runs/route_pass_8.rst): trials X8 and X9, the flow of this commit's layout
 stages on the RTL of commit 7833702 (without the link reset exchange and with
 738 inverters that the next synthesis drops), 8 threads to placement and 12
@@ -179,7 +185,7 @@ sign-off command is listed in signoff/pending, with its figure and cause.
 
 Done:
 - the specification, interface specification, integration notes and review
-  table (R1 to R11, S1 to S5 of the second review, T1 to T14, P1 to P10,
+  table (R1 to R11, S1 to S5 of the second review, T1 to T17, P1 to P10,
   L1 and L2);
 - both Murphi models, which find no error with the specified rules and catch
   ten planted faults (`make model-bad`), with a configuration of the message
@@ -187,7 +193,13 @@ Done:
 - the whole RTL at full size (TRACKER_ENTRIES 24) and the testbench, whose
   11 runs pass on this commit's RTL with every throughput and latency
   figure at its target, reset_alone among them; the twelfth bench case,
-  dram_latency, fails and runs as an own check (Open);
+  dram_latency, passes as an own check, built from the same bench
+  (`make dram-latency`, scripts/signoff.mk; record runs/dram_latency.rst),
+  at a cache memory controller
+  that answers 40 cycles after W and out of age order: 1,600 writes
+  complete with W at 66 and R at 71 beats per 100 cycles, where 52 host
+  commands never completed before the write credits (Specification, Write
+  queue and credits; design review T14);
 - RTL freeze with its outline, coverage and the mutant draw in CI;
 - global placement that reaches its overflow target (0.0995 in X8, no
   snapshot taken back), with bins of 3.4 by 1.7 um;
@@ -249,14 +261,6 @@ Open:
 - the macro branch's trim (a BUFx8 root, 63.3 ps fast and 115.1 ps slow)
   was run on X9's tree at the branch stage only, and the later stages have
   not run with it;
-- dram_latency (`make dram-latency`, listed in signoff/pending): with the
-  cache memory controller answering 30 cycles or more after a request and
-  write responses of different IDs returned out of age order, the engine
-  holds dram_bready low and stops, in a loop of waits through the DRAM
-  master's completion queue, the dispatcher's done queue and a bank queue
-  (design review T14). The fix is an architecture change not yet made.
-  Sign-off's mutant and coverage checks need every bench run to pass, so
-  the run left the bench's list for an own check;
 - the ECO (the epoch check): on the patched copy under build/eco/src,
   `make eco-function` passes all 11 bench runs, the stale grants among
   them as a second part of run errors (+stale_grants), and the same bench
@@ -264,8 +268,9 @@ Open:
   The transfer model with repeated grants (`make eco-model`) finds no
   error and catches its planted fault. The patched copy's mutant draw and
   coverage date from before the link reset exchange and have not run
-  again, and dram_latency has not run on it. `make eco` puts the change
-  into the closed routed database (flow/eco_epoch.tcl). On trial X6's
+  again. dram_latency passes on it (`make dram-latency` in build/eco/src).
+  `make eco` puts the change into the closed routed database
+  (flow/eco_epoch.tcl). On trial X6's
   database, whose detailed route is not clean, it was run to global
   routing (runs/eco_epoch.rst): 80 spare cells and 996 new cells against
   the goal of 400, no frozen cell moved, and the final netlist passes
@@ -286,6 +291,18 @@ Weaknesses found and not fixed:
   every cycle, which two assertions in the link port hold in every run;
 - a WR_FWD starting on its first beat lets a slow host hold the request
   channel;
+- the engine's bank port waits for a place in the bank queue of its head
+  operation, and a fence decision waits in the engine while an operation
+  handed back to its bank has not entered the port. Worked through without
+  a run, two extents that firmware writes in a transfer state, in
+  different banks, can close a loop there with no credit in it (design
+  review T16);
+- no run reaches the failing cases of review rows T15 (two controllers
+  forwarding to each other at FWD_LIMIT) and T16 (a handed-back write
+  without a credit): the two-controller run link_pair and the
+  released-entry reissue run are not yet part of the testbench. The 11
+  runs reach every line and branch of the forward wait list and of the
+  engine's credits;
 - the DRAM master's 32-entry tables keep one beat a cycle for single-beat
   commands only while the cache memory controller answers a write within 27
   cycles of AW and a read within 28 of AR (66 W and 71 R beats per 100 cycles
