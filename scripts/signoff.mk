@@ -15,8 +15,9 @@ define checks_require
 endef
 
 .PHONY: own-checks own-checks-test
-own-checks: scan-shift reset-x vt-mix final-floorplan latency latency-rtl dram-latency
-own-checks-test: scan-shift-test reset-x-test vt-mix-test final-floorplan-test latency-test latency-rtl-test dram-latency-test
+own-checks: scan-shift reset-x vt-mix final-floorplan latency latency-rtl dram-latency link-pair
+own-checks-test: scan-shift-test reset-x-test vt-mix-test final-floorplan-test latency-test latency-rtl-test dram-latency-test \
+  link-pair-test
 
 # cell models
 # read_liberty models every kit cell but the clock gates, whose state tables it skips, so
@@ -268,3 +269,42 @@ dram-latency-test:
 	  >$(CHECKS_BUILD)/dram_latency_test/check.log 2>&1; then \
 	  echo "FAIL dram-latency-test: the check passed a DRAM port that never takes a write response"; exit 1; fi
 	grep '^FAIL dram_latency' $(CHECKS_BUILD)/dram_latency_test/check.log
+
+# two engines joined back to back by a link of fixed delay
+LINK_PAIR_BUILD ?= $(CHECKS_BUILD)/link_pair
+LINK_PAIR_RTL ?= $(shell jq -r '.files[]' design.json)
+LINK_PAIR_BENCH := tb/ote_reference_model.sv tb/ote_tb_pkg.sv tb/ote_tb_csr_master.sv tb/ote_pair_host.sv \
+  tb/ote_pair_dram.sv tb/ote_pair_link.sv tb/ote_pair_controller.sv tb/ote_pair_tb.sv
+
+.PHONY: link-pair link-pair-test
+link-pair:
+	mkdir -p $(LINK_PAIR_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique --top-module ote_pair_tb -Itb -Irtl -j 2 \
+	  --Mdir $(LINK_PAIR_BUILD)/obj -o bench scripts/icg_model.v rtl/ote_sram_256x128_model.sv \
+	  $(LINK_PAIR_RTL) $(LINK_PAIR_BENCH) \
+	  >$(LINK_PAIR_BUILD)/build.log 2>&1 \
+	  || (tail -5 $(LINK_PAIR_BUILD)/build.log; echo "FAIL link_pair: the bench does not build"; exit 1)
+	timeout 600 $(LINK_PAIR_BUILD)/obj/bench +verilator+seed+1 \
+	  >$(LINK_PAIR_BUILD)/run.log 2>&1; \
+	  grep -E '^(host|DRAM|link|SUMMARY)|ERROR|%Error' $(LINK_PAIR_BUILD)/run.log | head -12
+	@grep -v '^- ' $(LINK_PAIR_BUILD)/run.log | tail -1 | grep -q '^BENCH PASS' \
+	  && ! grep -q -E '^BENCH FAIL|%Error' $(LINK_PAIR_BUILD)/run.log \
+	  || (echo "FAIL link_pair: $$(grep -m1 -E 'ERROR|%Error|BENCH' $(LINK_PAIR_BUILD)/run.log \
+	  || echo the simulation ended without a verdict)"; exit 1)
+	@echo "PASS link_pair"
+
+# the same pair with DRAM ports that never take a write response
+link-pair-test:
+	rm -rf $(CHECKS_BUILD)/link_pair_test
+	mkdir -p $(CHECKS_BUILD)/link_pair_test/rtl
+	sed 's/\.in_valid  (dram_bvalid),/.in_valid  (1'"'"'b0),/' rtl/ote_dram_master.sv \
+	  >$(CHECKS_BUILD)/link_pair_test/rtl/ote_dram_master.sv
+	grep -q "in_valid  (1'b0)" $(CHECKS_BUILD)/link_pair_test/rtl/ote_dram_master.sv \
+	  || (echo "FAIL link-pair-test: the bad input was not made"; exit 1)
+	if $(CHECKS_MAKE) link-pair LINK_PAIR_BUILD=$(CHECKS_BUILD)/link_pair_test/build \
+	  LINK_PAIR_RTL="$(subst rtl/ote_dram_master.sv,$(CHECKS_BUILD)/link_pair_test/rtl/ote_dram_master.sv,$(LINK_PAIR_RTL))" \
+	  >$(CHECKS_BUILD)/link_pair_test/check.log 2>&1; then \
+	  echo "FAIL link-pair-test: the check passed DRAM ports that never take a write response"; exit 1; fi
+	grep '^FAIL link_pair: .*no host command answered for 2000 cycles, A 0 of 1200, B 0 of 1200' \
+	  $(CHECKS_BUILD)/link_pair_test/check.log

@@ -97,7 +97,7 @@ after 808cc4d change only text.
 | `make final ROUTE_END_ITERATION=0`, `make gds ROUTE_END_ITERATION=0` | A first full pass: the detailed router stops after its first pass, and the final stage reads its database without the ECO stage |
 | `make signoff` | Everything from a clean checkout, the whole `signoff` run and the own checks |
 | `make clock-tree CLOCK_TREE_INPUT=DB`, `make clock-tree-test` | Insertion delay, branch spread, port registers and the macro branch of a database with its tree (with `CLOCK_TREE_SPEF` for a routed one), one session a corner, against the limits in flow/settings_route.tcl, and the same check failing on the placed database |
-| `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, latency and command rate on the final netlist and on the four-state RTL, the DRAM port at a slow cache memory controller (`make dram-latency`), and each on its bad input |
+| `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, latency and command rate on the final netlist and on the four-state RTL, the DRAM port at a slow cache memory controller (`make dram-latency`), two engines joined by the link (`make link-pair`), and each on its bad input |
 | `make model` | Both Murphi models (needs rumur, `make -C model deps`) |
 | `make eco-src` | The epoch check's patched copy under build/eco/src: the committed tree with eco/*.patch applied in order, stopping on a patch that does not apply |
 | `make eco-function` | `signoff run signoff/muskie_ote_eco.toml --only lock,design,bench` on the patched copy |
@@ -277,6 +277,13 @@ Open:
   whole `make signoff` from a clean checkout have not run;
 - the last mutant survivor (the action pick's round-robin order among
   entries) changes nothing that the interface fixes.
+
+- two controllers joined by the link stop at once when each host forwards
+  writes into the other's bank 1 while writing its own bank-1 extent
+  (`make link-pair`, record runs/link_pair.rst): each side sends FWD_LIMIT
+  WR_FWD messages and no WR_ACK, and 2 of 1,200 host commands complete on
+  each side, with dram_bready never held low. The check fails on the RTL
+  of commit fc54219 and is listed in signoff/pending.
 
 Weaknesses found and not fixed:
 - with the epoch check, a pull entry holds one GNT at a time, so a stale
