@@ -787,8 +787,17 @@ Neither protocol model contains the DRAM master's tables, its completion
 queue, the done queue or the write credits. The transfer model takes the
 bank pipeline as atomic and lets the DRAM cache answer any write at once, and
 the pipeline model generates write responses without a table. The rule is
-therefore covered by the testbench's run dram_latency alone, which runs as
-an own check (make dram-latency).
+therefore covered by the testbench's runs dram_latency and dram_reissue
+alone, which run as own checks (make dram-latency, make dram-reissue). Run
+dram_reissue holds every write response until 32 writes are outstanding and
+host writes wait at host_cmd_ready, and then requires four RD_REQ messages
+from the partner to be answered within 400 cycles, because reads and the
+engine's other operations must pass while no credit is left. It then writes
+extent 3 RELEASING with no pull entry open and, in ten rounds with responses
+60 cycles after W or held, issues 40 to 64 local writes ahead of two writes
+and nine reads of extent 3, in six rounds with a further local write after
+each of them. Every command must complete, and no write response may wait
+1,000 cycles for dram_bready.
 
 Link port
 ~~~~~~~~~

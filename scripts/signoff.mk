@@ -15,9 +15,10 @@ define checks_require
 endef
 
 .PHONY: own-checks own-checks-test
-own-checks: scan-shift reset-x vt-mix final-floorplan latency latency-rtl dram-latency link-pair
+own-checks: scan-shift reset-x vt-mix final-floorplan latency latency-rtl dram-latency dram-reissue \
+  link-pair
 own-checks-test: scan-shift-test reset-x-test vt-mix-test final-floorplan-test latency-test latency-rtl-test dram-latency-test \
-  link-pair-test
+  dram-reissue-test link-pair-test
 
 # cell models
 # read_liberty models every kit cell but the clock gates, whose state tables it skips, so
@@ -269,6 +270,43 @@ dram-latency-test:
 	  >$(CHECKS_BUILD)/dram_latency_test/check.log 2>&1; then \
 	  echo "FAIL dram-latency-test: the check passed a DRAM port that never takes a write response"; exit 1; fi
 	grep '^FAIL dram_latency' $(CHECKS_BUILD)/dram_latency_test/check.log
+
+# released operations reissued while the write credits are exhausted
+# Built like dram-latency from the sign-off bench and kept off its list of runs.
+DRAM_REISSUE_BUILD ?= $(CHECKS_BUILD)/dram_reissue
+DRAM_REISSUE_RTL ?= $(shell jq -r '.files[]' design.json)
+
+.PHONY: dram-reissue dram-reissue-test
+dram-reissue:
+	mkdir -p $(DRAM_REISSUE_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique --top-module muskie_ote_tb -Itb -Irtl -j 2 \
+	  --Mdir $(DRAM_REISSUE_BUILD)/obj -o bench scripts/icg_model.v rtl/ote_sram_256x128_model.sv \
+	  $(DRAM_REISSUE_RTL) $(DRAM_LATENCY_BENCH) \
+	  >$(DRAM_REISSUE_BUILD)/build.log 2>&1 \
+	  || (tail -5 $(DRAM_REISSUE_BUILD)/build.log; echo "FAIL dram_reissue: the bench does not build"; exit 1)
+	timeout 600 $(DRAM_REISSUE_BUILD)/obj/bench +verilator+seed+1 +test=dram_reissue +period_ns=1.111 \
+	  >$(DRAM_REISSUE_BUILD)/run.log 2>&1; \
+	  grep -E 'DRAM reissue|stopped|ERROR|%Error' $(DRAM_REISSUE_BUILD)/run.log | head -8
+	@grep -v '^- ' $(DRAM_REISSUE_BUILD)/run.log | tail -1 | grep -q '^BENCH PASS' \
+	  && ! grep -q -E '^BENCH FAIL|%Error' $(DRAM_REISSUE_BUILD)/run.log \
+	  || (echo "FAIL dram_reissue: $$(grep -m1 -E 'ERROR|%Error|BENCH' $(DRAM_REISSUE_BUILD)/run.log \
+	  || echo the simulation ended without a verdict)"; exit 1)
+	@echo "PASS dram_reissue"
+
+# the same run on a DRAM port that never takes a write response
+dram-reissue-test:
+	rm -rf $(CHECKS_BUILD)/dram_reissue_test
+	mkdir -p $(CHECKS_BUILD)/dram_reissue_test/rtl
+	sed 's/\.in_valid  (dram_bvalid),/.in_valid  (1'"'"'b0),/' rtl/ote_dram_master.sv \
+	  >$(CHECKS_BUILD)/dram_reissue_test/rtl/ote_dram_master.sv
+	grep -q "in_valid  (1'b0)" $(CHECKS_BUILD)/dram_reissue_test/rtl/ote_dram_master.sv \
+	  || (echo "FAIL dram-reissue-test: the bad input was not made"; exit 1)
+	if $(CHECKS_MAKE) dram-reissue DRAM_REISSUE_BUILD=$(CHECKS_BUILD)/dram_reissue_test/build \
+	  DRAM_REISSUE_RTL="$(subst rtl/ote_dram_master.sv,$(CHECKS_BUILD)/dram_reissue_test/rtl/ote_dram_master.sv,$(DRAM_REISSUE_RTL))" \
+	  >$(CHECKS_BUILD)/dram_reissue_test/check.log 2>&1; then \
+	  echo "FAIL dram-reissue-test: the check passed a DRAM port that never takes a write response"; exit 1; fi
+	grep '^FAIL dram_reissue: .*writes after the credit wait did not drain' $(CHECKS_BUILD)/dram_reissue_test/check.log
 
 # two engines joined back to back by a link of fixed delay
 LINK_PAIR_BUILD ?= $(CHECKS_BUILD)/link_pair

@@ -883,6 +883,120 @@
     extents_of(touched, 640, 32, 1);
   endtask
 
+  longint bready_longest = 0;
+
+  function automatic int dram_writes_waiting();
+    int n;
+    n = 0;
+    foreach (u_dram.responses[id]) n += u_dram.responses[id].size();
+    return n;
+  endfunction
+
+  // the bench ends here, since a stopped engine would hold the checks of finish_run for their whole limits
+  task automatic stop_run(input string what);
+    $display("%s stopped: %0d host commands outstanding, %0d not yet issued, %0d writes without B, dram_bvalid %0d dram_bready %0d, host_cmd_ready %0d, longest B wait %0d cycles",
+             what, u_scoreboard.by_tag.size(), u_host.queue.size() + (u_host.current != null), dram_writes_waiting(),
+             dram_bvalid, dram_bready, host_cmd_ready, bready_longest);
+    finished = 1'b1;
+    summary();
+    $finish;
+  endtask
+
+  // One round on the released extent. fill local writes go ahead of the two writes and nine reads of
+  // the extent, and with mixed set a local write follows each of them. hold keeps every write response
+  // back, or with wresp the host's write response ready low, for fill + 150 cycles from the start.
+  task automatic reissue_round(input int round, input int x, input int fill, input bit mixed, input bit hold,
+                               input bit wresp);
+    string what;
+    what = $sformatf("round %0d, %0d local writes", round, fill);
+    if (mixed) what = {what, " and one after each operation on the extent"};
+    if (hold) what = {what, ", write responses held"};
+    if (wresp) what = {what, ", host write responses held"};
+    if (hold) u_dram.b_block_until = cycle + 100000;
+    u_host.wresp_stall = wresp;
+    for (int i = 0; i < fill; i++) issue(1, at(640 + i % 32, 16 * ((i / 32) % 8) + round), 1);
+    for (int i = 0; i < 11; i++) begin
+      issue(i < 2 ? 1 : 0, at(x, 16 * round + i % 2), 1);
+      if (mixed) issue(1, at(643 + 8 * (i % 4), 16 * round + 2 + i), 1);
+    end
+    if (hold || wresp) begin
+      wait_cycles(fill + 150);
+      u_dram.b_block_until = cycle;
+      u_host.wresp_stall = 1'b0;
+    end
+    wait_quiet(5000, what);
+    expect_true(u_host.idle() && u_scoreboard.by_tag.size() == 0, "reissue_commands_complete",
+                $sformatf("%s: %0d host commands outstanding", what, u_scoreboard.by_tag.size() + u_host.queue.size()));
+    expect_true(bready_longest < 1000, "reissue_bready",
+                $sformatf("%s: dram_bready low for %0d cycles with a write response waiting", what, bready_longest));
+    if (!quiet()) stop_run(what);
+    $display("DRAM reissue %s: every command complete, longest B wait %0d cycles", what, bready_longest);
+  endtask
+
+  // Extent 3 is written RELEASING towards this controller with no pull entry open, as firmware leaves it
+  // after a reset alone, so the bank fences every host operation on it and the engine hands each one back
+  // as released. Local writes exhaust the write credits while the DRAM model answers writes 60 cycles
+  // after W, or holds them, and the host then writes extent 3 twice and reads it nine times.
+  task automatic run_dram_reissue(output int touched[$]);
+    entry_t t;
+    int x;
+    max_cycles = 40000;
+    bring_up(0, 2);
+    configure(0, 1'b0, 0, 0, 0);
+    for (int y = 640; y < 672; y++) if (y % 2 == 1) set_owner(y, 0, 0);
+    enable();
+    fork
+      begin
+        longint now;
+        now = 0;
+        while (!finished) begin
+          @(posedge core_clk);
+          now = rst_n && dram_bvalid && !dram_bready && !u_host.wresp_stall ? now + 1 : 0;
+          if (now > bready_longest) bready_longest = now;
+        end
+      end
+    join_none
+
+    // partner reads while the host's writes wait for a credit
+    u_dram.b_block_until = cycle + 100000;
+    for (int i = 0; i < 64; i++) issue(1, at(640 + i % 32, 16 * (i / 32)), 1);
+    for (int i = 0; i < 2000 && !(dram_writes_waiting() == 32 && u_host.queue.size() > 0 && !host_cmd_ready); i++)
+      @(posedge core_clk);
+    wait_cycles(50);
+    expect_true(dram_writes_waiting() == 32 && !host_cmd_ready, "credit_wait_reached",
+                $sformatf("%0d writes wait for B and host_cmd_ready is %0d", dram_writes_waiting(), host_cmd_ready));
+    for (int i = 0; i < 4; i++) u_partner.host_read(at(642 + 4 * i, 16), 1);
+    for (int i = 0; i < 400 && u_partner.outstanding > 0; i++) @(posedge core_clk);
+    expect_true(u_partner.outstanding == 0 && !host_cmd_ready && dram_writes_waiting() == 32, "credit_wait_partner_reads",
+                $sformatf("%0d of 4 partner reads unanswered after 400 cycles while host writes wait for a write credit",
+                          u_partner.outstanding));
+    u_dram.b_block_until = cycle;
+    wait_quiet(4000, "writes after the credit wait");
+    if (!quiet()) stop_run("credit wait");
+
+    // the released extent
+    x = 3;
+    t = stable(0, 1);
+    t.state = STATE_RELEASING;
+    dir_write(x, t);
+    u_partner.brain.dir.set(x, stable(0, 1));
+    u_dram.write_latency = 60;
+    reissue_round(1, x, 44, 1'b0, 1'b0, 1'b0);
+    reissue_round(2, x, 64, 1'b0, 1'b0, 1'b0);
+    reissue_round(3, x, 40, 1'b0, 1'b1, 1'b0);
+    reissue_round(4, x, 42, 1'b0, 1'b1, 1'b0);
+    reissue_round(5, x, 44, 1'b1, 1'b0, 1'b0);
+    reissue_round(6, x, 64, 1'b1, 1'b0, 1'b0);
+    reissue_round(7, x, 40, 1'b1, 1'b0, 1'b1);
+    reissue_round(8, x, 40, 1'b1, 1'b1, 1'b0);
+    reissue_round(9, x, 42, 1'b1, 1'b1, 1'b0);
+    reissue_round(10, x, 43, 1'b1, 1'b1, 1'b0);
+    u_dram.write_latency = 6;
+    set_owner(x, 0, 1);
+    extents_of(touched, 640, 32, 1);
+    touched.push_back(x);
+  endtask
+
   // firmware gives a failed pull back to the partner; the partner never saw its REQ
   task automatic resolve_pull(input int x);
     message m;

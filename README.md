@@ -97,7 +97,7 @@ after 808cc4d change only text.
 | `make final ROUTE_END_ITERATION=0`, `make gds ROUTE_END_ITERATION=0` | A first full pass: the detailed router stops after its first pass, and the final stage reads its database without the ECO stage |
 | `make signoff` | Everything from a clean checkout, the whole `signoff` run and the own checks |
 | `make clock-tree CLOCK_TREE_INPUT=DB`, `make clock-tree-test` | Insertion delay, branch spread, port registers and the macro branch of a database with its tree (with `CLOCK_TREE_SPEF` for a routed one), one session a corner, against the limits in flow/settings_route.tcl, and the same check failing on the placed database |
-| `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, latency and command rate on the final netlist and on the four-state RTL, the DRAM port at a slow cache memory controller (`make dram-latency`), two engines joined by the link (`make link-pair`), and each on its bad input |
+| `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, latency and command rate on the final netlist and on the four-state RTL, the DRAM port at a slow cache memory controller (`make dram-latency`), released operations while no write credit is left (`make dram-reissue`), two engines joined by the link (`make link-pair`), and each on its bad input |
 | `make model` | Both Murphi models (needs rumur, `make -C model deps`) |
 | `make eco-src` | The epoch check's patched copy under build/eco/src: the committed tree with eco/*.patch applied in order, stopping on a patch that does not apply |
 | `make eco-function` | `signoff run signoff/muskie_ote_eco.toml --only lock,design,bench` on the patched copy |
@@ -298,7 +298,13 @@ Weaknesses found and not fixed:
   writes, as they wait for a bank queue place, and a fence decision waits
   in the engine behind a reissued operation, so the engine's intake can
   still wait for a bank; the write credits do not cover that wait (design
-  review T14);
+  review T14). Run dram_reissue (`make dram-reissue`) passes on the RTL of
+  commit fc54219: partner reads are answered while host writes wait for a
+  credit, and every command on an extent written RELEASING completes in
+  its ten rounds. A build of the run with a monitor on the router's credit
+  count (kept under build/, not in the tree) saw no credit left for up to
+  146 cycles, but never an engine write waiting for one, so the run does
+  not reach that wait;
 - the DRAM master's 32-entry tables keep one beat a cycle for single-beat
   commands only while the cache memory controller answers a write within 27
   cycles of AW and a read within 28 of AR (66 W and 71 R beats per 100 cycles
