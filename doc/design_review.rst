@@ -382,10 +382,12 @@ of it.
        hold the staging link port and the engine route behind it. A REQ
        waits until both wait lists are empty. Pool nodes grow to 52 bits
        to hold the extent with the staging granule.
-     - run link_pair of a two-controller testbench, not yet in the tree and
-       not run on this RTL. The 11 bench runs, dram_latency and latency-rtl
-       pass on commit 7b63132, and the bench reaches every line and branch
-       of the forward wait list. Not covered by either protocol model, which
+     - run link_pair of the two-controller testbench (make link-pair),
+       which fails on commit fc54219 (2 of 1,200 commands on each side) and
+       passes from commit 0f6119c on (1,200 of 1,200, 900 WR_FWD and 900 WR_ACK
+       each way). The 11 bench runs, dram_latency and latency-rtl pass on
+       commit 7b63132, and the bench reaches every line and branch of the
+       forward wait list. Not covered by either protocol model, which
        leave out FWD_LIMIT at the sender and the wait lists
    * - T16
      - After controller A is reset alone, firmware copies extent x (bank 3)

@@ -51,6 +51,16 @@ the longest command 179 cycles, and both directories agree.
 ``make link-pair-test`` builds the pair with a DRAM master that never takes a
 write response and requires the check to fail.
 
+With the forward wait list (commit 7b63132, design review T15) the run
+passes on the RTL of commit 0f6119c::
+
+    link: A sent 900 WR_FWD 900 WR_ACK 1 LINK_RESET 1 LINK_RESET_ACK; B sent 900 WR_FWD 900 WR_ACK 1 LINK_RESET 1 LINK_RESET_ACK; WR_FWD without WR_ACK A 0 B 0
+    SUMMARY run link_pair: 13095 cycles, 37585 checks held, 0 errors; A 1200 of 1200 commands complete, B 1200 of 1200, longest 2918 and 2918 cycles
+    PASS link_pair
+
+Every command of both hosts completes, 900 WR_FWD each way are answered by
+900 WR_ACK, and the longest command waits 2,918 cycles, behind forwarded
+writes that leave the wait list as WR_ACKs free their entries.
+
 Not checked: read traffic, pulls and resets between the two engines, and a
-link that delays the two channels differently. The run ends at the first stop, so
-the figures after a fix are still to be taken.
+link that delays the two channels differently.

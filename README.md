@@ -282,13 +282,6 @@ Open:
 - the last mutant survivor (the action pick's round-robin order among
   entries) changes nothing that the interface fixes.
 
-- two controllers joined by the link stop at once when each host forwards
-  writes into the other's bank 1 while writing its own bank-1 extent
-  (`make link-pair`, record runs/link_pair.rst): each side sends FWD_LIMIT
-  WR_FWD messages and no WR_ACK, and 2 of 1,200 host commands complete on
-  each side, with dram_bready never held low. The check fails on the RTL
-  of commit fc54219 and is listed in signoff/pending.
-
 Weaknesses found and not fixed:
 - with the epoch check, a pull entry holds one GNT at a time, so a stale
   GNT that arrives just ahead of the pull's own GNT makes the own GNT be
