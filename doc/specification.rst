@@ -1207,7 +1207,10 @@ cells. Synthesis of the frozen RTL gave 23,511 µm², and the 20 macros of
 
 The width is rounded up to whole sites and the height to whole rows. The
 outline stays fixed after freeze, and a later netlist is placed in it at
-whatever utilization its area gives.
+whatever utilization its area gives, up to the placement density of 70%.
+The floorplan check holds the outline to these figures and reports the
+utilization of the netlist at hand (55.56% with the forward wait list and
+the write queue, commit 92203c2).
 
 Macro row
 ~~~~~~~~~

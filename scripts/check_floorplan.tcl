@@ -39,9 +39,16 @@ foreach inst [$fp_block getInsts] {
 set fp_core [$fp_block getCoreArea]
 set core_area [expr {[um $floorplan_db [$fp_core dx]] * [um $floorplan_db [$fp_core dy]]}]
 set utilization [expr {100.0 * $area / $core_area}]
-verdict utilization [expr {abs($utilization - $target_utilization) <= 0.5 &&
-    abs(100 * $core_utilization - $target_utilization) < 1e-9}] \
-  [format "%.2f%% at the floorplan, setting %.2f" $utilization $core_utilization]
+# The outline was fixed at RTL freeze from 54%, and a later netlist is placed in it at whatever
+# utilization its area gives, up to the placement density.
+lassign $core_outline frozen_width frozen_height
+set fp_width [um $floorplan_db [$fp_core dx]]
+set fp_height [um $floorplan_db [$fp_core dy]]
+verdict utilization [expr {abs(100 * $core_utilization - $target_utilization) < 1e-9 &&
+    abs($fp_width - $frozen_width) < 1e-6 && abs($fp_height - $frozen_height) < 1e-6 &&
+    $utilization <= 100 * $place_density}] \
+  [format "core %.3f x %.3f um, the outline fixed at %.0f%% at RTL freeze; %.2f%% at the floorplan, at most %.0f%%" \
+    $fp_width $fp_height $target_utilization $utilization [expr {100 * $place_density}]]
 
 # outline
 set width [um $placed_db [$core dx]]
