@@ -6,7 +6,7 @@ Findings R1 to R11 come from the first review and S1 to S5 from a second
 review of the plan, T1 to T7 from work on the transfer engine, T8 and T11
 to T14 from the testbench, T9 from the four-state checks, T10 from the
 reset of one controller alone, T15 to T17 from a review of the write
-credits, P1 to P10 from the layout, and L1 and L2 from the flow. Each fix to the design is part of the
+credits, P1 to P10 from the layout, and L1 to L4 from the flow. Each fix to the design is part of the
 Specification. Every run named below passes from commit 3cfc45a on, the run
 for T8 from commit a66e2cc on, the checks for T9 from commit b7b1c9f on, and
 those for T11 to T13 from the commits that added them. The run for T10 passes
@@ -547,6 +547,32 @@ of it.
      - One walk in the flow's common setup; the scripts of trials X2 and
        X5b, which no stage sourced, are removed.
      - duplicates --change --base 856fe97 lists no repeated walk
+   * - L3
+     - The ECO stage's detailed route on X9's routed database assigned
+       tracks to 1.94 million wires and began its first pass over the whole
+       design again (37,505 violations at 30% of it), because the router
+       routes every net that has guides. It also stopped at three pins
+       without an access point (DRT-1231) on nets that the edits had not
+       touched.
+     - medium
+     - The stage clears the guides of every net that it leaves alone, so
+       that only the mended nets and those at the route's leftover
+       violations are routed (six nets gave 512 wires), takes a stopped
+       pin's net off and routes again, and passes a route with nothing to
+       mend on unchanged. The epoch check's stage clears the guides too.
+     - not run to its end: the trial on X9 was stopped by the
+       out-of-memory killer (runs/route_pass_9.rst)
+   * - L4
+     - The floorplan check held every netlist to 54% utilization within
+       half a point, where the specification fixes the outline at 54% at
+       RTL freeze and places a later netlist in it at whatever utilization
+       its area gives. The RTL with the forward wait list and the write
+       queue gives 55.56% and failed the landing check.
+     - low
+     - The check holds the outline to the frozen one, the setting to 54%,
+       and the utilization to the placement density of 70% at most.
+     - the landing check of commit 45e798d; the check fails on a floorplan
+       whose core is 5.4 um wider
 
 The limit of S5 was set at 240 rather than lower, so that the 200 fenced
 short writes of R1 still fit under it without a stall.

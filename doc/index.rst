@@ -12,3 +12,4 @@ dual-controller storage array, implemented flat in ASAP7 at 900 MHz.
    protocol_models
    design_review
    integration
+   status

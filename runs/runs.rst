@@ -111,6 +111,17 @@ not adopted)
 clock_tree_2, T6 (X9's            hold stage        +20.01      0          -65.23    not run     not    59,048 placed
 placement, pin moved, 3                                                    (two                  run    (62%)
 threads)                                                                   corners)
+route_pass_9, X9 sign-off         final database    -158.7      -31.04     -23.8     0           pass   32,529 cells
+(final from the detailed route,   and GDS from the  (SS)        (SS)       (FF)                         (sign-off)
+without the ECO stage; whole      detailed route;
+signoff run, 10 threads)          SIGNOFF FAIL
+route_pass_9, X10 (new tree,      hold stage after  +12.58      0          see       0           not    59,664 placed
+write credits RTL 0d62a5c; tree   global route      (route)     (route)    text                  run    (62%)
+stages on 4 threads)
+route_pass_9, X11 (RTL with the   hold stage after  -37.91      -0.17      see       0           not    see text
+forward wait list; tree stages    global route;     (route)     (route)    text                  run
+on 4 threads)                     detailed route
+                                  running
 eco_epoch, third version (the     epoch check on    -98.3       -3.13      not       not read    not    61,155 placed
 epoch check on X6's final         X6, global        (place-     (place-    read                  run    (64%), 996
 database, 4 threads)              route             ment)       ment)                                   new cells
@@ -120,8 +131,8 @@ Each decisive run has a record beside this table: placement_trial.rst,
 placement_repair.rst, clock_tree.rst, routing_trial.rst,
 placement_closure.rst, route_pass.rst, route_pass_2.rst, route_pass_3.rst,
 route_pass_4.rst, route_pass_5.rst, route_pass_6.rst, route_pass_7.rst, route_pass_8.rst,
-clock_tree_2.rst, synthesis_cells.rst, hand_off_views.rst, eco_epoch.rst and
-placement_macro_row.rst. The landing
+route_pass_9.rst, clock_tree_2.rst, synthesis_cells.rst, hand_off_views.rst,
+eco_epoch.rst, placement_macro_row.rst, dram_latency.rst and link_pair.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
 (154,972 cells), early sign-off and every floorplan check passed, and the
