@@ -4,6 +4,7 @@
 # reads the lists. The same steps fix hold on the global route's estimate ahead of detailed
 # routing, where the edit ends with the global route.
 set step $::env(ECO_STEP)
+set eco_route_attempts 6
 set routed [expr {$::env(ECO_PARASITICS) eq "extracted"}]
 if {$step eq "measure"} {
   set stage_corners $::env(ECO_CORNER)
@@ -103,6 +104,11 @@ if {$step eq "measure"} {
         set driver [get_cells -of_objects $pin]
       } else {
         set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      }
+      # a net driven from an input port has no driver cell to size
+      if {$driver eq ""} {
+        puts "eco: $name lies on a net driven from a port, and is left"
+        continue
       }
       dict set drivers [get_full_name $driver] 1
     }
@@ -213,8 +219,31 @@ global_route -end_incremental
 suppress_message ODB 383
 global_connect
 
+# An ECO route can stop (DRT-1231) at a pin without an access point on a net that the edits never
+# touched. That net's wires are taken off and the route runs again.
 if {$routed} {
-  detailed_route -output_drc $report_stem.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_stem.drc.rpt \
+      -droute_end_iter $route_end_iteration -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt >= $eco_route_attempts || $pins eq ""} {
+      error $message
+    }
+    global_route -start_incremental
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [[block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      puts "eco: route attempt $attempt stopped at $pin, whose net [$net getName] is routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+  }
 }
 report_design_area
 write_db $::env(STAGE_OUTPUT)
