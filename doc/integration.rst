@@ -61,7 +61,12 @@ mean arrival at the registers, which is the reference of the port budgets
      - 428.4
 
 The spread is X6's, whose route was not repaired after global routing, and
-the closed design's views replace these figures.
+the closed design's views replace these figures. The clock tree has since
+been rebuilt with core_clk in the middle of the west edge and the clock
+gates hung at their registers (Specification, Clock tree): on trial X10 the
+95th percentile of the register arrivals is 462.3 ps at SS, 360.6 ps at TT
+and 306.5 ps at FF on the route's estimate (``make clock-tree``), and no
+views have been written from it yet.
 
 Port budgets
 ------------
@@ -136,9 +141,9 @@ flow's hold stages after routing repair register and macro inputs to 5 ps
 above their hold requirement, which a flat analysis at the top may spend
 on the difference between its own tree and derates and the block's.
 
-Neither margin is met yet. In the whole sign-off run on R16 of the sixth
-route pass, 77 to 173 output ports missed output hold by 6.6 to 16.6 ps, and
-register hold missed by up to 98.6 ps (Open sign-off items).
+Neither margin is met yet. In the whole sign-off run on X9 of the ninth
+route pass, scan_out[6] missed output hold by 6.0 ps at FF, and register hold
+missed by up to 23.8 ps (Open sign-off items).
 
 Resets
 ------
@@ -498,12 +503,12 @@ Open sign-off items
 -------------------
 
 Each item below stands in the project's list of open sign-off items
-(signoff/pending), with the figure of the run named. R16 is the run of the
-sixth route pass on whose final database the whole sign-off run was made, and
-X6 the trial of the seventh route pass, on whose GDS a partial sign-off run
-reported drc and lvs. Setup and hold figures on paths into or out of the macros rest on the
-macro's typical-only Liberty, derated by 10% at every corner, and are
-estimates.
+(signoff/pending), with the figure of the run named. X9 is the trial of the
+ninth route pass, routed to the end of detailed routing, on whose final
+database and GDS the whole sign-off run was made; it has the clock tree and
+RTL that came before this release's, and its ECO stage did not run. Setup
+and hold figures on paths into or out of the macros rest on the macro's
+typical-only Liberty, derated by 10% at every corner, and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -513,40 +518,31 @@ estimates.
      - Figure
      - Run
    * - slack
-     - Setup -471.6 ps at SS (3,800 endpoints, TNS -389.5 ns, into the
-       staging macros' write data, an estimate) and -76.9 ps at TT. Hold
-       -98.6 ps at SS (from a staging macro's read data, an estimate),
-       -63.6 ps at TT and -81.0 ps at FF. Output hold -6.6 to -16.6 ps at 77
-       to 173 ports. The same in shift.
-     - R16, extracted from wires with the router's violations
+     - Setup -158.7 ps at SS (1,106 endpoints, TNS -31.04 ns, in the
+       transfer engine and from the DRAM read storage to the dispatcher's
+       error queue), met at TT and FF. Hold -8.5 ps at SS, -16.0 ps at TT
+       and -23.8 ps at FF (9, 13 and 25 endpoints). Output hold -6.0 ps at
+       FF at scan_out[6] alone. The same in shift.
+     - X9, extracted
    * - electrical
-     - 3,947 pins over the 320 ps slew limit at SS, 1,012 at TT and 973 at
-       FF, the worst the scan enable at the fence pool's clock gates
-       (1.20 ns). 2 outputs over the 23.04 fF capacitance limit.
-     - R16
+     - 5,249 pins over the 320 ps slew limit at SS, 1,476 at TT and 1,751
+       at FF, the worst the scan enable at clock gates (548 ps). 6 outputs
+       over the 23.04 fF capacitance limit.
+     - X9
    * - clocks
-     - Port skew of core_clk 124.1 ps at SS against 55.6 ps, 91.8 ps at TT
-       and 75.0 ps at FF. Clock slew 318.2 ps at TT against 60 ps at 4,638
-       of 40,923 register clock pins.
-     - R16
+     - Port skew of core_clk 115.1 ps at SS against 55.6 ps (400 of 2,861
+       port registers), 81.7 ps at TT and 62.7 ps at FF. Clock slew 73.5 ps
+       at TT against 60 ps at 34 of 40,923 register clock pins.
+     - X9
    * - routing
-     - 160,013 rule violations and 66,548 shorts in the wires, no open net
-     - R16
-   * - drc
-     - 20 of 23 rule items fail (M4 bends 3,176, M4 spacing 2,544 and 3,770,
-       M5 spacing 1,108 among them). X6: 20 of 23 (M4 bends 2,716).
-     - R16; X6
+     - 5 rule violations, the detailed router's leftovers (M3 spacing to
+       VSS twice, a short on M2, a signal short to VDD on M3, a V4 cut
+       spacing miss), no open net
+     - X9
    * - lvs
-     - 5,000 shorts listed, VDD to VSS among them. X6: 5,025.
-     - R16; X6
-   * - size
-     - 153,216 cells without buffers and ties. The list gives the cap of
-       150,000 that stood at that run, and the locked limit is now 310,000,
-       against which the check has not been run again.
-     - R16
+     - 2 shorts, the router's two leftover shorts
+     - X9
 
-The detailed router does not converge on this design. Its first pass left
-248,444 violations on R16 and 226,926 on X6, over the fence pool and along
-the macro row's north edge, and the routing, drc, lvs, slack, electrical
-and clocks figures above rest on those wires. The ECO waits for a converged
-route too. The Specification (Sign-off targets) gives the limits.
+drc passes on X9 with no class of error beyond a stock block's, and size,
+static IR drop and the other checks pass. The Specification (Sign-off
+targets) gives the limits.
