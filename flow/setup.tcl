@@ -50,6 +50,12 @@ proc set_flow_rc {} {
   # the platform leaves the chip grid's layers without resistance
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  # On trial X9's route, RCX put 10 to 33% more capacitance on M4 to M7 than the platform's
+  # figures give the global route's estimate, which read setup 120 ps optimistic at the slow corner.
+  set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 0.2273
+  set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 0.1888
+  set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 0.2290
+  set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 0.1691
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 }
 
