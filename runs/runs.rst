@@ -125,6 +125,9 @@ on 4 threads)                     detailed route
 eco_epoch, third version (the     epoch check on    -98.3       -3.13      not       not read    not    61,155 placed
 epoch check on X6's final         X6, global        (place-     (place-    read                  run    (64%), 996
 database, 4 threads)              route             ment)       ment)                                   new cells
+estimate_correlation (X9's hold   timing sessions   -99.79      -15.58     not       not run     not    as X9
+stage, estimate with this         only, slow        (route)     (route)    read                  run
+commit's RC; 2 threads)           corner
 ================================  ================  ==========  =========  ========  ==========  =====  ===============
 
 Each decisive run has a record beside this table: placement_trial.rst,
@@ -132,7 +135,8 @@ placement_repair.rst, clock_tree.rst, routing_trial.rst,
 placement_closure.rst, route_pass.rst, route_pass_2.rst, route_pass_3.rst,
 route_pass_4.rst, route_pass_5.rst, route_pass_6.rst, route_pass_7.rst, route_pass_8.rst,
 route_pass_9.rst, clock_tree_2.rst, synthesis_cells.rst, hand_off_views.rst,
-eco_epoch.rst, placement_macro_row.rst, dram_latency.rst and link_pair.rst. The landing
+eco_epoch.rst, placement_macro_row.rst, dram_latency.rst, link_pair.rst and
+estimate_correlation.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
 (154,972 cells), early sign-off and every floorplan check passed, and the
