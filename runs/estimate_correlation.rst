@@ -93,7 +93,7 @@ Worst 200: range of the difference       +26 to +153   -4 to +79
                                          ps            ps
 Same paths (36, 35), extracted minus     +99.4 ps      +52.1 ps
 estimate: data path
-Same paths: launch / capture clock       +9.5 / +8.0   -31.5 / -28.5
+Same paths: launch / capture clock       +9.5, +8.0    -31.5, -28.5
                                          ps            ps
 =======================================  ============  ============  ============
 
