@@ -70,6 +70,13 @@ Open
   alone, so that the detailed router routes only the mended ones. Its one
   trial on X9 was stopped by the out-of-memory killer beside the sign-off
   run, so the stage has not run to its end on a routed database.
+- The flow's RC setting now raises the capacitance of M4 to M7 to the
+  extraction's figures (record estimate_correlation.rst): on X9's
+  hold-stage database the estimate reads -99.79 ps against -158.66 ps
+  extracted, where it read -35.05 ps. About 27 ps of optimism is left, the
+  ranking of endpoints stays weak (correlation 0.23), and clock nets, whose
+  extracted capacitance matched the old figures, now read about 30 ps late
+  at both ends. No flow stage has run with it; X10 and X11 ran before it.
 - The clock tree misses its targets: 462.3 ps of insertion at the 95th
   percentile and 68.8 ps of branch spread at the slow corner on X10,
   against 350 ps and 40 ps. About 180 ps is the trunk to the root and the

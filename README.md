@@ -136,6 +136,9 @@ with its figures, and the weaknesses found and not fixed.
   Nothing with the rebuilt tree or this commit's RTL has been signed off.
 - X11's detailed route, its ECO stage and sign-off; the ECO stage's
   incremental route has not run to its end on a routed database.
+- The route estimate, 120 ps optimistic at the slow corner on X9, is now
+  calibrated to the extraction (runs/estimate_correlation.rst); no flow
+  stage has run with the calibration.
 - The clock tree's targets (462.3 ps and 68.8 ps against 350 and 40 ps at
   the slow corner on X10).
 - About 950 cells over the macro row after global placement.
