@@ -11,11 +11,26 @@ index c5d5583..e3586fd 100644
        "+test=resets",
        "+test=reset_alone",
        "+test=random +seed=7"
+diff --git a/doc/design_review.rst b/doc/design_review.rst
+index 6109b89..37391bb 100644
+--- a/doc/design_review.rst
++++ b/doc/design_review.rst
+@@ -130,8 +130,8 @@ of it.
+      - GNT echoes the REQ's epoch and the requester writes e + 1. The bank
+        loop keeps about 100 ps for the 8-bit compare and is built in LVT,
+        because it misses 1,111 ps in RVT.
+-     - the ECO's duplicated-grant run (not written yet), placed timing of
+-       the bank loop
++     - run errors with +stale_grants, on the ECO's patched copy only
++       (Specification, Epoch check), and placed timing of the bank loop
+    * - S1
+      - The old owner has a DRAM read of the extent outstanding when INV
+        arrives. AXI4 does not order it against the invalidate command, so its
 diff --git a/doc/specification.rst b/doc/specification.rst
-index d860558..a44166d 100644
+index ddad8b0..3729e3e 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1551,10 +1551,78 @@ The transfer model was run with a link that delivers a GNT again (Protocol
+@@ -1768,10 +1768,78 @@ The transfer model was run with a link that delivers a GNT again (Protocol
  models, Repeated grants). With the check it finds no error, and without it a
  repeated GNT of an earlier transfer gives the extent two owners.
  
@@ -98,23 +113,8 @@ index d860558..a44166d 100644
  
  RTL freeze
  ----------
-diff --git a/doc/design_review.rst b/doc/design_review.rst
-index 72935b3..610b5f4 100644
---- a/doc/design_review.rst
-+++ b/doc/design_review.rst
-@@ -126,8 +126,8 @@ dram_latency (T14) fails.
-      - GNT echoes the REQ's epoch and the requester writes e + 1. The bank
-        loop keeps about 100 ps for the 8-bit compare and is built in LVT,
-        because it misses 1,111 ps in RVT.
--     - the ECO's duplicated-grant run (not written yet), placed timing of
--       the bank loop
-+     - run errors with +stale_grants, on the ECO's patched copy only
-+       (Specification, Epoch check), and placed timing of the bank loop
-    * - S1
-      - The old owner has a DRAM read of the extent outstanding when INV
-        arrives. AXI4 does not order it against the invalidate command, so its
 diff --git a/tb/muskie_ote_tb.sv b/tb/muskie_ote_tb.sv
-index ecb24cc..de8acb8 100644
+index 4fc9655..a1d82a5 100644
 --- a/tb/muskie_ote_tb.sv
 +++ b/tb/muskie_ote_tb.sv
 @@ -32,6 +32,7 @@ module muskie_ote_tb;
@@ -129,7 +129,7 @@ index ecb24cc..de8acb8 100644
      csr_expect(REG_CNT_TIMEOUTS, u_scoreboard.count_timeouts + extra_timeouts, "cnt_timeouts");
      csr_expect(REG_CNT_PROTOCOL_ERRORS, u_scoreboard.count_protocol_errors, "cnt_protocol_errors");
      csr_expect(REG_CNT_ERROR_RESPONSES, u_scoreboard.count_error_responses, "cnt_error_responses");
-+    csr_expect(REG_CNT_STALE_GRANTS, u_scoreboard.count_stale_grants, "cnt_stale_grants");
++    csr_expect(REG_CNT_STALE_GRANTS, u_scoreboard.count_stale_grants & 32'hFFFF, "cnt_stale_grants");
    endtask
  
    task automatic check_irq(input logic [4:0] expected);
@@ -143,7 +143,7 @@ index ecb24cc..de8acb8 100644
      foreach (failures[name]) $display("failed check %s: %0d times", name, failures[name]);
      if (error_count == 0) $display("BENCH PASS");
      else $display("BENCH FAIL");
-@@ -676,6 +681,7 @@ module muskie_ote_tb;
+@@ -686,6 +691,7 @@ module muskie_ote_tb;
        known_run = 1'b1;
        power_up();
        run_errors(touched);
@@ -152,10 +152,10 @@ index ecb24cc..de8acb8 100644
      end
    end
 diff --git a/tb/muskie_ote_tb_runs.svh b/tb/muskie_ote_tb_runs.svh
-index 4757be6..41db43b 100644
+index d4049e7..9172e79 100644
 --- a/tb/muskie_ote_tb_runs.svh
 +++ b/tb/muskie_ote_tb_runs.svh
-@@ -1250,7 +1250,7 @@
+@@ -1364,7 +1364,7 @@
      csr_expect(REG_ID, ID_VALUE, "id_read_only");
      begin
        logic [11:0] undefined[7];
@@ -164,7 +164,7 @@ index 4757be6..41db43b 100644
        foreach (undefined[i]) begin
          csr_write(undefined[i], 32'hFFFF_FFFF);
          csr_expect(undefined[i], 32'd0, "undefined_reads_zero");
-@@ -1264,6 +1264,8 @@
+@@ -1378,6 +1378,8 @@
      csr_expect(REG_ID | 12'h3, ID_VALUE, "address_low_bits_ignored");
      csr_write(REG_CNT_HOST_CMDS, 32'h1234);
      csr_expect(REG_CNT_HOST_CMDS, u_scoreboard.count_host_cmds, "counter_read_only");
@@ -173,7 +173,7 @@ index 4757be6..41db43b 100644
      csr_write(REG_STATUS, 32'h0);
      csr_expect(REG_STATUS, 32'd1, "status_read_only");
      csr_write(REG_MIGRATE_THRESHOLD, 32'hFFFF_FFFF);
-@@ -1350,7 +1352,7 @@
+@@ -1464,7 +1466,7 @@
        u_partner.inject(m);
        m = new(MSG_REQ, 7001);
        u_partner.inject(m);
@@ -182,7 +182,7 @@ index 4757be6..41db43b 100644
      end
      u_partner.host_forced(1'b1, at(7003, 0), 2);
      u_partner.host_forced(1'b0, at(7005, 16), 4);
-@@ -1382,6 +1384,379 @@
+@@ -1496,6 +1498,379 @@
      for (int i = 0; i < 4; i++) touched.push_back(mixed[i]);
    endtask
  
@@ -542,10 +542,10 @@ index 4757be6..41db43b 100644
 +    expect_true(u_scoreboard.count_stale_grants > 256, "stale_count_past_byte",
 +                $sformatf("only %0d stale grants", u_scoreboard.count_stale_grants));
 +    csr_write(REG_CNT_STALE_GRANTS, 32'd0);
-+    csr_expect(REG_CNT_STALE_GRANTS, u_scoreboard.count_stale_grants, "stale_counter_read_only");
++    csr_expect(REG_CNT_STALE_GRANTS, u_scoreboard.count_stale_grants & 32'hFFFF, "stale_counter_read_only");
 +    reset_interface(8);
 +    wait_cycles(20);
-+    csr_expect(REG_CNT_STALE_GRANTS, u_scoreboard.count_stale_grants, "stale_counter_kept_at_csr_aresetn");
++    csr_expect(REG_CNT_STALE_GRANTS, u_scoreboard.count_stale_grants & 32'hFFFF, "stale_counter_kept_at_csr_aresetn");
 +    u_partner.brain.hold_grant.delete();
 +    wait_quiet(3000, "every pull entry");
 +    set_migrate(1'b0);
@@ -562,7 +562,7 @@ index 4757be6..41db43b 100644
    // firmware after rst_n: the sweep, then the entries that differ copied from the partner
    task automatic reinitialize(input int threshold, input bit migrate, input bit pattern_written = 1'b0);
      extra_pulls = 0;
-@@ -1451,6 +1826,7 @@
+@@ -1565,6 +1940,7 @@
      expect_true(ok && value == ID_VALUE, "first_access_after_rst_n", $sformatf("ID reads %h after rst_n", value));
      csr_expect(REG_CTRL, 32'd0, "ctrl_after_rst_n");
      for (int i = 0; i < 10; i++) csr_expect(REG_CNT_HOST_CMDS + 12'(4 * i), 32'd0, "counters_after_rst_n");
@@ -570,7 +570,7 @@ index 4757be6..41db43b 100644
      csr_expect(REG_MIGRATE_THRESHOLD, 32'd0, "threshold_after_rst_n");
    endtask
  
-@@ -1473,14 +1849,25 @@
+@@ -1587,14 +1963,25 @@
      wait_quiet(3000, "migrations");
      set_migrate(1'b0);
  
@@ -680,7 +680,7 @@ index 1c1fe76..cca5f34 100644
        for (int v = 0; v < 2; v++) begin
          if (sending[v] == null && !hold_vc[v] && engine_enabled && partner_enabled &&
 diff --git a/tb/ote_tb_scoreboard.sv b/tb/ote_tb_scoreboard.sv
-index 96f823b..2855086 100644
+index 96f823b..b55d4a8 100644
 --- a/tb/ote_tb_scoreboard.sv
 +++ b/tb/ote_tb_scoreboard.sv
 @@ -100,6 +100,12 @@ module ote_tb_scoreboard (
@@ -761,7 +761,7 @@ index 96f823b..2855086 100644
          last_transfer[x] = now;
          count_pulls++;
        end
-@@ -982,6 +994,42 @@ module ote_tb_scoreboard (
+@@ -982,6 +994,44 @@ module ote_tb_scoreboard (
      endcase
    endfunction
  
@@ -783,12 +783,14 @@ index 96f823b..2855086 100644
 +    grant_taken[x] = now;
 +    e = mirror.get(x);
 +    state = rewritten.exists(x) ? e.state : STATE_PULLING;
-+    if (mirror.access(x) == ECC_UNCORRECTABLE || state != STATE_PULLING) begin
-+      grants_refused++;
++
++    // a stale grant leaves its word unwritten and unreported
++    if (mirror.status(x) != ECC_UNCORRECTABLE && state == STATE_PULLING && m.epoch != e.epoch) begin
++      count_stale_grants++;
 +      return;
 +    end
-+    if (m.epoch != e.epoch) begin
-+      count_stale_grants++;
++    if (mirror.access(x) == ECC_UNCORRECTABLE || state != STATE_PULLING) begin
++      grants_refused++;
 +      return;
 +    end
 +    grants_committed++;
@@ -804,7 +806,7 @@ index 96f823b..2855086 100644
    function automatic void hold_request(message m);
      origin_t o;
      requests_held++;
-@@ -1010,6 +1058,8 @@ module ote_tb_scoreboard (
+@@ -1010,6 +1060,8 @@ module ote_tb_scoreboard (
    // firmware freed a failed transfer through XFER_RESOLVE
    function automatic void pull_resolved(int x);
      pull_phase.delete(x);
