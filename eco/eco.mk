@@ -22,25 +22,30 @@ eco-src:
 eco-function: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_function -j 2
 
-# cells of one directory bank, frozen and patched
-# The bank is synthesized alone with the flow's synthesis settings, on a clock of its own.
+# cells of one directory bank and of ote_csr, frozen and patched
+# Each unit is synthesized alone with the flow's synthesis settings, on a clock of its own.
 ECO_BANK_FILES := rtl/ote_pkg.sv rtl/ote_secded.sv rtl/ote_sram_256x128.sv rtl/ote_dir_bank.sv
+ECO_CSR_FILES := rtl/ote_pkg.sv rtl/ote_csr.sv
 
-define eco_bank_synth
-	mkdir -p $(ECO_BUILD)/bank/$(1)
-	echo 'create_clock -name core_clk -period 1111 [get_ports clock]' >$(ECO_BUILD)/bank/$(1)/bank.sdc
-	$(FLOW_ORFS) WORK_HOME=$(ECO_BUILD)/bank/$(1)/orfs NUM_CORES=2 DESIGN_NAME=ote_dir_bank \
-	  DESIGN_NICKNAME=ote_dir_bank VERILOG_FILES="$(addprefix $(2),$(ECO_BANK_FILES))" \
-	  SDC_FILE=$(ECO_BUILD)/bank/$(1)/bank.sdc do-yosys-canonicalize do-yosys >$(ECO_BUILD)/bank/$(1)/synth.log 2>&1 \
-	  || (tail -20 $(ECO_BUILD)/bank/$(1)/synth.log; exit 1)
-	grep -E '^ +[0-9]+ .*cells$$' $(ECO_BUILD)/bank/$(1)/orfs/reports/asap7/ote_dir_bank/base/synth_stat.txt \
-	  | sed 's/^/$(1): /'
+define eco_unit_synth
+	mkdir -p $(ECO_BUILD)/$(3)/$(1)
+	echo 'create_clock -name core_clk -period 1111 [get_ports clock]' >$(ECO_BUILD)/$(3)/$(1)/unit.sdc
+	$(FLOW_ORFS) WORK_HOME=$(ECO_BUILD)/$(3)/$(1)/orfs NUM_CORES=2 DESIGN_NAME=$(3) \
+	  DESIGN_NICKNAME=$(3) VERILOG_FILES="$(addprefix $(2),$(4))" \
+	  SDC_FILE=$(ECO_BUILD)/$(3)/$(1)/unit.sdc do-yosys-canonicalize do-yosys >$(ECO_BUILD)/$(3)/$(1)/synth.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/$(3)/$(1)/synth.log; exit 1)
+	grep -E '^ +[0-9]+ .*cells$$' $(ECO_BUILD)/$(3)/$(1)/orfs/reports/asap7/$(3)/base/synth_stat.txt \
+	  | sed 's/^/$(3) $(1): /'
 endef
 
-.PHONY: eco-bank-cells
+.PHONY: eco-bank-cells eco-csr-cells
 eco-bank-cells: eco-src
-	$(call eco_bank_synth,frozen,)
-	$(call eco_bank_synth,eco,$(ECO_SOURCE)/)
+	$(call eco_unit_synth,frozen,,ote_dir_bank,$(ECO_BANK_FILES))
+	$(call eco_unit_synth,eco,$(ECO_SOURCE)/,ote_dir_bank,$(ECO_BANK_FILES))
+
+eco-csr-cells: eco-src
+	$(call eco_unit_synth,frozen,,ote_csr,$(ECO_CSR_FILES))
+	$(call eco_unit_synth,eco,$(ECO_SOURCE)/,ote_csr,$(ECO_CSR_FILES))
 
 # protocol model with the link's repeated GNT, and its planted fault, outside ci
 .PHONY: eco-model
@@ -122,6 +127,12 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb
 	$(FLOW_TIME) $(FLOW_ORFS) WORK_HOME=$(ECO_BUILD)/orfs do-gds >$(ECO_FLOW)/gds.log 2>&1 \
 	  || (tail -20 $(ECO_FLOW)/gds.log; exit 1)
 	cp $(ECO_BUILD)/orfs/results/asap7/muskie_ote/base/6_final.gds $@
+
+# cells of the change on the start netlist, found, mapped and matched to the sites' spare cells
+# without touching the database
+.PHONY: eco-cells
+eco-cells: $(ECO_FLOW)/epoch_cells.tcl
+	python3 scripts/eco_epoch_map.py count $(basename $(ECO_START)).v $<
 
 .PHONY: eco eco-synth eco-equiv
 eco: $(ECO_FLOW)/synth.v $(ECO_FLOW)/final.gds

@@ -18,7 +18,12 @@ set libraries {}
 foreach library $::env(ECO_LIBRARIES) {
   lappend libraries -liberty $library
 }
-abc {*}$libraries -D 1111 -dont_use *x1p* -dont_use *xp* -dont_use ICG* -dont_use SDF*
+set dont_use {-dont_use *x1p* -dont_use *xp* -dont_use ICG* -dont_use SDF*}
+
+# The banks' logic is mapped for area, which halves its cells against a delay-driven mapping and
+# adds about 50 ps by the mapper's own estimate. The layout stage resizes the new cells.
+abc {*}$libraries {*}$dont_use -script "+strash;dch,-f;amap;topo" eco_bank_*
+abc {*}$libraries {*}$dont_use -D 1111 eco_csr
 opt_clean -purge
 stat
 write_verilog -noattr $::env(ECO_MAPPED)

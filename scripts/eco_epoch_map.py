@@ -4,6 +4,7 @@ mapped change into cell lists for flow/eco_epoch.tcl.
 
   eco_epoch_map.py find FINAL.V LIBERTY_DIR DELTA.V PORTS.TCL
   eco_epoch_map.py cells MAPPED.V PORTS.TCL PATCH.TCL
+  eco_epoch_map.py count FINAL.V PATCH.TCL
 """
 
 import collections
@@ -28,11 +29,12 @@ HELD_KIND = 72
 ENTRY_EPOCH = 4
 ENTRY_STATE = 1
 ENTRY_BITS = 26
-ENTRY_ZEROED = range(12, 26)
 DECISION_ENTRY = 34
 DATA_POSITIONS = [p for p in range(1, 32) if p & (p - 1)]
 CSR_READ_WORD = 0x22
-COUNTER_BITS = 32
+OP_GRANT_COMMIT = 6
+ST_PULLING = 2
+COUNTER_BITS = 16
 
 
 def read_netlist(path):
@@ -165,6 +167,7 @@ def find_bank(netlist, functions, bank, rng):
     flop = lambda name: netlist.flop(prefix + name)
     roots = [netlist.pin(flop(f"decision[{DECISION_ENTRY + k}]"), "D") for k in range(ENTRY_BITS)]
     roots += [netlist.pin(flop(f"decision_outcome[{k}]"), "D") for k in range(4)]
+    roots.append(netlist.pin(flop("write_own_encode"), "D"))
     values, registers = simulate(netlist, functions, roots, rng)
     by_value = collections.defaultdict(list)
     for net, value in values.items():
@@ -205,6 +208,24 @@ def find_bank(netlist, functions, bank, rng):
     for k in range(ENTRY_BITS):
         found[f"current[{k}]"] = lookup(current(k))
         found[f"stored[{k}]"] = lookup(stored(k))
+
+    # conditions of the frozen commit, from the whole condition down to the grant alone
+    kind = [q(f"held[{HELD_KIND + i}]") for i in range(5)]
+    grant = MASK
+    for i, bit in enumerate(f"{OP_GRANT_COMMIT:05b}"[::-1]):
+        grant &= kind[i] if bit == "1" else ~kind[i]
+    state = [current(ENTRY_STATE + i) for i in range(3)]
+    pulling = MASK
+    for i, bit in enumerate(f"{ST_PULLING:03b}"[::-1]):
+        pulling &= state[i] if bit == "1" else ~state[i]
+    clean = ~uncorrectable & ~q(f"held[{HELD_ERROR}]")
+    found["grant"] = lookup(grant & MASK)
+    found["grant_pulling"] = lookup(grant & pulling & MASK)
+    found["commit"] = lookup(grant & pulling & clean & MASK)
+
+    # For a grant, the write register encodes the own entry exactly when it is not uncorrectable.
+    encode = netlist.pin(flop("write_own_encode"), "D")
+    found["encode"] = ("", encode) if not (values[encode] ^ ~uncorrectable) & grant & MASK else None
     return found
 
 
@@ -278,54 +299,66 @@ def bank_delta(netlist, bank, found):
         body.append(f"  assign {port}_eco = {expression};")
         moves.append((instance, "D", nets[port + "_eco"]))
 
-    kind = [register(f"kind_{i}", f"held[{HELD_KIND + i}]") for i in range(5)]
-    state = [current(ENTRY_STATE + i) for i in range(3)]
     mismatch = []
     for k in range(EPOCH_BITS):
         held = register(f"held_epoch_{k}", f"held[{HELD_EPOCH + k}]")
         mismatch.append(f"({held} ^ {current(ENTRY_EPOCH + k)})")
-    body.append(f"  wire stale = ~{kind[0]} & {kind[1]} & {kind[2]} & ~{kind[3]} & ~{kind[4]} & "
-                f"~{state[0]} & {state[1]} & ~{state[2]} & (|{{{', '.join(mismatch)}}});")
+    mismatch = f"(|{{{', '.join(mismatch)}}})"
 
-    # A stale grant leaves the entry as it was read, PULLING. The frozen logic commits it, and its
-    # in-flight and forwarded counts are then zero, so those bits only gain the entry's own.
-    for k in range(ENTRY_BITS):
-        name = f"decision[{DECISION_ENTRY + k}]"
-        if k in ENTRY_ZEROED:
-            replace(f"next_{k}", name, f"next_{k} | (stale & {current(k)})")
-        elif ENTRY_STATE <= k < ENTRY_STATE + 3:
-            pulling = k == ENTRY_STATE + 1
-            replace(f"next_{k}", name, f"next_{k} | stale" if pulling else f"next_{k} & ~stale")
-        else:
-            replace(f"next_{k}", name, f"stale ? {current(k)} : next_{k}")
-
-    # The frozen outcome of a grant at a PULLING entry is DO_NOTHING, or DO_ERROR for an uncorrectable
-    # entry or a failed operation. A stale grant turns the first into DO_REFUSED. Both conditions are
-    # taken from registers, because the frozen outcome arrives at the end of the bank's loop.
-    if found["uncorrectable"]:
-        uncorrectable = existing("uncorrectable", found["uncorrectable"])
+    # The frozen netlist may already hold the commit condition, or part of it. What it lacks is
+    # built here, with the uncorrectable and error conditions taken from registers, because the
+    # frozen outcome arrives at the end of the bank's loop.
+    if found["commit"]:
+        stale = f"{existing('commit', found['commit'])} & {mismatch}"
     else:
-        entry = [once(f"entry_{i}", f"held[{bit}]") for i, bit in enumerate(HELD_ENTRY)]
-        select = [f"(~{entry[0]} & ~{entry[1]})", f"({entry[0]} & ~{entry[1]})",
-                  f"(~{entry[0]} & {entry[1]})", f"({entry[0]} & {entry[1]})"]
-        bypass = once("bypass", "bypass")
-        terms = []
-        for e in range(4):
-            write = register(f"write_uncorrectable_{e}", f"write_uncorrectable[{e}]")
-            read = register(f"read_uncorrectable_{e}", f"read_uncorrectable[{e}]")
-            terms.append(f"({select[e]} & ({bypass} ? {write} : {read}))")
-        uncorrectable = "(" + " | ".join(terms) + ")"
-    error = register("held_error", f"held[{HELD_ERROR}]")
-    body.append(f"  wire refused = stale & ~{uncorrectable} & ~{error};")
-    replace("outcome_0", "decision_outcome[0]", "outcome_0 | refused")
-    replace("outcome_1", "decision_outcome[1]", "outcome_1 | stale")
-    replace("outcome_3", "decision_outcome[3]", "outcome_3 | refused")
+        if found["grant_pulling"]:
+            condition = existing("grant_pulling", found["grant_pulling"])
+        else:
+            if found["grant"]:
+                grant = existing("grant", found["grant"])
+            else:
+                kind = [register(f"kind_{i}", f"held[{HELD_KIND + i}]") for i in range(5)]
+                grant = " & ".join(kind[i] if bit == "1" else f"~{kind[i]}"
+                                   for i, bit in enumerate(f"{OP_GRANT_COMMIT:05b}"[::-1]))
+            state = [current(ENTRY_STATE + i) for i in range(3)]
+            pulling = " & ".join(state[i] if bit == "1" else f"~{state[i]}"
+                                 for i, bit in enumerate(f"{ST_PULLING:03b}"[::-1]))
+            condition = f"({grant}) & {pulling}"
+        if found["uncorrectable"]:
+            uncorrectable = existing("uncorrectable", found["uncorrectable"])
+        elif found["encode"]:
+            uncorrectable = f"~{existing('encode', found['encode'])}"
+        else:
+            entry = [once(f"entry_{i}", f"held[{bit}]") for i, bit in enumerate(HELD_ENTRY)]
+            select = [f"(~{entry[0]} & ~{entry[1]})", f"({entry[0]} & ~{entry[1]})",
+                      f"(~{entry[0]} & {entry[1]})", f"({entry[0]} & {entry[1]})"]
+            bypass = once("bypass", "bypass")
+            terms = []
+            for e in range(4):
+                write = register(f"write_uncorrectable_{e}", f"write_uncorrectable[{e}]")
+                read = register(f"read_uncorrectable_{e}", f"read_uncorrectable[{e}]")
+                terms.append(f"({select[e]} & ({bypass} ? {write} : {read}))")
+            uncorrectable = "(" + " | ".join(terms) + ")"
+        error = register("held_error", f"held[{HELD_ERROR}]")
+        stale = f"{condition} & ~{uncorrectable} & ~{error} & {mismatch}"
+    body.append(f"  wire stale = {stale};")
 
+    # The frozen logic commits a stale grant into the write register. Clearing write_pending keeps
+    # that entry out of the macro and the bypass, and clearing ecc_valid keeps the unwritten word's
+    # errors for the next access. Outcome bits 0, 1 and 3 turn DO_NOTHING into DO_REFUSED, and
+    # their registers load only in the decide cycle, through their clock gate.
     nets["decide_run"] = netlist.pin(flop("write_pending"), "D")
+    ports.append("input decide_run")
+    replace("decide_run", "write_pending", "decide_run & ~stale")
+    replace("ecc_valid", "ecc_valid", "ecc_valid & ~stale")
+    replace("outcome_0", "decision_outcome[0]", "outcome_0 | stale")
+    replace("outcome_1", "decision_outcome[1]", "outcome_1 | stale")
+    replace("outcome_3", "decision_outcome[3]", "outcome_3 | stale")
+
     nets["clock"] = netlist.pin(flop("write_pending"), "CLK")
-    ports += ["input decide_run", "input clock", "output stale_grant"]
+    ports += ["input clock", "output stale_grant"]
     body.append("  reg stale_q;")
-    body.append("  always @(posedge clock) stale_q <= decide_run & refused;")
+    body.append("  always @(posedge clock) stale_q <= decide_run & stale;")
     body.append("  assign stale_grant = stale_q;")
     text = f"module eco_bank_{bank} (\n  " + ",\n  ".join(ports) + "\n);\n" + "\n".join(body) + "\nendmodule\n\n"
     return text, nets, moves
@@ -359,15 +392,15 @@ def csr_delta(netlist):
         raise SystemExit(f"eco_epoch_map: the counters' reset comes from {instance}/{pin}")
     nets["reset_n"] = net
     body = f"""
-  reg [{COUNTER_BITS - 1}:0] counter_11;
+  reg [{COUNTER_BITS - 1}:0] stale_counter;
   reg [3:0] sum;
   integer b;
   always @(*) begin
     sum = 4'd0;
     for (b = 0; b < {BANKS}; b = b + 1) sum = sum + stale_grant[b];
   end
-  always @(posedge clock) counter_11 <= reset_n ? counter_11 + sum : {COUNTER_BITS}'d0;
-  assign rdata_d_eco = rdata_d | ({{{COUNTER_BITS}{{~read_word_n == 10'h{CSR_READ_WORD:03x}}}}} & counter_11);
+  always @(posedge clock) stale_counter <= reset_n ? stale_counter + sum : {COUNTER_BITS}'d0;
+  assign rdata_d_eco = rdata_d | ({{{COUNTER_BITS}{{~read_word_n == 10'h{CSR_READ_WORD:03x}}}}} & stale_counter);
 """
     text = "module eco_csr (\n  " + ",\n  ".join(ports) + "\n);" + body + "endmodule\n"
     return text, nets
@@ -391,12 +424,15 @@ def find(final, liberty, delta_path, ports_path):
         for port, net in nets.items():
             ports.write(tcl_pair(port, net))
         ports.write("  }\n")
-        missing = [k for k in range(ENTRY_BITS) if not found[f"current[{k}]"]]
-        print(f"eco_epoch_map: bank {bank}: own entry's uncorrectable flag "
-              f"{'found' if found['uncorrectable'] else 'selected here'}")
+        condition = next((name for name in ("commit", "grant_pulling", "grant") if found[name]), "none")
+        read = range(ENTRY_STATE, ENTRY_EPOCH + EPOCH_BITS)
+        missing = [k for k in read if not found[f"current[{k}]"]]
         rebuilt = [k for k in missing if not found[f"stored[{k}]"]]
-        print(f"eco_epoch_map: bank {bank}: entry bits found {ENTRY_BITS - len(missing)}, selected here "
-              f"{len(missing) - len(rebuilt)}, rebuilt from registers {len(rebuilt)}")
+        print(f"eco_epoch_map: bank {bank}: condition found {condition}, own entry's uncorrectable flag "
+              f"{'found' if found['uncorrectable'] else 'from write_own_encode' if found['encode'] else 'built'}; "
+              f"state and epoch bits found "
+              f"{len(read) - len(missing)} of {len(read)}, selected here {len(missing) - len(rebuilt)}, "
+              f"rebuilt from registers {len(rebuilt)}")
     text, nets = csr_delta(netlist)
     for bank in range(BANKS):
         nets[f"stale_grant[{bank}]"] = f"\\g_dir_bank[{bank}].u_bank.stale_grant"
@@ -438,11 +474,11 @@ def cells(mapped, patch_path):
             register = ""
             if master.startswith("DFF"):
                 bank = re.match(r"eco_bank_(\d+)$", name)
-                counter = re.match(r"counter_11\[(\d+)\]", instance)
+                counter = re.match(r"stale_counter\[(\d+)\]", instance)
                 if bank:
                     register = f"g_dir_bank[{bank.group(1)}].u_bank.stale_grant$_SDFF_PP0_"
                 elif counter:
-                    register = f"u_csr.counter[11][{counter.group(1)}]$_SDFF_PP0_"
+                    register = f"u_csr.stale_grant_counter[{counter.group(1)}]$_SDFF_PP0_"
                 else:
                     raise SystemExit(f"eco_epoch_map: flop {instance} of {name} has no register of the RTL")
                 register = "{" + odb_name("\\" + register) + "}"
@@ -454,10 +490,35 @@ def cells(mapped, patch_path):
     patch.write("}\n")
 
 
+def count(final, patch_path):
+    """Spare and new cells of each site, taken as flow/eco_epoch.tcl takes them: a spare of the same
+    master at the module's site, or else a new cell."""
+    spares = collections.Counter()
+    for name, (master, _) in read_netlist(final).items():
+        match = re.match(r"\\?spare_(.+)_\d+$", name)
+        if match:
+            spares[match.group(1), master] += 1
+    text = open(patch_path).read()
+    totals = collections.Counter()
+    for module in re.finditer(r"^  (\w+) \{\n(.*?)^  \}", text, re.S | re.M):
+        bank = re.match(r"eco_bank_(\d+)$", module.group(1))
+        site = f"g_dir_bank_{bank.group(1)}" if bank else "u_csr"
+        masters = collections.Counter(re.findall(r"^    \{\S+ (\S+) ", module.group(2), re.M))
+        flops = sum(number for master, number in masters.items() if master.startswith("DFF"))
+        taken = sum(min(number, spares[site, master]) for master, number in masters.items())
+        cells = sum(masters.values())
+        totals.update(cells=cells, flops=flops, taken=taken, added=cells - taken)
+        print(f"eco_epoch_map: {site}: {cells} cells, {flops} flops, {taken} spare, {cells - taken} new")
+    print(f"eco_epoch_map: all: {totals['cells']} cells, {totals['flops']} flops, {totals['taken']} spare, "
+          f"{totals['added']} new")
+
+
 if __name__ == "__main__":
     if sys.argv[1] == "find":
         find(*sys.argv[2:6])
     elif sys.argv[1] == "cells":
         cells(sys.argv[2], sys.argv[4])
+    elif sys.argv[1] == "count":
+        count(sys.argv[2], sys.argv[3])
     else:
         raise SystemExit(__doc__)
