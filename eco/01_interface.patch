@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 696a9ef..fc6ffe8 100644
+index c408cb1..dcd7c36 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -172,9 +172,10 @@ returns its 32 receive credits of each channel after the enable bit
+@@ -181,9 +181,10 @@ returns its 32 receive credits of each channel after the enable bit
  (CTRL.ENABLE) is set, one pulse a cycle on each channel. It does this only
  at the first setting after rst_n, so clearing and setting CTRL.ENABLE again
  returns no further credits. The link layer between the two controllers
@@ -16,26 +16,27 @@ index 696a9ef..fc6ffe8 100644
  layer counts the flits and credits of each direction, so it knows how many
  credits the partner is owed. After the reset it forwards the credits that the
  reset controller returns only up to that number, so that the partner's
-@@ -338,6 +339,8 @@ Address      Register                 Type  Fields
+@@ -347,6 +348,8 @@ Address      Register                 Type  Fields
  0x07C        CNT_TIMEOUTS             RO    Timeouts of every kind
  0x080        CNT_PROTOCOL_ERRORS      RO    Unexpected messages dropped
  0x084        CNT_ERROR_RESPONSES      RO    Host responses with err set
-+0x088        CNT_STALE_GRANTS         RO    Stale grants dropped (see Stale
-+                                            grants)
++0x088        CNT_STALE_GRANTS         RO    [15:0] stale grants dropped (see
++                                            Stale grants)
  0x090        XFER_FAILED              RO    [12:0] extent of the last failed
                                              transfer, [31] valid
  0x094        XFER_RESOLVE             WO    [12:0] extent: release the fenced
-@@ -348,7 +351,8 @@ Address      Register                 Type  Fields
+@@ -357,7 +360,9 @@ Address      Register                 Type  Fields
                                              Reset and initialization)
  ===========  =======================  ====  ====================================
  
 -Counters are 32 bits and wrap. They are cleared by rst_n only.
-+Counters are 32 bits and wrap from 0xFFFFFFFF to zero. rst_n clears them
-+to zero, and nothing else clears them.
++Counters are 32 bits and wrap from 0xFFFFFFFF to zero, except
++CNT_STALE_GRANTS, which has 16 bits (see Stale grants). rst_n clears them to
++zero, and nothing else clears them.
  
  A write of 1, 2 or 3 to DIR_CMD, and every write to ERR_INJECT (a zero mask
  included), starts one access to the entry of DIR_ADDR. STATUS bit 2 is set
-@@ -645,6 +649,7 @@ Both controllers start transfers       Each controller pulls only extents that
+@@ -654,6 +659,7 @@ Both controllers start transfers       Each controller pulls only extents that
  Partner request (REQ, WR_FWD, RD_REQ)  Parked in the open entry or context's
  on an extent with an open entry or     fence list and served when released
  context here
@@ -43,7 +44,7 @@ index 696a9ef..fc6ffe8 100644
  =====================================  ======================================
  
  Transfers
-@@ -663,7 +668,8 @@ Step    Action                                                     State
+@@ -672,7 +678,8 @@ Step    Action                                                     State
  A1      Requester A: pull entry and context credit taken; REQ(e)   PULLING
  B1      Owner B: grant context taken; waits for inflight = 0;      GRANTING
          GNT(e)
@@ -53,7 +54,7 @@ index 696a9ef..fc6ffe8 100644
  B2      B: owner A at epoch e + 1; waits until every DRAM read of  RELEASING
          the extent issued before has returned its last beat;
          writes the invalidate command; ACK(e + 1) on its B
-@@ -702,13 +708,67 @@ the link port after its timer has started, so a request can time out before
+@@ -711,13 +718,78 @@ the link port after its timer has started, so a request can time out before
  its header leaves on link_tx. The deadline is fixed when the timer starts, and
  a later write to a timeout register applies only to timers started after it.
  
@@ -92,12 +93,23 @@ index 696a9ef..fc6ffe8 100644
 +for its GNT                            CNT_PROTOCOL_ERRORS, IRQ_STATUS bit 4
 +=====================================  ======================================
 +
-+A stale grant sets nothing else. The entry is written back unchanged, no INV
-+is sent, no IRQ_STATUS bit is set and csr_irq does not change. As in every
-+access, a correctable entry of the same word is written back corrected and
-+counted in ECC_CORRECTED. The pull entry keeps the PULL_TIMEOUT deadline
++A stale grant sets nothing else. Its word is not written back, no INV is
++sent, no IRQ_STATUS bit is set and csr_irq does not change. Unlike every
++other access, it leaves the ECC errors of its word as they are and reports
++none of them. The next access to the word corrects and counts a correctable
++entry in ECC_CORRECTED, and reports an uncorrectable one in ECC_EXTENT and
++IRQ_STATUS bit 0, as usual. The pull entry keeps the PULL_TIMEOUT deadline
 +that its REQ started, so a pull whose own GNT never arrives still fails at
 +that deadline.
++
++CNT_STALE_GRANTS counts the stale grants in bits [15:0] and wraps from
++0xFFFF to zero. Bits [31:16] read zero. Up to eight stale grants can be
++counted in one cycle, one a bank. A stale grant needs a link retry, so the
++register shows that retries reach the engine and how often, and firmware
++that reads it at least once every 65,535 stale grants can take the number
++between two reads modulo 2^16. Sixteen bits keep the counter small in the
++closed layout, and it wraps rather than saturates because saturation needs
++logic beyond the adder.
 +
 +A pull entry holds one GNT at a time. From the cycle in which it takes a GNT
 +until the bank's decision on that GNT has returned to it, a further GNT of the

@@ -1,5 +1,5 @@
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 69425a4..d860558 100644
+index 14b7507..7122f44 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -226,9 +226,9 @@ The loop from the write register through the bypass multiplexer, the decode
@@ -37,7 +37,7 @@ index 69425a4..d860558 100644
  therefore overtake B's own ACK. A partner request that names an extent with an
  open entry or context here is parked in that entry's fence list and served
  when it is released, so the request channel keeps moving.
-@@ -1432,6 +1434,128 @@ out the partner's requests between the reset and PARTNER_RESET, and a grant
+@@ -1649,6 +1651,149 @@ out the partner's requests between the reset and PARTNER_RESET, and a grant
  context's forwarding during the reset. A read that such forwarding sends
  after PARTNER_RESET is lost and keeps its read slot, which remains open.
  
@@ -74,17 +74,25 @@ index 69425a4..d860558 100644
 +     - Commit as before (step A2)
 +   * - PULLING, epochs differ
 +     - DO_REFUSED
-+     - Entry written back unchanged, stale_grant pulsed
++     - Nothing written back, no ECC report, stale_grant pulsed
 +   * - Another state
 +     - DO_REFUSED
 +     - Entry written back unchanged, as before
 +
++A stale grant is stopped at the write rather than in the select of the new
++entry. The decide logic commits it into the write register as before, and
++the check clears write_pending and ecc_valid in the same cycle. The macro is
++then not written, the next operation takes its entry from the macro rather
++than from the bypass, and the word's ECC errors stay for the next access to
++report. The committed entry also reaches the transfer engine in the
++decision, which takes an entry's epoch only from a successful OP_PULL_BEGIN.
++
 +A refused OP_GRANT_COMMIT already returns the pull entry to wait for its GNT,
 +so the transfer engine is unchanged. The pulse stale_grant is a register of
 +the bank, loaded in the decide cycle. ote_csr adds the pulses of the eight
-+banks (up to eight in one cycle, since banks decide together) to a twelfth
-+counter, CNT_STALE_GRANTS at 0x088, which rst_n clears and which wraps like
-+the other counters.
++banks (up to eight in one cycle, since banks decide together) to a 16-bit
++counter of its own, CNT_STALE_GRANTS at 0x088, which rst_n clears and which
++wraps from 0xFFFF to zero.
 +
 +A pull entry holds one GNT at a time, and a GNT that arrives while the entry
 +waits for the bank's decision on an earlier one is dropped as unexpected.
@@ -97,37 +105,50 @@ index 69425a4..d860558 100644
 +Size and timing
 +~~~~~~~~~~~~~~~
 +
-+The change was synthesized on its own with the flow's synthesis settings
-+(``make eco-bank-cells`` for the whole bank).
++The change is found in the frozen final netlist and mapped on its own
++(``make eco-cells``, with ECO_START naming the start database). Each bank's
++module reads the frozen net that flags an OP_GRANT_COMMIT at a PULLING entry,
++the data input of write_own_encode (low for a grant exactly when the own entry
++is uncorrectable), held.error, held.epoch and the entry's epoch bits. Where
++the frozen netlist has no net for an epoch bit, the module selects it from
++write_own_data or from the stored word, and from the registers of both words
++when neither has a net. Its outputs replace the data inputs of write_pending,
++ecc_valid and outcome bits 0, 1 and 3, and it adds the stale_grant register.
++The outcome registers load only in the decide cycle, through their clock
++gate, so their new inputs need no decide term. The banks' modules are mapped
++for area and the CSR module for delay.
 +
 +.. list-table::
 +   :header-rows: 1
-+   :widths: 40 20 20 20
++   :widths: 36 16 16 16 16
 +
 +   * - Part
 +     - Cells
 +     - Flip-flops
 +     - From spare cells
-+   * - Compare, gating and pulse, each bank
-+     - 17
++     - New cells
++   * - Condition, compare, gating and pulse, each bank
++     - 27 to 52
 +     - 1
-+     - 16, of the site's 24
++     - 4 to 8
++     - 23 to 44
 +   * - Counter, sum of eight pulses and read path, ote_csr
-+     - 327
-+     - 32
-+     - up to 24
++     - 122
++     - 16
++     - 10
++     - 112
 +   * - All eight banks and ote_csr
-+     - 463
-+     - 40
-+     - up to 152
++     - 387
++     - 24
++     - 59
++     - 328
 +
-+About 311 cells are therefore new: every flip-flop, because the spare cells
-+hold none, and the counter's adder and read path beyond the CSR site's
-+spares. They are placed in rows that hold only fill. The ECO's sign-off
-+configuration bounds the new cells at 400, which leaves about 90 for repair
-+buffers. Synthesized whole, the bank grows from 4,144 to 4,260 cells (one
-+flip-flop more), because the mapper restructures the decide logic around the
-+new condition, and ote_csr from 669 to 701 flip-flops.
++These are the figures on the final netlist of route trial X6. The ECO's
++sign-off configuration bounds the new cells at 400, which leaves 72 for
++repair buffers. Synthesized whole (``make eco-bank-cells`` and ``make
++eco-csr-cells``), the bank grows from 4,144 to 4,220 cells and ote_csr from
++669 to 685 flip-flops, because the mapper also restructures the logic around
++the change.
 +
 +Each bank site holds 8 XNOR2, 4 NAND2, 4 NOR2, 2 AOI22, 2 OAI21, 2 INV and
 +2 BUF spare cells.
@@ -137,19 +158,19 @@ index 69425a4..d860558 100644
 +keeps no net for most bits of the entry's epoch, and the decide logic reads
 +the operation's kind near its start, so a compare that turned the kind
 +there put the 8-bit equality ahead of the whole loop and cost the banks 530
-+to 690 ps with placement estimates.
-+The change therefore takes over the data inputs of the decided entry's
-+register and of outcome bits 0, 1 and 3, and selects the entry as it was
-+read, with DO_REFUSED, when the grant is stale. The uncorrectable and error
-+conditions that keep DO_ERROR are taken from registers. This costs 85 to
-+125 cells a bank, of which 7 to 11 are spares, and 996 new cells in all,
-+above the bound of 400 (Epoch check on the routed database, in the run
-+records). The pulse register and the counter are off the loop.
++to 690 ps with placement estimates. An earlier form of the change took over
++the data inputs of the decided entry's 26 bits as well and selected the entry
++as it was read when the grant was stale. It cost 77 to 115 new cells a bank
++and 996 in all, with a 32-bit counter (Epoch check on the routed database, in
++the run records). Holding back the write needs none of the entry's bits.
 +
-+With placement estimates on the final database of route trial X6, every
-+path of the change meets or beats that database's own worst slack of
-+-98.3 ps at the slow corner. No routed timing of the change exists, because
-+that database's detailed route is not clean.
++The stale condition now drives the data inputs of five frozen registers
++instead of 29. The mapper estimates 205 to 277 ps from the module's inputs to
++those register inputs with the area mapping and 171 to 213 ps with a
++delay-driven mapping, without wires. This form has not been placed. The earlier form met or beat
++the worst slack of X6's own database, -98.3 ps at the slow corner, with
++placement estimates, and no routed timing of either form exists, because that
++database's detailed route is not clean.
 +
 +Verification
 +~~~~~~~~~~~~
@@ -166,7 +187,7 @@ index 69425a4..d860558 100644
  RTL freeze
  ----------
  
-@@ -1660,3 +1784,10 @@ finding or a failing test.
+@@ -1724,3 +1869,10 @@ finding or a failing test.
         FWD_LIMIT, with the bank that the other's WR_FWDs needed, and a
         fenced write handed back without a credit held the engine's only
         bank port while the bank that it needed filled

@@ -27,10 +27,10 @@ index 6109b89..37391bb 100644
       - The old owner has a DRAM read of the extent outstanding when INV
         arrives. AXI4 does not order it against the invalidate command, so its
 diff --git a/doc/specification.rst b/doc/specification.rst
-index ddad8b0..3729e3e 100644
+index 7122f44..c46d973 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1768,10 +1768,78 @@ The transfer model was run with a link that delivers a GNT again (Protocol
+@@ -1789,10 +1789,84 @@ The transfer model was run with a link that delivers a GNT again (Protocol
  models, Repeated grants). With the check it finds no error, and without it a
  repeated GNT of an earlier transfer gives the extent two owners.
  
@@ -83,31 +83,37 @@ index ddad8b0..3729e3e 100644
 +       partner WR_FWD to one of them, and with a correctable entry in the
 +       word
 +     - The fenced write kept, the other entries' in-flight and forwarded
-+       counts as written, the correctable entry corrected and counted once
++       counts as written, the correctable entry neither corrected nor
++       counted by the stale grant, and counted once by the next access
 +   * - Stale, 288 times over 24 pull entries in the eight banks, one a cycle
 +     - The exact count past 256, a write to the register ignored, the count
 +       kept through csr_aresetn
 +
 +A GNT that arrives 3 to 63 cycles after one that the same pull entry took has
 +no stated outcome, so the scoreboard fails the run on it, and the runs keep
-+the GNTs of one extent at least 80 cycles apart. The wrap of CNT_STALE_GRANTS
-+from 0xFFFFFFFF to zero is not checked, because the register cannot be
-+written and 2^32 stale grants take more than 4 × 10^9 cycles. The errors
-+run reaches 378. No run delivers a GNT again while the engine waits for
-+LINK_RESET_ACK.
++the GNTs of one extent at least 80 cycles apart. The runs compare
++CNT_STALE_GRANTS with their own count modulo 2^16, but the wrap from 0xFFFF
++to zero is not reached, because the errors run counts 378 stale grants and
++65,536 would take about 270,000 cycles at its rate of 24 in 100 cycles. No run
++delivers a GNT again while the engine waits for LINK_RESET_ACK.
 +
 +On the patched copy all 11 runs pass (``make eco-function``), the errors run
-+in 33,791 cycles with 378 stale grants counted and 7 GNTs refused, and the
++in 30,137 cycles with 378 stale grants counted and 7 GNTs refused, and the
 +workload run keeps its figures (command, bank and port rates of 100%, a
-+latency of 10 cycles). On the frozen RTL the same bench fails the errors run
-+(119 errors) and the resets run (5), because a stale GNT commits there and
-+sends INV, and passes the other nine. The dram_latency case, which runs
++latency of 10 cycles). On the frozen RTL the bench as it stood before the
++16-bit counter failed the errors run (119 errors) and the resets run (5),
++because a stale GNT commits there and sends INV, and passed the other nine.
++On the earlier form of the check, which wrote the word back, the present
++bench fails the errors run with one error, ECC_CORRECTED one above its own
++count after a stale grant beside a correctable entry, and passes the other
++ten. The dram_latency case, which runs
 +outside the bench, passes on the patched copy as well. The mutant draw
 +caught 29 of 30 and 20 of 20 in control logic, the stale compare held at zero
 +among them, and coverage reached 99.6% of lines and 98.6% of branches, with
-+every line and branch of the check. These two were measured on the patched
-+copy of the tree before the link reset exchange and the merged runs, and have
-+not been run again since. The survivor then was the frozen design's, in the
++every line and branch of the check. These two were measured on an earlier
++form of the check, which wrote the entry back and had a 32-bit counter, on
++the tree before the link reset exchange and the merged runs, and have not
++been run again since. The survivor then was the frozen design's, in the
 +round-robin order of the transfer engine's action pick, which the Interface
 +specification leaves free.
  
