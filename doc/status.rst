@@ -87,7 +87,9 @@ Open
 - The epoch check ECO on a routed database: on X6's database to global
   routing it took 80 spare cells and 996 new cells against its goal of 400
   (record eco_epoch.rst), and its detailed route and sign-off's frozen check
-  have not run. The patched copy's mutant draw and coverage have not run
+  have not run. The present form stops a stale grant at the bank's write and
+  counts 328 new cells and 59 spare cells on X6's netlist, but it has not
+  been put into a database, so its timing is not known. The patched copy's mutant draw and coverage have not run
   since the link reset exchange.
 - The hand-off views of the closed design and of the ECO, release 1.0 and
   its notes, and a whole ``make signoff`` from a clean checkout.

@@ -145,3 +145,95 @@ What failed or did not run
   the ECO nets have no wires to extract. Hold was not read, and the counter's path into csr_rdata has none
   of the hold buffers that the frozen read path has.
 * The 40 new flops are not on a scan chain.
+
+Smaller change
+--------------
+
+The third version needed 996 new cells because it rebuilt a stale grant's
+result in the data path. Each bank's module took over the 26 data inputs of
+write_own_data, which both the macro write and the update bypass read, and
+had to select the entry as it was read. The frozen netlist has no net for 5
+to 7 of those bits in each bank, so each cost a multiplexer, and banks 4 and
+7 rebuilt bits from the registers of both words. Six banks also rebuilt the
+own entry's uncorrectable flag, and the 32-bit counter with its prefix carry
+took 213 cells.
+
+The check now stops a stale grant at the write. The decide logic still
+commits the grant into the write register, and the bank clears write_pending
+and ecc_valid in the same cycle. The macro is therefore not written, the next
+operation takes the unchanged word from the macro instead of the bypass, and
+the next access to the word corrects and reports its ECC errors. The module
+reads only the 8 epoch bits of the entry. The frozen netlist has a net for an
+OP_GRANT_COMMIT at a PULLING entry in every bank, in bank 7 one for the whole
+commit condition, and for a grant the data input of write_own_encode is low
+exactly when the own entry is uncorrectable, so no bank rebuilds that flag.
+The banks' modules are mapped for area. CNT_STALE_GRANTS is a 16-bit counter
+that wraps. The patched interface text, RTL and bench changed together
+(Interface specification of the patched copy, Stale grants).
+
+``make eco-cells ECO_START=<X6 final.odb>`` finds, maps and counts the change
+on the netlist without opening the database. Its ``count`` step takes spare
+cells as flow/eco_epoch.tcl does, and on the third version's script it gives
+the table above exactly (996 new, 80 spare). On this version::
+
+    eco_epoch_map: bank 4: condition found grant_pulling, own entry's uncorrectable flag from write_own_encode; state and epoch bits found 8 of 11, selected here 0, rebuilt from registers 3
+    eco_epoch_map: bank 7: condition found commit, own entry's uncorrectable flag from write_own_encode; state and epoch bits found 5 of 11, selected here 6, rebuilt from registers 0
+    eco_epoch_map: u_csr: 122 cells, 16 flops, 10 spare, 112 new
+    eco_epoch_map: all: 387 cells, 24 flops, 59 spare, 328 new
+
+=====  ======================  ======================
+Site   Third version            This version
+       new cells (spare)        new cells (spare)
+=====  ======================  ======================
+0      95 (7)                   23 (4)
+1      92 (9)                   25 (8)
+2      112 (8)                  25 (5)
+3      97 (11)                  25 (8)
+4      103 (8)                  44 (8)
+5      77 (8)                   26 (4)
+6      92 (7)                   23 (4)
+7      115 (10)                 25 (8)
+CSR    213 (12)                 112 (10)
+All    996 (80)                 328 (59)
+=====  ======================  ======================
+
+The new flops drop from 40 to 24. With the flow's delay-driven mapping the
+same modules give 467 new cells (28 to 65 a bank). The mapper's own estimate
+from the modules' inputs to the register inputs that they drive is 205 to
+277 ps with the area mapping and 171 to 213 ps with the delay-driven one,
+without wires.
+
+Each unit synthesized whole with the flow's settings:
+
+============================  ========  ==============  ============
+Unit                          Frozen    Third version   This version
+============================  ========  ==============  ============
+ote_dir_bank, cells           4,144     4,260           4,220
+ote_csr, flip-flops           669       701             685
+ote_csr, cells                3,407     3,269           3,212
+============================  ========  ==============  ============
+
+The whole-unit cell counts move with the mapper's restructuring of the
+surrounding logic, which is larger than the change (ote_csr comes out smaller
+than the frozen unit), so the ECO figures above are the ones that count.
+
+``make eco-function`` passes on this version: 14 of 14 bench items, the 11
+runs among them, the errors run in 30,137 cycles with 378 stale grants counted
+and 7 GNTs refused, and 100% command, bank and port rates with a latency of
+10 cycles in the workload run. The same bench on the third version's RTL
+fails the errors run alone::
+
+    ERROR cycle 25483: stale_neighbour_corrected: register 04c reads 00000025, expected 00000024
+
+What did not run on this version:
+
+* The layout stage (``make eco``) on a routed database, and with it
+  placement, routing, the setup repair and every timing figure of the change.
+  The ECO paths are therefore unplaced and their slack is not known.
+* The equivalence of the changed netlist to the patched RTL (``make
+  eco-equiv``). The nets that the modules read were matched only by the
+  finder's 2,048 random values on each bank's logic.
+* Signoff's frozen and goals checks, so signoff's own cells_added was not
+  measured. The figure of 328 is the netlist count of ``make eco-cells``.
+* The protocol model (``make eco-model``), because the rule for a GNT is
+  unchanged, and the patched copy's mutant draw and coverage.

@@ -100,7 +100,8 @@ text.
 | `make model` | Both Murphi models (needs rumur, `make -C model deps`) |
 | `make eco-src` | The epoch check's patched copy under build/eco/src: the committed tree with eco/*.patch applied in order, stopping on a patch that does not apply |
 | `make eco-function` | `signoff run signoff/muskie_ote_eco.toml --only lock,design,bench` on the patched copy |
-| `make eco-bank-cells` | One directory bank synthesized alone, frozen and patched, with the flow's synthesis settings |
+| `make eco-bank-cells`, `make eco-csr-cells` | One directory bank, or ote_csr, synthesized alone, frozen and patched, with the flow's synthesis settings |
+| `make eco-cells ECO_START=...` | The epoch check found in the start netlist, mapped, and its spare and new cells counted by site, without opening the database |
 | `make eco-model` | The transfer model with repeated grants, and its planted fault, on the patched copy (outside CI) |
 | `make eco` | The epoch check on the closed routed database: the patched copy synthesized, the change put in on the banks' and CSR spare cells by flow/eco_epoch.tcl, routed again, the flow's ECO repair, fill, views and GDS under build/eco/flow |
 | `make eco ECO_ROUTE_END_ITERATION=0`, `make eco ECO_ROUTE=global` | The same on a start database whose detailed route is not clean: the router stops after its first pass, or the stage stops after global routing; either skips the ECO repair |
@@ -141,6 +142,7 @@ with its figures, and the weaknesses found and not fixed.
 - About 950 cells over the macro row after global placement.
 - Design review T16: a loop through a bank queue with no credit in it,
   worked through without a run, that dram_reissue does not reach.
-- The epoch check ECO on a routed database (996 new cells against 400 on X6,
-  its detailed route and frozen check), the hand-off views of both designs,
+- The epoch check ECO on a routed database (328 new cells against 400,
+  counted on X6's netlist and not yet placed, its layout, detailed route and
+  frozen check), the hand-off views of both designs,
   release 1.0 and a whole `make signoff` from a clean checkout.
