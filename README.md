@@ -27,8 +27,9 @@ X11, this commit's RTL on this commit's flow, reaches the detailed router
 with no global route overflow and -37.9 ps at the slow corner on the route's
 estimate; its detailed route was running at landing, and nothing with the
 new tree or the new RTL has been signed off. What is closed, what is open
-and the known weaknesses are listed in Status and known issues, in doc/. The figures below name their runs; bench, coverage and mutants come
-from the landing check of commit 45e798d.
+and the known weaknesses are listed in Status and known issues, in doc/.
+The figures below name their runs; bench, coverage and mutants come from
+the landing check of commit 45e798d and pass again on 0dad4e8.
 
 ## Targets and results
 
@@ -77,11 +78,13 @@ that database, and `scripts/check_floorplan.tcl` with its failing case. The
 other is `signoff run signoff/muskie_ote.toml --only lock,design,bench`,
 then the mutant draw and coverage (`--only mutants`, `--only coverage`).
 Timing-driven placement, the later stages and the own checks run under
-`make signoff`, outside CI. On a clean clone of commit 45e798d, `.ci/run`
-(which calls `make ci` after installing make, jq and python3) passed in 949 s
-(16 minutes), with the sign-off checks on 8 threads, while a sign-off run and
-a clock tree stage shared the machine. The commits after 45e798d change only
-text.
+`make signoff`, outside CI. On a clean clone of commit 0dad4e8, `.ci/run`
+(which calls `make ci` after installing make, jq and python3) passed in
+1,329 s (22 minutes), with the sign-off checks on 8 threads, while a detailed
+route on 12 threads shared the machine; on commit 45e798d it took 949 s
+beside a sign-off run. The commits after 0dad4e8 change text and the epoch
+check's patches and scripts, which CI does not run; `make eco-src` and
+`make eco-function` pass on them.
 
 | Target | What it does |
 |---|---|
