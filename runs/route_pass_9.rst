@@ -172,8 +172,9 @@ buffers and a buffer of 35 loads to the output queue's 2:1 multiplexer,
 whose OA21x2 drives 20.9 fF to the output buffer at a slew of 139 ps. The
 outputs leaving through that multiplexer is a known weakness of the RTL.
 The next is an epoch register of a transfer entry (-28.5 ps), behind a net
-of 123 loads. X11's detailed route started at 05:48 on 12 threads after X9's
-sign-off had ended, and had not finished when this record was written.
+of 123 loads. X11's detailed route started on 12 threads after X9's sign-off had ended.
+Its first pass left 119,746 violations and its second 34,919 (X9: 143,330
+and 47,406), and the route had not finished when this record was written.
 
 Not run
 -------
