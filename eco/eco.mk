@@ -93,7 +93,7 @@ $(ECO_FLOW)/epoch_cells.tcl: $(ECO_FLOW)/epoch_delta.v flow/eco_epoch.ys $(ECO_L
 	  ECO_LIBRARIES="$(ECO_LIBRARIES)" yosys -q -l $(ECO_FLOW)/epoch_cells.log -c flow/eco_epoch.ys
 	python3 scripts/eco_epoch_map.py cells $(ECO_FLOW)/epoch_cells.v $(ECO_FLOW)/epoch_ports.tcl $@
 
-$(ECO_FLOW)/5_4_epoch.odb: $(ECO_START) $(ECO_FLOW)/epoch_cells.tcl flow/eco_epoch.tcl $(FLOW_COMMON) $(FLOW_ROUTE) \
+$(ECO_FLOW)/5_4_epoch.odb: $(ECO_START) $(ECO_FLOW)/epoch_cells.tcl flow/eco_epoch.tcl flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_ROUTE) \
   $(FLOW_SDC)
 	STAGE_INPUT=$(ECO_START) STAGE_OUTPUT=$@ STAGE_SDC=$(FLOW_SDC) ECO_THREADS=$(ECO_THREADS) ECO_PORTS=$(ECO_FLOW)/epoch_ports.tcl \
 	  ECO_CELLS=$(ECO_FLOW)/epoch_cells.tcl ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
@@ -104,7 +104,7 @@ $(ECO_FLOW)/5_4_epoch.odb: $(ECO_START) $(ECO_FLOW)/epoch_cells.tcl flow/eco_epo
 
 # The flow's ECO repair follows on a full detailed route, as after the frozen design's route: each
 # corner in a session of its own, then the edit.
-$(ECO_FLOW)/5_5_eco.odb: $(ECO_FLOW)/5_4_epoch.odb flow/eco.tcl $(FLOW_COMMON) $(FLOW_ROUTE) $(FLOW_SDC)
+$(ECO_FLOW)/5_5_eco.odb: $(ECO_FLOW)/5_4_epoch.odb flow/eco.tcl flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_ROUTE) $(FLOW_SDC)
 	for step in extract "measure fast" "measure typical" "measure slow" edit; do \
 	  set -- $$step; \
 	  STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_SDC=$(FLOW_SDC) ECO_STEP=$$1 ECO_CORNER=$$2 ECO_PARASITICS=extracted \

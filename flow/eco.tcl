@@ -242,47 +242,9 @@ global_route -end_incremental
 suppress_message ODB 383
 global_connect
 
-# The detailed router routes every net that has guides, so on a routed database the guides of the
-# nets left alone are cleared. With them, X9's ECO route assigned tracks to 1.94 million wires and
-# began its first pass again; without them, six nets gave it 512.
-proc clear_other_guides {touched} {
-  foreach net [[block] getNets] {
-    if {![dict exists $touched [$net getName]]} {
-      $net clearGuides
-    }
-  }
-}
 if {$routed} {
-  clear_other_guides $touched
-}
-
-# An ECO route can stop (DRT-1231) at a pin without an access point on a net that the edits never
-# touched. That net's wires are taken off and the route runs again.
-if {$routed} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_stem.drc.rpt \
-      -droute_end_iter $route_end_iteration -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$attempt >= $eco_route_attempts || $pins eq ""} {
-      error $message
-    }
-    global_route -start_incremental
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set inst [[block] findInst [string range $pin 0 [expr {$slash - 1}]]]
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      puts "eco: route attempt $attempt stopped at $pin, whose net [$net getName] is routed again"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      dict set touched [$net getName] 1
-    }
-    global_route -end_incremental
-    clear_other_guides $touched
-  }
+  source flow/eco_route.tcl
+  route_mended_nets $touched $report_stem.drc.rpt $route_end_iteration $eco_route_attempts
 }
 report_design_area
 write_db $::env(STAGE_OUTPUT)

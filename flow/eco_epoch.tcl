@@ -207,19 +207,13 @@ foreach name [dict keys $touched] {
 puts "eco_epoch: [dict size $touched] nets touched, $destroyed wires destroyed"
 global_route -end_incremental -congestion_report_file $stem.congestion.rpt
 
-# The detailed router routes every net that has guides, so the guides of the nets left alone are
-# cleared, as in the flow's ECO stage.
 if {$::env(ECO_ROUTE) eq "detailed"} {
-  foreach net [[block] getNets] {
-    if {![dict exists $touched [$net getName]]} {
-      $net clearGuides
-    }
-  }
   set end_iteration $route_end_iteration
   if {$::env(ECO_ROUTE_END_ITERATION) ne ""} {
     set end_iteration $::env(ECO_ROUTE_END_ITERATION)
   }
-  detailed_route -output_drc $stem.drc.rpt -droute_end_iter $end_iteration -verbose 1
+  source flow/eco_route.tcl
+  route_mended_nets $touched $stem.drc.rpt $end_iteration $eco_route_attempts
 }
 report_design_area
 write_db $::env(STAGE_OUTPUT)

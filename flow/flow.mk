@@ -78,7 +78,7 @@ $(eval $(call flow_stage,5_1_global_route,global_route,$(FLOW_BUILD)/4_4_cts_hol
 # since it reads the other lists. The first reads the router's estimate, the second extracted
 # parasitics.
 define flow_eco
-$(FLOW_BUILD)/$(1).hash: flow/eco.tcl $(2) $(FLOW_COMMON) $(FLOW_ROUTE) $(FLOW_SDC)
+$(FLOW_BUILD)/$(1).hash: flow/eco.tcl flow/eco_route.tcl $(2) $(FLOW_COMMON) $(FLOW_ROUTE) $(FLOW_SDC)
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).hash
 	for step in $(3) "measure fast" "measure typical" "measure slow" edit; do \
