@@ -559,7 +559,8 @@ of it.
        that only the mended nets and those at the route's leftover
        violations are routed (six nets gave 512 wires), takes a stopped
        pin's net off and routes again, and passes a route with nothing to
-       mend on unchanged. The epoch check's stage clears the guides too.
+       mend on unchanged. The epoch check's stage routes through the same
+       procedure (flow/eco_route.tcl), with the same retries.
      - not run to its end: the trial on X9 was stopped by the
        out-of-memory killer (runs/route_pass_9.rst)
    * - L4

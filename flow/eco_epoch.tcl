@@ -144,6 +144,9 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
 }
+
+# New cells keep the flow's padding, which the ECO repair's placement check holds them to.
+set_flow_padding
 detailed_placement
 
 # sizes of the new cells
