@@ -16,9 +16,9 @@ endef
 
 .PHONY: own-checks own-checks-test
 own-checks: scan-shift reset-x vt-mix final-floorplan latency latency-rtl dram-latency dram-reissue \
-  link-pair
+  reissue-loop link-pair
 own-checks-test: scan-shift-test reset-x-test vt-mix-test final-floorplan-test latency-test latency-rtl-test dram-latency-test \
-  dram-reissue-test link-pair-test
+  dram-reissue-test reissue-loop-test link-pair-test
 
 # cell models
 # read_liberty models every kit cell but the clock gates, whose state tables it skips, so
@@ -307,6 +307,47 @@ dram-reissue-test:
 	  >$(CHECKS_BUILD)/dram_reissue_test/check.log 2>&1; then \
 	  echo "FAIL dram-reissue-test: the check passed a DRAM port that never takes a write response"; exit 1; fi
 	grep '^FAIL dram_reissue: .*writes after the credit wait did not drain' $(CHECKS_BUILD)/dram_reissue_test/check.log
+
+# two extents in a transfer state, in two banks, against the engine's one bank port
+# Built like dram-latency from the sign-off bench, with tb/ote_bank_port_monitor.sv bound into the
+# design, since the sign-off bench may not reach inside it. The check fails when the monitor never saw
+# the case, so that it cannot pass without reaching it.
+REISSUE_LOOP_BUILD ?= $(CHECKS_BUILD)/reissue_loop
+REISSUE_LOOP_RTL ?= $(shell jq -r '.files[]' design.json)
+REISSUE_LOOP_ARGS ?=
+
+.PHONY: reissue-loop reissue-loop-test
+reissue-loop:
+	mkdir -p $(REISSUE_LOOP_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique --top-module muskie_ote_tb -Itb -Irtl -j 2 \
+	  --Mdir $(REISSUE_LOOP_BUILD)/obj -o bench scripts/icg_model.v rtl/ote_sram_256x128_model.sv \
+	  $(REISSUE_LOOP_RTL) $(DRAM_LATENCY_BENCH) tb/ote_bank_port_monitor.sv \
+	  >$(REISSUE_LOOP_BUILD)/build.log 2>&1 \
+	  || (tail -5 $(REISSUE_LOOP_BUILD)/build.log; echo "FAIL reissue_loop: the bench does not build"; exit 1)
+	timeout 300 $(REISSUE_LOOP_BUILD)/obj/bench +verilator+seed+1 +test=reissue_loop $(REISSUE_LOOP_ARGS) +period_ns=1.111 \
+	  >$(REISSUE_LOOP_BUILD)/run.log 2>&1; \
+	  grep -E '^(T16|ERROR|%Error)|stopped' $(REISSUE_LOOP_BUILD)/run.log | head -40; \
+	  echo "$$(grep -c ': 24 of 24 host commands answered' $(REISSUE_LOOP_BUILD)/run.log) of 48 rounds complete"
+# the monitor's summary follows the bench's last line
+	@rc=0; \
+	grep -q '^T16 monitor: case reached in [1-9]' $(REISSUE_LOOP_BUILD)/run.log \
+	  || { echo "FAIL reissue_loop: the monitor never saw the case of review row T16"; rc=1; }; \
+	grep -v -E '^(- |T16 monitor)' $(REISSUE_LOOP_BUILD)/run.log | tail -1 | grep -q '^BENCH PASS' \
+	  && ! grep -q -E '^BENCH FAIL|%Error' $(REISSUE_LOOP_BUILD)/run.log \
+	  || { echo "FAIL reissue_loop: $$(grep -m1 -E 'ERROR|%Error|BENCH' $(REISSUE_LOOP_BUILD)/run.log \
+	  || echo the simulation ended without a verdict)"; rc=1; }; \
+	exit $$rc
+	@echo "PASS reissue_loop"
+
+# the same run with one extent in a transfer state, where the case cannot arise
+reissue-loop-test:
+	rm -rf $(CHECKS_BUILD)/reissue_loop_test
+	mkdir -p $(CHECKS_BUILD)/reissue_loop_test
+	if $(CHECKS_MAKE) reissue-loop REISSUE_LOOP_BUILD=$(CHECKS_BUILD)/reissue_loop_test/build \
+	  REISSUE_LOOP_ARGS=+reissue_loop_single >$(CHECKS_BUILD)/reissue_loop_test/check.log 2>&1; then \
+	  echo "FAIL reissue-loop-test: the check passed a run with one extent in a transfer state"; exit 1; fi
+	grep '^FAIL reissue_loop: the monitor never saw the case' $(CHECKS_BUILD)/reissue_loop_test/check.log
 
 # two engines joined back to back by a link of fixed delay
 LINK_PAIR_BUILD ?= $(CHECKS_BUILD)/link_pair

@@ -672,6 +672,16 @@ module muskie_ote_tb;
 
   initial begin
     #0.1;
+    if (test == "reissue_loop") begin
+      known_run = 1'b1;
+      power_up();
+      run_reissue_loop(touched);
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    #0.1;
     if (test == "timeouts") begin
       known_run = 1'b1;
       power_up();

@@ -997,6 +997,107 @@
     touched.push_back(x);
   endtask
 
+  longint last_answer = 0;
+
+  // Each round writes 24 single beats in runs of two, three or one to an extent, each run to one line or
+  // to a line per write, after a wait of zero to three cycles, since whether the loop closes depends on
+  // the cycle in which the first write meets its bank.
+  task automatic reissue_rounds(input int extents[$], input string direction);
+    for (int round = 0; round < 24; round++) begin
+      int run;
+      int delay;
+      bit same_line;
+      int accepted_before;
+      int answered;
+      longint start;
+      string what;
+      run = round % 3 == 0 ? 2 : round % 3 == 1 ? 3 : 1;
+      delay = (round / 3) % 4;
+      same_line = round >= 12;
+      what = $sformatf("%s, round %0d, runs of %0d, %0d cycles late", direction, round, run, delay);
+      if (same_line) what = {what, ", one line a run"};
+      wait_cycles(delay);
+      accepted_before = u_scoreboard.commands_accepted;
+      start = cycle;
+      for (int i = 0; i < 24; i++)
+        issue(1, at(extents[(i / run) % extents.size()], same_line ? 16 * ((i / run) % 8) : 16 * (i % 8) + round % 16), 1);
+      for (int i = 0; i < 2000 && !(u_host.idle() && u_scoreboard.by_tag.size() == 0); i++) @(posedge core_clk);
+      answered = u_scoreboard.commands_accepted - accepted_before - u_scoreboard.by_tag.size();
+      if (!(u_host.idle() && u_scoreboard.by_tag.size() == 0)) begin
+        fail_check("reissue_loop_commands_complete",
+                   $sformatf("%s: %0d of 24 host commands answered, %0d accepted and unanswered, %0d not accepted; no answer since cycle %0d",
+                             what, answered, u_scoreboard.by_tag.size(), u_host.queue.size() + (u_host.current != null),
+                             last_answer));
+        stop_run({"reissue loop ", what});
+      end
+      wait_quiet(3000, what);
+      $display("reissue loop %s: 24 of 24 host commands answered in %0d cycles", what, cycle - start);
+    end
+  endtask
+
+  // The engine is reset alone, and firmware copies the partner's entries and writes four extents
+  // RELEASING with no pull entry open: 3 and 5 towards the partner, which owns them, and 2 and 4 towards
+  // this controller. The bank fences every host operation on them and the engine hands each one back to
+  // its bank as released, to be forwarded or written to DRAM. Host writes in runs to one extent and then
+  // the other can fill the engine's bank port with handed-back writes of one bank while the decision
+  // lane holds fences of the other. With +reissue_loop_single only extents 3 and 2 take the writes, and
+  // the case cannot arise.
+  task automatic run_reissue_loop(output int touched[$]);
+    int towards_partner[$];
+    int towards_engine[$];
+    max_cycles = 30000;
+    towards_partner = '{3, 5};
+    towards_engine = '{2, 4};
+    bring_up(0, 2);
+    configure(0, 1'b0, 0, 0, 0);
+    enable();
+    for (int i = 0; i < 500 && (u_scoreboard.dropping || u_partner.awaiting_ack); i++) @(posedge core_clk);
+    for (int i = 0; i < 32; i++) issue(i % 2, at(640 + i % 16, 16 * (i / 16)), 1);
+    wait_quiet(3000, "traffic before the reset");
+
+    // the engine reset alone, and every entry written before the enable
+    reset_core(16);
+    check_after_core_reset();
+    if (u_partner.peer_reset_due) partner_firmware_after_reset();
+    sweep(engine_id, init_pattern);
+    for (int x = 0; x < EXTENTS; x++) begin
+      entry_t p;
+      p = u_partner.brain.dir.get(x);
+      if (p.owner != directory::pattern_owner(init_pattern, x) || p.epoch != 8'd0) dir_write(x, stable(p.owner, p.epoch));
+    end
+    foreach (towards_partner[i]) begin
+      entry_t t;
+      t = u_partner.brain.dir.get(towards_partner[i]);
+      t.state = STATE_RELEASING;
+      dir_write(towards_partner[i], t);
+      t = u_partner.brain.dir.get(towards_engine[i]);
+      t.state = STATE_RELEASING;
+      dir_write(towards_engine[i], t);
+    end
+    configure(0, 1'b0, 0, 0, 0);
+    enable();
+    for (int i = 0; i < 3000 && u_scoreboard.dropping; i++) @(posedge core_clk);
+
+    last_answer = cycle;
+    fork
+      while (!finished) begin
+        @(posedge core_clk);
+        if (rst_n && ((host_wresp_valid && host_wresp_ready) || (host_rdata_valid && host_rdata_ready && host_rdata_last)))
+          last_answer = cycle;
+      end
+    join_none
+
+    if ($test$plusargs("reissue_loop_single")) begin
+      towards_partner.pop_back();
+      towards_engine.pop_back();
+    end
+    reissue_rounds(towards_partner, "towards the partner");
+    reissue_rounds(towards_engine, "towards this controller");
+    foreach (towards_partner[i]) touched.push_back(towards_partner[i]);
+    foreach (towards_engine[i]) touched.push_back(towards_engine[i]);
+    foreach (touched[i]) set_owner(touched[i], u_partner.brain.dir.get(touched[i]).owner, 0);
+  endtask
+
   // firmware gives a failed pull back to the partner; the partner never saw its REQ
   task automatic resolve_pull(input int x);
     message m;
