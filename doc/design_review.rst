@@ -12,9 +12,11 @@ for T8 from commit a66e2cc on, the checks for T9 from commit b7b1c9f on, and
 those for T11 to T13 from the commits that added them. The run for T10 passes
 on the RTL of commit 3ebc756 with the testbench that adds it. Run
 dram_latency (T14) fails on the RTL before commit 0d62a5c and passes from it
-on, as an own check (make dram-latency). No run of the testbench reaches the
-failing cases of T15 and T16, and the runs named for them are not yet part
-of it.
+on, as an own check (make dram-latency). No run of the sign-off testbench
+reaches the failing cases of T15 and T16. The own checks named for them
+reach them: link_pair (T15) passes from commit 0f6119c on, and
+reissue_loop (T16) fails on the RTL of commit 7b63132 and stands in
+signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -411,15 +413,22 @@ of it.
        they enter the port, so the port never holds a write that waits for
        a credit (commit 7b63132, Specification, Write queue and credits).
        Not removed: the port's head still waits for a place in its bank's
-       queue and a fence decision waits while a reissue is pending. Worked
-       through without a run, two such extents in different banks can fill
-       the port with handed-back operations for one bank while the lane
-       stops on the other's, and that loop does not involve a credit. A
-       list of handed-back operations in the pool would remove it.
-     - run of a released entry's reissue, not yet in the testbench and not
-       run on this RTL. The 11 bench runs and dram_latency pass on commit
-       7b63132, and the bench reaches every line and branch of the engine's
-       credit take and return
+       queue and a fence decision waits while a reissue is pending. Two
+       such extents in different banks fill the port with handed-back
+       writes of one bank while the lane stops on a fence of the other, a
+       loop that involves no credit (run reissue_loop). A list of
+       handed-back operations in the pool would remove it.
+     - run reissue_loop (make reissue-loop), which fails on the RTL of
+       commit 7b63132. With extents 2 and 4 written RELEASING towards this
+       controller after a reset alone, single-beat writes in runs of two
+       to each extent close the loop at cycle 6,711, and 14 of the round's
+       24 writes are never answered. Bank 2's queue and the lane's input
+       are full, and 2 write credits are left. With extents 3 and 5
+       written RELEASING towards the partner, its 24 rounds complete, but
+       randomized rounds with reads close the loop there too. Run
+       dram_reissue, the 11 bench runs and dram_latency pass on commit
+       7b63132, and the bench reaches every line and branch of the
+       engine's credit take and return
    * - T17
      - The Specification (Write queue and credits) said that with no credit
        left host reads, completions and the engine's other operations still

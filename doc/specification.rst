@@ -448,7 +448,9 @@ handed back keeps the credit that it came with, so the port waits only for a
 place in the bank queue of its head operation (Write queue and credits). The
 engine holds one operation to be handed back, and a fence decision waits
 while that place is taken. These two waits can still meet in a loop through
-a bank (finding T16 of the Design review).
+a bank (finding T16 of the Design review). Run reissue_loop of the testbench
+closes it with two extents in different banks written RELEASING towards
+this controller, and the host writes caught in it are never answered.
 
 Context credits
 ~~~~~~~~~~~~~~~

@@ -87,10 +87,17 @@ Open
   rd_out pins, and legalization lifts them. A core cut to the logic band
   removed them but cost 116 ps of placed slack and is not used (record
   placement_macro_row.rst).
-- Design review T16: worked through without a run, two extents that
-  firmware writes in a transfer state, in different banks, can close a
-  loop through a bank queue with no credit in it. Run dram_reissue does not
-  reach the case.
+- Design review T16: run reissue_loop (``make reissue-loop``) stops on the
+  RTL of commit 7b63132 and is listed in signoff/pending. After a reset of
+  the engine alone, firmware writes extents 2 and 4 RELEASING towards this
+  controller with no pull entry open, and single-beat host writes in runs
+  of two to each extent in turn close the loop at cycle 6,711, in the
+  seventh round of that pair. 10 of the round's 24 writes are answered and
+  14 never are. The engine's bank port holds two handed-back writes of
+  extent 2 behind bank 2's full queue, bank 2's fence decision waits for
+  the decision lane, whose input is full, and the lane holds a fence of
+  extent 4 behind a handed-back write of extent 4. Two write credits are
+  left and the DRAM model holds no write (record reissue_loop.rst).
 - The epoch check ECO on a routed database: on X6's database to global
   routing it took 80 spare cells and 996 new cells against its goal of 400
   (record eco_epoch.rst), and its detailed route and sign-off's frozen check
@@ -116,16 +123,28 @@ Weaknesses
   channel.
 - The engine's bank port waits for a place in the bank queue of its head
   operation, and a fence decision waits in the engine while an operation
-  handed back to its bank has not entered the port. Worked through without
-  a run, two extents that firmware writes in a transfer state, in
-  different banks, can close a loop there with no credit in it (design
-  review T16).
+  handed back to its bank has not entered the port. Two extents that
+  firmware writes RELEASING towards this controller, in different banks,
+  close a loop there with no credit in it (design review T16, run
+  reissue_loop). Towards the partner, the run's 24 rounds of writes
+  complete, and randomized rounds with reads (kept under build/, not in
+  the tree) closed the loop in 6 of 150 seeds.
 - Run dram_reissue (``make dram-reissue``) does not reach the failing case
   of review row T16: partner reads are answered while host writes wait for
   a credit, and every command on an extent written RELEASING completes in
   its ten rounds, but a build of the run with a monitor on the router's
   credit count (kept under build/, not in the tree) saw no credit left for
-  up to 146 cycles and never an engine write waiting for one.
+  up to 146 cycles and never an engine write waiting for one. With one
+  extent in a transfer state only the port's own bank sends decisions to
+  the lane, and reissue_loop's 48 rounds with one extent of each pair also
+  complete (``make reissue-loop-test``).
+- Run reissue_loop closes the loop only in rounds of two writes to each
+  extent that start in one of the two bank phases, and not towards the
+  partner, so a change of timing elsewhere in the engine can move it to
+  another round or out of reach.
+  Its monitor (tb/ote_bank_port_monitor.sv) reads the engine's bank port,
+  handed-back operation and lane registers by name, and must change with
+  them.
 - The DRAM master's 32-entry tables keep one beat a cycle for single-beat
   commands only while the cache memory controller answers a write within 27
   cycles of AW and a read within 28 of AR (66 W and 71 R beats per 100 cycles

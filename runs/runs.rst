@@ -135,8 +135,8 @@ placement_repair.rst, clock_tree.rst, routing_trial.rst,
 placement_closure.rst, route_pass.rst, route_pass_2.rst, route_pass_3.rst,
 route_pass_4.rst, route_pass_5.rst, route_pass_6.rst, route_pass_7.rst, route_pass_8.rst,
 route_pass_9.rst, clock_tree_2.rst, synthesis_cells.rst, hand_off_views.rst,
-eco_epoch.rst, placement_macro_row.rst, dram_latency.rst, link_pair.rst and
-estimate_correlation.rst. The landing
+eco_epoch.rst, placement_macro_row.rst, dram_latency.rst, link_pair.rst,
+reissue_loop.rst and estimate_correlation.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
 (154,972 cells), early sign-off and every floorplan check passed, and the
