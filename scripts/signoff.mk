@@ -340,13 +340,13 @@ reissue-loop:
 	exit $$rc
 	@echo "PASS reissue_loop"
 
-# the same run with one extent in a transfer state, where the case cannot arise
+# the same run with writes to one extent of each pair, where the case cannot arise
 reissue-loop-test:
 	rm -rf $(CHECKS_BUILD)/reissue_loop_test
 	mkdir -p $(CHECKS_BUILD)/reissue_loop_test
 	if $(CHECKS_MAKE) reissue-loop REISSUE_LOOP_BUILD=$(CHECKS_BUILD)/reissue_loop_test/build \
 	  REISSUE_LOOP_ARGS=+reissue_loop_single >$(CHECKS_BUILD)/reissue_loop_test/check.log 2>&1; then \
-	  echo "FAIL reissue-loop-test: the check passed a run with one extent in a transfer state"; exit 1; fi
+	  echo "FAIL reissue-loop-test: the check passed a run with writes to one extent of each pair"; exit 1; fi
 	grep '^FAIL reissue_loop: the monitor never saw the case' $(CHECKS_BUILD)/reissue_loop_test/check.log
 
 # two engines joined back to back by a link of fixed delay
