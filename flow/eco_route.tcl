@@ -1,20 +1,12 @@
 # detailed route of mended nets on a routed database
 
-# The detailed router routes every net that has guides, so the guides of the nets left alone are
-# cleared. With them, X9's ECO route assigned tracks to 1.94 million wires and began its first pass
-# again; without them, six nets gave it 512.
-proc clear_other_guides {touched} {
-  foreach net [[block] getNets] {
-    if {![dict exists $touched [$net getName]]} {
-      $net clearGuides
-    }
-  }
-}
+# Every net keeps its guides, so the router takes the whole design again. With the guides of the
+# untouched nets cleared, the router drops their wiring: the epoch check's route on X11 kept
+# 16 mm of the 2.56 m of wire.
 
 # A route can stop (DRT-1231) at a pin without an access point on a net that the edits never
 # touched. That net's wires are taken off and the route runs again.
 proc route_mended_nets {touched drc_report end_iteration attempts} {
-  clear_other_guides $touched
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iteration \
@@ -34,9 +26,29 @@ proc route_mended_nets {touched drc_report end_iteration attempts} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      dict set touched [$net getName] 1
     }
     global_route -end_incremental
-    clear_other_guides $touched
   }
+  check_wiring
+}
+
+# signal and clock nets of two pins or more without a wire
+proc unwired_nets {} {
+  set names {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+proc check_wiring {} {
+  set names [unwired_nets]
+  if {[llength $names] > 0} {
+    error "[llength $names] nets of two pins or more have no wire, among them [lrange $names 0 4]"
+  }
+  puts "wiring: every net of two pins or more has a wire"
 }

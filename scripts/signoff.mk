@@ -16,9 +16,9 @@ endef
 
 .PHONY: own-checks own-checks-test
 own-checks: scan-shift reset-x vt-mix final-floorplan latency latency-rtl dram-latency dram-reissue \
-  reissue-loop link-pair
+  reissue-loop link-pair wiring
 own-checks-test: scan-shift-test reset-x-test vt-mix-test final-floorplan-test latency-test latency-rtl-test dram-latency-test \
-  dram-reissue-test reissue-loop-test link-pair-test
+  dram-reissue-test reissue-loop-test link-pair-test wiring-test
 
 # cell models
 # read_liberty models every kit cell but the clock gates, whose state tables it skips, so
@@ -387,3 +387,19 @@ link-pair-test:
 	  echo "FAIL link-pair-test: the check passed DRAM ports that never take a write response"; exit 1; fi
 	grep '^FAIL link_pair: .*no host command answered for 2000 cycles, A 0 of 1200, B 0 of 1200' \
 	  $(CHECKS_BUILD)/link_pair_test/check.log
+
+# every net of two pins or more wired on a routed database, and the same check on a copy of
+# it with one net's wire taken off
+WIRING_ODB ?= $(FINAL_ODB)
+
+.PHONY: wiring wiring-test
+wiring:
+	$(call checks_require,$(WIRING_ODB),wiring)
+	STAGE_INPUT=$(WIRING_ODB) $(CHECKS_OPENROAD) scripts/check_wiring.tcl 2>&1 | grep -E '^(wiring|Error)'; \
+	  test $${PIPESTATUS[0]} -eq 0 || (echo "FAIL wiring"; exit 1)
+
+wiring-test:
+	$(call checks_require,$(WIRING_ODB),wiring-test)
+	if STAGE_INPUT=$(WIRING_ODB) WIRING_BREAK=1 $(CHECKS_OPENROAD) scripts/check_wiring.tcl >/dev/null 2>&1; then \
+	  echo "FAIL wiring-test: a net without its wire passed"; exit 1; fi
+	@echo "PASS wiring-test: a net without its wire fails the check"
