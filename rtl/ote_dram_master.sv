@@ -114,6 +114,9 @@ module ote_dram_master
   localparam int READ_ENTRIES  = 32;
   localparam int READ_INDEX    = 5;
 
+  // id and length bits of an AW or AR word
+  localparam logic [43:0] ADDRESS_CLEAR = {6'h3f, 34'd0, 4'hf};
+
   logic         enabled;
 
   // write intake
@@ -270,7 +273,8 @@ module ote_dram_master
     end
   end
 
-  ote_skid_buffer #(.WIDTH(44)) u_aw (
+  // ids and lengths read zero while nothing is offered, which keeps them known from reset on
+  ote_skid_buffer #(.WIDTH(44), .CLEAR(ADDRESS_CLEAR)) u_aw (
     .clock     (clock),
     .reset     (reset),
     .enable    (1'b1),
@@ -282,11 +286,9 @@ module ote_dram_master
     .out_data  (aw_out_word)
   );
 
-  // The queues' registers have no reset, so ids and lengths are held low while nothing is
-  // offered, to keep them known from reset on.
-  assign dram_awid    = dram_awvalid ? aw_out_word[43:38] : '0;
+  assign dram_awid    = aw_out_word[43:38];
   assign dram_awaddr  = aw_out_word[37:4];
-  assign dram_awlen   = dram_awvalid ? {4'd0, aw_out_word[3:0]} : '0;
+  assign dram_awlen   = {4'd0, aw_out_word[3:0]};
   assign dram_awsize  = 3'd5;
   assign dram_awburst = 2'd1;
   assign dram_awlock  = 1'b0;
@@ -448,22 +450,20 @@ module ote_dram_master
     end
   end
 
-  // dram_wready drives only the queue's read pointer and flags, as host_rdata_ready does at the
-  // host port
-  logic w_out_last;
-
-  ote_fifo #(.WIDTH(257), .DEPTH(2)) u_w (
+  // W leaves straight from the output register, so dram_wready reaches the load enables of its
+  // 257 bits. The input path has the clock tree's insertion delay in hand and the output path
+  // loses it, so the fanout costs less there than a multiplexer in front of the pins.
+  ote_skid_buffer #(.WIDTH(257), .CLEAR({1'b1, 256'd0})) u_w (
     .clock     (clock),
     .reset     (reset),
+    .enable    (1'b1),
     .in_valid  (w_in_valid),
     .in_ready  (w_in_ready),
     .in_data   ({w_in_last, w_in_data}),
     .out_valid (dram_wvalid),
     .out_ready (dram_wready),
-    .out_data  ({w_out_last, dram_wdata})
+    .out_data  ({dram_wlast, dram_wdata})
   );
-
-  assign dram_wlast = dram_wvalid & w_out_last;
 
   assign dram_wstrb = '1;
 
@@ -564,7 +564,7 @@ module ote_dram_master
 
   assign ar_in_word = {6'(read_offer), 1'b0, read_head[39:12], 5'd0, read_head[11:8]};
 
-  ote_skid_buffer #(.WIDTH(44)) u_ar (
+  ote_skid_buffer #(.WIDTH(44), .CLEAR(ADDRESS_CLEAR)) u_ar (
     .clock     (clock),
     .reset     (reset),
     .enable    (1'b1),
@@ -576,9 +576,9 @@ module ote_dram_master
     .out_data  (ar_out_word)
   );
 
-  assign dram_arid    = dram_arvalid ? ar_out_word[43:38] : '0;
+  assign dram_arid    = ar_out_word[43:38];
   assign dram_araddr  = ar_out_word[37:4];
-  assign dram_arlen   = dram_arvalid ? {4'd0, ar_out_word[3:0]} : '0;
+  assign dram_arlen   = {4'd0, ar_out_word[3:0]};
   assign dram_arsize  = 3'd5;
   assign dram_arburst = 2'd1;
   assign dram_arlock  = 1'b0;

@@ -103,34 +103,23 @@ module ote_host_port
     .out_data  ({write_last, write_data})
   );
 
-  // read data
-  logic       rdata_err;
-  logic       rdata_last;
-  logic [7:0] rdata_tag;
-  logic       wresp_err;
-  logic [7:0] wresp_tag;
-
-  // host_rdata_ready drives only the queue's read pointer and flags, not the load enables of
-  // 266 registers, so the data pins are taken from a two-entry queue through its output multiplexer
-  ote_fifo #(.WIDTH(266), .DEPTH(2)) u_rdata (
+  // read data and write responses
+  // The pins are driven straight from the output registers, whose tag, last and err read zero
+  // while nothing is offered. host_rdata_ready therefore reaches the load enables of 266 registers,
+  // which its input budget affords better than the output path affords a multiplexer.
+  ote_skid_buffer #(.WIDTH(266), .CLEAR({10'h3ff, 256'd0})) u_rdata (
     .clock     (clock),
     .reset     (reset),
+    .enable    (1'b1),
     .in_valid  (read_valid),
     .in_ready  (read_ready),
     .in_data   ({read_err, read_last, read_tag, read_data}),
     .out_valid (host_rdata_valid),
     .out_ready (host_rdata_ready),
-    .out_data  ({rdata_err, rdata_last, rdata_tag, host_rdata_data})
+    .out_data  ({host_rdata_err, host_rdata_last, host_rdata_tag, host_rdata_data})
   );
 
-  // The queue's registers have no reset, so the control fields are held low while nothing is
-  // offered, to keep them known from reset on.
-  assign host_rdata_err  = host_rdata_valid & rdata_err;
-  assign host_rdata_last = host_rdata_valid & rdata_last;
-  assign host_rdata_tag  = host_rdata_valid ? rdata_tag : '0;
-
-  // write response
-  ote_skid_buffer #(.WIDTH(9)) u_wresp (
+  ote_skid_buffer #(.WIDTH(9), .CLEAR('1)) u_wresp (
     .clock     (clock),
     .reset     (reset),
     .enable    (1'b1),
@@ -139,10 +128,7 @@ module ote_host_port
     .in_data   ({response_err, response_tag}),
     .out_valid (host_wresp_valid),
     .out_ready (host_wresp_ready),
-    .out_data  ({wresp_err, wresp_tag})
+    .out_data  ({host_wresp_err, host_wresp_tag})
   );
-
-  assign host_wresp_err = host_wresp_valid & wresp_err;
-  assign host_wresp_tag = host_wresp_valid ? wresp_tag : '0;
 
 endmodule

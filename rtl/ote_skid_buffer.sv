@@ -1,5 +1,6 @@
 module ote_skid_buffer #(
-  parameter int WIDTH = 8
+  parameter int               WIDTH = 8,
+  parameter logic [WIDTH-1:0] CLEAR = '0
 ) (
   input  logic             clock,
   input  logic             reset,
@@ -17,6 +18,8 @@ module ote_skid_buffer #(
   logic             push;
   logic             out_load;
   logic             skid_next;
+
+  localparam logic CLEARS = CLEAR != '0;
 
   assign push      = in_valid & in_ready;
   assign out_load  = out_ready | ~out_valid;
@@ -38,11 +41,17 @@ module ote_skid_buffer #(
   end
 
   // data
+  // The bits of CLEAR are reset and fall to zero whenever nothing is offered, so that an output
+  // port's control fields can leave straight from the register.
   always_ff @(posedge clock) begin
-    if (out_load & skid_valid) begin
+    if (reset & CLEARS) begin
+      out_data <= out_data & ~CLEAR;
+    end else if (out_load & skid_valid) begin
       out_data <= skid_data;
     end else if (out_load & push) begin
       out_data <= in_data;
+    end else if (out_load) begin
+      out_data <= out_data & ~CLEAR;
     end
     if (~out_load & push) begin
       skid_data <= in_data;
