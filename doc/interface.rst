@@ -12,12 +12,11 @@ number and bits [14:0] the beat offset within the extent.
 Ports
 -----
 
-Every output is driven by a register, by a 2:1 multiplexer of two queue
-registers whose select is itself a register, or is constant. The ready inputs
+Every output is driven straight by a register or is constant, except
+host_cmd_ready, which is the AND of two registers. The ready inputs
 host_rdata_ready, host_wresp_ready, dram_awready, dram_wready and
-dram_arready drive only the load enables, pointers and flags of their
-channels' output registers, so no output depends combinationally on an
-input.
+dram_arready drive only the load enables and flags of their channels' output
+registers, so no output depends combinationally on an input.
 
 Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~

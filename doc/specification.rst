@@ -1268,10 +1268,16 @@ specification fixes the ports, and the integration notes give the pin order
 as handed off.
 
 Every input is taken into a register, and every output leaves a register
-directly or through a 2:1 multiplexer of two queue registers whose select is
-itself a register. A ready input drives only the pointers and flags of its
-queue, never the load enables of a wide register, so that the port budget is
-spent on the wire to the pin and not on fanout.
+directly, apart from host_cmd_ready, which is the AND of two registers. The
+output register of a channel takes the next beat from the register behind it
+or from the input, so a ready input reaches the load enables of every bit of
+its channel (257 for W, 266 for host read data). Input and output budgets are
+alike, but after the clock tree an output path starts later by the tree's
+insertion delay, while an input path is captured later by it, so the fanout
+belongs on the input side. With W taken from a 2:1 multiplexer of two queue
+registers, whose select was the read pointer that dram_wready moved, the
+dram_wdata outputs missed by 45.1 ps on the route estimate of trial X11
+(ninth route pass).
 
 Logic
 ~~~~~
@@ -1724,3 +1730,12 @@ finding or a failing test.
        FWD_LIMIT, with the bank that the other's WR_FWDs needed, and a
        fenced write handed back without a credit held the engine's only
        bank port while the bank that it needed filled
+   * - 3a8e6c5
+     - W and host read data leave a skid buffer whose output register is
+       loaded in front of the pins, in place of a two-place queue read
+       through a 2:1 multiplexer. The AXI ids and lengths, wlast and the
+       host port's tags, last and err are cleared in their registers while
+       nothing is offered. The cycles at the pins are unchanged
+     - Route estimate of trial X11 (ninth route pass): the worst endpoints
+       were the dram_wdata outputs at -45.1 ps, where the W queue's read
+       pointer fanned out through five buffers to the multiplexer's select

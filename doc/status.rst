@@ -130,9 +130,7 @@ Weaknesses
   commands only while the cache memory controller answers a write within 27
   cycles of AW and a read within 28 of AR (66 W and 71 R beats per 100 cycles
   at 40).
-- Outputs leave through a 2:1 queue multiplexer rather than straight from a
-  register (accepted in the specification); during rst_n cfg_clk runs at the
-  core_clk rate.
+- During rst_n cfg_clk runs at the core_clk rate.
 - With one controller reset alone, requests that the surviving partner sends
   between the reset and PARTNER_RESET, and a grant context forwarding to the
   reset controller in that time, are lost, and a read among them keeps its

@@ -1,5 +1,5 @@
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 14b7507..7122f44 100644
+index 1f307f6..04689e1 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -226,9 +226,9 @@ The loop from the write register through the bypass multiplexer, the decode
@@ -37,7 +37,7 @@ index 14b7507..7122f44 100644
  therefore overtake B's own ACK. A partner request that names an extent with an
  open entry or context here is parked in that entry's fence list and served
  when it is released, so the request channel keeps moving.
-@@ -1649,6 +1651,149 @@ out the partner's requests between the reset and PARTNER_RESET, and a grant
+@@ -1655,6 +1657,149 @@ out the partner's requests between the reset and PARTNER_RESET, and a grant
  context's forwarding during the reset. A read that such forwarding sends
  after PARTNER_RESET is lost and keeps its read slot, which remains open.
  
@@ -187,10 +187,10 @@ index 14b7507..7122f44 100644
  RTL freeze
  ----------
  
-@@ -1724,3 +1869,10 @@ finding or a failing test.
-        FWD_LIMIT, with the bank that the other's WR_FWDs needed, and a
-        fenced write handed back without a credit held the engine's only
-        bank port while the bank that it needed filled
+@@ -1739,3 +1884,10 @@ finding or a failing test.
+      - Route estimate of trial X11 (ninth route pass): the worst endpoints
+        were the dram_wdata outputs at -45.1 ps, where the W queue's read
+        pointer fanned out through five buffers to the multiplexer's select
 +   * - Epoch check (ECO)
 +     - Each directory bank refuses an OP_GRANT_COMMIT whose epoch differs
 +       from the PULLING entry's and pulses stale_grant, and ote_csr counts
