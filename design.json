@@ -24,7 +24,8 @@
     "rtl/ote_xfer_engine.sv",
     "rtl/ote_xfer_entry.sv",
     "rtl/ote_xfer_fence_pool.sv",
-    "rtl/ote_xfer_request_table.sv"
+    "rtl/ote_xfer_request_table.sv",
+    "rtl/ote_xfer_wait_list.sv"
   ],
   "inc": [],
   "clocks": [

@@ -277,10 +277,9 @@ module ote_xfer_engine
   logic [15:0]                  wait_head_low;
   logic                         wait_append;
   logic                         wait_pop;
-  logic                         wait_last;
   logic                         wait_fresh;
-  logic [7:0]                   wait_next;
   logic [7:0]                   wait_head_next;
+  logic                         wait_head_load;
   logic                         wait_listed_next;
   fenced_op_t                   wait_payload;
 
@@ -303,8 +302,6 @@ module ote_xfer_engine
   logic [15:0]                  forward_head_low;
   logic                         forward_append;
   logic                         forward_pop;
-  logic                         forward_last;
-  logic [7:0]                   forward_next;
   logic [7:0]                   forward_head_next;
   logic                         forward_head_load;
   logic                         forward_select;
@@ -476,7 +473,6 @@ module ote_xfer_engine
   logic [DESTS-1:0]             a3_take;
   logic                         a3_pop;
   logic                         a2_pop;
-  logic                         wait_head_load;
   logic                         a3_handoff;
   logic [7:0]                   a3_next;
   bank_op_t                     a3_released_op;
@@ -1067,35 +1063,27 @@ module ote_xfer_engine
   assign wait_append = d2_fire & d2_read_wait;
   assign wait_pop    = wait_listed & ~wait_fresh & ~forward_selected & read_alloc_valid & ~a3_pop & d2_request_room
                      & ~(d2_fire & (d2_forward_direct | d2_read_direct));
-  assign wait_last   = wait_head == wait_tail;
-  assign wait_next   = (pending_link_valid & (pending_link_node == wait_head)) ? pending_link_next : read_next;
 
-  assign wait_head_next = (wait_pop & ~(wait_append & wait_last)) ? wait_next : pool_alloc_node;
-  assign wait_head_load = wait_pop | (wait_append & ~wait_listed);
-
-  assign wait_listed_next = wait_append | (wait_listed & ~(wait_pop & wait_last));
-
-  // a node's payload lands in the pool a cycle after its append, so a new head waits a cycle
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      wait_listed <= 1'b0;
-      wait_fresh  <= 1'b0;
-    end else begin
-      wait_listed <= wait_listed_next;
-      wait_fresh  <= wait_append & (~wait_listed | (wait_pop & wait_last));
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (wait_head_load) begin
-      wait_head      <= wait_head_next;
-      wait_head_high <= 16'(1) << wait_head_next[7:4];
-      wait_head_low  <= 16'(1) << wait_head_next[3:0];
-    end
-    if (wait_append) begin
-      wait_tail <= pool_alloc_node;
-    end
-  end
+  ote_xfer_wait_list u_wait_list (
+    .clock              (clock),
+    .reset              (reset),
+    .append             (wait_append),
+    .append_node        (pool_alloc_node),
+    .pop                (wait_pop),
+    .read_next          (read_next),
+    .pending_link_valid (pending_link_valid),
+    .pending_link_node  (pending_link_node),
+    .pending_link_next  (pending_link_next),
+    .listed             (wait_listed),
+    .listed_next        (wait_listed_next),
+    .fresh              (wait_fresh),
+    .head               (wait_head),
+    .head_next          (wait_head_next),
+    .head_load          (wait_head_load),
+    .head_high          (wait_head_high),
+    .head_low           (wait_head_low),
+    .tail               (wait_tail)
+  );
 
   // forward entries
   // A WR_FWD that enters while forward_open is high owns a forward entry from then on, and the
@@ -1154,33 +1142,27 @@ module ote_xfer_engine
   assign forward_pop    = forward_listed & ~forward_fresh & forward_selected & forward_spare & forward_request_room
                         & ~forward_request_valid & ~a3_pop & d2_request_room
                         & ~(d2_fire & (d2_forward_direct | d2_read_direct));
-  assign forward_last   = forward_head == forward_tail;
-  assign forward_next   = (pending_link_valid & (pending_link_node == forward_head)) ? pending_link_next : read_next;
 
-  assign forward_head_next   = (forward_pop & ~(forward_append & forward_last)) ? forward_next : pool_alloc_node;
-  assign forward_head_load   = forward_pop | (forward_append & ~forward_listed);
-  assign forward_listed_next = forward_append | (forward_listed & ~(forward_pop & forward_last));
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      forward_listed <= 1'b0;
-      forward_fresh  <= 1'b0;
-    end else begin
-      forward_listed <= forward_listed_next;
-      forward_fresh  <= forward_append & (~forward_listed | (forward_pop & forward_last));
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (forward_head_load) begin
-      forward_head      <= forward_head_next;
-      forward_head_high <= 16'(1) << forward_head_next[7:4];
-      forward_head_low  <= 16'(1) << forward_head_next[3:0];
-    end
-    if (forward_append) begin
-      forward_tail <= pool_alloc_node;
-    end
-  end
+  ote_xfer_wait_list u_forward_list (
+    .clock              (clock),
+    .reset              (reset),
+    .append             (forward_append),
+    .append_node        (pool_alloc_node),
+    .pop                (forward_pop),
+    .read_next          (read_next),
+    .pending_link_valid (pending_link_valid),
+    .pending_link_node  (pending_link_node),
+    .pending_link_next  (pending_link_next),
+    .listed             (forward_listed),
+    .listed_next        (forward_listed_next),
+    .fresh              (forward_fresh),
+    .head               (forward_head),
+    .head_next          (forward_head_next),
+    .head_load          (forward_head_load),
+    .head_high          (forward_head_high),
+    .head_low           (forward_head_low),
+    .tail               (forward_tail)
+  );
 
   always_ff @(posedge clock) begin
     if (reset) begin
