@@ -1739,3 +1739,9 @@ finding or a failing test.
      - Route estimate of trial X11 (ninth route pass): the worst endpoints
        were the dram_wdata outputs at -45.1 ps, where the W queue's read
        pointer fanned out through five buffers to the multiplexer's select
+   * - 6e4f385
+     - The head, tail and freshness logic of the engine's two wait lists
+       is one module (ote_xfer_wait_list), instantiated for each list, with
+       the same cycle behaviour
+     - Duplicates report against commit fafb8d9 (pair D6): the forward
+       wait list repeated the read wait list's logic line for line

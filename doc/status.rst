@@ -169,11 +169,6 @@ Weaknesses
   constraints and estimates) repeated across the flow's stage scripts and
   diagnostic scripts, the own checks' make rules, which share one shape,
   and two lookups in scripts/eco_epoch_map.py; they were left as they are.
-- The forward wait list repeats the read wait list's head, tail and
-  freshness logic line for line in the transfer engine, where one module
-  of a wait list used twice would serve (``duplicates`` pair D6 against
-  commit fafb8d9). It is left until the next RTL change, so that X11's
-  route stays on this commit's RTL.
 - The two-controller testbench has host and DRAM models of its own that
   repeat the shapes of the sign-off bench's models (``duplicates`` pairs
   D1 to D3 and D5), because those models call the single engine's

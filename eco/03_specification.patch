@@ -1,5 +1,5 @@
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 1f307f6..04689e1 100644
+index 4843f0c..af6385d 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -226,9 +226,9 @@ The loop from the write register through the bypass multiplexer, the decode
@@ -187,10 +187,10 @@ index 1f307f6..04689e1 100644
  RTL freeze
  ----------
  
-@@ -1739,3 +1884,10 @@ finding or a failing test.
-      - Route estimate of trial X11 (ninth route pass): the worst endpoints
-        were the dram_wdata outputs at -45.1 ps, where the W queue's read
-        pointer fanned out through five buffers to the multiplexer's select
+@@ -1745,3 +1890,10 @@ finding or a failing test.
+        the same cycle behaviour
+      - Duplicates report against commit fafb8d9 (pair D6): the forward
+        wait list repeated the read wait list's logic line for line
 +   * - Epoch check (ECO)
 +     - Each directory bank refuses an OP_GRANT_COMMIT whose epoch differs
 +       from the PULLING entry's and pulses stale_grant, and ote_csr counts
