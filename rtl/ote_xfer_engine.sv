@@ -306,6 +306,24 @@ module ote_xfer_engine
   logic                         forward_head_load;
   logic                         forward_select;
   logic                         forward_selected;
+  logic                         forward_turn;
+
+  // fences handed back to the bank while the reissue register is taken, a third list in the pool
+  logic                         d2_reissue_wait;
+  logic                         reissue_append;
+  logic                         reissue_pop;
+  logic                         reissue_listed;
+  logic                         reissue_listed_next;
+  logic                         reissue_fresh;
+  logic [7:0]                   reissue_head;
+  logic [7:0]                   reissue_head_next;
+  logic                         reissue_head_load;
+  logic [15:0]                  reissue_head_high;
+  logic [15:0]                  reissue_head_low;
+  logic [7:0]                   reissue_tail;
+  logic                         reissue_leaving;
+  logic                         reissue_select;
+  logic                         reissue_selected;
   fenced_op_t                   forward_payload;
   logic                         list_popped;
   logic [15:0]                  pool_read_high;
@@ -623,6 +641,21 @@ module ote_xfer_engine
       FENCED_PART_READ:  return OP_PART_READ;
       default:           return OP_HOST_READ;
     endcase
+  endfunction
+
+  function automatic bank_op_t released_op(input fenced_op_t payload);
+    bank_op_t result;
+    result            = '0;
+    result.kind       = released_kind(payload.kind);
+    result.released   = 1'b1;
+    result.extent     = payload.extent;
+    result.offset     = payload.offset;
+    result.beats      = payload.beats;
+    result.tag        = payload.tag;
+    result.granule    = payload.granule;
+    result.start_bank = payload.start_bank;
+    result.slot       = payload.granule[4:0];
+    return result;
   endfunction
 
   // bit i is set when any bit below i is set, or above i, searched in groups of 8 and then across them
@@ -966,7 +999,7 @@ module ote_xfer_engine
 
   // entries see lane-specific go signals, each free of the other stall causes, to keep the wide fanout
   // of the general fire off their paths
-  assign d2_fence_stall = ~d2_pool_turn | reissue_valid | ~d2_answer_room | (d2_host & ~d2_host_room);
+  assign d2_fence_stall = ~d2_pool_turn | ~d2_answer_room | (d2_host & ~d2_host_room);
   assign d2_fence_go    = d2_fence & ~d2_fence_stall;
   assign d2_transfer_go = d2_valid & d2_transfer & (~d2_begin | d2_begin_checked);
 
@@ -978,10 +1011,14 @@ module ote_xfer_engine
                   | (d2_partner_error & ~d2_answer_room);
   assign d2_fire  = d2_valid & ~d2_stall;
 
-  assign d2_append_go   = d2_fence_go & (d2_host | pool_alloc_valid);
-  assign d2_append      = d2_append_go & d2_any;
-  assign d2_reissue     = d2_fire & d2_fence & ~d2_any;
-  assign d2_fence_error = d2_fire & d2_fence & d2_any & d2_partner & ~pool_alloc_valid;
+  // a fence that finds no open entry goes back to the bank as released, through the reissue list while
+  // the register or the list is taken, so that the lane never waits for a bank queue
+  assign d2_reissue_wait = d2_fence & ~d2_any & (reissue_valid | reissue_listed);
+  assign d2_append_go    = d2_fence_go & (d2_host | pool_alloc_valid);
+  assign d2_append       = d2_append_go & d2_any;
+  assign reissue_append  = d2_append_go & d2_reissue_wait;
+  assign d2_reissue      = d2_fire & d2_fence & ~d2_any & ~reissue_valid & ~reissue_listed;
+  assign d2_fence_error  = d2_fire & d2_fence & (d2_any | d2_reissue_wait) & d2_partner & ~pool_alloc_valid;
   assign d2_target      = {ENTRIES{d2_transfer_go}} & (ENTRIES'(1) << d2.entry);
 
   // state that a decision leads its entry to; a close frees the entry only when nothing is left
@@ -1047,6 +1084,7 @@ module ote_xfer_engine
     d2_payload.tag        = d2.tag;
     d2_payload.granule    = (d2.kind == OP_PART_WRITE) ? 8'(d2.slot) : d2.granule;
     d2_payload.start_bank = d2.start_bank;
+    d2_payload.extent     = d2.extent;
   end
 
   // wait list of remote reads; a read leaves it as an RD_REQ once a slot is offered, in a cycle that
@@ -1061,8 +1099,8 @@ module ote_xfer_engine
   end
 
   assign wait_append = d2_fire & d2_read_wait;
-  assign wait_pop    = wait_listed & ~wait_fresh & ~forward_selected & read_alloc_valid & ~a3_pop & d2_request_room
-                     & ~(d2_fire & (d2_forward_direct | d2_read_direct));
+  assign wait_pop    = wait_listed & ~wait_fresh & ~forward_selected & ~reissue_selected & read_alloc_valid & ~a3_pop
+                     & d2_request_room & ~(d2_fire & (d2_forward_direct | d2_read_direct));
 
   ote_xfer_wait_list u_wait_list (
     .clock              (clock),
@@ -1197,13 +1235,37 @@ module ote_xfer_engine
     end
   end
 
-  // a fence that finds no open entry goes back to the bank as released
+  // reissue register, loaded by the lane while the list is empty and otherwise from the list's head
+  assign reissue_pop     = reissue_listed & ~reissue_fresh & reissue_selected & ~a3_pop;
+  assign reissue_leaving = op_grant[2] & op_in_ready;
+
+  ote_xfer_wait_list u_reissue_list (
+    .clock              (clock),
+    .reset              (reset),
+    .append             (reissue_append),
+    .append_node        (pool_alloc_node),
+    .pop                (reissue_pop),
+    .read_next          (read_next),
+    .pending_link_valid (pending_link_valid),
+    .pending_link_node  (pending_link_node),
+    .pending_link_next  (pending_link_next),
+    .listed             (reissue_listed),
+    .listed_next        (reissue_listed_next),
+    .fresh              (reissue_fresh),
+    .head               (reissue_head),
+    .head_next          (reissue_head_next),
+    .head_load          (reissue_head_load),
+    .head_high          (reissue_head_high),
+    .head_low           (reissue_head_low),
+    .tail               (reissue_tail)
+  );
+
   always_ff @(posedge clock) begin
     if (reset) begin
       reissue_valid <= 1'b0;
-    end else if (d2_reissue) begin
+    end else if (d2_reissue | reissue_pop) begin
       reissue_valid <= 1'b1;
-    end else if (op_grant[2] & op_in_ready) begin
+    end else if (reissue_leaving) begin
       reissue_valid <= 1'b0;
     end
   end
@@ -1220,6 +1282,15 @@ module ote_xfer_engine
       reissue_op.granule    <= d2.granule;
       reissue_op.start_bank <= d2.start_bank;
       reissue_op.slot       <= d2.slot;
+    end else if (reissue_pop) begin
+      reissue_op <= released_op(read_payload);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      assert (!(reissue_pop && reissue_valid))
+        else $error("reissue list popped into a taken reissue register");
     end
   end
 
@@ -1355,16 +1426,18 @@ module ote_xfer_engine
     end
   end
 
-  assign pool_write     = d2_append | q2_append | wait_append | forward_append;
-  assign pool_payload   = wait_append ? wait_payload : forward_append ? forward_payload : d2_append ? d2_payload
-                                                                                         : q2_payload;
-  assign pool_link      = wait_append ? wait_listed : forward_append ? forward_listed : d2_append ? d2_listed
-                                                                                     : q2_listed;
-  assign pool_link_node = wait_append ? wait_tail : forward_append ? forward_tail : d2_append ? d2_tail : q2_tail;
+  assign pool_write     = d2_append | q2_append | wait_append | forward_append | reissue_append;
+  assign pool_payload   = wait_append ? wait_payload : forward_append ? forward_payload
+                        : (d2_append | reissue_append) ? d2_payload : q2_payload;
+  assign pool_link      = wait_append ? wait_listed : forward_append ? forward_listed
+                        : reissue_append ? reissue_listed : d2_append ? d2_listed : q2_listed;
+  assign pool_link_node = wait_append ? wait_tail : forward_append ? forward_tail
+                        : reissue_append ? reissue_tail : d2_append ? d2_tail : q2_tail;
 
-  // the wait lists take the read port in cycles without an action pop, in turn while both hold nodes
-  assign pool_release      = a3_pop | wait_pop | forward_pop;
-  assign pool_release_node = a3_pop ? a3_head : forward_pop ? forward_head : wait_head;
+  // the three lists take the read port in cycles without an action pop. The reissue list takes at most
+  // every other cycle, and only when its register will be free, and the other two take turns
+  assign pool_release      = a3_pop | wait_pop | forward_pop | reissue_pop;
+  assign pool_release_node = a3_pop ? a3_head : forward_pop ? forward_head : reissue_pop ? reissue_head : wait_head;
 
   ote_xfer_fence_pool #(
     .WIDTH (FENCED_BITS)
@@ -1618,12 +1691,19 @@ module ote_xfer_engine
 
   assign a2_pop = ~reset & a2_go & (a2_action == ACTION_POP);
 
-  assign forward_select = forward_listed_next & (~wait_listed_next | ~forward_selected);
+  assign reissue_select = reissue_listed_next & ~reissue_selected & (~reissue_valid | reissue_leaving);
+  assign forward_select = ~reissue_select & forward_listed_next & (~wait_listed_next | ~forward_turn);
 
   always_ff @(posedge clock) begin
     if (a2_pop) begin
       pool_read_high <= 16'(1) << a2_head[7:4];
       pool_read_low  <= 16'(1) << a2_head[3:0];
+    end else if (reissue_select & reissue_head_load) begin
+      pool_read_high <= 16'(1) << reissue_head_next[7:4];
+      pool_read_low  <= 16'(1) << reissue_head_next[3:0];
+    end else if (reissue_select) begin
+      pool_read_high <= reissue_head_high;
+      pool_read_low  <= reissue_head_low;
     end else if (forward_select & forward_head_load) begin
       pool_read_high <= 16'(1) << forward_head_next[7:4];
       pool_read_low  <= 16'(1) << forward_head_next[3:0];
@@ -1642,8 +1722,14 @@ module ote_xfer_engine
   always_ff @(posedge clock) begin
     if (reset) begin
       forward_selected <= 1'b0;
+      forward_turn     <= 1'b0;
+      reissue_selected <= 1'b0;
     end else begin
       forward_selected <= ~a2_pop & forward_select;
+      reissue_selected <= ~a2_pop & reissue_select;
+      if (!reissue_select) begin
+        forward_turn <= ~a2_pop & forward_select;
+      end
     end
   end
 
@@ -1665,17 +1751,9 @@ module ote_xfer_engine
   assign a3_next    = (pending_link_valid & (pending_link_node == a3_head)) ? pending_link_next : read_next;
 
   always_comb begin
-    a3_released_op            = '0;
-    a3_released_op.kind       = released_kind(read_payload.kind);
-    a3_released_op.released   = 1'b1;
-    a3_released_op.extent     = a3_op.extent;
-    a3_released_op.offset     = read_payload.offset;
-    a3_released_op.beats      = read_payload.beats;
-    a3_released_op.tag        = read_payload.tag;
-    a3_released_op.granule    = read_payload.granule;
-    a3_released_op.start_bank = read_payload.start_bank;
-    a3_released_op.slot       = read_payload.granule[4:0];
-    a3_released_op.entry      = a3_op.entry;
+    a3_released_op        = released_op(read_payload);
+    a3_released_op.extent = a3_op.extent;
+    a3_released_op.entry  = a3_op.entry;
   end
 
   assign action_op            = a3_pop ? a3_released_op : a3_op;
@@ -2141,12 +2219,13 @@ module ote_xfer_engine
   assign write_credit_take = op_in_ready & ((op_request[0] & op_grant[0] & action_write)
                                           | (op_request[1] & op_grant[1] & pass_write));
 
-  // a fenced write gives its credit back once it is listed or answered; a reissued one keeps it
+  // a fenced write gives its credit back once it is listed or answered; a reissued one keeps it, in the
+  // reissue list too
   always_ff @(posedge clock) begin
     if (reset) begin
       write_credit_return <= 1'b0;
     end else begin
-      write_credit_return <= d2_fire & d2_fence & d2_any & d2_write;
+      write_credit_return <= (d2_fire & d2_fence & d2_any & d2_write) | (d2_fence_error & d2_write);
     end
   end
 
