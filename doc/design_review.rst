@@ -13,8 +13,8 @@ those for T11 to T13 from the commits that added them. The run for T10 passes
 on the RTL of commit 3ebc756 with the testbench that adds it. Run
 dram_latency (T14) fails on the RTL before commit 0d62a5c and passes from it
 on, as an own check (make dram-latency). No run of the testbench reaches the
-failing cases of T15 and T16, and the runs named for them are not yet part
-of it.
+failing cases of T15 and T16, which own checks cover (make link-pair, make
+reissue-loop).
 
 .. list-table::
    :header-rows: 1
@@ -347,9 +347,9 @@ of it.
        take. A write decision then never waits for the table, and bank
        queues drain without waiting for write responses. The engine's
        operations wait for a credit as they already wait for a bank queue
-       place. A fence decision in the engine waits behind a reissued
-       operation, so the engine's intake can still wait for a bank
-       through either, which this rule does not cover. Worked through
+       place. A fence decision in the engine waited behind a reissued
+       operation, so the engine's intake could still wait for a bank
+       through either, which this rule did not cover (T16). Worked through
        without a fault: writes of one extent stay in decision order (one
        queue), an invalidate command cannot pass a queued write of its
        extent (GNT waits for the in-flight count, which counts it), and a
@@ -410,16 +410,23 @@ of it.
        Released and passed writes take their credit in the engine before
        they enter the port, so the port never holds a write that waits for
        a credit (commit 7b63132, Specification, Write queue and credits).
-       Not removed: the port's head still waits for a place in its bank's
-       queue and a fence decision waits while a reissue is pending. Worked
-       through without a run, two such extents in different banks can fill
-       the port with handed-back operations for one bank while the lane
-       stops on the other's, and that loop does not involve a credit. A
-       list of handed-back operations in the pool would remove it.
-     - run of a released entry's reissue, not yet in the testbench and not
-       run on this RTL. The 11 bench runs and dram_latency pass on commit
-       7b63132, and the bench reaches every line and branch of the engine's
-       credit take and return
+       That left the port's head waiting for a place in its bank's queue
+       and a fence decision waiting while a reissue was pending, so two
+       such extents in different banks could fill the port with
+       handed-back operations of one bank while the lane stopped on the
+       other's, a loop with no credit in it. From commit 5350599 a fence
+       decision that finds no open entry while the reissue register or the
+       reissue list is taken joins the reissue list in the fence pool, and
+       the lane never waits for a bank (Specification, Virtual channels
+       and parking).
+     - own check reissue-loop (make reissue-loop), which writes extents 2
+       and 4 RELEASING: the loop closes at cycle 6,711 on commit 6e4f385
+       and 14 writes are never answered, and on commit 5350599 every
+       command of its 48 rounds is answered. The check still reports FAIL
+       there, because its monitor also requires the lane stopped on a fence
+       behind a handed-back operation, which the reissue list removes. The
+       11 bench runs, dram_latency, dram_reissue and link_pair pass on
+       commit 5350599
    * - T17
      - The Specification (Write queue and credits) said that with no credit
        left host reads, completions and the engine's other operations still

@@ -694,8 +694,8 @@ extent. Its fenced operations stay fenced until firmware has rewritten the
 entry and written the extent to XFER_RESOLVE. They are then released against
 the rewritten entry. A host operation on an entry that firmware has written in a
 transfer state, while no pull entry or grant context is open for its extent,
-is fenced by the bank and handed straight back to it as released, so it is
-carried out against the entry as written. A WR_FWD without WR_ACK, or an RD_REQ without RD_DATA,
+is fenced by the bank and handed back to it as released, in the order of the
+bank's decisions, and is carried out against the entry as written. A WR_FWD without WR_ACK, or an RD_REQ without RD_DATA,
 for longer than REQUEST_TIMEOUT completes to the host with an error and sets
 IRQ_STATUS bit 3. The transfer-buffer slot of a timed-out RD_REQ stays
 reserved until its RD_DATA arrives, which is then discarded. A timed-out

@@ -364,17 +364,19 @@ STABLE only when the list is empty. Released writes to DRAM keep their order
 because every write of one extent carries AXI ID extent[5:0].
 
 The lists are built from one pool of 256 pointers (FENCE_ENTRIES), shared by
-the pull entries, the grant contexts and the two wait lists of remote reads
-and WR_FWDs (see Virtual channels and parking). A node of a fence list uses
-only what the release needs (kind, offset within the extent, beats, tag,
-staging granule and start bank, or the transfer-buffer slot of a partner
-write), because the extent is that of the entry that owns the list. A node
-of a wait list also holds the extent, 52 bits in all.
+the pull entries, the grant contexts, the two wait lists of remote reads and
+WR_FWDs and the reissue list of operations handed back to their bank (see
+Virtual channels and parking). A node of a fence list uses only what the
+release needs (kind, offset within the extent, beats, tag, staging granule
+and start bank, or the transfer-buffer slot of a partner write), because the
+extent is that of the entry that owns the list. A node of a wait list or of
+the reissue list also holds the extent, 52 bits in all.
 
 A parked partner request must never wait for a pointer, because the request
 channel would stop behind it. A host operation therefore takes a pointer only
 while the free count shows more than 17, and a remote read or WR_FWD that
-joins a wait list counts as a host operation. The free count trails the pool
+joins a wait list, or a host operation that joins the reissue list, counts as
+a host operation. The free count trails the pool
 by one cycle, so host operations can hold up to 240 pointers, as many host
 commands as HOST_COMMAND_LIMIT admits, and 16 always stay for partner
 requests. The 200 fenced single-beat writes of finding R1 of the Design
@@ -445,10 +447,70 @@ entry or context (handed back to the bank as released) share the engine's one
 port to the router, a skid of two operations (u_op_skid). An action or passed
 write takes its write credit before it enters the port, and an operation
 handed back keeps the credit that it came with, so the port waits only for a
-place in the bank queue of its head operation (Write queue and credits). The
-engine holds one operation to be handed back, and a fence decision waits
-while that place is taken. These two waits can still meet in a loop through
-a bank (finding T16 of the Design review).
+place in the bank queue of its head operation (Write queue and credits).
+
+The engine holds the next operation to be handed back in its reissue
+register. A fence decision that finds no open entry loads the register while
+the register and the reissue list are empty, and otherwise joins the reissue
+list, a third list in the fence pool. The list's head moves into the register
+once the register is free, so operations are handed back in decision order
+and the writes of one extent reach their bank in order. A node of the list is
+taken as for a fence list: a host operation takes one only while the free
+count shows more than 17, and a partner operation that finds no pointer is
+answered with err. A write keeps its credit while it waits in the list.
+
+While a fence decision waited for the register instead, the waits below
+closed a loop with no credit in it (finding T16 of the Design review). Two
+extents that firmware had written in a transfer state, in different banks,
+filled the port with handed-back operations of one bank while the lane
+stopped on a fence of the other, and each bank's decision waited for the
+lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Waiting
+     - For
+     - With the reissue list
+   * - Fence decision in the lane (d2)
+     - The reissue register, taken by an earlier handed-back operation
+     - Joins the list
+   * - Reissue register
+     - A place in the port (u_op_skid)
+     - Unchanged
+   * - Head of the port
+     - A place in its bank's queue at the router
+     - Unchanged
+   * - Bank queue
+     - Its bank, which decides only while its decision register is free
+     - Unchanged
+   * - Decision register of the bank
+     - The dispatcher's engine route, for every decision that the engine
+       takes
+     - Unchanged
+   * - Engine route
+     - The lane's input skid, which drains into d2
+     - Unchanged
+
+A fence decision now waits only for the pool: for its turn at the write port,
+which it gets at least every other cycle while the request lane appends, for
+a pointer, and for a place in the answer queue when it is answered with err.
+None of these waits for a bank. A host operation never waits for a pointer
+that only a later decision frees (Fences and release order), because the host
+operations in the reissue list count among the HOST_COMMAND_LIMIT commands
+like any other. The chain from the list through the register, the port, the
+bank queue and the bank's decision register to the engine route therefore
+ends at the lane, and no cycle remains. The three lists take the pool's read
+port in cycles without an action pop. The reissue list takes it at most every
+other cycle and only when the register will be free in the next, and the wait
+lists of remote reads and WR_FWDs take turns in the cycles between.
+
+Run reissue_loop, an own check (make reissue-loop), writes extents 2 and 4
+RELEASING after a reset alone and sends single-beat writes to them in runs of
+one to three, in 48 rounds of 24 commands. Without the reissue list the loop
+closed at cycle 6,711 and 14 writes of that round were never answered. With
+it every command of the 48 rounds is answered.
 
 Context credits
 ~~~~~~~~~~~~~~~
@@ -726,12 +788,13 @@ and OP_PART_WRITE, from the host or from the engine) into a bank queue only
 with one of WRITE_QUEUE_DEPTH write credits. A host write takes its credit at
 the router. The engine takes the credit of a released write or a passed
 partner write before the operation enters its bank port, and a fenced write
-that it hands back to the bank as released keeps its credit. The dispatcher
+that it hands back to the bank as released keeps its credit, in the reissue
+list as well. The dispatcher
 returns the credit in the cycle after the write leaves for the DRAM master,
 or after the operation leaves its bank by the engine's route as a WR_FWD, a
 refusal or an error of a partner write. The engine returns the credit of a
-fenced write once the write has joined a fence list or has been answered with
-err. The credits equal the queue's places, so the write route takes every
+fenced write once the write has joined the fence list of an entry or has been
+answered with err. The credits equal the queue's places, so the write route takes every
 write decision at once and a bank never waits for the write table. The engine
 may take the last credit and the host only while two or more are left, so
 that both can take one in the same cycle.
@@ -820,7 +883,8 @@ decisions in that run and at most 6 in the workload run, whose command rate
 stays at 100%.
 
 Neither protocol model contains the DRAM master's tables, its completion
-queue, the done queue, the write credits, FWD_LIMIT or the wait lists. The
+queue, the done queue, the write credits, FWD_LIMIT, the wait lists or the
+reissue list. The
 transfer model takes the bank pipeline as atomic and lets the DRAM cache answer any write at once, and
 the pipeline model generates write responses without a table. The rule is
 therefore covered by the testbench's runs dram_latency and dram_reissue
@@ -1745,3 +1809,13 @@ finding or a failing test.
        the same cycle behaviour
      - Duplicates report against commit fafb8d9 (pair D6): the forward
        wait list repeated the read wait list's logic line for line
+   * - 5350599
+     - A fence decision that finds no open entry while the reissue register
+       or the reissue list is taken joins the reissue list, a third list in
+       the fence pool, whose head moves into the register when it is free.
+       A partner operation that finds no pointer there is answered with err
+     - Review finding T16 and run reissue_loop: two extents written
+       RELEASING in different banks filled the engine's bank port with
+       handed-back writes of one bank while the decision lane waited for
+       the reissue register with a fence of the other, and 14 writes were
+       never answered

@@ -15,8 +15,8 @@ Closed
 - Both Murphi models, which find no error with the specified rules and
   catch ten planted faults (``make model-bad``), with a configuration of
   the message model in which one controller is reset alone with messages
-  in flight. Neither models FWD_LIMIT at the sender, the wait lists or the
-  DRAM master's tables.
+  in flight. Neither models FWD_LIMIT at the sender, the wait lists, the
+  reissue list or the DRAM master's tables.
 - The RTL at full size (TRACKER_ENTRIES 24) and its testbench, whose 11 runs
   pass with every throughput and latency figure at its target, with
   coverage of 99.60% of lines and 98.63% of branches and 29 of 30 mutants
@@ -60,9 +60,10 @@ Open
   port skew is 115.1 ps against 55.6 ps and clock slew 73.5 ps against
   60 ps at 34 pins. X9 has the old clock tree and RTL, and X9's ECO stage
   did not run. signoff/pending holds each item with its figure.
-- X11, this commit's RTL with the rebuilt tree, reaches the detailed router
-  at -37.9 ps on the route's estimate, at the dram_wdata outputs behind the
-  output queue's 2:1 multiplexer; its detailed route, ECO stage and
+- X11, the RTL of commit 7b63132 with the rebuilt tree, reaches the detailed
+  router at -37.9 ps on the route's estimate, at the dram_wdata outputs
+  behind the output queue's 2:1 multiplexer, which the RTL has no longer
+  (commit 3a8e6c5); its detailed route, ECO stage and
   sign-off were not finished at landing. X10, with the write credits but
   without the forward wait list, reached it with setup met at every
   corner.
@@ -87,10 +88,12 @@ Open
   rd_out pins, and legalization lifts them. A core cut to the logic band
   removed them but cost 116 ps of placed slack and is not used (record
   placement_macro_row.rst).
-- Design review T16: worked through without a run, two extents that
-  firmware writes in a transfer state, in different banks, can close a
-  loop through a bank queue with no credit in it. Run dram_reissue does not
-  reach the case.
+- The own check reissue-loop (design review T16) reports FAIL on this RTL
+  although its run passes. Every command of its 48 rounds is answered, where
+  the RTL before the reissue list stopped at cycle 6,711 with 14 writes
+  unanswered, but the check also requires its monitor to see the lane
+  stopped on a fence behind a handed-back operation, which the reissue list
+  removes. The monitor's condition has to be restated for the reissue list.
 - The epoch check ECO on a routed database: on X6's database to global
   routing it took 80 spare cells and 996 new cells against its goal of 400
   (record eco_epoch.rst), and its detailed route and sign-off's frozen check
@@ -114,18 +117,6 @@ Weaknesses
   every cycle, which two assertions in the link port hold in every run.
 - A WR_FWD starting on its first beat lets a slow host hold the request
   channel.
-- The engine's bank port waits for a place in the bank queue of its head
-  operation, and a fence decision waits in the engine while an operation
-  handed back to its bank has not entered the port. Worked through without
-  a run, two extents that firmware writes in a transfer state, in
-  different banks, can close a loop there with no credit in it (design
-  review T16).
-- Run dram_reissue (``make dram-reissue``) does not reach the failing case
-  of review row T16: partner reads are answered while host writes wait for
-  a credit, and every command on an extent written RELEASING completes in
-  its ten rounds, but a build of the run with a monitor on the router's
-  credit count (kept under build/, not in the tree) saw no credit left for
-  up to 146 cycles and never an engine write waiting for one.
 - The DRAM master's 32-entry tables keep one beat a cycle for single-beat
   commands only while the cache memory controller answers a write within 27
   cycles of AW and a read within 28 of AR (66 W and 71 R beats per 100 cycles

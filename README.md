@@ -20,12 +20,13 @@ them with no class of error beyond a stock block's; routing and lvs keep the
 router's 5 leftover violations (2 shorts), and slack (setup -158.7 ps at the
 slow corner), clocks and electrical are open, each listed in signoff/pending
 with its figure and cause. Since X9, the clock tree has been rebuilt
-(runs/clock_tree_2.rst), the DRAM write-response deadlock and a deadlock of
-two controllers at FWD_LIMIT have been fixed in the RTL (design review T14
-and T15), and the ECO stage now routes only the nets that it mends. Trial
-X11, this commit's RTL on this commit's flow, reaches the detailed router
-with no global route overflow and -37.9 ps at the slow corner on the route's
-estimate; its detailed route was running at landing, and nothing with the
+(runs/clock_tree_2.rst), the DRAM write-response deadlock, a deadlock of
+two controllers at FWD_LIMIT and a loop through the engine's bank port have
+been fixed in the RTL (design review T14 to T16), the DRAM and host outputs
+leave their registers directly, and the ECO stage now routes only the nets
+that it mends. Trial X11, the RTL of commit 7b63132 on this commit's flow,
+reaches the detailed router with no global route overflow and -37.9 ps at
+the slow corner on the route's estimate; its detailed route was running at landing, and nothing with the
 new tree or the new RTL has been signed off. What is closed, what is open
 and the known weaknesses are listed in Status and known issues, in doc/.
 The figures below name their runs; bench, coverage and mutants come from
@@ -50,13 +51,13 @@ the landing check of commit 45e798d and pass again on 0dad4e8.
 | Macro branch ahead of the registers | 58 ps or more at FF, 120 ps or less at SS | 71.8 and 113.0 ps (X10), 72.1 ps at FF (X11); met | route_pass_9, 4_2_macro_branch |
 | Global placement | its overflow target without going back, no cell over a macro | overflow target reached (X11 at iteration 940); about 950 cells still end over the macro row and are lifted by legalization; not met for the macro row | route_pass_8, placement_macro_row |
 | Static IR drop | 3% | passes on X9's final database | route_pass_9 (X9) |
-| Cells | about 50,000 (sign-off cap 310,000, twice the planned 155,000) | 162,930 by sign-off's count on this commit's RTL (X11); 155,757 on X9 | `signoff run --only size` |
+| Cells | about 50,000 (sign-off cap 310,000, twice the planned 155,000) | 162,930 by sign-off's count on the RTL of 7b63132 (X11); 155,757 on X9 | `signoff run --only size` |
 | Macros | 20 fakeram_256x128 | 20, one row on the south edge, pairs over the core's width with pin channels of 10 um | check_floorplan |
-| Starting utilization | 54% at freeze | 54.0% at freeze (210fa34); 55.56% for this commit's netlist in the frozen outline | check_floorplan, landing check of 45e798d |
+| Starting utilization | 54% at freeze | 54.0% at freeze (210fa34); 55.56% for the netlist of 45e798d in the frozen outline | check_floorplan, landing check of 45e798d |
 | Outline, long edge north | about 2:1 | core 437.184 x 218.70 um, die 441.504 x 223.02 um, 2.00:1 | RTL freeze |
 | North pins in fabric order | host, DRAM, link | 1,804 pins in order, M5 and M7 | check_floorplan, landing check of 45e798d |
 | SLVT share | 28% or less | 2.74% of cells on R16's final netlist; 5.0% with the rebuilt tree's SLVT buffers and gates on X9's placement | route_pass_6 (R16), clock_tree_2 |
-| Scan | 16 chains | 16 chains, 44,342 flops on this commit's placed netlist, none ending on a synchronizer | check_floorplan, landing check of 45e798d |
+| Scan | 16 chains | 16 chains, 44,342 flops on the placed netlist of 45e798d, none ending on a synchronizer | check_floorplan, landing check of 45e798d |
 | Latency and command rate on the netlist | 10 cycles, one command a cycle | local write 9, local read 9, remote write 10, remote read 10; 400 commands in 400 cycles on R16's final netlist; the same on this commit's RTL (`make latency-rtl`) | route_pass_6 (R16), latency-rtl |
 | host_cmd_rate_pct, bank_rmw_rate_pct, port_beat_rate_pct | 100 | 100, 100, 100 | landing check of 45e798d |
 | cmd_latency_cycles | 10 or less | 10 | landing check of 45e798d |
@@ -146,8 +147,9 @@ with its figures, and the weaknesses found and not fixed.
 - The clock tree's targets (462.3 ps and 68.8 ps against 350 and 40 ps at
   the slow corner on X10).
 - About 950 cells over the macro row after global placement.
-- Design review T16: a loop through a bank queue with no credit in it,
-  worked through without a run, that dram_reissue does not reach.
+- The own check reissue-loop (design review T16), whose run passes on this
+  RTL while its monitor's condition, the lane stopped behind a handed-back
+  operation, no longer arises and is to be restated.
 - The epoch check ECO on a routed database (328 new cells against 400,
   counted on X6's netlist and not yet placed, its layout, detailed route and
   frozen check), the hand-off views of both designs,
