@@ -459,7 +459,7 @@ taken as for a fence list: a host operation takes one only while the free
 count shows more than 17, and a partner operation that finds no pointer is
 answered with err. A write keeps its credit while it waits in the list.
 
-While a fence decision waited for the register instead, the waits below
+When a fence decision waited for the register instead, the waits below
 closed a loop with no credit in it (finding T16 of the Design review). Two
 extents that firmware had written in a transfer state, in different banks,
 filled the port with handed-back operations of one bank while the lane
@@ -493,9 +493,9 @@ lane.
      - The lane's input skid, which drains into d2
      - Unchanged
 
-A fence decision now waits only for the pool: for its turn at the write port,
-which it gets at least every other cycle while the request lane appends, for
-a pointer, and for a place in the answer queue when it is answered with err.
+A fence decision now waits only for its turn at the pool's write port, which
+it gets at least every other cycle while the request lane appends, for a
+pointer, and for a place in the answer queue when it is answered with err.
 None of these waits for a bank. A host operation never waits for a pointer
 that only a later decision frees (Fences and release order), because the host
 operations in the reissue list count among the HOST_COMMAND_LIMIT commands

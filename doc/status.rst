@@ -19,13 +19,14 @@ Closed
   reissue list or the DRAM master's tables.
 - The RTL at full size (TRACKER_ENTRIES 24) and its testbench, whose 11 runs
   pass with every throughput and latency figure at its target, with
-  coverage of 99.60% of lines and 98.63% of branches and 29 of 30 mutants
-  killed (control 20 of 20). The own checks dram_latency (a cache memory
-  controller answering 40 cycles after W and out of age order), link_pair
-  (two engines joined by the link, forwarding writes to each other at
-  FWD_LIMIT) and dram_reissue pass on this RTL; dram_latency and link_pair
-  fail on the RTL before the write credits and the forward wait list
-  (records dram_latency.rst and link_pair.rst).
+  coverage of 99.60% of lines and 98.61% of branches and 29 of 30 mutants
+  killed (control 20 of 20) on the RTL of commit 5350599. The own checks
+  dram_latency (a cache memory controller answering 40 cycles after W and
+  out of age order), link_pair (two engines joined by the link, forwarding
+  writes to each other at FWD_LIMIT), dram_reissue, reset_x and latency_rtl
+  pass on this RTL; dram_latency and link_pair fail on the RTL before the
+  write credits and the forward wait list (records dram_latency.rst and
+  link_pair.rst).
 - RTL freeze with its outline, and coverage and the mutant draw in CI.
 - Global placement that reaches its overflow target without going back to a
   snapshot, the fence pool placed as an array, and macro channels of 10 um

@@ -1,5 +1,5 @@
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 9cb87e3..5a2d33b 100644
+index a40d461..4a54f1e 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -226,9 +226,9 @@ The loop from the write register through the bypass multiplexer, the decode
