@@ -12,12 +12,11 @@ number and bits [14:0] the beat offset within the extent.
 Ports
 -----
 
-Every output is driven by a register, by a 2:1 multiplexer of two queue
-registers whose select is itself a register, or is constant. The ready inputs
+Every output is driven straight by a register or is constant, except
+host_cmd_ready, which is the AND of two registers. The ready inputs
 host_rdata_ready, host_wresp_ready, dram_awready, dram_wready and
-dram_arready drive only the load enables, pointers and flags of their
-channels' output registers, so no output depends combinationally on an
-input.
+dram_arready drive only the load enables and flags of their channels' output
+registers, so no output depends combinationally on an input.
 
 Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -695,8 +694,8 @@ extent. Its fenced operations stay fenced until firmware has rewritten the
 entry and written the extent to XFER_RESOLVE. They are then released against
 the rewritten entry. A host operation on an entry that firmware has written in a
 transfer state, while no pull entry or grant context is open for its extent,
-is fenced by the bank and handed straight back to it as released, so it is
-carried out against the entry as written. A WR_FWD without WR_ACK, or an RD_REQ without RD_DATA,
+is fenced by the bank and handed back to it as released, in the order of the
+bank's decisions, and is carried out against the entry as written. A WR_FWD without WR_ACK, or an RD_REQ without RD_DATA,
 for longer than REQUEST_TIMEOUT completes to the host with an error and sets
 IRQ_STATUS bit 3. The transfer-buffer slot of a timed-out RD_REQ stays
 reserved until its RD_DATA arrives, which is then discarded. A timed-out

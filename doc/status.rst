@@ -15,17 +15,18 @@ Closed
 - Both Murphi models, which find no error with the specified rules and
   catch ten planted faults (``make model-bad``), with a configuration of
   the message model in which one controller is reset alone with messages
-  in flight. Neither models FWD_LIMIT at the sender, the wait lists or the
-  DRAM master's tables.
+  in flight. Neither models FWD_LIMIT at the sender, the wait lists, the
+  reissue list or the DRAM master's tables.
 - The RTL at full size (TRACKER_ENTRIES 24) and its testbench, whose 11 runs
   pass with every throughput and latency figure at its target, with
-  coverage of 99.60% of lines and 98.63% of branches and 29 of 30 mutants
-  killed (control 20 of 20). The own checks dram_latency (a cache memory
-  controller answering 40 cycles after W and out of age order), link_pair
-  (two engines joined by the link, forwarding writes to each other at
-  FWD_LIMIT) and dram_reissue pass on this RTL; dram_latency and link_pair
-  fail on the RTL before the write credits and the forward wait list
-  (records dram_latency.rst and link_pair.rst).
+  coverage of 99.60% of lines and 98.61% of branches and 29 of 30 mutants
+  killed (control 20 of 20) on the RTL of commit 5350599. The own checks
+  dram_latency (a cache memory controller answering 40 cycles after W and
+  out of age order), link_pair (two engines joined by the link, forwarding
+  writes to each other at FWD_LIMIT), dram_reissue, reset_x and latency_rtl
+  pass on this RTL; dram_latency and link_pair fail on the RTL before the
+  write credits and the forward wait list (records dram_latency.rst and
+  link_pair.rst).
 - RTL freeze with its outline, and coverage and the mutant draw in CI.
 - Global placement that reaches its overflow target without going back to a
   snapshot, the fence pool placed as an array, and macro channels of 10 um
@@ -60,9 +61,10 @@ Open
   port skew is 115.1 ps against 55.6 ps and clock slew 73.5 ps against
   60 ps at 34 pins. X9 has the old clock tree and RTL, and X9's ECO stage
   did not run. signoff/pending holds each item with its figure.
-- X11, this commit's RTL with the rebuilt tree, reaches the detailed router
-  at -37.9 ps on the route's estimate, at the dram_wdata outputs behind the
-  output queue's 2:1 multiplexer; its detailed route, ECO stage and
+- X11, the RTL of commit 7b63132 with the rebuilt tree, reaches the detailed
+  router at -37.9 ps on the route's estimate, at the dram_wdata outputs
+  behind the output queue's 2:1 multiplexer, which the RTL has no longer
+  (commit 3a8e6c5); its detailed route, ECO stage and
   sign-off were not finished at landing. X10, with the write credits but
   without the forward wait list, reached it with setup met at every
   corner.
@@ -87,17 +89,12 @@ Open
   rd_out pins, and legalization lifts them. A core cut to the logic band
   removed them but cost 116 ps of placed slack and is not used (record
   placement_macro_row.rst).
-- Design review T16: run reissue_loop (``make reissue-loop``) stops on the
-  RTL of commit 7b63132 and is listed in signoff/pending. After a reset of
-  the engine alone, firmware writes extents 2 and 4 RELEASING towards this
-  controller with no pull entry open, and single-beat host writes in runs
-  of two to each extent in turn close the loop at cycle 6,711, in the
-  seventh round of that pair. 10 of the round's 24 writes are answered and
-  14 never are. The engine's bank port holds two handed-back writes of
-  extent 2 behind bank 2's full queue, bank 2's fence decision waits for
-  the decision lane, whose input is full, and the lane holds a fence of
-  extent 4 behind a handed-back write of extent 4. Two write credits are
-  left and the DRAM model holds no write (record reissue_loop.rst).
+- The own check reissue-loop (design review T16) reports FAIL on this RTL
+  although its run passes. Every command of its 48 rounds is answered, where
+  the RTL before the reissue list stopped at cycle 6,711 with 14 writes
+  unanswered, but the check also requires its monitor to see the lane
+  stopped on a fence behind a handed-back operation, which the reissue list
+  removes. The monitor's condition has to be restated for the reissue list.
 - The epoch check ECO on a routed database: on X6's database to global
   routing it took 80 spare cells and 996 new cells against its goal of 400
   (record eco_epoch.rst), and its detailed route and sign-off's frozen check
@@ -121,37 +118,11 @@ Weaknesses
   every cycle, which two assertions in the link port hold in every run.
 - A WR_FWD starting on its first beat lets a slow host hold the request
   channel.
-- The engine's bank port waits for a place in the bank queue of its head
-  operation, and a fence decision waits in the engine while an operation
-  handed back to its bank has not entered the port. Two extents that
-  firmware writes RELEASING towards this controller, in different banks,
-  close a loop there with no credit in it (design review T16, run
-  reissue_loop). Towards the partner, the run's 24 rounds of writes
-  complete, and randomized rounds with reads (kept under build/, not in
-  the tree) closed the loop in 6 of 150 seeds.
-- Run dram_reissue (``make dram-reissue``) does not reach the failing case
-  of review row T16: partner reads are answered while host writes wait for
-  a credit, and every command on an extent written RELEASING completes in
-  its ten rounds, but a build of the run with a monitor on the router's
-  credit count (kept under build/, not in the tree) saw no credit left for
-  up to 146 cycles and never an engine write waiting for one. With one
-  extent in a transfer state only the port's own bank sends decisions to
-  the lane, and reissue_loop's 48 rounds with one extent of each pair also
-  complete (``make reissue-loop-test``).
-- Run reissue_loop closes the loop only in rounds of two writes to each
-  extent that start in one of the two bank phases, and not towards the
-  partner, so a change of timing elsewhere in the engine can move it to
-  another round or out of reach.
-  Its monitor (tb/ote_bank_port_monitor.sv) reads the engine's bank port,
-  handed-back operation and lane registers by name, and must change with
-  them.
 - The DRAM master's 32-entry tables keep one beat a cycle for single-beat
   commands only while the cache memory controller answers a write within 27
   cycles of AW and a read within 28 of AR (66 W and 71 R beats per 100 cycles
   at 40).
-- Outputs leave through a 2:1 queue multiplexer rather than straight from a
-  register (accepted in the specification); during rst_n cfg_clk runs at the
-  core_clk rate.
+- During rst_n cfg_clk runs at the core_clk rate.
 - With one controller reset alone, requests that the surviving partner sends
   between the reset and PARTNER_RESET, and a grant context forwarding to the
   reset controller in that time, are lost, and a read among them keeps its
@@ -190,11 +161,6 @@ Weaknesses
   constraints and estimates) repeated across the flow's stage scripts and
   diagnostic scripts, the own checks' make rules, which share one shape,
   and two lookups in scripts/eco_epoch_map.py; they were left as they are.
-- The forward wait list repeats the read wait list's head, tail and
-  freshness logic line for line in the transfer engine, where one module
-  of a wait list used twice would serve (``duplicates`` pair D6 against
-  commit fafb8d9). It is left until the next RTL change, so that X11's
-  route stays on this commit's RTL.
 - The two-controller testbench has host and DRAM models of its own that
   repeat the shapes of the sign-off bench's models (``duplicates`` pairs
   D1 to D3 and D5), because those models call the single engine's
