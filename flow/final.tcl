@@ -1,3 +1,5 @@
+# the slack report below is for the slow corner alone
+set stage_corners slow
 source flow/setup.tcl
 source flow/settings_route.tcl
 read_stage_input
@@ -26,6 +28,9 @@ read_sdc $::env(STAGE_SDC)
 set_flow_rc
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stem.spef
+# The timer does not take the parasitics of an extraction in the same session, so they are read
+# back: without this the report read +87.02 ps of setup slack on X11, where sign-off read -137.83.
+read_spef $stem.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
