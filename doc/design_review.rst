@@ -562,13 +562,15 @@ reissue-loop).
        without an access point (DRT-1231) on nets that the edits had not
        touched.
      - medium
-     - The stage clears the guides of every net that it leaves alone, so
-       that only the mended nets and those at the route's leftover
-       violations are routed (six nets gave 512 wires), takes a stopped
-       pin's net off and routes again, and passes a route with nothing to
-       mend on unchanged. The epoch check's stage clears the guides too.
-     - not run to its end: the trial on X9 was stopped by the
-       out-of-memory killer (runs/route_pass_9.rst)
+     - The stage takes a stopped pin's net off and routes again, and passes
+       a route with nothing to mend on unchanged. Clearing the guides of the
+       untouched nets, tried to route the mended nets alone, made the router
+       drop their wiring (L5), so every net keeps its guides and an ECO
+       route costs a detailed route of the whole design. Both ECO stages
+       route through one procedure (flow/eco_route.tcl).
+     - the epoch check's stage on X11 passed DRT-1231 on its second attempt
+       (runs/route_pass_10.rst); no ECO route that keeps its guides has run
+       to its end
    * - L4
      - The floorplan check held every netlist to 54% utilization within
        half a point, where the specification fixes the outline at 54% at
@@ -580,6 +582,27 @@ reissue-loop).
        and the utilization to the placement density of 70% at most.
      - the landing check of commit 45e798d; the check fails on a floorplan
        whose core is 5.4 um wider
+   * - L5
+     - With the guides of the untouched nets cleared, the epoch check's
+       route on X11 ended with no violation but kept 16,251 um of the
+       2.56 m of wire: 193,175 nets of two pins or more had no wire, and
+       the ECO repair after it timed a database without wires.
+     - high
+     - The guides stay, and every ECO route ends with a check that each net
+       of two pins or more has a wire. Routing the mended nets alone would
+       need the other nets held as fixed shapes, which has not been
+       written.
+     - make wiring: fails on that database and on X11's final database
+       with one wire taken off, passes on X11's final database
+   * - L6
+     - The final stage's slack report read +87.02 ps on X11, where sign-off
+       read -137.83 ps, because the timer did not take the parasitics of
+       the extraction run in the same session.
+     - medium
+     - The stage reads its SPEF back and reports the slow corner alone.
+     - a session of the slow corner with the SPEF read back gives
+       -137.83 ps on X11, one with the in-session extraction +155.45 ps
+       (runs/route_pass_10.rst)
 
 The limit of S5 was set at 240 rather than lower, so that the 200 fenced
 short writes of R1 still fit under it without a stall.

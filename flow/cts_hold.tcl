@@ -25,7 +25,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 
 # slew and capacitance of the new scan links, and of the scan enable's net, which had 520 ps at the
 # pool's clock gates
-repair_design
+repair_design -slew_margin $slew_margin
 estimate_parasitics -placement
 
 # hold buffers

@@ -55,7 +55,7 @@ set congested [expr {[file exists $report_stem.congestion.rpt] && [file size $re
 if {$congested} {
   puts "global route: overflow left, so no repair on the router's estimate"
 } else {
-  repair_design
+  repair_design -slew_margin $slew_margin
   global_route -start_incremental
   legalize_beside_clocks
   global_route -end_incremental -congestion_report_file $report_stem.repair_design.rpt
@@ -72,7 +72,7 @@ if {$congested} {
   # with the case analysis lifted.
   unset_case_analysis [get_ports $scan_enable_port]
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin $slew_margin
   global_route -start_incremental
   legalize_beside_clocks
   global_route -end_incremental -congestion_report_file $report_stem.scan_enable.rpt

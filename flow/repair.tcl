@@ -33,10 +33,14 @@ foreach net [[block] getNets] {
   if {[llength $loads] <= $fanout_limit} continue
   if {[lsearch -exact [lmap iterm $loads {[$iterm getMTerm] getName}] CLK] >= 0} continue
 
+  set side $fanout_side
+  if {[string match ${scan_enable_port}* [$net getName]]} {
+    set side [um $scan_enable_square]
+  }
   set squares [dict create]
   foreach iterm $loads {
     lassign [[$iterm getInst] getLocation] x y
-    dict lappend squares "[expr {$x / $fanout_side}] [expr {$y / $fanout_side}]" $iterm
+    dict lappend squares "[expr {$x / $side}] [expr {$y / $side}]" $iterm
   }
   set name [$net getName]
   set index 0
@@ -64,7 +68,7 @@ puts "fanout trees: $fanout_trees nets above $fanout_limit loads"
 # The scan enable is held by case analysis in the constraints, which repair_design then passes
 # over, and global routing met it as one net of 42,385 pins. It is left free for the repair.
 unset_case_analysis [get_ports $scan_enable_port]
-repair_design
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin
 

@@ -110,6 +110,13 @@ set port_buffer BUFx4_ASAP7_75t_L
 set setup_margin 20
 set fanout_limit 64
 set fanout_square 20
+# The scan enable's buffers of 20 um squares drove up to 139 loads, and on X11's extracted route
+# their slew reached 594 ps at the loads where the estimate had it under the limit, so the
+# enable's squares are smaller.
+set scan_enable_square 8
+# Repairs read the estimate with a slew margin, because X11's extraction put 3,000 logic pins
+# over the 320 ps limit that the estimate had under it (median 345 ps).
+set slew_margin 20
 set fanout_buffer BUFx8_ASAP7_75t_L
 set fanout_skip_nets {core_clk* scan_en* *cfg_clk*}
 
