@@ -11,10 +11,10 @@ specification gives the ports and registers, and the Specification gives the
 design.
 
 The block is not signed off. The hand-off views below are built by
-``make views`` and were tried on the routed database of trial X6 of the
-seventh route pass, which is not the closed design. Its detailed router ran a
-single pass and left 226,926 violations. Each figure below names the run
-that gave it.
+``make views`` and were written from the final database of trial X11 of the
+tenth route pass, routed to the end of detailed routing with no violation
+and signed off whole, with the misses listed under Open sign-off items. Each
+figure below names the run that gave it.
 
 Clocks
 ------
@@ -39,7 +39,7 @@ clock-tree path of core_clk, and the sessions that wrote them measured the
 mean arrival at the registers, which is the reference of the port budgets
 (Port budgets below).
 
-.. list-table:: core_clk arrival at the sinks, trial X6 (``make views``)
+.. list-table:: core_clk arrival at the sinks, trial X11 (``make views``)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -48,25 +48,21 @@ mean arrival at the registers, which is the reference of the port budgets
      - Latest sink (ps)
      - Mean at the registers (ps)
    * - SS
-     - 495.6
-     - 1,057.1
-     - 697.4
+     - 283.0
+     - 462.4
+     - 411.2
    * - TT
-     - 374.9
-     - 861.4
-     - 525.4
+     - 224.6
+     - 370.7
+     - 324.0
    * - FF
-     - 304.8
-     - 749.2
-     - 428.4
+     - 193.2
+     - 322.9
+     - 277.6
 
-The spread is X6's, whose route was not repaired after global routing, and
-the closed design's views replace these figures. The clock tree has since
-been rebuilt with core_clk in the middle of the west edge and the clock
-gates hung at their registers (Specification, Clock tree): on trial X10 the
-95th percentile of the register arrivals is 462.3 ps at SS, 360.6 ps at TT
-and 306.5 ps at FF on the route's estimate (``make clock-tree``), and no
-views have been written from it yet.
+The earliest and latest sinks are the rising clock-tree paths of core_clk in
+each corner's Liberty view. Trial X6, with the tree that came before, read
+495.6, 1,057.1 and 697.4 ps at SS.
 
 Port budgets
 ------------
@@ -190,7 +186,7 @@ from scan_in[i] to scan_out[i] through SDFHx1 flops, which have only an
 inverted output, so some chains deliver their data inverted. In functional
 mode scan_en must be held at 0.
 
-.. list-table:: Scan chains of trial X6's final netlist (scripts/scan_chains.tcl)
+.. list-table:: Scan chains of trial X11's final netlist (scripts/scan_chains.tcl)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -199,9 +195,9 @@ mode scan_en must be held at 0.
      - Inverted at scan_out
      - Longest shift
    * - 16
-     - 40,923 (2,547 to 2,572 a chain)
-     - 3, 4, 9, 10 and 15
-     - 2,572 cycles (25.7 µs)
+     - 44,342 (2,742 to 2,799 a chain)
+     - 0, 3, 4, 5, 8 and 9
+     - 2,799 cycles (28.0 µs)
 
 The chains are stitched by location and again after the clock tree, so their
 lengths and polarities change with the layout, and the final netlist of
@@ -454,13 +450,13 @@ misses at the top.
 
    * - File
      - Content
-     - Trial X6
+     - Trial X11
    * - muskie_ote.gds
      - Layout, streamed by the kit flow from the final DEF
-     - 442.0 MB
+     - 397.1 MB
    * - muskie_ote.v
      - Final netlist, scan chains included
-     - 65.1 MB
+     - 62.9 MB
    * - muskie_ote.lef
      - Abstract (write_abstract_lef), outline, pins, supply pins and
        obstructions of M1 to M9
@@ -474,7 +470,7 @@ misses at the top.
      - 1.6 MB each
    * - muskie_ote_SS.spef, _TT.spef, _FF.spef
      - Parasitics extracted at each corner (OpenRCX)
-     - 569.2 MB each
+     - 514.5 MB each
    * - muskie_ote.func.sdc, muskie_ote.shift.sdc
      - Constraints of the two modes, as sign-off reads them
      - 4.5 kB and 3.5 kB
@@ -490,14 +486,15 @@ SPEF files carry the same values. The mode constraints source the sign-off
 command's helper for the mean-arrival reference, so they are read where that
 command is installed.
 
-On trial X6's final database (the flow of commit 51854eb on the synthesis and
-placement of R15, detailed routing bounded to its first pass), ``make views``
-of commit 692f34e ran with 4 threads in 1,058 s (runs/hand_off_views.rst). Each corner's
-session took 312 to 361 s and at most 4.5 GB of memory, about two minutes of
-it up to the written SPEF, and the abstract took 30 s. The sessions found parasitics on every loaded net. The
-1,955 drivers left without them at each corner drive no load, and they are
-the clock tree's dummy loads (1,707), the spare cells (216), 16 buffers with
-unconnected outputs and 16 unread input bits.
+On trial X11's final database (the flow of commit 71f431a, routed to the end
+of detailed routing), ``make views`` ran on 2 threads in 16 minutes beside
+X11's sign-off run (runs/route_pass_10.rst). Each corner's session took 295
+to 326 s and at most 4.2 GB of memory, and the abstract took 29 s. The
+sessions found parasitics on every loaded net. The 350 drivers left without
+them at each corner drive no load: the spare cells (216), the clock tree's
+dummy loads (102), 16 cells with unconnected outputs and 16 unread input
+bits. The views of trial X6 (runs/hand_off_views.rst) came from the same
+rules.
 
 Open sign-off items
 -------------------

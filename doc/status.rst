@@ -11,7 +11,7 @@ Closed
 
 - The specification, the interface specification, the integration notes
   and the review table (R1 to R11, S1 to S5 of the second review, T1 to
-  T17, P1 to P10, L1 to L4).
+  T17, P1 to P10, L1 to L6).
 - Both Murphi models, which find no error with the specified rules and
   catch ten planted faults (``make model-bad``), with a configuration of
   the message model in which one controller is reset alone with messages
@@ -32,9 +32,14 @@ Closed
   snapshot, the fence pool placed as an array, and macro channels of 10 um
   over the core's width: global routing leaves no overflow on any layer and
   no cell over capacity (route_pass_8).
-- The first detailed route of the design to reach its end (X9: 5
-  violations after 30 passes, no antenna violation), its final database
-  and GDS, and a whole sign-off run on them (route_pass_9).
+- A detailed route with no violation left (X11: 20 passes in 1 h 40 min,
+  no antenna violation), its final database and GDS, and a whole sign-off
+  run on them in which routing, lvs, drc, port skew and static IR drop
+  pass (route_pass_10). X9, the first route to reach its end, kept 5
+  violations (route_pass_9).
+- The loop of design review T16, removed by the reissue list (commit
+  5350599): the own check's run answers every command where the RTL before
+  stopped with 14 host writes unanswered.
 - A clock tree for the registers alone with the clock gates hung at their
   registers (clock_tree_2), which on X10 reaches the detailed router with
   setup met at every corner on the route's estimate and a quarter of X9's
@@ -44,44 +49,49 @@ Closed
   slow corner; X10: 71.8 and 113.0 ps).
 - Static IR drop within 3% on both rails with the bump pattern of the
   configuration, and drc with no class of error beyond a stock block's, on
-  X9's GDS (route_pass_9).
-- The hand-off views from a session a corner (``make views``), tried on X6's
-  routed database (Integration notes, Hand-off views).
+  X9's and X11's GDS (route_pass_9, route_pass_10).
+- The hand-off views of the closed design from a session a corner
+  (``make views``), written from X11's final database (Integration notes,
+  Hand-off views).
 - The ECO's patches in eco/, which ``make eco-src`` applies to the
   committed tree, its sign-off configuration, bench runs and model.
 
 Open
 ----
 
-- Sign-off of the routed design. On X9 (route_pass_9) routing and lvs keep
-  the detailed router's 5 leftover violations, 2 of them shorts; setup
-  misses by 158.7 ps at the slow corner (1,106 endpoints, TNS -31.04 ns)
-  and hold by 8.5 to 23.8 ps at 9 to 25 endpoints; 5,249 pins exceed the
-  slew limit at the slow corner, led by the scan enable at clock gates;
-  port skew is 115.1 ps against 55.6 ps and clock slew 73.5 ps against
-  60 ps at 34 pins. X9 has the old clock tree and RTL, and X9's ECO stage
-  did not run. signoff/pending holds each item with its figure.
-- X11, the RTL of commit 7b63132 with the rebuilt tree, reaches the detailed
-  router at -37.9 ps on the route's estimate, at the dram_wdata outputs
-  behind the output queue's 2:1 multiplexer, which the RTL has no longer
-  (commit 3a8e6c5); its detailed route, ECO stage and
-  sign-off were not finished at landing. X10, with the write credits but
-  without the forward wait list, reached it with setup met at every
-  corner.
-- The flow's ECO stage now clears the guides of the nets that it leaves
-  alone, so that the detailed router routes only the mended ones. Its one
-  trial on X9 was stopped by the out-of-memory killer beside the sign-off
-  run, so the stage has not run to its end on a routed database.
-- The flow's RC setting now raises the capacitance of M4 to M7 to the
-  extraction's figures (record estimate_correlation.rst): on X9's
-  hold-stage database the estimate reads -99.79 ps against -158.66 ps
-  extracted, where it read -35.05 ps. About 27 ps of optimism is left, the
-  ranking of endpoints stays weak (correlation 0.23), and clock nets, whose
-  extracted capacitance matched the old figures, now read about 30 ps late
-  at both ends. No flow stage has run with it; X10 and X11 ran before it.
+- Sign-off of the routed design. On X11 (route_pass_10), routed to the end
+  with no violation, setup misses by 137.8 ps at the slow corner (668
+  endpoints, TNS -17.93 ns, led by paths into the clock gate enables of
+  transfer entries), output setup by 54.6 ps at the dram_wdata outputs,
+  and hold by 2.1 ps at one endpoint at the fast corner. 5,742 pins exceed
+  the slew limit at the slow corner, 2,754 of them scan enable inputs
+  behind buffers of up to 139 loads, and clock slew reaches 135.4 ps at
+  the typical corner at 372 register clock pins. Port skew, which failed on
+  X9, passes. X11's final database was taken straight from the detailed
+  route, so the flow's ECO stage did not mend its hold and limit misses.
+  signoff/pending holds each item with its figure.
+- The RTL of this commit (outputs straight from registers, one wait list
+  module and the reissue list of review T16) and the flow's slew margin and
+  8 um scan enable squares have not been routed. Trial X12 carries them and
+  had reached only placement at landing.
+- The ECO stages' route. With the guides of the untouched nets cleared,
+  the router dropped their wiring (design review L5), so both ECO stages
+  now keep every net's guides and an ECO route costs a detailed route of
+  the whole design (about 1 h 40 min and 29 GB on 12 threads). Routing the
+  mended nets alone needs the other nets held as fixed shapes, which has
+  not been written. No ECO route that keeps its guides has run to its end.
+- The epoch check ECO on a routed database: on X11's final database the
+  stage placed 359 new cells and took 48 spare cells (goal 400 new cells),
+  but its route lost the other nets' wiring, so there is no routed ECO
+  database, no ECO sign-off and no ECO views. The patched copy's mutant
+  draw and coverage have not run since the link reset exchange.
+- The flow's RC setting raises the capacitance of M4 to M7 to the
+  extraction's figures (record estimate_correlation.rst). No routed trial
+  has run with it; X11 ran before it.
 - The clock tree misses its targets: 462.3 ps of insertion at the 95th
   percentile and 68.8 ps of branch spread at the slow corner on X10,
-  against 350 ps and 40 ps. About 180 ps is the trunk to the root and the
+  against 350 ps and 40 ps (X11's Liberty view: latest sink 462.4 ps at
+  SS). About 180 ps is the trunk to the root and the
   rest seven levels of distance, and the latest branch is the cfg_clk
   divider's nested gate (record clock_tree_2.rst).
 - About 950 cells, the first levels of the staging and transfer buffers'
@@ -95,15 +105,11 @@ Open
   unanswered, but the check also requires its monitor to see the lane
   stopped on a fence behind a handed-back operation, which the reissue list
   removes. The monitor's condition has to be restated for the reissue list.
-- The epoch check ECO on a routed database: on X6's database to global
-  routing it took 80 spare cells and 996 new cells against its goal of 400
-  (record eco_epoch.rst), and its detailed route and sign-off's frozen check
-  have not run. The present form stops a stale grant at the bank's write and
-  counts 328 new cells and 59 spare cells on X6's netlist, but it has not
-  been put into a database, so its timing is not known. The patched copy's mutant draw and coverage have not run
-  since the link reset exchange.
-- The hand-off views of the closed design and of the ECO, release 1.0 and
-  its notes, and a whole ``make signoff`` from a clean checkout.
+- The hand-off views of the ECO, release 1.0 and its notes, and a whole
+  ``make signoff`` from a clean checkout, which at about 2 h to the router,
+  1 h 40 min of detailed routing and 2 h 50 min of sign-off does not fit
+  one working stretch. The views of the closed design were written from
+  X11's final database (Integration notes, Hand-off views).
 - The last mutant survivor (the action pick's round-robin order among
   entries), which changes nothing that the interface fixes.
 

@@ -22,7 +22,7 @@ own-checks-test: scan-shift-test reset-x-test vt-mix-test final-floorplan-test l
 
 # cell models
 # read_liberty models every kit cell but the clock gates, whose state tables it skips, so
-# scripts/icg_model.v stands in for ICGx1. opt_clean drops the second state bit of each flop,
+# scripts/icg_model.v stands in for the clock gates. opt_clean drops the second state bit of each flop,
 # which no pin reads, and so halves the registers that every clock edge wakes.
 CHECKS_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
   AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
