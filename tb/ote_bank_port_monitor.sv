@@ -14,6 +14,7 @@ module ote_bank_port_monitor
   input bank_op_t                   reissue_op,
   input logic                       lane_valid,
   input logic                       lane_fence,
+  input logic                       lane_any,
   input logic                       lane_stall,
   input op_kind_t                   lane_kind,
   input logic [EXTENT_BITS-1:0]     lane_extent,
@@ -39,7 +40,10 @@ module ote_bank_port_monitor
   int      bank;
   bit      reached;
   bit      closed;
+  bit      reached_last = 1'b0;
+  longint  reached_times = 0;
   longint  reached_cycles = 0;
+  longint  stopped_cycles = 0;
   longint  closed_cycles = 0;
   longint  first_reached = -1;
   longint  first_closed = -1;
@@ -76,10 +80,12 @@ module ote_bank_port_monitor
     $display("T16 %s at cycle %0d:", what, cycle);
     if (port_second) $display("T16   bank port: %s, then %s", show_op(port_head), show_op(port_next));
     else if (port_valid) $display("T16   bank port: %s", show_op(port_head));
-    if (reissue_valid) $display("T16   handed-back operation: %s", show_op(reissue_op));
+    if (reissue_valid) $display("T16   reissue register: %s", show_op(reissue_op));
     lane = $sformatf("T16   decision lane: %s of extent %0d (bank %0d)", lane_kind.name(), lane_extent, lane_extent[2:0]);
     if (lane_fence) lane = {lane, " fenced"};
-    if (lane_stall) lane = {lane, " stopped"};
+    if (lane_fence && !lane_any) lane = {lane, " with no open entry"};
+    if (lane_stall) lane = {lane, ", stopped"};
+    else lane = {lane, ", moving"};
     if (lane_skid_full) lane = {lane, ", lane input full"};
     $display("%s", lane);
     for (int b = 0; b < BANKS; b++)
@@ -87,28 +93,31 @@ module ote_bank_port_monitor
     $display("T16   write credits %0d, last host answer at cycle %0d", write_credits, last_answer);
   endfunction
 
-  // The case: the port holds two handed-back operations of one bank and its head waits for that bank's
-  // queue, while the lane is stopped on a fence behind the pending handed-back operation, and the lane
-  // or that operation belongs to another bank. The loop is closed when the bank of the port's head
-  // also has a decision waiting for the lane, whatever banks the rest of the port and the lane hold.
+  // The case is the stimulus of the loop, whatever the engine then does with the fence: the port is
+  // full and its head, a handed-back operation, waits for its bank's queue, the reissue register is
+  // taken, and the lane holds a fence of another bank that finds no open entry. The loop is closed when
+  // the lane is stopped on a fence with its input full and the bank of the port's head has a decision
+  // waiting for the lane, whatever banks the others hold.
   always_comb begin
     bank    = int'(port_head.extent[2:0]);
     closed  = !reset && port_valid && port_second && port_head.released && port_next.released && !queue_ready[bank]
             && reissue_valid && lane_valid && lane_fence && lane_stall && lane_skid_full
             && decision_valid[bank] && !decision_ready[bank] && engine_want[bank];
-    reached = !reset && port_valid && port_second && port_head.released && port_next.released
-            && port_next.extent[2:0] == port_head.extent[2:0] && !queue_ready[bank]
-            && reissue_valid && lane_valid && lane_fence && lane_stall && lane_skid_full
-            && (lane_extent[2:0] != port_head.extent[2:0] || reissue_op.extent[2:0] != port_head.extent[2:0]);
+    reached = !reset && port_valid && port_second && port_head.released && !queue_ready[bank]
+            && reissue_valid && lane_valid && lane_fence && !lane_any && lane_extent[2:0] != port_head.extent[2:0];
   end
 
   always @(posedge clock) begin
     if (reset) begin
       held = 0;
+      reached_last = 1'b0;
     end else begin
       if (wresp_done || rdata_done) last_answer = cycle;
+      if (reached && !reached_last) reached_times++;
+      reached_last = reached;
       if (reached) begin
         reached_cycles++;
+        if (lane_stall) stopped_cycles++;
         if (first_reached < 0) begin
           first_reached = cycle;
           snapshot("case reached");
@@ -136,8 +145,8 @@ module ote_bank_port_monitor
     string held_text;
     held_text = "";
     if (held_reported) held_text = $sformatf(", held from cycle %0d", held_from);
-    $display("T16 monitor: case reached in %0d cycles (first %0d), loop closed in %0d cycles (first %0d)%s",
-             reached_cycles, first_reached, closed_cycles, first_closed, held_text);
+    $display("T16 monitor: case reached in %0d cycles, %0d times (first %0d), lane stopped in %0d of them, loop closed in %0d cycles (first %0d)%s",
+             reached_cycles, reached_times, first_reached, stopped_cycles, closed_cycles, first_closed, held_text);
   end
 
 endmodule
@@ -153,6 +162,7 @@ bind muskie_ote ote_bank_port_monitor u_bank_port_monitor (
   .reissue_op     (u_xfer.reissue_op),
   .lane_valid     (u_xfer.d2_valid),
   .lane_fence     (u_xfer.d2_fence),
+  .lane_any       (u_xfer.d2_any),
   .lane_stall     (u_xfer.d2_stall),
   .lane_kind      (u_xfer.d2.kind),
   .lane_extent    (u_xfer.d2.extent),
