@@ -420,13 +420,15 @@ reissue-loop).
        the lane never waits for a bank (Specification, Virtual channels
        and parking).
      - own check reissue-loop (make reissue-loop), which writes extents 2
-       and 4 RELEASING: the loop closes at cycle 6,711 on commit 6e4f385
-       and 14 writes are never answered, and on commit 5350599 every
-       command of its 48 rounds is answered. The check still reports FAIL
-       there, because its monitor also requires the lane stopped on a fence
-       behind a handed-back operation, which the reissue list removes. The
-       11 bench runs, dram_latency, dram_reissue and link_pair pass on
-       commit 5350599
+       and 4 RELEASING and fails unless every command is answered and its
+       monitor sees the loop's stimulus: the port full with a handed-back
+       head waiting for its bank's full queue, the reissue register taken
+       and a fence of another bank finding no open entry. On commit
+       6e4f385 the stimulus holds in 1,958 cycles, the loop closes at cycle
+       6,711 and 14 writes are never answered. On commit 5350599 it holds
+       in 5 cycles, the lane moves on in each, all 48 rounds are answered
+       and the check passes. The 11 bench runs, dram_latency, dram_reissue
+       and link_pair pass on commit 5350599
    * - T17
      - The Specification (Write queue and credits) said that with no credit
        left host reads, completions and the engine's other operations still

@@ -23,10 +23,13 @@ Closed
   killed (control 20 of 20) on the RTL of commit 5350599. The own checks
   dram_latency (a cache memory controller answering 40 cycles after W and
   out of age order), link_pair (two engines joined by the link, forwarding
-  writes to each other at FWD_LIMIT), dram_reissue, reset_x and latency_rtl
-  pass on this RTL; dram_latency and link_pair fail on the RTL before the
-  write credits and the forward wait list (records dram_latency.rst and
-  link_pair.rst).
+  writes to each other at FWD_LIMIT), reissue_loop (two extents in a
+  transfer state, in different banks, against the engine's bank port),
+  dram_reissue, reset_x and latency_rtl pass on this RTL. Checks
+  dram_latency and link_pair fail on the RTL before the write credits and
+  the forward wait list, and reissue_loop fails on the RTL before the
+  reissue list with 14 writes unanswered (records dram_latency.rst,
+  link_pair.rst and reissue_loop.rst).
 - RTL freeze with its outline, and coverage and the mutant draw in CI.
 - Global placement that reaches its overflow target without going back to a
   snapshot, the fence pool placed as an array, and macro channels of 10 um
@@ -89,12 +92,6 @@ Open
   rd_out pins, and legalization lifts them. A core cut to the logic band
   removed them but cost 116 ps of placed slack and is not used (record
   placement_macro_row.rst).
-- The own check reissue-loop (design review T16) reports FAIL on this RTL
-  although its run passes. Every command of its 48 rounds is answered, where
-  the RTL before the reissue list stopped at cycle 6,711 with 14 writes
-  unanswered, but the check also requires its monitor to see the lane
-  stopped on a fence behind a handed-back operation, which the reissue list
-  removes. The monitor's condition has to be restated for the reissue list.
 - The epoch check ECO on a routed database: on X6's database to global
   routing it took 80 spare cells and 996 new cells against its goal of 400
   (record eco_epoch.rst), and its detailed route and sign-off's frozen check
@@ -118,6 +115,10 @@ Weaknesses
   every cycle, which two assertions in the link port hold in every run.
 - A WR_FWD starting on its first beat lets a slow host hold the request
   channel.
+- Run reissue_loop brings about the situation of review T16 in only 5
+  cycles on this RTL, where the lane moves on. A change of the engine's
+  timing can take that to none, and the check reissue-loop then fails until
+  its rounds reach the situation again.
 - The DRAM master's 32-entry tables keep one beat a cycle for single-beat
   commands only while the cache memory controller answers a write within 27
   cycles of AW and a read within 28 of AR (66 W and 71 R beats per 100 cycles

@@ -42,6 +42,7 @@ the head of this branch. Every engine signal that the monitor reads exists
 in both, so the same monitor is bound into each. The earlier RTL is checked
 out into a scratch copy and the check is pointed at it::
 
+    mkdir -p build/rtl_6e4f385
     git archive 6e4f385 rtl | tar -x -C build/rtl_6e4f385
     make reissue-loop REISSUE_LOOP_BUILD=build/checks/reissue_loop_6e4f385 \
       REISSUE_LOOP_RTL="$(jq -r '.files[]' design.json | sed 's#^rtl/#build/rtl_6e4f385/rtl/#')"
@@ -72,7 +73,7 @@ takes no operation from it, because its fence decision of extent 2 waits
 for the engine's route, whose way in, the lane's input skid, is full. The
 lane's register holds a fence of extent 4, which waits while the reissue
 register holds a write of extent 4, and that write waits for a place in the
-full port. The loop is unchanged 1,000 cycles later, and no host command is
+full port. The loop still holds 1,000 cycles later, and no host command is
 answered after cycle 6,711. Two write credits are left, the DRAM model holds
 no write, and no write waits for a credit, so the loop involves none, as the
 review row worked out on paper. The RTL of commit 7b63132 gave the same

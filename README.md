@@ -61,7 +61,7 @@ the landing check of commit 45e798d and pass again on 0dad4e8.
 | Latency and command rate on the netlist | 10 cycles, one command a cycle | local write 9, local read 9, remote write 10, remote read 10; 400 commands in 400 cycles on R16's final netlist; the same on this commit's RTL (`make latency-rtl`) | route_pass_6 (R16), latency-rtl |
 | host_cmd_rate_pct, bank_rmw_rate_pct, port_beat_rate_pct | 100 | 100, 100, 100 | landing check of 45e798d |
 | cmd_latency_cycles | 10 or less | 10 | landing check of 45e798d |
-| Bench runs | every run passes | 11 of 11; the own checks dram_latency, dram_reissue and link_pair pass | landing check of 45e798d; own checks on 92203c2 |
+| Bench runs | every run passes | 11 of 11; the own checks dram_latency, dram_reissue and link_pair pass, and reissue_loop on the RTL of 5350599 | landing check of 45e798d; own checks on 92203c2; reissue_loop |
 | Coverage | 90% of lines and branches | 99.60% lines, 98.63% branches | landing check of 45e798d |
 | Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), control 20 of 20 | landing check of 45e798d |
 
@@ -100,7 +100,7 @@ check's patches and scripts, which CI does not run; `make eco-src` and
 | `make FLOW_ROUTED=build/flow/5_2_detail_route.odb gds` | The final database and GDS straight from the detailed route, without the ECO stage (trial X9) |
 | `make signoff` | Everything from a clean checkout, the whole `signoff` run and the own checks |
 | `make clock-tree CLOCK_TREE_INPUT=DB`, `make clock-tree-test` | Insertion delay, branch spread, port registers and the macro branch of a database with its tree (with `CLOCK_TREE_SPEF` for a routed one), one session a corner, against the limits in flow/settings_route.tcl, and the same check failing on the placed database |
-| `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, latency and command rate on the final netlist and on the four-state RTL, the DRAM port at a slow cache memory controller (`make dram-latency`), released operations while no write credit is left (`make dram-reissue`), two engines joined by the link (`make link-pair`), and each on its bad input |
+| `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, latency and command rate on the final netlist and on the four-state RTL, the DRAM port at a slow cache memory controller (`make dram-latency`), released operations while no write credit is left (`make dram-reissue`), two extents in a transfer state against the engine's bank port (`make reissue-loop`), two engines joined by the link (`make link-pair`), and each on its bad input |
 | `make model` | Both Murphi models (needs rumur, `make -C model deps`) |
 | `make eco-src` | The epoch check's patched copy under build/eco/src: the committed tree with eco/*.patch applied in order, stopping on a patch that does not apply |
 | `make eco-function` | `signoff run signoff/muskie_ote_eco.toml --only lock,design,bench` on the patched copy |
@@ -147,9 +147,6 @@ with its figures, and the weaknesses found and not fixed.
 - The clock tree's targets (462.3 ps and 68.8 ps against 350 and 40 ps at
   the slow corner on X10).
 - About 950 cells over the macro row after global placement.
-- The own check reissue-loop (design review T16), whose run passes on this
-  RTL while its monitor's condition, the lane stopped behind a handed-back
-  operation, no longer arises and is to be restated.
 - The epoch check ECO on a routed database (328 new cells against 400,
   counted on X6's netlist and not yet placed, its layout, detailed route and
   frozen check), the hand-off views of both designs,
