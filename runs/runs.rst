@@ -125,6 +125,15 @@ on 4 threads)                     detailed route
 eco_epoch, third version (the     epoch check on    -98.3       -3.13      not       not read    not    61,155 placed
 epoch check on X6's final         X6, global        (place-     (place-    read                  run    (64%), 996
 database, 4 threads)              route             ment)       ment)                                   new cells
+route_pass_10, X11 sign-off       detailed route    -137.8      -17.93     -2.1      0           pass   33,298 cells
+(detailed route on 12 threads,    with no           (SS)        (SS)       (FF)                         (sign-off)
+final from it without the ECO     violation, final
+stage; whole signoff run, 12      and GDS; SIGNOFF
+threads)                          FAIL
+route_pass_10, epoch check ECO    epoch check       not read    not read   not       not read    not    359 new cells,
+on X11's final database (4        placed; route                            read                  run    48 spares
+threads; not usable)              lost the other
+                                  nets' wiring
 estimate_correlation (X9's hold   timing sessions   -99.79      -15.58     not       not run     not    as X9
 stage, estimate with this         only, slow        (route)     (route)    read                  run
 commit's RC; 2 threads)           corner
@@ -134,7 +143,7 @@ Each decisive run has a record beside this table: placement_trial.rst,
 placement_repair.rst, clock_tree.rst, routing_trial.rst,
 placement_closure.rst, route_pass.rst, route_pass_2.rst, route_pass_3.rst,
 route_pass_4.rst, route_pass_5.rst, route_pass_6.rst, route_pass_7.rst, route_pass_8.rst,
-route_pass_9.rst, clock_tree_2.rst, synthesis_cells.rst, hand_off_views.rst,
+route_pass_9.rst, route_pass_10.rst, clock_tree_2.rst, synthesis_cells.rst, hand_off_views.rst,
 eco_epoch.rst, placement_macro_row.rst, dram_latency.rst, link_pair.rst,
 reissue_loop.rst and estimate_correlation.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout

@@ -9,61 +9,60 @@ a request, grant, invalidate and acknowledge exchange that fences the
 extent's operations and releases them in order. It is implemented flat in
 ASAP7 at 900 MHz with 20 fakeram_256x128 macros.
 
-![Final routed layout of trial X9, the macro row along the south edge](runs/route_pass_9_final.png)
+![Final routed layout of trial X11, the macro row along the south edge](runs/route_pass_10_final.png)
 
-The design is **not signed off**. The whole sign-off run has run on a
-database routed to the end of detailed routing for the first time: trial X9
-of the ninth route pass (runs/route_pass_9.rst), the flow of commit 6b0a67b
-on the RTL of commit 7833702, with its final database taken straight from
-the detailed route. Its verdict was SIGNOFF FAIL: 21 checks passed, drc among
-them with no class of error beyond a stock block's; routing and lvs keep the
-router's 5 leftover violations (2 shorts), and slack (setup -158.7 ps at the
-slow corner), clocks and electrical are open, each listed in signoff/pending
-with its figure and cause. Since X9, the clock tree has been rebuilt
-(runs/clock_tree_2.rst), the DRAM write-response deadlock, a deadlock of
-two controllers at FWD_LIMIT and a loop through the engine's bank port have
-been fixed in the RTL (design review T14 to T16), the DRAM and host outputs
-leave their registers directly, and the ECO stage now routes only the nets
-that it mends. Trial X11, the RTL of commit 7b63132 on this commit's flow,
-reaches the detailed router with no global route overflow and -37.9 ps at
-the slow corner on the route's estimate; its detailed route was running at landing, and nothing with the
-new tree or the new RTL has been signed off. What is closed, what is open
-and the known weaknesses are listed in Status and known issues, in doc/.
-The figures below name their runs; bench, coverage and mutants come from
-the landing check of commit 45e798d and pass again on 0dad4e8.
+The design is **not signed off**. The figures below come from trial X11 of
+the tenth route pass (runs/route_pass_10.rst): the flow of commit 71f431a on
+the RTL of commit 7b63132, routed to the end of detailed routing with no
+violation, its final database taken straight from the detailed route, and
+the whole `signoff run signoff/muskie_ote.toml --record` made on it from the
+tree of 71f431a (2 h 46 min, 19.7 GB). Its verdict was SIGNOFF FAIL with 22
+checks passed. The routing, lvs and drc checks failed only on pending rows
+of X9's figures that nothing failed under any more, so the route is clean,
+and port skew and static IR drop pass; setup at the slow corner
+(-137.8 ps), output setup (-54.6 ps), hold at the fast corner (-2.1 ps at
+one endpoint), clock slew at the typical corner and the slew limit stay
+open, each listed in signoff/pending with its figure and cause. The epoch
+check ECO was put into X11's final database, but its route lost the wiring of
+every net that it did not touch (design review L5), so no routed ECO
+database exists. The RTL has changed since X11 (outputs straight from
+registers, one wait list module, the reissue list of review T16) and the
+flow has a slew margin and smaller scan enable buffers, none of which has
+been routed. What is closed, what is open and the known weaknesses are listed
+in Status and known issues, in doc/. Bench, coverage and mutants come from
+the runs named in the table.
 
 ## Targets and results
 
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
-| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | +18.99 ps, TNS 0 (X11); +19.88 ps (X10); +15.85 ps (X9) | route_pass_9, 3_4_placed_repair |
-| Clock, slow corner, after the tree | 1.111 ns | +6.66 ps after the hold stage, -14.16 ps (TNS -0.48 ns) after the tree's repair (X11); +19.78 and +12.97 ps (X10); -41.56 ps with X9's tree | route_pass_9 (X11, X10), route_pass_8 (X9) |
+| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | +18.99 ps, TNS 0 (X11) | route_pass_9, 3_4_placed_repair |
 | Global routing overflow | 0 | 0 on every layer, no cell over capacity (X9, X10, X11); met | route_pass_8, route_pass_9 |
-| Clock, slow corner, router's estimate | 1.111 ns | -37.91 ps, TNS -0.17 ns (X11, at the dram_wdata outputs); +12.58 ps, TNS 0, met at every corner (X10); -35.05 ps (X9) | route_pass_9, 5_1_global_route |
-| Hold buffers | as few as the margin needs | 3,103 at the tree and 119 after global routing, none short (X11); 2,682 and 62 (X10); 11,012 and 236, 33 short (X9) | route_pass_9, 4_4_cts_hold and 5_1_hold |
-| Detailed routing | no violation | 5 violations after 30 passes, 2 h 20 min (X9); X11 running at landing; not met | route_pass_8 (X9) |
-| Sign-off setup and hold, func and shift, three corners | no negative slack | setup -158.7 ps at SS (1,106 endpoints, TNS -31.04 ns), met at TT and FF; hold -8.5 / -16.0 / -23.8 ps at SS / TT / FF (9 / 13 / 25 endpoints); output hold -6.0 ps at scan_out[6]; not met | route_pass_9 (X9), `signoff run --record` |
-| Sign-off routing, lvs, drc | clean, no drc class beyond a stock block's | 5 rule violations and 2 shorts (the router's leftovers); drc passes; not met | route_pass_9 (X9) |
-| Sign-off electrical | no slew, capacitance or fanout miss | 5,249 pins over the slew limit at SS (scan enable at clock gates, 548 ps), 6 over capacitance; not met | route_pass_9 (X9) |
-| Port skew, slow corner | 55.6 ps | 115.1 ps (400 of 2,861 port registers) with X9's tree; the rebuilt tree spreads the port registers over 32.9 ps on the estimate (own reading); not met | route_pass_9 (X9), clock_tree_2 |
-| Clock slew, typical corner | 60 ps | 73.5 ps at 34 of 40,923 register clock pins (X9; 318.2 ps at 4,638 on R16); not met | route_pass_9 (X9) |
-| Clock tree insertion and branch spread, slow corner | 350 ps at the 95th percentile, 40 ps (Specification, Clock tree) | 462.3 ps and 68.8 ps (X10), against 707.7 and 242.5 ps with X9's tree; not met | route_pass_9, `make clock-tree` |
+| Detailed routing | no violation | 0 after 20 passes in 1 h 40 min (X11); met | route_pass_10 |
+| Sign-off routing, lvs, drc | clean, no drc class beyond a stock block's | routing no violation and no open; lvs no short; drc no class beyond a stock block's (141,943 markers in 16 stock rules, 207 of 1,035 windows) | route_pass_10 (X11), `signoff run --record` |
+| Sign-off setup, func and shift, three corners | no negative slack | -137.8 ps at SS in func (668 endpoints, TNS -17.93 ns, worst into a transfer entry's clock gate enable); output setup -54.6 ps at dram_wdata[8]; met at TT and FF and in shift; not met | route_pass_10 (X11) |
+| Sign-off hold, func and shift, three corners | no negative slack | -2.1 ps at FF at one endpoint, met at SS and TT; no output hold miss; not met | route_pass_10 (X11) |
+| Sign-off electrical | no slew, capacitance or fanout miss | 5,742 pins over the slew limit at SS (2,754 scan enable inputs, 594 ps), 1 to 3 outputs over capacitance; fanout met; not met | route_pass_10 (X11) |
+| Port skew, slow corner | 55.6 ps | passes (X11; X9 read 115.1 ps); met | route_pass_10 (X11) |
+| Clock slew, typical corner | 60 ps | 135.4 ps at 372 of 44,342 register clock pins (X11; X9 73.5 ps at 34); not met | route_pass_10 (X11) |
+| Clock tree insertion and branch spread, slow corner | 350 ps at the 95th percentile, 40 ps (Specification, Clock tree) | latest sink 462.4 ps, mean 411.2 ps at SS in X11's Liberty view; 462.3 ps and 68.8 ps on X10's estimate; not met | route_pass_10, route_pass_9 |
 | Macro branch ahead of the registers | 58 ps or more at FF, 120 ps or less at SS | 71.8 and 113.0 ps (X10), 72.1 ps at FF (X11); met | route_pass_9, 4_2_macro_branch |
+| Static IR drop | 3% | passes on X11's final database (180 VDD and 198 VSS source points) | route_pass_10 (X11) |
 | Global placement | its overflow target without going back, no cell over a macro | overflow target reached (X11 at iteration 940); about 950 cells still end over the macro row and are lifted by legalization; not met for the macro row | route_pass_8, placement_macro_row |
-| Static IR drop | 3% | passes on X9's final database | route_pass_9 (X9) |
-| Cells | about 50,000 (sign-off cap 310,000, twice the planned 155,000) | 162,930 by sign-off's count on the RTL of 7b63132 (X11); 155,757 on X9 | `signoff run --only size` |
+| Cells | about 50,000 (sign-off cap 310,000, twice the planned 155,000) | 162,930 by sign-off's count (X11); size passes | route_pass_10 (X11) |
 | Macros | 20 fakeram_256x128 | 20, one row on the south edge, pairs over the core's width with pin channels of 10 um | check_floorplan |
-| Starting utilization | 54% at freeze | 54.0% at freeze (210fa34); 55.56% for the netlist of 45e798d in the frozen outline | check_floorplan, landing check of 45e798d |
+| Starting utilization | 54% at freeze | 54.0% at freeze (210fa34); 55.56% for X11's netlist in the frozen outline | check_floorplan, landing check of 45e798d |
 | Outline, long edge north | about 2:1 | core 437.184 x 218.70 um, die 441.504 x 223.02 um, 2.00:1 | RTL freeze |
 | North pins in fabric order | host, DRAM, link | 1,804 pins in order, M5 and M7 | check_floorplan, landing check of 45e798d |
-| SLVT share | 28% or less | 2.74% of cells on R16's final netlist; 5.0% with the rebuilt tree's SLVT buffers and gates on X9's placement | route_pass_6 (R16), clock_tree_2 |
-| Scan | 16 chains | 16 chains, 44,342 flops on the placed netlist of 45e798d, none ending on a synchronizer | check_floorplan, landing check of 45e798d |
+| SLVT share | 28% or less | 5.27% of cells on X11's final database (10,032 of 190,362) | route_pass_10 (X11), `make vt-mix` |
+| Scan | 16 chains | 16 chains, 44,342 flops on X11's final netlist (2,742 to 2,799 a chain), none ending on a synchronizer | route_pass_10 (X11), crossings |
 | Latency and command rate on the netlist | 10 cycles, one command a cycle | local write 9, local read 9, remote write 10, remote read 10; 400 commands in 400 cycles on R16's final netlist; the same on this commit's RTL (`make latency-rtl`) | route_pass_6 (R16), latency-rtl |
-| host_cmd_rate_pct, bank_rmw_rate_pct, port_beat_rate_pct | 100 | 100, 100, 100 | landing check of 45e798d |
-| cmd_latency_cycles | 10 or less | 10 | landing check of 45e798d |
-| Bench runs | every run passes | 11 of 11; the own checks dram_latency, dram_reissue and link_pair pass, and reissue_loop on the RTL of 5350599 | landing check of 45e798d; own checks on 92203c2; reissue_loop |
-| Coverage | 90% of lines and branches | 99.60% lines, 98.63% branches | landing check of 45e798d |
-| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), control 20 of 20 | landing check of 45e798d |
+| host_cmd_rate_pct, bank_rmw_rate_pct, port_beat_rate_pct | 100 | 100, 100, 100 | X11's sign-off run; this commit's RTL |
+| cmd_latency_cycles | 10 or less | 10 | X11's sign-off run; this commit's RTL |
+| Bench runs | every run passes | 11 of 11; the own checks dram_latency, dram_reissue, link_pair and reissue_loop pass on this commit's RTL, and reissue_loop fails on the RTL before the reissue list | X11's sign-off run; own checks on 0d9a268 and fce89c4 |
+| Coverage | 90% of lines and branches | 99.60% lines, 98.61% branches | this commit's RTL (0d9a268) |
+| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), control 20 of 20 | this commit's RTL (0d9a268) |
+| Epoch check ECO | the change on the closed database, 400 new cells at most | 359 new cells and 48 spare cells placed on X11's database; its route lost the untouched nets' wiring, so it has no routed database and no sign-off; not met | route_pass_10 |
 
 ## Using it
 
@@ -97,10 +96,10 @@ check's patches and scripts, which CI does not run; `make eco-src` and
 | `make congestion-map` | Picture of global routing's congestion report over its placement |
 | `make cts`, `make route`, `make final`, `make gds`, `make views` | Clock tree, routing (global route with repair, hold stage, detailed route), the ECO stage and the final database, and the hand-off views (GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of each mode, pin order) |
 | `make final ROUTE_END_ITERATION=0`, `make gds ROUTE_END_ITERATION=0` | A first full pass: the detailed router stops after its first pass, and the final stage reads its database without the ECO stage |
-| `make FLOW_ROUTED=build/flow/5_2_detail_route.odb gds` | The final database and GDS straight from the detailed route, without the ECO stage (trial X9) |
+| `make FLOW_ROUTED=build/flow/5_2_detail_route.odb gds` | The final database and GDS straight from the detailed route, without the ECO stage (trials X9 and X11) |
 | `make signoff` | Everything from a clean checkout, the whole `signoff` run and the own checks |
 | `make clock-tree CLOCK_TREE_INPUT=DB`, `make clock-tree-test` | Insertion delay, branch spread, port registers and the macro branch of a database with its tree (with `CLOCK_TREE_SPEF` for a routed one), one session a corner, against the limits in flow/settings_route.tcl, and the same check failing on the placed database |
-| `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, latency and command rate on the final netlist and on the four-state RTL, the DRAM port at a slow cache memory controller (`make dram-latency`), released operations while no write credit is left (`make dram-reissue`), two extents in a transfer state against the engine's bank port (`make reissue-loop`), two engines joined by the link (`make link-pair`), and each on its bad input |
+| `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, latency and command rate on the final netlist and on the four-state RTL, the DRAM port at a slow cache memory controller (`make dram-latency`), released operations while no write credit is left (`make dram-reissue`), two extents in a transfer state against the engine's bank port (`make reissue-loop`), two engines joined by the link (`make link-pair`), every net of two pins or more wired on the routed database (`make wiring`), and each on its bad input |
 | `make model` | Both Murphi models (needs rumur, `make -C model deps`) |
 | `make eco-src` | The epoch check's patched copy under build/eco/src: the committed tree with eco/*.patch applied in order, stopping on a patch that does not apply |
 | `make eco-function` | `signoff run signoff/muskie_ote_eco.toml --only lock,design,bench` on the patched copy |
@@ -136,18 +135,20 @@ the content of its inputs changes.
 The items below are open. Status and known issues, in doc/, gives each
 with its figures, and the weaknesses found and not fixed.
 
-- Sign-off: routing and lvs (the router's 5 leftover violations on X9),
-  slack, clocks and electrical, each in signoff/pending with X9's figures.
-  Nothing with the rebuilt tree or this commit's RTL has been signed off.
-- X11's detailed route, its ECO stage and sign-off; the ECO stage's
-  incremental route has not run to its end on a routed database.
-- The route estimate, 120 ps optimistic at the slow corner on X9, is now
-  calibrated to the extraction (runs/estimate_correlation.rst); no flow
-  stage has run with the calibration.
-- The clock tree's targets (462.3 ps and 68.8 ps against 350 and 40 ps at
-  the slow corner on X10).
+- Sign-off: slack (setup -137.8 ps at the slow corner, output setup
+  -54.6 ps, hold -2.1 ps at the fast corner), clocks (clock slew 135.4 ps at
+  the typical corner) and electrical (5,742 pins over the slew limit), each
+  in signoff/pending with X11's figures. X11's final database was taken
+  straight from the detailed route, without the flow's ECO stage.
+- This commit's RTL and flow (registered outputs, the reissue list, the
+  calibrated route estimate, the slew margin and the scan enable squares)
+  have not been routed; trial X12 carries them and reached only placement.
+- The ECO stages' route: an ECO route now takes the whole design again,
+  since clearing the other nets' guides lost their wiring (design review
+  L5), and no ECO route that keeps its guides has run to its end.
+- The epoch check ECO on a routed database (359 new cells and 48 spares
+  placed on X11, goal 400; no routed database, sign-off or views), release
+  1.0 and a whole `make signoff` from a clean checkout.
+- The clock tree's targets (latest sink 462.4 ps at the slow corner on X11
+  against 350 ps, branch spread 68.8 ps on X10 against 40 ps).
 - About 950 cells over the macro row after global placement.
-- The epoch check ECO on a routed database (328 new cells against 400,
-  counted on X6's netlist and not yet placed, its layout, detailed route and
-  frozen check), the hand-off views of both designs,
-  release 1.0 and a whole `make signoff` from a clean checkout.
