@@ -113,6 +113,15 @@ Open
 Weaknesses
 ----------
 
+- The route estimate under-reads slew on short nets of many loads at the
+  low metals. On X11 the hold stage's estimate had about 20 pins over the
+  limit and the extraction 5,742, 2,754 of them scan enable inputs whose
+  buffers drive up to 139 loads at 69 to 83 ps while the far loads see
+  594 ps. The 20% slew margin and the 8 um scan enable squares of commit
+  ff9f91a answer the figures seen, and have not been routed.
+- The epoch check's stage has only run with the guide clearing that lost
+  the other nets' wiring, so the time and memory of an ECO route over the
+  whole design, and whether its repairs then move slack, are not known.
 - With the epoch check, a pull entry holds one GNT at a time, so a stale
   GNT that arrives just ahead of the pull's own GNT makes the own GNT be
   dropped as unexpected, and the transfer fails at its timeouts (Interface

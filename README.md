@@ -78,13 +78,11 @@ that database, and `scripts/check_floorplan.tcl` with its failing case. The
 other is `signoff run signoff/muskie_ote.toml --only lock,design,bench`,
 then the mutant draw and coverage (`--only mutants`, `--only coverage`).
 Timing-driven placement, the later stages and the own checks run under
-`make signoff`, outside CI. On a clean clone of commit 0dad4e8, `.ci/run`
+`make signoff`, outside CI. On a clean clone of commit f3fd7df, `.ci/run`
 (which calls `make ci` after installing make, jq and python3) passed in
-1,329 s (22 minutes), with the sign-off checks on 8 threads, while a detailed
-route on 12 threads shared the machine; on commit 45e798d it took 949 s
-beside a sign-off run. The commits after 0dad4e8 change text and the epoch
-check's patches and scripts, which CI does not run; `make eco-src` and
-`make eco-function` pass on them.
+1,208 s (20 minutes), with the sign-off checks on 8 threads, while a
+placement run on 4 threads shared the machine. The commits after f3fd7df
+change text only.
 
 | Target | What it does |
 |---|---|
