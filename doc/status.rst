@@ -114,7 +114,7 @@ Weaknesses
 ----------
 
 - The route estimate under-reads slew on short nets of many loads at the
-  low metals. On X11 the hold stage's estimate had about 20 pins over the
+  low metals. On X11 the hold stage's estimate had 20 pins over the
   limit and the extraction 5,742, 2,754 of them scan enable inputs whose
   buffers drive up to 139 loads at 69 to 83 ps while the far loads see
   594 ps. The 20% slew margin and the 8 um scan enable squares of commit
