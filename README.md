@@ -56,7 +56,7 @@ the runs named in the table.
 | North pins in fabric order | host, DRAM, link | 1,804 pins in order, M5 and M7 | check_floorplan, landing check of 45e798d |
 | SLVT share | 28% or less | 5.27% of cells on X11's final database (10,032 of 190,362) | route_pass_10 (X11), `make vt-mix` |
 | Scan | 16 chains | 16 chains, 44,342 flops on X11's final netlist (2,742 to 2,799 a chain), none ending on a synchronizer | route_pass_10 (X11), crossings |
-| Latency and command rate on the netlist | 10 cycles, one command a cycle | local write 9, local read 9, remote write 10, remote read 10; 400 commands in 400 cycles on R16's final netlist; the same on this commit's RTL (`make latency-rtl`) | route_pass_6 (R16), latency-rtl |
+| Latency and command rate on the netlist | 10 cycles, one command a cycle | local write 9, local read 9, remote write 10, remote read 10; 400 commands in 400 cycles on X11's final netlist (`make latency`); the same on this commit's RTL (`make latency-rtl`) | route_pass_10 (X11), latency-rtl |
 | host_cmd_rate_pct, bank_rmw_rate_pct, port_beat_rate_pct | 100 | 100, 100, 100 | X11's sign-off run; this commit's RTL |
 | cmd_latency_cycles | 10 or less | 10 | X11's sign-off run; this commit's RTL |
 | Bench runs | every run passes | 11 of 11; the own checks dram_latency, dram_reissue, link_pair and reissue_loop pass on this commit's RTL, and reissue_loop fails on the RTL before the reissue list | X11's sign-off run; own checks on 0d9a268 and fce89c4 |
