@@ -3,18 +3,21 @@ Design review
 
 The plan was reviewed against the Muskie-OTE requirements before design work.
 Findings R1 to R11 come from the first review and S1 to S5 from a second
-review of the plan, T1 to T7 from work on the transfer engine, T8 and T11
-to T14 from the testbench, T9 from the four-state checks, T10 from the
-reset of one controller alone, T15 to T17 from a review of the write
-credits, P1 to P10 from the layout, and L1 to L4 from the flow. Each fix to the design is part of the
-Specification. Every run named below passes from commit 3cfc45a on, the run
-for T8 from commit a66e2cc on, the checks for T9 from commit b7b1c9f on, and
-those for T11 to T13 from the commits that added them. The run for T10 passes
-on the RTL of commit 3ebc756 with the testbench that adds it. Run
-dram_latency (T14) fails on the RTL before commit 0d62a5c and passes from it
-on, as an own check (make dram-latency). No run of the testbench reaches the
-failing cases of T15 and T16, which own checks cover (make link-pair, make
-reissue-loop).
+review of the plan, T1 to T7 from work on the transfer engine, T8 and T11 to
+T14 from the testbench, T9 from the four-state checks, T10 from the reset of
+one controller alone, T15 to T17 from a review of the write credits, T18 and
+T19 from a review of the RTL of commits 3a8e6c5, 6e4f385 and 5350599, P1 to
+P10 from the layout, and L1 to L4 from the flow. Each fix to the design is
+part of the Specification. Every run named below passes from commit 3cfc45a
+on, the run for T8 from commit a66e2cc on, the checks for T9 from commit
+b7b1c9f on, and those for T11 to T13 from the commits that added them. The run
+for T10 passes on the RTL of commit 3ebc756 with the testbench that adds it.
+Run dram_latency (T14) fails on the RTL before commit 0d62a5c and passes from
+it on, as an own check (make dram-latency). No run of the testbench reaches
+the failing cases of T15 and T16, which own checks cover (make link-pair, make
+reissue-loop). The runs of T18 and T19 are directed runs outside the
+testbench, built from it with a run of their own added, and fail on the RTL of
+commit 3725eea.
 
 .. list-table::
    :header-rows: 1
@@ -439,6 +442,63 @@ reissue-loop).
        Interface specification now states only that the order and latency
        of write responses never stop the port.
      - review of the texts only
+   * - T18
+     - After a reset alone, firmware writes extents 16 to 23, one in each
+       bank, RELEASING towards this controller with no entry open. The host
+       reads them one command a cycle in random order, and the partner keeps
+       24 RD_REQ messages on them outstanding. Host and partner nodes fill the
+       reissue list, the free count falls to 16, and a host fence decision
+       waits in the lane for a pointer. Only the list's next pop frees one,
+       but the reissue register holds a released read of extent 18 that waits
+       for bank 2's queue, and bank 2 holds a fence decision that waits for
+       the engine route behind the lane. No host command is answered after
+       cycle 2,927, with 240 outstanding. Host operations count within
+       HOST_COMMAND_LIMIT, but partner nodes take pointers from the same free
+       count, so a host operation finds none while host operations hold about
+       216. The Specification (Fences and release order, Virtual channels and
+       parking) counts host operations alone.
+     - high
+     - Not implemented. Count host and partner nodes apart. A host operation
+       takes a node while host nodes are below HOST_COMMAND_LIMIT, which the
+       host port already bounds, so it never waits, and a partner operation
+       takes one only while partner nodes are below 16, else it is answered
+       with err. Growing the pool to 272 nodes (240 host, FWD_LIMIT and 24
+       read slots) would avoid the extra err answers. A fence that goes
+       straight to the register takes no node and should not wait for one.
+     - directed run review_pool: with 1,500 host reads and 200 partner reads
+       the loop closes at cycle 2,927 and the lane's host fence has waited
+       3,016 cycles when the run stops, with bank 2's queue full. Seeds 2
+       and 3 close it at a free count of 17 with 236 commands outstanding.
+       With 24 partner reads the lowest free count is 29 and every command
+       completes. The same shortfall can hold a host fence behind partner
+       requests parked in a pull entry's list, which only a decision behind
+       it releases. That case was not run
+   * - T19
+     - In the setting of T18, write A of extent 18 joins the reissue list
+       behind about 140 nodes (cycle 2,645). A REQ of extent 18 on the
+       partner's request channel then opens a grant context, and write B of
+       the same beat, decided next, finds that open entry and is fenced in the
+       context's list. The bank refuses the context's OP_PART_REQ, because the
+       extent is RELEASING, so the context releases B through the action path
+       (AW at cycle 2,688, answered at 2,701) and closes. Its OP_CLOSE sets
+       the extent STABLE, since neither the bank's fence count nor the
+       context's list shows A. A leaves the list at cycle 2,941 and overwrites
+       B in DRAM, and the host's read of the beat returns A. The Interface
+       specification (Transfers) gives decision order for such extents.
+       Operations decided after the close go straight to DRAM and pass the
+       listed ones in the same way.
+     - high
+     - Not implemented. A fence decision whose only open entry is a grant
+       context that has not had its OP_PART_REQ decided, or had it refused,
+       is handed back like one with no open entry, through the reissue
+       register or list, and the close of a refused context leaves the
+       directory entry as written. Every operation on such an extent then
+       keeps one path, in decision order.
+     - directed run review_order: read_data and final_content report stale
+       write 17 at beat 0090005 on seeds 1, 2 and 3. Without the REQ, A
+       and B leave the list in order at cycles 2,939 and 2,941 and the run
+       passes. Not covered by either protocol model, which leave out the
+       reissue list
    * - P1
      - Global placement stalls at an overflow of about 0.2, diverges and
        goes back to its snapshot at 0.23 to 0.25 in every run, so
@@ -583,6 +643,38 @@ reissue-loop).
 
 The limit of S5 was set at 240 rather than lower, so that the 200 fenced
 short writes of R1 still fit under it without a stall.
+
+The review that found T18 and T19 also worked through the other cases of the
+same RTL and found no fault in them. The DRAM and host outputs were compared
+with those of commit 71f431a by running both versions of ote_host_port and
+ote_dram_master side by side on random inputs with random resets, three runs
+of 400,000 cycles for the host port and five for the DRAM master. Every output
+was equal in every cycle, apart from four while not valid. dram_wdata and
+host_rdata_data differ only while not valid, because the output register holds
+the last beat where the queue showed its free place. dram_awaddr and
+dram_araddr differ only while not valid after a reset in mid-transfer, because
+the old skid register could load during the reset. The transfer engines of
+commits 43a6904 and 6e4f385 were compared in the same way for four runs of
+200,000 cycles, with both wait lists in use in 22,000 to 45,000 cycles of each
+run, and every output was equal in every cycle. On commit 5350599,
+forward_turn equals forward_selected and the new term of wait_pop is one while
+the reissue list is empty, so both lists work as before (by inspection). In
+the reissue path, operations keep their decision order through the list and
+the register, since the list pops only when the register will be free, and a
+write that waits in the list holds its credit but needs no other, so the list
+drains while host writes wait at the router. A released write to an extent
+that the partner owns returns as a WR_FWD decision and takes forward_open or
+the forward wait list like any other, as in the rounds of reissue_loop towards
+the partner, and the wait lists keep the read port in the cycles between the
+reissue list's pops. Directed run review_reset resets the engine alone with
+106 and with 60 pool nodes taken, host and partner nodes among them, and every
+later command completes with the testbench's checks at the end of the run. A
+partner's LINK_RESET waits for its requests in the list, which are answered as
+the list drains unless the loop of T18 has closed. This was worked through and
+not run. On commit 3725eea the 11 testbench runs, dram_latency, dram_reissue
+and link_pair pass, and reissue_loop answers all 48 rounds while its monitor
+reports FAIL, as listed. Mutants, coverage, gate-level runs, the protocol
+models and the two-controller testbench with the reissue list were not run.
 
 The first review also recomputed the outline (372 µm by 186 µm at 54%), the
 macro row width (371.4 µm with ten 3.7 µm channels), the north pin pitch, the
