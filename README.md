@@ -28,7 +28,8 @@ every net that it did not touch (design review L5), so no routed ECO
 database exists. The RTL has changed since X11 (outputs straight from
 registers, one wait list module, the reissue list of review T16) and the
 flow has a slew margin and smaller scan enable buffers, none of which has
-been routed. What is closed, what is open and the known weaknesses are listed
+been routed. A review of the reissue list found two high faults in it
+(design review T18 and T19), which are not fixed. What is closed, what is open and the known weaknesses are listed
 in Status and known issues, in doc/. Bench, coverage and mutants come from
 the runs named in the table.
 
@@ -138,6 +139,11 @@ with its figures, and the weaknesses found and not fixed.
   the typical corner) and electrical (5,742 pins over the slew limit), each
   in signoff/pending with X11's figures. X11's final database was taken
   straight from the detailed route, without the flow's ECO stage.
+- Design review T18 and T19, found by a review of this commit's reissue
+  list: the fence pool's shared node count can stop the engine when partner
+  requests take nodes that host fences wait for, and a write held in the
+  reissue list can reach DRAM after a later write of the same extent that a
+  refused grant context released. Both are high and not fixed.
 - This commit's RTL and flow (registered outputs, the reissue list, the
   calibrated route estimate, the slew margin and the scan enable squares)
   have not been routed; trial X12 carries them and reached only placement.
