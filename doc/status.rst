@@ -42,7 +42,8 @@ Closed
   violations (route_pass_9).
 - The loop of design review T16, removed by the reissue list (commit
   5350599): the own check's run answers every command where the RTL before
-  stopped with 14 host writes unanswered.
+  stopped with 14 host writes unanswered. The list itself has two high faults (design review
+  T18 and T19, under Open).
 - A clock tree for the registers alone with the clock gates hung at their
   registers (clock_tree_2), which on X10 reaches the detailed router with
   setup met at every corner on the route's estimate and a quarter of X9's
