@@ -16,9 +16,9 @@ endef
 
 .PHONY: own-checks own-checks-test
 own-checks: scan-shift reset-x vt-mix final-floorplan latency latency-rtl dram-latency dram-reissue \
-  reissue-loop link-pair wiring
+  reissue-loop pool-count reissue-order link-pair wiring
 own-checks-test: scan-shift-test reset-x-test vt-mix-test final-floorplan-test latency-test latency-rtl-test dram-latency-test \
-  dram-reissue-test reissue-loop-test link-pair-test wiring-test
+  dram-reissue-test reissue-loop-test pool-count-test reissue-order-test link-pair-test wiring-test
 
 # cell models
 # read_liberty models every kit cell but the clock gates, whose state tables it skips, so
@@ -348,6 +348,91 @@ reissue-loop-test:
 	  REISSUE_LOOP_ARGS=+reissue_loop_single >$(CHECKS_BUILD)/reissue_loop_test/check.log 2>&1; then \
 	  echo "FAIL reissue-loop-test: the check passed a run with writes to one extent of each pair"; exit 1; fi
 	grep '^FAIL reissue_loop: the monitor never saw the case' $(CHECKS_BUILD)/reissue_loop_test/check.log
+
+# review runs of design review T18 and T19
+# The bench is built with OTE_REVIEW_RUNS defined, which adds runs review_pool and review_order. Both
+# read the engine's state for their reports, so they stay out of the sign-off bench and its run list.
+REVIEW_RUNS_BUILD ?= $(CHECKS_BUILD)/review_runs
+REVIEW_RUNS_RTL ?= $(shell jq -r '.files[]' design.json)
+REVIEW_RUNS_BENCH := $(DRAM_LATENCY_BENCH) tb/muskie_ote_tb_runs.svh tb/muskie_ote_tb_review_runs.svh
+
+$(REVIEW_RUNS_BUILD)/obj/bench: $(REVIEW_RUNS_RTL) $(REVIEW_RUNS_BENCH)
+	mkdir -p $(REVIEW_RUNS_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique --top-module muskie_ote_tb -Itb -Irtl -j 2 +define+OTE_REVIEW_RUNS \
+	  --Mdir $(REVIEW_RUNS_BUILD)/obj -o bench scripts/icg_model.v rtl/ote_sram_256x128_model.sv \
+	  $(REVIEW_RUNS_RTL) $(DRAM_LATENCY_BENCH) >$(REVIEW_RUNS_BUILD)/build.log 2>&1 \
+	  || (tail -5 $(REVIEW_RUNS_BUILD)/build.log; echo "FAIL review runs: the bench does not build"; exit 1)
+
+# liveness with host and partner nodes in one free count
+# The run stops when no host command has been answered for 3,000 cycles. It must also draw the free
+# count down to 32 or lower, so that it cannot pass on traffic that never fills the pool.
+POOL_COUNT_BUILD ?= $(CHECKS_BUILD)/pool_count
+POOL_COUNT_ARGS ?= +host_reads=1500 +partner_reads=200 +random_order
+
+.PHONY: pool-count pool-count-test
+pool-count: $(REVIEW_RUNS_BUILD)/obj/bench
+	mkdir -p $(POOL_COUNT_BUILD)
+	timeout 300 $(REVIEW_RUNS_BUILD)/obj/bench +verilator+seed+1 +test=review_pool $(POOL_COUNT_ARGS) +period_ns=1.111 \
+	  >$(POOL_COUNT_BUILD)/run.log 2>&1; \
+	  grep -E '^(ERROR|%Error)|^review (no host answer|after the reads)|stopped' $(POOL_COUNT_BUILD)/run.log | head -20
+	@rc=0; \
+	lowest=$$(grep -o 'lowest [0-9]*' $(POOL_COUNT_BUILD)/run.log | tail -1 | grep -o '[0-9]*'); \
+	echo "lowest free count $${lowest:-none}, last host answer at cycle $$(grep -o 'last host answer at cycle [0-9]*' \
+	  $(POOL_COUNT_BUILD)/run.log | tail -1 | grep -o '[0-9]*$$')"; \
+	test -n "$$lowest" && test "$$lowest" -le 32 \
+	  || { echo "FAIL pool_count: the run never drew the free count down to 32"; rc=1; }; \
+	grep -q 'ERROR .*review_pool_commands_complete:' $(POOL_COUNT_BUILD)/run.log \
+	  && { echo "FAIL pool_count: $$(grep -m1 'ERROR .*review_pool_commands_complete:' $(POOL_COUNT_BUILD)/run.log)"; rc=1; }; \
+	test $$rc = 1 || { grep -v '^- ' $(POOL_COUNT_BUILD)/run.log | tail -1 | grep -q '^BENCH PASS' \
+	  && ! grep -q -E '^BENCH FAIL|%Error' $(POOL_COUNT_BUILD)/run.log; } \
+	  || { echo "FAIL pool_count: $$(grep -m1 -E 'ERROR|%Error|BENCH' $(POOL_COUNT_BUILD)/run.log \
+	  || echo the simulation ended without a verdict)"; rc=1; }; \
+	exit $$rc
+	@echo "PASS pool_count"
+
+# host reads alone, which never draw the free count down
+pool-count-test:
+	rm -rf $(CHECKS_BUILD)/pool_count_test
+	mkdir -p $(CHECKS_BUILD)/pool_count_test
+	if $(CHECKS_MAKE) pool-count POOL_COUNT_BUILD=$(CHECKS_BUILD)/pool_count_test/build \
+	  POOL_COUNT_ARGS="+host_reads=600 +partner_reads=0" >$(CHECKS_BUILD)/pool_count_test/check.log 2>&1; then \
+	  echo "FAIL pool-count-test: the check passed a run that never drew the free count down"; exit 1; fi
+	grep '^FAIL pool_count: the run never drew the free count down' $(CHECKS_BUILD)/pool_count_test/check.log
+
+# write order on an extent with writes in the reissue list and a refused grant context
+# The scoreboard's read_data and final_content checks give the verdict. The run must also reach the
+# case, a second write of extent 18 decided against an open entry while the first waits in the reissue list.
+REISSUE_ORDER_BUILD ?= $(CHECKS_BUILD)/reissue_order
+REISSUE_ORDER_ARGS ?= +fill=400 +req_delay=20 +b_delay=0 +random_order
+
+.PHONY: reissue-order reissue-order-test
+reissue-order: $(REVIEW_RUNS_BUILD)/obj/bench
+	mkdir -p $(REISSUE_ORDER_BUILD)
+	timeout 300 $(REVIEW_RUNS_BUILD)/obj/bench +verilator+seed+1 +test=review_order $(REISSUE_ORDER_ARGS) +period_ns=1.111 \
+	  >$(REISSUE_ORDER_BUILD)/run.log 2>&1; \
+	  grep -E '^(ERROR|%Error)|d2 OP_(HOST_WRITE|PART_REQ)|DRAM AW|stopped|^SUMMARY' $(REISSUE_ORDER_BUILD)/run.log | head -20
+	@rc=0; \
+	grep -A1000 'd2 OP_HOST_WRITE .* of extent 18 .*reissue list 1' $(REISSUE_ORDER_BUILD)/run.log \
+	  | grep -q 'd2 OP_HOST_WRITE .* of extent 18 .*open entry 1' \
+	  || { echo "FAIL reissue_order: no write of extent 18 met an open entry while another waited in the reissue list"; rc=1; }; \
+	grep -q -E 'ERROR .*(read_data|final_content):' $(REISSUE_ORDER_BUILD)/run.log \
+	  && { echo "FAIL reissue_order: $$(grep -c -E 'ERROR .*(read_data|final_content):' $(REISSUE_ORDER_BUILD)/run.log) read_data and final_content errors, the first: $$(grep -m1 -E 'ERROR .*(read_data|final_content):' $(REISSUE_ORDER_BUILD)/run.log)"; rc=1; }; \
+	test $$rc = 1 || { grep -v '^- ' $(REISSUE_ORDER_BUILD)/run.log | tail -1 | grep -q '^BENCH PASS' \
+	  && ! grep -q -E '^BENCH FAIL|%Error' $(REISSUE_ORDER_BUILD)/run.log; } \
+	  || { echo "FAIL reissue_order: $$(grep -m1 -E 'ERROR|%Error|BENCH' $(REISSUE_ORDER_BUILD)/run.log \
+	  || echo the simulation ended without a verdict)"; rc=1; }; \
+	exit $$rc
+	@echo "PASS reissue_order"
+
+# the same run without the REQ, where the second write finds no open entry
+reissue-order-test:
+	rm -rf $(CHECKS_BUILD)/reissue_order_test
+	mkdir -p $(CHECKS_BUILD)/reissue_order_test
+	if $(CHECKS_MAKE) reissue-order REISSUE_ORDER_BUILD=$(CHECKS_BUILD)/reissue_order_test/build \
+	  REISSUE_ORDER_ARGS="+fill=400 +req_delay=20 +b_delay=0 +random_order +no_req" >$(CHECKS_BUILD)/reissue_order_test/check.log 2>&1; then \
+	  echo "FAIL reissue-order-test: the check passed a run without the REQ"; exit 1; fi
+	grep '^FAIL reissue_order: no write of extent 18 met an open entry' $(CHECKS_BUILD)/reissue_order_test/check.log
 
 # two engines joined back to back by a link of fixed delay
 LINK_PAIR_BUILD ?= $(CHECKS_BUILD)/link_pair

@@ -743,4 +743,8 @@ module muskie_ote_tb;
     summary();
     $finish;
   end
+
+`ifdef OTE_REVIEW_RUNS
+  `include "muskie_ote_tb_review_runs.svh"
+`endif
 endmodule
