@@ -15,9 +15,9 @@ for T10 passes on the RTL of commit 3ebc756 with the testbench that adds it.
 Run dram_latency (T14) fails on the RTL before commit 0d62a5c and passes from
 it on, as an own check (make dram-latency). No run of the testbench reaches
 the failing cases of T15 and T16, which own checks cover (make link-pair, make
-reissue-loop). The runs of T18 and T19 are directed runs outside the
-testbench, built from it with a run of their own added, and fail on the RTL of
-commit 3725eea.
+reissue-loop). The runs of T18 and T19 are added to the testbench only in the
+build of their own checks (make pool-count, make reissue-order), outside the
+sign-off runs, and both checks fail on the RTL of commit 5350599.
 
 .. list-table::
    :header-rows: 1
@@ -467,8 +467,9 @@ commit 3725eea.
        with err. Growing the pool to 272 nodes (240 host, FWD_LIMIT and 24
        read slots) would avoid the extra err answers. A fence that goes
        straight to the register takes no node and should not wait for one.
-     - directed run review_pool: with 1,500 host reads and 200 partner reads
-       the loop closes at cycle 2,927 and the lane's host fence has waited
+     - own check pool-count (make pool-count), which fails on this RTL.
+       Its run review_pool, with 1,500 host reads and 200 partner reads,
+       closes the loop at cycle 2,927, and the lane's host fence has waited
        3,016 cycles when the run stops, with bank 2's queue full. Seeds 2
        and 3 close it at a free count of 17 with 236 commands outstanding.
        With 24 partner reads the lowest free count is 29 and every command
@@ -496,8 +497,9 @@ commit 3725eea.
        register or list, and the close of a refused context leaves the
        directory entry as written. Every operation on such an extent then
        keeps one path, in decision order.
-     - directed run review_order: read_data and final_content report stale
-       write 17 at beat 0090005 on seeds 1, 2 and 3. Without the REQ, A
+     - own check reissue-order (make reissue-order), which fails on this
+       RTL. In its run review_order, read_data and final_content report
+       stale write 17 at beat 0090005 on seeds 1, 2 and 3. Without the REQ, A
        and B leave the list in order at cycles 2,939 and 2,941 and the run
        passes. Not covered by either protocol model, which leave out the
        reissue list

@@ -109,6 +109,14 @@ Open
   X11's final database (Integration notes, Hand-off views).
 - The last mutant survivor (the action pick's round-robin order among
   entries), which changes nothing that the interface fixes.
+- Design review T18 and T19, whose fixes are not implemented. Both own
+  checks fail on this RTL (commit 5350599). In pool-count (run review_pool,
+  1,500 host reads in random order and 200 partner reads) no host command
+  is answered after cycle 2,927, and the run stops at cycle 5,928 with 240
+  host commands outstanding and the free count at 16. In reissue-order (run
+  review_order) write B of extent 18 reaches DRAM at cycle 2,688, ahead of
+  write A from the reissue list at 2,946, so read_data and final_content
+  report stale write 17 at beat 0090005.
 
 Weaknesses
 ----------
