@@ -392,7 +392,8 @@ pool-count: $(REVIEW_RUNS_BUILD)/obj/bench
 	@echo "PASS pool_count"
 
 # host reads alone, which never draw the free count down
-pool-count-test:
+# The bench is a prerequisite here too, so that two tests under make -j never build it at once.
+pool-count-test: $(REVIEW_RUNS_BUILD)/obj/bench
 	rm -rf $(CHECKS_BUILD)/pool_count_test
 	mkdir -p $(CHECKS_BUILD)/pool_count_test
 	if $(CHECKS_MAKE) pool-count POOL_COUNT_BUILD=$(CHECKS_BUILD)/pool_count_test/build \
@@ -426,7 +427,7 @@ reissue-order: $(REVIEW_RUNS_BUILD)/obj/bench
 	@echo "PASS reissue_order"
 
 # the same run without the REQ, where the second write finds no open entry
-reissue-order-test:
+reissue-order-test: $(REVIEW_RUNS_BUILD)/obj/bench
 	rm -rf $(CHECKS_BUILD)/reissue_order_test
 	mkdir -p $(CHECKS_BUILD)/reissue_order_test
 	if $(CHECKS_MAKE) reissue-order REISSUE_ORDER_BUILD=$(CHECKS_BUILD)/reissue_order_test/build \
