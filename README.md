@@ -60,7 +60,7 @@ the runs named in the table.
 | Latency and command rate on the netlist | 10 cycles, one command a cycle | local write 9, local read 9, remote write 10, remote read 10; 400 commands in 400 cycles on X11's final netlist (`make latency`); the same on this commit's RTL (`make latency-rtl`) | route_pass_10 (X11), latency-rtl |
 | host_cmd_rate_pct, bank_rmw_rate_pct, port_beat_rate_pct | 100 | 100, 100, 100 | X11's sign-off run; this commit's RTL |
 | cmd_latency_cycles | 10 or less | 10 | X11's sign-off run; this commit's RTL |
-| Bench runs | every run passes | 11 of 11; the own checks dram_latency, dram_reissue, link_pair and reissue_loop pass on this commit's RTL, and reissue_loop fails on the RTL before the reissue list | X11's sign-off run; own checks on 0d9a268 and fce89c4 |
+| Bench runs | every run passes | 11 of 11; the own checks dram_latency, dram_reissue, link_pair and reissue_loop pass on this commit's RTL, and reissue_loop fails on the RTL before the reissue list; pool_count and reissue_order fail on this commit's RTL (design review T18 and T19); not met | X11's sign-off run; own checks on 0d9a268, fce89c4 and 028ac90 |
 | Coverage | 90% of lines and branches | 99.60% lines, 98.61% branches | this commit's RTL (0d9a268) |
 | Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), control 20 of 20 | this commit's RTL (0d9a268) |
 | Epoch check ECO | the change on the closed database, 400 new cells at most | 359 new cells and 48 spare cells placed on X11's database; its route lost the untouched nets' wiring, so it has no routed database and no sign-off; not met | route_pass_10 |
@@ -83,7 +83,9 @@ Timing-driven placement, the later stages and the own checks run under
 (which calls `make ci` after installing make, jq and python3) passed in
 1,208 s (20 minutes), with the sign-off checks on 8 threads, while a
 placement run on 4 threads shared the machine. The commits after f3fd7df
-change text only.
+change text, the own checks and a file of runs that only the own checks
+include in the testbench; `make function` and `make coverage` pass on
+commit 9e64c7c.
 
 | Target | What it does |
 |---|---|
@@ -98,7 +100,7 @@ change text only.
 | `make FLOW_ROUTED=build/flow/5_2_detail_route.odb gds` | The final database and GDS straight from the detailed route, without the ECO stage (trials X9 and X11) |
 | `make signoff` | Everything from a clean checkout, the whole `signoff` run and the own checks |
 | `make clock-tree CLOCK_TREE_INPUT=DB`, `make clock-tree-test` | Insertion delay, branch spread, port registers and the macro branch of a database with its tree (with `CLOCK_TREE_SPEF` for a routed one), one session a corner, against the limits in flow/settings_route.tcl, and the same check failing on the placed database |
-| `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, latency and command rate on the final netlist and on the four-state RTL, the DRAM port at a slow cache memory controller (`make dram-latency`), released operations while no write credit is left (`make dram-reissue`), two extents in a transfer state against the engine's bank port (`make reissue-loop`), two engines joined by the link (`make link-pair`), every net of two pins or more wired on the routed database (`make wiring`), and each on its bad input |
+| `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, latency and command rate on the final netlist and on the four-state RTL, the DRAM port at a slow cache memory controller (`make dram-latency`), released operations while no write credit is left (`make dram-reissue`), two extents in a transfer state against the engine's bank port (`make reissue-loop`), two engines joined by the link (`make link-pair`), the fence pool's node count and an extent's write order against the reissue list (`make pool-count`, `make reissue-order`, both failing on this RTL, design review T18 and T19), every net of two pins or more wired on the routed database (`make wiring`), and each on its bad input |
 | `make model` | Both Murphi models (needs rumur, `make -C model deps`) |
 | `make eco-src` | The epoch check's patched copy under build/eco/src: the committed tree with eco/*.patch applied in order, stopping on a patch that does not apply |
 | `make eco-function` | `signoff run signoff/muskie_ote_eco.toml --only lock,design,bench` on the patched copy |
