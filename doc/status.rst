@@ -80,8 +80,9 @@ Open
   had reached only placement at landing.
 - The ECO stages' route. With the guides of the untouched nets cleared,
   the router dropped their wiring (design review L5), so both ECO stages
-  now keep every net's guides and an ECO route costs a detailed route of
-  the whole design (about 1 h 40 min and 29 GB on 12 threads). Routing the
+  now keep every net's guides and an ECO route is a detailed route of the
+  whole design, which took 1 h 40 min and 28.1 GB on 12 threads for X11.
+  Routing the
   mended nets alone needs the other nets held as fixed shapes, which has
   not been written. No ECO route that keeps its guides has run to its end.
 - The epoch check ECO on a routed database: on X11's final database the
