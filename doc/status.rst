@@ -77,7 +77,9 @@ Open
 - The RTL of this commit (outputs straight from registers, one wait list
   module and the reissue list of review T16) and the flow's slew margin and
   8 um scan enable squares have not been routed. Trial X12 carries them and
-  had reached only placement at landing.
+  was in global routing at landing, with +11.13 ps after placement and
+  +8.40 ps after the tree's hold stage on the calibrated estimate (4
+  threads). Its RTL carries the faults of design review T18 and T19.
 - The ECO stages' route. With the guides of the untouched nets cleared,
   the router dropped their wiring (design review L5), so both ECO stages
   now keep every net's guides and an ECO route is a detailed route of the

@@ -148,7 +148,8 @@ with its figures, and the weaknesses found and not fixed.
   refused grant context released. Both are high and not fixed.
 - This commit's RTL and flow (registered outputs, the reissue list, the
   calibrated route estimate, the slew margin and the scan enable squares)
-  have not been routed; trial X12 carries them and reached only placement.
+  have not been routed; trial X12 carries them and was in global routing at
+  landing (+8.40 ps after the tree's hold stage on the calibrated estimate).
 - The ECO stages' route: an ECO route now takes the whole design again,
   since clearing the other nets' guides lost their wiring (design review
   L5), and no ECO route that keeps its guides has run to its end.
