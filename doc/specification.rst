@@ -1506,8 +1506,10 @@ that feeds the leaf buffers of its registers and drives them directly, so a
 gated register sees a gate where a free one sees a leaf buffer, and no delay
 buffer balances the two. A gate whose registers spread over more than 40 µm
 is cloned for each such net, with the same enable and test enable, and a
-group of more than 48 registers is split by leaf. Each gate is an SLVT ICG
-sized by the registers that it drives:
+group of more than 32 registers is split by leaf. Each gate is an SLVT ICG
+sized by the registers that it drives. An ICGx5 drives at most 32, because
+on trial X11 the 19 gates over the clock slew limit at TT were ICGx5 gates
+with 38 to 48 registers, or one 64 µm from its registers:
 
 .. list-table::
    :header-rows: 1
@@ -1523,7 +1525,7 @@ sized by the registers that it drives:
      - ICGx3
    * - 15 to 28
      - ICGx4
-   * - 29 to 48
+   * - 29 to 32
      - ICGx5
 
 Leaf buffers left without registers are removed, and a net that then feeds
@@ -1531,7 +1533,8 @@ more than 12 gates and leaf buffers is split among copies of its driver. The
 cfg_clk divider gate is defined as the generated clock's source, so it is
 never cloned. It hangs two levels above its nearest leaf buffers, and its
 own registers take a leaf buffer, because the registers behind its four
-nested gates pass two gates. On X9's placement the stage keeps 1,516 gates
+nested gates pass two gates. The nested gates move to the centre of their
+registers. On X9's placement the stage keeps 1,516 gates
 and adds 2,238 clones.
 
 The tree should give the registers an insertion delay under 350 ps at the

@@ -302,10 +302,17 @@ foreach gate $held_gates {
     $register connect $leaf
   }
   resize_gate $gate [llength [input_loads $output]]
+
+  # The nested gates move to their registers. On trial X11 one of them stood 64 um from its
+  # farthest register, which it clocked at 126 ps of slew at TT.
   foreach load [input_loads $output] {
     set inst [$load getInst]
     if {[is_clock_gate $inst]} {
-      resize_gate $inst [llength [input_loads [[$inst findITerm GCLK] getNet]]]
+      set nested [input_loads [[$inst findITerm GCLK] getNet]]
+      if {[$inst getPlacementStatus] eq "PLACED" && [llength $nested] > 0} {
+        $inst setLocation {*}[centre $nested]
+      }
+      resize_gate $inst [llength $nested]
     }
   }
 }
