@@ -113,7 +113,11 @@ $(ECO_FLOW)/5_5_eco.odb: $(ECO_FLOW)/5_4_epoch.odb flow/eco.tcl flow/eco_route.t
 	  tail -1 $(ECO_FLOW)/5_5_eco.$$1$$2.log; \
 	done
 
-ECO_ROUTED := $(if $(filter detailed,$(ECO_ROUTE)),$(if $(ECO_ROUTE_END_ITERATION),5_4_epoch,5_5_eco),5_4_epoch)
+# The stage routes the whole design once, since the router takes every net's guides (1 h 40 min on
+# 12 threads for trial X11). The new cells are sized on the estimate before that route, and the
+# flow's ECO repair, a second whole route, runs only with ECO_REPAIR=1.
+ECO_REPAIR ?= 0
+ECO_ROUTED := $(if $(filter detailed,$(ECO_ROUTE)),$(if $(ECO_ROUTE_END_ITERATION),5_4_epoch,$(if $(filter 1,$(ECO_REPAIR)),5_5_eco,5_4_epoch)),5_4_epoch)
 
 $(ECO_FLOW)/final.odb: $(ECO_FLOW)/$(ECO_ROUTED).odb flow/final.tcl $(FLOW_COMMON) $(FLOW_ROUTE) $(FLOW_SDC)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_SDC=$(FLOW_SDC) \

@@ -107,7 +107,8 @@ commit 9e64c7c.
 | `make eco-bank-cells`, `make eco-csr-cells` | One directory bank, or ote_csr, synthesized alone, frozen and patched, with the flow's synthesis settings |
 | `make eco-cells ECO_START=...` | The epoch check found in the start netlist, mapped, and its spare and new cells counted by site, without opening the database |
 | `make eco-model` | The transfer model with repeated grants, and its planted fault, on the patched copy (outside CI) |
-| `make eco` | The epoch check on the closed routed database: the patched copy synthesized, the change put in on the banks' and CSR spare cells by flow/eco_epoch.tcl, routed again, the flow's ECO repair, fill, views and GDS under build/eco/flow |
+| `make eco` | The epoch check on the closed routed database: the patched copy synthesized, the change put in on the banks' and CSR spare cells by flow/eco_epoch.tcl, its new cells sized on the estimate, one detailed route of the whole design, fill, views and GDS under build/eco/flow |
+| `make eco ECO_REPAIR=1` | The same with the flow's ECO repair on extracted parasitics after the route, which routes the design a second time |
 | `make eco ECO_ROUTE_END_ITERATION=0`, `make eco ECO_ROUTE=global` | The same on a start database whose detailed route is not clean: the router stops after its first pass, or the stage stops after global routing; either skips the ECO repair |
 | `make eco-equiv` | `signoff run signoff/muskie_ote_eco.toml --only equiv,rtl` on the ECO's final database |
 
