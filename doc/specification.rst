@@ -1236,7 +1236,10 @@ stitched by location after global placement. Once the clock tree is built the
 chains are stitched again from whole groups of flops that share a leaf clock
 net, each chain keeping its band of the core, so that a link passes from one
 branch of the tree to another only where a group ends. SDFHx1 flops are swapped in by the project's own odb
-script, because scan_replace fails on ASAP7. The synchronous resets need no
+script, because scan_replace fails on ASAP7. The timing repairs may size them
+up to SDFHx4, which has the same pins, because a flop that drives a long net
+of many loads was otherwise left at x1 (on trial X11 the worst setup path at
+sign-off began at one with 300 ps of slew into 23.5 fF). The synchronous resets need no
 control in shift, since the scan multiplexer selects the scan input ahead of
 the reset logic.
 

@@ -16,7 +16,9 @@ set site_width 0.054
 set row_height 0.27
 set tap_master TAPCELL_ASAP7_75t_L
 set tie_low_master TIELOx1_ASAP7_75t_L
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# The repairs may size scan flops. On trial X11 all 44,341 scan flops were SDFHx1, and the worst
+# setup path at sign-off left one at 300 ps of slew into 23.5 fF.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*}
 
 # floorplan
 set core_utilization 0.54
