@@ -695,7 +695,10 @@ entry and written the extent to XFER_RESOLVE. They are then released against
 the rewritten entry. A host operation on an entry that firmware has written in a
 transfer state, while no pull entry or grant context is open for its extent,
 is fenced by the bank and handed back to it as released, in the order of the
-bank's decisions, and is carried out against the entry as written. A WR_FWD without WR_ACK, or an RD_REQ without RD_DATA,
+bank's decisions, and is carried out against the entry as written. The same
+holds while the only context open for the extent is one that a partner's REQ
+opened and whose grant the bank has not yet decided or has refused, and the
+close of such a refused context leaves the entry as written. A WR_FWD without WR_ACK, or an RD_REQ without RD_DATA,
 for longer than REQUEST_TIMEOUT completes to the host with an error and sets
 IRQ_STATUS bit 3. The transfer-buffer slot of a timed-out RD_REQ stays
 reserved until its RD_DATA arrives, which is then discarded. A timed-out

@@ -382,13 +382,18 @@ commands as HOST_COMMAND_LIMIT admits, and 16 always stay for partner
 requests. The 200 fenced single-beat writes of finding R1 of the Design
 review therefore fit, and so do 240 fenced writes at the write limit. A
 partner WR_FWD or RD_REQ that finds no pointer (more than 16 parked while
-host operations hold 240) is answered with err.
+host operations hold 240) is answered with err. A fence decision that goes
+straight to the reissue register takes no pointer, so it never waits for one.
 
 HOST_COMMAND_LIMIT counts reads as well as writes, from the command handshake
 to the last response handshake at the pins, so no more than 240 host
 operations can ever be fenced. A host operation therefore never waits for a
 pointer while the decisions that would release pointers wait behind it
-(finding T6 of the Design review).
+(finding T6 of the Design review), as long as partner requests hold no more
+than their 16 pointers. Partner nodes take pointers from the same free count,
+so with more of them parked a host fence can still wait for a pointer that
+only a stalled pop of the reissue list frees (finding T18 of the Design
+review, which is open).
 
 Virtual channels and parking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -459,6 +464,21 @@ taken as for a fence list: a host operation takes one only while the free
 count shows more than 17, and a partner operation that finds no pointer is
 answered with err. A write keeps its credit while it waits in the list.
 
+A grant context opened by a partner's REQ writes nothing to the directory
+until the bank grants its OP_PART_REQ. Until that decision, and for good once
+the bank refuses it, the context takes no operation of its extent. A fence
+decision whose only open entry is such a context is handed back like one that
+finds no open entry, through the reissue register or list, and a partner
+WR_FWD or RD_REQ that finds only such a context is passed to the bank instead
+of being parked. The refused context then closes with a released OP_CLOSE,
+which the bank accepts when it counts no pending fence and the context's list
+is empty, and which leaves the directory entry as written. Every operation on
+an extent that firmware has written in a transfer state therefore keeps the
+reissue path in decision order, also when a REQ of the partner arrives
+meanwhile (finding T19 of the Design review). A context that takes over a
+parked REQ (handoff) keeps its fence list, because operations fenced before
+the handoff can already wait in it, and so does a context that fails.
+
 When a fence decision waited for the register instead, the waits below
 closed a loop with no credit in it (finding T16 of the Design review). Two
 extents that firmware had written in a transfer state, in different banks,
@@ -495,13 +515,15 @@ lane.
 
 A fence decision now waits only for its turn at the pool's write port, which
 it gets at least every other cycle while the request lane appends, for a
-pointer, and for a place in the answer queue when it is answered with err.
-None of these waits for a bank. A host operation never waits for a pointer
-that only a later decision frees (Fences and release order), because the host
+pointer when it joins a list, and for a place in the answer queue when it is
+answered with err. None of these waits for a bank. A host operation never
+waits for a pointer that only a later decision frees (Fences and release
+order) while partner requests hold no more than 16 pointers, because the host
 operations in the reissue list count among the HOST_COMMAND_LIMIT commands
 like any other. The chain from the list through the register, the port, the
-bank queue and the bank's decision register to the engine route therefore
-ends at the lane, and no cycle remains. The three lists take the pool's read
+bank queue and the bank's decision register to the engine route then ends at
+the lane, and no cycle remains. With more partner nodes the cycle closes
+again through the wait for a pointer (finding T18 of the Design review). The three lists take the pool's read
 port in cycles without an action pop. The reissue list takes it at most every
 other cycle and only when the register will be free in the next, and the wait
 lists of remote reads and WR_FWDs take turns in the cycles between.

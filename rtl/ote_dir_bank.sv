@@ -337,10 +337,11 @@ module ote_dir_bank
           end
         end
         OP_CLOSE: begin
-          if ((current.state == ST_RELEASING || stable) && !fence_busy) begin
-            next_entry.state = ST_STABLE;
-          end else begin
+          // a released close ends a grant context whose REQ was refused, which never wrote the entry
+          if (fence_busy || !(held.released || current.state == ST_RELEASING || stable)) begin
             outcome = DO_REFUSED;
+          end else if (!held.released) begin
+            next_entry.state = ST_STABLE;
           end
         end
         OP_FAIL: begin

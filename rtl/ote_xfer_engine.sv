@@ -207,6 +207,7 @@ module ote_xfer_engine
   track_state_t                 entry_state [ENTRIES];
   logic [ENTRIES-1:0]           entry_grant_side;
   logic [ENTRIES-1:0]           entry_refused;
+  logic [ENTRIES-1:0]           entry_ungranted;
   logic [ENTRIES-1:0]           entry_live;
   logic [EXTENT_BITS-1:0]       entry_extent [ENTRIES];
   logic [7:0]                   entry_epoch [ENTRIES];
@@ -255,6 +256,9 @@ module ote_xfer_engine
   logic [ENTRIES-1:0]           d2_match;
   logic [ENTRIES-1:0]           d2_hit;
   logic                         d2_any;
+  logic [ENTRIES-1:0]           d2_fence_hit;
+  logic                         d2_fence_any;
+  logic                         d2_node_want;
   logic [ENTRIES-1:0]           d2_target;
   logic                         d2_transfer;
   logic                         d2_host;
@@ -375,6 +379,8 @@ module ote_xfer_engine
   logic [ENTRIES-1:0]           q2_match;
   logic [ENTRIES-1:0]           q2_hit;
   logic                         q2_any;
+  logic [ENTRIES-1:0]           q2_fence_hit;
+  logic                         q2_fence_any;
   logic                         q2_req;
   logic                         q2_inv;
   logic                         q2_write;
@@ -455,6 +461,7 @@ module ote_xfer_engine
   track_state_t                 a2_state;
   logic                         a2_grant_side;
   logic                         a2_refused;
+  logic                         a2_ungranted;
   logic [EXTENT_BITS-1:0]       a2_extent;
   logic [7:0]                   a2_epoch;
   logic [7:0]                   a2_head;
@@ -842,7 +849,7 @@ module ote_xfer_engine
       .response_kind     (s2_kind),
       .response_epoch    (s2_epoch),
       .response_taken    (entry_response_taken[i]),
-      .append            ((d2_append_go & d2_hit[i]) | (q2_append_go & q2_hit[i])),
+      .append            ((d2_append_go & d2_fence_hit[i]) | (q2_append_go & q2_fence_hit[i])),
       .append_node       (pool_alloc_node),
       .busy              (entry_busy[i]),
       .action_done       (a3_valid & a3_select[i]),
@@ -862,6 +869,7 @@ module ote_xfer_engine
       .state             (entry_state[i]),
       .grant_side        (entry_grant_side[i]),
       .refused           (entry_refused[i]),
+      .ungranted         (entry_ungranted[i]),
       .live              (entry_live[i]),
       .extent            (entry_extent[i]),
       .epoch             (entry_epoch[i]),
@@ -942,6 +950,10 @@ module ote_xfer_engine
                 | (granted_last & {ENTRIES{d2_same_granted}});
   assign d2_any = |d2_hit;
 
+  // a grant context whose REQ is not granted takes no fence, which goes back to the bank instead
+  assign d2_fence_hit = d2_hit & ~entry_ungranted;
+  assign d2_fence_any = |d2_fence_hit;
+
   assign d2_transfer = (d2.kind == OP_PULL_BEGIN) | (d2.kind == OP_PART_REQ) | (d2.kind == OP_GRANT_COMMIT)
                      | (d2.kind == OP_INV_APPLY) | (d2.kind == OP_ACK_APPLY) | (d2.kind == OP_CLOSE)
                      | (d2.kind == OP_FAIL);
@@ -999,7 +1011,9 @@ module ote_xfer_engine
 
   // entries see lane-specific go signals, each free of the other stall causes, to keep the wide fanout
   // of the general fire off their paths
-  assign d2_fence_stall = ~d2_pool_turn | ~d2_answer_room | (d2_host & ~d2_host_room);
+  // a fence that goes straight to the reissue register takes no node, so it never waits for one
+  assign d2_node_want   = d2_fence & (d2_fence_any | d2_reissue_wait);
+  assign d2_fence_stall = ~d2_pool_turn | ~d2_answer_room | (d2_node_want & d2_host & ~d2_host_room);
   assign d2_fence_go    = d2_fence & ~d2_fence_stall;
   assign d2_transfer_go = d2_valid & d2_transfer & (~d2_begin | d2_begin_checked);
 
@@ -1013,12 +1027,12 @@ module ote_xfer_engine
 
   // a fence that finds no open entry goes back to the bank as released, through the reissue list while
   // the register or the list is taken, so that the lane never waits for a bank queue
-  assign d2_reissue_wait = d2_fence & ~d2_any & (reissue_valid | reissue_listed);
+  assign d2_reissue_wait = d2_fence & ~d2_fence_any & (reissue_valid | reissue_listed);
   assign d2_append_go    = d2_fence_go & (d2_host | pool_alloc_valid);
-  assign d2_append       = d2_append_go & d2_any;
+  assign d2_append       = d2_append_go & d2_fence_any;
   assign reissue_append  = d2_append_go & d2_reissue_wait;
-  assign d2_reissue      = d2_fire & d2_fence & ~d2_any & ~reissue_valid & ~reissue_listed;
-  assign d2_fence_error  = d2_fire & d2_fence & (d2_any | d2_reissue_wait) & d2_partner & ~pool_alloc_valid;
+  assign d2_reissue      = d2_fire & d2_fence & ~d2_fence_any & ~reissue_valid & ~reissue_listed;
+  assign d2_fence_error  = d2_fire & d2_node_want & d2_partner & ~pool_alloc_valid;
   assign d2_target      = {ENTRIES{d2_transfer_go}} & (ENTRIES'(1) << d2.entry);
 
   // state that a decision leads its entry to; a close frees the entry only when nothing is left
@@ -1224,11 +1238,11 @@ module ote_xfer_engine
     q2_tail   = '0;
     q2_listed = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (d2_hit[i]) begin
+      if (d2_fence_hit[i]) begin
         d2_tail   = d2_tail | entry_tail[i];
         d2_listed = d2_listed | entry_listed[i];
       end
-      if (q2_hit[i]) begin
+      if (q2_fence_hit[i]) begin
         q2_tail   = q2_tail | entry_tail[i];
         q2_listed = q2_listed | entry_listed[i];
       end
@@ -1329,6 +1343,11 @@ module ote_xfer_engine
                 | (granted_last & {ENTRIES{q2_same_granted}});
   assign q2_any = |q2_hit;
 
+  // a WR_FWD or RD_REQ is passed to the bank like one with no open entry when the only open entry is a
+  // grant context whose REQ is not granted, so that it meets the bank's fences in decision order
+  assign q2_fence_hit = q2_hit & ~entry_ungranted;
+  assign q2_fence_any = |q2_fence_hit;
+
   assign q2_req       = q2.header.kind == MSG_REQ;
   assign q2_inv       = q2.header.kind == MSG_INV;
   assign q2_write     = q2.header.kind == MSG_WR_FWD;
@@ -1354,9 +1373,9 @@ module ote_xfer_engine
   assign q2_allocate     = q2_req_go & ~q2_any & free_high_valid;
   assign q2_slot_drop    = q2_fire & q2_write & ~q2.slot_valid;
   assign q2_append_go    = q2_pool_go & ~q2_slot_drop & pool_alloc_valid;
-  assign q2_append       = q2_append_go & q2_any;
-  assign q2_error_answer = q2_fire & (q2_write | q2_read) & (q2_slot_drop | (q2_any & ~pool_alloc_valid));
-  assign q2_pass         = q2_fire & (q2_write | q2_read) & ~q2_slot_drop & ~q2_any;
+  assign q2_append       = q2_append_go & q2_fence_any;
+  assign q2_error_answer = q2_fire & (q2_write | q2_read) & (q2_slot_drop | (q2_fence_any & ~pool_alloc_valid));
+  assign q2_pass         = q2_fire & (q2_write | q2_read) & ~q2_slot_drop & ~q2_fence_any;
   assign q2_dropped_req  = q2_fire & q2_req & ((q2_any & ~|(entry_park_taken & q2_hit)) | (~q2_any & ~free_high_valid));
   // a partner request that finds an open grant context is parked there too, and counted because the
   // protocol never sends one
@@ -1563,6 +1582,7 @@ module ote_xfer_engine
     a2_state_bits   = '0;
     a2_grant_side   = 1'b0;
     a2_refused      = 1'b0;
+    a2_ungranted    = 1'b0;
     a2_extent       = '0;
     a2_epoch        = '0;
     a2_head         = '0;
@@ -1574,6 +1594,7 @@ module ote_xfer_engine
         a2_state_bits   = a2_state_bits | entry_state[i];
         a2_grant_side   = a2_grant_side | entry_grant_side[i];
         a2_refused      = a2_refused | entry_refused[i];
+        a2_ungranted    = a2_ungranted | entry_ungranted[i];
         a2_extent       = a2_extent | entry_extent[i];
         a2_epoch        = a2_epoch | entry_epoch[i];
         a2_head         = a2_head | entry_head[i];
@@ -1653,6 +1674,10 @@ module ote_xfer_engine
       a2_op.kind     = OP_PART_REQ;
       a2_op.released = 1'b1;
       a2_op.epoch    = a2_parked_epoch;
+    end
+    // the close of a refused context leaves the directory entry as written
+    if (a2_action == ACTION_CLOSE) begin
+      a2_op.released = a2_ungranted;
     end
   end
 
@@ -2225,7 +2250,7 @@ module ote_xfer_engine
     if (reset) begin
       write_credit_return <= 1'b0;
     end else begin
-      write_credit_return <= (d2_fire & d2_fence & d2_any & d2_write) | (d2_fence_error & d2_write);
+      write_credit_return <= (d2_fire & d2_fence & d2_fence_any & d2_write) | (d2_fence_error & d2_write);
     end
   end
 
@@ -2266,7 +2291,7 @@ module ote_xfer_engine
   assign refused_handed = a3_handoff & a3_grant_side & a3_refused;
 
   assign d2_error     = d2_fire & (d2_partner_error | ((d2.kind == OP_PART_REQ) & ~d2_success)
-                                 | (d2_fence & d2_partner & |(d2_hit & entry_grant_side)));
+                                 | (d2_fence & d2_partner & |(d2_fence_hit & entry_grant_side)));
   always_ff @(posedge clock) begin
     if (reset) begin
       pull_closed_late  <= 1'b0;

@@ -74,6 +74,7 @@ module ote_xfer_entry
   output track_state_t           state,
   output logic                   grant_side,
   output logic                   refused,
+  output logic                   ungranted,
   output logic                   live,
   output logic [EXTENT_BITS-1:0] extent,
   output logic [7:0]             epoch,
@@ -303,6 +304,19 @@ module ote_xfer_entry
       refused <= 1'b0;
     end else if (outcome & outcome_refused) begin
       refused <= 1'b1;
+    end
+  end
+
+  // A context opened by a REQ writes nothing to the directory until its OP_PART_REQ is granted, so the
+  // fences of its extent go back to the bank meanwhile, and for good once it is refused. A context
+  // taken over by handoff keeps its list, which may already hold operations, and so does one that fails.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      ungranted <= 1'b0;
+    end else if (grant_allocate) begin
+      ungranted <= 1'b1;
+    end else if (pull_allocate | handoff | failing | (outcome & (state == TRACK_GRANT_WAIT) & ~outcome_refused)) begin
+      ungranted <= 1'b0;
     end
   end
 
