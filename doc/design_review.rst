@@ -17,7 +17,8 @@ it on, as an own check (make dram-latency). No run of the testbench reaches
 the failing cases of T15 and T16, which own checks cover (make link-pair, make
 reissue-loop). The runs of T18 and T19 are added to the testbench only in the
 build of their own checks (make pool-count, make reissue-order), outside the
-sign-off runs, and both checks fail on the RTL of commit 5350599.
+sign-off runs. Both checks fail on the RTL of commit 5350599, and from commit
+da2c4d6 on reissue-order passes while pool-count still fails.
 
 .. list-table::
    :header-rows: 1
@@ -460,22 +461,30 @@ sign-off runs, and both checks fail on the RTL of commit 5350599.
        216. The Specification (Fences and release order, Virtual channels and
        parking) counts host operations alone.
      - high
-     - Not implemented. Count host and partner nodes apart. A host operation
-       takes a node while host nodes are below HOST_COMMAND_LIMIT, which the
-       host port already bounds, so it never waits, and a partner operation
-       takes one only while partner nodes are below 16, else it is answered
-       with err. Growing the pool to 272 nodes (240 host, FWD_LIMIT and 24
-       read slots) would avoid the extra err answers. A fence that goes
-       straight to the register takes no node and should not wait for one.
-     - own check pool-count (make pool-count), which fails on this RTL.
-       Its run review_pool, with 1,500 host reads and 200 partner reads,
-       closes the loop at cycle 2,927, and the lane's host fence has waited
-       3,016 cycles when the run stops, with bank 2's queue full. Seeds 2
-       and 3 close it at a free count of 17 with 236 commands outstanding.
-       With 24 partner reads the lowest free count is 29 and every command
-       completes. The same shortfall can hold a host fence behind partner
-       requests parked in a pull entry's list, which only a decision behind
-       it releases. That case was not run
+     - Open. A fence that goes straight to the reissue register no longer
+       waits for a pointer (commit da2c4d6). Counting partner nodes apart
+       and answering a partner operation with err at 16 of them was run on
+       the same RTL and not kept. No host fence then waited, but partner
+       reads parked in pull entries are ordinary traffic, and up to 32 of
+       them (FWD_LIMIT and 24 read slots) can be parked at once. Run
+       review_pool answered 152 of its 200 partner reads with err, and runs
+       pull and fence 16 each. Without err answers the pool needs 272 nodes
+       (240 host and 32 partner), or HOST_COMMAND_LIMIT must fall to 224.
+       Both change run fence, which fences FENCE_ENTRIES minus 26 host
+       commands and expects the 27th parked partner request to be answered
+       with err, and the second also the testbench's write limit of 240.
+       The choice and the testbench's change are open.
+     - own check pool-count (make pool-count), which fails on commits
+       5350599 and da2c4d6 alike. Its run review_pool, with 1,500 host reads
+       and 200 partner reads, closes the loop at cycle 2,927, and the lane's
+       host fence has waited 3,016 cycles when the run stops, with bank 2's
+       queue full. Seeds 2 and 3 close it at a free count of 17 with 236
+       commands outstanding. With 24 partner reads the lowest free count is
+       29 and every command completes. With partner nodes counted apart the
+       last host answer came at cycle 5,439 and the lowest free count was
+       13. The same shortfall can hold a host fence behind partner requests
+       parked in a pull entry's list, which only a decision behind it
+       releases. That case was not run
    * - T19
      - In the setting of T18, write A of extent 18 joins the reissue list
        behind about 140 nodes (cycle 2,645). A REQ of extent 18 on the
@@ -491,18 +500,24 @@ sign-off runs, and both checks fail on the RTL of commit 5350599.
        Operations decided after the close go straight to DRAM and pass the
        listed ones in the same way.
      - high
-     - Not implemented. A fence decision whose only open entry is a grant
-       context that has not had its OP_PART_REQ decided, or had it refused,
-       is handed back like one with no open entry, through the reissue
-       register or list, and the close of a refused context leaves the
-       directory entry as written. Every operation on such an extent then
-       keeps one path, in decision order.
-     - own check reissue-order (make reissue-order), which fails on this
-       RTL. In its run review_order, read_data and final_content report
-       stale write 17 at beat 0090005 on seeds 1, 2 and 3. Without the REQ, A
-       and B leave the list in order at cycles 2,939 and 2,941 and the run
-       passes. Not covered by either protocol model, which leave out the
-       reissue list
+     - A grant context opened by a REQ takes no fence while its
+       OP_PART_REQ is undecided, and none once the bank has refused it.
+       Such a fence decision is handed back like one with no open entry,
+       through the reissue register or list, a partner WR_FWD or RD_REQ
+       that finds only such a context is passed to the bank, and the
+       refused context closes with a released OP_CLOSE, which the bank
+       accepts without writing the entry (commit da2c4d6, Specification,
+       Virtual channels and parking).
+     - own check reissue-order (make reissue-order). On commit 5350599 its
+       run review_order reported stale write 17 at beat 0090005 through
+       read_data and final_content on seeds 1, 2 and 3. On commit da2c4d6
+       write B meets the open context at cycle 2,663 and joins the reissue
+       list behind A, the bank refuses the OP_PART_REQ at 2,675, the
+       released close is accepted at 2,689, A and B reach DRAM at 2,946 and
+       2,948, and the check passes with no error. Seeds 2 and 3 pass alike.
+       Without the REQ, A and B leave the list in order and the check's
+       -test run fails as meant. Not covered by either protocol model,
+       which leave out the reissue list
    * - P1
      - Global placement stalls at an overflow of about 0.2, diverges and
        goes back to its snapshot at 0.23 to 0.25 in every run, so

@@ -1841,3 +1841,16 @@ finding or a failing test.
        handed-back writes of one bank while the decision lane waited for
        the reissue register with a fence of the other, and 14 writes were
        never answered
+   * - da2c4d6
+     - A grant context opened by a REQ takes no fence while the bank has
+       not granted its OP_PART_REQ (ungranted in ote_xfer_entry). Such a
+       fence is handed back through the reissue register or list, a
+       partner WR_FWD or RD_REQ is passed to the bank, and a refused
+       context closes with a released OP_CLOSE, which ote_dir_bank accepts
+       without writing the entry. A fence decision that goes straight to
+       the reissue register no longer waits for a pointer
+     - Review finding T19 and own check reissue-order: a write fenced in a
+       refused grant context reached DRAM before an earlier write of the
+       same beat in the reissue list, and the context's close set the
+       extent that firmware had written RELEASING to STABLE (stale write 17
+       at beat 0090005)
