@@ -462,18 +462,23 @@ da2c4d6 on reissue-order passes while pool-count still fails.
        parking) counts host operations alone.
      - high
      - Open. A fence that goes straight to the reissue register no longer
-       waits for a pointer (commit da2c4d6). Counting partner nodes apart
-       and answering a partner operation with err at 16 of them was run on
-       the same RTL and not kept. No host fence then waited, but partner
+       waits for a pointer (commit da2c4d6). Two fixes were run on that RTL
+       and not kept. Counting partner nodes apart and answering a partner
+       operation with err at 16 of them stopped every host wait, but partner
        reads parked in pull entries are ordinary traffic, and up to 32 of
        them (FWD_LIMIT and 24 read slots) can be parked at once. Run
        review_pool answered 152 of its 200 partner reads with err, and runs
-       pull and fence 16 each. Without err answers the pool needs 272 nodes
-       (240 host and 32 partner), or HOST_COMMAND_LIMIT must fall to 224.
-       Both change run fence, which fences FENCE_ENTRIES minus 26 host
-       commands and expects the 27th parked partner request to be answered
-       with err, and the second also the testbench's write limit of 240.
-       The choice and the testbench's change are open.
+       pull and fence 16 each. A host command limit of 224 (256 nodes less
+       those 32) with no pointer kept back from host operations needs no
+       err answer and no more nodes. It passes review_pool and 10 of the 11
+       sign-off runs, and fails run fence, which expects 240 writes
+       outstanding at the limit (fence_all_held, fence_no_host_stall) and a
+       pool that host and partner requests share to its last pointer
+       (full_pool_host_fenced, the 27th parked partner request answered
+       with err). A pool of 272 nodes would keep the limit of 240 at the
+       cost of 16 rows in the pool array. It was not run, and run fence,
+       which fences FENCE_ENTRIES less 26 host commands, would fail on it
+       as well. The choice and the change of run fence are open.
      - own check pool-count (make pool-count), which fails on commits
        5350599 and da2c4d6 alike. Its run review_pool, with 1,500 host reads
        and 200 partner reads, closes the loop at cycle 2,927, and the lane's
@@ -482,9 +487,11 @@ da2c4d6 on reissue-order passes while pool-count still fails.
        commands outstanding. With 24 partner reads the lowest free count is
        29 and every command completes. With partner nodes counted apart the
        last host answer came at cycle 5,439 and the lowest free count was
-       13. The same shortfall can hold a host fence behind partner requests
-       parked in a pull entry's list, which only a decision behind it
-       releases. That case was not run
+       13. With the limit of 224, review_pool answered all 200 partner reads
+       without err, the last host answer came at cycle 5,553 and the lowest
+       free count was 20. The same shortfall can hold a host fence behind
+       partner requests parked in a pull entry's list, which only a
+       decision behind it releases. That case was not run
    * - T19
      - In the setting of T18, write A of extent 18 joins the reissue list
        behind about 140 nodes (cycle 2,645). A REQ of extent 18 on the
@@ -516,8 +523,9 @@ da2c4d6 on reissue-order passes while pool-count still fails.
        released close is accepted at 2,689, A and B reach DRAM at 2,946 and
        2,948, and the check passes with no error. Seeds 2 and 3 pass alike.
        Without the REQ, A and B leave the list in order and the check's
-       -test run fails as meant. Not covered by either protocol model,
-       which leave out the reissue list
+       -test run fails as meant. The 11 sign-off runs and reissue-loop (48
+       of 48 rounds) also pass on commit da2c4d6. Not covered by either
+       protocol model, which leave out the reissue list
    * - P1
      - Global placement stalls at an overflow of about 0.2, diverges and
        goes back to its snapshot at 0.23 to 0.25 in every run, so

@@ -466,7 +466,7 @@ answered with err. A write keeps its credit while it waits in the list.
 
 A grant context opened by a partner's REQ writes nothing to the directory
 until the bank grants its OP_PART_REQ. Until that decision, and for good once
-the bank refuses it, the context takes no operation of its extent. A fence
+the bank refuses it, its fence list takes no operation of the extent. A fence
 decision whose only open entry is such a context is handed back like one that
 finds no open entry, through the reissue register or list, and a partner
 WR_FWD or RD_REQ that finds only such a context is passed to the bank instead
