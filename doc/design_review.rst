@@ -523,9 +523,14 @@ da2c4d6 on reissue-order passes while pool-count still fails.
        released close is accepted at 2,689, A and B reach DRAM at 2,946 and
        2,948, and the check passes with no error. Seeds 2 and 3 pass alike.
        Without the REQ, A and B leave the list in order and the check's
-       -test run fails as meant. The 11 sign-off runs and reissue-loop (48
-       of 48 rounds) also pass on commit da2c4d6. Not covered by either
-       protocol model, which leave out the reissue list
+       -test run fails as meant. The 11 sign-off runs, reissue-loop (48 of
+       48 rounds) and link-pair also pass on commit da2c4d6, with coverage
+       of 99.60% of lines and 98.62% of branches. The mutant draw catches
+       29 of 30 and 19 of 20 in control logic. Its survivor inverts
+       q2_listed, the link of a partner request parked behind other nodes
+       of an entry's list, on a line that the fix changed, and needs a
+       better test. Not covered by either protocol model, which leave out
+       the reissue list
    * - P1
      - Global placement stalls at an overflow of about 0.2, diverges and
        goes back to its snapshot at 0.23 to 0.25 in every run, so
