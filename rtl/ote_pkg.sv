@@ -10,7 +10,7 @@ package ote_pkg;
   localparam int FWD_LIMIT        = 8;
   localparam int LINK_CREDITS     = 32;
   localparam int FENCE_ENTRIES    = 256;
-  localparam int HOST_COMMAND_LIMIT = 240;
+  localparam int HOST_COMMAND_LIMIT = 224;
   localparam int WRITE_QUEUE_DEPTH  = 12;
 
   // core reset copies, one for each unit; the directory banks take RESET_BANK to RESET_BANK + 7

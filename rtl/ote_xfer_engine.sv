@@ -123,7 +123,6 @@ module ote_xfer_engine
 
   localparam int ENTRIES         = 2 * TRACKER_ENTRIES;
   localparam int FENCED_BITS     = $bits(fenced_op_t);
-  localparam int PARTNER_RESERVE = FENCE_ENTRIES - HOST_COMMAND_LIMIT;
   localparam int REQUEST_DEPTH   = 4;
   localparam int PASS_DEPTH      = 2;
   localparam int ACTION_OP_DEPTH = 4;
@@ -997,7 +996,7 @@ module ote_xfer_engine
   end
 
   // resources of the decision lane
-  assign d2_host_room    = pool_alloc_valid & (pool_free_count > 9'(PARTNER_RESERVE + 1));
+  assign d2_host_room    = pool_alloc_valid;
   assign d2_request_room = (32'(request_used) + 32'(a3_take[DEST_REQUEST]) < REQUEST_DEPTH) & ~a3_request_push;
 
   always_comb begin
