@@ -17,8 +17,9 @@ it on, as an own check (make dram-latency). No run of the testbench reaches
 the failing cases of T15 and T16, which own checks cover (make link-pair, make
 reissue-loop). The runs of T18 and T19 are added to the testbench only in the
 build of their own checks (make pool-count, make reissue-order), outside the
-sign-off runs. Both checks fail on the RTL of commit 5350599, and from commit
-da2c4d6 on reissue-order passes while pool-count still fails.
+sign-off runs. Both checks fail on the RTL of commit 5350599. From commit
+da2c4d6 on reissue-order passes, and from commit 6575888 on pool-count passes
+as well.
 
 .. list-table::
    :header-rows: 1
@@ -175,8 +176,8 @@ da2c4d6 on reissue-order passes while pool-count still fails.
        the 8-bit in-flight count wraps to zero. A grant is then sent while
        writes are still unanswered.
      - high
-     - At most HOST_COMMAND_LIMIT (240) host commands without a response. With
-       FWD_LIMIT (8) forwarded writes, a count stays at 248 or less.
+     - At most HOST_COMMAND_LIMIT (224) host commands without a response. With
+       FWD_LIMIT (8) forwarded writes, a count stays at 232 or less.
      - run fence
    * - T1
      - Two extents reach MIGRATE_THRESHOLD in consecutive cycles. The second
@@ -230,9 +231,9 @@ da2c4d6 on reissue-order passes while pool-count still fails.
        release pointers wait behind it.
      - high
      - HOST_COMMAND_LIMIT counts host reads as well as writes, at the pins, so
-       host operations never need more than their 240 pointers. Letting
-       transfer decisions pass in the engine is not enough, because they share
-       the bank queues with host operations.
+       host operations never need more pointers than it admits commands.
+       Letting transfer decisions pass in the engine is not enough, because
+       they share the bank queues with host operations.
      - not covered by a run yet (run fence fences writes alone)
    * - T7
      - The host writes one extent every 8 cycles. The write after the flagged
@@ -461,37 +462,38 @@ da2c4d6 on reissue-order passes while pool-count still fails.
        216. The Specification (Fences and release order, Virtual channels and
        parking) counts host operations alone.
      - high
-     - Open. A fence that goes straight to the reissue register no longer
-       waits for a pointer (commit da2c4d6). Two fixes were run on that RTL
-       and not kept. Counting partner nodes apart and answering a partner
-       operation with err at 16 of them stopped every host wait, but partner
-       reads parked in pull entries are ordinary traffic, and up to 32 of
-       them (FWD_LIMIT and 24 read slots) can be parked at once. Run
-       review_pool answered 152 of its 200 partner reads with err, and runs
-       pull and fence 16 each. A host command limit of 224 (256 nodes less
-       those 32) with no pointer kept back from host operations needs no
-       err answer and no more nodes. It passes review_pool and 10 of the 11
-       sign-off runs, and fails run fence, which expects 240 writes
-       outstanding at the limit (fence_all_held, fence_no_host_stall) and a
-       pool that host and partner requests share to its last pointer
-       (full_pool_host_fenced, the 27th parked partner request answered
-       with err). A pool of 272 nodes would keep the limit of 240 at the
-       cost of 16 rows in the pool array. It was not run, and run fence,
-       which fences FENCE_ENTRIES less 26 host commands, would fail on it
-       as well. The choice and the change of run fence are open.
-     - own check pool-count (make pool-count), which fails on commits
-       5350599 and da2c4d6 alike. Its run review_pool, with 1,500 host reads
-       and 200 partner reads, closes the loop at cycle 2,927, and the lane's
-       host fence has waited 3,016 cycles when the run stops, with bank 2's
-       queue full. Seeds 2 and 3 close it at a free count of 17 with 236
-       commands outstanding. With 24 partner reads the lowest free count is
-       29 and every command completes. With partner nodes counted apart the
-       last host answer came at cycle 5,439 and the lowest free count was
-       13. With the limit of 224, review_pool answered all 200 partner reads
-       without err, the last host answer came at cycle 5,553 and the lowest
-       free count was 20. The same shortfall can hold a host fence behind
-       partner requests parked in a pull entry's list, which only a
-       decision behind it releases. That case was not run
+     - HOST_COMMAND_LIMIT goes from 240 to 224, and a host operation takes a
+       pointer whenever the pool offers one (commit 6575888). Host
+       operations then hold at most 224 nodes and partner requests at most
+       32, FWD_LIMIT (8) WR_FWDs and one RD_REQ for each of the partner's 24
+       read slots. The 256 nodes hold both, so no operation waits for a
+       pointer and no request of a partner within its limits is answered
+       with err (Specification, Fences and release order). A fence that
+       goes straight to the reissue register takes no pointer (commit
+       da2c4d6). Counting partner nodes apart and answering a partner
+       operation with err at 16 of them was run and not kept, because up to
+       32 partner reads are parked in ordinary traffic. It answered 152 of
+       the 200 partner reads of run review_pool with err, and 16 in each of
+       runs pull and fence. A pool of 272 nodes would have kept the limit of
+       240 at the cost of 16 rows in the pool array. It was not run.
+     - own check pool-count (make pool-count). On commits 5350599 and
+       da2c4d6 its run review_pool, with 1,500 host reads and 200 partner
+       reads, closed the loop at cycle 2,927, and the lane's host fence had
+       waited 3,016 cycles when the run stopped, with bank 2's queue full.
+       Seeds 2 and 3 closed it at a free count of 17 with 236 commands
+       outstanding. On commit 6575888 the check passes. Every host and
+       partner read is answered without err, no host fence waits for a
+       pointer, and the last host answer comes at cycle 5,553 with a lowest
+       free count of 20 (seed 2: 5,531 and 19, seed 3: 5,555 and 20).
+       pool-count-test fails as meant (lowest free count 245).
+       reissue-order, reissue-loop (48 of 48 rounds), link-pair and 10 of
+       the 11 sign-off runs pass on commit 6575888. Run fence fails on the
+       checks that assume the limit of 240 and a pool shared to its last
+       pointer (fence_all_held with 224 writes outstanding,
+       fence_no_host_stall, full_pool_host_fenced, partner_response_err on
+       the 27th parked partner request, and 134 of 149 commands accepted
+       where its last full-pool case expects 239 host commands in the
+       pool). Coverage and the mutant draw were not run on this commit
    * - T19
      - In the setting of T18, write A of extent 18 joins the reissue list
        behind about 140 nodes (cycle 2,645). A REQ of extent 18 on the
@@ -696,8 +698,9 @@ da2c4d6 on reissue-order passes while pool-count still fails.
        -137.83 ps on X11, one with the in-session extraction +155.45 ps
        (runs/route_pass_10.rst)
 
-The limit of S5 was set at 240 rather than lower, so that the 200 fenced
-short writes of R1 still fit under it without a stall.
+The limit of S5 was set at 240 so that the 200 fenced short writes of R1
+fit under it without a stall. T18 lowered it to 224, which still leaves room
+for them.
 
 The review that found T18 and T19 also worked through the other cases of the
 same RTL and found no fault in them. The DRAM and host outputs were compared

@@ -600,13 +600,13 @@ read, write    INVALID, or     Error response, nothing changes
 
 The engine accepts a new host command every cycle when the commands go to
 different banks. One bank accepts one operation every two cycles. The engine
-holds at most 240 host commands (HOST_COMMAND_LIMIT), reads and writes
+holds at most 224 host commands (HOST_COMMAND_LIMIT), reads and writes
 together, without their response. A command counts from its host_cmd
 handshake to its host_wresp handshake, or for a read to the handshake of its
-last host_rdata beat, both at the pins, and host_cmd_ready is low while 240
-are outstanding. This keeps every inflight count at 240 plus 8 forwarded
-writes or less, below its maximum of 255, and lets every fenced host command
-take a fence pointer.
+last host_rdata beat, both at the pins, and host_cmd_ready is low while 224
+are outstanding. This keeps every inflight count at 232 or less (224 host
+writes and 8 forwarded writes), below its maximum of 255, and lets every
+fenced host command take a fence pointer.
 
 Every command gets exactly one response: a write one beat on host_wresp, a
 read its beats on host_rdata with host_rdata_last on the last one. The beats

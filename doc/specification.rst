@@ -372,28 +372,47 @@ and start bank, or the transfer-buffer slot of a partner write), because the
 extent is that of the entry that owns the list. A node of a wait list or of
 the reissue list also holds the extent, 52 bits in all.
 
-A parked partner request must never wait for a pointer, because the request
-channel would stop behind it. A host operation therefore takes a pointer only
-while the free count shows more than 17, and a remote read or WR_FWD that
-joins a wait list, or a host operation that joins the reissue list, counts as
-a host operation. The free count trails the pool
-by one cycle, so host operations can hold up to 240 pointers, as many host
-commands as HOST_COMMAND_LIMIT admits, and 16 always stay for partner
-requests. The 200 fenced single-beat writes of finding R1 of the Design
-review therefore fit, and so do 240 fenced writes at the write limit. A
-partner WR_FWD or RD_REQ that finds no pointer (more than 16 parked while
-host operations hold 240) is answered with err. A fence decision that goes
-straight to the reissue register takes no pointer, so it never waits for one.
+No operation may wait for a pointer. A parked partner request would stop
+the request channel behind it, and a host fence that waits in the decision
+lane holds up the decisions that would release pointers (findings T6 and T18
+of the Design review). The pool is therefore as large as the nodes that the
+host port and the partner's own limits allow at once, and an operation takes
+a pointer whenever the pool offers one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 40 15
+
+   * - Holder
+     - Bound
+     - Nodes
+   * - Host operations, fenced or in the reissue list, and remote reads and
+       WR_FWDs in a wait list
+     - HOST_COMMAND_LIMIT at the host port
+     - 224
+   * - Parked or fenced WR_FWD of the partner
+     - FWD_LIMIT at the partner
+     - 8
+   * - Parked or fenced RD_REQ of the partner
+     - The partner's 24 read slots
+     - 24
+   * - Pool (FENCE_ENTRIES)
+     - Sum of the bounds above
+     - 256
 
 HOST_COMMAND_LIMIT counts reads as well as writes, from the command handshake
-to the last response handshake at the pins, so no more than 240 host
-operations can ever be fenced. A host operation therefore never waits for a
-pointer while the decisions that would release pointers wait behind it
-(finding T6 of the Design review), as long as partner requests hold no more
-than their 16 pointers. Partner nodes take pointers from the same free count,
-so with more of them parked a host fence can still wait for a pointer that
-only a stalled pop of the reissue list frees (finding T18 of the Design
-review, which is open).
+to the last response handshake at the pins, so no more than 224 host
+operations can ever hold a node. Each partner request holds at most one node
+at a time, and the partner sends a WR_FWD or RD_REQ only within its limits
+(Transfer buffer). The bounds add up to 224 + 32 = 256, so a pointer is
+always free when an operation needs one. A released node is offered again two
+cycles later, before the command or request that its answer admits can reach
+the decision lane. The 200 fenced single-beat writes of finding R1 of the
+Design review fit, and so do 224 fenced writes at the write limit.
+
+A partner WR_FWD or RD_REQ that finds no pointer is answered with err. Only a
+partner that breaks its own limits can reach this answer. A fence decision
+that goes straight to the reissue register takes no pointer.
 
 Virtual channels and parking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -460,8 +479,7 @@ the register and the reissue list are empty, and otherwise joins the reissue
 list, a third list in the fence pool. The list's head moves into the register
 once the register is free, so operations are handed back in decision order
 and the writes of one extent reach their bank in order. A node of the list is
-taken as for a fence list: a host operation takes one only while the free
-count shows more than 17, and a partner operation that finds no pointer is
+taken as for a fence list, and a partner operation that finds no pointer is
 answered with err. A write keeps its credit while it waits in the list.
 
 A grant context opened by a partner's REQ writes nothing to the directory
@@ -516,15 +534,15 @@ lane.
 A fence decision now waits only for its turn at the pool's write port, which
 it gets at least every other cycle while the request lane appends, for a
 pointer when it joins a list, and for a place in the answer queue when it is
-answered with err. None of these waits for a bank. A host operation never
-waits for a pointer that only a later decision frees (Fences and release
-order) while partner requests hold no more than 16 pointers, because the host
-operations in the reissue list count among the HOST_COMMAND_LIMIT commands
-like any other. The chain from the list through the register, the port, the
-bank queue and the bank's decision register to the engine route then ends at
-the lane, and no cycle remains. With more partner nodes the cycle closes
-again through the wait for a pointer (finding T18 of the Design review). The three lists take the pool's read
-port in cycles without an action pop. The reissue list takes it at most every
+answered with err. None of these waits for a bank. A pointer is always free
+when one is needed (Fences and release order), because the host operations in
+the reissue list count among the HOST_COMMAND_LIMIT commands like any other.
+The chain from the list through the register, the port, the bank queue and
+the bank's decision register to the engine route then ends at the lane, and
+no cycle remains. When host and partner nodes could together pass the pool's
+256, the cycle closed again through a host fence that waited for a pointer
+(finding T18 of the Design review). The three lists take the pool's read port
+in cycles without an action pop. The reissue list takes it at most every
 other cycle and only when the register will be free in the next, and the wait
 lists of remote reads and WR_FWDs take turns in the cycles between.
 
@@ -562,12 +580,11 @@ In-flight count
 
 The in-flight count has 8 bits and cannot pass 255. At the owner it counts the
 owner's own host writes issued to DRAM and the partner's forwarded writes. The
-host port holds at most HOST_COMMAND_LIMIT (240) host commands without their
+host port holds at most HOST_COMMAND_LIMIT (224) host commands without their
 last response and lowers host_cmd_ready before a further command could pass
-that figure. The
-partner keeps at most FWD_LIMIT (8) WR_FWD messages without WR_ACK, and the
-owner sends WR_ACK only after the DRAM write response. A count therefore stays
-at 240 + 8 = 248 or less, 7 below its maximum.
+that figure. The partner keeps at most FWD_LIMIT (8) WR_FWD messages without
+WR_ACK, and the owner sends WR_ACK only after the DRAM write response. A count
+therefore stays at 224 + 8 = 232 or less, 23 below its maximum.
 
 Timeouts and failures
 ~~~~~~~~~~~~~~~~~~~~~
@@ -677,7 +694,7 @@ same bank waits one cycle, and the latency table allows for that slip.
 A 16-beat write takes 4 granules, and the router allocates a write only while
 at least 7 granules are free and unreserved. The margin of 3 over the 4 that a
 write can need keeps the take path one register deep. HOST_COMMAND_LIMIT
-admits at most 240 host commands, so single-beat writes take at most 240 of
+admits at most 224 host commands, so single-beat writes take at most 224 of
 the 256 granules.
 
 The router takes an allocation only while alloc_valid is high, at most one
@@ -1854,3 +1871,12 @@ finding or a failing test.
        same beat in the reissue list, and the context's close set the
        extent that firmware had written RELEASING to STABLE (stale write 17
        at beat 0090005)
+   * - 6575888
+     - HOST_COMMAND_LIMIT is 224 in place of 240, and a host operation takes
+       a fence pointer whenever the pool offers one (d2_host_room), no longer
+       only while the free count shows more than 17
+     - Review finding T18 and own check pool-count: parked partner requests
+       took pointers from the count that host operations relied on, and a
+       host fence that waited for a pointer closed a loop through the
+       reissue list, bank 2's queue and the engine route, after which no
+       host command was answered (cycle 2,927, 240 outstanding)

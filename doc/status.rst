@@ -11,7 +11,7 @@ Closed
 
 - The specification, the interface specification, the integration notes
   and the review table (R1 to R11, S1 to S5 of the second review, T1 to
-  T17, P1 to P10, L1 to L6).
+  T19, P1 to P10, L1 to L6).
 - Both Murphi models, which find no error with the specified rules and
   catch ten planted faults (``make model-bad``), with a configuration of
   the message model in which one controller is reset alone with messages
@@ -42,8 +42,9 @@ Closed
   violations (route_pass_9).
 - The loop of design review T16, removed by the reissue list (commit
   5350599): the own check's run answers every command where the RTL before
-  stopped with 14 host writes unanswered. The list itself has two high faults (design review
-  T18 and T19, under Open).
+  stopped with 14 host writes unanswered. The list's own two high faults
+  (design review T18 and T19) are fixed by commits 6575888 and da2c4d6, and
+  own checks pool-count and reissue-order pass on commit 6575888.
 - A clock tree for the registers alone with the clock gates hung at their
   registers (clock_tree_2), which on X10 reaches the detailed router with
   setup met at every corner on the route's estimate and a quarter of X9's
@@ -113,14 +114,13 @@ Open
   X11's final database (Integration notes, Hand-off views).
 - The last mutant survivor (the action pick's round-robin order among
   entries), which changes nothing that the interface fixes.
-- Design review T18 and T19, whose fixes are not implemented. Both own
-  checks fail on this RTL (commit 5350599). In pool-count (run review_pool,
-  1,500 host reads in random order and 200 partner reads) no host command
-  is answered after cycle 2,927, and the run stops at cycle 5,928 with 240
-  host commands outstanding and the free count at 16. In reissue-order (run
-  review_order) write B of extent 18 reaches DRAM at cycle 2,688, ahead of
-  write A from the reissue list at 2,946, so read_data and final_content
-  report stale write 17 at beat 0090005.
+- Run fence of the testbench still checks the HOST_COMMAND_LIMIT of 240
+  and a fence pool that host and partner requests share to its last
+  pointer. On commit 6575888, which lowers the limit to 224 for design
+  review T18, it fails on fence_all_held, fence_no_host_stall,
+  full_pool_host_fenced, partner_response_err and its last full-pool case
+  (134 of 149 commands accepted). The other 10 runs pass. Coverage and the
+  mutant draw have not run on this commit.
 
 Weaknesses
 ----------
@@ -200,5 +200,5 @@ for earlier reads of the extent; run dram passes); 2 fixed (a timed-out
 RD_REQ keeps its slot until its RD_DATA; run timeouts passes); 3 fixed (8
 transfer-buffer slots kept for WR_FWD data, at most 8 WR_FWDs outstanding;
 run credits passes); 4 fixed (context credits; run pull passes); 5 fixed (at
-most HOST_COMMAND_LIMIT, 240, host commands outstanding, counted at the pins;
-run fence passes).
+most HOST_COMMAND_LIMIT, 224, host commands outstanding, counted at the pins;
+run fence passed at the former limit of 240).
