@@ -1,5 +1,5 @@
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 678811b..493d7a7 100644
+index d0f4003..c8f1e15 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -226,9 +226,9 @@ The loop from the write register through the bypass multiplexer, the decode
@@ -25,7 +25,7 @@ index 678811b..493d7a7 100644
       - INVALIDATING
     * - B2
       - OP_INV_APPLY
-@@ -400,8 +401,9 @@ Virtual channels and parking
+@@ -419,8 +420,9 @@ Virtual channels and parking
  
  Requests (REQ, INV, WR_FWD, RD_REQ) travel on virtual channel 0 and responses
  (GNT, ACK, WR_ACK, RD_DATA, CTX_CREDIT) on channel 1, with 32 credits each.
@@ -37,7 +37,7 @@ index 678811b..493d7a7 100644
  therefore overtake B's own ACK. A partner request that names an extent with an
  open entry or context here is parked in that entry's fence list and served
  when it is released, so the request channel keeps moving.
-@@ -1741,6 +1743,149 @@ out the partner's requests between the reset and PARTNER_RESET, and a grant
+@@ -1758,6 +1760,149 @@ out the partner's requests between the reset and PARTNER_RESET, and a grant
  context's forwarding during the reset. A read that such forwarding sends
  after PARTNER_RESET is lost and keeps its read slot, which remains open.
  
@@ -187,10 +187,10 @@ index 678811b..493d7a7 100644
  RTL freeze
  ----------
  
-@@ -1854,3 +1999,10 @@ finding or a failing test.
-        same beat in the reissue list, and the context's close set the
-        extent that firmware had written RELEASING to STABLE (stale write 17
-        at beat 0090005)
+@@ -1880,3 +2025,10 @@ finding or a failing test.
+        host fence that waited for a pointer closed a loop through the
+        reissue list, bank 2's queue and the engine route, after which no
+        host command was answered (cycle 2,927, 240 outstanding)
 +   * - Epoch check (ECO)
 +     - Each directory bank refuses an OP_GRANT_COMMIT whose epoch differs
 +       from the PULLING entry's and pulses stale_grant, and ote_csr counts
