@@ -17,7 +17,9 @@ it on, as an own check (make dram-latency). No run of the testbench reaches
 the failing cases of T15 and T16, which own checks cover (make link-pair, make
 reissue-loop). The runs of T18 and T19 are added to the testbench only in the
 build of their own checks (make pool-count, make reissue-order), outside the
-sign-off runs, and both checks fail on the RTL of commit 5350599.
+sign-off runs. Both checks fail on the RTL of commit 5350599. From commit
+da2c4d6 on reissue-order passes, and from commit 6575888 on pool-count passes
+as well.
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +176,8 @@ sign-off runs, and both checks fail on the RTL of commit 5350599.
        the 8-bit in-flight count wraps to zero. A grant is then sent while
        writes are still unanswered.
      - high
-     - At most HOST_COMMAND_LIMIT (240) host commands without a response. With
-       FWD_LIMIT (8) forwarded writes, a count stays at 248 or less.
+     - At most HOST_COMMAND_LIMIT (224) host commands without a response. With
+       FWD_LIMIT (8) forwarded writes, a count stays at 232 or less.
      - run fence
    * - T1
      - Two extents reach MIGRATE_THRESHOLD in consecutive cycles. The second
@@ -229,9 +231,9 @@ sign-off runs, and both checks fail on the RTL of commit 5350599.
        release pointers wait behind it.
      - high
      - HOST_COMMAND_LIMIT counts host reads as well as writes, at the pins, so
-       host operations never need more than their 240 pointers. Letting
-       transfer decisions pass in the engine is not enough, because they share
-       the bank queues with host operations.
+       host operations never need more pointers than it admits commands.
+       Letting transfer decisions pass in the engine is not enough, because
+       they share the bank queues with host operations.
      - not covered by a run yet (run fence fences writes alone)
    * - T7
      - The host writes one extent every 8 cycles. The write after the flagged
@@ -460,22 +462,38 @@ sign-off runs, and both checks fail on the RTL of commit 5350599.
        216. The Specification (Fences and release order, Virtual channels and
        parking) counts host operations alone.
      - high
-     - Not implemented. Count host and partner nodes apart. A host operation
-       takes a node while host nodes are below HOST_COMMAND_LIMIT, which the
-       host port already bounds, so it never waits, and a partner operation
-       takes one only while partner nodes are below 16, else it is answered
-       with err. Growing the pool to 272 nodes (240 host, FWD_LIMIT and 24
-       read slots) would avoid the extra err answers. A fence that goes
-       straight to the register takes no node and should not wait for one.
-     - own check pool-count (make pool-count), which fails on this RTL.
-       Its run review_pool, with 1,500 host reads and 200 partner reads,
-       closes the loop at cycle 2,927, and the lane's host fence has waited
-       3,016 cycles when the run stops, with bank 2's queue full. Seeds 2
-       and 3 close it at a free count of 17 with 236 commands outstanding.
-       With 24 partner reads the lowest free count is 29 and every command
-       completes. The same shortfall can hold a host fence behind partner
-       requests parked in a pull entry's list, which only a decision behind
-       it releases. That case was not run
+     - HOST_COMMAND_LIMIT goes from 240 to 224, and a host operation takes a
+       pointer whenever the pool offers one (commit 6575888). Host
+       operations then hold at most 224 nodes and partner requests at most
+       32, FWD_LIMIT (8) WR_FWDs and one RD_REQ for each of the partner's 24
+       read slots. The 256 nodes hold both, so no operation waits for a
+       pointer and no request of a partner within its limits is answered
+       with err (Specification, Fences and release order). A fence that
+       goes straight to the reissue register takes no pointer (commit
+       da2c4d6). Counting partner nodes apart and answering a partner
+       operation with err at 16 of them was run and not kept, because up to
+       32 partner reads are parked in ordinary traffic. It answered 152 of
+       the 200 partner reads of run review_pool with err, and 16 in each of
+       runs pull and fence. A pool of 272 nodes would have kept the limit of
+       240 at the cost of 16 rows in the pool array. It was not run.
+     - own check pool-count (make pool-count). On commits 5350599 and
+       da2c4d6 its run review_pool, with 1,500 host reads and 200 partner
+       reads, closed the loop at cycle 2,927, and the lane's host fence had
+       waited 3,016 cycles when the run stopped, with bank 2's queue full.
+       Seeds 2 and 3 closed it at a free count of 17 with 236 commands
+       outstanding. On commit 6575888 the check passes. Every host and
+       partner read is answered without err, no host fence waits for a
+       pointer, and the last host answer comes at cycle 5,553 with a lowest
+       free count of 20 (seed 2: 5,531 and 19, seed 3: 5,555 and 20).
+       pool-count-test fails as meant (lowest free count 245).
+       reissue-order, reissue-loop (48 of 48 rounds), link-pair and 10 of
+       the 11 sign-off runs pass on commit 6575888. Run fence fails on the
+       checks that assume the limit of 240 and a pool shared to its last
+       pointer (fence_all_held with 224 writes outstanding,
+       fence_no_host_stall, full_pool_host_fenced, partner_response_err on
+       the 27th parked partner request, and 134 of 149 commands accepted
+       where its last full-pool case expects 239 host commands in the
+       pool). Coverage and the mutant draw were not run on this commit
    * - T19
      - In the setting of T18, write A of extent 18 joins the reissue list
        behind about 140 nodes (cycle 2,645). A REQ of extent 18 on the
@@ -491,18 +509,30 @@ sign-off runs, and both checks fail on the RTL of commit 5350599.
        Operations decided after the close go straight to DRAM and pass the
        listed ones in the same way.
      - high
-     - Not implemented. A fence decision whose only open entry is a grant
-       context that has not had its OP_PART_REQ decided, or had it refused,
-       is handed back like one with no open entry, through the reissue
-       register or list, and the close of a refused context leaves the
-       directory entry as written. Every operation on such an extent then
-       keeps one path, in decision order.
-     - own check reissue-order (make reissue-order), which fails on this
-       RTL. In its run review_order, read_data and final_content report
-       stale write 17 at beat 0090005 on seeds 1, 2 and 3. Without the REQ, A
-       and B leave the list in order at cycles 2,939 and 2,941 and the run
-       passes. Not covered by either protocol model, which leave out the
-       reissue list
+     - A grant context opened by a REQ takes no fence while its
+       OP_PART_REQ is undecided, and none once the bank has refused it.
+       Such a fence decision is handed back like one with no open entry,
+       through the reissue register or list, a partner WR_FWD or RD_REQ
+       that finds only such a context is passed to the bank, and the
+       refused context closes with a released OP_CLOSE, which the bank
+       accepts without writing the entry (commit da2c4d6, Specification,
+       Virtual channels and parking).
+     - own check reissue-order (make reissue-order). On commit 5350599 its
+       run review_order reported stale write 17 at beat 0090005 through
+       read_data and final_content on seeds 1, 2 and 3. On commit da2c4d6
+       write B meets the open context at cycle 2,663 and joins the reissue
+       list behind A, the bank refuses the OP_PART_REQ at 2,675, the
+       released close is accepted at 2,689, A and B reach DRAM at 2,946 and
+       2,948, and the check passes with no error. Seeds 2 and 3 pass alike.
+       Without the REQ, A and B leave the list in order and the check's
+       -test run fails as meant. The 11 sign-off runs, reissue-loop (48 of
+       48 rounds) and link-pair also pass on commit da2c4d6, with coverage
+       of 99.60% of lines and 98.62% of branches. The mutant draw catches
+       29 of 30 and 19 of 20 in control logic. Its survivor inverts
+       q2_listed, the link of a partner request parked behind other nodes
+       of an entry's list, on a line that the fix changed, and needs a
+       better test. Not covered by either protocol model, which leave out
+       the reissue list
    * - P1
      - Global placement stalls at an overflow of about 0.2, diverges and
        goes back to its snapshot at 0.23 to 0.25 in every run, so
@@ -668,8 +698,9 @@ sign-off runs, and both checks fail on the RTL of commit 5350599.
        -137.83 ps on X11, one with the in-session extraction +155.45 ps
        (runs/route_pass_10.rst)
 
-The limit of S5 was set at 240 rather than lower, so that the 200 fenced
-short writes of R1 still fit under it without a stall.
+The limit of S5 was set at 240 so that the 200 fenced short writes of R1
+fit under it without a stall. T18 lowered it to 224, which still leaves room
+for them.
 
 The review that found T18 and T19 also worked through the other cases of the
 same RTL and found no fault in them. The DRAM and host outputs were compared

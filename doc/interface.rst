@@ -600,13 +600,13 @@ read, write    INVALID, or     Error response, nothing changes
 
 The engine accepts a new host command every cycle when the commands go to
 different banks. One bank accepts one operation every two cycles. The engine
-holds at most 240 host commands (HOST_COMMAND_LIMIT), reads and writes
+holds at most 224 host commands (HOST_COMMAND_LIMIT), reads and writes
 together, without their response. A command counts from its host_cmd
 handshake to its host_wresp handshake, or for a read to the handshake of its
-last host_rdata beat, both at the pins, and host_cmd_ready is low while 240
-are outstanding. This keeps every inflight count at 240 plus 8 forwarded
-writes or less, below its maximum of 255, and lets every fenced host command
-take a fence pointer.
+last host_rdata beat, both at the pins, and host_cmd_ready is low while 224
+are outstanding. This keeps every inflight count at 232 or less (224 host
+writes and 8 forwarded writes), below its maximum of 255, and lets every
+fenced host command take a fence pointer.
 
 Every command gets exactly one response: a write one beat on host_wresp, a
 read its beats on host_rdata with host_rdata_last on the last one. The beats
@@ -695,7 +695,10 @@ entry and written the extent to XFER_RESOLVE. They are then released against
 the rewritten entry. A host operation on an entry that firmware has written in a
 transfer state, while no pull entry or grant context is open for its extent,
 is fenced by the bank and handed back to it as released, in the order of the
-bank's decisions, and is carried out against the entry as written. A WR_FWD without WR_ACK, or an RD_REQ without RD_DATA,
+bank's decisions, and is carried out against the entry as written. The same
+holds while the only context open for the extent is one that a partner's REQ
+opened and whose grant the bank has not yet decided or has refused, and the
+close of such a refused context leaves the entry as written. A WR_FWD without WR_ACK, or an RD_REQ without RD_DATA,
 for longer than REQUEST_TIMEOUT completes to the host with an error and sets
 IRQ_STATUS bit 3. The transfer-buffer slot of a timed-out RD_REQ stays
 reserved until its RD_DATA arrives, which is then discarded. A timed-out
