@@ -233,7 +233,9 @@ da2c4d6 on reissue-order passes while pool-count still fails.
        host operations never need more than their 240 pointers. Letting
        transfer decisions pass in the engine is not enough, because they share
        the bank queues with host operations.
-     - not covered by a run yet (run fence fences writes alone)
+     - run fence, whose full-pool step fences HOST_COMMAND_LIMIT host reads
+       and writes in one pull entry at once. The testbench checks the limit
+       at every command handshake, reads included.
    * - T7
      - The host writes one extent every 8 cycles. The write after the flagged
        one is decided before OP_PULL_BEGIN reaches the bank and is forwarded,
@@ -257,8 +259,8 @@ da2c4d6 on reissue-order passes while pool-count still fails.
      - high
      - The pool searches its free map as it will be after the cycle's pick
        and release, so a group gives a node every cycle (commit a66e2cc).
-     - run fence (27 partner requests back to back against a nearly full
-       pool)
+     - run fence (32 partner requests back to back while host operations
+       hold HOST_COMMAND_LIMIT pointers)
    * - T9
      - A four-state Icarus run of the RTL, elaborated by read_slang and
        written back by write_verilog, stops taking host commands after 74 in
@@ -317,8 +319,8 @@ da2c4d6 on reissue-order passes while pool-count still fails.
        reference model, and two runs reach their cases only through the
        order in which entries and pool nodes are taken today.
      - low
-     - FENCE_ENTRIES comes from the design's package. The runs that rely on
-       the order are named in the README.
+     - FENCE_ENTRIES and HOST_COMMAND_LIMIT come from the design's package.
+       The runs that rely on the order are named in the README.
      - run fence
    * - T13
      - The link port's response header queue has two places because the

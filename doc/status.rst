@@ -200,5 +200,5 @@ for earlier reads of the extent; run dram passes); 2 fixed (a timed-out
 RD_REQ keeps its slot until its RD_DATA; run timeouts passes); 3 fixed (8
 transfer-buffer slots kept for WR_FWD data, at most 8 WR_FWDs outstanding;
 run credits passes); 4 fixed (context credits; run pull passes); 5 fixed (at
-most HOST_COMMAND_LIMIT, 240, host commands outstanding, counted at the pins;
-run fence passes).
+most HOST_COMMAND_LIMIT host commands outstanding, counted at the pins; run
+fence holds the host at that limit).

@@ -212,8 +212,9 @@
     extents_of(touched, 64, 16, 1);
   endtask
 
-  // R1 fenced short writes up to the write limit, R4 a write during a release, DRAM B held, a full fence pool,
-  // the pool's last pointers taken by parked partner requests, single free pointers inside a full pool
+  // R1 fenced short writes up to the command limit, R4 a write during a release, DRAM B held, a full fence
+  // pool, host commands at the limit beside the partner's requests at its own limits, single free pointers
+  // inside a full pool
   task automatic run_fence(output int touched[$]);
     int r1[$];
     int fill[$];
@@ -226,6 +227,9 @@
     logic [31:0] raw;
     max_cycles = 40000;
     bring_up(0, 0);
+    expect_true(HOST_COMMAND_LIMIT + FWD_LIMIT + READ_REQUEST_LIMIT <= FENCE_ENTRIES, "fence_pool_holds_limits",
+                $sformatf("%0d host commands, %0d WR_FWD and %0d RD_REQ of the partner need more than %0d pointers",
+                          HOST_COMMAND_LIMIT, FWD_LIMIT, READ_REQUEST_LIMIT, FENCE_ENTRIES));
     extents_of(r1, 800, 8, 1);
     extents_of(fill, 1600, 8, 1);
     x4 = 901;
@@ -254,20 +258,20 @@
       expect_true(open == 8, "fence_pulls_open", $sformatf("%0d of 8 pulls sent REQ", open));
     end
     stalls = 0;
-    for (int i = 0; i < HOST_WRITE_LIMIT + 8; i++) issue(1, at(r1[i % 8], 16 * ((i / 8) % 8) + i / 64), 1);
-    for (int i = 0; i < 3000 && u_scoreboard.writes_outstanding < HOST_WRITE_LIMIT; i++) begin
+    for (int i = 0; i < HOST_COMMAND_LIMIT + 8; i++) issue(1, at(r1[i % 8], 16 * ((i / 8) % 8) + i / 64), 1);
+    for (int i = 0; i < 3000 && u_scoreboard.writes_outstanding < HOST_COMMAND_LIMIT; i++) begin
       @(posedge core_clk);
-      if (host_cmd_valid && !host_cmd_ready && u_scoreboard.writes_outstanding < HOST_WRITE_LIMIT - 2) stalls++;
+      if (host_cmd_valid && !host_cmd_ready && u_scoreboard.writes_outstanding < HOST_COMMAND_LIMIT - 2) stalls++;
     end
     wait_cycles(20);
-    expect_true(u_scoreboard.writes_outstanding == HOST_WRITE_LIMIT && host_cmd_valid && !host_cmd_ready,
-                "fence_all_held", $sformatf("%0d writes outstanding while every GNT is held, host_cmd_ready %0d",
-                                            u_scoreboard.writes_outstanding, host_cmd_ready));
+    expect_true(u_scoreboard.writes_outstanding == HOST_COMMAND_LIMIT && host_cmd_valid && !host_cmd_ready,
+                "fence_all_held", $sformatf("%0d writes outstanding while every GNT is held, host_cmd_ready %0d, limit %0d",
+                                            u_scoreboard.writes_outstanding, host_cmd_ready, HOST_COMMAND_LIMIT));
     dir_read(r1[0], e, raw);
     expect_true(e.state == STATE_PULLING, "fence_entry_pulling",
                 $sformatf("extent %0d in state %0d while its pull waits for GNT", r1[0], e.state));
     u_partner.brain.hold_grant.delete();
-    expect_true(stalls == 0, "fence_no_host_stall", $sformatf("host_cmd_ready low for %0d cycles below the write limit", stalls));
+    expect_true(stalls == 0, "fence_no_host_stall", $sformatf("host_cmd_ready low for %0d cycles below the command limit", stalls));
     wait_quiet(6000, "R1");
 
     // R4: writes fenced during the pull, more writes while the fence list is released
@@ -333,51 +337,61 @@
     u_partner.brain.hold_grant.delete();
     wait_quiet(8000, "fence pool");
 
-    // host operations and then parked partner requests take every pointer of the pool, and the one
-    // partner request beyond them is answered with err
+    // Host commands up to the command limit and the partner's requests up to its own limits (FWD_LIMIT
+    // WR_FWD and every read slot) take every pointer of the pool, and none is answered with err. An
+    // RD_REQ beyond the partner's read slots then finds no pointer and is answered with err.
     u_partner.hold_ack[x5] = 1'b1;
     issue(1, at(x5, 0), 1);
     for (int i = 0; i < 500 && !(u_scoreboard.pull_phase.exists(x5) && u_scoreboard.pull_phase[x5] == 3); i++)
       @(posedge core_clk);
     expect_true(u_scoreboard.pull_phase.exists(x5), "full_pool_pull_started", "the pull did not reach INV");
+    wait_host_done(2000, "full pool pull");
     begin
       int start;
-      int parked;
-      int host_nodes;
+      int held;
       start = u_host.accepted;
-      parked = FWD_LIMIT + 18;
-      host_nodes = FENCE_ENTRIES - parked;
-      for (int i = 0; i < host_nodes; i++) issue(i % 3 == 2 ? 0 : 1, at(x5, 16 * (i % 8) + (i / 8) % 16), 1);
-      for (int i = 0; i < 3000 && u_host.accepted < start + host_nodes; i++) @(posedge core_clk);
-      expect_true(u_host.accepted == start + host_nodes, "full_pool_host_fenced",
-                  "host commands stalled below the pool size");
+      for (int i = 0; i < HOST_COMMAND_LIMIT + 8; i++) issue(i % 3 == 2 ? 0 : 1, at(x5, 16 * (i % 8) + (i / 8) % 16), 1);
+      for (int i = 0; i < 3000 && u_host.accepted < start + HOST_COMMAND_LIMIT; i++) @(posedge core_clk);
       wait_cycles(100);
+      held = u_host.accepted - start;
+      expect_true(held == HOST_COMMAND_LIMIT && u_scoreboard.by_tag.size() == HOST_COMMAND_LIMIT && host_cmd_valid &&
+                  !host_cmd_ready, "full_pool_host_fenced",
+                  $sformatf("%0d host reads and writes taken, %0d outstanding, host_cmd_ready %0d, limit %0d", held,
+                            u_scoreboard.by_tag.size(), host_cmd_ready, HOST_COMMAND_LIMIT));
       for (int i = 0; i < FWD_LIMIT; i++) u_partner.host_write(at(x5, 16 * i + 8), 1);
-      for (int i = FWD_LIMIT; i <= parked; i++)
-        u_partner.host_read(at(x5, 16 * (i % 8) + 9 + (i - FWD_LIMIT) / 8), 1);
+      for (int i = 0; i < READ_REQUEST_LIMIT; i++) u_partner.host_read(at(x5, 16 * (i % 8) + 9 + i / 8), 1);
+      wait_cycles(300);
+      expect_true(u_partner.brain.writes_out.size() == FWD_LIMIT && u_partner.brain.reads_out.size() == READ_REQUEST_LIMIT,
+                  "full_pool_partner_parked",
+                  $sformatf("%0d WR_FWD and %0d RD_REQ of the partner outstanding, %0d and %0d sent",
+                            u_partner.brain.writes_out.size(), u_partner.brain.reads_out.size(), FWD_LIMIT,
+                            READ_REQUEST_LIMIT));
+      u_partner.read_beyond_slots(at(x5, 16 * 7 + 14), 1);
       u_scoreboard.partner_expect[u_scoreboard.next_serial - 1] = EXPECT_FAILED;
     end
     wait_cycles(300);
     u_partner.release_acks();
     wait_quiet(8000, "full fence pool");
 
-    // The pool fills again around five transfers of one operation each. They complete one at a time
-    // while the others stay open, so that each time the one free pointer lies inside the pool, and a
-    // partner request parks on it.
+    // The pool fills again around five transfers of one parked partner read each. They complete one at a
+    // time while the others stay open, so that each time the one free pointer lies inside the pool, and
+    // a partner read parks on it.
     foreach (inner[i]) u_partner.hold_ack[inner[i]] = 1'b1;
     foreach (inner[i]) issue(1, at(inner[i], 0), 1);
     wait_invalidating(inner, "pulls around the inner pointers");
-    begin
-      int counts[7];
-      counts = '{85, 1, 1, 1, 1, 1, FENCE_ENTRIES - FWD_LIMIT - 9 - 90};
-      foreach (inner[k]) begin
-        for (int i = 0; i < counts[k]; i++) issue(i % 3 == 2 ? 0 : 1, at(inner[k], 16 * (i % 8) + (i / 8) % 16), 1);
-        wait_accepted(counts[k], 2000);
-        wait_cycles(80);
-      end
+    wait_host_done(2000, "pulls around the inner pointers");
+    for (int i = 0; i < 85; i++) issue(i % 3 == 2 ? 0 : 1, at(inner[0], 16 * (i % 8) + (i / 8) % 16), 1);
+    wait_accepted(85, 2000);
+    wait_cycles(80);
+    for (int k = 1; k < 6; k++) begin
+      u_partner.host_read(at(inner[k], 16 * k + 9), 1);
+      wait_cycles(80);
     end
+    for (int i = 0; i < HOST_COMMAND_LIMIT - 85; i++) issue(i % 3 == 2 ? 0 : 1, at(inner[6], 16 * (i % 8) + (i / 8) % 16), 1);
+    wait_accepted(HOST_COMMAND_LIMIT - 85, 2000);
+    wait_cycles(80);
     for (int i = 0; i < FWD_LIMIT; i++) u_partner.host_write(at(inner[6], 16 * i + 8), 1);
-    for (int i = 0; i < 9; i++) u_partner.host_read(at(inner[6], 16 * i + 9), 1);
+    for (int i = 0; i < READ_REQUEST_LIMIT - 5; i++) u_partner.host_read(at(inner[6], 16 * (i % 8) + 9 + i / 8), 1);
     wait_cycles(200);
     for (int k = 1; k < 6; k++) begin
       u_partner.release_ack(inner[k]);

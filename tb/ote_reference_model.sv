@@ -6,9 +6,10 @@ package ote_reference_model;
   localparam int LINK_CREDITS = 32;
   localparam int FWD_LIMIT = 8;
   localparam int READ_REQUEST_LIMIT = 24;
-  localparam int HOST_WRITE_LIMIT = 240;
 
-  // the pool's size is the design's own, so that the full-pool cases follow it
+  // the host command limit and the pool's size are the design's own, so that the cases at the limit
+  // and with a full pool follow them
+  localparam int HOST_COMMAND_LIMIT = ote_pkg::HOST_COMMAND_LIMIT;
   localparam int FENCE_ENTRIES = ote_pkg::FENCE_ENTRIES;
 
   localparam logic [2:0] STATE_INVALID = 3'd0;

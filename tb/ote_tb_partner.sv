@@ -67,6 +67,28 @@ module ote_tb_partner (
     issue(op);
   endfunction
 
+  // an RD_REQ with a tag beyond the partner's read slots, which only a partner that breaks its limits sends
+  function automatic void read_beyond_slots(logic [27:0] addr, int beats);
+    operation op;
+    message m;
+    int tag;
+    op = new(OP_HOST_READ, addr, 4'(beats - 1));
+    op.serial = muskie_ote_tb.u_scoreboard.new_id();
+    brain.now = cycle;
+    op.accept_cycle = cycle;
+    muskie_ote_tb.u_scoreboard.partner_op_issued(op, 1'b0, cycle);
+    outstanding++;
+    tag = READ_REQUEST_LIMIT;
+    while (brain.reads_out.exists(tag) || brain.read_late.exists(tag)) tag++;
+    m = new(MSG_RD_REQ, op.extent());
+    m.tag = 8'(tag);
+    m.offset = addr[14:0];
+    m.beats = op.beats;
+    brain.reads_out[tag] = op;
+    brain.read_deadline[tag] = brain.deadline_of(brain.request_timeout);
+    brain.send(m);
+  endfunction
+
   // a request the engine must refuse, sent whatever the partner's own directory says
   function automatic void host_forced(bit write, logic [27:0] addr, int beats);
     operation op;

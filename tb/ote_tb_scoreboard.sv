@@ -288,8 +288,8 @@ module ote_tb_scoreboard (
     x = c.extent();
     expect_true(enabled, "host_no_command_before_enable", "host command accepted before CTRL.ENABLE");
     expect_true(!by_tag.exists(int'(c.tag)), "host_tag_unique", $sformatf("tag %0d accepted twice", c.tag));
-    expect_true(writes_outstanding < HOST_WRITE_LIMIT, "host_write_limit",
-                $sformatf("command accepted with %0d writes outstanding", writes_outstanding));
+    expect_true(by_tag.size() < HOST_COMMAND_LIMIT, "host_command_limit",
+                $sformatf("command accepted with %0d commands outstanding", by_tag.size()));
     if (c.is_write()) writes_outstanding++;
     c.accept_cycle = now;
     c.outcome = expected_outcome(c);
