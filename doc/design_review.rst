@@ -530,9 +530,15 @@ da2c4d6 on reissue-order passes while pool-count still fails.
        of 99.60% of lines and 98.62% of branches. The mutant draw catches
        29 of 30 and 19 of 20 in control logic. Its survivor inverts
        q2_listed, the link of a partner request parked behind other nodes
-       of an entry's list, on a line that the fix changed, and needs a
-       better test. Not covered by either protocol model, which leave out
-       the reissue list
+       of an entry's list, on a line that the fix changed. It acts only in
+       the last entry, which is the first grant context to open, and only
+       where the tail's old link differs from the new node. Run errors now
+       parks four partner reads in a granted context, each after a node of
+       another context's list, and on a copy of the RTL with that inversion
+       the context's list never drains, three host writes and the four
+       reads are never answered, and the run stops at its watchdog. Not
+       covered by either protocol model, which leave out the
+       reissue list
    * - P1
      - Global placement stalls at an overflow of about 0.2, diverges and
        goes back to its snapshot at 0.23 to 0.25 in every run, so

@@ -177,7 +177,9 @@ Weaknesses
 - The bench: an early timeout within a wait before the link port takes the
   message, behind a fence or for a read slot, goes unflagged, and runs
   fence and timeouts reach their cases only through today's allocation
-  order (pool nodes lowest first, pull entries from the bottom). Every run
+  order (pool nodes lowest first, pull entries from the bottom). Run errors
+  parks its partner reads in the last entry only because grant contexts are
+  taken from the top. Every run
   requires the link reset exchange. The engine's hold of the partner's
   requests behind a LINK_RESET is judged by their effects at the pins, and
   only run resets opens a long hold; a hold that waits for answers owed from

@@ -1529,6 +1529,39 @@
     touched.push_back(v);
   endtask
 
+  // Two grant contexts wait for DRAM writes of their extents, and the host writes to them in turn. Between
+  // those writes the partner sends reads of the first extent, which it never sends at a granted context.
+  // Each read takes the node after one of the other context's list, so that only the link from its own
+  // list's tail keeps the list in order. The engine counts each read when it parks it, and again when
+  // the released read finds the extent at the partner and is answered with err.
+  task automatic parked_at_grant(input int g, input int q);
+    set_owner(g, 0, 0);
+    set_owner(q, 0, 0);
+    u_dram.hold_b_extent[g] = 1'b1;
+    u_dram.hold_b_extent[q] = 1'b1;
+    issue(1, at(g, 0), 1);
+    issue(1, at(q, 0), 1);
+    wait_cycles(100);
+    void'(u_partner.pull(g));
+    wait_cycles(100);
+    void'(u_partner.pull(q));
+    wait_cycles(100);
+    for (int r = 0; r < 4; r++) begin
+      issue(1, at(g, 16 * r + 1), 1);
+      wait_cycles(40);
+      issue(1, at(q, 16 * r + 1), 1);
+      wait_cycles(40);
+      u_partner.host_forced(1'b0, at(g, 16 * r + 2), 1);
+      u_scoreboard.count_protocol_errors += 2;
+      wait_cycles(40);
+    end
+    u_dram.hold_b_extent.delete();
+    wait_quiet(4000, "partner reads at a granted context");
+    csr_expect(REG_CNT_PROTOCOL_ERRORS, u_scoreboard.count_protocol_errors, "parked_at_grant_counted");
+    check_irq(5'b10000);
+    clear_irq();
+  endtask
+
   // reserved ops, commands across a line, unexpected messages, error answers from the partner, then the
   // directory's error cases
   task automatic run_errors(output int touched[$]);
@@ -1587,6 +1620,7 @@
     wait_quiet(2000, "protocol errors");
     check_irq(5'b10000);
     clear_irq();
+    parked_at_grant(7040, 7042);
 
     // error answers from the partner
     for (int b = 0; b < 4; b++) u_scoreboard.partner_error[at(7007, b)] = 1'b1;
@@ -1608,6 +1642,8 @@
     touched.push_back(7000);
     touched.push_back(7001);
     touched.push_back(7007);
+    touched.push_back(7040);
+    touched.push_back(7042);
     for (int i = 0; i < 4; i++) touched.push_back(mixed[i]);
   endtask
 
