@@ -320,7 +320,8 @@ da2c4d6 on reissue-order passes while pool-count still fails.
        order in which entries and pool nodes are taken today.
      - low
      - FENCE_ENTRIES and HOST_COMMAND_LIMIT come from the design's package.
-       The runs that rely on the order are named in the README.
+       The runs that rely on the order are named in Status and known
+       issues.
      - run fence
    * - T13
      - The link port's response header queue has two places because the
@@ -493,7 +494,15 @@ da2c4d6 on reissue-order passes while pool-count still fails.
        without err, the last host answer came at cycle 5,553 and the lowest
        free count was 20. The same shortfall can hold a host fence behind
        partner requests parked in a pull entry's list, which only a
-       decision behind it releases. That case was not run
+       decision behind it releases. That case was not run. Run fence checks
+       the rule of the limit of 224 at the pins. It holds HOST_COMMAND_LIMIT
+       host writes with no stall below the limit, fences as many host reads
+       and writes in one pull entry beside FWD_LIMIT WR_FWD and 24 RD_REQ of
+       the partner with none answered with err, and answers an RD_REQ beyond
+       the partner's read slots with err. It passes on a copy of commit
+       da2c4d6 with that limit and no pointer kept back. On commit da2c4d6
+       it fails, with 15 of the partner's 24 reads answered with err and the
+       pool never drained with 240 host commands outstanding
    * - T19
      - In the setting of T18, write A of extent 18 joins the reissue list
        behind about 140 nodes (cycle 2,645). A REQ of extent 18 on the
@@ -536,7 +545,11 @@ da2c4d6 on reissue-order passes while pool-count still fails.
        parks four partner reads in a granted context, each after a node of
        another context's list, and on a copy of the RTL with that inversion
        the context's list never drains, three host writes and the four
-       reads are never answered, and the run stops at its watchdog. Not
+       reads are never answered, and the run stops at its watchdog. With
+       that run the mutant draw on a copy of commit da2c4d6 with the limit
+       of 224 catches 103 in run errors, 29 of 30 in all (survivor 25, the
+       action pick's round-robin order) and 20 of 20 in control logic, and
+       coverage stays at 99.60% of lines and 98.62% of branches. Not
        covered by either protocol model, which leave out the
        reissue list
    * - P1
