@@ -234,7 +234,9 @@ as well.
        host operations never need more pointers than it admits commands.
        Letting transfer decisions pass in the engine is not enough, because
        they share the bank queues with host operations.
-     - not covered by a run yet (run fence fences writes alone)
+     - run fence, whose full-pool step fences HOST_COMMAND_LIMIT host reads
+       and writes in one pull entry at once. The testbench checks the limit
+       at every command handshake, reads included.
    * - T7
      - The host writes one extent every 8 cycles. The write after the flagged
        one is decided before OP_PULL_BEGIN reaches the bank and is forwarded,
@@ -258,8 +260,8 @@ as well.
      - high
      - The pool searches its free map as it will be after the cycle's pick
        and release, so a group gives a node every cycle (commit a66e2cc).
-     - run fence (27 partner requests back to back against a nearly full
-       pool)
+     - run fence (32 partner requests back to back while host operations
+       hold HOST_COMMAND_LIMIT pointers)
    * - T9
      - A four-state Icarus run of the RTL, elaborated by read_slang and
        written back by write_verilog, stops taking host commands after 74 in
@@ -318,8 +320,9 @@ as well.
        reference model, and two runs reach their cases only through the
        order in which entries and pool nodes are taken today.
      - low
-     - FENCE_ENTRIES comes from the design's package. The runs that rely on
-       the order are named in the README.
+     - FENCE_ENTRIES and HOST_COMMAND_LIMIT come from the design's package.
+       The runs that rely on the order are named in Status and known
+       issues.
      - run fence
    * - T13
      - The link port's response header queue has two places because the
@@ -485,15 +488,17 @@ as well.
        partner read is answered without err, no host fence waits for a
        pointer, and the last host answer comes at cycle 5,553 with a lowest
        free count of 20 (seed 2: 5,531 and 19, seed 3: 5,555 and 20).
-       pool-count-test fails as meant (lowest free count 245).
-       reissue-order, reissue-loop (48 of 48 rounds), link-pair and 10 of
-       the 11 sign-off runs pass on commit 6575888. Run fence fails on the
-       checks that assume the limit of 240 and a pool shared to its last
-       pointer (fence_all_held with 224 writes outstanding,
-       fence_no_host_stall, full_pool_host_fenced, partner_response_err on
-       the 27th parked partner request, and 134 of 149 commands accepted
-       where its last full-pool case expects 239 host commands in the
-       pool). Coverage and the mutant draw were not run on this commit
+       pool-count-test fails as meant (lowest free count 245). Run fence
+       checks the rule at the pins. It holds HOST_COMMAND_LIMIT host writes
+       with no stall below the limit, fences as many host reads and writes in
+       one pull entry beside FWD_LIMIT WR_FWD and 24 RD_REQ of the partner
+       with none answered with err, and answers an RD_REQ beyond the
+       partner's read slots with err. It passes with the limit of 224, and on
+       commit da2c4d6 it fails, with 15 of the partner's 24 reads answered
+       with err and the pool never drained with 240 host commands
+       outstanding. The same shortfall could hold a host fence behind partner
+       requests parked in a pull entry's list, which only a decision behind
+       it releases. That case was not run
    * - T19
      - In the setting of T18, write A of extent 18 joins the reissue list
        behind about 140 nodes (cycle 2,645). A REQ of extent 18 on the
@@ -530,9 +535,19 @@ as well.
        of 99.60% of lines and 98.62% of branches. The mutant draw catches
        29 of 30 and 19 of 20 in control logic. Its survivor inverts
        q2_listed, the link of a partner request parked behind other nodes
-       of an entry's list, on a line that the fix changed, and needs a
-       better test. Not covered by either protocol model, which leave out
-       the reissue list
+       of an entry's list, on a line that the fix changed. It acts only in
+       the last entry, which is the first grant context to open, and only
+       where the tail's old link differs from the new node. Run errors now
+       parks four partner reads in a granted context, each after a node of
+       another context's list, and on a copy of the RTL with that inversion
+       the context's list never drains, three host writes and the four
+       reads are never answered, and the run stops at its watchdog. With
+       that run the mutant draw on a copy of commit da2c4d6 with the limit
+       of 224 catches 103 in run errors, 29 of 30 in all (survivor 25, the
+       action pick's round-robin order) and 20 of 20 in control logic, and
+       coverage stays at 99.60% of lines and 98.62% of branches. Not
+       covered by either protocol model, which leave out the
+       reissue list
    * - P1
      - Global placement stalls at an overflow of about 0.2, diverges and
        goes back to its snapshot at 0.23 to 0.25 in every run, so

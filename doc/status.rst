@@ -177,7 +177,9 @@ Weaknesses
 - The bench: an early timeout within a wait before the link port takes the
   message, behind a fence or for a read slot, goes unflagged, and runs
   fence and timeouts reach their cases only through today's allocation
-  order (pool nodes lowest first, pull entries from the bottom). Every run
+  order (pool nodes lowest first, pull entries from the bottom). Run errors
+  parks its partner reads in the last entry only because grant contexts are
+  taken from the top. Every run
   requires the link reset exchange. The engine's hold of the partner's
   requests behind a LINK_RESET is judged by their effects at the pins, and
   only run resets opens a long hold; a hold that waits for answers owed from
@@ -201,4 +203,4 @@ RD_REQ keeps its slot until its RD_DATA; run timeouts passes); 3 fixed (8
 transfer-buffer slots kept for WR_FWD data, at most 8 WR_FWDs outstanding;
 run credits passes); 4 fixed (context credits; run pull passes); 5 fixed (at
 most HOST_COMMAND_LIMIT, 224, host commands outstanding, counted at the pins;
-run fence passed at the former limit of 240).
+run fence holds the host at that limit).
