@@ -442,6 +442,13 @@ own, and the OP_PART_REQ of a REQ on the action path. A REQ waits until the
 partner operations received before it have left for the bank, so that the
 owner counts them in the in-flight count or serves them before it grants.
 
+Every arbiter of the transfer engine (the action pick over the pull entries
+and grant contexts, the response channel, the port to the router below and
+the completions of the WR_FWD and RD_REQ tables) takes its requesters by index
+in groups of 8 and is round robin across the groups and within each group. At
+both levels the grant goes to the lowest request above the last grant taken,
+or else to the lowest request, as it does after reset.
+
 Actions, passed partner requests and fenced operations that find no open
 entry or context (handed back to the bank as released) share the engine's one
 port to the router, a skid of two operations (u_op_skid). An action or passed
