@@ -16,9 +16,9 @@ endef
 
 .PHONY: own-checks own-checks-test
 own-checks: scan-shift reset-x vt-mix final-floorplan latency latency-rtl dram-latency dram-reissue \
-  reissue-loop pool-count reissue-order link-pair wiring
+  reissue-loop arbiter-order pool-count reissue-order link-pair wiring
 own-checks-test: scan-shift-test reset-x-test vt-mix-test final-floorplan-test latency-test latency-rtl-test dram-latency-test \
-  dram-reissue-test reissue-loop-test pool-count-test reissue-order-test link-pair-test wiring-test
+  dram-reissue-test reissue-loop-test arbiter-order-test pool-count-test reissue-order-test link-pair-test wiring-test
 
 # cell models
 # read_liberty models every kit cell but the clock gates, whose state tables it skips, so
@@ -348,6 +348,59 @@ reissue-loop-test:
 	  REISSUE_LOOP_ARGS=+reissue_loop_single >$(CHECKS_BUILD)/reissue_loop_test/check.log 2>&1; then \
 	  echo "FAIL reissue-loop-test: the check passed a run with writes to one extent of each pair"; exit 1; fi
 	grep '^FAIL reissue_loop: the monitor never saw the case' $(CHECKS_BUILD)/reissue_loop_test/check.log
+
+# round-robin order of the engine's arbiters, in every run of the sign-off bench
+# Built like reissue-loop, with tb/ote_xfer_arbiter_checker.sv bound into every ote_xfer_arbiter. The
+# sign-off bench may not reach inside the design, and its mutant check simulates a flattened copy with no
+# arbiter instance left, so the checker runs here. The check also fails when the action pick never
+# granted a request above its last grant ahead of a lower one, so that it cannot pass without that case.
+ARBITER_ORDER_BUILD ?= $(CHECKS_BUILD)/arbiter_order
+ARBITER_ORDER_RTL ?= $(shell jq -r '.files[]' design.json)
+
+.PHONY: arbiter-order arbiter-order-test
+arbiter-order:
+	mkdir -p $(ARBITER_ORDER_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique --top-module muskie_ote_tb -Itb -Irtl -j 2 \
+	  --Mdir $(ARBITER_ORDER_BUILD)/obj -o bench scripts/icg_model.v rtl/ote_sram_256x128_model.sv \
+	  $(ARBITER_ORDER_RTL) $(DRAM_LATENCY_BENCH) tb/ote_xfer_arbiter_checker.sv \
+	  >$(ARBITER_ORDER_BUILD)/build.log 2>&1 \
+	  || (tail -5 $(ARBITER_ORDER_BUILD)/build.log; echo "FAIL arbiter_order: the bench does not build"; exit 1)
+# the checkers' counts follow the bench's last line
+	@rc=0; runs=0; turns=0; \
+	while read -r run; do \
+	  log=$(ARBITER_ORDER_BUILD)/$$(echo "$$run" | tr -d '+' | tr ' ' ',').log; \
+	  timeout 300 $(ARBITER_ORDER_BUILD)/obj/bench +verilator+seed+1 $$run +period_ns=1.111 >$$log 2>&1; \
+	  runs=$$((runs + 1)); \
+	  picked=$$(grep -o 'u_action_pick.u_order_checker: [0-9]* grants checked, [0-9]*' $$log | grep -o '[0-9]*$$'); \
+	  turns=$$((turns + $${picked:-0})); \
+	  echo "$$run: $$(grep -v -E '^(- |arbiter order)' $$log | tail -1), action pick $$(grep -o 'u_action_pick.u_order_checker: [0-9]*' $$log | grep -o '[0-9]*$$') grants, $${picked:-no} past the lowest request"; \
+	  grep -m4 'ERROR .*arbiter_order:' $$log; \
+	  grep -v -E '^(- |arbiter order)' $$log | tail -1 | grep -q '^BENCH PASS' \
+	    && ! grep -q -E '^BENCH FAIL|%Error' $$log \
+	    || { echo "FAIL arbiter_order: $$run: $$(grep -m1 -E 'ERROR|%Error|BENCH' $$log \
+	    || echo the simulation ended without a verdict)"; rc=1; }; \
+	done < <(jq -r '.bench.plusargs[]' design.json); \
+	test $$runs -gt 0 || { echo "FAIL arbiter_order: design.json names no run"; rc=1; }; \
+	test $$turns -gt 0 \
+	  || { echo "FAIL arbiter_order: the action pick never granted a request above its last grant ahead of a lower one"; rc=1; }; \
+	exit $$rc
+	@echo "PASS arbiter_order"
+
+# the action pick's group 5 keeping its last grant without bit 6, the sign-off draw's survivor
+# The action pick is the only arbiter 48 wide (TRACKER_ENTRIES 24), so the change reaches no other.
+arbiter-order-test:
+	rm -rf $(CHECKS_BUILD)/arbiter_order_test
+	mkdir -p $(CHECKS_BUILD)/arbiter_order_test/rtl
+	sed 's/member_last\[g\] <= member_grant\[g\];/member_last[g] <= (WIDTH == 48 \&\& g == 5) ? (member_grant[g] \& 8'"'"'b1011_1111) : member_grant[g];/' \
+	  rtl/ote_xfer_arbiter.sv >$(CHECKS_BUILD)/arbiter_order_test/rtl/ote_xfer_arbiter.sv
+	grep -q "8'b1011_1111" $(CHECKS_BUILD)/arbiter_order_test/rtl/ote_xfer_arbiter.sv \
+	  || (echo "FAIL arbiter-order-test: the bad input was not made"; exit 1)
+	if $(CHECKS_MAKE) arbiter-order ARBITER_ORDER_BUILD=$(CHECKS_BUILD)/arbiter_order_test/build \
+	  ARBITER_ORDER_RTL="$(subst rtl/ote_xfer_arbiter.sv,$(CHECKS_BUILD)/arbiter_order_test/rtl/ote_xfer_arbiter.sv,$(ARBITER_ORDER_RTL))" \
+	  >$(CHECKS_BUILD)/arbiter_order_test/check.log 2>&1; then \
+	  echo "FAIL arbiter-order-test: the check passed an action pick that forgets member 6 of group 5"; exit 1; fi
+	grep '^FAIL arbiter_order: .*u_xfer.u_action_pick.u_order_checker granted' $(CHECKS_BUILD)/arbiter_order_test/check.log
 
 # review runs of design review T18 and T19
 # The bench is built with OTE_REVIEW_RUNS defined, which adds runs review_pool and review_order. Both
