@@ -111,8 +111,19 @@ Open
   1 h 40 min of detailed routing and 2 h 50 min of sign-off does not fit
   one working stretch. The views of the closed design were written from
   X11's final database (Integration notes, Hand-off views).
-- The last mutant survivor (the action pick's round-robin order among
-  entries), which changes nothing that the interface fixes.
+- The last mutant survivor, number 25 of the sign-off draw, which changes
+  nothing that the interface fixes. It writes bit 6 of the action pick's
+  last grant in group 5 as 0, so after entry 46 the pick passes over entry
+  47 to a lower request. The Specification (Virtual channels and parking)
+  now gives the arbiters' order, and own check arbiter-order binds a checker
+  of it into every ote_xfer_arbiter in the 11 runs of the sign-off bench,
+  where 4,988 action picks (1,837 of them past the lowest request) pass on
+  this RTL. On a copy with exactly that change (``make arbiter-order-test``)
+  runs pull, resets and random fail at the first wrong grant. The mutant
+  draw (``make mutants``) on this RTL and bench still leaves number 25 a
+  survivor (29 of 30, control 20 of 20), because the sign-off bench may not
+  reach inside the design and the mutant check simulates a flattened copy
+  in which no arbiter instance is left for a bound checker.
 - Design review T18 and T19, whose fixes are not implemented. Both own
   checks fail on this RTL (commit 5350599). In pool-count (run review_pool,
   1,500 host reads in random order and 200 partner reads) no host command
