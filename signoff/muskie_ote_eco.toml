@@ -12,12 +12,10 @@ gds = "build/eco/flow/final.gds"
 
 # closed database
 # The epoch check goes in on the routed database of the frozen design, so its outline, pins, ports
-# and every placed instance stay as they were. Fill is taken out only where new cells are placed.
+# and every placed instance stay as they were. Fill, which the new cells displace, is not compared.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["outline", "pins", "pin_order", "ports", "placement"]
-except = ["FILLER_*"]
-reason = "the counter's flops and adder are new cells, placed in rows that hold only fill, because the spare cells have no flop"
 
 # new cells of the ECO, derived in the specification (Epoch check)
 [[goal]]
