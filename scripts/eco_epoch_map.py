@@ -16,7 +16,9 @@ import sys
 
 BANKS = 8
 EPOCH_BITS = 8
-WIDTH = 2048
+ROUND = 2048
+ROUNDS = 3
+WIDTH = ROUND * ROUNDS
 MASK = (1 << WIDTH) - 1
 OUTPUT_PINS = {"Y", "QN", "Q", "H", "L", "GCLK", "CON", "SN"}
 SEQUENTIAL = ("SDF", "DFF", "ICG", "fakeram", "TIE", "DLL", "DHL")
@@ -35,6 +37,10 @@ CSR_READ_WORD = 0x22
 OP_GRANT_COMMIT = 6
 ST_PULLING = 2
 COUNTER_BITS = 16
+
+
+def rounds_mask(*rounds):
+    return sum(((1 << ROUND) - 1) << (ROUND * r) for r in rounds)
 
 
 def read_netlist(path):
@@ -100,8 +106,8 @@ class Netlist:
         return self.instances[instance][1][pin]
 
 
-def simulate(netlist, functions, roots, rng):
-    """Random values on every register output and port of the roots' cones, and the value of
+def simulate(netlist, functions, roots, draw):
+    """Values drawn for every register output and port of the roots' cones, and the value of
     every net inside them."""
     cone, leaves, stack, seen = set(), set(), list(roots), set()
     while stack:
@@ -120,12 +126,12 @@ def simulate(netlist, functions, roots, rng):
         cone.add(instance)
         stack.extend(net for pin, net in pins.items() if pin not in OUTPUT_PINS)
     values, registers = {}, {}
-    for net in leaves:
+    for net in sorted(leaves):
         if net in netlist.driver:
             instance, pin = netlist.driver[net]
             master = netlist.instances[instance][0]
             if master.startswith(("SDF", "DFF")):
-                q = registers.setdefault(instance, rng.getrandbits(WIDTH))
+                q = registers.setdefault(instance, draw(instance))
                 values[net] = (~q & MASK) if pin == "QN" else q
                 continue
             if master.startswith("TIEHI"):
@@ -134,9 +140,9 @@ def simulate(netlist, functions, roots, rng):
             if master.startswith("TIELO"):
                 values[net] = 0
                 continue
-        values[net] = rng.getrandbits(WIDTH)
+        values[net] = draw(None)
     order, state = [], {}
-    for start in cone:
+    for start in sorted(cone):
         stack = [(start, False)]
         while stack:
             instance, done = stack.pop()
@@ -165,67 +171,141 @@ def simulate(netlist, functions, roots, rng):
 def find_bank(netlist, functions, bank, rng):
     prefix = f"g_dir_bank[{bank}].u_bank."
     flop = lambda name: netlist.flop(prefix + name)
+
+    # The second and third rounds hold the operation at OP_GRANT_COMMIT, and the third also every
+    # entry's state at PULLING. On uniform values the commit condition is true in about one draw
+    # of 500, and another rare condition of the frozen netlist then matched it by chance.
+    forced = {}
+
+    def force(name, level, rounds):
+        instance = flop(name)
+        keep, ones = forced.get(instance, (MASK, 0))
+        forced[instance] = (keep & ~rounds, ones | (rounds if level else 0))
+
+    for i, bit in enumerate(f"{OP_GRANT_COMMIT:05b}"[::-1]):
+        force(f"held[{HELD_KIND + i}]", bit == "1", rounds_mask(1, 2))
+    force(f"held[{HELD_ERROR}]", False, rounds_mask(1, 2))
+    for i, bit in enumerate(f"{ST_PULLING:03b}"[::-1]):
+        k = ENTRY_STATE + i
+        force(f"decision[{DECISION_ENTRY + k}]", bit == "1", rounds_mask(2))
+        for e in range(4):
+            force(f"write_word[{32 * e + DATA_POSITIONS[k]}]", bit == "1", rounds_mask(2))
+            force(f"read_word[{32 * e + DATA_POSITIONS[k]}]", bit == "1", rounds_mask(2))
+
+    def draw(instance):
+        value = rng.getrandbits(WIDTH)
+        if instance in forced:
+            keep, ones = forced[instance]
+            value = (value & keep) | ones
+        return value
+
     roots = [netlist.pin(flop(f"decision[{DECISION_ENTRY + k}]"), "D") for k in range(ENTRY_BITS)]
     roots += [netlist.pin(flop(f"decision_outcome[{k}]"), "D") for k in range(4)]
     roots.append(netlist.pin(flop("write_own_encode"), "D"))
-    values, registers = simulate(netlist, functions, roots, rng)
+    values, registers = simulate(netlist, functions, roots, draw)
     by_value = collections.defaultdict(list)
     for net, value in values.items():
         by_value[value].append(net)
 
+    reads = set()
+
     def q(name):
         instance = flop(name)
+        reads.add(instance)
         if instance not in registers:
-            registers[instance] = rng.getrandbits(WIDTH)
+            registers[instance] = draw(instance)
         return registers[instance]
 
-    def lookup(value):
+    # A net is taken only if its cone reads no register that the wanted function does not read.
+    cones = {}
+
+    def cone_registers(net):
+        if net not in cones:
+            found, stack, seen = set(), [net], set()
+            while stack:
+                leaf = stack.pop()
+                if leaf in seen:
+                    continue
+                seen.add(leaf)
+                if leaf not in netlist.driver:
+                    found = None
+                    break
+                instance, _ = netlist.driver[leaf]
+                master, pins = netlist.instances[instance]
+                if master.startswith(("SDF", "DFF")):
+                    found.add(instance)
+                elif master.startswith(SEQUENTIAL) and not master.startswith("TIE"):
+                    found = None
+                    break
+                elif not master.startswith("TIE"):
+                    stack.extend(net for pin, net in pins.items() if pin not in OUTPUT_PINS)
+            cones[net] = found
+        return cones[net]
+
+    def lookup(function, *arguments):
+        reads.clear()
+        value = function(*arguments) & MASK
+        support = set(reads)
         for polarity, target in (("", value), ("~", ~value & MASK)):
-            nets = sorted(by_value.get(target, []))
-            if nets:
-                return polarity, nets[0]
+            for net in sorted(by_value.get(target, [])):
+                registers_read = cone_registers(net)
+                if registers_read is not None and registers_read <= support:
+                    return polarity, net
         return None
 
-    entry = [q(f"held[{bit}]") for bit in HELD_ENTRY]
-    select = [(~entry[0] & ~entry[1]), (entry[0] & ~entry[1]), (~entry[0] & entry[1]), (entry[0] & entry[1])]
-    bypass, own = q("bypass"), q("own_from_data")
+    def select():
+        entry = [q(f"held[{bit}]") for bit in HELD_ENTRY]
+        return [(~entry[0] & ~entry[1]), (entry[0] & ~entry[1]), (~entry[0] & entry[1]), (entry[0] & entry[1])]
 
     def stored(k):
         position = DATA_POSITIONS[k]
         written = read = 0
-        for e in range(4):
-            written |= select[e] & q(f"write_word[{32 * e + position}]")
-            read |= select[e] & q(f"read_word[{32 * e + position}]")
-        return ((bypass & written) | (~bypass & read)) & MASK
+        for e, selected in enumerate(select()):
+            written |= selected & q(f"write_word[{32 * e + position}]")
+            read |= selected & q(f"read_word[{32 * e + position}]")
+        return ((q("bypass") & written) | (~q("bypass") & read)) & MASK
 
     def current(k):
+        own = q("own_from_data")
         return ((own & q(f"decision[{DECISION_ENTRY + k}]")) | (~own & stored(k))) & MASK
 
-    uncorrectable = 0
-    for e in range(4):
-        uncorrectable |= select[e] & ((bypass & q(f"write_uncorrectable[{e}]")) | (~bypass & q(f"read_uncorrectable[{e}]")))
-    found = {"uncorrectable": lookup(uncorrectable & MASK)}
+    def uncorrectable():
+        flag = 0
+        for e, selected in enumerate(select()):
+            flag |= selected & ((q("bypass") & q(f"write_uncorrectable[{e}]"))
+                                | (~q("bypass") & q(f"read_uncorrectable[{e}]")))
+        return flag & MASK
+
+    found = {"uncorrectable": lookup(uncorrectable)}
     for k in range(ENTRY_BITS):
-        found[f"current[{k}]"] = lookup(current(k))
-        found[f"stored[{k}]"] = lookup(stored(k))
+        found[f"current[{k}]"] = lookup(current, k)
+        found[f"stored[{k}]"] = lookup(stored, k)
 
     # conditions of the frozen commit, from the whole condition down to the grant alone
-    kind = [q(f"held[{HELD_KIND + i}]") for i in range(5)]
-    grant = MASK
-    for i, bit in enumerate(f"{OP_GRANT_COMMIT:05b}"[::-1]):
-        grant &= kind[i] if bit == "1" else ~kind[i]
-    state = [current(ENTRY_STATE + i) for i in range(3)]
-    pulling = MASK
-    for i, bit in enumerate(f"{ST_PULLING:03b}"[::-1]):
-        pulling &= state[i] if bit == "1" else ~state[i]
-    clean = ~uncorrectable & ~q(f"held[{HELD_ERROR}]")
-    found["grant"] = lookup(grant & MASK)
-    found["grant_pulling"] = lookup(grant & pulling & MASK)
-    found["commit"] = lookup(grant & pulling & clean & MASK)
+    def grant():
+        condition = MASK
+        for i, bit in enumerate(f"{OP_GRANT_COMMIT:05b}"[::-1]):
+            kind = q(f"held[{HELD_KIND + i}]")
+            condition &= kind if bit == "1" else ~kind
+        return condition & MASK
+
+    def grant_pulling():
+        condition = grant()
+        for i, bit in enumerate(f"{ST_PULLING:03b}"[::-1]):
+            state = current(ENTRY_STATE + i)
+            condition &= state if bit == "1" else ~state
+        return condition & MASK
+
+    def commit():
+        return grant_pulling() & ~uncorrectable() & ~q(f"held[{HELD_ERROR}]") & MASK
+
+    found["grant"] = lookup(grant)
+    found["grant_pulling"] = lookup(grant_pulling)
+    found["commit"] = lookup(commit)
 
     # For a grant, the write register encodes the own entry exactly when it is not uncorrectable.
     encode = netlist.pin(flop("write_own_encode"), "D")
-    found["encode"] = ("", encode) if not (values[encode] ^ ~uncorrectable) & grant & MASK else None
+    found["encode"] = ("", encode) if not (values[encode] ^ ~uncorrectable()) & grant() & MASK else None
     return found
 
 
