@@ -138,6 +138,31 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb
 eco-cells: $(ECO_FLOW)/epoch_cells.tcl
 	python3 scripts/eco_epoch_map.py count $(basename $(ECO_START)).v $<
 
+# next state of each bank, on the start netlist with the change put in, against the patched RTL
+# ECO_PROOF_RTL must hold the RTL of the start netlist with the patches applied.
+ECO_PROOF := $(ECO_BUILD)/proof
+ECO_PROOF_RTL ?= $(ECO_SOURCE)/rtl
+ECO_PROOF_BANKS ?= 0 1 2 3 4 5 6 7
+ECO_PROOF_RUN = python3 scripts/eco_epoch_proof.py $(basename $(ECO_START)).v $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: eco-proof eco-proof-test
+eco-proof: eco-src $(ECO_FLOW)/epoch_cells.tcl
+	for bank in $(ECO_PROOF_BANKS); do \
+	  $(ECO_PROOF_RUN) $(ECO_FLOW)/epoch_ports.tcl $(ECO_FLOW)/epoch_cells.tcl $(ECO_PROOF_RTL) $$bank \
+	    $(ECO_PROOF)/bank_$$bank || exit 1; \
+	done
+
+# The same proof on a copy of the mapping whose bank 7 reads epoch bits 0 and 1 crossed must fail.
+eco-proof-test: eco-src $(ECO_FLOW)/epoch_cells.tcl
+	mkdir -p $(ECO_PROOF)/crossed
+	sed '/^  eco_bank_7 {/,/^  }/{s/{held_epoch_0}/{held_epoch_crossed}/;s/{held_epoch_1}/{held_epoch_0}/;s/{held_epoch_crossed}/{held_epoch_1}/}' \
+	  $(ECO_FLOW)/epoch_ports.tcl >$(ECO_PROOF)/crossed/epoch_ports.tcl
+	! cmp -s $(ECO_FLOW)/epoch_ports.tcl $(ECO_PROOF)/crossed/epoch_ports.tcl
+	$(ECO_PROOF_RUN) $(ECO_PROOF)/crossed/epoch_ports.tcl $(ECO_FLOW)/epoch_cells.tcl $(ECO_PROOF_RTL) 7 \
+	  $(ECO_PROOF)/crossed >$(ECO_PROOF)/crossed/proof.log || true
+	cat $(ECO_PROOF)/crossed/proof.log
+	grep -q '^eco_epoch_proof: bank 7: FAIL, points that differ' $(ECO_PROOF)/crossed/proof.log
+
 .PHONY: eco eco-synth eco-equiv
 eco: $(ECO_FLOW)/synth.v $(ECO_FLOW)/final.gds
 eco-synth: $(ECO_FLOW)/synth.v
