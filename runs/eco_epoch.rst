@@ -237,3 +237,118 @@ What did not run on this version:
   measured. The figure of 328 is the netlist count of ``make eco-cells``.
 * The protocol model (``make eco-model``), because the rule for a GNT is
   unchanged, and the patched copy's mutant draw and coverage.
+
+Bank 7 on X11
+-------------
+
+The layout stage was run on the routed database of trial X11 (RTL of
+7b63132). Its sign-off equivalence check failed in bank 7 alone::
+
+    fail registers: 6 of 44366 registers' next states differ from the synthesised netlist:
+      g_dir_bank[7].u_bank.decision_outcome[0], decision_outcome[1], decision_outcome[3],
+      ecc_valid, stale_grant, write_pending
+    error macros: 14 of 2780 macro inputs are undecided
+
+The six registers are exactly the ones that the stale condition drives, so
+one wrong condition explains all of them. The mapper had reported::
+
+    eco_epoch_map: bank 7: condition found commit, own entry's uncorrectable flag from write_own_encode; ...
+
+The net that it took as the commit condition, ``_055899_``, is not that
+condition. Its cone reads bank_controller_id, held.released, the entry's owner
+and its in-flight count, none of which the patched RTL's stale check reads
+(an OP_GRANT_COMMIT at a PULLING entry with no uncorrectable flag and no
+held.error). With the operation held at OP_GRANT_COMMIT and held.error low
+on 2,048 draws, the condition is high in 124 draws and the net in 2. On
+uniform draws the condition is true in about one draw of 500, so a net can
+equal it on all 2,048 by chance. The draws also followed the iteration order of a set of net
+names, which Python's string hashing changes from run to run. Over 12 hash
+seeds the same finder took a whole commit net in bank 7 three times (two
+different nets) and the right grant_pulling net nine times. It took commit
+nets in banks 0 and 2 to 6 as well, one to three times each. The commit net
+of bank 7 that the third version reports on X6 was found in the same way and
+was never proved.
+
+The undecided points are a separate matter. They are wd_in bits of banks 0,
+2, 3 and 6, decision_raw[0] of banks 2 and 3, and write_word bits 0, 32, 64
+and 96 of bank 2, in logic that the change does not touch. The proof below
+finds every wd_in bit and decision_raw[0] equal to the patched RTL in every
+bank with this fix, and in banks 0 to 6 with the failed run's mapping. It
+leaves write_word out (see below), and sign-off's own check was not run
+again.
+
+The finder now draws three rounds of 2,048 values. The second round holds the
+operation at OP_GRANT_COMMIT with held.error low, and the third also holds
+every source of the entry's state at PULLING. A net is taken only if its cone
+ends at registers that the wanted function reads, and leaves and cells are
+visited in sorted order, so the result no longer depends on the hash seed. On
+X11 it takes grant_pulling, the data input of write_own_encode and held.error
+in bank 7, as in the other banks. The cell counts do not change.
+
+``make eco-cells`` on X11's start netlist::
+
+    eco_epoch_map: bank 7: condition found grant_pulling, own entry's uncorrectable flag from write_own_encode; state and epoch bits found 3 of 11, selected here 8, rebuilt from registers 0
+    eco_epoch_map: all: 412 cells, 24 flops, 49 spare, 363 new
+
+=====  =====  =====  =====
+Site   Cells  Spare  New
+=====  =====  =====  =====
+0      29     4      25
+1      44     4      40
+2      40     6      34
+3      28     4      24
+4      58     5      53
+5      33     8      25
+6      28     4      24
+7      30     4      26
+CSR    122    10     112
+All    412    49     363
+=====  =====  =====  =====
+
+The failed run's mapping gives the same counts in every site. Bank 7's
+module read one net for the whole condition there, and now reads three.
+
+Proof without the layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-proof`` (scripts/eco_epoch_proof.py) puts the mapped cells and
+the moved register inputs into the start netlist as flow/eco_epoch.tcl does,
+cuts each bank at its registers and its macro, and proves with a Yosys SAT
+miter that the next state of every paired register, and every macro input,
+equals the patched RTL of ote_dir_bank. Clock gates are taken as enables and
+scan enables as low. A point whose cone reaches a net outside the bank that
+the script does not pair with a bank port is left out. These are held,
+held_valid, reading, the fence count, decision_valid, write_word and the
+decided entry, which read the router's valid, dir_value and init_pattern, the
+fence lists or decision_ready. The patched RTL of X11 is 9b23e2a with
+``eco/*.patch`` applied (``ECO_PROOF_RTL``).
+
+==========================================  ==========  ==========  ==========
+Mapping on X11's start netlist              Points a    Banks 0-6   Bank 7
+                                            bank
+==========================================  ==========  ==========  ==========
+Failed ECO run (commit net ``_055899_``)    423 to 424  PASS        FAIL
+This fix                                    423 to 424  PASS        PASS
+This fix with epoch bits 0 and 1 crossed    424                     FAIL
+==========================================  ==========  ==========  ==========
+
+The last row is ``make eco-proof-test``, which passes only when the proof
+fails on that copy of bank 7's mapping.
+
+::
+
+    eco_epoch_proof: bank 7: 523 registers paired, 424 compare points (7 of the change), 238 left out, 4306 cells, 237 nets outside the bank
+    eco_epoch_proof: bank 7: PASS, every compare point equals the RTL
+
+On the failed run's mapping, decision_outcome bits 0, 1 and 3 of bank 7
+differ in the counterexample. With no change in the netlist, against the
+frozen RTL, the miter finds no difference in the 423 points of bank 2 or of
+bank 7. When
+the router's dir_value and init_pattern registers were paired with the bank's
+ports by name, bits 0 to 3 of every entry of write_word differed on the
+frozen netlist as well. That pairing is therefore wrong, and those points
+are left out. Each bank takes 14 to 25 s and 0.7 GB.
+
+Not run: the layout stage with the fixed mapping, sign-off's equiv and rtl
+checks on such a database, and the proof of ote_csr's counter, which this
+fault did not touch.
