@@ -260,8 +260,9 @@ and its in-flight count, none of which the patched RTL's stale check reads
 (an OP_GRANT_COMMIT at a PULLING entry with no uncorrectable flag and no
 held.error). With the operation held at OP_GRANT_COMMIT and held.error low
 on 2,048 draws, the condition is high in 124 draws and the net in 2. On
-uniform draws the condition is true in about one draw of 500, so a net can
-equal it on all 2,048 by chance. The draws also followed the iteration order of a set of net
+uniform draws the condition is true in about one draw of 1,000 (a grant in
+32, PULLING in 8, a clean entry in 2, no held.error in 2), so a net can equal
+it on all 2,048 by chance. The draws also followed the iteration order of a set of net
 names, which Python's string hashing changes from run to run. Over 12 hash
 seeds the same finder took a whole commit net in bank 7 three times (two
 different nets) and the right grant_pulling net nine times. It took commit

@@ -174,7 +174,7 @@ def find_bank(netlist, functions, bank, rng):
 
     # The second and third rounds hold the operation at OP_GRANT_COMMIT, and the third also every
     # entry's state at PULLING. On uniform values the commit condition is true in about one draw
-    # of 500, and another rare condition of the frozen netlist then matched it by chance.
+    # of 1,000, and another rare condition of the frozen netlist then matched it by chance.
     forced = {}
 
     def force(name, level, rounds):
