@@ -93,7 +93,7 @@ $(ECO_FLOW)/epoch_cells.tcl: $(ECO_FLOW)/epoch_delta.v flow/eco_epoch.ys $(ECO_L
 	  ECO_LIBRARIES="$(ECO_LIBRARIES)" yosys -q -l $(ECO_FLOW)/epoch_cells.log -c flow/eco_epoch.ys
 	python3 scripts/eco_epoch_map.py cells $(ECO_FLOW)/epoch_cells.v $(ECO_FLOW)/epoch_ports.tcl $@
 
-$(ECO_FLOW)/5_4_epoch.odb: $(ECO_START) $(ECO_FLOW)/epoch_cells.tcl flow/eco_epoch.tcl flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_ROUTE) \
+$(ECO_FLOW)/5_4_epoch.odb: $(ECO_START) $(ECO_FLOW)/epoch_cells.tcl $(ECO_PROOF)/proved flow/eco_epoch.tcl flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_ROUTE) \
   $(FLOW_SDC)
 	STAGE_INPUT=$(ECO_START) STAGE_OUTPUT=$@ STAGE_SDC=$(FLOW_SDC) ECO_THREADS=$(ECO_THREADS) ECO_PORTS=$(ECO_FLOW)/epoch_ports.tcl \
 	  ECO_CELLS=$(ECO_FLOW)/epoch_cells.tcl ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
@@ -151,6 +151,13 @@ eco-proof: eco-src $(ECO_FLOW)/epoch_cells.tcl
 	  $(ECO_PROOF_RUN) $(ECO_FLOW)/epoch_ports.tcl $(ECO_FLOW)/epoch_cells.tcl $(ECO_PROOF_RTL) $$bank \
 	    $(ECO_PROOF)/bank_$$bank || exit 1; \
 	done
+
+# The layout stage starts only on a proved mapping, because a wrong one is found otherwise by
+# sign-off, after a route of the whole design.
+$(ECO_PROOF)/proved: $(ECO_FLOW)/epoch_cells.tcl $(ECO_FLOW)/epoch_ports.tcl scripts/eco_epoch_proof.py $(FLOW_RTL) eco/*.patch
+	rm -f $@
+	$(MAKE) --no-print-directory eco-proof
+	touch $@
 
 # The same proof on a copy of the mapping whose bank 7 reads epoch bits 0 and 1 crossed must fail.
 eco-proof-test: eco-src $(ECO_FLOW)/epoch_cells.tcl
