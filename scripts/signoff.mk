@@ -239,15 +239,20 @@ DRAM_LATENCY_BUILD ?= $(CHECKS_BUILD)/dram_latency
 DRAM_LATENCY_RTL ?= $(shell jq -r '.files[]' design.json)
 DRAM_LATENCY_BENCH := $(shell jq -r '.bench.files[]' design.json)
 
+# a bench of the testbench files with the design, built by Verilator
+# Arguments: build folder, top module, sources, check name, extra flags.
+define bench_build
+	mkdir -p $(1)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique --top-module $(2) -Itb -Irtl -j 2 $(5) \
+	  --Mdir $(1)/obj -o bench scripts/icg_model.v rtl/ote_sram_256x128_model.sv $(3) \
+	  >$(1)/build.log 2>&1 \
+	  || (tail -5 $(1)/build.log; echo "FAIL $(4): the bench does not build"; exit 1)
+endef
+
 .PHONY: dram-latency dram-latency-test
 dram-latency:
-	mkdir -p $(DRAM_LATENCY_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  --x-initial unique --x-assign unique --top-module muskie_ote_tb -Itb -Irtl -j 2 \
-	  --Mdir $(DRAM_LATENCY_BUILD)/obj -o bench scripts/icg_model.v rtl/ote_sram_256x128_model.sv \
-	  $(DRAM_LATENCY_RTL) $(DRAM_LATENCY_BENCH) \
-	  >$(DRAM_LATENCY_BUILD)/build.log 2>&1 \
-	  || (tail -5 $(DRAM_LATENCY_BUILD)/build.log; echo "FAIL dram_latency: the bench does not build"; exit 1)
+	$(call bench_build,$(DRAM_LATENCY_BUILD),muskie_ote_tb,$(DRAM_LATENCY_RTL) $(DRAM_LATENCY_BENCH),dram_latency,)
 	$(DRAM_LATENCY_BUILD)/obj/bench +verilator+seed+1 +test=dram_latency +dram_latency=40 +period_ns=1.111 \
 	  >$(DRAM_LATENCY_BUILD)/run.log 2>&1; \
 	  grep -E 'DRAM latency|ERROR|%Error' $(DRAM_LATENCY_BUILD)/run.log | head -5
@@ -278,13 +283,7 @@ DRAM_REISSUE_RTL ?= $(shell jq -r '.files[]' design.json)
 
 .PHONY: dram-reissue dram-reissue-test
 dram-reissue:
-	mkdir -p $(DRAM_REISSUE_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  --x-initial unique --x-assign unique --top-module muskie_ote_tb -Itb -Irtl -j 2 \
-	  --Mdir $(DRAM_REISSUE_BUILD)/obj -o bench scripts/icg_model.v rtl/ote_sram_256x128_model.sv \
-	  $(DRAM_REISSUE_RTL) $(DRAM_LATENCY_BENCH) \
-	  >$(DRAM_REISSUE_BUILD)/build.log 2>&1 \
-	  || (tail -5 $(DRAM_REISSUE_BUILD)/build.log; echo "FAIL dram_reissue: the bench does not build"; exit 1)
+	$(call bench_build,$(DRAM_REISSUE_BUILD),muskie_ote_tb,$(DRAM_REISSUE_RTL) $(DRAM_LATENCY_BENCH),dram_reissue,)
 	timeout 600 $(DRAM_REISSUE_BUILD)/obj/bench +verilator+seed+1 +test=dram_reissue +period_ns=1.111 \
 	  >$(DRAM_REISSUE_BUILD)/run.log 2>&1; \
 	  grep -E 'DRAM reissue|stopped|ERROR|%Error' $(DRAM_REISSUE_BUILD)/run.log | head -8
@@ -318,13 +317,7 @@ REISSUE_LOOP_ARGS ?=
 
 .PHONY: reissue-loop reissue-loop-test
 reissue-loop:
-	mkdir -p $(REISSUE_LOOP_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  --x-initial unique --x-assign unique --top-module muskie_ote_tb -Itb -Irtl -j 2 \
-	  --Mdir $(REISSUE_LOOP_BUILD)/obj -o bench scripts/icg_model.v rtl/ote_sram_256x128_model.sv \
-	  $(REISSUE_LOOP_RTL) $(DRAM_LATENCY_BENCH) tb/ote_bank_port_monitor.sv \
-	  >$(REISSUE_LOOP_BUILD)/build.log 2>&1 \
-	  || (tail -5 $(REISSUE_LOOP_BUILD)/build.log; echo "FAIL reissue_loop: the bench does not build"; exit 1)
+	$(call bench_build,$(REISSUE_LOOP_BUILD),muskie_ote_tb,$(REISSUE_LOOP_RTL) $(DRAM_LATENCY_BENCH) tb/ote_bank_port_monitor.sv,reissue_loop,)
 	timeout 300 $(REISSUE_LOOP_BUILD)/obj/bench +verilator+seed+1 +test=reissue_loop $(REISSUE_LOOP_ARGS) +period_ns=1.111 \
 	  >$(REISSUE_LOOP_BUILD)/run.log 2>&1; \
 	  grep -E '^(T16|ERROR|%Error)|stopped' $(REISSUE_LOOP_BUILD)/run.log | head -40; \
@@ -359,13 +352,7 @@ ARBITER_ORDER_RTL ?= $(shell jq -r '.files[]' design.json)
 
 .PHONY: arbiter-order arbiter-order-test
 arbiter-order:
-	mkdir -p $(ARBITER_ORDER_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  --x-initial unique --x-assign unique --top-module muskie_ote_tb -Itb -Irtl -j 2 \
-	  --Mdir $(ARBITER_ORDER_BUILD)/obj -o bench scripts/icg_model.v rtl/ote_sram_256x128_model.sv \
-	  $(ARBITER_ORDER_RTL) $(DRAM_LATENCY_BENCH) tb/ote_xfer_arbiter_checker.sv \
-	  >$(ARBITER_ORDER_BUILD)/build.log 2>&1 \
-	  || (tail -5 $(ARBITER_ORDER_BUILD)/build.log; echo "FAIL arbiter_order: the bench does not build"; exit 1)
+	$(call bench_build,$(ARBITER_ORDER_BUILD),muskie_ote_tb,$(ARBITER_ORDER_RTL) $(DRAM_LATENCY_BENCH) tb/ote_xfer_arbiter_checker.sv,arbiter_order,)
 # the checkers' counts follow the bench's last line
 	@rc=0; runs=0; turns=0; \
 	while read -r run; do \
@@ -410,12 +397,7 @@ REVIEW_RUNS_RTL ?= $(shell jq -r '.files[]' design.json)
 REVIEW_RUNS_BENCH := $(DRAM_LATENCY_BENCH) tb/muskie_ote_tb_runs.svh tb/muskie_ote_tb_review_runs.svh
 
 $(REVIEW_RUNS_BUILD)/obj/bench: $(REVIEW_RUNS_RTL) $(REVIEW_RUNS_BENCH)
-	mkdir -p $(REVIEW_RUNS_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  --x-initial unique --x-assign unique --top-module muskie_ote_tb -Itb -Irtl -j 2 +define+OTE_REVIEW_RUNS \
-	  --Mdir $(REVIEW_RUNS_BUILD)/obj -o bench scripts/icg_model.v rtl/ote_sram_256x128_model.sv \
-	  $(REVIEW_RUNS_RTL) $(DRAM_LATENCY_BENCH) >$(REVIEW_RUNS_BUILD)/build.log 2>&1 \
-	  || (tail -5 $(REVIEW_RUNS_BUILD)/build.log; echo "FAIL review runs: the bench does not build"; exit 1)
+	$(call bench_build,$(REVIEW_RUNS_BUILD),muskie_ote_tb,$(REVIEW_RUNS_RTL) $(DRAM_LATENCY_BENCH),review runs,+define+OTE_REVIEW_RUNS)
 
 # liveness with host and partner nodes in one free count
 # The run stops when no host command has been answered for 3,000 cycles. It must also draw the free
@@ -496,13 +478,7 @@ LINK_PAIR_BENCH := tb/ote_reference_model.sv tb/ote_tb_pkg.sv tb/ote_tb_csr_mast
 
 .PHONY: link-pair link-pair-test
 link-pair:
-	mkdir -p $(LINK_PAIR_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  --x-initial unique --x-assign unique --top-module ote_pair_tb -Itb -Irtl -j 2 \
-	  --Mdir $(LINK_PAIR_BUILD)/obj -o bench scripts/icg_model.v rtl/ote_sram_256x128_model.sv \
-	  $(LINK_PAIR_RTL) $(LINK_PAIR_BENCH) \
-	  >$(LINK_PAIR_BUILD)/build.log 2>&1 \
-	  || (tail -5 $(LINK_PAIR_BUILD)/build.log; echo "FAIL link_pair: the bench does not build"; exit 1)
+	$(call bench_build,$(LINK_PAIR_BUILD),ote_pair_tb,$(LINK_PAIR_RTL) $(LINK_PAIR_BENCH),link_pair,)
 	timeout 600 $(LINK_PAIR_BUILD)/obj/bench +verilator+seed+1 \
 	  >$(LINK_PAIR_BUILD)/run.log 2>&1; \
 	  grep -E '^(host|DRAM|link|SUMMARY)|ERROR|%Error' $(LINK_PAIR_BUILD)/run.log | head -12
