@@ -7,7 +7,7 @@ review of the plan, T1 to T7 from work on the transfer engine, T8 and T11 to
 T14 from the testbench, T9 from the four-state checks, T10 from the reset of
 one controller alone, T15 to T17 from a review of the write credits, T18 and
 T19 from a review of the RTL of commits 3a8e6c5, 6e4f385 and 5350599, P1 to
-P10 from the layout, and L1 to L4 from the flow. Each fix to the design is
+P10 from the layout, and L1 to L8 from the flow and its runs. Each fix to the design is
 part of the Specification. Every run named below passes from commit 3cfc45a
 on, the run for T8 from commit a66e2cc on, the checks for T9 from commit
 b7b1c9f on, and those for T11 to T13 from the commits that added them. The run
@@ -712,6 +712,32 @@ as well.
      - a session of the slow corner with the SPEF read back gives
        -137.83 ps on X11, one with the in-session extraction +155.45 ps
        (runs/route_pass_10.rst)
+   * - L7
+     - The epoch check's mapper took a net of bank 7 for the grant commit
+       condition because it equalled the condition on 2,048 uniform random
+       draws, where the condition is true in about one draw of 1,000, and
+       its draws followed a set's hash order. On X11 the routed ECO then
+       failed sign-off's equiv and rtl on six registers of bank 7.
+     - high
+     - The mapper draws with the operation and the entry's state held,
+       accepts a net only if its cone ends at registers that the condition
+       reads, and visits nets in sorted order. The layout stage waits for a
+       proof of every bank.
+     - make eco-proof: a SAT miter of each bank's next state and macro
+       inputs against the patched RTL passes all 8 banks on X11's netlist
+       and fails bank 7 on the old mapping; make eco-proof-test fails on a
+       mapping with two epoch bits crossed (runs/eco_epoch.rst)
+   * - L8
+     - Every net over the clock slew limit at TT on X11 was driven by an
+       ICGx5 gate with 38 to 48 registers, or by a nested gate 64 um from
+       its registers, and the repairs could not size any scan flop because
+       SDF* was barred, which left the worst setup path's first flop at
+       300 ps of slew.
+     - medium
+     - Gates drive 32 registers at most, nested gates move to their
+       registers, and the repairs may size scan flops up to SDFHx4.
+     - sign-off of a routed trial with both changes, not yet run (trial X13
+       carries them, runs/route_pass_11.rst)
 
 The limit of S5 was set at 240 so that the 200 fenced short writes of R1
 fit under it without a stall. T18 lowered it to 224, which still leaves room

@@ -11,7 +11,7 @@ Closed
 
 - The specification, the interface specification, the integration notes
   and the review table (R1 to R11, S1 to S5 of the second review, T1 to
-  T19, P1 to P10, L1 to L6).
+  T19, P1 to P10, L1 to L8).
 - Both Murphi models, which find no error with the specified rules and
   catch ten planted faults (``make model-bad``), with a configuration of
   the message model in which one controller is reset alone with messages
@@ -19,8 +19,9 @@ Closed
   reissue list or the DRAM master's tables.
 - The RTL at full size (TRACKER_ENTRIES 24) and its testbench, whose 11 runs
   pass with every throughput and latency figure at its target, with
-  coverage of 99.60% of lines and 98.61% of branches and 29 of 30 mutants
-  killed (control 20 of 20) on the RTL of commit 5350599. The own checks
+  coverage of 99.60% of lines and 98.62% of branches and 29 of 30 mutants
+  killed (control 20 of 20) on the RTL and bench of commit eb45387 (.ci/run
+  on a clean clone). The own checks
   dram_latency (a cache memory controller answering 40 cycles after W and
   out of age order), link_pair (two engines joined by the link, forwarding
   writes to each other at FWD_LIMIT), reissue_loop (two extents in a
@@ -76,23 +77,34 @@ Open
   route, so the flow's ECO stage did not mend its hold and limit misses.
   signoff/pending holds each item with its figure.
 - The RTL of this commit (outputs straight from registers, one wait list
-  module and the reissue list of review T16) and the flow's slew margin and
-  8 um scan enable squares have not been routed. Trial X12 carries them and
-  was in global routing at landing, with +11.13 ps after placement and
-  +8.40 ps after the tree's hold stage on the calibrated estimate (4
-  threads). Its RTL carries the faults of design review T18 and T19.
-- The ECO stages' route. With the guides of the untouched nets cleared,
-  the router dropped their wiring (design review L5), so both ECO stages
-  now keep every net's guides and an ECO route is a detailed route of the
-  whole design, which took 1 h 40 min and 28.1 GB on 12 threads for X11.
-  Routing the
+  module, the reissue list, and the fixes of design review T18 and T19) and
+  the flow's calibrated estimate, slew margin, 8 um scan enable squares,
+  clock gates of 32 registers and sizable scan flops have not been routed.
+  Trial X13 carries them: +20.08 ps after placement, -4.58 ps after the
+  tree's hold stage and X13_HOLD after the hold stage that follows global
+  routing, on the calibrated estimate (route_pass_11). Its detailed route
+  was queued at landing. X12, without the T18 and T19 fixes and the two
+  later flow changes, stopped at the same stage at -39.32 ps.
+- The epoch check ECO. It was routed on X11's final database for the first
+  time (record eco_route.rst): 363 new cells and 49 spare cells (goal 400),
+  one route of the whole design on 8 threads in 2 h 38 min at 32.2 GB, with
+  seven violations left after 30 passes (five shorts and two spacing
+  violations). Sign-off by group on it passed lock, design, bench, size,
+  placement, corners and parasitics, and the frozen check's kept items
+  (outline, pins, pin order, ports, placement). Equiv and rtl failed on six
+  registers of bank 7, because the mapper had taken a wrong net for the
+  grant commit condition there; the mapper is fixed and ``make eco-proof``
+  proves every bank against the patched RTL before the layout stage (record
+  eco_epoch.rst, Bank 7 on X11), but the layout stage has not run again.
+  Setup reads -131.2 ps at SS (733 endpoints), with the ECO's own paths
+  adding misses up to 93.7 ps at bank 4's fence count and 50.6 ps at the
+  stale grant counter, and routing, lvs and drc fail on the seven
+  violations. There are no ECO views, and the ECO was put on X11, whose RTL
+  is older than this commit's.
+- An ECO route is a detailed route of the whole design, since the router
+  drops the wiring of nets without guides (design review L5). Routing the
   mended nets alone needs the other nets held as fixed shapes, which has
-  not been written. No ECO route that keeps its guides has run to its end.
-- The epoch check ECO on a routed database: on X11's final database the
-  stage placed 359 new cells and took 48 spare cells (goal 400 new cells),
-  but its route lost the other nets' wiring, so there is no routed ECO
-  database, no ECO sign-off and no ECO views. The patched copy's mutant
-  draw and coverage have not run since the link reset exchange.
+  not been written.
 - The flow's RC setting raises the capacitance of M4 to M7 to the
   extraction's figures (record estimate_correlation.rst). No routed trial
   has run with it; X11 ran before it.
@@ -109,8 +121,8 @@ Open
   placement_macro_row.rst).
 - The hand-off views of the ECO, release 1.0 and its notes, and a whole
   ``make signoff`` from a clean checkout, which at about 2 h to the router,
-  1 h 40 min of detailed routing and 2 h 50 min of sign-off does not fit
-  one working stretch. The views of the closed design were written from
+  1 h 40 min of detailed routing, 2 h 50 min of sign-off and the ECO's own
+  route and sign-off does not fit one working stretch. The views of the closed design were written from
   X11's final database (Integration notes, Hand-off views).
 - The last mutant survivor, number 25 of the sign-off draw, which changes
   nothing that the interface fixes. It writes bit 6 of the action pick's
@@ -135,9 +147,11 @@ Weaknesses
   buffers drive up to 139 loads at 69 to 83 ps while the far loads see
   594 ps. The 20% slew margin and the 8 um scan enable squares of commit
   ff9f91a answer the figures seen, and have not been routed.
-- The epoch check's stage has only run with the guide clearing that lost
-  the other nets' wiring, so the time and memory of an ECO route over the
-  whole design, and whether its repairs then move slack, are not known.
+- An ECO route of the whole design took 2 h 38 min and 32.2 GB on 8
+  threads and left seven violations that X11's own route did not, and its
+  first attempt stopped at DRT-1231 on an untouched scan enable pin. The
+  new cells are sized on the placement estimate only, which left the ECO's
+  own paths up to 93.7 ps short at sign-off.
 - With the epoch check, a pull entry holds one GNT at a time, so a stale
   GNT that arrives just ahead of the pull's own GNT makes the own GNT be
   dropped as unexpected, and the transfer fails at its timeouts (Interface

@@ -24,13 +24,28 @@ report_tns
 # Legalization after a repair moved flops aside for the new buffers, and the router then routed
 # their leaf clock nets again through the crowded fence pool, one of them at five times its span
 # (811 ps of slew at a pool row on the fourth route pass). Every instance on a clock net is locked
-# while the new cells are legalized.
+# while the new cells are legalized, except one that a repair has resized, since a flop sized up
+# in place and held there overlapped its neighbours on trial X13.
+set ::clock_sink_masters [dict create]
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    dict set ::clock_sink_masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
 proc legalize_beside_clocks {} {
   set locked {}
   foreach net [[block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[dict exists $::clock_sink_masters $name]
+          && [dict get $::clock_sink_masters $name] ne [[$inst getMaster] getName]} {
+        continue
+      }
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst

@@ -137,6 +137,18 @@ threads; not usable)              lost the other
 estimate_correlation (X9's hold   timing sessions   -99.79      -15.58     not       not run     not    as X9
 stage, estimate with this         only, slow        (route)     (route)    read                  run
 commit's RC; 2 threads)           corner
+route_pass_11, X12 (RTL of        hold stage after  -39.32      -0.53      see       0           not    see text
+5350599, flow of ff9f91a, 4       global route      (route)     (route)    text                  run
+threads)
+route_pass_11, X13 (RTL of        hold stage after  X13_HOLD    X13_HTNS   see       0           not    see text
+6575888, clock gates of 32,       global route;     (route)     (route)    text                  run
+scan flops sized; 6 threads)      detailed route
+                                  queued
+eco_route, epoch check routed     route of the      -131.2      -18.54     -2.7      not read    7      363 new cells,
+on X11's final database (8        whole design,     (SS)        (SS)       (FF)                  left   49 spares
+threads; sign-off by group)       final and GDS;
+                                  equiv fails in
+                                  bank 7
 ================================  ================  ==========  =========  ========  ==========  =====  ===============
 
 Each decisive run has a record beside this table: placement_trial.rst,
@@ -145,7 +157,8 @@ placement_closure.rst, route_pass.rst, route_pass_2.rst, route_pass_3.rst,
 route_pass_4.rst, route_pass_5.rst, route_pass_6.rst, route_pass_7.rst, route_pass_8.rst,
 route_pass_9.rst, route_pass_10.rst, clock_tree_2.rst, synthesis_cells.rst, hand_off_views.rst,
 eco_epoch.rst, placement_macro_row.rst, dram_latency.rst, link_pair.rst,
-reissue_loop.rst and estimate_correlation.rst. The landing
+reissue_loop.rst, estimate_correlation.rst, route_pass_11.rst and
+eco_route.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
 (154,972 cells), early sign-off and every floorplan check passed, and the

@@ -11,27 +11,31 @@ ASAP7 at 900 MHz with 20 fakeram_256x128 macros.
 
 ![Final routed layout of trial X11, the macro row along the south edge](runs/route_pass_10_final.png)
 
-The design is **not signed off**. The figures below come from trial X11 of
-the tenth route pass (runs/route_pass_10.rst): the flow of commit 71f431a on
-the RTL of commit 7b63132, routed to the end of detailed routing with no
-violation, its final database taken straight from the detailed route, and
-the whole `signoff run signoff/muskie_ote.toml --record` made on it from the
-tree of 71f431a (2 h 46 min, 19.7 GB). Its verdict was SIGNOFF FAIL with 22
-checks passed. The routing, lvs and drc checks failed only on pending rows
-of X9's figures that nothing failed under any more, so the route is clean,
-and port skew and static IR drop pass; setup at the slow corner
-(-137.8 ps), output setup (-54.6 ps), hold at the fast corner (-2.1 ps at
-one endpoint), clock slew at the typical corner and the slew limit stay
-open, each listed in signoff/pending with its figure and cause. The epoch
-check ECO was put into X11's final database, but its route lost the wiring of
-every net that it did not touch (design review L5), so no routed ECO
-database exists. The RTL has changed since X11 (outputs straight from
-registers, one wait list module, the reissue list of review T16) and the
-flow has a slew margin and smaller scan enable buffers, none of which has
-been routed. A review of the reissue list found two high faults in it
-(design review T18 and T19), which are not fixed. What is closed, what is open and the known weaknesses are listed
-in Status and known issues, in doc/. Bench, coverage and mutants come from
-the runs named in the table.
+The design is **not signed off**. The sign-off figures below come from
+trial X11 of the tenth route pass (runs/route_pass_10.rst): the flow of
+commit 71f431a on the RTL of commit 7b63132, routed to the end of detailed
+routing with no violation, its final database taken straight from the
+detailed route, and the whole `signoff run signoff/muskie_ote.toml --record`
+made on it from the tree of 71f431a (2 h 46 min, 19.7 GB). Its verdict was
+SIGNOFF FAIL with 22 checks passed. The routing, lvs and drc checks failed
+only on pending rows of X9's figures that nothing failed under any more, so
+the route is clean, and port skew and static IR drop pass; setup at the slow
+corner (-137.8 ps), output setup (-54.6 ps), hold at the fast corner
+(-2.1 ps at one endpoint), clock slew at the typical corner and the slew
+limit stay open, each listed in signoff/pending with its figure and cause.
+
+The epoch check ECO was routed on X11's final database for the first time
+(runs/eco_route.rst): 363 new cells and 49 spare cells, one route of the
+whole design with seven violations left, and sign-off by group on it, in
+which the equivalence checks found a wrong mapping in one directory bank.
+The mapper is fixed and now proved bank by bank before the layout stage,
+but the ECO has not been laid out again. Since X11, the RTL has had the
+high review findings T18 and T19 fixed (HOST_COMMAND_LIMIT is now 224), and
+the flow sizes clock gates to 32 registers and may size scan flops; trial
+X13 carries all of it and had reached the router's hold stage at landing
+(runs/route_pass_11.rst). What is closed, what is open and the known
+weaknesses are listed in Status and known issues, in doc/. Bench, coverage
+and mutants come from the runs named in the table.
 
 ## Targets and results
 
@@ -60,10 +64,10 @@ the runs named in the table.
 | Latency and command rate on the netlist | 10 cycles, one command a cycle | local write 9, local read 9, remote write 10, remote read 10; 400 commands in 400 cycles on X11's final netlist (`make latency`); the same on this commit's RTL (`make latency-rtl`) | route_pass_10 (X11), latency-rtl |
 | host_cmd_rate_pct, bank_rmw_rate_pct, port_beat_rate_pct | 100 | 100, 100, 100 | X11's sign-off run; this commit's RTL |
 | cmd_latency_cycles | 10 or less | 10 | X11's sign-off run; this commit's RTL |
-| Bench runs | every run passes | 11 of 11; the own checks dram_latency, dram_reissue, link_pair and reissue_loop pass on this commit's RTL, and reissue_loop fails on the RTL before the reissue list; pool_count and reissue_order fail on this commit's RTL (design review T18 and T19); not met | X11's sign-off run; own checks on 0d9a268, fce89c4 and 028ac90 |
-| Coverage | 90% of lines and branches | 99.60% lines, 98.61% branches | this commit's RTL (0d9a268) |
-| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), control 20 of 20 | this commit's RTL (0d9a268) |
-| Epoch check ECO | the change on the closed database, 400 new cells at most | 359 new cells and 48 spare cells placed on X11's database; its route lost the untouched nets' wiring, so it has no routed database and no sign-off; not met | route_pass_10 |
+| Bench runs | every run passes | 11 of 11 on this commit's RTL; the own checks pool-count and reissue-order (design review T18 and T19) pass on it and fail on the RTL before the fixes, and reissue-loop, link-pair and arbiter-order pass | .ci/run on eb45387; own checks on 6575888 and 2eeb407 |
+| Coverage | 90% of lines and branches | 99.60% lines, 98.62% branches | .ci/run on eb45387 (this commit's RTL and bench) |
+| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), control 20 of 20; survivor 25 (the action pick's order) is caught by own check arbiter-order but not by the sign-off bench | .ci/run on eb45387 |
+| Epoch check ECO | the change on the closed database, 400 new cells at most, its own sign-off | 363 new cells and 49 spare cells on X11's database, routed with 7 violations left; sign-off by group: frozen items kept, equiv and rtl fail in bank 7 (mapping fault, fixed and proved, not laid out again), setup -131.2 ps; not met | eco_route, eco_epoch |
 
 ## Using it
 
@@ -79,13 +83,14 @@ that database, and `scripts/check_floorplan.tcl` with its failing case. The
 other is `signoff run signoff/muskie_ote.toml --only lock,design,bench`,
 then the mutant draw and coverage (`--only mutants`, `--only coverage`).
 Timing-driven placement, the later stages and the own checks run under
-`make signoff`, outside CI. On a clean clone of commit f3fd7df, `.ci/run`
+`make signoff`, outside CI. On a clean clone of commit eb45387, `.ci/run`
 (which calls `make ci` after installing make, jq and python3) passed in
-1,208 s (20 minutes), with the sign-off checks on 8 threads, while a
-placement run on 4 threads shared the machine. The commits after f3fd7df
-change text, the own checks and a file of runs that only the own checks
-include in the testbench; `make function` and `make coverage` pass on
-commit 9e64c7c.
+1,897 s (32 minutes), with the sign-off checks on 8 threads, while the
+epoch check's sign-off on 10 threads and a placement run on 6 threads shared
+the machine (f3fd7df took 1,208 s beside one placement run on 4). The
+commits after eb45387 change the ECO's mapper and make rules, the ECO's
+sign-off configuration and text; none changes the RTL, the bench or the
+flow that CI runs.
 
 | Target | What it does |
 |---|---|
@@ -100,12 +105,13 @@ commit 9e64c7c.
 | `make FLOW_ROUTED=build/flow/5_2_detail_route.odb gds` | The final database and GDS straight from the detailed route, without the ECO stage (trials X9 and X11) |
 | `make signoff` | Everything from a clean checkout, the whole `signoff` run and the own checks |
 | `make clock-tree CLOCK_TREE_INPUT=DB`, `make clock-tree-test` | Insertion delay, branch spread, port registers and the macro branch of a database with its tree (with `CLOCK_TREE_SPEF` for a routed one), one session a corner, against the limits in flow/settings_route.tcl, and the same check failing on the placed database |
-| `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, latency and command rate on the final netlist and on the four-state RTL, the DRAM port at a slow cache memory controller (`make dram-latency`), released operations while no write credit is left (`make dram-reissue`), two extents in a transfer state against the engine's bank port (`make reissue-loop`), two engines joined by the link (`make link-pair`), the fence pool's node count and an extent's write order against the reissue list (`make pool-count`, `make reissue-order`, both failing on this RTL, design review T18 and T19), every net of two pins or more wired on the routed database (`make wiring`), and each on its bad input |
+| `make own-checks`, `make own-checks-test` | Scan shift through every chain, four-state reset check, SLVT share, final floorplan, latency and command rate on the final netlist and on the four-state RTL, the DRAM port at a slow cache memory controller (`make dram-latency`), released operations while no write credit is left (`make dram-reissue`), two extents in a transfer state against the engine's bank port (`make reissue-loop`), two engines joined by the link (`make link-pair`), the fence pool's node count and an extent's write order against the reissue list (`make pool-count`, `make reissue-order`, design review T18 and T19), the arbiters' round-robin order bound into every ote_xfer_arbiter over the sign-off runs (`make arbiter-order`), every net of two pins or more wired on the routed database (`make wiring`), and each on its bad input |
 | `make model` | Both Murphi models (needs rumur, `make -C model deps`) |
 | `make eco-src` | The epoch check's patched copy under build/eco/src: the committed tree with eco/*.patch applied in order, stopping on a patch that does not apply |
 | `make eco-function` | `signoff run signoff/muskie_ote_eco.toml --only lock,design,bench` on the patched copy |
 | `make eco-bank-cells`, `make eco-csr-cells` | One directory bank, or ote_csr, synthesized alone, frozen and patched, with the flow's synthesis settings |
 | `make eco-cells ECO_START=...` | The epoch check found in the start netlist, mapped, and its spare and new cells counted by site, without opening the database |
+| `make eco-proof ECO_START=...`, `make eco-proof-test` | Each bank's changed logic, put into the start netlist, proved against the patched RTL by a SAT miter (the layout stage waits for it), and the same proof failing on a mapping with two epoch bits crossed |
 | `make eco-model` | The transfer model with repeated grants, and its planted fault, on the patched copy (outside CI) |
 | `make eco` | The epoch check on the closed routed database: the patched copy synthesized, the change put in on the banks' and CSR spare cells by flow/eco_epoch.tcl, its new cells sized on the estimate, one detailed route of the whole design, fill, views and GDS under build/eco/flow |
 | `make eco ECO_REPAIR=1` | The same with the flow's ECO repair on extracted parasitics after the route, which routes the design a second time |
@@ -142,21 +148,15 @@ with its figures, and the weaknesses found and not fixed.
   the typical corner) and electrical (5,742 pins over the slew limit), each
   in signoff/pending with X11's figures. X11's final database was taken
   straight from the detailed route, without the flow's ECO stage.
-- Design review T18 and T19, found by a review of this commit's reissue
-  list: the fence pool's shared node count can stop the engine when partner
-  requests take nodes that host fences wait for, and a write held in the
-  reissue list can reach DRAM after a later write of the same extent that a
-  refused grant context released. Both are high and not fixed.
-- This commit's RTL and flow (registered outputs, the reissue list, the
-  calibrated route estimate, the slew margin and the scan enable squares)
-  have not been routed; trial X12 carries them and was in global routing at
-  landing (+8.40 ps after the tree's hold stage on the calibrated estimate).
-- The ECO stages' route: an ECO route now takes the whole design again,
-  since clearing the other nets' guides lost their wiring (design review
-  L5), and no ECO route that keeps its guides has run to its end.
-- The epoch check ECO on a routed database (359 new cells and 48 spares
-  placed on X11, goal 400; no routed database, sign-off or views), release
-  1.0 and a whole `make signoff` from a clean checkout.
+- This commit's RTL and flow (the T18 and T19 fixes, the calibrated route
+  estimate, the slew margin, the scan enable squares, clock gates of 32
+  registers, sizable scan flops) have not been routed; trial X13 carries
+  them (route_pass_11).
+- The epoch check ECO: routed on X11 with seven violations left and a wrong
+  bank 7 mapping (eco_route); the fixed mapping has not been laid out, and
+  the ECO's own paths miss setup by up to 93.7 ps. Each ECO route is a
+  route of the whole design (2 h 38 min on 8 threads). No ECO views.
+- Release 1.0 and a whole `make signoff` from a clean checkout.
 - The clock tree's targets (latest sink 462.4 ps at the slow corner on X11
   against 350 ps, branch spread 68.8 ps on X10 against 40 ps).
 - About 950 cells over the macro row after global placement.
