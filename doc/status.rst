@@ -80,10 +80,12 @@ Open
   module, the reissue list, and the fixes of design review T18 and T19) and
   the flow's calibrated estimate, slew margin, 8 um scan enable squares,
   clock gates of 32 registers and sizable scan flops have not been routed.
-  Trial X13 carries them: +20.08 ps after placement, -4.58 ps after the
-  tree's hold stage and X13_HOLD after the hold stage that follows global
-  routing, on the calibrated estimate (route_pass_11). Its detailed route
-  was queued at landing. X12, without the T18 and T19 fixes and the two
+  Trial X13 carries them: +20.08 ps after placement and -4.58 ps after the
+  tree's hold stage on the calibrated estimate (route_pass_11). Its first
+  global route stage failed its placement check on flops that the repair
+  had sized up while the stage held clock sinks in place; with that fixed
+  (commit 4bdd09a) the stage was running again at landing, and its
+  detailed route was queued behind it. X12, without the T18 and T19 fixes and the two
   later flow changes, stopped at the same stage at -39.32 ps.
 - The epoch check ECO. It was routed on X11's final database for the first
   time (record eco_route.rst): 363 new cells and 49 spare cells (goal 400),

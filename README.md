@@ -32,8 +32,8 @@ The mapper is fixed and now proved bank by bank before the layout stage,
 but the ECO has not been laid out again. Since X11, the RTL has had the
 high review findings T18 and T19 fixed (HOST_COMMAND_LIMIT is now 224), and
 the flow sizes clock gates to 32 registers and may size scan flops; trial
-X13 carries all of it and had reached the router's hold stage at landing
-(runs/route_pass_11.rst). What is closed, what is open and the known
+X13 carries all of it and was in its global route stage at landing, run
+again after a fix to that stage's legalization (runs/route_pass_11.rst). What is closed, what is open and the known
 weaknesses are listed in Status and known issues, in doc/. Bench, coverage
 and mutants come from the runs named in the table.
 
@@ -88,9 +88,10 @@ Timing-driven placement, the later stages and the own checks run under
 1,897 s (32 minutes), with the sign-off checks on 8 threads, while the
 epoch check's sign-off on 10 threads and a placement run on 6 threads shared
 the machine (f3fd7df took 1,208 s beside one placement run on 4). The
-commits after eb45387 change the ECO's mapper and make rules, the ECO's
-sign-off configuration and text; none changes the RTL, the bench or the
-flow that CI runs.
+commits after eb45387 change the ECO's mapper, proof and make rules, the
+ECO's sign-off configuration, the global route stage, the own checks' make
+rules (the same commands, compared with `make -n`) and text; none changes
+the RTL, the bench or the stages that CI runs.
 
 | Target | What it does |
 |---|---|
