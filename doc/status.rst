@@ -80,12 +80,12 @@ Open
   module, the reissue list, and the fixes of design review T18 and T19) and
   the flow's calibrated estimate, slew margin, 8 um scan enable squares,
   clock gates of 32 registers and sizable scan flops have not been routed.
-  Trial X13 carries them: +20.08 ps after placement and -4.58 ps after the
-  tree's hold stage on the calibrated estimate (route_pass_11). Its first
+  Trial X13 carries them: +20.08 ps after placement, -4.58 ps after the
+  tree's hold stage and -57.25 ps (TNS -0.67 ns) at the hold stage after
+  global routing, on the calibrated estimate (route_pass_11). Its first
   global route stage failed its placement check on flops that the repair
-  had sized up while the stage held clock sinks in place; with that fixed
-  (commit 4bdd09a) the stage was running again at landing, and its
-  detailed route was queued behind it. X12, without the T18 and T19 fixes and the two
+  had sized up while the stage held clock sinks in place, which commit
+  4bdd09a fixes. Its detailed route was queued at landing. X12, without the T18 and T19 fixes and the two
   later flow changes, stopped at the same stage at -39.32 ps.
 - The epoch check ECO. It was routed on X11's final database for the first
   time (record eco_route.rst): 363 new cells and 49 spare cells (goal 400),
@@ -100,8 +100,9 @@ Open
   eco_epoch.rst, Bank 7 on X11), but the layout stage has not run again.
   Setup reads -131.2 ps at SS (733 endpoints), with the ECO's own paths
   adding misses up to 93.7 ps at bank 4's fence count and 50.6 ps at the
-  stale grant counter, and routing, lvs and drc fail on the seven
-  violations. There are no ECO views, and the ECO was put on X11, whose RTL
+  stale grant counter, whose new flops also see 198.3 ps of clock slew at
+  TT because the stage gives them no leaf buffer of their own, and routing,
+  lvs and drc fail on the seven violations. There are no ECO views, and the ECO was put on X11, whose RTL
   is older than this commit's.
 - An ECO route is a detailed route of the whole design, since the router
   drops the wiring of nets without guides (design review L5). Routing the

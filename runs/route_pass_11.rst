@@ -62,8 +62,8 @@ Tree repair                     -14.16 ps     -31.80 ps     -49.68 ps
 Tree hold stage                 +6.66 ps      +8.40 ps      -4.58 ps
 Global route, before repair     -82.50 ps     -169.64 ps    -178.91 ps
 TNS there                       -6.60 ns      -52.19 ns     -30.80 ns
-Hold stage after global route   -37.91 ps     -39.32 ps     running
-TNS there                       -0.17 ns      -0.53 ns      running
+Hold stage after global route   -37.91 ps     -39.32 ps     -57.25 ps
+TNS there                       -0.17 ns      -0.53 ns      -0.67 ns
 Global route overflow           0             0             0
 Wire length, global route       2.98 m        2.97 m        3.05 m
 ==============================  ============  ============  ============
@@ -71,7 +71,11 @@ Wire length, global route       2.98 m        2.97 m        3.05 m
 X11 ran before the RC calibration, so its estimates read lower than the
 others'. X12's hold stage left no pin over a slew or capacitance limit on
 the estimate with the 20% margin (X11's extraction had 5,742 at SS where
-its estimate had 20). X12 was not routed, because its RTL carries the
+its estimate had 20), and X13's left two, the scan enable inputs of two
+clones of one clock gate at 362 ps. X13's hold stage added 95 hold buffers
+and left two inputs 2.8 and 3.2 ps short of the hold margin. X13 reads
+18 ps worse than X12 after global routing, and the paths were not read in
+this pass. X12 was not routed, because its RTL carries the
 faults of design review T18 and T19.
 
 X13's first global route stage failed its placement check after the
@@ -86,7 +90,8 @@ the tree's hold stage.
 What did not run
 ----------------
 
-* The detailed route of either trial and their sign-off. X13's detailed
-  route was queued behind the epoch check's sign-off at landing.
+* The detailed route of either trial and their sign-off. X13 reached the
+  hold stage after global routing at 18:06, and its detailed route (12
+  threads) was queued behind the epoch check's sign-off at landing.
 * The flow's ECO stage on extracted parasitics, the stage that the scan flop
   sizing and the slew margin are meant to act in after the route.

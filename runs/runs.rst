@@ -140,10 +140,10 @@ commit's RC; 2 threads)           corner
 route_pass_11, X12 (RTL of        hold stage after  -39.32      -0.53      see       0           not    see text
 5350599, flow of ff9f91a, 4       global route      (route)     (route)    text                  run
 threads)
-route_pass_11, X13 (RTL of        tree hold stage;  -4.58       -0.01      see       0           not    see text
-6575888, clock gates of 32,       global route      (tree)      (tree)     text                  run
-scan flops sized; 6 and 8         stage running
-threads)
+route_pass_11, X13 (RTL of        hold stage after  -57.25      -0.67      see       0           not    see text
+6575888, clock gates of 32,       global route;     (route)     (route)    text                  run
+scan flops sized; 6 and 8         detailed route
+threads)                          queued
 eco_route, epoch check routed     route of the      -131.2      -18.54     -2.7      not read    7      363 new cells,
 on X11's final database (8        whole design,     (SS)        (SS)       (FF)                  left   49 spares
 threads; sign-off by group)       final and GDS;

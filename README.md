@@ -32,8 +32,10 @@ The mapper is fixed and now proved bank by bank before the layout stage,
 but the ECO has not been laid out again. Since X11, the RTL has had the
 high review findings T18 and T19 fixed (HOST_COMMAND_LIMIT is now 224), and
 the flow sizes clock gates to 32 registers and may size scan flops; trial
-X13 carries all of it and was in its global route stage at landing, run
-again after a fix to that stage's legalization (runs/route_pass_11.rst). What is closed, what is open and the known
+X13 carries all of it and reached the hold stage after global routing
+(-57.25 ps on the calibrated estimate) after a fix to that stage's
+legalization; its detailed route was queued at landing
+(runs/route_pass_11.rst). What is closed, what is open and the known
 weaknesses are listed in Status and known issues, in doc/. Bench, coverage
 and mutants come from the runs named in the table.
 
