@@ -43,7 +43,7 @@ and mutants come from the runs named in the table.
 
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
-| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | +18.99 ps, TNS 0 (X11) | route_pass_9, 3_4_placed_repair |
+| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | +20.08 ps, TNS 0 (X13, this commit's RTL and flow; X11 +18.99 ps) | route_pass_11, 3_4_placed_repair |
 | Global routing overflow | 0 | 0 on every layer, no cell over capacity (X9, X10, X11); met | route_pass_8, route_pass_9 |
 | Detailed routing | no violation | 0 after 20 passes in 1 h 40 min (X11); met | route_pass_10 |
 | Sign-off routing, lvs, drc | clean, no drc class beyond a stock block's | routing no violation and no open; lvs no short; drc no class beyond a stock block's (141,943 markers in 16 stock rules, 207 of 1,035 windows) | route_pass_10 (X11), `signoff run --record` |
