@@ -94,7 +94,7 @@ as well.
        and a controller reset alone rewrote extents that had migrated. The
        partner's outstanding WR_FWD never completed.
      - high
-     - The directory is INVALID after rst_n, and nothing is accepted until
+     - The directory is undefined after rst_n, and nothing is accepted until
        firmware writes the identity and the pattern or copied entries, runs
        the sweep and sets CTRL.ENABLE. Every WR_FWD and RD_REQ has a timeout
        that completes it with an error.

@@ -356,7 +356,10 @@ cycles of the flit that spent it, counted from link_tx_valid to the credit
 pulse on link_tx_credit and including both engines and the link layer.
 
 When one controller is reset, the link layer must discard the flits in flight
-towards it. It counts the flits and credits of each direction, and after the
+towards it. The link layer must never deliver part of a message. A message
+that a reset of either controller cut short is discarded whole, because the
+engine takes a flit as data while its channel is collecting a message. The
+link layer counts the flits and credits of each direction, and after the
 reset it forwards the credits that the reset controller returns only up to the
 number that the partner is owed, so that the partner's transmit credit
 counter never exceeds 32. The reset controller loses its directory, its fences

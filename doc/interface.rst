@@ -49,7 +49,8 @@ host_cmd_ready     out    1      Command ready
 host_cmd_op        in     2      0 read, 1 write, 2 and 3 reserved
 host_cmd_addr      in     28     Beat address of the first beat
 host_cmd_beats     in     4      Number of beats minus one (1 to 16 beats)
-host_cmd_tag       in     8      Host tag, returned with the response
+host_cmd_tag       in     8      Host tag, returned with the response and
+                                 used for nothing else, so tags may repeat
 host_wdata_valid   in     1      Write data valid
 host_wdata_ready   out    1      Write data ready
 host_wdata_data    in     256    Write data beat
@@ -152,7 +153,8 @@ wdata[31:0]  {8'h01, 11'b0, extent[12:0]}, with wdata[255:32] zero
 The cache memory controller writes back every dirty line of the extent to the
 array's backing store, drops every line of the extent from its cache, and
 then returns the write response. A later read of the extent at either
-controller then reads the backing store.
+controller then reads the backing store. An error response to the invalidate
+command is not reported, and the ACK is sent as on OKAY.
 
 Link port
 ~~~~~~~~~
@@ -182,7 +184,9 @@ at the first setting after rst_n, so clearing and setting CTRL.ENABLE again
 returns no further credits. The link layer between the two controllers
 delivers each channel in order and exactly once. It does not order the two
 channels against each other. When one controller is reset, the link layer
-discards the flits in flight towards it. The link
+discards the flits in flight towards it. The link layer never delivers part
+of a message, and a message that a reset of either controller cut short is
+discarded whole. The link
 layer counts the flits and credits of each direction, so it knows how many
 credits the partner is owed. After the reset it forwards the credits that the
 reset controller returns only up to that number, so that the partner's
@@ -195,10 +199,16 @@ other channel may come between them, for example while an RD_DATA waits for
 its next beat from DRAM. The engine sends a message only when it holds the
 credits for all of its flits. When messages of both channels are ready to
 start, the response message goes first, except that one request message
-may start during each RD_DATA. On the response channel the RD_DATA of a partner's
-read, whose credits were reserved before the DRAM read, and the other
-response messages take turns, one message each, so that a stream of partner
-reads never holds back a GNT or an ACK. A message with data starts once its first data beat is available,
+may start during each RD_DATA. A request message also starts in any cycle in
+which the open RD_DATA has no flit ready, and while a WR_FWD is being sent
+the two channels take turns flit by flit. On the response channel the
+RD_DATA of a partner's read, whose credits were reserved before the DRAM
+read, and the other response messages take turns, one message each, so that
+a GNT or an ACK waits for at most one RD_DATA on that channel. The partner's
+REQ and INV are taken in order behind its earlier requests, and each RD_REQ
+among them waits for the response credits of its RD_DATA, so a stream of
+partner reads delays a transfer by the RD_DATA of the reads received before
+its REQ and INV. A message with data starts once its first data beat is available,
 which for a WR_FWD is the first beat of the host write in the staging buffer
 and for an RD_DATA the first R beat. When a later beat is not yet available,
 the engine leaves an idle cycle on the link rather than send a wrong flit, so
@@ -329,7 +339,9 @@ Address      Register                 Type  Fields
                                             codeword of extent DIR_ADDR
 0x044        ECC_STATUS               W1C   [0] corrected, [1] uncorrectable
 0x048        ECC_EXTENT               RO    [12:0] extent of the last
-                                            uncorrectable entry
+                                            uncorrectable entry (of several
+                                            met in one cycle, the lowest
+                                            extent of the lowest bank)
 0x04C        ECC_CORRECTED            RO    Corrected entries, wrapping count
 0x050        IRQ_STATUS               W1C   [0] uncorrectable entry,
                                             [1] pull timeout, [2] grant
@@ -341,7 +353,9 @@ Address      Register                 Type  Fields
 0x068        CNT_WRITES_FORWARDED     RO    Host writes sent as WR_FWD
 0x06C        CNT_READS_LOCAL          RO    Host reads sent to DRAM
 0x070        CNT_READS_REMOTE         RO    Host reads sent as RD_REQ
-0x074        CNT_PULLS                RO    Pulls completed (entry freed)
+0x074        CNT_PULLS                RO    Pull entries freed after their
+                                            pull began (a handoff to a parked
+                                            REQ and XFER_RESOLVE included)
 0x078        CNT_GRANTS               RO    Grants completed (context freed)
 0x07C        CNT_TIMEOUTS             RO    Timeouts of every kind
 0x080        CNT_PROTOCOL_ERRORS      RO    Unexpected messages dropped
@@ -356,14 +370,20 @@ Address      Register                 Type  Fields
                                             Reset and initialization)
 ===========  =======================  ====  ====================================
 
-Counters are 32 bits and wrap. They are cleared by rst_n only.
+Counters are 32 bits and wrap. They are cleared by rst_n only. A counter
+counts an event when the engine handles it, which can be some cycles after
+the ports show it.
 
 A write of 1, 2 or 3 to DIR_CMD, and every write to ERR_INJECT (a zero mask
 included), starts one access to the entry of DIR_ADDR. STATUS bit 2 is set
 from the edge at which that write takes effect until the access has
 finished. The access of DIR_CMD 1 writes the decoded entry data to DIR_DATA
-and the stored codeword to DIR_RAW. The other accesses change neither
-register.
+and the codeword as read, before correction, to DIR_RAW. The other accesses
+change neither register. DIR_CMD 2 and 3 replace the entry without counting
+or reporting an error that it held. ERR_INJECT XORs its mask into the
+codeword as stored, without correcting it first, and that access likewise
+neither counts nor reports an error of the entry. The other entries of the
+word are decoded as in every access.
 
 ECC_STATUS bit 0 is set whenever ECC_CORRECTED counts a corrected entry, and
 IRQ_STATUS bit 4 whenever CNT_PROTOCOL_ERRORS counts a dropped message. An
@@ -408,7 +428,9 @@ entry is written back corrected and counted in ECC_CORRECTED. An
 uncorrectable entry is written back as its raw 32 bits, its extent is written
 to ECC_EXTENT and IRQ_STATUS bit 0 is set. An operation whose own entry is
 uncorrectable changes nothing and completes with an error, so the entry
-stays failed until firmware rewrites it by DIR_CMD 2 or 3.
+stays failed until firmware rewrites it by DIR_CMD 2 or 3. A GNT, INV or ACK
+whose entry is uncorrectable is dropped and not counted, and its pull entry
+or grant context fails at its PULL_TIMEOUT or GRANT_TIMEOUT deadline.
 
 Reset and initialization
 ------------------------
@@ -431,10 +453,12 @@ csr_aresetn  8 core_clk cycles   core_clk (cfg_clk is derived from it)
 
 No port accepts a transfer while the logic behind it is in reset. Counting
 the first core_clk edge at which rst_n is low as edge 1, host_cmd_ready and
-host_wdata_ready are low, link_rx_credit is zero, link_tx_valid is low and
-every DRAM valid is low at every edge from edge 5 (edge 6 when the
-synchronizer's first stage resolves late) until CTRL.ENABLE is set after the
-reset. Counting the first core_clk edge at which rst_n or csr_aresetn is low as
+host_wdata_ready are low, link_tx_valid is low and every DRAM valid is low
+at every edge from edge 5 (edge 6 when the synchronizer's first stage
+resolves late) until CTRL.ENABLE is set after the reset. link_rx_credit is
+zero from that edge until the reset ends, and until CTRL.ENABLE is set it
+returns only the credits of flits received since the reset. Counting the
+first core_clk edge at which rst_n or csr_aresetn is low as
 edge 1, csr_awready, csr_wready, csr_arready, csr_bvalid and csr_rvalid are
 low at every edge from edge 5 until the reset ends, and at the first two
 edges after it ends. When the synchronizer's first stage resolves late at
@@ -568,15 +592,16 @@ Host commands
 ~~~~~~~~~~~~~
 
 A host command must lie within one line, so addr[3:0] plus the number of
-beats (host_cmd_beats + 1) must not pass 16. A command that does, or has a
-reserved op, is not acted on and completes with an error (a write still takes
-its data beats). A write's data beats are sent on the write data channel in
+beats (host_cmd_beats + 1) must not pass 16. A command that does is not
+acted on and completes with an error (a write still takes its data beats).
+A command with a reserved op takes no write data beats and is answered on
+host_rdata as a failed read. A write's data beats are sent on the write data channel in
 the order of the write commands. The engine counts each write's beats from its
 command. host_wdata_last marks the last beat for the fabric's own framing and
 is not read by the engine. Beats may arrive with the command or later. The
 header of a WR_FWD can leave once the write's first data beat has arrived,
 and its data flits follow as the later beats arrive. The engine takes
-at most 8 writes ahead of their first data beat, and further commands then
+at most 11 writes ahead of their first data beat, and further commands then
 wait at host_cmd_ready. The fabric must therefore send a write's data
 without waiting for a later command to be accepted.
 
@@ -586,9 +611,10 @@ Command        Extent state    Action
 write          OWNED           inflight + 1, DRAM write with
                                awid = extent[5:0], write response after B
 write          REMOTE          fwd_count + 1, WR_FWD to the partner, write
-                               response after WR_ACK. When the count reaches
-                               MIGRATE_THRESHOLD and MIGRATE_ENABLE is set, a
-                               pull of the extent starts
+                               response after WR_ACK. When a forwarded write
+                               leaves the count at MIGRATE_THRESHOLD or
+                               above and MIGRATE_ENABLE is set, a pull of the
+                               extent starts
 read           OWNED           DRAM read, read data from R
 read           REMOTE          Transfer-buffer slot reserved, RD_REQ, read
                                data from RD_DATA
@@ -695,7 +721,8 @@ entry and written the extent to XFER_RESOLVE. They are then released against
 the rewritten entry. A host operation on an entry that firmware has written in a
 transfer state, while no pull entry or grant context is open for its extent,
 is fenced by the bank and handed back to it as released, in the order of the
-bank's decisions, and is carried out against the entry as written. The same
+bank's decisions, and is carried out at once by the entry's owner field, as
+for an OWNED or REMOTE entry, but starts no pull. The same
 holds while the only context open for the extent is one that a partner's REQ
 opened and whose grant the bank has not yet decided or has refused, and the
 close of such a refused context leaves the entry as written. A WR_FWD without WR_ACK, or an RD_REQ without RD_DATA,
@@ -716,7 +743,8 @@ a later write to a timeout register applies only to timers started after it.
 A partner message that the state does not expect (GNT or ACK with no pull
 entry for the extent, INV with no grant context, WR_ACK or RD_DATA with an
 unknown tag, WR_FWD, RD_REQ or REQ for an extent that is not OWNED here and
-has no open entry or context, LINK_RESET_ACK while none is awaited) is
+has no open entry or context, or whose entry is uncorrectable, LINK_RESET_ACK
+while none is awaited) is
 dropped, counted in CNT_PROTOCOL_ERRORS and sets IRQ_STATUS bit 4. A dropped WR_FWD or
 RD_REQ is answered by WR_ACK or RD_DATA with err set.
 

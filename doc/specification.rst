@@ -240,11 +240,11 @@ owner into a valid one. Its extent is recorded in ECC_EXTENT and csr_irq is
 raised. A command whose own entry is uncorrectable changes nothing and
 completes with an error, so the entry stays failed until firmware rewrites it.
 
-After rst_n every entry reads INVALID, and the host port and the link stay
-closed until firmware has set the controller identity, filled the directory
-and set CTRL.ENABLE. The initialization sweep issues 256 operations to each
-bank, one per two cycles, which takes 512 cycles plus the pipeline, or about
-520 cycles.
+After rst_n the directory content is undefined, because the macros are not
+reset, and the host port and the link stay closed until firmware has set the
+controller identity, filled the directory and set CTRL.ENABLE. The
+initialization sweep issues 256 operations to each bank, one per two cycles,
+which takes 512 cycles plus the pipeline, or about 520 cycles.
 
 Transfer protocol
 -----------------
@@ -264,7 +264,7 @@ and no copy of data.
    * - State
      - Meaning
    * - INVALID
-     - Not initialized since rst_n. Every operation completes with an error.
+     - Not initialized. Every operation completes with an error.
    * - STABLE
      - OWNED when the owner field equals CTRL.CONTROLLER_ID, otherwise REMOTE.
    * - PULLING
@@ -296,7 +296,7 @@ the requester's or owner's bank pipeline.
      - State after
    * - A1
      - OP_PULL_BEGIN
-     - A write at A raises fwd_count to MIGRATE_THRESHOLD with
+     - A write at A leaves fwd_count at MIGRATE_THRESHOLD or above with
        MIGRATE_ENABLE set, and the bank flags the extent (pull_candidate).
        When a pull entry and a context credit are free, A fences x and sends
        REQ(x, e). The REQ waits while remote reads of A wait for a read
@@ -706,8 +706,10 @@ the 256 granules.
 
 The router takes an allocation only while alloc_valid is high, at most one
 a cycle and in write-command order. A take reserves every granule of its
-write, so the write's beats never wait for a granule. At most 8 taken writes
-may wait for their first data beat, and alloc_valid stays low while 8 wait.
+write, so the write's beats never wait for a granule. At most 9 taken writes
+may wait for their first data beat, 8 in the descriptor queue
+(u_descriptors) and one at the writer, and alloc_valid stays low while the
+queue is full.
 Every taken write must later be requested exactly once, by the DRAM master
 as a write or a discard or by the link port as a WR_FWD, or its granules are
 never freed. A granule returns to the free map one cycle after its last beat

@@ -500,9 +500,12 @@ module ote_link_port
 
   // scheduler: each channel sends one message at a time, and a message starts only with credits for
   // all of its flits. Of messages ready to start together, the response channel's goes first. On it a
-  // partner's RD_DATA and the other responses take turns, so that a run of partner reads cannot hold
-  // back a GNT or ACK. One request message may start during each RD_DATA, so that a run of RD_DATA
-  // cannot hold back the requests, and the channels take turns flit by flit while a WR_FWD is under way
+  // partner's RD_DATA and the other responses take turns, so a GNT or ACK waits here for at most one
+  // RD_DATA. A run of partner reads still delays a transfer, because the partner's REQ and INV are taken
+  // behind its earlier requests and each RD_REQ among them waits for the response credits of its RD_DATA.
+  // One request message may start during each RD_DATA, and in any cycle in which the open RD_DATA has no
+  // flit ready, so that a run of RD_DATA cannot hold back the requests. The channels take turns flit by
+  // flit while a WR_FWD is under way
   always_comb begin
     partner_header        = '0;
     partner_header.kind   = MSG_RD_DATA;
