@@ -584,6 +584,7 @@ module muskie_ote_tb;
   endfunction
 
   `include "muskie_ote_tb_runs.svh"
+  `include "muskie_ote_tb_port_runs.svh"
 
   // each run is its own process, so that no single function holds every run
   int touched[$];
@@ -726,6 +727,36 @@ module muskie_ote_tb;
       known_run = 1'b1;
       power_up();
       run_random(touched);
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test == "backpressure") begin
+      known_run = 1'b1;
+      power_up();
+      run_backpressure(touched);
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test == "recovery_order") begin
+      known_run = 1'b1;
+      power_up();
+      run_recovery_order(touched);
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test == "backpressure_recovery") begin
+      known_run = 1'b1;
+      power_up();
+      run_backpressure_recovery(touched);
       run_done = 1'b1;
     end
   end

@@ -74,6 +74,14 @@ module ote_tb_dram_model (
   longint read_log[$];
   longint address_log[$];
 
+  // write addresses in handshake order, write responses by extent, and the longest wait of a write
+  // response for dram_bready
+  bit log_writes = 1'b0;
+  axi_burst write_log[$];
+  int writes_answered[int];
+  longint b_wait = 0;
+  longint b_wait_longest = 0;
+
   int writes_done = 0;
   int reads_done = 0;
   int w_beats = 0;
@@ -124,6 +132,10 @@ module ote_tb_dram_model (
 
   function automatic int reads_outstanding(int extent);
     return reads_open.exists(extent) ? reads_open[extent] : 0;
+  endfunction
+
+  function automatic int answered(int extent);
+    return writes_answered.exists(extent) ? writes_answered[extent] : 0;
   endfunction
 
   function automatic bit idle();
@@ -179,6 +191,9 @@ module ote_tb_dram_model (
       read_id_busy.delete();
       writes_open.delete();
       reads_open.delete();
+      writes_answered.delete();
+      write_log.delete();
+      b_wait = 0;
       aw_pending = 1'b0;
       w_pending = 1'b0;
       ar_pending = 1'b0;
@@ -235,6 +250,7 @@ module ote_tb_dram_model (
           w.address_cycle = aw_seen;
           w.accept_cycle = cycle;
           address_queue.push_back(w);
+          if (log_writes) write_log.push_back(w);
           trace($sformatf("dram aw id %0d beat %h x%0d%s", w.id, w.beat_address(), w.len + 1, w.command ? " command" : ""));
           bump(writes_open, w.extent(), 1);
           muskie_ote_tb.u_scoreboard.dram_write_address(w, cycle);
@@ -280,10 +296,13 @@ module ote_tb_dram_model (
       end
 
       // write response, in order within an ID
+      b_wait = (rst_n || reset_seen) && dram_bvalid && !dram_bready ? b_wait + 1 : 0;
+      if (b_wait > b_wait_longest) b_wait_longest = b_wait;
       if (dram_bvalid && dram_bready && response != null) begin
         trace($sformatf("dram b id %0d beat %h", response.id, response.beat_address()));
         void'(responses[response.id].pop_front());
         bump(writes_open, response.extent(), -1);
+        if (!response.command) writes_answered[response.extent()] = answered(response.extent()) + 1;
         writes_done++;
         muskie_ote_tb.u_scoreboard.dram_write_response(response, cycle);
         response = null;

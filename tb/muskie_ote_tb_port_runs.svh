@@ -1,0 +1,572 @@
+  // partner pulls, partner requests and host writes followed through a stall, each with the cycle of
+  // its answer
+  int watch_pulls[$];
+  int watch_partner[$];
+  host_command watch_host[$];
+  longint watch_start = 0;
+  longint pull_started[int];
+  longint pull_granted[int];
+  longint pull_closed[int];
+  longint partner_started[int];
+  longint partner_done[int];
+  longint host_done[int];
+
+  function automatic void watch_clear();
+    watch_pulls.delete();
+    watch_partner.delete();
+    watch_host.delete();
+    pull_started.delete();
+    pull_granted.delete();
+    pull_closed.delete();
+    partner_started.delete();
+    partner_done.delete();
+    host_done.delete();
+  endfunction
+
+  function automatic void watch_pull(int x);
+    expect_true(u_partner.pull(x), "partner_pull_started", $sformatf("the partner could not pull extent %0d", x));
+    watch_pulls.push_back(x);
+    pull_started[x] = cycle;
+  endfunction
+
+  function automatic int watch_partner_write(logic [27:0] addr, int beats);
+    u_partner.host_write(addr, beats);
+    watch_partner.push_back(u_scoreboard.next_serial - 1);
+    partner_started[u_scoreboard.next_serial - 1] = cycle;
+    return u_scoreboard.next_serial - 1;
+  endfunction
+
+  function automatic int watch_partner_read(logic [27:0] addr, int beats);
+    u_partner.host_read(addr, beats);
+    watch_partner.push_back(u_scoreboard.next_serial - 1);
+    partner_started[u_scoreboard.next_serial - 1] = cycle;
+    return u_scoreboard.next_serial - 1;
+  endfunction
+
+  function automatic host_command watch_write(logic [27:0] addr, int beats);
+    host_command c;
+    c = command(1, addr, beats);
+    u_host.push(c);
+    watch_host.push_back(c);
+    return c;
+  endfunction
+
+  function automatic bit write_answered(host_command c);
+    return u_scoreboard.writes.exists(c.serial) && u_scoreboard.writes[c.serial].resp >= 0;
+  endfunction
+
+  task automatic watch(input int limit);
+    watch_start = cycle;
+    u_dram.b_wait_longest = u_dram.b_wait;
+    for (int i = 0; i < limit; i++) begin
+      bit open;
+      @(posedge core_clk);
+      open = 1'b0;
+      foreach (watch_pulls[k]) begin
+        int x;
+        x = watch_pulls[k];
+        if (!pull_granted.exists(x) &&
+            (!u_partner.brain.pulls.exists(x) || u_partner.brain.pulls[x].phase != PULL_REQ_SENT))
+          pull_granted[x] = cycle;
+        if (!pull_closed.exists(x) && !u_partner.brain.pulls.exists(x)) pull_closed[x] = cycle;
+        if (!pull_closed.exists(x)) open = 1'b1;
+      end
+      foreach (watch_partner[k]) begin
+        int s;
+        s = watch_partner[k];
+        if (!partner_done.exists(s) && !u_scoreboard.partner_expect.exists(s)) partner_done[s] = cycle;
+        if (!partner_done.exists(s)) open = 1'b1;
+      end
+      foreach (watch_host[k]) begin
+        host_command c;
+        c = watch_host[k];
+        if (!host_done.exists(c.serial) && write_answered(c)) host_done[c.serial] = cycle;
+        if (!host_done.exists(c.serial)) open = 1'b1;
+      end
+      if (!open) break;
+    end
+  endtask
+
+  // the partner's pulls get their GNT and complete
+  function automatic void judge_pulls(string prefix, string what, int limit);
+    foreach (watch_pulls[k]) begin
+      int x;
+      x = watch_pulls[k];
+      expect_true(pull_granted.exists(x) && pull_granted[x] - pull_started[x] <= limit, {prefix, "_grant"},
+                  $sformatf("no GNT for extent %0d within %0d cycles of the partner's REQ while %s", x, limit, what));
+      expect_true(pull_closed.exists(x) && pull_closed[x] - pull_started[x] <= limit, {prefix, "_transfer"},
+                  $sformatf("the partner's pull of extent %0d (INV, invalidate command, ACK) did not complete within %0d cycles while %s",
+                            x, limit, what));
+    end
+  endfunction
+
+  function automatic void judge_partner(string prefix, string what, int limit);
+    foreach (watch_partner[k]) begin
+      int s;
+      string request;
+      string answer;
+      string name;
+      s = watch_partner[k];
+      if (u_scoreboard.writes.exists(s)) begin
+        request = "WR_FWD";
+        answer = "WR_ACK";
+        name = {prefix, "_partner_write"};
+      end else begin
+        request = "RD_REQ";
+        answer = "RD_DATA";
+        name = {prefix, "_partner_read"};
+      end
+      expect_true(partner_done.exists(s) && partner_done[s] - partner_started[s] <= limit, name,
+                  $sformatf("the partner's %s to an extent owned here got no %s within %0d cycles while %s", request,
+                            answer, limit, what));
+    end
+  endfunction
+
+  function automatic int accepted_count(ref host_command list[$]);
+    int n;
+    n = 0;
+    foreach (list[i]) if (list[i].accept_cycle >= 0) n++;
+    return n;
+  endfunction
+
+  // Forty reads of one owned extent wait at a stalled read path, with host_rdata_ready low so that their
+  // R beats wait for the host, or with dram_arready low. The bank's other decisions, the partner's
+  // requests and transfers, the write path and dram_bready must go on.
+  task automatic local_read_stall(input bit address_stall);
+    string prefix;
+    string what;
+    int x;
+    int y;
+    int target;
+    int same_bank;
+    int held;
+    int others[$];
+    int answered;
+    host_command commands[$];
+    host_command early;
+    host_command bank_write;
+    x = 1002;
+    y = address_stall ? 1042 : 1010;
+    target = 1018;
+    same_bank = 1026;
+    held = 1034;
+    for (int e = 1000; e < 1032 && others.size() < 10; e += 2) if (e % 8 != 2) others.push_back(e);
+    prefix = "read_stall";
+    what = "host_rdata_ready is low";
+    if (address_stall) begin
+      prefix = "arready_stall";
+      what = "dram_arready is low";
+    end
+
+    // a write of the same bank whose B arrives once the reads wait
+    u_dram.hold_b_extent[held] = 1'b1;
+    early = command(1, at(held, 0), 1);
+    u_host.push(early);
+    for (int i = 0; i < 200 && u_dram.writes_outstanding(held) == 0; i++) @(posedge core_clk);
+    wait_cycles(20);
+
+    if (address_stall) u_dram.ar_ready_pct = 0;
+    else u_host.rdata_stall = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      host_command c;
+      c = command(0, at(x, 16 * (i % 8)), i % 2 == 0 ? 1 : 16);
+      u_host.push(c);
+      commands.push_back(c);
+    end
+    wait_cycles(300);
+
+    // the partner's requests first, then the B of the earlier write and more host writes
+    watch_clear();
+    watch_pull(y);
+    void'(watch_partner_write(at(target, 16), 4));
+    if (!address_stall) void'(watch_partner_read(at(target, 48), 2));
+    wait_cycles(100);
+    u_dram.hold_b_extent.delete(held);
+    watch_host.push_back(early);
+    foreach (others[i]) commands.push_back(watch_write(at(others[i], 16 * (i % 8) + 1), 1));
+    bank_write = watch_write(at(same_bank, 0), 2);
+    commands.push_back(bank_write);
+    watch(4000);
+
+    expect_true(host_done.exists(early.serial) && host_done[early.serial] - watch_start <= 1000, {prefix, "_write_response"},
+                $sformatf("a write to bank %0d was not answered within 1,000 cycles of the release of its DRAM B while %s",
+                          held % 8, what));
+    expect_true(u_dram.b_wait_longest < 1000, {prefix, "_bready"},
+                $sformatf("dram_bready low for %0d cycles with dram_bvalid high while %s", u_dram.b_wait_longest, what));
+    judge_pulls(prefix, what, 4000);
+    judge_partner(prefix, what, 4000);
+    answered = 0;
+    foreach (others[i]) if (host_done.exists(commands[40 + i].serial) && host_done[commands[40 + i].serial] - watch_start <= 1500)
+      answered++;
+    expect_true(answered == others.size(), {prefix, "_other_banks"},
+                $sformatf("%0d of %0d host writes to other banks answered within 1,500 cycles while %s", answered,
+                          others.size(), what));
+    expect_true(host_done.exists(bank_write.serial), {prefix, "_same_bank_write"},
+                $sformatf("a host write to extent %0d of the stalled reads' bank %0d not answered within 4,000 cycles while %s",
+                          same_bank, x % 8, what));
+    expect_true(accepted_count(commands) == commands.size(), {prefix, "_commands_accepted"},
+                $sformatf("%0d of %0d host commands accepted while %s, with %0d outstanding", accepted_count(commands),
+                          commands.size(), what, u_scoreboard.by_tag.size()));
+
+    u_dram.ar_ready_pct = 100;
+    u_host.rdata_stall = 1'b0;
+    wait_quiet(8000, {prefix, " drained"});
+  endtask
+
+  // Sixty writes of one owned extent wait for host_wresp_ready. The partner's pull of an extent of
+  // another bank, its WR_FWD and RD_REQ, later host commands and dram_bready must go on.
+  task automatic response_stall();
+    string what;
+    host_command commands[$];
+    what = "host_wresp_ready is low";
+    u_host.wresp_stall = 1'b1;
+    for (int i = 0; i < 60; i++) begin
+      host_command c;
+      c = command(1, at(1002, i % 128), 1);
+      u_host.push(c);
+      commands.push_back(c);
+    end
+    wait_cycles(300);
+
+    watch_clear();
+    watch_pull(1052);
+    void'(watch_partner_write(at(1054, 0), 4));
+    void'(watch_partner_read(at(1054, 32), 2));
+    watch(4000);
+    judge_pulls("response_stall", what, 4000);
+    judge_partner("response_stall", what, 4000);
+    expect_true(u_dram.b_wait_longest < 1000, "response_stall_bready",
+                $sformatf("dram_bready low for %0d cycles with dram_bvalid high while %s", u_dram.b_wait_longest, what));
+    expect_true(accepted_count(commands) == commands.size(), "response_stall_commands_accepted",
+                $sformatf("%0d of %0d host writes accepted while %s, with %0d outstanding", accepted_count(commands),
+                          commands.size(), what, u_scoreboard.by_tag.size()));
+
+    u_host.wresp_stall = 1'b0;
+    wait_quiet(8000, "response stall drained");
+  endtask
+
+  // Forty remote reads hold every read slot, and the rest wait for one, while host_rdata_ready is low.
+  // A host write then starts the pull of another remote extent, whose REQ, transfer and fenced writes
+  // must not wait for the host.
+  task automatic remote_read_stall();
+    string what;
+    int z;
+    int remote[$];
+    int sent;
+    longint req_cycle;
+    longint pulled_cycle;
+    host_command writes[$];
+    what = "host_rdata_ready is low and every read slot is held";
+    z = 1151;
+    extents_of(remote, 1101, 8, 2);
+    u_host.rdata_stall = 1'b1;
+    sent = u_scoreboard.count_reads_remote;
+    for (int i = 0; i < 40; i++) issue(0, at(remote[i % 8], 16 * (i / 8) + 2), 2);
+    wait_cycles(400);
+    sent = u_scoreboard.count_reads_remote - sent;
+    // the host port's output registers can take the data of a read or two, which frees their slots
+    expect_true(sent >= READ_REQUEST_LIMIT && sent < 40, "remote_stall_slots_held",
+                $sformatf("%0d of 40 remote reads sent as RD_REQ while the host takes no read data, expected every one of the %0d read slots taken and the rest waiting",
+                          sent, READ_REQUEST_LIMIT));
+
+    csr_write(REG_MIGRATE_THRESHOLD, 32'd1);
+    u_scoreboard.migrate_threshold = 1;
+    set_migrate(1'b1);
+    watch_clear();
+    for (int i = 0; i < 4; i++) writes.push_back(watch_write(at(z, 16 * i), 1));
+    req_cycle = -1;
+    pulled_cycle = -1;
+    for (int i = 0; i < 4000 && writes[0].accept_cycle < 0; i++) @(posedge core_clk);
+    watch_start = cycle;
+    for (int i = 0; i < 4000; i++) begin
+      @(posedge core_clk);
+      if (req_cycle < 0 && (u_scoreboard.pull_phase.exists(z) || u_scoreboard.engine_owns(z))) req_cycle = cycle;
+      if (pulled_cycle < 0 && u_scoreboard.engine_owns(z) && !u_scoreboard.pull_phase.exists(z)) pulled_cycle = cycle;
+      foreach (writes[k]) if (!host_done.exists(writes[k].serial) && write_answered(writes[k])) host_done[writes[k].serial] = cycle;
+      if (pulled_cycle >= 0 && host_done.size() == writes.size()) break;
+    end
+    expect_true(req_cycle >= 0, "remote_stall_req",
+                $sformatf("no REQ for extent %0d within 4,000 cycles of the write that reached MIGRATE_THRESHOLD while %s",
+                          z, what));
+    expect_true(pulled_cycle >= 0, "remote_stall_pull",
+                $sformatf("the pull of extent %0d did not complete within 4,000 cycles while %s", z, what));
+    expect_true(host_done.size() == writes.size(), "remote_stall_fenced_writes",
+                $sformatf("%0d of %0d host writes to extent %0d answered within 4,000 cycles while %s", host_done.size(),
+                          writes.size(), z, what));
+
+    u_host.rdata_stall = 1'b0;
+    wait_quiet(8000, "remote read stall drained");
+    set_migrate(1'b0);
+    csr_write(REG_MIGRATE_THRESHOLD, 32'd0);
+    u_scoreboard.migrate_threshold = 0;
+  endtask
+
+  // An owned extent's entry takes a double-bit error while four host writes of it are unanswered, at
+  // DRAM with B held or, with queued set, in the write queue behind a write table full of other IDs'
+  // writes whose B is held. Firmware repairs the entry with inflight 0, the only count it can know, and
+  // the partner pulls the extent. The GNT must wait for the four writes, and the invalidate command must
+  // follow them on AW.
+  task automatic repaired_grant(input bit queued);
+    string what;
+    string prefix;
+    int x;
+    int fill[$];
+    int answered_early;
+    int at_grant;
+    longint req_cycle;
+    longint gnt_cycle;
+    longint release_cycle;
+    longint closed_cycle;
+    host_command writes[$];
+    entry_t e;
+    logic [31:0] raw;
+    x = queued ? 1210 : 1202;
+    prefix = "repair";
+    what = "four writes of the extent at DRAM";
+    if (queued) begin
+      prefix = "repair_queued";
+      what = "four writes of the extent in the write queue";
+    end
+    if (queued) begin
+      extents_of(fill, 1300, 8, 2);
+      foreach (fill[i]) u_dram.hold_b_extent[fill[i]] = 1'b1;
+      for (int i = 0; i < 32; i++) issue(1, at(fill[i % 8], 16 * (i / 8)), 1);
+      wait_cycles(200);
+    end else u_dram.hold_b_extent[x] = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      host_command c;
+      c = command(1, at(x, 16 * i + 2), 1);
+      u_host.push(c);
+      writes.push_back(c);
+    end
+    wait_cycles(150);
+    if (queued) $display("%s: %0d of 4 writes of extent %0d at DRAM behind %0d writes of other IDs with B held", prefix,
+                         u_dram.writes_outstanding(x), x, dram_writes_waiting());
+    else expect_true(accepted_count(writes) == 4 && u_dram.writes_outstanding(x) == 4, {prefix, "_setup"},
+                     $sformatf("%0d of 4 writes of extent %0d accepted, %0d at DRAM", accepted_count(writes), x,
+                               u_dram.writes_outstanding(x)));
+
+    // the soft error and the firmware repair
+    inject(x, 32'h3 << 8);
+    dir_write(x, stable(0, 0));
+    csr_write(REG_ECC_STATUS, 32'h3);
+    csr_write(REG_IRQ_STATUS, 32'h1F);
+
+    u_dram.write_log.delete();
+    u_dram.log_writes = 1'b1;
+    answered_early = u_dram.answered(x);
+    expect_true(u_partner.pull(x), "partner_pull_started", $sformatf("the partner could not pull extent %0d", x));
+    req_cycle = cycle;
+    gnt_cycle = -1;
+    closed_cycle = -1;
+    at_grant = 0;
+    release_cycle = cycle + 400;
+    for (int i = 0; i < 4400; i++) begin
+      @(posedge core_clk);
+      if (cycle == release_cycle) u_dram.hold_b_extent.delete();
+      if (gnt_cycle < 0 && u_scoreboard.grant_cycle.exists(x) && u_scoreboard.grant_cycle[x] >= req_cycle) begin
+        gnt_cycle = u_scoreboard.grant_cycle[x];
+        at_grant = u_dram.answered(x) - answered_early;
+      end
+      if (closed_cycle < 0 && !u_partner.brain.pulls.exists(x)) closed_cycle = cycle;
+      if (closed_cycle >= 0 && cycle > release_cycle) break;
+    end
+    u_dram.hold_b_extent.delete();
+    expect_true(gnt_cycle < 0 || at_grant == 4, {prefix, "_grant_after_writes"},
+                $sformatf("GNT for extent %0d left %0d cycles after the REQ with %0d of its 4 earlier writes answered by DRAM (%s, entry repaired with inflight 0)",
+                          x, gnt_cycle - req_cycle, at_grant, what));
+    expect_true(gnt_cycle >= 0, {prefix, "_grant"},
+                $sformatf("no GNT for extent %0d within 4,000 cycles of the release of its write responses (%s)", x, what));
+    expect_true(closed_cycle >= 0, {prefix, "_transfer"},
+                $sformatf("the partner's pull of extent %0d did not complete within 4,000 cycles of the release of its write responses (%s)",
+                          x, what));
+
+    // the invalidate command against the writes of its extent on AW
+    begin
+      int command_at;
+      int data_after;
+      command_at = -1;
+      data_after = 0;
+      foreach (u_dram.write_log[i]) begin
+        axi_burst w;
+        w = u_dram.write_log[i];
+        if (w.extent() != x) continue;
+        if (w.command && command_at < 0) command_at = i;
+        else if (!w.command && command_at >= 0) data_after++;
+      end
+      expect_true(data_after == 0, {prefix, "_invalidate_order"},
+                  $sformatf("%0d DRAM writes of extent %0d on AW after its invalidate command (%s)", data_after, x, what));
+    end
+    u_dram.log_writes = 1'b0;
+    wait_quiet(6000, {prefix, " drained"});
+
+    // inflight of the repaired entry is left out, since firmware wrote it under the writes
+    void'(u_scoreboard.mirror.access(x));
+    dir_read(x, e, raw);
+    expect_true(e.state == STATE_STABLE && e.owner == 1'b1 && e.epoch == 8'd1, {prefix, "_entry"},
+                $sformatf("entry of extent %0d after the pull: state %0d owner %0d epoch %0d, expected STABLE at the partner at epoch 1",
+                          x, e.state, e.owner, e.epoch));
+  endtask
+
+  // The entry of a failed transfer is rewritten and resolved while the host writes line L again. Fenced
+  // in the failed entry are nine writes to other lines and then a 16-beat write to L, and the later write
+  // must stay. kind 0 is a pull that waited for GNT, resolved to the partner at epoch e; kind 1 a pull
+  // that waited for ACK, resolved here at e + 1; kind 2 a grant context that waited for INV,
+  // resolved here at e. With after clear the write comes between DIR_CMD 2 and XFER_RESOLVE, else just
+  // after XFER_RESOLVE.
+  task automatic resolve_order(input int kind, input bit after, output int x);
+    string what;
+    logic [27:0] line;
+    entry_t resolved;
+    host_command first;
+    host_command second;
+    int stale;
+    string found;
+    string rule;
+    rule = "resolve_pull_write_order";
+    if (kind == 2) rule = "resolve_grant_write_order";
+    case (kind)
+      0: begin
+        x = after ? 1405 : 1401;
+        what = "pull failed waiting for GNT, resolved to the partner";
+      end
+      1: begin
+        x = after ? 1403 : 1407;
+        what = "pull failed waiting for ACK, resolved here";
+      end
+      default: begin
+        x = after ? 1412 : 1404;
+        what = "grant context failed waiting for INV, resolved here";
+      end
+    endcase
+    line = at(x, 48);
+    if (after) what = {what, ", line written just after XFER_RESOLVE"};
+    else what = {what, ", line written between DIR_CMD 2 and XFER_RESOLVE"};
+    clear_irq();
+
+    // the transfer and its fenced writes
+    if (kind < 2) begin
+      if (kind == 0) u_partner.swallow_req[x] = 1'b1;
+      else u_partner.brain.drop_ack[x] = 1'b1;
+      set_migrate(1'b1);
+      issue(1, at(x, 16 * 7), 1);
+      for (int i = 0; i < 1000 && !(u_scoreboard.pull_phase.exists(x) && u_scoreboard.pull_phase[x] == (kind == 0 ? 1 : 3)); i++)
+        @(posedge core_clk);
+      set_migrate(1'b0);
+    end else begin
+      u_partner.brain.hold_inv[x] = 1'b1;
+      void'(u_partner.pull(x));
+      for (int i = 0; i < 1000 && !(u_scoreboard.grant_phase.exists(x) && u_scoreboard.grant_phase[x] == 2); i++)
+        @(posedge core_clk);
+    end
+    for (int i = 0; i < 9; i++) issue(1, at(x, 16 * (i % 3 + (i % 6 < 3 ? 0 : 4)) + i), 1);
+    first = command(1, line, 16);
+    u_host.push(first);
+    for (int i = 0; i < 1500 && !csr_irq; i++) @(posedge core_clk);
+    expect_true(csr_irq && first.accept_cycle >= 0, "resolve_transfer_failed",
+                $sformatf("%s: csr_irq %0d, the fenced write accepted in cycle %0d", what, csr_irq, first.accept_cycle));
+    extra_timeouts++;
+
+    // firmware rewrites the entry and resolves the extent, and the host writes the line again
+    resolved = kind == 0 ? stable(1, 0) : kind == 1 ? stable(0, 1) : stable(0, 0);
+    dir_write(x, resolved);
+    second = command(1, line, 16);
+    if (!after) begin
+      u_host.push(second);
+      for (int i = 0; i < 200 && second.accept_cycle < 0; i++) @(posedge core_clk);
+      wait_cycles(30);
+    end
+    csr_write(REG_XFER_RESOLVE, 32'(x));
+    if (kind < 2) begin
+      u_scoreboard.pull_resolved(x);
+      extra_pulls++;
+      if (kind == 0) begin
+        message m;
+        m = new(MSG_CTX_CREDIT, x);
+        m.credits = 8'd1;
+        u_partner.inject(m);
+      end
+    end else begin
+      u_scoreboard.grant_resolved(x, cycle);
+      extra_grants++;
+      u_partner.brain.dir.set(x, resolved);
+      u_partner.brain.hold_inv.delete(x);
+      u_partner.brain.resolve(x);
+    end
+    if (after) u_host.push(second);
+    u_partner.swallow_req.delete();
+    u_partner.brain.drop_ack.delete();
+    wait_quiet(4000, what);
+    clear_irq();
+
+    // the line where the owner keeps it
+    stale = 0;
+    found = "";
+    for (int b = 0; b < 16; b++) begin
+      logic [27:0] a;
+      logic [255:0] value;
+      a = line + 28'(b);
+      if (!u_dram.store.peek(a, value))
+        if (!u_partner.store.peek(a, value))
+          value = shared_store().read(a);
+      if (value != write_beat(second.serial, a)) begin
+        if (stale == 0) found = show_beat(value);
+        stale++;
+      end
+    end
+    expect_true(stale == 0, rule,
+                $sformatf("%s: %0d of 16 beats of line %h end with %s, not with write %0d, accepted in cycle %0d after the fenced write %0d of cycle %0d",
+                          what, stale, line, found, second.serial, second.accept_cycle, first.serial, first.accept_cycle));
+  endtask
+
+  task automatic port_bring_up();
+    bring_up(0, 2);
+    enable();
+    for (int i = 0; i < 500 && (u_scoreboard.dropping || u_partner.awaiting_ack); i++) @(posedge core_clk);
+  endtask
+
+  task automatic backpressure_cases(output int touched[$]);
+    local_read_stall(1'b0);
+    local_read_stall(1'b1);
+    response_stall();
+    remote_read_stall();
+    extents_of(touched, 1000, 28, 2);
+    extents_of(touched, 1101, 8, 2);
+    touched.push_back(1151);
+  endtask
+
+  task automatic recovery_order_cases(output int touched[$]);
+    repaired_grant(1'b0);
+    repaired_grant(1'b1);
+    configure(1, 1'b0, 1, 1, 0);
+    for (int kind = 0; kind < 3; kind++)
+      for (int late = 0; late < 2; late++) begin
+        int x;
+        resolve_order(kind, late == 1, x);
+        touched.push_back(x);
+      end
+    extents_of(touched, 1300, 8, 2);
+  endtask
+
+  // back-pressure from the host and from the DRAM read port
+  task automatic run_backpressure(output int touched[$]);
+    max_cycles = 60000;
+    port_bring_up();
+    backpressure_cases(touched);
+  endtask
+
+  // write order across repairs and resolutions of failed transfers
+  task automatic run_recovery_order(output int touched[$]);
+    max_cycles = 40000;
+    port_bring_up();
+    recovery_order_cases(touched);
+  endtask
+
+  task automatic run_backpressure_recovery(output int touched[$]);
+    int more[$];
+    max_cycles = 90000;
+    port_bring_up();
+    backpressure_cases(touched);
+    recovery_order_cases(more);
+    foreach (more[i]) touched.push_back(more[i]);
+  endtask
