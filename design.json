@@ -77,7 +77,8 @@
       "+test=errors",
       "+test=resets",
       "+test=reset_alone",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=recovery"
     ]
   },
   "spec": "doc/specification.rst",

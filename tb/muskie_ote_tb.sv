@@ -584,6 +584,7 @@ module muskie_ote_tb;
   endfunction
 
   `include "muskie_ote_tb_runs.svh"
+  `include "muskie_ote_tb_recovery_runs.svh"
 
   // each run is its own process, so that no single function holds every run
   int touched[$];
@@ -726,6 +727,46 @@ module muskie_ote_tb;
       known_run = 1'b1;
       power_up();
       run_random(touched);
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test == "transfer_timers") begin
+      known_run = 1'b1;
+      power_up();
+      run_transfer_timers(touched);
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test == "partner_requests") begin
+      known_run = 1'b1;
+      power_up();
+      run_partner_requests(touched);
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test == "refused_requests") begin
+      known_run = 1'b1;
+      power_up();
+      run_refused_requests(touched);
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test == "recovery") begin
+      known_run = 1'b1;
+      power_up();
+      run_recovery(touched);
       run_done = 1'b1;
     end
   end

@@ -275,6 +275,32 @@ module ote_tb_partner (
     peer_reset_due = 1'b0;
   endfunction
 
+  // firmware here agrees on an extent with the engine's firmware and frees its open pull entry or grant
+  // context, stuck or failed, against the rewritten entry
+  function automatic void settle(int extent, int owner, int epoch);
+    entry_t e;
+    e = '0;
+    e.state = STATE_STABLE;
+    e.owner = 1'(owner);
+    e.epoch = 8'(epoch);
+    brain.now = cycle;
+    brain.hold_grant.delete(extent);
+    brain.hold_inv.delete(extent);
+    brain.drop_ack.delete(extent);
+    brain.dir.set(extent, e);
+    brain.resolve(extent);
+  endfunction
+
+  // an INV that hold_inv kept back when its GNT arrived leaves now
+  function automatic void send_held_inv(int extent);
+    message m;
+    brain.hold_inv.delete(extent);
+    if (!brain.pulls.exists(extent) || brain.pulls[extent].phase != PULL_INV_SENT) return;
+    m = new(MSG_INV, extent);
+    m.epoch = brain.pulls[extent].epoch + 8'd1;
+    brain.send(m);
+  endfunction
+
   function automatic void release_credits();
     hold_credits = 1'b0;
     while (credits_held.size() > 0) outbox[VC_RESPONSE].push_back(credits_held.pop_front());

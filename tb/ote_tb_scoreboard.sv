@@ -100,6 +100,11 @@ module ote_tb_scoreboard (
   int context_credits_returned = 0;
   int engine_context_credits = TRACKER_ENTRIES;
 
+  // PARTNER_RESET as written by a run that judges the requests it ends, and the error completions after it
+  // of requests that were at the reset partner
+  longint partner_reset_cycle = -1;
+  int reset_completions = 0;
+
   // engine link requests
   int forward_tags[int];
   host_command read_tags[int];
@@ -428,6 +433,8 @@ module ote_tb_scoreboard (
     if (c.outcome == EXPECT_EITHER) begin
       if (!err) judge_request_answer(c);
       else if (c.answer_err || (c.routed && !c.remote)) count_timeouts++;
+      else if (partner_reset_cycle >= 0 && c.routed && c.routed_cycle < partner_reset_cycle && now >= partner_reset_cycle)
+        reset_completions++;
       else judge_request_timeout(c, now);
       return;
     end
