@@ -394,7 +394,8 @@ arbiter-order-test:
 # read the engine's state for their reports, so they stay out of the sign-off bench and its run list.
 REVIEW_RUNS_BUILD ?= $(CHECKS_BUILD)/review_runs
 REVIEW_RUNS_RTL ?= $(shell jq -r '.files[]' design.json)
-REVIEW_RUNS_BENCH := $(DRAM_LATENCY_BENCH) tb/muskie_ote_tb_runs.svh tb/muskie_ote_tb_review_runs.svh
+REVIEW_RUNS_BENCH := $(DRAM_LATENCY_BENCH) tb/muskie_ote_tb_runs.svh tb/muskie_ote_tb_recovery_runs.svh \
+  tb/muskie_ote_tb_review_runs.svh
 
 $(REVIEW_RUNS_BUILD)/obj/bench: $(REVIEW_RUNS_RTL) $(REVIEW_RUNS_BENCH)
 	$(call bench_build,$(REVIEW_RUNS_BUILD),muskie_ote_tb,$(REVIEW_RUNS_RTL) $(DRAM_LATENCY_BENCH),review runs,+define+OTE_REVIEW_RUNS)
