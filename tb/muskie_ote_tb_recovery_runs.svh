@@ -1,7 +1,15 @@
   // +case=NAME runs one case of these runs alone
   string recovery_case = "";
+  string recovery_cases[$] = '{"handoff", "handoff_off", "resolution", "sweep", "several", "refused", "parked", "late",
+                               "waiting", "at_partner", "at_partner_off"};
 
-  initial void'($value$plusargs("case=%s", recovery_case));
+  initial begin
+    if ($value$plusargs("case=%s", recovery_case)) begin
+      string found[$];
+      found = recovery_cases.find(name) with (name == recovery_case);
+      if (found.size() == 0) fail({"unknown case ", recovery_case});
+    end
+  end
 
   function automatic bit chosen(string name);
     return recovery_case == "" || recovery_case == name;
