@@ -78,7 +78,7 @@
       "+test=resets",
       "+test=reset_alone",
       "+test=random +seed=7",
-      "+test=backpressure_recovery"
+      "+test=port_rules"
     ]
   },
   "spec": "doc/specification.rst",

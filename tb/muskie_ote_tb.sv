@@ -585,6 +585,7 @@ module muskie_ote_tb;
 
   `include "muskie_ote_tb_runs.svh"
   `include "muskie_ote_tb_port_runs.svh"
+  `include "muskie_ote_tb_recovery_runs.svh"
 
   // each run is its own process, so that no single function holds every run
   int touched[$];
@@ -757,6 +758,58 @@ module muskie_ote_tb;
       known_run = 1'b1;
       power_up();
       run_backpressure_recovery(touched);
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test == "transfer_timers") begin
+      known_run = 1'b1;
+      power_up();
+      run_transfer_timers(touched);
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test == "partner_requests") begin
+      known_run = 1'b1;
+      power_up();
+      run_partner_requests(touched);
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test == "refused_requests") begin
+      known_run = 1'b1;
+      power_up();
+      run_refused_requests(touched);
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test == "recovery") begin
+      known_run = 1'b1;
+      power_up();
+      run_recovery(touched);
+      run_done = 1'b1;
+    end
+  end
+
+  // the bench has twelve runs at most, so the port stall and recovery runs share one entry
+  initial begin
+    #0.1;
+    if (test == "port_rules") begin
+      known_run = 1'b1;
+      power_up();
+      run_backpressure_recovery(touched);
+      run_recovery(touched);
       run_done = 1'b1;
     end
   end
