@@ -213,7 +213,7 @@ as well.
      - high
      - Remote reads without a slot join a wait list in the fence pool and
        leave in order. A REQ of this controller waits while the list holds a
-       read.
+       read of its extent.
      - run remote
    * - T5
      - B forwards a write of x and then sends REQ(x). The OP_PART_REQ reaches
@@ -388,8 +388,8 @@ as well.
        the engine has reserved an entry for it, and the engine asks for the
        others as they leave the list, because their early requests would
        hold the staging link port and the engine route behind it. A REQ
-       waits until both wait lists are empty. Pool nodes grow to 52 bits
-       to hold the extent with the staging granule.
+       waits while either wait list holds a message of its extent. Pool
+       nodes grow to 52 bits to hold the extent with the staging granule.
      - run link_pair of the two-controller testbench (make link-pair),
        which fails on commit fc54219 (2 of 1,200 commands on each side) and
        passes from commit 0f6119c on (1,200 of 1,200, 900 WR_FWD and 900 WR_ACK

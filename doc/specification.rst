@@ -299,8 +299,8 @@ the requester's or owner's bank pipeline.
      - A write at A raises fwd_count to MIGRATE_THRESHOLD with
        MIGRATE_ENABLE set, and the bank flags the extent (pull_candidate).
        When a pull entry and a context credit are free, A fences x and sends
-       REQ(x, e). The REQ waits while remote reads of A wait for a read
-       slot.
+       REQ(x, e). The REQ waits while an RD_REQ or WR_FWD of x waits in a
+       wait list.
      - PULLING
    * - B1
      - OP_PART_REQ
@@ -440,7 +440,8 @@ Read slots free as the host takes read data, so a host read stall holds them.
 A remote read that finds no free slot, and every remote read decided while one
 waits, joins a wait list in the fence pool and leaves as an RD_REQ in decision
 order once a slot is free. The engine's decisions therefore keep moving through
-a host read stall, and a transfer never waits for the host.
+a host read stall, and a transfer waits for the host only through remote reads
+of its own extent that were decided before it.
 
 A WR_FWD holds one of FWD_LIMIT forward entries until its WR_ACK, which the
 owner sends only after its DRAM write, so a WR_ACK needs a bank of the owner.
@@ -457,9 +458,16 @@ because a staging request made earlier would hold the staging buffer's link
 port and, behind it, the engine route. The decision lane therefore never
 waits for a WR_ACK.
 
-A REQ of this controller waits until both wait lists are empty, so that no
-RD_REQ or WR_FWD decided before the pull began reaches the owner after the
-REQ and meets its grant context there.
+A REQ of this controller waits while either wait list holds an RD_REQ or
+WR_FWD of its extent, so that none decided before the pull began reaches the
+owner after the REQ and meets its grant context there. The REQ waits for
+nothing else. No such node can join after the OP_PULL_BEGIN decision, which
+fences the extent, so a search of the lists that finds none once the entry is
+in REQ_SEND clears the REQ for good. The pool marks each wait-list node from
+its write to its release, and each group of 16 rows compares the extents of
+its marked nodes with a key. The engine searches for one pull entry at a
+time, in turn, while either list holds a node, and each search takes three
+cycles.
 
 The engine passes a partner's WR_FWD and RD_REQ to the bank on a path of their
 own, and the OP_PART_REQ of a REQ on the action path. A REQ waits until the

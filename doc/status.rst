@@ -163,6 +163,11 @@ Weaknesses
   every cycle, which two assertions in the link port hold in every run.
 - A WR_FWD starting on its first beat lets a slow host hold the request
   channel.
+- A pull waits for the RD_REQs and WR_FWDs of its extent that were decided
+  before it and still wait for a read slot or a forward entry, which free
+  only as the host takes read data and write responses. A host that takes
+  them only after its writes complete, and that uses the extent being
+  pulled, can therefore still hold the pull and the writes fenced behind it.
 - An RD_REQ that the partner sends at an extent whose grant context is
   open, which breaks the protocol, is counted in CNT_PROTOCOL_ERRORS when it
   is parked and again when it is released and answered with err. The

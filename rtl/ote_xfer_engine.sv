@@ -447,6 +447,19 @@ module ote_xfer_engine
   fenced_op_t                   read_payload;
   logic [7:0]                   read_next;
 
+  // a REQ waits for the RD_REQs and WR_FWDs of its extent in the wait lists, found by a search of the pool
+  logic                         lists_used;
+  logic [ENTRIES-1:0]           req_waiting;
+  logic [ENTRIES-1:0]           req_clear;
+  logic [ENTRIES-1:0]           req_tried;
+  logic [ENTRIES-1:0]           req_candidate;
+  logic [ENTRIES-1:0]           req_pick;
+  logic [EXTENT_BITS-1:0]       req_pick_extent;
+  logic                         query_busy;
+  logic [EXTENT_BITS-1:0]       query_key;
+  logic [ENTRIES-1:0]           query_entry [3];
+  logic                         query_hit;
+
   // action pipeline
   logic [DESTS-1:0]             dest_room;
   logic [ENTRIES-1:0]           a0_request;
@@ -1458,7 +1471,9 @@ module ote_xfer_engine
   assign pool_release_node = a3_pop ? a3_head : forward_pop ? forward_head : reissue_pop ? reissue_head : wait_head;
 
   ote_xfer_fence_pool #(
-    .WIDTH (FENCED_BITS)
+    .WIDTH    (FENCED_BITS),
+    .KEY_LSB  (FENCED_BITS - EXTENT_BITS),
+    .KEY_BITS (EXTENT_BITS)
   ) u_pool (
     .clock              (clock),
     .reset              (reset),
@@ -1470,6 +1485,7 @@ module ote_xfer_engine
     .write_valid        (pool_write),
     .write_node         (pool_alloc_node),
     .write_payload      (pool_payload),
+    .write_waiting      (wait_append | forward_append),
     .link_valid         (pool_link),
     .link_node          (pool_link_node),
     .pending_link_valid (pending_link_valid),
@@ -1480,7 +1496,9 @@ module ote_xfer_engine
     .read_payload       (read_payload),
     .read_next          (read_next),
     .release_valid      (pool_release),
-    .release_node       (pool_release_node)
+    .release_node       (pool_release_node),
+    .query_key          (query_key),
+    .query_hit          (query_hit)
   );
 
   // response lane, which never waits
@@ -1535,17 +1553,65 @@ module ote_xfer_engine
   assign dest_room[DEST_INVALIDATE] = invalidate_credit > 2'(a3_take[DEST_INVALIDATE]);
   assign dest_room[DEST_POLL]       = poll_credit & ~a3_take[DEST_POLL];
 
+  // A REQ waits while a remote read or WR_FWD of its extent waits in a list, so that none reaches the
+  // owner behind it. Its extent is PULLING by then, so no such node can join later, and a search that
+  // finds none clears the REQ for good. Entries are searched one at a time and in turn.
+  assign lists_used = wait_listed | forward_listed;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      req_waiting[i] = (entry_state[i] == TRACK_REQ_SEND) & ~req_clear[i];
+    end
+  end
+
+  assign req_candidate = req_waiting & ~req_tried;
+  assign req_pick      = (query_busy | ~lists_used) ? '0 : req_candidate & ~below(req_candidate);
+
+  always_comb begin
+    req_pick_extent = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (req_pick[i]) begin
+        req_pick_extent = req_pick_extent | entry_extent[i];
+      end
+    end
+  end
+
+  assign query_busy = |{query_entry[0], query_entry[1], query_entry[2]};
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      req_clear      <= '0;
+      req_tried      <= '0;
+      query_entry[0] <= '0;
+      query_entry[1] <= '0;
+      query_entry[2] <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        req_clear[i] <= (entry_state[i] == TRACK_REQ_SEND)
+                      & (req_clear[i] | ~lists_used | (query_entry[2][i] & ~query_hit));
+        req_tried[i] <= req_waiting[i] & (|req_candidate | query_busy) & (req_tried[i] | (query_entry[2][i] & query_hit));
+      end
+      query_entry[0] <= req_pick;
+      query_entry[1] <= query_entry[0];
+      query_entry[2] <= query_entry[1];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (|req_pick) begin
+      query_key <= req_pick_extent;
+    end
+  end
+
   // an entry's request register trails its state by a cycle and the pick uses a registered copy of the
   // requests, so an entry stays out of the pick until its action has been seen there; pops of one list
-  // may follow each other every other cycle. A REQ waits while remote reads wait for slots or WR_FWDs
-  // for forward entries, so that none of them reaches the owner behind it
+  // may follow each other every other cycle
   always_ff @(posedge clock) begin
     if (reset) begin
       a0_request <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        a0_request[i] <= entry_request[i] & |(entry_dest[i] & dest_room)
-                       & ~((wait_listed | forward_listed) & (entry_state[i] == TRACK_REQ_SEND));
+        a0_request[i] <= entry_request[i] & |(entry_dest[i] & dest_room) & ~(req_waiting[i] & lists_used);
       end
     end
   end

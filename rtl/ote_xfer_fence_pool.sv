@@ -1,7 +1,9 @@
 module ote_xfer_fence_pool
   import ote_pkg::*;
 #(
-  parameter int WIDTH = 39
+  parameter int WIDTH    = 39,
+  parameter int KEY_LSB  = 26,
+  parameter int KEY_BITS = 13
 ) (
   input  logic             clock,
   input  logic             reset,
@@ -17,6 +19,7 @@ module ote_xfer_fence_pool
   input  logic             write_valid,
   input  logic [7:0]       write_node,
   input  logic [WIDTH-1:0] write_payload,
+  input  logic             write_waiting,
   input  logic             link_valid,
   input  logic [7:0]       link_node,
   output logic             pending_link_valid,
@@ -29,7 +32,11 @@ module ote_xfer_fence_pool
   output logic [WIDTH-1:0] read_payload,
   output logic [7:0]       read_next,
   input  logic             release_valid,
-  input  logic [7:0]       release_node
+  input  logic [7:0]       release_node,
+
+  // search of the wait lists' nodes by key, answered two cycles later
+  input  logic [KEY_BITS-1:0] query_key,
+  output logic                query_hit
 );
 
   localparam int GROUPS = FENCE_ENTRIES / 16;
@@ -56,6 +63,11 @@ module ote_xfer_fence_pool
   logic                     release_pending;
   logic [7:0]               queue_node [2];
 
+  logic                     write_pending_waiting;
+  logic [FENCE_ENTRIES-1:0] waiting;
+  logic [KEY_BITS-1:0]      group_key [GROUPS];
+  logic [GROUPS-1:0]        group_hit;
+
   // write stage
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -71,6 +83,7 @@ module ote_xfer_fence_pool
     if (write_valid) begin
       write_pending_node    <= write_node;
       write_pending_payload <= write_payload;
+      write_pending_waiting <= write_waiting;
       pending_link_node     <= link_node;
     end
   end
@@ -143,6 +156,36 @@ module ote_xfer_fence_pool
       read_next    = read_next | group_next[g];
     end
   end
+
+  // nodes of the wait lists, marked from their write to their release
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      waiting <= '0;
+    end else begin
+      for (int n = 0; n < FENCE_ENTRIES; n++) begin
+        if (payload_enable[n]) begin
+          waiting[n] <= write_pending_waiting;
+        end else if (release_valid && release_node == 8'(n)) begin
+          waiting[n] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // the key is registered for each group of 16 rows, which compare their nodes beside the rows
+  always_ff @(posedge clock) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_key[g] <= query_key;
+      group_hit[g] <= 1'b0;
+      for (int n = 16 * g; n < 16 * g + 16; n++) begin
+        if (waiting[n] && payload[n][KEY_LSB +: KEY_BITS] == group_key[g]) begin
+          group_hit[g] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign query_hit = |group_hit;
 
   // free nodes, searched in groups of 16 a cycle ahead of the pick
   // The search reads the map as it will be after this cycle's pick and release, so the node
