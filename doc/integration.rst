@@ -430,8 +430,9 @@ When csr_irq reports a pull or grant timeout, firmware reads XFER_FAILED,
 agrees with the partner's firmware on the extent's owner and epoch, rewrites
 the entry through DIR_DATA and DIR_CMD 2, and writes the extent to
 XFER_RESOLVE. The fenced operations are then released against the rewritten
-entry. An uncorrectable entry (IRQ_STATUS bit 0, extent in ECC_EXTENT) is
-repaired by rewriting it through DIR_DATA and DIR_CMD 2.
+entry, followed by the operations that arrived after the rewrite. An
+uncorrectable entry (IRQ_STATUS bit 0, extent in ECC_EXTENT) is repaired by
+rewriting it through DIR_DATA and DIR_CMD 2.
 
 Hand-off views
 --------------

@@ -692,8 +692,10 @@ context that waits longer than GRANT_TIMEOUT for INV, goes FAILED. The entry
 state is FAILED, IRQ_STATUS bit 1 or 2 is set and XFER_FAILED holds the
 extent. Its fenced operations stay fenced until firmware has rewritten the
 entry and written the extent to XFER_RESOLVE. They are then released against
-the rewritten entry. A host operation on an entry that firmware has written in a
-transfer state, while no pull entry or grant context is open for its extent,
+the rewritten entry. Until that release has ended, every new operation on the
+extent joins the tail of the fence list and no pull of the extent starts, also
+after firmware has rewritten the entry. A host operation on an entry that
+firmware has written in a transfer state, while no pull entry or grant context is open for its extent,
 is fenced by the bank and handed back to it as released, in the order of the
 bank's decisions, and is carried out against the entry as written. The same
 holds while the only context open for the extent is one that a partner's REQ

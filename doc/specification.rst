@@ -614,6 +614,17 @@ fenced operations stay fenced until firmware has rewritten the entry and
 written the extent to XFER_RESOLVE, because neither side alone can know whether
 the other has committed.
 
+A failed entry holds its extent from the failure until its bank decides the
+entry's close. While the hold lasts, the bank takes a STABLE entry of the
+extent as a transfer state (fence_hold). It fences every operation that is not
+released and starts no pull, so operations decided after firmware has
+rewritten the entry join the tail of the failed list and are released after
+the fenced ones. The engine follows each bank's op port and compares the
+extent of the operation that enters the bank with the held entries, so that
+fence_hold is ready when the bank decides. It ends the hold at the bank's own
+decision of the close, so an operation decided after the close is carried out
+directly and none is handed back behind it.
+
 A WR_FWD or RD_REQ that reaches REQUEST_TIMEOUT completes to the host with an
 error. The read slot of a timed-out RD_REQ stays reserved until the late
 RD_DATA arrives and is discarded, because the slot number is the RD_DATA's tag

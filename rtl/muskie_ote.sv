@@ -221,6 +221,7 @@ module muskie_ote #(
   logic [BANKS-1:0][7:0]        ecc_word;
   logic [FENCE_LISTS-1:0]       fence_nonempty;
   logic [BANKS-1:0]             fence_taken;
+  logic [BANKS-1:0]             fence_hold;
 
   // router and dispatcher
   logic                         done_valid;
@@ -583,6 +584,7 @@ module muskie_ote #(
       .op                (bank_op[b]),
       .fence_nonempty    (fence_nonempty),
       .fence_taken       (fence_taken[b]),
+      .fence_hold        (fence_hold[b]),
       .decision_valid    (decision_valid[b]),
       .decision_ready    (decision_ready[b]),
       .decision          (decision[b]),
@@ -750,6 +752,11 @@ module muskie_ote #(
     .forward_request_beats   (engine_forward_beats),
     .fence_nonempty          (fence_nonempty),
     .fence_taken             (fence_taken),
+    .bank_issue              (bank_op_valid & bank_op_ready),
+    .bank_issue_op           (bank_op),
+    .bank_decided            (decision_valid),
+    .bank_decision           (decision),
+    .fence_hold              (fence_hold),
     .read_busy_extent        (read_busy_extent),
     .read_busy               (read_busy),
     .read_alloc_valid        (read_alloc_valid),

@@ -19,6 +19,7 @@ module ote_dir_bank
 
   input  logic [FENCE_LISTS-1:0] fence_nonempty,
   input  logic                   fence_taken,
+  input  logic                   fence_hold,
 
   output logic                   decision_valid,
   input  logic                   decision_ready,
@@ -71,6 +72,7 @@ module ote_dir_bank
   dir_entry_t     current;
   logic           invalid;
   logic           stable;
+  logic           settled;
   logic           owned;
   logic           acting;
   logic           overwrite;
@@ -210,7 +212,10 @@ module ote_dir_bank
   assign invalid = current.state == ST_INVALID;
   assign stable  = current.state == ST_STABLE;
   assign owned   = current.owner == controller_id;
-  assign acting  = stable | held.released;
+  // until the engine closes a failed transfer of the extent, a rewritten STABLE entry fences new
+  // operations and starts no pull, as a transfer state does
+  assign settled = stable & ~fence_hold;
+  assign acting  = settled | held.released;
 
   assign overwrite = (held.kind == OP_DIR_WRITE) | raw_write | (held.kind == OP_INIT);
 
@@ -251,7 +256,7 @@ module ote_dir_bank
           end else begin
             next_entry.fwd_count = forward_up;
             outcome              = DO_WR_FWD;
-            pull_candidate       = stable & pull_enable & (current.fwd_count >= pull_threshold);
+            pull_candidate       = settled & pull_enable & (current.fwd_count >= pull_threshold);
           end
         end
         OP_HOST_READ: begin
@@ -301,7 +306,7 @@ module ote_dir_bank
           end
         end
         OP_PULL_BEGIN: begin
-          if (stable && !owned) begin
+          if (settled && !owned) begin
             next_entry.state = ST_PULLING;
           end else begin
             outcome = DO_REFUSED;

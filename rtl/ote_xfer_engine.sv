@@ -67,6 +67,13 @@ module ote_xfer_engine
   output logic [2*TRACKER_ENTRIES-1:0]   fence_nonempty,
   output logic [BANKS-1:0]               fence_taken,
 
+  // operations entering the banks and the banks' decisions, for the hold of failed transfers
+  input  logic [BANKS-1:0]               bank_issue,
+  input  bank_op_t [BANKS-1:0]           bank_issue_op,
+  input  logic [BANKS-1:0]               bank_decided,
+  input  bank_decision_t [BANKS-1:0]     bank_decision,
+  output logic [BANKS-1:0]               fence_hold,
+
   // dram master read-busy query
   output logic [EXTENT_BITS-1:0]         read_busy_extent,
   input  logic                           read_busy,
@@ -642,6 +649,14 @@ module ote_xfer_engine
   logic [1:0]                   pulls_add;
   logic [1:0]                   grants_add;
   logic [1:0]                   errors_add;
+
+  // failed transfers whose extent stays fenced until the bank closes them
+  logic [ENTRIES-1:0]           entry_held;
+  logic [ENTRIES-1:0]           held_now;
+  logic [ENTRIES-1:0]           bank_closed;
+  logic [ENTRIES-1:0]           held_match;
+  logic [EXTENT_BITS-4:0]       bank_key [BANKS];
+  logic [BANKS-1:0]             hold_next;
 
   // fenced kind of a bank operation and back
   function automatic fenced_kind_t fenced_kind(input op_kind_t kind);
@@ -2426,6 +2441,50 @@ module ote_xfer_engine
       grant_failed          <= d2_fail & |(d2_target & entry_grant_side);
       request_timed_out     <= forward_timed_out | read_timed_out;
       count_timeouts        <= 2'(d2_fail) + 2'(forward_timed_out) + 2'(read_timed_out);
+    end
+  end
+
+  // A failed entry holds its extent from the failure until the bank decides its close, so that the
+  // operations that the bank decides on the entry that firmware rewrote join the tail of its list. The
+  // banks' op ports are followed here, and a close is taken from the bank's own decision, so the hold
+  // ends exactly at the close in the bank's order. Loaded at issue, fence_hold is ready at the decision.
+  always_ff @(posedge clock) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_issue[b]) begin
+        bank_key[b] <= bank_issue_op[b].extent[EXTENT_BITS-1:3];
+      end
+    end
+  end
+
+  always_comb begin
+    bank_closed = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_decided[b] && bank_decision[b].op.kind == OP_CLOSE && bank_decision[b].outcome == DO_NOTHING) begin
+        bank_closed = bank_closed | (ENTRIES'(1) << bank_decision[b].op.entry);
+      end
+    end
+  end
+
+  assign held_now = entry_held & ~bank_closed;
+
+  always_comb begin
+    hold_next = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      held_match[i] = held_now[i] & (entry_extent[i][EXTENT_BITS-1:3] == bank_key[entry_extent[i][2:0]]);
+      hold_next     = hold_next | (BANKS'(held_match[i]) << entry_extent[i][2:0]);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      entry_held <= '0;
+      fence_hold <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry_held[i] <= ~entry_free[i] & (held_now[i] | (entry_state[i] == TRACK_FAIL_SEND)
+                       | (entry_state[i] == TRACK_FAIL_WAIT) | (entry_state[i] == TRACK_FAILED));
+      end
+      fence_hold <= hold_next;
     end
   end
 
