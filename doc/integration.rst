@@ -427,12 +427,14 @@ starts. Registers are written whole, because write strobes are ignored.
    MIGRATE_ENABLE as required.
 
 When csr_irq reports a pull or grant timeout, firmware reads XFER_FAILED,
-agrees with the partner's firmware on the extent's owner and epoch, rewrites
-the entry through DIR_DATA and DIR_CMD 2, and writes the extent to
-XFER_RESOLVE. The fenced operations are then released against the rewritten
-entry, followed by the operations that arrived after the rewrite. An
-uncorrectable entry (IRQ_STATUS bit 0, extent in ECC_EXTENT) is repaired by
-rewriting it through DIR_DATA and DIR_CMD 2.
+agrees with the partner's firmware on the named extent's owner and epoch,
+rewrites the entry through DIR_DATA and DIR_CMD 2, writes the extent to
+XFER_RESOLVE and clears IRQ_STATUS bits 1 and 2. It repeats these steps while
+csr_irq is high or XFER_FAILED bit 31 is set, which resolves every failed
+transfer. The fenced operations of an extent are released against the
+rewritten entry, followed by the operations that arrived after the rewrite.
+An uncorrectable entry (IRQ_STATUS bit 0, extent in ECC_EXTENT) is repaired
+by rewriting it through DIR_DATA and DIR_CMD 2.
 
 Hand-off views
 --------------

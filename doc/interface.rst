@@ -346,8 +346,8 @@ Address      Register                 Type  Fields
 0x07C        CNT_TIMEOUTS             RO    Timeouts of every kind
 0x080        CNT_PROTOCOL_ERRORS      RO    Unexpected messages dropped
 0x084        CNT_ERROR_RESPONSES      RO    Host responses with err set
-0x090        XFER_FAILED              RO    [12:0] extent of the last failed
-                                            transfer, [31] valid
+0x090        XFER_FAILED              RO    [12:0] extent of a failed,
+                                            unresolved transfer, [31] valid
 0x094        XFER_RESOLVE             WO    [12:0] extent: release the fenced
                                             operations of its failed entry or
                                             context and free it
@@ -368,9 +368,10 @@ register.
 ECC_STATUS bit 0 is set whenever ECC_CORRECTED counts a corrected entry, and
 IRQ_STATUS bit 4 whenever CNT_PROTOCOL_ERRORS counts a dropped message. An
 event that coincides with a write clearing its W1C bit leaves the bit set.
-XFER_FAILED bit 31 is cleared by a write to XFER_RESOLVE that names the
-extent held in XFER_FAILED. A failure in the same cycle wins, and XFER_FAILED
-then holds the new extent with bit 31 set.
+XFER_FAILED names the pull entry or grant context that failed last, and bit 31
+is set while any failed transfer has not been resolved. Once a write to
+XFER_RESOLVE names the extent shown, the register names another failed,
+unresolved transfer, or reads with bit 31 clear when none is left.
 
 Directory
 ---------
@@ -689,13 +690,13 @@ itself.
 
 A pull entry that waits longer than PULL_TIMEOUT for GNT or ACK, or a grant
 context that waits longer than GRANT_TIMEOUT for INV, goes FAILED. The entry
-state is FAILED, IRQ_STATUS bit 1 or 2 is set and XFER_FAILED holds the
-extent. Its fenced operations stay fenced until firmware has rewritten the
-entry and written the extent to XFER_RESOLVE. They are then released against
-the rewritten entry. Until that release has ended, every new operation on the
-extent joins the tail of the fence list and no pull of the extent starts, also
-after firmware has rewritten the entry. A host operation on an entry that
-firmware has written in a transfer state, while no pull entry or grant context is open for its extent,
+state is FAILED, IRQ_STATUS bit 1 or 2 is set, and XFER_FAILED can name the
+extent until firmware has resolved it. Its fenced operations stay fenced until
+firmware has rewritten the entry and written the extent to XFER_RESOLVE. They
+are then released against the rewritten entry. Until that release has ended,
+every new operation on the extent joins the tail of the fence list and no pull
+of the extent starts, also after firmware has rewritten the entry. A host
+operation on an entry that firmware has written in a transfer state, while no pull entry or grant context is open for its extent,
 is fenced by the bank and handed back to it as released, in the order of the
 bank's decisions, and is carried out against the entry as written. The same
 holds while the only context open for the extent is one that a partner's REQ

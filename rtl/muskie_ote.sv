@@ -167,7 +167,10 @@ module muskie_ote #(
   logic [12:0]                  ecc_uncorrectable_extent;
   logic                         pull_failed;
   logic                         grant_failed;
+  logic                         failed_valid;
   logic [12:0]                  failed_extent;
+  logic                         failed_next_valid;
+  logic [12:0]                  failed_next_extent;
   logic                         request_timed_out;
   logic                         partner_reset;
   logic [1:0]                   requests_refused;
@@ -463,7 +466,10 @@ module muskie_ote #(
     .ecc_uncorrectable_extent (ecc_uncorrectable_extent),
     .pull_failed              (pull_failed),
     .grant_failed             (grant_failed),
+    .failed_valid             (failed_valid),
     .failed_extent            (failed_extent),
+    .failed_next_valid        (failed_next_valid),
+    .failed_next_extent       (failed_next_extent),
     .request_timed_out        (request_timed_out)
   );
 
@@ -793,7 +799,10 @@ module muskie_ote #(
     .requests_refused        (requests_refused),
     .pull_failed             (pull_failed),
     .grant_failed            (grant_failed),
+    .failed_valid            (failed_valid),
     .failed_extent           (failed_extent),
+    .failed_next_valid       (failed_next_valid),
+    .failed_next_extent      (failed_next_extent),
     .request_timed_out       (request_timed_out)
   );
 

@@ -73,7 +73,10 @@ module ote_csr
   input  logic [EXTENT_BITS-1:0] ecc_uncorrectable_extent,
   input  logic                   pull_failed,
   input  logic                   grant_failed,
+  input  logic                   failed_valid,
   input  logic [EXTENT_BITS-1:0] failed_extent,
+  input  logic                   failed_next_valid,
+  input  logic [EXTENT_BITS-1:0] failed_next_extent,
   input  logic                   request_timed_out
 );
 
@@ -131,11 +134,12 @@ module ote_csr
   logic [4:0]             irq_status_next;
   logic [4:0]             irq_enable;
   logic [4:0]             irq_enable_next;
-  logic                   xfer_failed_valid;
-  logic [EXTENT_BITS-1:0] xfer_failed_extent;
   logic [3:0]             increment [COUNTERS];
   logic [31:0]            counter [COUNTERS];
   logic [31:0]            read_value;
+  logic                   resolved_valid;
+  logic [EXTENT_BITS-1:0] resolved_extent;
+  logic                   resolved_named;
 
   assign csr_bresp = 2'b00;
   assign csr_rresp = 2'b00;
@@ -396,19 +400,25 @@ module ote_csr
     end
   end
 
-  // failed transfer
+  // failed transfers
+  // a resolve of the named extent shows the next failed transfer at once, until the engine names it
   always_ff @(posedge clock) begin
     if (reset) begin
-      xfer_failed_valid  <= 1'b0;
-      xfer_failed_extent <= '0;
-    end else if (pull_failed || grant_failed) begin
-      xfer_failed_valid  <= 1'b1;
-      xfer_failed_extent <= failed_extent;
-    end else if (write_strobe && write_word == ADDR_XFER_RESOLVE
-                 && write_data[EXTENT_BITS-1:0] == xfer_failed_extent) begin
-      xfer_failed_valid <= 1'b0;
+      resolved_valid <= 1'b0;
+    end else if (write_strobe && write_word == ADDR_XFER_RESOLVE) begin
+      resolved_valid <= 1'b1;
+    end else if (!resolved_named) begin
+      resolved_valid <= 1'b0;
     end
   end
+
+  always_ff @(posedge clock) begin
+    if (write_strobe && write_word == ADDR_XFER_RESOLVE) begin
+      resolved_extent <= write_data[EXTENT_BITS-1:0];
+    end
+  end
+
+  assign resolved_named = resolved_valid & failed_valid & (failed_extent == resolved_extent);
 
   // event counters
   assign increment[0]           = count_host_cmds;
@@ -453,7 +463,8 @@ module ote_csr
       ADDR_ECC_CORRECTED:   read_value = counter[ECC_COUNTER];
       ADDR_IRQ_STATUS:      read_value[4:0] = irq_status;
       ADDR_IRQ_ENABLE:      read_value[4:0] = irq_enable;
-      ADDR_XFER_FAILED:     read_value = {xfer_failed_valid, 18'd0, xfer_failed_extent};
+      ADDR_XFER_FAILED:     read_value = resolved_named ? {failed_next_valid, 18'd0, failed_next_extent}
+                                                        : {failed_valid, 18'd0, failed_extent};
       ADDR_COUNTERS:        read_value = counter[0];
       ADDR_COUNTERS + 10'd1: read_value = counter[1];
       ADDR_COUNTERS + 10'd2: read_value = counter[2];

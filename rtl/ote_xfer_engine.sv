@@ -121,7 +121,10 @@ module ote_xfer_engine
   output logic [1:0]                     requests_refused,
   output logic                           pull_failed,
   output logic                           grant_failed,
+  output logic                           failed_valid,
   output logic [EXTENT_BITS-1:0]         failed_extent,
+  output logic                           failed_next_valid,
+  output logic [EXTENT_BITS-1:0]         failed_next_extent,
   output logic                           request_timed_out
 );
 
@@ -657,6 +660,18 @@ module ote_xfer_engine
   logic [ENTRIES-1:0]           held_match;
   logic [EXTENT_BITS-4:0]       bank_key [BANKS];
   logic [BANKS-1:0]             hold_next;
+
+  // failed transfers named in XFER_FAILED
+  logic [ENTRIES-1:0]           failed_open;
+  logic [ENTRIES-1:0]           failed_candidate;
+  logic [ENTRIES-1:0]           failed_pick;
+  logic [ENTRIES-1:0]           failed_other;
+  logic [ENTRIES-1:0]           failed_next;
+  logic [ENTRIES-1:0]           failed_named;
+  logic [ENTRIES-1:0]           failed_hidden;
+  logic                         failed_keep;
+  logic [EXTENT_BITS-1:0]       failed_pick_extent;
+  logic [EXTENT_BITS-1:0]       failed_next_pick;
 
   // fenced kind of a bank operation and back
   function automatic fenced_kind_t fenced_kind(input op_kind_t kind);
@@ -2488,10 +2503,65 @@ module ote_xfer_engine
     end
   end
 
+  // XFER_FAILED names the entry that failed last until a resolve of its extent is written, and then
+  // another failed one. The named entry is left out of the pick until the response lane has taken that
+  // resolve, and the next one is offered beside it, so that the register shows it as soon as the
+  // resolve is written.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      failed_open[i] = entry_state[i] == TRACK_FAILED;
+    end
+  end
+
+  assign failed_keep      = |(failed_named & failed_open & ~failed_hidden);
+  assign failed_candidate = failed_open & ~failed_hidden;
+  assign failed_pick      = failed_candidate & ~below(failed_candidate);
+  assign failed_other     = failed_candidate & ~failed_named;
+  assign failed_next      = failed_other & ~below(failed_other);
+
+  always_comb begin
+    failed_pick_extent = '0;
+    failed_next_pick   = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (failed_pick[i]) begin
+        failed_pick_extent = failed_pick_extent | entry_extent[i];
+      end
+      if (failed_next[i]) begin
+        failed_next_pick = failed_next_pick | entry_extent[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      failed_valid      <= 1'b0;
+      failed_next_valid <= 1'b0;
+      failed_named      <= '0;
+      failed_hidden     <= '0;
+    end else begin
+      failed_next_valid <= |failed_other;
+      if (d2_fail) begin
+        failed_valid <= 1'b1;
+        failed_named <= d2_target;
+      end else if (!failed_keep) begin
+        failed_valid <= |failed_candidate;
+        failed_named <= failed_pick;
+      end
+      if (xfer_resolve_valid && failed_valid && xfer_resolve_extent == failed_extent) begin
+        failed_hidden <= failed_named;
+      end else if (!resolve_pending && !(s2_valid && s2_resolve)) begin
+        failed_hidden <= '0;
+      end
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (d2_fail) begin
       failed_extent <= d2.extent;
+    end else if (!failed_keep) begin
+      failed_extent <= failed_pick_extent;
     end
+    failed_next_extent <= failed_next_pick;
   end
 
 endmodule
