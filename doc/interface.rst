@@ -721,7 +721,10 @@ entry for the extent, INV with no grant context, WR_ACK or RD_DATA with an
 unknown tag, WR_FWD, RD_REQ or REQ for an extent that is not OWNED here and
 has no open entry or context, LINK_RESET_ACK while none is awaited) is
 dropped, counted in CNT_PROTOCOL_ERRORS and sets IRQ_STATUS bit 4. A dropped WR_FWD or
-RD_REQ is answered by WR_ACK or RD_DATA with err set.
+RD_REQ is answered by WR_ACK or RD_DATA with err set. A WR_FWD, RD_REQ or REQ
+that is parked in an open entry or context is judged only when it is released,
+against the entry as it is then, so a request parked in a failed grant context
+is not counted.
 
 Partner requests
 ~~~~~~~~~~~~~~~~

@@ -175,7 +175,7 @@ The following rules were fixed while the models were written. The RTL must follo
 #. A REQ that names an extent with an open pull entry is parked in that entry's fence list (C2).
 #. While an extent is RELEASING, new operations on it join the tail of the fence list, and the entry stays open until the list is empty (C4).
 #. When the release of a pull entry reaches a parked REQ, the grant context is opened at once and takes over the rest of the fence list, and the pull entry is freed. A grant context is always free at that point, because the partner spent its context credit on that REQ.
-#. No partner request names an extent with an open grant context, in either configuration. The engine parks such a request as the Transfer protocol section states, and also counts it as a protocol error with csr_irq, because the testbench cannot reach that path.
+#. Without a firmware resolution no partner request names an extent with an open grant context, and the models check this in every configuration. After a grant context has failed, the partner's firmware can settle the extent first and send requests for it. The engine parks such a request in the context's fence list like any other and judges it only when it is released, against the entry as firmware rewrote it, so it is not a protocol error.
 #. The owner takes a response credit before it issues the DRAM read for a partner RD_REQ, the DRAM write for a WR_FWD (for its WR_ACK) and the invalidate command (for its ACK), so a DRAM response never waits for the link. GNT and CTX_CREDIT wait for a free credit.
 #. Every response is consumed when it arrives. GNT is taken into the pull entry and INV is queued from there on its own, so the response channel never waits for the request channel.
 #. A requester takes a transfer-buffer slot, from the slots not kept for WR_FWD data, before it sends RD_REQ. This includes a fenced read that a grant context forwards, whose forwarding waits for a slot. An incoming WR_FWD that finds no free slot waits at the head of the request channel.

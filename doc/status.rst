@@ -168,11 +168,6 @@ Weaknesses
   only as the host takes read data and write responses. A host that takes
   them only after its writes complete, and that uses the extent being
   pulled, can therefore still hold the pull and the writes fenced behind it.
-- An RD_REQ that the partner sends at an extent whose grant context is
-  open, which breaks the protocol, is counted in CNT_PROTOCOL_ERRORS when it
-  is parked and again when it is released and answered with err. The
-  Interface specification does not state the count for this case, and run
-  errors checks the two counts that the RTL makes.
 - Run reissue_loop brings about the situation of review T16 in only 5
   cycles on this RTL, where the lane moves on. A change of the engine's
   timing can take that to none, and the check reissue-loop then fails until

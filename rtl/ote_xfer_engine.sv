@@ -1419,10 +1419,7 @@ module ote_xfer_engine
   assign q2_error_answer = q2_fire & (q2_write | q2_read) & (q2_slot_drop | (q2_fence_any & ~pool_alloc_valid));
   assign q2_pass         = q2_fire & (q2_write | q2_read) & ~q2_slot_drop & ~q2_fence_any;
   assign q2_dropped_req  = q2_fire & q2_req & ((q2_any & ~|(entry_park_taken & q2_hit)) | (~q2_any & ~free_high_valid));
-  // a partner request that finds an open grant context is parked there too, and counted because the
-  // protocol never sends one
   assign q2_error        = q2_dropped_req | q2_slot_drop
-                         | (q2_fire & (q2_req | q2_write | q2_read) & |(q2_hit & entry_grant_side))
                          | (q2_fire & q2_inv & ~|(entry_inv_taken & q2_hit))
                          | (q2_fire & ~q2_req & ~q2_inv & ~q2_write & ~q2_read);
 
@@ -2385,8 +2382,7 @@ module ote_xfer_engine
   assign refused_closed = |(entry_closing & d2_target & entry_grant_side & entry_refused);
   assign refused_handed = a3_handoff & a3_grant_side & a3_refused;
 
-  assign d2_error     = d2_fire & (d2_partner_error | ((d2.kind == OP_PART_REQ) & ~d2_success)
-                                 | (d2_fence & d2_partner & |(d2_fence_hit & entry_grant_side)));
+  assign d2_error     = d2_fire & (d2_partner_error | ((d2.kind == OP_PART_REQ) & ~d2_success));
   always_ff @(posedge clock) begin
     if (reset) begin
       pull_closed_late  <= 1'b0;
