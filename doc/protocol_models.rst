@@ -175,7 +175,7 @@ The following rules were fixed while the models were written. The RTL must follo
 #. A REQ that names an extent with an open pull entry is parked in that entry's fence list (C2).
 #. While an extent is RELEASING, new operations on it join the tail of the fence list, and the entry stays open until the list is empty (C4).
 #. When the release of a pull entry reaches a parked REQ, the grant context is opened at once and takes over the rest of the fence list, and the pull entry is freed. A grant context is always free at that point, because the partner spent its context credit on that REQ.
-#. No partner request names an extent with an open grant context, in either configuration. The engine parks such a request as the Transfer protocol section states, and also counts it as a protocol error with csr_irq, because the testbench cannot reach that path.
+#. Without a firmware resolution no partner request names an extent with an open grant context, and the models check this in every configuration. After a grant context has failed, the partner's firmware can settle the extent first and send requests for it. The engine parks such a request in the context's fence list like any other and judges it only when it is released, against the entry as firmware rewrote it, so it is not a protocol error.
 #. The owner takes a response credit before it issues the DRAM read for a partner RD_REQ, the DRAM write for a WR_FWD (for its WR_ACK) and the invalidate command (for its ACK), so a DRAM response never waits for the link. GNT and CTX_CREDIT wait for a free credit.
 #. Every response is consumed when it arrives. GNT is taken into the pull entry and INV is queued from there on its own, so the response channel never waits for the request channel.
 #. A requester takes a transfer-buffer slot, from the slots not kept for WR_FWD data, before it sends RD_REQ. This includes a fenced read that a grant context forwards, whose forwarding waits for a slot. An incoming WR_FWD that finds no free slot waits at the head of the request channel.
@@ -195,7 +195,7 @@ Firmware resolution of a FAILED extent is not modelled. Its fenced operations, a
 
 Lines are single values rather than bursts of beats, so a DRAM read is treated as returned when it samples the cache. The host accepts read data at once. Because of that, a run with no transfer-buffer slot kept for WR_FWD data also passed (WRITE_SLOTS set to 0 in the configuration without timeouts, run on 2026-12-24, 1,218,449 states in 90 s). The model therefore does not show the need for the kept slot, which rests on the host read stall of design review finding R6.
 
-Link messages are delivered exactly once, so link retry, duplicated grants and the ECO's epoch check are not exercised. Directory initialization by the sweep, TRACKER_ENTRIES above one and exhaustion of the fence pointer pool are not modelled. Neither is FWD_LIMIT at the sender or the engine's wait lists: a remote write or read is sent in the step that decides it, which is the order that the wait lists keep, since a REQ waits until both are empty.
+Link messages are delivered exactly once, so link retry, duplicated grants and the ECO's epoch check are not exercised. Directory initialization by the sweep, TRACKER_ENTRIES above one and exhaustion of the fence pointer pool are not modelled. Neither is FWD_LIMIT at the sender or the engine's wait lists: a remote write or read is sent in the step that decides it, which is the order that the wait lists keep for one extent, since a REQ waits for the messages of its extent in them.
 
 The reset configuration leaves out a reset of controller 0, a second reset, the partner being reset while LINK_RESET_ACK is awaited (which PARTNER_RESET ends), pulls by the controller that is not reset and so its pull entries' failure and resolution, eviction and the liveness property. It does not model the requests that the partner sends between the reset and PARTNER_RESET, because its host holds them, nor a grant context's forwarding during the reset. In the design such a request is lost at the reset controller and times out, and a read slot that it holds after PARTNER_RESET is never freed. The directory copy is one atomic step, and the link layer's discard lasts until the enable, where the design's link layer discards only the flits in flight at the reset. The directory bank pipeline is taken as atomic in the transfer model and is checked on its own in the pipeline model.
 

@@ -167,7 +167,10 @@ module muskie_ote #(
   logic [12:0]                  ecc_uncorrectable_extent;
   logic                         pull_failed;
   logic                         grant_failed;
+  logic                         failed_valid;
   logic [12:0]                  failed_extent;
+  logic                         failed_next_valid;
+  logic [12:0]                  failed_next_extent;
   logic                         request_timed_out;
   logic                         partner_reset;
   logic [1:0]                   requests_refused;
@@ -221,6 +224,7 @@ module muskie_ote #(
   logic [BANKS-1:0][7:0]        ecc_word;
   logic [FENCE_LISTS-1:0]       fence_nonempty;
   logic [BANKS-1:0]             fence_taken;
+  logic [BANKS-1:0]             fence_hold;
 
   // router and dispatcher
   logic                         done_valid;
@@ -462,7 +466,10 @@ module muskie_ote #(
     .ecc_uncorrectable_extent (ecc_uncorrectable_extent),
     .pull_failed              (pull_failed),
     .grant_failed             (grant_failed),
+    .failed_valid             (failed_valid),
     .failed_extent            (failed_extent),
+    .failed_next_valid        (failed_next_valid),
+    .failed_next_extent       (failed_next_extent),
     .request_timed_out        (request_timed_out)
   );
 
@@ -583,6 +590,7 @@ module muskie_ote #(
       .op                (bank_op[b]),
       .fence_nonempty    (fence_nonempty),
       .fence_taken       (fence_taken[b]),
+      .fence_hold        (fence_hold[b]),
       .decision_valid    (decision_valid[b]),
       .decision_ready    (decision_ready[b]),
       .decision          (decision[b]),
@@ -750,6 +758,11 @@ module muskie_ote #(
     .forward_request_beats   (engine_forward_beats),
     .fence_nonempty          (fence_nonempty),
     .fence_taken             (fence_taken),
+    .bank_issue              (bank_op_valid & bank_op_ready),
+    .bank_issue_op           (bank_op),
+    .bank_decided            (decision_valid),
+    .bank_decision           (decision),
+    .fence_hold              (fence_hold),
     .read_busy_extent        (read_busy_extent),
     .read_busy               (read_busy),
     .read_alloc_valid        (read_alloc_valid),
@@ -786,7 +799,10 @@ module muskie_ote #(
     .requests_refused        (requests_refused),
     .pull_failed             (pull_failed),
     .grant_failed            (grant_failed),
+    .failed_valid            (failed_valid),
     .failed_extent           (failed_extent),
+    .failed_next_valid       (failed_next_valid),
+    .failed_next_extent      (failed_next_extent),
     .request_timed_out       (request_timed_out)
   );
 

@@ -67,6 +67,13 @@ module ote_xfer_engine
   output logic [2*TRACKER_ENTRIES-1:0]   fence_nonempty,
   output logic [BANKS-1:0]               fence_taken,
 
+  // operations entering the banks and the banks' decisions, for the hold of failed transfers
+  input  logic [BANKS-1:0]               bank_issue,
+  input  bank_op_t [BANKS-1:0]           bank_issue_op,
+  input  logic [BANKS-1:0]               bank_decided,
+  input  bank_decision_t [BANKS-1:0]     bank_decision,
+  output logic [BANKS-1:0]               fence_hold,
+
   // dram master read-busy query
   output logic [EXTENT_BITS-1:0]         read_busy_extent,
   input  logic                           read_busy,
@@ -114,7 +121,10 @@ module ote_xfer_engine
   output logic [1:0]                     requests_refused,
   output logic                           pull_failed,
   output logic                           grant_failed,
+  output logic                           failed_valid,
   output logic [EXTENT_BITS-1:0]         failed_extent,
+  output logic                           failed_next_valid,
+  output logic [EXTENT_BITS-1:0]         failed_next_extent,
   output logic                           request_timed_out
 );
 
@@ -447,6 +457,19 @@ module ote_xfer_engine
   fenced_op_t                   read_payload;
   logic [7:0]                   read_next;
 
+  // a REQ waits for the RD_REQs and WR_FWDs of its extent in the wait lists, found by a search of the pool
+  logic                         lists_used;
+  logic [ENTRIES-1:0]           req_waiting;
+  logic [ENTRIES-1:0]           req_clear;
+  logic [ENTRIES-1:0]           req_tried;
+  logic [ENTRIES-1:0]           req_candidate;
+  logic [ENTRIES-1:0]           req_pick;
+  logic [EXTENT_BITS-1:0]       req_pick_extent;
+  logic                         query_busy;
+  logic [EXTENT_BITS-1:0]       query_key;
+  logic [ENTRIES-1:0]           query_entry [3];
+  logic                         query_hit;
+
   // action pipeline
   logic [DESTS-1:0]             dest_room;
   logic [ENTRIES-1:0]           a0_request;
@@ -629,6 +652,26 @@ module ote_xfer_engine
   logic [1:0]                   pulls_add;
   logic [1:0]                   grants_add;
   logic [1:0]                   errors_add;
+
+  // failed transfers whose extent stays fenced until the bank closes them
+  logic [ENTRIES-1:0]           entry_held;
+  logic [ENTRIES-1:0]           held_now;
+  logic [ENTRIES-1:0]           bank_closed;
+  logic [ENTRIES-1:0]           held_match;
+  logic [EXTENT_BITS-4:0]       bank_key [BANKS];
+  logic [BANKS-1:0]             hold_next;
+
+  // failed transfers named in XFER_FAILED
+  logic [ENTRIES-1:0]           failed_open;
+  logic [ENTRIES-1:0]           failed_candidate;
+  logic [ENTRIES-1:0]           failed_pick;
+  logic [ENTRIES-1:0]           failed_other;
+  logic [ENTRIES-1:0]           failed_next;
+  logic [ENTRIES-1:0]           failed_named;
+  logic [ENTRIES-1:0]           failed_hidden;
+  logic                         failed_keep;
+  logic [EXTENT_BITS-1:0]       failed_pick_extent;
+  logic [EXTENT_BITS-1:0]       failed_next_pick;
 
   // fenced kind of a bank operation and back
   function automatic fenced_kind_t fenced_kind(input op_kind_t kind);
@@ -1376,10 +1419,7 @@ module ote_xfer_engine
   assign q2_error_answer = q2_fire & (q2_write | q2_read) & (q2_slot_drop | (q2_fence_any & ~pool_alloc_valid));
   assign q2_pass         = q2_fire & (q2_write | q2_read) & ~q2_slot_drop & ~q2_fence_any;
   assign q2_dropped_req  = q2_fire & q2_req & ((q2_any & ~|(entry_park_taken & q2_hit)) | (~q2_any & ~free_high_valid));
-  // a partner request that finds an open grant context is parked there too, and counted because the
-  // protocol never sends one
   assign q2_error        = q2_dropped_req | q2_slot_drop
-                         | (q2_fire & (q2_req | q2_write | q2_read) & |(q2_hit & entry_grant_side))
                          | (q2_fire & q2_inv & ~|(entry_inv_taken & q2_hit))
                          | (q2_fire & ~q2_req & ~q2_inv & ~q2_write & ~q2_read);
 
@@ -1458,7 +1498,9 @@ module ote_xfer_engine
   assign pool_release_node = a3_pop ? a3_head : forward_pop ? forward_head : reissue_pop ? reissue_head : wait_head;
 
   ote_xfer_fence_pool #(
-    .WIDTH (FENCED_BITS)
+    .WIDTH    (FENCED_BITS),
+    .KEY_LSB  (FENCED_BITS - EXTENT_BITS),
+    .KEY_BITS (EXTENT_BITS)
   ) u_pool (
     .clock              (clock),
     .reset              (reset),
@@ -1470,6 +1512,7 @@ module ote_xfer_engine
     .write_valid        (pool_write),
     .write_node         (pool_alloc_node),
     .write_payload      (pool_payload),
+    .write_waiting      (wait_append | forward_append),
     .link_valid         (pool_link),
     .link_node          (pool_link_node),
     .pending_link_valid (pending_link_valid),
@@ -1480,7 +1523,9 @@ module ote_xfer_engine
     .read_payload       (read_payload),
     .read_next          (read_next),
     .release_valid      (pool_release),
-    .release_node       (pool_release_node)
+    .release_node       (pool_release_node),
+    .query_key          (query_key),
+    .query_hit          (query_hit)
   );
 
   // response lane, which never waits
@@ -1535,17 +1580,65 @@ module ote_xfer_engine
   assign dest_room[DEST_INVALIDATE] = invalidate_credit > 2'(a3_take[DEST_INVALIDATE]);
   assign dest_room[DEST_POLL]       = poll_credit & ~a3_take[DEST_POLL];
 
+  // A REQ waits while a remote read or WR_FWD of its extent waits in a list, so that none reaches the
+  // owner behind it. Its extent is PULLING by then, so no such node can join later, and a search that
+  // finds none clears the REQ for good. Entries are searched one at a time and in turn.
+  assign lists_used = wait_listed | forward_listed;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      req_waiting[i] = (entry_state[i] == TRACK_REQ_SEND) & ~req_clear[i];
+    end
+  end
+
+  assign req_candidate = req_waiting & ~req_tried;
+  assign req_pick      = (query_busy | ~lists_used) ? '0 : req_candidate & ~below(req_candidate);
+
+  always_comb begin
+    req_pick_extent = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (req_pick[i]) begin
+        req_pick_extent = req_pick_extent | entry_extent[i];
+      end
+    end
+  end
+
+  assign query_busy = |{query_entry[0], query_entry[1], query_entry[2]};
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      req_clear      <= '0;
+      req_tried      <= '0;
+      query_entry[0] <= '0;
+      query_entry[1] <= '0;
+      query_entry[2] <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        req_clear[i] <= (entry_state[i] == TRACK_REQ_SEND)
+                      & (req_clear[i] | ~lists_used | (query_entry[2][i] & ~query_hit));
+        req_tried[i] <= req_waiting[i] & (|req_candidate | query_busy) & (req_tried[i] | (query_entry[2][i] & query_hit));
+      end
+      query_entry[0] <= req_pick;
+      query_entry[1] <= query_entry[0];
+      query_entry[2] <= query_entry[1];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (|req_pick) begin
+      query_key <= req_pick_extent;
+    end
+  end
+
   // an entry's request register trails its state by a cycle and the pick uses a registered copy of the
   // requests, so an entry stays out of the pick until its action has been seen there; pops of one list
-  // may follow each other every other cycle. A REQ waits while remote reads wait for slots or WR_FWDs
-  // for forward entries, so that none of them reaches the owner behind it
+  // may follow each other every other cycle
   always_ff @(posedge clock) begin
     if (reset) begin
       a0_request <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        a0_request[i] <= entry_request[i] & |(entry_dest[i] & dest_room)
-                       & ~((wait_listed | forward_listed) & (entry_state[i] == TRACK_REQ_SEND));
+        a0_request[i] <= entry_request[i] & |(entry_dest[i] & dest_room) & ~(req_waiting[i] & lists_used);
       end
     end
   end
@@ -2289,8 +2382,7 @@ module ote_xfer_engine
   assign refused_closed = |(entry_closing & d2_target & entry_grant_side & entry_refused);
   assign refused_handed = a3_handoff & a3_grant_side & a3_refused;
 
-  assign d2_error     = d2_fire & (d2_partner_error | ((d2.kind == OP_PART_REQ) & ~d2_success)
-                                 | (d2_fence & d2_partner & |(d2_fence_hit & entry_grant_side)));
+  assign d2_error     = d2_fire & (d2_partner_error | ((d2.kind == OP_PART_REQ) & ~d2_success));
   always_ff @(posedge clock) begin
     if (reset) begin
       pull_closed_late  <= 1'b0;
@@ -2363,10 +2455,109 @@ module ote_xfer_engine
     end
   end
 
+  // A failed entry holds its extent from the failure until the bank decides its close, so that the
+  // operations that the bank decides on the entry that firmware rewrote join the tail of its list. The
+  // banks' op ports are followed here, and a close is taken from the bank's own decision, so the hold
+  // ends exactly at the close in the bank's order. Loaded at issue, fence_hold is ready at the decision.
+  always_ff @(posedge clock) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_issue[b]) begin
+        bank_key[b] <= bank_issue_op[b].extent[EXTENT_BITS-1:3];
+      end
+    end
+  end
+
+  always_comb begin
+    bank_closed = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_decided[b] && bank_decision[b].op.kind == OP_CLOSE && bank_decision[b].outcome == DO_NOTHING) begin
+        bank_closed = bank_closed | (ENTRIES'(1) << bank_decision[b].op.entry);
+      end
+    end
+  end
+
+  assign held_now = entry_held & ~bank_closed;
+
+  always_comb begin
+    hold_next = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      held_match[i] = held_now[i] & (entry_extent[i][EXTENT_BITS-1:3] == bank_key[entry_extent[i][2:0]]);
+      hold_next     = hold_next | (BANKS'(held_match[i]) << entry_extent[i][2:0]);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      entry_held <= '0;
+      fence_hold <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry_held[i] <= ~entry_free[i] & (held_now[i] | (entry_state[i] == TRACK_FAIL_SEND)
+                       | (entry_state[i] == TRACK_FAIL_WAIT) | (entry_state[i] == TRACK_FAILED));
+      end
+      fence_hold <= hold_next;
+    end
+  end
+
+  // XFER_FAILED names the entry that failed last until a resolve of its extent is written, and then
+  // another failed one. The named entry is left out of the pick until the response lane has taken that
+  // resolve, and the next one is offered beside it, so that the register shows it as soon as the
+  // resolve is written.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      failed_open[i] = entry_state[i] == TRACK_FAILED;
+    end
+  end
+
+  assign failed_keep      = |(failed_named & failed_open & ~failed_hidden);
+  assign failed_candidate = failed_open & ~failed_hidden;
+  assign failed_pick      = failed_candidate & ~below(failed_candidate);
+  assign failed_other     = failed_candidate & ~failed_named;
+  assign failed_next      = failed_other & ~below(failed_other);
+
+  always_comb begin
+    failed_pick_extent = '0;
+    failed_next_pick   = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (failed_pick[i]) begin
+        failed_pick_extent = failed_pick_extent | entry_extent[i];
+      end
+      if (failed_next[i]) begin
+        failed_next_pick = failed_next_pick | entry_extent[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      failed_valid      <= 1'b0;
+      failed_next_valid <= 1'b0;
+      failed_named      <= '0;
+      failed_hidden     <= '0;
+    end else begin
+      failed_next_valid <= |failed_other;
+      if (d2_fail) begin
+        failed_valid <= 1'b1;
+        failed_named <= d2_target;
+      end else if (!failed_keep) begin
+        failed_valid <= |failed_candidate;
+        failed_named <= failed_pick;
+      end
+      if (xfer_resolve_valid && failed_valid && xfer_resolve_extent == failed_extent) begin
+        failed_hidden <= failed_named;
+      end else if (!resolve_pending && !(s2_valid && s2_resolve)) begin
+        failed_hidden <= '0;
+      end
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (d2_fail) begin
       failed_extent <= d2.extent;
+    end else if (!failed_keep) begin
+      failed_extent <= failed_pick_extent;
     end
+    failed_next_extent <= failed_next_pick;
   end
 
 endmodule
