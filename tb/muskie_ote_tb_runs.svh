@@ -1532,8 +1532,8 @@
   // Two grant contexts wait for DRAM writes of their extents, and the host writes to them in turn. Between
   // those writes the partner sends reads of the first extent, which it never sends at a granted context.
   // Each read takes the node after one of the other context's list, so that only the link from its own
-  // list's tail keeps the list in order. The engine counts each read when it parks it, and again when
-  // the released read finds the extent at the partner and is answered with err.
+  // list's tail keeps the list in order. Each read is counted once, when the released read finds the extent
+  // at the partner and is answered with err.
   task automatic parked_at_grant(input int g, input int q);
     set_owner(g, 0, 0);
     set_owner(q, 0, 0);
@@ -1552,7 +1552,7 @@
       issue(1, at(q, 16 * r + 1), 1);
       wait_cycles(40);
       u_partner.host_forced(1'b0, at(g, 16 * r + 2), 1);
-      u_scoreboard.count_protocol_errors += 2;
+      u_scoreboard.count_protocol_errors += 1;
       wait_cycles(40);
     end
     u_dram.hold_b_extent.delete();
