@@ -700,8 +700,9 @@ holds while the only context open for the extent is one that a partner's REQ
 opened and whose grant the bank has not yet decided or has refused, and the
 close of such a refused context leaves the entry as written. A WR_FWD without WR_ACK, or an RD_REQ without RD_DATA,
 for longer than REQUEST_TIMEOUT completes to the host with an error and sets
-IRQ_STATUS bit 3. The transfer-buffer slot of a timed-out RD_REQ stays
-reserved until its RD_DATA arrives, which is then discarded. A timed-out
+IRQ_STATUS bit 3. An answer that arrives after the timeout is discarded, also
+while the error response still waits for the host. The transfer-buffer slot
+of a timed-out RD_REQ stays reserved until its RD_DATA arrives. A timed-out
 WR_FWD likewise counts against FWD_LIMIT until its WR_ACK arrives. Timers count in
 units of 64 cycles, so a timeout of T is reached after between 64T and
 64(T + 1) cycles.

@@ -607,9 +607,12 @@ written the extent to XFER_RESOLVE, because neither side alone can know whether
 the other has committed.
 
 A WR_FWD or RD_REQ that reaches REQUEST_TIMEOUT completes to the host with an
-error. The read slot of a timed-out RD_REQ stays reserved until the late
-RD_DATA arrives and is discarded, because the slot number is the RD_DATA's tag
-and a reused slot would take another read's data. A timed-out WR_FWD keeps its
+error. Its request table entry keeps that completion when the answer arrives
+before the host port has taken it, and discards the answer, so every request
+timeout that CNT_TIMEOUTS counts is an error response. The read slot of
+a timed-out RD_REQ stays reserved until the late RD_DATA arrives and is
+discarded, because the slot number is the RD_DATA's tag and a reused slot would
+take another read's data. A timed-out WR_FWD keeps its
 place in the FWD_LIMIT count until its WR_ACK arrives, for the same reason, as
 the owner still holds a WR_FWD slot for it. The timer of a WR_FWD in the
 forward wait list starts only when the link port takes it.

@@ -166,16 +166,19 @@ module ote_xfer_request_table #(
 
       if (answered[i]) begin
         case (state_next[i])
-          REQUEST_WAIT, REQUEST_REPORT: begin
-            if (state_next[i] == REQUEST_WAIT || after_next[i] == AFTER_LATE) begin
-              if (READS && !response_err) begin
-                state_next[i] = REQUEST_DATA;
-              end else begin
-                state_next[i] = REQUEST_REPORT;
-                after_next[i] = AFTER_ANSWER;
-                err_next[i]   = response_err;
-                timed_next[i] = 1'b0;
-              end
+          REQUEST_WAIT: begin
+            if (READS && !response_err) begin
+              state_next[i] = REQUEST_DATA;
+            end else begin
+              state_next[i] = REQUEST_REPORT;
+              after_next[i] = AFTER_ANSWER;
+              err_next[i]   = response_err;
+            end
+          end
+          // an answer after the deadline is discarded, and the timeout's completion stands
+          REQUEST_REPORT: begin
+            if (after_next[i] == AFTER_LATE) begin
+              after_next[i] = AFTER_ANSWER;
             end
           end
           REQUEST_LATE: begin
