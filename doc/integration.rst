@@ -360,10 +360,11 @@ towards it. It counts the flits and credits of each direction, and after the
 reset it forwards the credits that the reset controller returns only up to the
 number that the partner is owed, so that the partner's transmit credit
 counter never exceeds 32. The reset controller loses its directory, its fences
-and its outstanding operations. At the partner, the WR_FWD and RD_REQ
-messages sent towards it complete to the host with errors at REQUEST_TIMEOUT,
-and firmware writes PARTNER_RESET, which marks the open pull entries and grant
-contexts FAILED, to be resolved through XFER_RESOLVE. The partner's firmware
+and its outstanding operations. At the partner, firmware writes
+PARTNER_RESET, which completes the WR_FWD and RD_REQ messages sent towards it
+to the host with errors, where their timeouts have not already done so, and
+marks the open pull entries and grant contexts FAILED, to be resolved through
+XFER_RESOLVE. The partner's firmware
 writes PARTNER_RESET before the reset controller's CTRL.ENABLE, and keeps its
 own CTRL.MIGRATE_ENABLE clear from the reset until the write. The reset
 controller's firmware copies the partner's entries only after the partner's

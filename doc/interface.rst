@@ -471,14 +471,20 @@ takes these steps:
 3. It writes the thresholds and timeouts, and sets CTRL.ENABLE.
 
 An operation on an INVALID entry completes with an error. A controller that is
-reset alone loses its directory, its fences and its outstanding operations.
-Its partner's WR_FWD and RD_REQ messages towards it then complete at the
-partner by their timeouts, with errors. Firmware then writes PARTNER_RESET at
-the partner that was not reset, before the reset controller sets
-CTRL.ENABLE. It frees the transfer-buffer slots and WR_FWD table entries held
-for timed-out requests whose responses can no longer come, sets the context
-credits back to TRACKER_ENTRIES, and marks every open pull entry and grant
-context FAILED, to be resolved through XFER_RESOLVE. The context credits are
+reset alone loses its directory, its fences and its outstanding operations, so
+the WR_FWD and RD_REQ messages that its partner has sent towards it are never
+answered. Firmware then writes PARTNER_RESET at the partner that was not
+reset, once the link has delivered every flit that the reset controller sent
+before its reset, and before the reset controller sets CTRL.ENABLE. Every
+WR_FWD and RD_REQ of that controller whose header has left on link_tx and
+whose answer has not arrived then completes to the host with an error, unless
+its timeout has already done so, and frees its transfer-buffer slot or WR_FWD
+table entry. This holds at every REQUEST_TIMEOUT setting, 0 included. Such a
+completion sets no IRQ_STATUS bit and is not counted in CNT_TIMEOUTS. A WR_FWD
+or RD_REQ whose header has not yet left keeps its slot or entry and is sent
+later under its own tag. The write also sets the context credits back to
+TRACKER_ENTRIES and marks every open pull entry and grant context FAILED, to
+be resolved through XFER_RESOLVE. The context credits are
 right only if no REQ of this controller reaches the partner between the
 partner's rst_n and the write, so firmware keeps CTRL.MIGRATE_ENABLE clear
 here for that time. Firmware at the reset controller copies the partner's
@@ -703,7 +709,8 @@ for longer than REQUEST_TIMEOUT completes to the host with an error and sets
 IRQ_STATUS bit 3. An answer that arrives after the timeout is discarded, also
 while the error response still waits for the host. The transfer-buffer slot
 of a timed-out RD_REQ stays reserved until its RD_DATA arrives. A timed-out
-WR_FWD likewise counts against FWD_LIMIT until its WR_ACK arrives. Timers count in
+WR_FWD likewise counts against FWD_LIMIT until its WR_ACK arrives. PARTNER_RESET
+ends both waits (see Reset and initialization). Timers count in
 units of 64 cycles, so a timeout of T is reached after between 64T and
 64(T + 1) cycles.
 

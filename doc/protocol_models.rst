@@ -197,7 +197,7 @@ Lines are single values rather than bursts of beats, so a DRAM read is treated a
 
 Link messages are delivered exactly once, so link retry, duplicated grants and the ECO's epoch check are not exercised. Directory initialization by the sweep, TRACKER_ENTRIES above one and exhaustion of the fence pointer pool are not modelled. Neither is FWD_LIMIT at the sender or the engine's wait lists: a remote write or read is sent in the step that decides it, which is the order that the wait lists keep, since a REQ waits until both are empty.
 
-The reset configuration leaves out a reset of controller 0, a second reset, the partner being reset while LINK_RESET_ACK is awaited (which PARTNER_RESET ends), pulls by the controller that is not reset and so its pull entries' failure and resolution, eviction and the liveness property. It does not model the requests that the partner sends between the reset and PARTNER_RESET, because its host holds them, nor a grant context's forwarding during the reset. In the design such a request is lost at the reset controller and times out, and a read slot that it holds after PARTNER_RESET is never freed. The directory copy is one atomic step, and the link layer's discard lasts until the enable, where the design's link layer discards only the flits in flight at the reset. The directory bank pipeline is taken as atomic in the transfer model and is checked on its own in the pipeline model.
+The reset configuration leaves out a reset of controller 0, a second reset, the partner being reset while LINK_RESET_ACK is awaited (which PARTNER_RESET ends), pulls by the controller that is not reset and so its pull entries' failure and resolution, eviction and the liveness property. It does not model the requests that the partner sends between the reset and PARTNER_RESET, because its host holds them, nor a grant context's forwarding during the reset. In the design such a request is lost at the reset controller and completes with an error at REQUEST_TIMEOUT or at PARTNER_RESET, whichever comes first, and frees its slot or entry at PARTNER_RESET. The directory copy is one atomic step, and the link layer's discard lasts until the enable, where the design's link layer discards only the flits in flight at the reset. The directory bank pipeline is taken as atomic in the transfer model and is checked on its own in the pipeline model.
 
 The pipeline model uses an abstract error flag in place of the (32,26) code, 2 words of 2 entries in place of 256 words of 4, and no forwarded-write count. Its operations are not restricted to the legal protocol order, which covers more input words than the protocol can produce. Errors appear only in a word with no operation in flight, because a write in flight would repair the error and the reference could not follow it. The CSR record of an uncorrectable extent and csr_irq are not modelled.
 

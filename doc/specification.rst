@@ -617,15 +617,21 @@ place in the FWD_LIMIT count until its WR_ACK arrives, for the same reason, as
 the owner still holds a WR_FWD slot for it. The timer of a WR_FWD in the
 forward wait list starts only when the link port takes it.
 
-These late responses never come when the partner has been reset alone,
-because the link layer discards the flits in flight towards it. Firmware
-then writes PARTNER_RESET (0x098) at the controller that was not reset, at
-the point that the Interface specification (Reset and initialization)
-gives. ote_csr turns the write into a one-cycle core_clk pulse
-(partner_reset) to the transfer engine. The engine then frees the read slots
-and WR_FWD table entries held for timed-out requests, sets its context
-credits back to TRACKER_ENTRIES, since every grant context of the reset
-partner is free again, and marks every open pull entry and grant context
+The answers of requests sent before the partner was reset alone never come,
+because the link layer discards the flits in flight towards it. Firmware then
+writes PARTNER_RESET (0x098) at the controller that was not reset, at the
+point that the Interface specification (Reset and initialization) gives.
+ote_csr turns the write into a one-cycle core_clk pulse (partner_reset) to the
+transfer engine. Each request table then treats every entry whose header has
+left on link_tx as answered with err. A request still waiting completes to the
+host with an error, without counting a timeout, and its read slot or WR_FWD
+table entry is freed once that completion has been sent. A timed-out request
+is freed at once. The link port reports each WR_FWD and RD_REQ header in the
+cycle in which it reaches the pins (tx_request_sent, with its tag), and a
+request still in the engine or in the link port's transmit queue keeps its
+entry, because it will leave later under that tag. The engine also sets its
+context credits back to TRACKER_ENTRIES, since every grant context of the
+reset partner is free again, and marks every open pull entry and grant context
 FAILED, to be resolved through XFER_RESOLVE.
 
 Reset of one controller
@@ -1250,10 +1256,10 @@ registered fan-out of the reset across the block. The testbench must apply
 each reset at exactly its minimum length, alone and together.
 
 A reset of one controller alone leaves its partner running. The partner's
-WR_FWD and RD_REQ messages towards the reset controller complete by
-REQUEST_TIMEOUT, and its open pull entries and grant contexts wait for
-messages that were discarded. The partner's firmware releases what they hold
-by a write to PARTNER_RESET (see Timeouts and failures). The answers that the
+WR_FWD and RD_REQ messages towards the reset controller are never answered,
+and its open pull entries and grant contexts wait for messages that were
+discarded. The partner's firmware releases what they hold by a write to
+PARTNER_RESET (see Timeouts and failures). The answers that the
 partner still sends to the reset controller's earlier requests are dropped
 by the link reset exchange (see Reset of one controller).
 

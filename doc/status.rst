@@ -177,11 +177,14 @@ Weaknesses
   cycles of AW and a read within 28 of AR (66 W and 71 R beats per 100 cycles
   at 40).
 - During rst_n cfg_clk runs at the core_clk rate.
-- With one controller reset alone, requests that the surviving partner sends
-  between the reset and PARTNER_RESET, and a grant context forwarding to the
-  reset controller in that time, are lost, and a read among them keeps its
-  read slot; a partner reset while the link reset exchange is open is
-  specified but neither modelled nor tested.
+- With one controller reset alone, PARTNER_RESET takes every WR_FWD and
+  RD_REQ already sent towards the reset controller as lost. That holds only
+  if none of them reaches the reset controller's engine after its rst_n,
+  which neither the models nor the testbench check, since both discard every
+  flit towards it until its enable. A read that a grant context forwards to
+  the reset controller after PARTNER_RESET keeps its read slot, and a partner
+  reset while the link reset exchange is open is specified but neither
+  modelled nor tested.
 - The tree's hold stage reads cfg_clk's registers with both corners loaded,
   which overstates their misses, so it adds some buffers that are not
   needed; the hold stage after global routing and the ECO stage read one

@@ -362,6 +362,9 @@ module muskie_ote #(
   logic                         tx_request_ready;
   link_header_t                 tx_request_header;
   logic                         tx_request_from_staging;
+  logic                         tx_request_sent;
+  logic                         tx_request_sent_read;
+  logic [4:0]                   tx_request_sent_tag;
   logic                         tx_response_valid;
   logic                         tx_response_ready;
   link_header_t                 tx_response_header;
@@ -776,6 +779,9 @@ module muskie_ote #(
     .tx_request_from_staging (tx_request_from_staging),
     .tx_request_granule      (unused_tx_request_granule),
     .tx_request_bank         (unused_tx_request_bank),
+    .tx_request_sent         (tx_request_sent),
+    .tx_request_sent_read    (tx_request_sent_read),
+    .tx_request_sent_tag     (tx_request_sent_tag),
     .tx_response_valid       (tx_response_valid),
     .tx_response_ready       (tx_response_ready),
     .tx_response_header      (tx_response_header),
@@ -971,6 +977,9 @@ module muskie_ote #(
     .tx_request_ready        (tx_request_ready),
     .tx_request_header       (tx_request_header),
     .tx_request_from_staging (tx_request_from_staging),
+    .tx_request_sent         (tx_request_sent),
+    .tx_request_sent_read    (tx_request_sent_read),
+    .tx_request_sent_tag     (tx_request_sent_tag),
     .tx_response_valid       (tx_response_valid),
     .tx_response_ready       (tx_response_ready),
     .tx_response_header      (tx_response_header),

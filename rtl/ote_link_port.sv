@@ -22,6 +22,9 @@ module ote_link_port
   output logic         tx_request_ready,
   input  link_header_t tx_request_header,
   input  logic         tx_request_from_staging,
+  output logic         tx_request_sent,
+  output logic         tx_request_sent_read,
+  output logic [4:0]   tx_request_sent_tag,
 
   // response channel messages without data
   input  logic         tx_response_valid,
@@ -595,6 +598,22 @@ module ote_link_port
       end else if (response_pop) begin
         response_turn <= 1'b0;
       end
+    end
+  end
+
+  // WR_FWD and RD_REQ headers, reported as they reach the pins
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      tx_request_sent <= 1'b0;
+    end else begin
+      tx_request_sent <= start_request && (request_header.kind == MSG_WR_FWD || request_header.kind == MSG_RD_REQ);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (start_request) begin
+      tx_request_sent_read <= request_header.kind == MSG_RD_REQ;
+      tx_request_sent_tag  <= request_header.tag[4:0];
     end
   end
 

@@ -21,6 +21,10 @@ module ote_xfer_request_table #(
   input  logic [3:0]         allocate_beats,
   output logic [ENTRIES-1:0] free_entries,
 
+  // the message's header at the link pins
+  input  logic               sent,
+  input  logic [4:0]         sent_index,
+
   // WR_ACK or RD_DATA
   input  logic               response_valid,
   input  logic [7:0]         response_tag,
@@ -71,6 +75,8 @@ module ote_xfer_request_table #(
   logic           timed [ENTRIES];
   logic           timed_next [ENTRIES];
   logic           armed [ENTRIES];
+  logic           header_sent [ENTRIES];
+  logic           lost [ENTRIES];
   logic [15:0]    entry_deadline [ENTRIES];
   logic [7:0]     entry_tag [ENTRIES];
   logic [3:0]     entry_beats [ENTRIES];
@@ -164,15 +170,19 @@ module ote_xfer_request_table #(
         endcase
       end
 
-      if (answered[i]) begin
+      // a partner reset alone ends every request whose header has left, as an answer with err would.
+      // A request still in the engine or the link port keeps its entry and leaves later under its tag
+      lost[i] = partner_reset & (header_sent[i] | (sent & (sent_index == 5'(i))));
+
+      if (answered[i] || lost[i]) begin
         case (state_next[i])
           REQUEST_WAIT: begin
-            if (READS && !response_err) begin
+            if (READS && answered[i] && !response_err) begin
               state_next[i] = REQUEST_DATA;
             end else begin
               state_next[i] = REQUEST_REPORT;
               after_next[i] = AFTER_ANSWER;
-              err_next[i]   = response_err;
+              err_next[i]   = ~answered[i] | response_err;
             end
           end
           // an answer after the deadline is discarded, and the timeout's completion stands
@@ -196,16 +206,6 @@ module ote_xfer_request_table #(
         timed_next[i] = 1'b1;
       end
 
-      // a partner reset alone ends the wait for late responses
-      if (partner_reset) begin
-        if (state_next[i] == REQUEST_LATE) begin
-          state_next[i] = READS ? REQUEST_RELEASE : REQUEST_FREE;
-        end
-        if (state_next[i] == REQUEST_REPORT && after_next[i] == AFTER_LATE) begin
-          after_next[i] = AFTER_ANSWER;
-        end
-      end
-
       if (released[i] && state[i] == REQUEST_RELEASE) begin
         state_next[i] = REQUEST_FREE;
       end
@@ -221,14 +221,20 @@ module ote_xfer_request_table #(
   always_ff @(posedge clock) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (reset) begin
-        state[i] <= REQUEST_FREE;
-        armed[i] <= 1'b0;
+        state[i]       <= REQUEST_FREE;
+        armed[i]       <= 1'b0;
+        header_sent[i] <= 1'b0;
       end else begin
         state[i] <= state_next[i];
         if (allocate && allocate_index == 5'(i)) begin
           armed[i] <= 1'b0;
         end else if (arm && arm_index == 5'(i)) begin
           armed[i] <= timer_on;
+        end
+        if (allocate && allocate_index == 5'(i)) begin
+          header_sent[i] <= 1'b0;
+        end else if (sent && sent_index == 5'(i)) begin
+          header_sent[i] <= 1'b1;
         end
       end
     end
