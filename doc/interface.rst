@@ -708,7 +708,14 @@ units of 64 cycles, so a timeout of T is reached after between 64T and
 
 A timer starts when the link port takes the message from the engine: the REQ
 for PULL_TIMEOUT while the pull waits for GNT, the INV while it waits for ACK,
-the GNT for GRANT_TIMEOUT and the WR_FWD or RD_REQ for REQUEST_TIMEOUT. While the partner holds back credits, the message can wait in
+the GNT for GRANT_TIMEOUT and the WR_FWD or RD_REQ for REQUEST_TIMEOUT. Each
+timer covers only the wait that its own message starts, so a pull entry or
+grant context fails no earlier than 64T cycles after that message was taken,
+and never with a timeout of 0. A deadline that passes while the bank decides
+on the GNT, ACK or INV fails the entry only if the bank refuses that step. A
+pull whose GNT is committed can therefore fail only at the deadline of its
+INV, and a grant context that takes over a parked REQ only at the deadline of
+its own GNT. While the partner holds back credits, the message can wait in
 the link port after its timer has started, so a request can time out before
 its header leaves on link_tx. The deadline is fixed when the timer starts, and
 a later write to a timeout register applies only to timers started after it.

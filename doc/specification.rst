@@ -606,6 +606,13 @@ fenced operations stay fenced until firmware has rewritten the entry and
 written the extent to XFER_RESOLVE, because neither side alone can know whether
 the other has committed.
 
+Each pull entry and grant context holds one timer, started as the link port
+takes the REQ, INV or GNT that the entry then waits on. The action that sends
+the entry's next REQ, INV or GNT clears the timer, since the new one starts
+only as that message leaves, cycles later. A deadline that passes while
+the bank decides a step is kept until the decision, so that a refused commit
+or apply fails the entry on its return to the wait.
+
 A WR_FWD or RD_REQ that reaches REQUEST_TIMEOUT completes to the host with an
 error. The read slot of a timed-out RD_REQ stays reserved until the late
 RD_DATA arrives and is discarded, because the slot number is the RD_DATA's tag

@@ -95,6 +95,7 @@ module ote_xfer_entry
   logic         armed;
   logic         expired;
   logic         expiring;
+  logic         sending;
   logic         doomed;
   track_state_t state_next;
   logic         opened;
@@ -156,9 +157,13 @@ module ote_xfer_entry
   assign closing    = outcome & outcome_close & ~listed & ~parked;
   assign going_free = closing | (outcome & outcome_free);
 
-  // a timer that expires is remembered, so that a refused commit or apply fails on its return
+  // a timer that expires is remembered, so that a refused commit or apply fails on its return. An action
+  // that sends the next timed message ends the old timer, because the new one starts only as that
+  // message leaves, cycles later
   assign waiting  = (state == TRACK_GNT_WAIT) | (state == TRACK_ACK_WAIT) | (state == TRACK_INV_WAIT);
   assign expiring = armed & tick & (deadline == tick_next);
+  assign sending  = action_done & ((action_state == TRACK_GNT_WAIT) | (action_state == TRACK_ACK_WAIT)
+                                 | (action_state == TRACK_INV_WAIT));
 
   // after a partner reset every open entry fails once it waits for no bank decision or action
   assign settled = (state != TRACK_FREE) & (state != TRACK_BEGIN_WAIT) & (state != TRACK_COMMIT_WAIT)
@@ -226,11 +231,11 @@ module ote_xfer_entry
       doomed         <= (doomed | (partner_reset & ~free)) & ~going_free & ~(outcome & outcome_fail);
       listed         <= listed_next;
       parked         <= parked_next;
-      if (timer_arm) begin
-        armed   <= grant_side ? grant_timer_on : pull_timer_on;
-        expired <= 1'b0;
-      end else if (going_free) begin
+      if (going_free | sending) begin
         armed   <= 1'b0;
+        expired <= 1'b0;
+      end else if (timer_arm) begin
+        armed   <= grant_side ? grant_timer_on : pull_timer_on;
         expired <= 1'b0;
       end else begin
         expired <= expired | expiring;
