@@ -199,11 +199,11 @@ as well.
      - run credits, run random
    * - T3
      - The bank refuses a REQ for an extent that is not owned here. Its entry
-       was closed like a grant context and returned CTX_CREDIT for a credit
-       that the partner never spent, and CNT_GRANTS counted it.
+       was closed like a grant context, and CNT_GRANTS counted it.
      - medium
-     - A refused or dropped REQ takes no context. Its entry closes without a
-       credit and without a count.
+     - A refused or dropped REQ takes no context and is not counted in
+       CNT_GRANTS. It returns the credit that the partner spent on it, a
+       refused REQ when its entry closes and a dropped REQ at once.
      - run errors
    * - T4
      - R6 with the host read data stalled. Remote reads that find every read

@@ -215,7 +215,7 @@ Bits      Field    Meaning
 [47:33]   offset   Beat offset of the first beat within the extent
 [51:48]   beats    Number of beats minus one
 [52]      err      The request failed (WR_ACK, RD_DATA)
-[60:53]   credits  Number of grant contexts freed (CTX_CREDIT)
+[60:53]   credits  Number of context credits returned (CTX_CREDIT)
 ========  =======  ===========================================================
 
 ==============  ====  ========  =================================================
@@ -231,7 +231,7 @@ WR_ACK          6     response  Forwarded write done at the owner
 RD_REQ          7     request   Read of the owner's data
 RD_DATA         8     response  Read data, with beats + 1 data flits, or none if
                                 err is set
-CTX_CREDIT      9     response  Grant contexts freed at the sender
+CTX_CREDIT      9     response  Context credits returned to the receiver
 LINK_RESET      10    request   The sender has left rst_n (see Link reset
                                 exchange)
 LINK_RESET_ACK  11    response  Every request received before the LINK_RESET
@@ -521,8 +521,7 @@ Request   Answered by
 ========  ==============================================================
 WR_FWD    Its WR_ACK
 RD_REQ    Its RD_DATA
-REQ       The CTX_CREDIT that returns its grant context, or nothing when
-          the REQ is dropped as an unexpected message
+REQ       The CTX_CREDIT that returns its context credit
 INV       Nothing further, because its ACK leaves before the CTX_CREDIT of
           its grant context
 ========  ==============================================================
@@ -537,11 +536,11 @@ context credits, timers and counters are kept, and LINK_RESET is not counted
 as a protocol error. Its own requests towards the reset partner are cleaned
 up by their timeouts and PARTNER_RESET, as described above.
 
-The engine holds TRACKER_ENTRIES context credits after rst_n. Every grant
-context that its earlier REQs opened at the partner has been freed before the
-LINK_RESET_ACK, and the CTX_CREDIT messages that return them are dropped. A
-CTX_CREDIT taken after the LINK_RESET_ACK therefore returns a context of a REQ
-sent after rst_n, and the count never exceeds TRACKER_ENTRIES.
+The engine holds TRACKER_ENTRIES context credits after rst_n. The partner has
+returned the credit of every earlier REQ before the LINK_RESET_ACK, and the
+CTX_CREDIT messages that carry them are dropped. A CTX_CREDIT taken after the
+LINK_RESET_ACK therefore returns the credit of a REQ sent after rst_n, and the
+count never exceeds TRACKER_ENTRIES.
 
 When both controllers leave rst_n together, neither holds a request of the
 other. Each sends its LINK_RESET_ACK as soon as the partner's LINK_RESET
@@ -663,7 +662,8 @@ contexts. Both controllers must be built with the same TRACKER_ENTRIES. A
 pull entry or grant context is open from its allocation until it is freed. A
 controller starts with TRACKER_ENTRIES context credits, spends one on each
 REQ and gets them back by CTX_CREDIT, so a REQ always finds a free grant
-context at the owner.
+context at the owner. Every REQ returns exactly one credit, also a REQ that
+the owner refuses or drops as unexpected, which opens no grant context.
 
 ======  =========================================================  ===========
 Step    Action                                                     State

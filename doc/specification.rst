@@ -569,18 +569,20 @@ can take longer. A could then start a new pull and send a REQ that finds no
 free context at B, and that REQ would hold the head of B's request queue,
 with INV and WR_FWD behind it. Each controller therefore starts with
 TRACKER_ENTRIES context credits, spends one on each REQ and receives it back
-by CTX_CREDIT when the partner frees the context. The REQs in flight plus the
-open contexts at the partner never exceed TRACKER_ENTRIES, which is the
-partner's number of grant contexts. The credits field of CTX_CREDIT has
-8 bits, so several freed contexts can be returned in one message.
+by CTX_CREDIT, so it never has more than TRACKER_ENTRIES REQs in flight or
+held at the partner, which is the partner's number of grant contexts. The
+credits field of CTX_CREDIT has 8 bits, and one message can return several
+credits.
 
-Exactly one credit is returned for each grant context that is freed, whether
-its OP_CLOSE is accepted (XFER_RESOLVE included) or it is handed to a parked
-REQ, and CNT_GRANTS counts the same events. A REQ that the bank refuses, or
-that the request lane drops because its extent already holds a parked REQ or no
-entry is free, is a protocol error. It takes no grant context, so it returns no
-credit and is not counted in CNT_GRANTS. The entry that such a REQ occupies
-until its bank decision is closed without either.
+Exactly one credit is returned for each REQ. A grant context returns it when
+it is freed, whether its OP_CLOSE is accepted (XFER_RESOLVE included) or it is
+handed to a parked REQ, and CNT_GRANTS counts these events. A REQ that the bank
+refuses, or that the request lane drops because its extent already holds a
+parked REQ or no entry is free, is a protocol error. It takes no grant context
+and is not counted in CNT_GRANTS, but its sender has spent a credit on it, so
+the credit is returned all the same. A dropped REQ returns it at once, and a
+refused REQ when the entry that it occupies until its bank decision is closed
+or handed to a parked REQ.
 
 In-flight count
 ~~~~~~~~~~~~~~~
@@ -654,10 +656,8 @@ queue (u_rx_requests) and stays at its head, holding the requests behind it,
 while answers_owed is above zero. answers_owed counts the partner's WR_FWD,
 RD_REQ and REQ messages that the engine has taken, less the WR_ACK and
 RD_DATA headers that have entered the transmit response queue
-(u_tx_responses) or started as a partner read, the credits of every
-CTX_CREDIT, and the REQs that end without a grant context (requests_refused
-from the engine, for a REQ dropped in the request lane or refused by the
-bank). Every term is registered, so the count trails its events by a cycle
+(u_tx_responses) or started as a partner read, and the credits of every
+CTX_CREDIT. Every term is registered, so the count trails its events by a cycle
 and errs high. When the count is zero, the link port pops the LINK_RESET,
 writes LINK_RESET_ACK into the next place of u_tx_responses, with
 tx_response_ready held low for that cycle, and holds the requests behind it

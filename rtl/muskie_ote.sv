@@ -170,7 +170,6 @@ module muskie_ote #(
   logic [12:0]                  failed_extent;
   logic                         request_timed_out;
   logic                         partner_reset;
-  logic [1:0]                   requests_refused;
 
   // host port
   logic                         cmd_valid;
@@ -783,7 +782,6 @@ module muskie_ote #(
     .count_grants            (count_grants),
     .count_timeouts          (count_timeouts),
     .count_protocol_errors   (count_protocol_errors),
-    .requests_refused        (requests_refused),
     .pull_failed             (pull_failed),
     .grant_failed            (grant_failed),
     .failed_extent           (failed_extent),
@@ -958,7 +956,6 @@ module muskie_ote #(
     .reset                   (unit_reset[RESET_LINK]),
     .enable                  (ctrl_enable),
     .partner_reset           (partner_reset),
-    .requests_refused        (requests_refused),
     .link_tx_valid           (link_tx_valid),
     .link_tx_flit            (link_tx_flit),
     .link_tx_vc              (link_tx_vc),

@@ -5,7 +5,6 @@ module ote_link_port
   input  logic         reset,
   input  logic         enable,
   input  logic         partner_reset,
-  input  logic [1:0]   requests_refused,
 
   // link pins
   output logic         link_tx_valid,
@@ -357,8 +356,7 @@ module ote_link_port
       end else begin
         answers_sent <= 8'd0;
       end
-      answers_owed <= answers_owed + {7'd0, request_counted} - answers_sent - {7'd0, partner_answered}
-                      - {6'd0, requests_refused};
+      answers_owed <= answers_owed + {7'd0, request_counted} - answers_sent - {7'd0, partner_answered};
       if (link_reset_take) begin
         link_ack_due <= 1'b1;
       end else if (response_in_ready) begin

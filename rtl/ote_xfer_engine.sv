@@ -111,7 +111,6 @@ module ote_xfer_engine
   output logic [1:0]                     count_grants,
   output logic [1:0]                     count_timeouts,
   output logic [1:0]                     count_protocol_errors,
-  output logic [1:0]                     requests_refused,
   output logic                           pull_failed,
   output logic                           grant_failed,
   output logic [EXTENT_BITS-1:0]         failed_extent,
@@ -609,6 +608,7 @@ module ote_xfer_engine
   logic [7:0]                   credits_owed;
   logic                         refused_closed;
   logic                         refused_handed;
+  logic [1:0]                   refused_late;
   logic [7:0]                   pulls_open;
   logic                         credit_message;
   logic [1:0]                   owed_add;
@@ -2285,7 +2285,7 @@ module ote_xfer_engine
   assign pull_handed  = a3_handoff & ~a3_grant_side;
   assign grant_handed = a3_handoff & a3_grant_side & ~a3_refused;
 
-  // a partner REQ that ends without a context credit, for the link port's count of unanswered requests
+  // a partner REQ that ends without a grant context returns the credit that it spent all the same
   assign refused_closed = |(entry_closing & d2_target & entry_grant_side & entry_refused);
   assign refused_handed = a3_handoff & a3_grant_side & a3_refused;
 
@@ -2298,11 +2298,13 @@ module ote_xfer_engine
       grant_closed_late <= 1'b0;
       grant_handed_late <= 1'b0;
       begin_refused_late <= 1'b0;
+      refused_late      <= '0;
       d2_error_late     <= 1'b0;
       q2_error_late     <= 1'b0;
       s2_error_late     <= 1'b0;
     end else begin
       begin_refused_late <= d2_begin_refused;
+      refused_late      <= 2'(q2_dropped_req) + 2'(refused_closed) + 2'(refused_handed);
       d2_error_late     <= d2_error;
       q2_error_late     <= q2_error;
       s2_error_late     <= s2_error;
@@ -2313,7 +2315,7 @@ module ote_xfer_engine
     end
   end
 
-  assign owed_add = 2'(grant_closed_late) + 2'(grant_handed_late);
+  assign owed_add = 2'(grant_closed_late) + 2'(grant_handed_late) + refused_late;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -2347,7 +2349,6 @@ module ote_xfer_engine
       count_grants          <= '0;
       count_timeouts        <= '0;
       count_protocol_errors <= '0;
-      requests_refused      <= '0;
       pull_failed           <= 1'b0;
       grant_failed          <= 1'b0;
       request_timed_out     <= 1'b0;
@@ -2355,7 +2356,6 @@ module ote_xfer_engine
       count_pulls           <= pulls_add;
       count_grants          <= grants_add;
       count_protocol_errors <= errors_add;
-      requests_refused      <= 2'(q2_dropped_req) + 2'(refused_closed) + 2'(refused_handed);
       pull_failed           <= d2_fail & ~|(d2_target & entry_grant_side);
       grant_failed          <= d2_fail & |(d2_target & entry_grant_side);
       request_timed_out     <= forward_timed_out | read_timed_out;

@@ -303,7 +303,7 @@ module ote_xfer_entry
     end
   end
 
-  // a REQ that the bank refuses took no context, so its close returns no credit
+  // a REQ that the bank refuses took no context, so its close is not counted as a grant
   always_ff @(posedge clock) begin
     if (identity_write | handoff) begin
       refused <= 1'b0;
