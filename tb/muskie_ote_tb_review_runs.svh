@@ -192,6 +192,8 @@
       message m;
       m = new(MSG_REQ, 18);
       m.epoch = 8'd0;
+      u_partner.brain.context_credits--;
+      u_scoreboard.contexts_resolved++;
       u_partner.inject(m);
       u_scoreboard.count_protocol_errors += 1;
     end

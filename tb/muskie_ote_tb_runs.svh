@@ -541,6 +541,8 @@
     begin
       message m;
       m = new(MSG_REQ, 3900);
+      u_partner.brain.context_credits--;
+      u_scoreboard.contexts_resolved++;
       u_partner.inject(m);
       u_scoreboard.count_protocol_errors += 1;
       wait_cycles(60);
@@ -1611,6 +1613,8 @@
       m.err = 1'b1;
       u_partner.inject(m);
       m = new(MSG_REQ, 7001);
+      u_partner.brain.context_credits--;
+      u_scoreboard.contexts_resolved++;
       u_partner.inject(m);
       u_scoreboard.count_protocol_errors += 7;
     end
