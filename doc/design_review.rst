@@ -213,8 +213,11 @@ as well.
      - high
      - Remote reads without a slot join a wait list in the fence pool and
        leave in order. A REQ of this controller waits while the list holds a
-       read.
-     - run remote
+       read. DRAM reads that find the dispatcher's read queue taken join
+       DRAM read wait lists in the pool, the partner's ahead of the host's,
+       which the read-busy query searches, so a bank's decision register
+       never holds a read.
+     - runs remote and dram
    * - T5
      - B forwards a write of x and then sends REQ(x). The OP_PART_REQ reaches
        A's bank before the write's OP_PART_WRITE, A grants with an in-flight

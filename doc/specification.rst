@@ -348,10 +348,10 @@ invalidate command makes B's cache write back and drop every line of x, so a
 miss at A after the ACK reads current data from the backing store. B waits
 for its earlier reads of x because AXI4 places no order between reads and
 writes, and a read accepted before the invalidate could otherwise refill a
-line of x into B's cache after it. The DRAM master's read-busy query
-(read_busy_extent, read_busy) gives the transfer engine that condition, and
-it counts every read of the extent that is queued or outstanding in or in
-front of the DRAM master.
+line of x into B's cache after it. The read-busy query (read_busy_extent,
+read_busy) gives the transfer engine that condition. It covers every read of
+the extent that waits in the engine's DRAM read wait lists, in the dispatcher's
+read queue or in the DRAM master, or is outstanding on the port.
 
 Fences and release order
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,9 +364,9 @@ STABLE only when the list is empty. Released writes to DRAM keep their order
 because every write of one extent carries AXI ID extent[5:0].
 
 The lists are built from one pool of 256 pointers (FENCE_ENTRIES), shared by
-the pull entries, the grant contexts, the two wait lists of remote reads and
-WR_FWDs and the reissue list of operations handed back to their bank (see
-Virtual channels and parking). A node of a fence list uses only what the
+the pull entries, the grant contexts, the wait lists of remote reads, WR_FWDs
+and DRAM reads and the reissue list of operations handed back to their
+bank (see Virtual channels and parking). A node of a fence list uses only what the
 release needs (kind, offset within the extent, beats, tag, staging granule
 and start bank, or the transfer-buffer slot of a partner write), because the
 extent is that of the entry that owns the list. A node of a wait list or of
@@ -386,14 +386,14 @@ a pointer whenever the pool offers one.
    * - Holder
      - Bound
      - Nodes
-   * - Host operations, fenced or in the reissue list, and remote reads and
-       WR_FWDs in a wait list
+   * - Host operations, fenced or in the reissue list, and remote reads,
+       WR_FWDs and DRAM reads in a wait list
      - HOST_COMMAND_LIMIT at the host port
      - 224
    * - Parked or fenced WR_FWD of the partner
      - FWD_LIMIT at the partner
      - 8
-   * - Parked or fenced RD_REQ of the partner
+   * - Parked, fenced or waiting RD_REQ of the partner
      - The partner's 24 read slots
      - 24
    * - Pool (FENCE_ENTRIES)
@@ -439,8 +439,19 @@ message frees. The engine keeps this rule with three reservations:
 Read slots free as the host takes read data, so a host read stall holds them.
 A remote read that finds no free slot, and every remote read decided while one
 waits, joins a wait list in the fence pool and leaves as an RD_REQ in decision
-order once a slot is free. The engine's decisions therefore keep moving through
-a host read stall, and a transfer never waits for the host.
+order once a slot is free. The DRAM master's read table frees in the same
+way, as R beats are taken, which for a host read happens only as the host
+takes read data. A DRAM read decision (a host read or a partner's RD_REQ) that
+finds the dispatcher's read queue taken therefore goes to the engine, and so
+does every DRAM read decided while any is there. The engine keeps them in two
+DRAM read wait lists in the fence pool, one for the partner's reads and one
+for the host's, and hands them back to the read queue through held_read, each
+list in decision order and the partner's ahead of the host's, so that an
+RD_REQ never waits behind host reads. A host read to be answered with err
+that finds the two-place error queue in front of host_rdata full takes the
+same way, flagged in its node and left out of the read-busy query. The engine's decisions therefore keep moving
+through a host read stall, and a transfer waits for the host only when reads
+of its own extent decided before its grant wait (step B2).
 
 A WR_FWD holds one of FWD_LIMIT forward entries until its WR_ACK, which the
 owner sends only after its DRAM write, so a WR_ACK needs a bank of the owner.
@@ -548,10 +559,12 @@ The chain from the list through the register, the port, the bank queue and
 the bank's decision register to the engine route then ends at the lane, and
 no cycle remains. When host and partner nodes could together pass the pool's
 256, the cycle closed again through a host fence that waited for a pointer
-(finding T18 of the Design review). The three lists take the pool's read port
-in cycles without an action pop. The reissue list takes it at most every
-other cycle and only when the register will be free in the next, and the wait
-lists of remote reads and WR_FWDs take turns in the cycles between.
+(finding T18 of the Design review). The lists take the pool's read port in
+cycles without an action pop. The reissue list takes it at most every other
+cycle and only when the register will be free in the next. The DRAM read
+wait lists take every other cycle of the rest while the wait lists of remote
+reads and WR_FWDs hold a node, and every one of them otherwise, and those two
+take turns in the cycles between.
 
 Run reissue_loop, an own check (make reissue-loop), writes extents 2 and 4
 RELEASING after a reset alone and sends single-beat writes to them in runs of
@@ -796,8 +809,9 @@ beat and one cycle for each further beat. Single-beat commands at one per
 cycle therefore keep the port at full rate while the cache memory controller
 answers a write within 27 cycles and a read within 28 cycles, and 16-beat
 bursts while it answers within about 500 cycles. When the read table is full,
-read_request_ready stays low and the read decisions behind it wait. When the
-write table is full, write decisions wait in the dispatcher's write queue
+read_request_ready stays low, the dispatcher's read queue fills and later
+read decisions go to the engine's DRAM read wait lists (Virtual channels and
+parking). When the write table is full, write decisions wait in the dispatcher's write queue
 (Write queue and credits). A write's AXI ID is extent[5:0] whatever the table size, and
 the writes of one ID complete in issue order. Each write entry holds its ID,
 the index of the next write of that ID and flags for the oldest and the
@@ -814,9 +828,12 @@ one of its reserved credits and returns the others to the unreserved count,
 and the rest of its burst is taken from R and dropped.
 
 The read-busy query answers one cycle later. read_busy in cycle t + 1 covers
-every read of read_busy_extent that in cycle t is presented to the DRAM
-master, queued in it (a partner's read that waits for response credits
-included) or outstanding on the port.
+every read of read_busy_extent that in cycle t is in the dispatcher's read
+queue, presented to the DRAM master, queued in it (a partner's read that waits
+for response credits included) or outstanding on the port. The engine adds
+the reads of the extent in its DRAM read wait lists and in held_read. The
+fence pool marks the nodes of those lists and compares their extents in
+groups of 16 nodes, registered, so its answer has the same one-cycle delay.
 
 Write queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -915,7 +932,7 @@ RTL before and after the write queue.
    * - 100
      - 0, stopped
      - 27
-     - 30
+     - 32
 
 Before the change the run stopped at 30 and 40 cycles once B responses of
 different IDs came out of age order, with dram_bready low and 52 host

@@ -292,6 +292,13 @@ module muskie_ote #(
   logic                         read_busy;
   logic                         dram_read_busy;
   logic                         dispatch_read_busy;
+  logic                         held_read_valid;
+  logic                         held_read_ready;
+  logic                         held_read_partner;
+  logic                         held_read_error;
+  logic [27:0]                  held_read_addr;
+  logic [3:0]                   held_read_beats;
+  logic [7:0]                   held_read_tag;
 
   // transfer buffer
   logic                         read_alloc_valid;
@@ -628,6 +635,13 @@ module muskie_ote #(
     .engine_decision          (engine_decision),
     .read_busy_extent         (read_busy_extent),
     .read_busy                (dispatch_read_busy),
+    .held_read_valid          (held_read_valid),
+    .held_read_ready          (held_read_ready),
+    .held_read_partner        (held_read_partner),
+    .held_read_error          (held_read_error),
+    .held_read_addr           (held_read_addr),
+    .held_read_beats          (held_read_beats),
+    .held_read_tag            (held_read_tag),
     .staging_request_valid    (staging_dram_request_valid),
     .staging_request_ready    (staging_dram_request_ready),
     .staging_request_granule  (staging_dram_request_granule),
@@ -752,6 +766,13 @@ module muskie_ote #(
     .fence_taken             (fence_taken),
     .read_busy_extent        (read_busy_extent),
     .read_busy               (read_busy),
+    .held_read_valid         (held_read_valid),
+    .held_read_ready         (held_read_ready),
+    .held_read_partner       (held_read_partner),
+    .held_read_error         (held_read_error),
+    .held_read_addr          (held_read_addr),
+    .held_read_beats         (held_read_beats),
+    .held_read_tag           (held_read_tag),
     .read_alloc_valid        (read_alloc_valid),
     .read_alloc_slot         (read_alloc_slot),
     .read_alloc_take         (read_alloc_take),

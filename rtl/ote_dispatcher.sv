@@ -42,6 +42,13 @@ module ote_dispatcher
   output bank_decision_t              engine_decision,
   input  logic [12:0]                 read_busy_extent,
   output logic                        read_busy,
+  input  logic                        held_read_valid,
+  output logic                        held_read_ready,
+  input  logic                        held_read_partner,
+  input  logic                        held_read_error,
+  input  logic [27:0]                 held_read_addr,
+  input  logic [3:0]                  held_read_beats,
+  input  logic [7:0]                  held_read_tag,
   input  logic                        engine_invalidate_valid,
   output logic                        engine_invalidate_ready,
   input  logic [12:0]                 engine_invalidate_extent,
@@ -174,6 +181,8 @@ module ote_dispatcher
   logic [BANKS-1:0]             want_csr;
   logic [BANKS-1:0]             forward_bank;
   logic [BANKS-1:0]             want_drop;
+  logic [BANKS-1:0]             want_read;
+  logic [BANKS-1:0]             want_read_error;
   logic [BANKS-1:0]             want [ROUTES];
   logic [BANKS-1:0]             pick [ROUTES];
   logic [BANKS-1:0]             grant [ROUTES];
@@ -190,6 +199,9 @@ module ote_dispatcher
   logic                         error_valid;
   logic                         error_ready;
   logic [7:0]                   error_tag;
+  logic                         error_room;
+  logic                         error_open;
+  logic                         error_push;
 
   write_entry_t                 write_head;
   write_entry_t                 write_queue_head;
@@ -218,6 +230,14 @@ module ote_dispatcher
   logic                         read_in_slot;
   logic                         read_out_slot;
   logic                         read_pop;
+  logic                         read_push;
+  read_entry_t                  read_push_entry;
+  read_entry_t                  held_entry;
+  logic                         read_open;
+  logic                         read_held;
+  logic [7:0]                   reads_held;
+  logic [7:0]                   reads_held_next;
+  logic                         engine_read;
 
   logic                         done_push;
   logic                         done_room;
@@ -258,9 +278,11 @@ module ote_dispatcher
       want[ROUTE_DRAM_WRITE][b] = decision_valid[b]
                                 & ((decision[b].outcome == DO_DRAM_WRITE)
                                 | ((decision[b].op.kind == OP_HOST_WRITE) & (decision[b].outcome == DO_ERROR)));
-      want[ROUTE_DRAM_READ][b]  = decision_valid[b] & (decision[b].outcome == DO_DRAM_READ);
-      want[ROUTE_ERROR][b]      = decision_valid[b]
+      want_read[b]              = decision_valid[b] & (decision[b].outcome == DO_DRAM_READ);
+      want[ROUTE_DRAM_READ][b]  = want_read[b] & read_open;
+      want_read_error[b]        = decision_valid[b]
                                 & (decision[b].op.kind == OP_HOST_READ) & (decision[b].outcome == DO_ERROR);
+      want[ROUTE_ERROR][b]      = want_read_error[b] & error_open;
       want[ROUTE_ENGINE][b]     = decision_valid[b] & ~want_csr[b] & ~want_drop[b]
                                 & ~want[ROUTE_DRAM_WRITE][b] & ~want[ROUTE_DRAM_READ][b] & ~want[ROUTE_ERROR][b];
       write_entry[b].partner    = decision[b].op.kind == OP_PART_WRITE;
@@ -405,11 +427,31 @@ module ote_dispatcher
   end
 
   // dram reads; the queue's extents answer the read-busy query, because a read still here was decided
-  // before an invalidate of its bank and must hold the invalidate command back like a read in u_dram
-  assign route_ready[ROUTE_DRAM_READ] = ~read_queue_valid[read_in_slot];
+  // before an invalidate of its bank and must hold the invalidate command back like a read in u_dram.
+  // A read that finds the queue taken goes to the engine, which keeps it in a wait list in the fence
+  // pool and hands it back through held_read. Later reads follow it until every held read is back,
+  // so a bank never waits for the read table, which frees only as the host takes read data. A host
+  // read answered with err takes the same way when the error queue is full.
+  assign read_open  = ~read_held & ~read_queue_valid[read_in_slot];
+  assign error_open = ~read_held & error_room;
+
+  assign route_ready[ROUTE_DRAM_READ] = 1'b1;
+  assign route_ready[ROUTE_ERROR]     = 1'b1;
+  assign held_read_ready              = held_read_error ? error_room : ~read_queue_valid[read_in_slot];
   assign dram_read_valid              = read_queue_valid[read_out_slot];
   assign read_head                    = read_queue[read_out_slot];
   assign read_pop                     = dram_read_valid & dram_read_ready;
+
+  always_comb begin
+    held_entry.partner = held_read_partner;
+    held_entry.extent  = held_read_addr[27:15];
+    held_entry.offset  = held_read_addr[14:0];
+    held_entry.beats   = held_read_beats;
+    held_entry.tag     = held_read_tag;
+  end
+
+  assign read_push       = route_push[ROUTE_DRAM_READ] | (held_read_valid & ~held_read_error & held_read_ready);
+  assign read_push_entry = held_read_valid ? held_entry : dram_read_in;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -417,7 +459,7 @@ module ote_dispatcher
       read_in_slot     <= 1'b0;
       read_out_slot    <= 1'b0;
     end else begin
-      if (route_push[ROUTE_DRAM_READ]) begin
+      if (read_push) begin
         read_queue_valid[read_in_slot] <= 1'b1;
         read_in_slot                   <= ~read_in_slot;
       end
@@ -429,8 +471,31 @@ module ote_dispatcher
   end
 
   always_ff @(posedge clock) begin
-    if (route_push[ROUTE_DRAM_READ]) begin
-      read_queue[read_in_slot] <= dram_read_in;
+    if (read_push) begin
+      read_queue[read_in_slot] <= read_push_entry;
+    end
+  end
+
+  // reads on their way through the engine; held_read is valid only while some are
+  assign engine_read      = (engine_in.outcome == DO_DRAM_READ)
+                         | ((engine_in.op.kind == OP_HOST_READ) & (engine_in.outcome == DO_ERROR));
+  assign reads_held_next = reads_held + 8'(route_push[ROUTE_ENGINE] & engine_read)
+                         - 8'(held_read_valid & held_read_ready);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reads_held <= '0;
+      read_held  <= 1'b0;
+    end else begin
+      reads_held <= reads_held_next;
+      read_held  <= reads_held_next != 8'd0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      assert (!held_read_valid || read_held)
+        else $error("held dram read returned with none counted");
     end
   end
 
@@ -498,15 +563,17 @@ module ote_dispatcher
     end
   end
 
+  assign error_push = route_push[ROUTE_ERROR] | (held_read_valid & held_read_error & held_read_ready);
+
   ote_fifo #(
     .WIDTH (8),
     .DEPTH (2)
   ) u_error_queue (
     .clock     (clock),
     .reset     (reset),
-    .in_valid  (route_push[ROUTE_ERROR]),
-    .in_ready  (route_ready[ROUTE_ERROR]),
-    .in_data   (error_in),
+    .in_valid  (error_push),
+    .in_ready  (error_room),
+    .in_data   (held_read_valid ? held_read_tag : error_in),
     .out_valid (error_valid),
     .out_ready (error_ready),
     .out_data  (error_tag)
@@ -666,7 +733,7 @@ module ote_dispatcher
     end else begin
       count_writes_local     <= write_handoff & ~write_head.partner & ~write_head.discard;
       count_writes_forwarded <= forward_queue_push;
-      count_reads_local      <= route_push[ROUTE_DRAM_READ] & ~dram_read_in.partner;
+      count_reads_local      <= read_push & ~read_push_entry.partner;
       count_reads_remote     <= route_push[ROUTE_ENGINE] & (engine_in.outcome == DO_RD_REQ);
       count_error_responses  <= {1'b0, read_error_sent} + {1'b0, write_error_sent};
     end

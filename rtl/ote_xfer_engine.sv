@@ -71,6 +71,16 @@ module ote_xfer_engine
   output logic [EXTENT_BITS-1:0]         read_busy_extent,
   input  logic                           read_busy,
 
+  // dram reads that found the dispatcher's read queue taken, and host reads answered with err that found
+  // its error queue full, handed back to it in decision order
+  output logic                           held_read_valid,
+  input  logic                           held_read_ready,
+  output logic                           held_read_partner,
+  output logic                           held_read_error,
+  output logic [27:0]                    held_read_addr,
+  output logic [3:0]                     held_read_beats,
+  output logic [7:0]                     held_read_tag,
+
   // transfer buffer
   input  logic                           read_alloc_valid,
   input  logic [4:0]                     read_alloc_slot,
@@ -310,6 +320,44 @@ module ote_xfer_engine
   logic                         forward_select;
   logic                         forward_selected;
   logic                         forward_turn;
+
+  // dram reads that wait for the dispatcher's read queue, in two lists in the pool: the partner's reads
+  // and the host's
+  logic                         d2_dram_read;
+  logic                         d2_dram_partner;
+  logic                         dram_wait_append;
+  logic                         dram_wait_pop;
+  logic                         dram_wait_listed_next;
+  logic                         dram_wait_select;
+  logic                         dram_wait_selected;
+  logic                         dram_wait_turn;
+  logic                         dram_wait_partner_select;
+  logic                         dram_wait_partner_selected;
+  fenced_op_t                   dram_wait_payload;
+  logic                         dram_wait_found;
+  logic                         held_read_match;
+  logic                         host_wait_append;
+  logic                         host_wait_pop;
+  logic                         host_wait_listed;
+  logic                         host_wait_listed_next;
+  logic                         host_wait_fresh;
+  logic [7:0]                   host_wait_head;
+  logic [7:0]                   host_wait_head_next;
+  logic                         host_wait_head_load;
+  logic [15:0]                  host_wait_head_high;
+  logic [15:0]                  host_wait_head_low;
+  logic [7:0]                   host_wait_tail;
+  logic                         partner_wait_append;
+  logic                         partner_wait_pop;
+  logic                         partner_wait_listed;
+  logic                         partner_wait_listed_next;
+  logic                         partner_wait_fresh;
+  logic [7:0]                   partner_wait_head;
+  logic [7:0]                   partner_wait_head_next;
+  logic                         partner_wait_head_load;
+  logic [15:0]                  partner_wait_head_high;
+  logic [15:0]                  partner_wait_head_low;
+  logic [7:0]                   partner_wait_tail;
 
   // fences handed back to the bank while the reissue register is taken, a third list in the pool
   logic                         d2_reissue_wait;
@@ -970,6 +1018,8 @@ module ote_xfer_engine
   // holds any, because slots free only as the host drains read data and the lane must keep moving
   assign d2_read_wait     = d2_remote_read & (~read_alloc_valid | wait_listed);
   assign d2_read_direct   = d2_remote_read & ~d2_read_wait;
+  assign d2_dram_read     = d2_valid & ~d2_transfer & ((d2.outcome == DO_DRAM_READ)
+                                                      | ((d2.kind == OP_HOST_READ) & (d2.outcome == DO_ERROR)));
   assign d2_drained       = d2_valid & (d2.outcome == DO_DRAINED);
   assign d2_partner_error = d2_valid & d2_partner & ((d2.outcome == DO_ERROR) | (d2.outcome == DO_REFUSED));
 
@@ -1019,7 +1069,7 @@ module ote_xfer_engine
   assign d2_stall = (d2_begin & ~d2_begin_checked)
                   | (d2_fence & d2_fence_stall)
                   | ((d2_forward_direct | d2_read_direct) & ~d2_request_room)
-                  | ((d2_read_wait | d2_forward_wait) & (~d2_pool_turn | ~d2_host_room))
+                  | ((d2_read_wait | d2_forward_wait | d2_dram_read) & (~d2_pool_turn | ~d2_host_room))
                   | d2_pull_wait
                   | (d2_partner_error & ~d2_answer_room);
   assign d2_fire  = d2_valid & ~d2_stall;
@@ -1112,7 +1162,8 @@ module ote_xfer_engine
   end
 
   assign wait_append = d2_fire & d2_read_wait;
-  assign wait_pop    = wait_listed & ~wait_fresh & ~forward_selected & ~reissue_selected & read_alloc_valid & ~a3_pop
+  assign wait_pop    = wait_listed & ~wait_fresh & ~forward_selected & ~reissue_selected & ~dram_wait_selected
+                     & read_alloc_valid & ~a3_pop
                      & d2_request_room & ~(d2_fire & (d2_forward_direct | d2_read_direct));
 
   ote_xfer_wait_list u_wait_list (
@@ -1228,6 +1279,96 @@ module ote_xfer_engine
       forward_request_granule <= read_payload.granule;
       forward_request_bank    <= read_payload.start_bank;
       forward_request_beats   <= read_payload.beats;
+    end
+  end
+
+  // dram read wait lists; a read leaves for the dispatcher through held_read in the cycles that the lists
+  // get the pool's read port, the partner's reads ahead of the host's, so that an RD_REQ never waits
+  // behind host reads. A read to be answered with err is flagged in the granule field, which reads
+  // leave unused, and is not marked for the read-busy search
+  always_comb begin
+    dram_wait_payload            = '0;
+    dram_wait_payload.kind       = fenced_kind(d2.kind);
+    dram_wait_payload.extent     = d2.extent;
+    dram_wait_payload.offset     = d2.offset;
+    dram_wait_payload.beats      = d2.beats;
+    dram_wait_payload.tag        = d2.tag;
+    dram_wait_payload.granule[0] = d2.outcome == DO_ERROR;
+  end
+
+  assign d2_dram_partner     = d2.kind == OP_PART_READ;
+  assign dram_wait_append    = d2_fire & d2_dram_read;
+  assign host_wait_append    = dram_wait_append & ~d2_dram_partner;
+  assign partner_wait_append = dram_wait_append & d2_dram_partner;
+
+  assign host_wait_pop    = host_wait_listed & ~host_wait_fresh & dram_wait_selected & ~dram_wait_partner_selected
+                          & (~held_read_valid | held_read_ready);
+  assign partner_wait_pop = partner_wait_listed & ~partner_wait_fresh & dram_wait_selected & dram_wait_partner_selected
+                          & (~held_read_valid | held_read_ready);
+  assign dram_wait_pop    = host_wait_pop | partner_wait_pop;
+
+  assign dram_wait_listed_next    = host_wait_listed_next | partner_wait_listed_next;
+  assign dram_wait_partner_select = partner_wait_listed_next;
+
+  ote_xfer_wait_list u_host_wait_list (
+    .clock              (clock),
+    .reset              (reset),
+    .append             (host_wait_append),
+    .append_node        (pool_alloc_node),
+    .pop                (host_wait_pop),
+    .read_next          (read_next),
+    .pending_link_valid (pending_link_valid),
+    .pending_link_node  (pending_link_node),
+    .pending_link_next  (pending_link_next),
+    .listed             (host_wait_listed),
+    .listed_next        (host_wait_listed_next),
+    .fresh              (host_wait_fresh),
+    .head               (host_wait_head),
+    .head_next          (host_wait_head_next),
+    .head_load          (host_wait_head_load),
+    .head_high          (host_wait_head_high),
+    .head_low           (host_wait_head_low),
+    .tail               (host_wait_tail)
+  );
+
+  ote_xfer_wait_list u_partner_wait_list (
+    .clock              (clock),
+    .reset              (reset),
+    .append             (partner_wait_append),
+    .append_node        (pool_alloc_node),
+    .pop                (partner_wait_pop),
+    .read_next          (read_next),
+    .pending_link_valid (pending_link_valid),
+    .pending_link_node  (pending_link_node),
+    .pending_link_next  (pending_link_next),
+    .listed             (partner_wait_listed),
+    .listed_next        (partner_wait_listed_next),
+    .fresh              (partner_wait_fresh),
+    .head               (partner_wait_head),
+    .head_next          (partner_wait_head_next),
+    .head_load          (partner_wait_head_load),
+    .head_high          (partner_wait_head_high),
+    .head_low           (partner_wait_head_low),
+    .tail               (partner_wait_tail)
+  );
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      held_read_valid <= 1'b0;
+    end else if (dram_wait_pop) begin
+      held_read_valid <= 1'b1;
+    end else if (held_read_ready) begin
+      held_read_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (dram_wait_pop) begin
+      held_read_partner <= read_payload.kind == FENCED_PART_READ;
+      held_read_error   <= read_payload.granule[0];
+      held_read_addr    <= {read_payload.extent, read_payload.offset};
+      held_read_beats   <= read_payload.beats;
+      held_read_tag     <= read_payload.tag;
     end
   end
 
@@ -1432,7 +1573,7 @@ module ote_xfer_engine
   );
 
   // the two appending lanes share the pool's write port and take turns when both want it
-  assign d2_pool_want = d2_fence | d2_read_wait | d2_forward_wait;
+  assign d2_pool_want = d2_fence | d2_read_wait | d2_forward_wait | d2_dram_read;
   assign d2_pool_turn = ~(d2_pool_want & q2_pool_want) | ~pool_turn_request;
   assign q2_pool_turn = ~(d2_pool_want & q2_pool_want) | pool_turn_request;
 
@@ -1444,18 +1585,23 @@ module ote_xfer_engine
     end
   end
 
-  assign pool_write     = d2_append | q2_append | wait_append | forward_append | reissue_append;
+  assign pool_write     = d2_append | q2_append | wait_append | forward_append | reissue_append | dram_wait_append;
   assign pool_payload   = wait_append ? wait_payload : forward_append ? forward_payload
+                        : dram_wait_append ? dram_wait_payload
                         : (d2_append | reissue_append) ? d2_payload : q2_payload;
   assign pool_link      = wait_append ? wait_listed : forward_append ? forward_listed
+                        : host_wait_append ? host_wait_listed : partner_wait_append ? partner_wait_listed
                         : reissue_append ? reissue_listed : d2_append ? d2_listed : q2_listed;
   assign pool_link_node = wait_append ? wait_tail : forward_append ? forward_tail
+                        : host_wait_append ? host_wait_tail : partner_wait_append ? partner_wait_tail
                         : reissue_append ? reissue_tail : d2_append ? d2_tail : q2_tail;
 
-  // the three lists take the read port in cycles without an action pop. The reissue list takes at most
-  // every other cycle, and only when its register will be free, and the other two take turns
-  assign pool_release      = a3_pop | wait_pop | forward_pop | reissue_pop;
-  assign pool_release_node = a3_pop ? a3_head : forward_pop ? forward_head : reissue_pop ? reissue_head : wait_head;
+  // the lists take the read port in cycles without an action pop. The reissue list takes at most every
+  // other cycle, and only when its register will be free, the dram read wait lists every other cycle of
+  // the rest while the remote read or forward wait list holds a node, and those two take turns
+  assign pool_release      = a3_pop | wait_pop | forward_pop | reissue_pop | dram_wait_pop;
+  assign pool_release_node = a3_pop ? a3_head : forward_pop ? forward_head : reissue_pop ? reissue_head
+                           : host_wait_pop ? host_wait_head : partner_wait_pop ? partner_wait_head : wait_head;
 
   ote_xfer_fence_pool #(
     .WIDTH (FENCED_BITS)
@@ -1475,6 +1621,9 @@ module ote_xfer_engine
     .pending_link_valid (pending_link_valid),
     .pending_link_node  (pending_link_node),
     .pending_link_next  (pending_link_next),
+    .write_mark         (dram_wait_append & (d2.outcome == DO_DRAM_READ)),
+    .match_extent       (read_busy_extent),
+    .match_found        (dram_wait_found),
     .read_high          (pool_read_high),
     .read_low           (pool_read_low),
     .read_payload       (read_payload),
@@ -1716,7 +1865,10 @@ module ote_xfer_engine
   assign a2_pop = ~reset & a2_go & (a2_action == ACTION_POP);
 
   assign reissue_select = reissue_listed_next & ~reissue_selected & (~reissue_valid | reissue_leaving);
-  assign forward_select = ~reissue_select & forward_listed_next & (~wait_listed_next | ~forward_turn);
+  assign dram_wait_select = ~reissue_select & dram_wait_listed_next
+                          & (dram_wait_turn | ~(forward_listed_next | wait_listed_next));
+  assign forward_select   = ~reissue_select & ~dram_wait_select & forward_listed_next
+                          & (~wait_listed_next | ~forward_turn);
 
   always_ff @(posedge clock) begin
     if (a2_pop) begin
@@ -1728,6 +1880,18 @@ module ote_xfer_engine
     end else if (reissue_select) begin
       pool_read_high <= reissue_head_high;
       pool_read_low  <= reissue_head_low;
+    end else if (dram_wait_select & dram_wait_partner_select & partner_wait_head_load) begin
+      pool_read_high <= 16'(1) << partner_wait_head_next[7:4];
+      pool_read_low  <= 16'(1) << partner_wait_head_next[3:0];
+    end else if (dram_wait_select & dram_wait_partner_select) begin
+      pool_read_high <= partner_wait_head_high;
+      pool_read_low  <= partner_wait_head_low;
+    end else if (dram_wait_select & host_wait_head_load) begin
+      pool_read_high <= 16'(1) << host_wait_head_next[7:4];
+      pool_read_low  <= 16'(1) << host_wait_head_next[3:0];
+    end else if (dram_wait_select) begin
+      pool_read_high <= host_wait_head_high;
+      pool_read_low  <= host_wait_head_low;
     end else if (forward_select & forward_head_load) begin
       pool_read_high <= 16'(1) << forward_head_next[7:4];
       pool_read_low  <= 16'(1) << forward_head_next[3:0];
@@ -1745,13 +1909,19 @@ module ote_xfer_engine
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      forward_selected <= 1'b0;
-      forward_turn     <= 1'b0;
-      reissue_selected <= 1'b0;
+      forward_selected           <= 1'b0;
+      forward_turn               <= 1'b0;
+      reissue_selected           <= 1'b0;
+      dram_wait_selected         <= 1'b0;
+      dram_wait_partner_selected <= 1'b0;
+      dram_wait_turn             <= 1'b1;
     end else begin
-      forward_selected <= ~a2_pop & forward_select;
-      reissue_selected <= ~a2_pop & reissue_select;
-      if (!reissue_select) begin
+      forward_selected           <= ~a2_pop & forward_select;
+      reissue_selected           <= ~a2_pop & reissue_select;
+      dram_wait_selected         <= ~a2_pop & dram_wait_select;
+      dram_wait_partner_selected <= dram_wait_partner_select;
+      dram_wait_turn             <= ~(~a2_pop & dram_wait_select);
+      if (!reissue_select && !dram_wait_select) begin
         forward_turn <= ~a2_pop & forward_select;
       end
     end
@@ -1869,7 +2039,13 @@ module ote_xfer_engine
     poll_index <= poll_sent_index;
   end
 
-  assign poll_clear = {ENTRIES{poll_check & ~read_busy}} & (ENTRIES'(1) << poll_index);
+  // reads in the dram read wait list and in held_read are searched here, answering for the same cycle
+  always_ff @(posedge clock) begin
+    held_read_match <= held_read_valid & ~held_read_error & (held_read_addr[27:15] == read_busy_extent);
+  end
+
+  assign poll_clear = {ENTRIES{poll_check & ~read_busy & ~dram_wait_found & ~held_read_match}}
+                    & (ENTRIES'(1) << poll_index);
 
   // dram completions; an invalidate is taken at once, a partner write waits for room for its WR_ACK
   assign completion_partner    = completion_kind == WRITE_PARTNER;

@@ -23,6 +23,11 @@ module ote_xfer_fence_pool
   output logic [7:0]       pending_link_node,
   output logic [7:0]       pending_link_next,
 
+  // nodes of the DRAM read wait list, marked as they are written, and a search of their extents
+  input  logic             write_mark,
+  input  logic [EXTENT_BITS-1:0] match_extent,
+  output logic             match_found,
+
   // head read and release
   input  logic [15:0]      read_high,
   input  logic [15:0]      read_low,
@@ -55,14 +60,20 @@ module ote_xfer_fence_pool
   logic [1:0]               queue_count;
   logic                     release_pending;
   logic [7:0]               queue_node [2];
+  logic                     write_pending_mark;
+  logic [FENCE_ENTRIES-1:0] marked;
+  logic [FENCE_ENTRIES-1:0] row_match;
+  logic [GROUPS-1:0]        group_match;
 
   // write stage
   always_ff @(posedge clock) begin
     if (reset) begin
       write_pending      <= 1'b0;
+      write_pending_mark <= 1'b0;
       pending_link_valid <= 1'b0;
     end else begin
       write_pending      <= write_valid;
+      write_pending_mark <= write_valid & write_mark;
       pending_link_valid <= write_valid & link_valid;
     end
   end
@@ -143,6 +154,37 @@ module ote_xfer_fence_pool
       read_next    = read_next | group_next[g];
     end
   end
+
+  // marked nodes whose extent, the top bits of the payload, equals match_extent
+  // The search is split at the groups of 16 rows and registered there, so match_found answers a
+  // cycle late for the state of the cycle before.
+  always_ff @(posedge clock) begin
+    for (int n = 0; n < FENCE_ENTRIES; n++) begin
+      if (reset || (release_valid && release_node == 8'(n))) begin
+        marked[n] <= 1'b0;
+      end else if (payload_enable[n]) begin
+        marked[n] <= write_pending_mark;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < FENCE_ENTRIES; n++) begin
+      row_match[n] = marked[n] & (payload[n][WIDTH-1 -: EXTENT_BITS] == match_extent);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      group_match <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_match[g] <= |row_match[16*g +: 16];
+      end
+    end
+  end
+
+  assign match_found = |group_match;
 
   // free nodes, searched in groups of 16 a cycle ahead of the pick
   // The search reads the map as it will be after this cycle's pick and release, so the node
