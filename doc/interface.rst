@@ -123,10 +123,10 @@ write outstanding, because the engine does not check this.
 
 Write responses of different IDs may come in any order and after any
 latency. dram_bready can be low while the engine's handling of an earlier
-response waits for host_wresp_ready, for room to send the WR_ACK of a
-forwarded write or for a place in its directory bank's queue, but never for a
-later write or another write response, so the order and latency of write
-responses alone never stop the port. While the write table is full, up to 12
+response waits for room to send the WR_ACK of a forwarded write or for a
+place in its directory bank's queue, but never for host_wresp_ready, a later
+write or another write response, so neither the host nor the order and
+latency of write responses stop the port. While the write table is full, up to 12
 further write decisions wait inside the engine, and later host writes are
 then held by host_cmd_ready (Specification, Write queue and credits).
 

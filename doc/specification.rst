@@ -879,9 +879,17 @@ that waits for a table entry, so a slow cache memory controller that returns
 B responses of different IDs out of age order stopped the engine with
 dram_bready low. With the credits every operation in a bank queue leaves its
 bank without waiting for a write response. A write response therefore waits
-only for host_wresp_ready, for room in the engine's WR_ACK queue, or for a
-bank to take the OP_WRITE_DONE of an earlier response, and never for a later
+only for room in the engine's WR_ACK queue or for a bank to take the
+OP_WRITE_DONE of an earlier response, and never for the host or a later
 write.
+
+The responses of host writes, from DRAM or from a discarded write, wait for
+host_wresp_ready in the dispatcher's response store, a queue of
+HOST_COMMAND_LIMIT (224) places of 9 bits (tag and err). Every response in it
+belongs to a host write that the router counts against HOST_COMMAND_LIMIT
+until its host_wresp handshake, so the store never fills. A held host write
+response therefore keeps no write table entry, and invalidate commands and
+the partner's writes never wait for the host.
 
 A credit is held from the router to the write's handoff, about six cycles for
 a write that meets no bank conflict, so the 12 credits keep one write a
