@@ -363,7 +363,8 @@ as well.
        through either, which this rule did not cover (T16). Worked through
        without a fault: writes of one extent stay in decision order (one
        queue), an invalidate command cannot pass a queued write of its
-       extent (GNT waits for the in-flight count, which counts it), and a
+       extent (GNT waits until the write path holds none, and the command
+       waits while the write queue holds one), and a
        write that finds the queue empty is handed over in the cycle of its
        decision, so the latency table holds.
      - run dram_latency at 40 cycles (make dram-latency): 1,600 writes

@@ -149,10 +149,12 @@ awid         extent[5:0]
 wdata[31:0]  {8'h01, 11'b0, extent[12:0]}, with wdata[255:32] zero
 ===========  =================================================================
 
-The cache memory controller writes back every dirty line of the extent to the
-array's backing store, drops every line of the extent from its cache, and
-then returns the write response. A later read of the extent at either
-controller then reads the backing store.
+The invalidate command of an extent leaves on AW after every data write of
+the extent that was decided before the grant. The cache memory controller
+writes back every dirty line of the extent to the array's backing store,
+drops every line of the extent from its cache, and then returns the write
+response. A later read of the extent at either controller then reads the
+backing store.
 
 Link port
 ~~~~~~~~~
@@ -669,8 +671,8 @@ context at the owner.
 Step    Action                                                     State
 ======  =========================================================  ===========
 A1      Requester A: pull entry and context credit taken; REQ(e)   PULLING
-B1      Owner B: grant context taken; waits for inflight = 0;      GRANTING
-        GNT(e)
+B1      Owner B: grant context taken; waits until no DRAM          GRANTING
+        write of the extent is outstanding; GNT(e)
 A2      A: owner A at epoch e + 1; INV(e + 1)                      INVALIDATING
 B2      B: owner A at epoch e + 1; waits until every DRAM read of  RELEASING
         the extent issued before has returned its last beat;

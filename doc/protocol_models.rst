@@ -169,7 +169,7 @@ Rules for the RTL
 
 The following rules were fixed while the models were written. The RTL must follow each of them, and the counterexample named with a rule shows what happens without it.
 
-#. The owner sends GNT only when the extent's in-flight count is zero, because the invalidate command is not ordered with the extent's data writes (C5).
+#. The owner sends GNT only when the extent's in-flight count is zero, because the invalidate command is not ordered with the extent's data writes (C5). The RTL checks the write path itself for writes of the extent rather than the count in the entry, which a firmware repair of an uncorrectable entry cannot restore.
 #. The owner writes the invalidate command only after every DRAM read of the extent accepted before the INV, for its host or for a partner RD_REQ, has returned its last beat. A read served after the invalidate fills the line back into a cache that no longer owns the extent (C1).
 #. The owner sends ACK only on the invalidate command's write response (C3).
 #. A REQ that names an extent with an open pull entry is parked in that entry's fence list (C2).

@@ -150,10 +150,9 @@ banks. Each entry is a (32,26) SEC-DED codeword whose 26 data bits hold the
 owner (1 bit), the state (3), the epoch (8), the in-flight write count (8) and
 the forwarded-write count (6). The bit positions and the code are given in the
 Interface specification (Directory). At the owner the in-flight count holds
-the DRAM writes issued and not yet answered, and a grant waits for it to reach
-zero. At the non-owner the forwarded-write count is compared against
-MIGRATE_THRESHOLD. The epoch counts the completed transfers of the extent
-modulo 256.
+the DRAM writes issued and not yet answered. At the non-owner the
+forwarded-write count is compared against MIGRATE_THRESHOLD. The epoch counts
+the completed transfers of the extent modulo 256.
 
 Bank queues
 ~~~~~~~~~~~
@@ -270,8 +269,8 @@ and no copy of data.
    * - PULLING
      - Requester. REQ sent, waiting for GNT.
    * - GRANTING
-     - Owner. Grant context open, waiting for the in-flight count to reach
-       zero and then for INV.
+     - Owner. Grant context open, waiting until no DRAM write of the extent
+       is outstanding and then for INV.
    * - INVALIDATING
      - Requester. Ownership committed here, waiting for ACK.
    * - RELEASING
@@ -304,8 +303,8 @@ the requester's or owner's bank pipeline.
      - PULLING
    * - B1
      - OP_PART_REQ
-     - B takes a grant context and fences x. When the in-flight count of x is
-       zero, B sends GNT(x, e).
+     - B takes a grant context and fences x. When no DRAM write of x is
+       outstanding, B sends GNT(x, e).
      - GRANTING
    * - A2
      - OP_GRANT_COMMIT
@@ -342,13 +341,26 @@ are still forwarded, because x is STABLE until then. At one host write per
 cycle spread over 8 banks this window holds about one more write of each
 extent.
 
+B1 waits for the writes of x because the invalidate command of B2 is not
+ordered with them. Once the bank has set GRANTING, every later write of
+x is fenced, so the writes still in the write path are exactly those decided
+before the grant. The grant context polls the write-busy query
+(busy_extent, write_busy), which covers the dispatcher's write queue and the
+DRAM master's write table, until no write of x is there, and only then sends
+GNT. The in-flight count in the entry is not read for this, because a
+decrement that meets an uncorrectable entry is lost and firmware cannot
+restore the count when it rewrites the entry. The invalidate command of B2
+takes turns with the writes at the DRAM master, but waits while the
+dispatcher's write queue holds a write of its extent, so it never passes one
+on AW.
+
 GNT echoes the epoch of the REQ and the requester writes e + 1 itself, so the
 ECO's check is a plain equality between the GNT's epoch and the entry. The
 invalidate command makes B's cache write back and drop every line of x, so a
 miss at A after the ACK reads current data from the backing store. B waits
 for its earlier reads of x because AXI4 places no order between reads and
 writes, and a read accepted before the invalidate could otherwise refill a
-line of x into B's cache after it. The read-busy query (read_busy_extent,
+line of x into B's cache after it. The read-busy query (busy_extent,
 read_busy) gives the transfer engine that condition. It covers every read of
 the extent that waits in the engine's DRAM read wait lists, in the dispatcher's
 read queue or in the DRAM master, or is outstanding on the port.
@@ -475,7 +487,7 @@ REQ and meets its grant context there.
 The engine passes a partner's WR_FWD and RD_REQ to the bank on a path of their
 own, and the OP_PART_REQ of a REQ on the action path. A REQ waits until the
 partner operations received before it have left for the bank, so that the
-owner counts them in the in-flight count or serves them before it grants.
+owner serves them, or waits for their DRAM writes, before it grants.
 
 Every arbiter of the transfer engine (the action pick over the pull entries
 and grant contexts, the response channel, the port to the router below and
@@ -827,8 +839,11 @@ first R beat. An RD_DATA with err is sent as its header alone, so it spends
 one of its reserved credits and returns the others to the unreserved count,
 and the rest of its burst is taken from R and dropped.
 
-The read-busy query answers one cycle later. read_busy in cycle t + 1 covers
-every read of read_busy_extent that in cycle t is in the dispatcher's read
+The read-busy and write-busy queries answer one cycle later for the extent
+on busy_extent. write_busy in cycle t + 1 covers every write of the extent
+that in cycle t is in the dispatcher's write queue, handed over by a bank, or
+holds a write table entry up to its B response. read_busy in cycle t + 1 covers
+every read of the extent that in cycle t is in the dispatcher's read
 queue, presented to the DRAM master, queued in it (a partner's read that waits
 for response credits included) or outstanding on the port. The engine adds
 the reads of the extent in its DRAM read wait lists and in held_read. The

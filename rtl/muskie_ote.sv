@@ -288,10 +288,13 @@ module muskie_ote #(
   logic                         engine_rerror_valid;
   logic                         engine_rerror_ready;
   logic [7:0]                   engine_rerror_tag;
-  logic [12:0]                  read_busy_extent;
+  logic [12:0]                  busy_extent;
   logic                         read_busy;
   logic                         dram_read_busy;
   logic                         dispatch_read_busy;
+  logic                         write_busy;
+  logic                         dram_write_busy;
+  logic                         dispatch_write_busy;
   logic                         held_read_valid;
   logic                         held_read_ready;
   logic                         held_read_partner;
@@ -393,7 +396,8 @@ module muskie_ote #(
   assign scan_out    = '0;
 
   // a read is busy while it waits in the dispatcher or in the dram master
-  assign read_busy = dram_read_busy | dispatch_read_busy;
+  assign read_busy  = dram_read_busy | dispatch_read_busy;
+  assign write_busy = dram_write_busy | dispatch_write_busy;
 
   // clocks and resets
   ote_clock_reset u_clock_reset (
@@ -633,8 +637,9 @@ module muskie_ote #(
     .engine_decision_valid    (engine_decision_valid),
     .engine_decision_ready    (engine_decision_ready),
     .engine_decision          (engine_decision),
-    .read_busy_extent         (read_busy_extent),
+    .busy_extent         (busy_extent),
     .read_busy                (dispatch_read_busy),
+    .write_busy               (dispatch_write_busy),
     .held_read_valid          (held_read_valid),
     .held_read_ready          (held_read_ready),
     .held_read_partner        (held_read_partner),
@@ -764,8 +769,9 @@ module muskie_ote #(
     .forward_request_beats   (engine_forward_beats),
     .fence_nonempty          (fence_nonempty),
     .fence_taken             (fence_taken),
-    .read_busy_extent        (read_busy_extent),
+    .busy_extent        (busy_extent),
     .read_busy               (read_busy),
+    .write_busy              (write_busy),
     .held_read_valid         (held_read_valid),
     .held_read_ready         (held_read_ready),
     .held_read_partner       (held_read_partner),
@@ -924,8 +930,9 @@ module muskie_ote #(
     .reserve_valid            (reserve_valid),
     .reserve_ready            (reserve_ready),
     .reserve_flits            (reserve_flits),
-    .read_busy_extent         (read_busy_extent),
+    .busy_extent         (busy_extent),
     .read_busy                (dram_read_busy),
+    .write_busy               (dram_write_busy),
     .staging_data_valid       (staging_dram_data_valid),
     .staging_data_ready       (staging_dram_data_ready),
     .staging_data_data        (staging_dram_data_data),

@@ -295,7 +295,7 @@ module ote_dir_bank
             outcome = DO_FENCE;
           end else if (owned) begin
             next_entry.state = ST_GRANTING;
-            outcome          = (current.inflight == 8'd0) ? DO_GRANT : DO_GRANT_WAIT;
+            outcome          = DO_GRANT;
           end else begin
             outcome = DO_REFUSED;
           end
@@ -354,9 +354,6 @@ module ote_dir_bank
         OP_WRITE_DONE: begin
           if (current.inflight != 8'd0) begin
             next_entry.inflight = inflight_down;
-          end
-          if (current.state == ST_GRANTING && current.inflight == 8'd1) begin
-            outcome = DO_DRAINED;
           end
         end
         OP_DIR_READ: begin

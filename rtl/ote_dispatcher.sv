@@ -40,8 +40,9 @@ module ote_dispatcher
   output logic                        engine_decision_valid,
   input  logic                        engine_decision_ready,
   output bank_decision_t              engine_decision,
-  input  logic [12:0]                 read_busy_extent,
+  input  logic [12:0]                 busy_extent,
   output logic                        read_busy,
+  output logic                        write_busy,
   input  logic                        held_read_valid,
   output logic                        held_read_ready,
   input  logic                        held_read_partner,
@@ -205,10 +206,18 @@ module ote_dispatcher
 
   write_entry_t                 write_head;
   write_entry_t                 write_queue_head;
+  write_entry_t                 write_queue [WRITE_QUEUE_DEPTH];
+  logic [WRITE_QUEUE_DEPTH-1:0] write_queue_valid;
+  logic [WRITE_QUEUE_DEPTH-1:0] write_queue_busy;
+  logic [WRITE_QUEUE_DEPTH-1:0] write_queue_invalidate;
+  logic [3:0]                   write_queue_in;
+  logic [3:0]                   write_queue_out;
   logic                         write_queued;
   logic                         write_queue_room;
   logic                         write_queue_push;
   logic                         write_queue_pop;
+  logic                         invalidate_held;
+  logic                         invalidate_offered;
   logic                         write_room;
   logic                         write_offered;
   logic                         write_go;
@@ -279,8 +288,7 @@ module ote_dispatcher
     for (int b = 0; b < BANKS; b++) begin
       want_csr[b]  = decision_valid[b] & (decision[b].outcome == DO_DIR_REPLY);
       want_drop[b] = decision_valid[b]
-                   & ((decision[b].op.kind == OP_INIT)
-                   | ((decision[b].op.kind == OP_WRITE_DONE) & (decision[b].outcome != DO_DRAINED)));
+                   & ((decision[b].op.kind == OP_INIT) | (decision[b].op.kind == OP_WRITE_DONE));
       want[ROUTE_DRAM_WRITE][b] = decision_valid[b]
                                 & ((decision[b].outcome == DO_DRAM_WRITE)
                                 | ((decision[b].op.kind == OP_HOST_WRITE) & (decision[b].outcome == DO_ERROR)));
@@ -343,15 +351,18 @@ module ote_dispatcher
 
   // dram writes go from the bank to the dram master in the cycle of the decision, and the write asks
   // the staging or transfer buffer for its beats in the same cycle, so that AW and the read of beat 0
-  // start a cycle earlier. The engine's invalidate commands take turns with them, and a discarded
-  // write answers the host as soon as its beats are handed over. A write that the dram master cannot
-  // take waits in the write queue with the decisions after it. The router's write credits keep a
-  // place free for every write decision, so no bank waits for the write table.
+  // start a cycle earlier. The engine's invalidate commands take turns with them, but never pass a
+  // write of their extent in the write queue, and a discarded write answers the host as soon as its
+  // beats are handed over. A write that the dram master cannot take waits in the write queue with the
+  // decisions after it. The router's write credits keep a place free for every write decision, so no
+  // bank waits for the write table.
   assign write_head    = write_queued ? write_queue_head : dram_write_in;
   assign write_room    = write_error_room & staging_request_ready & transfer_request_ready;
   assign write_offered = write_queued | (|want[ROUTE_DRAM_WRITE]);
   assign write_go      = write_offered & write_room;
-  assign invalidate_go = engine_invalidate_valid & (~write_go | write_last_head);
+  assign invalidate_held    = |(write_queue_valid & write_queue_invalidate);
+  assign invalidate_offered = engine_invalidate_valid & ~invalidate_held;
+  assign invalidate_go      = invalidate_offered & (~write_go | write_last_head);
   assign write_handoff = write_go & dram_write_ready & ~invalidate_go;
 
   assign route_ready[ROUTE_DRAM_WRITE] = 1'b1;
@@ -359,19 +370,51 @@ module ote_dispatcher
   assign write_queue_push = route_push[ROUTE_DRAM_WRITE] & (write_queued | ~write_handoff);
   assign write_queue_pop  = write_queued & write_handoff;
 
-  ote_fifo #(
-    .WIDTH ($bits(write_entry_t)),
-    .DEPTH (WRITE_QUEUE_DEPTH)
-  ) u_write_queue (
-    .clock     (clock),
-    .reset     (reset),
-    .in_valid  (write_queue_push),
-    .in_ready  (write_queue_room),
-    .in_data   (dram_write_in),
-    .out_valid (write_queued),
-    .out_ready (write_queue_pop),
-    .out_data  (write_queue_head)
-  );
+  // write queue, with its extents compared for the invalidate and the write-busy query
+  assign write_queued     = write_queue_valid[write_queue_out];
+  assign write_queue_head = write_queue[write_queue_out];
+  assign write_queue_room = ~write_queue_valid[write_queue_in];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      write_queue_valid <= '0;
+      write_queue_in    <= '0;
+      write_queue_out   <= '0;
+    end else begin
+      if (write_queue_push) begin
+        write_queue_valid[write_queue_in] <= 1'b1;
+        write_queue_in                    <= (write_queue_in == 4'(WRITE_QUEUE_DEPTH - 1)) ? '0 : write_queue_in + 4'd1;
+      end
+      if (write_queue_pop) begin
+        write_queue_valid[write_queue_out] <= 1'b0;
+        write_queue_out                    <= (write_queue_out == 4'(WRITE_QUEUE_DEPTH - 1)) ? '0 : write_queue_out + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (write_queue_push) begin
+      write_queue[write_queue_in] <= dram_write_in;
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < WRITE_QUEUE_DEPTH; q++) begin
+      write_queue_invalidate[q] = write_queue[q].extent == engine_invalidate_extent;
+      write_queue_busy[q]       = write_queue[q].extent == busy_extent;
+    end
+  end
+
+  // write-busy query: writes in the queue and the write a bank hands over in this cycle, which the
+  // dram master sees only from the next
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      write_busy <= 1'b0;
+    end else begin
+      write_busy <= |(write_queue_valid & write_queue_busy)
+                  | (route_push[ROUTE_DRAM_WRITE] & (dram_write_in.extent == busy_extent));
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (!reset) begin
@@ -389,7 +432,7 @@ module ote_dispatcher
   assign transfer_request_slot   = write_head.slot;
   assign transfer_request_beats  = write_head.beats;
 
-  assign dram_write_valid        = write_go | engine_invalidate_valid;
+  assign dram_write_valid        = write_go | invalidate_offered;
   assign dram_write_invalidate   = invalidate_go;
   assign engine_invalidate_ready = dram_write_ready & invalidate_go;
   assign write_error_push        = write_handoff & write_head.discard;
@@ -514,8 +557,8 @@ module ote_dispatcher
     if (reset) begin
       read_busy <= 1'b0;
     end else begin
-      read_busy <= (read_queue_valid[0] & (read_queue[0].extent == read_busy_extent))
-                 | (read_queue_valid[1] & (read_queue[1].extent == read_busy_extent));
+      read_busy <= (read_queue_valid[0] & (read_queue[0].extent == busy_extent))
+                 | (read_queue_valid[1] & (read_queue[1].extent == busy_extent));
     end
   end
 

@@ -53,9 +53,10 @@ module ote_dram_master
   input  logic         reserve_ready,
   output logic [4:0]   reserve_flits,
 
-  // read-busy query
-  input  logic [12:0]  read_busy_extent,
+  // read-busy and write-busy queries
+  input  logic [12:0]  busy_extent,
   output logic         read_busy,
+  output logic         write_busy,
 
   // staging buffer data of host writes, requested by the dispatcher as it hands the write over
   input  logic         staging_data_valid,
@@ -215,6 +216,7 @@ module ote_dram_master
   logic [3:0]               read_beats [READ_ENTRIES];
   logic [12:0]              read_extent [READ_ENTRIES];
   logic [READ_ENTRIES-1:0]  read_match;
+  logic [WRITE_ENTRIES-1:0] write_match;
 
   // read data
   logic         r_valid;
@@ -622,7 +624,7 @@ module ote_dram_master
   // read-busy query
   always_comb begin
     for (int i = 0; i < READ_ENTRIES; i++) begin
-      read_match[i] = !read_free[i] && read_extent[i] == read_busy_extent;
+      read_match[i] = !read_free[i] && read_extent[i] == busy_extent;
     end
   end
 
@@ -631,9 +633,26 @@ module ote_dram_master
       read_busy <= 1'b0;
     end else begin
       read_busy <= read_match != '0
-                   || (read_entry_valid[0] && read_entry[0][39:27] == read_busy_extent)
-                   || (read_entry_valid[1] && read_entry[1][39:27] == read_busy_extent)
-                   || (read_request_valid && read_request_addr[27:15] == read_busy_extent);
+                   || (read_entry_valid[0] && read_entry[0][39:27] == busy_extent)
+                   || (read_entry_valid[1] && read_entry[1][39:27] == busy_extent)
+                   || (read_request_valid && read_request_addr[27:15] == busy_extent);
+    end
+  end
+
+  // write-busy query: every write of the extent that holds a table entry, taken from the append
+  // registers in the cycle before its entry is written. A discard's entry can match for that cycle,
+  // which only delays the answer
+  always_comb begin
+    for (int j = 0; j < WRITE_ENTRIES; j++) begin
+      write_match[j] = !write_free[j] && {write_extent_high[j], write_id[j]} == busy_extent;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      write_busy <= 1'b0;
+    end else begin
+      write_busy <= write_match != '0 || (append_valid && {table_extent, append_id} == busy_extent);
     end
   end
 

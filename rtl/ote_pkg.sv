@@ -127,9 +127,7 @@ package ote_pkg;
     DO_FENCE       = 4'd5,
     DO_ERROR       = 4'd6,
     DO_GRANT       = 4'd7,
-    DO_GRANT_WAIT  = 4'd8,
     DO_DIR_REPLY   = 4'd9,
-    DO_DRAINED     = 4'd10,
     DO_REFUSED     = 4'd11
   } outcome_t;
 

@@ -67,9 +67,10 @@ module ote_xfer_engine
   output logic [2*TRACKER_ENTRIES-1:0]   fence_nonempty,
   output logic [BANKS-1:0]               fence_taken,
 
-  // dram master read-busy query
-  output logic [EXTENT_BITS-1:0]         read_busy_extent,
+  // read-busy and write-busy queries of the dispatcher and the dram master
+  output logic [EXTENT_BITS-1:0]         busy_extent,
   input  logic                           read_busy,
+  input  logic                           write_busy,
 
   // dram reads that found the dispatcher's read queue taken, and host reads answered with err that found
   // its error queue full, handed back to it in decision order
@@ -381,7 +382,6 @@ module ote_xfer_engine
   logic [15:0]                  pool_read_low;
   logic                         pool_release;
   logic [7:0]                   pool_release_node;
-  logic                         d2_drained;
   logic                         d2_partner_error;
   logic                         d2_success;
   logic                         d2_duplicate;
@@ -564,6 +564,10 @@ module ote_xfer_engine
   logic [6:0]                   poll_index;
   logic [6:0]                   poll_sent_index;
   logic [ENTRIES-1:0]           poll_clear;
+  logic [ENTRIES-1:0]           write_clear;
+  logic                         a3_poll_write;
+  logic                         poll_sent_write;
+  logic                         poll_write;
 
   // dram completions
   logic                         completion_partner;
@@ -885,7 +889,7 @@ module ote_xfer_engine
       .outcome_fail      (d2.kind == OP_FAIL),
       .outcome_refused   ((d2.kind == OP_PART_REQ) & ~d2_success),
       .outcome_epoch     (d2.epoch),
-      .drained           (d2_drained & d2_hit[i]),
+      .drained           (write_clear[i]),
       .closing           (entry_closing[i]),
       .park              (q2_req_go & q2_hit[i]),
       .inv               (q2_inv_go & q2_hit[i]),
@@ -1020,11 +1024,9 @@ module ote_xfer_engine
   assign d2_read_direct   = d2_remote_read & ~d2_read_wait;
   assign d2_dram_read     = d2_valid & ~d2_transfer & ((d2.outcome == DO_DRAM_READ)
                                                       | ((d2.kind == OP_HOST_READ) & (d2.outcome == DO_ERROR)));
-  assign d2_drained       = d2_valid & (d2.outcome == DO_DRAINED);
   assign d2_partner_error = d2_valid & d2_partner & ((d2.outcome == DO_ERROR) | (d2.outcome == DO_REFUSED));
 
-  assign d2_success = (d2.kind == OP_PART_REQ) ? (d2.outcome == DO_GRANT) | (d2.outcome == DO_GRANT_WAIT)
-                                               : d2.outcome == DO_NOTHING;
+  assign d2_success = (d2.kind == OP_PART_REQ) ? d2.outcome == DO_GRANT : d2.outcome == DO_NOTHING;
 
   // a pull may not open beside another open entry of its extent. A PULL_BEGIN decision stays a second
   // cycle to take that check from a register, and the request lane allocates no context meanwhile
@@ -1095,15 +1097,7 @@ module ote_xfer_engine
       OP_ACK_APPLY:    d2_outcome_state = d2_success ? TRACK_RELEASING : TRACK_ACK_WAIT;
       OP_INV_APPLY:    d2_outcome_state = d2_success ? TRACK_READ_DRAIN : TRACK_INV_WAIT;
       OP_FAIL:         d2_outcome_state = TRACK_FAILED;
-      OP_PART_REQ: begin
-        if (d2.outcome == DO_GRANT) begin
-          d2_outcome_state = TRACK_GNT_SEND;
-        end else if (d2.outcome == DO_GRANT_WAIT) begin
-          d2_outcome_state = TRACK_DRAIN_WAIT;
-        end else begin
-          d2_outcome_state = TRACK_RELEASING;
-        end
-      end
+      OP_PART_REQ:     d2_outcome_state = d2_success ? TRACK_DRAIN_WAIT : TRACK_RELEASING;
       default:         d2_outcome_state = TRACK_RELEASING;
     endcase
   end
@@ -1622,7 +1616,7 @@ module ote_xfer_engine
     .pending_link_node  (pending_link_node),
     .pending_link_next  (pending_link_next),
     .write_mark         (dram_wait_append & (d2.outcome == DO_DRAM_READ)),
-    .match_extent       (read_busy_extent),
+    .match_extent       (busy_extent),
     .match_found        (dram_wait_found),
     .read_high          (pool_read_high),
     .read_low           (pool_read_low),
@@ -1929,6 +1923,7 @@ module ote_xfer_engine
 
   always_ff @(posedge clock) begin
     a3_action     <= a2_action;
+    a3_poll_write <= a2_state == TRACK_DRAIN_WAIT;
     a3_state_next <= a2_state_next;
     a3_arm        <= a2_arm;
     a3_grant_side <= a2_grant_side;
@@ -2020,7 +2015,8 @@ module ote_xfer_engine
     end
   end
 
-  // read-busy poll: read_busy answers for the extent presented a cycle before
+  // busy poll: read_busy and write_busy answer for the extent presented a cycle before. A context in
+  // TRACK_DRAIN_WAIT polls the write path and one in TRACK_READ_DRAIN the reads
   always_ff @(posedge clock) begin
     if (reset) begin
       poll_sent  <= 1'b0;
@@ -2033,19 +2029,22 @@ module ote_xfer_engine
 
   always_ff @(posedge clock) begin
     if (poll_issue) begin
-      read_busy_extent <= a3_op.extent;
-      poll_sent_index  <= a3_op.entry;
+      busy_extent     <= a3_op.extent;
+      poll_sent_index <= a3_op.entry;
+      poll_sent_write <= a3_poll_write;
     end
     poll_index <= poll_sent_index;
+    poll_write <= poll_sent_write;
   end
 
   // reads in the dram read wait list and in held_read are searched here, answering for the same cycle
   always_ff @(posedge clock) begin
-    held_read_match <= held_read_valid & ~held_read_error & (held_read_addr[27:15] == read_busy_extent);
+    held_read_match <= held_read_valid & ~held_read_error & (held_read_addr[27:15] == busy_extent);
   end
 
-  assign poll_clear = {ENTRIES{poll_check & ~read_busy & ~dram_wait_found & ~held_read_match}}
-                    & (ENTRIES'(1) << poll_index);
+  assign poll_clear  = {ENTRIES{poll_check & ~poll_write & ~read_busy & ~dram_wait_found & ~held_read_match}}
+                     & (ENTRIES'(1) << poll_index);
+  assign write_clear = {ENTRIES{poll_check & poll_write & ~write_busy}} & (ENTRIES'(1) << poll_index);
 
   // dram completions; an invalidate is taken at once, a partner write waits for room for its WR_ACK
   assign completion_partner    = completion_kind == WRITE_PARTNER;

@@ -90,6 +90,7 @@ package ote_xfer_pkg;
       TRACK_GNT_SEND,
       TRACK_ACK_SEND:        dest[DEST_RESPONSE] = 1'b1;
       TRACK_INVALIDATE_SEND: dest[DEST_INVALIDATE] = 1'b1;
+      TRACK_DRAIN_WAIT,
       TRACK_READ_DRAIN:      dest[DEST_POLL] = 1'b1;
       default:               dest = '0;
     endcase
