@@ -377,7 +377,8 @@ because every write of one extent carries AXI ID extent[5:0].
 
 The lists are built from one pool of 256 pointers (FENCE_ENTRIES), shared by
 the pull entries, the grant contexts, the wait lists of remote reads, WR_FWDs
-and DRAM reads and the reissue list of operations handed back to their
+and DRAM reads, the response list of parked host write responses (Write
+queue and credits) and the reissue list of operations handed back to their
 bank (see Virtual channels and parking). A node of a fence list uses only what the
 release needs (kind, offset within the extent, beats, tag, staging granule
 and start bank, or the transfer-buffer slot of a partner write), because the
@@ -398,8 +399,9 @@ a pointer whenever the pool offers one.
    * - Holder
      - Bound
      - Nodes
-   * - Host operations, fenced or in the reissue list, and remote reads,
-       WR_FWDs and DRAM reads in a wait list
+   * - Host operations, fenced or in the reissue list, remote reads,
+       WR_FWDs and DRAM reads in a wait list, and parked host write
+       responses
      - HOST_COMMAND_LIMIT at the host port
      - 224
    * - Parked or fenced WR_FWD of the partner
@@ -574,9 +576,10 @@ no cycle remains. When host and partner nodes could together pass the pool's
 (finding T18 of the Design review). The lists take the pool's read port in
 cycles without an action pop. The reissue list takes it at most every other
 cycle and only when the register will be free in the next. The DRAM read
-wait lists take every other cycle of the rest while the wait lists of remote
-reads and WR_FWDs hold a node, and every one of them otherwise, and those two
-take turns in the cycles between.
+wait lists and the response list take every other cycle of the rest while the
+wait lists of remote reads and WR_FWDs hold a node, and every one of them
+otherwise, in turn when both want it, and those two take turns in the cycles
+between.
 
 Run reissue_loop, an own check (make reissue-loop), writes extents 2 and 4
 RELEASING after a reset alone and sends single-beat writes to them in runs of
@@ -898,11 +901,12 @@ only for room in the engine's WR_ACK queue or for a bank to take the
 OP_WRITE_DONE of an earlier response, and never for the host or a later
 write.
 
-The responses of host writes, from DRAM or from a discarded write, wait for
-host_wresp_ready in the dispatcher's response store, a queue of
-HOST_COMMAND_LIMIT (224) places of 9 bits (tag and err). Every response in it
-belongs to a host write that the router counts against HOST_COMMAND_LIMIT
-until its host_wresp handshake, so the store never fills. A held host write
+A host write response, from DRAM or from a discarded write, that the host
+does not take at once is parked in the transfer engine. The engine keeps it
+(tag and err) in the response list in the fence pool and hands it back with
+its own host write responses. Each parked response belongs to a host write
+that still counts against HOST_COMMAND_LIMIT and holds no other node, so a
+node is always free for it (Fences and release order). A held host write
 response therefore keeps no write table entry, and invalidate commands and
 the partner's writes never wait for the host.
 

@@ -285,6 +285,10 @@ module muskie_ote #(
   logic                         engine_wresp_ready;
   logic [7:0]                   engine_wresp_tag;
   logic                         engine_wresp_err;
+  logic                         wresp_park_valid;
+  logic                         wresp_park_ready;
+  logic [7:0]                   wresp_park_tag;
+  logic                         wresp_park_err;
   logic                         engine_rerror_valid;
   logic                         engine_rerror_ready;
   logic [7:0]                   engine_rerror_tag;
@@ -675,6 +679,10 @@ module muskie_ote #(
     .engine_wresp_ready       (engine_wresp_ready),
     .engine_wresp_tag         (engine_wresp_tag),
     .engine_wresp_err         (engine_wresp_err),
+    .wresp_park_valid         (wresp_park_valid),
+    .wresp_park_ready         (wresp_park_ready),
+    .wresp_park_tag           (wresp_park_tag),
+    .wresp_park_err           (wresp_park_err),
     .engine_rerror_valid      (engine_rerror_valid),
     .engine_rerror_ready      (engine_rerror_ready),
     .engine_rerror_tag        (engine_rerror_tag),
@@ -752,6 +760,10 @@ module muskie_ote #(
     .wresp_ready             (engine_wresp_ready),
     .wresp_tag               (engine_wresp_tag),
     .wresp_err               (engine_wresp_err),
+    .wresp_park_valid        (wresp_park_valid),
+    .wresp_park_ready        (wresp_park_ready),
+    .wresp_park_tag          (wresp_park_tag),
+    .wresp_park_err          (wresp_park_err),
     .rerror_valid            (engine_rerror_valid),
     .rerror_ready            (engine_rerror_ready),
     .rerror_tag              (engine_rerror_tag),

@@ -63,6 +63,10 @@ module ote_dispatcher
   output logic                        engine_wresp_ready,
   input  logic [7:0]                  engine_wresp_tag,
   input  logic                        engine_wresp_err,
+  output logic                        wresp_park_valid,
+  input  logic                        wresp_park_ready,
+  output logic [7:0]                  wresp_park_tag,
+  output logic                        wresp_park_err,
   input  logic                        engine_rerror_valid,
   output logic                        engine_rerror_ready,
   input  logic [7:0]                  engine_rerror_tag,
@@ -254,16 +258,13 @@ module ote_dispatcher
   logic                         completion_write_done;
   logic                         completion_clear;
   logic                         completion_host;
-  logic                         store_error;
-  logic                         store_completion;
-  logic                         store_push;
-  logic                         store_room;
-  logic                         store_valid;
-  logic                         store_ready;
-  logic [8:0]                   store_out;
-  logic                         store_last_error;
-  logic                         wresp_engine;
-  logic                         wresp_last_store;
+  logic                         park_completion;
+  logic                         park_error;
+  logic [2:0]                   wresp_request;
+  logic [2:0]                   wresp_pick;
+  logic [1:0]                   wresp_last;
+  logic [1:0]                   wresp_first;
+  logic [1:0]                   wresp_second;
 
   logic [1:0]                   read_source;
   logic [1:0]                   read_pick;
@@ -656,7 +657,9 @@ module ote_dispatcher
   assign engine_completion_tag    = completion_tag;
   assign engine_completion_err    = completion_err;
 
-  assign completion_ready = completion_clear & (completion_wresp ? store_completion : engine_completion_ready);
+  assign completion_ready = completion_clear
+                          & (completion_wresp ? (wresp_pick[0] & host_wresp_ready) | (park_completion & wresp_park_ready)
+                                              : engine_completion_ready);
   assign done_push        = completion_valid & completion_ready & completion_write_done;
 
   ote_fifo #(
@@ -673,61 +676,46 @@ module ote_dispatcher
     .out_data  (done_extent)
   );
 
-  // response store: the responses of dram host writes and of discarded writes wait here for the host,
-  // so that a completion, and the write table entry and B response behind it, never wait for
-  // host_wresp_ready. Each holds one of the HOST_COMMAND_LIMIT commands, so the store never fills.
-  // The two inputs take turns when both are offered.
-  assign completion_host  = completion_valid & completion_wresp & completion_clear;
-  assign store_error      = store_room & write_error_valid & ~(completion_host & store_last_error);
-  assign store_completion = store_room & completion_host & ~store_error;
-  assign store_push       = store_error | store_completion;
+  // host write responses: dram completions, the engine's and discarded writes, in turn. A completion or
+  // discarded write that the host does not take at once is parked in the engine, which keeps it in the
+  // fence pool, so that neither a completion, with the write table entry and B response behind it,
+  // nor the write route waits for host_wresp_ready
+  assign completion_host = completion_valid & completion_wresp & completion_clear;
+  assign wresp_request   = {write_error_valid, engine_wresp_valid, completion_host};
 
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      store_last_error <= 1'b0;
-    end else if (completion_host & write_error_valid & store_room) begin
-      store_last_error <= store_error;
+  assign wresp_first  = (wresp_last == 2'd2) ? 2'd0 : wresp_last + 2'd1;
+  assign wresp_second = (wresp_first == 2'd2) ? 2'd0 : wresp_first + 2'd1;
+
+  always_comb begin
+    wresp_pick = '0;
+    if (wresp_request[wresp_first]) begin
+      wresp_pick[wresp_first] = 1'b1;
+    end else if (wresp_request[wresp_second]) begin
+      wresp_pick[wresp_second] = 1'b1;
+    end else if (wresp_request[wresp_last]) begin
+      wresp_pick[wresp_last] = 1'b1;
     end
   end
 
-  ote_fifo #(
-    .WIDTH (9),
-    .DEPTH (HOST_COMMAND_LIMIT)
-  ) u_response_store (
-    .clock     (clock),
-    .reset     (reset),
-    .in_valid  (store_push),
-    .in_ready  (store_room),
-    .in_data   (store_error ? {write_error_tag, 1'b1} : {completion_tag, completion_err}),
-    .out_valid (store_valid),
-    .out_ready (store_ready),
-    .out_data  (store_out)
-  );
+  assign host_wresp_valid   = |wresp_request;
+  assign host_wresp_tag     = wresp_pick[0] ? completion_tag : wresp_pick[1] ? engine_wresp_tag : write_error_tag;
+  assign host_wresp_err     = wresp_pick[0] ? completion_err : wresp_pick[1] ? engine_wresp_err : 1'b1;
+  assign engine_wresp_ready = wresp_pick[1] & host_wresp_ready;
 
-  assign write_error_ready = store_error;
-
-  always_ff @(posedge clock) begin
-    if (!reset) begin
-      assert (store_room || !(completion_host || write_error_valid))
-        else $error("host write response offered to a full response store");
-    end
-  end
-
-  // host write responses: the store and the engine's, in turn
-  assign wresp_engine       = engine_wresp_valid & (~store_valid | wresp_last_store);
-  assign host_wresp_valid   = store_valid | engine_wresp_valid;
-  assign host_wresp_tag     = wresp_engine ? engine_wresp_tag : store_out[8:1];
-  assign host_wresp_err     = wresp_engine ? engine_wresp_err : store_out[0];
-  assign engine_wresp_ready = wresp_engine & host_wresp_ready;
-  assign store_ready        = ~wresp_engine & host_wresp_ready;
+  assign park_completion   = completion_host & ~(wresp_pick[0] & host_wresp_ready);
+  assign park_error        = write_error_valid & ~(wresp_pick[2] & host_wresp_ready) & ~park_completion;
+  assign wresp_park_valid  = park_completion | park_error;
+  assign wresp_park_tag    = park_completion ? completion_tag : write_error_tag;
+  assign wresp_park_err    = park_completion ? completion_err : 1'b1;
+  assign write_error_ready = (wresp_pick[2] & host_wresp_ready) | (park_error & wresp_park_ready);
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      wresp_last_store    <= 1'b0;
+      wresp_last          <= 2'd2;
       write_response_sent <= 1'b0;
     end else begin
       if (host_wresp_valid & host_wresp_ready) begin
-        wresp_last_store <= ~wresp_engine;
+        wresp_last <= wresp_pick[2] ? 2'd2 : {1'b0, wresp_pick[1]};
       end
       write_response_sent <= host_wresp_valid & host_wresp_ready;
     end

@@ -36,11 +36,15 @@ module ote_xfer_engine
   output logic [EXTENT_BITS-1:0]         invalidate_extent,
   output logic [7:0]                     invalidate_tag,
 
-  // host responses
+  // host responses, and the dispatcher's host write responses that the host did not take at once
   output logic                           wresp_valid,
   input  logic                           wresp_ready,
   output logic [7:0]                     wresp_tag,
   output logic                           wresp_err,
+  input  logic                           wresp_park_valid,
+  output logic                           wresp_park_ready,
+  input  logic [7:0]                     wresp_park_tag,
+  input  logic                           wresp_park_err,
   output logic                           rerror_valid,
   input  logic                           rerror_ready,
   output logic [7:0]                     rerror_tag,
@@ -331,7 +335,7 @@ module ote_xfer_engine
   logic                         dram_wait_listed_next;
   logic                         dram_wait_select;
   logic                         dram_wait_selected;
-  logic                         dram_wait_turn;
+  logic                         held_turn;
   logic                         dram_wait_partner_select;
   logic                         dram_wait_partner_selected;
   fenced_op_t                   dram_wait_payload;
@@ -359,6 +363,28 @@ module ote_xfer_engine
   logic [15:0]                  partner_wait_head_high;
   logic [15:0]                  partner_wait_head_low;
   logic [7:0]                   partner_wait_tail;
+
+  // host write responses that wait for the host, a list in the pool
+  logic                         park_valid;
+  logic [7:0]                   park_tag;
+  logic                         park_err;
+  logic                         park_take;
+  logic                         park_turn;
+  logic                         response_pop;
+  logic                         response_listed;
+  logic                         response_listed_next;
+  logic                         response_fresh;
+  logic [7:0]                   response_head;
+  logic [7:0]                   response_head_next;
+  logic                         response_head_load;
+  logic [15:0]                  response_head_high;
+  logic [15:0]                  response_head_low;
+  logic [7:0]                   response_tail;
+  logic                         response_select;
+  logic                         response_selected;
+  logic                         response_turn;
+  logic                         held_select;
+  fenced_op_t                   response_payload;
 
   // fences handed back to the bank while the reissue register is taken, a third list in the pool
   logic                         d2_reissue_wait;
@@ -1157,7 +1183,7 @@ module ote_xfer_engine
 
   assign wait_append = d2_fire & d2_read_wait;
   assign wait_pop    = wait_listed & ~wait_fresh & ~forward_selected & ~reissue_selected & ~dram_wait_selected
-                     & read_alloc_valid & ~a3_pop
+                     & ~response_selected & read_alloc_valid & ~a3_pop
                      & d2_request_room & ~(d2_fire & (d2_forward_direct | d2_read_direct));
 
   ote_xfer_wait_list u_wait_list (
@@ -1566,10 +1592,20 @@ module ote_xfer_engine
     .out_data  (pass_out)
   );
 
-  // the two appending lanes share the pool's write port and take turns when both want it
+  // the two appending lanes share the pool's write port and take turns when both want it. A parked host
+  // write response takes the port when neither lane wants it, or in turn with them when they do
   assign d2_pool_want = d2_fence | d2_read_wait | d2_forward_wait | d2_dram_read;
-  assign d2_pool_turn = ~(d2_pool_want & q2_pool_want) | ~pool_turn_request;
-  assign q2_pool_turn = ~(d2_pool_want & q2_pool_want) | pool_turn_request;
+  assign park_take    = park_valid & pool_alloc_valid & (park_turn | ~(d2_pool_want | q2_pool_want));
+  assign d2_pool_turn = ~park_take & (~(d2_pool_want & q2_pool_want) | ~pool_turn_request);
+  assign q2_pool_turn = ~park_take & (~(d2_pool_want & q2_pool_want) | pool_turn_request);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      park_turn <= 1'b0;
+    end else begin
+      park_turn <= park_valid & ~park_take;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -1579,23 +1615,26 @@ module ote_xfer_engine
     end
   end
 
-  assign pool_write     = d2_append | q2_append | wait_append | forward_append | reissue_append | dram_wait_append;
-  assign pool_payload   = wait_append ? wait_payload : forward_append ? forward_payload
+  assign pool_write     = d2_append | q2_append | wait_append | forward_append | reissue_append | dram_wait_append
+                        | park_take;
+  assign pool_payload   = park_take ? response_payload : wait_append ? wait_payload : forward_append ? forward_payload
                         : dram_wait_append ? dram_wait_payload
                         : (d2_append | reissue_append) ? d2_payload : q2_payload;
-  assign pool_link      = wait_append ? wait_listed : forward_append ? forward_listed
+  assign pool_link      = park_take ? response_listed : wait_append ? wait_listed : forward_append ? forward_listed
                         : host_wait_append ? host_wait_listed : partner_wait_append ? partner_wait_listed
                         : reissue_append ? reissue_listed : d2_append ? d2_listed : q2_listed;
-  assign pool_link_node = wait_append ? wait_tail : forward_append ? forward_tail
+  assign pool_link_node = park_take ? response_tail : wait_append ? wait_tail : forward_append ? forward_tail
                         : host_wait_append ? host_wait_tail : partner_wait_append ? partner_wait_tail
                         : reissue_append ? reissue_tail : d2_append ? d2_tail : q2_tail;
 
   // the lists take the read port in cycles without an action pop. The reissue list takes at most every
-  // other cycle, and only when its register will be free, the dram read wait lists every other cycle of
-  // the rest while the remote read or forward wait list holds a node, and those two take turns
-  assign pool_release      = a3_pop | wait_pop | forward_pop | reissue_pop | dram_wait_pop;
+  // other cycle, and only when its register will be free. The dram read wait lists and the response
+  // list take every other cycle of the rest while the remote read or forward wait list holds a node,
+  // in turn when both want it, and those two take turns
+  assign pool_release      = a3_pop | wait_pop | forward_pop | reissue_pop | dram_wait_pop | response_pop;
   assign pool_release_node = a3_pop ? a3_head : forward_pop ? forward_head : reissue_pop ? reissue_head
-                           : host_wait_pop ? host_wait_head : partner_wait_pop ? partner_wait_head : wait_head;
+                           : host_wait_pop ? host_wait_head : partner_wait_pop ? partner_wait_head
+                           : response_pop ? response_head : wait_head;
 
   ote_xfer_fence_pool #(
     .WIDTH (FENCED_BITS)
@@ -1859,9 +1898,11 @@ module ote_xfer_engine
   assign a2_pop = ~reset & a2_go & (a2_action == ACTION_POP);
 
   assign reissue_select = reissue_listed_next & ~reissue_selected & (~reissue_valid | reissue_leaving);
-  assign dram_wait_select = ~reissue_select & dram_wait_listed_next
-                          & (dram_wait_turn | ~(forward_listed_next | wait_listed_next));
-  assign forward_select   = ~reissue_select & ~dram_wait_select & forward_listed_next
+  assign held_select      = ~reissue_select & (dram_wait_listed_next | response_listed_next)
+                          & (held_turn | ~(forward_listed_next | wait_listed_next));
+  assign dram_wait_select = held_select & dram_wait_listed_next & (~response_listed_next | ~response_turn);
+  assign response_select  = held_select & ~dram_wait_select;
+  assign forward_select   = ~reissue_select & ~held_select & forward_listed_next
                           & (~wait_listed_next | ~forward_turn);
 
   always_ff @(posedge clock) begin
@@ -1886,6 +1927,12 @@ module ote_xfer_engine
     end else if (dram_wait_select) begin
       pool_read_high <= host_wait_head_high;
       pool_read_low  <= host_wait_head_low;
+    end else if (response_select & response_head_load) begin
+      pool_read_high <= 16'(1) << response_head_next[7:4];
+      pool_read_low  <= 16'(1) << response_head_next[3:0];
+    end else if (response_select) begin
+      pool_read_high <= response_head_high;
+      pool_read_low  <= response_head_low;
     end else if (forward_select & forward_head_load) begin
       pool_read_high <= 16'(1) << forward_head_next[7:4];
       pool_read_low  <= 16'(1) << forward_head_next[3:0];
@@ -1908,14 +1955,20 @@ module ote_xfer_engine
       reissue_selected           <= 1'b0;
       dram_wait_selected         <= 1'b0;
       dram_wait_partner_selected <= 1'b0;
-      dram_wait_turn             <= 1'b1;
+      held_turn                  <= 1'b1;
+      response_selected          <= 1'b0;
+      response_turn              <= 1'b0;
     end else begin
+      response_selected          <= ~a2_pop & response_select;
       forward_selected           <= ~a2_pop & forward_select;
       reissue_selected           <= ~a2_pop & reissue_select;
       dram_wait_selected         <= ~a2_pop & dram_wait_select;
       dram_wait_partner_selected <= dram_wait_partner_select;
-      dram_wait_turn             <= ~(~a2_pop & dram_wait_select);
-      if (!reissue_select && !dram_wait_select) begin
+      held_turn                  <= ~(~a2_pop & held_select);
+      if (dram_wait_listed_next & response_listed_next & held_select & ~a2_pop) begin
+        response_turn <= dram_wait_select;
+      end
+      if (!reissue_select && !held_select) begin
         forward_turn <= ~a2_pop & forward_select;
       end
     end
@@ -2169,8 +2222,54 @@ module ote_xfer_engine
     .released            (read_released)
   );
 
+  // parked host write responses; each belongs to a host write counted against HOST_COMMAND_LIMIT, so
+  // a node is always free for it. The list's pop takes the response skid ahead of the WR_FWD table
+  ote_skid_buffer #(
+    .WIDTH (9)
+  ) u_park_skid (
+    .clock     (clock),
+    .reset     (reset),
+    .enable    (1'b1),
+    .in_valid  (wresp_park_valid),
+    .in_ready  (wresp_park_ready),
+    .in_data   ({wresp_park_tag, wresp_park_err}),
+    .out_valid (park_valid),
+    .out_ready (park_take),
+    .out_data  ({park_tag, park_err})
+  );
+
+  always_comb begin
+    response_payload            = '0;
+    response_payload.kind       = FENCED_HOST_WRITE;
+    response_payload.tag        = park_tag;
+    response_payload.granule[0] = park_err;
+  end
+
+  assign response_pop = response_listed & ~response_fresh & response_selected & wresp_in_ready;
+
+  ote_xfer_wait_list u_response_list (
+    .clock              (clock),
+    .reset              (reset),
+    .append             (park_take),
+    .append_node        (pool_alloc_node),
+    .pop                (response_pop),
+    .read_next          (read_next),
+    .pending_link_valid (pending_link_valid),
+    .pending_link_node  (pending_link_node),
+    .pending_link_next  (pending_link_next),
+    .listed             (response_listed),
+    .listed_next        (response_listed_next),
+    .fresh              (response_fresh),
+    .head               (response_head),
+    .head_next          (response_head_next),
+    .head_load          (response_head_load),
+    .head_high          (response_head_high),
+    .head_low           (response_head_low),
+    .tail               (response_tail)
+  );
+
   // host responses
-  assign forward_done_ready = wresp_in_ready;
+  assign forward_done_ready = wresp_in_ready & ~response_pop;
   assign read_done_ready    = read_done_read_out ? readout_in_ready : rerror_in_ready;
 
   ote_skid_buffer #(
@@ -2179,9 +2278,9 @@ module ote_xfer_engine
     .clock     (clock),
     .reset     (reset),
     .enable    (1'b1),
-    .in_valid  (forward_done_valid),
+    .in_valid  (forward_done_valid | response_pop),
     .in_ready  (wresp_in_ready),
-    .in_data   ({forward_done_tag, forward_done_err}),
+    .in_data   (response_pop ? {read_payload.tag, read_payload.granule[0]} : {forward_done_tag, forward_done_err}),
     .out_valid (wresp_valid),
     .out_ready (wresp_ready),
     .out_data  ({wresp_tag, wresp_err})
