@@ -1937,3 +1937,36 @@ finding or a failing test.
        host fence that waited for a pointer closed a loop through the
        reissue list, bank 2's queue and the engine route, after which no
        host command was answered (cycle 2,927, 240 outstanding)
+   * - fb3fab9
+     - A DRAM read decision that finds the dispatcher's read queue taken,
+       and every DRAM read decided while any is held, goes to the engine,
+       which keeps it in one of two DRAM read wait lists in the fence pool
+       (the partner's reads first) and hands it back through held_read. A
+       host read answered with err that finds the error queue full takes
+       the same way. The pool marks these nodes and compares their extents
+       for the read-busy query in groups of 16
+     - Runs at the ports with host_rdata_ready held low and the read table
+       full: a bank's read decision waited in its decision register, so a
+       partner pull of another extent of the bank got no GNT in 4,000
+       cycles, a WR_FWD got no WR_ACK and dram_bready stayed low
+   * - e3543f3
+     - Host write responses wait for host_wresp_ready in a response store
+       of 224 places in the dispatcher, so a completion no longer does
+     - Runs at the ports with host_wresp_ready held low: the write table
+       filled with host writes whose completions waited for the host, so
+       the invalidate command of a pull and the partner's writes waited as
+       well, and dram_bready stayed low
+   * - a0d9357
+     - A granted context polls the write-busy query (write queue and write
+       table) before GNT, in place of the in-flight count, and DO_GRANT_WAIT
+       and DO_DRAINED are gone. The invalidate command waits while the
+       write queue holds a write of its extent
+     - Runs at the ports with an uncorrectable entry rewritten through
+       DIR_CMD 2 with count 0: GNT left while writes of the extent were
+       unanswered or queued, and a queued write followed the invalidate
+       command on AW
+   * - ae97ca3
+     - A host write response that the host does not take at once is parked
+       in a response list in the fence pool, in place of the response store
+     - Mapping of the dispatcher alone to the ASAP7 RVT library: the store
+       took about 5,300 cells for room that the fence pool already reserves
