@@ -213,8 +213,11 @@ as well.
      - high
      - Remote reads without a slot join a wait list in the fence pool and
        leave in order. A REQ of this controller waits while the list holds a
-       read of its extent.
-     - run remote
+       read of its extent. DRAM reads that find the dispatcher's read queue
+       taken join DRAM read wait lists in the pool, the partner's ahead of
+       the host's, which the read-busy query searches, so a bank's decision
+       register never holds a read.
+     - runs remote, dram and port_rules
    * - T5
      - B forwards a write of x and then sends REQ(x). The OP_PART_REQ reaches
        A's bank before the write's OP_PART_WRITE, A grants with an in-flight
@@ -360,7 +363,8 @@ as well.
        through either, which this rule did not cover (T16). Worked through
        without a fault: writes of one extent stay in decision order (one
        queue), an invalidate command cannot pass a queued write of its
-       extent (GNT waits for the in-flight count, which counts it), and a
+       extent (GNT waits until the write path holds none, and the command
+       waits while the write queue holds one), and a
        write that finds the queue empty is handed over in the cycle of its
        decision, so the latency table holds.
      - run dram_latency at 40 cycles (make dram-latency): 1,600 writes

@@ -124,10 +124,10 @@ write outstanding, because the engine does not check this.
 
 Write responses of different IDs may come in any order and after any
 latency. dram_bready can be low while the engine's handling of an earlier
-response waits for host_wresp_ready, for room to send the WR_ACK of a
-forwarded write or for a place in its directory bank's queue, but never for a
-later write or another write response, so the order and latency of write
-responses alone never stop the port. While the write table is full, up to 12
+response waits for room to send the WR_ACK of a forwarded write or for a
+place in its directory bank's queue, but never for host_wresp_ready, a later
+write or another write response, so neither the host nor the order and
+latency of write responses stop the port. While the write table is full, up to 12
 further write decisions wait inside the engine, and later host writes are
 then held by host_cmd_ready (Specification, Write queue and credits).
 
@@ -150,11 +150,13 @@ awid         extent[5:0]
 wdata[31:0]  {8'h01, 11'b0, extent[12:0]}, with wdata[255:32] zero
 ===========  =================================================================
 
-The cache memory controller writes back every dirty line of the extent to the
-array's backing store, drops every line of the extent from its cache, and
-then returns the write response. A later read of the extent at either
-controller then reads the backing store. An error response to the invalidate
-command is not reported, and the ACK is sent as on OKAY.
+The invalidate command of an extent leaves on AW after every data write of
+the extent that was decided before the grant. The cache memory controller
+writes back every dirty line of the extent to the array's backing store,
+drops every line of the extent from its cache, and then returns the write
+response. A later read of the extent at either controller then reads the
+backing store. An error response to the invalidate command is not reported,
+and the ACK is sent as on OKAY.
 
 Link port
 ~~~~~~~~~
@@ -702,8 +704,8 @@ the owner refuses or drops as unexpected, which opens no grant context.
 Step    Action                                                     State
 ======  =========================================================  ===========
 A1      Requester A: pull entry and context credit taken; REQ(e)   PULLING
-B1      Owner B: grant context taken; waits for inflight = 0;      GRANTING
-        GNT(e)
+B1      Owner B: grant context taken; waits until no DRAM          GRANTING
+        write of the extent is outstanding; GNT(e)
 A2      A: owner A at epoch e + 1; INV(e + 1)                      INVALIDATING
 B2      B: owner A at epoch e + 1; waits until every DRAM read of  RELEASING
         the extent issued before has returned its last beat;

@@ -150,10 +150,9 @@ banks. Each entry is a (32,26) SEC-DED codeword whose 26 data bits hold the
 owner (1 bit), the state (3), the epoch (8), the in-flight write count (8) and
 the forwarded-write count (6). The bit positions and the code are given in the
 Interface specification (Directory). At the owner the in-flight count holds
-the DRAM writes issued and not yet answered, and a grant waits for it to reach
-zero. At the non-owner the forwarded-write count is compared against
-MIGRATE_THRESHOLD. The epoch counts the completed transfers of the extent
-modulo 256.
+the DRAM writes issued and not yet answered. At the non-owner the
+forwarded-write count is compared against MIGRATE_THRESHOLD. The epoch counts
+the completed transfers of the extent modulo 256.
 
 Bank queues
 ~~~~~~~~~~~
@@ -270,8 +269,8 @@ and no copy of data.
    * - PULLING
      - Requester. REQ sent, waiting for GNT.
    * - GRANTING
-     - Owner. Grant context open, waiting for the in-flight count to reach
-       zero and then for INV.
+     - Owner. Grant context open, waiting until no DRAM write of the extent
+       is outstanding and then for INV.
    * - INVALIDATING
      - Requester. Ownership committed here, waiting for ACK.
    * - RELEASING
@@ -304,8 +303,8 @@ the requester's or owner's bank pipeline.
      - PULLING
    * - B1
      - OP_PART_REQ
-     - B takes a grant context and fences x. When the in-flight count of x is
-       zero, B sends GNT(x, e).
+     - B takes a grant context and fences x. When no DRAM write of x is
+       outstanding, B sends GNT(x, e).
      - GRANTING
    * - A2
      - OP_GRANT_COMMIT
@@ -342,16 +341,29 @@ are still forwarded, because x is STABLE until then. At one host write per
 cycle spread over 8 banks this window holds about one more write of each
 extent.
 
+B1 waits for the writes of x because the invalidate command of B2 is not
+ordered with them. Once the bank has set GRANTING, every later write of
+x is fenced, so the writes still in the write path are exactly those decided
+before the grant. The grant context polls the write-busy query
+(busy_extent, write_busy), which covers the dispatcher's write queue and the
+DRAM master's write table, until no write of x is there, and only then sends
+GNT. The in-flight count in the entry is not read for this, because a
+decrement that meets an uncorrectable entry is lost and firmware cannot
+restore the count when it rewrites the entry. The invalidate command of B2
+takes turns with the writes at the DRAM master, but waits while the
+dispatcher's write queue holds a write of its extent, so it never passes one
+on AW.
+
 GNT echoes the epoch of the REQ and the requester writes e + 1 itself, so the
 ECO's check is a plain equality between the GNT's epoch and the entry. The
 invalidate command makes B's cache write back and drop every line of x, so a
 miss at A after the ACK reads current data from the backing store. B waits
 for its earlier reads of x because AXI4 places no order between reads and
 writes, and a read accepted before the invalidate could otherwise refill a
-line of x into B's cache after it. The DRAM master's read-busy query
-(read_busy_extent, read_busy) gives the transfer engine that condition, and
-it counts every read of the extent that is queued or outstanding in or in
-front of the DRAM master.
+line of x into B's cache after it. The read-busy query (busy_extent,
+read_busy) gives the transfer engine that condition. It covers every read of
+the extent that waits in the engine's DRAM read wait lists, in the dispatcher's
+read queue or in the DRAM master, or is outstanding on the port.
 
 Fences and release order
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,9 +376,10 @@ STABLE only when the list is empty. Released writes to DRAM keep their order
 because every write of one extent carries AXI ID extent[5:0].
 
 The lists are built from one pool of 256 pointers (FENCE_ENTRIES), shared by
-the pull entries, the grant contexts, the two wait lists of remote reads and
-WR_FWDs and the reissue list of operations handed back to their bank (see
-Virtual channels and parking). A node of a fence list uses only what the
+the pull entries, the grant contexts, the wait lists of remote reads, WR_FWDs
+and DRAM reads, the response list of parked host write responses (Write
+queue and credits) and the reissue list of operations handed back to their
+bank (see Virtual channels and parking). A node of a fence list uses only what the
 release needs (kind, offset within the extent, beats, tag, staging granule
 and start bank, or the transfer-buffer slot of a partner write), because the
 extent is that of the entry that owns the list. A node of a wait list or of
@@ -386,14 +399,15 @@ a pointer whenever the pool offers one.
    * - Holder
      - Bound
      - Nodes
-   * - Host operations, fenced or in the reissue list, and remote reads and
-       WR_FWDs in a wait list
+   * - Host operations, fenced or in the reissue list, remote reads,
+       WR_FWDs and DRAM reads in a wait list, and parked host write
+       responses
      - HOST_COMMAND_LIMIT at the host port
      - 224
    * - Parked or fenced WR_FWD of the partner
      - FWD_LIMIT at the partner
      - 8
-   * - Parked or fenced RD_REQ of the partner
+   * - Parked, fenced or waiting RD_REQ of the partner
      - The partner's 24 read slots
      - 24
    * - Pool (FENCE_ENTRIES)
@@ -439,9 +453,21 @@ message frees. The engine keeps this rule with three reservations:
 Read slots free as the host takes read data, so a host read stall holds them.
 A remote read that finds no free slot, and every remote read decided while one
 waits, joins a wait list in the fence pool and leaves as an RD_REQ in decision
-order once a slot is free. The engine's decisions therefore keep moving through
-a host read stall, and a transfer waits for the host only through remote reads
-of its own extent that were decided before it.
+order once a slot is free. The DRAM master's read table frees in the same
+way, as R beats are taken, which for a host read happens only as the host
+takes read data. A DRAM read decision (a host read or a partner's RD_REQ) that
+finds the dispatcher's read queue taken therefore goes to the engine, and so
+does every DRAM read decided while any is there. The engine keeps them in two
+DRAM read wait lists in the fence pool, one for the partner's reads and one
+for the host's, and hands them back to the read queue through held_read, each
+list in decision order and the partner's ahead of the host's, so that an
+RD_REQ never waits behind host reads. A host read to be answered with err
+that finds the two-place error queue in front of host_rdata full takes the
+same way, flagged in its node and left out of the read-busy query. The
+engine's decisions therefore keep moving through a host read stall, and a
+transfer waits for the host only through reads of its own extent that were
+decided before it: remote reads ahead of its REQ, and DRAM reads ahead of its
+grant (step B2).
 
 A WR_FWD holds one of FWD_LIMIT forward entries until its WR_ACK, which the
 owner sends only after its DRAM write, so a WR_ACK needs a bank of the owner.
@@ -472,7 +498,7 @@ cycles.
 The engine passes a partner's WR_FWD and RD_REQ to the bank on a path of their
 own, and the OP_PART_REQ of a REQ on the action path. A REQ waits until the
 partner operations received before it have left for the bank, so that the
-owner counts them in the in-flight count or serves them before it grants.
+owner serves them, or waits for their DRAM writes, before it grants.
 
 Every arbiter of the transfer engine (the action pick over the pull entries
 and grant contexts, the response channel, the port to the router below and
@@ -556,10 +582,13 @@ The chain from the list through the register, the port, the bank queue and
 the bank's decision register to the engine route then ends at the lane, and
 no cycle remains. When host and partner nodes could together pass the pool's
 256, the cycle closed again through a host fence that waited for a pointer
-(finding T18 of the Design review). The three lists take the pool's read port
-in cycles without an action pop. The reissue list takes it at most every
-other cycle and only when the register will be free in the next, and the wait
-lists of remote reads and WR_FWDs take turns in the cycles between.
+(finding T18 of the Design review). The lists take the pool's read port in
+cycles without an action pop. The reissue list takes it at most every other
+cycle and only when the register will be free in the next. The DRAM read
+wait lists and the response list take every other cycle of the rest while the
+wait lists of remote reads and WR_FWDs hold a node, and every one of them
+otherwise, in turn when both want it, and those two take turns in the cycles
+between.
 
 Run reissue_loop, an own check (make reissue-loop), writes extents 2 and 4
 RELEASING after a reset alone and sends single-beat writes to them in runs of
@@ -833,8 +862,9 @@ beat and one cycle for each further beat. Single-beat commands at one per
 cycle therefore keep the port at full rate while the cache memory controller
 answers a write within 27 cycles and a read within 28 cycles, and 16-beat
 bursts while it answers within about 500 cycles. When the read table is full,
-read_request_ready stays low and the read decisions behind it wait. When the
-write table is full, write decisions wait in the dispatcher's write queue
+read_request_ready stays low, the dispatcher's read queue fills and later
+read decisions go to the engine's DRAM read wait lists (Virtual channels and
+parking). When the write table is full, write decisions wait in the dispatcher's write queue
 (Write queue and credits). A write's AXI ID is extent[5:0] whatever the table size, and
 the writes of one ID complete in issue order. Each write entry holds its ID,
 the index of the next write of that ID and flags for the oldest and the
@@ -850,10 +880,16 @@ first R beat. An RD_DATA with err is sent as its header alone, so it spends
 one of its reserved credits and returns the others to the unreserved count,
 and the rest of its burst is taken from R and dropped.
 
-The read-busy query answers one cycle later. read_busy in cycle t + 1 covers
-every read of read_busy_extent that in cycle t is presented to the DRAM
-master, queued in it (a partner's read that waits for response credits
-included) or outstanding on the port.
+The read-busy and write-busy queries answer one cycle later for the extent
+on busy_extent. write_busy in cycle t + 1 covers every write of the extent
+that in cycle t is in the dispatcher's write queue, handed over by a bank, or
+holds a write table entry up to its B response. read_busy in cycle t + 1 covers
+every read of the extent that in cycle t is in the dispatcher's read
+queue, presented to the DRAM master, queued in it (a partner's read that waits
+for response credits included) or outstanding on the port. The engine adds
+the reads of the extent in its DRAM read wait lists and in held_read. The
+fence pool marks the nodes of those lists and compares their extents in
+groups of 16 nodes, registered, so its answer has the same one-cycle delay.
 
 Write queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -899,9 +935,18 @@ that waits for a table entry, so a slow cache memory controller that returns
 B responses of different IDs out of age order stopped the engine with
 dram_bready low. With the credits every operation in a bank queue leaves its
 bank without waiting for a write response. A write response therefore waits
-only for host_wresp_ready, for room in the engine's WR_ACK queue, or for a
-bank to take the OP_WRITE_DONE of an earlier response, and never for a later
+only for room in the engine's WR_ACK queue or for a bank to take the
+OP_WRITE_DONE of an earlier response, and never for the host or a later
 write.
+
+A host write response, from DRAM or from a discarded write, that the host
+does not take at once is parked in the transfer engine. The engine keeps it
+(tag and err) in the response list in the fence pool and hands it back with
+its own host write responses. Each parked response belongs to a host write
+that still counts against HOST_COMMAND_LIMIT and holds no other node, so a
+node is always free for it (Fences and release order). A held host write
+response therefore keeps no write table entry, and invalidate commands and
+the partner's writes never wait for the host.
 
 A credit is held from the router to the write's handoff, about six cycles for
 a write that meets no bank conflict, so the 12 credits keep one write a
@@ -952,7 +997,7 @@ RTL before and after the write queue.
    * - 100
      - 0, stopped
      - 27
-     - 30
+     - 32
 
 Before the change the run stopped at 30 and 40 cycles once B responses of
 different IDs came out of age order, with dram_bready low and 52 host
@@ -1930,3 +1975,36 @@ finding or a failing test.
        host fence that waited for a pointer closed a loop through the
        reissue list, bank 2's queue and the engine route, after which no
        host command was answered (cycle 2,927, 240 outstanding)
+   * - fb3fab9
+     - A DRAM read decision that finds the dispatcher's read queue taken,
+       and every DRAM read decided while any is held, goes to the engine,
+       which keeps it in one of two DRAM read wait lists in the fence pool
+       (the partner's reads first) and hands it back through held_read. A
+       host read answered with err that finds the error queue full takes
+       the same way. The pool marks these nodes and compares their extents
+       for the read-busy query in groups of 16
+     - Runs at the ports with host_rdata_ready held low and the read table
+       full: a bank's read decision waited in its decision register, so a
+       partner pull of another extent of the bank got no GNT in 4,000
+       cycles, a WR_FWD got no WR_ACK and dram_bready stayed low
+   * - e3543f3
+     - Host write responses wait for host_wresp_ready in a response store
+       of 224 places in the dispatcher, so a completion no longer does
+     - Runs at the ports with host_wresp_ready held low: the write table
+       filled with host writes whose completions waited for the host, so
+       the invalidate command of a pull and the partner's writes waited as
+       well, and dram_bready stayed low
+   * - a0d9357
+     - A granted context polls the write-busy query (write queue and write
+       table) before GNT, in place of the in-flight count, and DO_GRANT_WAIT
+       and DO_DRAINED are gone. The invalidate command waits while the
+       write queue holds a write of its extent
+     - Runs at the ports with an uncorrectable entry rewritten through
+       DIR_CMD 2 with count 0: GNT left while writes of the extent were
+       unanswered or queued, and a queued write followed the invalidate
+       command on AW
+   * - ae97ca3
+     - A host write response that the host does not take at once is parked
+       in a response list in the fence pool, in place of the response store
+     - Mapping of the dispatcher alone to the ASAP7 RVT library: the store
+       took about 5,300 cells for room that the fence pool already reserves

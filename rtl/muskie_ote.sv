@@ -288,13 +288,27 @@ module muskie_ote #(
   logic                         engine_wresp_ready;
   logic [7:0]                   engine_wresp_tag;
   logic                         engine_wresp_err;
+  logic                         wresp_park_valid;
+  logic                         wresp_park_ready;
+  logic [7:0]                   wresp_park_tag;
+  logic                         wresp_park_err;
   logic                         engine_rerror_valid;
   logic                         engine_rerror_ready;
   logic [7:0]                   engine_rerror_tag;
-  logic [12:0]                  read_busy_extent;
+  logic [12:0]                  busy_extent;
   logic                         read_busy;
   logic                         dram_read_busy;
   logic                         dispatch_read_busy;
+  logic                         write_busy;
+  logic                         dram_write_busy;
+  logic                         dispatch_write_busy;
+  logic                         held_read_valid;
+  logic                         held_read_ready;
+  logic                         held_read_partner;
+  logic                         held_read_error;
+  logic [27:0]                  held_read_addr;
+  logic [3:0]                   held_read_beats;
+  logic [7:0]                   held_read_tag;
 
   // transfer buffer
   logic                         read_alloc_valid;
@@ -392,7 +406,8 @@ module muskie_ote #(
   assign scan_out    = '0;
 
   // a read is busy while it waits in the dispatcher or in the dram master
-  assign read_busy = dram_read_busy | dispatch_read_busy;
+  assign read_busy  = dram_read_busy | dispatch_read_busy;
+  assign write_busy = dram_write_busy | dispatch_write_busy;
 
   // clocks and resets
   ote_clock_reset u_clock_reset (
@@ -636,8 +651,16 @@ module muskie_ote #(
     .engine_decision_valid    (engine_decision_valid),
     .engine_decision_ready    (engine_decision_ready),
     .engine_decision          (engine_decision),
-    .read_busy_extent         (read_busy_extent),
+    .busy_extent         (busy_extent),
     .read_busy                (dispatch_read_busy),
+    .write_busy               (dispatch_write_busy),
+    .held_read_valid          (held_read_valid),
+    .held_read_ready          (held_read_ready),
+    .held_read_partner        (held_read_partner),
+    .held_read_error          (held_read_error),
+    .held_read_addr           (held_read_addr),
+    .held_read_beats          (held_read_beats),
+    .held_read_tag            (held_read_tag),
     .staging_request_valid    (staging_dram_request_valid),
     .staging_request_ready    (staging_dram_request_ready),
     .staging_request_granule  (staging_dram_request_granule),
@@ -666,6 +689,10 @@ module muskie_ote #(
     .engine_wresp_ready       (engine_wresp_ready),
     .engine_wresp_tag         (engine_wresp_tag),
     .engine_wresp_err         (engine_wresp_err),
+    .wresp_park_valid         (wresp_park_valid),
+    .wresp_park_ready         (wresp_park_ready),
+    .wresp_park_tag           (wresp_park_tag),
+    .wresp_park_err           (wresp_park_err),
     .engine_rerror_valid      (engine_rerror_valid),
     .engine_rerror_ready      (engine_rerror_ready),
     .engine_rerror_tag        (engine_rerror_tag),
@@ -743,6 +770,10 @@ module muskie_ote #(
     .wresp_ready             (engine_wresp_ready),
     .wresp_tag               (engine_wresp_tag),
     .wresp_err               (engine_wresp_err),
+    .wresp_park_valid        (wresp_park_valid),
+    .wresp_park_ready        (wresp_park_ready),
+    .wresp_park_tag          (wresp_park_tag),
+    .wresp_park_err          (wresp_park_err),
     .rerror_valid            (engine_rerror_valid),
     .rerror_ready            (engine_rerror_ready),
     .rerror_tag              (engine_rerror_tag),
@@ -765,8 +796,16 @@ module muskie_ote #(
     .bank_decided            (decision_valid),
     .bank_decision           (decision),
     .fence_hold              (fence_hold),
-    .read_busy_extent        (read_busy_extent),
+    .busy_extent             (busy_extent),
     .read_busy               (read_busy),
+    .write_busy              (write_busy),
+    .held_read_valid         (held_read_valid),
+    .held_read_ready         (held_read_ready),
+    .held_read_partner       (held_read_partner),
+    .held_read_error         (held_read_error),
+    .held_read_addr          (held_read_addr),
+    .held_read_beats         (held_read_beats),
+    .held_read_tag           (held_read_tag),
     .read_alloc_valid        (read_alloc_valid),
     .read_alloc_slot         (read_alloc_slot),
     .read_alloc_take         (read_alloc_take),
@@ -923,8 +962,9 @@ module muskie_ote #(
     .reserve_valid            (reserve_valid),
     .reserve_ready            (reserve_ready),
     .reserve_flits            (reserve_flits),
-    .read_busy_extent         (read_busy_extent),
+    .busy_extent         (busy_extent),
     .read_busy                (dram_read_busy),
+    .write_busy               (dram_write_busy),
     .staging_data_valid       (staging_dram_data_valid),
     .staging_data_ready       (staging_dram_data_ready),
     .staging_data_data        (staging_dram_data_data),

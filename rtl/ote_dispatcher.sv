@@ -40,8 +40,16 @@ module ote_dispatcher
   output logic                        engine_decision_valid,
   input  logic                        engine_decision_ready,
   output bank_decision_t              engine_decision,
-  input  logic [12:0]                 read_busy_extent,
+  input  logic [12:0]                 busy_extent,
   output logic                        read_busy,
+  output logic                        write_busy,
+  input  logic                        held_read_valid,
+  output logic                        held_read_ready,
+  input  logic                        held_read_partner,
+  input  logic                        held_read_error,
+  input  logic [27:0]                 held_read_addr,
+  input  logic [3:0]                  held_read_beats,
+  input  logic [7:0]                  held_read_tag,
   input  logic                        engine_invalidate_valid,
   output logic                        engine_invalidate_ready,
   input  logic [12:0]                 engine_invalidate_extent,
@@ -55,6 +63,10 @@ module ote_dispatcher
   output logic                        engine_wresp_ready,
   input  logic [7:0]                  engine_wresp_tag,
   input  logic                        engine_wresp_err,
+  output logic                        wresp_park_valid,
+  input  logic                        wresp_park_ready,
+  output logic [7:0]                  wresp_park_tag,
+  output logic                        wresp_park_err,
   input  logic                        engine_rerror_valid,
   output logic                        engine_rerror_ready,
   input  logic [7:0]                  engine_rerror_tag,
@@ -174,6 +186,8 @@ module ote_dispatcher
   logic [BANKS-1:0]             want_csr;
   logic [BANKS-1:0]             forward_bank;
   logic [BANKS-1:0]             want_drop;
+  logic [BANKS-1:0]             want_read;
+  logic [BANKS-1:0]             want_read_error;
   logic [BANKS-1:0]             want [ROUTES];
   logic [BANKS-1:0]             pick [ROUTES];
   logic [BANKS-1:0]             grant [ROUTES];
@@ -190,13 +204,24 @@ module ote_dispatcher
   logic                         error_valid;
   logic                         error_ready;
   logic [7:0]                   error_tag;
+  logic                         error_room;
+  logic                         error_open;
+  logic                         error_push;
 
   write_entry_t                 write_head;
   write_entry_t                 write_queue_head;
+  write_entry_t                 write_queue [WRITE_QUEUE_DEPTH];
+  logic [WRITE_QUEUE_DEPTH-1:0] write_queue_valid;
+  logic [WRITE_QUEUE_DEPTH-1:0] write_queue_busy;
+  logic [WRITE_QUEUE_DEPTH-1:0] write_queue_invalidate;
+  logic [3:0]                   write_queue_in;
+  logic [3:0]                   write_queue_out;
   logic                         write_queued;
   logic                         write_queue_room;
   logic                         write_queue_push;
   logic                         write_queue_pop;
+  logic                         invalidate_held;
+  logic                         invalidate_offered;
   logic                         write_room;
   logic                         write_offered;
   logic                         write_go;
@@ -218,12 +243,23 @@ module ote_dispatcher
   logic                         read_in_slot;
   logic                         read_out_slot;
   logic                         read_pop;
+  logic                         read_push;
+  read_entry_t                  read_push_entry;
+  read_entry_t                  held_entry;
+  logic                         read_open;
+  logic                         read_held;
+  logic [7:0]                   reads_held;
+  logic [7:0]                   reads_held_next;
+  logic                         engine_read;
 
   logic                         done_push;
   logic                         done_room;
   logic                         completion_wresp;
   logic                         completion_write_done;
   logic                         completion_clear;
+  logic                         completion_host;
+  logic                         park_completion;
+  logic                         park_error;
   logic [2:0]                   wresp_request;
   logic [2:0]                   wresp_pick;
   logic [1:0]                   wresp_last;
@@ -253,14 +289,15 @@ module ote_dispatcher
     for (int b = 0; b < BANKS; b++) begin
       want_csr[b]  = decision_valid[b] & (decision[b].outcome == DO_DIR_REPLY);
       want_drop[b] = decision_valid[b]
-                   & ((decision[b].op.kind == OP_INIT)
-                   | ((decision[b].op.kind == OP_WRITE_DONE) & (decision[b].outcome != DO_DRAINED)));
+                   & ((decision[b].op.kind == OP_INIT) | (decision[b].op.kind == OP_WRITE_DONE));
       want[ROUTE_DRAM_WRITE][b] = decision_valid[b]
                                 & ((decision[b].outcome == DO_DRAM_WRITE)
                                 | ((decision[b].op.kind == OP_HOST_WRITE) & (decision[b].outcome == DO_ERROR)));
-      want[ROUTE_DRAM_READ][b]  = decision_valid[b] & (decision[b].outcome == DO_DRAM_READ);
-      want[ROUTE_ERROR][b]      = decision_valid[b]
+      want_read[b]              = decision_valid[b] & (decision[b].outcome == DO_DRAM_READ);
+      want[ROUTE_DRAM_READ][b]  = want_read[b] & read_open;
+      want_read_error[b]        = decision_valid[b]
                                 & (decision[b].op.kind == OP_HOST_READ) & (decision[b].outcome == DO_ERROR);
+      want[ROUTE_ERROR][b]      = want_read_error[b] & error_open;
       want[ROUTE_ENGINE][b]     = decision_valid[b] & ~want_csr[b] & ~want_drop[b]
                                 & ~want[ROUTE_DRAM_WRITE][b] & ~want[ROUTE_DRAM_READ][b] & ~want[ROUTE_ERROR][b];
       write_entry[b].partner    = decision[b].op.kind == OP_PART_WRITE;
@@ -315,15 +352,18 @@ module ote_dispatcher
 
   // dram writes go from the bank to the dram master in the cycle of the decision, and the write asks
   // the staging or transfer buffer for its beats in the same cycle, so that AW and the read of beat 0
-  // start a cycle earlier. The engine's invalidate commands take turns with them, and a discarded
-  // write answers the host as soon as its beats are handed over. A write that the dram master cannot
-  // take waits in the write queue with the decisions after it. The router's write credits keep a
-  // place free for every write decision, so no bank waits for the write table.
+  // start a cycle earlier. The engine's invalidate commands take turns with them, but never pass a
+  // write of their extent in the write queue, and a discarded write answers the host as soon as its
+  // beats are handed over. A write that the dram master cannot take waits in the write queue with the
+  // decisions after it. The router's write credits keep a place free for every write decision, so no
+  // bank waits for the write table.
   assign write_head    = write_queued ? write_queue_head : dram_write_in;
   assign write_room    = write_error_room & staging_request_ready & transfer_request_ready;
   assign write_offered = write_queued | (|want[ROUTE_DRAM_WRITE]);
   assign write_go      = write_offered & write_room;
-  assign invalidate_go = engine_invalidate_valid & (~write_go | write_last_head);
+  assign invalidate_held    = |(write_queue_valid & write_queue_invalidate);
+  assign invalidate_offered = engine_invalidate_valid & ~invalidate_held;
+  assign invalidate_go      = invalidate_offered & (~write_go | write_last_head);
   assign write_handoff = write_go & dram_write_ready & ~invalidate_go;
 
   assign route_ready[ROUTE_DRAM_WRITE] = 1'b1;
@@ -331,19 +371,51 @@ module ote_dispatcher
   assign write_queue_push = route_push[ROUTE_DRAM_WRITE] & (write_queued | ~write_handoff);
   assign write_queue_pop  = write_queued & write_handoff;
 
-  ote_fifo #(
-    .WIDTH ($bits(write_entry_t)),
-    .DEPTH (WRITE_QUEUE_DEPTH)
-  ) u_write_queue (
-    .clock     (clock),
-    .reset     (reset),
-    .in_valid  (write_queue_push),
-    .in_ready  (write_queue_room),
-    .in_data   (dram_write_in),
-    .out_valid (write_queued),
-    .out_ready (write_queue_pop),
-    .out_data  (write_queue_head)
-  );
+  // write queue, with its extents compared for the invalidate and the write-busy query
+  assign write_queued     = write_queue_valid[write_queue_out];
+  assign write_queue_head = write_queue[write_queue_out];
+  assign write_queue_room = ~write_queue_valid[write_queue_in];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      write_queue_valid <= '0;
+      write_queue_in    <= '0;
+      write_queue_out   <= '0;
+    end else begin
+      if (write_queue_push) begin
+        write_queue_valid[write_queue_in] <= 1'b1;
+        write_queue_in                    <= (write_queue_in == 4'(WRITE_QUEUE_DEPTH - 1)) ? '0 : write_queue_in + 4'd1;
+      end
+      if (write_queue_pop) begin
+        write_queue_valid[write_queue_out] <= 1'b0;
+        write_queue_out                    <= (write_queue_out == 4'(WRITE_QUEUE_DEPTH - 1)) ? '0 : write_queue_out + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (write_queue_push) begin
+      write_queue[write_queue_in] <= dram_write_in;
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < WRITE_QUEUE_DEPTH; q++) begin
+      write_queue_invalidate[q] = write_queue[q].extent == engine_invalidate_extent;
+      write_queue_busy[q]       = write_queue[q].extent == busy_extent;
+    end
+  end
+
+  // write-busy query: writes in the queue and the write a bank hands over in this cycle, which the
+  // dram master sees only from the next
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      write_busy <= 1'b0;
+    end else begin
+      write_busy <= |(write_queue_valid & write_queue_busy)
+                  | (route_push[ROUTE_DRAM_WRITE] & (dram_write_in.extent == busy_extent));
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (!reset) begin
@@ -361,7 +433,7 @@ module ote_dispatcher
   assign transfer_request_slot   = write_head.slot;
   assign transfer_request_beats  = write_head.beats;
 
-  assign dram_write_valid        = write_go | engine_invalidate_valid;
+  assign dram_write_valid        = write_go | invalidate_offered;
   assign dram_write_invalidate   = invalidate_go;
   assign engine_invalidate_ready = dram_write_ready & invalidate_go;
   assign write_error_push        = write_handoff & write_head.discard;
@@ -405,11 +477,31 @@ module ote_dispatcher
   end
 
   // dram reads; the queue's extents answer the read-busy query, because a read still here was decided
-  // before an invalidate of its bank and must hold the invalidate command back like a read in u_dram
-  assign route_ready[ROUTE_DRAM_READ] = ~read_queue_valid[read_in_slot];
+  // before an invalidate of its bank and must hold the invalidate command back like a read in u_dram.
+  // A read that finds the queue taken goes to the engine, which keeps it in a wait list in the fence
+  // pool and hands it back through held_read. Later reads follow it until every held read is back,
+  // so a bank never waits for the read table, which frees only as the host takes read data. A host
+  // read answered with err takes the same way when the error queue is full.
+  assign read_open  = ~read_held & ~read_queue_valid[read_in_slot];
+  assign error_open = ~read_held & error_room;
+
+  assign route_ready[ROUTE_DRAM_READ] = 1'b1;
+  assign route_ready[ROUTE_ERROR]     = 1'b1;
+  assign held_read_ready              = held_read_error ? error_room : ~read_queue_valid[read_in_slot];
   assign dram_read_valid              = read_queue_valid[read_out_slot];
   assign read_head                    = read_queue[read_out_slot];
   assign read_pop                     = dram_read_valid & dram_read_ready;
+
+  always_comb begin
+    held_entry.partner = held_read_partner;
+    held_entry.extent  = held_read_addr[27:15];
+    held_entry.offset  = held_read_addr[14:0];
+    held_entry.beats   = held_read_beats;
+    held_entry.tag     = held_read_tag;
+  end
+
+  assign read_push       = route_push[ROUTE_DRAM_READ] | (held_read_valid & ~held_read_error & held_read_ready);
+  assign read_push_entry = held_read_valid ? held_entry : dram_read_in;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -417,7 +509,7 @@ module ote_dispatcher
       read_in_slot     <= 1'b0;
       read_out_slot    <= 1'b0;
     end else begin
-      if (route_push[ROUTE_DRAM_READ]) begin
+      if (read_push) begin
         read_queue_valid[read_in_slot] <= 1'b1;
         read_in_slot                   <= ~read_in_slot;
       end
@@ -429,8 +521,31 @@ module ote_dispatcher
   end
 
   always_ff @(posedge clock) begin
-    if (route_push[ROUTE_DRAM_READ]) begin
-      read_queue[read_in_slot] <= dram_read_in;
+    if (read_push) begin
+      read_queue[read_in_slot] <= read_push_entry;
+    end
+  end
+
+  // reads on their way through the engine; held_read is valid only while some are
+  assign engine_read      = (engine_in.outcome == DO_DRAM_READ)
+                         | ((engine_in.op.kind == OP_HOST_READ) & (engine_in.outcome == DO_ERROR));
+  assign reads_held_next = reads_held + 8'(route_push[ROUTE_ENGINE] & engine_read)
+                         - 8'(held_read_valid & held_read_ready);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reads_held <= '0;
+      read_held  <= 1'b0;
+    end else begin
+      reads_held <= reads_held_next;
+      read_held  <= reads_held_next != 8'd0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      assert (!held_read_valid || read_held)
+        else $error("held dram read returned with none counted");
     end
   end
 
@@ -443,8 +558,8 @@ module ote_dispatcher
     if (reset) begin
       read_busy <= 1'b0;
     end else begin
-      read_busy <= (read_queue_valid[0] & (read_queue[0].extent == read_busy_extent))
-                 | (read_queue_valid[1] & (read_queue[1].extent == read_busy_extent));
+      read_busy <= (read_queue_valid[0] & (read_queue[0].extent == busy_extent))
+                 | (read_queue_valid[1] & (read_queue[1].extent == busy_extent));
     end
   end
 
@@ -498,15 +613,17 @@ module ote_dispatcher
     end
   end
 
+  assign error_push = route_push[ROUTE_ERROR] | (held_read_valid & held_read_error & held_read_ready);
+
   ote_fifo #(
     .WIDTH (8),
     .DEPTH (2)
   ) u_error_queue (
     .clock     (clock),
     .reset     (reset),
-    .in_valid  (route_push[ROUTE_ERROR]),
-    .in_ready  (route_ready[ROUTE_ERROR]),
-    .in_data   (error_in),
+    .in_valid  (error_push),
+    .in_ready  (error_room),
+    .in_data   (held_read_valid ? held_read_tag : error_in),
     .out_valid (error_valid),
     .out_ready (error_ready),
     .out_data  (error_tag)
@@ -541,7 +658,8 @@ module ote_dispatcher
   assign engine_completion_err    = completion_err;
 
   assign completion_ready = completion_clear
-                          & (completion_wresp ? wresp_pick[0] & host_wresp_ready : engine_completion_ready);
+                          & (completion_wresp ? (wresp_pick[0] & host_wresp_ready) | (park_completion & wresp_park_ready)
+                                              : engine_completion_ready);
   assign done_push        = completion_valid & completion_ready & completion_write_done;
 
   ote_fifo #(
@@ -558,9 +676,12 @@ module ote_dispatcher
     .out_data  (done_extent)
   );
 
-  // host write responses: dram completions, the engine's and discarded writes, in turn
-  assign wresp_request = {write_error_valid, engine_wresp_valid,
-                          completion_valid & completion_wresp & completion_clear};
+  // host write responses: dram completions, the engine's and discarded writes, in turn. A completion or
+  // discarded write that the host does not take at once is parked in the engine, which keeps it in the
+  // fence pool, so that neither a completion, with the write table entry and B response behind it,
+  // nor the write route waits for host_wresp_ready
+  assign completion_host = completion_valid & completion_wresp & completion_clear;
+  assign wresp_request   = {write_error_valid, engine_wresp_valid, completion_host};
 
   assign wresp_first  = (wresp_last == 2'd2) ? 2'd0 : wresp_last + 2'd1;
   assign wresp_second = (wresp_first == 2'd2) ? 2'd0 : wresp_first + 2'd1;
@@ -580,7 +701,13 @@ module ote_dispatcher
   assign host_wresp_tag     = wresp_pick[0] ? completion_tag : wresp_pick[1] ? engine_wresp_tag : write_error_tag;
   assign host_wresp_err     = wresp_pick[0] ? completion_err : wresp_pick[1] ? engine_wresp_err : 1'b1;
   assign engine_wresp_ready = wresp_pick[1] & host_wresp_ready;
-  assign write_error_ready  = wresp_pick[2] & host_wresp_ready;
+
+  assign park_completion   = completion_host & ~(wresp_pick[0] & host_wresp_ready);
+  assign park_error        = write_error_valid & ~(wresp_pick[2] & host_wresp_ready) & ~park_completion;
+  assign wresp_park_valid  = park_completion | park_error;
+  assign wresp_park_tag    = park_completion ? completion_tag : write_error_tag;
+  assign wresp_park_err    = park_completion ? completion_err : 1'b1;
+  assign write_error_ready = (wresp_pick[2] & host_wresp_ready) | (park_error & wresp_park_ready);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -666,7 +793,7 @@ module ote_dispatcher
     end else begin
       count_writes_local     <= write_handoff & ~write_head.partner & ~write_head.discard;
       count_writes_forwarded <= forward_queue_push;
-      count_reads_local      <= route_push[ROUTE_DRAM_READ] & ~dram_read_in.partner;
+      count_reads_local      <= read_push & ~read_push_entry.partner;
       count_reads_remote     <= route_push[ROUTE_ENGINE] & (engine_in.outcome == DO_RD_REQ);
       count_error_responses  <= {1'b0, read_error_sent} + {1'b0, write_error_sent};
     end

@@ -36,11 +36,15 @@ module ote_xfer_engine
   output logic [EXTENT_BITS-1:0]         invalidate_extent,
   output logic [7:0]                     invalidate_tag,
 
-  // host responses
+  // host responses, and the dispatcher's host write responses that the host did not take at once
   output logic                           wresp_valid,
   input  logic                           wresp_ready,
   output logic [7:0]                     wresp_tag,
   output logic                           wresp_err,
+  input  logic                           wresp_park_valid,
+  output logic                           wresp_park_ready,
+  input  logic [7:0]                     wresp_park_tag,
+  input  logic                           wresp_park_err,
   output logic                           rerror_valid,
   input  logic                           rerror_ready,
   output logic [7:0]                     rerror_tag,
@@ -74,9 +78,20 @@ module ote_xfer_engine
   input  bank_decision_t [BANKS-1:0]     bank_decision,
   output logic [BANKS-1:0]               fence_hold,
 
-  // dram master read-busy query
-  output logic [EXTENT_BITS-1:0]         read_busy_extent,
+  // read-busy and write-busy queries of the dispatcher and the dram master
+  output logic [EXTENT_BITS-1:0]         busy_extent,
   input  logic                           read_busy,
+  input  logic                           write_busy,
+
+  // dram reads that found the dispatcher's read queue taken, and host reads answered with err that found
+  // its error queue full, handed back to it in decision order
+  output logic                           held_read_valid,
+  input  logic                           held_read_ready,
+  output logic                           held_read_partner,
+  output logic                           held_read_error,
+  output logic [27:0]                    held_read_addr,
+  output logic [3:0]                     held_read_beats,
+  output logic [7:0]                     held_read_tag,
 
   // transfer buffer
   input  logic                           read_alloc_valid,
@@ -323,6 +338,66 @@ module ote_xfer_engine
   logic                         forward_selected;
   logic                         forward_turn;
 
+  // dram reads that wait for the dispatcher's read queue, in two lists in the pool: the partner's reads
+  // and the host's
+  logic                         d2_dram_read;
+  logic                         d2_dram_partner;
+  logic                         dram_wait_append;
+  logic                         dram_wait_pop;
+  logic                         dram_wait_listed_next;
+  logic                         dram_wait_select;
+  logic                         dram_wait_selected;
+  logic                         held_turn;
+  logic                         dram_wait_partner_select;
+  logic                         dram_wait_partner_selected;
+  fenced_op_t                   dram_wait_payload;
+  logic                         dram_wait_found;
+  logic                         held_read_match;
+  logic                         host_wait_append;
+  logic                         host_wait_pop;
+  logic                         host_wait_listed;
+  logic                         host_wait_listed_next;
+  logic                         host_wait_fresh;
+  logic [7:0]                   host_wait_head;
+  logic [7:0]                   host_wait_head_next;
+  logic                         host_wait_head_load;
+  logic [15:0]                  host_wait_head_high;
+  logic [15:0]                  host_wait_head_low;
+  logic [7:0]                   host_wait_tail;
+  logic                         partner_wait_append;
+  logic                         partner_wait_pop;
+  logic                         partner_wait_listed;
+  logic                         partner_wait_listed_next;
+  logic                         partner_wait_fresh;
+  logic [7:0]                   partner_wait_head;
+  logic [7:0]                   partner_wait_head_next;
+  logic                         partner_wait_head_load;
+  logic [15:0]                  partner_wait_head_high;
+  logic [15:0]                  partner_wait_head_low;
+  logic [7:0]                   partner_wait_tail;
+
+  // host write responses that wait for the host, a list in the pool
+  logic                         park_valid;
+  logic [7:0]                   park_tag;
+  logic                         park_err;
+  logic                         park_take;
+  logic                         park_turn;
+  logic                         response_pop;
+  logic                         response_listed;
+  logic                         response_listed_next;
+  logic                         response_fresh;
+  logic [7:0]                   response_head;
+  logic [7:0]                   response_head_next;
+  logic                         response_head_load;
+  logic [15:0]                  response_head_high;
+  logic [15:0]                  response_head_low;
+  logic [7:0]                   response_tail;
+  logic                         response_select;
+  logic                         response_selected;
+  logic                         response_turn;
+  logic                         held_select;
+  fenced_op_t                   response_payload;
+
   // fences handed back to the bank while the reissue register is taken, a third list in the pool
   logic                         d2_reissue_wait;
   logic                         reissue_append;
@@ -345,7 +420,6 @@ module ote_xfer_engine
   logic [15:0]                  pool_read_low;
   logic                         pool_release;
   logic [7:0]                   pool_release_node;
-  logic                         d2_drained;
   logic                         d2_partner_error;
   logic                         d2_success;
   logic                         d2_duplicate;
@@ -541,6 +615,10 @@ module ote_xfer_engine
   logic [6:0]                   poll_index;
   logic [6:0]                   poll_sent_index;
   logic [ENTRIES-1:0]           poll_clear;
+  logic [ENTRIES-1:0]           write_clear;
+  logic                         a3_poll_write;
+  logic                         poll_sent_write;
+  logic                         poll_write;
 
   // dram completions
   logic                         completion_partner;
@@ -883,7 +961,7 @@ module ote_xfer_engine
       .outcome_fail      (d2.kind == OP_FAIL),
       .outcome_refused   ((d2.kind == OP_PART_REQ) & ~d2_success),
       .outcome_epoch     (d2.epoch),
-      .drained           (d2_drained & d2_hit[i]),
+      .drained           (write_clear[i]),
       .closing           (entry_closing[i]),
       .park              (q2_req_go & q2_hit[i]),
       .inv               (q2_inv_go & q2_hit[i]),
@@ -1016,11 +1094,11 @@ module ote_xfer_engine
   // holds any, because slots free only as the host drains read data and the lane must keep moving
   assign d2_read_wait     = d2_remote_read & (~read_alloc_valid | wait_listed);
   assign d2_read_direct   = d2_remote_read & ~d2_read_wait;
-  assign d2_drained       = d2_valid & (d2.outcome == DO_DRAINED);
+  assign d2_dram_read     = d2_valid & ~d2_transfer & ((d2.outcome == DO_DRAM_READ)
+                                                      | ((d2.kind == OP_HOST_READ) & (d2.outcome == DO_ERROR)));
   assign d2_partner_error = d2_valid & d2_partner & ((d2.outcome == DO_ERROR) | (d2.outcome == DO_REFUSED));
 
-  assign d2_success = (d2.kind == OP_PART_REQ) ? (d2.outcome == DO_GRANT) | (d2.outcome == DO_GRANT_WAIT)
-                                               : d2.outcome == DO_NOTHING;
+  assign d2_success = (d2.kind == OP_PART_REQ) ? d2.outcome == DO_GRANT : d2.outcome == DO_NOTHING;
 
   // a pull may not open beside another open entry of its extent. A PULL_BEGIN decision stays a second
   // cycle to take that check from a register, and the request lane allocates no context meanwhile
@@ -1065,7 +1143,7 @@ module ote_xfer_engine
   assign d2_stall = (d2_begin & ~d2_begin_checked)
                   | (d2_fence & d2_fence_stall)
                   | ((d2_forward_direct | d2_read_direct) & ~d2_request_room)
-                  | ((d2_read_wait | d2_forward_wait) & (~d2_pool_turn | ~d2_host_room))
+                  | ((d2_read_wait | d2_forward_wait | d2_dram_read) & (~d2_pool_turn | ~d2_host_room))
                   | d2_pull_wait
                   | (d2_partner_error & ~d2_answer_room);
   assign d2_fire  = d2_valid & ~d2_stall;
@@ -1091,15 +1169,7 @@ module ote_xfer_engine
       OP_ACK_APPLY:    d2_outcome_state = d2_success ? TRACK_RELEASING : TRACK_ACK_WAIT;
       OP_INV_APPLY:    d2_outcome_state = d2_success ? TRACK_READ_DRAIN : TRACK_INV_WAIT;
       OP_FAIL:         d2_outcome_state = TRACK_FAILED;
-      OP_PART_REQ: begin
-        if (d2.outcome == DO_GRANT) begin
-          d2_outcome_state = TRACK_GNT_SEND;
-        end else if (d2.outcome == DO_GRANT_WAIT) begin
-          d2_outcome_state = TRACK_DRAIN_WAIT;
-        end else begin
-          d2_outcome_state = TRACK_RELEASING;
-        end
-      end
+      OP_PART_REQ:     d2_outcome_state = d2_success ? TRACK_DRAIN_WAIT : TRACK_RELEASING;
       default:         d2_outcome_state = TRACK_RELEASING;
     endcase
   end
@@ -1158,7 +1228,8 @@ module ote_xfer_engine
   end
 
   assign wait_append = d2_fire & d2_read_wait;
-  assign wait_pop    = wait_listed & ~wait_fresh & ~forward_selected & ~reissue_selected & read_alloc_valid & ~a3_pop
+  assign wait_pop    = wait_listed & ~wait_fresh & ~forward_selected & ~reissue_selected & ~dram_wait_selected
+                     & ~response_selected & read_alloc_valid & ~a3_pop
                      & d2_request_room & ~(d2_fire & (d2_forward_direct | d2_read_direct));
 
   ote_xfer_wait_list u_wait_list (
@@ -1274,6 +1345,96 @@ module ote_xfer_engine
       forward_request_granule <= read_payload.granule;
       forward_request_bank    <= read_payload.start_bank;
       forward_request_beats   <= read_payload.beats;
+    end
+  end
+
+  // dram read wait lists; a read leaves for the dispatcher through held_read in the cycles that the lists
+  // get the pool's read port, the partner's reads ahead of the host's, so that an RD_REQ never waits
+  // behind host reads. A read to be answered with err is flagged in the granule field, which reads
+  // leave unused, and is not marked for the read-busy search
+  always_comb begin
+    dram_wait_payload            = '0;
+    dram_wait_payload.kind       = fenced_kind(d2.kind);
+    dram_wait_payload.extent     = d2.extent;
+    dram_wait_payload.offset     = d2.offset;
+    dram_wait_payload.beats      = d2.beats;
+    dram_wait_payload.tag        = d2.tag;
+    dram_wait_payload.granule[0] = d2.outcome == DO_ERROR;
+  end
+
+  assign d2_dram_partner     = d2.kind == OP_PART_READ;
+  assign dram_wait_append    = d2_fire & d2_dram_read;
+  assign host_wait_append    = dram_wait_append & ~d2_dram_partner;
+  assign partner_wait_append = dram_wait_append & d2_dram_partner;
+
+  assign host_wait_pop    = host_wait_listed & ~host_wait_fresh & dram_wait_selected & ~dram_wait_partner_selected
+                          & (~held_read_valid | held_read_ready);
+  assign partner_wait_pop = partner_wait_listed & ~partner_wait_fresh & dram_wait_selected & dram_wait_partner_selected
+                          & (~held_read_valid | held_read_ready);
+  assign dram_wait_pop    = host_wait_pop | partner_wait_pop;
+
+  assign dram_wait_listed_next    = host_wait_listed_next | partner_wait_listed_next;
+  assign dram_wait_partner_select = partner_wait_listed_next;
+
+  ote_xfer_wait_list u_host_wait_list (
+    .clock              (clock),
+    .reset              (reset),
+    .append             (host_wait_append),
+    .append_node        (pool_alloc_node),
+    .pop                (host_wait_pop),
+    .read_next          (read_next),
+    .pending_link_valid (pending_link_valid),
+    .pending_link_node  (pending_link_node),
+    .pending_link_next  (pending_link_next),
+    .listed             (host_wait_listed),
+    .listed_next        (host_wait_listed_next),
+    .fresh              (host_wait_fresh),
+    .head               (host_wait_head),
+    .head_next          (host_wait_head_next),
+    .head_load          (host_wait_head_load),
+    .head_high          (host_wait_head_high),
+    .head_low           (host_wait_head_low),
+    .tail               (host_wait_tail)
+  );
+
+  ote_xfer_wait_list u_partner_wait_list (
+    .clock              (clock),
+    .reset              (reset),
+    .append             (partner_wait_append),
+    .append_node        (pool_alloc_node),
+    .pop                (partner_wait_pop),
+    .read_next          (read_next),
+    .pending_link_valid (pending_link_valid),
+    .pending_link_node  (pending_link_node),
+    .pending_link_next  (pending_link_next),
+    .listed             (partner_wait_listed),
+    .listed_next        (partner_wait_listed_next),
+    .fresh              (partner_wait_fresh),
+    .head               (partner_wait_head),
+    .head_next          (partner_wait_head_next),
+    .head_load          (partner_wait_head_load),
+    .head_high          (partner_wait_head_high),
+    .head_low           (partner_wait_head_low),
+    .tail               (partner_wait_tail)
+  );
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      held_read_valid <= 1'b0;
+    end else if (dram_wait_pop) begin
+      held_read_valid <= 1'b1;
+    end else if (held_read_ready) begin
+      held_read_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (dram_wait_pop) begin
+      held_read_partner <= read_payload.kind == FENCED_PART_READ;
+      held_read_error   <= read_payload.granule[0];
+      held_read_addr    <= {read_payload.extent, read_payload.offset};
+      held_read_beats   <= read_payload.beats;
+      held_read_tag     <= read_payload.tag;
     end
   end
 
@@ -1474,10 +1635,20 @@ module ote_xfer_engine
     .out_data  (pass_out)
   );
 
-  // the two appending lanes share the pool's write port and take turns when both want it
-  assign d2_pool_want = d2_fence | d2_read_wait | d2_forward_wait;
-  assign d2_pool_turn = ~(d2_pool_want & q2_pool_want) | ~pool_turn_request;
-  assign q2_pool_turn = ~(d2_pool_want & q2_pool_want) | pool_turn_request;
+  // the two appending lanes share the pool's write port and take turns when both want it. A parked host
+  // write response takes the port when neither lane wants it, or in turn with them when they do
+  assign d2_pool_want = d2_fence | d2_read_wait | d2_forward_wait | d2_dram_read;
+  assign park_take    = park_valid & pool_alloc_valid & (park_turn | ~(d2_pool_want | q2_pool_want));
+  assign d2_pool_turn = ~park_take & (~(d2_pool_want & q2_pool_want) | ~pool_turn_request);
+  assign q2_pool_turn = ~park_take & (~(d2_pool_want & q2_pool_want) | pool_turn_request);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      park_turn <= 1'b0;
+    end else begin
+      park_turn <= park_valid & ~park_take;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -1487,18 +1658,26 @@ module ote_xfer_engine
     end
   end
 
-  assign pool_write     = d2_append | q2_append | wait_append | forward_append | reissue_append;
-  assign pool_payload   = wait_append ? wait_payload : forward_append ? forward_payload
+  assign pool_write     = d2_append | q2_append | wait_append | forward_append | reissue_append | dram_wait_append
+                        | park_take;
+  assign pool_payload   = park_take ? response_payload : wait_append ? wait_payload : forward_append ? forward_payload
+                        : dram_wait_append ? dram_wait_payload
                         : (d2_append | reissue_append) ? d2_payload : q2_payload;
-  assign pool_link      = wait_append ? wait_listed : forward_append ? forward_listed
+  assign pool_link      = park_take ? response_listed : wait_append ? wait_listed : forward_append ? forward_listed
+                        : host_wait_append ? host_wait_listed : partner_wait_append ? partner_wait_listed
                         : reissue_append ? reissue_listed : d2_append ? d2_listed : q2_listed;
-  assign pool_link_node = wait_append ? wait_tail : forward_append ? forward_tail
+  assign pool_link_node = park_take ? response_tail : wait_append ? wait_tail : forward_append ? forward_tail
+                        : host_wait_append ? host_wait_tail : partner_wait_append ? partner_wait_tail
                         : reissue_append ? reissue_tail : d2_append ? d2_tail : q2_tail;
 
-  // the three lists take the read port in cycles without an action pop. The reissue list takes at most
-  // every other cycle, and only when its register will be free, and the other two take turns
-  assign pool_release      = a3_pop | wait_pop | forward_pop | reissue_pop;
-  assign pool_release_node = a3_pop ? a3_head : forward_pop ? forward_head : reissue_pop ? reissue_head : wait_head;
+  // the lists take the read port in cycles without an action pop. The reissue list takes at most every
+  // other cycle, and only when its register will be free. The dram read wait lists and the response
+  // list take every other cycle of the rest while the remote read or forward wait list holds a node,
+  // in turn when both want it, and those two take turns
+  assign pool_release      = a3_pop | wait_pop | forward_pop | reissue_pop | dram_wait_pop | response_pop;
+  assign pool_release_node = a3_pop ? a3_head : forward_pop ? forward_head : reissue_pop ? reissue_head
+                           : host_wait_pop ? host_wait_head : partner_wait_pop ? partner_wait_head
+                           : response_pop ? response_head : wait_head;
 
   ote_xfer_fence_pool #(
     .WIDTH    (FENCED_BITS),
@@ -1521,6 +1700,9 @@ module ote_xfer_engine
     .pending_link_valid (pending_link_valid),
     .pending_link_node  (pending_link_node),
     .pending_link_next  (pending_link_next),
+    .write_mark         (dram_wait_append & (d2.outcome == DO_DRAM_READ)),
+    .match_extent       (busy_extent),
+    .match_found        (dram_wait_found),
     .read_high          (pool_read_high),
     .read_low           (pool_read_low),
     .read_payload       (read_payload),
@@ -1812,7 +1994,12 @@ module ote_xfer_engine
   assign a2_pop = ~reset & a2_go & (a2_action == ACTION_POP);
 
   assign reissue_select = reissue_listed_next & ~reissue_selected & (~reissue_valid | reissue_leaving);
-  assign forward_select = ~reissue_select & forward_listed_next & (~wait_listed_next | ~forward_turn);
+  assign held_select      = ~reissue_select & (dram_wait_listed_next | response_listed_next)
+                          & (held_turn | ~(forward_listed_next | wait_listed_next));
+  assign dram_wait_select = held_select & dram_wait_listed_next & (~response_listed_next | ~response_turn);
+  assign response_select  = held_select & ~dram_wait_select;
+  assign forward_select   = ~reissue_select & ~held_select & forward_listed_next
+                          & (~wait_listed_next | ~forward_turn);
 
   always_ff @(posedge clock) begin
     if (a2_pop) begin
@@ -1824,6 +2011,24 @@ module ote_xfer_engine
     end else if (reissue_select) begin
       pool_read_high <= reissue_head_high;
       pool_read_low  <= reissue_head_low;
+    end else if (dram_wait_select & dram_wait_partner_select & partner_wait_head_load) begin
+      pool_read_high <= 16'(1) << partner_wait_head_next[7:4];
+      pool_read_low  <= 16'(1) << partner_wait_head_next[3:0];
+    end else if (dram_wait_select & dram_wait_partner_select) begin
+      pool_read_high <= partner_wait_head_high;
+      pool_read_low  <= partner_wait_head_low;
+    end else if (dram_wait_select & host_wait_head_load) begin
+      pool_read_high <= 16'(1) << host_wait_head_next[7:4];
+      pool_read_low  <= 16'(1) << host_wait_head_next[3:0];
+    end else if (dram_wait_select) begin
+      pool_read_high <= host_wait_head_high;
+      pool_read_low  <= host_wait_head_low;
+    end else if (response_select & response_head_load) begin
+      pool_read_high <= 16'(1) << response_head_next[7:4];
+      pool_read_low  <= 16'(1) << response_head_next[3:0];
+    end else if (response_select) begin
+      pool_read_high <= response_head_high;
+      pool_read_low  <= response_head_low;
     end else if (forward_select & forward_head_load) begin
       pool_read_high <= 16'(1) << forward_head_next[7:4];
       pool_read_low  <= 16'(1) << forward_head_next[3:0];
@@ -1841,13 +2046,25 @@ module ote_xfer_engine
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      forward_selected <= 1'b0;
-      forward_turn     <= 1'b0;
-      reissue_selected <= 1'b0;
+      forward_selected           <= 1'b0;
+      forward_turn               <= 1'b0;
+      reissue_selected           <= 1'b0;
+      dram_wait_selected         <= 1'b0;
+      dram_wait_partner_selected <= 1'b0;
+      held_turn                  <= 1'b1;
+      response_selected          <= 1'b0;
+      response_turn              <= 1'b0;
     end else begin
-      forward_selected <= ~a2_pop & forward_select;
-      reissue_selected <= ~a2_pop & reissue_select;
-      if (!reissue_select) begin
+      response_selected          <= ~a2_pop & response_select;
+      forward_selected           <= ~a2_pop & forward_select;
+      reissue_selected           <= ~a2_pop & reissue_select;
+      dram_wait_selected         <= ~a2_pop & dram_wait_select;
+      dram_wait_partner_selected <= dram_wait_partner_select;
+      held_turn                  <= ~(~a2_pop & held_select);
+      if (dram_wait_listed_next & response_listed_next & held_select & ~a2_pop) begin
+        response_turn <= dram_wait_select;
+      end
+      if (!reissue_select && !held_select) begin
         forward_turn <= ~a2_pop & forward_select;
       end
     end
@@ -1855,6 +2072,7 @@ module ote_xfer_engine
 
   always_ff @(posedge clock) begin
     a3_action     <= a2_action;
+    a3_poll_write <= a2_state == TRACK_DRAIN_WAIT;
     a3_state_next <= a2_state_next;
     a3_arm        <= a2_arm;
     a3_grant_side <= a2_grant_side;
@@ -1946,7 +2164,8 @@ module ote_xfer_engine
     end
   end
 
-  // read-busy poll: read_busy answers for the extent presented a cycle before
+  // busy poll: read_busy and write_busy answer for the extent presented a cycle before. A context in
+  // TRACK_DRAIN_WAIT polls the write path and one in TRACK_READ_DRAIN the reads
   always_ff @(posedge clock) begin
     if (reset) begin
       poll_sent  <= 1'b0;
@@ -1959,13 +2178,22 @@ module ote_xfer_engine
 
   always_ff @(posedge clock) begin
     if (poll_issue) begin
-      read_busy_extent <= a3_op.extent;
-      poll_sent_index  <= a3_op.entry;
+      busy_extent     <= a3_op.extent;
+      poll_sent_index <= a3_op.entry;
+      poll_sent_write <= a3_poll_write;
     end
     poll_index <= poll_sent_index;
+    poll_write <= poll_sent_write;
   end
 
-  assign poll_clear = {ENTRIES{poll_check & ~read_busy}} & (ENTRIES'(1) << poll_index);
+  // reads in the dram read wait list and in held_read are searched here, answering for the same cycle
+  always_ff @(posedge clock) begin
+    held_read_match <= held_read_valid & ~held_read_error & (held_read_addr[27:15] == busy_extent);
+  end
+
+  assign poll_clear  = {ENTRIES{poll_check & ~poll_write & ~read_busy & ~dram_wait_found & ~held_read_match}}
+                     & (ENTRIES'(1) << poll_index);
+  assign write_clear = {ENTRIES{poll_check & poll_write & ~write_busy}} & (ENTRIES'(1) << poll_index);
 
   // dram completions; an invalidate is taken at once, a partner write waits for room for its WR_ACK
   assign completion_partner    = completion_kind == WRITE_PARTNER;
@@ -2094,8 +2322,54 @@ module ote_xfer_engine
     .released            (read_released)
   );
 
+  // parked host write responses; each belongs to a host write counted against HOST_COMMAND_LIMIT, so
+  // a node is always free for it. The list's pop takes the response skid ahead of the WR_FWD table
+  ote_skid_buffer #(
+    .WIDTH (9)
+  ) u_park_skid (
+    .clock     (clock),
+    .reset     (reset),
+    .enable    (1'b1),
+    .in_valid  (wresp_park_valid),
+    .in_ready  (wresp_park_ready),
+    .in_data   ({wresp_park_tag, wresp_park_err}),
+    .out_valid (park_valid),
+    .out_ready (park_take),
+    .out_data  ({park_tag, park_err})
+  );
+
+  always_comb begin
+    response_payload            = '0;
+    response_payload.kind       = FENCED_HOST_WRITE;
+    response_payload.tag        = park_tag;
+    response_payload.granule[0] = park_err;
+  end
+
+  assign response_pop = response_listed & ~response_fresh & response_selected & wresp_in_ready;
+
+  ote_xfer_wait_list u_response_list (
+    .clock              (clock),
+    .reset              (reset),
+    .append             (park_take),
+    .append_node        (pool_alloc_node),
+    .pop                (response_pop),
+    .read_next          (read_next),
+    .pending_link_valid (pending_link_valid),
+    .pending_link_node  (pending_link_node),
+    .pending_link_next  (pending_link_next),
+    .listed             (response_listed),
+    .listed_next        (response_listed_next),
+    .fresh              (response_fresh),
+    .head               (response_head),
+    .head_next          (response_head_next),
+    .head_load          (response_head_load),
+    .head_high          (response_head_high),
+    .head_low           (response_head_low),
+    .tail               (response_tail)
+  );
+
   // host responses
-  assign forward_done_ready = wresp_in_ready;
+  assign forward_done_ready = wresp_in_ready & ~response_pop;
   assign read_done_ready    = read_done_read_out ? readout_in_ready : rerror_in_ready;
 
   ote_skid_buffer #(
@@ -2104,9 +2378,9 @@ module ote_xfer_engine
     .clock     (clock),
     .reset     (reset),
     .enable    (1'b1),
-    .in_valid  (forward_done_valid),
+    .in_valid  (forward_done_valid | response_pop),
     .in_ready  (wresp_in_ready),
-    .in_data   ({forward_done_tag, forward_done_err}),
+    .in_data   (response_pop ? {read_payload.tag, read_payload.granule[0]} : {forward_done_tag, forward_done_err}),
     .out_valid (wresp_valid),
     .out_ready (wresp_ready),
     .out_data  ({wresp_tag, wresp_err})
