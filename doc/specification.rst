@@ -2008,3 +2008,56 @@ finding or a failing test.
        in a response list in the fence pool, in place of the response store
      - Mapping of the dispatcher alone to the ASAP7 RVT library: the store
        took about 5,300 cells for room that the fence pool already reserves
+   * - eeec673
+     - A pull's REQ waits only while a wait list holds an RD_REQ or WR_FWD
+       of its own extent. The pool marks wait-list nodes and compares their
+       extents with a key in registered groups of 16
+     - Runs at the ports with every read slot held and host_rdata_ready
+       low: a pull's REQ waited for the whole read wait list, so it never
+       left and the writes fenced behind it waited for the host
+   * - 36ff3f9
+     - A failed pull entry or grant context holds its extent at the bank
+       (fence_hold) from the failure until the bank decides its close, so
+       operations decided after a rewrite join the tail of the failed list
+     - Runs at the ports: a write decided after firmware rewrote a failed
+       transfer's entry reached DRAM ahead of the fenced writes released by
+       XFER_RESOLVE, and the line kept the older data
+   * - ba1ed63
+     - XFER_FAILED names the failed, unresolved transfer that failed last,
+       and after XFER_RESOLVE of it the next one, bit 31 set while any is
+       left
+     - Runs at the ports: with four failures at once the register named
+       only the last, so the documented firmware handling left three
+       transfers failed and their writes unanswered
+   * - b00ed0b
+     - A partner request parked in a grant context is judged when it is
+       released, not counted when parked
+     - Runs at the ports: requests parked at a grant context that had
+       failed and was resolved were served and still counted in
+       CNT_PROTOCOL_ERRORS, an RD_REQ twice
+   * - df50b6b
+     - A request that reached its deadline keeps the timeout's error
+       completion when its answer arrives late, and the answer is discarded
+     - Runs at the ports with REQUEST_TIMEOUT 1 to 4 and a slow host read
+       path: late RD_DATA reached the host without error while
+       CNT_TIMEOUTS and IRQ_STATUS bit 3 counted a timeout
+   * - 512c727
+     - The link port reports each request header as it leaves, and
+       PARTNER_RESET completes with err and frees every request whose header
+       has left, whatever its deadline, while a request not yet sent keeps
+       its slot or entry and its tag
+     - Runs at the ports with the partner reset alone: a waiting RD_REQ
+       left after PARTNER_RESET under a tag that a new read had taken, so
+       the new read got the old data, and requests still waiting at
+       PARTNER_RESET kept their slots until rst_n
+   * - 37d21ff
+     - The action that sends a REQ, INV or GNT clears the entry's timer
+     - Runs at the ports: a grant context opened at a handoff or at
+       XFER_RESOLVE failed 12 cycles after its GNT on the old timer, also
+       with GRANT_TIMEOUT 0, and a pull whose GNT came near the deadline
+       committed and failed
+   * - 42d8109
+     - Every REQ returns one CTX_CREDIT, a REQ that the owner refuses or
+       drops included, and the link port's requests_refused term is gone
+     - Runs at the ports: a REQ refused on an uncorrectable entry returned
+       no credit, so the partner lost one for good at each
