@@ -1,42 +1,49 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index c408cb1..dcd7c36 100644
+index b0f118e..fcdd3e1 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -181,9 +181,10 @@ returns its 32 receive credits of each channel after the enable bit
+@@ -184,11 +184,12 @@ returns its 32 receive credits of each channel after the enable bit
  (CTRL.ENABLE) is set, one pulse a cycle on each channel. It does this only
  at the first setting after rst_n, so clearing and setting CTRL.ENABLE again
  returns no further credits. The link layer between the two controllers
 -delivers each channel in order and exactly once. It does not order the two
 -channels against each other. When one controller is reset, the link layer
--discards the flits in flight towards it. The link
+-discards the flits in flight towards it. The link layer never delivers part
+-of a message, and a message that a reset of either controller cut short is
+-discarded whole. The link
 +delivers each channel in order and exactly once, except that a link retry can
 +deliver a GNT a second time, later on the response channel (see Stale grants).
 +It does not order the two channels against each other. When one controller is
-+reset, the link layer discards the flits in flight towards it. The link
++reset, the link layer discards the flits in flight towards it. The link layer
++never delivers part of a message, and a message that a reset of either
++controller cut short is discarded whole. The link
  layer counts the flits and credits of each direction, so it knows how many
  credits the partner is owed. After the reset it forwards the credits that the
  reset controller returns only up to that number, so that the partner's
-@@ -347,6 +348,8 @@ Address      Register                 Type  Fields
+@@ -362,6 +363,8 @@ Address      Register                 Type  Fields
  0x07C        CNT_TIMEOUTS             RO    Timeouts of every kind
  0x080        CNT_PROTOCOL_ERRORS      RO    Unexpected messages dropped
  0x084        CNT_ERROR_RESPONSES      RO    Host responses with err set
 +0x088        CNT_STALE_GRANTS         RO    [15:0] stale grants dropped (see
 +                                            Stale grants)
- 0x090        XFER_FAILED              RO    [12:0] extent of the last failed
-                                             transfer, [31] valid
+ 0x090        XFER_FAILED              RO    [12:0] extent of a failed,
+                                             unresolved transfer, [31] valid
  0x094        XFER_RESOLVE             WO    [12:0] extent: release the fenced
-@@ -357,7 +360,9 @@ Address      Register                 Type  Fields
+@@ -372,9 +375,10 @@ Address      Register                 Type  Fields
                                              Reset and initialization)
  ===========  =======================  ====  ====================================
  
--Counters are 32 bits and wrap. They are cleared by rst_n only.
+-Counters are 32 bits and wrap. They are cleared by rst_n only. A counter
+-counts an event when the engine handles it, which can be some cycles after
+-the ports show it.
 +Counters are 32 bits and wrap from 0xFFFFFFFF to zero, except
 +CNT_STALE_GRANTS, which has 16 bits (see Stale grants). rst_n clears them to
-+zero, and nothing else clears them.
++zero, and nothing else clears them. A counter counts an event when the engine
++handles it, which can be some cycles after the ports show it.
  
  A write of 1, 2 or 3 to DIR_CMD, and every write to ERR_INJECT (a zero mask
  included), starts one access to the entry of DIR_ADDR. STATUS bit 2 is set
-@@ -654,6 +659,7 @@ Both controllers start transfers       Each controller pulls only extents that
+@@ -687,6 +691,7 @@ Both controllers start transfers       Each controller pulls only extents that
  Partner request (REQ, WR_FWD, RD_REQ)  Parked in the open entry or context's
  on an extent with an open entry or     fence list and served when released
  context here
@@ -44,17 +51,17 @@ index c408cb1..dcd7c36 100644
  =====================================  ======================================
  
  Transfers
-@@ -672,7 +678,8 @@ Step    Action                                                     State
+@@ -706,7 +711,8 @@ Step    Action                                                     State
  A1      Requester A: pull entry and context credit taken; REQ(e)   PULLING
- B1      Owner B: grant context taken; waits for inflight = 0;      GRANTING
-         GNT(e)
+ B1      Owner B: grant context taken; waits until no DRAM          GRANTING
+         write of the extent is outstanding; GNT(e)
 -A2      A: owner A at epoch e + 1; INV(e + 1)                      INVALIDATING
 +A2      A: GNT's epoch checked (see Stale grants); owner A at      INVALIDATING
 +        epoch e + 1; INV(e + 1)
  B2      B: owner A at epoch e + 1; waits until every DRAM read of  RELEASING
          the extent issued before has returned its last beat;
          writes the invalidate command; ACK(e + 1) on its B
-@@ -711,13 +718,78 @@ the link port after its timer has started, so a request can time out before
+@@ -760,8 +766,9 @@ the link port after its timer has started, so a request can time out before
  its header leaves on link_tx. The deadline is fixed when the timer starts, and
  a later write to a timeout register applies only to timers started after it.
  
@@ -64,9 +71,11 @@ index c408cb1..dcd7c36 100644
 +the extent waiting for its GNT, ACK with no pull entry for the extent, INV
 +with no grant context, WR_ACK or RD_DATA with an
  unknown tag, WR_FWD, RD_REQ or REQ for an extent that is not OWNED here and
- has no open entry or context, LINK_RESET_ACK while none is awaited) is
- dropped, counted in CNT_PROTOCOL_ERRORS and sets IRQ_STATUS bit 4. A dropped WR_FWD or
- RD_REQ is answered by WR_ACK or RD_DATA with err set.
+ has no open entry or context, or whose entry is uncorrectable, LINK_RESET_ACK
+ while none is awaited) is
+@@ -771,6 +778,70 @@ that is parked in an open entry or context is judged only when it is released,
+ against the entry as it is then, so a request parked in a failed grant context
+ is not counted.
  
 +Stale grants
 +~~~~~~~~~~~~

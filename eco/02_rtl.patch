@@ -1,16 +1,16 @@
 diff --git a/rtl/muskie_ote.sv b/rtl/muskie_ote.sv
-index dfb29d7..dea456e 100644
+index 3cc0696..25118c2 100644
 --- a/rtl/muskie_ote.sv
 +++ b/rtl/muskie_ote.sv
-@@ -219,6 +219,7 @@ module muskie_ote #(
+@@ -221,6 +221,7 @@ module muskie_ote #(
    logic [BANKS-1:0][3:0]        ecc_corrected;
    logic [BANKS-1:0][3:0]        ecc_uncorrectable_entries;
    logic [BANKS-1:0][7:0]        ecc_word;
 +  logic [BANKS-1:0]             stale_grant;
    logic [FENCE_LISTS-1:0]       fence_nonempty;
    logic [BANKS-1:0]             fence_taken;
- 
-@@ -458,6 +459,7 @@ module muskie_ote #(
+   logic [BANKS-1:0]             fence_hold;
+@@ -479,6 +480,7 @@ module muskie_ote #(
      .count_protocol_errors    ({2'd0, count_protocol_errors}),
      .count_error_responses    ({2'd0, count_error_responses}),
      .count_ecc_corrected      (count_ecc_corrected),
@@ -18,7 +18,7 @@ index dfb29d7..dea456e 100644
      .ecc_uncorrectable        (ecc_uncorrectable),
      .ecc_uncorrectable_extent (ecc_uncorrectable_extent),
      .pull_failed              (pull_failed),
-@@ -589,7 +591,8 @@ module muskie_ote #(
+@@ -614,7 +616,8 @@ module muskie_ote #(
        .ecc_valid         (ecc_valid[b]),
        .ecc_corrected     (ecc_corrected[b]),
        .ecc_uncorrectable (ecc_uncorrectable_entries[b]),
@@ -29,7 +29,7 @@ index dfb29d7..dea456e 100644
    end
  
 diff --git a/rtl/ote_csr.sv b/rtl/ote_csr.sv
-index 28d9668..618e64b 100644
+index 55ce53d..1ea70a4 100644
 --- a/rtl/ote_csr.sv
 +++ b/rtl/ote_csr.sv
 @@ -69,6 +69,7 @@ module ote_csr
@@ -40,16 +40,16 @@ index 28d9668..618e64b 100644
    input  logic                   ecc_uncorrectable,
    input  logic [EXTENT_BITS-1:0] ecc_uncorrectable_extent,
    input  logic                   pull_failed,
-@@ -135,6 +136,8 @@ module ote_csr
-   logic [EXTENT_BITS-1:0] xfer_failed_extent;
+@@ -136,6 +137,8 @@ module ote_csr
+   logic [4:0]             irq_enable_next;
    logic [3:0]             increment [COUNTERS];
    logic [31:0]            counter [COUNTERS];
 +  logic [3:0]             stale_grant_sum;
 +  logic [15:0]            stale_grant_counter;
    logic [31:0]            read_value;
- 
-   assign csr_bresp = 2'b00;
-@@ -433,6 +436,22 @@ module ote_csr
+   logic                   resolved_valid;
+   logic [EXTENT_BITS-1:0] resolved_extent;
+@@ -443,6 +446,22 @@ module ote_csr
      end
    end
  
@@ -72,7 +72,7 @@ index 28d9668..618e64b 100644
    // read multiplexer
    always_comb begin
      read_value = '0;
-@@ -464,6 +483,7 @@ module ote_csr
+@@ -475,6 +494,7 @@ module ote_csr
        ADDR_COUNTERS + 10'd7: read_value = counter[7];
        ADDR_COUNTERS + 10'd8: read_value = counter[8];
        ADDR_COUNTERS + 10'd9: read_value = counter[9];
@@ -81,10 +81,10 @@ index 28d9668..618e64b 100644
        end
      endcase
 diff --git a/rtl/ote_dir_bank.sv b/rtl/ote_dir_bank.sv
-index 23e0e24..99e4408 100644
+index 696cb7e..ed708ae 100644
 --- a/rtl/ote_dir_bank.sv
 +++ b/rtl/ote_dir_bank.sv
-@@ -27,7 +27,9 @@ module ote_dir_bank
+@@ -28,7 +28,9 @@ module ote_dir_bank
    output logic                   ecc_valid,
    output logic [3:0]             ecc_corrected,
    output logic [3:0]             ecc_uncorrectable,
@@ -95,7 +95,7 @@ index 23e0e24..99e4408 100644
  );
  
    logic           issue;
-@@ -83,6 +85,7 @@ module ote_dir_bank
+@@ -85,6 +87,7 @@ module ote_dir_bank
    dir_entry_t     next_entry;
    outcome_t       outcome;
    logic           pull_candidate;
@@ -103,7 +103,7 @@ index 23e0e24..99e4408 100644
    logic           keep_raw;
    logic [31:0]    raw_value;
    logic [3:0]     take_new;
-@@ -125,7 +128,7 @@ module ote_dir_bank
+@@ -127,7 +130,7 @@ module ote_dir_bank
      end else begin
        reading       <= issue;
        held_valid    <= issue | (held_valid & ~decide);
@@ -112,7 +112,7 @@ index 23e0e24..99e4408 100644
      end
    end
  
-@@ -231,6 +234,7 @@ module ote_dir_bank
+@@ -236,6 +239,7 @@ module ote_dir_bank
      next_entry     = current;
      outcome        = DO_NOTHING;
      pull_candidate = 1'b0;
@@ -120,7 +120,7 @@ index 23e0e24..99e4408 100644
      keep_raw       = 1'b0;
      raw_value      = own_raw;
      if (own_uncorrectable && !overwrite) begin
-@@ -314,6 +318,13 @@ module ote_dir_bank
+@@ -319,6 +323,13 @@ module ote_dir_bank
              next_entry.state     = ST_INVALIDATING;
              next_entry.inflight  = '0;
              next_entry.fwd_count = '0;
@@ -134,7 +134,7 @@ index 23e0e24..99e4408 100644
            end else begin
              outcome = DO_REFUSED;
            end
-@@ -419,9 +430,12 @@ module ote_dir_bank
+@@ -422,9 +433,12 @@ module ote_dir_bank
      if (reset) begin
        decision_valid <= 1'b0;
        ecc_valid      <= 1'b0;

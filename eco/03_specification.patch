@@ -1,8 +1,8 @@
 diff --git a/doc/specification.rst b/doc/specification.rst
-index d0f4003..c8f1e15 100644
+index 4ad9ecd..41f5871 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -226,9 +226,9 @@ The loop from the write register through the bypass multiplexer, the decode
+@@ -225,9 +225,9 @@ The loop from the write register through the bypass multiplexer, the decode
  of four entries, the modify logic and the encode back into the write register
  is the tightest path of the design. It is placed within one bank's logic,
  directly above the bank's macro, and is built in LVT because in RVT it misses
@@ -15,7 +15,7 @@ index d0f4003..c8f1e15 100644
  
  Errors and initialization
  ~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -309,7 +309,8 @@ the requester's or owner's bank pipeline.
+@@ -308,7 +308,8 @@ the requester's or owner's bank pipeline.
       - GRANTING
     * - A2
       - OP_GRANT_COMMIT
@@ -25,7 +25,7 @@ index d0f4003..c8f1e15 100644
       - INVALIDATING
     * - B2
       - OP_INV_APPLY
-@@ -419,8 +420,9 @@ Virtual channels and parking
+@@ -433,8 +434,9 @@ Virtual channels and parking
  
  Requests (REQ, INV, WR_FWD, RD_REQ) travel on virtual channel 0 and responses
  (GNT, ACK, WR_ACK, RD_DATA, CTX_CREDIT) on channel 1, with 32 credits each.
@@ -37,7 +37,7 @@ index d0f4003..c8f1e15 100644
  therefore overtake B's own ACK. A partner request that names an extent with an
  open entry or context here is parked in that entry's fence list and served
  when it is released, so the request channel keeps moving.
-@@ -1758,6 +1760,149 @@ out the partner's requests between the reset and PARTNER_RESET, and a grant
+@@ -1853,6 +1855,223 @@ out the partner's requests between the reset and PARTNER_RESET, and a grant
  context's forwarding during the reset. A read that such forwarding sends
  after PARTNER_RESET is lost and keeps its read slot, which remains open.
  
@@ -179,18 +179,92 @@ index d0f4003..c8f1e15 100644
 +models, Repeated grants). With the check it finds no error, and without it a
 +repeated GNT of an earlier transfer gives the extent two owners.
 +
-+Every bench run of the frozen design passes on the patched copy (12 of 12),
-+so a grant whose epoch matches still commits and nothing that those runs
-+observe has changed. They contain no stale grant, which needs runs of its
-+own.
++The testbench's link model can deliver a GNT again on the response channel,
++either the last GNT of the extent that reached the engine or a GNT of another
++epoch, and it spends a response credit for it like for any flit. The
++scoreboard judges every GNT at the pins by the Interface specification (Stale
++grants), and every run compares CNT_STALE_GRANTS with its own count. The
++stale grants are a second part of the errors run, which the patched
++design.json starts with +stale_grants, so the patched bench keeps the runs of
++the frozen bench. The resets run counts one stale grant before rst_n and
++reads zero after it.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 50 50
++
++   * - GNT delivered
++     - Outcome checked
++   * - With a matching epoch, also 255
++     - Commits, INV at the next epoch (0 after 255)
++   * - Again with the extent STABLE (owned or remote), GRANTING before and
++       after the owner's GNT, RELEASING at a grant context, or with the pull
++       INVALIDATING, RELEASING or FAILED
++     - Dropped as unexpected, CNT_PROTOCOL_ERRORS and IRQ_STATUS bit 4, the
++       entry unchanged
++   * - Of an earlier transfer, or with an epoch that differs in one bit
++       (each of the eight), at a PULLING entry
++     - Counted in CNT_STALE_GRANTS, the entry, fenced commands, IRQ_STATUS,
++       csr_irq and every other counter unchanged, the later matching GNT
++       commits
++   * - Matching, at an entry that firmware wrote INVALID, STABLE, GRANTING,
++       INVALIDATING, RELEASING or FAILED during the pull, or made
++       uncorrectable
++     - Refused and not counted, the entry as written (ECC_EXTENT and
++       IRQ_STATUS bit 0 when uncorrectable), commits once PULLING is written
++       back
++   * - Stale, three times while a pull waits with PULL_TIMEOUT 4
++     - The pull fails at its deadline, within the window that the timeouts
++       run checks
++   * - Stale, one cycle ahead of the pull's own GNT
++     - One stale grant and one protocol error, the pull and the owner's grant
++       context fail at their timeouts, both sides resolved
++   * - Stale, from 8 cycles before to 10 cycles after a host write to the
++       entry, a host write to each of two other entries of its word and a
++       partner WR_FWD to one of them, and with a correctable entry in the
++       word
++     - The fenced write kept, the other entries' in-flight and forwarded
++       counts as written, the correctable entry neither corrected nor
++       counted by the stale grant, and counted once by the next access
++   * - Stale, 288 times over 24 pull entries in the eight banks, one a cycle
++     - The exact count past 256, a write to the register ignored, the count
++       kept through csr_aresetn
++
++A GNT that arrives 3 to 63 cycles after one that the same pull entry took has
++no stated outcome, so the scoreboard fails the run on it, and the runs keep
++the GNTs of one extent at least 80 cycles apart. The runs compare
++CNT_STALE_GRANTS with their own count modulo 2^16, but the wrap from 0xFFFF
++to zero is not reached, because the errors run counts 378 stale grants and
++65,536 would take about 270,000 cycles at its rate of 24 in 100 cycles. No run
++delivers a GNT again while the engine waits for LINK_RESET_ACK.
++
++On the patched copy all 11 runs pass (``make eco-function``), the errors run
++in 30,137 cycles with 378 stale grants counted and 7 GNTs refused, and the
++workload run keeps its figures (command, bank and port rates of 100%, a
++latency of 10 cycles). On the frozen RTL the bench as it stood before the
++16-bit counter failed the errors run (119 errors) and the resets run (5),
++because a stale GNT commits there and sends INV, and passed the other nine.
++On the earlier form of the check, which wrote the word back, the present
++bench fails the errors run with one error, ECC_CORRECTED one above its own
++count after a stale grant beside a correctable entry, and passes the other
++ten. The dram_latency case, which runs
++outside the bench, passes on the patched copy as well. The mutant draw
++caught 29 of 30 and 20 of 20 in control logic, the stale compare held at zero
++among them, and coverage reached 99.6% of lines and 98.6% of branches, with
++every line and branch of the check. These two were measured on an earlier
++form of the check, which wrote the entry back and had a 32-bit counter, on
++the tree before the link reset exchange and the merged runs, and have not
++been run again since. The survivor then was the frozen design's, in the
++round-robin order of the transfer engine's action pick, which the Interface
++specification leaves free.
 +
  RTL freeze
  ----------
  
-@@ -1880,3 +2025,10 @@ finding or a failing test.
-        host fence that waited for a pointer closed a loop through the
-        reissue list, bank 2's queue and the engine route, after which no
-        host command was answered (cycle 2,927, 240 outstanding)
+@@ -2061,3 +2280,10 @@ finding or a failing test.
+        drops included, and the link port's requests_refused term is gone
+      - Runs at the ports: a REQ refused on an uncorrectable entry returned
+        no credit, so the partner lost one for good at each
 +   * - Epoch check (ECO)
 +     - Each directory bank refuses an OP_GRANT_COMMIT whose epoch differs
 +       from the PULLING entry's and pulses stale_grant, and ote_csr counts

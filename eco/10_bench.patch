@@ -1,8 +1,8 @@
 diff --git a/design.json b/design.json
-index c5d5583..e3586fd 100644
+index 45ca51c..41ec991 100644
 --- a/design.json
 +++ b/design.json
-@@ -73,7 +73,7 @@
+@@ -74,7 +74,7 @@
        "+test=remote",
        "+test=dram",
        "+test=timeouts",
@@ -10,12 +10,12 @@ index c5d5583..e3586fd 100644
 +      "+test=errors +stale_grants",
        "+test=resets",
        "+test=reset_alone",
-       "+test=random +seed=7"
+       "+test=random +seed=7",
 diff --git a/doc/design_review.rst b/doc/design_review.rst
-index 6109b89..37391bb 100644
+index ba13acd..3992af8 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -130,8 +130,8 @@ of it.
+@@ -135,8 +135,8 @@ as well.
       - GNT echoes the REQ's epoch and the requester writes e + 1. The bank
         loop keeps about 100 ps for the 8-bit compare and is built in LVT,
         because it misses 1,111 ps in RVT.
@@ -26,101 +26,8 @@ index 6109b89..37391bb 100644
     * - S1
       - The old owner has a DRAM read of the extent outstanding when INV
         arrives. AXI4 does not order it against the invalidate command, so its
-diff --git a/doc/specification.rst b/doc/specification.rst
-index 7122f44..c46d973 100644
---- a/doc/specification.rst
-+++ b/doc/specification.rst
-@@ -1789,10 +1789,84 @@ The transfer model was run with a link that delivers a GNT again (Protocol
- models, Repeated grants). With the check it finds no error, and without it a
- repeated GNT of an earlier transfer gives the extent two owners.
- 
--Every bench run of the frozen design passes on the patched copy (12 of 12),
--so a grant whose epoch matches still commits and nothing that those runs
--observe has changed. They contain no stale grant, which needs runs of its
--own.
-+The testbench's link model can deliver a GNT again on the response channel,
-+either the last GNT of the extent that reached the engine or a GNT of another
-+epoch, and it spends a response credit for it like for any flit. The
-+scoreboard judges every GNT at the pins by the Interface specification (Stale
-+grants), and every run compares CNT_STALE_GRANTS with its own count. The
-+stale grants are a second part of the errors run, which the patched
-+design.json starts with +stale_grants, so the patched bench keeps the runs of
-+the frozen bench. The resets run counts one stale grant before rst_n and
-+reads zero after it.
-+
-+.. list-table::
-+   :header-rows: 1
-+   :widths: 50 50
-+
-+   * - GNT delivered
-+     - Outcome checked
-+   * - With a matching epoch, also 255
-+     - Commits, INV at the next epoch (0 after 255)
-+   * - Again with the extent STABLE (owned or remote), GRANTING before and
-+       after the owner's GNT, RELEASING at a grant context, or with the pull
-+       INVALIDATING, RELEASING or FAILED
-+     - Dropped as unexpected, CNT_PROTOCOL_ERRORS and IRQ_STATUS bit 4, the
-+       entry unchanged
-+   * - Of an earlier transfer, or with an epoch that differs in one bit
-+       (each of the eight), at a PULLING entry
-+     - Counted in CNT_STALE_GRANTS, the entry, fenced commands, IRQ_STATUS,
-+       csr_irq and every other counter unchanged, the later matching GNT
-+       commits
-+   * - Matching, at an entry that firmware wrote INVALID, STABLE, GRANTING,
-+       INVALIDATING, RELEASING or FAILED during the pull, or made
-+       uncorrectable
-+     - Refused and not counted, the entry as written (ECC_EXTENT and
-+       IRQ_STATUS bit 0 when uncorrectable), commits once PULLING is written
-+       back
-+   * - Stale, three times while a pull waits with PULL_TIMEOUT 4
-+     - The pull fails at its deadline, within the window that the timeouts
-+       run checks
-+   * - Stale, one cycle ahead of the pull's own GNT
-+     - One stale grant and one protocol error, the pull and the owner's grant
-+       context fail at their timeouts, both sides resolved
-+   * - Stale, from 8 cycles before to 10 cycles after a host write to the
-+       entry, a host write to each of two other entries of its word and a
-+       partner WR_FWD to one of them, and with a correctable entry in the
-+       word
-+     - The fenced write kept, the other entries' in-flight and forwarded
-+       counts as written, the correctable entry neither corrected nor
-+       counted by the stale grant, and counted once by the next access
-+   * - Stale, 288 times over 24 pull entries in the eight banks, one a cycle
-+     - The exact count past 256, a write to the register ignored, the count
-+       kept through csr_aresetn
-+
-+A GNT that arrives 3 to 63 cycles after one that the same pull entry took has
-+no stated outcome, so the scoreboard fails the run on it, and the runs keep
-+the GNTs of one extent at least 80 cycles apart. The runs compare
-+CNT_STALE_GRANTS with their own count modulo 2^16, but the wrap from 0xFFFF
-+to zero is not reached, because the errors run counts 378 stale grants and
-+65,536 would take about 270,000 cycles at its rate of 24 in 100 cycles. No run
-+delivers a GNT again while the engine waits for LINK_RESET_ACK.
-+
-+On the patched copy all 11 runs pass (``make eco-function``), the errors run
-+in 30,137 cycles with 378 stale grants counted and 7 GNTs refused, and the
-+workload run keeps its figures (command, bank and port rates of 100%, a
-+latency of 10 cycles). On the frozen RTL the bench as it stood before the
-+16-bit counter failed the errors run (119 errors) and the resets run (5),
-+because a stale GNT commits there and sends INV, and passed the other nine.
-+On the earlier form of the check, which wrote the word back, the present
-+bench fails the errors run with one error, ECC_CORRECTED one above its own
-+count after a stale grant beside a correctable entry, and passes the other
-+ten. The dram_latency case, which runs
-+outside the bench, passes on the patched copy as well. The mutant draw
-+caught 29 of 30 and 20 of 20 in control logic, the stale compare held at zero
-+among them, and coverage reached 99.6% of lines and 98.6% of branches, with
-+every line and branch of the check. These two were measured on an earlier
-+form of the check, which wrote the entry back and had a 32-bit counter, on
-+the tree before the link reset exchange and the merged runs, and have not
-+been run again since. The survivor then was the frozen design's, in the
-+round-robin order of the transfer engine's action pick, which the Interface
-+specification leaves free.
- 
- RTL freeze
- ----------
 diff --git a/tb/muskie_ote_tb.sv b/tb/muskie_ote_tb.sv
-index 4fc9655..a1d82a5 100644
+index 9c49482..0734f65 100644
 --- a/tb/muskie_ote_tb.sv
 +++ b/tb/muskie_ote_tb.sv
 @@ -32,6 +32,7 @@ module muskie_ote_tb;
@@ -149,7 +56,7 @@ index 4fc9655..a1d82a5 100644
      foreach (failures[name]) $display("failed check %s: %0d times", name, failures[name]);
      if (error_count == 0) $display("BENCH PASS");
      else $display("BENCH FAIL");
-@@ -686,6 +691,7 @@ module muskie_ote_tb;
+@@ -698,6 +703,7 @@ module muskie_ote_tb;
        known_run = 1'b1;
        power_up();
        run_errors(touched);
@@ -158,10 +65,10 @@ index 4fc9655..a1d82a5 100644
      end
    end
 diff --git a/tb/muskie_ote_tb_runs.svh b/tb/muskie_ote_tb_runs.svh
-index d4049e7..9172e79 100644
+index d286a26..6d26ec9 100644
 --- a/tb/muskie_ote_tb_runs.svh
 +++ b/tb/muskie_ote_tb_runs.svh
-@@ -1364,7 +1364,7 @@
+@@ -1481,7 +1481,7 @@
      csr_expect(REG_ID, ID_VALUE, "id_read_only");
      begin
        logic [11:0] undefined[7];
@@ -170,7 +77,7 @@ index d4049e7..9172e79 100644
        foreach (undefined[i]) begin
          csr_write(undefined[i], 32'hFFFF_FFFF);
          csr_expect(undefined[i], 32'd0, "undefined_reads_zero");
-@@ -1378,6 +1378,8 @@
+@@ -1495,6 +1495,8 @@
      csr_expect(REG_ID | 12'h3, ID_VALUE, "address_low_bits_ignored");
      csr_write(REG_CNT_HOST_CMDS, 32'h1234);
      csr_expect(REG_CNT_HOST_CMDS, u_scoreboard.count_host_cmds, "counter_read_only");
@@ -179,16 +86,16 @@ index d4049e7..9172e79 100644
      csr_write(REG_STATUS, 32'h0);
      csr_expect(REG_STATUS, 32'd1, "status_read_only");
      csr_write(REG_MIGRATE_THRESHOLD, 32'hFFFF_FFFF);
-@@ -1464,7 +1466,7 @@
-       u_partner.inject(m);
-       m = new(MSG_REQ, 7001);
+@@ -1616,7 +1618,7 @@
+       u_partner.brain.context_credits--;
+       u_scoreboard.contexts_resolved++;
        u_partner.inject(m);
 -      u_scoreboard.count_protocol_errors += 7;
 +      u_scoreboard.count_protocol_errors += 6;
      end
      u_partner.host_forced(1'b1, at(7003, 0), 2);
      u_partner.host_forced(1'b0, at(7005, 16), 4);
-@@ -1496,6 +1498,379 @@
+@@ -1651,6 +1653,379 @@
      for (int i = 0; i < 4; i++) touched.push_back(mixed[i]);
    endtask
  
@@ -568,7 +475,7 @@ index d4049e7..9172e79 100644
    // firmware after rst_n: the sweep, then the entries that differ copied from the partner
    task automatic reinitialize(input int threshold, input bit migrate, input bit pattern_written = 1'b0);
      extra_pulls = 0;
-@@ -1565,6 +1940,7 @@
+@@ -1720,6 +2095,7 @@
      expect_true(ok && value == ID_VALUE, "first_access_after_rst_n", $sformatf("ID reads %h after rst_n", value));
      csr_expect(REG_CTRL, 32'd0, "ctrl_after_rst_n");
      for (int i = 0; i < 10; i++) csr_expect(REG_CNT_HOST_CMDS + 12'(4 * i), 32'd0, "counters_after_rst_n");
@@ -576,7 +483,7 @@ index d4049e7..9172e79 100644
      csr_expect(REG_MIGRATE_THRESHOLD, 32'd0, "threshold_after_rst_n");
    endtask
  
-@@ -1587,14 +1963,25 @@
+@@ -1742,14 +2118,25 @@
      wait_quiet(3000, "migrations");
      set_migrate(1'b0);
  
@@ -686,12 +593,12 @@ index 1c1fe76..cca5f34 100644
        for (int v = 0; v < 2; v++) begin
          if (sending[v] == null && !hold_vc[v] && engine_enabled && partner_enabled &&
 diff --git a/tb/ote_tb_scoreboard.sv b/tb/ote_tb_scoreboard.sv
-index 96f823b..b55d4a8 100644
+index f88f65d..4f56c63 100644
 --- a/tb/ote_tb_scoreboard.sv
 +++ b/tb/ote_tb_scoreboard.sv
-@@ -100,6 +100,12 @@ module ote_tb_scoreboard (
-   int context_credits_returned = 0;
-   int engine_context_credits = TRACKER_ENTRIES;
+@@ -105,6 +105,12 @@ module ote_tb_scoreboard (
+   longint partner_reset_cycle = -1;
+   int reset_completions = 0;
  
 +  // grants taken by a waiting pull entry, and pulls whose entry firmware wrote while they waited
 +  longint grant_taken[int];
@@ -702,7 +609,7 @@ index 96f823b..b55d4a8 100644
    // engine link requests
    int forward_tags[int];
    host_command read_tags[int];
-@@ -119,6 +125,7 @@ module ote_tb_scoreboard (
+@@ -124,6 +130,7 @@ module ote_tb_scoreboard (
    int unsigned count_timeouts = 0;
    int unsigned count_protocol_errors = 0;
    int unsigned count_error_responses = 0;
@@ -710,7 +617,7 @@ index 96f823b..b55d4a8 100644
    int reads_ambiguous = 0;
  
    // latency of commands flagged for it
-@@ -245,11 +252,13 @@ module ote_tb_scoreboard (
+@@ -250,11 +257,13 @@ module ote_tb_scoreboard (
    function automatic void firmware_entry(int extent, entry_t e);
      void'(mirror.access(extent));
      mirror.set(extent, e);
@@ -724,7 +631,7 @@ index 96f823b..b55d4a8 100644
    endfunction
  
    function automatic bit engine_owns(int extent);
-@@ -542,6 +551,8 @@ module ote_tb_scoreboard (
+@@ -549,6 +558,8 @@ module ote_tb_scoreboard (
      foreach (timeout_settings[i]) timeout_settings[i].delete();
      pull_phase.delete();
      grant_phase.delete();
@@ -733,7 +640,7 @@ index 96f823b..b55d4a8 100644
      forward_tags.delete();
      read_tags.delete();
      read_tag_used.delete();
-@@ -561,6 +572,7 @@ module ote_tb_scoreboard (
+@@ -568,6 +579,7 @@ module ote_tb_scoreboard (
      count_timeouts = 0;
      count_protocol_errors = 0;
      count_error_responses = 0;
@@ -741,7 +648,7 @@ index 96f823b..b55d4a8 100644
      reads_ambiguous = 0;
    endfunction
  
-@@ -721,8 +733,10 @@ module ote_tb_scoreboard (
+@@ -728,8 +740,10 @@ module ote_tb_scoreboard (
            e = mirror.get(x);
            e.owner = 1'(engine_id);
            e.epoch = pull_epoch[x] + 8'd1;
@@ -752,7 +659,7 @@ index 96f823b..b55d4a8 100644
            inv_cycle[x] = now;
          end
        end
-@@ -911,12 +925,10 @@ module ote_tb_scoreboard (
+@@ -918,12 +932,10 @@ module ote_tb_scoreboard (
        return;
      end
      case (m.kind)
@@ -767,7 +674,7 @@ index 96f823b..b55d4a8 100644
          last_transfer[x] = now;
          count_pulls++;
        end
-@@ -982,6 +994,44 @@ module ote_tb_scoreboard (
+@@ -989,6 +1001,44 @@ module ote_tb_scoreboard (
      endcase
    endfunction
  
@@ -812,7 +719,7 @@ index 96f823b..b55d4a8 100644
    function automatic void hold_request(message m);
      origin_t o;
      requests_held++;
-@@ -1010,6 +1060,8 @@ module ote_tb_scoreboard (
+@@ -1017,6 +1067,8 @@ module ote_tb_scoreboard (
    // firmware freed a failed transfer through XFER_RESOLVE
    function automatic void pull_resolved(int x);
      pull_phase.delete(x);
