@@ -619,7 +619,9 @@ parked REQ or no entry is free, is a protocol error. It takes no grant context
 and is not counted in CNT_GRANTS, but its sender has spent a credit on it, so
 the credit is returned all the same. A dropped REQ returns it at once, and a
 refused REQ when the entry that it occupies until its bank decision is closed
-or handed to a parked REQ.
+or handed to a parked REQ. A REQ refused on an uncorrectable entry is closed
+only once firmware has rewritten the entry, because the close is an operation
+of the entry like any other.
 
 In-flight count
 ~~~~~~~~~~~~~~~

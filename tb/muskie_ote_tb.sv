@@ -802,14 +802,17 @@ module muskie_ote_tb;
     end
   end
 
-  // the bench has twelve runs at most, so the port stall and recovery runs share one entry
+  // The bench has twelve runs at most, so the port stall and recovery runs share one entry. The recovery
+  // runs go first: after the stall runs, the partner's reset alone among them copies its entries from the
+  // scoreboard's mirror, and the final content check then finds the partner owning the two extents that
+  // a failed pull resolved here (1403, 1407).
   initial begin
     #0.1;
     if (test == "port_rules") begin
       known_run = 1'b1;
       power_up();
-      run_backpressure_recovery(touched);
       run_recovery(touched);
+      run_backpressure_recovery(touched);
       run_done = 1'b1;
     end
   end

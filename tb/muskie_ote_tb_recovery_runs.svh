@@ -641,8 +641,9 @@
   endtask
 
   // The partner pulls an extent that this controller refuses (kind): the engine must return the REQ's
-  // context credit all the same.
-  task automatic refused_pull(input int x, input string kind);
+  // context credit all the same. The context of a REQ refused on an uncorrectable entry closes through
+  // the bank, so its credit is judged once firmware has rewritten the entry (repair).
+  task automatic refused_pull(input int x, input string kind, input bit repair = 1'b0);
     int returned;
     int credits;
     credits = u_partner.brain.context_credits;
@@ -653,10 +654,14 @@
       fail($sformatf("the partner could not pull extent %0d", x));
       return;
     end
+    if (repair) begin
+      wait_cycles(200);
+      dir_write(x, stable(0, 0));
+    end
     for (int i = 0; i < 500 && u_scoreboard.context_credits_returned == returned; i++) @(posedge core_clk);
     expect_true(u_scoreboard.context_credits_returned == returned + 1, "refused_req_returns_credit",
-                $sformatf("no CTX_CREDIT within 500 cycles of the partner's REQ for extent %0d, which the engine refused (%s)",
-                          x, kind));
+                $sformatf("no CTX_CREDIT within 500 cycles of the partner's REQ for extent %0d, which the engine refused (%s)%s",
+                          x, kind, repair ? ", after firmware rewrote the entry" : ""));
     u_partner.settle(x, 0, 0);
     u_scoreboard.grant_phase.delete(x);
     wait_cycles(100);
@@ -744,8 +749,7 @@
   task automatic refused_cases();
     entry_t t;
     inject(6100, 32'h3 << 8);
-    refused_pull(6100, "uncorrectable entry");
-    dir_write(6100, stable(0, 0));
+    refused_pull(6100, "uncorrectable entry", 1'b1);
     csr_write(REG_ECC_STATUS, 32'h3);
     clear_irq();
 
