@@ -1,8 +1,7 @@
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 4ad9ecd..41f5871 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -225,9 +225,9 @@ The loop from the write register through the bypass multiplexer, the decode
+@@ -225,9 +225,9 @@
  of four entries, the modify logic and the encode back into the write register
  is the tightest path of the design. It is placed within one bank's logic,
  directly above the bank's macro, and is built in LVT because in RVT it misses
@@ -15,7 +14,7 @@ index 4ad9ecd..41f5871 100644
  
  Errors and initialization
  ~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -308,7 +308,8 @@ the requester's or owner's bank pipeline.
+@@ -308,7 +308,8 @@
       - GRANTING
     * - A2
       - OP_GRANT_COMMIT
@@ -25,7 +24,7 @@ index 4ad9ecd..41f5871 100644
       - INVALIDATING
     * - B2
       - OP_INV_APPLY
-@@ -433,8 +434,9 @@ Virtual channels and parking
+@@ -433,8 +434,9 @@
  
  Requests (REQ, INV, WR_FWD, RD_REQ) travel on virtual channel 0 and responses
  (GNT, ACK, WR_ACK, RD_DATA, CTX_CREDIT) on channel 1, with 32 credits each.
@@ -37,7 +36,7 @@ index 4ad9ecd..41f5871 100644
  therefore overtake B's own ACK. A partner request that names an extent with an
  open entry or context here is parked in that entry's fence list and served
  when it is released, so the request channel keeps moving.
-@@ -1853,6 +1855,223 @@ out the partner's requests between the reset and PARTNER_RESET, and a grant
+@@ -1855,6 +1857,225 @@
  context's forwarding during the reset. A read that such forwarding sends
  after PARTNER_RESET is lost and keeps its read slot, which remains open.
  
@@ -238,8 +237,10 @@ index 4ad9ecd..41f5871 100644
 +65,536 would take about 270,000 cycles at its rate of 24 in 100 cycles. No run
 +delivers a GNT again while the engine waits for LINK_RESET_ACK.
 +
-+On the patched copy all 11 runs pass (``make eco-function``), the errors run
-+in 30,137 cycles with 378 stale grants counted and 7 GNTs refused, and the
++On the patched copy 11 of the 12 runs pass (``make eco-function``), and run
++port_rules fails only its check read_stall_partner_read, as on the frozen
++design. The errors run takes 31,433 cycles with 378 stale grants counted and
++7 GNTs refused, and the
 +workload run keeps its figures (command, bank and port rates of 100%, a
 +latency of 10 cycles). On the frozen RTL the bench as it stood before the
 +16-bit counter failed the errors run (119 errors) and the resets run (5),
@@ -261,7 +262,7 @@ index 4ad9ecd..41f5871 100644
  RTL freeze
  ----------
  
-@@ -2061,3 +2280,10 @@ finding or a failing test.
+@@ -2063,3 +2284,10 @@
         drops included, and the link port's requests_refused term is gone
       - Runs at the ports: a REQ refused on an uncorrectable entry returned
         no credit, so the partner lost one for good at each
