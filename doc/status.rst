@@ -17,11 +17,24 @@ Closed
   the message model in which one controller is reset alone with messages
   in flight. Neither models FWD_LIMIT at the sender, the wait lists, the
   reissue list or the DRAM master's tables.
-- The RTL at full size (TRACKER_ENTRIES 24) and its testbench, whose 11 runs
-  pass with every throughput and latency figure at its target, with
-  coverage of 99.60% of lines and 98.62% of branches and 29 of 30 mutants
-  killed (control 20 of 20) on the RTL and bench of commit eb45387 (.ci/run
-  on a clean clone). The own checks
+- The RTL at full size (TRACKER_ENTRIES 24) and its testbench. Of its 12
+  runs, 11 pass with every throughput and latency figure at its target, and
+  port_rules passes every check but one (see Open). Coverage was 99.60% of
+  lines and 98.62% of branches and the draw killed 29 of 30 mutants (control
+  20 of 20) on the RTL and bench of commit eb45387 (.ci/run on a clean
+  clone), before the port fault mends.
+- Eight of the nine faults found at the ports of the RTL of c75bd94 (record
+  port_faults.rst): host and DRAM read back-pressure no longer stops the
+  bank's other decisions, grants, partner requests or B responses (DRAM
+  reads and host write responses wait in the fence pool), a pull's REQ
+  waits only for its own extent, a grant waits until no write of its
+  extent is in the write path and the invalidate command never passes one,
+  each timer covers only its own message's wait, PARTNER_RESET ends every
+  request that has left and keeps those not yet sent, every REQ returns one
+  context credit, operations decided after a failed transfer's rewrite join
+  its list, XFER_FAILED names every failed transfer in turn, a timed-out
+  request keeps its error, and parked partner requests are judged at their
+  release. Run port_rules checks each at the ports and failed on c75bd94. The own checks
   dram_latency (a cache memory controller answering 40 cycles after W and
   out of age order), link_pair (two engines joined by the link, forwarding
   writes to each other at FWD_LIMIT), reissue_loop (two extents in a
@@ -76,17 +89,23 @@ Open
   X9, passes. X11's final database was taken straight from the detailed
   route, so the flow's ECO stage did not mend its hold and limit misses.
   signoff/pending holds each item with its figure.
-- The RTL of this commit (outputs straight from registers, one wait list
-  module, the reissue list, and the fixes of design review T18 and T19) and
-  the flow's calibrated estimate, slew margin, 8 um scan enable squares,
-  clock gates of 32 registers and sizable scan flops have not been routed.
-  Trial X13 carries them: +20.08 ps after placement, -4.58 ps after the
-  tree's hold stage and -57.25 ps (TNS -0.67 ns) at the hold stage after
-  global routing, on the calibrated estimate (route_pass_11). Its first
-  global route stage failed its placement check on flops that the repair
-  had sized up while the stage held clock sinks in place, which commit
-  4bdd09a fixes. Its detailed route was queued at landing. X12, without the T18 and T19 fixes and the two
-  later flow changes, stopped at the same stage at -39.32 ps.
+- The RTL of this commit, with the port fault mends, has not been laid out
+  past synthesis and placement: trial X15 synthesizes it to 188,134 cells
+  (163,780 before the mends) and was in its placement repair at landing
+  (route_pass_12). The flow's calibrated estimate, slew margin, 8 um scan
+  enable squares, clock gates of 32 registers and sizable scan flops have
+  not reached a detailed route either. Trial X14, the RTL and flow of
+  c75bd94 rebuilt from a clean build folder, gave X13's figures at every
+  stage to the hold stage after global routing (+15.66 ps after the first
+  repair, -4.58 ps after the tree's hold stage, -57.25 ps, TNS -0.67 ns, on
+  the calibrated estimate), and its detailed route was running at landing.
+- Run port_rules fails its check read_stall_partner_read: with
+  host_rdata_ready held low behind 40 reads of an owned extent, a partner
+  RD_REQ of another owned extent gets no RD_DATA in 4,000 cycles, because
+  the DRAM master takes R beats in DRAM's order and a host read's beat in
+  front waits for the host. A mend needs buffering of host read data. While
+  the run fails, the mutant draw judges no mutant (it needs every run to
+  pass with no mutant on); both stand in signoff/pending.
 - The epoch check ECO. It was routed on X11's final database for the first
   time (record eco_route.rst): 363 new cells and 49 spare cells (goal 400),
   one route of the whole design on 8 threads in 2 h 38 min at 32.2 GB, with
@@ -103,7 +122,9 @@ Open
   stale grant counter, whose new flops also see 198.3 ps of clock slew at
   TT because the stage gives them no leaf buffer of their own, and routing,
   lvs and drc fail on the seven violations. There are no ECO views, and the ECO was put on X11, whose RTL
-  is older than this commit's.
+  is older than this commit's. Its patches in eco/ apply to this commit's
+  tree, and ``make eco-function`` passes 11 of its 12 runs, port_rules
+  failing as on the closed design.
 - An ECO route is a detailed route of the whole design, since the router
   drops the wiring of nets without guides (design review L5). Routing the
   mended nets alone needs the other nets held as fixed shapes, which has
@@ -177,6 +198,25 @@ Weaknesses
   cycles of AW and a read within 28 of AR (66 W and 71 R beats per 100 cycles
   at 40).
 - During rst_n cfg_clk runs at the core_clk rate.
+- A grant polls the write-busy query before its GNT, a few cycles more for
+  every grant than the in-flight count took.
+- The fence pool searches its nodes' extents twice, once for the REQ's wait
+  (wait-list nodes) and once for the read-busy query (DRAM read wait
+  lists), each as 16 registered groups of 16 compares. One search serving
+  both would be smaller. Their timing has been read only at synthesis.
+- An entry index freed and reused while its previous occupant's message
+  still waits in the engine's queue could have its timer started by that
+  stale message. The new occupant's own message starts it again at once,
+  so a wrong failure needs 64T cycles between the two; no run reaches it.
+- PARTNER_RESET must be written once the link has delivered every flit that
+  the reset controller sent before its reset, or a late answer meets an
+  entry already freed (Interface specification, Reset and initialization).
+  A WR_FWD that timed out while still in the link port leaves after the
+  partner returns and can land at the owner although the host got err.
+- In the bench, the scoreboard's mirror still gives the partner an extent
+  that a failed pull resolved here after a dropped ACK, so a partner reset
+  alone after such a case copies a wrong owner; port_rules runs its
+  recovery cases before the stall cases for that reason.
 - With one controller reset alone, PARTNER_RESET takes every WR_FWD and
   RD_REQ already sent towards the reset controller as lost. That holds only
   if none of them reaches the reset controller's engine after its rst_n,

@@ -26,20 +26,18 @@ for one case of recovery).
 Results
 -------
 
-Each figure is the number of ERROR lines of the run, from the Verilator
-bench built as scripts/signoff.mk's bench_build does. The 11 earlier runs
-passed on every tree in the table.
+The figures come from the Verilator bench built as scripts/signoff.mk's
+bench_build does. The 11 earlier runs passed on every tree in the table.
 
-======================================  =================  =================
-Tree                                    backpressure_      recovery
-                                        recovery
-======================================  =================  =================
-c75bd94 (RTL before the mends)          24 checks fail,    every case fails
-                                        28 times
-engine mends (1b, 6, 7, 9) and          41 in port_rules together
-request table (3, 8), 8ce726b
-all mends, a295a97                      1 in port_rules together
-======================================  =================  =================
+======================================  ==========================================
+Tree                                    Failures
+======================================  ==========================================
+c75bd94 (RTL before the mends)          backpressure_recovery: 24 checks fail, 28
+                                        times; recovery: every case fails
+engine and request table mends,         port_rules: 41 ERROR lines
+8ce726b
+all mends, a295a97                      port_rules: 1 ERROR line
+======================================  ==========================================
 
 On c75bd94 the failures included read_stall_grant (no GNT for another
 extent of the stalled bank in 4,000 cycles), read_stall_bready (dram_bready
