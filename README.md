@@ -24,18 +24,32 @@ corner (-137.8 ps), output setup (-54.6 ps), hold at the fast corner
 (-2.1 ps at one endpoint), clock slew at the typical corner and the slew
 limit stay open, each listed in signoff/pending with its figure and cause.
 
+The RTL of this commit mends nine faults found by driving the engine
+through its ports (record runs/port_faults.rst): host and DRAM read
+back-pressure that stopped grants, partner requests and write responses,
+transfer timers that carried over into the next wait, PARTNER_RESET against
+requests still waiting or not yet sent, credits of refused REQs, a grant
+ahead of a repaired entry's writes, writes that overtook a failed transfer's
+list after its rewrite, XFER_FAILED naming only the last failure, late
+answers after a timeout, and parked requests counted as protocol errors. The
+bench's new run port_rules checks each at the ports and passes every check
+but one: a partner's RD_DATA still waits behind host read beats that the
+host does not take, which needs buffering of host read data (listed in
+signoff/pending, and the mutant draw with it). This RTL has not been laid
+out past placement: trial X15 synthesizes it to 188,134 cells and was in
+placement at landing (runs/route_pass_12.rst). Trial X14, the RTL and flow
+of c75bd94 rebuilt from an empty build folder, repeated X13's figures at
+every stage to the hold stage after global routing (-57.25 ps on the
+calibrated estimate), and its detailed route was running at landing.
+
 The epoch check ECO was routed on X11's final database for the first time
 (runs/eco_route.rst): 363 new cells and 49 spare cells, one route of the
 whole design with seven violations left, and sign-off by group on it, in
 which the equivalence checks found a wrong mapping in one directory bank.
 The mapper is fixed and now proved bank by bank before the layout stage,
-but the ECO has not been laid out again. Since X11, the RTL has had the
-high review findings T18 and T19 fixed (HOST_COMMAND_LIMIT is now 224), and
-the flow sizes clock gates to 32 registers and may size scan flops; trial
-X13 carries all of it and reached the hold stage after global routing
-(-57.25 ps on the calibrated estimate) after a fix to that stage's
-legalization; its detailed route was queued at landing
-(runs/route_pass_11.rst). What is closed, what is open and the known
+but the ECO has not been laid out again. Its patches apply to this commit's
+tree, whose patched copy passes 11 of the 12 bench runs, port_rules failing
+as on the closed design. What is closed, what is open and the known
 weaknesses are listed in Status and known issues, in doc/. Bench, coverage
 and mutants come from the runs named in the table.
 
