@@ -104,8 +104,9 @@ Open
   RD_REQ of another owned extent gets no RD_DATA in 4,000 cycles, because
   the DRAM master takes R beats in DRAM's order and a host read's beat in
   front waits for the host. A mend needs buffering of host read data. While
-  the run fails, the mutant draw judges no mutant (it needs every run to
-  pass with no mutant on); both stand in signoff/pending.
+  the run fails, coverage counts nothing and the mutant draw judges no
+  mutant, since both need every run to pass; all three stand in
+  signoff/pending.
 - The epoch check ECO. It was routed on X11's final database for the first
   time (record eco_route.rst): 363 new cells and 49 spare cells (goal 400),
   one route of the whole design on 8 threads in 2 h 38 min at 32.2 GB, with

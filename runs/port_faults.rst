@@ -74,9 +74,9 @@ The RD_REQ's decision no longer waits (it joins the partner's DRAM read
 wait list, ahead of the host's), but the DRAM master takes R beats in the
 order that DRAM gives them, and a host read's beat in front of the
 partner's waits for the host. A mend needs buffering of host read data and
-was not built. The miss stands in signoff/pending, and the mutant draw,
-which needs every run to pass with no mutant on, judges no mutant until it
-is mended.
+was not built. The miss stands in signoff/pending, and so do coverage and
+the mutant draw, which need every run to pass and count nothing until it is
+mended.
 
 Run with port_rules in its first order (stall runs first), the final content
 check failed on extents 1403 and 1407: the partner's reset alone in the
@@ -85,8 +85,7 @@ gave the partner those two extents, which a failed pull had resolved here.
 The recovery runs now go first. The mirror's record of a pull resolved here
 after a dropped ACK was not mended.
 
-Not run on this RTL: coverage and the mutant draw (CI), gate-level
-simulation, the whole sign-off and any layout past placement. Synthesis of
+Not run on this RTL: gate-level simulation, the whole sign-off and any layout past placement. Synthesis of
 the RTL of a5bd715 in trial X15 gives 188,134 cells (X14, the RTL before
 the mends, 163,780), most of the growth in the fence pool's two extent
 searches over its 256 nodes (route_pass_12).

@@ -57,7 +57,7 @@ and mutants come from the runs named in the table.
 
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
-| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | +20.08 ps, TNS 0 (X13, this commit's RTL and flow; X11 +18.99 ps) | route_pass_11, 3_4_placed_repair |
+| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | +20.08 ps, TNS 0 on the RTL of c75bd94 (X14 and X13; X11 +18.99 ps); the RTL of this commit not yet placed (X15) | route_pass_12, route_pass_11, 3_4_placed_repair |
 | Global routing overflow | 0 | 0 on every layer, no cell over capacity (X9, X10, X11); met | route_pass_8, route_pass_9 |
 | Detailed routing | no violation | 0 after 20 passes in 1 h 40 min (X11); met | route_pass_10 |
 | Sign-off routing, lvs, drc | clean, no drc class beyond a stock block's | routing no violation and no open; lvs no short; drc no class beyond a stock block's (141,943 markers in 16 stock rules, 207 of 1,035 windows) | route_pass_10 (X11), `signoff run --record` |
@@ -70,7 +70,7 @@ and mutants come from the runs named in the table.
 | Macro branch ahead of the registers | 58 ps or more at FF, 120 ps or less at SS | 71.8 and 113.0 ps (X10), 72.1 ps at FF (X11); met | route_pass_9, 4_2_macro_branch |
 | Static IR drop | 3% | passes on X11's final database (180 VDD and 198 VSS source points) | route_pass_10 (X11) |
 | Global placement | its overflow target without going back, no cell over a macro | overflow target reached (X11 at iteration 940); about 950 cells still end over the macro row and are lifted by legalization; not met for the macro row | route_pass_8, placement_macro_row |
-| Cells | about 50,000 (sign-off cap 310,000, twice the planned 155,000) | 162,930 by sign-off's count (X11); size passes | route_pass_10 (X11) |
+| Cells | about 50,000 (sign-off cap 310,000, twice the planned 155,000) | 188,134 synthesized on this commit's RTL (X15; 163,780 before the port fault mends); 162,930 by sign-off's count on X11; size passed on X11 | route_pass_12, route_pass_10 (X11) |
 | Macros | 20 fakeram_256x128 | 20, one row on the south edge, pairs over the core's width with pin channels of 10 um | check_floorplan |
 | Starting utilization | 54% at freeze | 54.0% at freeze (210fa34); 55.56% for X11's netlist in the frozen outline | check_floorplan, landing check of 45e798d |
 | Outline, long edge north | about 2:1 | core 437.184 x 218.70 um, die 441.504 x 223.02 um, 2.00:1 | RTL freeze |
@@ -80,10 +80,10 @@ and mutants come from the runs named in the table.
 | Latency and command rate on the netlist | 10 cycles, one command a cycle | local write 9, local read 9, remote write 10, remote read 10; 400 commands in 400 cycles on X11's final netlist (`make latency`); the same on this commit's RTL (`make latency-rtl`) | route_pass_10 (X11), latency-rtl |
 | host_cmd_rate_pct, bank_rmw_rate_pct, port_beat_rate_pct | 100 | 100, 100, 100 | X11's sign-off run; this commit's RTL |
 | cmd_latency_cycles | 10 or less | 10 | X11's sign-off run; this commit's RTL |
-| Bench runs | every run passes | 11 of 11 on this commit's RTL; the own checks pool-count and reissue-order (design review T18 and T19) pass on it and fail on the RTL before the fixes, and reissue-loop, link-pair and arbiter-order pass | .ci/run on eb45387; own checks on 6575888 and 2eeb407 |
-| Coverage | 90% of lines and branches | 99.60% lines, 98.62% branches | .ci/run on eb45387 (this commit's RTL and bench) |
-| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), control 20 of 20; survivor 25 (the action pick's order) is caught by own check arbiter-order but not by the sign-off bench | .ci/run on eb45387 |
-| Epoch check ECO | the change on the closed database, 400 new cells at most, its own sign-off | 363 new cells and 49 spare cells on X11's database, routed with 7 violations left; sign-off by group: frozen items kept, equiv and rtl fail in bank 7 (mapping fault, fixed and proved, not laid out again), setup -131.2 ps; not met | eco_route, eco_epoch |
+| Bench runs | every run passes | 11 of 12 on this commit's RTL; port_rules passes every check but read_stall_partner_read (a partner's RD_DATA behind host read beats that the host does not take); not met | this commit's `make function`, port_faults |
+| Coverage | 90% of lines and branches | not measured on this RTL, since coverage needs every run to pass; 99.60% lines, 98.62% branches on eb45387 | .ci/run on this commit and on eb45387 |
+| Mutants | 85% of all, 70% of control | not judged on this RTL, since the draw needs every run to pass; 29 of 30 (96.7%), control 20 of 20 on eb45387, survivor 25 (the action pick's order) caught by own check arbiter-order but not by the sign-off bench | .ci/run on this commit and on eb45387 |
+| Epoch check ECO | the change on the closed database, 400 new cells at most, its own sign-off | 363 new cells and 49 spare cells on X11's database, routed with 7 violations left; sign-off by group: frozen items kept, equiv and rtl fail in bank 7 (mapping fault, fixed and proved, not laid out again), setup -131.2 ps; the patched copy of this commit passes 11 of 12 runs; not met | eco_route, eco_epoch, this commit's `make eco-function` |
 
 ## Using it
 
@@ -165,10 +165,14 @@ with its figures, and the weaknesses found and not fixed.
   the typical corner) and electrical (5,742 pins over the slew limit), each
   in signoff/pending with X11's figures. X11's final database was taken
   straight from the detailed route, without the flow's ECO stage.
-- This commit's RTL and flow (the T18 and T19 fixes, the calibrated route
-  estimate, the slew margin, the scan enable squares, clock gates of 32
-  registers, sizable scan flops) have not been routed; trial X13 carries
-  them (route_pass_11).
+- This commit's RTL (the port fault mends) has not been laid out past
+  synthesis (X15, 188,134 cells), and the flow's clock gates of 32
+  registers and sizable scan flops have not reached a detailed route (X14,
+  the RTL of c75bd94, was in it at landing; route_pass_12).
+- Run port_rules's check read_stall_partner_read: a partner's RD_DATA waits
+  behind host read beats that the host does not take, and a mend needs
+  buffering of host read data. While it fails, coverage and the mutant draw
+  judge nothing (signoff/pending).
 - The epoch check ECO: routed on X11 with seven violations left and a wrong
   bank 7 mapping (eco_route); the fixed mapping has not been laid out, and
   the ECO's own paths miss setup by up to 93.7 ps. Each ECO route is a
