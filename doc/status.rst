@@ -260,7 +260,10 @@ Weaknesses
   and transfer buffer read ports) and the session preamble (stage input,
   constraints and estimates) repeated across the flow's stage scripts and
   diagnostic scripts, the own checks' make rules, which share one shape,
-  and two lookups in scripts/eco_epoch_map.py; they were left as they are.
+  two lookups in scripts/eco_epoch_map.py, and, from the port fault mends,
+  the fence pool's two extent searches, the busy-extent compares of the
+  dispatcher's write queue and the DRAM master's write table, and the
+  top's port connections of the busy query; they were left as they are.
 - The two-controller testbench has host and DRAM models of its own that
   repeat the shapes of the sign-off bench's models (``duplicates`` pairs
   D1 to D3 and D5), because those models call the single engine's
