@@ -510,8 +510,11 @@ table entry. This holds at every REQUEST_TIMEOUT setting, 0 included. Such a
 completion sets no IRQ_STATUS bit and is not counted in CNT_TIMEOUTS. A WR_FWD
 or RD_REQ whose header has not yet left keeps its slot or entry and is sent
 later under its own tag. The write also sets the context credits back to
-TRACKER_ENTRIES and marks every open pull entry and grant context FAILED, to
-be resolved through XFER_RESOLVE. The context credits are
+TRACKER_ENTRIES and marks every open pull entry and grant context FAILED, a
+RELEASING pull entry included. Each fails once the step that it is taking
+has ended and is reported as a pull or grant timeout (IRQ_STATUS bit 1 or 2,
+XFER_FAILED, CNT_TIMEOUTS), and the operations of its list not yet released
+wait for XFER_RESOLVE. The context credits are
 right only if no REQ of this controller reaches the partner between the
 partner's rst_n and the write, so firmware keeps CTRL.MIGRATE_ENABLE clear
 here for that time. Firmware at the reset controller copies the partner's
