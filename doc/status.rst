@@ -39,7 +39,10 @@ Closed
   out of age order), link_pair (two engines joined by the link, forwarding
   writes to each other at FWD_LIMIT), reissue_loop (two extents in a
   transfer state, in different banks, against the engine's bank port),
-  dram_reissue, reset_x and latency_rtl pass on this RTL. Checks
+  dram_reissue, reset_x and latency_rtl passed on the RTL of c75bd94, and
+  reissue_loop, pool_count, reissue_order and link_pair pass on this
+  commit's RTL; arbiter_order fails on it only because run port_rules
+  fails, and the other four were not run on it. Checks
   dram_latency and link_pair fail on the RTL before the write credits and
   the forward wait list, and reissue_loop fails on the RTL before the
   reissue list with 14 writes unanswered (records dram_latency.rst,

@@ -99,15 +99,14 @@ that database, and `scripts/check_floorplan.tcl` with its failing case. The
 other is `signoff run signoff/muskie_ote.toml --only lock,design,bench`,
 then the mutant draw and coverage (`--only mutants`, `--only coverage`).
 Timing-driven placement, the later stages and the own checks run under
-`make signoff`, outside CI. On a clean clone of commit eb45387, `.ci/run`
+`make signoff`, outside CI. On a clean clone of commit f1d82cf, `.ci/run`
 (which calls `make ci` after installing make, jq and python3) passed in
-1,897 s (32 minutes), with the sign-off checks on 8 threads, while the
-epoch check's sign-off on 10 threads and a placement run on 6 threads shared
-the machine (f3fd7df took 1,208 s beside one placement run on 4). The
-commits after eb45387 change the ECO's mapper, proof and make rules, the
-ECO's sign-off configuration, the global route stage, the own checks' make
-rules (the same commands, compared with `make -n`) and text; none changes
-the RTL, the bench or the stages that CI runs.
+1,925 s (32 minutes), with the sign-off checks on 8 threads, while a
+detailed route on 12 threads and a placement run on 6 shared the machine.
+Bench, mutants and coverage ended open there, each on its pending row for
+run port_rules, and synthesis, the floorplan checks and early sign-off
+passed (58.87% utilization at the floorplan). The commits after f1d82cf
+change only text.
 
 | Target | What it does |
 |---|---|
