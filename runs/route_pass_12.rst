@@ -46,8 +46,12 @@ cells of 52,549 um2), 15% more cells and 6% more area. Mapping the changed
 modules alone put most of the growth in the fence pool, which now compares
 its nodes' extents twice (wait-list nodes for a pull's REQ, DRAM read wait
 list nodes for the read-busy query); the netlist itself was not counted by
-unit. The first repair was still running at
-landing, so no slack of the mended RTL has been read.
+unit. Its first repair took 2 h and left -80.50 ps (X14 +15.66 ps), worst
+at u_xfer.pool_read_high[0], the fence pool's read address, which more
+lists now share, and at the transfer entries' state registers. The placed
+repair left -75.38 ps (X14 +20.08 ps), 64,044 um2 placed after the first
+repair (67%, X14 63%). The mended RTL misses the placement target of
+-56 ps, and the pool's read address select is the first path to shorten.
 
 Not run
 -------

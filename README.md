@@ -57,7 +57,7 @@ and mutants come from the runs named in the table.
 
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
-| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | +20.08 ps, TNS 0 on the RTL of c75bd94 (X14 and X13; X11 +18.99 ps); the RTL of this commit not yet placed (X15) | route_pass_12, route_pass_11, 3_4_placed_repair |
+| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | +20.08 ps, TNS 0 on the RTL of c75bd94 (X14 and X13; X11 +18.99 ps); -75.38 ps on the RTL of this commit (X15, worst at the fence pool's read address); not met | route_pass_12, route_pass_11, 3_4_placed_repair |
 | Global routing overflow | 0 | 0 on every layer, no cell over capacity (X9, X10, X11); met | route_pass_8, route_pass_9 |
 | Detailed routing | no violation | 0 after 20 passes in 1 h 40 min (X11); met | route_pass_10 |
 | Sign-off routing, lvs, drc | clean, no drc class beyond a stock block's | routing no violation and no open; lvs no short; drc no class beyond a stock block's (141,943 markers in 16 stock rules, 207 of 1,035 windows) | route_pass_10 (X11), `signoff run --record` |
