@@ -94,7 +94,8 @@ Open
   signoff/pending holds each item with its figure.
 - The RTL of this commit, with the port fault mends, has not been laid out
   past synthesis and placement: trial X15 synthesizes it to 188,134 cells
-  (163,780 before the mends) and was in its placement repair at landing
+  (163,780 before the mends) and placed it at -75.38 ps, against the
+  placement target of -56 ps, worst at the fence pool's read address
   (route_pass_12). The flow's calibrated estimate, slew margin, 8 um scan
   enable squares, clock gates of 32 registers and sizable scan flops have
   not reached a detailed route either. Trial X14, the RTL and flow of
