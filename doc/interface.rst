@@ -508,17 +508,43 @@ whose answer has not arrived then completes to the host with an error, unless
 its timeout has already done so, and frees its transfer-buffer slot or WR_FWD
 table entry. This holds at every REQUEST_TIMEOUT setting, 0 included. Such a
 completion sets no IRQ_STATUS bit and is not counted in CNT_TIMEOUTS. A WR_FWD
-or RD_REQ whose header has not yet left keeps its slot or entry and is sent
-later under its own tag. The write also sets the context credits back to
+or RD_REQ whose header has not yet left keeps its slot or entry, and is held
+as described below. The write also sets the context credits back to
 TRACKER_ENTRIES and marks every open pull entry and grant context FAILED, a
 RELEASING pull entry included. Each fails once the step that it is taking
 has ended and is reported as a pull or grant timeout (IRQ_STATUS bit 1 or 2,
 XFER_FAILED, CNT_TIMEOUTS), and the operations of its list not yet released
-wait for XFER_RESOLVE. The context credits are
-right only if no REQ of this controller reaches the partner between the
-partner's rst_n and the write, so firmware keeps CTRL.MIGRATE_ENABLE clear
-here for that time. Firmware at the reset controller copies the partner's
+wait for XFER_RESOLVE. Firmware at the reset controller copies the partner's
 entries once they are resolved, and then sets the enable.
+
+From the write until the reset controller's LINK_RESET is received on the
+request channel, no request message (REQ, INV, WR_FWD or RD_REQ) starts on
+link_tx. The requests kept by the write and those decided after it keep their
+slot or entry and are sent after that LINK_RESET, each under its own tag.
+Response messages and the flits of a message already started are not held,
+and neither is the LINK_RESET that the engine sends after its own rst_n.
+While requests are held, the link port takes no request message from the
+engine, so the timer of a held request (see Transfers) starts only after the
+LINK_RESET has arrived. The exception is a request that the link port took
+before the write and had not yet sent, at most two messages. Such a WR_FWD or
+RD_REQ can reach REQUEST_TIMEOUT while held. It then completes to the host
+with an error, and its slot or entry is freed once its header has left and
+its answer has arrived. A request held in the engine does not time out, so
+its host command waits for the partner's return.
+
+The hold ends only at a LINK_RESET that arrives after the write. A LINK_RESET
+received before it, which the order above rules out, leaves every request
+towards the partner held until the partner's next LINK_RESET.
+
+A REQ or INV that has not left at the write belongs to a pull entry that the
+write fails, and it is sent after the LINK_RESET all the same. The partner
+takes it as a new request. An INV is dropped there as unexpected. A REQ that
+the partner grants opens a grant context that the context credits do not
+count and that waits for an INV until GRANT_TIMEOUT, and its GNT is dropped
+here as unexpected. The context credits are therefore right only if no REQ
+decided before the write reaches the partner after its rst_n. Firmware keeps
+CTRL.MIGRATE_ENABLE clear from the partner's reset until the write, so a REQ
+is held only if it still waits for a request credit at the write.
 
 Link reset exchange
 ~~~~~~~~~~~~~~~~~~~
@@ -566,7 +592,8 @@ The LINK_RESET_ACK is a response message and follows the transmit rules of
 the link port, so it needs a response credit and CTRL.ENABLE. Each channel is
 delivered in order, so every answer to a request sent before the reset
 arrives ahead of the LINK_RESET_ACK, and every response after it answers a
-request sent after the LINK_RESET. LINK_RESET changes nothing else at the
+request sent after the LINK_RESET. Apart from ending the hold of request
+messages that PARTNER_RESET starts, LINK_RESET changes nothing else at the
 controller that receives it: its directory, pull entries, grant contexts,
 context credits, timers and counters are kept, and LINK_RESET is not counted
 as a protocol error. Its own requests towards the reset partner are cleaned

@@ -725,11 +725,11 @@ the ACK on the response channel, because the engine's answers pass through
 u_tx_responses in order and a partner read is counted only once it has
 started.
 
-The counts and the hold add no logic to the transmit scheduler or to the
-flit multiplexer, and the receive request queue gains one bit (32 flops).
-When both controllers leave rst_n together, neither holds a request of the
-other, and the first requests after each LINK_RESET wait at the partner only
-for the few cycles that the ACK takes to be queued and sent.
+The counts and the hold behind a LINK_RESET add no logic to the transmit
+scheduler or to the flit multiplexer, and the receive request queue gains one
+bit (32 flops). When both controllers leave rst_n together, neither holds a
+request of the other, and the first requests after each LINK_RESET wait at
+the partner only for the few cycles that the ACK takes to be queued and sent.
 
 A LINK_RESET holds the partner's requests behind it until everything ahead of
 it is answered, so it must never be sent while its sender has a transfer
@@ -738,6 +738,20 @@ message behind the LINK_RESET. It is sent only as the first request after
 rst_n, when no transfer is open. A grant context that the reset left waiting
 for an INV is failed by GRANT_TIMEOUT or PARTNER_RESET and resolved by
 firmware, and the LINK_RESET_ACK waits for that.
+
+At the controller that was not reset, the partner_reset pulse sets
+requests_held, and a LINK_RESET header received on the request channel clears
+it. The pulse wins when both come in one cycle. While requests_held is set,
+tx_request_ready is low and the transmit scheduler starts no request message,
+so the engine's requests wait in its request queue and skid buffer, and their
+timers, which start as the link port takes them, do not run. The own
+LINK_RESET is exempt while link_reset_unsent shows that no request message has
+started since rst_n, because it is always the first. The two registers add one
+term to the start condition of a request message and one to
+tx_request_ready. Once four messages wait, a WR_FWD or RD_REQ that the
+decision lane would send directly stalls the lane, as it does while the
+partner holds back credits, and the lane moves again when the LINK_RESET
+arrives.
 
 Buffers
 -------

@@ -106,6 +106,8 @@ module ote_link_port
 
   // link reset exchange
   logic         link_reset_owed;
+  logic         link_reset_unsent;
+  logic         requests_held;
   logic         responses_open;
   logic         collect_stale;
   logic         complete_stale;
@@ -465,11 +467,32 @@ module ote_link_port
     end
   end
 
-  assign tx_request_ready = request_in_ready & ~link_reset_owed;
+  // requests towards a partner in reset are held from PARTNER_RESET until its LINK_RESET arrives, and
+  // the engine's are not taken meanwhile, so that their timers start only once they can leave. The
+  // hold never applies to the own LINK_RESET, which is always the first request after rst_n
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      requests_held <= 1'b0;
+    end else if (partner_reset) begin
+      requests_held <= 1'b1;
+    end else if (rx_header_flit && rx_vc == VC_REQUEST && rx_header.kind == MSG_LINK_RESET) begin
+      requests_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      link_reset_unsent <= 1'b1;
+    end else if (start_request) begin
+      link_reset_unsent <= 1'b0;
+    end
+  end
+
+  assign tx_request_ready = request_in_ready & ~link_reset_owed & ~requests_held;
   assign head_valid       = request_valid | (tx_request_valid & tx_request_ready);
   assign request_header   = request_valid ? request_queue_header : tx_request_header;
   assign request_staged   = request_valid ? request_queue_staged : tx_request_from_staging;
-  assign request_push     = link_reset_owed | (tx_request_valid & (request_valid | ~start_request));
+  assign request_push     = link_reset_owed | (tx_request_valid & ~requests_held & (request_valid | ~start_request));
   assign request_pop      = request_valid & start_request;
 
   ote_fifo #(.WIDTH(62), .DEPTH(2)) u_tx_requests (
@@ -527,7 +550,7 @@ module ote_link_port
   assign response_flit  = partner_data | start_partner | start_response;
 
   assign request_ready_to_start = enable & ~request_active & head_valid & (credit[0] >= request_flits)
-                                  & (~request_staged | staging_data_valid);
+                                  & (~request_staged | staging_data_valid) & (~requests_held | link_reset_unsent);
   assign request_flit           = (request_active & staging_data_valid) | request_ready_to_start;
 
   always_comb begin
