@@ -753,6 +753,12 @@ decision lane would send directly stalls the lane, as it does while the
 partner holds back credits, and the lane moves again when the LINK_RESET
 arrives.
 
+The hold takes effect in the cycle after the pulse, so a header can still start
+in the pulse's own cycle. It reaches the pins in the next cycle, which is when
+tx_request_sent reports it. Each request table keeps a registered copy of
+partner_reset and ends a request whose tx_request_sent comes in that cycle,
+as the pulse ends those sent before.
+
 Buffers
 -------
 

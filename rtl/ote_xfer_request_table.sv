@@ -77,6 +77,7 @@ module ote_xfer_request_table #(
   logic           armed [ENTRIES];
   logic           header_sent [ENTRIES];
   logic           lost [ENTRIES];
+  logic           partner_reset_late;
   logic [15:0]    entry_deadline [ENTRIES];
   logic [7:0]     entry_tag [ENTRIES];
   logic [3:0]     entry_beats [ENTRIES];
@@ -171,8 +172,10 @@ module ote_xfer_request_table #(
       end
 
       // a partner reset alone ends every request whose header has left, as an answer with err would.
-      // A request still in the engine or the link port keeps its entry and leaves later under its tag
-      lost[i] = partner_reset & (header_sent[i] | (sent & (sent_index == 5'(i))));
+      // A request still in the engine or the link port keeps its entry and leaves later under its tag.
+      // A header that started in the cycle of the write is reported a cycle after it, and is lost too
+      lost[i] = (partner_reset & header_sent[i])
+              | ((partner_reset | partner_reset_late) & sent & (sent_index == 5'(i)));
 
       if (answered[i] || lost[i]) begin
         case (state_next[i])
@@ -215,6 +218,14 @@ module ote_xfer_request_table #(
         err_next[i]   = 1'b0;
         timed_next[i] = 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      partner_reset_late <= 1'b0;
+    end else begin
+      partner_reset_late <= partner_reset;
     end
   end
 
