@@ -114,7 +114,13 @@ controller answers a write within 27 cycles of its AW (32 - 5) and a read
 within 28 cycles of its AR (32 - 4). At a latency of L cycles beyond that, the
 rate of single-beat writes falls to 32 / (L + 5) beats a cycle, and that of
 reads to 32 / (L + 4). 16-beat bursts keep one beat a cycle up to a latency of
-about 500 cycles.
+about 500 cycles. Host reads meet a lower limit first, because the engine
+holds room for every beat of a host read in its 32-beat read data queue from
+the read's decision until the beat leaves on host_rdata: single-beat host
+reads keep one beat a cycle while a read is answered within 25 cycles of its
+AR, and 16-beat host reads while it is answered within 10 cycles
+(Specification, Host read data). dram_rready never waits for
+host_rdata_ready.
 
 The first W beat of a write is driven no earlier than two cycles after its
 AW handshake (cycle t + 2 for a handshake in cycle t). The cache memory

@@ -55,7 +55,8 @@ instance names must be kept.
    * - ote_dispatcher
      - u_dispatcher
      - Routes bank decisions to the DRAM master, through its write queue,
-       and to the transfer engine, merges host read data and write responses
+       and to the transfer engine, queues host read data from DRAM, merges
+       host read data and write responses
      - 0
      - counted with ote_cmd_router
    * - ote_xfer_engine
@@ -453,17 +454,21 @@ message frees. The engine keeps this rule with three reservations:
 Read slots free as the host takes read data, so a host read stall holds them.
 A remote read that finds no free slot, and every remote read decided while one
 waits, joins a wait list in the fence pool and leaves as an RD_REQ in decision
-order once a slot is free. The DRAM master's read table frees in the same
-way, as R beats are taken, which for a host read happens only as the host
-takes read data. A DRAM read decision (a host read or a partner's RD_REQ) that
-finds the dispatcher's read queue taken therefore goes to the engine, and so
-does every DRAM read decided while any is there. The engine keeps them in two
-DRAM read wait lists in the fence pool, one for the partner's reads and one
-for the host's, and hands them back to the read queue through held_read, each
-list in decision order and the partner's ahead of the host's, so that an
-RD_REQ never waits behind host reads. A host read to be answered with err
-that finds the two-place error queue in front of host_rdata full takes the
-same way, flagged in its node and left out of the read-busy query. The
+order once a slot is free. The DRAM master's read table frees as R beats are
+taken, and it takes a host read's R beats at once, because a host read enters
+the dispatcher's read queue only with room for all its beats in the read data
+queue (Host read data). A DRAM read decision (a host read or a partner's
+RD_REQ) that finds the dispatcher's read queue taken, or a host read that
+finds too little room, goes to the engine, and so does every DRAM read decided
+while any is there. The engine keeps them in two DRAM read wait lists in the
+fence pool, one for the partner's reads and one for the host's, and hands them
+back to the read queue through held_read, each list in decision order and the
+partner's ahead of the host's, so that an RD_REQ never waits behind host
+reads. A host read leaves its list only while the dispatcher reports room for
+it, so held_read never holds a host read that the dispatcher cannot take. A
+host read to be answered with err that finds the two-place error queue in
+front of host_rdata full takes the same way, flagged in its node and left out
+of the read-busy query. The
 engine's decisions therefore keep moving through a host read stall, and a
 transfer waits for the host only through reads of its own extent that were
 decided before it: remote reads ahead of its REQ, and DRAM reads ahead of its
@@ -842,6 +847,67 @@ never holds up the request channel. Without the split, outstanding reads could
 take every slot while the host stalls read data, and both request channels
 would stop behind the next WR_FWD.
 
+Host read data
+~~~~~~~~~~~~~~
+
+Host read beats from DRAM pass through the read data queue (u_read_data) in
+the dispatcher, between the DRAM master and the host_rdata picker. It holds
+32 beats (READ_DATA_BEATS) of data, tag, last and err in flip-flops, 8,512
+bits in all. The dispatcher reserves a place for every beat of a host DRAM
+read as the read enters its read queue and frees one place as each beat
+leaves for the host port. The queue therefore never fills, the DRAM master
+takes every host R beat at once and the R channel never waits for
+host_rdata_ready. Only host reads wait for the host. A partner's RD_DATA, an
+invalidate command and the reads that it waits for (step B2) complete while
+host_rdata_ready is held low.
+
+A host read decision enters the read queue only while the free places cover
+all its beats. One that finds too little room goes to the engine's host DRAM
+read wait list as a read that finds the read queue taken does, and later
+reads follow it (Virtual channels and parking). The engine learns the size of
+a listed read only as the read leaves the list, so it takes a host read from
+the list only while the dispatcher's host_read_room reports room for the
+largest host read that the engine holds. The largest read counts as 16 beats
+while a host read of more than one beat is in the engine, and as one beat
+otherwise. The engine picks the bit of host_read_room by what held_read hands
+over in the same cycle, whose places are reserved in that cycle. A host read
+to be answered with err needs a place in the two-place error queue in the
+same way. held_read therefore never holds a host read that the dispatcher
+cannot take, and the partner's reads behind it never wait for the host.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - host_read_room
+     - High while
+   * - Bit k (0 to 16)
+     - The free places cover the largest host read in the engine and k more,
+       and the error queue has a place. The engine uses bit 0 when held_read
+       is empty or holds a partner's read, and bit n for a host read of n
+       beats.
+   * - Bit 17
+     - The free places cover the largest host read in the engine, and the
+       error queue is empty. The engine uses it while held_read holds a host
+       read answered with err.
+
+The free count and host_read_room are registers. Assertions fail a
+simulation in which a host R beat finds the queue full, the queue holds more
+beats than were reserved, a reservation passes the 32 places, or held_read
+offers a host read without room for it.
+
+A beat holds its place from the cycle in which its read enters the read queue
+until the cycle in which it leaves for the host port. This read round trip is
+L + 7 cycles, where L is the read latency of the testbench's DRAM model,
+counted from the AR handshake. Single-beat host reads at one per cycle
+therefore keep one beat a cycle while the round trip is within 32 cycles, up
+to L = 25, and about 32 / (L + 7) beats a cycle beyond. Run dram_latency
+measures them (Write queue and credits). A 16-beat read frees its places one
+a cycle as its beats leave, so two of them fill the queue, and 16-beat host
+reads keep one beat a cycle only up to L = 10 and about 32 / (L + 22) beats a
+cycle beyond, a figure derived from the same round trip and not measured.
+The queue adds one cycle to the host read data path.
+
 DRAM master and link port
 -------------------------
 
@@ -860,13 +926,16 @@ The write table and the read table hold 32 entries each. A write holds its
 entry from the cycle in which it is accepted until 5 cycles after its AW
 handshake plus the cache memory controller's latency to B. A read holds its
 entry until 4 cycles after its AR handshake plus the latency to its first R
-beat and one cycle for each further beat. Single-beat commands at one per
-cycle therefore keep the port at full rate while the cache memory controller
-answers a write within 27 cycles and a read within 28 cycles, and 16-beat
-bursts while it answers within about 500 cycles. When the read table is full,
-read_request_ready stays low, the dispatcher's read queue fills and later
-read decisions go to the engine's DRAM read wait lists (Virtual channels and
-parking). When the write table is full, write decisions wait in the dispatcher's write queue
+beat and one cycle for each further beat, because a host read's R beats are
+taken at once into the read data queue (Host read data) and a partner read's
+as the link port sends them on its reserved credits. Single-beat
+writes at one per cycle therefore keep the port at full rate while the cache
+memory controller answers a write within 27 cycles, and 16-beat bursts while
+it answers within about 500 cycles. The read table allows the same for reads
+within 28 cycles, but host reads meet the tighter limit of the read data
+queue first. When the read table is full, read_request_ready stays low, the
+dispatcher's read queue fills and later read decisions go to the engine's
+DRAM read wait lists (Virtual channels and parking). When the write table is full, write decisions wait in the dispatcher's write queue
 (Write queue and credits). A write's AXI ID is extent[5:0] whatever the table size, and
 the writes of one ID complete in issue order. Each write entry holds its ID,
 the index of the next write of that ID and flags for the oldest and the
@@ -956,9 +1025,10 @@ cycle with room for conflicts. The write table, not the credits, sets the
 DRAM latency up to which the port keeps one beat a cycle (DRAM master). The
 testbench's DRAM model counts a write's latency from its W beat, which comes
 at least two cycles after AW, and single-beat writes keep one beat a cycle
-up to 24 cycles on that count. The table gives the single-beat write and
-read rates that run dram_latency measures, in beats per 100 cycles, on the
-RTL before and after the write queue.
+up to 24 cycles on that count. The table gives the single-beat write rates
+that run dram_latency measures, in beats per 100 cycles, on the RTL before
+and after the write queue, and the single-beat read rate of the present RTL,
+which the read data queue sets (Host read data).
 
 .. list-table::
    :header-rows: 1
@@ -967,7 +1037,7 @@ RTL before and after the write queue.
    * - Latency (cycles)
      - W before
      - W after
-     - R after
+     - R
    * - 20
      - 100
      - 100
@@ -983,19 +1053,19 @@ RTL before and after the write queue.
    * - 27
      - 89
      - 89
-     - 100
+     - 91
    * - 30
      - 50, then stopped
      - 84
-     - 91
+     - 84
    * - 40
      - 66, then stopped
      - 66
-     - 71
+     - 68
    * - 60
      - 0, stopped
      - 46
-     - 50
+     - 48
    * - 100
      - 0, stopped
      - 27

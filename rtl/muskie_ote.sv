@@ -309,6 +309,7 @@ module muskie_ote #(
   logic [27:0]                  held_read_addr;
   logic [3:0]                   held_read_beats;
   logic [7:0]                   held_read_tag;
+  logic [17:0]                  host_read_room;
 
   // transfer buffer
   logic                         read_alloc_valid;
@@ -661,6 +662,7 @@ module muskie_ote #(
     .held_read_addr           (held_read_addr),
     .held_read_beats          (held_read_beats),
     .held_read_tag            (held_read_tag),
+    .host_read_room           (host_read_room),
     .staging_request_valid    (staging_dram_request_valid),
     .staging_request_ready    (staging_dram_request_ready),
     .staging_request_granule  (staging_dram_request_granule),
@@ -806,6 +808,7 @@ module muskie_ote #(
     .held_read_addr          (held_read_addr),
     .held_read_beats         (held_read_beats),
     .held_read_tag           (held_read_tag),
+    .host_read_room          (host_read_room),
     .read_alloc_valid        (read_alloc_valid),
     .read_alloc_slot         (read_alloc_slot),
     .read_alloc_take         (read_alloc_take),

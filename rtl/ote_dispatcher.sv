@@ -50,6 +50,7 @@ module ote_dispatcher
   input  logic [27:0]                 held_read_addr,
   input  logic [3:0]                  held_read_beats,
   input  logic [7:0]                  held_read_tag,
+  output logic [17:0]                 host_read_room,
   input  logic                        engine_invalidate_valid,
   output logic                        engine_invalidate_ready,
   input  logic [12:0]                 engine_invalidate_extent,
@@ -251,6 +252,27 @@ module ote_dispatcher
   logic [7:0]                   reads_held;
   logic [7:0]                   reads_held_next;
   logic                         engine_read;
+  logic                         engine_large_read;
+  logic                         held_large_read;
+  logic [7:0]                   large_reads_held;
+  logic [7:0]                   large_reads_held_next;
+  logic                         held_host_read;
+
+  logic                         data_room;
+  logic                         data_valid;
+  logic                         data_pop;
+  logic [255:0]                 data_data;
+  logic [7:0]                   data_tag;
+  logic                         data_last;
+  logic                         data_err;
+  logic [5:0]                   data_count;
+  logic [5:0]                   data_reserve;
+  logic [5:0]                   free_beats;
+  logic [5:0]                   free_beats_next;
+  logic [32:1]                  free_at_least;
+  logic [32:1]                  free_at_least_next;
+  logic [16:0]                  host_beat_room;
+  logic [16:0]                  host_beat_room_next;
 
   logic                         done_push;
   logic                         done_room;
@@ -294,7 +316,8 @@ module ote_dispatcher
                                 & ((decision[b].outcome == DO_DRAM_WRITE)
                                 | ((decision[b].op.kind == OP_HOST_WRITE) & (decision[b].outcome == DO_ERROR)));
       want_read[b]              = decision_valid[b] & (decision[b].outcome == DO_DRAM_READ);
-      want[ROUTE_DRAM_READ][b]  = want_read[b] & read_open;
+      want[ROUTE_DRAM_READ][b]  = want_read[b] & read_open
+                                & ((decision[b].op.kind == OP_PART_READ) | free_at_least[5'(decision[b].op.beats) + 5'd1]);
       want_read_error[b]        = decision_valid[b]
                                 & (decision[b].op.kind == OP_HOST_READ) & (decision[b].outcome == DO_ERROR);
       want[ROUTE_ERROR][b]      = want_read_error[b] & error_open;
@@ -478,16 +501,21 @@ module ote_dispatcher
 
   // dram reads; the queue's extents answer the read-busy query, because a read still here was decided
   // before an invalidate of its bank and must hold the invalidate command back like a read in u_dram.
-  // A read that finds the queue taken goes to the engine, which keeps it in a wait list in the fence
-  // pool and hands it back through held_read. Later reads follow it until every held read is back,
-  // so a bank never waits for the read table, which frees only as the host takes read data. A host
-  // read answered with err takes the same way when the error queue is full.
+  // A host read enters the queue only with room for all its beats in the read data queue, so its R
+  // beats never wait for the host. A read that finds the queue taken, or a host read that finds too
+  // little room, goes to the engine, which keeps it in a wait list in the fence pool and hands it back
+  // through held_read. Later reads follow it until every held read is back, so a bank never waits for
+  // the read table or for the host. A host read answered with err takes the same way when the error
+  // queue is full.
   assign read_open  = ~read_held & ~read_queue_valid[read_in_slot];
   assign error_open = ~read_held & error_room;
 
+  assign held_host_read               = held_read_valid & ~held_read_partner & ~held_read_error;
   assign route_ready[ROUTE_DRAM_READ] = 1'b1;
   assign route_ready[ROUTE_ERROR]     = 1'b1;
-  assign held_read_ready              = held_read_error ? error_room : ~read_queue_valid[read_in_slot];
+  assign held_read_ready              = held_read_error ? error_room
+                                      : ~read_queue_valid[read_in_slot]
+                                      & (held_read_partner | free_at_least[5'(held_read_beats) + 5'd1]);
   assign dram_read_valid              = read_queue_valid[read_out_slot];
   assign read_head                    = read_queue[read_out_slot];
   assign read_pop                     = dram_read_valid & dram_read_ready;
@@ -542,10 +570,63 @@ module ote_dispatcher
     end
   end
 
+  // room in the read data queue, reserved for every beat of a host read as it enters the read queue and
+  // freed as each beat leaves for the host
+  assign data_reserve    = (read_push & ~read_push_entry.partner) ? 6'(read_push_entry.beats) + 6'd1 : 6'd0;
+  assign free_beats_next = free_beats - data_reserve + 6'(data_pop);
+
+  always_comb begin
+    for (int j = 1; j <= READ_DATA_BEATS; j++) begin
+      free_at_least_next[j] = free_beats_next >= 6'(j);
+    end
+  end
+
+  // host_read_room tells the engine when it may hand back a host read, whose size it learns only as the
+  // read leaves its list. Bit k holds while the free beats cover the largest host read in the engine
+  // beyond k beats, which a host read in held_read reserves in this cycle, and the error queue has a
+  // place. Bit 17 stands for an error read in held_read, which takes the error queue's other place.
+  // The largest read is counted as 16 beats while a host read of more than one beat is in the engine.
+  assign engine_large_read = route_push[ROUTE_ENGINE] & (engine_in.outcome == DO_DRAM_READ)
+                           & (engine_in.op.kind != OP_PART_READ) & (engine_in.op.beats != 4'd0);
+  assign held_large_read   = held_host_read & held_read_ready & (held_read_beats != 4'd0);
+  assign large_reads_held_next = large_reads_held + 8'(engine_large_read) - 8'(held_large_read);
+
+  always_comb begin
+    for (int k = 0; k <= 16; k++) begin
+      host_beat_room_next[k] = (large_reads_held_next != 8'd0) ? free_at_least_next[16 + k] : free_at_least_next[1 + k];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      free_beats       <= 6'(READ_DATA_BEATS);
+      free_at_least    <= '1;
+      large_reads_held <= '0;
+      host_beat_room   <= '1;
+    end else begin
+      free_beats       <= free_beats_next;
+      free_at_least    <= free_at_least_next;
+      large_reads_held <= large_reads_held_next;
+      host_beat_room   <= host_beat_room_next;
+    end
+  end
+
+  assign host_read_room = {host_beat_room[0] & ~error_valid, host_beat_room & {17{error_room}}};
+
   always_ff @(posedge clock) begin
     if (!reset) begin
       assert (!held_read_valid || read_held)
         else $error("held dram read returned with none counted");
+      assert (!held_host_read || free_at_least[5'(held_read_beats) + 5'd1])
+        else $error("held host read without room in the read data queue");
+      assert (!(held_read_valid && held_read_error) || error_room)
+        else $error("held host read answered with err without a place in the error queue");
+      assert ({1'b0, free_beats} + 7'(data_pop) >= {1'b0, data_reserve})
+        else $error("read data queue reserved beyond its %0d beats", READ_DATA_BEATS);
+      assert (7'(data_count) + 7'(free_beats) <= 7'(READ_DATA_BEATS))
+        else $error("read data queue holds more beats than were reserved");
+      assert (!dram_rdata_valid || dram_rdata_ready)
+        else $error("host read beat from dram found the read data queue full");
     end
   end
 
@@ -721,8 +802,33 @@ module ote_dispatcher
     end
   end
 
+  // host read data from dram, taken at once into the read data queue, which has room for every beat
+  ote_fifo #(
+    .WIDTH (266),
+    .DEPTH (READ_DATA_BEATS)
+  ) u_read_data (
+    .clock     (clock),
+    .reset     (reset),
+    .in_valid  (dram_rdata_valid),
+    .in_ready  (data_room),
+    .in_data   ({dram_rdata_err, dram_rdata_last, dram_rdata_tag, dram_rdata_data}),
+    .out_valid (data_valid),
+    .out_ready (data_pop),
+    .out_data  ({data_err, data_last, data_tag, data_data})
+  );
+
+  assign dram_rdata_ready = data_room;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      data_count <= '0;
+    end else begin
+      data_count <= data_count + 6'(dram_rdata_valid & data_room) - 6'(data_pop);
+    end
+  end
+
   // host read data; the beats of one read stay together
-  assign read_request = {engine_rerror_valid, error_valid, xfer_rdata_valid, dram_rdata_valid};
+  assign read_request = {engine_rerror_valid, error_valid, xfer_rdata_valid, data_valid};
 
   always_comb begin
     read_pick = read_last;
@@ -743,10 +849,10 @@ module ote_dispatcher
     host_rdata_err   = 1'b1;
     case (read_source)
       2'd0: begin
-        host_rdata_data = dram_rdata_data;
-        host_rdata_tag  = dram_rdata_tag;
-        host_rdata_last = dram_rdata_last;
-        host_rdata_err  = dram_rdata_err;
+        host_rdata_data = data_data;
+        host_rdata_tag  = data_tag;
+        host_rdata_last = data_last;
+        host_rdata_err  = data_err;
       end
       2'd1: begin
         host_rdata_data = xfer_rdata_data;
@@ -762,7 +868,7 @@ module ote_dispatcher
     endcase
   end
 
-  assign dram_rdata_ready    = host_rdata_ready & (read_source == 2'd0);
+  assign data_pop            = data_valid & host_rdata_ready & (read_source == 2'd0);
   assign xfer_rdata_ready    = host_rdata_ready & (read_source == 2'd1);
   assign error_ready         = host_rdata_ready & (read_source == 2'd2);
   assign engine_rerror_ready = host_rdata_ready & (read_source == 2'd3);

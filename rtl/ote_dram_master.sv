@@ -657,7 +657,8 @@ module ote_dram_master
   end
 
   // read data, routed by the kind of its table entry. The route decides r_ready late in the cycle,
-  // so it drives only the queue's read pointer and flags
+  // so it drives only the queue's read pointer and flags. Host beats go into the dispatcher's read
+  // data queue, which holds room for them, so they never wait.
   ote_fifo #(.WIDTH(265), .DEPTH(2)) u_r (
     .clock     (clock),
     .reset     (reset),
@@ -687,5 +688,12 @@ module ote_dram_master
   assign partner_read_tag    = read_tag[r_id];
   assign partner_read_beats  = read_beats[r_id];
   assign partner_read_extent = read_extent[r_id];
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      assert (!host_read_valid || host_read_ready)
+        else $error("host read beat held at the read data queue");
+    end
+  end
 
 endmodule

@@ -12,6 +12,7 @@ package ote_pkg;
   localparam int FENCE_ENTRIES    = 256;
   localparam int HOST_COMMAND_LIMIT = 224;
   localparam int WRITE_QUEUE_DEPTH  = 12;
+  localparam int READ_DATA_BEATS    = 32;
 
   // core reset copies, one for each unit; the directory banks take RESET_BANK to RESET_BANK + 7
   localparam int RESET_CSR        = 0;

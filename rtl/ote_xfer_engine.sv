@@ -92,6 +92,7 @@ module ote_xfer_engine
   output logic [27:0]                    held_read_addr,
   output logic [3:0]                     held_read_beats,
   output logic [7:0]                     held_read_tag,
+  input  logic [17:0]                    host_read_room,
 
   // transfer buffer
   input  logic                           read_alloc_valid,
@@ -353,6 +354,7 @@ module ote_xfer_engine
   fenced_op_t                   dram_wait_payload;
   logic                         dram_wait_found;
   logic                         held_read_match;
+  logic                         host_read_fits;
   logic                         host_wait_append;
   logic                         host_wait_pop;
   logic                         host_wait_listed;
@@ -1367,8 +1369,13 @@ module ote_xfer_engine
   assign host_wait_append    = dram_wait_append & ~d2_dram_partner;
   assign partner_wait_append = dram_wait_append & d2_dram_partner;
 
+  // a host read leaves its list only with room for it in the dispatcher, indexed by what held_read
+  // hands over in this cycle, so that held_read never holds a host read in front of the partner's reads
+  assign host_read_fits = (~held_read_valid | held_read_partner) ? host_read_room[0]
+                        : held_read_error ? host_read_room[17] : host_read_room[5'(held_read_beats) + 5'd1];
+
   assign host_wait_pop    = host_wait_listed & ~host_wait_fresh & dram_wait_selected & ~dram_wait_partner_selected
-                          & (~held_read_valid | held_read_ready);
+                          & (~held_read_valid | held_read_ready) & host_read_fits;
   assign partner_wait_pop = partner_wait_listed & ~partner_wait_fresh & dram_wait_selected & dram_wait_partner_selected
                           & (~held_read_valid | held_read_ready);
   assign dram_wait_pop    = host_wait_pop | partner_wait_pop;
