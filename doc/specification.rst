@@ -2133,3 +2133,14 @@ finding or a failing test.
        drops included, and the link port's requests_refused term is gone
      - Runs at the ports: a REQ refused on an uncorrectable entry returned
        no credit, so the partner lost one for good at each
+   * - b3177d3
+     - Host read beats from DRAM wait in a 32-beat read data queue in the
+       dispatcher, which reserves room for every beat of a host read as the
+       read enters its read queue, and the engine takes a host read from its
+       DRAM read wait list only while host_read_room reports room for it
+       (Host read data)
+     - Run port_rules with host_rdata_ready held low behind 40 reads of an
+       owned extent: the DRAM master took R beats in DRAM's order, so a
+       partner's RD_REQ of another extent got no RD_DATA in 4,000 cycles,
+       and an invalidate waited for reads that drained only as the host took
+       read data
