@@ -212,11 +212,13 @@ as well.
        completes until the host drains.
      - high
      - Remote reads without a slot join a wait list in the fence pool and
-       leave in order. A REQ of this controller waits while the list holds a
-       read of its extent. DRAM reads that find the dispatcher's read queue
-       taken join DRAM read wait lists in the pool, the partner's ahead of
-       the host's, which the read-busy query searches, so a bank's decision
-       register never holds a read.
+       leave in order. A REQ of this controller waits for none of them, and
+       those of its extent are decided again by their bank as they leave.
+       DRAM reads that find the dispatcher's read queue taken join DRAM read
+       wait lists in the pool, the partner's ahead of the host's. The
+       read-busy query searches the partner's list, host reads of a granted
+       extent in the host's list are decided again as they leave, and a
+       bank's decision register never holds a read.
      - runs remote, dram and port_rules
    * - T5
      - B forwards a write of x and then sends REQ(x). The OP_PART_REQ reaches

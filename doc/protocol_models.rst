@@ -195,7 +195,7 @@ Firmware resolution of a FAILED extent is not modelled. Its fenced operations, a
 
 Lines are single values rather than bursts of beats, so a DRAM read is treated as returned when it samples the cache. The host accepts read data at once. Because of that, a run with no transfer-buffer slot kept for WR_FWD data also passed (WRITE_SLOTS set to 0 in the configuration without timeouts, run on 2026-12-24, 1,218,449 states in 90 s). The model therefore does not show the need for the kept slot, which rests on the host read stall of design review finding R6.
 
-Link messages are delivered exactly once, so link retry, duplicated grants and the ECO's epoch check are not exercised. Directory initialization by the sweep, TRACKER_ENTRIES above one and exhaustion of the fence pointer pool are not modelled. Neither is FWD_LIMIT at the sender or the engine's wait lists: a remote write or read is sent in the step that decides it, which is the order that the wait lists keep for one extent, since a REQ waits for the messages of its extent in them.
+Link messages are delivered exactly once, so link retry, duplicated grants and the ECO's epoch check are not exercised. Directory initialization by the sweep, TRACKER_ENTRIES above one and exhaustion of the fence pointer pool are not modelled. Neither is FWD_LIMIT at the sender or the engine's wait lists: a remote write or read is sent in the step that decides it. For writes this is the order that the forward wait list keeps for one extent, since a REQ waits for the WR_FWDs of its extent in it. A remote read that still waits for a read slot when a pull of its extent begins is decided again by its bank in the RTL, and a host read of a granted extent that still waits in the host's DRAM read wait list is decided again as well. The models contain neither.
 
 The reset configuration leaves out a reset of controller 0, a second reset, the partner being reset while LINK_RESET_ACK is awaited (which PARTNER_RESET ends), pulls by the controller that is not reset and so its pull entries' failure and resolution, eviction and the liveness property. It does not model the requests that the partner sends between the reset and PARTNER_RESET, because its host holds them, nor a grant context's forwarding during the reset. In the design such a request is lost at the reset controller and completes with an error at REQUEST_TIMEOUT or at PARTNER_RESET, whichever comes first, and frees its slot or entry at PARTNER_RESET. The directory copy is one atomic step, and the link layer's discard lasts until the enable, where the design's link layer discards only the flits in flight at the reset. The directory bank pipeline is taken as atomic in the transfer model and is checked on its own in the pipeline model.
 

@@ -298,7 +298,7 @@ the requester's or owner's bank pipeline.
      - A write at A leaves fwd_count at MIGRATE_THRESHOLD or above with
        MIGRATE_ENABLE set, and the bank flags the extent (pull_candidate).
        When a pull entry and a context credit are free, A fences x and sends
-       REQ(x, e). The REQ waits while an RD_REQ or WR_FWD of x waits in a
+       REQ(x, e). The REQ waits while a WR_FWD of x waits in the forward
        wait list.
      - PULLING
    * - B1
@@ -313,8 +313,9 @@ the requester's or owner's bank pipeline.
    * - B2
      - OP_INV_APPLY
      - B sets owner A and epoch e + 1. It waits until every earlier DRAM read
-       of x has returned its last beat, writes the invalidate command, and on
-       that command's write response sends ACK(x, e + 1).
+       of x, apart from host reads still in the host's DRAM read wait list,
+       has returned its last beat, writes the invalidate command, and on that
+       command's write response sends ACK(x, e + 1).
      - RELEASING
    * - B3
      - OP_CLOSE
@@ -362,8 +363,19 @@ for its earlier reads of x because AXI4 places no order between reads and
 writes, and a read accepted before the invalidate could otherwise refill a
 line of x into B's cache after it. The read-busy query (busy_extent,
 read_busy) gives the transfer engine that condition. It covers every read of
-the extent that waits in the engine's DRAM read wait lists, in the dispatcher's
-read queue or in the DRAM master, or is outstanding on the port.
+the extent that waits in the partner's DRAM read wait list, in held_read, in
+the dispatcher's read queue or in the DRAM master, or is outstanding on the
+port.
+
+A host read of x that still waits in the host's DRAM read wait list is not
+waited for, because that list moves only as the host takes read data. The
+search of the poll flags it, and when it leaves the list it is handed back to
+its bank through the reissue register (Virtual channels and parking) instead
+of going to DRAM. Its new decision sees x as it is then, so the read is
+fenced in the grant context's list and released to A as an RD_REQ, or sent
+as an RD_REQ once x is REMOTE, and never refills B's cache. The Interface
+specification allows this (Ordering of requests that meet), because a read
+accepted before a write's response may return the old or the new data.
 
 Fences and release order
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -464,10 +476,11 @@ list in decision order and the partner's ahead of the host's, so that an
 RD_REQ never waits behind host reads. A host read to be answered with err
 that finds the two-place error queue in front of host_rdata full takes the
 same way, flagged in its node and left out of the read-busy query. The
-engine's decisions therefore keep moving through a host read stall, and a
-transfer waits for the host only through reads of its own extent that were
-decided before it: remote reads ahead of its REQ, and DRAM reads ahead of its
-grant (step B2).
+engine's decisions therefore keep moving through a host read stall, and only
+the host's own reads wait for the host. A remote read that waits for a read
+slot holds no REQ of its extent, and a host read that waits in the host's DRAM
+read wait list holds no grant of its extent (step B2). Both are decided again
+once they leave their list, as described below.
 
 A WR_FWD holds one of FWD_LIMIT forward entries until its WR_ACK, which the
 owner sends only after its DRAM write, so a WR_ACK needs a bank of the owner.
@@ -484,16 +497,35 @@ because a staging request made earlier would hold the staging buffer's link
 port and, behind it, the engine route. The decision lane therefore never
 waits for a WR_ACK.
 
-A REQ of this controller waits while either wait list holds an RD_REQ or
-WR_FWD of its extent, so that none decided before the pull began reaches the
-owner after the REQ and meets its grant context there. The REQ waits for
-nothing else. No such node can join after the OP_PULL_BEGIN decision, which
-fences the extent, so a search of the lists that finds none once the entry is
-in REQ_SEND clears the REQ for good. The pool marks each wait-list node from
-its write to its release, and each group of 16 rows compares the extents of
-its marked nodes with a key. The engine searches for one pull entry at a
-time, in turn, while either list holds a node, and each search takes three
-cycles.
+A REQ of this controller waits while the forward wait list holds a WR_FWD of
+its extent, so that no WR_FWD decided before the pull began reaches the owner
+after the REQ and meets its grant context there. The REQ waits for nothing
+else. A remote read of the extent in the wait list of remote reads is flagged
+by the same search, and when it leaves the list it is handed back to its bank
+through the reissue register, with no read slot and no RD_REQ. Its new
+decision fences it in the pull entry's list, to be released to DRAM after the
+ACK, or reads DRAM once the extent is OWNED, or sends an RD_REQ if the extent
+is REMOTE again. A remote read that left the list before the search was sent
+as an RD_REQ ahead of the REQ, because the request queue keeps its order. No
+WR_FWD or remote read of the extent can join a list after the OP_PULL_BEGIN
+decision, which fences the extent, so a search that finds no WR_FWD once the
+entry is in REQ_SEND clears the REQ for good. The pool marks each wait-list
+node from its write to its release, and each group of 16 rows compares the
+extents of its marked nodes with a key. The engine searches for one pull
+entry at a time, in turn, while either list holds a node, and each search
+takes three cycles.
+
+A node flagged by this search or by the read-busy poll of step B2 keeps its
+flag, one bit in the pool, until its release. The pool's read port gives the
+flag of the node that it reads, and the engine registers the flag of each
+list head, so that no flag reaches the read address select. A head leaves as
+before while no node of the pool is flagged. Otherwise it leaves only on a
+reading of its flag taken after the head last moved and after the last
+search. No head leaves for DRAM or the link in a cycle in which the poll's
+search compares, so a read that the poll leaves out never reaches DRAM. A
+flagged head takes the reissue register only while the register and the
+reissue list are empty, and a fence decision for the register in the same
+cycle joins the list.
 
 The engine passes a partner's WR_FWD and RD_REQ to the bank on a path of their
 own, and the OP_PART_REQ of a REQ on the action path. A REQ waits until the
@@ -519,9 +551,11 @@ register. A fence decision that finds no open entry loads the register while
 the register and the reissue list are empty, and otherwise joins the reissue
 list, a third list in the fence pool. The list's head moves into the register
 once the register is free, so operations are handed back in decision order
-and the writes of one extent reach their bank in order. A node of the list is
-taken as for a fence list, and a partner operation that finds no pointer is
-answered with err. A write keeps its credit while it waits in the list.
+and the writes of one extent reach their bank in order. A flagged read that
+leaves a wait list loads the register unreleased, so its bank decides it as a
+new host read. A node of the list is taken as for a fence list, and a partner
+operation that finds no pointer is answered with err. A write keeps its
+credit while it waits in the list.
 
 A grant context opened by a partner's REQ writes nothing to the directory
 until the bank grants its OP_PART_REQ. Until that decision, and for good once
@@ -889,9 +923,10 @@ holds a write table entry up to its B response. read_busy in cycle t + 1 covers
 every read of the extent that in cycle t is in the dispatcher's read
 queue, presented to the DRAM master, queued in it (a partner's read that waits
 for response credits included) or outstanding on the port. The engine adds
-the reads of the extent in its DRAM read wait lists and in held_read. The
-fence pool marks the nodes of those lists and compares their extents in
-groups of 16 nodes, registered, so its answer has the same one-cycle delay.
+the reads of the extent in the partner's DRAM read wait list and in
+held_read. The fence pool marks the nodes of that list and compares their
+extents in groups of 16 nodes, registered, so its answer has the same
+one-cycle delay.
 
 Write queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~~

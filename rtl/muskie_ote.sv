@@ -309,6 +309,7 @@ module muskie_ote #(
   logic [27:0]                  held_read_addr;
   logic [3:0]                   held_read_beats;
   logic [7:0]                   held_read_tag;
+  logic                         held_read_dropped;
 
   // transfer buffer
   logic                         read_alloc_valid;
@@ -661,6 +662,7 @@ module muskie_ote #(
     .held_read_addr           (held_read_addr),
     .held_read_beats          (held_read_beats),
     .held_read_tag            (held_read_tag),
+    .held_read_dropped        (held_read_dropped),
     .staging_request_valid    (staging_dram_request_valid),
     .staging_request_ready    (staging_dram_request_ready),
     .staging_request_granule  (staging_dram_request_granule),
@@ -734,7 +736,6 @@ module muskie_ote #(
     .count_writes_local       (count_writes_local),
     .count_writes_forwarded   (count_writes_forwarded),
     .count_reads_local        (count_reads_local),
-    .count_reads_remote       (count_reads_remote),
     .count_error_responses    (count_error_responses),
     .count_ecc_corrected      (count_ecc_corrected),
     .ecc_uncorrectable_valid  (ecc_uncorrectable),
@@ -806,6 +807,7 @@ module muskie_ote #(
     .held_read_addr          (held_read_addr),
     .held_read_beats         (held_read_beats),
     .held_read_tag           (held_read_tag),
+    .held_read_dropped       (held_read_dropped),
     .read_alloc_valid        (read_alloc_valid),
     .read_alloc_slot         (read_alloc_slot),
     .read_alloc_take         (read_alloc_take),
@@ -846,7 +848,8 @@ module muskie_ote #(
     .failed_extent           (failed_extent),
     .failed_next_valid       (failed_next_valid),
     .failed_next_extent      (failed_next_extent),
-    .request_timed_out       (request_timed_out)
+    .request_timed_out       (request_timed_out),
+    .count_reads_remote      (count_reads_remote)
   );
 
   // staging buffer

@@ -50,6 +50,7 @@ module ote_dispatcher
   input  logic [27:0]                 held_read_addr,
   input  logic [3:0]                  held_read_beats,
   input  logic [7:0]                  held_read_tag,
+  input  logic                        held_read_dropped,
   input  logic                        engine_invalidate_valid,
   output logic                        engine_invalidate_ready,
   input  logic [12:0]                 engine_invalidate_extent,
@@ -137,7 +138,6 @@ module ote_dispatcher
   output logic                        count_writes_local,
   output logic                        count_writes_forwarded,
   output logic                        count_reads_local,
-  output logic                        count_reads_remote,
   output logic [1:0]                  count_error_responses,
   output logic [3:0]                  count_ecc_corrected,
   output logic                        ecc_uncorrectable_valid,
@@ -530,7 +530,7 @@ module ote_dispatcher
   assign engine_read      = (engine_in.outcome == DO_DRAM_READ)
                          | ((engine_in.op.kind == OP_HOST_READ) & (engine_in.outcome == DO_ERROR));
   assign reads_held_next = reads_held + 8'(route_push[ROUTE_ENGINE] & engine_read)
-                         - 8'(held_read_valid & held_read_ready);
+                         - 8'(held_read_valid & held_read_ready) - 8'(held_read_dropped);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -788,13 +788,11 @@ module ote_dispatcher
       count_writes_local     <= 1'b0;
       count_writes_forwarded <= 1'b0;
       count_reads_local      <= 1'b0;
-      count_reads_remote     <= 1'b0;
       count_error_responses  <= '0;
     end else begin
       count_writes_local     <= write_handoff & ~write_head.partner & ~write_head.discard;
       count_writes_forwarded <= forward_queue_push;
       count_reads_local      <= read_push & ~read_push_entry.partner;
-      count_reads_remote     <= route_push[ROUTE_ENGINE] & (engine_in.outcome == DO_RD_REQ);
       count_error_responses  <= {1'b0, read_error_sent} + {1'b0, write_error_sent};
     end
   end

@@ -92,6 +92,7 @@ module ote_xfer_engine
   output logic [27:0]                    held_read_addr,
   output logic [3:0]                     held_read_beats,
   output logic [7:0]                     held_read_tag,
+  output logic                           held_read_dropped,
 
   // transfer buffer
   input  logic                           read_alloc_valid,
@@ -142,7 +143,8 @@ module ote_xfer_engine
   output logic [EXTENT_BITS-1:0]         failed_extent,
   output logic                           failed_next_valid,
   output logic [EXTENT_BITS-1:0]         failed_next_extent,
-  output logic                           request_timed_out
+  output logic                           request_timed_out,
+  output logic                           count_reads_remote
 );
 
   // queues filled under credits leave their ready unconnected, and so do table outputs that only reads use
@@ -414,6 +416,27 @@ module ote_xfer_engine
   logic                         reissue_leaving;
   logic                         reissue_select;
   logic                         reissue_selected;
+
+  // reads that a search flagged leave their list for the reissue register, to be decided again
+  logic                         query_started;
+  logic                         query_compare;
+  logic                         poll_flag;
+  logic                         flag_search;
+  logic                         read_flag;
+  logic                         flag_any;
+  logic                         reread_open;
+  logic                         reread_load;
+  logic                         wait_port;
+  logic                         wait_checked;
+  logic                         wait_flag_seen;
+  logic                         wait_plain;
+  logic                         wait_reread;
+  logic                         host_port;
+  logic                         host_checked;
+  logic                         host_flag_seen;
+  logic                         host_plain;
+  logic                         host_reread;
+  logic                         host_wait_leave;
   fenced_op_t                   forward_payload;
   logic                         list_popped;
   logic [15:0]                  pool_read_high;
@@ -533,7 +556,7 @@ module ote_xfer_engine
   fenced_op_t                   read_payload;
   logic [7:0]                   read_next;
 
-  // a REQ waits for the RD_REQs and WR_FWDs of its extent in the wait lists, found by a search of the pool
+  // a REQ waits for the WR_FWDs of its extent in the forward wait list, found by a search of the pool
   logic                         lists_used;
   logic [ENTRIES-1:0]           req_waiting;
   logic [ENTRIES-1:0]           req_clear;
@@ -1150,11 +1173,11 @@ module ote_xfer_engine
 
   // a fence that finds no open entry goes back to the bank as released, through the reissue list while
   // the register or the list is taken, so that the lane never waits for a bank queue
-  assign d2_reissue_wait = d2_fence & ~d2_fence_any & (reissue_valid | reissue_listed);
+  assign d2_reissue_wait = d2_fence & ~d2_fence_any & (reissue_valid | reissue_listed | reread_load);
   assign d2_append_go    = d2_fence_go & (d2_host | pool_alloc_valid);
   assign d2_append       = d2_append_go & d2_fence_any;
   assign reissue_append  = d2_append_go & d2_reissue_wait;
-  assign d2_reissue      = d2_fire & d2_fence & ~d2_fence_any & ~reissue_valid & ~reissue_listed;
+  assign d2_reissue      = d2_fire & d2_fence & ~d2_fence_any & ~reissue_valid & ~reissue_listed & ~reread_load;
   assign d2_fence_error  = d2_fire & d2_node_want & d2_partner & ~pool_alloc_valid;
   assign d2_target      = {ENTRIES{d2_transfer_go}} & (ENTRIES'(1) << d2.entry);
 
@@ -1230,14 +1253,14 @@ module ote_xfer_engine
   assign wait_append = d2_fire & d2_read_wait;
   assign wait_pop    = wait_listed & ~wait_fresh & ~forward_selected & ~reissue_selected & ~dram_wait_selected
                      & ~response_selected & read_alloc_valid & ~a3_pop
-                     & d2_request_room & ~(d2_fire & (d2_forward_direct | d2_read_direct));
+                     & d2_request_room & ~(d2_fire & (d2_forward_direct | d2_read_direct)) & wait_plain;
 
   ote_xfer_wait_list u_wait_list (
     .clock              (clock),
     .reset              (reset),
     .append             (wait_append),
     .append_node        (pool_alloc_node),
-    .pop                (wait_pop),
+    .pop                (wait_pop | wait_reread),
     .read_next          (read_next),
     .pending_link_valid (pending_link_valid),
     .pending_link_node  (pending_link_node),
@@ -1368,7 +1391,7 @@ module ote_xfer_engine
   assign partner_wait_append = dram_wait_append & d2_dram_partner;
 
   assign host_wait_pop    = host_wait_listed & ~host_wait_fresh & dram_wait_selected & ~dram_wait_partner_selected
-                          & (~held_read_valid | held_read_ready);
+                          & (~held_read_valid | held_read_ready) & host_plain;
   assign partner_wait_pop = partner_wait_listed & ~partner_wait_fresh & dram_wait_selected & dram_wait_partner_selected
                           & (~held_read_valid | held_read_ready);
   assign dram_wait_pop    = host_wait_pop | partner_wait_pop;
@@ -1381,7 +1404,7 @@ module ote_xfer_engine
     .reset              (reset),
     .append             (host_wait_append),
     .append_node        (pool_alloc_node),
-    .pop                (host_wait_pop),
+    .pop                (host_wait_leave),
     .read_next          (read_next),
     .pending_link_valid (pending_link_valid),
     .pending_link_node  (pending_link_node),
@@ -1483,7 +1506,7 @@ module ote_xfer_engine
   always_ff @(posedge clock) begin
     if (reset) begin
       reissue_valid <= 1'b0;
-    end else if (d2_reissue | reissue_pop) begin
+    end else if (d2_reissue | reissue_pop | reread_load) begin
       reissue_valid <= 1'b1;
     end else if (reissue_leaving) begin
       reissue_valid <= 1'b0;
@@ -1504,6 +1527,9 @@ module ote_xfer_engine
       reissue_op.slot       <= d2.slot;
     end else if (reissue_pop) begin
       reissue_op <= released_op(read_payload);
+    end else if (reread_load) begin
+      reissue_op          <= released_op(read_payload);
+      reissue_op.released <= 1'b0;
     end
   end
 
@@ -1511,6 +1537,68 @@ module ote_xfer_engine
     if (!reset) begin
       assert (!(reissue_pop && reissue_valid))
         else $error("reissue list popped into a taken reissue register");
+      assert (!(reread_load && (reissue_valid || reissue_pop || d2_reissue)))
+        else $error("flagged read loaded a taken reissue register");
+    end
+  end
+
+  // reads to be decided again
+  // A read that a pull's REQ search or a grant's read-busy poll flagged leaves its list for the reissue
+  // register unreleased, so that its bank decides it again. A head's flag is registered from the pool's
+  // read port, off the read address select, and the reading holds until the head moves or a search
+  // could flag it. No host head leaves plainly in a poll's compare cycle, which leaves it out.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      query_started <= 1'b0;
+      query_compare <= 1'b0;
+      poll_flag     <= 1'b0;
+    end else begin
+      query_started <= |req_pick;
+      query_compare <= query_started;
+      poll_flag     <= poll_issue & ~a3_poll_write;
+    end
+  end
+
+  assign flag_search = query_compare | poll_flag;
+  assign reread_open = ~reissue_valid & ~reissue_listed;
+
+  assign wait_port   = ~forward_selected & ~reissue_selected & ~dram_wait_selected & ~response_selected & ~a3_pop;
+  assign wait_plain  = ~poll_flag & (~flag_any | (wait_checked & ~wait_flag_seen));
+  assign wait_reread = wait_listed & ~wait_fresh & wait_port & wait_checked & wait_flag_seen & reread_open;
+
+  assign host_port       = dram_wait_selected & ~dram_wait_partner_selected;
+  assign host_plain      = ~poll_flag & (~flag_any | (host_checked & ~host_flag_seen));
+  assign host_reread     = host_wait_listed & ~host_wait_fresh & host_port & host_checked & host_flag_seen & reread_open;
+  assign host_wait_leave = host_wait_pop | host_reread;
+
+  assign reread_load = wait_reread | host_reread;
+
+  // the dispatcher counts a host read that leaves this way as handed back
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      held_read_dropped <= 1'b0;
+    end else begin
+      held_read_dropped <= host_reread;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      wait_checked <= 1'b0;
+      host_checked <= 1'b0;
+    end else begin
+      wait_checked <= wait_listed & ~wait_head_load & ~flag_search & ((wait_port & ~wait_fresh) | wait_checked);
+      host_checked <= host_wait_listed & ~host_wait_head_load & ~flag_search
+                    & ((host_port & ~host_wait_fresh) | host_checked);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (wait_port) begin
+      wait_flag_seen <= read_flag;
+    end
+    if (host_port) begin
+      host_flag_seen <= read_flag;
     end
   end
 
@@ -1674,9 +1762,9 @@ module ote_xfer_engine
   // other cycle, and only when its register will be free. The dram read wait lists and the response
   // list take every other cycle of the rest while the remote read or forward wait list holds a node,
   // in turn when both want it, and those two take turns
-  assign pool_release      = a3_pop | wait_pop | forward_pop | reissue_pop | dram_wait_pop | response_pop;
+  assign pool_release      = a3_pop | wait_pop | forward_pop | reissue_pop | dram_wait_pop | response_pop | reread_load;
   assign pool_release_node = a3_pop ? a3_head : forward_pop ? forward_head : reissue_pop ? reissue_head
-                           : host_wait_pop ? host_wait_head : partner_wait_pop ? partner_wait_head
+                           : host_wait_leave ? host_wait_head : partner_wait_pop ? partner_wait_head
                            : response_pop ? response_head : wait_head;
 
   ote_xfer_fence_pool #(
@@ -1694,15 +1782,20 @@ module ote_xfer_engine
     .write_valid        (pool_write),
     .write_node         (pool_alloc_node),
     .write_payload      (pool_payload),
-    .write_waiting      (wait_append | forward_append),
+    .write_waiting      (forward_append),
     .link_valid         (pool_link),
     .link_node          (pool_link_node),
     .pending_link_valid (pending_link_valid),
     .pending_link_node  (pending_link_node),
     .pending_link_next  (pending_link_next),
-    .write_mark         (dram_wait_append & (d2.outcome == DO_DRAM_READ)),
+    .write_mark         (partner_wait_append),
     .match_extent       (busy_extent),
     .match_found        (dram_wait_found),
+    .write_flaggable    (wait_append | (host_wait_append & (d2.outcome == DO_DRAM_READ))),
+    .query_flag         (query_started),
+    .match_flag         (poll_flag),
+    .read_flag          (read_flag),
+    .flag_any           (flag_any),
     .read_high          (pool_read_high),
     .read_low           (pool_read_low),
     .read_payload       (read_payload),
@@ -1765,9 +1858,10 @@ module ote_xfer_engine
   assign dest_room[DEST_INVALIDATE] = invalidate_credit > 2'(a3_take[DEST_INVALIDATE]);
   assign dest_room[DEST_POLL]       = poll_credit & ~a3_take[DEST_POLL];
 
-  // A REQ waits while a remote read or WR_FWD of its extent waits in a list, so that none reaches the
-  // owner behind it. Its extent is PULLING by then, so no such node can join later, and a search that
-  // finds none clears the REQ for good. Entries are searched one at a time and in turn.
+  // A REQ waits while a WR_FWD of its extent waits in the forward wait list, so that none reaches the
+  // owner behind it, and the same search flags the remote reads of its extent to be decided again.
+  // Its extent is PULLING by then, so no such node can join later, and a search that finds no WR_FWD
+  // clears the REQ for good. Entries are searched one at a time and in turn.
   assign lists_used = wait_listed | forward_listed;
 
   always_comb begin
@@ -2725,6 +2819,7 @@ module ote_xfer_engine
       pull_failed           <= 1'b0;
       grant_failed          <= 1'b0;
       request_timed_out     <= 1'b0;
+      count_reads_remote    <= 1'b0;
     end else begin
       count_pulls           <= pulls_add;
       count_grants          <= grants_add;
@@ -2732,6 +2827,7 @@ module ote_xfer_engine
       pull_failed           <= d2_fail & ~|(d2_target & entry_grant_side);
       grant_failed          <= d2_fail & |(d2_target & entry_grant_side);
       request_timed_out     <= forward_timed_out | read_timed_out;
+      count_reads_remote    <= read_alloc_take;
       count_timeouts        <= 2'(d2_fail) + 2'(forward_timed_out) + 2'(read_timed_out);
     end
   end

@@ -26,10 +26,17 @@ module ote_xfer_fence_pool
   output logic [7:0]       pending_link_node,
   output logic [7:0]       pending_link_next,
 
-  // nodes of the DRAM read wait list, marked as they are written, and a search of their extents
+  // nodes of the partner's DRAM read wait list, marked as they are written, and a search of their extents
   input  logic             write_mark,
   input  logic [EXTENT_BITS-1:0] match_extent,
   output logic             match_found,
+
+  // reads to be decided again: nodes that either search finds are flagged until their release
+  input  logic             write_flaggable,
+  input  logic             query_flag,
+  input  logic             match_flag,
+  output logic             read_flag,
+  output logic             flag_any,
 
   // head read and release
   input  logic [15:0]      read_high,
@@ -76,17 +83,28 @@ module ote_xfer_fence_pool
   logic [FENCE_ENTRIES-1:0] waiting;
   logic [KEY_BITS-1:0]      group_key [GROUPS];
   logic [GROUPS-1:0]        group_hit;
+  logic [FENCE_ENTRIES-1:0] key_match;
+  logic [FENCE_ENTRIES-1:0] extent_match;
+
+  logic                     write_pending_flaggable;
+  logic [FENCE_ENTRIES-1:0] flaggable;
+  logic [FENCE_ENTRIES-1:0] flagged;
+  logic [FENCE_ENTRIES-1:0] flagged_next;
+  logic [GROUPS-1:0]        group_query_flag;
+  (* keep *) logic [GROUPS-1:0] group_flag;
 
   // write stage
   always_ff @(posedge clock) begin
     if (reset) begin
-      write_pending      <= 1'b0;
-      write_pending_mark <= 1'b0;
-      pending_link_valid <= 1'b0;
+      write_pending           <= 1'b0;
+      write_pending_mark      <= 1'b0;
+      write_pending_flaggable <= 1'b0;
+      pending_link_valid      <= 1'b0;
     end else begin
-      write_pending      <= write_valid;
-      write_pending_mark <= write_valid & write_mark;
-      pending_link_valid <= write_valid & link_valid;
+      write_pending           <= write_valid;
+      write_pending_mark      <= write_valid & write_mark;
+      write_pending_flaggable <= write_valid & write_flaggable;
+      pending_link_valid      <= write_valid & link_valid;
     end
   end
 
@@ -168,6 +186,14 @@ module ote_xfer_fence_pool
     end
   end
 
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_flag[g] = |(read_select[16*g +: 16] & flagged[16*g +: 16]);
+    end
+  end
+
+  assign read_flag = |group_flag;
+
   // nodes of the wait lists, marked from their write to their release
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -175,7 +201,7 @@ module ote_xfer_fence_pool
     end else begin
       for (int n = 0; n < FENCE_ENTRIES; n++) begin
         if (payload_enable[n]) begin
-          waiting[n] <= write_pending_waiting;
+          waiting[n] <= write_pending_waiting | write_pending_flaggable;
         end else if (release_valid && release_node == 8'(n)) begin
           waiting[n] <= 1'b0;
         end
@@ -184,15 +210,17 @@ module ote_xfer_fence_pool
   end
 
   // the key is registered for each group of 16 rows, which compare their nodes beside the rows
+  always_comb begin
+    for (int n = 0; n < FENCE_ENTRIES; n++) begin
+      key_match[n] = payload[n][KEY_LSB +: KEY_BITS] == group_key[n / 16];
+    end
+  end
+
   always_ff @(posedge clock) begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_key[g] <= query_key;
-      group_hit[g] <= 1'b0;
-      for (int n = 16 * g; n < 16 * g + 16; n++) begin
-        if (waiting[n] && payload[n][KEY_LSB +: KEY_BITS] == group_key[g]) begin
-          group_hit[g] <= 1'b1;
-        end
-      end
+      group_key[g]        <= query_key;
+      group_query_flag[g] <= query_flag;
+      group_hit[g]        <= |(waiting[16*g +: 16] & ~marked[16*g +: 16] & key_match[16*g +: 16]);
     end
   end
 
@@ -206,14 +234,15 @@ module ote_xfer_fence_pool
       if (reset || (release_valid && release_node == 8'(n))) begin
         marked[n] <= 1'b0;
       end else if (payload_enable[n]) begin
-        marked[n] <= write_pending_mark;
+        marked[n] <= write_pending_mark | write_pending_flaggable;
       end
     end
   end
 
   always_comb begin
     for (int n = 0; n < FENCE_ENTRIES; n++) begin
-      row_match[n] = marked[n] & (payload[n][WIDTH-1 -: EXTENT_BITS] == match_extent);
+      extent_match[n] = payload[n][WIDTH-1 -: EXTENT_BITS] == match_extent;
+      row_match[n]    = marked[n] & ~waiting[n] & extent_match[n];
     end
   end
 
@@ -228,6 +257,31 @@ module ote_xfer_fence_pool
   end
 
   assign match_found = |group_match;
+
+  // flags, set where a search with its flag raised meets a flaggable node
+  // A flaggable node is both waiting and marked, which no other node is, so it needs no bit of its
+  // own. A flag set in this cycle reaches read_flag and flag_any in the next.
+  assign flaggable = waiting & marked;
+
+  always_comb begin
+    for (int n = 0; n < FENCE_ENTRIES; n++) begin
+      flagged_next[n] = flagged[n] | (flaggable[n] & ((group_query_flag[n / 16] & key_match[n])
+                                                    | (match_flag & extent_match[n])));
+      if (payload_enable[n] || (release_valid && release_node == 8'(n))) begin
+        flagged_next[n] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      flagged  <= '0;
+      flag_any <= 1'b0;
+    end else begin
+      flagged  <= flagged_next;
+      flag_any <= |flagged_next;
+    end
+  end
 
   // free nodes, searched in groups of 16 a cycle ahead of the pick
   // The search reads the map as it will be after this cycle's pick and release, so the node
