@@ -2098,3 +2098,15 @@ finding or a failing test.
        drops included, and the link port's requests_refused term is gone
      - Runs at the ports: a REQ refused on an uncorrectable entry returned
        no credit, so the partner lost one for good at each
+   * - 8a629b0
+     - A pull's REQ waits only for WR_FWDs of its extent, and a grant's
+       read-busy poll leaves out host reads of its extent in the host's
+       DRAM read wait list. Both searches flag such reads, one bit per pool
+       node, and a flagged read leaves its list for the reissue register to
+       be decided again by its bank. CNT_READS_REMOTE counts a host read as
+       its RD_REQ is made
+     - Runs at the ports with host_rdata_ready held low: remote reads of an
+       extent that waited for read slots held its REQ, and host reads of an
+       extent granted to the partner that waited in the host's DRAM read
+       wait list held its invalidate, so writes fenced behind either waited
+       for the host
