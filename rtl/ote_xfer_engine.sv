@@ -279,6 +279,7 @@ module ote_xfer_engine
   logic                         d2_valid;
   logic                         d2_stall;
   logic                         d2_fire;
+  logic                         d2_list_fire;
   logic [ENTRIES-1:0]           d2_match;
   logic [ENTRIES-1:0]           d2_hit;
   logic                         d2_any;
@@ -596,6 +597,7 @@ module ote_xfer_engine
   logic [DESTS-1:0]             a3_take;
   logic                         a3_pop;
   logic                         a2_pop;
+  logic [ENTRIES-1:0]           entry_pop_ready;
   logic                         a3_handoff;
   logic [7:0]                   a3_next;
   bank_op_t                     a3_released_op;
@@ -1015,15 +1017,19 @@ module ote_xfer_engine
       free_low    <= '0;
       free_high   <= '0;
       free_any    <= 1'b0;
-      free_single <= 1'b0;
       free_block  <= 1'b0;
     end else begin
       free_low    <= entry_free & ~below(entry_free);
       free_high   <= entry_free & ~above(entry_free);
       free_any    <= |entry_free;
-      free_single <= (entry_free & ~below(entry_free)) == (entry_free & ~above(entry_free));
       free_block  <= d2_pull | q2_allocate;
     end
+  end
+
+  // at most one free entry; it has no reset, because it counts only beside q2_valid, which the reset
+  // clears, and the reset tree arrives too late for its search
+  always_ff @(posedge clock) begin
+    free_single <= ~|(entry_free & below(entry_free));
   end
 
   assign free_low_valid  = free_any & ~free_block;
@@ -1075,7 +1081,11 @@ module ote_xfer_engine
 
   // a grant context whose REQ is not granted takes no fence, which goes back to the bank instead
   assign d2_fence_hit = d2_hit & ~entry_ungranted;
-  assign d2_fence_any = |d2_fence_hit;
+
+  // the same search with the same-extent flags applied after the reductions, since they arrive last
+  assign d2_fence_any = |(d2_match & entry_live & ~entry_ungranted)
+                      | (d2_same_opened & |(opened_last & ~entry_ungranted))
+                      | (d2_same_granted & |(granted_last & ~entry_ungranted));
 
   assign d2_transfer = (d2.kind == OP_PULL_BEGIN) | (d2.kind == OP_PART_REQ) | (d2.kind == OP_GRANT_COMMIT)
                      | (d2.kind == OP_INV_APPLY) | (d2.kind == OP_ACK_APPLY) | (d2.kind == OP_CLOSE)
@@ -1148,12 +1158,21 @@ module ote_xfer_engine
                   | (d2_partner_error & ~d2_answer_room);
   assign d2_fire  = d2_valid & ~d2_stall;
 
+  // the wait lists' appends and pops see the stall without its fence term, which is zero for their
+  // outcomes, to keep the fence search off the pool's read address
+  assign d2_list_fire = d2_valid & ~((d2_begin & ~d2_begin_checked)
+                                     | ((d2_forward_direct | d2_read_direct) & ~d2_request_room)
+                                     | ((d2_read_wait | d2_forward_wait | d2_dram_read) & (~d2_pool_turn | ~d2_host_room))
+                                     | d2_pull_wait
+                                     | (d2_partner_error & ~d2_answer_room));
+
   // a fence that finds no open entry goes back to the bank as released, through the reissue list while
   // the register or the list is taken, so that the lane never waits for a bank queue
   assign d2_reissue_wait = d2_fence & ~d2_fence_any & (reissue_valid | reissue_listed);
   assign d2_append_go    = d2_fence_go & (d2_host | pool_alloc_valid);
   assign d2_append       = d2_append_go & d2_fence_any;
-  assign reissue_append  = d2_append_go & d2_reissue_wait;
+  assign reissue_append  = d2_fence & ~d2_fence_any & (reissue_valid | reissue_listed) & d2_pool_turn & d2_answer_room
+                         & pool_alloc_valid;
   assign d2_reissue      = d2_fire & d2_fence & ~d2_fence_any & ~reissue_valid & ~reissue_listed;
   assign d2_fence_error  = d2_fire & d2_node_want & d2_partner & ~pool_alloc_valid;
   assign d2_target      = {ENTRIES{d2_transfer_go}} & (ENTRIES'(1) << d2.entry);
@@ -1227,10 +1246,10 @@ module ote_xfer_engine
     wait_payload.tag    = d2.tag;
   end
 
-  assign wait_append = d2_fire & d2_read_wait;
+  assign wait_append = d2_list_fire & d2_read_wait;
   assign wait_pop    = wait_listed & ~wait_fresh & ~forward_selected & ~reissue_selected & ~dram_wait_selected
                      & ~response_selected & read_alloc_valid & ~a3_pop
-                     & d2_request_room & ~(d2_fire & (d2_forward_direct | d2_read_direct));
+                     & d2_request_room & ~(d2_list_fire & (d2_forward_direct | d2_read_direct));
 
   ote_xfer_wait_list u_wait_list (
     .clock              (clock),
@@ -1306,10 +1325,10 @@ module ote_xfer_engine
     forward_payload.start_bank = d2.start_bank;
   end
 
-  assign forward_append = d2_fire & d2_forward_wait;
+  assign forward_append = d2_list_fire & d2_forward_wait;
   assign forward_pop    = forward_listed & ~forward_fresh & forward_selected & forward_spare & forward_request_room
                         & ~forward_request_valid & ~a3_pop & d2_request_room
-                        & ~(d2_fire & (d2_forward_direct | d2_read_direct));
+                        & ~(d2_list_fire & (d2_forward_direct | d2_read_direct));
 
   ote_xfer_wait_list u_forward_list (
     .clock              (clock),
@@ -1363,7 +1382,7 @@ module ote_xfer_engine
   end
 
   assign d2_dram_partner     = d2.kind == OP_PART_READ;
-  assign dram_wait_append    = d2_fire & d2_dram_read;
+  assign dram_wait_append    = d2_list_fire & d2_dram_read;
   assign host_wait_append    = dram_wait_append & ~d2_dram_partner;
   assign partner_wait_append = dram_wait_append & d2_dram_partner;
 
@@ -1991,7 +2010,23 @@ module ote_xfer_engine
     end
   end
 
-  assign a2_pop = ~reset & a2_go & (a2_action == ACTION_POP);
+  // the pop is decoded in each entry ahead of the entry mux, to keep the mux and the late reset off the
+  // pool's read address. A releasing entry's only destination is the operation queue. The reset is left
+  // out because the pool's read address is used only through registers that the reset clears
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_pop_ready[i] = (entry_state[i] == TRACK_RELEASING) & ~entry_parked_front[i] & entry_listed[i];
+    end
+  end
+
+  assign a2_pop = a2_valid & dest_room[DEST_OP] & |(a2_select & entry_pop_ready);
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      assert (a2_pop == (a2_go & (a2_action == ACTION_POP)))
+        else $error("pop decoded in the entries differs from the selected entry's action");
+    end
+  end
 
   assign reissue_select = reissue_listed_next & ~reissue_selected & (~reissue_valid | reissue_leaving);
   assign held_select      = ~reissue_select & (dram_wait_listed_next | response_listed_next)
