@@ -311,6 +311,7 @@ module muskie_ote #(
   logic [7:0]                   held_read_tag;
   logic [17:0]                  host_read_room;
   logic                         held_read_dropped;
+  logic                         held_read_dropped_large;
 
   // transfer buffer
   logic                         read_alloc_valid;
@@ -379,6 +380,7 @@ module muskie_ote #(
   logic [4:0]                   reserve_flits;
   logic                         tx_request_valid;
   logic                         tx_request_ready;
+  logic                         tx_requests_held;
   link_header_t                 tx_request_header;
   logic                         tx_request_from_staging;
   logic                         tx_request_sent;
@@ -665,6 +667,7 @@ module muskie_ote #(
     .held_read_tag            (held_read_tag),
     .host_read_room           (host_read_room),
     .held_read_dropped        (held_read_dropped),
+    .held_read_dropped_large  (held_read_dropped_large),
     .staging_request_valid    (staging_dram_request_valid),
     .staging_request_ready    (staging_dram_request_ready),
     .staging_request_granule  (staging_dram_request_granule),
@@ -811,6 +814,7 @@ module muskie_ote #(
     .held_read_tag           (held_read_tag),
     .host_read_room          (host_read_room),
     .held_read_dropped       (held_read_dropped),
+    .held_read_dropped_large (held_read_dropped_large),
     .read_alloc_valid        (read_alloc_valid),
     .read_alloc_slot         (read_alloc_slot),
     .read_alloc_take         (read_alloc_take),
@@ -831,6 +835,7 @@ module muskie_ote #(
     .rx_response_header      (rx_response_header),
     .tx_request_valid        (tx_request_valid),
     .tx_request_ready        (tx_request_ready),
+    .tx_requests_held        (tx_requests_held),
     .tx_request_header       (tx_request_header),
     .tx_request_from_staging (tx_request_from_staging),
     .tx_request_granule      (unused_tx_request_granule),
@@ -1034,6 +1039,7 @@ module muskie_ote #(
     .link_rx_credit          (link_rx_credit),
     .tx_request_valid        (tx_request_valid),
     .tx_request_ready        (tx_request_ready),
+    .tx_requests_held        (tx_requests_held),
     .tx_request_header       (tx_request_header),
     .tx_request_from_staging (tx_request_from_staging),
     .tx_request_sent         (tx_request_sent),

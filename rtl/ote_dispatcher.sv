@@ -52,6 +52,7 @@ module ote_dispatcher
   input  logic [7:0]                  held_read_tag,
   output logic [17:0]                 host_read_room,
   input  logic                        held_read_dropped,
+  input  logic                        held_read_dropped_large,
   input  logic                        engine_invalidate_valid,
   output logic                        engine_invalidate_ready,
   input  logic [12:0]                 engine_invalidate_extent,
@@ -588,7 +589,7 @@ module ote_dispatcher
   // The largest read is counted as 16 beats while a host read of more than one beat is in the engine.
   assign engine_large_read = route_push[ROUTE_ENGINE] & (engine_in.outcome == DO_DRAM_READ)
                            & (engine_in.op.kind != OP_PART_READ) & (engine_in.op.beats != 4'd0);
-  assign held_large_read   = held_host_read & held_read_ready & (held_read_beats != 4'd0);
+  assign held_large_read   = (held_host_read & held_read_ready & (held_read_beats != 4'd0)) | held_read_dropped_large;
   assign large_reads_held_next = large_reads_held + 8'(engine_large_read) - 8'(held_large_read);
 
   always_comb begin

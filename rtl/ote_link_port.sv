@@ -19,6 +19,7 @@ module ote_link_port
   // request channel messages
   input  logic         tx_request_valid,
   output logic         tx_request_ready,
+  output logic         tx_requests_held,
   input  link_header_t tx_request_header,
   input  logic         tx_request_from_staging,
   output logic         tx_request_sent,
@@ -489,6 +490,7 @@ module ote_link_port
   end
 
   assign tx_request_ready = request_in_ready & ~link_reset_owed & ~requests_held;
+  assign tx_requests_held = requests_held;
   assign head_valid       = request_valid | (tx_request_valid & tx_request_ready);
   assign request_header   = request_valid ? request_queue_header : tx_request_header;
   assign request_staged   = request_valid ? request_queue_staged : tx_request_from_staging;

@@ -94,6 +94,7 @@ module ote_xfer_engine
   output logic [7:0]                     held_read_tag,
   input  logic [17:0]                    host_read_room,
   output logic                           held_read_dropped,
+  output logic                           held_read_dropped_large,
 
   // transfer buffer
   input  logic                           read_alloc_valid,
@@ -122,6 +123,7 @@ module ote_xfer_engine
   // link transmit messages
   output logic                           tx_request_valid,
   input  logic                           tx_request_ready,
+  input  logic                           tx_requests_held,
   output link_header_t                   tx_request_header,
   output logic                           tx_request_from_staging,
   output logic [7:0]                     tx_request_granule,
@@ -1127,7 +1129,9 @@ module ote_xfer_engine
 
   // a remote read without a read slot joins the wait list, and so does every later one while the list
   // holds any, because slots free only as the host drains read data and the lane must keep moving
-  assign d2_read_wait     = d2_remote_read & (~read_alloc_valid | wait_listed);
+  // while the link port holds requests towards a partner in reset, remote reads and WR_FWDs wait in
+  // their lists, so that the lane never stops behind a request queue that cannot drain
+  assign d2_read_wait     = d2_remote_read & (~read_alloc_valid | wait_listed | tx_requests_held);
   assign d2_read_direct   = d2_remote_read & ~d2_read_wait;
   assign d2_dram_read     = d2_valid & ~d2_transfer & ((d2.outcome == DO_DRAM_READ)
                                                       | ((d2.kind == OP_HOST_READ) & (d2.outcome == DO_ERROR)));
@@ -1274,7 +1278,8 @@ module ote_xfer_engine
   assign wait_append = d2_list_fire & d2_read_wait;
   assign wait_pop    = wait_listed & ~wait_fresh & ~forward_selected & ~reissue_selected & ~dram_wait_selected
                      & ~response_selected & read_alloc_valid & ~a3_pop
-                     & d2_request_room & ~(d2_list_fire & (d2_forward_direct | d2_read_direct)) & wait_plain;
+                     & d2_request_room & ~(d2_list_fire & (d2_forward_direct | d2_read_direct)) & wait_plain
+                     & ~tx_requests_held;
 
   ote_xfer_wait_list u_wait_list (
     .clock              (clock),
@@ -1326,7 +1331,7 @@ module ote_xfer_engine
       forward_ahead   <= forward_ahead + 2'(forward_direct_in) - 2'(d2_fire & d2_forward_direct);
       forward_waiting <= forward_waiting_next;
       forward_spare   <= forward_spare_next;
-      forward_open    <= forward_spare_next & (forward_waiting_next == 8'd0) & ~forward_pop;
+      forward_open    <= forward_spare_next & (forward_waiting_next == 8'd0) & ~forward_pop & ~tx_requests_held;
     end
   end
 
@@ -1352,7 +1357,7 @@ module ote_xfer_engine
 
   assign forward_append = d2_list_fire & d2_forward_wait;
   assign forward_pop    = forward_listed & ~forward_fresh & forward_selected & forward_spare & forward_request_room
-                        & ~forward_request_valid & ~a3_pop & d2_request_room
+                        & ~forward_request_valid & ~a3_pop & d2_request_room & ~tx_requests_held
                         & ~(d2_list_fire & (d2_forward_direct | d2_read_direct));
 
   ote_xfer_wait_list u_forward_list (
@@ -1602,9 +1607,11 @@ module ote_xfer_engine
   // the dispatcher counts a host read that leaves this way as handed back
   always_ff @(posedge clock) begin
     if (reset) begin
-      held_read_dropped <= 1'b0;
+      held_read_dropped       <= 1'b0;
+      held_read_dropped_large <= 1'b0;
     end else begin
-      held_read_dropped <= host_reread;
+      held_read_dropped       <= host_reread;
+      held_read_dropped_large <= host_reread & ~read_payload.granule[0] & (read_payload.beats != 4'd0);
     end
   end
 
