@@ -812,7 +812,9 @@ module muskie_ote_tb;
       known_run = 1'b1;
       power_up();
       run_recovery(touched);
-      run_backpressure_recovery(touched);
+      partner_reset_hold(touched);
+      if (!stall_case_chosen()) run_backpressure_recovery(touched);
+      stall_cases(touched);
       run_done = 1'b1;
     end
   end

@@ -564,9 +564,205 @@
 
   task automatic run_backpressure_recovery(output int touched[$]);
     int more[$];
-    max_cycles = 90000;
+    max_cycles = cycle + 90000;
     port_bring_up();
     backpressure_cases(touched);
     recovery_order_cases(more);
     foreach (more[i]) touched.push_back(more[i]);
+  endtask
+
+  // Bounds of the stall checks, in cycles. Alone and without a stall, a partner's RD_REQ is answered at
+  // the partner 31 cycles after it is sent for one beat and 47 for 16 beats. Sent together, the last of
+  // three waits for up to 35 flits of the others and for their response credits, so about 100 cycles.
+  // The transfer bound leaves room for every step of a pull (REQ, GNT, INV, invalidate command, ACK)
+  // and for the release of its fenced writes, each some tens of cycles at the bench's link and DRAM
+  // latencies.
+  localparam int STALL_READ_BOUND = 200;
+  localparam int STALL_REQ_BOUND = 200;
+  localparam int STALL_TRANSFER_BOUND = 1000;
+
+  // Forty 16-beat reads of owned extent x wait for host_rdata_ready, which is low from before the first of
+  // them. The partner then reads owned extents of the same bank and of another, and each RD_DATA must leave
+  // as it does without the stall. The same reads are first sent with the host taking its data, for
+  // reference.
+  task automatic stall_partner_read();
+    int x;
+    logic [27:0] reads[$];
+    int sizes[$];
+    longint unstalled[$];
+    x = 7002;
+    reads = '{at(7010, 32), at(7004, 16), at(7018, 48)};
+    sizes = '{1, 16, 9};
+    configure(0, 1'b0, 0, 0, 0);
+
+    foreach (reads[i]) begin
+      watch_clear();
+      void'(watch_partner_read(reads[i], sizes[i]));
+      watch(STALL_READ_BOUND + 200);
+      unstalled.push_back(partner_done.exists(watch_partner[0]) ? partner_done[watch_partner[0]] - partner_started[watch_partner[0]] : -1);
+    end
+    wait_quiet(2000, "partner reads without a stall");
+
+    u_host.rdata_stall = 1'b1;
+    for (int i = 0; i < 40; i++) issue(0, at(x, 16 * i), 16);
+    wait_cycles(300);
+    watch_clear();
+    foreach (reads[i]) void'(watch_partner_read(reads[i] + 28'(64), sizes[i]));
+    watch(STALL_READ_BOUND + 200);
+    foreach (watch_partner[k]) begin
+      int s;
+      longint latency;
+      s = watch_partner[k];
+      latency = partner_done.exists(s) ? partner_done[s] - partner_started[s] : -1;
+      $display("stall_partner_read: %0d-beat RD_REQ of extent %0d answered in %0d cycles, %0d without the stall", sizes[k],
+               int'(reads[k][27:15]), latency, unstalled[k]);
+      expect_true(latency >= 0 && latency <= STALL_READ_BOUND, "stall_partner_read",
+                  $sformatf("the partner's %0d-beat RD_REQ of owned extent %0d (bank %0d) got no RD_DATA within %0d cycles while 40 16-beat host reads of extent %0d (bank %0d) wait for host_rdata_ready (%0d cycles without the stall)",
+                            sizes[k], int'(reads[k][27:15]), int'(reads[k][17:15]), STALL_READ_BOUND, x, x % 8,
+                            unstalled[k]));
+    end
+    u_host.rdata_stall = 1'b0;
+    wait_quiet(8000, "stall_partner_read drained");
+  endtask
+
+  // The host takes read data only once its write has completed. Its 16-beat reads of owned extent x wait
+  // for host_rdata_ready, the partner pulls x, and 20 cycles after the REQ reached the engine the host
+  // writes x, which the grant context fences. The grant and the write must complete.
+  task automatic stall_grant(input int x, input int reads);
+    string what;
+    host_command write;
+    longint req_cycle;
+    longint closed_cycle;
+    longint answered_cycle;
+    what = $sformatf("%0d 16-beat host reads of extent %0d wait for host_rdata_ready, which the host raises only after its write", reads, x);
+    configure(0, 1'b0, 0, 0, 0);
+    u_host.rdata_stall = 1'b1;
+    for (int i = 0; i < reads; i++) issue(0, at(x, 16 * i), 16);
+    wait_cycles(300);
+
+    expect_true(u_partner.pull(x), "partner_pull_started", $sformatf("the partner could not pull extent %0d", x));
+    for (int i = 0; i < 300 && !u_scoreboard.grant_phase.exists(x); i++) @(posedge core_clk);
+    req_cycle = u_scoreboard.grant_phase.exists(x) ? u_scoreboard.req_arrival[x] : cycle;
+    while (cycle < req_cycle + 20) @(posedge core_clk);
+    write = command(1, at(x, 16 * reads + 3), 2);
+    u_host.push(write);
+
+    closed_cycle = -1;
+    answered_cycle = -1;
+    while (cycle < req_cycle + STALL_TRANSFER_BOUND && (closed_cycle < 0 || answered_cycle < 0)) begin
+      @(posedge core_clk);
+      if (closed_cycle < 0 && !u_partner.brain.pulls.exists(x)) closed_cycle = cycle;
+      if (answered_cycle < 0 && write_answered(write)) begin
+        answered_cycle = cycle;
+        u_host.rdata_stall = 1'b0;
+      end
+    end
+    $display("stall_grant: %0d reads of extent %0d, pull closed %0d and write answered %0d cycles after the REQ", reads, x,
+             closed_cycle < 0 ? -1 : closed_cycle - req_cycle, answered_cycle < 0 ? -1 : answered_cycle - req_cycle);
+    expect_true(closed_cycle >= 0, "stall_grant_transfer",
+                $sformatf("the partner's pull of extent %0d (GNT, INV, invalidate command, ACK) did not complete within %0d cycles of its REQ while %s",
+                          x, STALL_TRANSFER_BOUND, what));
+    expect_true(answered_cycle >= 0, "stall_grant_write",
+                $sformatf("the host write of extent %0d, fenced behind the grant context, was not answered within %0d cycles of the REQ while %s",
+                          x, STALL_TRANSFER_BOUND, what));
+    u_host.rdata_stall = 1'b0;
+    wait_quiet(8000, "stall_grant drained");
+    expect_true(write.remote, "stall_grant_fenced",
+                $sformatf("the host write of extent %0d, accepted %0d cycles after the partner's REQ, reached DRAM here instead of being fenced and forwarded",
+                          x, write.accept_cycle - req_cycle));
+  endtask
+
+  // MIGRATE_THRESHOLD 1, and the host takes read data only once its writes have completed. 32 two-beat
+  // reads of remote extent r hold every read slot and the read data path, reads single-beat reads of
+  // remote extent z join the read wait list, and a write of z starts its pull. A second write of z 50
+  // cycles later is fenced behind the pull. The REQ must leave, and the pull and both writes complete.
+  task automatic stall_pull(input int r, input int z, input int reads);
+    string what;
+    host_command first;
+    host_command second;
+    host_command waiting[$];
+    int left;
+    longint start;
+    longint req_cycle;
+    longint pulled_cycle;
+    longint answered_cycle;
+    what = $sformatf("32 two-beat host reads of extent %0d and %0d of extent %0d wait for host_rdata_ready, which the host raises only after its writes",
+                     r, reads, z);
+    configure(1, 1'b1, 0, 0, 0);
+    u_host.rdata_stall = 1'b1;
+    for (int i = 0; i < 32; i++) issue(0, at(r, 16 * i + 2), 2);
+    wait_cycles(300);
+    for (int i = 0; i < reads; i++) begin
+      host_command c;
+      c = command(0, at(z, 16 * i + 5), 1);
+      u_host.push(c);
+      waiting.push_back(c);
+    end
+    wait_cycles(100);
+    left = 0;
+    foreach (waiting[i]) if (!waiting[i].routed) left++;
+    expect_true(left == reads, "stall_pull_setup",
+                $sformatf("%0d of %0d reads of extent %0d wait for a read slot", left, reads, z));
+
+    first = command(1, at(z, 16 * 8), 1);
+    u_host.push(first);
+    for (int i = 0; i < 500 && first.accept_cycle < 0; i++) @(posedge core_clk);
+    start = cycle;
+    req_cycle = -1;
+    pulled_cycle = -1;
+    answered_cycle = -1;
+    second = null;
+    while (cycle < start + STALL_TRANSFER_BOUND && (pulled_cycle < 0 || answered_cycle < 0)) begin
+      @(posedge core_clk);
+      if (second == null && cycle >= start + 50) begin
+        second = command(1, at(z, 16 * 9 + 1), 1);
+        u_host.push(second);
+      end
+      if (req_cycle < 0 && (u_scoreboard.pull_phase.exists(z) || u_scoreboard.engine_owns(z))) req_cycle = cycle;
+      if (pulled_cycle < 0 && u_scoreboard.engine_owns(z) && !u_scoreboard.pull_phase.exists(z)) pulled_cycle = cycle;
+      if (answered_cycle < 0 && second != null && write_answered(first) && write_answered(second)) begin
+        answered_cycle = cycle;
+        u_host.rdata_stall = 1'b0;
+      end
+    end
+    $display("stall_pull: %0d reads of extent %0d waiting, REQ %0d, pull done %0d, writes answered %0d cycles after the first write",
+             reads, z, req_cycle < 0 ? -1 : req_cycle - start, pulled_cycle < 0 ? -1 : pulled_cycle - start,
+             answered_cycle < 0 ? -1 : answered_cycle - start);
+    expect_true(req_cycle >= 0 && req_cycle - start <= STALL_REQ_BOUND, "stall_pull_req",
+                $sformatf("no REQ for extent %0d within %0d cycles of the write that reached MIGRATE_THRESHOLD while %s",
+                          z, STALL_REQ_BOUND, what));
+    expect_true(pulled_cycle >= 0, "stall_pull_transfer",
+                $sformatf("the pull of extent %0d did not complete within %0d cycles of its first write while %s", z,
+                          STALL_TRANSFER_BOUND, what));
+    expect_true(answered_cycle >= 0, "stall_pull_write",
+                $sformatf("the two host writes of extent %0d, the second fenced behind its pull, were not both answered within %0d cycles of the first while %s",
+                          z, STALL_TRANSFER_BOUND, what));
+    u_host.rdata_stall = 1'b0;
+    wait_quiet(8000, "stall_pull drained");
+    set_migrate(1'b0);
+    csr_write(REG_MIGRATE_THRESHOLD, 32'd0);
+    u_scoreboard.migrate_threshold = 0;
+  endtask
+
+  task automatic stall_cases(ref int touched[$]);
+    if (max_cycles < cycle + 40000) max_cycles = cycle + 40000;
+    if (chosen("stall_partner_read")) stall_partner_read();
+    if (chosen("stall_grant")) begin
+      stall_grant(7102, 1);
+      stall_grant(7110, 40);
+    end
+    if (chosen("stall_pull")) begin
+      stall_pull(7201, 7203, 1);
+      stall_pull(7211, 7213, 4);
+    end
+    touched.push_back(7002);
+    touched.push_back(7004);
+    touched.push_back(7010);
+    touched.push_back(7018);
+    touched.push_back(7102);
+    touched.push_back(7110);
+    touched.push_back(7201);
+    touched.push_back(7203);
+    touched.push_back(7211);
+    touched.push_back(7213);
   endtask

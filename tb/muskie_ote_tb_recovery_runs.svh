@@ -1,7 +1,8 @@
   // +case=NAME runs one case of these runs alone
   string recovery_case = "";
   string recovery_cases[$] = '{"handoff", "handoff_off", "resolution", "sweep", "several", "refused", "parked", "late",
-                               "waiting", "at_partner", "at_partner_off"};
+                               "waiting", "at_partner", "at_partner_off", "partner_reset_hold", "stall_partner_read",
+                               "stall_grant", "stall_pull"};
 
   initial begin
     if ($value$plusargs("case=%s", recovery_case)) begin
@@ -10,6 +11,11 @@
       if (found.size() == 0) fail({"unknown case ", recovery_case});
     end
   end
+
+  // a case of the stall and hold checks alone leaves out the back-pressure and recovery-order runs
+  function automatic bit stall_case_chosen();
+    return recovery_case inside {"partner_reset_hold", "stall_partner_read", "stall_grant", "stall_pull"};
+  endfunction
 
   function automatic bit chosen(string name);
     return recovery_case == "" || recovery_case == name;
@@ -403,11 +409,11 @@
   endfunction
 
   // read slots and WR_FWD entries in use at once, with the partner's answers held on the link
-  task automatic capacity_check(input int x, input string when);
+  task automatic capacity_check(input int x, input string when, input string rule = "after_partner_reset");
     u_link.hold_vc[VC_RESPONSE] = 1'b1;
     for (int i = 0; i < READ_REQUEST_LIMIT + 6; i++) issue(0, at(x + 2 * (i % 4), 16 * (i / 4) + i % 16), 1);
     wait_cycles(300);
-    expect_true(u_scoreboard.read_tag_used.size() == READ_REQUEST_LIMIT, "read_slots_after_partner_reset",
+    expect_true(u_scoreboard.read_tag_used.size() == READ_REQUEST_LIMIT, {"read_slots_", rule},
                 $sformatf("%0d RD_REQ outstanding at once %s, %0d read slots", u_scoreboard.read_tag_used.size(), when,
                           READ_REQUEST_LIMIT));
     u_link.hold_vc[VC_RESPONSE] = 1'b0;
@@ -415,7 +421,7 @@
     u_link.hold_vc[VC_RESPONSE] = 1'b1;
     for (int i = 0; i < FWD_LIMIT + 2; i++) issue(1, at(x + 2 * (i % 4), 16 * (i % 8) + 3), 1);
     wait_cycles(300);
-    expect_true(u_scoreboard.forward_tags.size() == FWD_LIMIT, "wr_fwd_entries_after_partner_reset",
+    expect_true(u_scoreboard.forward_tags.size() == FWD_LIMIT, {"wr_fwd_entries_", rule},
                 $sformatf("%0d WR_FWD outstanding at once %s, %0d WR_FWD entries", u_scoreboard.forward_tags.size(), when,
                           FWD_LIMIT));
     u_link.hold_vc[VC_RESPONSE] = 1'b0;
@@ -623,6 +629,127 @@
     wait_quiet(2000, "requests at the reset partner");
     timeouts_after_partner_reset(base_judged, base_reset, when);
     capacity_check(first + 100, when);
+  endtask
+
+  // The partner holds back its answers to FWD_LIMIT single-beat WR_FWDs, or to 24 single-beat RD_REQs,
+  // and more of the same wait in the engine for an entry or slot. The partner is reset alone, firmware
+  // writes PARTNER_RESET reset_after cycles later, and the partner comes back back_after cycles after
+  // that. Every host command must be answered, and then every WR_FWD entry and read slot must be usable.
+  task automatic held_at_partner_reset(input int first, input bit write, input int timeout, input int more,
+                                       input int reset_after, input int back_after);
+    host_command list[$];
+    int limit;
+    int held;
+    int open;
+    int sent;
+    int errors;
+    int base_judged;
+    int base_reset;
+    longint back;
+    string when;
+    string rule;
+    limit = write ? FWD_LIMIT : READ_REQUEST_LIMIT;
+    when = $sformatf("after PARTNER_RESET with %0d %s at the partner and %0d waiting, REQUEST_TIMEOUT %0d", limit,
+                     write ? "WR_FWD" : "RD_REQ", more, timeout);
+    rule = write ? "partner_reset_hold_writes" : "partner_reset_hold_reads";
+    csr_write(REG_REQUEST_TIMEOUT, 32'(timeout));
+    u_scoreboard.request_timeout = timeout;
+    clear_irq();
+    for (int b = 0; b < 128; b++)
+      for (int k = 0; k < 4; k++) u_scoreboard.blackhole[at(first + 2 * k, b)] = 1'b1;
+    for (int i = 0; i < limit; i++) list.push_back(send(int'(write), at(first + 2 * (i % 4), 16 * (i / 4) + i % 16), 1));
+    held = 0;
+    for (int i = 0; i < 800 && held < limit; i++) begin
+      @(posedge core_clk);
+      held = u_partner.held.size();
+    end
+    for (int i = 0; i < more; i++) list.push_back(send(int'(write), at(first + 2 * (i % 4), 16 * (i / 4 + 6) + 9), 1));
+    for (int i = 0; i < 200 && accepted_count(list) < list.size(); i++) @(posedge core_clk);
+    wait_cycles(20);
+    sent = 0;
+    foreach (list[k]) if (list[k].routed) sent++;
+    expect_true(held == limit && sent == limit && accepted_count(list) == list.size(), "partner_reset_setup",
+                $sformatf("%0d requests held at the partner, %0d sent and %0d of %0d commands accepted, expected %0d and %0d",
+                          held, sent, accepted_count(list), list.size(), limit, limit));
+
+    // the partner is reset, firmware writes PARTNER_RESET while it is down, and the partner comes back
+    partner_reset_alone();
+    u_scoreboard.blackhole.delete();
+    wait_cycles(reset_after);
+    base_judged = u_scoreboard.count_timeouts;
+    base_reset = u_scoreboard.reset_completions;
+    sent = u_link.tx_messages;
+
+    // The partner's reset lost the held requests, and PARTNER_RESET frees their tags at once, before
+    // their error completions reach the pins. The bench drops them first, so that a tag taken again
+    // after the write is not seen as reused.
+    for (int k = 0; k < limit; k++) begin
+      int tags[$];
+      tags.delete();
+      foreach (u_scoreboard.forward_tags[t]) if (u_scoreboard.forward_tags[t] == list[k].serial) tags.push_back(t);
+      foreach (u_scoreboard.read_tags[t]) if (u_scoreboard.read_tags[t] == list[k]) tags.push_back(t);
+      foreach (tags[i]) begin
+        if (write) u_scoreboard.forward_tags.delete(tags[i]);
+        else begin
+          u_scoreboard.read_tag_used.delete(tags[i]);
+          u_scoreboard.read_tags.delete(tags[i]);
+        end
+      end
+    end
+    write_partner_reset();
+    wait_cycles(back_after);
+    $display("%s: %0d messages left on link_tx while the partner was down after PARTNER_RESET", rule,
+             u_link.tx_messages - sent);
+    partner_back();
+    back = cycle;
+
+    for (int i = 0; i < STALL_TRANSFER_BOUND; i++) begin
+      @(posedge core_clk);
+      open = 0;
+      foreach (list[k]) if (u_scoreboard.command_open(list[k])) open++;
+      if (open == 0) break;
+    end
+    expect_true(open == 0, {rule, "_answered"},
+                $sformatf("%0d of %0d host commands unanswered %0d cycles after the partner's return %s", open, list.size(),
+                          cycle - back, when));
+
+    // the bench's own way out when requests were lost, so that the later checks start from free entries
+    if (open > 0) begin
+      write_partner_reset();
+      for (int i = 0; i < 2000 && open > 0; i++) begin
+        @(posedge core_clk);
+        open = 0;
+        foreach (list[k]) if (u_scoreboard.command_open(list[k])) open++;
+      end
+    end
+    wait_cycles(40);
+    u_scoreboard.partner_was_reset();
+    wait_quiet(3000, {rule, " drained"});
+    timeouts_after_partner_reset(base_judged, base_reset, when);
+    errors = error_count;
+    capacity_check(first + 10, when, rule);
+    if (error_count != errors) begin
+      write_partner_reset();
+      wait_cycles(40);
+      u_scoreboard.partner_was_reset();
+      wait_quiet(3000, {rule, " freed"});
+      take_counters();
+      clear_irq();
+    end
+  endtask
+
+  task automatic partner_reset_hold(ref int touched[$]);
+    if (max_cycles < cycle + 40000) max_cycles = cycle + 40000;
+    configure(0, 1'b0, 0, 0, 0);
+    if (chosen("partner_reset_hold")) begin
+      held_at_partner_reset(7501, 1'b1, 0, 5, 100, 200);
+      held_at_partner_reset(7521, 1'b1, 3, 2, 300, 150);
+      held_at_partner_reset(7541, 1'b0, 0, 6, 200, 200);
+      held_at_partner_reset(7561, 1'b0, 2, 3, 150, 250);
+    end
+    u_scoreboard.partner_reset_cycle = -1;
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 9; i++) touched.push_back(7501 + 20 * k + 2 * i);
   endtask
 
   task automatic partner_requests(ref int touched[$]);
