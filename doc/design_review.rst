@@ -218,7 +218,9 @@ as well.
        wait lists in the pool, the partner's ahead of the host's. The
        read-busy query searches the partner's list, host reads of a granted
        extent in the host's list are decided again as they leave, and a
-       bank's decision register never holds a read.
+       bank's decision register never holds a read. Host read beats from
+       DRAM wait in a read data queue reserved before the read is issued, so
+       the R channel never waits for the host.
      - runs remote, dram and port_rules
    * - T5
      - B forwards a write of x and then sends REQ(x). The OP_PART_REQ reaches

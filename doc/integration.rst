@@ -367,7 +367,9 @@ and its outstanding operations. At the partner, firmware writes
 PARTNER_RESET, which completes the WR_FWD and RD_REQ messages sent towards it
 to the host with errors, where their timeouts have not already done so, and
 marks the open pull entries and grant contexts FAILED, to be resolved through
-XFER_RESOLVE. The partner's firmware
+XFER_RESOLVE. From the write until the reset controller's LINK_RESET
+arrives, the partner sends no request message, so none is discarded while the
+reset controller is down. The partner's firmware
 writes PARTNER_RESET before the reset controller's CTRL.ENABLE, and keeps its
 own CTRL.MIGRATE_ENABLE clear from the reset until the write. The reset
 controller's firmware copies the partner's entries only after the partner's

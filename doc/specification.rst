@@ -787,10 +787,12 @@ timers, which start as the link port takes them, do not run. The own
 LINK_RESET is exempt while link_reset_unsent shows that no request message has
 started since rst_n, because it is always the first. The two registers add one
 term to the start condition of a request message and one to
-tx_request_ready. Once four messages wait, a WR_FWD or RD_REQ that the
-decision lane would send directly stalls the lane, as it does while the
-partner holds back credits, and the lane moves again when the LINK_RESET
-arrives.
+tx_request_ready. The engine sees requests_held as tx_requests_held. While
+it is set, a remote read decision joins the wait list of remote reads and a
+WR_FWD decision the forward wait list (forward_open is low), and neither list
+releases a node, so the decision lane never waits for a request queue that
+cannot drain. Only a WR_FWD that entered while forward_open was still high,
+in the cycle of the pulse, goes to the request queue and waits there.
 
 The hold takes effect in the cycle after the pulse, so a header can still start
 in the pulse's own cycle. It reaches the pins in the next cycle, which is when
@@ -2211,3 +2213,32 @@ finding or a failing test.
        extent granted to the partner that waited in the host's DRAM read
        wait list held its invalidate, so writes fenced behind either waited
        for the host
+   * - 6406a36
+     - The link port holds request messages from a PARTNER_RESET write until
+       the partner's LINK_RESET arrives (requests_held), and takes none from
+       the engine meanwhile
+     - Run port_rules with the partner reset alone and PARTNER_RESET written
+       while it was still in reset: WR_FWDs and RD_REQs that took the entries
+       freed by the write left at once and were discarded by the link layer,
+       so their commands were never answered at REQUEST_TIMEOUT 0 and kept
+       their entries and slots after their timeout otherwise
+   * - 7c229aa
+     - Each request table ends a request whose header started in the cycle of
+       the partner_reset pulse, from a registered copy of the pulse
+     - The same reading of the hold: such a header was reported sent a cycle
+       after the pulse and kept its entry or slot for good
+   * - eefb19a
+     - The fence pool's read address select takes the action pop decoded in
+       each entry, and the wait lists append and pop on the decision lane's
+       fire without its fence term
+     - Placement of the mended RTL (trial X15): -75.38 ps at the slow corner,
+       worst at u_xfer.pool_read_high[0]
+   * - d08b3e1
+     - While tx_requests_held is set, remote reads and WR_FWDs join their wait
+       lists and the lists release none. A flagged host read that leaves the
+       host's DRAM read wait list also takes back its count of large reads
+       in the dispatcher
+     - Reading of the merged changes: a remote read or WR_FWD sent straight
+       to the request queue during the hold stopped the decision lane once
+       the queue was full, and a flagged 16-beat read left the read data
+       queue's room judged for 16 beats for good

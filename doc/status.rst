@@ -17,24 +17,30 @@ Closed
   the message model in which one controller is reset alone with messages
   in flight. Neither models FWD_LIMIT at the sender, the wait lists, the
   reissue list or the DRAM master's tables.
-- The RTL at full size (TRACKER_ENTRIES 24) and its testbench. Of its 12
-  runs, 11 pass with every throughput and latency figure at its target, and
-  port_rules passes every check but one (see Open). Coverage was 99.60% of
-  lines and 98.62% of branches and the draw killed 29 of 30 mutants (control
-  20 of 20) on the RTL and bench of commit eb45387 (.ci/run on a clean
-  clone), before the port fault mends.
-- Eight of the nine faults found at the ports of the RTL of c75bd94 (record
-  port_faults.rst): host and DRAM read back-pressure no longer stops the
-  bank's other decisions, grants, partner requests or B responses (DRAM
-  reads and host write responses wait in the fence pool), a pull's REQ
-  waits only for its own extent, a grant waits until no write of its
+- The RTL at full size (TRACKER_ENTRIES 24) and its testbench. Its 12 runs
+  pass, with every throughput and latency figure at its target (figures of
+  coverage and mutants in the README's table).
+- The faults found at the ports of the RTL of c75bd94 and, in a second pass,
+  of b55727f (records port_faults.rst and port_faults_2.rst). Host read
+  back-pressure holds only the host's own reads: host read beats from DRAM
+  wait in a 32-beat read data queue that is reserved before each host read
+  enters the read queue, so a partner's RD_DATA and the reads that an
+  invalidate waits for never wait for the host, a pull's REQ waits only for
+  WR_FWDs of its extent, and a grant's invalidate does not wait for host
+  reads still in the engine's wait list, which are decided again by their
+  bank instead. From a PARTNER_RESET write until the partner's LINK_RESET no
+  request message is sent, so none is lost while the partner is in reset.
+  From the first pass, DRAM read back-pressure no longer stops the bank's
+  other decisions, grants, partner requests or B responses (DRAM reads and
+  host write responses wait in the fence pool), a grant waits until no write of its
   extent is in the write path and the invalidate command never passes one,
   each timer covers only its own message's wait, PARTNER_RESET ends every
   request that has left and keeps those not yet sent, every REQ returns one
   context credit, operations decided after a failed transfer's rewrite join
   its list, XFER_FAILED names every failed transfer in turn, a timed-out
   request keeps its error, and parked partner requests are judged at their
-  release. Run port_rules checks each at the ports and failed on c75bd94. The own checks
+  release. Run port_rules checks each at the ports; its checks of the
+  first pass failed on c75bd94 and those of the second on b55727f. The own checks
   dram_latency (a cache memory controller answering 40 cycles after W and
   out of age order), link_pair (two engines joined by the link, forwarding
   writes to each other at FWD_LIMIT), reissue_loop (two extents in a
@@ -103,14 +109,6 @@ Open
   stage to the hold stage after global routing (+15.66 ps after the first
   repair, -4.58 ps after the tree's hold stage, -57.25 ps, TNS -0.67 ns, on
   the calibrated estimate), and its detailed route was running at landing.
-- Run port_rules fails its check read_stall_partner_read: with
-  host_rdata_ready held low behind 40 reads of an owned extent, a partner
-  RD_REQ of another owned extent gets no RD_DATA in 4,000 cycles, because
-  the DRAM master takes R beats in DRAM's order and a host read's beat in
-  front waits for the host. A mend needs buffering of host read data. While
-  the run fails, coverage counts nothing and the mutant draw judges no
-  mutant, since both need every run to pass; all three stand in
-  signoff/pending.
 - The epoch check ECO. It was routed on X11's final database for the first
   time (record eco_route.rst): 363 new cells and 49 spare cells (goal 400),
   one route of the whole design on 8 threads in 2 h 38 min at 32.2 GB, with
@@ -189,26 +187,38 @@ Weaknesses
   every cycle, which two assertions in the link port hold in every run.
 - A WR_FWD starting on its first beat lets a slow host hold the request
   channel.
-- A pull waits for the RD_REQs and WR_FWDs of its extent that were decided
-  before it and still wait for a read slot or a forward entry, which free
-  only as the host takes read data and write responses. A host that takes
-  them only after its writes complete, and that uses the extent being
-  pulled, can therefore still hold the pull and the writes fenced behind it.
+- A pull waits for the WR_FWDs of its extent that were decided before it and
+  still wait for a forward entry, which frees at the partner's WR_ACK.
+- A flagged read takes the reissue register only while the register and the
+  reissue list are empty, so a steady stream of handed-back fences could
+  hold it back. While any pool node is flagged, the two wait lists of reads
+  drain at most every other cycle, and no plain pop happens in a cycle in
+  which the read-busy poll compares.
+- The read-busy poll of step B2 leaves out host reads still in the engine's
+  wait list on the rule that every read decided before OP_INV_APPLY is in
+  the pool, the dispatcher's read queue, held_read or the DRAM master by
+  the time the poll compares. No proof covers that rule; the runs at the
+  ports and the read data checks of every run hold it.
 - Run reissue_loop brings about the situation of review T16 in only 5
   cycles on this RTL, where the lane moves on. A change of the engine's
   timing can take that to none, and the check reissue-loop then fails until
   its rounds reach the situation again.
 - The DRAM master's 32-entry tables keep one beat a cycle for single-beat
   commands only while the cache memory controller answers a write within 27
-  cycles of AW and a read within 28 of AR (66 W and 71 R beats per 100 cycles
-  at 40).
+  cycles of AW and a read within 28 of AR. Host reads meet the read data
+  queue's 32 beats first: single-beat host reads keep full rate up to 25
+  cycles from AR, and 16-beat host reads, by calculation only, up to about
+  10 (Interface specification, DRAM cache port).
 - During rst_n cfg_clk runs at the core_clk rate.
 - A grant polls the write-busy query before its GNT, a few cycles more for
   every grant than the in-flight count took.
 - The fence pool searches its nodes' extents twice, once for the REQ's wait
   (wait-list nodes) and once for the read-busy query (DRAM read wait
-  lists), each as 16 registered groups of 16 compares. One search serving
-  both would be smaller. Their timing has been read only at synthesis.
+  lists), each as 16 registered groups of 16 compares, and either search
+  may flag a node of the other's lists, which is then only decided again.
+  One search serving both would be smaller.
+- The read data queue adds 8,512 flip-flops and a 32-to-1 multiplexer of 266
+  bits in the dispatcher, near the host ports in the congested north third.
 - An entry index freed and reused while its previous occupant's message
   still waits in the engine's queue could have its timer started by that
   stale message. The new occupant's own message starts it again at once,
@@ -218,6 +228,13 @@ Weaknesses
   entry already freed (Interface specification, Reset and initialization).
   A WR_FWD that timed out while still in the link port leaves after the
   partner returns and can land at the owner although the host got err.
+- A REQ or INV that has not left at a PARTNER_RESET write is held with the
+  other requests and sent after the partner's LINK_RESET, although the
+  write failed its pull entry; a granted REQ then opens a grant context at
+  the partner that waits for GRANT_TIMEOUT (Interface specification, Reset
+  and initialization). A request held in the engine does not time out, so
+  its host command waits until the partner returns, and the hold ends only
+  at a LINK_RESET received after the write.
 - In the bench, the scoreboard's mirror still gives the partner an extent
   that a failed pull resolved here after a dropped ACK, so a partner reset
   alone after such a case copies a wrong owner; port_rules runs its
@@ -226,10 +243,8 @@ Weaknesses
   RD_REQ already sent towards the reset controller as lost. That holds only
   if none of them reaches the reset controller's engine after its rst_n,
   which neither the models nor the testbench check, since both discard every
-  flit towards it until its enable. A read that a grant context forwards to
-  the reset controller after PARTNER_RESET keeps its read slot, and a partner
-  reset while the link reset exchange is open is specified but neither
-  modelled nor tested.
+  flit towards it until its enable. A partner reset while the link reset
+  exchange is open is specified but neither modelled nor tested.
 - The tree's hold stage reads cfg_clk's registers with both corners loaded,
   which overstates their misses, so it adds some buffers that are not
   needed; the hold stage after global routing and the ECO stage read one
