@@ -428,8 +428,10 @@
     wait_quiet(3000, {"writes ", when});
   endtask
 
-  // CNT_TIMEOUTS may count the requests that PARTNER_RESET ended, or not; it must agree with IRQ_STATUS bit 3
-  task automatic timeouts_after_partner_reset(input int base_judged, input int base_reset, input string when);
+  // CNT_TIMEOUTS may count the requests that PARTNER_RESET ended, or not. IRQ_STATUS bit 3 must agree with it
+  // and with the timeouts judged between the last clear of IRQ_STATUS and the base (earlier).
+  task automatic timeouts_after_partner_reset(input int base_judged, input int base_reset, input string when,
+                                              input int earlier = 0);
     logic [31:0] value;
     logic [31:0] status;
     int judged;
@@ -444,8 +446,9 @@
                           counted, when, judged, ended));
     extra_timeouts += counted - judged;
     csr_read(REG_IRQ_STATUS, status);
-    expect_true(status[3] == (counted > 0), "timeouts_irq_agree",
-                $sformatf("IRQ_STATUS bit 3 is %0d with %0d timeouts counted %s", status[3], counted, when));
+    expect_true(status[3] == (counted + earlier > 0), "timeouts_irq_agree",
+                $sformatf("IRQ_STATUS bit 3 is %0d with %0d timeouts counted %s and %0d before it", status[3], counted,
+                          when, earlier));
     clear_irq();
   endtask
 
@@ -645,6 +648,7 @@
     int errors;
     int base_judged;
     int base_reset;
+    int start_judged;
     longint back;
     string when;
     string rule;
@@ -655,6 +659,7 @@
     csr_write(REG_REQUEST_TIMEOUT, 32'(timeout));
     u_scoreboard.request_timeout = timeout;
     clear_irq();
+    start_judged = u_scoreboard.count_timeouts;
     for (int b = 0; b < 128; b++)
       for (int k = 0; k < 4; k++) u_scoreboard.blackhole[at(first + 2 * k, b)] = 1'b1;
     for (int i = 0; i < limit; i++) list.push_back(send(int'(write), at(first + 2 * (i % 4), 16 * (i / 4) + i % 16), 1));
@@ -678,7 +683,7 @@
     wait_cycles(reset_after);
     base_judged = u_scoreboard.count_timeouts;
     base_reset = u_scoreboard.reset_completions;
-    sent = u_link.tx_messages;
+    sent = u_link.tx_request_headers;
 
     // The partner's reset lost the held requests, and PARTNER_RESET frees their tags at once, before
     // their error completions reach the pins. The bench drops them first, so that a tag taken again
@@ -698,8 +703,9 @@
     end
     write_partner_reset();
     wait_cycles(back_after);
-    $display("%s: %0d messages left on link_tx while the partner was down after PARTNER_RESET", rule,
-             u_link.tx_messages - sent);
+    expect_true(u_link.tx_request_headers == sent, "requests_held_at_partner_reset",
+                $sformatf("%0d request messages started on link_tx between PARTNER_RESET and the partner's LINK_RESET %s",
+                          u_link.tx_request_headers - sent, when));
     partner_back();
     back = cycle;
 
@@ -725,7 +731,7 @@
     wait_cycles(40);
     u_scoreboard.partner_was_reset();
     wait_quiet(3000, {rule, " drained"});
-    timeouts_after_partner_reset(base_judged, base_reset, when);
+    timeouts_after_partner_reset(base_judged, base_reset, when, base_judged - start_judged);
     errors = error_count;
     capacity_check(first + 10, when, rule);
     if (error_count != errors) begin

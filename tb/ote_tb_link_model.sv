@@ -60,6 +60,7 @@ module ote_tb_link_model (
   longint tx_flits = 0;
   longint rx_flits = 0;
   int tx_messages = 0;
+  int tx_request_headers = 0;
   int rx_messages = 0;
   bit in_reset = 1'b0;
   int reset_edges = 0;
@@ -216,6 +217,7 @@ module ote_tb_link_model (
           expect_true(engine_credits[vc] + 1 >= m.flits(), "link_credits_for_message",
                       $sformatf("%s started with %0d credits", m.describe(), engine_credits[vc] + 1));
           arriving[vc] = m;
+          if (vc == VC_REQUEST) tx_request_headers++;
         end
         begin
           flit_t f;
