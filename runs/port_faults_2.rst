@@ -47,6 +47,7 @@ b55727f (first-pass mends)              17 new failures and read_stall_partner_r
 mended RTL, 3daae45                     every stall and hold check passes;
                                         timeouts_irq_agree fails on a bench fault
                                         (below)
+mended RTL, bench fixed, 704e99b        every check passes (84,163 held)
 ======================================  ==========================================
 
 On b55727f the failing lines included::
@@ -59,7 +60,6 @@ On b55727f the failing lines included::
 
 On the mended RTL the same cases read::
 
-  partner_reset_hold_writes: 0 messages left on link_tx while the partner was down after PARTNER_RESET
   stall_partner_read: 16-beat RD_REQ of extent 7004 answered in 52 cycles, 47 without the stall
   stall_grant: 40 reads of extent 7110, pull closed 97 and write answered 125 cycles after the REQ
   stall_pull: 4 reads of extent 7213 waiting, REQ 33, pull done 77, writes answered 120 cycles after the first write
@@ -90,5 +90,11 @@ second partner_reset_hold case: the bench cleared IRQ_STATUS at the start of
 the case but counted timeouts from the PARTNER_RESET write, and the 8
 WR_FWDs sent before the partner's reset reach REQUEST_TIMEOUT 3 in between.
 On b55727f the waiting requests also timed out after the write, which hid
-it. The hold's check of request messages on link_tx was only printed in
-that run. Neither a formal proof nor a model covers the flags or the hold.
+it. The check now expects the bit when a timeout was judged in either
+window. Check requests_held_at_partner_reset counts request headers that
+start on link_tx from just before the write until the bench sends the
+partner's LINK_RESET. On a scratch copy of the RTL with the hold switched
+off it failed in all four cases (5, 2, 6 and 3 headers), and the answered
+and capacity checks behind it failed as well; the last cycles of the hold,
+after the bench sends the LINK_RESET, are not judged. Neither a formal
+proof nor a model covers the flags or the hold.
