@@ -1,7 +1,6 @@
-diff --git a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -225,9 +225,9 @@
+@@ -226,9 +226,9 @@
  of four entries, the modify logic and the encode back into the write register
  is the tightest path of the design. It is placed within one bank's logic,
  directly above the bank's macro, and is built in LVT because in RVT it misses
@@ -14,7 +13,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  
  Errors and initialization
  ~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -308,7 +308,8 @@
+@@ -309,7 +309,8 @@
       - GRANTING
     * - A2
       - OP_GRANT_COMMIT
@@ -24,7 +23,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
       - INVALIDATING
     * - B2
       - OP_INV_APPLY
-@@ -433,8 +434,9 @@
+@@ -446,8 +447,9 @@
  
  Requests (REQ, INV, WR_FWD, RD_REQ) travel on virtual channel 0 and responses
  (GNT, ACK, WR_ACK, RD_DATA, CTX_CREDIT) on channel 1, with 32 credits each.
@@ -36,7 +35,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  therefore overtake B's own ACK. A partner request that names an extent with an
  open entry or context here is parked in that entry's fence list and served
  when it is released, so the request channel keeps moving.
-@@ -1855,6 +1857,225 @@
+@@ -1982,6 +1984,225 @@
  context's forwarding during the reset. A read that such forwarding sends
  after PARTNER_RESET is lost and keeps its read slot, which remains open.
  
@@ -262,10 +261,10 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  RTL freeze
  ----------
  
-@@ -2063,3 +2284,10 @@
-        drops included, and the link port's requests_refused term is gone
-      - Runs at the ports: a REQ refused on an uncorrectable entry returned
-        no credit, so the partner lost one for good at each
+@@ -2242,3 +2463,10 @@
+        to the request queue during the hold stopped the decision lane once
+        the queue was full, and a flagged 16-beat read left the read data
+        queue's room judged for 16 beats for good
 +   * - Epoch check (ECO)
 +     - Each directory bank refuses an OP_GRANT_COMMIT whose epoch differs
 +       from the PULLING entry's and pulses stale_grant, and ote_csr counts
