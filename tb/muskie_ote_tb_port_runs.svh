@@ -413,8 +413,10 @@
   // must stay. kind 0 is a pull that waited for GNT, resolved to the partner at epoch e; kind 1 a pull
   // that waited for ACK, resolved here at e + 1; kind 2 a grant context that waited for INV,
   // resolved here at e. With after clear the write comes between DIR_CMD 2 and XFER_RESOLVE, else just
-  // after XFER_RESOLVE.
-  task automatic resolve_order(input int kind, input bit after, output int x);
+  // after XFER_RESOLVE. A nonzero crossing moves the case to an extent of crossing's bank, whose bank
+  // decides two host reads of crossing just before the write, so that the write is not the bank's next
+  // operation after the entry's own.
+  task automatic resolve_order(input int kind, input bit after, output int x, input int crossing = 0);
     string what;
     logic [27:0] line;
     entry_t resolved;
@@ -439,9 +441,14 @@
         what = "grant context failed waiting for INV, resolved here";
       end
     endcase
+    if (crossing != 0) begin
+      x = crossing + 8 * (kind + 1);
+      rule = {rule, "_crossing"};
+    end
     line = at(x, 48);
     if (after) what = {what, ", line written just after XFER_RESOLVE"};
     else what = {what, ", line written between DIR_CMD 2 and XFER_RESOLVE"};
+    if (crossing != 0) what = $sformatf("%s, after two reads of extent %0d of the same bank", what, crossing);
     clear_irq();
 
     // the transfer and its fenced writes
@@ -472,6 +479,11 @@
     dir_write(x, resolved);
     second = command(1, line, 16);
     if (!after) begin
+      if (crossing != 0) begin
+        issue(0, at(crossing, 16 * kind + 5), 1);
+        issue(0, at(crossing, 16 * kind + 37), 1);
+        wait_cycles(40);
+      end
       u_host.push(second);
       for (int i = 0; i < 200 && second.accept_cycle < 0; i++) @(posedge core_clk);
       wait_cycles(30);
@@ -545,6 +557,12 @@
         resolve_order(kind, late == 1, x);
         touched.push_back(x);
       end
+    for (int kind = 0; kind < 2; kind++) begin
+      int x;
+      resolve_order(kind, 1'b0, x, 1411);
+      touched.push_back(x);
+    end
+    touched.push_back(1411);
     extents_of(touched, 1300, 8, 2);
   endtask
 
