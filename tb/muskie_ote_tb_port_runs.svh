@@ -762,6 +762,61 @@
     u_scoreboard.migrate_threshold = 0;
   endtask
 
+  // The partner reads owned extent x while dram_arready is low and 40 single-beat host reads of extent
+  // host fill the read path, so that its RD_REQ of x waits in the partner's DRAM read wait list behind four
+  // of extent other. The partner then pulls x, and dram_arready returns 600 cycles after the REQ. The
+  // invalidate command of x must wait until the read of x has left for DRAM (step B2), and the pull must
+  // complete.
+  task automatic grant_partner_read(input int x, input int other, input int host);
+    string what;
+    int waiting;
+    longint req_cycle;
+    longint read_cycle;
+    longint command_cycle;
+    longint closed_cycle;
+    what = $sformatf("the partner's RD_REQ of extent %0d waits in the partner's DRAM read wait list behind four of extent %0d while dram_arready is low",
+                     x, other);
+    if (max_cycles < cycle + 20000) max_cycles = cycle + 20000;
+    configure(0, 1'b0, 0, 0, 0);
+    u_dram.ar_ready_pct = 0;
+    for (int i = 0; i < 40; i++) issue(0, at(host, 16 * i + 1), 1);
+    wait_cycles(300);
+    for (int i = 0; i < 4; i++) u_partner.host_read(at(other, 32 * i), 1);
+    u_partner.host_read(at(x, 64), 1);
+    wait_cycles(200);
+
+    u_dram.write_log.delete();
+    u_dram.log_writes = 1'b1;
+    expect_true(u_partner.pull(x), "partner_pull_started", $sformatf("the partner could not pull extent %0d", x));
+    req_cycle = cycle;
+    read_cycle = -1;
+    closed_cycle = -1;
+    for (int i = 0; i < 4000 && closed_cycle < 0; i++) begin
+      @(posedge core_clk);
+      if (cycle == req_cycle + 600) u_dram.ar_ready_pct = 100;
+      waiting = 0;
+      foreach (u_scoreboard.partner_reads[k]) if (int'(u_scoreboard.partner_reads[k].extent) == x) waiting++;
+      if (read_cycle < 0 && waiting == 0) read_cycle = cycle;
+      if (!u_partner.brain.pulls.exists(x)) closed_cycle = cycle;
+    end
+    u_dram.ar_ready_pct = 100;
+    command_cycle = -1;
+    foreach (u_dram.write_log[i])
+      if (u_dram.write_log[i].command && u_dram.write_log[i].extent() == x && command_cycle < 0)
+        command_cycle = u_dram.write_log[i].accept_cycle;
+    u_dram.log_writes = 1'b0;
+    $display("grant_partner_read: read of extent %0d left for DRAM %0d cycles, invalidate command %0d cycles and pull closed %0d cycles after the REQ",
+             x, read_cycle < 0 ? -1 : read_cycle - req_cycle, command_cycle < 0 ? -1 : command_cycle - req_cycle,
+             closed_cycle < 0 ? -1 : closed_cycle - req_cycle);
+    expect_true(command_cycle >= 0 && read_cycle >= 0 && command_cycle > read_cycle, "grant_partner_read_order",
+                $sformatf("invalidate command of extent %0d on AW %0d cycles after the partner's REQ, its earlier RD_REQ read at DRAM %0d cycles after it, while %s",
+                          x, command_cycle < 0 ? -1 : command_cycle - req_cycle,
+                          read_cycle < 0 ? -1 : read_cycle - req_cycle, what));
+    expect_true(closed_cycle >= 0, "grant_partner_read_transfer",
+                $sformatf("the partner's pull of extent %0d did not complete within 4,000 cycles of its REQ while %s", x, what));
+    wait_quiet(8000, "grant_partner_read drained");
+  endtask
+
   task automatic stall_cases(ref int touched[$]);
     if (max_cycles < cycle + 40000) max_cycles = cycle + 40000;
     if (chosen("stall_partner_read")) stall_partner_read();
@@ -773,6 +828,7 @@
       stall_pull(7201, 7203, 1);
       stall_pull(7211, 7213, 4);
     end
+    if (chosen("grant_partner_read")) grant_partner_read(7302, 7304, 7306);
     touched.push_back(7002);
     touched.push_back(7004);
     touched.push_back(7010);
@@ -783,4 +839,7 @@
     touched.push_back(7203);
     touched.push_back(7211);
     touched.push_back(7213);
+    touched.push_back(7302);
+    touched.push_back(7304);
+    touched.push_back(7306);
   endtask

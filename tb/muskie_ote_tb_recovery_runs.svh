@@ -2,7 +2,7 @@
   string recovery_case = "";
   string recovery_cases[$] = '{"handoff", "handoff_off", "resolution", "sweep", "several", "refused", "parked", "late",
                                "waiting", "at_partner", "at_partner_off", "partner_reset_hold", "stall_partner_read",
-                               "stall_grant", "stall_pull"};
+                               "stall_grant", "stall_pull", "grant_partner_read"};
 
   initial begin
     if ($value$plusargs("case=%s", recovery_case)) begin
@@ -14,7 +14,7 @@
 
   // a case of the stall and hold checks alone leaves out the back-pressure and recovery-order runs
   function automatic bit stall_case_chosen();
-    return recovery_case inside {"partner_reset_hold", "stall_partner_read", "stall_grant", "stall_pull"};
+    return recovery_case inside {"partner_reset_hold", "stall_partner_read", "stall_grant", "stall_pull", "grant_partner_read"};
   endfunction
 
   function automatic bit chosen(string name);
