@@ -45,10 +45,10 @@ Closed
   out of age order), link_pair (two engines joined by the link, forwarding
   writes to each other at FWD_LIMIT), reissue_loop (two extents in a
   transfer state, in different banks, against the engine's bank port),
-  dram_reissue, reset_x and latency_rtl passed on the RTL of c75bd94, and
-  reissue_loop, pool_count, reissue_order and link_pair pass on this
-  commit's RTL; arbiter_order fails on it only because run port_rules
-  fails, and the other four were not run on it. Checks
+  dram_reissue, reset_x, latency_rtl, reissue_loop, pool_count,
+  reissue_order, link_pair and arbiter_order pass on this commit's RTL
+  (dram_latency at 68 read beats per 100 cycles against its bound of 67,
+  since host reads now reserve the read data queue). Checks
   dram_latency and link_pair fail on the RTL before the write credits and
   the forward wait list, and reissue_loop fails on the RTL before the
   reissue list with 14 writes unanswered (records dram_latency.rst,
@@ -98,17 +98,19 @@ Open
   X9, passes. X11's final database was taken straight from the detailed
   route, so the flow's ECO stage did not mend its hold and limit misses.
   signoff/pending holds each item with its figure.
-- The RTL of this commit, with the port fault mends, has not been laid out
-  past synthesis and placement: trial X15 synthesizes it to 188,134 cells
-  (163,780 before the mends) and placed it at -75.38 ps, against the
-  placement target of -56 ps, worst at the fence pool's read address
-  (route_pass_12). The flow's calibrated estimate, slew margin, 8 um scan
-  enable squares, clock gates of 32 registers and sizable scan flops have
-  not reached a detailed route either. Trial X14, the RTL and flow of
-  c75bd94 rebuilt from a clean build folder, gave X13's figures at every
-  stage to the hold stage after global routing (+15.66 ps after the first
-  repair, -4.58 ps after the tree's hold stage, -57.25 ps, TNS -0.67 ns, on
-  the calibrated estimate), and its detailed route was running at landing.
+- The RTL of this commit, with the port fault mends of both passes, has not
+  been laid out past placement (route_pass_13). It synthesizes to 215,822
+  cells of 59,921 um2 (X17; 188,134 after the first pass, 163,780 before
+  it) and fills 63.3% of the frozen core at the floorplan. It was in its first placement repair at landing. The
+  first pass's RTL placed at -75.38 ps (X15), against the placement target
+  of -56 ps, worst at the fence pool's read address select, which this
+  commit shortens. Trial X14, the RTL and flow of c75bd94, routed with no
+  violation in 22 passes and read -83.83 ps of setup at the slow corner and
+  -3.76 ps of hold at the fast corner on the flow's extraction (X11:
+  -137.8 ps and -2.1 ps at sign-off), with 7 drivers over their slew or
+  capacitance limits on the flow's reading. Its ECO stage, a second route
+  of the whole design, was stopped by the out-of-memory killer at 30.7 GB,
+  so X14 has no sign-off run.
 - The epoch check ECO. It was routed on X11's final database for the first
   time (record eco_route.rst): 363 new cells and 49 spare cells (goal 400),
   one route of the whole design on 8 threads in 2 h 38 min at 32.2 GB, with
@@ -151,19 +153,22 @@ Open
   1 h 40 min of detailed routing, 2 h 50 min of sign-off and the ECO's own
   route and sign-off does not fit one working stretch. The views of the closed design were written from
   X11's final database (Integration notes, Hand-off views).
-- The last mutant survivor, number 25 of the sign-off draw, which changes
-  nothing that the interface fixes. It writes bit 6 of the action pick's
-  last grant in group 5 as 0, so after entry 46 the pick passes over entry
-  47 to a lower request. The Specification (Virtual channels and parking)
-  now gives the arbiters' order, and own check arbiter-order binds a checker
-  of it into every ote_xfer_arbiter in the 11 runs of the sign-off bench,
-  where 4,988 action picks (1,837 of them past the lowest request) pass on
-  this RTL. On a copy with exactly that change (``make arbiter-order-test``)
-  runs pull, resets and random fail at the first wrong grant. The mutant
-  draw (``make mutants``) on this RTL and bench still leaves number 25 a
-  survivor (29 of 30, control 20 of 20), because the sign-off bench may not
-  reach inside the design and the mutant check simulates a flattened copy
-  in which no arbiter instance is left for a bound checker.
+- The survivors of the mutant draw on this RTL. The draw of the RTL and
+  bench before the last two checks caught 27 of 30 (control 19 of 20) and
+  left four: the fence pool's mark register held cleared out of reset, the
+  engine's hold key taken from bank 3's op port on ready without valid,
+  bit 6 of the action pick's last grant in group 5 stuck at 0, and the read
+  table's header_sent set at reset. Checks grant_partner_read (a grant's
+  invalidate behind a partner read in the partner's DRAM read wait list)
+  and resolve_pull_write_order_crossing (a failed pull's hold in bank 3
+  with another extent's reads between) catch the first two, and the draw
+  on this commit's bench catches them too. The action pick's order is caught by own check arbiter-order,
+  since the sign-off bench may not reach inside the design and the mutant
+  check simulates a flattened copy. The reset value of header_sent is read
+  only while its slot is taken, and allocation clears it, so no input was
+  found that shows it at the ports; it stays a survivor.
+  The draw on this commit caught 29 of 30 (96.7%) and 19 of 20 in control
+  logic, with the last two as its survivors.
 
 Weaknesses
 ----------

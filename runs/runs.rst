@@ -144,13 +144,19 @@ route_pass_11, X13 (RTL of        hold stage after  -57.25      -0.67      see  
 6575888, clock gates of 32,       global route;     (route)     (route)    text                  run
 scan flops sized; 6 and 8         detailed route
 threads)                          queued
-route_pass_12, X14 (RTL and       hold stage after  -57.25      -0.67      see       0           not    62,159 placed
-flow of c75bd94 from an empty     global route;     (route)     (route)    text                  run    (65%)
-build folder; 8 threads)          detailed route
-                                  running
-route_pass_12, X15 (RTL of        synthesis,        not read    not read   not       not run     not    188,134 cells
-a5bd715, the port fault mends;    first repair                             read                  run
-6 threads)                        running
+route_pass_12 and 13, X14 (RTL    detailed route,   -83.83      -9.04      -3.76     0           0      62,159 placed
+and flow of c75bd94 from an       22 passes; ECO    (extract)   (extract)  (FF,                         (65%)
+empty build folder; 8 threads,    stage stopped                            extract)
+route on 12)                      (out of memory)
+route_pass_12, X15 (RTL of        placed repair     -75.38      -0.67      not       not run     not    64,044 placed
+a5bd715, the first port fault                                              read                  run    (67%)
+mends; 6 threads)
+route_pass_13, X16 (RTL of        first repair;     not read    not read   not       not run     not    188,787 cells
+a6e29a2, pool read address        stopped with its                         read                  run
+select shortened; 6 threads)      session
+route_pass_13, X17 (RTL of        first repair      not read    not read   not       not run     not    215,822 cells
+3daae45, both port fault          running                                  read                  run
+passes; 6 threads)
 eco_route, epoch check routed     route of the      -131.2      -18.54     -2.7      not read    7      363 new cells,
 on X11's final database (8        whole design,     (SS)        (SS)       (FF)                  left   49 spares
 threads; sign-off by group)       final and GDS;
@@ -165,7 +171,8 @@ route_pass_4.rst, route_pass_5.rst, route_pass_6.rst, route_pass_7.rst, route_pa
 route_pass_9.rst, route_pass_10.rst, clock_tree_2.rst, synthesis_cells.rst, hand_off_views.rst,
 eco_epoch.rst, placement_macro_row.rst, dram_latency.rst, link_pair.rst,
 reissue_loop.rst, estimate_correlation.rst, route_pass_11.rst,
-eco_route.rst, port_faults.rst and route_pass_12.rst. The landing
+eco_route.rst, port_faults.rst, route_pass_12.rst, port_faults_2.rst
+and route_pass_13.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
 (154,972 cells), early sign-off and every floorplan check passed, and the

@@ -24,42 +24,41 @@ corner (-137.8 ps), output setup (-54.6 ps), hold at the fast corner
 (-2.1 ps at one endpoint), clock slew at the typical corner and the slew
 limit stay open, each listed in signoff/pending with its figure and cause.
 
-The RTL of this commit mends nine faults found by driving the engine
-through its ports (record runs/port_faults.rst): host and DRAM read
-back-pressure that stopped grants, partner requests and write responses,
-transfer timers that carried over into the next wait, PARTNER_RESET against
-requests still waiting or not yet sent, credits of refused REQs, a grant
-ahead of a repaired entry's writes, writes that overtook a failed transfer's
-list after its rewrite, XFER_FAILED naming only the last failure, late
-answers after a timeout, and parked requests counted as protocol errors. The
-bench's new run port_rules checks each at the ports and passes every check
-but one: a partner's RD_DATA still waits behind host read beats that the
-host does not take, which needs buffering of host read data (listed in
-signoff/pending, and the mutant draw with it). This RTL has not been laid
-out past placement: trial X15 synthesizes it to 188,134 cells and was in
-placement at landing (runs/route_pass_12.rst). Trial X14, the RTL and flow
-of c75bd94 rebuilt from an empty build folder, repeated X13's figures at
-every stage to the hold stage after global routing (-57.25 ps on the
-calibrated estimate), and its detailed route was running at landing.
+The RTL of this commit mends the faults found by driving the engine through
+its ports, in two passes (records runs/port_faults.rst and
+runs/port_faults_2.rst): host and DRAM read back-pressure that held grants,
+pulls, partner reads and write responses, transfer timers that carried over
+into the next wait, requests lost at PARTNER_RESET or sent towards a partner
+still in reset, credits of refused REQs, a grant ahead of a repaired entry's
+writes, writes that overtook a failed transfer's list, XFER_FAILED naming
+only the last failure, late answers after a timeout, and parked requests
+counted as protocol errors. Host read beats from DRAM now wait in a 32-beat
+read data queue, reserved before each host read is issued, so only the host's
+own reads wait for host_rdata_ready, and from a PARTNER_RESET write until the
+partner's LINK_RESET no request message is sent. Every bench run passes,
+port_rules with a check of each fault. This RTL synthesizes to 215,822 cells (trial X17) and
+was in its first placement repair at landing, so it has not been routed or
+signed off (runs/route_pass_13.rst). Trial X14, the RTL and flow of
+c75bd94, routed with no violation and read -83.83 ps of setup at the slow
+corner on the flow's extraction, against X11's -137.8 ps at sign-off.
 
 The epoch check ECO was routed on X11's final database for the first time
 (runs/eco_route.rst): 363 new cells and 49 spare cells, one route of the
 whole design with seven violations left, and sign-off by group on it, in
 which the equivalence checks found a wrong mapping in one directory bank.
 The mapper is fixed and now proved bank by bank before the layout stage,
-but the ECO has not been laid out again. Its patches apply to this commit's
-tree, whose patched copy passes 11 of the 12 bench runs, port_rules failing
-as on the closed design. What is closed, what is open and the known
-weaknesses are listed in Status and known issues, in doc/. Bench, coverage
-and mutants come from the runs named in the table.
+but the ECO has not been laid out again, and not on this commit's RTL. Its
+patches apply to this commit's tree. Its patched copy passes all 12 bench runs (`make eco-function`). What is closed, what is open and
+the known weaknesses are listed in Status and known issues, in doc/. Bench,
+coverage and mutants come from the runs named in the table.
 
 ## Targets and results
 
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
-| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | +20.08 ps, TNS 0 on the RTL of c75bd94 (X14 and X13; X11 +18.99 ps); -75.38 ps on the RTL of this commit (X15, worst at the fence pool's read address); not met | route_pass_12, route_pass_11, 3_4_placed_repair |
+| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | +20.08 ps, TNS 0 on the RTL of c75bd94 (X14 and X13; X11 +18.99 ps); -75.38 ps on the first port fault mends (X15, worst at the fence pool's read address select, which this commit shortens); this commit's RTL (X17) in its first repair at landing; not met | route_pass_13, route_pass_12, route_pass_11, 3_4_placed_repair |
 | Global routing overflow | 0 | 0 on every layer, no cell over capacity (X9, X10, X11); met | route_pass_8, route_pass_9 |
-| Detailed routing | no violation | 0 after 20 passes in 1 h 40 min (X11); met | route_pass_10 |
+| Detailed routing | no violation | 0 after 20 passes in 1 h 40 min (X11); 0 after 22 passes in 3 h on 12 threads (X14, RTL of c75bd94); met for those RTLs, not run on this commit's | route_pass_10, route_pass_13 |
 | Sign-off routing, lvs, drc | clean, no drc class beyond a stock block's | routing no violation and no open; lvs no short; drc no class beyond a stock block's (141,943 markers in 16 stock rules, 207 of 1,035 windows) | route_pass_10 (X11), `signoff run --record` |
 | Sign-off setup, func and shift, three corners | no negative slack | -137.8 ps at SS in func (668 endpoints, TNS -17.93 ns, worst into a transfer entry's clock gate enable); output setup -54.6 ps at dram_wdata[8]; met at TT and FF and in shift; not met | route_pass_10 (X11) |
 | Sign-off hold, func and shift, three corners | no negative slack | -2.1 ps at FF at one endpoint, met at SS and TT; no output hold miss; not met | route_pass_10 (X11) |
@@ -70,7 +69,7 @@ and mutants come from the runs named in the table.
 | Macro branch ahead of the registers | 58 ps or more at FF, 120 ps or less at SS | 71.8 and 113.0 ps (X10), 72.1 ps at FF (X11); met | route_pass_9, 4_2_macro_branch |
 | Static IR drop | 3% | passes on X11's final database (180 VDD and 198 VSS source points) | route_pass_10 (X11) |
 | Global placement | its overflow target without going back, no cell over a macro | overflow target reached (X11 at iteration 940); about 950 cells still end over the macro row and are lifted by legalization; not met for the macro row | route_pass_8, placement_macro_row |
-| Cells | about 50,000 (sign-off cap 310,000, twice the planned 155,000) | 188,134 synthesized on this commit's RTL (X15; 163,780 before the port fault mends); 162,930 by sign-off's count on X11; size passed on X11 | route_pass_12, route_pass_10 (X11) |
+| Cells | about 50,000 (sign-off cap 310,000, twice the planned 155,000) | 215,822 synthesized on this commit's RTL (X17), of which the read data queue's 8,512 flip-flops and their multiplexer are the main growth; 188,134 after the first port fault mends (X15) and 163,780 before them; 162,930 by sign-off's count on X11; size passed on X11 | route_pass_13, route_pass_12, route_pass_10 (X11) |
 | Macros | 20 fakeram_256x128 | 20, one row on the south edge, pairs over the core's width with pin channels of 10 um | check_floorplan |
 | Starting utilization | 54% at freeze | 54.0% at freeze (210fa34); 55.56% for X11's netlist in the frozen outline | check_floorplan, landing check of 45e798d |
 | Outline, long edge north | about 2:1 | core 437.184 x 218.70 um, die 441.504 x 223.02 um, 2.00:1 | RTL freeze |
@@ -80,10 +79,10 @@ and mutants come from the runs named in the table.
 | Latency and command rate on the netlist | 10 cycles, one command a cycle | local write 9, local read 9, remote write 10, remote read 10; 400 commands in 400 cycles on X11's final netlist (`make latency`); the same on this commit's RTL (`make latency-rtl`) | route_pass_10 (X11), latency-rtl |
 | host_cmd_rate_pct, bank_rmw_rate_pct, port_beat_rate_pct | 100 | 100, 100, 100 | X11's sign-off run; this commit's RTL |
 | cmd_latency_cycles | 10 or less | 10 | X11's sign-off run; this commit's RTL |
-| Bench runs | every run passes | 11 of 12 on this commit's RTL; port_rules passes every check but read_stall_partner_read (a partner's RD_DATA behind host read beats that the host does not take); not met | this commit's `make function`, port_faults |
-| Coverage | 90% of lines and branches | not measured on this RTL, since coverage needs every run to pass; 99.60% lines, 98.62% branches on eb45387 | .ci/run on this commit and on eb45387 |
-| Mutants | 85% of all, 70% of control | not judged on this RTL, since the draw needs every run to pass; 29 of 30 (96.7%), control 20 of 20 on eb45387, survivor 25 (the action pick's order) caught by own check arbiter-order but not by the sign-off bench | .ci/run on this commit and on eb45387 |
-| Epoch check ECO | the change on the closed database, 400 new cells at most, its own sign-off | 363 new cells and 49 spare cells on X11's database, routed with 7 violations left; sign-off by group: frozen items kept, equiv and rtl fail in bank 7 (mapping fault, fixed and proved, not laid out again), setup -131.2 ps; the patched copy of this commit passes 11 of 12 runs; not met | eco_route, eco_epoch, this commit's `make eco-function` |
+| Bench runs | every run passes | 12 of 12 on this commit's RTL, port_rules with a check of each port fault; met | this commit's `make function`, port_faults, port_faults_2 |
+| Coverage | 90% of lines and branches | 99.79% of lines (2,862 of 2,868), 98.94% of branches (1,216 of 1,229); met | `make coverage` on this commit's RTL and bench |
+| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), control 19 of 20 (95%); survivors: the action pick's order (caught by own check arbiter-order, not by the sign-off bench) and the read table's header_sent reset value (no effect at the ports found); met | `make mutants` on this commit's RTL and bench |
+| Epoch check ECO | the change on the closed database, 400 new cells at most, its own sign-off | 363 new cells and 49 spare cells on X11's database, routed with 7 violations left; sign-off by group: frozen items kept, equiv and rtl fail in bank 7 (mapping fault, fixed and proved, not laid out again), setup -131.2 ps; the patched copy of this commit passes 12 of 12 runs; not met | eco_route, eco_epoch, this commit's `make eco-function` |
 
 ## Using it
 
@@ -99,14 +98,15 @@ that database, and `scripts/check_floorplan.tcl` with its failing case. The
 other is `signoff run signoff/muskie_ote.toml --only lock,design,bench`,
 then the mutant draw and coverage (`--only mutants`, `--only coverage`).
 Timing-driven placement, the later stages and the own checks run under
-`make signoff`, outside CI. On a clean clone of commit f1d82cf, `.ci/run`
+`make signoff`, outside CI. On a clean clone of commit e8a8373, `.ci/run`
 (which calls `make ci` after installing make, jq and python3) passed in
-1,925 s (32 minutes), with the sign-off checks on 8 threads, while a
-detailed route on 12 threads and a placement run on 6 shared the machine.
-Bench, mutants and coverage ended open there, each on its pending row for
-run port_rules, and synthesis, the floorplan checks and early sign-off
-passed (58.87% utilization at the floorplan). The commits after f1d82cf
-change only text.
+1,979 s (33 minutes), with the sign-off checks on 8 threads while a
+placement run shared the machine: bench, mutants (27 of 30, control 19 of
+20), coverage (99.79% of lines, 98.94% of branches), synthesis, the
+floorplan checks (63.27% utilization at the floorplan) and early sign-off
+passed. The commits after e8a8373 add two bench checks for mutant survivors
+and change text; `make function`, `make mutants` and `make coverage` passed
+again on the bench and RTL of commit 900dc20.
 
 | Target | What it does |
 |---|---|
@@ -164,14 +164,9 @@ with its figures, and the weaknesses found and not fixed.
   the typical corner) and electrical (5,742 pins over the slew limit), each
   in signoff/pending with X11's figures. X11's final database was taken
   straight from the detailed route, without the flow's ECO stage.
-- This commit's RTL (the port fault mends) has not been laid out past
-  synthesis (X15, 188,134 cells), and the flow's clock gates of 32
-  registers and sizable scan flops have not reached a detailed route (X14,
-  the RTL of c75bd94, was in it at landing; route_pass_12).
-- Run port_rules's check read_stall_partner_read: a partner's RD_DATA waits
-  behind host read beats that the host does not take, and a mend needs
-  buffering of host read data. While it fails, coverage and the mutant draw
-  judge nothing (signoff/pending).
+- The layout and sign-off of this commit's RTL (the port fault mends of
+  both passes), and the ECO on it: X17 was in placement at landing, and the placement target,
+  the route, the whole sign-off and the ECO's layout on it are still to run.
 - The epoch check ECO: routed on X11 with seven violations left and a wrong
   bank 7 mapping (eco_route); the fixed mapping has not been laid out, and
   the ECO's own paths miss setup by up to 93.7 ps. Each ECO route is a
