@@ -287,7 +287,9 @@ Weaknesses
   two lookups in scripts/eco_epoch_map.py, and, from the port fault mends,
   the fence pool's two extent searches, the busy-extent compares of the
   dispatcher's write queue and the DRAM master's write table, and the
-  top's port connections of the busy query; they were left as they are.
+  top's port connections of the busy query, and, from the second pass, six
+  same-shape runs of block ends and register resets between the dispatcher,
+  the fence pool and other units; they were left as they are.
 - The two-controller testbench has host and DRAM models of its own that
   repeat the shapes of the sign-off bench's models (``duplicates`` pairs
   D1 to D3 and D5), because those models call the single engine's
