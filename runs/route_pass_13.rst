@@ -48,7 +48,18 @@ the dispatcher, 8,512 flip-flops with the multiplexer that reads them, and
 the fence pool's flag bits. The floorplan check reads 63.27% of the frozen
 core (58.87% for X15's RTL), under the placement density of 70%, and global
 placement took 214 s. Its first repair was still running at landing, 2 h 25 min in, so no
-placed figure of X17 is recorded here.
+placed figure of X17 is recorded here. The repair's timing step began at
+-721.9 ps, worst at u_xfer.u_pool.flag_any, against X15's -938.6 ps at
+pool_read_high[0] at the same point::
+
+     Iter | ... |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+       0* | ... | -721.925 |  -208990.3 |  -607424.4 |   5139 | u_xfer.u_pool.flag_any$_SDFF_PP0_/D
+
+flag_any is the OR of the pool's 256 flag bits, taken from their next
+values so that it is ready with them. Computing it from the flag registers
+instead, with the plain pops held back for one more cycle after each
+search, would take the 256-input OR off the compare path; that change is
+not made or tested.
 
 X16 synthesized the shortened select to 188,787 cells of 56,376 um2 and
 reached its first repair, but the run stopped with the session that had
