@@ -101,7 +101,9 @@ Open
 - The RTL of this commit, with the port fault mends of both passes, has not
   been laid out past placement (route_pass_13). It synthesizes to 215,822
   cells of 59,921 um2 (X17; 188,134 after the first pass, 163,780 before
-  it) and fills 63.3% of the frozen core at the floorplan. It was in its first placement repair at landing. The
+  it) and fills 63.3% of the frozen core at the floorplan. It was in its first placement repair at landing, whose timing
+  step began at -721.9 ps, worst at the fence pool's flag_any (the OR of its
+  256 flag bits), against -938.6 ps for X15 at the same point. The
   first pass's RTL placed at -75.38 ps (X15), against the placement target
   of -56 ps, worst at the fence pool's read address select, which this
   commit shortens. Trial X14, the RTL and flow of c75bd94, routed with no
