@@ -98,15 +98,13 @@ that database, and `scripts/check_floorplan.tcl` with its failing case. The
 other is `signoff run signoff/muskie_ote.toml --only lock,design,bench`,
 then the mutant draw and coverage (`--only mutants`, `--only coverage`).
 Timing-driven placement, the later stages and the own checks run under
-`make signoff`, outside CI. On a clean clone of commit e8a8373, `.ci/run`
+`make signoff`, outside CI. On a clean clone of commit 99f2020, `.ci/run`
 (which calls `make ci` after installing make, jq and python3) passed in
-1,979 s (33 minutes), with the sign-off checks on 8 threads while a
-placement run shared the machine: bench, mutants (27 of 30, control 19 of
+1,922 s (32 minutes), with the sign-off checks on 8 threads while a
+placement run shared the machine: bench, mutants (29 of 30, control 19 of
 20), coverage (99.79% of lines, 98.94% of branches), synthesis, the
 floorplan checks (63.27% utilization at the floorplan) and early sign-off
-passed. The commits after e8a8373 add two bench checks for mutant survivors
-and change text; `make function`, `make mutants` and `make coverage` passed
-again on the bench and RTL of commit 900dc20.
+passed. The commits after 99f2020 change only text.
 
 | Target | What it does |
 |---|---|
