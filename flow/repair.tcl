@@ -3,7 +3,6 @@ read_stage_input
 read_sdc $::env(STAGE_SDC)
 set_flow_rc
 set_dont_use $dont_use
-estimate_parasitics -placement
 
 # port buffers
 buffer_ports -inputs -outputs
@@ -64,6 +63,10 @@ foreach net [[block] getNets] {
   incr fanout_trees
 }
 puts "fanout trees: $fanout_trees nets above $fanout_limit loads"
+
+# Parasitics are estimated once the trees stand. Estimated ahead of them, every insert_buffer
+# updated the estimate, and the loop ran for more than 40 minutes instead of seconds.
+estimate_parasitics -placement
 
 # The scan enable is held by case analysis in the constraints, which repair_design then passes
 # over, and global routing met it as one net of 42,385 pins. It is left free for the repair.

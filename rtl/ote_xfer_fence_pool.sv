@@ -92,6 +92,9 @@ module ote_xfer_fence_pool
   logic [FENCE_ENTRIES-1:0] flagged_next;
   logic [GROUPS-1:0]        group_query_flag;
   (* keep *) logic [GROUPS-1:0] group_flag;
+  logic                     query_flag_compare;
+  logic                     flag_search_seen;
+  logic                     flag_held;
 
   // write stage
   always_ff @(posedge clock) begin
@@ -260,7 +263,7 @@ module ote_xfer_fence_pool
 
   // flags, set where a search with its flag raised meets a flaggable node
   // A flaggable node is both waiting and marked, which no other node is, so it needs no bit of its
-  // own. A flag set in this cycle reaches read_flag and flag_any in the next.
+  // own. A flag set in this cycle reaches read_flag in the next.
   assign flaggable = waiting & marked;
 
   always_comb begin
@@ -275,11 +278,33 @@ module ote_xfer_fence_pool
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      flagged  <= '0;
-      flag_any <= 1'b0;
+      flagged <= '0;
     end else begin
-      flagged  <= flagged_next;
-      flag_any <= |flagged_next;
+      flagged <= flagged_next;
+    end
+  end
+
+  // flag_any may be high while nothing is flagged, never the reverse
+  // The OR of 256 flags is taken from the flag registers, a cycle late, and a search with its flag
+  // raised stands in for the flags that it may set, to keep the OR off the search's compare path.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      query_flag_compare <= 1'b0;
+      flag_search_seen   <= 1'b0;
+      flag_held          <= 1'b0;
+    end else begin
+      query_flag_compare <= query_flag;
+      flag_search_seen   <= query_flag_compare | match_flag;
+      flag_held          <= |flagged;
+    end
+  end
+
+  assign flag_any = flag_held | flag_search_seen;
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      assert (flag_any || !(|flagged))
+        else $error("fence pool flag_any low while a node is flagged");
     end
   end
 
