@@ -2242,3 +2242,11 @@ finding or a failing test.
        to the request queue during the hold stopped the decision lane once
        the queue was full, and a flagged 16-beat read left the read data
        queue's room judged for 16 beats for good
+   * - 084e73d
+     - The fence pool's flag_any is the OR of the flag registers, registered,
+       together with a registered copy of the searches whose flag was raised,
+       so it is never low while a node is flagged and may stay high for a
+       cycle after the last release
+     - Placement of 7ddde45 (trial X17): the repair's timing step began at
+       -721.9 ps, worst at flag_any, the OR of the 256 next-state flags at
+       the end of the search compare
