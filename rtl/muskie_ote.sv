@@ -246,6 +246,7 @@ module muskie_ote #(
   logic [27:0]                  dram_read_addr;
   logic [3:0]                   dram_read_beats;
   logic [7:0]                   dram_read_tag;
+  logic                         dram_read_reserved;
   logic                         completion_valid;
   logic                         completion_ready;
   logic [1:0]                   completion_kind;
@@ -253,11 +254,20 @@ module muskie_ote #(
   logic [7:0]                   completion_tag;
   logic                         completion_err;
   logic                         host_read_valid;
-  logic                         host_read_ready;
+  logic                         host_read_keep;
   logic [255:0]                 host_read_data;
   logic [7:0]                   host_read_tag;
   logic                         host_read_last;
   logic                         host_read_err;
+  logic [3:0]                   host_read_beats;
+  logic                         host_read_reserved;
+  logic                         bounce_valid;
+  logic                         bounce_ready;
+  logic [27:0]                  bounce_addr;
+  logic [3:0]                   bounce_beats;
+  logic [7:0]                   bounce_tag;
+  logic                         bounce_listed;
+  logic                         bounce_listed_large;
 
   // transfer engine
   logic                         engine_decision_valid;
@@ -309,6 +319,7 @@ module muskie_ote #(
   logic [27:0]                  held_read_addr;
   logic [3:0]                   held_read_beats;
   logic [7:0]                   held_read_tag;
+  logic                         held_read_bounced;
   logic [17:0]                  host_read_room;
   logic                         held_read_dropped;
   logic                         held_read_dropped_large;
@@ -412,6 +423,10 @@ module muskie_ote #(
   // a read is busy while it waits in the dispatcher or in the dram master
   assign read_busy  = dram_read_busy | dispatch_read_busy;
   assign write_busy = dram_write_busy | dispatch_write_busy;
+
+  // bounced host reads listed by the engine, counted by the dispatcher
+  assign bounce_listed       = bounce_valid & bounce_ready;
+  assign bounce_listed_large = bounce_listed & (bounce_beats != 4'd0);
 
   // clocks and resets
   ote_clock_reset u_clock_reset (
@@ -646,6 +661,7 @@ module muskie_ote #(
     .dram_read_addr           (dram_read_addr),
     .dram_read_beats          (dram_read_beats),
     .dram_read_tag            (dram_read_tag),
+    .dram_read_reserved       (dram_read_reserved),
     .completion_valid         (completion_valid),
     .completion_ready         (completion_ready),
     .completion_kind          (write_kind_t'(completion_kind)),
@@ -665,9 +681,12 @@ module muskie_ote #(
     .held_read_addr           (held_read_addr),
     .held_read_beats          (held_read_beats),
     .held_read_tag            (held_read_tag),
+    .held_read_bounced        (held_read_bounced),
     .host_read_room           (host_read_room),
     .held_read_dropped        (held_read_dropped),
     .held_read_dropped_large  (held_read_dropped_large),
+    .bounce_listed            (bounce_listed),
+    .bounce_listed_large      (bounce_listed_large),
     .staging_request_valid    (staging_dram_request_valid),
     .staging_request_ready    (staging_dram_request_ready),
     .staging_request_granule  (staging_dram_request_granule),
@@ -710,11 +729,13 @@ module muskie_ote #(
     .engine_forward_bank      (engine_forward_bank),
     .engine_forward_beats     (engine_forward_beats),
     .dram_rdata_valid         (host_read_valid),
-    .dram_rdata_ready         (host_read_ready),
+    .dram_rdata_keep          (host_read_keep),
     .dram_rdata_data          (host_read_data),
     .dram_rdata_tag           (host_read_tag),
     .dram_rdata_last          (host_read_last),
     .dram_rdata_err           (host_read_err),
+    .dram_rdata_beats         (host_read_beats),
+    .dram_rdata_reserved      (host_read_reserved),
     .xfer_rdata_valid         (transfer_host_valid),
     .xfer_rdata_ready         (transfer_host_ready),
     .xfer_rdata_data          (transfer_host_data),
@@ -812,9 +833,15 @@ module muskie_ote #(
     .held_read_addr          (held_read_addr),
     .held_read_beats         (held_read_beats),
     .held_read_tag           (held_read_tag),
+    .held_read_bounced       (held_read_bounced),
     .host_read_room          (host_read_room),
     .held_read_dropped       (held_read_dropped),
     .held_read_dropped_large (held_read_dropped_large),
+    .bounce_valid            (bounce_valid),
+    .bounce_ready            (bounce_ready),
+    .bounce_addr             (bounce_addr),
+    .bounce_beats            (bounce_beats),
+    .bounce_tag              (bounce_tag),
     .read_alloc_valid        (read_alloc_valid),
     .read_alloc_slot         (read_alloc_slot),
     .read_alloc_take         (read_alloc_take),
@@ -950,6 +977,7 @@ module muskie_ote #(
     .read_request_addr        (dram_read_addr),
     .read_request_beats       (dram_read_beats),
     .read_request_tag         (dram_read_tag),
+    .read_request_reserved    (dram_read_reserved),
     .completion_valid         (completion_valid),
     .completion_ready         (completion_ready),
     .completion_kind          (completion_kind),
@@ -957,11 +985,18 @@ module muskie_ote #(
     .completion_tag           (completion_tag),
     .completion_err           (completion_err),
     .host_read_valid          (host_read_valid),
-    .host_read_ready          (host_read_ready),
+    .host_read_keep           (host_read_keep),
     .host_read_data           (host_read_data),
     .host_read_tag            (host_read_tag),
     .host_read_last           (host_read_last),
     .host_read_err            (host_read_err),
+    .host_read_beats          (host_read_beats),
+    .host_read_reserved       (host_read_reserved),
+    .bounce_valid             (bounce_valid),
+    .bounce_ready             (bounce_ready),
+    .bounce_addr              (bounce_addr),
+    .bounce_beats             (bounce_beats),
+    .bounce_tag               (bounce_tag),
     .partner_read_valid       (partner_read_valid),
     .partner_read_ready       (partner_read_ready),
     .partner_read_data        (partner_read_data),

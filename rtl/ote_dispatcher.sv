@@ -27,6 +27,7 @@ module ote_dispatcher
   output logic [27:0]                 dram_read_addr,
   output logic [3:0]                  dram_read_beats,
   output logic [7:0]                  dram_read_tag,
+  output logic                        dram_read_reserved,
 
   // dram write completions
   input  logic                        completion_valid,
@@ -50,9 +51,12 @@ module ote_dispatcher
   input  logic [27:0]                 held_read_addr,
   input  logic [3:0]                  held_read_beats,
   input  logic [7:0]                  held_read_tag,
+  input  logic                        held_read_bounced,
   output logic [17:0]                 host_read_room,
   input  logic                        held_read_dropped,
   input  logic                        held_read_dropped_large,
+  input  logic                        bounce_listed,
+  input  logic                        bounce_listed_large,
   input  logic                        engine_invalidate_valid,
   output logic                        engine_invalidate_ready,
   input  logic [12:0]                 engine_invalidate_extent,
@@ -103,11 +107,13 @@ module ote_dispatcher
 
   // host read data from dram and from the transfer buffer
   input  logic                        dram_rdata_valid,
-  output logic                        dram_rdata_ready,
+  output logic                        dram_rdata_keep,
   input  logic [255:0]                dram_rdata_data,
   input  logic [7:0]                  dram_rdata_tag,
   input  logic                        dram_rdata_last,
   input  logic                        dram_rdata_err,
+  input  logic [3:0]                  dram_rdata_beats,
+  input  logic                        dram_rdata_reserved,
   input  logic                        xfer_rdata_valid,
   output logic                        xfer_rdata_ready,
   input  logic [255:0]                xfer_rdata_data,
@@ -166,6 +172,7 @@ module ote_dispatcher
 
   typedef struct packed {
     logic                   partner;
+    logic                   reserved;
     logic [EXTENT_BITS-1:0] extent;
     logic [OFFSET_BITS-1:0] offset;
     logic [3:0]             beats;
@@ -253,12 +260,20 @@ module ote_dispatcher
   logic [7:0]                   reads_held;
   logic [7:0]                   reads_held_next;
   logic                         engine_read;
-  logic                         engine_large_read;
   logic                         held_large_read;
   logic [7:0]                   large_reads_held;
   logic [7:0]                   large_reads_held_next;
   logic                         held_host_read;
+  logic                         held_retry;
+  logic [1:0]                   stall_count;
+  logic                         host_stalled;
 
+  logic                         rdata_burst_open;
+  logic                         rdata_burst_kept;
+  logic                         rdata_first;
+  logic                         rdata_room;
+  logic                         fresh_reserve;
+  logic                         data_push;
   logic                         data_room;
   logic                         data_valid;
   logic                         data_pop;
@@ -269,9 +284,15 @@ module ote_dispatcher
   logic [5:0]                   data_count;
   logic [5:0]                   data_reserve;
   logic [5:0]                   free_beats;
+  logic [5:0]                   free_base;
+  logic [5:0]                   free_kept;
   logic [5:0]                   free_beats_next;
   logic [32:1]                  free_at_least;
+  logic [32:1]                  base_at_least;
+  logic [32:1]                  kept_at_least;
   logic [32:1]                  free_at_least_next;
+  logic [16:0]                  base_room;
+  logic [16:0]                  kept_room;
   logic [16:0]                  host_beat_room;
   logic [16:0]                  host_beat_room_next;
 
@@ -317,8 +338,7 @@ module ote_dispatcher
                                 & ((decision[b].outcome == DO_DRAM_WRITE)
                                 | ((decision[b].op.kind == OP_HOST_WRITE) & (decision[b].outcome == DO_ERROR)));
       want_read[b]              = decision_valid[b] & (decision[b].outcome == DO_DRAM_READ);
-      want[ROUTE_DRAM_READ][b]  = want_read[b] & read_open
-                                & ((decision[b].op.kind == OP_PART_READ) | free_at_least[5'(decision[b].op.beats) + 5'd1]);
+      want[ROUTE_DRAM_READ][b]  = want_read[b] & read_open & ((decision[b].op.kind == OP_PART_READ) | ~host_stalled);
       want_read_error[b]        = decision_valid[b]
                                 & (decision[b].op.kind == OP_HOST_READ) & (decision[b].outcome == DO_ERROR);
       want[ROUTE_ERROR][b]      = want_read_error[b] & error_open;
@@ -334,6 +354,7 @@ module ote_dispatcher
       write_entry[b].start_bank = decision[b].op.start_bank;
       write_entry[b].slot       = decision[b].op.slot;
       read_entry[b].partner     = decision[b].op.kind == OP_PART_READ;
+      read_entry[b].reserved    = 1'b0;
       read_entry[b].extent      = decision[b].op.extent;
       read_entry[b].offset      = decision[b].op.offset;
       read_entry[b].beats       = decision[b].op.beats;
@@ -502,31 +523,33 @@ module ote_dispatcher
 
   // dram reads; the queue's extents answer the read-busy query, because a read still here was decided
   // before an invalidate of its bank and must hold the invalidate command back like a read in u_dram.
-  // A host read enters the queue only with room for all its beats in the read data queue, so its R
-  // beats never wait for the host. A read that finds the queue taken, or a host read that finds too
-  // little room, goes to the engine, which keeps it in a wait list in the fence pool and hands it back
-  // through held_read. Later reads follow it until every held read is back, so a bank never waits for
-  // the read table or for the host. A host read answered with err takes the same way when the error
-  // queue is full.
+  // A read that finds the queue taken, or a host read decided while the host port is stalled, goes to
+  // the engine, which keeps it in a wait list in the fence pool and hands it back through held_read.
+  // Later reads follow it until every held read is back, so a bank never waits for the read table or
+  // for the host. A host read answered with err takes the same way when the error queue is full.
   assign read_open  = ~read_held & ~read_queue_valid[read_in_slot];
   assign error_open = ~read_held & error_room;
 
+  // a bounced host read comes back with its room reserved as it enters the read queue, so it is kept
   assign held_host_read               = held_read_valid & ~held_read_partner & ~held_read_error;
   assign route_ready[ROUTE_DRAM_READ] = 1'b1;
   assign route_ready[ROUTE_ERROR]     = 1'b1;
   assign held_read_ready              = held_read_error ? error_room
                                       : ~read_queue_valid[read_in_slot]
-                                      & (held_read_partner | free_at_least[5'(held_read_beats) + 5'd1]);
+                                      & (held_read_partner | ~held_read_bounced | free_at_least[5'(held_read_beats) + 5'd1]);
+  assign held_retry                   = held_host_read & held_read_bounced & ~read_queue_valid[read_in_slot]
+                                      & free_at_least[5'(held_read_beats) + 5'd1];
   assign dram_read_valid              = read_queue_valid[read_out_slot];
   assign read_head                    = read_queue[read_out_slot];
   assign read_pop                     = dram_read_valid & dram_read_ready;
 
   always_comb begin
-    held_entry.partner = held_read_partner;
-    held_entry.extent  = held_read_addr[27:15];
-    held_entry.offset  = held_read_addr[14:0];
-    held_entry.beats   = held_read_beats;
-    held_entry.tag     = held_read_tag;
+    held_entry.partner  = held_read_partner;
+    held_entry.reserved = held_read_bounced & ~held_read_partner;
+    held_entry.extent   = held_read_addr[27:15];
+    held_entry.offset   = held_read_addr[14:0];
+    held_entry.beats    = held_read_beats;
+    held_entry.tag      = held_read_tag;
   end
 
   assign read_push       = route_push[ROUTE_DRAM_READ] | (held_read_valid & ~held_read_error & held_read_ready);
@@ -555,10 +578,11 @@ module ote_dispatcher
     end
   end
 
-  // reads on their way through the engine; held_read is valid only while some are
+  // reads on their way through the engine, bounced host reads included; held_read is valid only while
+  // some are
   assign engine_read      = (engine_in.outcome == DO_DRAM_READ)
                          | ((engine_in.op.kind == OP_HOST_READ) & (engine_in.outcome == DO_ERROR));
-  assign reads_held_next = reads_held + 8'(route_push[ROUTE_ENGINE] & engine_read)
+  assign reads_held_next = reads_held + 8'(route_push[ROUTE_ENGINE] & engine_read) + 8'(bounce_listed)
                          - 8'(held_read_valid & held_read_ready) - 8'(held_read_dropped);
 
   always_ff @(posedge clock) begin
@@ -571,32 +595,63 @@ module ote_dispatcher
     end
   end
 
-  // room in the read data queue, reserved for every beat of a host read as it enters the read queue and
-  // freed as each beat leaves for the host
-  assign data_reserve    = (read_push & ~read_push_entry.partner) ? 6'(read_push_entry.beats) + 6'd1 : 6'd0;
-  assign free_beats_next = free_beats - data_reserve + 6'(data_pop);
+  // host read beats from dram. A host read is issued without room in the read data queue. Its first
+  // beat reserves room for the whole burst if the free places cover it beyond the largest bounced read
+  // in the engine, and the burst is kept. Otherwise every beat of the burst is dropped, and the dram
+  // master hands the read back to the engine, which issues it again with room reserved. A first beat is
+  // also dropped in a cycle in which such a read takes its reservation, so that the places of a read
+  // that the engine has let go are never taken from it. Every beat is taken at once, so R never waits
+  // for the host.
+  assign rdata_first     = ~rdata_burst_open;
+  assign rdata_room      = host_beat_room[5'(dram_rdata_beats) + 5'd1];
+  assign dram_rdata_keep = rdata_first ? dram_rdata_reserved | (rdata_room & ~held_retry) : rdata_burst_kept;
+  assign data_push       = dram_rdata_valid & dram_rdata_keep;
+  assign fresh_reserve   = dram_rdata_valid & rdata_first & ~dram_rdata_reserved & dram_rdata_keep;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      rdata_burst_open <= 1'b0;
+      rdata_burst_kept <= 1'b0;
+    end else if (dram_rdata_valid) begin
+      rdata_burst_open <= ~dram_rdata_last;
+      rdata_burst_kept <= dram_rdata_keep;
+    end
+  end
+
+  // free places of the read data queue; a kept burst reserves its beats at its first beat, a bounced
+  // read as it enters the read queue, and each beat frees its place as it leaves for the host. The
+  // thresholds are found for both outcomes of the keep decision, which only selects between them.
+  assign data_reserve = (read_push & read_push_entry.reserved) ? 6'(read_push_entry.beats) + 6'd1 : 6'd0;
+  assign free_base    = free_beats - data_reserve + 6'(data_pop);
+  assign free_kept    = free_base - 6'(dram_rdata_beats) - 6'd1;
 
   always_comb begin
     for (int j = 1; j <= READ_DATA_BEATS; j++) begin
-      free_at_least_next[j] = free_beats_next >= 6'(j);
+      base_at_least[j] = free_base >= 6'(j);
+      kept_at_least[j] = free_kept >= 6'(j);
     end
   end
 
   // host_read_room tells the engine when it may hand back a host read, whose size it learns only as the
-  // read leaves its list. Bit k holds while the free beats cover the largest host read in the engine
-  // beyond k beats, which a host read in held_read reserves in this cycle, and the error queue has a
-  // place. Bit 17 stands for an error read in held_read, which takes the error queue's other place.
-  // The largest read is counted as 16 beats while a host read of more than one beat is in the engine.
-  assign engine_large_read = route_push[ROUTE_ENGINE] & (engine_in.outcome == DO_DRAM_READ)
-                           & (engine_in.op.kind != OP_PART_READ) & (engine_in.op.beats != 4'd0);
-  assign held_large_read   = (held_host_read & held_read_ready & (held_read_beats != 4'd0)) | held_read_dropped_large;
-  assign large_reads_held_next = large_reads_held + 8'(engine_large_read) - 8'(held_large_read);
+  // read leaves its list. Bit k holds while the free beats cover the largest bounced host read in the
+  // engine beyond k beats, which a bounced read in held_read reserves in this cycle, and the error queue
+  // has a place. Bit 17 stands for an error read in held_read, which takes the error queue's other
+  // place. The largest read is counted as 16 beats while a bounced read of more than one beat is in
+  // the engine, and as one beat otherwise.
+  assign held_large_read       = (held_host_read & held_read_bounced & held_read_ready & (held_read_beats != 4'd0))
+                               | held_read_dropped_large;
+  assign large_reads_held_next = large_reads_held + 8'(bounce_listed_large) - 8'(held_large_read);
 
   always_comb begin
     for (int k = 0; k <= 16; k++) begin
-      host_beat_room_next[k] = (large_reads_held_next != 8'd0) ? free_at_least_next[16 + k] : free_at_least_next[1 + k];
+      base_room[k] = (large_reads_held_next != 8'd0) ? base_at_least[16 + k] : base_at_least[1 + k];
+      kept_room[k] = (large_reads_held_next != 8'd0) ? kept_at_least[16 + k] : kept_at_least[1 + k];
     end
   end
+
+  assign free_beats_next     = fresh_reserve ? free_kept : free_base;
+  assign free_at_least_next  = fresh_reserve ? kept_at_least : base_at_least;
+  assign host_beat_room_next = fresh_reserve ? kept_room : base_room;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -612,22 +667,39 @@ module ote_dispatcher
     end
   end
 
-  assign host_read_room = {host_beat_room[0] & ~error_valid, host_beat_room & {17{error_room}}};
+  // the host port counts as stalled once read data has waited at host_rdata for four cycles, and no
+  // host read is then issued or handed back. The reads already in flight are bounced, so the stall
+  // costs dram bandwidth for no more than the reads of those four cycles.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      stall_count  <= '0;
+      host_stalled <= 1'b0;
+    end else if (host_rdata_valid & ~host_rdata_ready) begin
+      stall_count  <= (stall_count == 2'd3) ? stall_count : stall_count + 2'd1;
+      host_stalled <= stall_count == 2'd3;
+    end else begin
+      stall_count  <= '0;
+      host_stalled <= 1'b0;
+    end
+  end
+
+  assign host_read_room = {host_beat_room[0] & ~error_valid & ~host_stalled,
+                           host_beat_room & {17{error_room & ~host_stalled}}};
 
   always_ff @(posedge clock) begin
     if (!reset) begin
       assert (!held_read_valid || read_held)
         else $error("held dram read returned with none counted");
-      assert (!held_host_read || free_at_least[5'(held_read_beats) + 5'd1])
-        else $error("held host read without room in the read data queue");
+      assert (!(held_host_read && held_read_bounced) || free_at_least[5'(held_read_beats) + 5'd1])
+        else $error("bounced host read held without room in the read data queue");
       assert (!(held_read_valid && held_read_error) || error_room)
         else $error("held host read answered with err without a place in the error queue");
-      assert ({1'b0, free_beats} + 7'(data_pop) >= {1'b0, data_reserve})
+      assert ({1'b0, free_beats} + 7'(data_pop) >= {1'b0, data_reserve} + 7'(fresh_reserve ? 6'(dram_rdata_beats) + 6'd1 : 6'd0))
         else $error("read data queue reserved beyond its %0d beats", READ_DATA_BEATS);
       assert (7'(data_count) + 7'(free_beats) <= 7'(READ_DATA_BEATS))
         else $error("read data queue holds more beats than were reserved");
-      assert (!dram_rdata_valid || dram_rdata_ready)
-        else $error("host read beat from dram found the read data queue full");
+      assert (!data_push || data_room)
+        else $error("kept host read beat found the read data queue full");
     end
   end
 
@@ -635,6 +707,7 @@ module ote_dispatcher
   assign dram_read_addr  = {read_head.extent, read_head.offset};
   assign dram_read_beats = read_head.beats;
   assign dram_read_tag   = read_head.tag;
+  assign dram_read_reserved = read_head.reserved;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -803,14 +876,14 @@ module ote_dispatcher
     end
   end
 
-  // host read data from dram, taken at once into the read data queue, which has room for every beat
+  // host read data from dram, kept beats only
   ote_fifo #(
     .WIDTH (266),
     .DEPTH (READ_DATA_BEATS)
   ) u_read_data (
     .clock     (clock),
     .reset     (reset),
-    .in_valid  (dram_rdata_valid),
+    .in_valid  (data_push),
     .in_ready  (data_room),
     .in_data   ({dram_rdata_err, dram_rdata_last, dram_rdata_tag, dram_rdata_data}),
     .out_valid (data_valid),
@@ -818,13 +891,11 @@ module ote_dispatcher
     .out_data  ({data_err, data_last, data_tag, data_data})
   );
 
-  assign dram_rdata_ready = data_room;
-
   always_ff @(posedge clock) begin
     if (reset) begin
       data_count <= '0;
     end else begin
-      data_count <= data_count + 6'(dram_rdata_valid & data_room) - 6'(data_pop);
+      data_count <= data_count + 6'(data_push) - 6'(data_pop);
     end
   end
 
@@ -899,7 +970,7 @@ module ote_dispatcher
     end else begin
       count_writes_local     <= write_handoff & ~write_head.partner & ~write_head.discard;
       count_writes_forwarded <= forward_queue_push;
-      count_reads_local      <= read_push & ~read_push_entry.partner;
+      count_reads_local      <= dram_rdata_valid & rdata_first & dram_rdata_keep;
       count_error_responses  <= {1'b0, read_error_sent} + {1'b0, write_error_sent};
     end
   end

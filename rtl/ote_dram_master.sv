@@ -21,6 +21,7 @@ module ote_dram_master
   input  logic [27:0]  read_request_addr,
   input  logic [3:0]   read_request_beats,
   input  logic [7:0]   read_request_tag,
+  input  logic         read_request_reserved,
 
   // write completions
   output logic         completion_valid,
@@ -30,13 +31,22 @@ module ote_dram_master
   output logic [7:0]   completion_tag,
   output logic         completion_err,
 
-  // host read data
+  // host read data, kept or dropped by the dispatcher beat by beat
   output logic         host_read_valid,
-  input  logic         host_read_ready,
+  input  logic         host_read_keep,
   output logic [255:0] host_read_data,
   output logic [7:0]   host_read_tag,
   output logic         host_read_last,
   output logic         host_read_err,
+  output logic [3:0]   host_read_beats,
+  output logic         host_read_reserved,
+
+  // host reads whose beats were dropped, handed back to the engine
+  output logic         bounce_valid,
+  input  logic         bounce_ready,
+  output logic [27:0]  bounce_addr,
+  output logic [3:0]   bounce_beats,
+  output logic [7:0]   bounce_tag,
 
   // partner read data
   output logic         partner_read_valid,
@@ -192,11 +202,11 @@ module ote_dram_master
   // read intake
   logic [1:0]   read_count;
   logic         read_head_valid;
-  logic [40:0]  read_entry [2];
+  logic [41:0]  read_entry [2];
   logic         read_entry_valid [2];
   logic         read_in_slot;
   logic         read_out_slot;
-  logic [40:0]  read_head;
+  logic [41:0]  read_head;
   logic         read_head_partner;
   logic         read_issue;
   logic         read_push;
@@ -215,17 +225,31 @@ module ote_dram_master
   logic [7:0]               read_tag [READ_ENTRIES];
   logic [3:0]               read_beats [READ_ENTRIES];
   logic [12:0]              read_extent [READ_ENTRIES];
+  logic [14:0]              read_offset [READ_ENTRIES];
+  logic [READ_ENTRIES-1:0]  read_reserved;
+  logic [READ_ENTRIES-1:0]  read_returning;
   logic [READ_ENTRIES-1:0]  read_match;
   logic [WRITE_ENTRIES-1:0] write_match;
 
   // read data
+  logic [5:0]   r_route_in;
   logic         r_valid;
   logic         r_ready;
-  logic [264:0] r_word;
+  logic [270:0] r_word;
   logic [READ_INDEX-1:0] r_id;
   logic         r_partner;
   logic         r_err;
   logic         r_done;
+  logic         r_returning;
+
+  // bounced host reads
+  logic                     bounce_found;
+  logic [READ_INDEX-1:0]    bounce_found_index;
+  logic [READ_INDEX-1:0]    bounce_index;
+  logic [READ_ENTRIES-1:0]  bounce_mask;
+  logic                     bounce_take;
+  logic                     bounce_release;
+  logic [READ_INDEX-1:0]    bounce_release_index;
 
   // lowest set bit, as two levels so that the search stays shallow
   function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);
@@ -560,7 +584,8 @@ module ote_dram_master
 
   always_ff @(posedge clock) begin
     if (read_push) begin
-      read_entry[read_in_slot] <= {read_request_kind, read_request_addr, read_request_beats, read_request_tag};
+      read_entry[read_in_slot] <= {read_request_reserved, read_request_kind, read_request_addr, read_request_beats,
+                                   read_request_tag};
     end
   end
 
@@ -606,8 +631,11 @@ module ote_dram_master
       if (read_issue) begin
         read_free[read_offer] <= 1'b0;
       end
-      if (r_done) begin
+      if (r_done && !r_returning) begin
         read_free[r_id] <= 1'b1;
+      end
+      if (bounce_release) begin
+        read_free[bounce_release_index] <= 1'b1;
       end
     end
   end
@@ -618,6 +646,8 @@ module ote_dram_master
       read_tag[read_offer]     <= read_head[7:0];
       read_beats[read_offer]   <= read_head[11:8];
       read_extent[read_offer]  <= read_head[39:27];
+      read_offset[read_offer]  <= read_head[26:12];
+      read_reserved[read_offer] <= read_head[41];
     end
   end
 
@@ -656,31 +686,38 @@ module ote_dram_master
     end
   end
 
-  // read data, routed by the kind of its table entry. The route decides r_ready late in the cycle,
-  // so it drives only the queue's read pointer and flags. Host beats go into the dispatcher's read
-  // data queue, which holds room for them, so they never wait.
-  ote_fifo #(.WIDTH(265), .DEPTH(2)) u_r (
+  // read data, routed by the kind of its table entry. The kind, size and reservation of the read are
+  // looked up by dram_rid as the beat enters the queue, so that the route and the dispatcher's keep
+  // decision start from the queue's registers. The lookup is a 6-bit select behind the pin, which the
+  // port's input delay leaves room for; the tag only travels with the data and is looked up at the exit.
+  assign r_route_in = {read_partner[dram_rid[READ_INDEX-1:0]], read_reserved[dram_rid[READ_INDEX-1:0]],
+                       read_beats[dram_rid[READ_INDEX-1:0]]};
+
+  ote_fifo #(.WIDTH(271), .DEPTH(2)) u_r (
     .clock     (clock),
     .reset     (reset),
     .in_valid  (dram_rvalid),
     .in_ready  (dram_rready),
-    .in_data   ({dram_rid, dram_rresp, dram_rlast, dram_rdata}),
+    .in_data   ({r_route_in, dram_rid, dram_rresp, dram_rlast, dram_rdata}),
     .out_valid (r_valid),
     .out_ready (r_ready),
     .out_data  (r_word)
   );
 
-  assign r_id      = r_word[259 +: READ_INDEX];
-  assign r_err     = r_word[258:257] != 2'd0;
-  assign r_partner = read_partner[r_id];
-  assign r_ready   = r_partner ? partner_read_ready : host_read_ready;
-  assign r_done    = r_valid && r_ready && r_word[256];
+  assign r_partner   = r_word[270];
+  assign r_id        = r_word[259 +: READ_INDEX];
+  assign r_err       = r_word[258:257] != 2'd0;
+  assign r_ready     = !r_partner || partner_read_ready;
+  assign r_done      = r_valid && r_ready && r_word[256];
+  assign r_returning = !r_partner && !host_read_keep;
 
   assign host_read_valid     = r_valid && !r_partner;
   assign host_read_data      = r_word[255:0];
   assign host_read_tag       = read_tag[r_id];
   assign host_read_last      = r_word[256];
   assign host_read_err       = r_err;
+  assign host_read_beats     = r_word[268:265];
+  assign host_read_reserved  = r_word[269];
   assign partner_read_valid  = r_valid && r_partner;
   assign partner_read_data   = r_word[255:0];
   assign partner_read_last   = r_word[256];
@@ -689,10 +726,50 @@ module ote_dram_master
   assign partner_read_beats  = read_beats[r_id];
   assign partner_read_extent = read_extent[r_id];
 
+  // bounced host reads keep their table entry, and so their place in the read-busy query, until the
+  // engine has listed them. The entry is freed a cycle after the handover, because the fence pool
+  // writes and marks the node a cycle after it takes it.
+  assign {bounce_found, bounce_found_index} = lowest_of_32(read_returning & ~bounce_mask);
+  assign bounce_take = bounce_valid && bounce_ready;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      read_returning <= '0;
+      bounce_valid   <= 1'b0;
+      bounce_index   <= '0;
+      bounce_mask    <= '0;
+      bounce_release <= 1'b0;
+    end else begin
+      if (r_done && r_returning) begin
+        read_returning[r_id] <= 1'b1;
+      end
+      if (bounce_take) begin
+        read_returning[bounce_index] <= 1'b0;
+      end
+      if (!bounce_valid || bounce_take) begin
+        bounce_valid <= bounce_found;
+        bounce_index <= bounce_found_index;
+        bounce_mask  <= bounce_found ? READ_ENTRIES'(1) << bounce_found_index : '0;
+      end
+      bounce_release <= bounce_take;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    bounce_release_index <= bounce_index;
+    if (!bounce_valid || bounce_take) begin
+      bounce_addr  <= {read_extent[bounce_found_index], read_offset[bounce_found_index]};
+      bounce_beats <= read_beats[bounce_found_index];
+      bounce_tag   <= read_tag[bounce_found_index];
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (!reset) begin
-      assert (!host_read_valid || host_read_ready)
-        else $error("host read beat held at the read data queue");
+      assert (!(r_done && r_returning && read_returning[r_id]))
+        else $error("host read bounced twice in one table entry");
+      assert (!(host_read_valid && host_read_reserved && !host_read_keep))
+        else $error("host read with reserved room dropped");
     end
   end
 

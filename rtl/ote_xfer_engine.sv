@@ -92,9 +92,17 @@ module ote_xfer_engine
   output logic [27:0]                    held_read_addr,
   output logic [3:0]                     held_read_beats,
   output logic [7:0]                     held_read_tag,
+  output logic                           held_read_bounced,
   input  logic [17:0]                    host_read_room,
   output logic                           held_read_dropped,
   output logic                           held_read_dropped_large,
+
+  // host reads whose beats the dispatcher dropped, listed with the host's dram reads
+  input  logic                           bounce_valid,
+  output logic                           bounce_ready,
+  input  logic [27:0]                    bounce_addr,
+  input  logic [3:0]                     bounce_beats,
+  input  logic [7:0]                     bounce_tag,
 
   // transfer buffer
   input  logic                           read_alloc_valid,
@@ -389,6 +397,11 @@ module ote_xfer_engine
   logic                         park_err;
   logic                         park_take;
   logic                         park_turn;
+  logic                         bounce_turn;
+  logic                         bounce_hold;
+  logic                         bounce_take;
+  fenced_op_t                   bounce_payload;
+  logic                         host_list_append;
   logic                         response_pop;
   logic                         response_listed;
   logic                         response_listed_next;
@@ -1418,7 +1431,8 @@ module ote_xfer_engine
 
   // a host read leaves its list only with room for it in the dispatcher, indexed by what held_read
   // hands over in this cycle, so that held_read never holds a host read in front of the partner's reads
-  assign host_read_fits = (~held_read_valid | held_read_partner) ? host_read_room[0]
+  assign host_read_fits = (~held_read_valid | held_read_partner | (~held_read_error & ~held_read_bounced))
+                        ? host_read_room[0]
                         : held_read_error ? host_read_room[17] : host_read_room[5'(held_read_beats) + 5'd1];
 
   assign host_wait_pop    = host_wait_listed & ~host_wait_fresh & dram_wait_selected & ~dram_wait_partner_selected
@@ -1430,10 +1444,24 @@ module ote_xfer_engine
   assign dram_wait_listed_next    = host_wait_listed_next | partner_wait_listed_next;
   assign dram_wait_partner_select = partner_wait_listed_next;
 
+  // a bounced host read joins the host's list like a read decided now, flagged in the granule field so
+  // that it leaves only with its room in the read data queue
+  always_comb begin
+    bounce_payload            = '0;
+    bounce_payload.kind       = FENCED_HOST_READ;
+    bounce_payload.extent     = bounce_addr[27:15];
+    bounce_payload.offset     = bounce_addr[14:0];
+    bounce_payload.beats      = bounce_beats;
+    bounce_payload.tag        = bounce_tag;
+    bounce_payload.granule[1] = 1'b1;
+  end
+
+  assign host_list_append = host_wait_append | bounce_take;
+
   ote_xfer_wait_list u_host_wait_list (
     .clock              (clock),
     .reset              (reset),
-    .append             (host_wait_append),
+    .append             (host_list_append),
     .append_node        (pool_alloc_node),
     .pop                (host_wait_leave),
     .read_next          (read_next),
@@ -1486,6 +1514,7 @@ module ote_xfer_engine
     if (dram_wait_pop) begin
       held_read_partner <= read_payload.kind == FENCED_PART_READ;
       held_read_error   <= read_payload.granule[0];
+      held_read_bounced <= read_payload.granule[1];
       held_read_addr    <= {read_payload.extent, read_payload.offset};
       held_read_beats   <= read_payload.beats;
       held_read_tag     <= read_payload.tag;
@@ -1611,7 +1640,7 @@ module ote_xfer_engine
       held_read_dropped_large <= 1'b0;
     end else begin
       held_read_dropped       <= host_reread;
-      held_read_dropped_large <= host_reread & ~read_payload.granule[0] & (read_payload.beats != 4'd0);
+      held_read_dropped_large <= host_reread & read_payload.granule[1] & (read_payload.beats != 4'd0);
     end
   end
 
@@ -1757,11 +1786,24 @@ module ote_xfer_engine
   );
 
   // the two appending lanes share the pool's write port and take turns when both want it. A parked host
-  // write response takes the port when neither lane wants it, or in turn with them when they do
+  // write response takes the port when neither lane wants it, or in turn with them when they do. A
+  // bounced host read takes it every other cycle while one waits, on a turn kept in a register, so that
+  // the dram master's handover sees no lane logic
   assign d2_pool_want = d2_fence | d2_read_wait | d2_forward_wait | d2_dram_read;
-  assign park_take    = park_valid & pool_alloc_valid & (park_turn | ~(d2_pool_want | q2_pool_want));
-  assign d2_pool_turn = ~park_take & (~(d2_pool_want & q2_pool_want) | ~pool_turn_request);
-  assign q2_pool_turn = ~park_take & (~(d2_pool_want & q2_pool_want) | pool_turn_request);
+  assign bounce_hold  = bounce_valid & bounce_turn;
+  assign bounce_take  = bounce_hold & pool_alloc_valid;
+  assign bounce_ready = bounce_take;
+  assign park_take    = park_valid & pool_alloc_valid & ~bounce_hold & (park_turn | ~(d2_pool_want | q2_pool_want));
+  assign d2_pool_turn = ~park_take & ~bounce_hold & (~(d2_pool_want & q2_pool_want) | ~pool_turn_request);
+  assign q2_pool_turn = ~park_take & ~bounce_hold & (~(d2_pool_want & q2_pool_want) | pool_turn_request);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      bounce_turn <= 1'b0;
+    end else begin
+      bounce_turn <= bounce_valid & ~bounce_turn;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -1780,15 +1822,16 @@ module ote_xfer_engine
   end
 
   assign pool_write     = d2_append | q2_append | wait_append | forward_append | reissue_append | dram_wait_append
-                        | park_take;
-  assign pool_payload   = park_take ? response_payload : wait_append ? wait_payload : forward_append ? forward_payload
+                        | park_take | bounce_take;
+  assign pool_payload   = park_take ? response_payload : bounce_take ? bounce_payload
+                        : wait_append ? wait_payload : forward_append ? forward_payload
                         : dram_wait_append ? dram_wait_payload
                         : (d2_append | reissue_append) ? d2_payload : q2_payload;
   assign pool_link      = park_take ? response_listed : wait_append ? wait_listed : forward_append ? forward_listed
-                        : host_wait_append ? host_wait_listed : partner_wait_append ? partner_wait_listed
+                        : host_list_append ? host_wait_listed : partner_wait_append ? partner_wait_listed
                         : reissue_append ? reissue_listed : d2_append ? d2_listed : q2_listed;
   assign pool_link_node = park_take ? response_tail : wait_append ? wait_tail : forward_append ? forward_tail
-                        : host_wait_append ? host_wait_tail : partner_wait_append ? partner_wait_tail
+                        : host_list_append ? host_wait_tail : partner_wait_append ? partner_wait_tail
                         : reissue_append ? reissue_tail : d2_append ? d2_tail : q2_tail;
 
   // the lists take the read port in cycles without an action pop. The reissue list takes at most every
@@ -1824,7 +1867,7 @@ module ote_xfer_engine
     .write_mark         (partner_wait_append),
     .match_extent       (busy_extent),
     .match_found        (dram_wait_found),
-    .write_flaggable    (wait_append | (host_wait_append & (d2.outcome == DO_DRAM_READ))),
+    .write_flaggable    (wait_append | (host_wait_append & (d2.outcome == DO_DRAM_READ)) | bounce_take),
     .query_flag         (query_started),
     .match_flag         (poll_flag),
     .read_flag          (read_flag),
