@@ -254,7 +254,9 @@ module muskie_ote #(
   logic [7:0]                   completion_tag;
   logic                         completion_err;
   logic                         host_read_valid;
-  logic                         host_read_keep;
+  logic [15:0]                  host_read_space;
+  logic                         host_read_retry;
+  logic                         host_read_first;
   logic [255:0]                 host_read_data;
   logic [7:0]                   host_read_tag;
   logic                         host_read_last;
@@ -729,7 +731,9 @@ module muskie_ote #(
     .engine_forward_bank      (engine_forward_bank),
     .engine_forward_beats     (engine_forward_beats),
     .dram_rdata_valid         (host_read_valid),
-    .dram_rdata_keep          (host_read_keep),
+    .dram_rdata_first         (host_read_first),
+    .dram_rdata_space         (host_read_space),
+    .dram_rdata_retry         (host_read_retry),
     .dram_rdata_data          (host_read_data),
     .dram_rdata_tag           (host_read_tag),
     .dram_rdata_last          (host_read_last),
@@ -985,7 +989,9 @@ module muskie_ote #(
     .completion_tag           (completion_tag),
     .completion_err           (completion_err),
     .host_read_valid          (host_read_valid),
-    .host_read_keep           (host_read_keep),
+    .host_read_space          (host_read_space),
+    .host_read_retry          (host_read_retry),
+    .host_read_first          (host_read_first),
     .host_read_data           (host_read_data),
     .host_read_tag            (host_read_tag),
     .host_read_last           (host_read_last),

@@ -107,7 +107,9 @@ module ote_dispatcher
 
   // host read data from dram and from the transfer buffer
   input  logic                        dram_rdata_valid,
-  output logic                        dram_rdata_keep,
+  input  logic                        dram_rdata_first,
+  output logic [15:0]                 dram_rdata_space,
+  output logic                        dram_rdata_retry,
   input  logic [255:0]                dram_rdata_data,
   input  logic [7:0]                  dram_rdata_tag,
   input  logic                        dram_rdata_last,
@@ -268,10 +270,6 @@ module ote_dispatcher
   logic [1:0]                   stall_count;
   logic                         host_stalled;
 
-  logic                         rdata_burst_open;
-  logic                         rdata_burst_kept;
-  logic                         rdata_first;
-  logic                         rdata_room;
   logic                         fresh_reserve;
   logic                         data_push;
   logic                         data_room;
@@ -595,28 +593,15 @@ module ote_dispatcher
     end
   end
 
-  // host read beats from dram. A host read is issued without room in the read data queue. Its first
-  // beat reserves room for the whole burst if the free places cover it beyond the largest bounced read
-  // in the engine, and the burst is kept. Otherwise every beat of the burst is dropped, and the dram
-  // master hands the read back to the engine, which issues it again with room reserved. A first beat is
-  // also dropped in a cycle in which such a read takes its reservation, so that the places of a read
-  // that the engine has let go are never taken from it. Every beat is taken at once, so R never waits
-  // for the host.
-  assign rdata_first     = ~rdata_burst_open;
-  assign rdata_room      = host_beat_room[5'(dram_rdata_beats) + 5'd1];
-  assign dram_rdata_keep = rdata_first ? dram_rdata_reserved | (rdata_room & ~held_retry) : rdata_burst_kept;
-  assign data_push       = dram_rdata_valid & dram_rdata_keep;
-  assign fresh_reserve   = dram_rdata_valid & rdata_first & ~dram_rdata_reserved & dram_rdata_keep;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      rdata_burst_open <= 1'b0;
-      rdata_burst_kept <= 1'b0;
-    end else if (dram_rdata_valid) begin
-      rdata_burst_open <= ~dram_rdata_last;
-      rdata_burst_kept <= dram_rdata_keep;
-    end
-  end
+  // host read beats from dram. A host read is issued without room in the read data queue. The dram
+  // master keeps or drops each burst at its first beat by dram_rdata_space, a register, and hands only
+  // kept beats over. A dropped read goes back to the engine, which issues it again with its room
+  // reserved as it enters the read queue (held_retry). Every R beat is taken at once, so R never
+  // waits for the host.
+  assign dram_rdata_space = host_beat_room[16:1];
+  assign dram_rdata_retry = held_retry;
+  assign data_push        = dram_rdata_valid;
+  assign fresh_reserve    = dram_rdata_valid & dram_rdata_first & ~dram_rdata_reserved;
 
   // free places of the read data queue; a kept burst reserves its beats at its first beat, a bounced
   // read as it enters the read queue, and each beat frees its place as it leaves for the host. The
@@ -970,7 +955,7 @@ module ote_dispatcher
     end else begin
       count_writes_local     <= write_handoff & ~write_head.partner & ~write_head.discard;
       count_writes_forwarded <= forward_queue_push;
-      count_reads_local      <= dram_rdata_valid & rdata_first & dram_rdata_keep;
+      count_reads_local      <= dram_rdata_valid & dram_rdata_first;
       count_error_responses  <= {1'b0, read_error_sent} + {1'b0, write_error_sent};
     end
   end

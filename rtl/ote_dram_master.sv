@@ -31,9 +31,12 @@ module ote_dram_master
   output logic [7:0]   completion_tag,
   output logic         completion_err,
 
-  // host read data, kept or dropped by the dispatcher beat by beat
+  // host read data; the first beat of a burst keeps or drops the whole burst by the room that the
+  // dispatcher reports for each size, bit b for b + 1 beats
   output logic         host_read_valid,
-  input  logic         host_read_keep,
+  input  logic [15:0]  host_read_space,
+  input  logic         host_read_retry,
+  output logic         host_read_first,
   output logic [255:0] host_read_data,
   output logic [7:0]   host_read_tag,
   output logic         host_read_last,
@@ -241,6 +244,10 @@ module ote_dram_master
   logic         r_err;
   logic         r_done;
   logic         r_returning;
+  logic         r_first;
+  logic         r_keep;
+  logic         burst_open;
+  logic         burst_kept;
 
   // bounced host reads
   logic                     bounce_found;
@@ -709,9 +716,26 @@ module ote_dram_master
   assign r_err       = r_word[258:257] != 2'd0;
   assign r_ready     = !r_partner || partner_read_ready;
   assign r_done      = r_valid && r_ready && r_word[256];
-  assign r_returning = !r_partner && !host_read_keep;
 
-  assign host_read_valid     = r_valid && !r_partner;
+  // A first beat is kept with room for its burst beyond the largest bounced read in the engine, and
+  // dropped in a cycle in which the dispatcher reserves room for a bounced read, so that the room of a
+  // read that the engine has let go is never taken from it. A reserved burst is always kept.
+  assign r_first     = !burst_open;
+  assign r_keep      = r_first ? r_word[269] || (host_read_space[r_word[268:265]] && !host_read_retry) : burst_kept;
+  assign r_returning = !r_partner && !r_keep;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      burst_open <= 1'b0;
+      burst_kept <= 1'b0;
+    end else if (r_valid && r_ready) begin
+      burst_open <= !r_word[256];
+      burst_kept <= r_keep;
+    end
+  end
+
+  assign host_read_valid     = r_valid && !r_partner && r_keep;
+  assign host_read_first     = r_first;
   assign host_read_data      = r_word[255:0];
   assign host_read_tag       = read_tag[r_id];
   assign host_read_last      = r_word[256];
@@ -768,7 +792,7 @@ module ote_dram_master
     if (!reset) begin
       assert (!(r_done && r_returning && read_returning[r_id]))
         else $error("host read bounced twice in one table entry");
-      assert (!(host_read_valid && host_read_reserved && !host_read_keep))
+      assert (!(r_valid && !r_partner && host_read_reserved && !r_keep))
         else $error("host read with reserved room dropped");
     end
   end
