@@ -114,13 +114,12 @@ controller answers a write within 27 cycles of its AW (32 - 5) and a read
 within 28 cycles of its AR (32 - 4). At a latency of L cycles beyond that, the
 rate of single-beat writes falls to 32 / (L + 5) beats a cycle, and that of
 reads to 32 / (L + 4). 16-beat bursts keep one beat a cycle up to a latency of
-about 500 cycles. Host reads meet a lower limit first, because the engine
-holds room for every beat of a host read in its 32-beat read data queue from
-the read's decision until the beat leaves on host_rdata: single-beat host
-reads keep one beat a cycle while a read is answered within 25 cycles of its
-AR, and 16-beat host reads while it is answered within 10 cycles
-(Specification, Host read data). dram_rready never waits for
-host_rdata_ready.
+about 500 cycles. These figures hold for host reads as for the partner's
+while the host takes read data as it comes. dram_rready never waits for
+host_rdata_ready. While the host holds read data back, the engine drops the
+R beats of a host read that finds no room in its read data queue and issues
+the read again later, so a host read can be issued to DRAM twice
+(Specification, Host read data).
 
 The first W beat of a write is driven no earlier than two cycles after its
 AW handshake (cycle t + 2 for a handshake in cycle t). The cache memory
@@ -359,7 +358,7 @@ Address      Register                 Type  Fields
 0x060        CNT_HOST_CMDS            RO    Host commands accepted
 0x064        CNT_WRITES_LOCAL         RO    Host writes sent to DRAM
 0x068        CNT_WRITES_FORWARDED     RO    Host writes sent as WR_FWD
-0x06C        CNT_READS_LOCAL          RO    Host reads sent to DRAM
+0x06C        CNT_READS_LOCAL          RO    Host reads answered from DRAM
 0x070        CNT_READS_REMOTE         RO    Host reads sent as RD_REQ
 0x074        CNT_PULLS                RO    Pull entries freed after their
                                             pull began (a handoff to a parked

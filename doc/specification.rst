@@ -467,12 +467,12 @@ Read slots free as the host takes read data, so a host read stall holds them.
 A remote read that finds no free slot, and every remote read decided while one
 waits, joins a wait list in the fence pool and leaves as an RD_REQ in decision
 order once a slot is free. The DRAM master's read table frees as R beats are
-taken, and it takes a host read's R beats at once, because a host read enters
-the dispatcher's read queue only with room for all its beats in the read data
-queue (Host read data). A DRAM read decision (a host read or a partner's
-RD_REQ) that finds the dispatcher's read queue taken, or a host read that
-finds too little room, goes to the engine, and so does every DRAM read decided
-while any is there. The engine keeps them in two DRAM read wait lists in the
+taken, and it takes a host read's R beats at once, keeping them in the read
+data queue or dropping a burst that finds no room there (Host read data). A
+DRAM read decision (a host read or a partner's RD_REQ) that finds the
+dispatcher's read queue taken, or a host read decided while the host port is
+stalled, goes to the engine, and so does every DRAM read decided while any is
+there, a bounced host read included. The engine keeps them in two DRAM read wait lists in the
 fence pool, one for the partner's reads and one for the host's, and hands them
 back to the read queue through held_read, each list in decision order and the
 partner's ahead of the host's, so that an RD_REQ never waits behind host
@@ -909,27 +909,41 @@ Host read data
 Host read beats from DRAM pass through the read data queue (u_read_data) in
 the dispatcher, between the DRAM master and the host_rdata picker. It holds
 32 beats (READ_DATA_BEATS) of data, tag, last and err in flip-flops, 8,512
-bits in all. The dispatcher reserves a place for every beat of a host DRAM
-read as the read enters its read queue and frees one place as each beat
-leaves for the host port. The queue therefore never fills, the DRAM master
-takes every host R beat at once and the R channel never waits for
-host_rdata_ready. Only host reads wait for the host. A partner's RD_DATA, an
-invalidate command and the reads that it waits for (step B2) complete while
-host_rdata_ready is held low.
+bits in all. A host read is issued to DRAM without room in the queue, and
+the DRAM master takes every R beat as soon as it reaches the head of its R
+queue, so the R channel never waits for host_rdata_ready. Only host reads
+wait for the host. A partner's RD_DATA, an invalidate command and the reads
+that it waits for (step B2) complete while host_rdata_ready is held low.
 
-A host read decision enters the read queue only while the free places cover
-all its beats. One that finds too little room goes to the engine's host DRAM
-read wait list as a read that finds the read queue taken does, and later
-reads follow it (Virtual channels and parking). The engine learns the size of
-a listed read only as the read leaves the list, so it takes a host read from
-the list only while the dispatcher's host_read_room reports room for the
-largest host read that the engine holds. The largest read counts as 16 beats
-while a host read of more than one beat is in the engine, and as one beat
-otherwise. The engine picks the bit of host_read_room by what held_read hands
-over in the same cycle, whose places are reserved in that cycle. A host read
-to be answered with err needs a place in the two-place error queue in the
-same way. held_read therefore never holds a host read that the dispatcher
-cannot take, and the partner's reads behind it never wait for the host.
+The first beat of a host burst decides the whole burst. The DRAM master
+looks up the kind, size and reservation of the read by dram_rid as the beat
+enters its R queue, and keeps the burst when the dispatcher's registered
+dram_rdata_space reports free places for its beats beyond the largest
+bounced read in the engine. Kept beats hold their places from the first beat
+until they leave for the host port. Otherwise every beat of the burst is
+dropped and the read is bounced. A bounced read keeps its read table entry,
+and so its place in the read-busy query, until the engine has listed it in
+the host's DRAM read wait list. The engine takes one bounced read every
+other cycle at most, on a registered turn of the fence pool's write port,
+and the entry is freed one cycle after the handover, because the pool marks
+a node one cycle after it takes it. A bounced read counts among the
+HOST_COMMAND_LIMIT commands, so a node is always free for it.
+
+A bounced read leaves the list only while host_read_room reports room for
+it, and the dispatcher reserves its places as it enters the read queue, so
+its burst is kept when it returns. A first beat that meets such a
+reservation in the same cycle is dropped, so that the places of a read that
+the engine has let go are never taken from it. A host read is therefore
+issued to DRAM at most twice for each bank decision, and its data reaches
+the host once. A bounced read that the read-busy poll of step B2 flags is
+decided again by its bank like any flagged read in the list (Virtual
+channels and parking). CNT_READS_LOCAL counts a read at its first kept beat.
+
+The host port counts as stalled once read data has waited at host_rdata for
+four cycles, until host_rdata_ready is high again. While it is stalled, the
+host reads that the banks decide go to the host's DRAM read wait list and
+the engine hands no host read back, so a stall costs DRAM bandwidth only for
+the host reads issued before it was seen.
 
 .. list-table::
    :header-rows: 1
@@ -938,31 +952,34 @@ cannot take, and the partner's reads behind it never wait for the host.
    * - host_read_room
      - High while
    * - Bit k (0 to 16)
-     - The free places cover the largest host read in the engine and k more,
-       and the error queue has a place. The engine uses bit 0 when held_read
-       is empty or holds a partner's read, and bit n for a host read of n
-       beats.
+     - The free places cover the largest bounced host read in the engine
+       and k more, the error queue has a place and the host port is not
+       stalled. The engine uses bit 0 when held_read is empty or holds a
+       partner's read or a host read that was not bounced, and bit n for a
+       bounced host read of n beats.
    * - Bit 17
-     - The free places cover the largest host read in the engine, and the
-       error queue is empty. The engine uses it while held_read holds a host
-       read answered with err.
+     - The free places cover the largest bounced host read in the engine,
+       the error queue is empty and the host port is not stalled. The
+       engine uses it while held_read holds a host read answered with err.
 
-The free count and host_read_room are registers. Assertions fail a
-simulation in which a host R beat finds the queue full, the queue holds more
-beats than were reserved, a reservation passes the 32 places, or held_read
-offers a host read without room for it.
+The largest bounced read counts as 16 beats while a bounced read of more
+than one beat is in the engine, and as one beat otherwise. The free count,
+host_read_room and dram_rdata_space are registers. Assertions fail a
+simulation in which a kept beat finds the queue full, the queue holds more
+beats than were reserved, a reservation passes the 32 places, a reserved
+burst is dropped, or held_read offers a bounced host read without room for
+it.
 
-A beat holds its place from the cycle in which its read enters the read queue
-until the cycle in which it leaves for the host port. This read round trip is
-L + 7 cycles, where L is the read latency of the testbench's DRAM model,
-counted from the AR handshake. Single-beat host reads at one per cycle
-therefore keep one beat a cycle while the round trip is within 32 cycles, up
-to L = 25, and about 32 / (L + 7) beats a cycle beyond. Run dram_latency
-measures them (Write queue and credits). A 16-beat read frees its places one
-a cycle as its beats leave, so two of them fill the queue, and 16-beat host
-reads keep one beat a cycle only up to L = 10 and about 32 / (L + 22) beats a
-cycle beyond, a figure derived from the same round trip and not measured.
-The queue adds one cycle to the host read data path.
+While the host takes one beat a cycle, a beat holds its place for a few
+cycles only, so the queue does not limit the host read rate and the read
+table sets it (DRAM master). Single-beat host reads keep one beat a cycle
+while the cache memory controller answers within 28 cycles of AR and about
+32 / (L + 4) beats a cycle at a latency of L cycles beyond that, and 16-beat
+host reads keep one beat a cycle up to about 500 cycles. Run dram_latency
+measures the single-beat rates (Write queue and credits). The 16-beat rates
+were measured with the testbench's DRAM model in a run kept outside the
+bench, one beat a cycle from 10 to 480 cycles and 0.988 at 500. The queue
+adds one cycle to the host read data path.
 
 DRAM master and link port
 -------------------------
@@ -983,13 +1000,12 @@ entry from the cycle in which it is accepted until 5 cycles after its AW
 handshake plus the cache memory controller's latency to B. A read holds its
 entry until 4 cycles after its AR handshake plus the latency to its first R
 beat and one cycle for each further beat, because a host read's R beats are
-taken at once into the read data queue (Host read data) and a partner read's
-as the link port sends them on its reserved credits. Single-beat
+taken at once, kept in the read data queue or dropped (Host read data), and a
+partner read's as the link port sends them on its reserved credits. Single-beat
 writes at one per cycle therefore keep the port at full rate while the cache
 memory controller answers a write within 27 cycles, and 16-beat bursts while
 it answers within about 500 cycles. The read table allows the same for reads
-within 28 cycles, but host reads meet the tighter limit of the read data
-queue first. When the read table is full, read_request_ready stays low, the
+within 28 cycles, host reads included. When the read table is full, read_request_ready stays low, the
 dispatcher's read queue fills and later read decisions go to the engine's
 DRAM read wait lists (Virtual channels and parking). When the write table is full, write decisions wait in the dispatcher's write queue
 (Write queue and credits). A write's AXI ID is extent[5:0] whatever the table size, and
@@ -1085,7 +1101,7 @@ at least two cycles after AW, and single-beat writes keep one beat a cycle
 up to 24 cycles on that count. The table gives the single-beat write rates
 that run dram_latency measures, in beats per 100 cycles, on the RTL before
 and after the write queue, and the single-beat read rate of the present RTL,
-which the read data queue sets (Host read data).
+which the read table sets.
 
 .. list-table::
    :header-rows: 1
@@ -1110,19 +1126,19 @@ which the read data queue sets (Host read data).
    * - 27
      - 89
      - 89
-     - 91
+     - 100
    * - 30
      - 50, then stopped
      - 84
-     - 84
+     - 91
    * - 40
      - 66, then stopped
      - 66
-     - 68
+     - 71
    * - 60
      - 0, stopped
      - 46
-     - 48
+     - 50
    * - 100
      - 0, stopped
      - 27
@@ -2242,3 +2258,12 @@ finding or a failing test.
        to the request queue during the hold stopped the decision lane once
        the queue was full, and a flagged 16-beat read left the read data
        queue's room judged for 16 beats for good
+   * - 3432c8c, fe3abf0
+     - Host reads are issued without room in the read data queue. The DRAM
+       master keeps a burst at its first beat when dram_rdata_space reports
+       room for it, and otherwise drops the burst and hands the read back
+       to the engine, which issues it again with its room reserved (Host
+       read data)
+     - Runs with the DRAM model answering late: with room reserved from
+       the decision, 16-beat host reads kept one beat a cycle only up to
+       10 cycles and single-beat host reads up to 25 cycles from AR

@@ -23,8 +23,9 @@ Closed
 - The faults found at the ports of the RTL of c75bd94 and, in a second pass,
   of b55727f (records port_faults.rst and port_faults_2.rst). Host read
   back-pressure holds only the host's own reads: host read beats from DRAM
-  wait in a 32-beat read data queue that is reserved before each host read
-  enters the read queue, so a partner's RD_DATA and the reads that an
+  wait in a 32-beat read data queue, and a burst that finds no room there at
+  its first beat is dropped and issued again with its room reserved, so a
+  partner's RD_DATA and the reads that an
   invalidate waits for never wait for the host, a pull's REQ waits only for
   WR_FWDs of its extent, and a grant's invalidate does not wait for host
   reads still in the engine's wait list, which are decided again by their
@@ -47,8 +48,7 @@ Closed
   transfer state, in different banks, against the engine's bank port),
   dram_reissue, reset_x, latency_rtl, reissue_loop, pool_count,
   reissue_order, link_pair and arbiter_order pass on this commit's RTL
-  (dram_latency at 68 read beats per 100 cycles against its bound of 67,
-  since host reads now reserve the read data queue). Checks
+  (dram_latency at 71 read beats per 100 cycles against its bound of 67). Checks
   dram_latency and link_pair fail on the RTL before the write credits and
   the forward wait list, and reissue_loop fails on the RTL before the
   reissue list with 14 writes unanswered (records dram_latency.rst,
@@ -212,10 +212,14 @@ Weaknesses
   its rounds reach the situation again.
 - The DRAM master's 32-entry tables keep one beat a cycle for single-beat
   commands only while the cache memory controller answers a write within 27
-  cycles of AW and a read within 28 of AR. Host reads meet the read data
-  queue's 32 beats first: single-beat host reads keep full rate up to 25
-  cycles from AR, and 16-beat host reads, by calculation only, up to about
-  10 (Interface specification, DRAM cache port).
+  cycles of AW and a read within 28 of AR, host reads included (Interface
+  specification, DRAM cache port). While the host holds read data back, a
+  host read can be issued to DRAM twice, and the partner's reads then share
+  R with the dropped bursts of the host reads issued before the stall was
+  seen. The input path from dram_rid to the R queue's looked-up fields is a
+  32-to-1 select behind the port's 50% input delay, 16.5 ps above its
+  requirement in a mapping of the DRAM master alone (RVT, slow corner, no
+  layout).
 - During rst_n cfg_clk runs at the core_clk rate.
 - A grant polls the write-busy query before its GNT, a few cycles more for
   every grant than the in-flight count took.

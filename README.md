@@ -33,8 +33,9 @@ still in reset, credits of refused REQs, a grant ahead of a repaired entry's
 writes, writes that overtook a failed transfer's list, XFER_FAILED naming
 only the last failure, late answers after a timeout, and parked requests
 counted as protocol errors. Host read beats from DRAM now wait in a 32-beat
-read data queue, reserved before each host read is issued, so only the host's
-own reads wait for host_rdata_ready, and from a PARTNER_RESET write until the
+read data queue, and a host read that finds no room there at its first beat
+is dropped and issued again, so only the host's own reads wait for
+host_rdata_ready, and from a PARTNER_RESET write until the
 partner's LINK_RESET no request message is sent. Every bench run passes,
 port_rules with a check of each fault. This RTL synthesizes to 215,822 cells (trial X17) and
 was in its first placement repair at landing, so it has not been routed or
