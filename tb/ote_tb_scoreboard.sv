@@ -125,6 +125,7 @@ module ote_tb_scoreboard (
   int unsigned count_protocol_errors = 0;
   int unsigned count_error_responses = 0;
   int reads_ambiguous = 0;
+  int reads_reissued = 0;
 
   // latency of commands flagged for it
   int latency_max = 0;
@@ -569,6 +570,7 @@ module ote_tb_scoreboard (
     count_protocol_errors = 0;
     count_error_responses = 0;
     reads_ambiguous = 0;
+    reads_reissued = 0;
   endfunction
 
   // DRAM port of the engine
@@ -671,7 +673,21 @@ module ote_tb_scoreboard (
                   $sformatf("DRAM read at %h for an RD_REQ behind the partner's LINK_RESET, before LINK_RESET_ACK",
                             r.beat_address()));
       partner_reads.delete(partner_index);
-    end else fail($sformatf("DRAM read of %0d beats at %h that no command asked for", beats, r.beat_address()));
+    end else begin
+      host = bounced_read(r.beat_address(), 4'(beats - 1));
+      if (host != null) reads_reissued++;
+      else fail($sformatf("DRAM read of %0d beats at %h that no command asked for", beats, r.beat_address()));
+    end
+  endfunction
+
+  // A host read whose beats the engine dropped for want of room in its read data queue is issued to DRAM
+  // again, or decided again by its bank. It was routed to DRAM and has no read data yet.
+  function automatic host_command bounced_read(logic [27:0] addr, logic [3:0] beats);
+    foreach (by_tag[t])
+      if (!by_tag[t].is_write() && by_tag[t].routed && !by_tag[t].remote && by_tag[t].beats_seen == 0 &&
+          by_tag[t].addr == addr && by_tag[t].beats == beats)
+        return by_tag[t];
+    return null;
   endfunction
 
   // link port of the engine
@@ -865,8 +881,17 @@ module ote_tb_scoreboard (
           host = unrouted[x][i];
           break;
         end
+    if (host == null) begin
+      host = bounced_read(m.address(), m.beats);
+      // CNT_READS_LOCAL counts a DRAM read at its first kept beat, which a bounced read never had
+      if (host != null) begin
+        host.remote = 1'b1;
+        count_reads_local--;
+        reads_reissued++;
+      end
+    end
     if (host != null) begin
-      routed(host, m.first_cycle, "RD_REQ");
+      if (!host.routed) routed(host, m.first_cycle, "RD_REQ");
       read_tags[int'(m.tag)] = host;
       count_reads_remote++;
     end else begin
