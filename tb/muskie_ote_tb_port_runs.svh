@@ -843,3 +843,206 @@
     touched.push_back(7304);
     touched.push_back(7306);
   endtask
+
+  // Host reads at a slow cache memory controller. The reads go back to back over RATE_EXTENTS owned
+  // extents, four in each bank, and the DRAM model answers every AR after a fixed latency with one beat
+  // a cycle.
+  localparam int RATE_FIRST = 5400;
+  localparam int RATE_EXTENTS = 32;
+  localparam int RATE_STALL_LATENCY = 100;
+  localparam int RATE_STALL_DRAIN_LIMIT = 1500;
+  localparam int RATE_STALL_WATCH = 1500;
+  localparam int RATE_STALL_LEAST = 1000;
+  localparam int RATE_STALL_WRITE_BOUND = 300;
+  localparam int RATE_STALL_BREADY_BOUND = 100;
+
+  int rate_rready_low = 0;
+  bit rate_monitor_on = 1'b0;
+
+  // R beats of host reads that wait for dram_rready while the host stalls, each burst known by the
+  // extent of the AR that took its ID
+  task automatic rate_rready_monitor();
+    int extent_of_id[int];
+    rate_rready_low = 0;
+    while (rate_monitor_on) begin
+      @(posedge core_clk);
+      if (dram_arvalid && dram_arready) extent_of_id[int'(dram_arid)] = int'(dram_araddr[32:20]);
+      if (u_host.rdata_stall && dram_rvalid && !dram_rready && extent_of_id.exists(int'(dram_rid)) &&
+          extent_of_id[int'(dram_rid)] < RATE_FIRST + RATE_EXTENTS)
+        rate_rready_low++;
+    end
+  endtask
+
+  function automatic string thousandths(int value);
+    return $sformatf("%0d.%03d", value / 1000, value % 1000);
+  endfunction
+
+  // The model counts a read's latency from AR to the cycle before its first R beat, so it is set one
+  // below the latency from the AR handshake to the first R handshake.
+  function automatic void read_latency_at(int latency);
+    u_dram.read_latency = latency - 1;
+  endfunction
+
+  // R beats a thousand cycles expected of host reads at a read latency of L cycles. 16-beat reads keep
+  // one beat a cycle up to about 500 cycles, single-beat reads up to 28 and 32 / (L + 4) beyond, since
+  // each of the 32 read table entries is held 4 cycles past its first beat.
+  function automatic int read_rate_expected(int beats, int latency);
+    if (beats == 16 || latency <= 28) return 1000;
+    return 32000 / (latency + 4);
+  endfunction
+
+  // The full rate may fall short by 0.02, an idle cycle in fifty, for arbitration slips on the read
+  // path. Below it the bound is the read table's, met to 0.01, which is less than the 0.016 that one
+  // more cycle of hold per entry would cost (32 / 44 against 32 / 45 at L = 40).
+  function automatic int read_rate_bound(int beats, int latency);
+    int expected;
+    expected = read_rate_expected(beats, latency);
+    return expected == 1000 ? 980 : expected - 10;
+  endfunction
+
+  function automatic int span_rate(int marks[2], longint cycles[2]);
+    if (cycles[0] < 0 || cycles[1] < 0) return 0;
+    return int'((longint'(marks[1] - marks[0]) * 1000) / (cycles[1] - cycles[0] > 0 ? cycles[1] - cycles[0] : 1));
+  endfunction
+
+  // 200 16-beat or 800 single-beat reads, the rate read between the 20% and 80% marks of their beats on
+  // R and on host_rdata
+  task automatic read_rate_point(input int beats, input int latency);
+    int reads;
+    int total;
+    int marks[2];
+    int r_base;
+    int host_base;
+    longint r_cycles[2];
+    longint host_cycles[2];
+    int r_rate;
+    int host_rate;
+    int bound;
+    int limit;
+    string what;
+    reads = beats == 16 ? 200 : 800;
+    total = reads * beats;
+    marks = '{total / 5, total * 4 / 5};
+    r_cycles = '{-1, -1};
+    host_cycles = '{-1, -1};
+    bound = read_rate_bound(beats, latency);
+    what = $sformatf("%0d %0d-beat host reads, read latency %0d cycles", reads, beats, latency);
+    read_latency_at(latency);
+    r_base = u_dram.r_beats;
+    host_base = u_host.rdata_beats;
+    for (int i = 0; i < reads; i++)
+      issue(0, at(RATE_FIRST + i % RATE_EXTENTS, 16 * ((i / RATE_EXTENTS) % 8) + (beats == 16 ? 0 : i / 256)), beats);
+
+    limit = total * 20 + 4000;
+    for (int t = 0; t < limit && host_cycles[1] < 0; t++) begin
+      @(negedge core_clk);
+      for (int m = 0; m < 2; m++) begin
+        if (r_cycles[m] < 0 && u_dram.r_beats - r_base >= marks[m]) r_cycles[m] = cycle;
+        if (host_cycles[m] < 0 && u_host.rdata_beats - host_base >= marks[m]) host_cycles[m] = cycle;
+      end
+    end
+    r_rate = span_rate(marks, r_cycles);
+    host_rate = span_rate(marks, host_cycles);
+    $display("read_rate_latency: %s: R %s, host_rdata %s beats a cycle, %s expected", what, thousandths(r_rate),
+             thousandths(host_rate), thousandths(read_rate_expected(beats, latency)));
+    expect_true(r_rate >= bound && host_rate >= bound, "read_rate_latency",
+                $sformatf("%s: R at %s and host_rdata at %s beats a cycle between the 20%% and 80%% marks of the beats, expected %s or more",
+                          what, thousandths(r_rate), thousandths(host_rate), thousandths(bound)));
+    wait_quiet(limit, what);
+  endtask
+
+  // host_rdata_ready low in the middle of a read stream. Host writes, the partner's reads and write of
+  // owned extents and its pull must go on, and no host read's R beat may wait. Every read returns its
+  // beats once, in order, when the host takes data again.
+  task automatic read_rate_stall();
+    string what;
+    int expected_beats;
+    int host_base;
+    int reissued_base;
+    int answered;
+    longint stall_start;
+    longint stall_end;
+    host_command writes[$];
+    what = $sformatf("host_rdata_ready is low with host reads outstanding at a read latency of %0d cycles",
+                     RATE_STALL_LATENCY);
+    read_latency_at(RATE_STALL_LATENCY);
+    rate_monitor_on = 1'b1;
+    fork
+      rate_rready_monitor();
+    join_none
+    host_base = u_host.rdata_beats;
+    reissued_base = u_scoreboard.reads_reissued;
+    expected_beats = 0;
+    for (int i = 0; i < 120; i++) begin
+      int beats;
+      beats = i % 3 == 0 ? 16 : 1;
+      issue(0, at(RATE_FIRST + i % RATE_EXTENTS, 16 * (8 + (i / RATE_EXTENTS) % 8) + 3 * (i % 3)), beats);
+      expected_beats += beats;
+    end
+    for (int i = 0; i < 2000 && u_host.rdata_beats - host_base < 64; i++) @(posedge core_clk);
+
+    // The other requests are sent once the DRAM has answered every read that it took, since until then
+    // they queue behind host reads issued before the stall, as they would without it.
+    u_host.rdata_stall = 1'b1;
+    stall_start = cycle;
+    for (int i = 0; i < RATE_STALL_DRAIN_LIMIT && !(u_dram.reads.size() == 0 && u_dram.read == null); i++)
+      @(posedge core_clk);
+    wait_cycles(20);
+    $display("read_rate_latency: host stalled with %0d of 720 read beats taken, DRAM reads answered %0d cycles later",
+             u_host.rdata_beats - host_base, cycle - stall_start - 20);
+    watch_clear();
+    for (int i = 0; i < 8; i++) writes.push_back(watch_write(at(RATE_FIRST + RATE_EXTENTS + i, 16 * i), 1 + i % 4));
+    void'(watch_partner_read(at(5440, 0), 16));
+    void'(watch_partner_read(at(5442, 16), 1));
+    void'(watch_partner_write(at(5442, 32), 4));
+    watch_pull(5444);
+    watch(RATE_STALL_WATCH);
+    while (cycle < stall_start + RATE_STALL_LEAST) @(posedge core_clk);
+
+    foreach (watch_partner[k]) begin
+      int serial;
+      serial = watch_partner[k];
+      $display("read_rate_latency: the partner's %s answered in %0d cycles with the host stalled",
+               u_scoreboard.writes.exists(serial) ? "WR_FWD" : "RD_REQ",
+               partner_done.exists(serial) ? partner_done[serial] - partner_started[serial] : -1);
+    end
+    $display("read_rate_latency: the partner's pull closed in %0d cycles with the host stalled",
+             pull_closed.exists(5444) ? pull_closed[5444] - pull_started[5444] : -1);
+    judge_pulls("read_rate_stall", what, STALL_TRANSFER_BOUND);
+    judge_partner("read_rate_stall", what, RATE_STALL_LATENCY + STALL_READ_BOUND);
+    answered = 0;
+    foreach (writes[i]) if (host_done.exists(writes[i].serial) && host_done[writes[i].serial] - watch_start <= RATE_STALL_WRITE_BOUND)
+      answered++;
+    expect_true(answered == writes.size(), "read_rate_stall_writes",
+                $sformatf("%0d of %0d host writes to owned extents of every bank answered within %0d cycles while %s",
+                          answered, writes.size(), RATE_STALL_WRITE_BOUND, what));
+    expect_true(u_dram.b_wait_longest <= RATE_STALL_BREADY_BOUND, "read_rate_stall_bready",
+                $sformatf("dram_bready low for %0d cycles with dram_bvalid high while %s", u_dram.b_wait_longest, what));
+    expect_true(rate_rready_low == 0, "read_rate_stall_rready",
+                $sformatf("dram_rready low in %0d cycles with a host read's beat on R while %s", rate_rready_low, what));
+
+    u_host.rdata_stall = 1'b0;
+    rate_monitor_on = 1'b0;
+    stall_end = cycle;
+    wait_quiet(20000, "read_rate_stall drained");
+    expect_true(u_host.rdata_beats - host_base == expected_beats, "read_rate_stall_beats",
+                $sformatf("%0d host_rdata beats for 120 host reads of %0d beats in all, after %s",
+                          u_host.rdata_beats - host_base, expected_beats, what));
+    $display("read_rate_latency: %0d beats of 120 host reads returned after %0d cycles of host_rdata_ready low, %0d reads issued to DRAM again, longest B wait %0d cycles",
+             u_host.rdata_beats - host_base, stall_end - stall_start, u_scoreboard.reads_reissued - reissued_base,
+             u_dram.b_wait_longest);
+  endtask
+
+  task automatic read_rate_latency(ref int touched[$]);
+    max_cycles = cycle + 150000;
+    for (int x = RATE_FIRST; x < RATE_FIRST + RATE_EXTENTS + 8; x++) if (x % 2 == 1) set_owner(x, 0, 0);
+    read_rate_point(16, 40);
+    read_rate_point(16, 100);
+    read_rate_point(16, 480);
+    read_rate_point(1, 20);
+    read_rate_point(1, 40);
+    read_rate_stall();
+    u_dram.read_latency = 6;
+    max_cycles = cycle + 40000;
+    extents_of(touched, RATE_FIRST, RATE_EXTENTS + 13, 1);
+  endtask

@@ -1,8 +1,8 @@
-  // +case=NAME runs one case of these runs alone
+  // +case=NAME runs one case of these runs, or of the DRAM run, alone
   string recovery_case = "";
   string recovery_cases[$] = '{"handoff", "handoff_off", "resolution", "sweep", "several", "refused", "parked", "late",
                                "waiting", "at_partner", "at_partner_off", "partner_reset_hold", "stall_partner_read",
-                               "stall_grant", "stall_pull", "grant_partner_read"};
+                               "stall_grant", "stall_pull", "grant_partner_read", "read_rate_latency"};
 
   initial begin
     if ($value$plusargs("case=%s", recovery_case)) begin
@@ -15,6 +15,10 @@
   // a case of the stall and hold checks alone leaves out the back-pressure and recovery-order runs
   function automatic bit stall_case_chosen();
     return recovery_case inside {"partner_reset_hold", "stall_partner_read", "stall_grant", "stall_pull", "grant_partner_read"};
+  endfunction
+
+  function automatic bit dram_case_chosen();
+    return recovery_case == "read_rate_latency";
   endfunction
 
   function automatic bit chosen(string name);

@@ -715,8 +715,8 @@
     foreach (theirs[i]) touched.push_back(theirs[i]);
   endtask
 
-  // case 1 the invalidate waits for reads, DRAM back-pressure on every channel, DRAM errors, a write table full
-  // of one ID
+  // the host read rate at a slow cache memory controller, then case 1 the invalidate waits for reads, DRAM
+  // back-pressure on every channel, DRAM errors, a write table full of one ID
   task automatic run_dram(output int touched[$]);
     int z;
     int z2;
@@ -726,6 +726,8 @@
     bring_up(0, 2);
     configure(0, 1'b0, 0, 0, 0);
     enable();
+    if (chosen("read_rate_latency")) read_rate_latency(touched);
+    if (dram_case_chosen()) return;
     z = 5000;
     z2 = 5008;
     e1 = 5016;
