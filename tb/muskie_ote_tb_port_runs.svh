@@ -945,12 +945,9 @@
     host_rate = span_rate(marks, host_cycles);
     $display("read_rate_latency: %s: R %s, host_rdata %s beats a cycle, %s expected", what, thousandths(r_rate),
              thousandths(host_rate), thousandths(read_rate_expected(beats, latency)));
-    expect_true(r_rate >= bound, "read_rate_latency",
-                $sformatf("%s: R at %s beats a cycle between the 20%% and 80%% marks of its beats, expected %s or more",
-                          what, thousandths(r_rate), thousandths(bound)));
-    expect_true(host_rate >= bound, "read_rate_latency",
-                $sformatf("%s: host_rdata at %s beats a cycle between the 20%% and 80%% marks of its beats, expected %s or more",
-                          what, thousandths(host_rate), thousandths(bound)));
+    expect_true(r_rate >= bound && host_rate >= bound, "read_rate_latency",
+                $sformatf("%s: R at %s and host_rdata at %s beats a cycle between the 20%% and 80%% marks of the beats, expected %s or more",
+                          what, thousandths(r_rate), thousandths(host_rate), thousandths(bound)));
     wait_quiet(limit, what);
   endtask
 
