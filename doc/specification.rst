@@ -974,11 +974,14 @@ cycles only, so the queue does not limit the host read rate and the read
 table sets it (DRAM master). Single-beat host reads keep one beat a cycle
 while the cache memory controller answers within 28 cycles of AR and about
 32 / (L + 4) beats a cycle at a latency of L cycles beyond that, and 16-beat
-host reads keep one beat a cycle up to about 500 cycles. Run dram_latency
-measures the single-beat rates (Write queue and credits). The 16-beat rates
-were measured with the testbench's DRAM model in a run kept outside the
-bench, one beat a cycle from 10 to 480 cycles and 0.988 at 500. The queue
-adds one cycle to the host read data path.
+host reads keep one beat a cycle up to about 500 cycles. Case
+read_rate_latency of the testbench's run dram measures these rates at the
+ports, with the DRAM model answering a fixed L cycles after AR: one beat a
+cycle for 16-beat host reads at L of 40, 100 and 480, and for single-beat
+host reads at 20, and 32 / 44 beats a cycle for single-beat host reads at
+40. Run dram_latency measures the single-beat rates with writes and reads
+mixed (Write queue and credits). The queue adds one cycle to the host read
+data path.
 
 DRAM master and link port
 -------------------------
