@@ -813,6 +813,7 @@ module muskie_ote_tb;
       power_up();
       run_recovery(touched);
       partner_reset_hold(touched);
+      failed_pull_requests(touched);
       if (!stall_case_chosen()) run_backpressure_recovery(touched);
       stall_cases(touched);
       run_done = 1'b1;

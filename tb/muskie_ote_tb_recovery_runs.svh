@@ -1,7 +1,8 @@
   // +case=NAME runs one case of these runs alone
   string recovery_case = "";
   string recovery_cases[$] = '{"handoff", "handoff_off", "resolution", "sweep", "several", "refused", "parked", "late",
-                               "waiting", "at_partner", "at_partner_off", "partner_reset_hold", "stall_partner_read",
+                               "waiting", "at_partner", "at_partner_off", "partner_reset_hold", "failed_pull_request_dropped",
+                               "failed_pull_invalidate_dropped", "stall_partner_read",
                                "stall_grant", "stall_pull", "grant_partner_read"};
 
   initial begin
@@ -14,7 +15,8 @@
 
   // a case of the stall and hold checks alone leaves out the back-pressure and recovery-order runs
   function automatic bit stall_case_chosen();
-    return recovery_case inside {"partner_reset_hold", "stall_partner_read", "stall_grant", "stall_pull", "grant_partner_read"};
+    return recovery_case inside {"partner_reset_hold", "failed_pull_request_dropped", "failed_pull_invalidate_dropped",
+                                 "stall_partner_read", "stall_grant", "stall_pull", "grant_partner_read"};
   endfunction
 
   function automatic bit chosen(string name);
@@ -744,6 +746,248 @@
     end
   endtask
 
+  // request messages of extent x and of the given kind logged on link_tx from cycle start on
+  function automatic int sent_on_link(int x, logic [3:0] kind, longint start, output message found);
+    int n;
+    n = 0;
+    found = null;
+    foreach (u_scoreboard.requests_sent[i]) begin
+      message m;
+      m = u_scoreboard.requests_sent[i];
+      if (int'(m.extent) != x || m.kind != kind || m.first_cycle < start) continue;
+      if (found == null) found = m;
+      n++;
+    end
+    return n;
+  endfunction
+
+  // With the partner's GNTs held back, the engine must open a pull for each of TRACKER_ENTRIES remote
+  // extents at once, which takes every context credit and every grant context of the partner.
+  task automatic pulls_at_return(input int first, input string rule, input string when, output int extents[$]);
+    int sent;
+    int others;
+    message m;
+    extents.delete();
+    for (int i = 0; i < TRACKER_ENTRIES; i++) extents.push_back(first + 2 * i);
+    foreach (extents[i]) u_partner.brain.hold_grant[extents[i]] = 1'b1;
+    set_migrate(1'b1);
+    foreach (extents[i]) begin
+      issue(1, at(extents[i], 7), 1);
+      wait_cycles(2);
+    end
+    sent = 0;
+    for (int i = 0; i < 1500 && sent < extents.size(); i++) begin
+      @(posedge core_clk);
+      sent = 0;
+      foreach (extents[k]) sent += sent_on_link(extents[k], MSG_REQ, 0, m);
+    end
+    wait_cycles(100);
+    sent = 0;
+    foreach (extents[k]) sent += sent_on_link(extents[k], MSG_REQ, 0, m);
+    others = u_partner.brain.contexts.size();
+    foreach (extents[k]) if (u_partner.brain.contexts.exists(extents[k])) others--;
+    expect_true(sent == TRACKER_ENTRIES && others == 0, {rule, "_context_credits"},
+                $sformatf("the engine sent %0d REQs for %0d host writes that each start a pull, %s, with the partner's GNTs held back, while other extents held %0d of the partner's %0d grant contexts",
+                          sent, TRACKER_ENTRIES, when, others, TRACKER_ENTRIES));
+    set_migrate(1'b0);
+  endtask
+
+  // MIGRATE_THRESHOLD 1 and every timeout 0. A pull of remote extent x waits with its REQ, or with
+  // invalidate set its INV after the GNT, for a request credit that the link withholds. The partner is
+  // reset alone, and reset_after cycles later firmware writes PARTNER_RESET, which fails the pull. Firmware
+  // resolves it with the partner as owner, and the partner copies the entries and returns. The REQ or INV
+  // must never leave, a WR_FWD kept at the write must, and the engine must then open as many pulls as the
+  // partner has grant contexts.
+  task automatic failed_pull_request(input int first, input int x, input bit invalidate, input int reset_after,
+                                     input int pulls_first, ref int touched[$]);
+    string rule;
+    string what;
+    string message_name;
+    host_command lost[$];
+    host_command forward;
+    message m;
+    entry_t e;
+    logic [31:0] raw;
+    logic [31:0] protocol_errors;
+    logic [31:0] timeouts;
+    logic [31:0] value;
+    int epoch;
+    int base_reset;
+    int errors;
+    int open;
+    int kept;
+    int pulls[$];
+    bit stray;
+    longint written;
+    longint failed;
+    longint arrival;
+    logic [3:0] kind;
+    rule = invalidate ? "failed_pull_invalidate_dropped" : "failed_pull_request_dropped";
+    kind = invalidate ? MSG_INV : MSG_REQ;
+    message_name = invalidate ? "INV" : "REQ";
+    what = $sformatf("the pull of extent %0d with its %s waiting for a request credit at PARTNER_RESET (written %0d cycles after the partner's reset)",
+                     x, message_name, reset_after);
+    errors = error_count;
+    configure(1, 1'b0, 0, 0, 0);
+    wait_quiet(2000, {rule, " start"});
+    expect_true(u_link.engine_credits[VC_REQUEST] == LINK_CREDITS, {rule, "_setup"},
+                $sformatf("the engine holds %0d request credits", u_link.engine_credits[VC_REQUEST]));
+    clear_irq();
+    epoch = int'(u_scoreboard.mirror.get(x).epoch);
+    csr_read(REG_CNT_PROTOCOL_ERRORS, protocol_errors);
+    u_scoreboard.requests_sent.delete();
+    u_scoreboard.log_requests = 1'b1;
+
+    if (!invalidate) begin
+      // the link delivers none of the request flits, so 24 reads and 4 writes spend the 32 credits
+      u_link.stall_consume[VC_REQUEST] = 1'b1;
+      for (int i = 0; i < READ_REQUEST_LIMIT; i++) lost.push_back(send(0, at(first + 2 * (i % 4), 16 * (i / 4) + i % 16), 1));
+      for (int i = 0; i < 4; i++) lost.push_back(send(1, at(first + 2 * i, 16 * 7 + 3), 1));
+      for (int i = 0; i < 600; i++) begin
+        @(posedge core_clk);
+        open = 0;
+        foreach (lost[k]) if (!lost[k].routed) open++;
+        if (open == 0 && u_link.engine_credits[VC_REQUEST] == 0) break;
+      end
+      expect_true(open == 0 && u_link.engine_credits[VC_REQUEST] == 0, {rule, "_setup"},
+                  $sformatf("%0d of %0d remote reads and writes sent, %0d request credits left", lost.size() - open,
+                            lost.size(), u_link.engine_credits[VC_REQUEST]));
+
+      // the write of x and the REQ of its pull wait for a credit
+      set_migrate(1'b1);
+      forward = send(1, at(x, 5), 1);
+      wait_cycles(150);
+      dir_read(x, e, raw);
+      expect_true(forward.accept_cycle >= 0 && !forward.routed && e.state == STATE_PULLING &&
+                  sent_on_link(x, MSG_REQ, 0, m) == 0, {rule, "_setup"},
+                  $sformatf("the write of extent %0d accepted %0d, its WR_FWD sent %0d, the entry in state %0d, expected a pull waiting with its REQ",
+                            x, forward.accept_cycle >= 0, forward.routed, e.state));
+    end else begin
+      // the partner takes every request flit but returns no credit; 29 reads leave 3 credits, which the
+      // write of x and the REQ of its pull spend
+      u_link.withhold_credit[VC_REQUEST] = 1'b1;
+      for (int i = 0; i < LINK_CREDITS - 3; i++) lost.push_back(send(0, at(first + 2 * (i % 4), 16 * (i / 4) + i % 16), 1));
+      for (int i = 0; i < 1000; i++) begin
+        @(posedge core_clk);
+        open = 0;
+        foreach (lost[k]) if (lost[k].accept_cycle < 0 || u_scoreboard.command_open(lost[k])) open++;
+        if (open == 0) break;
+      end
+      expect_true(open == 0 && u_link.engine_credits[VC_REQUEST] == 3, {rule, "_setup"},
+                  $sformatf("%0d of %0d remote reads answered, %0d request credits left", lost.size() - open, lost.size(),
+                            u_link.engine_credits[VC_REQUEST]));
+      lost.delete();
+
+      // the GNT comes back and the INV waits for a credit
+      set_migrate(1'b1);
+      forward = send(1, at(x, 5), 1);
+      for (int i = 0; i < 600 && !(u_scoreboard.pull_phase.exists(x) && u_scoreboard.pull_phase[x] == 2); i++)
+        @(posedge core_clk);
+      wait_cycles(60);
+      dir_read(x, e, raw);
+      expect_true(write_answered(forward) && u_scoreboard.writes[forward.serial].ok && e.state == STATE_INVALIDATING &&
+                  sent_on_link(x, MSG_INV, 0, m) == 0 && u_link.engine_credits[VC_REQUEST] == 0, {rule, "_setup"},
+                  $sformatf("the write of extent %0d answered %0d, the entry in state %0d, %0d request credits left, expected a committed pull waiting with its INV",
+                            x, write_answered(forward), e.state, u_link.engine_credits[VC_REQUEST]));
+    end
+
+    // firmware clears MIGRATE_ENABLE, the partner is reset alone, and PARTNER_RESET follows while it is down
+    set_migrate(1'b0);
+    partner_reset_alone();
+    if (!invalidate) forward.outcome = EXPECT_OKAY;
+    u_link.stall_consume[VC_REQUEST] = 1'b0;
+    csr_read(REG_CNT_TIMEOUTS, timeouts);
+    wait_cycles(reset_after);
+    base_reset = u_scoreboard.reset_completions;
+    write_partner_reset();
+    written = u_scoreboard.partner_reset_cycle;
+
+    // the requests at the partner end with err, and the pull fails
+    failed = -1;
+    for (int i = 0; i < 2000; i++) begin
+      @(posedge core_clk);
+      if (failed < 0 && csr_irq) failed = cycle;
+      open = 0;
+      foreach (lost[k]) if (u_scoreboard.command_open(lost[k])) open++;
+      if (failed >= 0 && open == 0) break;
+    end
+    $display("%s: pull of extent %0d failed %0d cycles after PARTNER_RESET", rule, x, failed < 0 ? -1 : failed - written);
+    if (!invalidate)
+      expect_true(open == 0 && u_scoreboard.reset_completions - base_reset == lost.size(), {rule, "_requests_ended"},
+                  $sformatf("%0d of %0d requests at the reset partner completed with err after PARTNER_RESET, %0d unanswered",
+                            u_scoreboard.reset_completions - base_reset, lost.size(), open));
+    expect_true(failed >= 0, {rule, "_pull_fails"},
+                $sformatf("no csr_irq within 2,000 cycles of PARTNER_RESET for %s", what));
+    csr_read(REG_IRQ_STATUS, value);
+    expect_true(value[4:0] == 5'b00010, {rule, "_pull_fails"},
+                $sformatf("IRQ_STATUS %b after PARTNER_RESET for %s, expected the pull timeout bit alone", value[4:0], what));
+    csr_read(REG_XFER_FAILED, value);
+    expect_true(value == (32'h8000_0000 | 32'(x)), {rule, "_pull_fails"},
+                $sformatf("XFER_FAILED %h after PARTNER_RESET for %s", value, what));
+    csr_read(REG_CNT_TIMEOUTS, value);
+    expect_true(value == timeouts + 1, {rule, "_pull_fails"},
+                $sformatf("CNT_TIMEOUTS rose by %0d after PARTNER_RESET for %s, expected 1", value - timeouts, what));
+    extra_timeouts += int'(value - timeouts);
+
+    // firmware resolves with the partner as owner, and the partner copies the entry and returns
+    resolve_here(x, 1, epoch, 1'b1);
+    clear_irq();
+    wait_cycles(40);
+    u_scoreboard.partner_was_reset();
+    u_partner.brain.dir.set(x, stable(1, epoch));
+    u_link.withhold_credit[VC_REQUEST] = 1'b0;
+    partner_back();
+    for (int i = 0; i < 2000 && u_scoreboard.partner_link_reset_cycle < written; i++) @(posedge core_clk);
+    arrival = u_scoreboard.partner_link_reset_cycle;
+    expect_true(arrival >= written, {rule, "_setup"}, "the partner's LINK_RESET did not reach the engine");
+    while (cycle < arrival + 600 || (!invalidate && !write_answered(forward) && cycle < arrival + 2000))
+      @(posedge core_clk);
+
+    if (sent_on_link(x, kind, written, m) > 0)
+      fail_check(rule, $sformatf("%s sent on link_tx %0d cycles after the partner's LINK_RESET reached the engine; PARTNER_RESET %0d cycles earlier failed %s",
+                                 m.describe(), m.first_cycle - arrival, m.first_cycle - written, what));
+    else note(rule);
+    if (sent_on_link(x, invalidate ? MSG_REQ : MSG_INV, written, m) > 0)
+      fail_check(rule, $sformatf("%s sent on link_tx %0d cycles after the partner's LINK_RESET reached the engine; PARTNER_RESET %0d cycles earlier failed %s",
+                                 m.describe(), m.first_cycle - arrival, m.first_cycle - written, what));
+    if (!invalidate) begin
+      kept = sent_on_link(x, MSG_WR_FWD, arrival, m);
+      expect_true(kept == 1 && write_answered(forward) && u_scoreboard.writes[forward.serial].ok, {rule, "_kept_forward"},
+                  $sformatf("the WR_FWD of extent %0d kept at PARTNER_RESET sent %0d times after the partner's LINK_RESET, its host write answered %0d without err %0d",
+                            x, kept, write_answered(forward), write_answered(forward) && u_scoreboard.writes[forward.serial].ok));
+    end
+    csr_read(REG_CNT_PROTOCOL_ERRORS, value);
+    expect_true(value == protocol_errors, {rule, "_no_protocol_error"},
+                $sformatf("CNT_PROTOCOL_ERRORS rose by %0d within 600 cycles of the partner's LINK_RESET after %s", value - protocol_errors,
+                          what));
+    csr_read(REG_IRQ_STATUS, value);
+    expect_true(value[4:0] == 5'b0, {rule, "_no_protocol_error"},
+                $sformatf("IRQ_STATUS %b within 600 cycles of the partner's LINK_RESET after %s", value[4:0], what));
+
+    u_scoreboard.pull_phase.delete(x);
+    pulls_at_return(pulls_first, rule, $sformatf("600 cycles after the partner's return from a reset that failed %s", what), pulls);
+
+    // The bench's own way out when the REQ left: the grant context that it opened at the partner is
+    // dropped there without a credit, and the bench takes the engine's count as whole once the pulls
+    // have drained, so that the later cases start clean.
+    stray = u_partner.brain.contexts.exists(x);
+    if (stray) begin
+      u_partner.brain.contexts.delete(x);
+      u_partner.brain.dir.set(x, stable(1, epoch));
+    end
+    foreach (pulls[i]) u_partner.brain.hold_grant.delete(pulls[i]);
+    wait_quiet(4000, {rule, " drained"});
+    if (stray) u_scoreboard.engine_context_credits = TRACKER_ENTRIES;
+    u_scoreboard.log_requests = 1'b0;
+    u_scoreboard.requests_sent.delete();
+    if (error_count != errors) take_counters();
+    clear_irq();
+
+    touched.push_back(x);
+    for (int i = 0; i < 4; i++) touched.push_back(first + 2 * i);
+    foreach (pulls[i]) touched.push_back(pulls[i]);
+  endtask
+
   task automatic partner_reset_hold(ref int touched[$]);
     if (max_cycles < cycle + 40000) max_cycles = cycle + 40000;
     configure(0, 1'b0, 0, 0, 0);
@@ -756,6 +1000,13 @@
     u_scoreboard.partner_reset_cycle = -1;
     for (int k = 0; k < 4; k++)
       for (int i = 0; i < 9; i++) touched.push_back(7501 + 20 * k + 2 * i);
+  endtask
+
+  task automatic failed_pull_requests(ref int touched[$]);
+    if (max_cycles < cycle + 30000) max_cycles = cycle + 30000;
+    if (chosen("failed_pull_request_dropped")) failed_pull_request(7601, 7621, 1'b0, 200, 7701, touched);
+    if (chosen("failed_pull_invalidate_dropped")) failed_pull_request(7631, 7641, 1'b1, 150, 7801, touched);
+    u_scoreboard.partner_reset_cycle = -1;
   endtask
 
   task automatic partner_requests(ref int touched[$]);

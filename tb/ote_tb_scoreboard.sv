@@ -105,6 +105,11 @@ module ote_tb_scoreboard (
   longint partner_reset_cycle = -1;
   int reset_completions = 0;
 
+  // request messages sent while a run logs them, and the arrival of the partner's last LINK_RESET
+  bit log_requests = 1'b0;
+  message requests_sent[$];
+  longint partner_link_reset_cycle = -1;
+
   // engine link requests
   int forward_tags[int];
   host_command read_tags[int];
@@ -678,6 +683,7 @@ module ote_tb_scoreboard (
   function automatic void engine_message(message m, longint now);
     int x;
     x = int'(m.extent);
+    if (log_requests && m.vc() == VC_REQUEST) requests_sent.push_back(m);
     if (m.vc() == VC_REQUEST && m.kind != MSG_LINK_RESET && link_reset_due) begin
       fail_check("link_reset_first", $sformatf("%s is the engine's first request message after rst_n", m.describe()));
       link_reset_due = 1'b0;
@@ -900,6 +906,7 @@ module ote_tb_scoreboard (
     x = int'(m.extent);
     if (m.kind == MSG_LINK_RESET) begin
       partner_link_reset_pending = 1'b1;
+      partner_link_reset_cycle = now;
       requests_held = 0;
       return;
     end
