@@ -980,6 +980,14 @@
     if (stray) u_scoreboard.engine_context_credits = TRACKER_ENTRIES;
     u_scoreboard.log_requests = 1'b0;
     u_scoreboard.requests_sent.delete();
+
+    // The engine frees a pull entry and counts it some time after the ACK, several hundred cycles for the
+    // last of 48 pulls closing together, so the counters are judged once CNT_PULLS has caught up.
+    for (int i = 0; i < 50; i++) begin
+      csr_read(REG_CNT_PULLS, value);
+      if (value == u_scoreboard.count_pulls + extra_pulls) break;
+      wait_cycles(20);
+    end
     if (error_count != errors) take_counters();
     clear_irq();
 
