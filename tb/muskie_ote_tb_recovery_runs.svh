@@ -955,6 +955,12 @@
       expect_true(kept == 1 && write_answered(forward) && u_scoreboard.writes[forward.serial].ok, {rule, "_kept_forward"},
                   $sformatf("the WR_FWD of extent %0d kept at PARTNER_RESET sent %0d times after the partner's LINK_RESET, its host write answered %0d without err %0d",
                             x, kept, write_answered(forward), write_answered(forward) && u_scoreboard.writes[forward.serial].ok));
+
+      // The bank counted the kept WR_FWD at its decision, before firmware rewrote the entry, while the
+      // scoreboard counts a WR_FWD as it leaves, so the mirror goes back to the rewritten count.
+      e = u_scoreboard.mirror.get(x);
+      e.fwd_count = '0;
+      u_scoreboard.mirror.set(x, e);
     end
     csr_read(REG_CNT_PROTOCOL_ERRORS, value);
     expect_true(value == protocol_errors, {rule, "_no_protocol_error"},
