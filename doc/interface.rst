@@ -515,8 +515,9 @@ table entry. This holds at every REQUEST_TIMEOUT setting, 0 included. Such a
 completion sets no IRQ_STATUS bit and is not counted in CNT_TIMEOUTS. A WR_FWD
 or RD_REQ whose header has not yet left keeps its slot or entry, and is held
 as described below. The write also sets the context credits back to
-TRACKER_ENTRIES and marks every open pull entry and grant context FAILED, a
-RELEASING pull entry included. Each fails once the step that it is taking
+TRACKER_ENTRIES, less one for a pull that begins in the cycle of the write,
+and marks every open pull entry and grant context FAILED, a RELEASING pull
+entry included. Each fails once the step that it is taking
 has ended and is reported as a pull or grant timeout (IRQ_STATUS bit 1 or 2,
 XFER_FAILED, CNT_TIMEOUTS), and the operations of its list not yet released
 wait for XFER_RESOLVE. Firmware at the reset controller copies the partner's
@@ -542,14 +543,12 @@ received before it, which the order above rules out, leaves every request
 towards the partner held until the partner's next LINK_RESET.
 
 A REQ or INV that has not left at the write belongs to a pull entry that the
-write fails, and it is sent after the LINK_RESET all the same. The partner
-takes it as a new request. An INV is dropped there as unexpected. A REQ that
-the partner grants opens a grant context that the context credits do not
-count and that waits for an INV until GRANT_TIMEOUT, and its GNT is dropped
-here as unexpected. The context credits are therefore right only if no REQ
-decided before the write reaches the partner after its rst_n. Firmware keeps
-CTRL.MIGRATE_ENABLE clear from the partner's reset until the write, so a REQ
-is held only if it still waits for a request credit at the write.
+write fails, and it is never sent. The engine drops it from its request queue
+and the link port from its own transmit queue as it reaches the head, while
+the WR_FWDs and RD_REQs around it keep their order and are held as above. A
+REQ or INV that such an entry reaches in the cycle of the write or the next
+is not queued. Its entry fails once that step has ended, as for any other
+open pull entry, and the context credits count no grant context for it.
 
 Link reset exchange
 ~~~~~~~~~~~~~~~~~~~

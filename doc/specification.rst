@@ -728,8 +728,15 @@ cycle in which it reaches the pins (tx_request_sent, with its tag), and a
 request still in the engine or in the link port's transmit queue keeps its
 entry, because it will leave later under that tag. The engine also sets its
 context credits back to TRACKER_ENTRIES, since every grant context of the
-reset partner is free again, and marks every open pull entry and grant context
-FAILED, to be resolved through XFER_RESOLVE.
+reset partner is free again, less one for a pull that begins in the cycle of
+the pulse, and marks every open pull entry and grant context FAILED, to be
+resolved through XFER_RESOLVE. A credit return of the pulse's cycle, and that
+of a failed pull whose begin is refused later, is not added. The REQs and
+INVs of the failed pull entries are never sent: the engine counts the
+messages in its request queue at the pulse and drops each REQ or INV among
+them as it reaches the head, the link port flags the REQs and INVs in its
+two-place transmit queue (u_tx_requests) and pops them unsent, and an action
+of the pulse's cycle or the next does not push a REQ or INV.
 
 Reset of one controller
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -239,13 +239,10 @@ Weaknesses
   entry already freed (Interface specification, Reset and initialization).
   A WR_FWD that timed out while still in the link port leaves after the
   partner returns and can land at the owner although the host got err.
-- A REQ or INV that has not left at a PARTNER_RESET write is held with the
-  other requests and sent after the partner's LINK_RESET, although the
-  write failed its pull entry; a granted REQ then opens a grant context at
-  the partner that waits for GRANT_TIMEOUT (Interface specification, Reset
-  and initialization). A request held in the engine does not time out, so
-  its host command waits until the partner returns, and the hold ends only
-  at a LINK_RESET received after the write.
+- A WR_FWD or RD_REQ held in the engine at a PARTNER_RESET write does not
+  time out, so its host command waits until the partner returns, and the
+  hold ends only at a LINK_RESET received after the write (Interface
+  specification, Reset and initialization).
 - In the bench, the scoreboard's mirror still gives the partner an extent
   that a failed pull resolved here after a dropped ACK, so a partner reset
   alone after such a case copies a wrong owner; port_rules runs its

@@ -151,6 +151,13 @@ module ote_link_port
   logic         request_valid;
   logic         request_push;
   logic         request_pop;
+  logic         request_enters;
+  logic         request_transfer;
+  logic         place_in;
+  logic         place_out;
+  logic [1:0]   place_transfer;
+  logic [1:0]   place_dropped;
+  logic         head_dropped;
   link_header_t request_queue_header;
   logic         request_queue_staged;
   logic         head_valid;
@@ -491,11 +498,42 @@ module ote_link_port
 
   assign tx_request_ready = request_in_ready & ~link_reset_owed & ~requests_held;
   assign tx_requests_held = requests_held;
-  assign head_valid       = request_valid | (tx_request_valid & tx_request_ready);
+  assign head_valid       = request_valid ? ~head_dropped : (tx_request_valid & tx_request_ready);
   assign request_header   = request_valid ? request_queue_header : tx_request_header;
   assign request_staged   = request_valid ? request_queue_staged : tx_request_from_staging;
   assign request_push     = link_reset_owed | (tx_request_valid & ~requests_held & (request_valid | ~start_request));
-  assign request_pop      = request_valid & start_request;
+  assign request_pop      = request_valid & (start_request | head_dropped);
+
+  // A REQ or INV in the queue at PARTNER_RESET is dropped from the head instead of sent, since the reset
+  // fails its pull entry. Each place keeps a flag, set at the reset, beside the queue's own pointers,
+  // which these follow
+  assign request_enters   = request_push & request_in_ready;
+  assign request_transfer = ~link_reset_owed & (tx_request_header.kind == MSG_REQ || tx_request_header.kind == MSG_INV);
+  assign head_dropped     = place_dropped[place_out];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      place_in       <= 1'b0;
+      place_out      <= 1'b0;
+      place_transfer <= 2'b00;
+      place_dropped  <= 2'b00;
+    end else begin
+      if (request_enters) begin
+        place_in <= ~place_in;
+      end
+      if (request_pop) begin
+        place_out <= ~place_out;
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (request_enters && place_in == 1'(k)) begin
+          place_transfer[k] <= request_transfer;
+          place_dropped[k]  <= request_transfer & partner_reset;
+        end else if (partner_reset) begin
+          place_dropped[k]  <= place_transfer[k];
+        end
+      end
+    end
+  end
 
   ote_fifo #(.WIDTH(62), .DEPTH(2)) u_tx_requests (
     .clock     (clock),

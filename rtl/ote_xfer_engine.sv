@@ -256,6 +256,7 @@ module ote_xfer_engine
   logic [ENTRIES-1:0]           entry_parked_front;
   logic [7:0]                   entry_parked_epoch [ENTRIES];
   logic [ENTRIES-1:0]           entry_free;
+  logic [ENTRIES-1:0]           entry_doomed;
   logic [ENTRIES-1:0]           entry_request;
   logic [DESTS-1:0]             entry_dest [ENTRIES];
   logic [ENTRIES-1:0]           entry_closing;
@@ -645,6 +646,9 @@ module ote_xfer_engine
   logic [ENTRIES-1:0]           entry_busy;
   logic [2:0]                   action_op_credit;
   logic [2:0]                   request_used;
+  logic [2:0]                   request_used_next;
+  logic [2:0]                   stale_requests;
+  logic                         partner_reset_late;
   logic [1:0]                   response_credit;
   logic [1:0]                   invalidate_credit;
   logic                         poll_credit;
@@ -709,6 +713,10 @@ module ote_xfer_engine
   tx_request_t                  request_fifo_data;
   logic                         request_skid_ready;
   tx_request_t                  request_out;
+  logic                         request_out_valid;
+  logic                         request_out_transfer;
+  logic                         request_dropped;
+  logic                         request_pop;
   logic                         action_op_valid;
   logic                         action_op_ready;
   bank_op_t                     action_op_out;
@@ -750,6 +758,7 @@ module ote_xfer_engine
   logic [8:0]                   credit_spent_sum;
   logic [7:0]                   credit_returned;
   logic                         credit_message_in;
+  logic                         d2_begin_returns;
   logic [7:0]                   context_credits;
   logic [7:0]                   credits_owed;
   logic                         refused_closed;
@@ -1045,6 +1054,7 @@ module ote_xfer_engine
       .parked_epoch      (entry_parked_epoch[i]),
       .fence_nonempty    (fence_nonempty[i]),
       .free              (entry_free[i]),
+      .doomed            (entry_doomed[i]),
       .request           (entry_request[i]),
       .request_dest      (entry_dest[i])
     );
@@ -2144,7 +2154,9 @@ module ote_xfer_engine
   end
 
   // a3_take and a3_pop are registered apart from a3_valid, and the pool's read address a cycle
-  // ahead, because a3_valid reaches every entry and the pool read then missed the request queue
+  // ahead, because a3_valid reaches every entry and the pool read then missed the request queue.
+  // A REQ or INV in A2 at a partner reset, or a cycle after it, belongs to a pull entry that the reset
+  // fails, so it is not queued; its entry still takes the step and then fails
   always_ff @(posedge clock) begin
     if (reset) begin
       a3_valid  <= 1'b0;
@@ -2154,7 +2166,7 @@ module ote_xfer_engine
       a4_select <= '0;
     end else begin
       a3_valid  <= a2_go;
-      a3_take   <= a2_go ? a2_dest : '0;
+      a3_take   <= a2_go ? (a2_dest & ~(DESTS'(partner_reset | partner_reset_late) << DEST_REQUEST)) : '0;
       a3_pop    <= a2_pop;
       a3_select <= a2_go ? a2_select : '0;
       a4_select <= (a3_action != ACTION_POP) ? a3_select : '0;
@@ -2665,12 +2677,30 @@ module ote_xfer_engine
   assign d2_request_push = (d2_fire & (d2_forward_direct | d2_read_direct)) | list_popped;
   assign request_push    = a3_request_push | d2_request_push;
 
+  assign request_used_next = request_used + 3'(a3_take[DEST_REQUEST]) + 3'(d2_request_push) - 3'(request_pop);
+
   always_ff @(posedge clock) begin
     if (reset) begin
       request_used <= '0;
     end else begin
-      request_used <= request_used + 3'(a3_take[DEST_REQUEST]) + 3'(d2_request_push)
-                    - 3'(tx_request_valid & tx_request_ready);
+      request_used <= request_used_next;
+    end
+  end
+
+  // The messages queued at a partner reset are counted, and each REQ or INV among them is dropped at
+  // the head instead of sent, because the reset fails its pull entry and the partner has lost the
+  // transfer. Kept WR_FWDs and RD_REQs go on as queued
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      partner_reset_late <= 1'b0;
+      stale_requests     <= '0;
+    end else begin
+      partner_reset_late <= partner_reset;
+      if (partner_reset) begin
+        stale_requests <= request_used_next;
+      end else if (request_pop && stale_requests != 3'd0) begin
+        stale_requests <= stale_requests - 3'd1;
+      end
     end
   end
 
@@ -2704,10 +2734,15 @@ module ote_xfer_engine
     .in_valid  (request_skid_valid),
     .in_ready  (request_skid_ready),
     .in_data   (request_skid_data),
-    .out_valid (tx_request_valid),
-    .out_ready (tx_request_ready),
+    .out_valid (request_out_valid),
+    .out_ready (tx_request_ready | request_dropped),
     .out_data  (request_out)
   );
+
+  assign request_out_transfer = (request_out.header.kind == MSG_REQ) | (request_out.header.kind == MSG_INV);
+  assign request_dropped      = request_out_valid & (stale_requests != 3'd0) & request_out_transfer;
+  assign request_pop          = request_out_valid & (tx_request_ready | request_dropped);
+  assign tx_request_valid     = request_out_valid & ~request_dropped;
 
   assign tx_request_header       = request_out.header;
   assign tx_request_from_staging = request_out.from_staging;
@@ -2834,11 +2869,18 @@ module ote_xfer_engine
   assign credit_sum        = 9'(context_credits) + 9'(credit_returned);
   assign credit_spent_sum  = credit_sum - 9'd1;
 
+  // A partner reset gives back the credit of every pull open at the reset, so a pull that the reset
+  // failed returns nothing when its begin is refused later, and returns from the reset's own cycle are
+  // dropped. Only the pull that begins in that cycle keeps its credit, since it is not failed
+  assign d2_begin_returns = d2_begin_refused & ~|(d2_target & entry_doomed);
+
   always_ff @(posedge clock) begin
     if (reset) begin
       credit_returned <= '0;
+    end else if (partner_reset) begin
+      credit_returned <= '0;
     end else begin
-      credit_returned <= (credit_message_in ? s2_credits : 8'd0) + 8'(d2_begin_refused);
+      credit_returned <= (credit_message_in ? s2_credits : 8'd0) + 8'(d2_begin_returns);
     end
   end
   assign pull_closed  = d2_closing_pull;
@@ -2883,7 +2925,7 @@ module ote_xfer_engine
       pulls_open      <= '0;
     end else begin
       if (partner_reset) begin
-        context_credits <= 8'(TRACKER_ENTRIES);
+        context_credits <= 8'(TRACKER_ENTRIES) - 8'(d2_pull);
       end else if (d2_pull) begin
         context_credits <= (credit_spent_sum > 9'(TRACKER_ENTRIES)) ? 8'(TRACKER_ENTRIES) : credit_spent_sum[7:0];
       end else begin

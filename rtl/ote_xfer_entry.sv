@@ -85,6 +85,7 @@ module ote_xfer_entry
   output logic [7:0]             parked_epoch,
   output logic                   fence_nonempty,
   output logic                   free,
+  output logic                   doomed,
   output logic                   request,
   output logic [DESTS-1:0]       request_dest
 );
@@ -96,7 +97,6 @@ module ote_xfer_entry
   logic         expired;
   logic         expiring;
   logic         sending;
-  logic         doomed;
   track_state_t state_next;
   logic         opened;
   logic         written;
