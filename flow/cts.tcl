@@ -359,7 +359,7 @@ puts "cts: $index macro pair buffers"
 
 # The branch hangs from the tree's root until the next stage sizes its offset at both corners.
 global_connect
-detailed_placement
+detailed_placement -max_displacement $cts_displacement
 foreach {inst status} $held_in_place {
   $inst setPlacementStatus $status
 }

@@ -17,8 +17,14 @@ set clock_wire_layer M5
 # The tree's nets take no non-default rule. Global routing dropped the rule from the fence pool's
 # row clocks one net at a time to relieve the pool, and spent 99 minutes doing so. A buffer every
 # 50 um splits the wide levels of the tree, whose buffers drove up to 16 others at 100 um.
+# Dummy loads are left out: the gates put back below the leaf buffers undo the balance that they
+# buy, and on trial X18 their 1,039 cells went into the densest third of the core.
 set cts_args {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60
-  -distance_between_buffers 50 -apply_ndr none}
+  -distance_between_buffers 50 -apply_ndr none -dont_use_dummy_load}
+# Legalization after the tree may move a cell by up to 1,000 sites and 200 rows. At the default
+# of 500 and 100 it left 159 cells unplaced on X18, in the dispatcher's read data queue and the
+# transfer buffer at 85% of cell area before padding.
+set cts_displacement {1000 200}
 set clock_wire_limit 80
 # clock gates
 # Each gate drives its registers directly and is sized by their number. A gate whose registers
