@@ -2284,3 +2284,11 @@ finding or a failing test.
      - Runs with the DRAM model answering late: with room reserved from
        the decision, 16-beat host reads kept one beat a cycle only up to
        10 cycles and single-beat host reads up to 25 cycles from AR
+   * - 5fe6fe4
+     - At the partner_reset pulse the engine and the link port drop, unsent,
+       the REQs and INVs queued for the pull entries that the pulse fails,
+       and the context credits leave out credit returns of the pulse's cycle
+     - Runs at the ports with the partner reset alone while a pull's REQ
+       waited for a request credit: the REQ left after the partner's
+       LINK_RESET, was granted, and its grant context waited for an INV
+       that never came
