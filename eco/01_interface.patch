@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index b0f118e..fcdd3e1 100644
+index e895a01..d6a7cf5 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -184,11 +184,12 @@ returns its 32 receive credits of each channel after the enable bit
+@@ -189,11 +189,12 @@ returns its 32 receive credits of each channel after the enable bit
  (CTRL.ENABLE) is set, one pulse a cycle on each channel. It does this only
  at the first setting after rst_n, so clearing and setting CTRL.ENABLE again
  returns no further credits. The link layer between the two controllers
@@ -20,7 +20,7 @@ index b0f118e..fcdd3e1 100644
  layer counts the flits and credits of each direction, so it knows how many
  credits the partner is owed. After the reset it forwards the credits that the
  reset controller returns only up to that number, so that the partner's
-@@ -362,6 +363,8 @@ Address      Register                 Type  Fields
+@@ -367,6 +368,8 @@ Address      Register                 Type  Fields
  0x07C        CNT_TIMEOUTS             RO    Timeouts of every kind
  0x080        CNT_PROTOCOL_ERRORS      RO    Unexpected messages dropped
  0x084        CNT_ERROR_RESPONSES      RO    Host responses with err set
@@ -29,7 +29,7 @@ index b0f118e..fcdd3e1 100644
  0x090        XFER_FAILED              RO    [12:0] extent of a failed,
                                              unresolved transfer, [31] valid
  0x094        XFER_RESOLVE             WO    [12:0] extent: release the fenced
-@@ -372,9 +375,10 @@ Address      Register                 Type  Fields
+@@ -377,9 +380,10 @@ Address      Register                 Type  Fields
                                              Reset and initialization)
  ===========  =======================  ====  ====================================
  
@@ -43,7 +43,7 @@ index b0f118e..fcdd3e1 100644
  
  A write of 1, 2 or 3 to DIR_CMD, and every write to ERR_INJECT (a zero mask
  included), starts one access to the entry of DIR_ADDR. STATUS bit 2 is set
-@@ -687,6 +691,7 @@ Both controllers start transfers       Each controller pulls only extents that
+@@ -721,6 +725,7 @@ Both controllers start transfers       Each controller pulls only extents that
  Partner request (REQ, WR_FWD, RD_REQ)  Parked in the open entry or context's
  on an extent with an open entry or     fence list and served when released
  context here
@@ -51,7 +51,7 @@ index b0f118e..fcdd3e1 100644
  =====================================  ======================================
  
  Transfers
-@@ -706,7 +711,8 @@ Step    Action                                                     State
+@@ -740,7 +745,8 @@ Step    Action                                                     State
  A1      Requester A: pull entry and context credit taken; REQ(e)   PULLING
  B1      Owner B: grant context taken; waits until no DRAM          GRANTING
          write of the extent is outstanding; GNT(e)
@@ -61,7 +61,7 @@ index b0f118e..fcdd3e1 100644
  B2      B: owner A at epoch e + 1; waits until every DRAM read of  RELEASING
          the extent issued before has returned its last beat;
          writes the invalidate command; ACK(e + 1) on its B
-@@ -760,8 +766,9 @@ the link port after its timer has started, so a request can time out before
+@@ -794,8 +800,9 @@ the link port after its timer has started, so a request can time out before
  its header leaves on link_tx. The deadline is fixed when the timer starts, and
  a later write to a timeout register applies only to timers started after it.
  
@@ -73,7 +73,7 @@ index b0f118e..fcdd3e1 100644
  unknown tag, WR_FWD, RD_REQ or REQ for an extent that is not OWNED here and
  has no open entry or context, or whose entry is uncorrectable, LINK_RESET_ACK
  while none is awaited) is
-@@ -771,6 +778,70 @@ that is parked in an open entry or context is judged only when it is released,
+@@ -805,6 +812,70 @@ that is parked in an open entry or context is judged only when it is released,
  against the entry as it is then, so a request parked in a failed grant context
  is not counted.
  

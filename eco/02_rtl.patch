@@ -1,5 +1,5 @@
 diff --git a/rtl/muskie_ote.sv b/rtl/muskie_ote.sv
-index 3cc0696..25118c2 100644
+index ff98e5b..2c223d2 100644
 --- a/rtl/muskie_ote.sv
 +++ b/rtl/muskie_ote.sv
 @@ -221,6 +221,7 @@ module muskie_ote #(
@@ -10,7 +10,7 @@ index 3cc0696..25118c2 100644
    logic [FENCE_LISTS-1:0]       fence_nonempty;
    logic [BANKS-1:0]             fence_taken;
    logic [BANKS-1:0]             fence_hold;
-@@ -479,6 +480,7 @@ module muskie_ote #(
+@@ -500,6 +501,7 @@ module muskie_ote #(
      .count_protocol_errors    ({2'd0, count_protocol_errors}),
      .count_error_responses    ({2'd0, count_error_responses}),
      .count_ecc_corrected      (count_ecc_corrected),
@@ -18,7 +18,7 @@ index 3cc0696..25118c2 100644
      .ecc_uncorrectable        (ecc_uncorrectable),
      .ecc_uncorrectable_extent (ecc_uncorrectable_extent),
      .pull_failed              (pull_failed),
-@@ -614,7 +616,8 @@ module muskie_ote #(
+@@ -635,7 +637,8 @@ module muskie_ote #(
        .ecc_valid         (ecc_valid[b]),
        .ecc_corrected     (ecc_corrected[b]),
        .ecc_uncorrectable (ecc_uncorrectable_entries[b]),

@@ -1,6 +1,8 @@
+diff --git a/doc/specification.rst b/doc/specification.rst
+index c376911..ec3534b 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -226,9 +226,9 @@
+@@ -225,9 +225,9 @@ The loop from the write register through the bypass multiplexer, the decode
  of four entries, the modify logic and the encode back into the write register
  is the tightest path of the design. It is placed within one bank's logic,
  directly above the bank's macro, and is built in LVT because in RVT it misses
@@ -13,7 +15,7 @@
  
  Errors and initialization
  ~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -309,7 +309,8 @@
+@@ -308,7 +308,8 @@ the requester's or owner's bank pipeline.
       - GRANTING
     * - A2
       - OP_GRANT_COMMIT
@@ -23,7 +25,7 @@
       - INVALIDATING
     * - B2
       - OP_INV_APPLY
-@@ -446,8 +447,9 @@
+@@ -445,8 +446,9 @@ Virtual channels and parking
  
  Requests (REQ, INV, WR_FWD, RD_REQ) travel on virtual channel 0 and responses
  (GNT, ACK, WR_ACK, RD_DATA, CTX_CREDIT) on channel 1, with 32 credits each.
@@ -35,7 +37,7 @@
  therefore overtake B's own ACK. A partner request that names an extent with an
  open entry or context here is parked in that entry's fence list and served
  when it is released, so the request channel keeps moving.
-@@ -1982,6 +1984,225 @@
+@@ -2007,6 +2009,225 @@ out the partner's requests between the reset and PARTNER_RESET, and a grant
  context's forwarding during the reset. A read that such forwarding sends
  after PARTNER_RESET is lost and keeps its read slot, which remains open.
  
@@ -261,10 +263,10 @@
  RTL freeze
  ----------
  
-@@ -2242,3 +2463,10 @@
-        to the request queue during the hold stopped the decision lane once
-        the queue was full, and a flagged 16-beat read left the read data
-        queue's room judged for 16 beats for good
+@@ -2292,3 +2513,10 @@ finding or a failing test.
+        waited for a request credit: the REQ left after the partner's
+        LINK_RESET, was granted, and its grant context waited for an INV
+        that never came
 +   * - Epoch check (ECO)
 +     - Each directory bank refuses an OP_GRANT_COMMIT whose epoch differs
 +       from the PULLING entry's and pulses stale_grant, and ote_csr counts

@@ -1,5 +1,5 @@
 diff --git a/doc/protocol_models.rst b/doc/protocol_models.rst
-index d9e909c..ebeae49 100644
+index 98bcad2..1029602 100644
 --- a/doc/protocol_models.rst
 +++ b/doc/protocol_models.rst
 @@ -203,6 +203,15 @@ The pipeline model uses an abstract error flag in place of the (32,26) code, 2 w

@@ -12,7 +12,7 @@ index 45ca51c..41ec991 100644
        "+test=reset_alone",
        "+test=random +seed=7",
 diff --git a/doc/design_review.rst b/doc/design_review.rst
-index ba13acd..3992af8 100644
+index 1cb82af..fd1b385 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
 @@ -135,8 +135,8 @@ as well.
@@ -27,7 +27,7 @@ index ba13acd..3992af8 100644
       - The old owner has a DRAM read of the extent outstanding when INV
         arrives. AXI4 does not order it against the invalidate command, so its
 diff --git a/tb/muskie_ote_tb.sv b/tb/muskie_ote_tb.sv
-index 9c49482..0734f65 100644
+index 1d98f0b..1e2fca5 100644
 --- a/tb/muskie_ote_tb.sv
 +++ b/tb/muskie_ote_tb.sv
 @@ -32,6 +32,7 @@ module muskie_ote_tb;
@@ -65,10 +65,10 @@ index 9c49482..0734f65 100644
      end
    end
 diff --git a/tb/muskie_ote_tb_runs.svh b/tb/muskie_ote_tb_runs.svh
-index d286a26..6d26ec9 100644
+index 51f1c2d..766cc3b 100644
 --- a/tb/muskie_ote_tb_runs.svh
 +++ b/tb/muskie_ote_tb_runs.svh
-@@ -1481,7 +1481,7 @@
+@@ -1483,7 +1483,7 @@
      csr_expect(REG_ID, ID_VALUE, "id_read_only");
      begin
        logic [11:0] undefined[7];
@@ -77,7 +77,7 @@ index d286a26..6d26ec9 100644
        foreach (undefined[i]) begin
          csr_write(undefined[i], 32'hFFFF_FFFF);
          csr_expect(undefined[i], 32'd0, "undefined_reads_zero");
-@@ -1495,6 +1495,8 @@
+@@ -1497,6 +1497,8 @@
      csr_expect(REG_ID | 12'h3, ID_VALUE, "address_low_bits_ignored");
      csr_write(REG_CNT_HOST_CMDS, 32'h1234);
      csr_expect(REG_CNT_HOST_CMDS, u_scoreboard.count_host_cmds, "counter_read_only");
@@ -86,7 +86,7 @@ index d286a26..6d26ec9 100644
      csr_write(REG_STATUS, 32'h0);
      csr_expect(REG_STATUS, 32'd1, "status_read_only");
      csr_write(REG_MIGRATE_THRESHOLD, 32'hFFFF_FFFF);
-@@ -1616,7 +1618,7 @@
+@@ -1618,7 +1620,7 @@
        u_partner.brain.context_credits--;
        u_scoreboard.contexts_resolved++;
        u_partner.inject(m);
@@ -95,7 +95,7 @@ index d286a26..6d26ec9 100644
      end
      u_partner.host_forced(1'b1, at(7003, 0), 2);
      u_partner.host_forced(1'b0, at(7005, 16), 4);
-@@ -1651,6 +1653,379 @@
+@@ -1653,6 +1655,379 @@
      for (int i = 0; i < 4; i++) touched.push_back(mixed[i]);
    endtask
  
@@ -475,7 +475,7 @@ index d286a26..6d26ec9 100644
    // firmware after rst_n: the sweep, then the entries that differ copied from the partner
    task automatic reinitialize(input int threshold, input bit migrate, input bit pattern_written = 1'b0);
      extra_pulls = 0;
-@@ -1720,6 +2095,7 @@
+@@ -1722,6 +2097,7 @@
      expect_true(ok && value == ID_VALUE, "first_access_after_rst_n", $sformatf("ID reads %h after rst_n", value));
      csr_expect(REG_CTRL, 32'd0, "ctrl_after_rst_n");
      for (int i = 0; i < 10; i++) csr_expect(REG_CNT_HOST_CMDS + 12'(4 * i), 32'd0, "counters_after_rst_n");
@@ -483,7 +483,7 @@ index d286a26..6d26ec9 100644
      csr_expect(REG_MIGRATE_THRESHOLD, 32'd0, "threshold_after_rst_n");
    endtask
  
-@@ -1742,14 +2118,25 @@
+@@ -1744,14 +2120,25 @@
      wait_quiet(3000, "migrations");
      set_migrate(1'b0);
  
@@ -512,7 +512,7 @@ index d286a26..6d26ec9 100644
      u_partner.brain.request_timeout = 8;
  
 diff --git a/tb/ote_tb_link_model.sv b/tb/ote_tb_link_model.sv
-index 1c1fe76..cca5f34 100644
+index 258daf9..aeae845 100644
 --- a/tb/ote_tb_link_model.sv
 +++ b/tb/ote_tb_link_model.sv
 @@ -57,6 +57,11 @@ module ote_tb_link_model (
@@ -527,7 +527,7 @@ index 1c1fe76..cca5f34 100644
    longint tx_flits = 0;
    longint rx_flits = 0;
    int tx_messages = 0;
-@@ -97,7 +102,30 @@ module ote_tb_link_model (
+@@ -98,7 +103,30 @@ module ote_tb_link_model (
  
    function automatic bit idle();
      return arriving[0] == null && arriving[1] == null && to_partner.size() == 0 && buffer[0].size() == 0 &&
@@ -559,7 +559,7 @@ index 1c1fe76..cca5f34 100644
    endfunction
  
    function automatic int credits_on_way(ref credit_t line[$], input int vc);
-@@ -172,6 +200,7 @@ module ote_tb_link_model (
+@@ -173,6 +201,7 @@ module ote_tb_link_model (
        end
        credit_line.delete();
        to_engine.delete();
@@ -567,7 +567,7 @@ index 1c1fe76..cca5f34 100644
        on_pins = null;
        rx_valid_next = 1'b0;
        credit_next = '0;
-@@ -187,6 +216,7 @@ module ote_tb_link_model (
+@@ -188,6 +217,7 @@ module ote_tb_link_model (
        end
        if (on_pins != null) begin
          trace($sformatf("link rx %s", on_pins.describe()));
@@ -575,7 +575,7 @@ index 1c1fe76..cca5f34 100644
          muskie_ote_tb.u_scoreboard.partner_message(on_pins, cycle);
        end
  
-@@ -284,6 +314,16 @@ module ote_tb_link_model (
+@@ -286,6 +316,16 @@ module ote_tb_link_model (
          else rx_outstanding[c.vc]++;
        end
  
@@ -593,10 +593,10 @@ index 1c1fe76..cca5f34 100644
        for (int v = 0; v < 2; v++) begin
          if (sending[v] == null && !hold_vc[v] && engine_enabled && partner_enabled &&
 diff --git a/tb/ote_tb_scoreboard.sv b/tb/ote_tb_scoreboard.sv
-index f88f65d..4f56c63 100644
+index 44d0050..d3d366c 100644
 --- a/tb/ote_tb_scoreboard.sv
 +++ b/tb/ote_tb_scoreboard.sv
-@@ -105,6 +105,12 @@ module ote_tb_scoreboard (
+@@ -105,6 +105,11 @@ module ote_tb_scoreboard (
    longint partner_reset_cycle = -1;
    int reset_completions = 0;
  
@@ -605,19 +605,18 @@ index f88f65d..4f56c63 100644
 +  bit rewritten[int];
 +  int grants_committed = 0;
 +  int grants_refused = 0;
-+
-   // engine link requests
-   int forward_tags[int];
-   host_command read_tags[int];
-@@ -124,6 +130,7 @@ module ote_tb_scoreboard (
+   // request messages sent while a run logs them, and the arrival of the partner's last LINK_RESET
+   bit log_requests = 1'b0;
+   message requests_sent[$];
+@@ -129,6 +134,7 @@ module ote_tb_scoreboard (
    int unsigned count_timeouts = 0;
    int unsigned count_protocol_errors = 0;
    int unsigned count_error_responses = 0;
 +  int unsigned count_stale_grants = 0;
    int reads_ambiguous = 0;
+   int reads_reissued = 0;
  
-   // latency of commands flagged for it
-@@ -250,11 +257,13 @@ module ote_tb_scoreboard (
+@@ -256,11 +262,13 @@ module ote_tb_scoreboard (
    function automatic void firmware_entry(int extent, entry_t e);
      void'(mirror.access(extent));
      mirror.set(extent, e);
@@ -631,7 +630,7 @@ index f88f65d..4f56c63 100644
    endfunction
  
    function automatic bit engine_owns(int extent);
-@@ -549,6 +558,8 @@ module ote_tb_scoreboard (
+@@ -555,6 +563,8 @@ module ote_tb_scoreboard (
      foreach (timeout_settings[i]) timeout_settings[i].delete();
      pull_phase.delete();
      grant_phase.delete();
@@ -640,15 +639,15 @@ index f88f65d..4f56c63 100644
      forward_tags.delete();
      read_tags.delete();
      read_tag_used.delete();
-@@ -568,6 +579,7 @@ module ote_tb_scoreboard (
+@@ -574,6 +584,7 @@ module ote_tb_scoreboard (
      count_timeouts = 0;
      count_protocol_errors = 0;
      count_error_responses = 0;
 +    count_stale_grants = 0;
      reads_ambiguous = 0;
+     reads_reissued = 0;
    endfunction
- 
-@@ -728,8 +740,10 @@ module ote_tb_scoreboard (
+@@ -750,8 +761,10 @@ module ote_tb_scoreboard (
            e = mirror.get(x);
            e.owner = 1'(engine_id);
            e.epoch = pull_epoch[x] + 8'd1;
@@ -659,7 +658,7 @@ index f88f65d..4f56c63 100644
            inv_cycle[x] = now;
          end
        end
-@@ -918,12 +932,10 @@ module ote_tb_scoreboard (
+@@ -950,12 +963,10 @@ module ote_tb_scoreboard (
        return;
      end
      case (m.kind)
@@ -674,7 +673,7 @@ index f88f65d..4f56c63 100644
          last_transfer[x] = now;
          count_pulls++;
        end
-@@ -989,6 +1001,44 @@ module ote_tb_scoreboard (
+@@ -1021,6 +1032,44 @@ module ote_tb_scoreboard (
      endcase
    endfunction
  
@@ -719,7 +718,7 @@ index f88f65d..4f56c63 100644
    function automatic void hold_request(message m);
      origin_t o;
      requests_held++;
-@@ -1017,6 +1067,8 @@ module ote_tb_scoreboard (
+@@ -1049,6 +1098,8 @@ module ote_tb_scoreboard (
    // firmware freed a failed transfer through XFER_RESOLVE
    function automatic void pull_resolved(int x);
      pull_phase.delete(x);
