@@ -17,7 +17,7 @@ source flow/scan_restitch.tcl
 foreach port $tie_ports {
   repair_tie_fanout -separation $tie_separation [lindex [get_lib_pins */$port] 0]
 }
-detailed_placement
+detailed_placement -max_displacement $cts_displacement
 estimate_parasitics -placement
 
 # shift paths are repaired for hold as well, so the scan enable is left free
@@ -80,7 +80,7 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
     incr buffered
   }
   puts "cts_hold: round $round, [llength $pins] inputs below the margin, $buffered buffered, $short without setup room"
-  detailed_placement
+  detailed_placement -max_displacement $cts_displacement
   estimate_parasitics -placement
 }
 report_worst_slack -min
@@ -94,7 +94,7 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns $repair_tns_percent
 report_worst_slack -max
 report_tns -max
-detailed_placement
+detailed_placement -max_displacement $cts_displacement
 check_placement
 
 # early macro branch at the fast corner

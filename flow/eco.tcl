@@ -225,7 +225,7 @@ if {$routed && $buffered == 0 && $resized == 0 && $leftover == 0} {
   exit
 }
 
-detailed_placement
+detailed_placement -max_displacement $cts_displacement
 foreach inst [[block] getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED

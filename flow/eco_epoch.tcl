@@ -147,7 +147,7 @@ for {set round 0} {$round < 3} {incr round} {
 
 # New cells keep the flow's padding, which the ECO repair's placement check holds them to.
 set_flow_padding
-detailed_placement
+detailed_placement -max_displacement $cts_displacement
 
 # sizes of the new cells
 # The repair may only resize new cells, so every other cell is held dont_touch while it runs and
@@ -180,7 +180,7 @@ foreach inst $created {
   }
 }
 puts "eco_epoch: $resized new cells resized"
-detailed_placement
+detailed_placement -max_displacement $cts_displacement
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

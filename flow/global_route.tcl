@@ -52,7 +52,7 @@ proc legalize_beside_clocks {} {
       }
     }
   }
-  detailed_placement
+  detailed_placement -max_displacement $cts_displacement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
