@@ -21,9 +21,10 @@ set clock_wire_layer M5
 # buy, and on trial X18 their 1,039 cells went into the densest third of the core.
 set cts_args {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60
   -distance_between_buffers 50 -apply_ndr none -dont_use_dummy_load}
-# Legalization after the tree is not bounded (1,000 um by 200 um covers the core). At its
-# default window it left 159 cells unplaced on X18, in the dispatcher's read data queue and the
-# transfer buffer at 85% of cell area before padding, and the largest move was then 44.6 um.
+# Every legalization from the tree on is not bounded (1,000 um by 200 um covers the core). At
+# the default window the tree stage left 159 cells unplaced on X18, and its hold stage 64, in the
+# dispatcher's read data queue and the transfer buffer at 85% of cell area before padding. The
+# largest move in the tree stage was then 44.6 um.
 set cts_displacement {1000 200}
 set clock_wire_limit 80
 # clock gates
