@@ -1,5 +1,6 @@
 Specification
-======
+=============
+
 Muskie-OTE is the ownership-transfer cache engine of one controller in a
 dual-controller storage array. The two controllers are joined by a dedicated
 link, and either of them accepts host writes to any volume. The engine keeps a

@@ -20,17 +20,21 @@ Closed
 - The RTL at full size (TRACKER_ENTRIES 24) and its testbench. Its 12 runs
   pass, with every throughput and latency figure at its target (figures of
   coverage and mutants in the README's table).
-- The faults found at the ports of the RTL of c75bd94 and, in a second pass,
-  of b55727f (records port_faults.rst and port_faults_2.rst). Host read
-  back-pressure holds only the host's own reads: host read beats from DRAM
-  wait in a 32-beat read data queue, and a burst that finds no room there at
-  its first beat is dropped and issued again with its room reserved, so a
-  partner's RD_DATA and the reads that an
+- The faults found at the ports of the RTL of c75bd94, in a second pass of
+  b55727f and in a third of 7ddde45 (records port_faults.rst,
+  port_faults_2.rst and port_faults_3.rst). Host reads keep one beat a cycle
+  at the DRAM latencies of the Interface specification (DRAM cache port),
+  and host read back-pressure holds only the host's own reads: host read
+  beats from DRAM wait in a 32-beat read data queue, and a burst that finds
+  no room there at its first beat is dropped and issued again with its room
+  reserved, so a partner's RD_DATA and the reads that an
   invalidate waits for never wait for the host, a pull's REQ waits only for
   WR_FWDs of its extent, and a grant's invalidate does not wait for host
   reads still in the engine's wait list, which are decided again by their
   bank instead. From a PARTNER_RESET write until the partner's LINK_RESET no
-  request message is sent, so none is lost while the partner is in reset.
+  request message is sent, so none is lost while the partner is in reset,
+  and the REQs and INVs of the pull entries that the write fails are never
+  sent.
   From the first pass, DRAM read back-pressure no longer stops the bank's
   other decisions, grants, partner requests or B responses (DRAM reads and
   host write responses wait in the fence pool), a grant waits until no write of its
@@ -40,8 +44,10 @@ Closed
   context credit, operations decided after a failed transfer's rewrite join
   its list, XFER_FAILED names every failed transfer in turn, a timed-out
   request keeps its error, and parked partner requests are judged at their
-  release. Run port_rules checks each at the ports; its checks of the
-  first pass failed on c75bd94 and those of the second on b55727f. The own checks
+  release. Run port_rules checks each at the ports, and case
+  read_rate_latency of run dram the host read rate; the checks of the
+  first pass failed on c75bd94, those of the second on b55727f and those of
+  the third on 7ddde45. The own checks
   dram_latency (a cache memory controller answering 40 cycles after W and
   out of age order), link_pair (two engines joined by the link, forwarding
   writes to each other at FWD_LIMIT), reissue_loop (two extents in a
@@ -98,21 +104,22 @@ Open
   X9, passes. X11's final database was taken straight from the detailed
   route, so the flow's ECO stage did not mend its hold and limit misses.
   signoff/pending holds each item with its figure.
-- The RTL of this commit, with the port fault mends of both passes, has not
-  been laid out past placement (route_pass_13). It synthesizes to 215,822
-  cells of 59,921 um2 (X17; 188,134 after the first pass, 163,780 before
-  it) and fills 63.3% of the frozen core at the floorplan. It was in its first placement repair at landing, whose timing
-  step began at -721.9 ps, worst at the fence pool's flag_any (the OR of its
-  256 flag bits), against -938.6 ps for X15 at the same point. The
-  first pass's RTL placed at -75.38 ps (X15), against the placement target
-  of -56 ps, worst at the fence pool's read address select, which this
-  commit shortens. Trial X14, the RTL and flow of c75bd94, routed with no
+- The RTL of this commit, with the port fault mends of all three passes,
+  has not been laid out past placement (route_pass_14). It synthesizes to
+  219,431 cells of 60,353 um2 (X19), fills 63.7% of the frozen core at the
+  floorplan, and placed at +13.45 ps at the slow corner with no failing
+  endpoint, against the placement target of -56 ps. Its clock tree was
+  started at landing. X18, the RTL of the first two passes with the fence
+  pool's flag_any shortened, placed at -21.37 ps and reached X18_STAGE_TEXT,
+  after the legalization that follows the tree had failed at its default
+  window in the read data queue's area. X18's tree repair read -129.16 ps
+  and its hold stage -103.24 ps, against -49.68 ps and -4.58 ps for X14
+  (the RTL and flow of c75bd94 before the mends). X14 routed with no
   violation in 22 passes and read -83.83 ps of setup at the slow corner and
   -3.76 ps of hold at the fast corner on the flow's extraction (X11:
-  -137.8 ps and -2.1 ps at sign-off), with 7 drivers over their slew or
-  capacitance limits on the flow's reading. Its ECO stage, a second route
-  of the whole design, was stopped by the out-of-memory killer at 30.7 GB,
-  so X14 has no sign-off run.
+  -137.8 ps and -2.1 ps at sign-off); its ECO stage, a second route of the
+  whole design, was stopped by the out-of-memory killer at 30.7 GB, so X14
+  has no sign-off run.
 - The epoch check ECO. It was routed on X11's final database for the first
   time (record eco_route.rst): 363 new cells and 49 spare cells (goal 400),
   one route of the whole design on 8 threads in 2 h 38 min at 32.2 GB, with
@@ -213,13 +220,10 @@ Weaknesses
 - The DRAM master's 32-entry tables keep one beat a cycle for single-beat
   commands only while the cache memory controller answers a write within 27
   cycles of AW and a read within 28 of AR, host reads included (Interface
-  specification, DRAM cache port). While the host holds read data back, a
-  host read can be issued to DRAM twice, and the partner's reads then share
-  R with the dropped bursts of the host reads issued before the stall was
-  seen. The input path from dram_rid to the R queue's looked-up fields is a
-  32-to-1 select behind the port's 50% input delay, 16.5 ps above its
-  requirement in a mapping of the DRAM master alone (RVT, slow corner, no
-  layout).
+  specification, DRAM cache port). The input path from dram_rid to the R
+  queue's looked-up fields is a 32-to-1 select behind the port's 50% input
+  delay, with +61.7 ps at the slow corner on X19's placed database and no
+  routed figure yet.
 - During rst_n cfg_clk runs at the core_clk rate.
 - A grant polls the write-busy query before its GNT, a few cycles more for
   every grant than the in-flight count took.
@@ -230,6 +234,21 @@ Weaknesses
   One search serving both would be smaller.
 - The read data queue adds 8,512 flip-flops and a 32-to-1 multiplexer of 266
   bits in the dispatcher, near the host ports in the congested north third.
+  Where it stands, cells fill about 85% of the area before padding after
+  placement, and legalization after the clock tree found no place within its
+  default window for 159 cells on trial X18, so every legalization from the
+  tree on is left unbounded (route_pass_14).
+- A host read dropped at its first beat is issued again, so while the host
+  holds read data back the DRAM port carries bursts that are thrown away,
+  and the partner's reads share R with them. The host port counts as
+  stalled after read data has waited four cycles at host_rdata, so a host
+  that toggles host_rdata_ready often sends its reads through the wait list
+  and loses rate. That a read is dropped at most once for each bank
+  decision, and that none is lost or doubled at the host, rests on the
+  design's argument and on the scoreboard, which requires each read's beats
+  exactly once at the host but accepts any number of issues to DRAM before
+  the read has data; no proof covers it. Case read_rate_latency measures
+  16-beat host reads up to 480 cycles of latency, not 500.
 - An entry index freed and reused while its previous occupant's message
   still waits in the engine's queue could have its timer started by that
   stale message. The new occupant's own message starts it again at once,

@@ -154,9 +154,16 @@ mends; 6 threads)
 route_pass_13, X16 (RTL of        first repair;     not read    not read   not       not run     not    188,787 cells
 a6e29a2, pool read address        stopped with its                         read                  run
 select shortened; 6 threads)      session
-route_pass_13, X17 (RTL of        first repair      not read    not read   not       not run     not    215,822 cells
-3daae45, both port fault          running                                  read                  run
-passes; 6 threads)
+route_pass_13, X17 (RTL of        first repair;     not read    not read   not       not run     not    215,822 cells
+3daae45, both port fault          stopped with its                         read                  run
+passes; 6 threads)                session
+route_pass_14, X18 (RTL of        X18_STAGE_ROW
+084e73d, the first two port
+fault passes with flag_any
+shortened; 8 threads)
+route_pass_14, X19 (RTL of        placed repair     +13.45      0          not       not run     not    69,472 placed
+5fe6fe4, the third port fault                                              read                  run    (73%)
+pass; 8 threads)
 eco_route, epoch check routed     route of the      -131.2      -18.54     -2.7      not read    7      363 new cells,
 on X11's final database (8        whole design,     (SS)        (SS)       (FF)                  left   49 spares
 threads; sign-off by group)       final and GDS;
@@ -171,8 +178,8 @@ route_pass_4.rst, route_pass_5.rst, route_pass_6.rst, route_pass_7.rst, route_pa
 route_pass_9.rst, route_pass_10.rst, clock_tree_2.rst, synthesis_cells.rst, hand_off_views.rst,
 eco_epoch.rst, placement_macro_row.rst, dram_latency.rst, link_pair.rst,
 reissue_loop.rst, estimate_correlation.rst, route_pass_11.rst,
-eco_route.rst, port_faults.rst, route_pass_12.rst, port_faults_2.rst
-and route_pass_13.rst. The landing
+eco_route.rst, port_faults.rst, route_pass_12.rst, port_faults_2.rst,
+route_pass_13.rst, port_faults_3.rst and route_pass_14.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
 (154,972 cells), early sign-off and every floorplan check passed, and the

@@ -1,0 +1,99 @@
+Route pass 14: the third port-fault pass placed, and a tree for the read data queue
+===================================================================================
+
+Two trials, each on 8 threads, built from an empty build folder. X18 is the
+RTL of 7ddde45 (the first two port-fault passes, record port_faults_2.rst)
+with the fence pool's flag_any shortened and the first repair's parasitic
+estimate moved after the fanout trees (commit 084e73d). X19 is the RTL of
+the third pass (commit 5fe6fe4, record port_faults_3.rst), the RTL of this
+landing, with the same flow.
+
+Placement
+---------
+
+flag_any was the OR of the pool's 256 next-state flags, at the end of the
+search compare, and X17's repair began there at -721.9 ps
+(route_pass_13). It is now the OR of the flag registers, registered, with a
+registered copy of the searches whose flag was raised, so it may stay high
+a cycle after the last release but is never low while a node is flagged,
+which an assertion holds in every bench run. The first repair had
+estimated parasitics before its fanout-buffer loop, so every
+insert_buffer updated the estimate; estimated after the loop, the loop
+takes seconds and the stage 68 to 70 minutes.
+
+=================================  ==============  ==============
+Figure                             X18             X19
+=================================  ==============  ==============
+Synthesis                          215,964 cells,  219,431 cells,
+                                   59,872 um2      60,353 um2
+Floorplan utilization              63.2%           63.7%
+First repair, start                -589.7 ps       -531.5 ps
+First repair, end                  -11.44 ps       +2.51 ps
+                                   (TNS -0.40 ns)  (TNS 0)
+Placed repair (slow corner)        -21.37 ps       +13.45 ps
+                                   (TNS -0.04 ns)  (TNS 0)
+Placed area                        69,016 um2      69,472 um2
+                                   (72%)           (73%)
+=================================  ==============  ==============
+
+X18's placed misses are the pool's group_first and group_any registers,
+reached from u_xfer.held_read_beats through the host read room compare and
+the pool's allocation. X19 meets the placement target of -56 ps with
+room. On its placed database the DRAM master's lookup by dram_rid, behind
+the port's 50% input delay, keeps +61.7 ps at the slow corner (dram_rid[1]
+to u_dram.u_r.storage[1][266], an input buffer, two repair buffers and six
+cells), and the first repair ended at u_link.u_rx_requests.storage. The
+stages took 480 s
+for synthesis, 534 s for global placement, 4,212 s for the first repair,
+289 s for detailed placement and 567 s for the placed repair (X19).
+
+.. figure:: route_pass_14_placed_units.png
+
+   X19's placed database with its registers coloured by unit (``make
+   unit-map``), the fence pool's array in red east of the middle.
+
+Clock tree on X18
+-----------------
+
+The legalization after the tree stopped the stage with DPL-0036 on 159
+cells, flip-flops and repair buffers of the dispatcher's read data queue
+and of the transfer buffer around (360, 90) um, where cells fill 85% of
+the area before padding after placement, and after the tree's 3,134
+buffers, 5,606 gate clones and 1,039 dummy loads. X14's tree, without the
+read data queue, legalized in the default window. The tree builder now inserts no dummy loads,
+since the gates put back below the leaf buffers undo the balance that they
+buy, and every legalization from the tree on takes an unbounded window
+(-max_displacement {1000 200} in microns); the largest move in the tree
+stage was then 44.6 um. The hold stage's legalization had failed the same
+way on 64 cells after 1,437 slew buffers, before it took the same window.
+
+=================================  ==============
+Stage of X18                       Setup, slow
+=================================  ==============
+Clock tree                         -690.65 ps
+                                   (before repair)
+Tree repair                        -129.16 ps
+                                   (TNS -32.8 ns)
+Tree hold stage                    -103.24 ps
+                                   (TNS -14.8 ns)
+=================================  ==============
+
+The tree reported 165.8 ps of setup skew. The tree repair's worst path
+runs from u_xfer.held_read_beats[1] to the pool's group_first[12][0]
+through 28 cells, with its launch 42 ps later than its capture at the leaf
+buffers, and 153 of the first 2,000 failing endpoints are in the pool,
+116 in the DRAM master's write queue and 35 in the host read data port.
+The hold stage left -68.17 ps at the fast corner on the tree's estimate,
+with 22 inputs without setup room for a hold buffer, for the hold stage
+after global routing to take up.
+
+Not run
+-------
+
+X18_GRT_TEXT
+
+X19's clock tree was started at landing. Neither trial reached detailed
+routing, and no sign-off or ECO ran in this pass. The comparison of the
+tree stages with X14 (-49.68 ps after its tree repair, route_pass_12)
+shows the cost of the read data queue's density and of the gate clones
+around it; no run separates the two.

@@ -25,23 +25,29 @@ corner (-137.8 ps), output setup (-54.6 ps), hold at the fast corner
 limit stay open, each listed in signoff/pending with its figure and cause.
 
 The RTL of this commit mends the faults found by driving the engine through
-its ports, in two passes (records runs/port_faults.rst and
-runs/port_faults_2.rst): host and DRAM read back-pressure that held grants,
+its ports, in three passes (records runs/port_faults.rst,
+runs/port_faults_2.rst and runs/port_faults_3.rst): host and DRAM read
+back-pressure that held grants,
 pulls, partner reads and write responses, transfer timers that carried over
 into the next wait, requests lost at PARTNER_RESET or sent towards a partner
 still in reset, credits of refused REQs, a grant ahead of a repaired entry's
 writes, writes that overtook a failed transfer's list, XFER_FAILED naming
-only the last failure, late answers after a timeout, and parked requests
-counted as protocol errors. Host read beats from DRAM now wait in a 32-beat
-read data queue, and a host read that finds no room there at its first beat
-is dropped and issued again, so only the host's own reads wait for
-host_rdata_ready, and from a PARTNER_RESET write until the
-partner's LINK_RESET no request message is sent. Every bench run passes,
-port_rules with a check of each fault. This RTL synthesizes to 215,822 cells (trial X17) and
-was in its first placement repair at landing, so it has not been routed or
-signed off (runs/route_pass_13.rst). Trial X14, the RTL and flow of
-c75bd94, routed with no violation and read -83.83 ps of setup at the slow
-corner on the flow's extraction, against X11's -137.8 ps at sign-off.
+only the last failure, late answers after a timeout, parked requests
+counted as protocol errors, REQs and INVs of pull entries that PARTNER_RESET
+fails, which were sent after the partner's return, and a host read rate that
+the read data queue cut far below one beat a cycle. Host reads are issued
+to DRAM without a reservation, and their beats wait in a 32-beat read data
+queue; a host read that finds no room there at its first beat is dropped and
+issued again, so host reads keep one beat a cycle at the DRAM latencies of
+the Interface specification and only the host's own reads wait for
+host_rdata_ready. From a PARTNER_RESET write until the partner's LINK_RESET
+no request message is sent, and the REQs and INVs of the failed pull
+entries never are. Every bench run passes, port_rules with a check of each
+fault and run dram with the host read rate at DRAM latencies of 20 to 480
+cycles.
+
+This RTL has not been routed or signed off (runs/route_pass_14.rst).
+Trial X19, this commit's RTL and flow, synthesized to 219,431 cells and placed at +13.45 ps at the slow corner, against the placement target of -56 ps, with no failing endpoint; its clock tree was started at landing. Trial X18, the RTL of the first two passes with the fence pool's flag_any shortened, placed at -21.37 ps, and its clock tree, whose legalization needed the unbounded window that the flow now uses in the read data queue's crowded area, read -103.24 ps of setup after the tree's hold stage, against -4.58 ps for X14 before the mends; it was in global routing at landing. The last layout that finished is X11, above.
 
 The epoch check ECO was routed on X11's final database for the first time
 (runs/eco_route.rst): 363 new cells and 49 spare cells, one route of the
@@ -49,7 +55,8 @@ whole design with seven violations left, and sign-off by group on it, in
 which the equivalence checks found a wrong mapping in one directory bank.
 The mapper is fixed and now proved bank by bank before the layout stage,
 but the ECO has not been laid out again, and not on this commit's RTL. Its
-patches apply to this commit's tree. Its patched copy passes all 12 bench runs (`make eco-function`). What is closed, what is open and
+patches were taken again against this commit's tree, and its patched copy
+passes all 12 bench runs (`make eco-function`). What is closed, what is open and
 the known weaknesses are listed in Status and known issues, in doc/. Bench,
 coverage and mutants come from the runs named in the table.
 
@@ -57,9 +64,9 @@ coverage and mutants come from the runs named in the table.
 
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
-| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | +20.08 ps, TNS 0 on the RTL of c75bd94 (X14 and X13; X11 +18.99 ps); -75.38 ps on the first port fault mends (X15, worst at the fence pool's read address select, which this commit shortens); this commit's RTL (X17) in its first repair at landing; not met | route_pass_13, route_pass_12, route_pass_11, 3_4_placed_repair |
+| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | +13.45 ps, TNS 0 on this commit's RTL (X19); -21.37 ps on the RTL of the first two port fault passes with flag_any shortened (X18); +20.08 ps on the RTL of c75bd94 before the mends (X14); met | route_pass_14, route_pass_12 |
 | Global routing overflow | 0 | 0 on every layer, no cell over capacity (X9, X10, X11); met | route_pass_8, route_pass_9 |
-| Detailed routing | no violation | 0 after 20 passes in 1 h 40 min (X11); 0 after 22 passes in 3 h on 12 threads (X14, RTL of c75bd94); met for those RTLs, not run on this commit's | route_pass_10, route_pass_13 |
+| Detailed routing | no violation | 0 after 20 passes in 1 h 40 min (X11); 0 after 22 passes in 3 h on 12 threads (X14, RTL of c75bd94); met for those RTLs; not run on this commit's RTL (X19's clock tree started at landing; X18 reached global routing) | route_pass_10, route_pass_13 |
 | Sign-off routing, lvs, drc | clean, no drc class beyond a stock block's | routing no violation and no open; lvs no short; drc no class beyond a stock block's (141,943 markers in 16 stock rules, 207 of 1,035 windows) | route_pass_10 (X11), `signoff run --record` |
 | Sign-off setup, func and shift, three corners | no negative slack | -137.8 ps at SS in func (668 endpoints, TNS -17.93 ns, worst into a transfer entry's clock gate enable); output setup -54.6 ps at dram_wdata[8]; met at TT and FF and in shift; not met | route_pass_10 (X11) |
 | Sign-off hold, func and shift, three corners | no negative slack | -2.1 ps at FF at one endpoint, met at SS and TT; no output hold miss; not met | route_pass_10 (X11) |
@@ -70,7 +77,7 @@ coverage and mutants come from the runs named in the table.
 | Macro branch ahead of the registers | 58 ps or more at FF, 120 ps or less at SS | 71.8 and 113.0 ps (X10), 72.1 ps at FF (X11); met | route_pass_9, 4_2_macro_branch |
 | Static IR drop | 3% | passes on X11's final database (180 VDD and 198 VSS source points) | route_pass_10 (X11) |
 | Global placement | its overflow target without going back, no cell over a macro | overflow target reached (X11 at iteration 940); about 950 cells still end over the macro row and are lifted by legalization; not met for the macro row | route_pass_8, placement_macro_row |
-| Cells | about 50,000 (sign-off cap 310,000, twice the planned 155,000) | 215,822 synthesized on this commit's RTL (X17), of which the read data queue's 8,512 flip-flops and their multiplexer are the main growth; 188,134 after the first port fault mends (X15) and 163,780 before them; 162,930 by sign-off's count on X11; size passed on X11 | route_pass_13, route_pass_12, route_pass_10 (X11) |
+| Cells | about 50,000 (sign-off cap 310,000, twice the planned 155,000) | 219,431 synthesized on this commit's RTL (X19), 215,964 on the RTL of the first two port fault passes (X18), of which the read data queue's 8,512 flip-flops and their multiplexer are the main growth; 188,134 after the first port fault mends (X15) and 163,780 before them; 162,930 by sign-off's count on X11; size passed on X11 | route_pass_14, route_pass_12, route_pass_10 (X11) |
 | Macros | 20 fakeram_256x128 | 20, one row on the south edge, pairs over the core's width with pin channels of 10 um | check_floorplan |
 | Starting utilization | 54% at freeze | 54.0% at freeze (210fa34); 55.56% for X11's netlist in the frozen outline | check_floorplan, landing check of 45e798d |
 | Outline, long edge north | about 2:1 | core 437.184 x 218.70 um, die 441.504 x 223.02 um, 2.00:1 | RTL freeze |
@@ -80,8 +87,9 @@ coverage and mutants come from the runs named in the table.
 | Latency and command rate on the netlist | 10 cycles, one command a cycle | local write 9, local read 9, remote write 10, remote read 10; 400 commands in 400 cycles on X11's final netlist (`make latency`); the same on this commit's RTL (`make latency-rtl`) | route_pass_10 (X11), latency-rtl |
 | host_cmd_rate_pct, bank_rmw_rate_pct, port_beat_rate_pct | 100 | 100, 100, 100 | X11's sign-off run; this commit's RTL |
 | cmd_latency_cycles | 10 or less | 10 | X11's sign-off run; this commit's RTL |
-| Bench runs | every run passes | 12 of 12 on this commit's RTL, port_rules with a check of each port fault; met | this commit's `make function`, port_faults, port_faults_2 |
-| Coverage | 90% of lines and branches | 99.79% of lines (2,862 of 2,868), 98.94% of branches (1,216 of 1,229); met | `make coverage` on this commit's RTL and bench |
+| Bench runs | every run passes | 12 of 12 on this commit's RTL, port_rules with a check of each port fault; met | this commit's `make function`, port_faults, port_faults_2, port_faults_3 |
+| Host read rate at a slow cache memory controller | one beat a cycle for single-beat reads answered within 28 cycles of AR and 16-beat reads up to about 500 (Interface specification, DRAM cache port) | 16-beat reads 1.000 beats a cycle at 40, 100 and 480 cycles; single-beat reads 1.000 at 20 cycles and 0.727 (32 / 44) at 40; met at the points measured | case read_rate_latency of run dram, this commit's `make function` |
+| Coverage | 90% of lines and branches | 99.73% of lines (2,963 of 2,971), 98.91% of branches (1,269 of 1,283); met | `make coverage` on this commit's RTL and bench |
 | Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), control 19 of 20 (95%); survivors: the action pick's order (caught by own check arbiter-order, not by the sign-off bench) and the read table's header_sent reset value (no effect at the ports found); met | `make mutants` on this commit's RTL and bench |
 | Epoch check ECO | the change on the closed database, 400 new cells at most, its own sign-off | 363 new cells and 49 spare cells on X11's database, routed with 7 violations left; sign-off by group: frozen items kept, equiv and rtl fail in bank 7 (mapping fault, fixed and proved, not laid out again), setup -131.2 ps; the patched copy of this commit passes 12 of 12 runs; not met | eco_route, eco_epoch, this commit's `make eco-function` |
 
@@ -164,8 +172,7 @@ with its figures, and the weaknesses found and not fixed.
   in signoff/pending with X11's figures. X11's final database was taken
   straight from the detailed route, without the flow's ECO stage.
 - The layout and sign-off of this commit's RTL (the port fault mends of
-  both passes), and the ECO on it: X17 was in placement at landing, and the placement target,
-  the route, the whole sign-off and the ECO's layout on it are still to run.
+  all three passes), and the ECO on it: X19 is placed at +13.45 ps and its clock tree was started at landing; the route, the whole sign-off and the ECO's layout on it are still to run. From placement to the tree's hold stage X18 lost 81.9 ps of slack, against 24.7 ps for X14 (route_pass_14).
 - The epoch check ECO: routed on X11 with seven violations left and a wrong
   bank 7 mapping (eco_route); the fixed mapping has not been laid out, and
   the ECO's own paths miss setup by up to 93.7 ps. Each ECO route is a
