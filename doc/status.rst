@@ -311,7 +311,10 @@ Weaknesses
   dispatcher's write queue and the DRAM master's write table, and the
   top's port connections of the busy query, and, from the second pass, six
   same-shape runs of block ends and register resets between the dispatcher,
-  the fence pool and other units; they were left as they are.
+  the fence pool and other units, and, from the third pass, the DRAM
+  master's bounce declarations and returning flags against the engine's and
+  the staging buffer's of the same shape, and the engine's bounce turn
+  against its begin check register; they were left as they are.
 - The two-controller testbench has host and DRAM models of its own that
   repeat the shapes of the sign-off bench's models (``duplicates`` pairs
   D1 to D3 and D5), because those models call the single engine's
