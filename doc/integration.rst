@@ -369,9 +369,9 @@ to the host with errors, where their timeouts have not already done so, and
 marks the open pull entries and grant contexts FAILED, to be resolved through
 XFER_RESOLVE. From the write until the reset controller's LINK_RESET
 arrives, the partner sends no request message, so none is discarded while the
-reset controller is down. The partner's firmware
-writes PARTNER_RESET before the reset controller's CTRL.ENABLE, and keeps its
-own CTRL.MIGRATE_ENABLE clear from the reset until the write. The reset
+reset controller is down, and a REQ or INV of a pull entry that the write
+fails is not sent at all. The partner's firmware
+writes PARTNER_RESET before the reset controller's CTRL.ENABLE. The reset
 controller's firmware copies the partner's entries only after the partner's
 firmware has resolved them, before it sets CTRL.ENABLE, so that the two
 directories agree.
