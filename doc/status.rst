@@ -136,9 +136,9 @@ Open
   stale grant counter, whose new flops also see 198.3 ps of clock slew at
   TT because the stage gives them no leaf buffer of their own, and routing,
   lvs and drc fail on the seven violations. There are no ECO views, and the ECO was put on X11, whose RTL
-  is older than this commit's. Its patches in eco/ apply to this commit's
-  tree, and ``make eco-function`` passes 11 of its 12 runs, port_rules
-  failing as on the closed design.
+  is older than this commit's. Its patches in eco/ were taken again
+  against this commit's tree, and ``make eco-function`` passes all 12 runs
+  of the patched copy.
 - An ECO route is a detailed route of the whole design, since the router
   drops the wiring of nets without guides (design review L5). Routing the
   mended nets alone needs the other nets held as fixed shapes, which has
@@ -262,6 +262,10 @@ Weaknesses
   time out, so its host command waits until the partner returns, and the
   hold ends only at a LINK_RESET received after the write (Interface
   specification, Reset and initialization).
+- The testbench's partner model keeps its outbox of request messages across
+  its own PARTNER_RESET write, so a REQ or INV waiting there would still be
+  sent after the engine's return. No run reaches that case, since no run
+  resets the engine alone while the partner model holds a REQ or INV.
 - In the bench, the scoreboard's mirror still gives the partner an extent
   that a failed pull resolved here after a dropped ACK, so a partner reset
   alone after such a case copies a wrong owner; port_rules runs its
