@@ -110,8 +110,10 @@ Open
   floorplan, and placed at +13.45 ps at the slow corner with no failing
   endpoint, against the placement target of -56 ps. Its clock tree was
   started at landing. X18, the RTL of the first two passes with the fence
-  pool's flag_any shortened, placed at -21.37 ps and reached X18_STAGE_TEXT,
-  after the legalization that follows the tree had failed at its default
+  pool's flag_any shortened, placed at -21.37 ps, and its global route
+  ended with 155,429 overflows at 61.1% of the routing resources and 5.46 m
+  of wire (X14: no overflow, 34.5%, 3.05 m), so it was stopped before
+  detailed routing. Its clock tree had needed an unbounded legalization
   window in the read data queue's area. X18's tree repair read -129.16 ps
   and its hold stage -103.24 ps, against -49.68 ps and -4.58 ps for X14
   (the RTL and flow of c75bd94 before the mends). X14 routed with no

@@ -87,10 +87,30 @@ The hold stage left -68.17 ps at the fast corner on the tree's estimate,
 with 22 inputs without setup room for a hold buffer, for the hold stage
 after global routing to take up.
 
+Global routing of X18
+---------------------
+
+Global routing of X18 ran its 15 extra iterations and ended with overflow
+on every layer, in 4,993 s at 9.1 GB::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             1642184       1095622           66.72%            10 /  2 / 54208
+  M3             2435195       1826341           75.00%             1 /  8 / 16679
+  M4             2105516       1557231           73.96%             8 /  1 / 35809
+  Total         12858161       7855897           61.10%            32 / 24 / 155429
+  [INFO GRT-0018] Total wirelength: 5461091 um
+
+X14 used 34.5% of the same resources with no overflow and 3.05 m of wire
+(route_pass_12). The stage skips its repair on an overflowed estimate, and
+read -1,383.7 ps on the congested wires. X18 was stopped there, since a
+detailed route from 155,429 overflows would not end clean. The overflow's
+place on the die was not mapped before landing, so its cause is not
+settled: the read data queue's 8,512 flip-flops and its 32-to-1
+multiplexer of 266 bits, which came with the second port-fault pass, are
+the largest change since X14, and X19 carries the same queue.
+
 Not run
 -------
-
-X18_GRT_TEXT
 
 X19's clock tree was started at landing. Neither trial reached detailed
 routing, and no sign-off or ECO ran in this pass. The comparison of the

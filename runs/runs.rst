@@ -157,10 +157,10 @@ select shortened; 6 threads)      session
 route_pass_13, X17 (RTL of        first repair;     not read    not read   not       not run     not    215,822 cells
 3daae45, both port fault          stopped with its                         read                  run
 passes; 6 threads)                session
-route_pass_14, X18 (RTL of        X18_STAGE_ROW
-084e73d, the first two port
-fault passes with flag_any
-shortened; 8 threads)
+route_pass_14, X18 (RTL of        global route      -103.24     -14.85     -68.17    155,429     not    71,730 placed
+084e73d, the first two port       with overflow;    (tree       (tree      (FF,      (61.1%      run    (75%)
+fault passes with flag_any        stopped           hold        hold       tree      used)
+shortened; 8 threads)                               stage)      stage)     est.)
 route_pass_14, X19 (RTL of        placed repair     +13.45      0          not       not run     not    69,472 placed
 5fe6fe4, the third port fault                                              read                  run    (73%)
 pass; 8 threads)

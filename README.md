@@ -47,7 +47,7 @@ fault and run dram with the host read rate at DRAM latencies of 20 to 480
 cycles.
 
 This RTL has not been routed or signed off (runs/route_pass_14.rst).
-Trial X19, this commit's RTL and flow, synthesized to 219,431 cells and placed at +13.45 ps at the slow corner, against the placement target of -56 ps, with no failing endpoint; its clock tree was started at landing. Trial X18, the RTL of the first two passes with the fence pool's flag_any shortened, placed at -21.37 ps, and its clock tree, whose legalization needed the unbounded window that the flow now uses in the read data queue's crowded area, read -103.24 ps of setup after the tree's hold stage, against -4.58 ps for X14 before the mends; it was in global routing at landing. The last layout that finished is X11, above.
+Trial X19, this commit's RTL and flow, synthesized to 219,431 cells and placed at +13.45 ps at the slow corner, against the placement target of -56 ps, with no failing endpoint; its clock tree was started at landing. Trial X18, the RTL of the first two passes with the fence pool's flag_any shortened, placed at -21.37 ps, and its clock tree, whose legalization needed the unbounded window that the flow now uses in the read data queue's crowded area, read -103.24 ps of setup after the tree's hold stage, against -4.58 ps for X14 before the mends. Its global route then ended with 155,429 overflows at 61.1% of the routing resources and 5.46 m of wire, against no overflow, 34.5% and 3.05 m for X14, so X18 was stopped before detailed routing; X19 carries the same read data queue, the largest change since X14. The last layout that finished is X11, above.
 
 The epoch check ECO was routed on X11's final database for the first time
 (runs/eco_route.rst): 363 new cells and 49 spare cells, one route of the
@@ -65,8 +65,8 @@ coverage and mutants come from the runs named in the table.
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
 | Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | +13.45 ps, TNS 0 on this commit's RTL (X19); -21.37 ps on the RTL of the first two port fault passes with flag_any shortened (X18); +20.08 ps on the RTL of c75bd94 before the mends (X14); met | route_pass_14, route_pass_12 |
-| Global routing overflow | 0 | 0 on every layer, no cell over capacity (X9, X10, X11); met | route_pass_8, route_pass_9 |
-| Detailed routing | no violation | 0 after 20 passes in 1 h 40 min (X11); 0 after 22 passes in 3 h on 12 threads (X14, RTL of c75bd94); met for those RTLs; not run on this commit's RTL (X19's clock tree started at landing; X18 reached global routing) | route_pass_10, route_pass_13 |
+| Global routing overflow | 0 | 0 on every layer, no cell over capacity (X9, X10, X11, X14); 155,429 on X18, the RTL of the first two port fault passes (61.1% of the resources used); not run on this commit's RTL; not met for the mended RTL | route_pass_8, route_pass_9, route_pass_14 |
+| Detailed routing | no violation | 0 after 20 passes in 1 h 40 min (X11); 0 after 22 passes in 3 h on 12 threads (X14, RTL of c75bd94); met for those RTLs; not run on this commit's RTL (X19's clock tree started at landing; X18 stopped at global routing with overflow) | route_pass_10, route_pass_13 |
 | Sign-off routing, lvs, drc | clean, no drc class beyond a stock block's | routing no violation and no open; lvs no short; drc no class beyond a stock block's (141,943 markers in 16 stock rules, 207 of 1,035 windows) | route_pass_10 (X11), `signoff run --record` |
 | Sign-off setup, func and shift, three corners | no negative slack | -137.8 ps at SS in func (668 endpoints, TNS -17.93 ns, worst into a transfer entry's clock gate enable); output setup -54.6 ps at dram_wdata[8]; met at TT and FF and in shift; not met | route_pass_10 (X11) |
 | Sign-off hold, func and shift, three corners | no negative slack | -2.1 ps at FF at one endpoint, met at SS and TT; no output hold miss; not met | route_pass_10 (X11) |
@@ -178,6 +178,8 @@ with its figures, and the weaknesses found and not fixed.
   the ECO's own paths miss setup by up to 93.7 ps. Each ECO route is a
   route of the whole design (2 h 38 min on 8 threads). No ECO views.
 - Release 1.0 and a whole `make signoff` from a clean checkout.
+- Routability of the mended RTL: X18's global route overflowed on every
+  layer (155,429, route_pass_14), and the cause is not yet mapped.
 - The clock tree's targets (latest sink 462.4 ps at the slow corner on X11
   against 350 ps, branch spread 68.8 ps on X10 against 40 ps).
 - About 950 cells over the macro row after global placement.
