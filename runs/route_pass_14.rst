@@ -103,11 +103,22 @@ on every layer, in 4,993 s at 9.1 GB::
 X14 used 34.5% of the same resources with no overflow and 3.05 m of wire
 (route_pass_12). The stage skips its repair on an overflowed estimate, and
 read -1,383.7 ps on the congested wires. X18 was stopped there, since a
-detailed route from 155,429 overflows would not end clean. The overflow's
-place on the die was not mapped before landing, so its cause is not
-settled: the read data queue's 8,512 flip-flops and its 32-to-1
-multiplexer of 266 bits, which came with the second port-fault pass, are
-the largest change since X14, and X19 carries the same queue.
+detailed route from 155,429 overflows would not end clean.
+
+.. figure:: route_pass_14_congestion.png
+
+   X18's global routing congestion over its placement (``make
+   congestion-map``), red where a tile's overflow is highest.
+
+The overflow lies in the east third of the core, from about x = 310 um to
+the east edge, thickest in the north-east and at the east end of the macro
+row. In X19's placement (the unit map above) that is where the
+dispatcher's registers stand, the read data queue's 8,512 flip-flops among
+them, beside the east end of the fence pool's array; X18's own unit map was
+not drawn. The read data queue and its 32-to-1 multiplexer of 266 bits came
+with the second port-fault pass and are the largest change since X14, and
+X19 carries the same queue. Which of its nets overflow was not read, so the
+cause is not settled.
 
 Not run
 -------
