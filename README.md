@@ -46,7 +46,10 @@ entries never are. Every bench run passes, port_rules with a check of each
 fault and run dram with the host read rate at DRAM latencies of 20 to 480
 cycles.
 
-This RTL has not been routed or signed off (runs/route_pass_14.rst).
+This RTL has not been routed or signed off (runs/route_pass_14.rst). The
+bench, coverage, mutant and own-check figures of the table come from the
+tree of commit 3178d4c, whose RTL is that of 5fe6fe4, and X19 is that RTL
+with this commit's flow.
 Trial X19, this commit's RTL and flow, synthesized to 219,431 cells and placed at +13.45 ps at the slow corner, against the placement target of -56 ps, with no failing endpoint; its clock tree was started at landing. Trial X18, the RTL of the first two passes with the fence pool's flag_any shortened, placed at -21.37 ps, and its clock tree, whose legalization needed the unbounded window that the flow now uses in the read data queue's crowded area, read -103.24 ps of setup after the tree's hold stage, against -4.58 ps for X14 before the mends. Its global route then ended with 155,429 overflows at 61.1% of the routing resources and 5.46 m of wire, against no overflow, 34.5% and 3.05 m for X14, so X18 was stopped before detailed routing; X19 carries the same read data queue, the largest change since X14. The last layout that finished is X11, above.
 
 The epoch check ECO was routed on X11's final database for the first time
@@ -107,13 +110,14 @@ that database, and `scripts/check_floorplan.tcl` with its failing case. The
 other is `signoff run signoff/muskie_ote.toml --only lock,design,bench`,
 then the mutant draw and coverage (`--only mutants`, `--only coverage`).
 Timing-driven placement, the later stages and the own checks run under
-`make signoff`, outside CI. On a clean clone of commit 99f2020, `.ci/run`
+`make signoff`, outside CI. On a clean clone of commit 3178d4c, `.ci/run`
 (which calls `make ci` after installing make, jq and python3) passed in
-1,922 s (32 minutes), with the sign-off checks on 8 threads while a
-placement run shared the machine: bench, mutants (29 of 30, control 19 of
-20), coverage (99.79% of lines, 98.94% of branches), synthesis, the
-floorplan checks (63.27% utilization at the floorplan) and early sign-off
-passed. The commits after 99f2020 change only text.
+1,822 s (30 minutes) with an empty HOME, with the sign-off checks on 8
+threads while a clock tree and a global route shared the machine: bench
+(15 of 15 items), mutants (29 of 30, control 19 of 20), coverage (99.73% of
+lines, 98.91% of branches), synthesis, the floorplan checks (63.72%
+utilization at the floorplan) and early sign-off passed. The commits after
+3178d4c change only text.
 
 | Target | What it does |
 |---|---|
