@@ -105,11 +105,13 @@ Open
   route, so the flow's ECO stage did not mend its hold and limit misses.
   signoff/pending holds each item with its figure.
 - The RTL of this commit, with the port fault mends of all three passes,
-  has not been laid out past placement (route_pass_14). It synthesizes to
+  has not been laid out past the clock tree (route_pass_14). It synthesizes to
   219,431 cells of 60,353 um2 (X19), fills 63.7% of the frozen core at the
   floorplan, and placed at +13.45 ps at the slow corner with no failing
-  endpoint, against the placement target of -56 ps. Its clock tree was
-  started at landing. X18, the RTL of the first two passes with the fence
+  endpoint, against the placement target of -56 ps. After its clock tree's
+  hold stage it reads -46.02 ps of setup and -61.54 ps of hold on the
+  tree's estimate, and one cell was moved 137.7 um by the unbounded
+  legalization; its global route has not run. X18, the RTL of the first two passes with the fence
   pool's flag_any shortened, placed at -21.37 ps, and its global route
   ended with 155,429 overflows at 61.1% of the routing resources and 5.46 m
   of wire (X14: no overflow, 34.5%, 3.05 m), so it was stopped before

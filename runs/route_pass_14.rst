@@ -120,10 +120,23 @@ with the second port-fault pass and are the largest change since X14, and
 X19 carries the same queue. Which of its nets overflow was not read, so the
 cause is not settled.
 
+Clock tree on X19
+-----------------
+
+X19's tree stages legalized in the unbounded window without a failure. The
+tree repair read -118.96 ps (TNS -29.73 ns, 1,468 endpoints, worst at a
+clock gate clone's enable) and the tree hold stage -46.02 ps of setup (TNS
+-0.56 ns) and -61.54 ps of hold at the fast corner on the tree's estimate,
+with 20 inputs without setup room for a hold buffer, in 2,412 s. The hold
+stage's last legalization moved one cell by 137.7 um (0.6 um on average),
+which the default window would have refused; which cell it was, and what
+the move did to its paths, was not read. X19's global route was not run
+before landing.
+
 Not run
 -------
 
-X19's clock tree was started at landing. Neither trial reached detailed
+Neither trial reached detailed
 routing, and no sign-off or ECO ran in this pass. The comparison of the
 tree stages with X14 (-49.68 ps after its tree repair, route_pass_12)
 shows the cost of the read data queue's density and of the gate clones

@@ -161,9 +161,10 @@ route_pass_14, X18 (RTL of        global route      -103.24     -14.85     -68.1
 084e73d, the first two port       with overflow;    (tree       (tree      (FF,      (61.1%      run    (75%)
 fault passes with flag_any        stopped           hold        hold       tree      used)
 shortened; 8 threads)                               stage)      stage)     est.)
-route_pass_14, X19 (RTL of        placed repair     +13.45      0          not       not run     not    69,472 placed
-5fe6fe4, the third port fault                                              read                  run    (73%)
-pass; 8 threads)
+route_pass_14, X19 (RTL of        tree hold stage   -46.02      -0.56      -61.54    not run     not    72,099 placed
+5fe6fe4, the third port fault     (placed +13.45,                          (FF,                  run    (75%)
+pass; 8 threads)                  TNS 0)                                   tree
+                                                                           est.)
 eco_route, epoch check routed     route of the      -131.2      -18.54     -2.7      not read    7      363 new cells,
 on X11's final database (8        whole design,     (SS)        (SS)       (FF)                  left   49 spares
 threads; sign-off by group)       final and GDS;

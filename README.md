@@ -50,7 +50,7 @@ This RTL has not been routed or signed off (runs/route_pass_14.rst). The
 bench, coverage, mutant and own-check figures of the table come from the
 tree of commit 3178d4c, whose RTL is that of 5fe6fe4, and X19 is that RTL
 with this commit's flow.
-Trial X19, this commit's RTL and flow, synthesized to 219,431 cells and placed at +13.45 ps at the slow corner, against the placement target of -56 ps, with no failing endpoint; its clock tree was started at landing. Trial X18, the RTL of the first two passes with the fence pool's flag_any shortened, placed at -21.37 ps, and its clock tree, whose legalization needed the unbounded window that the flow now uses in the read data queue's crowded area, read -103.24 ps of setup after the tree's hold stage, against -4.58 ps for X14 before the mends. Its global route then ended with 155,429 overflows at 61.1% of the routing resources and 5.46 m of wire, against no overflow, 34.5% and 3.05 m for X14, so X18 was stopped before detailed routing; X19 carries the same read data queue, the largest change since X14. The last layout that finished is X11, above.
+Trial X19, this commit's RTL and flow, synthesized to 219,431 cells and placed at +13.45 ps at the slow corner, against the placement target of -56 ps, with no failing endpoint; after its clock tree's hold stage it reads -46.02 ps of setup and -61.54 ps of hold on the tree's estimate, and its global route has not run. Trial X18, the RTL of the first two passes with the fence pool's flag_any shortened, placed at -21.37 ps, and its clock tree, whose legalization needed the unbounded window that the flow now uses in the read data queue's crowded area, read -103.24 ps of setup after the tree's hold stage, against -4.58 ps for X14 before the mends. Its global route then ended with 155,429 overflows at 61.1% of the routing resources and 5.46 m of wire, against no overflow, 34.5% and 3.05 m for X14, so X18 was stopped before detailed routing; X19 carries the same read data queue, the largest change since X14. The last layout that finished is X11, above.
 
 The epoch check ECO was routed on X11's final database for the first time
 (runs/eco_route.rst): 363 new cells and 49 spare cells, one route of the
@@ -69,7 +69,7 @@ coverage and mutants come from the runs named in the table.
 |---|---|---|---|
 | Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | +13.45 ps, TNS 0 on this commit's RTL (X19); -21.37 ps on the RTL of the first two port fault passes with flag_any shortened (X18); +20.08 ps on the RTL of c75bd94 before the mends (X14); met | route_pass_14, route_pass_12 |
 | Global routing overflow | 0 | 0 on every layer, no cell over capacity (X9, X10, X11, X14); 155,429 on X18, the RTL of the first two port fault passes (61.1% of the resources used); not run on this commit's RTL; not met for the mended RTL | route_pass_8, route_pass_9, route_pass_14 |
-| Detailed routing | no violation | 0 after 20 passes in 1 h 40 min (X11); 0 after 22 passes in 3 h on 12 threads (X14, RTL of c75bd94); met for those RTLs; not run on this commit's RTL (X19's clock tree started at landing; X18 stopped at global routing with overflow) | route_pass_10, route_pass_13 |
+| Detailed routing | no violation | 0 after 20 passes in 1 h 40 min (X11); 0 after 22 passes in 3 h on 12 threads (X14, RTL of c75bd94); met for those RTLs; not run on this commit's RTL (X19 through its clock tree; X18 stopped at global routing with overflow) | route_pass_10, route_pass_13 |
 | Sign-off routing, lvs, drc | clean, no drc class beyond a stock block's | routing no violation and no open; lvs no short; drc no class beyond a stock block's (141,943 markers in 16 stock rules, 207 of 1,035 windows) | route_pass_10 (X11), `signoff run --record` |
 | Sign-off setup, func and shift, three corners | no negative slack | -137.8 ps at SS in func (668 endpoints, TNS -17.93 ns, worst into a transfer entry's clock gate enable); output setup -54.6 ps at dram_wdata[8]; met at TT and FF and in shift; not met | route_pass_10 (X11) |
 | Sign-off hold, func and shift, three corners | no negative slack | -2.1 ps at FF at one endpoint, met at SS and TT; no output hold miss; not met | route_pass_10 (X11) |
@@ -113,7 +113,7 @@ Timing-driven placement, the later stages and the own checks run under
 `make signoff`, outside CI. On a clean clone of commit 3178d4c, `.ci/run`
 (which calls `make ci` after installing make, jq and python3) passed in
 1,822 s (30 minutes) with an empty HOME, with the sign-off checks on 8
-threads while a clock tree and a global route shared the machine: bench
+threads while a clock tree stage and a global route shared the machine: bench
 (15 of 15 items), mutants (29 of 30, control 19 of 20), coverage (99.73% of
 lines, 98.91% of branches), synthesis, the floorplan checks (63.72%
 utilization at the floorplan) and early sign-off passed. The commits after
@@ -176,7 +176,7 @@ with its figures, and the weaknesses found and not fixed.
   in signoff/pending with X11's figures. X11's final database was taken
   straight from the detailed route, without the flow's ECO stage.
 - The layout and sign-off of this commit's RTL (the port fault mends of
-  all three passes), and the ECO on it: X19 is placed at +13.45 ps and its clock tree was started at landing; the route, the whole sign-off and the ECO's layout on it are still to run. From placement to the tree's hold stage X18 lost 81.9 ps of slack, against 24.7 ps for X14 (route_pass_14).
+  all three passes), and the ECO on it: X19 is placed at +13.45 ps and through its clock tree (-46.02 ps of setup, -61.54 ps of hold on the estimate); the route, the whole sign-off and the ECO's layout on it are still to run. From placement to the tree's hold stage X18 lost 81.9 ps of slack, against 24.7 ps for X14 (route_pass_14).
 - The epoch check ECO: routed on X11 with seven violations left and a wrong
   bank 7 mapping (eco_route); the fixed mapping has not been laid out, and
   the ECO's own paths miss setup by up to 93.7 ps. Each ECO route is a
