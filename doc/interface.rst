@@ -116,10 +116,12 @@ rate of single-beat writes falls to 32 / (L + 5) beats a cycle, and that of
 reads to 32 / (L + 4). 16-beat bursts keep one beat a cycle up to a latency of
 about 500 cycles. These figures hold for host reads as for the partner's
 while the host takes read data as it comes. dram_rready never waits for
-host_rdata_ready. While the host holds read data back, the engine drops the
-R beats of a host read that finds no room in its read data queue and issues
-the read again later, so a host read can be issued to DRAM twice
-(Specification, Host read data).
+host_rdata_ready. While host read data waits for host_rdata, because the
+host holds it back or because host_rdata carries other read data (the
+partner's RD_DATA, a read error), the engine drops the R beats of a host
+read that finds no room in its read data queue and issues the read again
+later, so a host read can be issued to DRAM twice even while
+host_rdata_ready stays high (Specification, Host read data).
 
 The first W beat of a write is driven no earlier than two cycles after its
 AW handshake (cycle t + 2 for a handshake in cycle t). The cache memory

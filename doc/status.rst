@@ -242,9 +242,10 @@ Weaknesses
   placement, and legalization after the clock tree found no place within its
   default window for 159 cells on trial X18, so every legalization from the
   tree on is left unbounded (route_pass_14).
-- A host read dropped at its first beat is issued again, so while the host
-  holds read data back the DRAM port carries bursts that are thrown away,
-  and the partner's reads share R with them. The host port counts as
+- A host read dropped at its first beat is issued again, so in the cases
+  that the Interface specification (DRAM cache port) names the DRAM port
+  carries bursts that are thrown away, and the partner's reads share R with
+  them. The host port counts as
   stalled after read data has waited four cycles at host_rdata, so a host
   that toggles host_rdata_ready often sends its reads through the wait list
   and loses rate. That a read is dropped at most once for each bank
