@@ -817,6 +817,56 @@
     wait_quiet(8000, "grant_partner_read drained");
   endtask
 
+  // Host reads of an INVALID extent are answered with err through the dispatcher's two-place error queue
+  // and the host port's two-beat skid buffer in front of host_rdata. STALL_ERROR_READS such reads are
+  // decided while host_rdata_ready is low and no read waits in the engine: the first four fill the skid
+  // buffer and the error queue, and each later one must wait in the engine until the error queue has a
+  // place. As the host takes read data again, as many reads again are decided while the engine still holds
+  // some and the error queue frees. Every read must get its err beat within STALL_ERROR_BOUND cycles of
+  // host_rdata_ready rising.
+  localparam int STALL_ERROR_READS = 8;
+  localparam int STALL_ERROR_BOUND = 500;
+
+  task automatic stall_read_error(input int v);
+    entry_t kept;
+    host_command reads[$];
+    longint released;
+    int open;
+    configure(0, 1'b0, 0, 0, 0);
+    kept = u_scoreboard.mirror.get(v);
+    dir_write(v, '0);
+    u_host.rdata_stall = 1'b1;
+    for (int i = 0; i < STALL_ERROR_READS; i++) begin
+      host_command c;
+      c = command(0, at(v, 16 * i), 1);
+      u_host.push(c);
+      reads.push_back(c);
+    end
+    wait_cycles(300);
+    u_host.rdata_stall = 1'b0;
+    released = cycle;
+    for (int i = STALL_ERROR_READS; i < 2 * STALL_ERROR_READS; i++) begin
+      host_command c;
+      c = command(0, at(v, 16 * i), 1);
+      u_host.push(c);
+      reads.push_back(c);
+    end
+    for (int i = 0; i < STALL_ERROR_BOUND; i++) begin
+      open = 0;
+      foreach (reads[k]) if (reads[k].accept_cycle < 0 || u_scoreboard.command_open(reads[k])) open++;
+      if (open == 0) break;
+      @(posedge core_clk);
+    end
+    foreach (reads[k])
+      expect_true(reads[k].accept_cycle >= 0 && !u_scoreboard.command_open(reads[k]), "stall_read_error",
+                  $sformatf("host read %0d of %0d to INVALID extent %0d (%s) got no err beat within %0d cycles of host_rdata_ready rising, after %0d such reads were decided while host_rdata_ready was low",
+                            k + 1, 2 * STALL_ERROR_READS, v, reads[k].describe(), STALL_ERROR_BOUND, STALL_ERROR_READS));
+    $display("stall_read_error: %0d host reads of INVALID extent %0d, %0d unanswered %0d cycles after host_rdata_ready rose",
+             2 * STALL_ERROR_READS, v, open, cycle - released);
+    wait_quiet(2000, "stall_read_error drained");
+    dir_write(v, kept);
+  endtask
+
   task automatic stall_cases(ref int touched[$]);
     if (max_cycles < cycle + 40000) max_cycles = cycle + 40000;
     if (chosen("stall_partner_read")) stall_partner_read();
@@ -829,6 +879,7 @@
       stall_pull(7211, 7213, 4);
     end
     if (chosen("grant_partner_read")) grant_partner_read(7302, 7304, 7306);
+    if (chosen("stall_read_error")) stall_read_error(7402);
     touched.push_back(7002);
     touched.push_back(7004);
     touched.push_back(7010);
@@ -842,6 +893,7 @@
     touched.push_back(7302);
     touched.push_back(7304);
     touched.push_back(7306);
+    touched.push_back(7402);
   endtask
 
   // Host reads at a slow cache memory controller. The reads go back to back over RATE_EXTENTS owned

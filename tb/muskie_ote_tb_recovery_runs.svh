@@ -3,7 +3,8 @@
   string recovery_cases[$] = '{"handoff", "handoff_off", "resolution", "sweep", "several", "refused", "parked", "late",
                                "waiting", "at_partner", "at_partner_off", "partner_reset_hold", "failed_pull_request_dropped",
                                "failed_pull_invalidate_dropped", "stall_partner_read",
-                               "stall_grant", "stall_pull", "grant_partner_read", "read_rate_latency"};
+                               "stall_grant", "stall_pull", "grant_partner_read", "stall_read_error",
+                               "read_rate_latency"};
 
   initial begin
     if ($value$plusargs("case=%s", recovery_case)) begin
@@ -16,7 +17,8 @@
   // a case of the stall and hold checks alone leaves out the back-pressure and recovery-order runs
   function automatic bit stall_case_chosen();
     return recovery_case inside {"partner_reset_hold", "failed_pull_request_dropped", "failed_pull_invalidate_dropped",
-                                 "stall_partner_read", "stall_grant", "stall_pull", "grant_partner_read"};
+                                 "stall_partner_read", "stall_grant", "stall_pull", "grant_partner_read",
+                                 "stall_read_error"};
   endfunction
 
   function automatic bit dram_case_chosen();
