@@ -59,6 +59,13 @@ Closed
   the forward wait list, and reissue_loop fails on the RTL before the
   reissue list with 14 writes unanswered (records dram_latency.rst,
   link_pair.rst and reissue_loop.rst).
+- Host reads answered with err behind a full error queue: case
+  stall_read_error of run port_rules decides 8 host reads of an INVALID
+  extent while host_rdata_ready is low and 8 more as it rises, and every
+  one must get its err beat. It fails on copies of the RTL with the
+  dispatcher's error_open made ``~read_held | error_room`` (reads 5 to 8
+  lost) or ``error_room`` (read 9 lost), and passes on this commit's RTL
+  (record error_queue_check.rst).
 - RTL freeze with its outline, and coverage and the mutant draw in CI.
 - Global placement that reaches its overflow target without going back to a
   snapshot, the fence pool placed as an array, and macro channels of 10 um
@@ -254,6 +261,10 @@ Weaknesses
   exactly once at the host but accepts any number of issues to DRAM before
   the read has data; no proof covers it. Case read_rate_latency measures
   16-beat host reads up to 480 cycles of latency, not 500.
+- Check stall_read_error reads only that every host read answered with
+  err gets its beat once. Which way each read took, the error queue or the
+  engine's wait list, is not visible at the ports, and the bench does not
+  look inside the design (record error_queue_check.rst).
 - An entry index freed and reused while its previous occupant's message
   still waits in the engine's queue could have its timer started by that
   stale message. The new occupant's own message starts it again at once,

@@ -180,7 +180,8 @@ route_pass_9.rst, route_pass_10.rst, clock_tree_2.rst, synthesis_cells.rst, hand
 eco_epoch.rst, placement_macro_row.rst, dram_latency.rst, link_pair.rst,
 reissue_loop.rst, estimate_correlation.rst, route_pass_11.rst,
 eco_route.rst, port_faults.rst, route_pass_12.rst, port_faults_2.rst,
-route_pass_13.rst, port_faults_3.rst and route_pass_14.rst. The landing
+route_pass_13.rst, port_faults_3.rst, route_pass_14.rst and
+error_queue_check.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
 (154,972 cells), early sign-off and every floorplan check passed, and the

@@ -43,13 +43,15 @@ the Interface specification and only the host's own reads wait for
 host_rdata_ready. From a PARTNER_RESET write until the partner's LINK_RESET
 no request message is sent, and the REQs and INVs of the failed pull
 entries never are. Every bench run passes, port_rules with a check of each
-fault and run dram with the host read rate at DRAM latencies of 20 to 480
-cycles.
+fault and of host reads answered with err while the error queue in front of
+host_rdata is full (runs/error_queue_check.rst), and run dram with the host
+read rate at DRAM latencies of 20 to 480 cycles.
 
 This RTL has not been routed or signed off (runs/route_pass_14.rst). The
-bench, coverage, mutant and own-check figures of the table come from the
-tree of commit 3178d4c, whose RTL is that of 5fe6fe4, and X19 is that RTL
-with this commit's flow.
+bench, coverage and mutant figures of the table come from the tree of
+commit 9a42197 and the own-check figures from that of 3178d4c; both carry
+the RTL of 5fe6fe4, which is this commit's RTL, and X19 is that RTL with
+this commit's flow.
 Trial X19, this commit's RTL and flow, synthesized to 219,431 cells and placed at +13.45 ps at the slow corner, against the placement target of -56 ps, with no failing endpoint; after its clock tree's hold stage it reads -46.02 ps of setup and -61.54 ps of hold on the tree's estimate, and its global route has not run. Trial X18, the RTL of the first two passes with the fence pool's flag_any shortened, placed at -21.37 ps, and its clock tree, whose legalization needed the unbounded window that the flow now uses in the read data queue's crowded area, read -103.24 ps of setup after the tree's hold stage, against -4.58 ps for X14 before the mends. Its global route then ended with 155,429 overflows at 61.1% of the routing resources and 5.46 m of wire, against no overflow, 34.5% and 3.05 m for X14, so X18 was stopped before detailed routing; X19 carries the same read data queue, the largest change since X14. The last layout that finished is X11, above.
 
 The epoch check ECO was routed on X11's final database for the first time
@@ -90,10 +92,10 @@ coverage and mutants come from the runs named in the table.
 | Latency and command rate on the netlist | 10 cycles, one command a cycle | local write 9, local read 9, remote write 10, remote read 10; 400 commands in 400 cycles on X11's final netlist (`make latency`); the same on this commit's RTL (`make latency-rtl`) | route_pass_10 (X11), latency-rtl |
 | host_cmd_rate_pct, bank_rmw_rate_pct, port_beat_rate_pct | 100 | 100, 100, 100 | X11's sign-off run; this commit's RTL |
 | cmd_latency_cycles | 10 or less | 10 | X11's sign-off run; this commit's RTL |
-| Bench runs | every run passes | 12 of 12 on this commit's RTL, port_rules with a check of each port fault; met | this commit's `make function`, port_faults, port_faults_2, port_faults_3 |
+| Bench runs | every run passes | 12 of 12 on this commit's RTL, port_rules with a check of each port fault and case stall_read_error (host reads answered with err behind a full error queue); met | this commit's `make function`, port_faults, port_faults_2, port_faults_3, error_queue_check |
 | Host read rate at a slow cache memory controller | one beat a cycle for single-beat reads answered within 28 cycles of AR and 16-beat reads up to about 500 (Interface specification, DRAM cache port) | 16-beat reads 1.000 beats a cycle at 40, 100 and 480 cycles; single-beat reads 1.000 at 20 cycles and 0.727 (32 / 44) at 40; met at the points measured | case read_rate_latency of run dram, this commit's `make function` |
-| Coverage | 90% of lines and branches | 99.73% of lines (2,963 of 2,971), 98.91% of branches (1,269 of 1,283); met | `make coverage` on this commit's RTL and bench |
-| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), control 19 of 20 (95%); survivors: the action pick's order (caught by own check arbiter-order, not by the sign-off bench) and the read table's header_sent reset value (no effect at the ports found); met | `make mutants` on this commit's RTL and bench |
+| Coverage | 90% of lines and branches | 99.76% of lines (2,964 of 2,971), 99.07% of branches (1,271 of 1,283); met | `make coverage` on this commit's RTL and bench |
+| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), control 19 of 20 (95%); survivors: the action pick's order (caught by own check arbiter-order, not by the sign-off bench) and the read table's header_sent reset value (no effect at the ports found); a copy of the RTL with the dispatcher's error_open made `~read_held \| error_room`, outside the draw, fails case stall_read_error; met | `make mutants` on this commit's RTL and bench, error_queue_check |
 | Epoch check ECO | the change on the closed database, 400 new cells at most, its own sign-off | 363 new cells and 49 spare cells on X11's database, routed with 7 violations left; sign-off by group: frozen items kept, equiv and rtl fail in bank 7 (mapping fault, fixed and proved, not laid out again), setup -131.2 ps; the patched copy of this commit passes 12 of 12 runs; not met | eco_route, eco_epoch, this commit's `make eco-function` |
 
 ## Using it
