@@ -112,14 +112,14 @@ that database, and `scripts/check_floorplan.tcl` with its failing case. The
 other is `signoff run signoff/muskie_ote.toml --only lock,design,bench`,
 then the mutant draw and coverage (`--only mutants`, `--only coverage`).
 Timing-driven placement, the later stages and the own checks run under
-`make signoff`, outside CI. On a clean clone of commit 3178d4c, `.ci/run`
+`make signoff`, outside CI. On a clean clone of commit c2b59c5, `.ci/run`
 (which calls `make ci` after installing make, jq and python3) passed in
-1,822 s (30 minutes) with an empty HOME, with the sign-off checks on 8
-threads while a clock tree stage and a global route shared the machine: bench
-(15 of 15 items), mutants (29 of 30, control 19 of 20), coverage (99.73% of
-lines, 98.91% of branches), synthesis, the floorplan checks (63.72%
-utilization at the floorplan) and early sign-off passed. The commits after
-3178d4c change only text.
+2,820 s (47 minutes) with an empty HOME, with the sign-off checks on 8
+threads and nothing else on the machine: bench (15 of 15 items), mutants
+(29 of 30, control 19 of 20), coverage (99.76% of lines, 99.07% of
+branches), synthesis, the floorplan checks (63.72% utilization at the
+floorplan) and early sign-off passed. The commits after c2b59c5 change only
+text.
 
 | Target | What it does |
 |---|---|
