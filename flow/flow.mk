@@ -246,8 +246,27 @@ unit-map: $(UNIT_MAP_INPUT)
 	UNIT_MAP_INPUT=$< UNIT_MAP_OUTPUT=$(FLOW_BUILD)/unit_map.txt $(FLOW_OPENROAD) scripts/unit_map.tcl >/dev/null
 	python3 scripts/unit_map.py $(FLOW_BUILD)/unit_map.txt $(FLOW_BUILD)/unit_map.png
 
-# global routing's congestion report drawn over its placement
 CONGESTION_INPUT ?= $(FLOW_BUILD)/5_1_global_route.odb
+# the nets that cross global routing's overflowed cells, by unit and driver, optionally within a
+# window in microns
+CONGESTION_WINDOW ?=
+.PHONY: congestion-nets congestion-nets-test
+congestion-nets: $(CONGESTION_INPUT)
+	set -o pipefail; CONGESTION_INPUT=$< CONGESTION_REPORT=$(basename $<).congestion.rpt CONGESTION_WINDOW='$(CONGESTION_WINDOW)' \
+	  $(FLOW_OPENROAD) scripts/congestion_nets.tcl | tee $(FLOW_BUILD)/congestion_nets.txt
+
+# The reading must stop on a report line that it cannot read and on a net that the database
+# does not hold.
+congestion-nets-test: $(FLOW_BUILD)/2_1_floorplan.odb
+	mkdir -p $(FLOW_BUILD)/tests
+	for case in unread_line unknown_net; do \
+	  if CONGESTION_INPUT=$(FLOW_BUILD)/2_1_floorplan.odb CONGESTION_REPORT=tests/cases/congestion_$$case.rpt \
+	    $(FLOW_OPENROAD) scripts/congestion_nets.tcl >$(FLOW_BUILD)/tests/congestion_$$case.log 2>&1; then \
+	    echo "congestion_nets passed the bad report $$case"; exit 1; fi; \
+	  grep "congestion_nets:" $(FLOW_BUILD)/tests/congestion_$$case.log; \
+	done
+
+# global routing's congestion report drawn over its placement
 .PHONY: congestion-map
 congestion-map: $(CONGESTION_INPUT)
 	UNIT_MAP_INPUT=$< UNIT_MAP_OUTPUT=$(FLOW_BUILD)/congestion_cells.txt $(FLOW_OPENROAD) scripts/unit_map.tcl >/dev/null
