@@ -141,12 +141,23 @@ proc resize_gate {inst fanout} {
   }
 }
 
+# the net that feeds most of the given registers' leaf buffers
+proc largest_parent {registers} {
+  set counts [dict create]
+  foreach register $registers {
+    dict incr counts [[parent_net [$register getNet]] getName]
+  }
+  return [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+}
+
 # clock gates beside the leaf buffers
 # Each gate takes its clock from the net that feeds the leaf buffers of its registers and drives
 # them directly, so a gated register sees a gate where a free one sees a leaf buffer. A gate whose
 # registers spread further than a leaf cluster is cloned for each such net, because gates spread
 # over 260 um otherwise need trees of their own. A group larger than a gate can drive is split by
-# leaf.
+# leaf. A compact gate stays whole, or is cut into runs by position where it has more registers
+# than a gate drives: split by leaf, the 52 registers of a fence pool row, 26 um across, took 3.4
+# gates on average on trial X20.
 set clones 0
 set leaf_nets [dict create]
 dict for {name registers} $gated {
@@ -157,28 +168,35 @@ dict for {name registers} $gated {
     dict set leaf_nets [$leaf getName] $leaf
     dict lappend groups [[parent_net $leaf] getName] $register
   }
-  # a compact gate stays whole, below the net that feeds most of its registers
   set xs [lmap register $registers {lindex [[$register getInst] getLocation] 0}]
   set ys [lmap register $registers {lindex [[$register getInst] getLocation] 1}]
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span <= [um $clock_gate_span] && [llength $registers] <= $clock_gate_fanout} {
-    set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
-      [concat {*}[lmap {parent members} $groups {list $parent [llength $members]}]]] 0]
-    set groups [dict create $largest $registers]
-  }
   set split {}
-  dict for {parent members} $groups {
-    if {[llength $members] <= $clock_gate_fanout} {
-      lappend split $parent $members
-      continue
+  if {$span <= [um $clock_gate_span]} {
+    # runs of equal size in order of rows, south to north, and of x along a row
+    set ordered [lmap entry [lsort -integer -index 2 [lsort -integer -index 1 [lmap register $registers {
+      list $register {*}[[$register getInst] getLocation]
+    }]]] {lindex $entry 0}]
+    set count [llength $ordered]
+    set runs [expr {($count + $clock_gate_fanout - 1) / $clock_gate_fanout}]
+    for {set run 0} {$run < $runs} {incr run} {
+      set members [lrange $ordered [expr {$run * $count / $runs}] [expr {($run + 1) * $count / $runs - 1}]]
+      lappend split [largest_parent $members] $members
     }
-    set by_leaf [dict create]
-    foreach register $members {
-      dict lappend by_leaf [[$register getNet] getName] $register
-    }
-    dict for {leaf part} $by_leaf {
-      lappend split $parent $part
+  } else {
+    dict for {parent members} $groups {
+      if {[llength $members] <= $clock_gate_fanout} {
+        lappend split $parent $members
+        continue
+      }
+      set by_leaf [dict create]
+      foreach register $members {
+        dict lappend by_leaf [[$register getNet] getName] $register
+      }
+      dict for {leaf part} $by_leaf {
+        lappend split $parent $part
+      }
     }
   }
 

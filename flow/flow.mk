@@ -56,8 +56,9 @@ $(eval $(call flow_stage,2_2_pins,pins,$(FLOW_BUILD)/2_1_floorplan.odb,$(FLOW_BU
 $(eval $(call flow_stage,2_3_macros,macros,$(FLOW_BUILD)/2_2_pins.odb))
 $(eval $(call flow_stage,2_4_pdn,pdn,$(FLOW_BUILD)/2_3_macros.odb))
 $(eval $(call flow_stage,2_5_scan,scan_swap,$(FLOW_BUILD)/2_4_pdn.odb))
-$(eval $(call flow_stage,2_6_pool_array,pool_array,$(FLOW_BUILD)/2_5_scan.odb))
-$(eval $(call flow_stage,3_1_global_place,global_place,$(FLOW_BUILD)/2_6_pool_array.odb,$(FLOW_SDC)))
+$(eval $(call flow_stage,2_6_pool_array,pool_array,$(FLOW_BUILD)/2_5_scan.odb,flow/array.tcl))
+$(eval $(call flow_stage,2_7_read_array,read_array,$(FLOW_BUILD)/2_6_pool_array.odb,flow/array.tcl))
+$(eval $(call flow_stage,3_1_global_place,global_place,$(FLOW_BUILD)/2_7_read_array.odb,$(FLOW_SDC)))
 $(eval $(call flow_stage,3_2_repair,repair,$(FLOW_BUILD)/3_1_global_place.odb,$(FLOW_SDC)))
 $(eval $(call flow_stage,3_3_detail_place,detail_place,$(FLOW_BUILD)/3_2_repair.odb))
 $(eval $(call flow_stage,3_4_placed_repair,placed_repair,$(FLOW_BUILD)/3_3_detail_place.odb,$(FLOW_SDC)))
@@ -213,10 +214,10 @@ check-floorplan-test: $(FLOW_PLACED) $(FLOW_BUILD)/2_1_floorplan.odb
 # legalized without timing repair, then early sign-off and the floorplan check on that database
 FLOW_CI_PLACED := $(FLOW_BUILD)/ci_placed.odb
 
-$(FLOW_BUILD)/ci_global_place.hash: flow/global_place.tcl $(FLOW_BUILD)/2_6_pool_array.odb $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_BUILD)/ci_global_place.hash: flow/global_place.tcl $(FLOW_BUILD)/2_7_read_array.odb $(FLOW_COMMON) $(FLOW_SDC)
 
 $(FLOW_BUILD)/ci_global_place.odb: $(FLOW_BUILD)/ci_global_place.hash
-	PLACE_WITHOUT_TIMING=1 STAGE_INPUT=$(FLOW_BUILD)/2_6_pool_array.odb STAGE_OUTPUT=$@ STAGE_SDC=$(FLOW_SDC) \
+	PLACE_WITHOUT_TIMING=1 STAGE_INPUT=$(FLOW_BUILD)/2_7_read_array.odb STAGE_OUTPUT=$@ STAGE_SDC=$(FLOW_SDC) \
 	  $(FLOW_TIME) $(FLOW_OPENROAD) flow/global_place.tcl >$(FLOW_BUILD)/ci_global_place.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/ci_global_place.log; exit 1)
 	@tail -1 $(FLOW_BUILD)/ci_global_place.log

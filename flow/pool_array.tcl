@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/array.tcl
 read_stage_input
 
 # The fence pool is placed as an array before global placement. Left to the placer, each row's
@@ -41,60 +42,12 @@ proc slot_cells {slot} {
   return $cells
 }
 
-# standard rows of the logic band, south to north
-set rows [lsort -integer -index 1 [lmap row [[block] getRows] {list $row [lindex [$row getOrigin] 1]}]]
-set first_row [lsearch -exact -index 1 -sorted -integer -bisect $rows [um [lindex $pool_array_origin 1]]]
-if {[lindex $rows $first_row 1] < [um [lindex $pool_array_origin 1]]} {
-  incr first_row
-}
-
-# fixed cells by row, taps among them
+# standard rows of the logic band, south to north, and the fixed cells on them
+set rows [array_rows]
+set first_row [array_first_row $rows [um [lindex $pool_array_origin 1]]]
 set row_height [[[lindex $rows 0 0] getSite] getHeight]
-set row_spans [dict create]
-set tall_spans {}
-foreach inst [[block] getInsts] {
-  if {![$inst isFixed]} continue
-  set cell [$inst getBBox]
-  if {[$cell getDY] <= $row_height} {
-    dict lappend row_spans [$cell yMin] [list [$cell xMin] [$cell xMax] [$cell yMin] [$cell yMax]]
-  } else {
-    lappend tall_spans [list [$cell xMin] [$cell xMax] [$cell yMin] [$cell yMax]]
-  }
-}
+set fixed_spans [array_fixed_spans $row_height]
 
-proc row_obstacles {row} {
-  global row_spans tall_spans
-  set box [$row getBBox]
-  set spans {}
-  if {[dict exists $row_spans [$box yMin]]} {
-    set spans [dict get $row_spans [$box yMin]]
-  }
-  foreach span $tall_spans {
-    if {[lindex $span 2] < [$box yMax] && [lindex $span 3] > [$box yMin]} {
-      lappend spans $span
-    }
-  }
-  return [lsort -integer -index 0 $spans]
-}
-
-# The first free x at or after x for a cell of this width, on the row's site grid, with its own
-# padding and that of the fixed cell beside it.
-proc free_x {row spans x width} {
-  global cell_padding
-  set site [[$row getSite] getWidth]
-  set origin [lindex [$row getOrigin] 0]
-  set pad [expr {$cell_padding * $site}]
-  set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
-  foreach span $spans {
-    lassign $span low high
-    if {$x - 2 * $pad < $high && $x + $width + 2 * $pad > $low} {
-      set x [expr {$origin + (($high + 2 * $pad - $origin + $site - 1) / $site) * $site}]
-    }
-  }
-  return $x
-}
-
-set site [[[lindex $rows 0 0] getSite] getWidth]
 set per_row [expr {([llength [slot_cells [dict get $slots 0]]] + $pool_slot_rows - 1) / $pool_slot_rows}]
 set group_rows [expr {$pool_rows / $pool_groups}]
 set obstacles [dict create]
@@ -112,16 +65,12 @@ for {set row 0} {$row < $pool_rows} {incr row} {
   for {set line 0} {$line < $pool_slot_rows} {incr line} {
     set std_row [lindex $rows [expr {$base + 2 * $line}] 0]
     if {![dict exists $obstacles $std_row]} {
-      dict set obstacles $std_row [row_obstacles $std_row]
+      dict set obstacles $std_row [array_row_obstacles $std_row $fixed_spans]
     }
     set x $x0
     foreach inst [lrange $cells [expr {$line * $per_row}] [expr {($line + 1) * $per_row - 1}]] {
-      set width [[$inst getMaster] getWidth]
-      set x [free_x $std_row [dict get $obstacles $std_row] $x $width]
-      $inst setOrient [$std_row getOrient]
-      $inst setLocation $x [lindex [$std_row getOrigin] 1]
-      $inst setPlacementStatus FIRM
-      set x [expr {$x + $width + 2 * $cell_padding * $site}]
+      set x [array_free_x $std_row [dict get $obstacles $std_row] $x [[$inst getMaster] getWidth]]
+      set x [array_place $inst $std_row $x]
       incr placed
     }
     if {$x > $x0 + [um $pool_group_pitch]} {

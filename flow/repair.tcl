@@ -32,14 +32,20 @@ foreach net [[block] getNets] {
   if {[llength $loads] <= $fanout_limit} continue
   if {[lsearch -exact [lmap iterm $loads {[$iterm getMTerm] getName}] CLK] >= 0} continue
 
-  set side $fanout_side
-  if {[string match ${scan_enable_port}* [$net getName]]} {
-    set side [um $scan_enable_square]
-  }
-  set squares [dict create]
-  foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
-    dict lappend squares "[expr {$x / $side}] [expr {$y / $side}]" $iterm
+  # The scan enable keeps its small squares. Elsewhere a square grows until its buffer has
+  # fanout_square_loads loads on average: at 20 um, most of the 438 trees of trial X20 gave their
+  # BUFx8 buffers 6 loads each, 7,898 buffers in all, the largest kind of cell that the repair added.
+  set scan_enable [string match ${scan_enable_port}* [$net getName]]
+  set side [expr {$scan_enable ? [um $scan_enable_square] : $fanout_side}]
+  while 1 {
+    set squares [dict create]
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend squares "[expr {$x / $side}] [expr {$y / $side}]" $iterm
+    }
+    if {$scan_enable || $side >= [um $fanout_square_max]
+        || [llength $loads] >= $fanout_square_loads * [dict size $squares]} break
+    set side [expr {2 * $side}]
   }
   set name [$net getName]
   set index 0

@@ -95,6 +95,22 @@ set pool_slot_rows 4
 set pool_tier_gap 4
 set pool_array_origin {204.0 94.0}
 
+# dispatcher read data queue array, before global placement
+# 32 places of 266 registers, each a slot of 4 register rows with a free row above each, 67
+# registers across, so 97.7 um wide with padding and 69.1 um high for the 32 slots. The array
+# stands west of the fence pool's array (x 204 um) and against the north edge, between the pins of
+# host read data (x 76 to 138 um) and of DRAM read data (x 251 to 312 um).
+set read_array_register_pattern {^u_dispatcher\.u_read_data\.storage\\\[(\d+)\\\]\\\[(\d+)\\\]}
+set read_array_places 32
+set read_array_bits 266
+set read_array_rows 4
+set read_array_origin {100.0 151.0}
+set read_array_width 104.0
+# the fanout and span up to which the tree stage keeps a gate whole, which the array's gate runs
+# are cut to
+set clock_gate_fanout 32
+set clock_gate_span 40
+
 # placement and repair
 # Padded by a site on either side, the cells take 58% of the free area of the logic band (58,359
 # um2 without the macros and keep-outs), and 0.70 leaves the placer's routability mode room to
@@ -112,6 +128,8 @@ set port_buffer BUFx4_ASAP7_75t_L
 set setup_margin 20
 set fanout_limit 64
 set fanout_square 20
+set fanout_square_loads 16
+set fanout_square_max 80
 # The scan enable's buffers of 20 um squares drove up to 139 loads, and on X11's extracted route
 # their slew reached 594 ps at the loads where the estimate had it under the limit, so the
 # enable's squares are smaller.

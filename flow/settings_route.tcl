@@ -32,10 +32,10 @@ set clock_wire_limit 80
 # spread over more than a leaf cluster is cloned, and a net that feeds more leaf drivers than the
 # tree's own leaf parents is split. An ICGx5 drives at most 32 registers, because every gate over
 # the 60 ps clock slew limit at TT on trial X11 was an ICGx5 with 38 to 48 of them, and none of
-# 471 ICGx4 gates with up to 28 was over.
+# 471 ICGx4 gates with up to 28 was over. A gate whose registers lie within clock_gate_span but
+# number more than clock_gate_fanout is cut into runs by position. Both figures are set with the
+# placement settings, because the read data queue's array cuts its gates to them.
 set clock_held_gates {*u_cfg_clock_gate*}
-set clock_gate_fanout 32
-set clock_gate_span 40
 set clock_parent_fanout 12
 set clock_leaf_buffer BUFx8_ASAP7_75t_SL
 set clock_gate_sizes {2 ICGx1_ASAP7_75t_SL 6 ICGx2_ASAP7_75t_SL 14 ICGx3_ASAP7_75t_SL 28 ICGx4_ASAP7_75t_SL
