@@ -1657,6 +1657,20 @@ placer, every row's registers lay spread bit by bit along the whole pool,
 each row's clock gate drove a tree across it, and the 512 gates stacked on
 one spot where global routing overflowed (sixth and seventh route passes).
 
+The dispatcher's read data queue is placed as an array after the pool's,
+and held in place from then on. Each of its 32 places gets a slot of eight
+standard rows with its 266 registers in bit order on every other row, 67 a
+row, and the rows between left to the read multiplexer. Bit b stands at the
+same x in every slot, so that its write data and the and-or that reads it
+run down one column. The 32 slots stand stacked north from (100, 151) µm,
+98.9 µm by 69.1 µm, west of the pool against the north edge, between the
+pins of host read data and of DRAM read data, which the queue's data flows
+between. Each place's clock gate is cut into 10 gates of at most 32
+registers within 20 µm, which the clock tree keeps whole. Left to the
+placer, each place's registers lay spread bit by bit over 155 µm by 130 µm
+of the east third, and the clock tree cut the 32 gates into 1,720 whose
+cells crowded that third (fifteenth route pass).
+
 Global placement aims at a density of 0.70, where the padded cells take 58%
 of the band's free area, with bins of 3.4 µm by 1.7 µm (128 by 128). The
 placer's own bins, sized from the mean cell area, were 0.85 µm by 0.43 µm,
@@ -1792,7 +1806,10 @@ that feeds the leaf buffers of its registers and drives them directly, so a
 gated register sees a gate where a free one sees a leaf buffer, and no delay
 buffer balances the two. A gate whose registers spread over more than 40 µm
 is cloned for each such net, with the same enable and test enable, and a
-group of more than 32 registers is split by leaf. Each gate is an SLVT ICG
+group of more than 32 registers is split by leaf. A gate whose registers lie
+within 40 µm is kept whole, or, with more than 32 registers, cut into runs
+of equal size in order of rows and of x along a row, each under the net
+that feeds most of its registers. Each gate is an SLVT ICG
 sized by the registers that it drives. An ICGx5 drives at most 32, because
 on trial X11 the 19 gates over the clock slew limit at TT were ICGx5 gates
 with 38 to 48 registers, or one 64 µm from its registers:
@@ -1895,9 +1912,11 @@ global route with no overflow and no cell over capacity (eighth route
 pass, 3.05 m of wire).
 
 Before the first repair after global placement every net of more than 64
-loads, the scan enable among them, gets a buffer for each 20 µm square of its
+loads, the scan enable among them, gets a buffer for each square of its
 loads, so that no net of thousands of loads is buffered along one Steiner
-tree; repaired alone, the scan enable had become a chain of BUFx24 buffers
+tree. The scan enable's squares are 8 µm. Those of other nets start at
+20 µm and double, up to 80 µm, until a buffer has 16 loads on average: at
+20 µm most trees gave each buffer 6 loads (fifteenth route pass); repaired alone, the scan enable had become a chain of BUFx24 buffers
 across the fence pool (seventh route pass). Nets are longer once routed than
 the placement estimate makes them, so slew, capacitance and setup are
 repaired on the router's estimate, and the scan enable's net with its case

@@ -112,25 +112,27 @@ Open
   route, so the flow's ECO stage did not mend its hold and limit misses.
   signoff/pending holds each item with its figure.
 - The RTL of this commit, with the port fault mends of all three passes,
-  has not been laid out past the clock tree (route_pass_14). It synthesizes to
-  219,431 cells of 60,353 um2 (X19), fills 63.7% of the frozen core at the
-  floorplan, and placed at +13.45 ps at the slow corner with no failing
-  endpoint, against the placement target of -56 ps. After its clock tree's
-  hold stage it reads -46.02 ps of setup and -61.54 ps of hold on the
-  tree's estimate, and one cell was moved 137.7 um by the unbounded
-  legalization; its global route has not run. X18, the RTL of the first two passes with the fence
-  pool's flag_any shortened, placed at -21.37 ps, and its global route
-  ended with 155,429 overflows at 61.1% of the routing resources and 5.46 m
-  of wire (X14: no overflow, 34.5%, 3.05 m), so it was stopped before
-  detailed routing. Its clock tree had needed an unbounded legalization
-  window in the read data queue's area. X18's tree repair read -129.16 ps
-  and its hold stage -103.24 ps, against -49.68 ps and -4.58 ps for X14
-  (the RTL and flow of c75bd94 before the mends). X14 routed with no
+  has not been routed (route_pass_14, route_pass_15). It synthesizes to
+  219,431 cells of 60,353 um2 and fills 63.7% of the frozen core at the
+  floorplan. With the flow of 688f25a (X19, and X20, the same run again) it
+  placed at +13.45 ps at the slow corner with no failing endpoint, against
+  the placement target of -56 ps, and read -46.02 ps of setup and -61.54 ps
+  of hold on the tree's estimate after the clock tree's hold stage. X20
+  routes after its first repair, but the clock tree stage and its
+  legalizations crowd the east third (92% of its area with padding after
+  the tree, 95% after the hold stage; 5,468 gate clones, 1,720 of them for
+  the read data queue's 32 gates), and X20's global route stage after the
+  hold stage was still in its overflow iterations at landing. This commit's flow places the read data
+  queue as an array and keeps compact gates whole (X21); its first repair
+  ended at -170.29 ps with 4,057 failing endpoints, because the array
+  pushed the transfer entries and the dispatcher's control apart; its placed
+  repair had not finished at landing.
+  X18, the RTL of the first two passes, ended its global route with 155,429
+  overflows. X14, the RTL of c75bd94 before the mends, routed with no
   violation in 22 passes and read -83.83 ps of setup at the slow corner and
-  -3.76 ps of hold at the fast corner on the flow's extraction (X11:
-  -137.8 ps and -2.1 ps at sign-off); its ECO stage, a second route of the
-  whole design, was stopped by the out-of-memory killer at 30.7 GB, so X14
-  has no sign-off run.
+  -3.76 ps of hold at the fast corner on the flow's extraction; its ECO
+  stage was stopped by the out-of-memory killer at 30.7 GB, so it has no
+  sign-off run.
 - The epoch check ECO. It was routed on X11's final database for the first
   time (record eco_route.rst): 363 new cells and 49 spare cells (goal 400),
   one route of the whole design on 8 threads in 2 h 38 min at 32.2 GB, with
@@ -244,11 +246,13 @@ Weaknesses
   may flag a node of the other's lists, which is then only decided again.
   One search serving both would be smaller.
 - The read data queue adds 8,512 flip-flops and a 32-to-1 multiplexer of 266
-  bits in the dispatcher, near the host ports in the congested north third.
-  Where it stands, cells fill about 85% of the area before padding after
-  placement, and legalization after the clock tree found no place within its
-  default window for 159 cells on trial X18, so every legalization from the
-  tree on is left unbounded (route_pass_14).
+  bits in the dispatcher. Left to the placer (X19, X20), it lay spread over
+  the east third beside the fence pool, the clock tree cut its 32 gates into
+  1,720, and the east third's cells with padding filled 95% of its area
+  after the tree's hold stage, so every legalization from the tree on moved
+  thousands of cells and is left unbounded. The flow now places it as an
+  array west of the pool (route_pass_15); that placement has not been
+  routed.
 - A host read dropped at its first beat is issued again, so in the cases
   that the Interface specification (DRAM cache port) names the DRAM port
   carries bursts that are thrown away, and the partner's reads share R with

@@ -165,6 +165,10 @@ route_pass_14, X19 (RTL of        tree hold stage   -46.02      -0.56      -61.5
 5fe6fe4, the third port fault     (placed +13.45,                          (FF,                  run    (75%)
 pass; 8 threads)                  TNS 0)                                   tree
                                                                            est.)
+route_pass_15, X20 (X19 again:    tree hold stage   -46.02      -0.56      -61.54    3 after     not    72,099 placed
+RTL of 5fe6fe4, flow of           (placed +13.45,                          (FF,      the tree    run    (75%)
+2121c86; 8 threads)               TNS 0)                                   tree      stage,
+                                                                           est.)     read only
 eco_route, epoch check routed     route of the      -131.2      -18.54     -2.7      not read    7      363 new cells,
 on X11's final database (8        whole design,     (SS)        (SS)       (FF)                  left   49 spares
 threads; sign-off by group)       final and GDS;
@@ -180,8 +184,8 @@ route_pass_9.rst, route_pass_10.rst, clock_tree_2.rst, synthesis_cells.rst, hand
 eco_epoch.rst, placement_macro_row.rst, dram_latency.rst, link_pair.rst,
 reissue_loop.rst, estimate_correlation.rst, route_pass_11.rst,
 eco_route.rst, port_faults.rst, route_pass_12.rst, port_faults_2.rst,
-route_pass_13.rst, port_faults_3.rst, route_pass_14.rst and
-error_queue_check.rst. The landing
+route_pass_13.rst, port_faults_3.rst, route_pass_14.rst,
+error_queue_check.rst and route_pass_15.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
 (154,972 cells), early sign-off and every floorplan check passed, and the

@@ -47,12 +47,39 @@ fault and of host reads answered with err while the error queue in front of
 host_rdata is full (runs/error_queue_check.rst), and run dram with the host
 read rate at DRAM latencies of 20 to 480 cycles.
 
-This RTL has not been routed or signed off (runs/route_pass_14.rst). The
-bench, coverage and mutant figures of the table come from the tree of
-commit 9a42197 and the own-check figures from that of 3178d4c; both carry
-the RTL of 5fe6fe4, which is this commit's RTL, and X19 is that RTL with
-this commit's flow.
-Trial X19, this commit's RTL and flow, synthesized to 219,431 cells and placed at +13.45 ps at the slow corner, against the placement target of -56 ps, with no failing endpoint; after its clock tree's hold stage it reads -46.02 ps of setup and -61.54 ps of hold on the tree's estimate, and its global route has not run. Trial X18, the RTL of the first two passes with the fence pool's flag_any shortened, placed at -21.37 ps, and its clock tree, whose legalization needed the unbounded window that the flow now uses in the read data queue's crowded area, read -103.24 ps of setup after the tree's hold stage, against -4.58 ps for X14 before the mends. Its global route then ended with 155,429 overflows at 61.1% of the routing resources and 5.46 m of wire, against no overflow, 34.5% and 3.05 m for X14, so X18 was stopped before detailed routing; X19 carries the same read data queue, the largest change since X14. The last layout that finished is X11, above.
+This RTL has not been routed or signed off (runs/route_pass_14.rst,
+runs/route_pass_15.rst). The bench, coverage and mutant figures of the
+table come from the tree of commit 9a42197 and the landing check of
+21da09a, and the own-check figures from that of 3178d4c; all carry the RTL
+of 5fe6fe4, which is this commit's RTL.
+
+Trial X19, this RTL with the flow of 688f25a, synthesized to 219,431 cells
+and placed at +13.45 ps at the slow corner, against the placement target of
+-56 ps; after its clock tree's hold stage it read -46.02 ps of setup and
+-61.54 ps of hold on the tree's estimate. X20 ran it again and repeats it
+figure for figure. Read stage by stage with read-only global routes
+(route_pass_15), X20 routes after its
+first repair (no overflow, 3.18 m of wire), and its clock tree stage crowds
+the east third of the core: the tree cut the read data queue's 32 clock
+gates, whose registers the placer had spread over 155 um by 130 um, into
+1,720, and its legalization moved 14,565 cells by 5 um or more, so the
+east third's cells with padding fill 92% of its area after the tree and 95%
+after its hold stage, and 3 overflows are left after the tree stage alone
+(4.30 m of wire). X20's own global route stage, after the hold stage, was
+still in its overflow iterations at landing. No kind of net leads the crossings of the overflowed
+cells; it is the cells' density. X18, the RTL of the first two passes,
+ended its global route with 155,429 overflows.
+
+This commit's flow places the read data queue as an array west of the
+fence pool, with each place's gate cut into 10 compact gates that the tree
+keeps whole, cuts other compact gates by position, and grows sparse fanout
+squares (X21). Its first repair ended at -170.29 ps with 4,057 failing
+endpoints (X20: +2.51 ps, none): the array pushed the transfer entries west
+and the dispatcher's control east, and the paths between them and the pool
+cross the core through chains of long-wire buffers. Its placed repair,
+which starts from -188.59 ps after legalization, was still running at
+landing. The last
+layout that finished is X11, above.
 
 The epoch check ECO was routed on X11's final database for the first time
 (runs/eco_route.rst): 363 new cells and 49 spare cells, one route of the
@@ -69,8 +96,8 @@ coverage and mutants come from the runs named in the table.
 
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
-| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | +13.45 ps, TNS 0 on this commit's RTL (X19); -21.37 ps on the RTL of the first two port fault passes with flag_any shortened (X18); +20.08 ps on the RTL of c75bd94 before the mends (X14); met | route_pass_14, route_pass_12 |
-| Global routing overflow | 0 | 0 on every layer, no cell over capacity (X9, X10, X11, X14); 155,429 on X18, the RTL of the first two port fault passes (61.1% of the resources used); not run on this commit's RTL; not met for the mended RTL | route_pass_8, route_pass_9, route_pass_14 |
+| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | -170.29 ps after the first repair with this commit's flow (X21, read data queue array; 4,057 failing endpoints); -188.59 ps after legalization, its placed repair still running at landing; +13.45 ps, TNS 0 on this RTL with the flow of 688f25a (X19, X20); +20.08 ps on the RTL of c75bd94 before the mends (X14); not met with this commit's flow | route_pass_15, route_pass_14, route_pass_12 |
+| Global routing overflow | 0 | 0 on every layer, no cell over capacity (X9, X10, X11, X14); on this RTL with the flow of 688f25a: 0 after the first repair and 3 after the clock tree stage (X20, read-only routes), X20's global route stage after the tree's hold stage still in its overflow iterations at landing; 155,429 on X18, the RTL of the first two port fault passes; not run with this commit's flow; not met for the mended RTL | route_pass_8, route_pass_9, route_pass_14, route_pass_15 |
 | Detailed routing | no violation | 0 after 20 passes in 1 h 40 min (X11); 0 after 22 passes in 3 h on 12 threads (X14, RTL of c75bd94); met for those RTLs; not run on this commit's RTL (X19 through its clock tree; X18 stopped at global routing with overflow) | route_pass_10, route_pass_13 |
 | Sign-off routing, lvs, drc | clean, no drc class beyond a stock block's | routing no violation and no open; lvs no short; drc no class beyond a stock block's (141,943 markers in 16 stock rules, 207 of 1,035 windows) | route_pass_10 (X11), `signoff run --record` |
 | Sign-off setup, func and shift, three corners | no negative slack | -137.8 ps at SS in func (668 endpoints, TNS -17.93 ns, worst into a transfer entry's clock gate enable); output setup -54.6 ps at dram_wdata[8]; met at TT and FF and in shift; not met | route_pass_10 (X11) |
@@ -94,7 +121,7 @@ coverage and mutants come from the runs named in the table.
 | cmd_latency_cycles | 10 or less | 10 | X11's sign-off run; this commit's RTL |
 | Bench runs | every run passes | 12 of 12 on this commit's RTL, port_rules with a check of each port fault and case stall_read_error (host reads answered with err behind a full error queue); met | this commit's `make function`, port_faults, port_faults_2, port_faults_3, error_queue_check |
 | Host read rate at a slow cache memory controller | one beat a cycle for single-beat reads answered within 28 cycles of AR and 16-beat reads up to about 500 (Interface specification, DRAM cache port) | 16-beat reads 1.000 beats a cycle at 40, 100 and 480 cycles; single-beat reads 1.000 at 20 cycles and 0.727 (32 / 44) at 40; met at the points measured | case read_rate_latency of run dram, this commit's `make function` |
-| Coverage | 90% of lines and branches | 99.76% of lines (2,964 of 2,971), 99.07% of branches (1,271 of 1,283); met | `make coverage` on this commit's RTL and bench |
+| Coverage | 90% of lines and branches | 99.76% of lines (2,964 of 2,971), 99.06% of branches (1,271 of 1,283); met | `make coverage` on this commit's RTL and bench |
 | Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), control 19 of 20 (95%); survivors: the action pick's order (caught by own check arbiter-order, not by the sign-off bench) and the read table's header_sent reset value (no effect at the ports found); a copy of the RTL with the dispatcher's error_open made `~read_held \| error_room`, outside the draw, fails case stall_read_error; met | `make mutants` on this commit's RTL and bench, error_queue_check |
 | Epoch check ECO | the change on the closed database, 400 new cells at most, its own sign-off | 363 new cells and 49 spare cells on X11's database, routed with 7 violations left; sign-off by group: frozen items kept, equiv and rtl fail in bank 7 (mapping fault, fixed and proved, not laid out again), setup -131.2 ps; the patched copy of this commit passes 12 of 12 runs; not met | eco_route, eco_epoch, this commit's `make eco-function` |
 
@@ -105,21 +132,23 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs two jobs side by side. One is synthesis, floorplan, pin and macro
-placement, the power grid, the scan swap, the fence pool's array, global
+placement, the power grid, the scan swap, the fence pool's and the read
+data queue's arrays, global
 placement with the scan chains (routability-driven, without the timing
 reweight that the full flow uses), legalization, `signoff run --early` on
 that database, and `scripts/check_floorplan.tcl` with its failing case. The
 other is `signoff run signoff/muskie_ote.toml --only lock,design,bench`,
 then the mutant draw and coverage (`--only mutants`, `--only coverage`).
 Timing-driven placement, the later stages and the own checks run under
-`make signoff`, outside CI. On a clean clone of commit c2b59c5, `.ci/run`
+`make signoff`, outside CI. On a clean clone of commit 21da09a, `.ci/run`
 (which calls `make ci` after installing make, jq and python3) passed in
-2,820 s (47 minutes) with an empty HOME, with the sign-off checks on 8
-threads and nothing else on the machine: bench (15 of 15 items), mutants
-(29 of 30, control 19 of 20), coverage (99.76% of lines, 99.07% of
-branches), synthesis, the floorplan checks (63.72% utilization at the
-floorplan) and early sign-off passed. The commits after c2b59c5 change only
-text.
+2,542 s (42 minutes) with an empty HOME, with the sign-off checks on 8
+threads beside two layout trials: bench (15 of 15 items), mutants (29 of
+30, control 19 of 20), coverage (99.76% of lines, 99.06% of branches),
+synthesis, the floorplan checks (63.72% utilization at the floorplan) and
+early sign-off passed. The commits after 21da09a add two diagnostic scripts
+that CI does not run (scripts/density_squares.tcl, scripts/stage_changes.tcl)
+and change text.
 
 | Target | What it does |
 |---|---|
@@ -129,6 +158,7 @@ text.
 | `make placed-timing` | Slow-corner paths of the placed database |
 | `make unit-map` | Picture of the placed database with its registers coloured by unit |
 | `make congestion-map` | Picture of global routing's congestion report over its placement |
+| `make congestion-nets [CONGESTION_WINDOW='x0 y0 x1 y1']`, `make congestion-nets-test` | The nets that cross global routing's overflowed cells, by unit and driver kind, within a window in microns, and the same reading stopping on two bad reports |
 | `make cts`, `make route`, `make final`, `make gds`, `make views` | Clock tree, routing (global route with repair, hold stage, detailed route), the ECO stage and the final database, and the hand-off views (GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of each mode, pin order) |
 | `make final ROUTE_END_ITERATION=0`, `make gds ROUTE_END_ITERATION=0` | A first full pass: the detailed router stops after its first pass, and the final stage reads its database without the ECO stage |
 | `make FLOW_ROUTED=build/flow/5_2_detail_route.odb gds` | The final database and GDS straight from the detailed route, without the ECO stage (trials X9 and X11) |
@@ -162,7 +192,7 @@ the content of its inputs changes.
 | model/ | Murphi models of the protocol and the bank pipeline |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | Synthesis settings and the Tcl stages |
-| scripts/ | Floorplan, scan shift, four-state and SLVT checks, layout picture, hold census and clock arrival diagnostics (run by hand, each with its usage in its header) |
+| scripts/ | Floorplan, scan shift, four-state and SLVT checks, layout picture, hold census, clock arrival, cell density and stage change diagnostics (run by hand, each with its usage in its header) |
 | signoff/ | Sign-off configuration, locked limits and open items |
 | doc/ | Specification, interface, protocol models, review table, integration notes, status and known issues |
 | runs/ | Run table, run records and pictures |
@@ -178,14 +208,23 @@ with its figures, and the weaknesses found and not fixed.
   in signoff/pending with X11's figures. X11's final database was taken
   straight from the detailed route, without the flow's ECO stage.
 - The layout and sign-off of this commit's RTL (the port fault mends of
-  all three passes), and the ECO on it: X19 is placed at +13.45 ps and through its clock tree (-46.02 ps of setup, -61.54 ps of hold on the estimate); the route, the whole sign-off and the ECO's layout on it are still to run. From placement to the tree's hold stage X18 lost 81.9 ps of slack, against 24.7 ps for X14 (route_pass_14).
+  all three passes), and the ECO on it. With the flow of 688f25a (X19, X20)
+  it places at +13.45 ps, and its clock tree stage crowds the east third
+  (95% of its area with padding after the hold stage; X18's global route
+  ended with 155,429 overflows, X20's was still running at landing).
+  With this commit's flow (X21) the read data queue is an array and the
+  tree keeps its gates whole, but placement misses its target
+  (-170.29 ps after the first repair). Route, whole sign-off and the ECO's layout on this
+  RTL are still to run (route_pass_15).
 - The epoch check ECO: routed on X11 with seven violations left and a wrong
   bank 7 mapping (eco_route); the fixed mapping has not been laid out, and
   the ECO's own paths miss setup by up to 93.7 ps. Each ECO route is a
   route of the whole design (2 h 38 min on 8 threads). No ECO views.
 - Release 1.0 and a whole `make signoff` from a clean checkout.
-- Routability of the mended RTL: X18's global route overflowed on every
-  layer (155,429, route_pass_14), and the cause is not yet mapped.
+- Routability of the mended RTL: read on X20, the overflow is the east
+  third's cell density after the clock tree stage, not one kind of net
+  (route_pass_15). X21's array moves the read data queue out of that third,
+  at a cost in setup that the array's place has to win back.
 - The clock tree's targets (latest sink 462.4 ps at the slow corner on X11
   against 350 ps, branch spread 68.8 ps on X10 against 40 ps).
 - About 950 cells over the macro row after global placement.
