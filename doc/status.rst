@@ -122,7 +122,8 @@ Open
   legalizations crowd the east third (92% of its area with padding after
   the tree, 95% after the hold stage; 5,468 gate clones, 1,720 of them for
   the read data queue's 32 gates), and X20's global route stage after the
-  hold stage was still in its overflow iterations at landing. This commit's flow places the read data
+  hold stage ended with 254,679 overflows at 60.61% of the resources and
+  5.41 m of wire, nearly all in the east third. This commit's flow places the read data
   queue as an array and keeps compact gates whole (X21); its first repair
   ended at -170.29 ps with 4,057 failing endpoints, because the array
   pushed the transfer entries and the dispatcher's control apart; its placed

@@ -171,9 +171,27 @@ X20's global route stage
 ------------------------
 
 The flow's global route stage on X20's tree hold stage (8 threads, beside
-the other runs of this pass) had run its overflow iterations for more than
-80 minutes and reached the 13th of 15 when this record was written; its
-figures are not here.
+the other runs of this pass) ended its 15 extra iterations after 2 h 3 min
+with overflow on every layer, as X18's did, and skipped its repair::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             1638466       1102859           67.31%            13 /  1 / 76979
+  M3             2435195       1886106           77.45%             1 / 12 / 54816
+  M4             2105516       1551302           73.68%            12 /  1 / 47192
+  M5             2379344       1465526           61.59%             2 /  9 / 30897
+  M6             2076546       1093069           52.64%             8 /  1 / 28420
+  M7             2219376        692334           31.19%             1 /  7 / 16375
+  Total         12854443       7791196           60.61%            37 / 31 / 254679
+  [INFO GRT-0018] Total wirelength: 5408246 um
+
+Its congestion report holds 20,000 overflowed cells, the most that the
+router writes, and 19,936 of them lie in the east third. There ``make
+congestion-nets`` reads 604,169 crossings over 54,189 nets: mapped logic
+without a unit's name 41.9%, the read data queue 20.3% (the largest unit),
+the fence pool 7.5%, long-wire buffers 7.1%, the link's request queue 4.9%
+and fanout tree buffers 3.8%; by driver, flip-flop outputs 30.2% and
+inverters 15.3%. So after the hold stage the read data queue's nets lead
+the crossings in the crowded third.
 
 Not run
 -------

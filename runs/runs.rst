@@ -165,10 +165,10 @@ route_pass_14, X19 (RTL of        tree hold stage   -46.02      -0.56      -61.5
 5fe6fe4, the third port fault     (placed +13.45,                          (FF,                  run    (75%)
 pass; 8 threads)                  TNS 0)                                   tree
                                                                            est.)
-route_pass_15, X20 (X19 again:    tree hold stage   -46.02      -0.56      -61.54    3 after     not    72,099 placed
-RTL of 5fe6fe4, flow of           (placed +13.45,                          (FF,      the tree    run    (75%)
-2121c86; 8 threads)               TNS 0)                                   tree      stage,
-                                                                           est.)     read only
+route_pass_15, X20 (X19 again:    global route      -46.02      -0.56      -61.54    254,679     not    72,099 placed
+RTL of 5fe6fe4, flow of           with overflow     (tree       (tree      (FF,      (60.6%      run    (75%)
+2121c86; 8 threads)               (placed +13.45,   hold        hold       tree      used)
+                                  TNS 0)            stage)      stage)     est.)
 eco_route, epoch check routed     route of the      -131.2      -18.54     -2.7      not read    7      363 new cells,
 on X11's final database (8        whole design,     (SS)        (SS)       (FF)                  left   49 spares
 threads; sign-off by group)       final and GDS;

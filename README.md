@@ -65,9 +65,11 @@ gates, whose registers the placer had spread over 155 um by 130 um, into
 1,720, and its legalization moved 14,565 cells by 5 um or more, so the
 east third's cells with padding fill 92% of its area after the tree and 95%
 after its hold stage, and 3 overflows are left after the tree stage alone
-(4.30 m of wire). X20's own global route stage, after the hold stage, was
-still in its overflow iterations at landing. No kind of net leads the crossings of the overflowed
-cells; it is the cells' density. X18, the RTL of the first two passes,
+(4.30 m of wire). X20's own global route stage, after the hold stage,
+ended with 254,679 overflows at 60.61% of the resources and 5.41 m of
+wire, 19,936 of its 20,000 reported cells in the east third, where the
+read data queue's nets take 20.3% of the crossings, more than any other
+unit. X18, the RTL of the first two passes,
 ended its global route with 155,429 overflows.
 
 This commit's flow places the read data queue as an array west of the
@@ -97,7 +99,7 @@ coverage and mutants come from the runs named in the table.
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
 | Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | -170.29 ps after the first repair with this commit's flow (X21, read data queue array; 4,057 failing endpoints); -188.59 ps after legalization, its placed repair still running at landing; +13.45 ps, TNS 0 on this RTL with the flow of 688f25a (X19, X20); +20.08 ps on the RTL of c75bd94 before the mends (X14); not met with this commit's flow | route_pass_15, route_pass_14, route_pass_12 |
-| Global routing overflow | 0 | 0 on every layer, no cell over capacity (X9, X10, X11, X14); on this RTL with the flow of 688f25a: 0 after the first repair and 3 after the clock tree stage (X20, read-only routes), X20's global route stage after the tree's hold stage still in its overflow iterations at landing; 155,429 on X18, the RTL of the first two port fault passes; not run with this commit's flow; not met for the mended RTL | route_pass_8, route_pass_9, route_pass_14, route_pass_15 |
+| Global routing overflow | 0 | 0 on every layer, no cell over capacity (X9, X10, X11, X14); on this RTL with the flow of 688f25a: 0 after the first repair and 3 after the clock tree stage (X20, read-only routes), 254,679 after the tree's hold stage (X20, the flow's global route stage, 60.61% of the resources); 155,429 on X18, the RTL of the first two port fault passes; not run with this commit's flow; not met for the mended RTL | route_pass_8, route_pass_9, route_pass_14, route_pass_15 |
 | Detailed routing | no violation | 0 after 20 passes in 1 h 40 min (X11); 0 after 22 passes in 3 h on 12 threads (X14, RTL of c75bd94); met for those RTLs; not run on this commit's RTL (X19 through its clock tree; X18 stopped at global routing with overflow) | route_pass_10, route_pass_13 |
 | Sign-off routing, lvs, drc | clean, no drc class beyond a stock block's | routing no violation and no open; lvs no short; drc no class beyond a stock block's (141,943 markers in 16 stock rules, 207 of 1,035 windows) | route_pass_10 (X11), `signoff run --record` |
 | Sign-off setup, func and shift, three corners | no negative slack | -137.8 ps at SS in func (668 endpoints, TNS -17.93 ns, worst into a transfer entry's clock gate enable); output setup -54.6 ps at dram_wdata[8]; met at TT and FF and in shift; not met | route_pass_10 (X11) |
@@ -211,7 +213,7 @@ with its figures, and the weaknesses found and not fixed.
   all three passes), and the ECO on it. With the flow of 688f25a (X19, X20)
   it places at +13.45 ps, and its clock tree stage crowds the east third
   (95% of its area with padding after the hold stage; X18's global route
-  ended with 155,429 overflows, X20's was still running at landing).
+  ended with 155,429 overflows, X20's with 254,679).
   With this commit's flow (X21) the read data queue is an array and the
   tree keeps its gates whole, but placement misses its target
   (-170.29 ps after the first repair). Route, whole sign-off and the ECO's layout on this
