@@ -126,8 +126,10 @@ Open
   5.41 m of wire, nearly all in the east third. This commit's flow places the read data
   queue as an array and keeps compact gates whole (X21); its first repair
   ended at -170.29 ps with 4,057 failing endpoints, because the array
-  pushed the transfer entries and the dispatcher's control apart; its placed
-  repair had not finished at landing.
+  pushed the transfer entries and the dispatcher's control apart, and it
+  placed at -176.40 ps. Its tree stage made 320 gates for the queue and 778
+  for the pool (X20: 1,720 and 1,711) and left the east third at 86% (X20:
+  92%); its tree repair, hold stage and global route had not finished.
   X18, the RTL of the first two passes, ended its global route with 155,429
   overflows. X14, the RTL of c75bd94 before the mends, routed with no
   violation in 22 passes and read -83.83 ps of setup at the slow corner and

@@ -164,8 +164,31 @@ and 87%).
    transfer entries in orange west of the queue.
 
 X21's placed repair started from -188.59 ps (TNS -100.3 ns, 4,574
-endpoints) after legalization and was still running when this record was
-written.
+endpoints) after legalization and ended, after 6,080 s, at -176.40 ps with
+TNS -52.99 ns and 69,420 um2, against the placement target of -56 ps.
+
+X21's tree stage, against X20's (scripts/stage_changes.tcl,
+scripts/density_squares.tcl, and the first routing pass of the read-only
+global route with the constraints read):
+
+==========================================  ==============  ==============
+Figure                                      X20             X21
+==========================================  ==============  ==============
+Gates after the tree (read data queue,      1,720 and       320 and
+fence pool)                                 1,711           778
+New cells of the tree stage                 7,443,          4,825,
+                                            1,928 um2       1,198 um2
+Cells moved 5 um or more by its             14,565          3,631
+legalization
+Mean move, HPWL change of its legalization  0.96 um, +12%   0.39 um, +4%
+East third after the tree (fullest square)  92% (98%)       86% (97%)
+First routing pass: overflow                86,733          60,707
+First routing pass: usage and wire          45.97%, 4.07 m  44.97%, 3.97 m
+==========================================  ==============  ==============
+
+So the array and the gates cut by position do what the reading asked of
+them at the tree stage, at the cost of placement timing that X21 leaves
+120 ps short of its target.
 
 X20's global route stage
 ------------------------
@@ -196,9 +219,8 @@ the crossings in the crowded third.
 Not run
 -------
 
-X21's clock tree stage and global route were started after its placed
-repair and had not finished when this record was written; their figures
-are not here. Neither trial reached detailed routing, and no sign-off or
+X21's tree repair and hold stage, and its global route, had not finished
+when this record was written; their figures are not here. Neither trial reached detailed routing, and no sign-off or
 ECO ran in this pass.
 
 The reading points to a place for the array where the placer had put the

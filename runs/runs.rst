@@ -169,6 +169,11 @@ route_pass_15, X20 (X19 again:    global route      -46.02      -0.56      -61.5
 RTL of 5fe6fe4, flow of           with overflow     (tree       (tree      (FF,      (60.6%      run    (75%)
 2121c86; 8 threads)               (placed +13.45,   hold        hold       tree      used)
                                   TNS 0)            stage)      stage)     est.)
+route_pass_15, X21 (RTL of        placed repair;    -176.40     -52.99     not       not run     not    69,420 placed
+5fe6fe4, flow of 21da09a: read    tree stage        (placed)    (placed)   read      (tree:      run    (73%)
+data queue array; 8 threads)      started                                            60,707 at
+                                                                                     first
+                                                                                     pass)
 eco_route, epoch check routed     route of the      -131.2      -18.54     -2.7      not read    7      363 new cells,
 on X11's final database (8        whole design,     (SS)        (SS)       (FF)                  left   49 spares
 threads; sign-off by group)       final and GDS;

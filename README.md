@@ -78,9 +78,12 @@ keeps whole, cuts other compact gates by position, and grows sparse fanout
 squares (X21). Its first repair ended at -170.29 ps with 4,057 failing
 endpoints (X20: +2.51 ps, none): the array pushed the transfer entries west
 and the dispatcher's control east, and the paths between them and the pool
-cross the core through chains of long-wire buffers. Its placed repair,
-which starts from -188.59 ps after legalization, was still running at
-landing. The last
+cross the core through chains of long-wire buffers. It placed at
+-176.40 ps (TNS -52.99 ns), against the target of -56 ps. Its tree stage
+made 320 gates for the queue and 778 for the pool (X20: 1,720 and 1,711),
+moved 3,631 cells by 5 um or more (X20: 14,565) and left the east third at
+86% (X20: 92%); its tree repair, hold stage and global route had not
+finished at landing. The last
 layout that finished is X11, above.
 
 The epoch check ECO was routed on X11's final database for the first time
@@ -98,7 +101,7 @@ coverage and mutants come from the runs named in the table.
 
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
-| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | -170.29 ps after the first repair with this commit's flow (X21, read data queue array; 4,057 failing endpoints); -188.59 ps after legalization, its placed repair still running at landing; +13.45 ps, TNS 0 on this RTL with the flow of 688f25a (X19, X20); +20.08 ps on the RTL of c75bd94 before the mends (X14); not met with this commit's flow | route_pass_15, route_pass_14, route_pass_12 |
+| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | -170.29 ps after the first repair with this commit's flow (X21, read data queue array; 4,057 failing endpoints); placed at -176.40 ps, TNS -52.99 ns (X21); +13.45 ps, TNS 0 on this RTL with the flow of 688f25a (X19, X20); +20.08 ps on the RTL of c75bd94 before the mends (X14); not met with this commit's flow | route_pass_15, route_pass_14, route_pass_12 |
 | Global routing overflow | 0 | 0 on every layer, no cell over capacity (X9, X10, X11, X14); on this RTL with the flow of 688f25a: 0 after the first repair and 3 after the clock tree stage (X20, read-only routes), 254,679 after the tree's hold stage (X20, the flow's global route stage, 60.61% of the resources); 155,429 on X18, the RTL of the first two port fault passes; not run with this commit's flow; not met for the mended RTL | route_pass_8, route_pass_9, route_pass_14, route_pass_15 |
 | Detailed routing | no violation | 0 after 20 passes in 1 h 40 min (X11); 0 after 22 passes in 3 h on 12 threads (X14, RTL of c75bd94); met for those RTLs; not run on this commit's RTL (X19 through its clock tree; X18 stopped at global routing with overflow) | route_pass_10, route_pass_13 |
 | Sign-off routing, lvs, drc | clean, no drc class beyond a stock block's | routing no violation and no open; lvs no short; drc no class beyond a stock block's (141,943 markers in 16 stock rules, 207 of 1,035 windows) | route_pass_10 (X11), `signoff run --record` |
@@ -216,7 +219,7 @@ with its figures, and the weaknesses found and not fixed.
   ended with 155,429 overflows, X20's with 254,679).
   With this commit's flow (X21) the read data queue is an array and the
   tree keeps its gates whole, but placement misses its target
-  (-170.29 ps after the first repair). Route, whole sign-off and the ECO's layout on this
+  (-176.40 ps placed). Route, whole sign-off and the ECO's layout on this
   RTL are still to run (route_pass_15).
 - The epoch check ECO: routed on X11 with seven violations left and a wrong
   bank 7 mapping (eco_route); the fixed mapping has not been laid out, and
