@@ -184,11 +184,16 @@ Mean move, HPWL change of its legalization  0.96 um, +12%   0.39 um, +4%
 East third after the tree (fullest square)  92% (98%)       86% (97%)
 First routing pass: overflow                86,733          60,707
 First routing pass: usage and wire          45.97%, 4.07 m  44.97%, 3.97 m
+After 15 extra iterations, no constraints   3               40
+After 15 extra iterations: usage and wire   48.90%, 4.30 m  48.17%, 4.27 m
 ==========================================  ==============  ==============
 
-So the array and the gates cut by position do what the reading asked of
-them at the tree stage, at the cost of placement timing that X21 leaves
-120 ps short of its target.
+So the array and the gates cut by position take the tree stage's clones
+and moves down as the reading asked, and its first routing pass overflows
+less; after the router's extra iterations both trees route nearly clean,
+X21 with 40 overflows against X20's 3, so the tree stage alone does not
+yet show the gain, which has to come after the hold stage, where X20
+overflowed. X21 leaves placement timing 120 ps short of its target.
 
 X20's global route stage
 ------------------------
