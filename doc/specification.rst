@@ -1658,18 +1658,23 @@ each row's clock gate drove a tree across it, and the 512 gates stacked on
 one spot where global routing overflowed (sixth and seventh route passes).
 
 The dispatcher's read data queue is placed as an array after the pool's,
-and held in place from then on. Each of its 32 places gets a slot of eight
-standard rows with its 266 registers in bit order on every other row, 67 a
+and held in place from then on. Each of its 32 places gets a slot of six
+standard rows with its 266 registers in bit order on every other row, 89 a
 row, and the rows between left to the read multiplexer. Bit b stands at the
 same x in every slot, so that its write data and the and-or that reads it
-run down one column. The 32 slots stand stacked north from (100, 151) µm,
-98.9 µm by 69.1 µm, west of the pool against the north edge, between the
-pins of host read data and of DRAM read data, which the queue's data flows
-between. Each place's clock gate is cut into 10 gates of at most 32
-registers within 20 µm, which the clock tree keeps whole. Left to the
-placer, each place's registers lay spread bit by bit over 155 µm by 130 µm
-of the east third, and the clock tree cut the 32 gates into 1,720 whose
-cells crowded that third (fifteenth route pass).
+run down one column. The 32 slots stand stacked north from (302, 166) µm,
+131.6 µm by 51.8 µm, above the east end of the pool against the north edge,
+where the placer puts the queue when it is free. Each place's clock gate is
+cut into 12 gates of at most 32 registers within about 22 µm, which the
+clock tree keeps whole. Left to the placer, each place's registers lay
+spread bit by bit over 155 µm by 130 µm of the east third, and the clock
+tree cut the 32 gates into 1,720 whose cells crowded that third (fifteenth
+route pass). Placed west of the pool, between the pins of host read data
+and of DRAM read data, or above the pool's west part, the array pushed the
+transfer entries and the dispatcher's control further from the logic that
+they meet, and the first repair ended 53 ps and 27 ps further from the
+setup target than with the array in the north-east (fifteenth and
+sixteenth route passes).
 
 Global placement aims at a density of 0.70, where the padded cells take 58%
 of the band's free area, with bins of 3.4 µm by 1.7 µm (128 by 128). The

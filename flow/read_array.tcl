@@ -11,9 +11,8 @@ read_stage_input
 #
 # Here each place is a slot of registers in bit order, and a bit stands at the same x in every
 # slot, so that a bit's write data and the and-or that reads it run down one column. The array
-# stands between the north pins of DRAM read data and those of host read data, which its data
-# flows between. Each slot's gate is split into runs of registers of its own, at most
-# clock_gate_fanout each and within clock_gate_span, which the tree stage keeps whole.
+# stands where flow/settings.tcl puts it. Each slot's gate is split into runs of registers of its
+# own, at most clock_gate_fanout each and within clock_gate_span, which the tree stage keeps whole.
 
 # places of the queue, by query
 set places [dict create]

@@ -96,16 +96,18 @@ set pool_tier_gap 4
 set pool_array_origin {204.0 94.0}
 
 # dispatcher read data queue array, before global placement
-# 32 places of 266 registers, each a slot of 4 register rows with a free row above each, 67
-# registers across, so 97.7 um wide with padding and 69.1 um high for the 32 slots. The array
-# stands west of the fence pool's array (x 204 um) and against the north edge, between the pins of
-# host read data (x 76 to 138 um) and of DRAM read data (x 251 to 312 um).
+# 32 places of 266 registers, each a slot of 3 register rows with a free row above each, 89
+# registers across, so 131.6 um wide with padding and 51.8 um high for the 32 slots. The array
+# stands above the east end of the fence pool's array, against the north edge, where the placer
+# puts the queue when it is free (trial X20). West of the pool, between the pins of host read data
+# and of DRAM read data, it pushed the transfer entries to the west edge and the dispatcher's
+# control to the east edge, and the first repair ended 170 ps short (trial X21).
 set read_array_register_pattern {^u_dispatcher\.u_read_data\.storage\\\[(\d+)\\\]\\\[(\d+)\\\]}
 set read_array_places 32
 set read_array_bits 266
-set read_array_rows 4
-set read_array_origin {100.0 151.0}
-set read_array_width 104.0
+set read_array_rows 3
+set read_array_origin {302.0 166.0}
+set read_array_width 136.0
 # the fanout and span up to which the tree stage keeps a gate whole, which the array's gate runs
 # are cut to
 set clock_gate_fanout 32
