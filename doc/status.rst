@@ -123,13 +123,20 @@ Open
   the tree, 95% after the hold stage; 5,468 gate clones, 1,720 of them for
   the read data queue's 32 gates), and X20's global route stage after the
   hold stage ended with 254,679 overflows at 60.61% of the resources and
-  5.41 m of wire, nearly all in the east third. This commit's flow places the read data
-  queue as an array and keeps compact gates whole (X21); its first repair
-  ended at -170.29 ps with 4,057 failing endpoints, because the array
-  pushed the transfer entries and the dispatcher's control apart, and it
-  placed at -176.40 ps. Its tree stage made 320 gates for the queue and 778
-  for the pool (X20: 1,720 and 1,711) and left the east third at 86% (X20:
-  92%); its tree repair, hold stage and global route had not finished.
+  5.41 m of wire, nearly all in the east third. This commit's flow places
+  the read data queue as an array above the east end of the fence pool and
+  keeps compact gates whole (X22, route_pass_16); its first repair ended at
+  -117.77 ps with 2,325 failing endpoints and it placed at -113.79 ps (TNS
+  -4.02 ns, 80 endpoints below zero, from the dram_wready port to the W
+  channel's output registers and from the dispatcher's read_in_slot to
+  host_beat_room), against the target of -56 ps. With the array west of
+  the pool (X21) it placed at -176.40 ps and above the pool's west part
+  (X23) at -146.20 ps. X22's tree, run by hand on its legalized placement
+  before the placed repair, made 384 gates for the queue and 785 for the
+  pool (X20: 1,720 and 1,711), moved 5,479 cells by 5 um or more (X20:
+  14,565) and left the east third at 91% (X20: 92%); it routes read only
+  with no overflow at 4.04 m. The flow's own tree stages on X22's placement,
+  its global route and detailed route have not finished.
   X18, the RTL of the first two passes, ended its global route with 155,429
   overflows. X14, the RTL of c75bd94 before the mends, routed with no
   violation in 22 passes and read -83.83 ps of setup at the slow corner and
@@ -254,7 +261,10 @@ Weaknesses
   1,720, and the east third's cells with padding filled 95% of its area
   after the tree's hold stage, so every legalization from the tree on moved
   thousands of cells and is left unbounded. The flow now places it as an
-  array west of the pool (route_pass_15); that placement has not been
+  array above the east end of the pool (route_pass_16), where the east
+  third is the fullest of the three (89% after legalization, 91% after the
+  tree), and every place of the array that was tried (X21, X22, X23) costs
+  placement slack against the free queue; that placement has not been
   routed.
 - A host read dropped at its first beat is issued again, so in the cases
   that the Interface specification (DRAM cache port) names the DRAM port

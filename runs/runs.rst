@@ -174,6 +174,15 @@ route_pass_15, X21 (RTL of        placed repair;    -176.40     -52.99     not  
 data queue array; 8 threads)      started                                            60,707 at
                                                                                      first
                                                                                      pass)
+route_pass_16, X22 (RTL of        placed repair;    -113.79     -4.02      not       0 (read     not    69,136 placed
+5fe6fe4, flow of 60d9e2c: read    flow's tree       (placed)    (placed)   read      only,       run    (72%)
+data queue array in the           stages running                                     after the
+north-east; 8 threads)                                                               first
+                                                                                     repair)
+route_pass_16, X23 (X22 with      placed repair     -146.20     -117.53    not       not run     not    69,190 placed
+the array above the pool's                          (placed)    (placed)   read                  run    (72%)
+west part, not committed; 8
+threads)
 eco_route, epoch check routed     route of the      -131.2      -18.54     -2.7      not read    7      363 new cells,
 on X11's final database (8        whole design,     (SS)        (SS)       (FF)                  left   49 spares
 threads; sign-off by group)       final and GDS;
@@ -190,7 +199,7 @@ eco_epoch.rst, placement_macro_row.rst, dram_latency.rst, link_pair.rst,
 reissue_loop.rst, estimate_correlation.rst, route_pass_11.rst,
 eco_route.rst, port_faults.rst, route_pass_12.rst, port_faults_2.rst,
 route_pass_13.rst, port_faults_3.rst, route_pass_14.rst,
-error_queue_check.rst and route_pass_15.rst. The landing
+error_queue_check.rst, route_pass_15.rst and route_pass_16.rst. The landing
 check of commit 210fa34 ran `make -j4 ci placed-timing` on a clean checkout
 (8 threads per stage): the bench, coverage and the mutant draw, synthesis
 (154,972 cells), early sign-off and every floorplan check passed, and the

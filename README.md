@@ -48,9 +48,9 @@ host_rdata is full (runs/error_queue_check.rst), and run dram with the host
 read rate at DRAM latencies of 20 to 480 cycles.
 
 This RTL has not been routed or signed off (runs/route_pass_14.rst,
-runs/route_pass_15.rst). The bench, coverage and mutant figures of the
-table come from the tree of commit 9a42197 and the landing check of
-21da09a, and the own-check figures from that of 3178d4c; all carry the RTL
+runs/route_pass_15.rst, runs/route_pass_16.rst). The bench, coverage and
+mutant figures of the table come from the tree of commit 9a42197 and the
+landing check of 60d9e2c, and the own-check figures from that of 3178d4c; all carry the RTL
 of 5fe6fe4, which is this commit's RTL.
 
 Trial X19, this RTL with the flow of 688f25a, synthesized to 219,431 cells
@@ -72,19 +72,28 @@ read data queue's nets take 20.3% of the crossings, more than any other
 unit. X18, the RTL of the first two passes,
 ended its global route with 155,429 overflows.
 
-This commit's flow places the read data queue as an array west of the
-fence pool, with each place's gate cut into 10 compact gates that the tree
-keeps whole, cuts other compact gates by position, and grows sparse fanout
-squares (X21). Its first repair ended at -170.29 ps with 4,057 failing
-endpoints (X20: +2.51 ps, none): the array pushed the transfer entries west
-and the dispatcher's control east, and the paths between them and the pool
-cross the core through chains of long-wire buffers. It placed at
--176.40 ps (TNS -52.99 ns), against the target of -56 ps. Its tree stage
-made 320 gates for the queue and 778 for the pool (X20: 1,720 and 1,711),
-moved 3,631 cells by 5 um or more (X20: 14,565) and left the east third at
-86% (X20: 92%); its tree repair, hold stage and global route had not
-finished at landing. The last
-layout that finished is X11, above.
+This commit's flow places the read data queue as an array above the east
+end of the fence pool, against the north edge, with each place's gate cut
+into 12 compact gates that the tree keeps whole (X22, runs/route_pass_16.rst).
+Its first repair ended at -117.77 ps with 2,325 failing endpoints, and
+it placed at -113.79 ps (TNS -4.02 ns, 80 endpoints below zero),
+against the placement target of -56 ps: the paths left run from the
+dram_wready port to the W channel's output registers (33 endpoints),
+through an and-or beside the transfer buffer's macros, and from the
+dispatcher's read_in_slot to its host_beat_room and free_at_least (35). With the array
+west of the pool (X21) the first repair ended at -170.29 ps, and above the pool's west part (X23) at -144.36 ps
+(placed -146.20 ps), so each of the three places misses the placement
+target of -56 ps, where the free queue of X20 met it: the array takes the
+north band from logic that meets the north pins, the link's request queue
+in X22, and the paths from the link, the transfer engine and the DRAM
+write port to it cross the core. X22 routes after its first repair (read
+only: no overflow, 3.31 m of wire). Its tree, run by hand on its
+legalized placement before the placed repair, made 384 gates for the
+queue and 785 for the pool (X20: 1,720 and 1,711), moved 5,479 cells by 5
+um or more (X20: 14,565) and routes read only with no overflow at 4.04 m
+(X20: 3 overflows, 4.30 m). The flow's own tree stages on X22's placed
+database had not finished at this commit, and its global route and detailed
+route have not run. The last layout that finished is X11, above.
 
 The epoch check ECO was routed on X11's final database for the first time
 (runs/eco_route.rst): 363 new cells and 49 spare cells, one route of the
@@ -101,8 +110,8 @@ coverage and mutants come from the runs named in the table.
 
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
-| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | -170.29 ps after the first repair with this commit's flow (X21, read data queue array; 4,057 failing endpoints); placed at -176.40 ps, TNS -52.99 ns (X21); +13.45 ps, TNS 0 on this RTL with the flow of 688f25a (X19, X20); +20.08 ps on the RTL of c75bd94 before the mends (X14); not met with this commit's flow | route_pass_15, route_pass_14, route_pass_12 |
-| Global routing overflow | 0 | 0 on every layer, no cell over capacity (X9, X10, X11, X14); on this RTL with the flow of 688f25a: 0 after the first repair and 3 after the clock tree stage (X20, read-only routes), 254,679 after the tree's hold stage (X20, the flow's global route stage, 60.61% of the resources); 155,429 on X18, the RTL of the first two port fault passes; not run with this commit's flow; not met for the mended RTL | route_pass_8, route_pass_9, route_pass_14, route_pass_15 |
+| Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | -117.77 ps after the first repair with this commit's flow (X22, read data queue array in the north-east; 2,325 failing endpoints); placed at -113.79 ps, TNS -4.02 ns, 80 endpoints below zero (X22); -146.20 ps placed with the array above the pool's west part (X23) and -176.40 ps west of the pool (X21); +13.45 ps, TNS 0 on this RTL with the flow of 688f25a (X19, X20); +20.08 ps on the RTL of c75bd94 before the mends (X14); not met with this commit's flow | route_pass_16, route_pass_15, route_pass_14, route_pass_12 |
+| Global routing overflow | 0 | 0 on every layer, no cell over capacity (X9, X10, X11, X14); on this RTL with this commit's flow, read-only routes: 0 after the first repair (X22, 3.31 m) and 0 after a tree run by hand on X22's legalized placement (4.04 m); with the flow of 688f25a: 0 after the first repair and 3 after the clock tree stage (X20, read-only routes), 254,679 after the tree's hold stage (X20, the flow's global route stage, 60.61% of the resources); 155,429 on X18, the RTL of the first two port fault passes; the flow's global route stage not run with this commit's flow; not met for the mended RTL | route_pass_8, route_pass_9, route_pass_14, route_pass_15, route_pass_16 |
 | Detailed routing | no violation | 0 after 20 passes in 1 h 40 min (X11); 0 after 22 passes in 3 h on 12 threads (X14, RTL of c75bd94); met for those RTLs; not run on this commit's RTL (X19 through its clock tree; X18 stopped at global routing with overflow) | route_pass_10, route_pass_13 |
 | Sign-off routing, lvs, drc | clean, no drc class beyond a stock block's | routing no violation and no open; lvs no short; drc no class beyond a stock block's (141,943 markers in 16 stock rules, 207 of 1,035 windows) | route_pass_10 (X11), `signoff run --record` |
 | Sign-off setup, func and shift, three corners | no negative slack | -137.8 ps at SS in func (668 endpoints, TNS -17.93 ns, worst into a transfer entry's clock gate enable); output setup -54.6 ps at dram_wdata[8]; met at TT and FF and in shift; not met | route_pass_10 (X11) |
@@ -145,15 +154,13 @@ that database, and `scripts/check_floorplan.tcl` with its failing case. The
 other is `signoff run signoff/muskie_ote.toml --only lock,design,bench`,
 then the mutant draw and coverage (`--only mutants`, `--only coverage`).
 Timing-driven placement, the later stages and the own checks run under
-`make signoff`, outside CI. On a clean clone of commit 21da09a, `.ci/run`
+`make signoff`, outside CI. On a clean clone of commit 60d9e2c, `.ci/run`
 (which calls `make ci` after installing make, jq and python3) passed in
-2,542 s (42 minutes) with an empty HOME, with the sign-off checks on 8
-threads beside two layout trials: bench (15 of 15 items), mutants (29 of
-30, control 19 of 20), coverage (99.76% of lines, 99.06% of branches),
-synthesis, the floorplan checks (63.72% utilization at the floorplan) and
-early sign-off passed. The commits after 21da09a add two diagnostic scripts
-that CI does not run (scripts/density_squares.tcl, scripts/stage_changes.tcl)
-and change text.
+2,771 s (46 minutes) with an empty HOME, on 8 threads beside two layout
+trials: bench (15 of 15 items), mutants (29 of 30, control 19 of 20),
+coverage (99.76% of lines, 99.06% of branches), synthesis, the floorplan
+checks (63.72% utilization at the floorplan) and early sign-off passed.
+The commits after 60d9e2c change text and add a run record and its picture.
 
 | Target | What it does |
 |---|---|
@@ -217,10 +224,12 @@ with its figures, and the weaknesses found and not fixed.
   it places at +13.45 ps, and its clock tree stage crowds the east third
   (95% of its area with padding after the hold stage; X18's global route
   ended with 155,429 overflows, X20's with 254,679).
-  With this commit's flow (X21) the read data queue is an array and the
-  tree keeps its gates whole, but placement misses its target
-  (-176.40 ps placed). Route, whole sign-off and the ECO's layout on this
-  RTL are still to run (route_pass_15).
+  With this commit's flow (X22) the read data queue is an array in the
+  north-east and the tree keeps its gates whole, but placement misses its
+  target (-117.77 ps after the first repair, -113.79 ps placed), as it did
+  with the array in two other places (X21, X23). The flow's tree stages,
+  route, whole sign-off and the ECO's layout on this RTL are still to run
+  (route_pass_15, route_pass_16).
 - The epoch check ECO: routed on X11 with seven violations left and a wrong
   bank 7 mapping (eco_route); the fixed mapping has not been laid out, and
   the ECO's own paths miss setup by up to 93.7 ps. Each ECO route is a
@@ -228,8 +237,10 @@ with its figures, and the weaknesses found and not fixed.
 - Release 1.0 and a whole `make signoff` from a clean checkout.
 - Routability of the mended RTL: read on X20, the overflow is the east
   third's cell density after the clock tree stage, not one kind of net
-  (route_pass_15). X21's array moves the read data queue out of that third,
-  at a cost in setup that the array's place has to win back.
+  (route_pass_15). With the array in the north-east the east third is the
+  fullest (89% at legalization, 91% after the tree); the tree itself routes
+  read only with no overflow; whether it still routes after the tree repair
+  and the hold stage, where X20 overflowed, is not yet read (route_pass_16).
 - The clock tree's targets (latest sink 462.4 ps at the slow corner on X11
   against 350 ps, branch spread 68.8 ps on X10 against 40 ps).
 - About 950 cells over the macro row after global placement.
