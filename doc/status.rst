@@ -135,8 +135,11 @@ Open
   before the placed repair, made 384 gates for the queue and 785 for the
   pool (X20: 1,720 and 1,711), moved 5,479 cells by 5 um or more (X20:
   14,565) and left the east third at 91% (X20: 92%); it routes read only
-  with no overflow at 4.04 m. The flow's own tree stages on X22's placement,
-  its global route and detailed route have not finished.
+  with no overflow at 4.04 m. The flow's own tree stages on X22's placed
+  database ended at -147.34 ps of setup and -72.43 ps of hold on the tree's
+  estimate, with the east third at 93%, and a first routing pass of that
+  database, read only, leaves 134,759 overflows, most in the east third.
+  X22's global route stage and detailed route have not run.
   X18, the RTL of the first two passes, ended its global route with 155,429
   overflows. X14, the RTL of c75bd94 before the mends, routed with no
   violation in 22 passes and read -83.83 ps of setup at the slow corner and

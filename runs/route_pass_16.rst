@@ -1,8 +1,10 @@
 Route pass 16: the read data queue's array in the north-east, and above the pool's west part
 ============================================================================================
 
-Two trials on the RTL of 5fe6fe4, each stage on 8 threads, from one
-synthesis of that RTL (synthesis took 732 s). X22 is the flow of commit
+Two trials on the RTL of 5fe6fe4, each stage on 8 threads (ROUTE_THREADS=8
+from the clock tree on, in place of the flow's 12, beside the other runs),
+from one synthesis of that RTL (synthesis took 732 s), on a machine whose
+build cache started empty. X22 is the flow of commit
 60d9e2c: the read data queue's array of route pass 15 moved to the place
 that that record named, above the east end of the fence pool against the
 north edge, 3 register rows a slot, from (302, 166) um, 131.6 um by
@@ -144,12 +146,51 @@ corner, within the 58 ps and 120 ps limits. The tree repair began at
 -100.23 ns) after 2,251 s; it added 369 cells of 41 um2, moved 717 cells by
 5 um or more, and left the thirds at 76%, 86% and 91% (70,417 um2).
 
+The hold stage by hand, on that tree repair, buffered 2,227, 277, 44 and
+29 register inputs in its four rounds, left 19 without setup room, and
+ended at -67.01 ps of hold at the fast corner (TNS -0.11 ns) on the tree's
+estimate, with setup at -180.18 ps (TNS -77.07 ns), 70,894 um2, after
+3,837 s. It added 3,925 cells of 461 um2 (259 um2 of them HB4xp67 hold
+buffers) and moved 6,790 cells by 5 um or more, 1,253 of them by 20 um or
+more, most from the squares of the north-east around the array. From the
+tree to the end of the hold stage 8,331 cells moved by 5 um or more and
+1,418 by 20 um or more (X20: 18,114 and 4,308). The thirds then
+read 77%, 86% and 92% (X20 after its hold stage: 79%, 88% and 95%).
+
+Read-only global routes of the hold stage, without the constraints, by
+hand and of the flow's own hold stage on X22's placed database (below):
+
+===========================================  ==============  ==============
+Figure                                       X22 by hand     X22, the
+                                             (stage 3_3)     flow's stages
+===========================================  ==============  ==============
+First pass: overflow                         103,603         134,759
+First pass: usage and wire                   47.66%, 4.19 m  48.62%, 4.27 m
+First pass: overflowed cells by third        2,307, 3,141    1,853, 2,755
+(west, middle, east)                         and 5,468       and 6,359
+After 15 extra iterations                    not ended       not run
+===========================================  ==============  ==============
+
+The by-hand route with the router's 15 extra iterations had not ended when
+this record was written, so neither database has a figure after the extra
+iterations; X20 and X21 are not compared here at the first pass, since
+theirs were read with the constraints. Both first passes overflow most in
+the east third, where the cells with padding fill 92% and 93% of the area
+after the hold stage.
+
+The flow's own tree stages on X22's placed database (stage 3_4, -113.79
+ps) made 3,139 clones and read 165.2 ps of setup skew, as the tree by hand
+did. Its tree repair ended at -166.66 ps (TNS -70.98 ns) after 1,089 s,
+and its hold stage, after 2,178 s, at -147.34 ps of setup (TNS -51.67 ns)
+and -72.43 ps of hold at the fast corner on the tree's estimate, with 23
+inputs left without setup room for a hold buffer and 70,994 um2. The east
+third then reads 93% (fullest square 98%), the middle 86% and the west 77%.
+
 Not run
 -------
 
-The by-hand hold stage on X22's legalized placement, and a read-only route
-after it, had not finished when this record was written. The flow's own
-tree stages on X22's placed database (stage 3_4) were running: its tree
-made 3,139 clones and read 165.2 ps of setup skew, as the tree by hand did.
 X22's global route stage, detailed route, sign-off and the ECO have not
-run, and X23 was not taken past placement.
+run, and X23 was not taken past placement. The two path groups left at
+X22's placement, the W channel's ready and the dispatcher's read_in_slot,
+were not worked on, and neither was the east third's density after the
+hold stage, which the first routing pass overflows most.

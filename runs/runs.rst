@@ -174,11 +174,10 @@ route_pass_15, X21 (RTL of        placed repair;    -176.40     -52.99     not  
 data queue array; 8 threads)      started                                            60,707 at
                                                                                      first
                                                                                      pass)
-route_pass_16, X22 (RTL of        placed repair;    -113.79     -4.02      not       0 (read     not    69,136 placed
-5fe6fe4, flow of 60d9e2c: read    flow's tree       (placed)    (placed)   read      only,       run    (72%)
-data queue array in the           stages running                                     after the
-north-east; 8 threads)                                                               first
-                                                                                     repair)
+route_pass_16, X22 (RTL of        tree hold stage   -147.34     -51.67     -72.43    134,759     not    70,994 placed
+5fe6fe4, flow of 60d9e2c: read    (placed -113.79,  (tree       (tree      (FF,      (first      run    (74%)
+data queue array in the           TNS -4.02)        hold        hold       tree      pass, read
+north-east; 8 threads)                              stage)      stage)     est.)     only)
 route_pass_16, X23 (X22 with      placed repair     -146.20     -117.53    not       not run     not    69,190 placed
 the array above the pool's                          (placed)    (placed)   read                  run    (72%)
 west part, not committed; 8

@@ -92,8 +92,11 @@ legalized placement before the placed repair, made 384 gates for the
 queue and 785 for the pool (X20: 1,720 and 1,711), moved 5,479 cells by 5
 um or more (X20: 14,565) and routes read only with no overflow at 4.04 m
 (X20: 3 overflows, 4.30 m). The flow's own tree stages on X22's placed
-database had not finished at this commit, and its global route and detailed
-route have not run. The last layout that finished is X11, above.
+database ended at -147.34 ps of setup and -72.43 ps of hold on the tree's
+estimate after the hold stage, with the east third at 93% of its area with
+padding, and a first routing pass of that database, read only, overflows
+134,759 times, most in the east third. X22's global route stage and
+detailed route have not run. The last layout that finished is X11, above.
 
 The epoch check ECO was routed on X11's final database for the first time
 (runs/eco_route.rst): 363 new cells and 49 spare cells, one route of the
@@ -111,7 +114,7 @@ coverage and mutants come from the runs named in the table.
 | Target (the Muskie-OTE requirements) | Goal | Result | Run |
 |---|---|---|---|
 | Clock, slow corner, placed | 1.111 ns, WNS -56 ps or better | -117.77 ps after the first repair with this commit's flow (X22, read data queue array in the north-east; 2,325 failing endpoints); placed at -113.79 ps, TNS -4.02 ns, 80 endpoints below zero (X22); -146.20 ps placed with the array above the pool's west part (X23) and -176.40 ps west of the pool (X21); +13.45 ps, TNS 0 on this RTL with the flow of 688f25a (X19, X20); +20.08 ps on the RTL of c75bd94 before the mends (X14); not met with this commit's flow | route_pass_16, route_pass_15, route_pass_14, route_pass_12 |
-| Global routing overflow | 0 | 0 on every layer, no cell over capacity (X9, X10, X11, X14); on this RTL with this commit's flow, read-only routes: 0 after the first repair (X22, 3.31 m) and 0 after a tree run by hand on X22's legalized placement (4.04 m); with the flow of 688f25a: 0 after the first repair and 3 after the clock tree stage (X20, read-only routes), 254,679 after the tree's hold stage (X20, the flow's global route stage, 60.61% of the resources); 155,429 on X18, the RTL of the first two port fault passes; the flow's global route stage not run with this commit's flow; not met for the mended RTL | route_pass_8, route_pass_9, route_pass_14, route_pass_15, route_pass_16 |
+| Global routing overflow | 0 | 0 on every layer, no cell over capacity (X9, X10, X11, X14); on this RTL with this commit's flow, read-only routes: 0 after the first repair (X22, 3.31 m) and 0 after a tree run by hand on X22's legalized placement (4.04 m), 134,759 at the first pass after X22's own tree hold stage (no extra iterations); with the flow of 688f25a: 0 after the first repair and 3 after the clock tree stage (X20, read-only routes), 254,679 after the tree's hold stage (X20, the flow's global route stage, 60.61% of the resources); 155,429 on X18, the RTL of the first two port fault passes; the flow's global route stage not run with this commit's flow; not met for the mended RTL | route_pass_8, route_pass_9, route_pass_14, route_pass_15, route_pass_16 |
 | Detailed routing | no violation | 0 after 20 passes in 1 h 40 min (X11); 0 after 22 passes in 3 h on 12 threads (X14, RTL of c75bd94); met for those RTLs; not run on this commit's RTL (X19 through its clock tree; X18 stopped at global routing with overflow) | route_pass_10, route_pass_13 |
 | Sign-off routing, lvs, drc | clean, no drc class beyond a stock block's | routing no violation and no open; lvs no short; drc no class beyond a stock block's (141,943 markers in 16 stock rules, 207 of 1,035 windows) | route_pass_10 (X11), `signoff run --record` |
 | Sign-off setup, func and shift, three corners | no negative slack | -137.8 ps at SS in func (668 endpoints, TNS -17.93 ns, worst into a transfer entry's clock gate enable); output setup -54.6 ps at dram_wdata[8]; met at TT and FF and in shift; not met | route_pass_10 (X11) |
@@ -239,8 +242,10 @@ with its figures, and the weaknesses found and not fixed.
   third's cell density after the clock tree stage, not one kind of net
   (route_pass_15). With the array in the north-east the east third is the
   fullest (89% at legalization, 91% after the tree); the tree itself routes
-  read only with no overflow; whether it still routes after the tree repair
-  and the hold stage, where X20 overflowed, is not yet read (route_pass_16).
+  read only with no overflow, but after the flow's hold stage the east
+  third is at 93% and a first routing pass, read only, leaves 134,759
+  overflows, 6,359 of the 10,967 overflowed cells in the east third
+  (route_pass_16).
 - The clock tree's targets (latest sink 462.4 ps at the slow corner on X11
   against 350 ps, branch spread 68.8 ps on X10 against 40 ps).
 - About 950 cells over the macro row after global placement.
