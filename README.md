@@ -72,31 +72,31 @@ read data queue's nets take 20.3% of the crossings, more than any other
 unit. X18, the RTL of the first two passes,
 ended its global route with 155,429 overflows.
 
-This commit's flow places the read data queue as an array above the east
-end of the fence pool, against the north edge, with each place's gate cut
-into 12 compact gates that the tree keeps whole (X22, runs/route_pass_16.rst).
-Its first repair ended at -117.77 ps with 2,325 failing endpoints, and
-it placed at -113.79 ps (TNS -4.02 ns, 80 endpoints below zero),
-against the placement target of -56 ps: the paths left run from the
-dram_wready port to the W channel's output registers (33 endpoints),
-through an and-or beside the transfer buffer's macros, and from the
-dispatcher's read_in_slot to its host_beat_room and free_at_least (35). With the array
-west of the pool (X21) the first repair ended at -170.29 ps, and above the pool's west part (X23) at -144.36 ps
-(placed -146.20 ps), so each of the three places misses the placement
-target of -56 ps, where the free queue of X20 met it: the array takes the
-north band from logic that meets the north pins, the link's request queue
-in X22, and the paths from the link, the transfer engine and the DRAM
-write port to it cross the core. X22 routes after its first repair (read
-only: no overflow, 3.31 m of wire). Its tree, run by hand on its
-legalized placement before the placed repair, made 384 gates for the
-queue and 785 for the pool (X20: 1,720 and 1,711), moved 5,479 cells by 5
-um or more (X20: 14,565) and routes read only with no overflow at 4.04 m
-(X20: 3 overflows, 4.30 m). The flow's own tree stages on X22's placed
-database ended at -147.34 ps of setup and -72.43 ps of hold on the tree's
-estimate after the hold stage, with the east third at 93% of its area with
-padding, and a first routing pass of that database, read only, overflows
-134,759 times, most in the east third. X22's global route stage and
-detailed route have not run. The last layout that finished is X11, above.
+This commit's flow places the read data queue as an array above the east end
+of the fence pool, against the north edge, with each place's gate cut into
+12 compact gates that the tree keeps whole (X22, runs/route_pass_16.rst).
+Its first repair ended at -117.77 ps with 2,325 failing endpoints, and it
+placed at -113.79 ps (TNS -4.02 ns, 80 endpoints below zero), against the
+placement target of -56 ps: the paths left run from the dram_wready port to
+the W channel's output registers (33 endpoints), through an and-or beside
+the transfer buffer's macros, and from the dispatcher's read_in_slot to its
+host_beat_room and free_at_least (35). With the array west of the pool (X21)
+the first repair ended at -170.29 ps, and above the pool's west part (X23)
+at -144.36 ps (placed -146.20 ps), so each of the three places misses the
+placement target of -56 ps, where the free queue of X20 met it: the array
+takes the north band from logic that meets the north pins, the link's
+request queue in X22, and the paths from the link, the transfer engine and
+the DRAM write port to it cross the core. X22 routes after its first repair
+(read only: no overflow, 3.31 m of wire). Its tree, run by hand on its
+legalized placement before the placed repair, made 384 gates for the queue
+and 785 for the pool (X20: 1,720 and 1,711), moved 5,479 cells by 5 um or
+more (X20: 14,565) and routes read only with no overflow at 4.04 m (X20: 3
+overflows, 4.30 m). The flow's own tree stages on X22's placed database
+ended at -147.34 ps of setup and -72.43 ps of hold on the tree's estimate
+after the hold stage, with the east third at 93% of its area with padding,
+and a first routing pass of that database, read only, overflows 134,759
+times, most in the east third. X22's global route stage and detailed route
+have not run. The last layout that finished is X11, above.
 
 The epoch check ECO was routed on X11's final database for the first time
 (runs/eco_route.rst): 363 new cells and 49 spare cells, one route of the
